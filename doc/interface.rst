@@ -1,0 +1,397 @@
+Cornice-SA interface
+====================
+
+Cornice-SA sits between the chip's USB 3.2 Gen 2x2 link layer on its west
+edge and the emulator bridge on its east edge. This page gives every port,
+every packet format and every register that you can see from the ports, and
+the outcome wherever two requests can meet on one resource. The
+Cornice-SA specification gives the clocks, resets, budgets and floorplan.
+
+Top-level ports
+---------------
+
+West edge, timed on ``link_clk``:
+
+===================== ===== ===== ===============================================
+Port                  Dir   Width Use
+===================== ===== ===== ===============================================
+``link_clk``          in    1     link clock, 825 ps (10 ns in scan shift)
+``link_rst_n``        in    1     whole-block reset, asynchronous, active low
+``east_rst_n``        in    1     east-domain reset, asynchronous, active low
+``link_rx_valid``     in    1     host-to-device word valid
+``link_rx_last``      in    1     last word of a packet
+``link_rx_data``      in    16    host-to-device word
+``link_rx_ready``     out   1     device accepts the word
+``link_tx_valid``     out   1     device-to-host word valid
+``link_tx_last``      out   1     last word of a packet
+``link_tx_data``      out   16    device-to-host word
+``link_tx_ready``     in    1     link layer accepts the word
+===================== ===== ===== ===============================================
+
+East edge, timed on the east clock:
+
+===================== ===== ===== ===============================================
+Port                  Dir   Width Use
+===================== ===== ===== ===============================================
+``east_clk_out``      out   1     forwarded east clock, 3,300 ps, 50% duty
+``east_rx_valid``     in    1     bridge-to-device beat valid
+``east_rx_last``      in    1     last beat of a packet
+``east_rx_data``      in    128   bridge-to-device beat
+``east_rx_ready``     out   1     device accepts the beat
+``east_tx_valid``     out   1     device-to-bridge beat valid
+``east_tx_last``      out   1     last beat of a packet
+``east_tx_data``      out   128   device-to-bridge beat
+``east_tx_ready``     in    1     bridge accepts the beat
+===================== ===== ===== ===============================================
+
+Test, on the north edge at its west end:
+
+===================== ===== ===== ===============================================
+Port                  Dir   Width Use
+===================== ===== ===== ===============================================
+``scan_mode``         in    1     test mode; 0 in functional operation
+``scan_en``           in    1     scan shift enable; 0 in functional operation
+``scan_in``           in    40    chain inputs (8 for each partition, 8 top)
+``scan_out``          out   40    chain outputs
+===================== ===== ===== ===============================================
+
+A transfer takes place on a rising clock edge where both ``valid`` and
+``ready`` are 1. Once ``valid`` is 1, the sender holds the word and its
+``last`` until the transfer. ``ready`` may change at any time. Every stream
+is in whole packets: ``last`` marks the final word or beat.
+
+Link packets
+------------
+
+Every link packet starts with a 12-byte header of six 16-bit words, word 0
+first. Bytes go little-endian into words (byte ``2k`` in bits 7:0 and byte
+``2k+1`` in bits 15:8 of word ``k``).
+
+================ ======== ====================================================
+Word             Bits     Field
+================ ======== ====================================================
+0                15:12    ``type``
+0                11:8     ``endpoint`` (0 is the control endpoint)
+0                7        ``dir``: 1 for IN (device to host), 0 for OUT
+0                6        ``retry``
+0                5        ``eob``: end of burst (device data packets)
+0                4:0      ``seq``: sequence number, modulo 32
+1                15:11    ``nump``: packets granted
+1                10:0     ``length``: payload bytes, 0 to 1,024
+2 to 5           all      SETUP: the 8-byte standard request; else 0
+================ ======== ====================================================
+
+======== =========== ===================================================
+``type`` Name        Sent by
+======== =========== ===================================================
+1        DP          both: a data packet header
+2        ACK         both: acknowledgment, and on IN a request for data
+3        NRDY        device: not ready, an ERDY follows
+4        ERDY        device: ready again
+5        SETUP       host: a standard request on endpoint 0
+6        STALL       device: the request is refused
+======== =========== ===================================================
+
+The device ignores every other ``type``, and every field that the table
+does not give for a ``type``. Fields that the device does not use in a
+packet that it sends are 0.
+
+A data packet is the DP header, then ``ceil(length/2)`` payload words,
+then two CRC words, with ``last`` on the second CRC word. With an odd
+``length`` the upper byte of the last payload word is 0 and is not covered
+by the CRC. The CRC is the CRC-32 of IEEE 802.3 over the payload bytes
+(polynomial 0x04C11DB7, reflected, start value 0xFFFFFFFF, result
+inverted). CRC word 0 holds bits 15:0 and word 1 bits 31:16. A zero-length
+data packet carries the CRC of no bytes, 0x00000000. Every other packet
+type is the header alone, with ``last`` on word 5.
+
+Endpoints
+~~~~~~~~~
+
+Each partition holds ``CONTEXTS`` endpoint contexts. Context ``c`` is an
+OUT endpoint when ``c`` is even and an IN endpoint when ``c`` is odd. With
+``P`` = ``(CONTEXTS+1)/2`` OUT contexts and ``Q`` = ``CONTEXTS/2`` IN
+contexts in a partition (integer division), context ``c`` of partition
+``p`` is
+
+- OUT endpoint ``p*P + c/2 + 1`` when ``c`` is even,
+- IN endpoint ``p*Q + (c-1)/2 + 1`` when ``c`` is odd.
+
+At ``CONTEXTS`` = 4 the device has OUT and IN endpoints 1 to 8. A request
+to any other data endpoint is answered with STALL.
+
+OUT endpoints
+~~~~~~~~~~~~~
+
+An OUT endpoint keeps ``expected``, the sequence number of the next packet
+that it will accept. It starts at 0. The host may send packet ``j`` when
+``j`` lies in the window that the latest ACK or ERDY for this endpoint
+granted (``seq`` to ``seq + nump - 1``); after a reset or a clear the
+window is ``expected`` to ``expected + 1``.
+
+The device decides at the data packet's header whether it can store the
+payload, and answers once the CRC words have been checked:
+
+==================================== ========================================
+Case                                 Answer
+==================================== ========================================
+``seq`` = ``expected``, a slot free, ACK ``seq`` = ``expected + 1``, and
+CRC good                             ``expected`` advances
+``seq`` = ``expected``, a slot free, ACK ``seq`` = ``expected``, ``retry`` 1;
+CRC bad                              the slot is freed again
+``seq`` = ``expected``, no slot free NRDY; ERDY is owed
+``seq`` other than ``expected``      ACK ``seq`` = ``expected``, ``retry`` 1
+==================================== ========================================
+
+The ``nump`` of an OUT endpoint's ACK or ERDY counts the slots that are
+free or filling, plus the oldest committed slot, which the east side
+drains next. With two slots it is therefore 1 or 2. A packet that the host
+sends on the credit of a slot that has not been drained in time is
+answered NRDY, and an ERDY follows once a slot is free.
+
+IN endpoints
+~~~~~~~~~~~~
+
+An IN endpoint holds up to two packets from the bridge, numbered in the
+order that they arrived. ``base`` is the sequence number of the oldest
+packet that the host has not acknowledged. It starts at 0.
+
+A host ACK with ``seq`` = ``s`` and ``nump`` = ``n`` acknowledges every
+packet before ``s`` and grants packets ``s`` to ``s + n - 1``. With
+``retry`` 1 it asks for packet ``s`` again. ``n`` = 0 acknowledges only
+and gets no answer. A host ACK with ``n`` of 1 or more is a request:
+
+- The slots of acknowledged packets are freed, and each freed slot
+  returns one credit to the bridge.
+- If packet ``s`` is held, the device sends its data packets in order,
+  from ``s`` (or from the next unsent one, without ``retry``), as long as
+  they are granted and held. These data packets are the answer.
+- If packet ``s`` is not held, the answer is NRDY, and an ERDY is owed.
+
+A data packet carries ``eob`` 1 when the next packet is not held at the
+moment it is chosen. It ends the burst: the device sends no more data
+packets on this endpoint until a new request, and an ERDY is owed. An
+``s`` outside ``base`` to ``base + 2`` is answered with STALL.
+
+ERDY
+~~~~
+
+An endpoint owes an ERDY from the NRDY or the ``eob`` data packet that
+told the host to stop. The owed ERDY is sent as soon as the endpoint can
+serve: an OUT endpoint has a free slot, an IN endpoint holds packet
+``base`` (or the next unsent one). The test is made in the same decision
+that sends the NRDY, so a slot freed while an NRDY'd packet was arriving
+gives its ERDY right behind the NRDY. An ERDY carries the endpoint, ``dir``,
+and for OUT the ``seq`` = ``expected`` and ``nump`` as for an ACK; for IN,
+``seq`` = the next packet to send. Exactly one ERDY follows each stop.
+
+Control endpoint
+~~~~~~~~~~~~~~~~
+
+A SETUP carries the eight bytes of a standard request in header words 2
+to 5 (``bmRequestType`` and ``bRequest`` in word 2, then ``wValue``,
+``wIndex`` and ``wLength``). The device answers each SETUP with ACK on
+endpoint 0 OUT, or with STALL for a request that it does not support.
+Requests with a data stage then get their data on endpoint 0 IN: the host
+sends ACK ``seq`` = 0, ``nump`` = 1 on endpoint 0 IN, and the device sends
+one data packet of ``min(wLength, descriptor length, 1024)`` bytes. Any
+later request on endpoint 0 IN before the next SETUP gets a zero-length
+data packet.
+
+================================= =============================================
+Request                           Action
+================================= =============================================
+GET_DESCRIPTOR (6)                data from the descriptor memory
+GET_STATUS (0)                    two bytes of 0
+GET_CONFIGURATION (8)             one byte, the configuration value
+SET_ADDRESS (5)                   stores the address; no data
+SET_CONFIGURATION (9)             stores the value and clears every data
+                                  endpoint; no data
+CLEAR_FEATURE (1), ENDPOINT_HALT  clears the endpoint that ``wIndex`` names
+                                  (bits 3:0, ``dir`` in bit 7); no data
+================================= =============================================
+
+A clear sets the endpoint's sequence number to 0, drops an owed ERDY and
+the retry state, and leaves the slots' data in place: an IN endpoint sends
+the packets that it holds again from sequence 0, and an OUT endpoint still
+delivers what it has acknowledged. The ACK of the SETUP is sent only after
+every clear that it caused has taken effect.
+
+The descriptor memory is 512 words of 64 bits. Word ``k`` holds bytes
+``8k`` to ``8k+7``, little-endian. Words 0 to 15 form a directory: entry
+``4*t + i`` is the descriptor of type code ``t`` (0 BOS, 1 device,
+2 configuration, 3 string) and index ``i`` (0 to 3), with its byte length
+in bits 15:0 and its first word in bits 24:16. A length of 0 means that the
+descriptor is missing, and the request is answered with STALL.
+
+East packets
+------------
+
+Every east packet starts with one 128-bit descriptor beat:
+
+============ ==================================================
+Bits         Field
+============ ==================================================
+3:0          ``kind``
+7:4          ``endpoint``
+8            ``dir``: 1 for IN
+26:16        ``count``: bytes that follow, 0 to 1,024
+40:32        ``address``: first descriptor word (CONFIG only)
+============ ==================================================
+
+========= =========== ======================================================
+``kind``  Name        Use
+========= =========== ======================================================
+1         DATA        a packet of an endpoint, ``ceil(count/16)`` data beats
+2         CONFIG      descriptor memory words, ``count`` a multiple of 16
+3         CREDIT      ``count`` more packets may be sent on the endpoint
+========= =========== ======================================================
+
+Byte ``b`` of the payload lies in bits ``8*(b mod 16) + 7`` to
+``8*(b mod 16)`` of data beat ``b/16``. ``last`` is on the last data beat,
+or on the descriptor when nothing follows.
+
+The bridge sends IN DATA packets only against IN credits, which the device
+returns on ``east_tx`` as CREDIT beats with ``dir`` 1. The device sends
+OUT DATA packets only against OUT credits, which the bridge sends on
+``east_rx`` as CREDIT beats with ``dir`` 0. Both sides start with no
+credit after any reset. Once a reset has ended, the device sends one IN
+credit for every free IN slot, and the bridge sends its OUT credits. So
+the bridge must accept every beat on ``east_tx`` within a bounded time,
+and the device holds ``east_rx_ready`` low only while the east domain is
+in reset or for a few cycles while a beat is passed on. CONFIG packets need
+no credit. Each CONFIG beat writes two words, from ``address`` upwards,
+even-numbered bits 63:0 first.
+
+Where requests meet
+-------------------
+
+===================================================== ==========================================
+Case                                                  Outcome
+===================================================== ==========================================
+A request and a slot release on one context in one    The release is applied first; the
+cycle                                                 request sees the freed slot.
+A CONFIG write and a descriptor read of one word      Free: the read returns the old or the new
+                                                      word. Load the descriptors before the host
+                                                      enumerates.
+Responses from two partitions in one cycle            Round-robin between partitions and the
+                                                      control endpoint, one packet at a time.
+                                                      Order between endpoints is free; order on
+                                                      one endpoint is kept.
+A retry against a new request on one IN endpoint      Handled in arrival order in one decision
+                                                      stage; the later request sees the earlier
+                                                      one's effect.
+A credit in flight against an east reset              The credit is dropped. At the end of the
+                                                      reset every free IN slot is credited
+                                                      again.
+A clear against a request on the same endpoint        Handled in arrival order in the decision
+                                                      stage.
+===================================================== ==========================================
+
+Registers seen at the ports
+---------------------------
+
+================== =========== ================================================
+Register           Reset value Meaning
+================== =========== ================================================
+OUT ``expected``   0           next sequence number accepted, per OUT endpoint
+IN ``base``        0           oldest unacknowledged sequence number, per IN
+                               endpoint
+ERDY owed          0           one bit per endpoint
+slot state         free        per slot: free, filling, committed, sent
+                               (IN), draining (OUT)
+device address     0           set by SET_ADDRESS
+configuration      0           set by SET_CONFIGURATION
+descriptor memory  not reset   512 words, loaded by CONFIG packets
+================== =========== ================================================
+
+Partition ports
+---------------
+
+``endpoint_partition`` is hardened once and placed four times. Its only
+parameter is ``CONTEXTS`` (3 to 5, 4 by default). Contexts are numbered
+0 to ``CONTEXTS-1`` inside the partition, and the top translates them to
+endpoint numbers. Every port is registered next to its pin, on both sides
+of the boundary, so each crossing of the boundary costs one cycle.
+
+Clocks, resets and test, on the west edge:
+
+===================== ===== ===== ===============================================
+Port                  Dir   Width Use
+===================== ===== ===== ===============================================
+``link_clk``          in    1     link clock
+``east_clk``          in    1     east clock
+``link_rst_n``        in    1     link-domain reset, synchronous, active low
+``east_rst_n``        in    1     east-domain reset, synchronous to
+                                  ``east_clk``, active low
+``scan_en``           in    1     scan shift enable
+``scan_in``           in    8     chain inputs
+``scan_out``          out   8     chain outputs
+===================== ===== ===== ===============================================
+
+Link side, on the west edge, timed on ``link_clk``:
+
+===================== ===== ===== ===============================================
+Port                  Dir   Width Use
+===================== ===== ===== ===============================================
+``req_valid``         in    1     one request, for one cycle
+``req_kind``          in    2     0 OUT data header, 1 IN request (host ACK),
+                                  2 clear one context, 3 clear every context
+``req_context``       in    3     context
+``req_seq``           in    5     ``seq`` of the header
+``req_nump``          in    2     ``nump`` of the header, 3 for 3 and more
+``req_retry``         in    1     ``retry`` of the header
+``req_length``        in    11    ``length`` of the header
+``rxd_valid``         in    1     one OUT payload word, for one cycle
+``rxd_data``          in    16    OUT payload word
+``rxd_last``          in    1     last payload word
+``rxd_end``           in    1     CRC words checked, for one cycle
+``rxd_good``          in    1     with ``rxd_end``: the CRC-32 matched
+``rsp_valid``         out   1     a response to send
+``rsp_ready``         in    1     the response is taken
+``rsp_type``          out   3     link ``type``: DP, ACK, NRDY, ERDY or STALL
+``rsp_context``       out   3     context
+``rsp_seq``           out   5     ``seq``
+``rsp_nump``          out   2     ``nump``
+``rsp_retry``         out   1     ``retry``
+``rsp_eob``           out   1     ``eob``
+``rsp_length``        out   11    ``length`` (DP)
+``rsp_done``          out   1     the response answers a request
+``txd_valid``         out   1     IN payload word valid
+``txd_ready``         in    1     the word is taken
+``txd_data``          out   16    IN payload word
+``txd_last``          out   1     last payload word
+===================== ===== ===== ===============================================
+
+East side, on the east edge, timed on ``east_clk``:
+
+===================== ===== ===== ===============================================
+Port                  Dir   Width Use
+===================== ===== ===== ===============================================
+``in_valid``          in    1     beat valid
+``in_ready``          out   1     beat taken
+``in_data``           in    128   IN DATA and OUT CREDIT packets
+``in_last``           in    1     last beat
+``out_valid``         out   1     beat valid
+``out_ready``         in    1     beat taken
+``out_data``          out   128   OUT DATA and IN CREDIT packets
+``out_last``          out   1     last beat
+===================== ===== ===== ===============================================
+
+Requests and payload words arrive in the order of the link stream. A
+data header (kind 0) is followed by exactly ``ceil(length/2)`` ``rxd``
+words for its context and then one ``rxd_end``, before the next data
+header for the partition; requests of other kinds may come in between. An
+IN request with ``nump`` 0 only acknowledges. The top keeps at most four
+requests that need an answer outstanding at each partition: it counts one
+up at each data header and each IN request with ``nump`` 1 or more, and
+one down at each response taken with ``rsp_done`` 1. Each such request
+gets exactly one response with ``rsp_done`` 1 (its first response).
+ERDYs and further data packets of a burst have ``rsp_done`` 0.
+
+After a DP response is taken, ``txd`` carries exactly ``ceil(length/2)``
+words of that packet, the last with ``txd_last``, before the next DP
+response is offered. The top adds the CRC words.
+
+On ``in`` and ``out`` the descriptor's ``endpoint`` field holds the
+context number; the top translates it in both directions.

@@ -1,0 +1,32 @@
+# Cornice-SA top-level sign-off
+
+include = "signoff/cornice.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/cornice/cornice.v"
+def = "build/cornice/final.def"
+gds = "build/cornice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cornice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cornice_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "endpoint_partition"
+lef = "build/endpoint_partition/endpoint_partition.lef"
+gds = "build/endpoint_partition/final.gds"
+lib = { slow = "build/endpoint_partition/endpoint_partition_slow.lib", fast = "build/endpoint_partition/endpoint_partition_fast.lib" }

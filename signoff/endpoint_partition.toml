@@ -1,0 +1,21 @@
+# Endpoint partition sign-off
+
+include = "signoff/endpoint_partition.limits.toml"
+design = "designs/endpoint_partition.json"
+
+[files]
+synth = "build/synth/endpoint_partition/endpoint_partition.v"
+def = "build/endpoint_partition/final.def"
+gds = "build/endpoint_partition/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/endpoint_partition_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/endpoint_partition_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
