@@ -1,0 +1,922 @@
+-- Endpoint protocol at message level
+
+const
+  SEQ_COUNT: 4;
+  OUT_PACKETS: 3;
+  IN_PACKETS: 3;
+  LINK_DEPTH: 2;
+  REPLY_DEPTH: 3;
+  EAST_DEPTH: 2;
+  BRIDGE_OUT_BUFFERS: 1;
+
+type
+  Seq: 0..SEQ_COUNT-1;
+  Id: 0..2;
+  Offset: 0..2;
+  Endpoint: enum { EP_OUT, EP_IN };
+
+  RxKind: enum { RX_DATA, RX_REQUEST, RX_CLEAR };
+  RxMessage: record
+    kind: RxKind;
+    seq: Seq;
+    nump: Offset;
+    retry: boolean;
+    good: boolean;
+    id: Id;
+    endpoint: Endpoint;
+  end;
+
+  TxKind: enum { TX_DP, TX_ACK, TX_NRDY, TX_ERDY, TX_STALL };
+  TxMessage: record
+    kind: TxKind;
+    seq: Seq;
+    nump: Offset;
+    retry: boolean;
+    eob: boolean;
+    id: Id;
+  end;
+
+  EastKind: enum { EAST_DATA, EAST_CREDIT };
+  EastMessage: record
+    kind: EastKind;
+    id: Id;
+  end;
+
+  LinkQueue: record
+    count: 0..LINK_DEPTH;
+    entry: array [0..LINK_DEPTH-1] of RxMessage;
+  end;
+  ReplyQueue: record
+    count: 0..REPLY_DEPTH;
+    entry: array [0..REPLY_DEPTH-1] of TxMessage;
+  end;
+  EastQueue: record
+    count: 0..EAST_DEPTH;
+    entry: array [0..EAST_DEPTH-1] of EastMessage;
+  end;
+  ControlQueue: record
+    count: 0..2;
+    entry: array [0..1] of Endpoint;
+  end;
+
+  OutSlotState: enum { OUT_FILLING, OUT_COMMITTED, OUT_DRAINING };
+  OutSlot: record
+    state: OutSlotState;
+    id: Id;
+  end;
+  InSlotState: enum { IN_FILLING, IN_COMMITTED, IN_SENT };
+  InSlot: record
+    state: InSlotState;
+    id: Id;
+  end;
+  OutDecision: enum { DECIDE_STORE, DECIDE_REFUSE, DECIDE_MISMATCH };
+  HostPhase: enum { HOST_IDLE, HOST_WAIT, HOST_STOPPED };
+
+var
+  -- channels
+  link_rx: LinkQueue;
+  reply_out: ReplyQueue;
+  reply_in: ReplyQueue;
+  reply_control: ControlQueue;
+  east_tx: EastQueue;
+  east_rx: EastQueue;
+
+  -- OUT context, link half (slot 0 is the oldest)
+  out_expected: Seq;
+  out_count: 0..2;
+  out_slot: array [0..1] of OutSlot;
+  out_owed: boolean;
+  out_receiving: boolean;
+  out_decision: OutDecision;
+
+  -- IN context, link half (slot 0 holds packet base)
+  in_base: Seq;
+  in_count: 0..2;
+  in_slot: array [0..1] of InSlot;
+  in_next: Offset;
+  in_limit: Offset;
+  in_burst: boolean;
+  in_owed: boolean;
+  in_credits_to_return: 0..2;
+
+  -- clears waiting for their SETUP ACK
+  clear_done: array [Endpoint] of boolean;
+
+  -- east domain of the device
+  east_in_reset: boolean;
+  east_out_credits: 0..BRIDGE_OUT_BUFFERS;
+  east_resets_left: 0..1;
+
+  -- bridge
+  bridge_in_credits: 0..2;
+  bridge_in_id: 0..IN_PACKETS;
+  bridge_out_next: 0..OUT_PACKETS;
+  bridge_out_used: 0..BRIDGE_OUT_BUFFERS;
+  bridge_out_credits_to_send: 0..BRIDGE_OUT_BUFFERS;
+
+  -- host, OUT endpoint
+  host_out_acked: Seq;
+  host_out_done: 0..OUT_PACKETS;
+  host_out_sent: Offset;
+  host_out_limit: Offset;
+  host_out_pending: 0..3;
+  host_out_stopped: boolean;
+  host_out_rewind: boolean;
+  host_out_clearing: boolean;
+
+  -- host, IN endpoint
+  host_in_want: Seq;
+  host_in_id: 0..IN_PACKETS;
+  host_in_acked: Seq;
+  host_in_phase: HostPhase;
+  host_in_remaining: Offset;
+  host_in_granted: Offset;
+  host_in_bad: boolean;
+  host_in_retry: boolean;
+  host_in_clearing: boolean;
+  clears_left: 0..1;
+
+-- Queue helpers
+
+procedure push_link(m: RxMessage);
+begin
+  assert link_rx.count < LINK_DEPTH "link_rx overflow";
+  link_rx.entry[link_rx.count] := m;
+  link_rx.count := link_rx.count + 1;
+end;
+
+procedure pop_link();
+begin
+  for i: 0..LINK_DEPTH-2 do
+    link_rx.entry[i] := link_rx.entry[i+1];
+  end;
+  undefine link_rx.entry[LINK_DEPTH-1];
+  link_rx.count := link_rx.count - 1;
+end;
+
+procedure push_reply(var q: ReplyQueue; m: TxMessage);
+begin
+  assert q.count < REPLY_DEPTH "reply queue overflow";
+  q.entry[q.count] := m;
+  q.count := q.count + 1;
+end;
+
+procedure pop_reply(var q: ReplyQueue);
+begin
+  for i: 0..REPLY_DEPTH-2 do
+    q.entry[i] := q.entry[i+1];
+  end;
+  undefine q.entry[REPLY_DEPTH-1];
+  q.count := q.count - 1;
+end;
+
+procedure push_east(var q: EastQueue; kind: EastKind; id: Id);
+begin
+  assert q.count < EAST_DEPTH "east queue overflow";
+  q.entry[q.count].kind := kind;
+  if kind = EAST_DATA then
+    q.entry[q.count].id := id;
+  end;
+  q.count := q.count + 1;
+end;
+
+procedure pop_east(var q: EastQueue);
+begin
+  for i: 0..EAST_DEPTH-2 do
+    q.entry[i] := q.entry[i+1];
+  end;
+  undefine q.entry[EAST_DEPTH-1];
+  q.count := q.count - 1;
+end;
+
+function reply_holds(q: ReplyQueue; kind: TxKind): boolean;
+begin
+  for i: 0..REPLY_DEPTH-1 do
+    if i < q.count then
+      if q.entry[i].kind = kind then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function count_data(q: EastQueue): 0..EAST_DEPTH;
+var n: 0..EAST_DEPTH;
+begin
+  n := 0;
+  for i: 0..EAST_DEPTH-1 do
+    if i < q.count then
+      if q.entry[i].kind = EAST_DATA then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+-- OUT slot helpers
+
+function out_nump(): Offset;
+var n: 0..3;
+begin
+  n := 2 - out_count;
+  if out_count > 0 then
+    if out_slot[out_count-1].state = OUT_FILLING then
+      n := n + 1;
+    end;
+    if out_slot[0].state != OUT_FILLING then
+      n := n + 1;
+    end;
+  end;
+  assert n >= 1 & n <= 2 "OUT credit out of range";
+  return n;
+end;
+
+procedure out_remove_oldest();
+begin
+  out_slot[0] := out_slot[1];
+  undefine out_slot[1];
+  out_count := out_count - 1;
+end;
+
+procedure reply_ack_out(retry: boolean);
+var m: TxMessage;
+begin
+  undefine m;
+  m.kind := TX_ACK;
+  m.seq := out_expected;
+  m.nump := out_nump();
+  m.retry := retry;
+  push_reply(reply_out, m);
+end;
+
+-- IN slot helpers
+
+function in_held(k: 0..2): boolean;
+begin
+  if k < in_count then
+    return in_slot[k].state != IN_FILLING;
+  end;
+  return false;
+end;
+
+procedure in_free_oldest();
+begin
+  assert in_slot[0].state = IN_SENT "IN: acknowledged packet was never sent";
+  in_slot[0] := in_slot[1];
+  undefine in_slot[1];
+  in_count := in_count - 1;
+  in_base := (in_base + 1) % SEQ_COUNT;
+  in_credits_to_return := in_credits_to_return + 1;
+end;
+
+-- Host, OUT endpoint
+
+ruleset good: boolean do
+  rule "host sends OUT data packet"
+    !host_out_stopped & !host_out_rewind & !host_out_clearing
+    & host_out_sent < host_out_limit & host_out_pending < 3
+    & host_out_done + host_out_sent < OUT_PACKETS & link_rx.count < LINK_DEPTH
+  ==>
+  var m: RxMessage;
+  begin
+    undefine m;
+    m.kind := RX_DATA;
+    m.seq := (host_out_acked + host_out_sent) % SEQ_COUNT;
+    m.id := host_out_done + host_out_sent;
+    m.good := good;
+    push_link(m);
+    host_out_sent := host_out_sent + 1;
+    host_out_pending := host_out_pending + 1;
+  end;
+end;
+
+rule "host clears OUT endpoint"
+  clears_left > 0 & host_out_pending = 0 & !host_out_clearing
+  & link_rx.count < LINK_DEPTH
+==>
+var m: RxMessage;
+begin
+  undefine m;
+  m.kind := RX_CLEAR;
+  m.endpoint := EP_OUT;
+  push_link(m);
+  host_out_clearing := true;
+  clears_left := 0;
+end;
+
+rule "host takes OUT reply"
+  reply_out.count > 0
+==>
+var m: TxMessage;
+var step: 0..SEQ_COUNT-1;
+begin
+  m := reply_out.entry[0];
+  pop_reply(reply_out);
+  switch m.kind
+  case TX_ACK:
+    step := (m.seq + SEQ_COUNT - host_out_acked) % SEQ_COUNT;
+    assert host_out_pending > 0 "OUT: ACK with no packet outstanding";
+    assert step <= host_out_sent "OUT: ACK beyond the packets sent";
+    host_out_pending := host_out_pending - 1;
+    host_out_acked := m.seq;
+    host_out_done := host_out_done + step;
+    host_out_sent := host_out_sent - step;
+    if m.retry then
+      host_out_rewind := true;
+    end;
+    host_out_limit := m.nump;
+  case TX_NRDY:
+    assert host_out_pending > 0 "OUT: NRDY with no packet outstanding";
+    host_out_pending := host_out_pending - 1;
+    host_out_stopped := true;
+  case TX_ERDY:
+    assert host_out_stopped "OUT: ERDY without a stop";
+    step := (m.seq + SEQ_COUNT - host_out_acked) % SEQ_COUNT;
+    assert step <= host_out_sent "OUT: ERDY beyond the packets sent";
+    host_out_stopped := false;
+    host_out_acked := m.seq;
+    host_out_done := host_out_done + step;
+    host_out_sent := host_out_sent - step;
+    host_out_rewind := true;
+    host_out_limit := m.nump;
+  else
+    error "OUT: unexpected reply";
+  end;
+
+  -- Resend from the acknowledged packet once every answer is in.
+  if host_out_rewind & host_out_pending = 0 then
+    host_out_sent := 0;
+    host_out_rewind := false;
+  end;
+end;
+
+-- Host, IN endpoint
+
+ruleset nump: 1..2 do
+  rule "host sends IN request"
+    host_in_phase = HOST_IDLE & !host_in_clearing & link_rx.count < LINK_DEPTH
+  ==>
+  var m: RxMessage;
+  begin
+    undefine m;
+    m.kind := RX_REQUEST;
+    m.seq := host_in_want;
+    m.nump := nump;
+    m.retry := host_in_retry;
+    push_link(m);
+    host_in_acked := host_in_want;
+    host_in_phase := HOST_WAIT;
+    host_in_remaining := nump;
+    host_in_granted := nump;
+    host_in_bad := false;
+    host_in_retry := false;
+  end;
+end;
+
+rule "host acknowledges IN packets"
+  host_in_acked != host_in_want & !host_in_clearing & link_rx.count < LINK_DEPTH
+==>
+var m: RxMessage;
+begin
+  undefine m;
+  m.kind := RX_REQUEST;
+  m.seq := host_in_want;
+  m.nump := 0;
+  m.retry := false;
+  push_link(m);
+  host_in_acked := host_in_want;
+end;
+
+rule "host clears IN endpoint"
+  clears_left > 0 & host_in_phase != HOST_WAIT & host_in_acked = host_in_want
+  & !host_in_clearing & link_rx.count < LINK_DEPTH
+==>
+var m: RxMessage;
+begin
+  undefine m;
+  m.kind := RX_CLEAR;
+  m.endpoint := EP_IN;
+  push_link(m);
+  host_in_clearing := true;
+  clears_left := 0;
+end;
+
+ruleset good: boolean do
+  rule "host takes IN reply"
+    reply_in.count > 0
+  ==>
+  var m: TxMessage;
+  var step: 0..SEQ_COUNT-1;
+  begin
+    m := reply_in.entry[0];
+    pop_reply(reply_in);
+    switch m.kind
+    case TX_DP:
+      assert host_in_phase = HOST_WAIT & host_in_remaining > 0 "IN: data packet not asked for";
+      if !host_in_bad then
+        assert m.seq = host_in_want "IN: data packet out of order";
+        if good then
+          assert m.id = host_in_id "IN: wrong data";
+          host_in_want := (host_in_want + 1) % SEQ_COUNT;
+          host_in_id := host_in_id + 1;
+        else
+          host_in_bad := true;
+        end;
+      end;
+      host_in_remaining := host_in_remaining - 1;
+      if host_in_bad & (m.eob | host_in_remaining = 0) then
+        host_in_retry := true;
+      end;
+      if m.eob then
+        host_in_phase := HOST_STOPPED;
+        undefine host_in_remaining;
+        undefine host_in_granted;
+      elsif host_in_remaining = 0 then
+        host_in_phase := HOST_IDLE;
+        undefine host_in_remaining;
+        undefine host_in_granted;
+      end;
+    case TX_NRDY:
+      assert host_in_phase = HOST_WAIT & host_in_remaining = host_in_granted "IN: NRDY not as an answer";
+      host_in_phase := HOST_STOPPED;
+      undefine host_in_remaining;
+      undefine host_in_granted;
+    case TX_ERDY:
+      assert host_in_phase = HOST_STOPPED "IN: ERDY without a stop";
+      step := (m.seq + SEQ_COUNT - host_in_want) % SEQ_COUNT;
+      assert step <= 2 "IN: ERDY names a packet the host cannot ask for";
+      host_in_phase := HOST_IDLE;
+    else
+      error "IN: unexpected reply";
+    end;
+  end;
+end;
+
+rule "host takes SETUP ACK"
+  reply_control.count > 0
+==>
+var e: Endpoint;
+begin
+  e := reply_control.entry[0];
+  if reply_control.count = 2 then
+    reply_control.entry[0] := reply_control.entry[1];
+  end;
+  undefine reply_control.entry[1];
+  reply_control.count := reply_control.count - 1;
+  if e = EP_OUT then
+    assert host_out_clearing "SETUP ACK not asked for";
+    host_out_clearing := false;
+    host_out_stopped := false;
+    host_out_rewind := false;
+    host_out_acked := 0;
+    host_out_sent := 0;
+    host_out_limit := 2;
+  else
+    assert host_in_clearing "SETUP ACK not asked for";
+    host_in_clearing := false;
+    host_in_phase := HOST_IDLE;
+    host_in_want := 0;
+    host_in_acked := 0;
+  end;
+end;
+
+-- Device, OUT data packets
+
+rule "device decides OUT header"
+  link_rx.count > 0 & !out_receiving
+  & link_rx.entry[0].kind = RX_DATA
+==>
+begin
+  out_receiving := true;
+  if link_rx.entry[0].seq != out_expected then
+    out_decision := DECIDE_MISMATCH;
+  elsif out_count = 2 then
+    out_decision := DECIDE_REFUSE;
+  else
+    out_decision := DECIDE_STORE;
+    out_slot[out_count].state := OUT_FILLING;
+    out_slot[out_count].id := link_rx.entry[0].id;
+    out_count := out_count + 1;
+  end;
+end;
+
+rule "device ends OUT data packet"
+  out_receiving & reply_out.count < REPLY_DEPTH
+==>
+var m: TxMessage;
+begin
+  switch out_decision
+  case DECIDE_STORE:
+    assert out_slot[out_count-1].state = OUT_FILLING "OUT: filling slot lost";
+    if link_rx.entry[0].good then
+      out_slot[out_count-1].state := OUT_COMMITTED;
+      out_expected := (out_expected + 1) % SEQ_COUNT;
+      reply_ack_out(false);
+    else
+      undefine out_slot[out_count-1];
+      out_count := out_count - 1;
+      reply_ack_out(true);
+    end;
+  case DECIDE_REFUSE:
+    undefine m;
+    m.kind := TX_NRDY;
+    push_reply(reply_out, m);
+    out_owed := true;
+  case DECIDE_MISMATCH:
+    reply_ack_out(true);
+  end;
+  out_receiving := false;
+  undefine out_decision;
+  pop_link();
+end;
+
+rule "device sends OUT ERDY"
+  out_owed & out_count < 2 & reply_out.count < REPLY_DEPTH
+==>
+var m: TxMessage;
+begin
+  undefine m;
+  m.kind := TX_ERDY;
+  m.seq := out_expected;
+  m.nump := out_nump();
+  push_reply(reply_out, m);
+  out_owed := false;
+end;
+
+-- Device, IN requests
+
+rule "device decides IN request"
+  link_rx.count > 0 & !out_receiving & link_rx.entry[0].kind = RX_REQUEST
+  & reply_in.count < REPLY_DEPTH
+==>
+var m: RxMessage;
+var step: 0..SEQ_COUNT-1;
+var answer: TxMessage;
+begin
+  m := link_rx.entry[0];
+  pop_link();
+  undefine answer;
+  step := (m.seq + SEQ_COUNT - in_base) % SEQ_COUNT;
+  if step > 2 then
+    answer.kind := TX_STALL;
+    push_reply(reply_in, answer);
+  else
+    assert step <= in_count "IN: acknowledgment of a packet not held";
+    assert step <= in_next "IN: acknowledgment of a packet not sent";
+    for i: 1..2 do
+      if i <= step then
+        in_free_oldest();
+      end;
+    end;
+    in_next := in_next - step;
+    if step <= in_limit then
+      in_limit := in_limit - step;
+    else
+      in_limit := 0;
+    end;
+    if m.nump > 0 then
+      assert !in_burst "IN: request during a burst";
+      in_limit := m.nump;
+      if m.retry then
+        in_next := 0;
+      end;
+      if in_held(in_next) & in_next < in_limit then
+        in_burst := true;
+      else
+        answer.kind := TX_NRDY;
+        push_reply(reply_in, answer);
+        in_owed := true;
+      end;
+    end;
+  end;
+end;
+
+rule "device sends IN data packet"
+  in_burst & reply_in.count < REPLY_DEPTH
+==>
+var answer: TxMessage;
+begin
+  assert in_held(in_next) "IN: burst reached a packet not held";
+  undefine answer;
+  answer.kind := TX_DP;
+  answer.seq := (in_base + in_next) % SEQ_COUNT;
+  answer.id := in_slot[in_next].id;
+  answer.eob := !in_held(in_next + 1);
+  in_slot[in_next].state := IN_SENT;
+  in_next := in_next + 1;
+  if answer.eob then
+    in_owed := true;
+    in_burst := false;
+  elsif in_next = in_limit then
+    in_burst := false;
+  end;
+  push_reply(reply_in, answer);
+end;
+
+rule "device sends IN ERDY"
+  in_owed & (in_held(0) | in_held(in_next)) & reply_in.count < REPLY_DEPTH
+==>
+var answer: TxMessage;
+begin
+  undefine answer;
+  answer.kind := TX_ERDY;
+  answer.seq := (in_base + in_next) % SEQ_COUNT;
+  push_reply(reply_in, answer);
+  in_owed := false;
+end;
+
+-- Device, clear from the control endpoint
+
+rule "device clears endpoint"
+  link_rx.count > 0 & !out_receiving & link_rx.entry[0].kind = RX_CLEAR
+==>
+var e: Endpoint;
+begin
+  e := link_rx.entry[0].endpoint;
+  pop_link();
+  if e = EP_OUT then
+    out_expected := 0;
+    out_owed := false;
+  else
+    in_base := 0;
+    in_next := 0;
+    in_owed := false;
+    assert !in_burst "IN: clear during a burst";
+    for i: 0..1 do
+      if i < in_count then
+        if in_slot[i].state = IN_SENT then
+          in_slot[i].state := IN_COMMITTED;
+        end;
+      end;
+    end;
+  end;
+  clear_done[e] := true;
+end;
+
+rule "control endpoint acknowledges SETUP, OUT"
+  clear_done[EP_OUT] & reply_out.count = 0 & reply_control.count < 2
+==>
+begin
+  reply_control.entry[reply_control.count] := EP_OUT;
+  reply_control.count := reply_control.count + 1;
+  clear_done[EP_OUT] := false;
+end;
+
+rule "control endpoint acknowledges SETUP, IN"
+  clear_done[EP_IN] & reply_in.count = 0 & reply_control.count < 2
+==>
+begin
+  reply_control.entry[reply_control.count] := EP_IN;
+  reply_control.count := reply_control.count + 1;
+  clear_done[EP_IN] := false;
+end;
+
+-- Device, east half
+
+rule "east side starts draining OUT slot"
+  !east_in_reset & out_count > 0 & east_out_credits > 0
+  & out_slot[0].state = OUT_COMMITTED
+==>
+begin
+  out_slot[0].state := OUT_DRAINING;
+  east_out_credits := east_out_credits - 1;
+end;
+
+rule "east side releases drained OUT slot"
+  !east_in_reset & out_count > 0 & out_slot[0].state = OUT_DRAINING
+  & east_tx.count < EAST_DEPTH
+==>
+begin
+  push_east(east_tx, EAST_DATA, out_slot[0].id);
+  out_remove_oldest();
+end;
+
+rule "device returns IN credit"
+  !east_in_reset & in_credits_to_return > 0 & east_tx.count < EAST_DEPTH
+==>
+var unused: Id;
+begin
+  undefine unused;
+  push_east(east_tx, EAST_CREDIT, unused);
+  in_credits_to_return := in_credits_to_return - 1;
+end;
+
+rule "device takes east_rx beat"
+  !east_in_reset & east_rx.count > 0
+  & (east_rx.entry[0].kind = EAST_CREDIT | in_count = 0 | in_slot[in_count-1].state != IN_FILLING)
+==>
+begin
+  if east_rx.entry[0].kind = EAST_CREDIT then
+    assert east_out_credits < BRIDGE_OUT_BUFFERS "OUT credits above the bridge buffers";
+    east_out_credits := east_out_credits + 1;
+  else
+    assert in_count < 2 "IN data with no free slot";
+    in_slot[in_count].state := IN_FILLING;
+    in_slot[in_count].id := east_rx.entry[0].id;
+    in_count := in_count + 1;
+  end;
+  pop_east(east_rx);
+end;
+
+rule "east side commits IN slot"
+  !east_in_reset & in_count > 0 & in_slot[in_count-1].state = IN_FILLING
+==>
+begin
+  in_slot[in_count-1].state := IN_COMMITTED;
+end;
+
+-- Bridge
+
+rule "bridge sends IN data packet"
+  !east_in_reset & bridge_in_credits > 0 & bridge_in_id < IN_PACKETS
+  & east_rx.count < EAST_DEPTH
+==>
+begin
+  push_east(east_rx, EAST_DATA, bridge_in_id);
+  bridge_in_id := bridge_in_id + 1;
+  bridge_in_credits := bridge_in_credits - 1;
+end;
+
+rule "bridge takes east_tx beat"
+  !east_in_reset & east_tx.count > 0
+==>
+begin
+  if east_tx.entry[0].kind = EAST_CREDIT then
+    assert bridge_in_credits < 2 "IN credits above the slots";
+    bridge_in_credits := bridge_in_credits + 1;
+  else
+    assert east_tx.entry[0].id = bridge_out_next "OUT data lost, repeated or out of order";
+    assert bridge_out_used < BRIDGE_OUT_BUFFERS "OUT data with no bridge buffer";
+    bridge_out_next := bridge_out_next + 1;
+    bridge_out_used := bridge_out_used + 1;
+  end;
+  pop_east(east_tx);
+end;
+
+rule "bridge frees OUT buffer"
+  bridge_out_used > 0
+==>
+begin
+  bridge_out_used := bridge_out_used - 1;
+  bridge_out_credits_to_send := bridge_out_credits_to_send + 1;
+end;
+
+rule "bridge sends OUT credit"
+  !east_in_reset & bridge_out_credits_to_send > 0 & east_rx.count < EAST_DEPTH
+==>
+var unused: Id;
+begin
+  undefine unused;
+  push_east(east_rx, EAST_CREDIT, unused);
+  bridge_out_credits_to_send := bridge_out_credits_to_send - 1;
+end;
+
+-- East reset
+
+rule "east reset asserted"
+  !east_in_reset & east_resets_left > 0
+==>
+var lost_in: 0..3;
+begin
+  east_resets_left := east_resets_left - 1;
+  east_in_reset := true;
+
+  -- Drop OUT packets in flight. Their slots were released when the last
+  -- word left the buffer, so these packets are lost.
+  bridge_out_next := bridge_out_next + count_data(east_tx);
+
+  -- Rewind the bridge past IN packets that never reached a slot.
+  lost_in := count_data(east_rx);
+  if in_count > 0 then
+    if in_slot[in_count-1].state = IN_FILLING then
+      undefine in_slot[in_count-1];
+      in_count := in_count - 1;
+      lost_in := lost_in + 1;
+    end;
+  end;
+  bridge_in_id := bridge_in_id - lost_in;
+
+  if out_count > 0 then
+    if out_slot[0].state = OUT_DRAINING then
+      out_slot[0].state := OUT_COMMITTED;
+    end;
+  end;
+
+  east_tx.count := 0;
+  undefine east_tx.entry;
+  east_rx.count := 0;
+  undefine east_rx.entry;
+  east_out_credits := 0;
+  bridge_in_credits := 0;
+  bridge_out_credits_to_send := 0;
+  in_credits_to_return := 0;
+end;
+
+rule "east reset released"
+  east_in_reset
+==>
+begin
+  east_in_reset := false;
+  in_credits_to_return := 2 - in_count;
+  bridge_out_credits_to_send := BRIDGE_OUT_BUFFERS - bridge_out_used;
+end;
+
+-- Start after link reset
+
+startstate "link reset"
+begin
+  undefine link_rx;
+  link_rx.count := 0;
+  undefine reply_out;
+  reply_out.count := 0;
+  undefine reply_in;
+  reply_in.count := 0;
+  undefine reply_control;
+  reply_control.count := 0;
+  undefine east_tx;
+  east_tx.count := 0;
+  undefine east_rx;
+  east_rx.count := 0;
+
+  out_expected := 0;
+  out_count := 0;
+  undefine out_slot;
+  out_owed := false;
+  out_receiving := false;
+  undefine out_decision;
+
+  in_base := 0;
+  in_count := 0;
+  undefine in_slot;
+  in_next := 0;
+  in_limit := 0;
+  in_burst := false;
+  in_owed := false;
+  in_credits_to_return := 2;
+
+  clear_done[EP_OUT] := false;
+  clear_done[EP_IN] := false;
+
+  east_in_reset := false;
+  east_out_credits := 0;
+  east_resets_left := 1;
+
+  bridge_in_credits := 0;
+  bridge_in_id := 0;
+  bridge_out_next := 0;
+  bridge_out_used := 0;
+  bridge_out_credits_to_send := BRIDGE_OUT_BUFFERS;
+
+  host_out_acked := 0;
+  host_out_done := 0;
+  host_out_sent := 0;
+  host_out_limit := 2;
+  host_out_pending := 0;
+  host_out_stopped := false;
+  host_out_rewind := false;
+  host_out_clearing := false;
+
+  host_in_want := 0;
+  host_in_id := 0;
+  host_in_acked := 0;
+  host_in_phase := HOST_IDLE;
+  undefine host_in_remaining;
+  undefine host_in_granted;
+  host_in_bad := false;
+  host_in_retry := false;
+  host_in_clearing := false;
+  clears_left := 1;
+end;
+
+-- Workload finished
+
+rule "workload finished"
+  host_out_done = OUT_PACKETS & host_out_pending = 0 & !host_out_stopped
+  & !host_out_clearing & bridge_out_next = OUT_PACKETS
+  & host_in_id = IN_PACKETS & host_in_phase = HOST_STOPPED & !host_in_clearing
+==>
+begin
+end;
+
+-- Properties
+
+invariant "OUT stop is followed by one ERDY"
+  host_out_stopped & !host_out_clearing
+  -> out_owed | reply_holds(reply_out, TX_ERDY);
+
+invariant "IN stop is followed by one ERDY"
+  host_in_phase = HOST_STOPPED & !host_in_clearing
+  -> in_owed | reply_holds(reply_in, TX_ERDY);
+
+invariant "OUT slots in fill order"
+  out_count = 2 -> out_slot[0].state != OUT_FILLING & out_slot[1].state != OUT_DRAINING;
+
+invariant "IN slots in fill order"
+  in_count = 2 -> in_slot[0].state != IN_FILLING;
+
+invariant "IN credits match free slots"
+  east_in_reset
+  | bridge_in_credits + in_credits_to_return + count_data(east_rx) + in_count
+    + (east_tx.count - count_data(east_tx)) = 2;
