@@ -1,0 +1,30 @@
+// Descriptor memory
+
+module descriptor_ram (
+  input  logic             clk,
+  input  logic [1:0]       enable,
+  input  logic [1:0]       write,
+  input  logic [1:0][7:0]  addr,
+  input  logic [1:0][63:0] write_data,
+  output logic [1:0][63:0] read_data
+);
+
+  fakeram_256x64 u_ram_0 (
+    .clk     (clk),
+    .ce_in   (enable[0]),
+    .we_in   (write[0]),
+    .addr_in (addr[0]),
+    .wd_in   (write_data[0]),
+    .rd_out  (read_data[0])
+  );
+
+  fakeram_256x64 u_ram_1 (
+    .clk     (clk),
+    .ce_in   (enable[1]),
+    .we_in   (write[1]),
+    .addr_in (addr[1]),
+    .wd_in   (write_data[1]),
+    .rd_out  (read_data[1])
+  );
+
+endmodule

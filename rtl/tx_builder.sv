@@ -1,0 +1,566 @@
+// Link transmit builder
+
+module tx_builder #(
+  parameter int CONTEXTS = 4
+) (
+  input  logic              link_clk,
+  input  logic              link_reset_n,
+  input  logic              scan_en,
+
+  // Link transmit stream
+  output logic              link_tx_valid,
+  output logic              link_tx_last,
+  output logic [15:0]       link_tx_data,
+  input  logic              link_tx_ready,
+
+  // Partition responses and payload
+  input  logic [3:0]        part_rsp_valid,
+  output logic [3:0]        part_rsp_ready,
+  input  logic [3:0][2:0]   part_rsp_type,
+  input  logic [3:0][2:0]   part_rsp_context,
+  input  logic [3:0][4:0]   part_rsp_seq,
+  input  logic [3:0][1:0]   part_rsp_nump,
+  input  logic [3:0]        part_rsp_retry,
+  input  logic [3:0]        part_rsp_eob,
+  input  logic [3:0][10:0]  part_rsp_length,
+  input  logic [3:0]        part_rsp_done,
+  input  logic [3:0]        part_txd_valid,
+  output logic [3:0]        part_txd_ready,
+  input  logic [3:0][15:0]  part_txd_data,
+  input  logic [3:0]        part_txd_last,
+
+  // Control endpoint responses and payload
+  input  logic              ctrl_rsp_valid,
+  output logic              ctrl_rsp_ready,
+  input  logic [2:0]        ctrl_rsp_type,
+  input  logic              ctrl_rsp_dir,
+  input  logic [4:0]        ctrl_rsp_seq,
+  input  logic [1:0]        ctrl_rsp_nump,
+  input  logic [10:0]       ctrl_rsp_length,
+  input  logic              ctrl_txd_valid,
+  output logic              ctrl_txd_ready,
+  input  logic [15:0]       ctrl_txd_data,
+  input  logic              ctrl_txd_last,
+
+  // Receive parser
+  input  logic              stall_valid,
+  output logic              stall_ready,
+  input  logic [3:0]        stall_endpoint,
+  input  logic              stall_dir,
+  output logic [3:0]        answer_done,
+  output logic              ctrl_answer_done
+);
+
+  localparam int OUT_CONTEXTS = (CONTEXTS + 1) / 2;
+  localparam int IN_CONTEXTS  = CONTEXTS / 2;
+  localparam int SOURCES = 6;
+  localparam int SOURCE_CTRL = 4;
+  localparam int SOURCE_STALL = 5;
+  localparam int FIFO_DEPTH = 4;
+
+  localparam logic [2:0] TYPE_DP    = 3'd1;
+  localparam logic [2:0] TYPE_STALL = 3'd6;
+
+  // Register partition responses
+  logic [3:0]        rsp_valid_q;
+  logic [3:0][2:0]   rsp_type_q;
+  logic [3:0][2:0]   rsp_context_q;
+  logic [3:0][4:0]   rsp_seq_q;
+  logic [3:0][1:0]   rsp_nump_q;
+  logic [3:0]        rsp_retry_q;
+  logic [3:0]        rsp_eob_q;
+  logic [3:0][10:0]  rsp_length_q;
+  logic [3:0]        rsp_done_q;
+  logic [3:0]        rsp_ready_q;
+  logic [3:0]        rsp_taken_d1;
+  logic [3:0]        rsp_taken_d2;
+
+  always_ff @(posedge link_clk) begin
+    rsp_type_q <= part_rsp_type;
+    rsp_context_q <= part_rsp_context;
+    rsp_seq_q <= part_rsp_seq;
+    rsp_nump_q <= part_rsp_nump;
+    rsp_retry_q <= part_rsp_retry;
+    rsp_eob_q <= part_rsp_eob;
+    rsp_length_q <= part_rsp_length;
+    rsp_done_q <= part_rsp_done;
+  end
+
+  always_ff @(posedge link_clk) begin
+    if (!link_reset_n) begin
+      rsp_valid_q <= 4'b0;
+      rsp_taken_d1 <= 4'b0;
+      rsp_taken_d2 <= 4'b0;
+    end else begin
+      rsp_valid_q <= part_rsp_valid;
+      rsp_taken_d1 <= rsp_ready_q;
+      rsp_taken_d2 <= rsp_taken_d1;
+    end
+  end
+
+  assign part_rsp_ready = rsp_ready_q & {4{link_reset_n}};
+
+  // Register partition payload words
+  logic [3:0]        txd_valid_q;
+  logic [3:0][15:0]  txd_data_q;
+  logic [3:0]        txd_last_q;
+  logic [3:0]        txd_ready_q;
+  logic [3:0]        txd_ready_d1;
+
+  always_ff @(posedge link_clk) begin
+    txd_data_q <= part_txd_data;
+    txd_last_q <= part_txd_last;
+  end
+
+  always_ff @(posedge link_clk) begin
+    if (!link_reset_n) begin
+      txd_valid_q <= 4'b0;
+      txd_ready_d1 <= 4'b0;
+    end else begin
+      txd_valid_q <= part_txd_valid;
+      txd_ready_d1 <= txd_ready_q;
+    end
+  end
+
+  assign part_txd_ready = txd_ready_q & {4{link_reset_n}};
+
+  // Collect response requests
+  // Mask a partition for three cycles after its ready pulse, because the
+  // boundary register can still show the response just taken.
+  logic [SOURCES-1:0] request;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      request[p] = rsp_valid_q[p] && !rsp_ready_q[p] && !rsp_taken_d1[p] && !rsp_taken_d2[p];
+    end
+    request[SOURCE_CTRL] = ctrl_rsp_valid;
+    request[SOURCE_STALL] = stall_valid;
+  end
+
+  // Arbitrate round-robin
+  logic                  next_valid;
+  logic [2:0]            last_grant;
+  logic [SOURCES-1:0]    after_last;
+  logic [SOURCES-1:0]    request_after;
+  logic [SOURCES-1:0]    candidates;
+  logic [SOURCES-1:0]    grant;
+  logic                  grant_any;
+
+  always_comb begin
+    for (int s = 0; s < SOURCES; s++) begin
+      after_last[s] = 3'(s) > last_grant;
+    end
+  end
+
+  // Take the lowest request above the last grant, else the lowest of all
+  assign request_after = request & after_last;
+  assign candidates = |request_after ? request_after : request;
+  assign grant = (link_reset_n && !next_valid) ? candidates & (~candidates + 6'd1) : '0;
+
+  assign grant_any = link_reset_n && !next_valid && |request;
+  assign ctrl_rsp_ready = grant[SOURCE_CTRL];
+  assign stall_ready = grant[SOURCE_STALL];
+
+  always_ff @(posedge link_clk) begin
+    if (!link_reset_n) begin
+      last_grant <= 3'd0;
+    end else begin
+      for (int s = 0; s < SOURCES; s++) begin
+        if (grant[s]) begin
+          last_grant <= 3'(s);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge link_clk) begin
+    if (!link_reset_n) begin
+      rsp_ready_q <= 4'b0;
+      answer_done <= 4'b0;
+    end else begin
+      rsp_ready_q <= grant[3:0];
+      answer_done <= grant[3:0] & rsp_done_q;
+    end
+  end
+
+  // Build the granted header words
+  logic [15:0] granted_word0;
+  logic [15:0] granted_word1;
+  logic        granted_dp;
+
+  always_comb begin
+    granted_word0 = 16'h0;
+    granted_word1 = 16'h0;
+    granted_dp = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      if (grant[p]) begin
+        granted_word0[15:12] = {1'b0, rsp_type_q[p]};
+        if (rsp_context_q[p][0]) begin
+          granted_word0[11:8] = 4'(p * IN_CONTEXTS + 1) + {2'b0, rsp_context_q[p][2:1]};
+        end else begin
+          granted_word0[11:8] = 4'(p * OUT_CONTEXTS + 1) + {2'b0, rsp_context_q[p][2:1]};
+        end
+        granted_word0[7] = rsp_context_q[p][0];
+        granted_word0[6] = rsp_retry_q[p];
+        granted_word0[5] = rsp_eob_q[p];
+        granted_word0[4:0] = rsp_seq_q[p];
+        granted_word1 = {3'b0, rsp_nump_q[p], rsp_length_q[p]};
+        granted_dp = rsp_type_q[p] == TYPE_DP;
+      end
+    end
+    if (grant[SOURCE_CTRL]) begin
+      granted_word0 = {1'b0, ctrl_rsp_type, 4'd0, ctrl_rsp_dir, 2'b0, ctrl_rsp_seq};
+      granted_word1 = {3'b0, ctrl_rsp_nump, ctrl_rsp_length};
+      granted_dp = ctrl_rsp_type == TYPE_DP;
+    end
+    if (grant[SOURCE_STALL]) begin
+      granted_word0 = {1'b0, TYPE_STALL, stall_endpoint, stall_dir, 7'b0};
+    end
+  end
+
+  // Hold the next packet
+  logic        next_clk;
+  logic [15:0] next_word0;
+  logic [15:0] next_word1;
+  logic        next_dp;
+
+  clock_gate u_next_gate (
+    .clk         (link_clk),
+    .enable      (grant_any),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_word0 <= granted_word0;
+    next_word1 <= granted_word1;
+    next_dp <= granted_dp;
+  end
+
+  // Queue payload sources in order
+  logic [1:0]               stream_valid;
+  logic [1:0][SOURCES-1:0]  stream_source;
+  logic                     stream_push;
+  logic                     stream_pop;
+  logic [SOURCES-1:0]       owner;
+
+  // Flag packets with payload before the grant
+  logic [SOURCES-1:0]       has_payload;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      has_payload[p] = rsp_type_q[p] == TYPE_DP && rsp_length_q[p] != 11'd0;
+    end
+    has_payload[SOURCE_CTRL] = ctrl_rsp_type == TYPE_DP && ctrl_rsp_length != 11'd0;
+    has_payload[SOURCE_STALL] = 1'b0;
+  end
+
+  // Queue the source after the grant
+  logic [SOURCES-1:0]       push_source;
+
+  always_ff @(posedge link_clk) begin
+    if (!link_reset_n) begin
+      stream_push <= 1'b0;
+    end else begin
+      stream_push <= |(grant & has_payload);
+    end
+  end
+
+  always_ff @(posedge link_clk) begin
+    push_source <= grant;
+  end
+  assign owner = stream_valid[0] ? stream_source[0] : '0;
+
+  always_ff @(posedge link_clk) begin
+    if (!link_reset_n) begin
+      stream_valid <= 2'b0;
+    end else begin
+      case ({stream_push, stream_pop})
+        2'b10: begin
+          if (stream_valid[0]) begin
+            stream_valid[1] <= 1'b1;
+          end else begin
+            stream_valid[0] <= 1'b1;
+          end
+        end
+        2'b01: begin
+          stream_valid <= {1'b0, stream_valid[1]};
+        end
+        2'b11: begin
+          stream_valid <= {stream_valid[1], 1'b1};
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge link_clk) begin
+    if (stream_pop) begin
+      stream_source[0] <= stream_valid[1] ? stream_source[1] : push_source;
+    end else if (stream_push && !stream_valid[0]) begin
+      stream_source[0] <= push_source;
+    end
+    if (stream_push) begin
+      stream_source[1] <= push_source;
+    end
+  end
+
+  // Buffer payload words
+  logic [FIFO_DEPTH-1:0][15:0] fifo_data;
+  logic [FIFO_DEPTH-1:0]       fifo_last;
+  logic [FIFO_DEPTH-1:0]       fifo_write;
+  logic [FIFO_DEPTH-1:0]       fifo_read;
+  logic [15:0]                 head_data;
+  logic                        head_last;
+  logic [2:0]                  fifo_count;
+  logic                        fifo_push;
+  logic [15:0]                 fifo_push_data;
+  logic                        fifo_push_last;
+  logic                        fifo_pop;
+  logic [3:0]                  txd_arrival;
+
+  // A word crossed the pins in the cycle before it shows here, where valid and ready were both 1.
+  assign txd_arrival = txd_valid_q & txd_ready_d1 & owner[3:0];
+  assign ctrl_txd_ready = link_reset_n && owner[SOURCE_CTRL] && fifo_count != 3'(FIFO_DEPTH);
+
+  always_comb begin
+    fifo_push = (ctrl_txd_valid && ctrl_txd_ready) || |txd_arrival;
+    fifo_push_data = ctrl_txd_data;
+    fifo_push_last = ctrl_txd_last;
+    for (int p = 0; p < 4; p++) begin
+      if (owner[p]) begin
+        fifo_push_data = txd_data_q[p];
+        fifo_push_last = txd_last_q[p];
+      end
+    end
+  end
+
+  assign stream_pop = fifo_push && fifo_push_last;
+
+  always_ff @(posedge link_clk) begin
+    if (!link_reset_n) begin
+      fifo_write <= FIFO_DEPTH'(1);
+      fifo_read <= FIFO_DEPTH'(1);
+      fifo_count <= 3'd0;
+    end else begin
+      fifo_count <= fifo_count + 3'(fifo_push) - 3'(fifo_pop);
+      if (fifo_push) begin
+        fifo_write <= {fifo_write[FIFO_DEPTH-2:0], fifo_write[FIFO_DEPTH-1]};
+      end
+      if (fifo_pop) begin
+        fifo_read <= {fifo_read[FIFO_DEPTH-2:0], fifo_read[FIFO_DEPTH-1]};
+      end
+    end
+  end
+
+  always_ff @(posedge link_clk) begin
+    for (int i = 0; i < FIFO_DEPTH; i++) begin
+      if (fifo_push && fifo_write[i]) begin
+        fifo_data[i] <= fifo_push_data;
+        fifo_last[i] <= fifo_push_last;
+      end
+    end
+  end
+
+  // Read the head through a one-hot pointer to keep the CRC path short
+  always_comb begin
+    head_data = 16'h0;
+    head_last = 1'b0;
+    for (int i = 0; i < FIFO_DEPTH; i++) begin
+      head_data = head_data | (fifo_data[i] & {16{fifo_read[i]}});
+      head_last = head_last | (fifo_last[i] & fifo_read[i]);
+    end
+  end
+
+  // Ask the streaming partition for words
+  // A word let through by ready lands in the FIFO two cycles later, so room is
+  // kept for the word in the boundary register and the one that ready already allows.
+  always_ff @(posedge link_clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (!link_reset_n) begin
+        txd_ready_q[p] <= 1'b0;
+      end else begin
+        txd_ready_q[p] <= owner[p] && !stream_pop
+                          && fifo_count + 3'(fifo_push) + 3'(txd_ready_q[p]) < 3'(FIFO_DEPTH);
+      end
+    end
+  end
+
+  // Sequence the packet words
+  typedef enum logic [2:0] {
+    IDLE,
+    HEADER,
+    PAYLOAD,
+    CRC_LOW,
+    CRC_HIGH
+  } sequence_state_t;
+
+  sequence_state_t state;
+  logic [2:0]      header_index;
+  logic            packet_dp;
+  logic            packet_payload;
+  logic            packet_odd;
+  logic            produce;
+  logic            out_valid;
+  logic [15:0]     out_data;
+  logic            out_last;
+  logic            tx_valid_q;
+  logic            skid_valid;
+  logic [31:0]     crc;
+
+  assign produce = !skid_valid;
+
+  always_comb begin
+    out_valid = 1'b1;
+    out_data = 16'h0;
+    out_last = 1'b0;
+    fifo_pop = 1'b0;
+    case (state)
+      IDLE: begin
+        out_valid = next_valid;
+        out_data = next_word0;
+      end
+      HEADER: begin
+        if (header_index == 3'd1) begin
+          out_data = next_word1;
+        end
+        out_last = header_index == 3'd5 && !packet_dp;
+      end
+      PAYLOAD: begin
+        out_valid = fifo_count != 3'd0;
+        out_data = head_data;
+        if (head_last && packet_odd) begin
+          out_data[15:8] = 8'h0;
+        end
+        fifo_pop = produce && out_valid;
+      end
+      CRC_LOW: begin
+        out_data = ~crc[15:0];
+      end
+      default: begin
+        out_data = ~crc[31:16];
+        out_last = 1'b1;
+      end
+    endcase
+  end
+
+  always_ff @(posedge link_clk) begin
+    if (!link_reset_n) begin
+      state <= IDLE;
+      header_index <= 3'd0;
+      next_valid <= 1'b0;
+    end else begin
+      if (grant_any) begin
+        next_valid <= 1'b1;
+      end
+      if (produce && out_valid) begin
+        case (state)
+          IDLE: begin
+            state <= HEADER;
+            header_index <= 3'd1;
+          end
+          HEADER: begin
+            header_index <= header_index + 3'd1;
+            if (header_index == 3'd1) begin
+              next_valid <= 1'b0;
+            end
+            if (header_index == 3'd5) begin
+              state <= !packet_dp ? IDLE : packet_payload ? PAYLOAD : CRC_LOW;
+            end
+          end
+          PAYLOAD: begin
+            if (head_last) begin
+              state <= CRC_LOW;
+            end
+          end
+          CRC_LOW: begin
+            state <= CRC_HIGH;
+          end
+          default: begin
+            state <= IDLE;
+          end
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge link_clk) begin
+    if (state == IDLE) begin
+      packet_dp <= next_dp;
+      packet_payload <= next_word1[10:0] != 11'd0;
+      packet_odd <= next_word1[0];
+    end
+  end
+
+  crc32 u_crc32 (
+    .clk       (link_clk),
+    .scan_en   (scan_en),
+    .init      (state == IDLE),
+    .update    (fifo_pop),
+    .byte_step (head_last && packet_odd),
+    .data      (head_data),
+    .crc       (crc)
+  );
+
+  // Drive the port and skid registers
+  // The sequencer runs whenever the skid register is empty, so the late
+  // link_tx_ready only steers these two registers.
+  logic        port_free;
+  logic [15:0] skid_data;
+  logic        skid_last;
+
+  assign port_free = !tx_valid_q || link_tx_ready;
+
+  always_ff @(posedge link_clk) begin
+    if (!link_reset_n) begin
+      tx_valid_q <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (port_free) begin
+      tx_valid_q <= skid_valid || (produce && out_valid);
+      skid_valid <= 1'b0;
+    end else if (produce && out_valid) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge link_clk) begin
+    if (port_free && skid_valid) begin
+      link_tx_data <= skid_data;
+      link_tx_last <= skid_last;
+    end else if (port_free && produce && out_valid) begin
+      link_tx_data <= out_data;
+      link_tx_last <= out_last;
+    end
+    if (!port_free && produce && out_valid) begin
+      skid_data <= out_data;
+      skid_last <= out_last;
+    end
+  end
+
+  assign link_tx_valid = tx_valid_q && link_reset_n;
+
+  // Report endpoint 0 answers done
+  // An endpoint 0 data packet counts as answered at its last payload word,
+  // because endpoint 0 takes no new request while it streams.
+  logic ctrl_granted_short;
+
+  assign ctrl_granted_short = grant[SOURCE_CTRL] && !has_payload[SOURCE_CTRL];
+
+  always_ff @(posedge link_clk) begin
+    if (!link_reset_n) begin
+      ctrl_answer_done <= 1'b0;
+    end else begin
+      ctrl_answer_done <= ctrl_granted_short || (owner[SOURCE_CTRL] && stream_pop);
+    end
+  end
+
+  // Check protocol invariants
+  always_ff @(posedge link_clk) begin
+    if (link_reset_n) begin
+      assert (!(fifo_push && fifo_count == 3'(FIFO_DEPTH)));
+      assert (!(stream_push && stream_valid[1] && !stream_pop));
+    end
+  end
+
+endmodule
