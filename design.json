@@ -10,6 +10,7 @@
     "rtl/tx_builder.sv",
     "rtl/descriptor_ram.sv",
     "rtl/control_engine.sv",
+    "rtl/skid_buffer.sv",
     "rtl/east_mux.sv",
     "rtl/buffer_ram.sv",
     "rtl/context_buffer.sv",
@@ -18,23 +19,57 @@
     "rtl/cornice.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "link_clk", "period_ns": 0.825, "target_ns": 0.825}],
-  "reset": {"port": "link_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "east_rst_n", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "link_clk",
+      "period_ns": 0.825,
+      "target_ns": 0.825
+    }
+  ],
+  "reset": {
+    "port": "link_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "east_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "cornice_tb",
-    "files": ["tb/cornice_tb.sv"],
+    "files": [
+      "tb/cornice_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/reference_model.sv",
-  "macros": ["fakeregfile_128x64", "fakeram_256x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/cornice/config.mk", "sdc": ["constraints/cornice_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/cornice/config.mk",
+    "sdc": [
+      "constraints/cornice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -9,11 +9,29 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "link_clk", "period_ns": 0.825, "target_ns": 0.825},
-    {"port": "east_clk", "period_ns": 3.3, "target_ns": 3.3}
+    {
+      "port": "link_clk",
+      "period_ns": 0.825,
+      "target_ns": 0.825
+    },
+    {
+      "port": "east_clk",
+      "period_ns": 3.3,
+      "target_ns": 3.3
+    }
   ],
-  "reset": {"port": "link_rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "east_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "link_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "east_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "cornice_tb",
     "files": [
@@ -25,19 +43,35 @@
       "rtl/tx_builder.sv",
       "rtl/descriptor_ram.sv",
       "rtl/control_engine.sv",
+      "rtl/skid_buffer.sv",
       "rtl/east_mux.sv",
       "rtl/cornice.sv",
       "tb/cornice_tb.sv"
     ],
     "instance": "dut.u_partition_0",
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/reference_model.sv",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/endpoint_partition/config.mk", "sdc": ["constraints/endpoint_partition_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/endpoint_partition/config.mk",
+    "sdc": [
+      "constraints/endpoint_partition_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
