@@ -117,7 +117,8 @@ contexts in a partition (integer division), context ``c`` of partition
 - OUT endpoint ``p*P + c/2 + 1`` when ``c`` is even,
 - IN endpoint ``p*Q + (c-1)/2 + 1`` when ``c`` is odd.
 
-At ``CONTEXTS`` = 4 the device has OUT and IN endpoints 1 to 8. A request
+At ``CONTEXTS`` = 5, as built, the device has OUT endpoints 1 to 12 and IN
+endpoints 1 to 8. A request
 to any other data endpoint is answered with STALL.
 
 OUT endpoints
@@ -309,7 +310,7 @@ Partition ports
 ---------------
 
 ``endpoint_partition`` is hardened once and placed four times. Its only
-parameter is ``CONTEXTS`` (3 to 5, 4 by default). Contexts are numbered
+parameter is ``CONTEXTS`` (3 to 5, 5 as built). Contexts are numbered
 0 to ``CONTEXTS-1`` inside the partition, and the top translates them to
 endpoint numbers. Every port is registered next to its pin, on both sides
 of the boundary, so each crossing of the boundary costs one cycle.

@@ -1,7 +1,8 @@
 // Cornice-SA top level
 
 module cornice #(
-  parameter int CONTEXTS = 4
+  // Must equal endpoint_partition's own default, which the hardened partition is built with
+  parameter int CONTEXTS = 5
 ) (
   input  logic         link_clk,
   input  logic         link_rst_n,
@@ -273,9 +274,7 @@ module cornice #(
   );
 
   // Partitions, north to south
-  endpoint_partition #(
-    .CONTEXTS (CONTEXTS)
-  ) u_partition_0 (
+  endpoint_partition u_partition_0 (
     .link_clk    (link_clk),
     .east_clk    (east_clk),
     .link_rst_n  (partition_link_rst_n[0]),
@@ -319,9 +318,7 @@ module cornice #(
     .out_last    (part_out_last[0])
   );
 
-  endpoint_partition #(
-    .CONTEXTS (CONTEXTS)
-  ) u_partition_1 (
+  endpoint_partition u_partition_1 (
     .link_clk    (link_clk),
     .east_clk    (east_clk),
     .link_rst_n  (partition_link_rst_n[1]),
@@ -365,9 +362,7 @@ module cornice #(
     .out_last    (part_out_last[1])
   );
 
-  endpoint_partition #(
-    .CONTEXTS (CONTEXTS)
-  ) u_partition_2 (
+  endpoint_partition u_partition_2 (
     .link_clk    (link_clk),
     .east_clk    (east_clk),
     .link_rst_n  (partition_link_rst_n[2]),
@@ -411,9 +406,7 @@ module cornice #(
     .out_last    (part_out_last[2])
   );
 
-  endpoint_partition #(
-    .CONTEXTS (CONTEXTS)
-  ) u_partition_3 (
+  endpoint_partition u_partition_3 (
     .link_clk    (link_clk),
     .east_clk    (east_clk),
     .link_rst_n  (partition_link_rst_n[3]),

@@ -1,7 +1,7 @@
 // East stream multiplexer
 
 module east_mux #(
-  parameter int CONTEXTS = 4
+  parameter int CONTEXTS = 5
 ) (
   input  logic             east_clk,
   input  logic             east_reset_n,

@@ -1,7 +1,7 @@
 // Endpoint engine
 
 module endpoint_engine #(
-  parameter int CONTEXTS = 4
+  parameter int CONTEXTS = 5
 ) (
   input  logic                         link_clk,
   input  logic                         link_reset,

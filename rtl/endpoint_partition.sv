@@ -1,7 +1,7 @@
 // Endpoint partition
 
 module endpoint_partition #(
-  parameter int CONTEXTS = 4
+  parameter int CONTEXTS = 5
 ) (
   input  logic         link_clk,
   input  logic         east_clk,

@@ -1,7 +1,7 @@
 // Link receive parser
 
 module rx_parser #(
-  parameter int CONTEXTS = 4
+  parameter int CONTEXTS = 5
 ) (
   input  logic              link_clk,
   input  logic              link_reset_n,

@@ -1,7 +1,7 @@
 // Link transmit builder
 
 module tx_builder #(
-  parameter int CONTEXTS = 4
+  parameter int CONTEXTS = 5
 ) (
   input  logic              link_clk,
   input  logic              link_reset_n,
