@@ -1,0 +1,193 @@
+Design review
+=============
+
+The plan of Cornice-SA was reviewed against the requirements before design
+work began, and again after the specification added credits, clears and the
+request bound. Each row below is a fault that was shown with a concrete
+case. The specification carries every fix, and the last column names the
+model, test or run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The parser and the builder shared one CRC-32 unit. With an OUT and an
+       IN data packet in flight together, 1,024 payload words needed the unit
+       within 530 cycles, and each direction fell to about 1,040 cycles per
+       packet.
+     - high
+     - ``rx_parser`` and ``tx_builder`` each hold their own CRC-32 instance,
+       16 bits a cycle with a byte step for odd lengths.
+     - ``workload`` run with both directions loaded, ``out_packet_cycles``
+       and ``in_packet_cycles`` at most 530
+   * - R2
+     - Link reset stopped the east clock, so the east domain saw no edge
+       while in reset. At the first east edge after release ``east_rx_ready``
+       still held its old value and a beat went into logic in reset, and the
+       link halves read stale east state for about 12 cycles.
+     - high
+     - The east gate stays open during link reset, the phase counter waits
+       at a fixed phase, the east domain stays in reset for eight east cycles
+       after release, and each reset's minimum length covers its
+       synchronizer and distribution stages.
+     - testbench runs of each reset alone and together, at minimum length,
+       mid-traffic and in each cycle of a transfer between the domains;
+       four-state simulation after reset
+   * - R3
+     - An east reset restarted the east half of a context at slot 0 while
+       the link half kept its slot state. A waiting IN packet was overwritten,
+       so a retry sent new data under an old sequence number, and committed
+       OUT slots drained out of order or never.
+     - high
+     - The link half alone owns slot state and order. On an east reset it
+       frees a partly written IN slot, rewinds a draining OUT slot and keeps
+       committed and sent slots.
+     - message model (east reset at any point); testbench run with
+       ``east_rst_n`` during an IN fill, an OUT drain and a pending retry
+   * - R4
+     - ERDY was owed only after an NRDY. An ACK with no credit and an IN
+       data packet that ends a burst also stop the host, and got no ERDY. An
+       OUT packet refused after a slot was freed during its payload also
+       never got one.
+     - high
+     - ERDY owed is a level per context, set by every stop and cleared by
+       the one ERDY, and tested in every free decision cycle.
+     - message model, finding 6 (ERDY raised by a release, ``eob`` without
+       ERDY owed); testbench run with a stalled bridge and slots freed during
+       a refused packet
+   * - R5
+     - One ``east_rx`` stream had no per-endpoint flow control. A third
+       packet for a full IN endpoint held ``east_rx_ready`` low for every
+       other endpoint and for CONFIG packets, and enumeration deadlocked.
+     - high
+     - The bridge sends IN packets only against credits from the device.
+       CONFIG packets need no credit.
+     - message model (IN packet with no free slot is an error); testbench
+       run with one IN endpoint left unread while others and a CONFIG packet
+       flow
+   * - R6
+     - The two-clock macro was assumed with its pins turned north. The kit's
+       ``fakeregfile_128x64`` is 8.36 x 33.6 um with every pin on its west
+       edge, and eight rotated macros need 269 um against a 160 um outline.
+     - high
+     - The macros stand unrotated in one row along the south edge, the two
+       of a context mirrored around a shared pin channel of about 10 um.
+     - partition floorplan and placement run; floorplan check in CI
+   * - R7
+     - An IN slot is refilled only after its acknowledgment, so one IN
+       endpoint alone reaches 530 cycles per packet only with a prompt host,
+       which was not stated.
+     - medium
+     - The specification states the host acknowledgment delay (100 cycles)
+       and the single-endpoint bound (about 150 cycles).
+     - ``workload`` run and a single-endpoint run; see also finding 5 of the
+       protocol models, which is open
+   * - R8
+     - In shift mode a clock mux bypassed the divider flop, so east sinks
+       came one clock-to-output (55 to 91 ps) earlier than in functional
+       mode, and the skew of the single shift clock reached 115 to 190 ps.
+     - medium
+     - ``east_clk`` comes from a clock gate that ``scan_mode`` holds open,
+       so both modes use one tree.
+     - clock report in both modes
+   * - R9
+     - The request-response count omitted the top's boundary register
+       behind the partition's response register, so the path is 8 cycles,
+       not 7.
+     - medium
+     - The table was recounted to 8 and the partition port budgets follow
+       it.
+     - ``latency`` run, ``request_response_cycles`` at most 10
+
+Hold buffers were not shown to fail. At FF every macro input needs a few
+hold buffers even with no skew, which brings the estimate to about 8.5% of
+the 10% cap. The write mask stays tied and the macro clock pins may be
+clocked slightly early. The hold-buffer area is measured from the first
+routed run.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - OUT data and IN credits share ``east_tx``. A bridge that loops OUT data
+       back as IN data fills its buffers, has no IN credit and holds
+       ``east_tx_ready`` low. A slot is then freed, but its credit waits
+       behind the stalled OUT beat, and the host gets NRDY with no ERDY.
+     - high
+     - The device sends an OUT packet only against a credit that the bridge
+       returns on ``east_rx``, so the bridge always accepts ``east_tx``.
+     - message model, finding 6 (deadlock without OUT credits); testbench
+       run with a looping bridge and full buffers
+   * - S2
+     - SET_CONFIGURATION and CLEAR_FEATURE(ENDPOINT_HALT) restart an
+       endpoint's sequence at 0 in ``control_engine``, but nothing reached the
+       sequence state in the partitions. The next packet was taken as a
+       duplicate or refused, and old retry slots and owed ERDYs survived.
+     - high
+     - ``control_engine`` sends a clear command to the partitions, decided in
+       arrival order. It resets the sequence, retry, burst and ERDY state and
+       keeps the slot data.
+     - message and pipeline models (one clear at any time); testbench run
+       that configures, streams, clears and streams again. Finding 1 of the
+       protocol models (SETUP ACK ahead of an older ERDY) is open.
+   * - S3
+     - East data is launched about 460 ps after the ``link_clk`` port, but the
+       bridge captures on ``east_clk_out``, which crosses the die from
+       ``clock_reset`` and then the bridge's own tree. With east delays
+       referenced to ``east_clk`` and a minimum output delay of 0, STA did not
+       see this lag, and the bridge could capture the next beat.
+     - high
+     - ``east_clk_out`` is a generated clock at its port, and every east
+       input and output delay refers to it with propagated latency, closed
+       for setup and hold at both corners.
+     - constraints run at SS and FF (to be confirmed by that run)
+   * - S4
+     - An east reset dropped an IN credit in flight while the link half
+       counted the slot as free. A bridge that kept its count never refilled
+       the slot, and one that restarted with two credits overwrote a slot. A
+       partly filled slot stayed filling.
+     - high
+     - Credits start at zero on both sides after any reset, and when an east
+       reset ends the device frees partly filled slots and credits every
+       free IN slot.
+     - message model, finding 6 (credit count against free slots); testbench
+       run with an east reset while a credit is in flight
+   * - S5
+     - Requests had no ready and responses had no bounded queue. While one
+       partition sent a 1,024-byte IN packet, six requests to another in 44
+       cycles overflowed its response buffer and a host request got no
+       reply.
+     - high
+     - At most four answer-needing requests are outstanding per partition.
+       ``rx_parser`` holds ``link_rx_ready`` low before the last header word
+       of a fifth, and the partition's queue is sized for four answers.
+     - pipeline model (answers against the outstanding count); testbench run
+       with that burst of requests during a long IN packet
+   * - S6
+     - The host streams A, B and C to one OUT endpoint. A's ACK gave one
+       credit, which B used, so C waited for B's ACK and each packet cost at
+       least 534 cycles before any host delay.
+     - medium
+     - The ACK's ``nump`` also counts the oldest committed slot, which drains
+       next. A packet that arrives before that slot has drained is answered
+       NRDY and owed an ERDY.
+     - message model, finding 6 (ACK with no credit deadlocks); single-endpoint
+       OUT run of the testbench
