@@ -30,3 +30,11 @@ name = "endpoint_partition"
 lef = "build/endpoint_partition/endpoint_partition.lef"
 gds = "build/endpoint_partition/final.gds"
 lib = { slow = "build/endpoint_partition/endpoint_partition_slow.lib", fast = "build/endpoint_partition/endpoint_partition_fast.lib" }
+
+# Scan ports, and the drivers and loads of every port
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4

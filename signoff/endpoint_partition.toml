@@ -19,3 +19,11 @@ sdc = ["constraints/endpoint_partition_shift.sdc"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
+
+# Port budgets, from a boundary register of the top next to each pin
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
