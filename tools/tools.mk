@@ -1,0 +1,61 @@
+# Tool commands and settings
+
+TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(TOOLS_DIR)/..)
+
+export FLOW_HOME ?= /opt/orfs/flow
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+POPPY ?= poppy
+LAYOUT_EXE ?= /usr/local/bin/laypnr
+
+# Synthesized netlists, which the flow takes in place of its own synthesis
+SYNTH_DIR := $(PROJECT_ROOT)/build/synth
+SYNTH_NETLIST_endpoint_partition := $(SYNTH_DIR)/endpoint_partition/endpoint_partition.v
+SYNTH_NETLIST_cornice := $(SYNTH_DIR)/cornice/cornice.v
+
+# Time the top against the partition's own view once the layout has written one
+export PARTITION_LIB ?= $(PROJECT_ROOT)/build/endpoint_partition/endpoint_partition_slow.lib
+
+# Rules for the project's make
+# The flow reads this file for its variables alone, and then names its own DESIGN_CONFIG.
+ifndef DESIGN_CONFIG
+
+# RTL of each level, as the design files list it
+rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/$(1))
+RTL_cornice := $(call rtl_files,design.json)
+RTL_endpoint_partition := $(call rtl_files,designs/endpoint_partition.json)
+
+# Synthesize
+$(SYNTH_NETLIST_endpoint_partition): $(TOOLS_DIR)/synth.tcl constraints/endpoint_partition_func.sdc $(RTL_endpoint_partition)
+	mkdir -p $(@D)
+	set -o pipefail; $(GATESYN) $(TOOLS_DIR)/synth.tcl endpoint_partition $(@D) constraints/endpoint_partition_func.sdc $(RTL_endpoint_partition) 2>&1 | tee $(@D)/synth.log
+
+$(SYNTH_NETLIST_cornice): $(TOOLS_DIR)/synth.tcl constraints/cornice_func.sdc $(RTL_cornice)
+	mkdir -p $(@D)
+	set -o pipefail; $(GATESYN) $(TOOLS_DIR)/synth.tcl cornice $(@D) constraints/cornice_func.sdc $(RTL_cornice) 2>&1 | tee $(@D)/synth.log
+
+.PHONY: synth-endpoint_partition synth-cornice
+synth-endpoint_partition: $(SYNTH_NETLIST_endpoint_partition)
+synth-cornice: $(SYNTH_NETLIST_cornice)
+
+# Prove each synthesized netlist against the RTL
+.PHONY: equiv-endpoint_partition equiv-cornice
+equiv-endpoint_partition: $(SYNTH_NETLIST_endpoint_partition)
+	$(TOOLS_DIR)/equiv.sh endpoint_partition $< $(<D)/stages $(RTL_endpoint_partition)
+
+equiv-cornice: $(SYNTH_NETLIST_cornice)
+	$(TOOLS_DIR)/equiv.sh cornice $< $(<D)/stages $(RTL_cornice)
+
+# Prove the placed netlist of the CI flow against the RTL
+PLACED_NETLIST_endpoint_partition ?= $(PROJECT_ROOT)/build/endpoint_partition/flow/results/asap7/endpoint_partition/base/3_place.v
+PLACED_NETLIST_cornice ?= $(PROJECT_ROOT)/build/cornice/flow/results/asap7/cornice/base/3_place.v
+
+.PHONY: equiv-placed-endpoint_partition equiv-placed-cornice
+equiv-placed-endpoint_partition: $(SYNTH_NETLIST_endpoint_partition)
+	$(TOOLS_DIR)/equiv.sh endpoint_partition $(PLACED_NETLIST_endpoint_partition) $(<D)/stages $(RTL_endpoint_partition)
+
+equiv-placed-cornice: $(SYNTH_NETLIST_cornice)
+	$(TOOLS_DIR)/equiv.sh cornice $(PLACED_NETLIST_cornice) $(<D)/stages $(RTL_cornice)
+
+endif
