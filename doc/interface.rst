@@ -216,7 +216,8 @@ A clear sets the endpoint's sequence number to 0, drops an owed ERDY and
 the retry state, and leaves the slots' data in place: an IN endpoint sends
 the packets that it holds again from sequence 0, and an OUT endpoint still
 delivers what it has acknowledged. The ACK of the SETUP is sent only after
-every clear that it caused has taken effect.
+every response that the cleared endpoints issued before the clear has been
+sent, so that no ERDY of a cleared endpoint can follow the ACK.
 
 The descriptor memory is 512 words of 64 bits. Word ``k`` holds bytes
 ``8k`` to ``8k+7``, little-endian. Words 0 to 15 form a directory: entry
@@ -275,10 +276,13 @@ cycle                                                 request sees the freed slo
 A CONFIG write and a descriptor read of one word      Free: the read returns the old or the new
                                                       word. Load the descriptors before the host
                                                       enumerates.
-Responses from two partitions in one cycle            Round-robin between partitions and the
-                                                      control endpoint, one packet at a time.
-                                                      Order between endpoints is free; order on
-                                                      one endpoint is kept.
+Responses from two partitions in one cycle            Header packets go ahead of data packets at
+                                                      each packet boundary, round-robin between
+                                                      the partitions and the control endpoint
+                                                      within each kind. A data packet waits for
+                                                      at most four header packets. Order between
+                                                      endpoints is free; order on one endpoint
+                                                      is kept.
 A retry against a new request on one IN endpoint      Handled in arrival order in one decision
                                                       stage; the later request sees the earlier
                                                       one's effect.
@@ -350,14 +354,15 @@ Port                  Dir   Width Use
 ``rxd_good``          in    1     with ``rxd_end``: the CRC-32 matched
 ``rsp_valid``         out   1     a response to send
 ``rsp_ready``         in    1     the response is taken
-``rsp_type``          out   3     link ``type``: DP, ACK, NRDY, ERDY or STALL
+``rsp_type``          out   3     link ``type``: DP, ACK, NRDY, ERDY or STALL,
+                                  or 0 for a clear done, which is not sent
 ``rsp_context``       out   3     context
 ``rsp_seq``           out   5     ``seq``
 ``rsp_nump``          out   2     ``nump``
 ``rsp_retry``         out   1     ``retry``
 ``rsp_eob``           out   1     ``eob``
 ``rsp_length``        out   11    ``length`` (DP)
-``rsp_done``          out   1     the response answers a request
+``rsp_done``          out   1     the response answers a request or a clear
 ``txd_valid``         out   1     IN payload word valid
 ``txd_ready``         in    1     the word is taken
 ``txd_data``          out   16    IN payload word
@@ -385,10 +390,14 @@ words for its context and then one ``rxd_end``, before the next data
 header for the partition; requests of other kinds may come in between. An
 IN request with ``nump`` 0 only acknowledges. The top keeps at most four
 requests that need an answer outstanding at each partition: it counts one
-up at each data header and each IN request with ``nump`` 1 or more, and
-one down at each response taken with ``rsp_done`` 1. Each such request
-gets exactly one response with ``rsp_done`` 1 (its first response).
-ERDYs and further data packets of a burst have ``rsp_done`` 0.
+up at each data header, each IN request with ``nump`` 1 or more and each
+clear (``req_kind`` 2 or 3), and one down at each response taken with
+``rsp_done`` 1. Each such request gets exactly one response with
+``rsp_done`` 1 (its first response). ERDYs and further data packets of a
+burst have ``rsp_done`` 0. The answer to a clear is a clear done
+(``rsp_type`` 0), which the partition offers behind every response that it
+issued before the clear. The top takes it without sending anything on the
+link.
 
 After a DP response is taken, ``txd`` carries exactly ``ceil(length/2)``
 words of that packet, the last with ``txd_last``, before the next DP

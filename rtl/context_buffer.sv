@@ -103,6 +103,7 @@ module context_buffer #(
   if (OUT_DIRECTION) begin : g_out
 
     logic        filling;
+    logic        fill_slot;
     logic [6:0]  write_word;
     logic        release_slot;
     logic [10:0] drain_length;
@@ -126,10 +127,12 @@ module context_buffer #(
     always_ff @(posedge link_clk) begin
       if (link_reset) begin
         head <= 1'b0;
+        fill_slot <= 1'b0;
         packets <= 2'd0;
         filling <= 1'b0;
       end else begin
         head <= head ^ release_slot;
+        fill_slot <= fill_slot ^ link_commit;
         packets <= packets - {1'b0, release_slot} + {1'b0, link_commit};
         if (link_allocate) begin
           filling <= 1'b1;
@@ -140,6 +143,8 @@ module context_buffer #(
     end
 
     // Fill pointer and lengths
+    // The fill slot has a register of its own, equal to head ^ packets[0], so
+    // that the heavily loaded head stays off the write paths.
     always_ff @(posedge link_clk) begin
       if (link_allocate) begin
         write_word <= 7'd0;
@@ -147,14 +152,20 @@ module context_buffer #(
         write_word <= write_word + 7'd1;
       end
       if (link_commit) begin
-        slot_length[head ^ packets[0]] <= link_commit_length;
+        slot_length[fill_slot] <= link_commit_length;
+      end
+    end
+
+    always_ff @(posedge link_clk) begin
+      if (!link_reset) begin
+        assert (fill_slot == (head ^ packets[0]));
       end
     end
 
     // Write one word, alternating macros
     assign ram_write_enable[0] = link_write & ~write_word[0];
     assign ram_write_enable[1] = link_write & write_word[0];
-    assign ram_write_addr = {head ^ packets[0], write_word[6:1]};
+    assign ram_write_addr = {fill_slot, write_word[6:1]};
     assign ram_write_data[0] = link_write_data;
     assign ram_write_data[1] = link_write_data;
 

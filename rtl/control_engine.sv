@@ -19,6 +19,7 @@ module control_engine #(
   output logic              clear_all,
   output logic [1:0]        clear_partition,
   output logic [2:0]        clear_context,
+  input  logic [3:0]        clear_done,
 
   // Transmit builder
   output logic              ctrl_rsp_valid,
@@ -42,10 +43,6 @@ module control_engine #(
 
   localparam int OUT_CONTEXTS = (CONTEXTS + 1) / 2;
   localparam int IN_CONTEXTS  = CONTEXTS / 2;
-
-  // Offer the ACK two cycles after the clear is taken, when the clear reaches the
-  // decision stage of the partitions, so the ACK can never overtake it.
-  localparam logic [1:0] CLEAR_SETTLE = 2'd2;
 
   localparam logic [2:0] TYPE_DP    = 3'd1;
   localparam logic [2:0] TYPE_ACK   = 3'd2;
@@ -76,7 +73,7 @@ module control_engine #(
     LOOKUP_CHECK,
     LOOKUP_LIMIT,
     CLEAR,
-    SETTLE,
+    CLEAR_WAIT,
     RESPOND,
     STREAM
   } control_state_t;
@@ -319,8 +316,6 @@ module control_engine #(
   end
 
   // Send the clear command
-  logic [1:0] settle_count;
-
   always_ff @(posedge link_clk) begin
     if (!link_reset_n) begin
       clear_valid <= 1'b0;
@@ -336,10 +331,20 @@ module control_engine #(
     if (state == DECODE) begin
       clear_all <= action == ACTION_SET_CONFIGURATION;
     end
-    if (state == CLEAR) begin
-      settle_count <= CLEAR_SETTLE - 2'd1;
+  end
+
+  // Wait for the clear done of every partition that the clear went to
+  // The clear done leaves each partition behind every response issued before
+  // the clear, so the SETUP ACK cannot overtake an ERDY of a cleared endpoint.
+  logic [3:0] clear_waiting;
+
+  always_ff @(posedge link_clk) begin
+    if (!link_reset_n) begin
+      clear_waiting <= 4'b0;
+    end else if (state == CLEAR && clear_ready) begin
+      clear_waiting <= clear_all ? 4'b1111 : 4'b0001 << clear_partition;
     end else begin
-      settle_count <= settle_count - 2'd1;
+      clear_waiting <= clear_waiting & ~clear_done;
     end
   end
 
@@ -410,7 +415,8 @@ module control_engine #(
     end
   end
 
-  assign beat_write = beat_pending && read_request == 2'b00;
+  // Hold a write back in any cycle that can read, so the write enable does not wait for the read decode
+  assign beat_write = beat_pending && !ctrl_req_valid && !refill;
   assign beat_row_next = beat_address[8:1] + 8'd1;
 
   // Drive the macro pins from registers
@@ -475,11 +481,11 @@ module control_engine #(
         end
         CLEAR: begin
           if (clear_ready) begin
-            state <= SETTLE;
+            state <= CLEAR_WAIT;
           end
         end
-        SETTLE: begin
-          if (settle_count == 2'd0) begin
+        CLEAR_WAIT: begin
+          if (clear_waiting == 4'b0) begin
             state <= RESPOND;
             ctrl_rsp_valid <= 1'b1;
           end
@@ -591,6 +597,7 @@ module control_engine #(
   always_ff @(posedge link_clk) begin
     if (link_reset_n) begin
       assert (!(ctrl_req_valid && state != IDLE));
+      assert (!(|(clear_done & ~clear_waiting)));
     end
   end
 

@@ -108,6 +108,7 @@ module cornice #(
   logic       stall_dir;
   logic [3:0] answer_done;
   logic       ctrl_answer_done;
+  logic [3:0] clear_done;
 
   // Configuration packets
   logic         cfg_valid;
@@ -208,7 +209,8 @@ module cornice #(
     .stall_endpoint   (stall_endpoint),
     .stall_dir        (stall_dir),
     .answer_done      (answer_done),
-    .ctrl_answer_done (ctrl_answer_done)
+    .ctrl_answer_done (ctrl_answer_done),
+    .clear_done       (clear_done)
   );
 
   control_engine #(
@@ -228,6 +230,7 @@ module cornice #(
     .clear_all           (clear_all),
     .clear_partition     (clear_partition),
     .clear_context       (clear_context),
+    .clear_done          (clear_done),
     .ctrl_rsp_valid      (ctrl_rsp_valid),
     .ctrl_rsp_ready      (ctrl_rsp_ready),
     .ctrl_rsp_type       (ctrl_rsp_type),

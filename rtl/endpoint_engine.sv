@@ -55,6 +55,7 @@ module endpoint_engine #(
   input  logic [CONTEXTS-1:0][1:0][10:0] buffer_slot_length
 );
 
+  localparam logic [2:0] TYPE_CLEAR_DONE = 3'd0;
   localparam logic [2:0] TYPE_DP = 3'd1;
   localparam logic [2:0] TYPE_ACK = 3'd2;
   localparam logic [2:0] TYPE_NRDY = 3'd3;
@@ -71,12 +72,17 @@ module endpoint_engine #(
   localparam logic [1:0] ACTION_MISMATCH = 2'd2;
   localparam logic [1:0] ACTION_REFUSE = 2'd3;
 
-  // Four answers that the top may have outstanding, one ERDY and one
-  // burst data packet per context
-  localparam int RESPONSE_DEPTH = 4 + 2 * CONTEXTS;
-  localparam int RESPONSE_BITS = $clog2(RESPONSE_DEPTH + 1);
-  localparam int RESPONSE_POINTER_BITS = $clog2(RESPONSE_DEPTH);
-  localparam int PAYLOAD_DEPTH = 4 + CONTEXTS;
+  // Each queue holds the four answers that the top may have outstanding, and
+  // picks only while four places are left. A power of two keeps the read in range.
+  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH + 1);
+  localparam int QUEUE_POINTER_BITS = $clog2(QUEUE_DEPTH);
+  localparam int QUEUE_OUT = 0;
+  localparam int QUEUE_IN = 1;
+
+  // Data packets in the IN queue, the decision register and the response port,
+  // rounded up to a power of two
+  localparam int PAYLOAD_DEPTH = 2 * QUEUE_DEPTH;
   localparam int PAYLOAD_BITS = $clog2(PAYLOAD_DEPTH + 1);
   localparam int PAYLOAD_POINTER_BITS = $clog2(PAYLOAD_DEPTH);
   localparam int INDEX_BITS = $clog2(CONTEXTS);
@@ -97,6 +103,21 @@ module endpoint_engine #(
     logic        slot;
     logic [10:0] length;
   } payload_t;
+
+  typedef struct packed {
+    logic        stall;
+    logic [1:0]  freed;
+    logic [4:0]  base;
+    logic [1:0]  sent;
+    logic        data;
+    logic        slot;
+    logic [4:0]  seq;
+    logic [10:0] length;
+    logic        eob;
+    logic        erdy_owed;
+    logic        burst;
+    logic [1:0]  burst_limit;
+  } answer_t;
 
   // Context state
   logic [CONTEXTS-1:0][4:0] sequence_number;
@@ -122,25 +143,33 @@ module endpoint_engine #(
   logic                     push;
   response_t                entry;
   logic                     entry_slot;
+  logic [1:0]               entry_queue;
 
   // Candidates for ERDY and burst packets
   logic [CONTEXTS-1:0]      candidate;
   logic [2:0]               chosen;
   logic                     chosen_valid;
   logic [INDEX_BITS-1:0]    round_robin;
-  logic                     room;
+  logic [1:0]               room;
 
-  // Response queue
-  response_t                 response_queue [RESPONSE_DEPTH];
-  logic [RESPONSE_POINTER_BITS-1:0] response_write;
-  logic [RESPONSE_POINTER_BITS-1:0] response_read;
-  logic [RESPONSE_BITS-1:0]  response_count;
-  response_t                 response_head;
-  logic                      response_pop;
-  logic                      response_direct;
-  logic                      response_push;
+  // Response queues, OUT contexts and IN contexts
+  response_t                 queue [2][QUEUE_DEPTH];
+  logic [1:0][QUEUE_POINTER_BITS-1:0] queue_write;
+  logic [1:0][QUEUE_POINTER_BITS-1:0] queue_read;
+  logic [1:0][QUEUE_BITS-1:0] queue_count;
+  response_t [1:0]           queue_head;
+  logic [1:0]                queue_head_valid;
+  logic [1:0]                queue_marker;
+  logic [1:0]                queue_offer;
+  logic [1:0]                queue_take;
+  logic [1:0]                queue_loaded;
+  logic [1:0]                queue_pop;
+  logic [1:0]                queue_push;
+  logic                      marker_take;
 
+  logic                      port_free;
   logic                      response_load;
+  response_t                 response_head;
   logic                      dp_blocked;
   logic                      payload_streaming;
   logic                      payload_last_loaded;
@@ -149,6 +178,7 @@ module endpoint_engine #(
   logic                      staged;
   response_t                 staged_entry;
   logic                      staged_slot;
+  logic [1:0]                staged_queue;
 
   // Payload queue
   payload_t                  payload_queue [PAYLOAD_DEPTH];
@@ -178,7 +208,7 @@ module endpoint_engine #(
       if (c % 2 == 0) begin
         candidate[c] = erdy_owed[c] & (({1'b0, buffer_packets[c]} + {2'b0, buffer_filling[c]}) < 3'd2);
       end else begin
-        candidate[c] = (erdy_owed[c] | burst[c]) & (sent[c] < buffer_packets[c]);
+        candidate[c] = (erdy_owed[c] & (buffer_packets[c] != 2'd0)) | (burst[c] & (sent[c] < buffer_packets[c]));
       end
     end
   end
@@ -189,7 +219,7 @@ module endpoint_engine #(
     chosen_valid = 1'b0;
     for (int k = 1; k <= CONTEXTS; k++) begin
       for (int c = 0; c < CONTEXTS; c++) begin
-        if (!chosen_valid && candidate[c] && 32'(round_robin) == (c + CONTEXTS - k) % CONTEXTS) begin
+        if (!chosen_valid && candidate[c] && room[c % 2] && 32'(round_robin) == (c + CONTEXTS - k) % CONTEXTS) begin
           chosen = 3'(c);
           chosen_valid = 1'b1;
         end
@@ -197,40 +227,90 @@ module endpoint_engine #(
     end
   end
 
-  assign room = response_count + RESPONSE_BITS'(staged) <= RESPONSE_BITS'(RESPONSE_DEPTH - 5);
+  for (genvar q = 0; q < 2; q++) begin : g_room
+    assign room[q] = queue_count[q] + QUEUE_BITS'(staged_queue[q]) <= QUEUE_BITS'(QUEUE_DEPTH - 5);
+  end
 
-  // Compare the request against every context at once, ahead of the select
-  logic [CONTEXTS-1:0][4:0] request_distance;
+  // Decide an IN request for every context at once, ahead of the select
+  answer_t [CONTEXTS-1:0] answer;
+
+  always_comb begin
+    logic [4:0] distance;
+    logic [1:0] held;
+    logic [1:0] freed;
+    logic [1:0] offset;
+    logic [1:0] sent_left;
+    logic [1:0] target;
+    logic       head;
+
+    for (int k = 0; k < CONTEXTS; k++) begin
+      distance = 5'd0;
+      held = 2'd0;
+      freed = 2'd0;
+      offset = 2'd0;
+      sent_left = 2'd0;
+      target = 2'd0;
+      head = 1'b0;
+      answer[k] = '0;
+      if (k % 2 == 1) begin
+        distance = req_seq - sequence_number[k];
+        held = buffer_packets[k];
+
+        // Free the slots of acknowledged packets
+        freed = distance[1:0] > held ? held : distance[1:0];
+        held = held - freed;
+        head = buffer_head[k] ^ freed[0];
+        offset = distance[1:0] - freed;
+        sent_left = sent[k] > freed ? sent[k] - freed : 2'd0;
+        target = req_retry || offset > sent_left ? offset : sent_left;
+
+        answer[k].stall = distance > 5'd2;
+        answer[k].freed = freed;
+        answer[k].base = sequence_number[k] + {3'd0, freed};
+        answer[k].sent = sent_left;
+        answer[k].erdy_owed = erdy_owed[k];
+        answer[k].burst = burst[k];
+        answer[k].burst_limit = burst_limit[k];
+
+        // Answer with the target packet, else with NRDY
+        if (req_nump != 2'd0) begin
+          answer[k].slot = head ^ target[0];
+          answer[k].seq = req_seq + {3'd0, target - offset};
+          answer[k].length = buffer_slot_length[k][head ^ target[0]];
+          if (target < held && target - offset < req_nump) begin
+            answer[k].data = 1'b1;
+            answer[k].eob = target + 2'd1 >= held;
+            answer[k].sent = target + 2'd1;
+            answer[k].erdy_owed = target + 2'd1 >= held;
+            answer[k].burst_limit = req_nump - 2'd1 - (target - offset);
+            answer[k].burst = target + 2'd1 < held && answer[k].burst_limit != 2'd0;
+          end else begin
+            answer[k].erdy_owed = 1'b1;
+            answer[k].burst = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // Check a data header against every context at once
+  logic [CONTEXTS-1:0] header_match;
+  logic [CONTEXTS-1:0] slot_free;
 
   always_comb begin
     for (int k = 0; k < CONTEXTS; k++) begin
-      request_distance[k] = req_seq - sequence_number[k];
+      header_match[k] = req_seq == sequence_number[k];
+      slot_free[k] = {1'b0, buffer_packets[k]} + {2'b0, buffer_filling[k]} < 3'd2;
     end
   end
 
   // Endpoint decision
   always_comb begin
     logic [INDEX_BITS-1:0] c;
-    logic [4:0]  distance;
-    logic [1:0]  held;
-    logic [1:0]  freed;
-    logic [1:0]  offset;
-    logic [1:0]  sent_left;
-    logic [1:0]  target;
-    logic [1:0]  remaining;
-    logic        head;
     logic        slot;
     logic [1:0]  packets;
 
     c = '0;
-    distance = 5'd0;
-    held = 2'd0;
-    freed = 2'd0;
-    offset = 2'd0;
-    sent_left = 2'd0;
-    target = 2'd0;
-    remaining = 2'd0;
-    head = 1'b0;
     slot = 1'b0;
     packets = 2'd0;
     sequence_next = sequence_number;
@@ -260,58 +340,48 @@ module endpoint_engine #(
           pending_length_next = req_length;
           if (!in_range(req_context) || req_context[0]) begin
             pending_action_next = ACTION_REFUSE;
-          end else if (req_seq != sequence_number[c]) begin
+          end else if (!header_match[c]) begin
             pending_action_next = ACTION_MISMATCH;
-          end else if ({1'b0, buffer_packets[c]} + {2'b0, buffer_filling[c]} < 3'd2) begin
+          end else if (slot_free[c]) begin
             pending_action_next = ACTION_STORE;
-            buffer_allocate[c] = 1'b1;
           end else begin
             pending_action_next = ACTION_NO_SLOT;
+          end
+          for (int k = 0; k < CONTEXTS; k++) begin
+            buffer_allocate[k] = k % 2 == 0 && 32'(req_context) == k && header_match[k] && slot_free[k];
           end
         end
 
         KIND_REQUEST: begin
-          distance = request_distance[c];
-          held = buffer_packets[c];
-          if (!in_range(req_context) || !req_context[0] || distance > 5'd2) begin
+          push = req_nump != 2'd0;
+          if (!in_range(req_context) || !req_context[0] || answer[c].stall) begin
             entry.kind = TYPE_STALL;
-            push = req_nump != 2'd0;
           end else begin
-            // Free the slots of acknowledged packets
-            freed = distance[1:0] > held ? held : distance[1:0];
-            buffer_acknowledge[c] = freed;
-            sequence_next[c] = sequence_number[c] + {3'd0, freed};
-            held = held - freed;
-            head = buffer_head[c] ^ freed[0];
-            offset = distance[1:0] - freed;
-            sent_left = sent[c] > freed ? sent[c] - freed : 2'd0;
-            sent_next[c] = sent_left;
+            entry.kind = answer[c].data ? TYPE_DP : TYPE_NRDY;
+            if (answer[c].data) begin
+              entry.seq = answer[c].seq;
+              entry.length = answer[c].length;
+              entry.eob = answer[c].eob;
+              entry_slot = answer[c].slot;
+            end
+          end
 
-            if (req_nump != 2'd0) begin
-              push = 1'b1;
-              target = req_retry || offset > sent_left ? offset : sent_left;
-              if (target < held && target - offset < req_nump) begin
-                slot = head ^ target[0];
-                entry.kind = TYPE_DP;
-                entry.seq = sequence_next[c] + {3'd0, target};
-                entry_slot = slot;
-                entry.length = buffer_slot_length[c][slot];
-                entry.eob = target + 2'd1 >= held;
-                sent_next[c] = target + 2'd1;
-                remaining = req_nump - 2'd1 - (target - offset);
-                erdy_owed_next[c] = entry.eob;
-                burst_next[c] = !entry.eob && remaining != 2'd0;
-                burst_limit_next[c] = remaining;
-              end else begin
-                entry.kind = TYPE_NRDY;
-                erdy_owed_next[c] = 1'b1;
-                burst_next[c] = 1'b0;
-              end
+          // Write the state of the addressed context alone
+          for (int k = 0; k < CONTEXTS; k++) begin
+            if (k % 2 == 1 && 32'(req_context) == k && !answer[k].stall) begin
+              buffer_acknowledge[k] = answer[k].freed;
+              sequence_next[k] = answer[k].base;
+              sent_next[k] = answer[k].sent;
+              erdy_owed_next[k] = answer[k].erdy_owed;
+              burst_next[k] = answer[k].burst;
+              burst_limit_next[k] = answer[k].burst_limit;
             end
           end
         end
 
         KIND_CLEAR: begin
+          push = 1'b1;
+          entry.kind = TYPE_CLEAR_DONE;
           if (in_range(req_context)) begin
             sequence_next[c] = 5'd0;
             erdy_owed_next[c] = 1'b0;
@@ -321,6 +391,8 @@ module endpoint_engine #(
         end
 
         KIND_CLEAR_ALL: begin
+          push = 1'b1;
+          entry.kind = TYPE_CLEAR_DONE;
           sequence_next = '0;
           erdy_owed_next = '0;
           sent_next = '0;
@@ -367,7 +439,7 @@ module endpoint_engine #(
         entry.nump = packets == 2'd2 ? 2'd1 : 2'd2;
       end
 
-    end else if (chosen_valid && room) begin
+    end else if (chosen_valid) begin
       // Send an owed ERDY or the next packet of a burst
       c = INDEX_BITS'(chosen);
       push = 1'b1;
@@ -396,6 +468,10 @@ module endpoint_engine #(
     end
   end
 
+  // Route clears to both queues, so that the clear done leaves behind every older response
+  assign entry_queue = entry.kind == TYPE_CLEAR_DONE ? 2'b11
+                     : entry.context_index[0] ? 2'b10 : 2'b01;
+
   assign buffer_commit_length = pending_length;
 
   // Register the decision
@@ -409,7 +485,7 @@ module endpoint_engine #(
       sequence_number <= sequence_next;
       erdy_owed <= erdy_owed_next;
       pending_action <= pending_action_next;
-      if (!req_valid && !rxd_end && chosen_valid && room) begin
+      if (!req_valid && !rxd_end && chosen_valid) begin
         round_robin <= INDEX_BITS'(chosen);
       end
     end
@@ -450,8 +526,10 @@ module endpoint_engine #(
   always_ff @(posedge link_clk) begin
     if (link_reset) begin
       staged <= 1'b0;
+      staged_queue <= 2'b00;
     end else begin
       staged <= push;
+      staged_queue <= push ? entry_queue : 2'b00;
     end
   end
 
@@ -463,32 +541,44 @@ module endpoint_engine #(
   end
 
   // Queue responses in decision order, past the queue when it is empty
-  assign response_head = response_count != '0 ? response_queue[response_read] : staged_entry;
-  assign response_direct = response_load && response_count == '0;
-  assign response_pop = response_load && response_count != '0;
-  assign response_push = staged && !response_direct;
+  for (genvar q = 0; q < 2; q++) begin : g_queue
+    assign queue_head[q] = queue_count[q] != '0 ? queue[q][queue_read[q]] : staged_entry;
+    assign queue_head_valid[q] = queue_count[q] != '0 || staged_queue[q];
+    assign queue_marker[q] = queue_head_valid[q] && queue_head[q].kind == TYPE_CLEAR_DONE;
+    assign queue_loaded[q] = queue_take[q] || marker_take;
+    assign queue_pop[q] = queue_loaded[q] && queue_count[q] != '0;
+    assign queue_push[q] = staged_queue[q] && !(queue_loaded[q] && queue_count[q] == '0);
 
-  always_ff @(posedge link_clk) begin
-    if (response_push) begin
-      response_queue[response_write] <= staged_entry;
+    always_ff @(posedge link_clk) begin
+      if (queue_push[q]) begin
+        queue[q][queue_write[q]] <= staged_entry;
+      end
+    end
+
+    always_ff @(posedge link_clk) begin
+      if (link_reset) begin
+        queue_write[q] <= '0;
+        queue_read[q] <= '0;
+        queue_count[q] <= '0;
+      end else begin
+        queue_write[q] <= queue_write[q] + QUEUE_POINTER_BITS'(queue_push[q]);
+        queue_read[q] <= queue_read[q] + QUEUE_POINTER_BITS'(queue_pop[q]);
+        queue_count[q] <= queue_count[q] + QUEUE_BITS'(queue_push[q]) - QUEUE_BITS'(queue_pop[q]);
+      end
     end
   end
 
-  always_ff @(posedge link_clk) begin
-    if (link_reset) begin
-      response_write <= '0;
-      response_read <= '0;
-      response_count <= '0;
-    end else begin
-      if (response_push) begin
-        response_write <= response_write == RESPONSE_POINTER_BITS'(RESPONSE_DEPTH - 1) ? '0 : response_write + 1'b1;
-      end
-      if (response_pop) begin
-        response_read <= response_read == RESPONSE_POINTER_BITS'(RESPONSE_DEPTH - 1) ? '0 : response_read + 1'b1;
-      end
-      response_count <= response_count + RESPONSE_BITS'(response_push) - RESPONSE_BITS'(response_pop);
-    end
-  end
+  // Offer OUT answers first, since they carry no payload
+  // A clear done leaves only when it heads both queues, and both copies go together.
+  assign queue_offer[QUEUE_OUT] = queue_head_valid[QUEUE_OUT] && !queue_marker[QUEUE_OUT];
+  assign queue_offer[QUEUE_IN] = queue_head_valid[QUEUE_IN] && !queue_marker[QUEUE_IN]
+                                 && !(queue_head[QUEUE_IN].kind == TYPE_DP && dp_blocked);
+  assign port_free = !rsp_valid || rsp_ready;
+  assign queue_take[QUEUE_OUT] = port_free && queue_offer[QUEUE_OUT];
+  assign queue_take[QUEUE_IN] = port_free && !queue_offer[QUEUE_OUT] && queue_offer[QUEUE_IN];
+  assign marker_take = port_free && queue_marker[QUEUE_OUT] && queue_marker[QUEUE_IN];
+  assign response_load = |queue_take || marker_take;
+  assign response_head = queue_take[QUEUE_IN] ? queue_head[QUEUE_IN] : queue_head[QUEUE_OUT];
 
   // Queue payload reads in the same order
   assign payload_push = staged && staged_entry.kind == TYPE_DP && staged_entry.length != 11'd0;
@@ -507,10 +597,10 @@ module endpoint_engine #(
       payload_count <= '0;
     end else begin
       if (payload_push) begin
-        payload_write <= payload_write == PAYLOAD_POINTER_BITS'(PAYLOAD_DEPTH - 1) ? '0 : payload_write + 1'b1;
+        payload_write <= payload_write + 1'b1;
       end
       if (payload_pop) begin
-        payload_read <= payload_read == PAYLOAD_POINTER_BITS'(PAYLOAD_DEPTH - 1) ? '0 : payload_read + 1'b1;
+        payload_read <= payload_read + 1'b1;
       end
       payload_count <= payload_count + PAYLOAD_BITS'(payload_push) - PAYLOAD_BITS'(payload_pop);
     end
@@ -670,10 +760,7 @@ module endpoint_engine #(
   end
 
   // Response port
-
   assign dp_blocked = (rsp_valid && rsp_type == TYPE_DP) || payload_streaming;
-  assign response_load = (!rsp_valid || rsp_ready) && (response_count != '0 || staged)
-                         && !(response_head.kind == TYPE_DP && dp_blocked);
 
   always_ff @(posedge link_clk) begin
     if (link_reset) begin
@@ -748,7 +835,10 @@ module endpoint_engine #(
   always_ff @(posedge link_clk) begin
     if (!link_reset) begin
       assert (!(req_valid && rxd_end));
-      assert (!(response_push && response_count == RESPONSE_BITS'(RESPONSE_DEPTH) && !response_pop));
+      for (int q = 0; q < 2; q++) begin
+        assert (!(queue_push[q] && queue_count[q] == QUEUE_BITS'(QUEUE_DEPTH) && !queue_pop[q]));
+      end
+      assert (!(staged && staged_queue == 2'b00));
       assert (!(payload_push && payload_count == PAYLOAD_BITS'(PAYLOAD_DEPTH)));
     end
   end

@@ -51,6 +51,7 @@ module endpoint_partition #(
   localparam logic [3:0] KIND_DATA = 4'd1;
   localparam logic [3:0] KIND_CREDIT = 4'd3;
   localparam int INDEX_BITS = $clog2(CONTEXTS);
+  localparam int OWNERS = 2 ** INDEX_BITS;
 
   // Chains are stitched after synthesis
   assign scan_out = '0;
@@ -293,6 +294,15 @@ module endpoint_partition #(
   logic [127:0] out_beat;
   logic [3:0]  out_bytes;
 
+  // Pad the beat sources to a power of two, so that every owner index reads a defined value
+  logic [OWNERS-1:0]        owner_last;
+  logic [OWNERS-1:0][3:0]   owner_bytes;
+  logic [OWNERS-1:0][127:0] owner_data;
+
+  assign owner_last = OWNERS'(east_beat_last);
+  assign owner_bytes = (OWNERS * 4)'(east_beat_bytes);
+  assign owner_data = (OWNERS * 128)'(east_beat_data);
+
   // Register the requests, so that the link-domain slot state reaches the
   // arbiter through a flop. A request seen late is never a stale grant,
   // because only its own packet takes it back.
@@ -340,7 +350,7 @@ module endpoint_partition #(
         out_busy <= 1'b1;
         out_owner <= out_chosen;
         out_last_owner <= out_chosen;
-      end else if (out_load && east_beat_last[out_owner]) begin
+      end else if (out_load && owner_last[out_owner]) begin
         out_busy <= 1'b0;
       end
       if (out_load) begin
@@ -352,10 +362,10 @@ module endpoint_partition #(
   end
 
   // Zero the bytes past the count in the last beat
-  assign out_bytes = east_beat_bytes[out_owner];
+  assign out_bytes = owner_bytes[out_owner];
 
   always_comb begin
-    out_beat = east_beat_data[out_owner];
+    out_beat = owner_data[out_owner];
     for (int b = 1; b < 16; b++) begin
       if (out_bytes != 4'd0 && out_bytes <= 4'(b)) begin
         out_beat[8*b +: 8] = 8'd0;
@@ -376,7 +386,7 @@ module endpoint_partition #(
 
   always_ff @(posedge east_clk) begin
     if (out_load) begin
-      out_last <= east_beat_last[out_owner];
+      out_last <= owner_last[out_owner];
     end
   end
 

@@ -248,11 +248,18 @@ module rx_parser #(
   assign crc_good = {word_q, crc_low_q} == ~crc;
 
   // Issue requests and clears
-  logic host_issue;
-  logic clear_take;
+  // A clear needs an answer too, so it waits until its partitions have room for
+  // two more. A host request that passed its check can still be on its way.
+  logic       host_issue;
+  logic       clear_take;
+  logic [3:0] clear_target;
+  logic [3:0] clear_room;
+  logic       clear_fits;
 
   assign host_issue = header_end && to_partition;
-  assign clear_ready = !host_issue;
+  assign clear_target = clear_all ? 4'b1111 : 4'b0001 << clear_partition;
+  assign clear_fits = !(|(clear_target & ~clear_room));
+  assign clear_ready = !host_issue && clear_fits;
   assign clear_take = clear_valid && clear_ready;
 
   always_ff @(posedge link_clk) begin
@@ -262,7 +269,7 @@ module rx_parser #(
         part_rxd_valid[p] <= 1'b0;
         part_rxd_end[p] <= 1'b0;
       end else begin
-        part_req_valid[p] <= (host_issue && endpoint_found[p]) || (clear_take && (clear_all || clear_partition == 2'(p)));
+        part_req_valid[p] <= (host_issue && endpoint_found[p]) || (clear_take && clear_target[p]);
         part_rxd_valid[p] <= payload_word && to_partition && endpoint_found[p];
         part_rxd_end[p] <= crc_high_word && to_partition && endpoint_found[p];
       end
@@ -289,15 +296,25 @@ module rx_parser #(
   end
 
   // Count outstanding answers
+  // The host request and the clear never issue together, so host_issue only selects.
   logic [3:0][2:0] outstanding;
   logic [3:0]      partition_full;
+  logic [3:0]      issued;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      issued[p] = host_issue ? endpoint_found[p] && counted : clear_valid && clear_fits && clear_target[p];
+    end
+  end
 
   always_ff @(posedge link_clk) begin
     for (int p = 0; p < 4; p++) begin
       if (!link_reset_n) begin
         outstanding[p] <= 3'd0;
-      end else begin
-        outstanding[p] <= outstanding[p] + 3'(host_issue && endpoint_found[p] && counted) - 3'(answer_done[p]);
+      end else if (issued[p] && !answer_done[p]) begin
+        outstanding[p] <= outstanding[p] + 3'd1;
+      end else if (!issued[p] && answer_done[p]) begin
+        outstanding[p] <= outstanding[p] - 3'd1;
       end
     end
   end
@@ -305,6 +322,7 @@ module rx_parser #(
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       partition_full[p] = outstanding[p] == 3'(MAX_OUTSTANDING);
+      clear_room[p] = outstanding[p] < 3'(MAX_OUTSTANDING - 1);
     end
   end
 

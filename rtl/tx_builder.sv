@@ -48,7 +48,10 @@ module tx_builder #(
   input  logic [3:0]        stall_endpoint,
   input  logic              stall_dir,
   output logic [3:0]        answer_done,
-  output logic              ctrl_answer_done
+  output logic              ctrl_answer_done,
+
+  // Control endpoint clears
+  output logic [3:0]        clear_done
 );
 
   localparam int OUT_CONTEXTS = (CONTEXTS + 1) / 2;
@@ -58,6 +61,10 @@ module tx_builder #(
   localparam int SOURCE_STALL = 5;
   localparam int FIFO_DEPTH = 4;
 
+  // Header packets that may pass one waiting data packet
+  localparam logic [2:0] PASS_LIMIT = 3'd4;
+
+  localparam logic [2:0] TYPE_CLEAR_DONE = 3'd0;
   localparam logic [2:0] TYPE_DP    = 3'd1;
   localparam logic [2:0] TYPE_STALL = 3'd6;
 
@@ -128,34 +135,55 @@ module tx_builder #(
   // Mask a partition for three cycles after its ready pulse, because the
   // boundary register can still show the response just taken.
   logic [SOURCES-1:0] request;
+  logic [SOURCES-1:0] request_dp;
+  logic [3:0]         fresh;
+  logic [3:0]         drop;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      request[p] = rsp_valid_q[p] && !rsp_ready_q[p] && !rsp_taken_d1[p] && !rsp_taken_d2[p];
+      fresh[p] = rsp_valid_q[p] && !rsp_ready_q[p] && !rsp_taken_d1[p] && !rsp_taken_d2[p];
+      drop[p] = fresh[p] && rsp_type_q[p] == TYPE_CLEAR_DONE;
+      request[p] = fresh[p] && rsp_type_q[p] != TYPE_CLEAR_DONE;
+      request_dp[p] = rsp_type_q[p] == TYPE_DP;
     end
     request[SOURCE_CTRL] = ctrl_rsp_valid;
     request[SOURCE_STALL] = stall_valid;
+    request_dp[SOURCE_CTRL] = ctrl_rsp_type == TYPE_DP;
+    request_dp[SOURCE_STALL] = 1'b0;
   end
 
-  // Arbitrate round-robin
+  // Split header packets from data packets
+  logic [SOURCES-1:0] short_request;
+  logic [SOURCES-1:0] long_request;
+  logic [2:0]         pass_count;
+  logic               short_first;
+
+  assign short_request = request & ~request_dp;
+  assign long_request = request & request_dp;
+  assign short_first = |short_request && !(|long_request && pass_count == PASS_LIMIT);
+
+  // Arbitrate round-robin within each class
+  function automatic logic [SOURCES-1:0] pick(input logic [SOURCES-1:0] requests, input logic [2:0] last);
+    logic [SOURCES-1:0] after;
+    logic [SOURCES-1:0] candidates;
+    for (int s = 0; s < SOURCES; s++) begin
+      after[s] = 3'(s) > last;
+    end
+    candidates = |(requests & after) ? requests & after : requests;
+    return candidates & (~candidates + SOURCES'(1));
+  endfunction
+
   logic                  next_valid;
-  logic [2:0]            last_grant;
-  logic [SOURCES-1:0]    after_last;
-  logic [SOURCES-1:0]    request_after;
-  logic [SOURCES-1:0]    candidates;
+  logic [2:0]            last_short;
+  logic [2:0]            last_long;
+  logic [SOURCES-1:0]    short_grant;
+  logic [SOURCES-1:0]    long_grant;
   logic [SOURCES-1:0]    grant;
   logic                  grant_any;
 
-  always_comb begin
-    for (int s = 0; s < SOURCES; s++) begin
-      after_last[s] = 3'(s) > last_grant;
-    end
-  end
-
-  // Take the lowest request above the last grant, else the lowest of all
-  assign request_after = request & after_last;
-  assign candidates = |request_after ? request_after : request;
-  assign grant = (link_reset_n && !next_valid) ? candidates & (~candidates + 6'd1) : '0;
+  assign short_grant = pick(short_request, last_short);
+  assign long_grant = pick(long_request, last_long);
+  assign grant = !link_reset_n || next_valid ? '0 : short_first ? short_grant : long_grant;
 
   assign grant_any = link_reset_n && !next_valid && |request;
   assign ctrl_rsp_ready = grant[SOURCE_CTRL];
@@ -163,23 +191,36 @@ module tx_builder #(
 
   always_ff @(posedge link_clk) begin
     if (!link_reset_n) begin
-      last_grant <= 3'd0;
-    end else begin
+      last_short <= 3'd0;
+      last_long <= 3'd0;
+      pass_count <= 3'd0;
+    end else if (grant_any) begin
       for (int s = 0; s < SOURCES; s++) begin
-        if (grant[s]) begin
-          last_grant <= 3'(s);
+        if (grant[s] && short_first) begin
+          last_short <= 3'(s);
         end
+        if (grant[s] && !short_first) begin
+          last_long <= 3'(s);
+        end
+      end
+      if (!short_first) begin
+        pass_count <= 3'd0;
+      end else if (|long_request) begin
+        pass_count <= pass_count + 3'd1;
       end
     end
   end
 
+  // Take a clear done without sending it
   always_ff @(posedge link_clk) begin
     if (!link_reset_n) begin
       rsp_ready_q <= 4'b0;
       answer_done <= 4'b0;
+      clear_done <= 4'b0;
     end else begin
-      rsp_ready_q <= grant[3:0];
-      answer_done <= grant[3:0] & rsp_done_q;
+      rsp_ready_q <= grant[3:0] | drop;
+      answer_done <= (grant[3:0] | drop) & rsp_done_q;
+      clear_done <= drop;
     end
   end
 
@@ -363,14 +404,35 @@ module tx_builder #(
     end
   end
 
-  // Read the head through a one-hot pointer to keep the CRC path short
-  always_comb begin
-    head_data = 16'h0;
-    head_last = 1'b0;
+  // Keep a copy of the head word in its own register
+  // The CRC step and the payload word then start from a flop instead of the
+  // read multiplexer, which is the critical path into the CRC.
+  // Select the word for both outcomes of the pop, and the pop last
+  logic [FIFO_DEPTH-1:0] read_rotated;
+
+  assign read_rotated = {fifo_read[FIFO_DEPTH-2:0], fifo_read[FIFO_DEPTH-1]};
+
+  always_ff @(posedge link_clk) begin
+    logic [15:0] entry_data;
+    logic        entry_last;
+    logic [15:0] hold_data;
+    logic        hold_last;
+    logic [15:0] pop_data;
+    logic        pop_last;
+    hold_data = 16'h0;
+    hold_last = 1'b0;
+    pop_data = 16'h0;
+    pop_last = 1'b0;
     for (int i = 0; i < FIFO_DEPTH; i++) begin
-      head_data = head_data | (fifo_data[i] & {16{fifo_read[i]}});
-      head_last = head_last | (fifo_last[i] & fifo_read[i]);
+      entry_data = fifo_push && fifo_write[i] ? fifo_push_data : fifo_data[i];
+      entry_last = fifo_push && fifo_write[i] ? fifo_push_last : fifo_last[i];
+      hold_data = hold_data | (entry_data & {16{fifo_read[i]}});
+      hold_last = hold_last | (entry_last & fifo_read[i]);
+      pop_data = pop_data | (entry_data & {16{read_rotated[i]}});
+      pop_last = pop_last | (entry_last & read_rotated[i]);
     end
+    head_data <= fifo_pop ? pop_data : hold_data;
+    head_last <= fifo_pop ? pop_last : hold_last;
   end
 
   // Ask the streaming partition for words
