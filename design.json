@@ -41,6 +41,7 @@
   "bench": {
     "top": "cornice_tb",
     "files": [
+      "tb/reference_model.sv",
       "tb/cornice_tb.sv"
     ],
     "inc": [],
@@ -48,14 +49,26 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=single",
+      "+test=crc",
+      "+test=erdy",
+      "+test=unread",
+      "+test=control",
+      "+test=short",
+      "+test=loopback",
+      "+test=reset_link +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_east +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+13"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/reference_model.sv",
   "macros": [
     "fakeregfile_128x64",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "endpoint_partition"
   ],
   "platform": "asap7",
   "flow": {

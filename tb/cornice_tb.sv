@@ -1,0 +1,1766 @@
+// Cornice-SA top-level testbench
+
+`timescale 1ns / 1ps
+
+module cornice_tb;
+
+  import cornice_reference::*;
+
+  localparam int ACK_DELAY = 100;
+  localparam int LINK_RESET_CYCLES = 16;
+  localparam int EAST_RESET_CYCLES = 32;
+  localparam int LOOP_ROOM = 2;
+  localparam int ACCESS_LIMIT = 120;
+
+  localparam int HOST_IDLE = 0;
+  localparam int HOST_BUSY = 1;
+  localparam int HOST_WAIT = 2;
+
+  localparam int TAG_NONE = 0;
+  localparam int TAG_OUT = 1;
+  localparam int TAG_REQUEST = 2;
+  localparam int TAG_SCRIPT = 3;
+  localparam int TAG_IN = 4;
+  localparam int TAG_CONFIG = 5;
+  localparam int TAG_CREDIT = 6;
+
+  localparam int LENGTH_FULL = 0;
+  localparam int LENGTH_RANDOM = 1;
+  localparam int LENGTH_ZERO = 2;
+  localparam int LENGTH_SHORT = 3;
+  localparam int LENGTH_HALF = 4;
+
+  // Clock and ports
+  real period_ns = 0.825;
+  logic link_clk = 1'b0;
+  logic link_rst_n = 1'b0;
+  logic east_rst_n = 1'b0;
+  logic link_rx_valid = 1'b0;
+  logic link_rx_last = 1'b0;
+  logic [15:0] link_rx_data = '0;
+  logic link_tx_ready = 1'b1;
+  logic east_rx_valid = 1'b0;
+  logic east_rx_last = 1'b0;
+  logic [127:0] east_rx_data = '0;
+  logic east_tx_ready = 1'b1;
+  wire link_rx_ready;
+  wire link_tx_valid;
+  wire link_tx_last;
+  wire [15:0] link_tx_data;
+  wire east_clk_out;
+  wire east_rx_ready;
+  wire east_tx_valid;
+  wire east_tx_last;
+  wire [127:0] east_tx_data;
+  wire [39:0] scan_out;
+
+  cornice dut (
+    .link_clk      (link_clk),
+    .link_rst_n    (link_rst_n),
+    .east_rst_n    (east_rst_n),
+    .link_rx_valid (link_rx_valid),
+    .link_rx_last  (link_rx_last),
+    .link_rx_data  (link_rx_data),
+    .link_rx_ready (link_rx_ready),
+    .link_tx_valid (link_tx_valid),
+    .link_tx_last  (link_tx_last),
+    .link_tx_data  (link_tx_data),
+    .link_tx_ready (link_tx_ready),
+    .east_clk_out  (east_clk_out),
+    .east_rx_valid (east_rx_valid),
+    .east_rx_last  (east_rx_last),
+    .east_rx_data  (east_rx_data),
+    .east_rx_ready (east_rx_ready),
+    .east_tx_valid (east_tx_valid),
+    .east_tx_last  (east_tx_last),
+    .east_tx_data  (east_tx_data),
+    .east_tx_ready (east_tx_ready),
+    .scan_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (40'd0),
+    .scan_out      (scan_out)
+  );
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0) link_clk = ~link_clk;
+    end
+  end
+
+  // Run state
+  string test_name = "workload";
+  int errors = 0;
+  longint cycle = 0;
+  int unsigned random_state = 32'h1234_5678;
+  bit checks_on = 1'b0;
+  bit finished = 1'b0;
+  bit verbose = 1'b0;
+
+  // Reference models
+  out_endpoint_model out_model[OUT_ENDPOINTS + 1];
+  in_endpoint_model in_model[IN_ENDPOINTS + 1];
+  endpoint_queues out_queue[OUT_ENDPOINTS + 1];
+  endpoint_queues in_queue[IN_ENDPOINTS + 1];
+  control_model control = new();
+
+  // Test settings
+  int out_target[OUT_ENDPOINTS + 1];
+  int out_length_mode[OUT_ENDPOINTS + 1];
+  bit out_pause[OUT_ENDPOINTS + 1];
+  bit out_corrupt_next[OUT_ENDPOINTS + 1];
+  int out_corrupt_percent = 0;
+  int in_target[IN_ENDPOINTS + 1];
+  int in_length_mode[IN_ENDPOINTS + 1];
+  bit in_read[IN_ENDPOINTS + 1];
+  bit in_pause[IN_ENDPOINTS + 1];
+  bit in_hold[IN_ENDPOINTS + 1];
+  bit in_bad_next[IN_ENDPOINTS + 1];
+  bit in_pause_on_bad[IN_ENDPOINTS + 1];
+  int in_bad_percent = 0;
+  int loop_to_in[OUT_ENDPOINTS + 1];
+  int tx_stall_percent = 0;
+  int east_stall_percent = 0;
+  int east_gap_percent = 0;
+  bit bridge_hold = 1'b0;
+  bit host_enable = 1'b0;
+  bit host_pause_all = 1'b0;
+  longint east_reset_at = -1;
+
+  // Host OUT state
+  int out_next_index[OUT_ENDPOINTS + 1];
+  int out_next_seq[OUT_ENDPOINTS + 1];
+  int out_outstanding[OUT_ENDPOINTS + 1];
+  bit out_waiting[OUT_ENDPOINTS + 1];
+  bit out_rewind[OUT_ENDPOINTS + 1];
+  longint out_latency[OUT_ENDPOINTS + 1];
+  longint erdy_loop[OUT_ENDPOINTS + 1];
+  int out_retries = 0;
+  int out_nrdys = 0;
+  longint out_accept_cycles[$];
+
+  // Host IN state
+  int host_next[IN_ENDPOINTS + 1];
+  int host_state[IN_ENDPOINTS + 1];
+  bit need_retry[IN_ENDPOINTS + 1];
+  longint in_latency[IN_ENDPOINTS + 1];
+  longint in_erdy_loop[IN_ENDPOINTS + 1];
+  int in_retries = 0;
+  longint in_good_cycles[$];
+
+  // Host link transmit
+  link_header script_queue[$];
+  word_list rx_words;
+  int rx_position = 0;
+  bit rx_busy = 1'b0;
+  int rx_tag = TAG_NONE;
+  int rx_endpoint = 0;
+  int out_turn = 0;
+  int in_turn = 0;
+
+  // Host link receive
+  word_list tx_words;
+  bit tx_presented = 1'b0;
+  longint tx_first_cycle = 0;
+  bit tx_hold_valid = 1'b0;
+  logic [15:0] tx_hold_data = '0;
+  logic tx_hold_last = 1'b0;
+  int replies = 0;
+  longint rx_idle_cycles = 0;
+  longint rx_stall_cycles = 0;
+  longint tx_idle_cycles = 0;
+
+  // Control endpoint replies
+  int control_expected = 0;
+  int control_replies = 0;
+  link_header control_header;
+  word_list control_words;
+
+  // Bridge transmit
+  logic [127:0] east_beats[$];
+  int east_position = 0;
+  bit east_busy = 1'b0;
+  int east_tag = TAG_NONE;
+  int east_endpoint = 0;
+  int east_index = 0;
+  int east_count = 0;
+  payload_id east_id;
+  int credit_endpoint_queue[$];
+  int credit_count_queue[$];
+  int config_queue[$];
+  int configs_done = 0;
+  int in_next_index[IN_ENDPOINTS + 1];
+  int in_created[IN_ENDPOINTS + 1];
+  int in_credit[IN_ENDPOINTS + 1];
+  int east_turn = 0;
+
+  // Bridge receive
+  int out_credit_held[OUT_ENDPOINTS + 1];
+  bit out_receiving = 1'b0;
+  int out_rx_endpoint = 0;
+  int out_rx_count = 0;
+  int out_rx_beats_left = 0;
+  byte_list out_rx_bytes;
+  longint erdy_cycle[OUT_ENDPOINTS + 1];
+  int out_delivered[OUT_ENDPOINTS + 1];
+  bit east_hold_valid = 1'b0;
+  logic [127:0] east_hold_data = '0;
+  logic east_hold_last = 1'b0;
+
+  // Link-edge snapshot for the bridge. east_clk_out comes from a flop, so its
+  // edge is seen after the design's east flops have updated, and the bridge
+  // must use the values sampled at the link edge instead.
+  logic snap_tx_valid = 1'b0;
+  logic snap_tx_last = 1'b0;
+  logic [127:0] snap_tx_data = '0;
+  logic snap_rx_ready = 1'b0;
+  logic snap_link_rst_n = 1'b0;
+  logic snap_east_rst_n = 1'b0;
+  bit link_held = 1'b1;
+  bit east_held = 1'b1;
+  int reset_grace = 0;
+  longint east_edge_cycle = 0;
+  longint link_release_cycle = 0;
+  longint east_release_cycle = 0;
+
+  // Requests from the test sequence, served on the link clock. The heavy work
+  // stays in the clocked blocks because the simulator inlines every task call
+  // of the test sequence, which made the build take minutes.
+  longint reset_plan = -1;
+  bit reset_plan_link = 1'b0;
+  bit reset_plan_east = 1'b0;
+  bit reset_busy = 1'b0;
+  bit closing_request = 1'b0;
+  bit timeout_request = 1'b0;
+  bit traffic_drained = 1'b0;
+
+  // Pending accesses across a reset
+  bit link_access_open = 1'b0;
+  bit east_access_open = 1'b0;
+
+  // Report and stop
+  function automatic void fail(string message);
+    errors++;
+    $display("[%0d] ERROR %s", cycle, message);
+  endfunction
+
+  function automatic void check(string message);
+    if (message != "") begin
+      fail(message);
+    end
+  endfunction
+
+  function automatic void finish_run();
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    $display("[%0d] %s: %0d replies, %0d errors; link_rx idle %0d and stalled %0d cycles, link_tx idle %0d cycles",
+             cycle, test_name, replies, errors, rx_idle_cycles, rx_stall_cycles, tx_idle_cycles);
+    if (errors != 0) begin
+      $display("BENCH FAIL");
+      $error("%0d errors in %s", errors, test_name);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endfunction
+
+  function automatic int unsigned next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic bit chance(int percent);
+    return (next_random() % 100) < percent;
+  endfunction
+
+  function automatic int hash(int a, int b, int c);
+    int unsigned value;
+    value = a * 32'h2545_F491 + b * 32'h9E37_79B9 + c * 32'h6C8E_9CF5;
+    value = value ^ (value >> 15);
+    value = value * 32'h2C1B_3C6D;
+    value = value ^ (value >> 12);
+    return int'(value & 32'h7FFF_FFFF);
+  endfunction
+
+  function automatic int packet_length(int mode, int stream, int index);
+    case (mode)
+      LENGTH_RANDOM: return hash(stream, index, 1) % 1025;
+      LENGTH_ZERO: return 0;
+      LENGTH_SHORT: return hash(stream, index, 2) % 33;
+      LENGTH_HALF: return hash(stream, index, 3) % 513;
+      default: return 1024;
+    endcase
+  endfunction
+
+  // Set up models and host state
+  function automatic void reset_settings();
+    for (int e = 0; e <= OUT_ENDPOINTS; e++) begin
+      out_model[e] = new(e);
+      out_queue[e] = new();
+      out_target[e] = 0;
+      out_length_mode[e] = LENGTH_FULL;
+      out_pause[e] = 0;
+      out_corrupt_next[e] = 0;
+      loop_to_in[e] = 0;
+      out_next_index[e] = 0;
+      out_next_seq[e] = 0;
+      out_outstanding[e] = 0;
+      out_waiting[e] = 0;
+      out_rewind[e] = 0;
+      out_latency[e] = 0;
+      erdy_loop[e] = 0;
+      erdy_cycle[e] = 0;
+      out_credit_held[e] = 0;
+      out_delivered[e] = 0;
+    end
+    for (int e = 0; e <= IN_ENDPOINTS; e++) begin
+      in_model[e] = new(e);
+      in_queue[e] = new();
+      in_target[e] = 0;
+      in_length_mode[e] = LENGTH_FULL;
+      in_read[e] = 0;
+      in_pause[e] = 0;
+      in_hold[e] = 0;
+      in_bad_next[e] = 0;
+      in_pause_on_bad[e] = 0;
+      host_next[e] = 0;
+      host_state[e] = HOST_IDLE;
+      need_retry[e] = 0;
+      in_latency[e] = 0;
+      in_erdy_loop[e] = 0;
+      in_next_index[e] = 0;
+      in_created[e] = 0;
+      in_credit[e] = 0;
+    end
+  endfunction
+
+  // Link side, sampled before each edge
+  always @(posedge link_clk) begin
+    cycle++;
+    snap_tx_valid = east_tx_valid;
+    snap_tx_last = east_tx_last;
+    snap_tx_data = east_tx_data;
+    snap_rx_ready = east_rx_ready;
+    if (!finished) begin
+      reset_step();
+    end
+    snap_link_rst_n = !link_held;
+    snap_east_rst_n = !east_held;
+    if (!finished) begin
+      link_step();
+      traffic_drained = drained();
+      if (closing_request) begin
+        closing_checks();
+        closing_request = 0;
+      end
+      if (timeout_request) begin
+        report_state();
+        fail("traffic did not drain");
+      end
+      if (errors >= 8 || timeout_request) begin
+        finish_run();
+      end
+    end
+  end
+
+  always @(posedge east_clk_out) begin
+    east_edge_cycle = cycle;
+    if (!finished) begin
+      bridge_step();
+    end
+  end
+
+  task automatic link_step();
+    bit rx_transfer;
+    bit tx_transfer;
+    rx_transfer = (link_rx_valid === 1'b1) && (link_rx_ready === 1'b1);
+    tx_transfer = (link_tx_valid === 1'b1) && (link_tx_ready === 1'b1);
+
+    // Check that no port moves in reset
+    if (checks_on && link_held) begin
+      if (rx_transfer) fail("link_rx accepted a word during link reset");
+      if (tx_transfer) fail("link_tx delivered a word during link reset");
+    end
+    if (checks_on && (link_held || east_held)) begin
+      if (east_rx_valid && east_rx_ready === 1'b1) fail("east_rx_ready high during reset");
+      if (east_tx_valid === 1'b1 && east_tx_ready) fail("east_tx delivered a beat during reset");
+    end
+
+    // Check known outputs out of reset
+    if (checks_on && !link_held && cycle > link_release_cycle + 2) begin
+      if ($isunknown({link_rx_ready, link_tx_valid})) fail("unknown link handshake output");
+      if (link_tx_valid === 1'b1 && $isunknown({link_tx_data, link_tx_last})) fail("unknown link_tx word");
+    end
+
+    // Check that link_tx holds an offered word
+    if (checks_on && tx_hold_valid && !link_held) begin
+      if (link_tx_valid !== 1'b1 || link_tx_data !== tx_hold_data || link_tx_last !== tx_hold_last) begin
+        fail("link_tx dropped or changed a word before it was taken");
+      end
+    end
+    tx_hold_valid = (link_tx_valid === 1'b1) && !link_tx_ready && !link_held;
+    tx_hold_data = link_tx_data;
+    tx_hold_last = link_tx_last;
+
+    if (link_tx_valid === 1'b1 && !tx_presented && !link_held) begin
+      tx_presented = 1'b1;
+      tx_first_cycle = cycle;
+    end
+    if (!link_held && link_rx_valid !== 1'b1) rx_idle_cycles++;
+    if (!link_held && link_rx_valid === 1'b1 && link_rx_ready !== 1'b1) rx_stall_cycles++;
+    if (!link_held && link_tx_valid !== 1'b1) tx_idle_cycles++;
+    if (rx_transfer && !link_held) begin
+      host_word_accepted();
+    end
+    if (tx_transfer && !link_held) begin
+      host_word_received(link_tx_data, link_tx_last);
+    end
+    if (link_access_open && !link_held && cycle > link_release_cycle + ACCESS_LIMIT) begin
+      fail("the word held across link reset was not accepted");
+      link_access_open = 0;
+    end
+    if (host_enable) begin
+      host_drive();
+    end
+  endtask
+
+  // Host transmit
+  function automatic void start_packet(word_list words, int tag, int endpoint);
+    rx_words = words;
+    rx_position = 0;
+    rx_busy = 1'b1;
+    rx_tag = tag;
+    rx_endpoint = endpoint;
+  endfunction
+
+  function automatic void host_word_accepted();
+    link_access_open = 0;
+    rx_position++;
+    if (rx_position < rx_words.size()) begin
+      return;
+    end
+    rx_busy = 1'b0;
+    case (rx_tag)
+      TAG_OUT: begin
+        out_queue[rx_endpoint].set_last_time(cycle);
+        if (verbose) begin
+          $display("[%0d] link_rx OUT %0d data packet of %0d words sent", cycle, rx_endpoint, rx_words.size());
+        end
+      end
+      TAG_REQUEST: in_queue[rx_endpoint].set_last_time(cycle);
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void host_drive();
+    if (!rx_busy) begin
+      host_select();
+    end
+    if (rx_busy) begin
+      link_rx_valid <= 1'b1;
+      link_rx_data <= rx_words[rx_position];
+      link_rx_last <= (rx_position == rx_words.size() - 1);
+    end else begin
+      link_rx_valid <= 1'b0;
+      link_rx_last <= 1'b0;
+    end
+    link_tx_ready <= (tx_stall_percent == 0) || !chance(tx_stall_percent);
+  endfunction
+
+  function automatic void host_select();
+    link_header header;
+    if (script_queue.size() != 0) begin
+      header = script_queue.pop_front();
+      start_packet(header_words(header), TAG_SCRIPT, header.endpoint);
+      return;
+    end
+    if (host_pause_all) begin
+      return;
+    end
+
+    // Send IN requests and acknowledgments
+    for (int k = 0; k < IN_ENDPOINTS; k++) begin
+      int e;
+      e = (in_turn + k) % IN_ENDPOINTS + 1;
+      if (in_request_due(e)) begin
+        send_request(e);
+        in_turn = e % IN_ENDPOINTS;
+        return;
+      end
+      if (in_queue[e].due_by(cycle)) begin
+        send_ack(e);
+        return;
+      end
+    end
+
+    // Send OUT data
+    for (int k = 0; k < OUT_ENDPOINTS; k++) begin
+      int e;
+      e = (out_turn + k) % OUT_ENDPOINTS + 1;
+      if (out_can_send(e)) begin
+        send_out(e);
+        out_turn = e % OUT_ENDPOINTS;
+        return;
+      end
+    end
+  endfunction
+
+  function automatic bit in_request_due(int e);
+    return in_read[e] && !in_pause[e] && host_state[e] == HOST_IDLE && (host_next[e] < in_target[e] || need_retry[e]);
+  endfunction
+
+  function automatic void send_request(int e);
+    int seq;
+    int queued;
+    seq = in_model[e].seq_of(host_next[e]);
+    queued = in_model[e].request_stall.size();
+    in_model[e].request(seq, 2, need_retry[e], cycle);
+    if (in_model[e].request_stall.size() != queued) begin
+      in_queue[e].add_time(0);
+    end
+    start_packet(header_words(make_header(TYPE_ACK, e, 1, seq, 2, need_retry[e])), TAG_REQUEST, e);
+    if (need_retry[e]) begin
+      in_retries++;
+    end
+    in_queue[e].clear_due();
+    need_retry[e] = 0;
+    host_state[e] = HOST_BUSY;
+  endfunction
+
+  function automatic void send_ack(int e);
+    int index;
+    int seq;
+    index = in_queue[e].take_due();
+    seq = in_model[e].seq_of(index);
+    in_model[e].request(seq, 0, 0, cycle);
+    start_packet(header_words(make_header(TYPE_ACK, e, 1, seq, 0, 0)), TAG_NONE, e);
+  endfunction
+
+  function automatic bit out_can_send(int e);
+    if (out_pause[e] || out_waiting[e] || out_rewind[e] || out_outstanding[e] >= SLOTS) begin
+      return 0;
+    end
+    if (out_next_index[e] + out_outstanding[e] >= out_target[e]) begin
+      return 0;
+    end
+    return out_model[e].in_window(out_next_seq[e] + out_outstanding[e]);
+  endfunction
+
+  function automatic void send_out(int e);
+    payload_id id;
+    link_header header;
+    int seq;
+    bit corrupt;
+    id.stream = e;
+    id.index = out_next_index[e] + out_outstanding[e];
+    id.length = packet_length(out_length_mode[e], e, id.index);
+    seq = (out_next_seq[e] + out_outstanding[e]) & 31;
+    corrupt = out_corrupt_next[e] || chance(out_corrupt_percent);
+    out_corrupt_next[e] = 0;
+    header = make_header(TYPE_DP, e, 0, seq, 0, 0);
+    header.length = id.length;
+    out_model[e].send(seq, corrupt, id);
+    out_outstanding[e]++;
+    out_queue[e].add_time(0);
+    start_packet(data_packet(header, make_payload(id), corrupt), TAG_OUT, e);
+  endfunction
+
+  // Host receive
+  function automatic void host_word_received(logic [15:0] data, logic last);
+    tx_words.push_back(data);
+    if (!last) begin
+      return;
+    end
+    tx_presented = 1'b0;
+    host_packet(tx_words, tx_first_cycle);
+    tx_words.delete();
+  endfunction
+
+  function automatic string check_data(word_list words, int length, byte_list expected);
+    logic [31:0] crc;
+    if (words.size() != 6 + (length + 1) / 2 + 2) begin
+      return $sformatf("data packet of %0d bytes has %0d words", length, words.size());
+    end
+    if (expected.size() != length) begin
+      return $sformatf("data packet of %0d bytes, expected %0d", length, expected.size());
+    end
+    for (int i = 0; i < length; i += 2) begin
+      logic [15:0] word;
+      word = {(i + 1 < length) ? expected[i + 1] : 8'd0, expected[i]};
+      if (words[6 + i / 2] !== word) begin
+        return $sformatf("payload word %0d is %h, expected %h", i / 2, words[6 + i / 2], word);
+      end
+    end
+    crc = crc32(expected);
+    if (words[words.size() - 2] !== crc[15:0] || words[words.size() - 1] !== crc[31:16]) begin
+      return $sformatf("CRC %h%h, expected %h", words[words.size() - 1], words[words.size() - 2], crc);
+    end
+    return "";
+  endfunction
+
+  function automatic void host_packet(word_list words, longint first_cycle);
+    link_header header;
+    replies++;
+    if (words.size() < 6) begin
+      fail($sformatf("link_tx packet of %0d words", words.size()));
+      return;
+    end
+    header = parse_header(words);
+    if (verbose) begin
+      $display("[%0d] link_tx type %0d endpoint %0d dir %0d seq %0d nump %0d retry %0d eob %0d length %0d, %0d words from %0d",
+               cycle, header.kind, header.endpoint, header.dir, header.seq, header.nump, header.retry, header.eob,
+               header.length, words.size(), first_cycle);
+    end
+    if (header.kind != TYPE_DP) begin
+      if (words.size() != 6) fail($sformatf("type %0d packet of %0d words", header.kind, words.size()));
+      if (header.request != 0 || header.length != 0) fail($sformatf("type %0d packet with unused fields set", header.kind));
+    end
+    if (header.endpoint == 0) begin
+      control_reply(header, words, first_cycle);
+    end else if (header.dir == 1) begin
+      in_reply(header, words, first_cycle);
+    end else begin
+      out_reply(header, first_cycle);
+    end
+  endfunction
+
+  function automatic void out_reply(link_header header, longint first_cycle);
+    int e;
+    bit accepted;
+    payload_id id;
+    longint sent;
+    e = header.endpoint;
+    if (e > OUT_ENDPOINTS) begin
+      fail($sformatf("reply type %0d on OUT endpoint %0d, which does not exist", header.kind, e));
+      return;
+    end
+    if (header.kind == TYPE_ERDY) begin
+      check(out_model[e].erdy(header.seq, header.nump));
+      erdy_cycle[e] = first_cycle;
+      out_waiting[e] = 0;
+      return;
+    end
+    if (header.kind == TYPE_DP || header.kind == TYPE_STALL || out_queue[e].times.size() == 0) begin
+      fail($sformatf("OUT %0d: unexpected reply type %0d", e, header.kind));
+      return;
+    end
+    sent = out_queue[e].take_time();
+    out_latency[e] = first_cycle - sent;
+    check(out_model[e].answer(header.kind, header.seq, header.nump, header.retry, accepted, id));
+    out_outstanding[e]--;
+    if (accepted) begin
+      out_next_index[e]++;
+      out_next_seq[e] = (out_next_seq[e] + 1) & 31;
+      out_accept_cycles.push_back(sent);
+    end else if (header.kind == TYPE_NRDY) begin
+      out_nrdys++;
+      out_waiting[e] = 1;
+      out_rewind[e] = 1;
+    end else begin
+      out_retries++;
+      out_rewind[e] = 1;
+    end
+    if (out_outstanding[e] == 0) begin
+      out_rewind[e] = 0;
+    end
+  endfunction
+
+  function automatic void in_reply(link_header header, word_list words, longint first_cycle);
+    int e;
+    int index;
+    bit first;
+    e = header.endpoint;
+    if (e > IN_ENDPOINTS) begin
+      fail($sformatf("reply type %0d on IN endpoint %0d, which does not exist", header.kind, e));
+      return;
+    end
+    if (header.kind == TYPE_ERDY) begin
+      in_erdy_loop[e] = in_model[e].done_at.exists(in_model[e].next_unsent) ?
+                        first_cycle - in_model[e].done_at[in_model[e].next_unsent] : 0;
+      check(in_model[e].erdy(header.seq, first_cycle));
+      if (host_state[e] == HOST_WAIT) begin
+        host_state[e] = HOST_IDLE;
+      end
+      return;
+    end
+    first = !in_model[e].burst;
+    if (first && in_queue[e].times.size() != 0) begin
+      in_latency[e] = first_cycle - in_queue[e].take_time();
+    end
+    check(in_model[e].answer(header.kind, header.seq, header.eob, first_cycle, index));
+    if (header.kind == TYPE_DP && index >= 0) begin
+      if (header.nump != 0 || header.retry != 0) begin
+        fail($sformatf("IN %0d: DP with nump %0d retry %0d", e, header.nump, header.retry));
+      end
+      check(check_data(words, header.length, make_payload(in_model[e].packet[index])));
+      if (in_model[e].packet[index].length != header.length) begin
+        fail($sformatf("IN %0d: DP of %0d bytes for index %0d", e, header.length, index));
+      end
+      if (index == host_next[e] && !need_retry[e]) begin
+        if (in_bad_next[e] || chance(in_bad_percent)) begin
+          in_bad_next[e] = 0;
+          need_retry[e] = 1;
+          in_pause[e] = in_pause[e] || in_pause_on_bad[e];
+        end else begin
+          host_next[e]++;
+          in_queue[e].add_due(cycle + ACK_DELAY, index + 1);
+          in_good_cycles.push_back(cycle);
+        end
+      end
+    end
+    if (header.kind == TYPE_NRDY) begin
+      host_state[e] = HOST_WAIT;
+    end else if (!in_model[e].burst) begin
+      host_state[e] = (header.kind == TYPE_DP && header.eob && !need_retry[e]) ? HOST_WAIT : HOST_IDLE;
+    end
+    if (host_state[e] == HOST_WAIT && !in_model[e].erdy_owed) begin
+      host_state[e] = HOST_IDLE;
+    end
+  endfunction
+
+  function automatic void control_reply(link_header header, word_list words, longint first_cycle);
+    if (control_expected == 0) begin
+      fail($sformatf("endpoint 0 reply type %0d without a request", header.kind));
+      return;
+    end
+    control_expected--;
+    control_header = header;
+    control_words = words;
+    control_replies++;
+  endfunction
+
+  // Bridge, on the forwarded east clock with values from before the edge
+  task automatic bridge_step();
+    bit alive;
+    bit rx_transfer;
+    bit tx_transfer;
+    alive = snap_link_rst_n && snap_east_rst_n;
+    rx_transfer = east_rx_valid && (snap_rx_ready === 1'b1);
+    tx_transfer = (snap_tx_valid === 1'b1) && east_tx_ready;
+
+    // Check that east_tx holds an offered beat
+    if (checks_on && east_hold_valid && alive) begin
+      if (snap_tx_valid !== 1'b1 || snap_tx_data !== east_hold_data || snap_tx_last !== east_hold_last) begin
+        fail("east_tx dropped or changed a beat before it was taken");
+      end
+    end
+    east_hold_valid = (snap_tx_valid === 1'b1) && !east_tx_ready && alive;
+    east_hold_data = snap_tx_data;
+    east_hold_last = snap_tx_last;
+    if (checks_on && alive && cycle > east_release_cycle + 40 && $isunknown({snap_rx_ready, snap_tx_valid})) begin
+      fail("unknown east handshake output");
+    end
+
+    if (rx_transfer && alive) begin
+      bridge_beat_sent();
+    end
+    if (tx_transfer && alive) begin
+      bridge_beat_received(snap_tx_data, snap_tx_last);
+    end
+    if (east_access_open && alive && cycle > east_release_cycle + ACCESS_LIMIT) begin
+      fail("the beat held across east reset was not accepted");
+      east_access_open = 0;
+    end
+    if (host_enable) begin
+      bridge_drive(rx_transfer);
+    end
+  endtask
+
+  function automatic logic [127:0] east_descriptor(int kind, int endpoint, int dir, int count, int address);
+    logic [127:0] beat;
+    beat = '0;
+    beat[3:0] = 4'(kind);
+    beat[7:4] = 4'(endpoint);
+    beat[8] = 1'(dir);
+    beat[26:16] = 11'(count);
+    beat[40:32] = 9'(address);
+    return beat;
+  endfunction
+
+  function automatic void bridge_beat_sent();
+    if (verbose && east_position == 0) begin
+      $display("[%0d] east_rx kind %0d endpoint %0d count %0d, %0d beats", cycle, east_beats[0][3:0],
+               east_beats[0][7:4], east_beats[0][26:16], east_beats.size());
+    end
+    east_access_open = 0;
+    east_position++;
+    if (east_position < east_beats.size()) begin
+      return;
+    end
+    east_busy = 1'b0;
+    case (east_tag)
+      TAG_IN: begin
+        in_model[east_endpoint].bridge_done(east_index, east_id, cycle);
+        if (east_id.stream != 100 + east_endpoint) begin
+          credit_endpoint_queue.push_back(east_id.stream);
+          credit_count_queue.push_back(1);
+        end
+      end
+      TAG_CONFIG: configs_done++;
+      TAG_CREDIT: out_credit_held[east_endpoint] += east_count;
+      default: ;
+    endcase
+  endfunction
+
+  function automatic bit bridge_select();
+    // Send OUT credits first
+    if (credit_endpoint_queue.size() != 0) begin
+      east_endpoint = credit_endpoint_queue.pop_front();
+      east_count = credit_count_queue.pop_front();
+      east_beats.delete();
+      east_beats.push_back(east_descriptor(KIND_CREDIT, east_endpoint, 0, east_count, 0));
+      east_tag = TAG_CREDIT;
+      return 1;
+    end
+
+    // Then descriptor memory
+    if (config_queue.size() != 0) begin
+      int address;
+      address = config_queue.pop_front();
+      east_beats.delete();
+      east_beats.push_back(east_descriptor(KIND_CONFIG, 0, 0, 16 * 16, address));
+      for (int k = 0; k < 32; k += 2) begin
+        east_beats.push_back({control.memory[address + k + 1], control.memory[address + k]});
+      end
+      east_tag = TAG_CONFIG;
+      east_index = address;
+      return 1;
+    end
+
+    // Then IN data against credits
+    for (int k = 0; k < IN_ENDPOINTS; k++) begin
+      int e;
+      e = (east_turn + k) % IN_ENDPOINTS + 1;
+      if (in_credit[e] > 0 && !in_hold[e]) begin
+        if (in_queue[e].pending_index.size() == 0 && in_created[e] < in_target[e] && !is_loop_target(e)) begin
+          in_queue[e].add_pending(in_next_index[e], 100 + e, packet_length(in_length_mode[e], 100 + e, in_next_index[e]), 0);
+          in_next_index[e]++;
+          in_created[e]++;
+        end
+        if (in_queue[e].pending_index.size() != 0) begin
+          byte_list payload;
+          east_endpoint = e;
+          east_index = in_queue[e].take_pending(east_id.stream, east_id.length);
+          east_id.index = east_index;
+          payload = make_payload(east_id);
+          east_beats.delete();
+          east_beats.push_back(east_descriptor(KIND_DATA, e, 1, east_id.length, 0));
+          for (int b = 0; b < east_id.length; b += 16) begin
+            logic [127:0] beat;
+            beat = '0;
+            for (int i = 0; i < 16 && b + i < east_id.length; i++) begin
+              beat[8 * i +: 8] = payload[b + i];
+            end
+            east_beats.push_back(beat);
+          end
+          in_credit[e]--;
+          east_tag = TAG_IN;
+          east_turn = e % IN_ENDPOINTS;
+          return 1;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit is_loop_target(int e);
+    for (int o = 1; o <= OUT_ENDPOINTS; o++) begin
+      if (loop_to_in[o] == e) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit near_east_reset();
+    return east_reset_at >= 0 && cycle + 2 * HELD_MARGIN >= east_reset_at && cycle <= east_reset_at + reset_grace + 1;
+  endfunction
+
+  function automatic void bridge_drive(bit rx_transfer);
+    bit ready;
+    if (!east_busy && (rx_transfer || !east_rx_valid)) begin
+      if (east_gap_percent == 0 || !chance(east_gap_percent)) begin
+        east_position = 0;
+        east_busy = bridge_select();
+      end
+    end
+    if (east_busy) begin
+      bit present;
+      present = 1'b1;
+      if (rx_transfer || !east_rx_valid) begin
+        if (east_position != 0 && chance(east_gap_percent)) begin
+          present = 1'b0;
+        end
+        if (near_east_reset() && east_tag == TAG_IN && east_position == east_beats.size() - 1) begin
+          present = 1'b0;
+        end
+      end
+      east_rx_valid <= present;
+      east_rx_data <= east_beats[east_position];
+      east_rx_last <= (east_position == east_beats.size() - 1);
+    end else begin
+      east_rx_valid <= 1'b0;
+      east_rx_last <= 1'b0;
+    end
+
+    // Before an east reset, finish a packet that is near its end and stop a
+    // longer one 13 beats before it, so that each OUT packet is either taken
+    // whole or still has its last word in the buffer when the reset comes
+    ready = !bridge_hold && (east_stall_percent == 0 || !chance(east_stall_percent));
+    if (near_east_reset()) begin
+      ready = out_receiving && out_rx_beats_left != 13;
+    end
+    east_tx_ready <= ready;
+  endfunction
+
+  function automatic void bridge_beat_received(logic [127:0] data, logic last);
+    int kind;
+    int e;
+    int dir;
+    int count;
+    if (out_receiving) begin
+      for (int i = 0; i < 16 && out_rx_bytes.size() < out_rx_count; i++) begin
+        out_rx_bytes.push_back(data[8 * i +: 8]);
+      end
+      out_rx_beats_left--;
+      out_model[out_rx_endpoint].bridge_beat();
+      if (out_rx_beats_left == 0) begin
+        if (!last) fail("east_tx OUT packet without last on its final beat");
+        out_receiving = 0;
+        finish_out();
+      end else if (last) begin
+        fail("east_tx OUT packet ended early");
+        out_receiving = 0;
+      end
+      return;
+    end
+    kind = int'(data[3:0]);
+    e = int'(data[7:4]);
+    dir = int'(data[8]);
+    count = int'(data[26:16]);
+    if (verbose) begin
+      $display("[%0d] east_tx kind %0d endpoint %0d dir %0d count %0d", cycle, kind, e, dir, count);
+    end
+    if (kind == KIND_CREDIT && dir == 1) begin
+      if (!last) fail("east_tx CREDIT without last");
+      if (e < 1 || e > IN_ENDPOINTS) begin
+        fail($sformatf("IN credit for endpoint %0d", e));
+        return;
+      end
+      in_credit[e] += count;
+      check(in_model[e].credit(count));
+      if (in_credit[e] > SLOTS) fail($sformatf("IN %0d: bridge holds %0d credits", e, in_credit[e]));
+    end else if (kind == KIND_DATA && dir == 0) begin
+      if (e < 1 || e > OUT_ENDPOINTS) begin
+        fail($sformatf("OUT data for endpoint %0d", e));
+        return;
+      end
+      if (out_credit_held[e] <= 0) begin
+        fail($sformatf("OUT %0d: data sent without a credit", e));
+      end
+      out_credit_held[e]--;
+      check(out_model[e].bridge_start(count));
+      out_rx_endpoint = e;
+      out_rx_count = count;
+      out_rx_beats_left = (count + 15) / 16;
+      out_rx_bytes.delete();
+      if (out_rx_beats_left == 0) begin
+        if (!last) fail("east_tx empty OUT packet without last");
+        finish_out();
+      end else if (last) begin
+        fail("east_tx OUT descriptor with last");
+      end else begin
+        out_receiving = 1;
+      end
+    end else begin
+      fail($sformatf("east_tx packet kind %0d dir %0d", kind, dir));
+    end
+  endfunction
+
+  function automatic void finish_out();
+    int e;
+    payload_id id;
+    byte_list expected;
+    e = out_rx_endpoint;
+    if (out_model[e].delivery.size() == 0) begin
+      return;
+    end
+    id = out_model[e].bridge_done();
+    expected = make_payload(id);
+    if (expected.size() != out_rx_bytes.size()) begin
+      fail($sformatf("OUT %0d: index %0d has %0d bytes at the bridge, expected %0d", e, id.index,
+                     out_rx_bytes.size(), expected.size()));
+    end else begin
+      foreach (expected[i]) begin
+        if (expected[i] != out_rx_bytes[i]) begin
+          fail($sformatf("OUT %0d: index %0d differs at byte %0d at the bridge", e, id.index, i));
+          break;
+        end
+      end
+    end
+    out_queue[e].history_add(cycle);
+    out_delivered[e]++;
+    if (loop_to_in[e] != 0) begin
+      in_queue[loop_to_in[e]].add_pending(in_next_index[loop_to_in[e]], id.stream, id.length, 0);
+      in_next_index[loop_to_in[e]]++;
+      in_created[loop_to_in[e]]++;
+    end else begin
+      credit_endpoint_queue.push_back(e);
+      credit_count_queue.push_back(1);
+    end
+  endfunction
+
+  // Reset handling
+  function automatic void queue_out_credits();
+    for (int e = 1; e <= OUT_ENDPOINTS; e++) begin
+      int room;
+      room = SLOTS;
+      if (loop_to_in[e] != 0) begin
+        room = LOOP_ROOM - in_queue[loop_to_in[e]].pending_index.size();
+      end
+      if (room > 0) begin
+        credit_endpoint_queue.push_back(e);
+        credit_count_queue.push_back(room);
+      end
+    end
+  endfunction
+
+  function automatic void bridge_reset(bit whole);
+    if (east_busy && east_tag == TAG_IN) begin
+      in_queue[east_endpoint].add_pending(east_index, east_id.stream, east_id.length, 1);
+    end
+    if (east_busy && east_tag == TAG_CONFIG) begin
+      config_queue.push_front(east_index);
+    end
+    east_busy = 0;
+    east_hold_valid = 0;
+    out_receiving = 0;
+    credit_endpoint_queue.delete();
+    credit_count_queue.delete();
+    for (int e = 1; e <= OUT_ENDPOINTS; e++) begin
+      out_credit_held[e] = 0;
+      if (whole) begin
+        out_model[e].reset_link();
+      end else begin
+        out_model[e].reset_east();
+      end
+    end
+    for (int e = 1; e <= IN_ENDPOINTS; e++) begin
+      in_credit[e] = 0;
+      if (whole) begin
+        in_model[e].reset_link(in_queue[e].first_pending(in_next_index[e]));
+      end else begin
+        in_model[e].reset_east();
+      end
+    end
+    queue_out_credits();
+
+    // Present the first credit beat at once and hold it across the reset
+    east_position = 0;
+    east_busy = bridge_select();
+    east_rx_valid <= east_busy;
+    east_rx_data <= east_busy ? east_beats[0] : '0;
+    east_rx_last <= east_busy;
+  endfunction
+
+  function automatic void host_reset();
+    rx_busy = 0;
+    tx_words.delete();
+    tx_presented = 0;
+    tx_hold_valid = 0;
+    for (int e = 1; e <= OUT_ENDPOINTS; e++) begin
+      out_next_seq[e] = 0;
+      out_outstanding[e] = 0;
+      out_waiting[e] = 0;
+      out_rewind[e] = 0;
+      out_queue[e].times_clear();
+    end
+    for (int e = 1; e <= IN_ENDPOINTS; e++) begin
+      host_next[e] = in_model[e].base;
+      host_state[e] = HOST_IDLE;
+      need_retry[e] = 0;
+      in_queue[e].clear_due();
+      in_queue[e].times_clear();
+    end
+    if (host_enable) begin
+      host_drive();
+    end
+  endfunction
+
+  // Clear endpoints after SET_CONFIGURATION or CLEAR_FEATURE
+  function automatic void clear_out(int e);
+    out_model[e].clear();
+    out_next_seq[e] = 0;
+  endfunction
+
+  function automatic void clear_in(int e);
+    in_model[e].clear();
+    host_next[e] = in_model[e].base;
+    host_state[e] = HOST_IDLE;
+    need_retry[e] = 0;
+    in_queue[e].clear_due();
+  endfunction
+
+  task automatic wait_cycles(int count);
+    longint target;
+    target = cycle + count;
+    wait (cycle >= target);
+  endtask
+
+  // Drive planned resets, reset the host and bridge with them
+  function automatic void reset_step();
+    if (reset_plan < 0) begin
+      return;
+    end
+    if (cycle == reset_plan) begin
+      $display("[%0d] reset link %0d east %0d, phase %0d", cycle, reset_plan_link, reset_plan_east,
+               ((cycle - east_edge_cycle) % 4 + 4) % 4);
+      if (reset_plan_link) link_rst_n <= 1'b0;
+      if (reset_plan_east) east_rst_n <= 1'b0;
+    end
+
+    // Hold the ports from the first edge that may not move, then reset the host and bridge
+    if (cycle == reset_plan + 1 + reset_grace) begin
+      link_held = link_held || reset_plan_link;
+      east_held = 1;
+      host_enable = 1;
+      checks_on = 1;
+      bridge_reset(reset_plan_link);
+      if (reset_plan_link) begin
+        host_reset();
+      end
+    end
+    if (reset_plan_link && cycle == reset_plan + LINK_RESET_CYCLES) begin
+      link_rst_n <= 1'b1;
+      link_access_open = rx_busy;
+      east_access_open = east_busy;
+      link_release_cycle = cycle;
+      east_release_cycle = cycle + 32;
+    end
+    if (reset_plan_link && cycle == reset_plan + LINK_RESET_CYCLES + 1) begin
+      link_held = 0;
+      if (!reset_plan_east) east_held = 0;
+    end
+    if (reset_plan_east && cycle == reset_plan + EAST_RESET_CYCLES) begin
+      east_rst_n <= 1'b1;
+      east_access_open = east_busy;
+      east_release_cycle = cycle + (reset_plan_link ? 32 : 0);
+    end
+    if (cycle >= reset_plan + EAST_RESET_CYCLES + 1) begin
+      east_held = 0;
+      reset_plan = -1;
+      east_reset_at = -1;
+      reset_busy = 0;
+    end
+  endfunction
+
+  // Assert resets in a given link cycle of the east clock
+  task automatic pulse_reset(bit link, bit east, int phase);
+    longint start;
+    start = cycle + 2 * HELD_MARGIN + 8;
+    while (((start - east_edge_cycle) % 4 + 4) % 4 != phase) begin
+      start++;
+    end
+    reset_plan_link = link;
+    reset_plan_east = east;
+    east_reset_at = (east && !link) ? start : -1;
+    reset_busy = 1;
+    reset_plan = start;
+    wait (!reset_busy);
+  endtask
+
+  // First reset from power-up, with checks from its ninth cycle
+  task automatic power_up();
+    link_rst_n = 1'b0;
+    east_rst_n = 1'b0;
+    reset_plan_link = 1;
+    reset_plan_east = 1;
+    reset_busy = 1;
+    reset_plan = cycle + 8;
+    wait (!reset_busy);
+    $display("[%0d] %s: out of reset", cycle, test_name);
+  endtask
+
+  // Completion
+  function automatic bit drained();
+    for (int e = 1; e <= OUT_ENDPOINTS; e++) begin
+      if (out_next_index[e] < out_target[e] || out_outstanding[e] != 0 || out_model[e].delivery.size() != 0) begin
+        return 0;
+      end
+    end
+    for (int e = 1; e <= IN_ENDPOINTS; e++) begin
+      if (in_read[e] && (host_next[e] < in_target[e] || in_model[e].waiting() || need_retry[e])) begin
+        return 0;
+      end
+    end
+    return script_queue.size() == 0 && !rx_busy && control_expected == 0;
+  endfunction
+
+  task automatic wait_drained(longint limit);
+    longint start;
+    start = cycle;
+
+    // Let the drained flag see the new targets first
+    wait (cycle >= start + 2);
+    while (!traffic_drained) begin
+      @(posedge link_clk);
+      if (cycle - start > limit) begin
+        timeout_request = 1;
+        wait (finished);
+      end
+    end
+  endtask
+
+  function automatic void report_state();
+    for (int e = 1; e <= OUT_ENDPOINTS; e++) begin
+      if (out_target[e] != 0) begin
+        $display("  OUT %0d: accepted %0d of %0d, outstanding %0d, waiting %0d, at bridge %0d, credits %0d",
+                 e, out_next_index[e], out_target[e], out_outstanding[e], out_waiting[e],
+                 out_model[e].delivery.size(), out_credit_held[e]);
+      end
+    end
+    for (int e = 1; e <= IN_ENDPOINTS; e++) begin
+      if (in_target[e] != 0) begin
+        $display("  IN %0d: received %0d of %0d, state %0d, requests %0d, burst %0d, owed %0d, credits %0d, held %0d",
+                 e, host_next[e], in_target[e], host_state[e], in_model[e].request_stall.size(),
+                 in_model[e].burst, in_model[e].erdy_owed, in_credit[e], in_model[e].held_count());
+      end
+    end
+  endfunction
+
+  // Closing checks once traffic has settled
+  task automatic settle_and_check();
+    wait_cycles(ACK_DELAY + 300);
+    closing_request = 1;
+    wait (!closing_request);
+  endtask
+
+  function automatic void closing_checks();
+    for (int e = 1; e <= OUT_ENDPOINTS; e++) begin
+      if (out_model[e].erdy_owed) fail($sformatf("OUT %0d: ERDY still owed with free slots", e));
+    end
+    for (int e = 1; e <= IN_ENDPOINTS; e++) begin
+      if (in_model[e].erdy_owed && in_model[e].done_at.exists(in_model[e].next_unsent)) begin
+        fail($sformatf("IN %0d: ERDY still owed with a packet held", e));
+      end
+      if (in_credit[e] + in_model[e].held_count() != SLOTS) begin
+        fail($sformatf("IN %0d: %0d credits at the bridge and %0d packets held", e, in_credit[e],
+                       in_model[e].held_count()));
+      end
+    end
+  endfunction
+
+  function automatic longint steady_rate(longint times[$], int skip_front, int skip_back);
+    int first;
+    int last;
+    times.sort();
+    if (times.size() < skip_front + skip_back + 3) begin
+      return 0;
+    end
+    first = skip_front;
+    last = times.size() - 1 - skip_back;
+    return (times[last] - times[first] + (last - first) - 1) / (last - first);
+  endfunction
+
+  // Descriptor memory image
+  function automatic void build_descriptors();
+    payload_id id;
+    id.stream = 200;
+    id.index = 1;
+    id.length = 18;
+    control.put_descriptor(1, 0, 16, make_payload(id));
+    id.index = 2;
+    id.length = 1100;
+    control.put_descriptor(2, 0, 20, make_payload(id));
+    id.index = 3;
+    id.length = 4;
+    control.put_descriptor(3, 0, 160, make_payload(id));
+    id.index = 4;
+    id.length = 26;
+    control.put_descriptor(3, 1, 162, make_payload(id));
+    id.index = 5;
+    id.length = 22;
+    control.put_descriptor(0, 0, 170, make_payload(id));
+  endfunction
+
+  function automatic void queue_config();
+    for (int address = 0; address < 192; address += 32) begin
+      config_queue.push_back(address);
+    end
+  endfunction
+
+  // Standard request on endpoint 0
+  task automatic standard_request(logic [7:0] request_type, logic [7:0] request_code, logic [15:0] value,
+                                  logic [15:0] index, logic [15:0] length);
+    link_header header;
+    bit supported;
+    bit missing;
+    bit has_data;
+    byte_list data;
+    longint start;
+    header = make_header(TYPE_SETUP, 0, 0, 0, 0, 0);
+    header.request = {length, index, value, request_code, request_type};
+    control.expect_setup(header.request, supported, missing, has_data, data);
+    $display("[%0d] SETUP request %0d value %h index %h length %0d", cycle, request_code, value, index, length);
+    control_expected = 1;
+    start = control_replies;
+    script_queue.push_back(header);
+    wait (control_replies != start || finished);
+    if (!supported || missing) begin
+      if (control_header.kind == TYPE_STALL) begin
+        return;
+      end
+      if (!supported || control_header.kind != TYPE_ACK) begin
+        fail($sformatf("SETUP %0d answered type %0d, expected STALL", request_code, control_header.kind));
+        return;
+      end
+    end else if (control_header.kind != TYPE_ACK || control_header.dir != 0) begin
+      fail($sformatf("SETUP %0d answered type %0d dir %0d, expected ACK", request_code, control_header.kind,
+                     control_header.dir));
+      return;
+    end
+
+    // Apply clears once the ACK is seen
+    if (request_code == 8'd9) begin
+      for (int e = 1; e <= OUT_ENDPOINTS; e++) clear_out(e);
+      for (int e = 1; e <= IN_ENDPOINTS; e++) clear_in(e);
+    end
+    if (request_code == 8'd1 && request_type == 8'h02) begin
+      if (index[7] && index[3:0] >= 1 && index[3:0] <= IN_ENDPOINTS) clear_in(int'(index[3:0]));
+      if (!index[7] && index[3:0] >= 1 && index[3:0] <= OUT_ENDPOINTS) clear_out(int'(index[3:0]));
+    end
+    if (!has_data && !missing) begin
+      return;
+    end
+
+    // Data stage
+    control_expected = 1;
+    start = control_replies;
+    script_queue.push_back(make_header(TYPE_ACK, 0, 1, 0, 1, 0));
+    wait (control_replies != start || finished);
+    if (missing) begin
+      if (control_header.kind != TYPE_STALL) begin
+        fail($sformatf("missing descriptor answered type %0d, expected STALL", control_header.kind));
+      end
+      return;
+    end
+    if (control_header.kind != TYPE_DP || control_header.dir != 1) begin
+      fail($sformatf("data stage answered type %0d dir %0d, expected DP", control_header.kind, control_header.dir));
+      return;
+    end
+    if (control_header.length != data.size()) begin
+      fail($sformatf("data stage of %0d bytes, expected %0d", control_header.length, data.size()));
+      return;
+    end
+    check(check_data(control_words, control_header.length, data));
+  endtask
+
+  // Data stage repeated before the next SETUP
+  task automatic repeated_data_stage();
+    longint start;
+    byte_list empty;
+    control_expected = 1;
+    start = control_replies;
+    script_queue.push_back(make_header(TYPE_ACK, 0, 1, 0, 1, 0));
+    wait (control_replies != start || finished);
+    if (control_header.kind != TYPE_DP || control_header.length != 0) begin
+      fail($sformatf("repeated data stage answered type %0d length %0d, expected an empty DP",
+                     control_header.kind, control_header.length));
+      return;
+    end
+    check(check_data(control_words, 0, empty));
+  endtask
+
+  // Tests
+  task automatic test_workload();
+    for (int e = 1; e <= OUT_ENDPOINTS; e++) out_target[e] = 4;
+    for (int e = 1; e <= IN_ENDPOINTS; e++) begin
+      in_target[e] = 4;
+      in_read[e] = 1;
+    end
+    power_up();
+    wait_drained(60000);
+    settle_and_check();
+    $display("FIGURE out_packet_cycles %0d", steady_rate(out_accept_cycles, out_accept_cycles.size() / 4, out_accept_cycles.size() / 8));
+    $display("FIGURE in_packet_cycles %0d", steady_rate(in_good_cycles, in_good_cycles.size() / 4, in_good_cycles.size() / 8));
+  endtask
+
+  // One endpoint at a time, so that neither direction waits behind the other's packets
+  task automatic test_single();
+    power_up();
+    $display("[%0d] OUT 1 alone", cycle);
+    out_target[1] = 10;
+    wait_drained(30000);
+    $display("[%0d] IN 1 alone", cycle);
+    in_target[1] = 10;
+    in_read[1] = 1;
+    wait_drained(30000);
+    settle_and_check();
+    $display("FIGURE single_out_packet_cycles %0d", steady_rate(out_accept_cycles, 2, 1));
+    $display("FIGURE single_in_packet_cycles %0d", steady_rate(in_good_cycles, 2, 1));
+  endtask
+
+  task automatic test_latency();
+    longint response = 0;
+    longint loop = -1000;
+    longint in_loop = -1000;
+    power_up();
+    wait_cycles(100);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      int first_out;
+      int second_out;
+      int first_in;
+      int second_in;
+      int taken;
+      first_out = p * OUT_PER_PARTITION + 1;
+      second_out = (OUT_PER_PARTITION > 1) ? first_out + 1 : first_out;
+      first_in = p * IN_PER_PARTITION + 1;
+      second_in = (IN_PER_PARTITION > 1) ? first_in + 1 : first_in;
+
+      // OUT data packet to ACK
+      out_length_mode[first_out] = LENGTH_SHORT;
+      out_target[first_out] += 1;
+      wait_drained(4000);
+      wait_cycles(20);
+      $display("[%0d] partition %0d OUT %0d: ACK after %0d cycles", cycle, p, first_out, out_latency[first_out]);
+      if (out_latency[first_out] > response) response = out_latency[first_out];
+
+      // IN request to data packet
+      in_length_mode[first_in] = LENGTH_SHORT;
+      in_target[first_in] = 1;
+      while (!in_model[first_in].done_at.exists(0) && !finished) @(posedge link_clk);
+      wait_cycles(HELD_MARGIN + 20);
+      in_read[first_in] = 1;
+      wait_drained(4000);
+      wait_cycles(ACK_DELAY + 40);
+      $display("[%0d] partition %0d IN %0d: DP after %0d cycles", cycle, p, first_in, in_latency[first_in]);
+      if (in_latency[first_in] > response) response = in_latency[first_in];
+
+      // IN request to NRDY, then ERDY once the bridge delivers
+      if (second_in != first_in) begin
+        in_length_mode[second_in] = LENGTH_SHORT;
+        in_hold[second_in] = 1;
+        in_target[second_in] = 1;
+        in_read[second_in] = 1;
+        while (in_model[second_in].stops == 0 && !finished) @(posedge link_clk);
+        wait_cycles(20);
+        $display("[%0d] partition %0d IN %0d: NRDY after %0d cycles", cycle, p, second_in, in_latency[second_in]);
+        if (in_latency[second_in] > response) response = in_latency[second_in];
+        in_hold[second_in] = 0;
+        while (in_model[second_in].erdys == 0 && !finished) @(posedge link_clk);
+        $display("[%0d] partition %0d IN %0d: ERDY %0d cycles after the bridge", cycle, p, second_in, in_erdy_loop[second_in]);
+        if (in_erdy_loop[second_in] > in_loop) in_loop = in_erdy_loop[second_in];
+        wait_drained(4000);
+        wait_cycles(ACK_DELAY + 40);
+      end
+
+      // OUT NRDY with both slots full, then the ERDY loop
+      bridge_hold = 1;
+      out_length_mode[second_out] = LENGTH_FULL;
+      out_target[second_out] = out_next_index[second_out] + 3;
+      while (out_model[second_out].stops == 0 && !finished) @(posedge link_clk);
+      wait_cycles(20);
+      $display("[%0d] partition %0d OUT %0d: NRDY after %0d cycles", cycle, p, second_out, out_latency[second_out]);
+      if (out_latency[second_out] > response) response = out_latency[second_out];
+      taken = out_queue[second_out].history.size();
+      bridge_hold = 0;
+      while ((out_model[second_out].erdys == 0 || out_queue[second_out].history.size() == taken) && !finished) begin
+        @(posedge link_clk);
+      end
+      erdy_loop[second_out] = erdy_cycle[second_out] - out_queue[second_out].history[taken];
+      $display("[%0d] partition %0d OUT %0d: ERDY %0d cycles after the bridge took the packet", cycle, p,
+               second_out, erdy_loop[second_out]);
+      if (erdy_loop[second_out] > loop) loop = erdy_loop[second_out];
+      wait_drained(6000);
+      wait_cycles(40);
+    end
+    settle_and_check();
+    $display("FIGURE request_response_cycles %0d", response);
+    $display("FIGURE erdy_loop_cycles %0d", loop);
+    $display("FIGURE in_erdy_loop_cycles %0d", in_loop);
+  endtask
+
+  task automatic test_crc();
+    foreach (out_target[e]) begin
+      if (e == 2 || e == 3 || e == 6) begin
+        out_target[e] = 8;
+        out_length_mode[e] = LENGTH_RANDOM;
+      end
+    end
+    foreach (in_target[e]) begin
+      if (e == 2 || e == 5) begin
+        in_target[e] = 8;
+        in_read[e] = 1;
+        in_length_mode[e] = LENGTH_HALF;
+      end
+    end
+    out_corrupt_next[2] = 1;
+    in_bad_next[5] = 1;
+    out_corrupt_percent = 25;
+    in_bad_percent = 25;
+    power_up();
+    wait_drained(60000);
+    settle_and_check();
+    $display("[%0d] %0d OUT packets resent after ACK retry, %0d IN retries", cycle, out_retries, in_retries);
+    if (out_retries == 0 || in_retries == 0) fail("no retry was exercised");
+  endtask
+
+  task automatic test_erdy();
+    power_up();
+    wait_cycles(100);
+
+    // Full OUT endpoint, empty IN endpoint and an eob data packet
+    $display("[%0d] stops with the bridge stalled", cycle);
+    bridge_hold = 1;
+    out_target[1] = 3;
+    in_hold[2] = 1;
+    in_target[2] = 1;
+    in_read[2] = 1;
+    in_length_mode[3] = LENGTH_SHORT;
+    in_target[3] = 1;
+    while (!in_model[3].done_at.exists(0) && !finished) @(posedge link_clk);
+    in_read[3] = 1;
+    while ((out_model[1].stops == 0 || in_model[2].stops == 0 || in_model[3].stops == 0) && !finished) begin
+      @(posedge link_clk);
+    end
+    wait_cycles(300);
+    if (out_model[1].erdys != 0 || in_model[2].erdys != 0 || in_model[3].erdys != 0) begin
+      fail("ERDY before the endpoint could serve");
+    end
+    bridge_hold = 0;
+    in_hold[2] = 0;
+    in_target[3] = 2;
+    wait_drained(8000);
+    wait_cycles(ACK_DELAY + 100);
+
+    // Slot freed while an NRDY'd packet arrives
+    $display("[%0d] slot freed during an NRDY'd packet", cycle);
+    bridge_hold = 1;
+    out_target[3] = 2;
+    while (out_next_index[3] < 2 && !finished) @(posedge link_clk);
+    out_target[3] = 3;
+    while (!(rx_busy && rx_tag == TAG_OUT && rx_endpoint == 3 && rx_position > 6) && !finished) @(posedge link_clk);
+    bridge_hold = 0;
+    while (out_model[3].stops == 0 && !finished) @(posedge link_clk);
+    wait_drained(8000);
+    settle_and_check();
+
+    $display("[%0d] stops and ERDYs: OUT 1 %0d/%0d, IN 2 %0d/%0d, IN 3 %0d/%0d, OUT 3 %0d/%0d", cycle,
+             out_model[1].stops, out_model[1].erdys, in_model[2].stops, in_model[2].erdys,
+             in_model[3].stops, in_model[3].erdys, out_model[3].stops, out_model[3].erdys);
+    if (out_model[1].stops == 0 || in_model[2].stops == 0 || in_model[3].stops == 0 || out_model[3].stops == 0) begin
+      fail("a stop condition was not reached");
+    end
+    if (out_model[1].erdys != out_model[1].stops || out_model[3].erdys != out_model[3].stops ||
+        in_model[2].erdys + in_model[2].erdy_owed != in_model[2].stops ||
+        in_model[3].erdys + in_model[3].erdy_owed != in_model[3].stops) begin
+      fail("ERDY count differs from the stops");
+    end
+    if (in_model[3].erdys < 1) fail("IN 3: no ERDY after its eob data packet");
+  endtask
+
+  task automatic test_unread();
+    build_descriptors();
+    queue_config();
+    foreach (out_target[e]) begin
+      if (e == 1 || e == 2 || e == 5 || e == 8) begin
+        out_target[e] = 4;
+        out_length_mode[e] = LENGTH_RANDOM;
+      end
+    end
+    foreach (in_target[e]) begin
+      if (e >= 1) begin
+        in_target[e] = 4;
+        in_read[e] = (e != 5);
+        in_length_mode[e] = LENGTH_HALF;
+      end
+    end
+    power_up();
+    wait_cycles(2000);
+    queue_config();
+    wait_drained(40000);
+    queue_config();
+    wait_cycles(800);
+    settle_and_check();
+    $display("[%0d] IN 5 unread: %0d credits, %0d held, %0d configuration packets", cycle, in_credit[5],
+             in_model[5].held_count(), configs_done);
+    if (in_credit[5] != 0 || in_model[5].held_count() != SLOTS) fail("IN 5 did not fill while unread");
+    standard_request(8'h80, 8'd6, 16'h0100, 16'h0000, 16'd64);
+    in_read[5] = 1;
+    wait_drained(20000);
+    settle_and_check();
+  endtask
+
+  task automatic test_control();
+    build_descriptors();
+    queue_config();
+    power_up();
+    wait (configs_done == 6 || finished);
+    wait_cycles(50);
+
+    // Descriptors and status
+    standard_request(8'h80, 8'd6, 16'h0100, 16'h0000, 16'd64);
+    standard_request(8'h80, 8'd6, 16'h0200, 16'h0000, 16'd9);
+    standard_request(8'h80, 8'd6, 16'h0200, 16'h0000, 16'hFFFF);
+    repeated_data_stage();
+    standard_request(8'h80, 8'd6, 16'h0300, 16'h0000, 16'd255);
+    standard_request(8'h80, 8'd6, 16'h0301, 16'h0409, 16'd255);
+    standard_request(8'h80, 8'd6, 16'h0F00, 16'h0000, 16'd5);
+    standard_request(8'h80, 8'd6, 16'h0302, 16'h0409, 16'd255);
+    standard_request(8'h80, 8'd0, 16'h0000, 16'h0000, 16'd2);
+    standard_request(8'h00, 8'd5, 16'h0012, 16'h0000, 16'd0);
+    standard_request(8'h80, 8'd8, 16'h0000, 16'h0000, 16'd1);
+    standard_request(8'h00, 8'd7, 16'h0100, 16'h0000, 16'd0);
+
+    // Five packets on OUT 1 and three on IN 2, then SET_CONFIGURATION
+    out_length_mode[1] = LENGTH_HALF;
+    out_target[1] = 5;
+    in_length_mode[2] = LENGTH_SHORT;
+    in_target[2] = 3;
+    in_read[2] = 1;
+    wait_drained(10000);
+    wait_cycles(ACK_DELAY + 100);
+    $display("[%0d] OUT 1 expects seq %0d before SET_CONFIGURATION", cycle, out_model[1].expected);
+    standard_request(8'h00, 8'd9, 16'h0001, 16'h0000, 16'd0);
+    standard_request(8'h80, 8'd8, 16'h0000, 16'h0000, 16'd1);
+    out_target[1] = 6;
+    in_target[2] = 4;
+    wait_drained(10000);
+    wait_cycles(ACK_DELAY + 100);
+
+    // CLEAR_FEATURE(ENDPOINT_HALT) on OUT 1 and IN 2
+    out_target[1] = 8;
+    wait_drained(10000);
+    wait_cycles(50);
+    standard_request(8'h02, 8'd1, 16'h0000, 16'h0001, 16'd0);
+    standard_request(8'h02, 8'd1, 16'h0000, 16'h0082, 16'd0);
+    out_target[1] = 9;
+    in_target[2] = 5;
+    wait_drained(10000);
+    settle_and_check();
+    if (out_delivered[1] != 9) fail($sformatf("OUT 1 delivered %0d packets, expected 9", out_delivered[1]));
+  endtask
+
+  task automatic test_short();
+    in_target[1] = 3;
+    in_read[1] = 1;
+    out_target[3] = 40;
+    out_length_mode[3] = LENGTH_ZERO;
+    in_target[3] = 40;
+    in_length_mode[3] = LENGTH_SHORT;
+    in_read[3] = 1;
+    tx_stall_percent = 10;
+    power_up();
+    wait_drained(40000);
+    settle_and_check();
+  endtask
+
+  task automatic test_loopback();
+    foreach (loop_to_in[e]) begin
+      if (e == 1 || e == 3 || e == 6) begin
+        loop_to_in[e] = e;
+        out_target[e] = 10;
+        out_length_mode[e] = LENGTH_RANDOM;
+        in_target[e] = 10;
+        in_read[e] = 1;
+      end
+    end
+    tx_stall_percent = 20;
+    east_stall_percent = 20;
+
+    // Hold the host off the loop endpoints until every buffer on the loop is full
+    foreach (in_pause[e]) in_pause[e] = (loop_to_in[e] != 0);
+    power_up();
+    wait_cycles(6000);
+    $display("[%0d] loop full: %0d NRDYs on OUT, bridge holds %0d, %0d, %0d looped packets", cycle, out_nrdys,
+             in_queue[1].pending_index.size(), in_queue[3].pending_index.size(), in_queue[6].pending_index.size());
+    if (out_nrdys == 0) fail("the loop never backed up to the host");
+    foreach (in_pause[e]) in_pause[e] = 0;
+    wait_drained(80000);
+    settle_and_check();
+    $display("[%0d] loopback: %0d NRDYs on OUT", cycle, out_nrdys);
+  endtask
+
+  task automatic test_reset(bit link, bit east);
+    int out_list[4] = '{1, 4, 6, 7};
+    int in_list[3] = '{2, 3, 7};
+    foreach (out_list[k]) begin
+      out_target[out_list[k]] = 1000;
+      out_length_mode[out_list[k]] = LENGTH_HALF;
+    end
+    foreach (in_list[k]) begin
+      in_target[in_list[k]] = 1000;
+      in_length_mode[in_list[k]] = LENGTH_HALF;
+      in_read[in_list[k]] = 1;
+    end
+    east_stall_percent = 10;
+    east_gap_percent = 10;
+    tx_stall_percent = 10;
+    power_up();
+    for (int phase = 0; phase < 4; phase++) begin
+      wait_cycles(700 + 150 * phase);
+      if (east && !link) begin
+        // Leave a retry pending on IN 3 across the reset
+        in_pause_on_bad[3] = 1;
+        in_bad_next[3] = 1;
+        wait (need_retry[3] || finished);
+        in_pause_on_bad[3] = 0;
+        pulse_reset(link, east, phase);
+        $display("[%0d] IN 3 retry after the east reset", cycle);
+        in_pause[3] = 0;
+      end else begin
+        pulse_reset(link, east, phase);
+      end
+    end
+    wait_cycles(600);
+    foreach (out_list[k]) out_target[out_list[k]] = out_next_index[out_list[k]] + out_outstanding[out_list[k]] + 2;
+    foreach (in_list[k]) in_target[in_list[k]] = in_created[in_list[k]] + 2;
+    wait_drained(30000);
+    settle_and_check();
+  endtask
+
+  // Watchdog
+  initial begin
+    longint limit;
+    limit = 400000;
+    void'($value$plusargs("watchdog=%d", limit));
+    wait_cycles(int'(limit));
+    fail($sformatf("watchdog after %0d cycles", limit));
+    finish_run();
+  end
+
+  // Run the chosen test
+  initial begin
+    int seed;
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    void'($value$plusargs("reset_grace=%d", reset_grace));
+    random_state = random_state ^ (32'(seed) * 32'h9E37_79B9);
+    if (random_state == 0) random_state = 1;
+    reset_settings();
+    $display("[0] %s: period %0.3f ns, seed %0d", test_name, period_ns, seed);
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "single": test_single();
+      "crc": test_crc();
+      "erdy": test_erdy();
+      "unread": test_unread();
+      "control": test_control();
+      "short": test_short();
+      "loopback": test_loopback();
+      "reset_link": test_reset(1, 0);
+      "reset_east": test_reset(0, 1);
+      "reset_both": test_reset(1, 1);
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
