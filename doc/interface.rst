@@ -179,12 +179,18 @@ ERDY
 
 An endpoint owes an ERDY from the NRDY or the ``eob`` data packet that
 told the host to stop. The owed ERDY is sent as soon as the endpoint can
-serve: an OUT endpoint has a free slot, an IN endpoint holds packet
-``base`` (or the next unsent one). The test is made in the same decision
+serve: an OUT endpoint has a free slot, an IN endpoint holds the next
+unsent packet, which the ERDY names. The test is made in the same decision
 that sends the NRDY, so a slot freed while an NRDY'd packet was arriving
 gives its ERDY right behind the NRDY. An ERDY carries the endpoint, ``dir``,
 and for OUT the ``seq`` = ``expected`` and ``nump`` as for an ACK; for IN,
 ``seq`` = the next packet to send. Exactly one ERDY follows each stop.
+
+A host that receives an IN data packet with a bad CRC asks for it again at
+once, with ``retry`` 1, whether or not an ERDY is owed. The retry is served
+from the slot, which still holds the packet. A host that waited for an ERDY
+instead could wait for ever, because both slots may hold packets that it
+has not acknowledged.
 
 Control endpoint
 ~~~~~~~~~~~~~~~~

@@ -208,7 +208,7 @@ module endpoint_engine #(
       if (c % 2 == 0) begin
         candidate[c] = erdy_owed[c] & (({1'b0, buffer_packets[c]} + {2'b0, buffer_filling[c]}) < 3'd2);
       end else begin
-        candidate[c] = (erdy_owed[c] & (buffer_packets[c] != 2'd0)) | (burst[c] & (sent[c] < buffer_packets[c]));
+        candidate[c] = (erdy_owed[c] | burst[c]) & (sent[c] < buffer_packets[c]);
       end
     end
   end
