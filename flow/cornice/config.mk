@@ -1,0 +1,67 @@
+# Top-level flow settings
+
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+
+export DESIGN_NAME = cornice
+export DESIGN_NICKNAME = cornice
+export PLATFORM = asap7
+
+# Tools and netlist
+include $(PROJECT_DIR)/tools/tools.mk
+export OPENROAD_EXE = $(LAYOUT_EXE)
+export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST_cornice)
+
+# Constraints
+export SDC_FILE = $(RESULTS_DIR)/1_2_yosys.sdc
+
+# Libraries and corners
+PARTITION_VIEWS ?= $(PROJECT_DIR)/build/endpoint_partition
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+  $(PARTITION_VIEWS)/endpoint_partition.lef
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LIBS = $(MACRO_LIBS) $(PARTITION_VIEWS)/endpoint_partition_slow.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PARTITION_VIEWS)/endpoint_partition_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PARTITION_VIEWS)/endpoint_partition_fast.lib
+
+# Floorplan
+export CORE_UTILIZATION_TARGET = 0.54
+export CORE_MARGIN_UM = 1.08
+export WEST_STRIP_UM = 30.24
+export EAST_STRIP_UM = 20.304
+export PARTITION_CHANNEL_UM = 10.08
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/top_pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
+export MACRO_PLACE_HALO = 0 0
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export TAP_DISTANCE_UM = 25
+export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+
+# Placement
+export PLACE_PINS_ARGS = -min_distance 0.192 -corner_avoidance 1.0
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = 8
+export SCAN_PORT_OFFSET = 32
+export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
+export SCAN_EXCLUDE = *u_sync.stage1* u_clock_reset.phase*
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/repair_place.tcl
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 0.010
+export TNS_END_PERCENT = 100

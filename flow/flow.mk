@@ -1,0 +1,106 @@
+# Layout flow targets
+
+FLOW_HOME ?= /opt/orfs/flow
+LAYOUT_CORES ?= 6
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*
+SDC_DIR ?= $(CURDIR)/constraints
+ifndef TOOLS_DIR
+include $(CURDIR)/tools/tools.mk
+endif
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+# Stock flow
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  NUM_CORES=$(LAYOUT_CORES) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+
+PARTITION_DIR ?= $(CURDIR)/build/endpoint_partition
+PARTITION_RESULTS = $(PARTITION_DIR)/flow/results/asap7/endpoint_partition/base
+PARTITION_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/endpoint_partition/config.mk WORK_HOME=$(PARTITION_DIR)/flow
+
+TOP_DIR ?= $(CURDIR)/build/cornice
+TOP_RESULTS = $(TOP_DIR)/flow/results/asap7/cornice/base
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/cornice/config.mk WORK_HOME=$(TOP_DIR)/flow PARTITION_VIEWS=$(PARTITION_DIR)
+
+PLACE_STAGES = 2_floorplan 3_3_place_gp 3_place
+MACRO_VIEWS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+PARTITION_MACRO_LIBS = $(MACRO_VIEWS)/fakeregfile_128x64.lib
+TOP_MACRO_LIBS = $(PARTITION_MACRO_LIBS) $(MACRO_VIEWS)/fakeram_256x64.lib $(PARTITION_DIR)/endpoint_partition_CORNER.lib
+
+.PHONY: place-partition partition-views place-top ci-flow check-floorplan pictures
+
+# Start a level
+# A level starts afresh when its netlist, constraints or flow files change, because -o keeps the flow
+# from synthesizing and also from noticing a new netlist.
+define start_level
+	mkdir -p $(2)
+	@if ! cmp -s $(1) $(2)/1_2_yosys.v || ! cmp -s $(3) $(2)/1_2_yosys.sdc || \
+	  [ -n "$$(find $(CURDIR)/flow -type f -newer $(2)/1_2_yosys.v)" ]; then \
+	  echo "Starting $(notdir $(1)) afresh"; \
+	  rm -f $(2)/*; \
+	  cp $(1) $(2)/1_2_yosys.v; \
+	  cp $(3) $(2)/1_2_yosys.sdc; \
+	fi
+endef
+
+# Save each new stage as DEF and netlist
+define save_stages
+	@for stage in $(PLACE_STAGES); do \
+	  if [ $(1)/$$stage.odb -nt $(1)/$$stage.def ]; then \
+	    echo "Saving $$stage"; \
+	    RESULTS=$(1) STAGE=$$stage $(LAYOUT_EXE) -no_init -exit $(CURDIR)/flow/scripts/write_def.tcl > $(1)/$$stage.save.log 2>&1 || exit 1; \
+	  fi; \
+	done
+	cp -p $(1)/3_place.def $(2)/placed.def
+	cp -p $(1)/3_place.v $(2)/placed.v
+endef
+
+# Report a placed level
+define place_report
+	@if [ $(1)/3_place.odb -nt $(5)/place_report.txt ]; then \
+	  RESULTS=$(1) SDC=$(2) MACRO_LIBS="$(3)" TOP_LAYER=$(4) \
+	    $(LAYOUT_EXE) -no_init -exit $(CURDIR)/flow/scripts/place_report.tcl > $(5)/place_report.txt 2>&1 || exit 1; \
+	fi
+	@grep "^Summary\|^tns\|GRT-9010" $(5)/place_report.txt
+endef
+
+place-partition: $(SYNTH_NETLIST_endpoint_partition)
+	$(call start_level,$(SYNTH_NETLIST_endpoint_partition),$(PARTITION_RESULTS),$(SDC_DIR)/endpoint_partition_func.sdc)
+	$(PARTITION_FLOW) -o $(PARTITION_RESULTS)/1_2_yosys.v -o $(PARTITION_RESULTS)/1_2_yosys.sdc place
+	$(call save_stages,$(PARTITION_RESULTS),$(PARTITION_DIR))
+	$(call place_report,$(PARTITION_RESULTS),$(SDC_DIR)/endpoint_partition_func.sdc,$(PARTITION_MACRO_LIBS),M6,$(PARTITION_DIR))
+
+ci-flow: place-partition
+	RESULTS=$(PARTITION_RESULTS) SDC=$(SDC_DIR)/endpoint_partition_func.sdc \
+	  MACRO_LIBS="$(PARTITION_MACRO_LIBS)" \
+	  $(LAYOUT_EXE) -no_init -exit $(CURDIR)/flow/scripts/ci_checks.tcl
+	python3 scripts/check_floorplan.py --level endpoint_partition \
+	  --def $(PARTITION_DIR)/placed.def --config flow/endpoint_partition/config.mk
+
+# Partition views
+# Each corner gets a session of its own, because with several corners loaded every view gets the slow clock-to-output.
+partition-views: place-partition
+	@if [ $(PARTITION_RESULTS)/3_place.odb -nt $(PARTITION_DIR)/endpoint_partition.lef ]; then \
+	  for corner in slow typical fast; do \
+	    echo "Writing the $$corner view"; \
+	    RESULTS=$(PARTITION_RESULTS) VIEWS=$(PARTITION_DIR) VIEW_CORNER=$$corner SDC=$(SDC_DIR)/endpoint_partition_func.sdc \
+	      $(LAYOUT_EXE) -no_init -exit $(CURDIR)/flow/scripts/partition_views.tcl > $(PARTITION_DIR)/views_$$corner.log 2>&1 || exit 1; \
+	  done; \
+	fi
+
+place-top: partition-views $(SYNTH_NETLIST_cornice)
+	$(call start_level,$(SYNTH_NETLIST_cornice),$(TOP_RESULTS),$(SDC_DIR)/cornice_func.sdc)
+	$(TOP_FLOW) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc place
+	$(call save_stages,$(TOP_RESULTS),$(TOP_DIR))
+	$(call place_report,$(TOP_RESULTS),$(SDC_DIR)/cornice_func.sdc,$(TOP_MACRO_LIBS),M7,$(TOP_DIR))
+
+check-floorplan:
+	python3 scripts/check_floorplan.py --level endpoint_partition \
+	  --def $(PARTITION_DIR)/placed.def --config flow/endpoint_partition/config.mk
+	python3 scripts/check_floorplan.py --level cornice --lef $(PARTITION_DIR)/endpoint_partition.lef \
+	  --def $(TOP_DIR)/placed.def --config flow/cornice/config.mk
+
+pictures:
+	EXTRA_LEFS= DEF=$(PARTITION_DIR)/placed.def IMAGE=build/endpoint_partition_placed.png RESOLUTION=0.12 \
+	  $(PICTURE) flow/scripts/picture.tcl
+	EXTRA_LEFS=$(PARTITION_DIR)/endpoint_partition.lef DEF=$(TOP_DIR)/placed.def IMAGE=build/cornice_placed.png RESOLUTION=0.2 \
+	  $(PICTURE) flow/scripts/picture.tcl
