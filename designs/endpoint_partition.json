@@ -46,6 +46,7 @@
       "rtl/skid_buffer.sv",
       "rtl/east_mux.sv",
       "rtl/cornice.sv",
+      "tb/reference_model.sv",
       "tb/cornice_tb.sv"
     ],
     "instance": "dut.u_partition_0",

@@ -27,3 +27,8 @@ input_ns = [0.0, 0.100]
 output_ns = [0.0, 0.100]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2
+
+# Top-level memory, needed only by the testbench around the partition
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]

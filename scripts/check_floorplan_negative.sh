@@ -1,0 +1,28 @@
+#!/usr/bin/env bash
+# Floorplan check against a rotated macro
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+placed=${PLACED_DEF:-build/endpoint_partition/placed.def}
+bad=build/ci/rotated_macro.def
+mkdir -p build/ci
+
+# Turn the first register file on its side
+if [ ! -f "$placed" ]; then
+  echo "negative check: $placed is missing"
+  exit 1
+fi
+awk '!done && /fakeregfile_128x64 \+ FIXED/ { sub(/\) (N|FN|S|FS) ;/, ") E ;"); done = 1 } { print }' "$placed" > "$bad"
+if cmp -s "$placed" "$bad"; then
+  echo "negative check: no macro was rotated"
+  exit 1
+fi
+
+# Expect the check to fail on it
+echo "negative check: running the floorplan check on $bad"
+if python3 scripts/check_floorplan.py --level endpoint_partition --def "$bad" \
+     --config flow/endpoint_partition/config.mk; then
+  echo "negative check: the floorplan check passed a rotated macro"
+  exit 1
+fi
+echo "negative check: the floorplan check rejected the rotated macro, as it must"
