@@ -29,7 +29,7 @@ model = ["macros/fakeram_256x64.sv"]
 name = "endpoint_partition"
 lef = "build/endpoint_partition/endpoint_partition.lef"
 gds = "build/endpoint_partition/final.gds"
-lib = { slow = "build/endpoint_partition/endpoint_partition_slow.lib", fast = "build/endpoint_partition/endpoint_partition_fast.lib" }
+lib = { slow = "build/endpoint_partition/endpoint_partition_slow.lib", typical = "build/endpoint_partition/endpoint_partition_typical.lib", fast = "build/endpoint_partition/endpoint_partition_fast.lib" }
 
 # Scan ports, and the drivers and loads of every port
 [[timing.port]]

@@ -1,0 +1,29 @@
+Workload throughput, bench-1 and bench-2
+========================================
+
+bench-1 (RTL 83c7e33) measured 666 link cycles per 1,024-byte OUT packet
+and 527 per IN packet in the workload run, against 530 for each. The
+testbench showed OUT ACKs waiting behind whole 520-word IN data packets,
+first in the partition's single response queue and then in tx_builder's
+round-robin over the partitions, so the host's window of two packets ran
+dry and the bound of four outstanding requests held ``link_rx_ready`` low
+for 2,538 of 20,258 cycles.
+
+The partition now has one response queue for OUT contexts and one for IN
+contexts, with the OUT queue offered first, and tx_builder sends header
+packets ahead of data packets at each packet boundary. Order on each
+endpoint is kept.
+
+======= ========= ========== ========== =========== ===========
+Run     RTL       OUT cycles IN cycles  Single OUT  Single IN
+======= ========= ========== ========== =========== ===========
+bench-1 83c7e33   666        527        520         539
+bench-2 5939167   544        531        520         539
+======= ========= ========== ========== =========== ===========
+
+bench-2 ran the testbench adapted to 5 contexts, whose mix covers more
+endpoints. Both figures of bench-2 are still over 530, and so is the
+single IN endpoint. Their causes are not yet read from the traces. The
+single IN endpoint's shortfall is explained by the specification's
+*Protocol models* section: with two slots and a host that acknowledges 100
+cycles after a packet, every second packet ends a burst.

@@ -1,0 +1,36 @@
+Runs
+====
+
+Every run that decided something has a record beside this table. Setup
+and hold are worst slacks at SS and FF respectively, from the flow's own
+report at the stage reached (ideal clocks before the clock tree). Overflow
+counts global-route gcell edges over the adjusted capacity (none over the
+real capacity unless noted). No run has reached detailed routing yet, so
+there is no DRC count.
+
+========== ============ ====================== ========= ============== ============ ========= ============= ================ ============================
+Run        Level        Stage reached          RTL       Setup (ps)     TNS (ps)     Hold (ps) Overflow      Cells, area      Record
+========== ============ ====================== ========= ============== ============ ========= ============= ================ ============================
+synth-1    partition    synthesis (trial)      3df6a41   +4             0            n/a       n/a           4,907, 2,872 um2 `synthesis-contexts`_
+synth-1    partition    synthesis, 5 contexts  3df6a41   +2             0            n/a       n/a           5,587            `synthesis-contexts`_
+synth-2    partition    synthesis              5939167   -36 (ideal)    -314         n/a       n/a           6,659, 3,714 um2
+synth-2    cornice      synthesis              5939167   -13 (ideal)    -133         n/a       n/a           9,411
+r2         partition    placement              ffdac43   n/a            n/a          n/a       n/a           3.00:1 outline   `place-partition`_
+r7         partition    placement              b3db9bd   +64.7 link     0            n/a       1,039         n/a              `place-partition`_
+r8         partition    placement              b3db9bd   +50.7 link     0            -8.3      269           8,228, 1,188 um2 `place-partition`_
+r8         cornice      placement              b3db9bd   +115.5 link    0            +0.9      1             13,850, 2,190 um2 `place-top`_
+r9         partition    placement              f531d04   +69.3 link     0            -8.3      263           8,157, 1,186 um2 `place-partition`_
+r9         cornice      placement              f531d04   +69.5 link     0            +1.2      1             13,678, 2,153 um2 `place-top`_
+ci-1       partition    global placement (CI)  5939167   +69.3 link     0            -8.3      n/a           8,157, 1,186 um2 `ci-1`_
+bench-1    cornice      RTL testbench          83c7e33   n/a            n/a          n/a       n/a           n/a              `bench-throughput`_
+bench-2    cornice      RTL testbench          5939167   n/a            n/a          n/a       n/a           n/a              `bench-throughput`_
+========== ============ ====================== ========= ============== ============ ========= ============= ================ ============================
+
+The east clock had at least +102 ps of setup slack in every placement run
+(+333 ps in the partition and +145 ps at the top in r9).
+
+.. _synthesis-contexts: synthesis-contexts.rst
+.. _place-partition: place-partition.rst
+.. _place-top: place-top.rst
+.. _ci-1: ci-1.rst
+.. _bench-throughput: bench-throughput.rst
