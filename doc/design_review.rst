@@ -147,7 +147,8 @@ Second review
        keeps the slot data.
      - message and pipeline models (one clear at any time); testbench run
        that configures, streams, clears and streams again. Finding 1 of the
-       protocol models (SETUP ACK ahead of an older ERDY) is open.
+       protocol models (SETUP ACK ahead of an older ERDY) is fixed: a clear
+       gets its own answer behind earlier ones, and the ACK waits for it.
    * - S3
      - East data is launched about 460 ps after the ``link_clk`` port, but the
        bridge captures on ``east_clk_out``, which crosses the die from
@@ -158,7 +159,11 @@ Second review
      - ``east_clk_out`` is a generated clock at its port, and every east
        input and output delay refers to it with propagated latency, closed
        for setup and hold at both corners.
-     - constraints run at SS and FF (to be confirmed by that run)
+     - early sign-off of the top's constraints, which judges the delays as
+       written against the port. Still open: after placement the forwarding
+       flop stands in the west strip, far from its port, so the east
+       outputs will miss hold once the clock tree is built; the flop must be
+       placed in the east strip (runs/, top placement record)
    * - S4
      - An east reset dropped an IN credit in flight while the link half
        counted the slot as free. A bridge that kept its count never refilled
