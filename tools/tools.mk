@@ -58,4 +58,12 @@ equiv-placed-endpoint_partition: $(SYNTH_NETLIST_endpoint_partition)
 equiv-placed-cornice: $(SYNTH_NETLIST_cornice)
 	$(TOOLS_DIR)/equiv.sh cornice $(PLACED_NETLIST_cornice) $(<D)/stages $(RTL_cornice)
 
+# Four-state simulation: no control output unknown after reset
+.PHONY: four-state four-state-negative
+four-state:
+	bash $(TOOLS_DIR)/four_state.sh
+
+four-state-negative:
+	bash $(TOOLS_DIR)/four_state.sh --bad
+
 endif

@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# Four-state simulation after reset
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/four_state
+mode=${1:-design}
+mkdir -p "$out"
+
+# List the design files, from a copy with an unreset control register when asked
+rtl_root=$PWD
+if [ "$mode" = "--bad" ]; then
+  rtl_root=$PWD/$out/bad
+  rm -rf "$rtl_root"
+  mkdir -p "$rtl_root"
+  cp -r rtl "$rtl_root/"
+  sed -i 's/^\(\s*\)ready_q <= 1.b0;/\1ready_q <= ready_q;/; s/^\(\s*\)ready_q <= !(next_is_header_end \&\& target_full);/\1ready_q <= ready_q;/' "$rtl_root/rtl/rx_parser.sv"
+  if cmp -s rtl/rx_parser.sv "$rtl_root/rtl/rx_parser.sv"; then
+    echo "four-state: the bad copy could not be made"
+    exit 1
+  fi
+  echo "four-state: running on a copy whose link_rx_ready register has no reset"
+fi
+python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' \
+  | sed "s#^#$rtl_root/#" > "$out/files.f"
+printf '%s\n' "$PWD/macros/fakeregfile_128x64.sv" "$PWD/macros/fakeram_256x64.sv" \
+  "$PWD/tb/icg_model.sv" "$PWD/tb/four_state_tb.sv" >> "$out/files.f"
+
+# Simulate in four states
+status=0
+(cd "$out" && poppy sim -f files.f --top four_state_tb --seed 1 --threads 2 --timescale 1ns/1ps) \
+  > "$out/$mode.log" 2>&1 || status=$?
+cat "$out/$mode.log"
+if [ "$mode" = "--bad" ]; then
+  if [ $status -eq 0 ]; then
+    echo "four-state: the check passed a design with an unreset control register"
+    exit 1
+  fi
+  echo "four-state: the check failed on the bad copy, as it must"
+  exit 0
+fi
+exit $status
