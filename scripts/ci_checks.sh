@@ -43,6 +43,10 @@ step function_cornice signoff_step "$out/function_cornice" signoff/cornice.toml 
 step function_partition signoff_step "$out/function_partition" signoff/endpoint_partition.toml \
   --only lock,design,bench --out "$out/signoff_partition_function"
 
+# No control output unknown after reset, and the check failing on a bad copy
+step four_state make four-state
+step four_state_rejects make four-state-negative
+
 # Synthesis of both levels
 step synthesis make synth-endpoint_partition synth-cornice
 
