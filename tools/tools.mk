@@ -66,4 +66,15 @@ four-state:
 four-state-negative:
 	bash $(TOOLS_DIR)/four_state.sh --bad
 
+# Scan shift simulation of the placed levels, and the check failing on a cut chain
+.PHONY: scan-shift-partition scan-shift-top scan-shift-negative
+scan-shift-partition:
+	bash $(TOOLS_DIR)/scan_shift.sh endpoint_partition --dir $(PARTITION_DIR)
+
+scan-shift-top:
+	bash $(TOOLS_DIR)/scan_shift.sh cornice --dir $(TOP_DIR) --partition-dir $(PARTITION_DIR)
+
+scan-shift-negative:
+	bash $(TOOLS_DIR)/scan_shift.sh endpoint_partition --dir $(PARTITION_DIR) --bad
+
 endif
