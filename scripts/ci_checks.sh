@@ -56,6 +56,10 @@ step partition_placement make ci-flow
 # Floorplan check on a bad input must fail
 step floorplan_check_rejects bash scripts/check_floorplan_negative.sh
 
+# Every scan chain of the placed partition, and the check failing on a cut chain
+step scan_shift make scan-shift-partition
+step scan_shift_rejects make scan-shift-negative
+
 # Placed partition netlist against the RTL
 step equivalence make equiv-placed-endpoint_partition
 
