@@ -9,6 +9,8 @@ module cornice_tb;
   localparam int ACK_DELAY = 100;
   localparam int LINK_RESET_CYCLES = 16;
   localparam int EAST_RESET_CYCLES = 32;
+  localparam int LINK_GRACE = 4;
+  localparam int EAST_GRACE = 16;
   localparam int LOOP_ROOM = 2;
   localparam int ACCESS_LIMIT = 120;
 
@@ -81,6 +83,12 @@ module cornice_tb;
     .scan_out      (scan_out)
   );
 
+  // Keep assertions off until the power-up reset has been held for its minimum
+  // length, because the design's own reset registers start random
+  initial begin
+    $assertoff;
+  end
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
@@ -116,6 +124,8 @@ module cornice_tb;
   bit in_pause[IN_ENDPOINTS + 1];
   bit in_hold[IN_ENDPOINTS + 1];
   bit in_bad_next[IN_ENDPOINTS + 1];
+  int in_bad_index[IN_ENDPOINTS + 1];
+  int in_data_packets[IN_ENDPOINTS + 1];
   bit in_pause_on_bad[IN_ENDPOINTS + 1];
   int in_bad_percent = 0;
   int loop_to_in[OUT_ENDPOINTS + 1];
@@ -173,6 +183,7 @@ module cornice_tb;
   // Control endpoint replies
   int control_expected = 0;
   int control_replies = 0;
+  int stray_stalls = 0;
   link_header control_header;
   word_list control_words;
 
@@ -188,6 +199,7 @@ module cornice_tb;
   int credit_endpoint_queue[$];
   int credit_count_queue[$];
   int config_queue[$];
+  int config_words[$];
   int configs_done = 0;
   int in_next_index[IN_ENDPOINTS + 1];
   int in_created[IN_ENDPOINTS + 1];
@@ -203,6 +215,9 @@ module cornice_tb;
   byte_list out_rx_bytes;
   longint erdy_cycle[OUT_ENDPOINTS + 1];
   int out_delivered[OUT_ENDPOINTS + 1];
+  int east_resets = 0;
+  int partition_loss[PARTITIONS] = '{default: -1};
+  int out_lost = 0;
   bit east_hold_valid = 1'b0;
   logic [127:0] east_hold_data = '0;
   logic east_hold_last = 1'b0;
@@ -218,7 +233,13 @@ module cornice_tb;
   logic snap_east_rst_n = 1'b0;
   bit link_held = 1'b1;
   bit east_held = 1'b1;
-  int reset_grace = 0;
+  bit link_window = 1'b0;
+  bit east_window = 1'b0;
+  bit east_quiet = 1'b0;
+  bit east_checks_on = 1'b0;
+  int reset_stop_beats = 13;
+  bit hold_last_beat = 1'b0;
+  longint tx_release_at = 0;
   longint east_edge_cycle = 0;
   longint link_release_cycle = 0;
   longint east_release_cycle = 0;
@@ -326,6 +347,8 @@ module cornice_tb;
       in_pause[e] = 0;
       in_hold[e] = 0;
       in_bad_next[e] = 0;
+      in_bad_index[e] = -1;
+      in_data_packets[e] = 0;
       in_pause_on_bad[e] = 0;
       host_next[e] = 0;
       host_state[e] = HOST_IDLE;
@@ -385,7 +408,7 @@ module cornice_tb;
       if (rx_transfer) fail("link_rx accepted a word during link reset");
       if (tx_transfer) fail("link_tx delivered a word during link reset");
     end
-    if (checks_on && (link_held || east_held)) begin
+    if (east_checks_on && east_held) begin
       if (east_rx_valid && east_rx_ready === 1'b1) fail("east_rx_ready high during reset");
       if (east_tx_valid === 1'b1 && east_tx_ready) fail("east_tx delivered a beat during reset");
     end
@@ -397,7 +420,7 @@ module cornice_tb;
     end
 
     // Check that link_tx holds an offered word
-    if (checks_on && tx_hold_valid && !link_held) begin
+    if (checks_on && tx_hold_valid && !link_held && !link_window) begin
       if (link_tx_valid !== 1'b1 || link_tx_data !== tx_hold_data || link_tx_last !== tx_hold_last) begin
         fail("link_tx dropped or changed a word before it was taken");
       end
@@ -468,14 +491,19 @@ module cornice_tb;
       link_rx_valid <= 1'b0;
       link_rx_last <= 1'b0;
     end
-    link_tx_ready <= (tx_stall_percent == 0) || !chance(tx_stall_percent);
+    link_tx_ready <= (cycle >= tx_release_at) && ((tx_stall_percent == 0) || !chance(tx_stall_percent));
   endfunction
 
   function automatic void host_select();
     link_header header;
     if (script_queue.size() != 0) begin
       header = script_queue.pop_front();
-      start_packet(header_words(header), TAG_SCRIPT, header.endpoint);
+      if (header.kind == TYPE_DP) begin
+        byte_list empty;
+        start_packet(data_packet(header, empty, 0), TAG_SCRIPT, header.endpoint);
+      end else begin
+        start_packet(header_words(header), TAG_SCRIPT, header.endpoint);
+      end
       return;
     end
     if (host_pause_all) begin
@@ -619,6 +647,14 @@ module cornice_tb;
       if (words.size() != 6) fail($sformatf("type %0d packet of %0d words", header.kind, words.size()));
       if (header.request != 0 || header.length != 0) fail($sformatf("type %0d packet with unused fields set", header.kind));
     end
+    if (header.kind == TYPE_STALL && (header.seq != 0 || header.nump != 0 || header.retry != 0 || header.eob != 0)) begin
+      fail($sformatf("STALL on endpoint %0d with unused fields set", header.endpoint));
+    end
+    if (header.kind == TYPE_STALL && stray_stalls != 0 &&
+        header.endpoint > (header.dir ? IN_ENDPOINTS : OUT_ENDPOINTS)) begin
+      stray_stalls--;
+      return;
+    end
     if (header.endpoint == 0) begin
       control_reply(header, words, first_cycle);
     end else if (header.dir == 1) begin
@@ -693,6 +729,7 @@ module cornice_tb;
     end
     check(in_model[e].answer(header.kind, header.seq, header.eob, first_cycle, index));
     if (header.kind == TYPE_DP && index >= 0) begin
+      in_data_packets[e]++;
       if (header.nump != 0 || header.retry != 0) begin
         fail($sformatf("IN %0d: DP with nump %0d retry %0d", e, header.nump, header.retry));
       end
@@ -701,8 +738,9 @@ module cornice_tb;
         fail($sformatf("IN %0d: DP of %0d bytes for index %0d", e, header.length, index));
       end
       if (index == host_next[e] && !need_retry[e]) begin
-        if (in_bad_next[e] || chance(in_bad_percent)) begin
+        if (in_bad_next[e] || index == in_bad_index[e] || chance(in_bad_percent)) begin
           in_bad_next[e] = 0;
+          if (index == in_bad_index[e]) in_bad_index[e] = -1;
           need_retry[e] = 1;
           in_pause[e] = in_pause[e] || in_pause_on_bad[e];
         end else begin
@@ -728,6 +766,9 @@ module cornice_tb;
       return;
     end
     control_expected--;
+    if (header.kind == TYPE_DP && (header.nump != 0 || header.retry != 0)) begin
+      fail($sformatf("endpoint 0 DP with nump %0d retry %0d", header.nump, header.retry));
+    end
     control_header = header;
     control_words = words;
     control_replies++;
@@ -743,7 +784,7 @@ module cornice_tb;
     tx_transfer = (snap_tx_valid === 1'b1) && east_tx_ready;
 
     // Check that east_tx holds an offered beat
-    if (checks_on && east_hold_valid && alive) begin
+    if (checks_on && east_hold_valid && alive && !east_window) begin
       if (snap_tx_valid !== 1'b1 || snap_tx_data !== east_hold_data || snap_tx_last !== east_hold_last) begin
         fail("east_tx dropped or changed a beat before it was taken");
       end
@@ -765,7 +806,7 @@ module cornice_tb;
       fail("the beat held across east reset was not accepted");
       east_access_open = 0;
     end
-    if (host_enable) begin
+    if (host_enable && !east_quiet) begin
       bridge_drive(rx_transfer);
     end
   endtask
@@ -820,14 +861,17 @@ module cornice_tb;
     // Then descriptor memory
     if (config_queue.size() != 0) begin
       int address;
+      int words;
       address = config_queue.pop_front();
+      words = config_words.pop_front();
       east_beats.delete();
-      east_beats.push_back(east_descriptor(KIND_CONFIG, 0, 0, 16 * 16, address));
-      for (int k = 0; k < 32; k += 2) begin
+      east_beats.push_back(east_descriptor(KIND_CONFIG, 0, 0, 8 * words, address));
+      for (int k = 0; k < words; k += 2) begin
         east_beats.push_back({control.memory[address + k + 1], control.memory[address + k]});
       end
       east_tag = TAG_CONFIG;
       east_index = address;
+      east_count = words;
       return 1;
     end
 
@@ -877,7 +921,7 @@ module cornice_tb;
   endfunction
 
   function automatic bit near_east_reset();
-    return east_reset_at >= 0 && cycle + 2 * HELD_MARGIN >= east_reset_at && cycle <= east_reset_at + reset_grace + 1;
+    return east_reset_at >= 0 && cycle + 2 * HELD_MARGIN >= east_reset_at && cycle <= east_reset_at + EAST_GRACE + 1;
   endfunction
 
   function automatic void bridge_drive(bit rx_transfer);
@@ -907,12 +951,15 @@ module cornice_tb;
       east_rx_last <= 1'b0;
     end
 
-    // Before an east reset, finish a packet that is near its end and stop a
-    // longer one 13 beats before it, so that each OUT packet is either taken
-    // whole or still has its last word in the buffer when the reset comes
+    // Before an east reset, stop an OUT packet a set number of beats before
+    // its end and start no other. With one beat left, its last word has left
+    // the buffer and the packet is lost at the reset.
     ready = !bridge_hold && (east_stall_percent == 0 || !chance(east_stall_percent));
+    if (hold_last_beat) begin
+      ready = !out_receiving || out_rx_beats_left != 1;
+    end
     if (near_east_reset()) begin
-      ready = out_receiving && out_rx_beats_left != 13;
+      ready = out_receiving && out_rx_beats_left != reset_stop_beats;
     end
     east_tx_ready <= ready;
   endfunction
@@ -937,6 +984,9 @@ module cornice_tb;
         out_receiving = 0;
       end
       return;
+    end
+    if ((data & ~128'h07FF_01FF) != 0) begin
+      fail($sformatf("east_tx descriptor with bits set outside its fields: %h", data));
     end
     kind = int'(data[3:0]);
     e = int'(data[7:4]);
@@ -983,24 +1033,19 @@ module cornice_tb;
 
   function automatic void finish_out();
     int e;
+    int p;
+    bit lost;
     payload_id id;
-    byte_list expected;
     e = out_rx_endpoint;
-    if (out_model[e].delivery.size() == 0) begin
-      return;
-    end
-    id = out_model[e].bridge_done();
-    expected = make_payload(id);
-    if (expected.size() != out_rx_bytes.size()) begin
-      fail($sformatf("OUT %0d: index %0d has %0d bytes at the bridge, expected %0d", e, id.index,
-                     out_rx_bytes.size(), expected.size()));
-    end else begin
-      foreach (expected[i]) begin
-        if (expected[i] != out_rx_bytes[i]) begin
-          fail($sformatf("OUT %0d: index %0d differs at byte %0d at the bridge", e, id.index, i));
-          break;
-        end
+    check(out_model[e].bridge_done(out_rx_bytes, lost, id));
+    if (lost) begin
+      p = out_partition(e);
+      $display("[%0d] OUT %0d: packet lost at east reset %0d, index %0d follows", cycle, e, east_resets, id.index);
+      out_lost++;
+      if (partition_loss[p] == east_resets) begin
+        fail($sformatf("OUT %0d: a second packet of partition %0d lost at one east reset", e, p));
       end
+      partition_loss[p] = east_resets;
     end
     out_queue[e].history_add(cycle);
     out_delivered[e]++;
@@ -1035,6 +1080,7 @@ module cornice_tb;
     end
     if (east_busy && east_tag == TAG_CONFIG) begin
       config_queue.push_front(east_index);
+      config_words.push_front(east_count);
     end
     east_busy = 0;
     east_hold_valid = 0;
@@ -1058,8 +1104,12 @@ module cornice_tb;
       end
     end
     queue_out_credits();
+    east_rx_valid <= 1'b0;
+    east_rx_last <= 1'b0;
+  endfunction
 
-    // Present the first credit beat at once and hold it across the reset
+  // Present the first credit beat once east_rx_ready is surely low, and hold it across the reset
+  function automatic void bridge_present();
     east_position = 0;
     east_busy = bridge_select();
     east_rx_valid <= east_busy;
@@ -1095,6 +1145,7 @@ module cornice_tb;
   function automatic void clear_out(int e);
     out_model[e].clear();
     out_next_seq[e] = 0;
+    out_waiting[e] = 0;
   endfunction
 
   function automatic void clear_in(int e);
@@ -1123,32 +1174,50 @@ module cornice_tb;
       if (reset_plan_east) east_rst_n <= 1'b0;
     end
 
-    // Hold the ports from the first edge that may not move, then reset the host and bridge
-    if (cycle == reset_plan + 1 + reset_grace) begin
-      link_held = link_held || reset_plan_link;
-      east_held = 1;
+    // Let ports move in the windows after the fall, where their effect may be lost
+    link_window = reset_plan_link && cycle > reset_plan && cycle <= reset_plan + LINK_GRACE;
+    east_window = cycle > reset_plan && cycle <= reset_plan + EAST_GRACE;
+
+    // Hold the link ports, reset the host, and keep the bridge quiet until east_rx_ready is low
+    if (reset_plan_link && cycle == reset_plan + 1 + LINK_GRACE) begin
+      link_held = 1;
       host_enable = 1;
       checks_on = 1;
-      bridge_reset(reset_plan_link);
-      if (reset_plan_link) begin
-        host_reset();
-      end
+      east_quiet = 1;
+      bridge_reset(1);
+      host_reset();
     end
+
+    // Hold the east ports
+    if (cycle == reset_plan + 1 + EAST_GRACE) begin
+      east_held = 1;
+      east_checks_on = 1;
+      host_enable = 1;
+      checks_on = 1;
+      if (!reset_plan_link) begin
+        east_resets++;
+        bridge_reset(0);
+      end
+      east_quiet = 0;
+      bridge_present();
+    end
+
+    // Release
     if (reset_plan_link && cycle == reset_plan + LINK_RESET_CYCLES) begin
       link_rst_n <= 1'b1;
       link_access_open = rx_busy;
-      east_access_open = east_busy;
       link_release_cycle = cycle;
       east_release_cycle = cycle + 32;
     end
     if (reset_plan_link && cycle == reset_plan + LINK_RESET_CYCLES + 1) begin
       link_held = 0;
-      if (!reset_plan_east) east_held = 0;
     end
     if (reset_plan_east && cycle == reset_plan + EAST_RESET_CYCLES) begin
       east_rst_n <= 1'b1;
-      east_access_open = east_busy;
       east_release_cycle = cycle + (reset_plan_link ? 32 : 0);
+    end
+    if (cycle == reset_plan + EAST_RESET_CYCLES) begin
+      east_access_open = east_busy;
     end
     if (cycle >= reset_plan + EAST_RESET_CYCLES + 1) begin
       east_held = 0;
@@ -1181,6 +1250,9 @@ module cornice_tb;
     reset_plan_east = 1;
     reset_busy = 1;
     reset_plan = cycle + 8;
+    wait (cycle >= reset_plan + EAST_RESET_CYCLES);
+    $asserton;
+    $display("[%0d] assertions on", cycle);
     wait (!reset_busy);
     $display("[%0d] %s: out of reset", cycle, test_name);
   endtask
@@ -1285,12 +1357,20 @@ module cornice_tb;
     id.index = 5;
     id.length = 22;
     control.put_descriptor(0, 0, 170, make_payload(id));
+    id.index = 6;
+    id.length = 30;
+    control.put_descriptor(3, 2, 201, make_payload(id));
   endfunction
 
   function automatic void queue_config();
     for (int address = 0; address < 192; address += 32) begin
       config_queue.push_back(address);
+      config_words.push_back(32);
     end
+
+    // Start one packet on an odd word, so that each beat spans two rows
+    config_queue.push_back(201);
+    config_words.push_back(4);
   endfunction
 
   // Standard request on endpoint 0
@@ -1485,8 +1565,9 @@ module cornice_tb;
   endtask
 
   task automatic test_crc();
+    int retries;
     foreach (out_target[e]) begin
-      if (e == 2 || e == 3 || e == 6) begin
+      if (e == 2 || e == 3 || e == 6 || e == 11) begin
         out_target[e] = 8;
         out_length_mode[e] = LENGTH_RANDOM;
       end
@@ -1507,6 +1588,22 @@ module cornice_tb;
     settle_and_check();
     $display("[%0d] %0d OUT packets resent after ACK retry, %0d IN retries", cycle, out_retries, in_retries);
     if (out_retries == 0 || in_retries == 0) fail("no retry was exercised");
+
+    // Two packets on IN 7, the second (eob) received with a bad CRC
+    $display("[%0d] IN 7: eob packet received with a bad CRC", cycle);
+    out_corrupt_percent = 0;
+    in_bad_percent = 0;
+    retries = in_retries;
+    in_length_mode[7] = LENGTH_SHORT;
+    in_target[7] = 2;
+    while (!in_model[7].done_at.exists(1) && !finished) @(posedge link_clk);
+    wait_cycles(HELD_MARGIN);
+    in_bad_index[7] = 1;
+    in_read[7] = 1;
+    wait_drained(8000);
+    settle_and_check();
+    $display("[%0d] IN 7: %0d data packets, %0d retries", cycle, in_data_packets[7], in_retries - retries);
+    if (in_data_packets[7] != 3 || in_retries != retries + 1) fail("IN 7: the eob packet was not sent again once");
   endtask
 
   task automatic test_erdy();
@@ -1527,8 +1624,21 @@ module cornice_tb;
     while ((out_model[1].stops == 0 || in_model[2].stops == 0 || in_model[3].stops == 0) && !finished) begin
       @(posedge link_clk);
     end
+
+    // Keep ERDYs owed in partitions 1 and 3 while their other contexts take requests
+    out_target[4] = 3;
+    out_target[10] = 3;
+    while ((out_model[4].stops == 0 || out_model[10].stops == 0) && !finished) @(posedge link_clk);
+    out_length_mode[5] = LENGTH_SHORT;
+    out_target[5] = 2;
+    out_length_mode[11] = LENGTH_SHORT;
+    out_target[11] = 2;
+    in_length_mode[8] = LENGTH_SHORT;
+    in_target[8] = 2;
+    in_read[8] = 1;
     wait_cycles(300);
-    if (out_model[1].erdys != 0 || in_model[2].erdys != 0 || in_model[3].erdys != 0) begin
+    if (out_model[1].erdys != 0 || in_model[2].erdys != 0 || in_model[3].erdys != 0 || out_model[4].erdys != 0 ||
+        out_model[10].erdys != 0) begin
       fail("ERDY before the endpoint could serve");
     end
     bridge_hold = 0;
@@ -1547,15 +1657,35 @@ module cornice_tb;
     bridge_hold = 0;
     while (out_model[3].stops == 0 && !finished) @(posedge link_clk);
     wait_drained(8000);
+    wait_cycles(ACK_DELAY + 100);
+
+    // NRDY waits on a stalled link_tx while IN 7 fills: NRDY, then ERDY
+    $display("[%0d] NRDY held on link_tx while IN 7 fills", cycle);
+    tx_release_at = cycle + 400;
+    in_length_mode[7] = LENGTH_SHORT;
+    in_hold[7] = 1;
+    in_target[7] = 1;
+    in_read[7] = 1;
+    while (!(host_state[7] == HOST_BUSY && !rx_busy) && !finished) @(posedge link_clk);
+    wait_cycles(20);
+    in_hold[7] = 0;
+    while (in_model[7].erdys == 0 && !finished) @(posedge link_clk);
+    if (!in_model[7].done_at.exists(0) || in_model[7].done_at[0] + HELD_MARGIN > tx_release_at) begin
+      fail("IN 7: the packet did not arrive while the NRDY waited");
+    end
+    wait_drained(8000);
     settle_and_check();
 
-    $display("[%0d] stops and ERDYs: OUT 1 %0d/%0d, IN 2 %0d/%0d, IN 3 %0d/%0d, OUT 3 %0d/%0d", cycle,
+    $display("[%0d] stops and ERDYs: OUT 1 %0d/%0d, IN 2 %0d/%0d, IN 3 %0d/%0d, OUT 3 %0d/%0d, IN 7 %0d/%0d", cycle,
              out_model[1].stops, out_model[1].erdys, in_model[2].stops, in_model[2].erdys,
-             in_model[3].stops, in_model[3].erdys, out_model[3].stops, out_model[3].erdys);
-    if (out_model[1].stops == 0 || in_model[2].stops == 0 || in_model[3].stops == 0 || out_model[3].stops == 0) begin
+             in_model[3].stops, in_model[3].erdys, out_model[3].stops, out_model[3].erdys,
+             in_model[7].stops, in_model[7].erdys);
+    if (out_model[1].stops == 0 || in_model[2].stops == 0 || in_model[3].stops == 0 || out_model[3].stops == 0 ||
+        in_model[7].erdys == 0) begin
       fail("a stop condition was not reached");
     end
     if (out_model[1].erdys != out_model[1].stops || out_model[3].erdys != out_model[3].stops ||
+        out_model[4].erdys != out_model[4].stops || out_model[10].erdys != out_model[10].stops ||
         in_model[2].erdys + in_model[2].erdy_owed != in_model[2].stops ||
         in_model[3].erdys + in_model[3].erdy_owed != in_model[3].stops) begin
       fail("ERDY count differs from the stops");
@@ -1567,7 +1697,7 @@ module cornice_tb;
     build_descriptors();
     queue_config();
     foreach (out_target[e]) begin
-      if (e == 1 || e == 2 || e == 5 || e == 8) begin
+      if (e == 1 || e == 2 || e == 5 || e == 8 || e == 12) begin
         out_target[e] = 4;
         out_length_mode[e] = LENGTH_RANDOM;
       end
@@ -1595,11 +1725,81 @@ module cornice_tb;
     settle_and_check();
   endtask
 
+  // Clear an IN endpoint whose owed ERDY waits behind a long data packet
+  // of another endpoint, so that the SETUP ACK could overtake it
+  task automatic clear_behind_data(int cleared, int busy);
+    int erdys;
+    $display("[%0d] clear of IN %0d with its ERDY behind a data packet of IN %0d", cycle, cleared, busy);
+    in_length_mode[cleared] = LENGTH_SHORT;
+    in_hold[cleared] = 1;
+    in_target[cleared] = in_created[cleared] + 1;
+    in_read[cleared] = 1;
+    while (!in_model[cleared].erdy_owed && !finished) @(posedge link_clk);
+    in_pause[cleared] = 1;
+    erdys = in_model[cleared].erdys;
+
+    // Start a full packet of the busy endpoint and stall link_tx inside it
+    in_pause[busy] = 1;
+    in_length_mode[busy] = LENGTH_FULL;
+    in_target[busy] = in_created[busy] + 1;
+    in_read[busy] = 1;
+    while (!in_model[busy].done_at.exists(in_target[busy] - 1) && !finished) @(posedge link_clk);
+    in_pause[busy] = 0;
+    while (!(tx_words.size() >= 8 && tx_words[0][15:12] == 4'(TYPE_DP) && tx_words[0][11:8] == 4'(busy)) && !finished) begin
+      @(posedge link_clk);
+    end
+    tx_release_at = cycle + 300;
+    in_hold[cleared] = 0;
+    while (!in_model[cleared].done_at.exists(in_target[cleared] - 1) && !finished) @(posedge link_clk);
+    wait_cycles(HELD_MARGIN);
+    standard_request(8'h02, 8'd1, 16'h0000, 16'h0080 | 16'(cleared), 16'd0);
+    if (in_model[cleared].erdys != erdys + 1) begin
+      fail($sformatf("IN %0d: the ERDY issued before the clear did not arrive ahead of the ACK", cleared));
+    end
+    in_pause[cleared] = 0;
+    wait_drained(10000);
+    wait_cycles(ACK_DELAY + 100);
+  endtask
+
+  task automatic clear_behind_answers(int cleared);
+    int erdys;
+    int first_out;
+    $display("[%0d] clear of IN %0d with its ERDY behind answers of its partition", cycle, cleared);
+    in_length_mode[cleared] = LENGTH_SHORT;
+    in_hold[cleared] = 1;
+    in_target[cleared] = in_created[cleared] + 1;
+    in_read[cleared] = 1;
+    while (!in_model[cleared].erdy_owed && !finished) @(posedge link_clk);
+    in_pause[cleared] = 1;
+    erdys = in_model[cleared].erdys;
+
+    // Fill the response path of the partition while link_tx is stalled
+    tx_release_at = cycle + 600;
+    first_out = in_partition(cleared) * OUT_PER_PARTITION + 1;
+    for (int e = first_out; e < first_out + OUT_PER_PARTITION; e++) begin
+      out_length_mode[e] = LENGTH_SHORT;
+      out_target[e] = out_next_index[e] + 2;
+    end
+    wait_cycles(200);
+    in_hold[cleared] = 0;
+    while (!in_model[cleared].done_at.exists(in_target[cleared] - 1) && !finished) @(posedge link_clk);
+    wait_cycles(HELD_MARGIN);
+    standard_request(8'h02, 8'd1, 16'h0000, 16'h0080 | 16'(cleared), 16'd0);
+    if (in_model[cleared].erdys != erdys + 1) begin
+      fail($sformatf("IN %0d: the ERDY issued before the clear did not arrive ahead of the ACK", cleared));
+    end
+    in_pause[cleared] = 0;
+    wait_drained(10000);
+    wait_cycles(ACK_DELAY + 100);
+  endtask
+
   task automatic test_control();
+    int erdys;
+    int seq;
     build_descriptors();
     queue_config();
     power_up();
-    wait (configs_done == 6 || finished);
+    wait (configs_done == 7 || finished);
     wait_cycles(50);
 
     // Descriptors and status
@@ -1611,7 +1811,10 @@ module cornice_tb;
     standard_request(8'h80, 8'd6, 16'h0301, 16'h0409, 16'd255);
     standard_request(8'h80, 8'd6, 16'h0F00, 16'h0000, 16'd5);
     standard_request(8'h80, 8'd6, 16'h0302, 16'h0409, 16'd255);
+    standard_request(8'h80, 8'd6, 16'h0303, 16'h0409, 16'd255);
+    standard_request(8'h80, 8'd6, 16'h0500, 16'h0000, 16'd8);
     standard_request(8'h80, 8'd0, 16'h0000, 16'h0000, 16'd2);
+    standard_request(8'h80, 8'd0, 16'h0000, 16'h0000, 16'd8);
     standard_request(8'h00, 8'd5, 16'h0012, 16'h0000, 16'd0);
     standard_request(8'h80, 8'd8, 16'h0000, 16'h0000, 16'd1);
     standard_request(8'h00, 8'd7, 16'h0100, 16'h0000, 16'd0);
@@ -1641,8 +1844,117 @@ module cornice_tb;
     out_target[1] = 9;
     in_target[2] = 5;
     wait_drained(10000);
-    settle_and_check();
+    wait_cycles(ACK_DELAY + 100);
     if (out_delivered[1] != 9) fail($sformatf("OUT 1 delivered %0d packets, expected 9", out_delivered[1]));
+
+    // Clear IN 8 while the ERDY it owes waits on a stalled link_tx
+    $display("[%0d] clear of IN 8 with its ERDY waiting", cycle);
+    in_length_mode[8] = LENGTH_SHORT;
+    in_hold[8] = 1;
+    in_target[8] = 1;
+    in_read[8] = 1;
+    while (in_model[8].stops == 0 && !finished) @(posedge link_clk);
+    in_pause[8] = 1;
+    erdys = in_model[8].erdys;
+    tx_release_at = cycle + 400;
+    in_hold[8] = 0;
+    while (!in_model[8].done_at.exists(0) && !finished) @(posedge link_clk);
+    wait_cycles(HELD_MARGIN);
+    standard_request(8'h02, 8'd1, 16'h0000, 16'h0088, 16'd0);
+    if (in_model[8].erdys != erdys + 1) fail("IN 8: the ERDY issued before the clear did not arrive ahead of the ACK");
+    in_pause[8] = 0;
+    wait_drained(10000);
+    wait_cycles(ACK_DELAY + 100);
+
+    // Clears whose ERDY waits behind a long data packet of another partition,
+    // or behind answers of its own partition
+    clear_behind_data(4, 7);
+    clear_behind_data(8, 1);
+    clear_behind_answers(4);
+
+    // Requests outside the endpoints and outside the window
+    $display("[%0d] requests to missing endpoints and outside the window", cycle);
+    stray_stalls = 3;
+    script_queue.push_back(make_header(TYPE_ACK, 9, 1, 0, 1, 0));
+    script_queue.push_back(make_header(TYPE_ACK, 15, 1, 0, 2, 0));
+    script_queue.push_back(make_header(TYPE_DP, 13, 0, 0, 0, 0));
+    seq = in_model[1].seq_of(in_model[1].base + 5);
+    in_model[1].request(seq, 1, 0, cycle);
+    in_queue[1].add_time(0);
+    script_queue.push_back(make_header(TYPE_ACK, 1, 1, seq, 1, 0));
+    wait_drained(2000);
+    wait_cycles(100);
+    if (stray_stalls != 0) fail($sformatf("%0d requests to missing endpoints were not stalled", stray_stalls));
+
+    // Clear one endpoint while a neighbour owes an ERDY, then clear all while it owes one
+    $display("[%0d] OUT 4 and IN 3 owe ERDYs across clears", cycle);
+    bridge_hold = 1;
+    out_length_mode[4] = LENGTH_FULL;
+    out_target[4] = out_next_index[4] + 3;
+    while (out_model[4].stops == 0 && !finished) @(posedge link_clk);
+    standard_request(8'h02, 8'd1, 16'h0000, 16'h0005, 16'd0);
+    bridge_hold = 0;
+    wait_drained(10000);
+    if (out_model[4].erdys != 1) fail("OUT 4: no ERDY after a clear of OUT 5");
+    bridge_hold = 1;
+    out_target[4] = out_next_index[4] + 3;
+    out_length_mode[11] = LENGTH_FULL;
+    out_target[11] = out_next_index[11] + 3;
+    in_length_mode[3] = LENGTH_SHORT;
+    in_hold[3] = 1;
+    in_target[3] = 1;
+    in_read[3] = 1;
+    in_length_mode[7] = LENGTH_SHORT;
+    in_hold[7] = 1;
+    in_target[7] = 1;
+    in_read[7] = 1;
+    while ((out_model[4].stops < 2 || out_model[11].stops == 0 || !in_model[3].erdy_owed || !in_model[7].erdy_owed) &&
+           !finished) begin
+      @(posedge link_clk);
+    end
+    standard_request(8'h00, 8'd9, 16'h0035, 16'h0000, 16'd0);
+    standard_request(8'h80, 8'd8, 16'h0000, 16'h0000, 16'd1);
+    bridge_hold = 0;
+    in_hold[3] = 0;
+    in_hold[7] = 0;
+    wait_drained(10000);
+    wait_cycles(ACK_DELAY + 100);
+
+    // Bring every endpoint off sequence 0, then clear those with an odd count
+    // of set bits. A clear that reaches an endpoint one bit away then shows,
+    // because that endpoint keeps its sequence. The other half follows.
+    $display("[%0d] clears of single endpoints", cycle);
+    for (int e = 1; e <= OUT_ENDPOINTS; e++) begin
+      out_length_mode[e] = LENGTH_SHORT;
+      out_target[e] = out_next_index[e] + 3;
+    end
+    for (int e = 1; e <= IN_ENDPOINTS; e++) begin
+      in_length_mode[e] = LENGTH_SHORT;
+      in_target[e] = in_created[e] + 3;
+      in_read[e] = 1;
+    end
+    wait_drained(20000);
+    wait_cycles(ACK_DELAY + 100);
+    for (int e = 1; e <= OUT_ENDPOINTS; e++) begin
+      if ($countones(4'(e)) % 2 == 1) standard_request(8'h02, 8'd1, 16'h0000, 16'(e), 16'd0);
+    end
+    for (int e = 1; e <= IN_ENDPOINTS; e++) begin
+      if ($countones(4'(e)) % 2 == 1) standard_request(8'h02, 8'd1, 16'h0000, 16'h0080 | 16'(e), 16'd0);
+    end
+    for (int e = 1; e <= OUT_ENDPOINTS; e++) out_target[e] += 2;
+    for (int e = 1; e <= IN_ENDPOINTS; e++) in_target[e] += 2;
+    wait_drained(20000);
+    wait_cycles(ACK_DELAY + 100);
+    for (int e = 1; e <= OUT_ENDPOINTS; e++) begin
+      if ($countones(4'(e)) % 2 == 0) standard_request(8'h02, 8'd1, 16'h0000, 16'(e), 16'd0);
+    end
+    for (int e = 1; e <= IN_ENDPOINTS; e++) begin
+      if ($countones(4'(e)) % 2 == 0) standard_request(8'h02, 8'd1, 16'h0000, 16'h0080 | 16'(e), 16'd0);
+    end
+    for (int e = 1; e <= OUT_ENDPOINTS; e++) out_target[e] += 1;
+    for (int e = 1; e <= IN_ENDPOINTS; e++) in_target[e] += 1;
+    wait_drained(20000);
+    settle_and_check();
   endtask
 
   task automatic test_short();
@@ -1650,6 +1962,8 @@ module cornice_tb;
     in_read[1] = 1;
     out_target[3] = 40;
     out_length_mode[3] = LENGTH_ZERO;
+    out_target[10] = 20;
+    out_length_mode[10] = LENGTH_SHORT;
     in_target[3] = 40;
     in_length_mode[3] = LENGTH_SHORT;
     in_read[3] = 1;
@@ -1661,23 +1975,24 @@ module cornice_tb;
 
   task automatic test_loopback();
     foreach (loop_to_in[e]) begin
-      if (e == 1 || e == 3 || e == 6) begin
-        loop_to_in[e] = e;
+      if (e == 1 || e == 3 || e == 6 || e == 10) begin
+        loop_to_in[e] = (e == 10) ? 7 : e;
         out_target[e] = 10;
         out_length_mode[e] = LENGTH_RANDOM;
-        in_target[e] = 10;
-        in_read[e] = 1;
+        in_target[loop_to_in[e]] = 10;
+        in_read[loop_to_in[e]] = 1;
       end
     end
     tx_stall_percent = 20;
     east_stall_percent = 20;
 
     // Hold the host off the loop endpoints until every buffer on the loop is full
-    foreach (in_pause[e]) in_pause[e] = (loop_to_in[e] != 0);
+    foreach (in_pause[e]) in_pause[e] = is_loop_target(e);
     power_up();
     wait_cycles(6000);
-    $display("[%0d] loop full: %0d NRDYs on OUT, bridge holds %0d, %0d, %0d looped packets", cycle, out_nrdys,
-             in_queue[1].pending_index.size(), in_queue[3].pending_index.size(), in_queue[6].pending_index.size());
+    $display("[%0d] loop full: %0d NRDYs on OUT, bridge holds %0d, %0d, %0d, %0d looped packets", cycle, out_nrdys,
+             in_queue[1].pending_index.size(), in_queue[3].pending_index.size(), in_queue[6].pending_index.size(),
+             in_queue[7].pending_index.size());
     if (out_nrdys == 0) fail("the loop never backed up to the host");
     foreach (in_pause[e]) in_pause[e] = 0;
     wait_drained(80000);
@@ -1685,9 +2000,48 @@ module cornice_tb;
     $display("[%0d] loopback: %0d NRDYs on OUT", cycle, out_nrdys);
   endtask
 
+  // Check that every free IN slot of an idle endpoint is credited again, and no more
+  function automatic void check_idle_credits();
+    int idle[2] = '{5, 8};
+    foreach (idle[k]) begin
+      int e;
+      e = idle[k];
+      if (in_credit[e] + in_model[e].held_count() != SLOTS) begin
+        fail($sformatf("IN %0d: %0d credits after the reset with %0d packets held", e, in_credit[e],
+                       in_model[e].held_count()));
+      end
+    end
+  endfunction
+
+  // East reset with the last beat of an OUT 11 packet past its slot and the next packet committed
+  task automatic lose_in_flight_packet();
+    int delivered;
+    int lost;
+    $display("[%0d] OUT 11: east reset with a last beat in flight", cycle);
+    bridge_hold = 1;
+    out_length_mode[11] = LENGTH_FULL;
+    out_target[11] = out_next_index[11] + 2;
+    while (out_next_index[11] < out_target[11] && !finished) @(posedge link_clk);
+    delivered = out_delivered[11];
+    lost = out_lost;
+    hold_last_beat = 1;
+    bridge_hold = 0;
+    while (!(out_receiving && out_rx_endpoint == 11 && out_rx_beats_left == 1) && !finished) @(posedge link_clk);
+    wait_cycles(40);
+    reset_stop_beats = 1;
+    pulse_reset(0, 1, 2);
+    hold_last_beat = 0;
+    wait_drained(8000);
+    $display("[%0d] OUT 11: %0d delivered after the reset, %0d lost", cycle, out_delivered[11] - delivered,
+             out_lost - lost);
+    if (out_delivered[11] - delivered + out_lost - lost != 2) fail("OUT 11: packets not accounted for after the reset");
+  endtask
+
   task automatic test_reset(bit link, bit east);
-    int out_list[4] = '{1, 4, 6, 7};
+    int out_list[6] = '{1, 4, 6, 7, 10, 12};
     int in_list[3] = '{2, 3, 7};
+    int drain_target[4] = '{6, 6, 4, 10};
+    int stop_beats[4] = '{13, 1, 12, 2};
     foreach (out_list[k]) begin
       out_target[out_list[k]] = 1000;
       out_length_mode[out_list[k]] = LENGTH_HALF;
@@ -1697,30 +2051,50 @@ module cornice_tb;
       in_length_mode[in_list[k]] = LENGTH_HALF;
       in_read[in_list[k]] = 1;
     end
+
+    // IN 8 keeps one unread packet and IN 5 stays empty
+    in_target[8] = 1;
+    in_length_mode[8] = LENGTH_SHORT;
     east_stall_percent = 10;
     east_gap_percent = 10;
     tx_stall_percent = 10;
     power_up();
     for (int phase = 0; phase < 4; phase++) begin
+      longint give_up;
       wait_cycles(700 + 150 * phase);
+      reset_stop_beats = stop_beats[phase];
       if (east && !link) begin
         // Leave a retry pending on IN 3 across the reset
         in_pause_on_bad[3] = 1;
         in_bad_next[3] = 1;
         wait (need_retry[3] || finished);
         in_pause_on_bad[3] = 0;
+
+        // Reset while the chosen endpoint is draining, if it drains soon
+        give_up = cycle + 3000;
+        while (!(out_receiving && out_rx_endpoint == drain_target[phase] && out_rx_beats_left > reset_stop_beats + 3) &&
+               cycle < give_up && !finished) begin
+          @(posedge link_clk);
+        end
         pulse_reset(link, east, phase);
         $display("[%0d] IN 3 retry after the east reset", cycle);
         in_pause[3] = 0;
       end else begin
         pulse_reset(link, east, phase);
       end
+      wait_cycles(300);
+      check_idle_credits();
     end
-    wait_cycles(600);
+
+    // Finish with two more packets on each endpoint, which also follow a packet lost at the last reset
     foreach (out_list[k]) out_target[out_list[k]] = out_next_index[out_list[k]] + out_outstanding[out_list[k]] + 2;
     foreach (in_list[k]) in_target[in_list[k]] = in_created[in_list[k]] + 2;
     wait_drained(30000);
+    if (east && !link) begin
+      lose_in_flight_packet();
+    end
     settle_and_check();
+    $display("[%0d] %0d OUT packets lost at %0d east resets", cycle, out_lost, east_resets);
   endtask
 
   // Watchdog
@@ -1740,7 +2114,6 @@ module cornice_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
-    void'($value$plusargs("reset_grace=%d", reset_grace));
     random_state = random_state ^ (32'(seed) * 32'h9E37_79B9);
     if (random_state == 0) random_state = 1;
     reset_settings();

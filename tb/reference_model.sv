@@ -2,7 +2,7 @@
 
 package cornice_reference;
 
-  localparam int CONTEXTS = 4;
+  localparam int CONTEXTS = 5;
   localparam int PARTITIONS = 4;
   localparam int OUT_PER_PARTITION = (CONTEXTS + 1) / 2;
   localparam int IN_PER_PARTITION = CONTEXTS / 2;
@@ -85,6 +85,18 @@ package cornice_reference;
       payload.push_back(state[23:16]);
     end
     return payload;
+  endfunction
+
+  function automatic bit same_bytes(byte_list a, byte_list b);
+    if (a.size() != b.size()) begin
+      return 0;
+    end
+    foreach (a[i]) begin
+      if (a[i] != b[i]) begin
+        return 0;
+      end
+    end
+    return 1;
   endfunction
 
   // Header words
@@ -235,6 +247,7 @@ package cornice_reference;
     payload_id delivery[$];
     int head_beats;
     int early;
+    bit may_lose;
 
     // Data packets that wait for their answer
     int sent_seq[$];
@@ -261,15 +274,18 @@ package cornice_reference;
       delivery.delete();
       head_beats = 0;
       early = 0;
+      may_lose = 0;
       sent_seq.delete();
       sent_corrupt.delete();
       sent_ahead.delete();
       sent_id.delete();
     endfunction
 
-    // The device rewinds a part-read slot
+    // The device rewinds a part-read slot, and may lose the oldest packet
+    // whose last word had already left its slot
     function void reset_east();
       head_beats = 0;
+      may_lose = 1;
     endfunction
 
     function bit in_window(int seq);
@@ -282,6 +298,9 @@ package cornice_reference;
       count = 0;
       foreach (delivery[i]) begin
         int beats;
+        if (i == 0 && may_lose) begin
+          continue;
+        end
         beats = 1 + (delivery[i].length + 15) / 16;
         if (beats - ((i == 0) ? head_beats : 0) > DRAIN_SLACK) begin
           count++;
@@ -402,29 +421,80 @@ package cornice_reference;
     endfunction
 
     // Bridge side
-    // The bridge can take a packet before the host sees its ACK
-    function string bridge_start(int count);
-      if (delivery.size() == 0) begin
-        if (early >= sent_seq.size() || sent_corrupt[early] || sent_seq[early] != ((expected + early) & 31)) begin
-          return $sformatf("OUT %0d: bridge got a packet that was never acknowledged", number);
-        end
-        delivery.push_back(sent_id[early]);
+    // Packet that the bridge may take at a position: acknowledged packets
+    // first, then good packets in order whose ACK the host has not seen yet
+    function bit candidate(int position, output payload_id id);
+      int k;
+      id = '{0, 0, 0};
+      if (position < delivery.size()) begin
+        id = delivery[position];
+        return 1;
+      end
+      k = early + position - delivery.size();
+      if (k < sent_seq.size() && !sent_corrupt[k] && sent_seq[k] == ((expected + k) & 31)) begin
+        id = sent_id[k];
+        return 1;
+      end
+      return 0;
+    endfunction
+
+    function void take_first();
+      if (delivery.size() != 0) begin
+        void'(delivery.pop_front());
+      end else begin
         early++;
       end
-      if (count != delivery[0].length) begin
-        return $sformatf("OUT %0d: bridge got %0d bytes, expected %0d", number, count, delivery[0].length);
+    endfunction
+
+    function string bridge_start(int count);
+      payload_id first;
+      payload_id second;
+      if (candidate(0, first) && count == first.length) begin
+        head_beats = 1;
+        return "";
       end
-      head_beats = 1;
-      return "";
+      if (may_lose && candidate(1, second) && count == second.length) begin
+        head_beats = 1;
+        return "";
+      end
+      if (!candidate(0, first)) begin
+        return $sformatf("OUT %0d: bridge got a packet that was never acknowledged", number);
+      end
+      return $sformatf("OUT %0d: bridge got %0d bytes, expected %0d", number, count, first.length);
     endfunction
 
     function void bridge_beat();
       head_beats++;
     endfunction
 
-    function payload_id bridge_done();
+    // Match a whole packet at the bridge. After an east reset the oldest
+    // packet may be missing, but only that one.
+    function string bridge_done(byte_list bytes, output bit lost, output payload_id id);
+      payload_id second;
+      bit first_ok;
+      lost = 0;
       head_beats = 0;
-      return delivery.pop_front();
+      first_ok = candidate(0, id);
+      if (first_ok && same_bytes(bytes, make_payload(id))) begin
+        take_first();
+        may_lose = 0;
+        return "";
+      end
+      if (may_lose && candidate(1, second) && same_bytes(bytes, make_payload(second))) begin
+        take_first();
+        take_first();
+        id = second;
+        lost = 1;
+        may_lose = 0;
+        return "";
+      end
+      may_lose = 0;
+      if (!first_ok) begin
+        return $sformatf("OUT %0d: bridge got a packet that was never acknowledged", number);
+      end
+      take_first();
+      return $sformatf("OUT %0d: index %0d differs at the bridge (%0d bytes, expected %0d)", number, id.index,
+                       bytes.size(), id.length);
     endfunction
   endclass
 
