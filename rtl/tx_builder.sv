@@ -131,36 +131,80 @@ module tx_builder #(
 
   assign part_txd_ready = txd_ready_q & {4{link_reset_n}};
 
+  // Park one data packet per partition
+  // A data packet is taken off the partition's port at once and waits here,
+  // so that the OUT answers queued behind it in the partition are not held up.
+  // After a zero-length packet the partition can offer its next data packet
+  // at once, and that one waits at the port until the park is empty.
+  logic [3:0]         park_valid;
+  logic [3:0][2:0]    park_context;
+  logic [3:0][4:0]    park_seq;
+  logic [3:0]         park_eob;
+  logic [3:0][10:0]   park_length;
+  logic [3:0]         park_select;
+  logic [3:0]         park_load;
+  logic [3:0]         park_grant;
+
+  always_ff @(posedge link_clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (park_load[p]) begin
+        park_context[p] <= rsp_context_q[p];
+        park_seq[p] <= rsp_seq_q[p];
+        park_eob[p] <= rsp_eob_q[p];
+        park_length[p] <= rsp_length_q[p];
+      end
+    end
+  end
+
+  // Keep a copy of park_valid for the field select, to take that load off the request path
+  always_ff @(posedge link_clk) begin
+    if (!link_reset_n) begin
+      park_valid <= 4'b0;
+      park_select <= 4'b0;
+    end else begin
+      park_valid <= (park_valid & ~park_grant) | (park_load & ~grant[3:0]);
+      park_select <= (park_valid & ~park_grant) | (park_load & ~grant[3:0]);
+    end
+  end
+
   // Collect response requests
   // Mask a partition for three cycles after its ready pulse, because the
   // boundary register can still show the response just taken.
-  logic [SOURCES-1:0] request;
-  logic [SOURCES-1:0] request_dp;
   logic [3:0]         fresh;
+  logic [3:0]         fresh_dp;
+  logic [3:0]         held_back;
   logic [3:0]         drop;
+  logic [SOURCES-1:0] short_request;
+  logic [SOURCES-1:0] long_request;
 
+  // Hold back the IN responses and the clear done of a partition while its
+  // parked data packet waits, because they could otherwise pass the packet on
+  // the link. The OUT answers of the partition still go ahead.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       fresh[p] = rsp_valid_q[p] && !rsp_ready_q[p] && !rsp_taken_d1[p] && !rsp_taken_d2[p];
-      drop[p] = fresh[p] && rsp_type_q[p] == TYPE_CLEAR_DONE;
-      request[p] = fresh[p] && rsp_type_q[p] != TYPE_CLEAR_DONE;
-      request_dp[p] = rsp_type_q[p] == TYPE_DP;
+      fresh_dp[p] = fresh[p] && rsp_type_q[p] == TYPE_DP;
+      held_back[p] = park_valid[p] && rsp_context_q[p][0];
+      drop[p] = fresh[p] && rsp_type_q[p] == TYPE_CLEAR_DONE && !park_valid[p];
+      short_request[p] = fresh[p] && rsp_type_q[p] != TYPE_CLEAR_DONE && rsp_type_q[p] != TYPE_DP && !held_back[p];
+      long_request[p] = park_valid[p] || fresh_dp[p];
     end
-    request[SOURCE_CTRL] = ctrl_rsp_valid;
-    request[SOURCE_STALL] = stall_valid;
-    request_dp[SOURCE_CTRL] = ctrl_rsp_type == TYPE_DP;
-    request_dp[SOURCE_STALL] = 1'b0;
+    short_request[SOURCE_CTRL] = ctrl_rsp_valid && ctrl_rsp_type != TYPE_DP;
+    short_request[SOURCE_STALL] = stall_valid;
+    long_request[SOURCE_CTRL] = ctrl_rsp_valid && ctrl_rsp_type == TYPE_DP;
+    long_request[SOURCE_STALL] = 1'b0;
   end
 
   // Split header packets from data packets
-  logic [SOURCES-1:0] short_request;
-  logic [SOURCES-1:0] long_request;
+  // A data packet is granted only once the payload of the previous one has
+  // arrived, so that header packets that come in meanwhile still go first.
+  logic [SOURCES-1:0] long_ready;
   logic [2:0]         pass_count;
   logic               short_first;
+  logic               stream_valid;
 
-  assign short_request = request & ~request_dp;
-  assign long_request = request & request_dp;
-  assign short_first = |short_request && !(|long_request && pass_count == PASS_LIMIT);
+  assign long_ready = stream_valid ? '0 : long_request;
+  assign short_first = |short_request && !(|long_ready && pass_count == PASS_LIMIT);
 
   // Arbitrate round-robin within each class
   function automatic logic [SOURCES-1:0] pick(input logic [SOURCES-1:0] requests, input logic [2:0] last);
@@ -182,10 +226,12 @@ module tx_builder #(
   logic                  grant_any;
 
   assign short_grant = pick(short_request, last_short);
-  assign long_grant = pick(long_request, last_long);
+  assign long_grant = pick(long_ready, last_long);
   assign grant = !link_reset_n || next_valid ? '0 : short_first ? short_grant : long_grant;
 
-  assign grant_any = link_reset_n && !next_valid && |request;
+  assign grant_any = link_reset_n && !next_valid && (|short_request || |long_ready);
+  assign park_grant = grant[3:0] & park_valid & {4{!short_first}};
+  assign park_load = fresh_dp & ~park_valid;
   assign ctrl_rsp_ready = grant[SOURCE_CTRL];
   assign stall_ready = grant[SOURCE_STALL];
 
@@ -211,52 +257,89 @@ module tx_builder #(
     end
   end
 
-  // Take a clear done without sending it
+  // Take responses off the partition ports
+  // A data packet granted straight from the port is parked in the same cycle,
+  // and the park stays empty. A clear done is taken without sending it.
+  logic [3:0] port_take;
+
+  assign port_take = (grant[3:0] & ~park_grant) | drop | park_load;
+
   always_ff @(posedge link_clk) begin
     if (!link_reset_n) begin
       rsp_ready_q <= 4'b0;
       answer_done <= 4'b0;
       clear_done <= 4'b0;
     end else begin
-      rsp_ready_q <= grant[3:0] | drop;
-      answer_done <= (grant[3:0] | drop) & rsp_done_q;
+      rsp_ready_q <= port_take;
+      answer_done <= port_take & rsp_done_q;
       clear_done <= drop;
     end
   end
 
-  // Build the granted header words
-  logic [15:0] granted_word0;
-  logic [15:0] granted_word1;
-  logic        granted_dp;
+  // Select the data packet of each partition
+  logic [3:0][2:0]    long_context;
+  logic [3:0][4:0]    long_seq;
+  logic [3:0]         long_eob;
+  logic [3:0][10:0]   long_length;
+  logic [SOURCES-1:0] long_payload;
 
   always_comb begin
-    granted_word0 = 16'h0;
-    granted_word1 = 16'h0;
-    granted_dp = 1'b0;
     for (int p = 0; p < 4; p++) begin
-      if (grant[p]) begin
-        granted_word0[15:12] = {1'b0, rsp_type_q[p]};
-        if (rsp_context_q[p][0]) begin
-          granted_word0[11:8] = 4'(p * IN_CONTEXTS + 1) + {2'b0, rsp_context_q[p][2:1]};
-        end else begin
-          granted_word0[11:8] = 4'(p * OUT_CONTEXTS + 1) + {2'b0, rsp_context_q[p][2:1]};
-        end
-        granted_word0[7] = rsp_context_q[p][0];
-        granted_word0[6] = rsp_retry_q[p];
-        granted_word0[5] = rsp_eob_q[p];
-        granted_word0[4:0] = rsp_seq_q[p];
-        granted_word1 = {3'b0, rsp_nump_q[p], rsp_length_q[p]};
-        granted_dp = rsp_type_q[p] == TYPE_DP;
+      long_context[p] = park_select[p] ? park_context[p] : rsp_context_q[p];
+      long_seq[p] = park_select[p] ? park_seq[p] : rsp_seq_q[p];
+      long_eob[p] = park_select[p] ? park_eob[p] : rsp_eob_q[p];
+      long_length[p] = park_select[p] ? park_length[p] : rsp_length_q[p];
+      long_payload[p] = long_length[p] != 11'd0;
+    end
+    long_payload[SOURCE_CTRL] = ctrl_rsp_length != 11'd0;
+    long_payload[SOURCE_STALL] = 1'b0;
+  end
+
+  // Build the header words of both classes
+  function automatic logic [3:0] endpoint_of(input int partition, input logic [2:0] context_index);
+    if (context_index[0]) begin
+      return 4'(partition * IN_CONTEXTS + 1) + {2'b0, context_index[2:1]};
+    end
+    return 4'(partition * OUT_CONTEXTS + 1) + {2'b0, context_index[2:1]};
+  endfunction
+
+  logic [15:0] short_word0;
+  logic [15:0] short_word1;
+  logic [15:0] long_word0;
+  logic [15:0] long_word1;
+  logic [15:0] granted_word0;
+  logic [15:0] granted_word1;
+
+  always_comb begin
+    short_word0 = 16'h0;
+    short_word1 = 16'h0;
+    long_word0 = 16'h0;
+    long_word1 = 16'h0;
+    for (int p = 0; p < 4; p++) begin
+      if (short_grant[p]) begin
+        short_word0 = {1'b0, rsp_type_q[p], endpoint_of(p, rsp_context_q[p]), rsp_context_q[p][0],
+                       rsp_retry_q[p], rsp_eob_q[p], rsp_seq_q[p]};
+        short_word1 = {3'b0, rsp_nump_q[p], rsp_length_q[p]};
+      end
+      if (long_grant[p]) begin
+        long_word0 = {1'b0, TYPE_DP, endpoint_of(p, long_context[p]), long_context[p][0],
+                      1'b0, long_eob[p], long_seq[p]};
+        long_word1 = {5'b0, long_length[p]};
       end
     end
-    if (grant[SOURCE_CTRL]) begin
-      granted_word0 = {1'b0, ctrl_rsp_type, 4'd0, ctrl_rsp_dir, 2'b0, ctrl_rsp_seq};
-      granted_word1 = {3'b0, ctrl_rsp_nump, ctrl_rsp_length};
-      granted_dp = ctrl_rsp_type == TYPE_DP;
+    if (short_grant[SOURCE_CTRL]) begin
+      short_word0 = {1'b0, ctrl_rsp_type, 4'd0, ctrl_rsp_dir, 2'b0, ctrl_rsp_seq};
+      short_word1 = {3'b0, ctrl_rsp_nump, ctrl_rsp_length};
     end
-    if (grant[SOURCE_STALL]) begin
-      granted_word0 = {1'b0, TYPE_STALL, stall_endpoint, stall_dir, 7'b0};
+    if (short_grant[SOURCE_STALL]) begin
+      short_word0 = {1'b0, TYPE_STALL, stall_endpoint, stall_dir, 7'b0};
     end
+    if (long_grant[SOURCE_CTRL]) begin
+      long_word0 = {1'b0, ctrl_rsp_type, 4'd0, ctrl_rsp_dir, 2'b0, ctrl_rsp_seq};
+      long_word1 = {3'b0, ctrl_rsp_nump, ctrl_rsp_length};
+    end
+    granted_word0 = short_first ? short_word0 : long_word0;
+    granted_word1 = short_first ? short_word1 : long_word1;
   end
 
   // Hold the next packet
@@ -275,77 +358,32 @@ module tx_builder #(
   always_ff @(posedge next_clk) begin
     next_word0 <= granted_word0;
     next_word1 <= granted_word1;
-    next_dp <= granted_dp;
+    next_dp <= !short_first;
   end
 
-  // Queue payload sources in order
-  logic [1:0]               stream_valid;
-  logic [1:0][SOURCES-1:0]  stream_source;
-  logic                     stream_push;
+  // Track the source of the payload in flight
+  // Only one data packet is granted at a time, so one entry is enough.
+  logic [SOURCES-1:0]       stream_source;
   logic                     stream_pop;
   logic [SOURCES-1:0]       owner;
 
-  // Flag packets with payload before the grant
-  logic [SOURCES-1:0]       has_payload;
-
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      has_payload[p] = rsp_type_q[p] == TYPE_DP && rsp_length_q[p] != 11'd0;
-    end
-    has_payload[SOURCE_CTRL] = ctrl_rsp_type == TYPE_DP && ctrl_rsp_length != 11'd0;
-    has_payload[SOURCE_STALL] = 1'b0;
-  end
-
-  // Queue the source after the grant
-  logic [SOURCES-1:0]       push_source;
-
   always_ff @(posedge link_clk) begin
     if (!link_reset_n) begin
-      stream_push <= 1'b0;
+      stream_valid <= 1'b0;
+    end else if (stream_valid) begin
+      stream_valid <= !stream_pop;
     end else begin
-      stream_push <= |(grant & has_payload);
+      stream_valid <= !short_first && |(grant & long_payload);
     end
   end
 
   always_ff @(posedge link_clk) begin
-    push_source <= grant;
-  end
-  assign owner = stream_valid[0] ? stream_source[0] : '0;
-
-  always_ff @(posedge link_clk) begin
-    if (!link_reset_n) begin
-      stream_valid <= 2'b0;
-    end else begin
-      case ({stream_push, stream_pop})
-        2'b10: begin
-          if (stream_valid[0]) begin
-            stream_valid[1] <= 1'b1;
-          end else begin
-            stream_valid[0] <= 1'b1;
-          end
-        end
-        2'b01: begin
-          stream_valid <= {1'b0, stream_valid[1]};
-        end
-        2'b11: begin
-          stream_valid <= {stream_valid[1], 1'b1};
-        end
-        default: begin
-        end
-      endcase
+    if (!stream_valid) begin
+      stream_source <= grant;
     end
   end
 
-  always_ff @(posedge link_clk) begin
-    if (stream_pop) begin
-      stream_source[0] <= stream_valid[1] ? stream_source[1] : push_source;
-    end else if (stream_push && !stream_valid[0]) begin
-      stream_source[0] <= push_source;
-    end
-    if (stream_push) begin
-      stream_source[1] <= push_source;
-    end
-  end
+  assign owner = stream_valid ? stream_source : '0;
 
   // Buffer payload words
   logic [FIFO_DEPTH-1:0][15:0] fifo_data;
@@ -607,7 +645,7 @@ module tx_builder #(
   // because endpoint 0 takes no new request while it streams.
   logic ctrl_granted_short;
 
-  assign ctrl_granted_short = grant[SOURCE_CTRL] && !has_payload[SOURCE_CTRL];
+  assign ctrl_granted_short = grant[SOURCE_CTRL] && (short_first || !long_payload[SOURCE_CTRL]);
 
   always_ff @(posedge link_clk) begin
     if (!link_reset_n) begin
@@ -621,7 +659,12 @@ module tx_builder #(
   always_ff @(posedge link_clk) begin
     if (link_reset_n) begin
       assert (!(fifo_push && fifo_count == 3'(FIFO_DEPTH)));
-      assert (!(stream_push && stream_valid[1] && !stream_pop));
+      assert (!(stream_valid && |(grant & long_payload) && !short_first));
+      for (int p = 0; p < 4; p++) begin
+        assert (!(fresh_dp[p] && park_valid[p] && park_length[p] != 11'd0));
+      end
+      assert (pass_count <= PASS_LIMIT);
+      assert (park_select == park_valid);
     end
   end
 
