@@ -28,3 +28,4 @@ ci:
 
 clean:
 	rm -rf $(BUILD)/*
+-include flow/route.mk

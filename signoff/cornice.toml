@@ -38,3 +38,10 @@ input_ns = [0.0, 0.330]
 output_ns = [0.0, 0.330]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# Scan, added after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"

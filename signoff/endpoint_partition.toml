@@ -3,6 +3,9 @@
 include = "signoff/endpoint_partition.limits.toml"
 design = "designs/endpoint_partition.json"
 
+# east_clk is link_clk gated to one pulse in four, from the same tree
+related_clocks = [["east_clk", "link_clk"]]
+
 [files]
 synth = "build/synth/endpoint_partition/endpoint_partition.v"
 def = "build/endpoint_partition/final.def"
@@ -32,3 +35,10 @@ load_ff = 2
 [[macro]]
 name = "fakeram_256x64"
 model = ["macros/fakeram_256x64.sv"]
+
+# Scan, added after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"

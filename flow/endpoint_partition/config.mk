@@ -64,5 +64,17 @@ export SCAN_EXCLUDE =
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/repair_place.tcl
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 0.010
 export TNS_END_PERCENT = 100
+
+# Clock tree and routing
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/partition_cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/partition_cts_post.tcl
+export PARTITION_SDC = $(PROJECT_DIR)/constraints/endpoint_partition_func.sdc
+include $(PROJECT_DIR)/tools/layout.mk
+# Hold is repaired to 15 ps at both corners, in ps like every time here. Routing takes up to 5 ps of it,
+# and flat timing at the top reads hold inside a block a few ps worse.
+export HOLD_SLACK_MARGIN = 15
+export SKIP_REPORT_METRICS = 1
+# The register file has no GDS of its own, so the merge keeps its LEF outline only.
+export GDS_ALLOW_EMPTY = fake.*
