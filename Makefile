@@ -18,6 +18,8 @@ help:
 	@echo "make bench          testbench runs on the RTL, through the sign-off command"
 	@echo "make model          protocol models"
 	@echo "make place-partition, make place-top   layout through placement"
+	@echo "make route-partition, make signoff-partition   partition to GDS, and its sign-off"
+	@echo "make four-state, make scan-shift-partition, make scan-shift-top   own simulations"
 
 # Run the testbench through the sign-off command
 bench:
