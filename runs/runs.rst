@@ -5,8 +5,8 @@ Every run that decided something has a record beside this table. Setup
 and hold are worst slacks at SS and FF respectively, from the flow's own
 report at the stage reached (ideal clocks before the clock tree). Overflow
 counts global-route gcell edges over the adjusted capacity (none over the
-real capacity unless noted). No run has reached detailed routing yet, so
-there is no DRC count.
+real capacity unless noted). Routed runs count router violations in the
+overflow column after detailed routing.
 
 ========== ============ ====================== ========= ============== ============ ========= ============= ================ ============================
 Run        Level        Stage reached          RTL       Setup (ps)     TNS (ps)     Hold (ps) Overflow      Cells, area      Record
@@ -22,6 +22,8 @@ r8         cornice      placement              b3db9bd   +115.5 link    0       
 r9         partition    placement              f531d04   +69.3 link     0            -8.3      263           8,157, 1,186 um2 `place-partition`_
 r9         cornice      placement              f531d04   +69.5 link     0            +1.2      1             13,678, 2,153 um2 `place-top`_
 ci-1       partition    global placement (CI)  5939167   +69.3 link     0            -8.3      n/a           8,157, 1,186 um2 `ci-1`_
+route-1    partition    routed, GDS            f531d04   +91.6 link     0            +10.2     0             8,424, 1,244 um2 `route-partition`_
+signoff-p1 partition    whole sign-off         f531d04   +101 link      0            +9.6      n/a           8,424, 1,272 um2 `route-partition`_
 bench-1    cornice      RTL testbench          83c7e33   n/a            n/a          n/a       n/a           n/a              `bench-throughput`_
 bench-2    cornice      RTL testbench          5939167   n/a            n/a          n/a       n/a           n/a              `bench-throughput`_
 ========== ============ ====================== ========= ============== ============ ========= ============= ================ ============================
@@ -33,4 +35,5 @@ The east clock had at least +102 ps of setup slack in every placement run
 .. _place-partition: place-partition.rst
 .. _place-top: place-top.rst
 .. _ci-1: ci-1.rst
+.. _route-partition: route-partition.rst
 .. _bench-throughput: bench-throughput.rst
