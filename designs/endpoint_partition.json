@@ -52,7 +52,18 @@
     "instance": "dut.u_partition_0",
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=single",
+      "+test=crc",
+      "+test=erdy",
+      "+test=unread",
+      "+test=control",
+      "+test=short",
+      "+test=loopback",
+      "+test=reset_link +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_east +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+13"
     ]
   },
   "spec": "doc/specification.rst",

@@ -208,6 +208,9 @@ module cornice_tb;
 
   // Bridge receive
   int out_credit_held[OUT_ENDPOINTS + 1];
+  int out_credit_room[OUT_ENDPOINTS + 1];
+  bit out_credit_wait[OUT_ENDPOINTS + 1];
+  int out_credit_owed[OUT_ENDPOINTS + 1];
   bit out_receiving = 1'b0;
   int out_rx_endpoint = 0;
   int out_rx_count = 0;
@@ -336,6 +339,9 @@ module cornice_tb;
       erdy_loop[e] = 0;
       erdy_cycle[e] = 0;
       out_credit_held[e] = 0;
+      out_credit_room[e] = SLOTS;
+      out_credit_wait[e] = 0;
+      out_credit_owed[e] = 0;
       out_delivered[e] = 0;
     end
     for (int e = 0; e <= IN_ENDPOINTS; e++) begin
@@ -970,8 +976,13 @@ module cornice_tb;
     int dir;
     int count;
     if (out_receiving) begin
-      for (int i = 0; i < 16 && out_rx_bytes.size() < out_rx_count; i++) begin
-        out_rx_bytes.push_back(data[8 * i +: 8]);
+      for (int i = 0; i < 16; i++) begin
+        if (out_rx_bytes.size() < out_rx_count) begin
+          out_rx_bytes.push_back(data[8 * i +: 8]);
+        end else if (data[8 * i +: 8] != 8'd0) begin
+          fail($sformatf("east_tx OUT %0d: byte %0d of the last beat lies past count %0d and is not 0",
+                         out_rx_endpoint, i, out_rx_count));
+        end
       end
       out_rx_beats_left--;
       out_model[out_rx_endpoint].bridge_beat();
@@ -1053,17 +1064,29 @@ module cornice_tb;
       in_queue[loop_to_in[e]].add_pending(in_next_index[loop_to_in[e]], id.stream, id.length, 0);
       in_next_index[loop_to_in[e]]++;
       in_created[loop_to_in[e]]++;
+    end else if (out_credit_wait[e]) begin
+      out_credit_owed[e]++;
     end else begin
       credit_endpoint_queue.push_back(e);
       credit_count_queue.push_back(1);
     end
   endfunction
 
+  // Return the credits kept back while an endpoint's credits were held
+  function automatic void release_out_credits(int e);
+    out_credit_wait[e] = 0;
+    if (out_credit_owed[e] > 0) begin
+      credit_endpoint_queue.push_back(e);
+      credit_count_queue.push_back(out_credit_owed[e]);
+    end
+    out_credit_owed[e] = 0;
+  endfunction
+
   // Reset handling
   function automatic void queue_out_credits();
     for (int e = 1; e <= OUT_ENDPOINTS; e++) begin
       int room;
-      room = SLOTS;
+      room = out_credit_room[e];
       if (loop_to_in[e] != 0) begin
         room = LOOP_ROOM - in_queue[loop_to_in[e]].pending_index.size();
       end
@@ -1089,6 +1112,7 @@ module cornice_tb;
     credit_count_queue.delete();
     for (int e = 1; e <= OUT_ENDPOINTS; e++) begin
       out_credit_held[e] = 0;
+      out_credit_owed[e] = 0;
       if (whole) begin
         out_model[e].reset_link();
       end else begin
@@ -1796,6 +1820,9 @@ module cornice_tb;
   task automatic test_control();
     int erdys;
     int seq;
+    int stops;
+    longint give_up;
+    int neighbour[2] = '{1, 3};
     build_descriptors();
     queue_config();
     power_up();
@@ -1920,6 +1947,45 @@ module cornice_tb;
     wait_drained(10000);
     wait_cycles(ACK_DELAY + 100);
 
+    // Clear OUT 2 while it owes an ERDY and its neighbours stand past sequence
+    // 16. The ERDY must be dropped, and the neighbours keep their upper bit.
+    $display("[%0d] clear of OUT 2 with its ERDY owed, its neighbours past sequence 16", cycle);
+    in_length_mode[1] = LENGTH_SHORT;
+    in_target[1] = in_created[1] + 1;
+    while (in_model[1].seq_of(in_target[1]) < 17) in_target[1]++;
+    in_read[1] = 1;
+    in_length_mode[2] = LENGTH_SHORT;
+    in_target[2] = in_created[2] + 1;
+    while (in_model[2].seq_of(in_target[2]) < 17) in_target[2]++;
+    in_read[2] = 1;
+    foreach (neighbour[k]) begin
+      out_length_mode[neighbour[k]] = LENGTH_SHORT;
+      out_target[neighbour[k]] = out_next_index[neighbour[k]] + 1;
+      while (((out_next_seq[neighbour[k]] + out_target[neighbour[k]] - out_next_index[neighbour[k]]) & 31) < 17) begin
+        out_target[neighbour[k]]++;
+      end
+    end
+    wait_drained(20000);
+    wait_cycles(ACK_DELAY + 100);
+    bridge_hold = 1;
+    out_length_mode[2] = LENGTH_FULL;
+    out_target[2] = out_next_index[2] + 3;
+    stops = out_model[2].stops;
+    give_up = cycle + 5000;
+    while (out_model[2].stops == stops && cycle < give_up && !finished) @(posedge link_clk);
+    if (out_model[2].stops == stops) fail("OUT 2: no NRDY with the bridge holding both slots");
+    out_pause[2] = 1;
+    wait_cycles(HELD_MARGIN);
+    standard_request(8'h02, 8'd1, 16'h0000, 16'h0002, 16'd0);
+    bridge_hold = 0;
+    wait_cycles(2000);
+    out_pause[2] = 0;
+    in_target[1] += 2;
+    in_target[2] += 2;
+    foreach (neighbour[k]) out_target[neighbour[k]] += 2;
+    wait_drained(10000);
+    wait_cycles(ACK_DELAY + 100);
+
     // Bring every endpoint off sequence 0, then clear those with an odd count
     // of set bits. A clear that reaches an endpoint one bit away then shows,
     // because that endpoint keeps its sequence. The other half follows.
@@ -2038,7 +2104,7 @@ module cornice_tb;
   endtask
 
   task automatic test_reset(bit link, bit east);
-    int out_list[6] = '{1, 4, 6, 7, 10, 12};
+    int out_list[7] = '{1, 2, 4, 6, 7, 10, 12};
     int in_list[3] = '{2, 3, 7};
     int drain_target[4] = '{6, 6, 4, 10};
     int stop_beats[4] = '{13, 1, 12, 2};
@@ -2046,6 +2112,10 @@ module cornice_tb;
       out_target[out_list[k]] = 1000;
       out_length_mode[out_list[k]] = LENGTH_HALF;
     end
+
+    // Give OUT 2 one credit at a time, so that the device may never hold a
+    // second packet's credit across a reset
+    out_credit_room[2] = 1;
     foreach (in_list[k]) begin
       in_target[in_list[k]] = 1000;
       in_length_mode[in_list[k]] = LENGTH_HALF;
@@ -2059,6 +2129,12 @@ module cornice_tb;
     east_gap_percent = 10;
     tx_stall_percent = 10;
     power_up();
+
+    // Keep OUT 2's returned credits back for a while. Its slots fill behind
+    // the one packet that its credit allowed, and none of them may be sent.
+    out_credit_wait[2] = 1;
+    wait_cycles(1500);
+    release_out_credits(2);
     for (int phase = 0; phase < 4; phase++) begin
       longint give_up;
       wait_cycles(700 + 150 * phase);
