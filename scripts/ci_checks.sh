@@ -41,7 +41,7 @@ signoff_step() {
 step function_cornice signoff_step "$out/function_cornice" signoff/cornice.toml \
   --only lock,design,bench,mutants --out "$out/signoff_cornice_function"
 step function_partition signoff_step "$out/function_partition" signoff/endpoint_partition.toml \
-  --only lock,design,bench --out "$out/signoff_partition_function"
+  --only lock,design,bench,mutants --out "$out/signoff_partition_function"
 
 # No control output unknown after reset, and the check failing on a bad copy
 step four_state make four-state
