@@ -31,3 +31,5 @@ ci:
 clean:
 	rm -rf $(BUILD)/*
 -include flow/route.mk
+-include flow/route_top.mk
+-include flow/own_checks.mk

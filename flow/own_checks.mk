@@ -1,0 +1,120 @@
+# Project checks beyond the sign-off command
+
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+OWN_DIR ?= $(BUILD)/own
+SIGNOFF_RUNS ?= $(BUILD)/signoff
+OWN_LEVEL ?= cornice
+FLAT_JOBS ?= 2
+
+# OpenSTA is the timer of the sign-off command, so flat slack compares directly with its figures.
+FLAT_TIMER ?= sta
+
+# Limits
+FLAT_MIN_SLACK_PS ?= 0
+LINK_LATENCY_PS ?= 595
+EAST_LATENCY_PS ?= 714
+SKEW_PS ?= 100
+HOLD_BUFFER_PCT ?= 10
+SLVT_PCT ?= 25
+PARTITION_ASPECT ?= 2.5
+PARTITION_UTILIZATION_PCT ?= 54
+MAX_CHANNEL_UM ?= 12
+
+OWN_LEVELS = endpoint_partition $(filter cornice,$(OWN_LEVEL))
+OWN_CHECKS = flat-timing clock-report $(foreach level,$(OWN_LEVELS),hold-buffers-$(level) slvt-$(level)) \
+  partition-outline $(if $(filter cornice,$(OWN_LEVEL)),partition-channels)
+PARTITION_DEF = $(SIGNOFF_RUNS)/endpoint_partition/layout/final.def
+TOP_DEF = $(SIGNOFF_RUNS)/cornice/layout/final.def
+
+.PHONY: signoff-own own-sessions own-negative $(addprefix own-,$(OWN_CHECKS))
+
+# Run every check and count
+signoff-own:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  if $(MAKE) --no-print-directory own-$$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Copy the sequential libraries for the timer
+# The clock gate's arc loses its 'when' in the copy, because OpenSTA passes no edge through a gate whose
+# enable or test enable is held at 1, which leaves the registers behind it untimed in shift mode.
+SEQ_LIB_DIR = $(OWN_DIR)/liberty
+SEQ_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach corner,SS FF,$(SEQ_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+$(SEQ_LIB_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	mkdir -p $(@D)
+	awk '/when : "\(ENA\) \+ \(!ENA \* SE\)";/ && previous ~ /timing_type : combinational/ { next } \
+	  { if (NF) previous = $$0; print }' $< > $@
+
+# Time each mode and corner flat
+SESSION_DIR = $(OWN_DIR)/flat/$(OWN_LEVEL)
+SESSIONS = $(foreach mode,func shift,$(foreach corner,SS FF,$(SESSION_DIR)/$(mode)_$(corner)/slack.tsv))
+SESSION_INPUTS = scripts/flat_timing.tcl scripts/clock_report.tcl $(SEQ_LIBS) \
+  $(SIGNOFF_RUNS)/endpoint_partition/report.json $(SIGNOFF_RUNS)/$(OWN_LEVEL)/report.json \
+  constraints/$(OWN_LEVEL)_func.sdc constraints/$(OWN_LEVEL)_shift.sdc
+
+$(SESSION_DIR)/%/slack.tsv: $(SESSION_INPUTS)
+	@mkdir -p $(@D)
+	@rm -f $@
+	@echo "Timing $(OWN_LEVEL) flat in $*"
+	@LEVEL=$(OWN_LEVEL) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	  SIGNOFF_RUNS=$(SIGNOFF_RUNS) OUT_DIR=$(@D) SEQ_LIB_DIR=$(SEQ_LIB_DIR) FLOW_HOME=$(FLOW_HOME) \
+	  $(FLAT_TIMER) -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(@D)/timing.log 2>&1; \
+	  grep -E "^(setup|hold) |^Clock report|unannotated|Error" $(@D)/timing.log | sed "s/^/  $* /"
+	@test -s $@ && test -s $(@D)/latency.tsv || { rm -f $@; echo "FAIL flat session $*: see $(@D)/timing.log"; exit 1; }
+
+own-sessions:
+	@$(MAKE) --no-print-directory -s -j $(FLAT_JOBS) $(SESSIONS)
+
+own-flat-timing: own-sessions
+	python3 scripts/flat_report.py --check slack --level $(OWN_LEVEL) --sessions $(SESSION_DIR) \
+	  --min-slack $(FLAT_MIN_SLACK_PS)
+
+CLOCK_REPORT ?= $(OWN_DIR)/clock_report.txt
+
+own-clock-report: own-sessions
+	python3 scripts/flat_report.py --check clocks --level $(OWN_LEVEL) --sessions $(SESSION_DIR) \
+	  --report $(CLOCK_REPORT) \
+	  --link-limit $(LINK_LATENCY_PS) --east-limit $(EAST_LATENCY_PS) --skew-limit $(SKEW_PS)
+
+# Count cells of each level
+$(addprefix own-hold-buffers-,$(OWN_LEVELS)): own-hold-buffers-%:
+	python3 scripts/cell_shares.py --level $* --def $(SIGNOFF_RUNS)/$*/layout/final.def --check hold --limit $(HOLD_BUFFER_PCT)
+
+$(addprefix own-slvt-,$(OWN_LEVELS)): own-slvt-%:
+	python3 scripts/cell_shares.py --level $* --def $(SIGNOFF_RUNS)/$*/layout/final.def --check slvt --limit $(SLVT_PCT)
+
+# Measure the outline and channels
+own-partition-outline:
+	python3 scripts/check_outline.py --check partition --partition-def $(PARTITION_DEF) \
+	  --aspect $(PARTITION_ASPECT) --utilization $(PARTITION_UTILIZATION_PCT)
+
+own-partition-channels:
+	python3 scripts/check_outline.py --check channels --partition-def $(PARTITION_DEF) --top-def $(TOP_DEF) \
+	  --max-channel $(MAX_CHANNEL_UM)
+
+# Expect every check to fail on a tighter limit or a doctored DEF
+# A square copy of the partition's DEF stands in for a wrong outline.
+own-negative: own-sessions
+	@mkdir -p $(OWN_DIR)/negative
+	@sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 80000 80000 ) ;/' $(PARTITION_DEF) > $(OWN_DIR)/negative/square.def
+	@missed=0; \
+	for case in "flat-timing FLAT_MIN_SLACK_PS=200" "clock-report SKEW_PS=5" \
+	  "hold-buffers-endpoint_partition HOLD_BUFFER_PCT=4" "slvt-endpoint_partition SLVT_PCT=4" \
+	  "partition-outline PARTITION_DEF=$(OWN_DIR)/negative/square.def" \
+	  $(if $(filter cornice,$(OWN_LEVEL)),"hold-buffers-cornice HOLD_BUFFER_PCT=4" "slvt-cornice SLVT_PCT=4" \
+	    "partition-channels MAX_CHANNEL_UM=8"); do \
+	  set -- $$case; \
+	  echo "== $$1 with $$2, expected to fail"; \
+	  if $(MAKE) --no-print-directory own-$$1 $$2 CLOCK_REPORT=$(OWN_DIR)/negative/clock_report.txt > $(OWN_DIR)/negative/$$1.log 2>&1; then \
+	    echo "MISSED $$1 passed with $$2"; missed=$$((missed + 1)); \
+	  else \
+	    grep -m2 "^FAIL" $(OWN_DIR)/negative/$$1.log; \
+	  fi; \
+	done; \
+	echo "$$missed checks passed a bad input"; \
+	[ $$missed -eq 0 ]

@@ -1,0 +1,85 @@
+# Flat timing across both levels
+
+set level $env(LEVEL)
+set mode $env(MODE)
+set corner $env(CORNER)
+set runs $env(SIGNOFF_RUNS)
+set out $env(OUT_DIR)
+set root [pwd]
+suppress_msg 1212
+file mkdir $out
+puts "Flat timing of $level, mode $mode, corner $corner"
+
+# Read the libraries of the corner
+# The sequential libraries are run-time copies without the clock gate's 'when' on its clock arc, because
+# OpenSTA passes no edge through a gate whose enable or test enable is held, which leaves shift mode untimed.
+set views $env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {RVT LVT SLVT} {
+    read_liberty $views/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $views/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty $views/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $env(SEQ_LIB_DIR)/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    read_liberty $views/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+}
+read_liberty $views/fakeregfile_128x64.lib
+read_liberty $views/fakeram_256x64.lib
+
+# Link the final netlists
+# The partition goes in as its netlist, not its Liberty view, so that its paths are timed flat.
+read_verilog $runs/endpoint_partition/layout/final.v
+if {$level eq "cornice"} {
+    read_verilog $runs/cornice/layout/final.v
+}
+link_design $level
+
+# Annotate the extracted parasitics
+proc read_parasitics {} {
+    global level runs corner
+    read_spef $runs/$level/parasitics/$corner.spef
+    if {$level eq "cornice"} {
+        foreach instance [lsort [lmap cell [get_cells u_partition_*] { get_full_name $cell }]] {
+            read_spef -path $instance $runs/endpoint_partition/parasitics/$corner.spef
+        }
+    }
+}
+read_parasitics
+
+# Read the constraints of the mode
+set ::clock_tree_built 1
+foreach {name value} [list SIGNOFF_MODE $mode SIGNOFF_CORNER $corner SIGNOFF_ROLE [expr {$corner eq "SS" ? "slow" : "fast"}]] {
+    set ::$name $value
+    set ::env($name) $value
+}
+source $root/constraints/${level}_${mode}.sdc
+foreach clock [all_clocks] {
+    if {![get_property $clock is_virtual]} { set_propagated_clock $clock }
+}
+set_operating_conditions -analysis_type on_chip_variation
+
+# Read the parasitics again
+# The SDC asks for clock arrivals to set its port budgets, and the timer then keeps each net's reduced model,
+# which misses the port loads set after it until the parasitics are read once more.
+read_parasitics
+report_parasitic_annotation
+report_parasitic_annotation -report_unannotated > $out/annotation.txt
+
+# Report the worst paths
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $out/setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $out/hold.rpt
+
+# Write the worst slack of each path group
+set slacks [open $out/slack.tsv w]
+puts $slacks "check\tgroup\tslack_ps\tendpoint"
+foreach {check delay} {setup max hold min} {
+    foreach end [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+        set clock [get_property $end endpoint_clock]
+        set group [expr {$clock eq "" ? "unclocked" : [get_name $clock]}]
+        set slack [get_property $end slack]
+        set endpoint [get_full_name [get_property $end endpoint]]
+        puts $slacks "$check\t$group\t$slack\t$endpoint"
+        puts [format "%-6s %-14s %9.1f ps  %s" $check $group $slack $endpoint]
+    }
+}
+close $slacks
+
+source $root/scripts/clock_report.tcl
