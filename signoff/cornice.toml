@@ -45,3 +45,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Asynchronous resets, each through two stages in clock_reset
+[[crossing]]
+scheme = "reset"
+from = ["link_rst_n", "east_rst_n"]
+modes = ["func"]
+reason = "the top's resets are asynchronous; each is synchronized on link_clk by sync_cell before it is distributed"
