@@ -24,6 +24,7 @@ r9         cornice      placement              f531d04   +69.5 link     0       
 ci-1       partition    global placement (CI)  5939167   +69.3 link     0            -8.3      n/a           8,157, 1,186 um2 `ci-1`_
 route-1    partition    routed, GDS            f531d04   +91.6 link     0            +10.2     0             8,424, 1,244 um2 `route-partition`_
 signoff-p1 partition    whole sign-off         f531d04   +101 link      0            +9.6      n/a           8,424, 1,272 um2 `route-partition`_
+signoff-p2 partition    whole sign-off: PASS   f531d04   +101 link      0            +9.6      0             8,424, 1,272 um2 `signoff-partition`_
 bench-1    cornice      RTL testbench          83c7e33   n/a            n/a          n/a       n/a           n/a              `bench-throughput`_
 bench-2    cornice      RTL testbench          5939167   n/a            n/a          n/a       n/a           n/a              `bench-throughput`_
 ========== ============ ====================== ========= ============== ============ ========= ============= ================ ============================
@@ -36,4 +37,5 @@ The east clock had at least +102 ps of setup slack in every placement run
 .. _place-top: place-top.rst
 .. _ci-1: ci-1.rst
 .. _route-partition: route-partition.rst
+.. _signoff-partition: signoff-partition.rst
 .. _bench-throughput: bench-throughput.rst
