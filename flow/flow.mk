@@ -87,7 +87,13 @@ partition-views: place-partition
 	  done; \
 	fi
 
-place-top: partition-views $(SYNTH_NETLIST_cornice)
+# Use the routed partition's views once they exist
+# Placement views are written only before the partition is routed, because they carry the same file names.
+ifeq ($(wildcard $(PARTITION_DIR)/final.def),)
+TOP_PARTITION_VIEWS = partition-views
+endif
+
+place-top: $(TOP_PARTITION_VIEWS) $(SYNTH_NETLIST_cornice)
 	$(call start_level,$(SYNTH_NETLIST_cornice),$(TOP_RESULTS),$(SDC_DIR)/cornice_func.sdc)
 	$(TOP_FLOW) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc place
 	$(call save_stages,$(TOP_RESULTS),$(TOP_DIR))

@@ -56,6 +56,7 @@ export PLACE_PINS_ARGS = -min_distance 0.192 -corner_avoidance 1.0
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_forward_clock.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = 8
 export SCAN_PORT_OFFSET = 32
@@ -63,5 +64,20 @@ export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
 export SCAN_EXCLUDE = *u_sync.stage1* u_clock_reset.phase*
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/repair_place.tcl
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 0.010
 export TNS_END_PERCENT = 100
+
+# Clock tree and routing
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_post.tcl
+export TOP_SDC = $(PROJECT_DIR)/constraints/cornice_func.sdc
+export TOP_SHIFT_SDC = $(PROJECT_DIR)/constraints/cornice_shift.sdc
+include $(PROJECT_DIR)/tools/layout.mk
+# Hold is repaired to 15 ps at both corners, in ps like every time here, because routing takes up to 5 ps of it.
+export HOLD_SLACK_MARGIN = 15
+export SKIP_REPORT_METRICS = 1
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route_pre.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_rc.tcl
+# The partitions come in as their routed GDS. The memories have none, so the merge keeps their LEF outline only.
+export ADDITIONAL_GDS = $(PARTITION_VIEWS)/final.gds
+export GDS_ALLOW_EMPTY = fake.*
