@@ -63,6 +63,12 @@ set_input_delay {*}$link_side -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$link_side -max 330 [get_ports {scan_out[*]}]
 set_output_delay {*}$link_side -min 0 [get_ports {scan_out[*]}]
 
+# Scan inputs carry no data in this mode, because scan_en is held at 0 and every scan flop takes its
+# functional input; the partitions' timing views cannot show that case, so setup from scan_in is cut.
+# The placed and routed netlists, with scan_en at 0, are proved equal to the RTL, which never reads scan_in.
+# Hold from scan_in is still checked.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+
 # Asynchronous resets
 # The raw resets are bounded to one link period into the first stage of their synchronizers, and not held there.
 set reset_ports [get_ports {link_rst_n east_rst_n}]
