@@ -25,6 +25,12 @@ ci-1       partition    global placement (CI)  5939167   +69.3 link     0       
 route-1    partition    routed, GDS            f531d04   +91.6 link     0            +10.2     0             8,424, 1,244 um2 `route-partition`_
 signoff-p1 partition    whole sign-off         f531d04   +101 link      0            +9.6      n/a           8,424, 1,272 um2 `route-partition`_
 signoff-p2 partition    whole sign-off: PASS   f531d04   +101 link      0            +9.6      0             8,424, 1,272 um2 `signoff-partition`_
+route-t1   cornice      detailed route         76cde82   n/a            n/a          n/a       12            n/a              `route-top`_
+route-t2   cornice      routed, GDS            76cde82   -42.6 link     -70.9        +11.8     0             18,131, 2,534 um2 `route-top`_
+signoff-t1 cornice      whole sign-off: FAIL   76cde82   -60.7 link     -103         -53 shift 0             18,131, 2,534 um2 `route-top`_
+route-t3   cornice      routed, GDS            76cde82   -46.2 link     -115.5       +4.4      0             18,346, 2,548 um2 `route-top`_
+signoff-t2 cornice      whole sign-off: FAIL   76cde82   >= 0           0            >= 0      0             18,346, 2,548 um2 `signoff-top`_
+own-2      both, flat   own sign-off checks    76cde82   +48.1 link     0            +5.7      n/a           n/a              `signoff-top`_
 bench-1    cornice      RTL testbench          83c7e33   n/a            n/a          n/a       n/a           n/a              `bench-throughput`_
 bench-2    cornice      RTL testbench          5939167   n/a            n/a          n/a       n/a           n/a              `bench-throughput`_
 ========== ============ ====================== ========= ============== ============ ========= ============= ================ ============================
@@ -38,4 +44,6 @@ The east clock had at least +102 ps of setup slack in every placement run
 .. _ci-1: ci-1.rst
 .. _route-partition: route-partition.rst
 .. _signoff-partition: signoff-partition.rst
+.. _route-top: route-top.rst
+.. _signoff-top: signoff-top.rst
 .. _bench-throughput: bench-throughput.rst

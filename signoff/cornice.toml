@@ -52,3 +52,10 @@ scheme = "reset"
 from = ["link_rst_n", "east_rst_n"]
 modes = ["func"]
 reason = "the top's resets are asynchronous; each is synchronized on link_clk by sync_cell before it is distributed"
+
+# Scan inputs in functional mode
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan inputs carry no data in functional mode: scan_en is held at 0, so no scan flop takes its scan input"
