@@ -19,6 +19,7 @@ Run     RTL       OUT cycles IN cycles  Single OUT  Single IN
 ======= ========= ========== ========== =========== ===========
 bench-1 83c7e33   666        527        520         539
 bench-2 5939167   544        531        520         539
+bench-3 76cde82   526        531        520         539
 ======= ========= ========== ========== =========== ===========
 
 bench-2 ran the testbench adapted to 5 contexts, whose mix covers more
@@ -27,3 +28,19 @@ single IN endpoint. Their causes are not yet read from the traces. The
 single IN endpoint's shortfall is explained by the specification's
 *Protocol models* section: with two slots and a host that acknowledges 100
 cycles after a packet, every second packet ends a burst.
+
+bench-2's OUT shortfall came from an IN data packet waiting at a
+partition's port, which blocked the OUT ACKs queued behind it, while
+tx_builder's grant one packet ahead left no room: the host's window ran
+dry and the bound of four outstanding requests held ``link_rx_ready`` low
+for 512 cycles. tx_builder now parks a granted data packet in a register
+of its own at once and holds that partition's IN-context answers until it
+has gone. bench-3 measures 526 OUT and 531 IN.
+
+In bench-3's IN window ``link_tx`` is never idle. Per IN packet it carries
+520 words of data packet, 6.0 to 6.4 words of OUT ACKs and 4.1 to 4.4
+words of IN ERDYs: 28 of 32 IN data packets end a burst, because the
+next packet is rarely held when a packet is chosen. A trial on a copy of
+the RTL that decides ``eob`` when the packet enters the partition's
+``rsp`` register saved 4 of those 28 ERDYs and measured exactly 530; it
+changes the hardened partition and was not applied.

@@ -33,6 +33,7 @@ signoff-t2 cornice      whole sign-off: FAIL   76cde82   >= 0           0       
 own-2      both, flat   own sign-off checks    76cde82   +48.1 link     0            +5.7      n/a           n/a              `signoff-top`_
 bench-1    cornice      RTL testbench          83c7e33   n/a            n/a          n/a       n/a           n/a              `bench-throughput`_
 bench-2    cornice      RTL testbench          5939167   n/a            n/a          n/a       n/a           n/a              `bench-throughput`_
+bench-3    cornice      RTL testbench          76cde82   n/a            n/a          n/a       n/a           n/a              `bench-throughput`_
 ========== ============ ====================== ========= ============== ============ ========= ============= ================ ============================
 
 The east clock had at least +102 ps of setup slack in every placement run
