@@ -11,13 +11,14 @@ THREADS ?= 4
 -include flow/flow.mk
 -include model/model.mk
 
-.PHONY: help ci bench signoff-early clean
+.PHONY: help ci bench signoff clean
 
 help:
 	@echo "make ci             checks of every landing (README, Testing)"
 	@echo "make bench          testbench runs on the RTL, through the sign-off command"
 	@echo "make model          protocol models"
 	@echo "make place-partition, make place-top   layout through placement"
+	@echo "make signoff        every level from RTL to GDS, the sign-off command and the own checks"
 	@echo "make route-partition, make signoff-partition   partition to GDS, and its sign-off"
 	@echo "make four-state, make scan-shift-partition, make scan-shift-top   own simulations"
 
@@ -27,6 +28,18 @@ bench:
 
 ci:
 	bash scripts/ci_checks.sh
+
+# Rebuild every level to GDS and sign it off
+# Each step is its own make call, because the top reads the routed partition's views only once they exist.
+signoff:
+	@failed=""; \
+	for target in route-partition signoff-partition place-top route-top signoff-top \
+	    signoff-own scan-shift-partition scan-shift-top four-state; do \
+	  echo "signoff: make $$target"; \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
 
 clean:
 	rm -rf $(BUILD)/*
