@@ -1,7 +1,8 @@
 Runs
 ====
 
-Every run that decided something has a record beside this table. Setup
+Every run that decided something has a record beside this table. The RTL
+freeze is recorded in rtl-freeze.rst. Setup
 and hold are worst slacks at SS and FF respectively, from the flow's own
 report at the stage reached (ideal clocks before the clock tree). Overflow
 counts global-route gcell edges over the adjusted capacity (none over the

@@ -39,7 +39,7 @@ signoff_step() {
 
 # Testbench, coverage and mutants through the sign-off command
 step function_cornice signoff_step "$out/function_cornice" signoff/cornice.toml \
-  --only lock,design,bench,mutants --out "$out/signoff_cornice_function"
+  --only lock,design,bench,coverage,mutants --out "$out/signoff_cornice_function"
 step function_partition signoff_step "$out/function_partition" signoff/endpoint_partition.toml \
   --only lock,design,bench,mutants --out "$out/signoff_partition_function"
 
