@@ -32,6 +32,7 @@ signoff-t1 cornice      whole sign-off: FAIL   76cde82   -60.7 link     -103    
 route-t3   cornice      routed, GDS            76cde82   -46.2 link     -115.5       +4.4      0             18,346, 2,548 um2 `route-top`_
 signoff-t2 cornice      whole sign-off: FAIL   76cde82   >= 0           0            >= 0      0             18,346, 2,548 um2 `signoff-top`_
 own-2      both, flat   own sign-off checks    76cde82   +48.1 link     0            +5.7      n/a           n/a              `signoff-top`_
+rebuild-1  both, clean  GDS, both sign-offs    38b28f4   +43.3 link     0            -1.5 FF   0             18,750, 2,594 um2 `make-signoff-1`_
 bench-1    cornice      RTL testbench          83c7e33   n/a            n/a          n/a       n/a           n/a              `bench-throughput`_
 bench-2    cornice      RTL testbench          5939167   n/a            n/a          n/a       n/a           n/a              `bench-throughput`_
 bench-3    cornice      RTL testbench          76cde82   n/a            n/a          n/a       n/a           n/a              `bench-throughput`_
@@ -48,4 +49,5 @@ The east clock had at least +102 ps of setup slack in every placement run
 .. _signoff-partition: signoff-partition.rst
 .. _route-top: route-top.rst
 .. _signoff-top: signoff-top.rst
+.. _make-signoff-1: make-signoff-1.rst
 .. _bench-throughput: bench-throughput.rst

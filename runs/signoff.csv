@@ -6,7 +6,7 @@ cornice,bench_out_packet_cycles,526
 cornice,bench_request_response_cycles,8
 cornice,bench_single_in_packet_cycles,539
 cornice,bench_single_out_packet_cycles,520
-cornice,cell_area_um2,2548.47
+cornice,cell_area_um2,2593.85
 cornice,core_area_um2,47382
 cornice,die_area_um2,48337.5
 cornice,excepted_endpoints,48
@@ -18,7 +18,7 @@ cornice,power_mw,276.023
 cornice,setup_slack_ns,0.043839
 cornice,synth_cells,9978
 cornice,timed_endpoints,16029
-cornice,wire_length_um,203130
+cornice,wire_length_um,208394
 endpoint_partition,bench_erdy_loop_cycles,-6
 endpoint_partition,bench_in_erdy_loop_cycles,19
 endpoint_partition,bench_in_packet_cycles,531
