@@ -136,7 +136,7 @@ var
   host_in_clearing: boolean;
   clears_left: 0..1;
 
--- Queue helpers
+-- Queue functions
 
 procedure push_link(m: RxMessage);
 begin
@@ -215,7 +215,7 @@ begin
   return n;
 end;
 
--- OUT slot helpers
+-- OUT slot functions
 
 function out_nump(): Offset;
 var n: 0..3;
@@ -251,7 +251,7 @@ begin
   push_reply(reply_out, m);
 end;
 
--- IN slot helpers
+-- IN slot functions
 
 function in_held(k: 0..2): boolean;
 begin
