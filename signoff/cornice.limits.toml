@@ -61,6 +61,15 @@ max = 530
 figure = "bench_in_packet_cycles"
 max = 530
 
+# The same for a single endpoint
+[[goal]]
+figure = "bench_single_out_packet_cycles"
+max = 530
+
+[[goal]]
+figure = "bench_single_in_packet_cycles"
+max = 530
+
 # Uncontended latencies, link cycles
 [[goal]]
 figure = "bench_request_response_cycles"
@@ -69,3 +78,8 @@ max = 10
 [[goal]]
 figure = "bench_erdy_loop_cycles"
 max = 10
+
+# Four partitions at 54% utilization, 10 um channels and the two strips, frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max = 49500

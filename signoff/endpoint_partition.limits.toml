@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# Twice the planned 20,000 cells
-cells = 40000
+# Twice the corrected estimate of 8,500 cells
+cells = 17000
 
 # Link clock, 1.212 GHz
 [[timing.clock]]
@@ -37,3 +37,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeregfile_128x64 = 2.0
+
+# Outline at 54% utilization, frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max = 7800
