@@ -74,7 +74,7 @@ Word             Bits     Field
 0                11:8     ``endpoint`` (0 is the control endpoint)
 0                7        ``dir``: 1 for IN (device to host), 0 for OUT
 0                6        ``retry``
-0                5        ``eob``: end of burst (device data packets)
+0                5        ``eob``: end of burst, sent as 0 by the device
 0                4:0      ``seq``: sequence number, modulo 32
 1                15:11    ``nump``: packets granted
 1                10:0     ``length``: payload bytes, 0 to 1,024
@@ -164,33 +164,64 @@ and gets no answer. A host ACK with ``n`` of 1 or more is a request:
 
 - The slots of acknowledged packets are freed, and each freed slot
   returns one credit to the bridge.
-- If packet ``s`` is held, the device sends its data packets in order,
-  from ``s`` (or from the next unsent one, without ``retry``), as long as
-  they are granted and held. These data packets are the answer.
+- If packet ``s`` is held, the answer is its data packet, and the device
+  goes on sending the granted packets in order, from ``s`` (or from the
+  next unsent one, without ``retry``). These data packets form the burst.
 - If packet ``s`` is not held, the answer is NRDY, and an ERDY is owed.
 
-A data packet carries ``eob`` 1 when the next packet is not held at the
-moment it is chosen. It ends the burst: the device sends no more data
-packets on this endpoint until a new request, and an ERDY is owed. An
-``s`` outside ``base`` to ``base + 2`` is answered with STALL.
+An ``s`` outside ``base`` to ``base + 2`` is answered with STALL.
+
+Every data packet carries ``eob`` 0, because the device does not decide at
+a packet's header whether the burst goes on. After each data packet of a
+burst the device does this:
+
+===================== =========================================================
+Next granted packet   Action
+===================== =========================================================
+none                  The grant is used up and the burst ends. No ERDY is
+                      owed, and the host sends its next request when it is
+                      ready.
+held                  It is sent next.
+not held              The burst stays open, and the packet is sent as soon as
+                      it is held. If it is still not held when every data
+                      packet of the endpoint has been sent, an NRDY ends the
+                      burst, and an ERDY is owed.
+===================== =========================================================
+
+A packet that arrives while the previous data packet is being sent
+therefore continues the burst without a gap. The NRDY that ends an open
+burst is decided after the last payload word of the endpoint's latest data
+packet (after its header, for a zero-length packet). A packet that is held
+by then is sent instead of the NRDY. One that arrives later is named by the
+ERDY, which can then follow the NRDY directly.
+
+A request with ``nump`` of 1 or more replaces a burst of its endpoint that
+is still being sent or is open. An acknowledgment with ``nump`` 0 leaves
+the burst as it is. An east reset leaves an open burst open, but frees a
+slot that the bridge was writing, so the burst usually ends with the NRDY.
 
 ERDY
 ~~~~
 
-An endpoint owes an ERDY from the NRDY or the ``eob`` data packet that
-told the host to stop. The owed ERDY is sent as soon as the endpoint can
-serve: an OUT endpoint has a free slot, an IN endpoint holds the next
-unsent packet, which the ERDY names. The test is made in the same decision
-that sends the NRDY, so a slot freed while an NRDY'd packet was arriving
-gives its ERDY right behind the NRDY. An ERDY carries the endpoint, ``dir``,
-and for OUT the ``seq`` = ``expected`` and ``nump`` as for an ACK; for IN,
-``seq`` = the next packet to send. Exactly one ERDY follows each stop.
+An endpoint owes an ERDY from the NRDY that told the host to stop, whether
+the NRDY answered a request or ended an open burst. The owed ERDY is sent
+as soon as the endpoint can serve: an OUT endpoint has a free slot, an IN
+endpoint holds the next unsent packet, which the ERDY names. The test is
+made in the same decision that sends the NRDY, so a slot freed while an
+NRDY'd packet was arriving gives its ERDY right behind the NRDY. An ERDY
+carries the endpoint, ``dir``, and for OUT the ``seq`` = ``expected`` and
+``nump`` as for an ACK; for IN, ``seq`` = the next packet to send. Exactly
+one ERDY follows each stop, unless a request of the endpoint that is
+answered with data, a clear or a link reset comes first. Each of these
+drops the owed ERDY.
 
-A host that receives an IN data packet with a bad CRC asks for it again at
-once, with ``retry`` 1, whether or not an ERDY is owed. The retry is served
-from the slot, which still holds the packet. A host that waited for an ERDY
-instead could wait for ever, because both slots may hold packets that it
-has not acknowledged.
+A host that receives an IN data packet with a bad CRC asks for it again,
+with ``retry`` 1, as soon as the burst has ended, also when it ended with
+an NRDY. It does not wait for the ERDY. The retry is served from the slot,
+which still holds the packet. An ERDY that was decided before the retry can
+still reach the host after the retry was sent, and the host ignores it. A
+host that waited for an ERDY instead could wait for ever, because both
+slots may hold packets that it has not acknowledged.
 
 Control endpoint
 ~~~~~~~~~~~~~~~~
@@ -219,11 +250,12 @@ CLEAR_FEATURE (1), ENDPOINT_HALT  clears the endpoint that ``wIndex`` names
 ================================= =============================================
 
 A clear sets the endpoint's sequence number to 0, drops an owed ERDY and
-the retry state, and leaves the slots' data in place: an IN endpoint sends
-the packets that it holds again from sequence 0, and an OUT endpoint still
-delivers what it has acknowledged. The ACK of the SETUP is sent only after
-every response that the cleared endpoints issued before the clear has been
-sent, so that no ERDY of a cleared endpoint can follow the ACK.
+the retry state, ends a burst (an open one without an NRDY), and leaves the
+slots' data in place: an IN endpoint sends the packets that it holds again
+from sequence 0, and an OUT endpoint still delivers what it has
+acknowledged. The ACK of the SETUP is sent only after every response that
+the cleared endpoints issued before the clear has been sent, so that no
+ERDY of a cleared endpoint can follow the ACK.
 
 The descriptor memory is 512 words of 64 bits. Word ``k`` holds bytes
 ``8k`` to ``8k+7``, little-endian. Words 0 to 15 form a directory: entry
@@ -297,6 +329,14 @@ A credit in flight against an east reset              The credit is dropped. At 
                                                       again.
 A clear against a request on the same endpoint        Handled in arrival order in the decision
                                                       stage.
+A packet arriving against an open burst's NRDY        Handled in order in the decision stage.
+                                                      A packet held before the decision is sent
+                                                      in place of the NRDY. One held after it
+                                                      is named by the ERDY that follows.
+A clear against an open burst                         The clear ends the burst, and no NRDY
+                                                      follows. Data packets issued before the
+                                                      clear are still sent, ahead of the clear
+                                                      done.
 ===================================================== ==========================================
 
 Registers seen at the ports
@@ -366,7 +406,7 @@ Port                  Dir   Width Use
 ``rsp_seq``           out   5     ``seq``
 ``rsp_nump``          out   2     ``nump``
 ``rsp_retry``         out   1     ``retry``
-``rsp_eob``           out   1     ``eob``
+``rsp_eob``           out   1     ``eob``, 0 in every response
 ``rsp_length``        out   11    ``length`` (DP)
 ``rsp_done``          out   1     the response answers a request or a clear
 ``txd_valid``         out   1     IN payload word valid
@@ -390,24 +430,27 @@ Port                  Dir   Width Use
 ``out_last``          out   1     last beat
 ===================== ===== ===== ===============================================
 
-Requests and payload words arrive in the order of the link stream. A
-data header (kind 0) is followed by exactly ``ceil(length/2)`` ``rxd``
-words for its context and then one ``rxd_end``, before the next data
-header for the partition; requests of other kinds may come in between. An
-IN request with ``nump`` 0 only acknowledges. The top keeps at most four
-requests that need an answer outstanding at each partition: it counts one
-up at each data header, each IN request with ``nump`` 1 or more and each
-clear (``req_kind`` 2 or 3), and one down at each response taken with
+Requests and payload words arrive in the order of the link stream. A data
+header (kind 0) is followed by exactly ``ceil(length/2)`` ``rxd`` words for
+its context and then one ``rxd_end``, before the next data header for the
+partition; requests of other kinds may come in between. An IN request with
+``nump`` 0 only acknowledges. The top keeps at most four requests that need
+an answer outstanding at each partition: it counts one up at each data
+header, each IN request with ``nump`` 1 or more and each clear
+(``req_kind`` 2 or 3), and one down at each response taken with
 ``rsp_done`` 1. Each such request gets exactly one response with
-``rsp_done`` 1 (its first response). ERDYs and further data packets of a
-burst have ``rsp_done`` 0. The answer to a clear is a clear done
-(``rsp_type`` 0), which the partition offers behind every response that it
-issued before the clear. The top takes it without sending anything on the
-link.
+``rsp_done`` 1 (its first response). ERDYs, further data packets of a burst
+and the NRDY that ends an open burst have ``rsp_done`` 0. The answer to a
+clear is a clear done (``rsp_type`` 0), which the partition offers behind
+every response that it issued before the clear. The top takes it without
+sending anything on the link.
 
 After a DP response is taken, ``txd`` carries exactly ``ceil(length/2)``
 words of that packet, the last with ``txd_last``, before the next DP
-response is offered. The top adds the CRC words.
+response is offered. The top adds the CRC words. The NRDY that ends an
+open burst of a context is offered only after the last ``txd`` word of
+that context's latest data packet has been taken, or after the DP response
+itself for a zero-length packet.
 
 On ``in`` and ``out`` the descriptor's ``endpoint`` field holds the
 context number; the top translates it in both directions.
