@@ -4,15 +4,20 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 placed=${PLACED_DEF:-build/endpoint_partition/placed.def}
-bad=build/ci/rotated_macro.def
-mkdir -p build/ci
+out=${NEGATIVE_DIR:-build/ci}
+fixture=tests/fixtures/rotated_macro.awk
+bad=$out/rotated_macro.def
+mkdir -p "$out"
 
 # Turn the first register file on its side
-if [ ! -f "$placed" ]; then
-  echo "negative check: $placed is missing"
-  exit 1
-fi
-awk '!done && /fakeregfile_128x64 \+ FIXED/ { sub(/\) (N|FN|S|FS) ;/, ") E ;"); done = 1 } { print }' "$placed" > "$bad"
+for file in "$placed" "$fixture"; do
+  if [ ! -f "$file" ]; then
+    echo "negative check: $file is missing"
+    exit 1
+  fi
+done
+echo "negative check: applying $fixture to $placed"
+awk -f "$fixture" "$placed" > "$bad"
 if cmp -s "$placed" "$bad"; then
   echo "negative check: no macro was rotated"
   exit 1
