@@ -3,19 +3,21 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/four_state
+out=$(realpath -m "${FOUR_STATE_DIR:-build/four_state}")
 mode=${1:-design}
+fixture=tests/fixtures/unreset_ready.patch
 mkdir -p "$out"
 
-# List the design files, from a copy with an unreset control register when asked
+# List the design files, from a patched copy with an unreset control register when asked
 rtl_root=$PWD
 if [ "$mode" = "--bad" ]; then
-  rtl_root=$PWD/$out/bad
+  rtl_root=$out/bad
   rm -rf "$rtl_root"
   mkdir -p "$rtl_root"
   cp -r rtl "$rtl_root/"
-  sed -i 's/^\(\s*\)ready_q <= 1.b0;/\1ready_q <= ready_q;/; s/^\(\s*\)ready_q <= !(next_is_header_end \&\& target_full);/\1ready_q <= ready_q;/' "$rtl_root/rtl/rx_parser.sv"
-  if cmp -s rtl/rx_parser.sv "$rtl_root/rtl/rx_parser.sv"; then
+  echo "four-state: applying $fixture ($(head -n 1 "$fixture"))"
+  if ! patch --batch --silent --no-backup-if-mismatch -p1 -d "$rtl_root" < "$fixture" ||
+     diff -rq rtl "$rtl_root/rtl" > /dev/null; then
     echo "four-state: the bad copy could not be made"
     exit 1
   fi

@@ -29,7 +29,7 @@ fi
 level_dir=$(realpath "$level_dir")
 partition_dir=$(realpath "$partition_dir")
 
-out=$PWD/build/scan/$level
+out=$(realpath -m "${SCAN_DIR:-build/scan}")/$level
 [ $bad -eq 0 ] || out=${out}_bad
 rm -rf "$out"
 mkdir -p "$out"
@@ -69,47 +69,11 @@ fi
 echo "scan-shift: $(grep -c '^module' "$out/cells.v") cell models written"
 
 # Cut one chain in a copy of the netlist when asked
-# The cut chain is the first one of the level's own report. Its middle flop takes its scan input
-# from the middle of the next chain, so the output carries another chain's pattern at another length.
 if [ $bad -eq 1 ]; then
   last=$((${#netlists[@]} - 1))
-  python3 - "${netlists[$last]}" "${reports[$last]}" "$out/placed_cut.v" <<'EOF'
-import re
-import sys
-
-netlist_path, report_path, cut_path = sys.argv[1:]
-chains = {}
-for line in open(report_path):
-    bit, clock, name = line.split()
-    chains.setdefault(int(bit), []).append(name.replace("\\", ""))
-bits = sorted(chains)
-victim = chains[bits[0]]
-donor = chains[bits[1]]
-cut_flop = victim[len(victim) // 2]
-donor_flop = donor[len(donor) // 2]
-
-text = open(netlist_path).read()
-
-def instance_span(name):
-    match = re.search(r"\s\\?" + re.escape(name) + r"\s+\(", text)
-    if not match:
-        sys.exit(f"scan-shift: no instance {name} in {netlist_path}")
-    return match.end(), text.index(");", match.end())
-
-def pin_net(name, pin):
-    begin, end = instance_span(name)
-    match = re.compile(r"\." + pin + r"\((\\\S+ |[^()\s]+)\)").search(text, begin, end)
-    if not match:
-        sys.exit(f"scan-shift: {name} has no {pin} connection")
-    return match
-
-donor_net = pin_net(donor_flop, "QN").group(1)
-cut_pin = pin_net(cut_flop, "SI")
-text = text[:cut_pin.start(1)] + donor_net + text[cut_pin.end(1):]
-open(cut_path, "w").write(text)
-print(f"scan-shift: cut chain {bits[0]} at {cut_flop} (flop {len(victim) // 2 + 1} of {len(victim)}),"
-      f" its SI now on {donor_net.strip()}, the QN of flop {len(donor) // 2 + 1} of chain {bits[1]}")
-EOF
+  cut_script=tests/fixtures/cut_scan_chain.py
+  echo "scan-shift: applying $cut_script to ${netlists[$last]}"
+  python3 "$cut_script" "${netlists[$last]}" "${reports[$last]}" "$out/placed_cut.v"
   netlists[$last]=$out/placed_cut.v
 fi
 
