@@ -46,3 +46,4 @@ clean:
 -include flow/route.mk
 -include flow/route_top.mk
 -include flow/own_checks.mk
+-include flow/handoff.mk

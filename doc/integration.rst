@@ -1,79 +1,214 @@
-Integration notes
-=================
+Cornice-SA integration notes
+============================
 
-Cornice-SA is delivered as one hard block, ``cornice``, in ASAP7. It contains
-four placements of the hardened ``endpoint_partition``, which you do not need
-to handle separately. The link layer abuts its west edge, and the emulator
-bridge sits across a channel on its east edge. The ports and the packet
-formats are given in the Cornice-SA interface, and
-the behaviour in the Cornice-SA specification.
+Cornice-SA is delivered as one hard block, ``cornice``, in ASAP7. It
+contains four placements of the hardened ``endpoint_partition``, which you
+do not need to handle separately. The link layer abuts the block's west
+edge, and the emulator bridge sits across a channel on its east edge. The
+ports and packet formats are given in the Cornice-SA interface, and the
+behaviour in the Cornice-SA specification.
 
-Levels and pins
----------------
+**The block is not signed off.** The partition passes its whole sign-off.
+The top fails on static IR drop (6.59% against 2%, run rebuild-1), on flat
+hold at FF (-1.5 ps inside ``u_partition_2``, run rebuild-1) and on IN
+throughput (531 link cycles per 1,024-byte packet against 530, run bench-3).
+The power grid of the top is being redesigned, so its supply pins and drop
+figures will change.
 
-====================== ============================================== ==========
-Level                  Contents                                       Layers
-====================== ============================================== ==========
-``cornice``            west strip, east strip, channels, 2            M1 to M7,
-                       ``fakeram_256x64``                             M8 and M9
-                                                                      for power
-``endpoint_partition`` endpoint engine, 8 ``fakeregfile_128x64``      M1 to M6
-====================== ============================================== ==========
+Outline and pins
+----------------
 
-=================== ================================================ ================
-Pins                Ports                                            Clock
-=================== ================================================ ================
-west edge           ``link_clk``, ``link_rst_n``, ``east_rst_n``,    ``link_clk``
-                    ``link_rx_*``, ``link_tx_*``
-east edge           ``east_rx_*``, ``east_tx_*``, ``east_clk_out``   ``east_clk_out``
-north edge, west    ``scan_mode``, ``scan_en``, ``scan_in[39:0]``,   ``link_clk``
-end                 ``scan_out[39:0]``
-=================== ================================================ ================
+The figures in this section are read from the routed layouts of run
+rebuild-1.
 
-The die is about 215 x 300 um.
+====================== ======================== ================= =====================
+Level                  Outline                  Routing layers    Supply pins
+====================== ======================== ================= =====================
+``cornice``            189.648 x 254.880 um     M2 to M7          M9
+``endpoint_partition`` 136.944 x 55.620 um      M2 to M6          M6
+====================== ======================== ================= =====================
+
+The abstract of ``cornice`` obstructs M1 to M9 over the whole outline, so
+you cannot route across the block. The four partitions are placed unrotated
+at x = 31.320 um, with their lower edges at y = 1.152, 66.816, 132.480 and
+198.144 um (``u_partition_3`` to ``u_partition_0``), and the channels
+between them are 10.04 um wide. The two descriptor memories stand in the
+west strip.
+
+Every signal pin is a shape of less than 0.1 um on the die edge, and the
+abstract gives its exact rectangle. Positions are the pin centres.
+
+=========== ================================================= ========= =======================
+Edge        Ports                                             Layer     Position
+=========== ================================================= ========= =======================
+west        ``link_tx_valid``, ``link_tx_last``,              M4        y = 129.85 to 133.31 um
+            ``link_tx_ready``, ``link_tx_data[15:0]``
+west        ``link_clk``                                      M4        y = 135.80 um
+west        ``link_rx_valid``, ``link_rx_ready``,             M4        y = 152.51 to 155.96 um
+            ``link_rx_last``, ``link_rx_data[15:0]``
+west        ``link_rst_n``, ``east_rst_n``                    M4        y = 162.11 and 162.30 um
+east        ``east_tx_data[127:0]``                           M4        y = 112.38 to 136.76 um
+east        ``east_rx_last``, ``east_rx_data[127:0]``         M6        y = 120.85 to 145.42 um
+east        ``east_clk_out``                                  M4        y = 136.96 um
+east        ``east_rx_ready``, ``east_rx_valid``              M4        y = 137.15 and 137.34 um
+east        ``east_tx_last``, ``east_tx_valid``,              M4        y = 143.48 to 144.25 um
+            ``east_tx_ready``
+north       ``scan_in[39:0]``, ``scan_out[39:0]``             M5 and M7 x = 1.02 to 60.37 um
+north       ``scan_mode``                                     M5        x = 27.32 um
+north       ``scan_en``                                       M7        x = 59.98 um
+=========== ================================================= ========= =======================
+
+Power
+-----
+
+The block has one supply, ``VDD``, and one ground, ``VSS``. At the top each
+is nine vertical M9 straps, 1.6 um wide, 21.6 um apart and 252.7 um long
+(``VDD`` from x = 7.88 um, ``VSS`` from x = 5.28 um). Each partition takes
+its supply on ten horizontal M6 straps per net, 0.288 um wide and 134.8 um
+long, which the top's grid joins from above. You feed the block on its M9
+straps.
+
+The sign-off command analyses the static drop at the workload's power on
+the typical corner (276 mW for the whole block in run rebuild-1), with ideal
+supplies on every pin strap. Percentages are of the 0.7 V typical supply.
+The drops of the two levels add, and the specification gives the top 2% and
+each partition 1% of a 3% total.
+
+=================== ============ ================ ================ ==========
+Level               Limit        ``VDD``          ``VSS``          Run
+=================== ============ ================ ================ ==========
+partition           1%           0.33% (2.28 mV)  0.33% (2.32 mV)  rebuild-1
+top                 2%           6.59% (46.1 mV)  6.10% (42.7 mV)  rebuild-1
+sum                 3%           6.91% (48.4 mV)  6.43% (45.0 mV)  rebuild-1
+=================== ============ ================ ================ ==========
+
+The top misses its share by more than three times, and the sum misses the
+3% total on both nets. The M8 and M9 mesh and its feed points must be
+redesigned before the block can be signed off.
 
 Clocks
 ------
 
-You supply ``link_clk`` (825 ps) at the west edge. The block derives the
-east clock itself and forwards it on ``east_clk_out`` (3,300 ps, 50% duty,
-rising with every fourth ``link_clk`` edge). The bridge must launch and
-capture every east port on ``east_clk_out``. In scan shift ``link_clk``
-carries the 10 ns shift clock and ``east_clk_out`` is held low.
+You supply ``link_clk`` at the west edge. The block gates the east clock
+from it and forwards a copy on ``east_clk_out``.
 
-Both clock trees are balanced to about 460 ps from the ``link_clk`` port at
-SS, against your limits of 595 ps (link) and 714 ps (east), with at most
-100 ps of skew. The clock report of the hand-off gives the measured insertion
-delay and skew of each clock for the top and for every partition instance.
-The ``east_clk_out`` port lags the ``link_clk`` port by the west-to-east
-crossing of its flop's output, and that lag is part of the east port
-timing.
+================ ========= ========================================= =======================
+Clock            Period    Source                                    Edges of ``link_clk``
+================ ========= ========================================= =======================
+``link_clk``     825 ps    input port (10 ns in scan shift)          n/a
+``east_clk``     3,300 ps  east clock gate in ``clock_reset``,       1, 2 and 9
+                           internal
+``east_clk_out`` 3,300 ps  output port, driven by a ``link_clk``     1, 5 and 9
+                           flop beside it
+================ ========= ========================================= =======================
 
-Port timing assumes 330 ps of external delay on the west ports (relative to
-``link_clk``) and 1.5 ns on the east ports (relative to ``east_clk_out``), for
-both input and output, with a minimum of 0 for hold.
+``east_clk_out`` is a generated clock of ``link_clk`` at its port. It rises
+with every fourth link edge, on the same edge as the internal ``east_clk``,
+and falls two link periods later, so its duty cycle is 50%. The bridge must
+launch and capture every east port on ``east_clk_out``. Its latency at the
+port is part of the east port timing, because the east delays are counted
+from ``east_clk_out`` at its port with its propagated latency. The forwarded
+edge reached the port 531.1 ps after the ``link_clk`` port at SS in run
+own-2. In scan mode ``east_clk_out`` is held low.
+
+The flat clock figures of run rebuild-1 at SS, from the ``link_clk`` port,
+are:
+
+============ ================ ======== ========== ======
+Clock        Insertion, worst Limit    Skew       Limit
+============ ================ ======== ========== ======
+``link_clk`` 421 ps           595 ps   60.4 ps    100 ps
+``east_clk`` 453 ps           714 ps   98.0 ps    100 ps
+============ ================ ======== ========== ======
+
+The clock report of the hand-off gives the insertion delay and skew of each
+clock at SS and FF for the top and for every partition instance, and the
+clock tree arcs of the Liberty views give the block's insertion delay at
+each corner.
+
+The port budgets are:
+
+============================== ================= ========== ========== =========================
+Ports                          Reference         Max delay  Min delay  Uncertainty, setup/hold
+============================== ================= ========== ========== =========================
+``link_rx_*``, ``link_tx_*``   ``link_clk``      330 ps     0          25 ps / 10 ps
+``east_rx_*``, ``east_tx_*``   ``east_clk_out``  1,500 ps   0          100 ps / 10 ps
+``scan_in``, ``scan_out``      ``link_clk``      330 ps     0          25 ps / 10 ps
+============================== ================= ========== ========== =========================
+
+The delays hold for inputs and outputs alike. Each input is driven by a
+BUFx4_ASAP7_75t_R and each output carries 4 fF. The link and scan delays
+count from the mean arrival of ``link_clk`` at the block's own registers,
+not from the port, so you must clock the link layer's registers at that
+arrival.
 
 Resets
 ------
 
-Both resets are asynchronous and active low. They are synchronized inside the
-block, so you can drive them from any clock.
+Both resets are asynchronous and active low. Each is synchronized on
+``link_clk`` by two stages in ``clock_reset`` and then distributed as a
+registered synchronous reset, so you can drive them from any clock.
 
-=============== ================== ===========================================
-Reset           Minimum length     Effect
-=============== ================== ===========================================
-``link_rst_n``  16 link cycles     whole block. The east side leaves reset eight
-                                   east cycles after the release.
-``east_rst_n``  32 link cycles     east side only. The link side keeps serving
-                                   the host.
-=============== ================== ===========================================
+=============== ============================= ==================================================
+Reset           Minimum length                Effect
+=============== ============================= ==================================================
+``link_rst_n``  16 link cycles                Resets the whole block. The east domain leaves
+                                              reset eight east cycles after the release.
+``east_rst_n``  32 link cycles                Resets the east domain only. The link side keeps
+                (eight east cycles)           serving the host.
+both            16 link cycles for            As ``link_rst_n``. The eight east cycles count
+                ``link_rst_n`` and 32 for     from the later of the two releases.
+                ``east_rst_n``
+=============== ============================= ==================================================
 
-Note that ``link_rx_ready`` rises about four link cycles after
-``link_rst_n`` is released, and ``east_rx_ready`` about eight east cycles
-after that. An east reset discards OUT packets whose last beat is between the
-block's buffers and ``east_tx``. Reset the bridge together with
-``east_rst_n`` so that it drops any packet whose last beat it had not taken.
-The descriptor memory is not cleared by either reset.
+While ``link_rst_n`` is low the east gate passes every link edge, so that
+the east domain sees its synchronous reset, and the phase counter waits.
+After the release the gate returns to one pulse in four. A reset takes
+effect at the ports only after its synchronizer and distribution stages.
+``link_rx_ready`` falls at most 4 link cycles after ``link_rst_n`` falls,
+and ``east_rx_ready`` at most 16 link cycles after ``east_rst_n`` or
+``link_rst_n`` falls. A transfer in that window may be lost, and
+``link_tx_valid`` and ``east_tx_valid`` may still deliver in it, so the
+link layer and the bridge must treat a packet cut by a reset as lost.
+
+After the release ``link_rx_ready`` rises about four link cycles later, and
+``east_rx_ready`` about eight east cycles after that. The block then sends
+an IN credit for every free IN slot (two for each IN endpoint after a link
+reset). An east reset also discards the OUT packets whose last beat is
+between the block's buffers and ``east_tx``. Reset the bridge together with
+``east_rst_n`` so that it drops every packet whose last beat it had not
+taken. The descriptor memory is cleared by neither reset.
+
+Scan
+----
+
+Scan uses ``scan_mode``, ``scan_en``, ``scan_in[39:0]`` and
+``scan_out[39:0]`` on the north edge. In functional operation you hold
+``scan_mode`` and ``scan_en`` at 0. To shift, set both to 1 and run
+``link_clk`` at 10 ns. ``scan_mode`` holds the east gate open, so every
+flop of both domains shifts on ``link_clk`` through the same tree, the
+internal resets are held inactive and ``east_clk_out`` is held low. The
+phase counter and the first stage of each reset synchronizer are not on a
+chain.
+
+The chains of run rebuild-1 are:
+
+========================= ================= ============ ==========
+Scan bits                 Level             Clock domain Flops
+========================= ================= ============ ==========
+8p + 0, 1, 3, 4, 5 and 7  ``u_partition_p`` ``link_clk`` 209
+8p + 2 and 6              ``u_partition_p`` ``east_clk`` 210
+32, 34 and 38             top               ``link_clk`` 402 to 404
+33, 35, 36, 37 and 39     top               ``east_clk`` 449 to 451
+========================= ================= ============ ==========
+
+Here p is the partition's number, 0 to 3.
+
+Each chain stays within one clock domain and one level. A scan flop has
+only an inverting output, so a chain of odd length returns its pattern
+inverted. You must shift at least 451 cycles to flush the longest chain.
+The scan shift simulation flushes all 40 chains in run rebuild-1. No test
+patterns are delivered.
 
 Bridge obligations
 ------------------
@@ -85,38 +220,79 @@ The block relies on the bridge to do the following:
 - Send OUT credits on ``east_rx``, one count for each free packet buffer,
   after every reset. The block sends an OUT DATA packet only against such a
   credit, and counts at most 2,047 outstanding credits per endpoint.
-- Accept every beat on ``east_tx`` within a bounded time. It must never hold
-  ``east_tx_ready`` low while it waits for an IN credit, because the credit
-  may be queued behind that beat.
+- Accept every beat on ``east_tx`` within a bounded time. The bridge must
+  never hold ``east_tx_ready`` low while it waits for an IN credit, because
+  the credit may be queued behind that beat.
 - Load the descriptors with CONFIG packets before the host enumerates the
   device. A descriptor read that meets a CONFIG write of the same word
   returns the old or the new word.
 - Start an IN packet within about 20 east cycles of a credit, to keep a
   single IN endpoint at full rate.
 
-Power
------
+Hand-off views
+--------------
 
-The supply is 0.63 V at SS. Power is taken from bumps on an M8 and M9 mesh
-over the whole block. The static IR drop stays within 2% in the top grid
-and 1% inside each partition, 3% in all, with 2.0 mW for each
-``fakeregfile_128x64`` and 2.5 mW for each ``fakeram_256x64``.
+``make handoff`` writes the hand-off from the final databases of both
+levels into ``build/handoff/`` (or the folder that ``HANDOFF_DIR`` names).
+It fails if any file is missing or empty, if either sign-off run read
+another layout or other constraints than the ones handed off, or if the
+clock report is older than the top's sign-off. Each level has its own
+folder, and the ``MANIFEST`` lists every file with its size and how it was
+made, with the commit and the verdict of each level's sign-off.
 
-Views
------
+======================= ======================================= =========================================
+File                    How it was made                         What it rests on
+======================= ======================================= =========================================
+``LEVEL.gds``           the flow's GDS of the final database,   the kit's cell layouts, and the
+                        merged with the cells (the top also     memories' LEF outlines in place of their
+                        with the partition's GDS)               layouts
+``LEVEL.lef``           abstract of the final database, with    the routed outline and pins
+                        every used layer obstructed
+``LEVEL_CORNER.lib``    timing model of the final database,     the flow's extraction, functional mode
+                        one corner a session                    only, typical-only memory timing
+``LEVEL.v``             routed netlist of the final database    no physical-only cells
+``LEVEL_CORNER.spef``   the sign-off command's extraction of    one RC corner, so the three files are
+                        the final layout                        the same
+``LEVEL_MODE.sdc``      the project's constraints, ``func``     the sign-off command's SDC helper
+                        and ``shift``
+``budgets.rst``         the Partition port budgets              the flat timing of the sign-off layouts
+``clock_report.txt``    the flat clock report                   the sign-off layouts and their
+                                                                parasitics
+======================= ======================================= =========================================
 
-The hand-off contains, for the top and for ``endpoint_partition``:
+CORNER is ``slow``, ``typical`` or ``fast`` (SS, TT and FF), and LEVEL is
+``cornice`` or ``endpoint_partition``.
 
-=========== ==============================================================
-View        Use
-=========== ==============================================================
-GDS         layout, merged with the kit's cells and macros
-LEF         abstract for placement and routing
-Liberty     timing at SS and FF, in ``func`` and ``shift``
-netlist     routed Verilog netlist
-SPEF        extracted parasitics
-SDC         constraints by mode (``func`` and ``shift``)
-=========== ==============================================================
+Each Liberty view is written in a session with one corner loaded, because
+with several corners every view got the slow clock-to-output. The views
+are of functional mode alone. The timing model cannot carry the exceptions
+that end inside the block, so the top's view gives ``link_rst_n`` and
+``east_rst_n`` setup and hold arcs against ``link_clk``. Both are
+asynchronous and synchronized inside, so you can set them false at the
+chip.
 
-The hand-off also contains the port budgets of the partition and the clock
-report. The README states whether the block is signed off.
+The top's SPEF covers the top's own nets, with the partitions as blocks.
+For flat timing, read the partition's SPEF onto each of the four instances
+(``read_spef -path u_partition_N``) with the partition's netlist.
+
+The SDC files source the sign-off command's helper (``/opt/signoff/sdc.tcl``
+on the build machine), which sets each port delay's reference pin at the
+mean clock arrival of the block's registers. Without it you must replace
+``at_mean_arrival`` with a reference of your own.
+
+You must allow for three limits of the hand-off:
+
+- The memories (``fakeregfile_128x64`` in the partitions and
+  ``fakeram_256x64`` at the top) have typical timing alone. The same view
+  is read at every corner, derated by 10% each way. Every figure that
+  depends on a memory's timing or power, including the slow and fast
+  Liberty views, the memory paths and the IR drop, is an estimate.
+- The kit has no layout of either memory. The merged GDS holds only their
+  LEF outline, and you must merge the real memory layouts before tape-out.
+  The sign-off command's DRC takes the memories as black boxes with their
+  LEF pins.
+- On a die of this size the sign-off command's DRC deck samples windows of
+  the die. The last top sign-off (run rebuild-1) checked 99 of 494 windows,
+  and the partition's 36 of 84. The rest of each die is not checked by the
+  deck, and 74,306 markers at the top lie in 15 rules that the kit's stock
+  blocks break too and are not judged.
