@@ -93,7 +93,6 @@ module endpoint_engine #(
     logic [4:0]  seq;
     logic [1:0]  nump;
     logic        retry;
-    logic        eob;
     logic [10:0] length;
     logic        done;
   } response_t;
@@ -113,7 +112,6 @@ module endpoint_engine #(
     logic        slot;
     logic [4:0]  seq;
     logic [10:0] length;
-    logic        eob;
     logic        erdy_owed;
     logic        burst;
     logic [1:0]  burst_limit;
@@ -125,6 +123,7 @@ module endpoint_engine #(
   logic [CONTEXTS-1:0][1:0] sent;
   logic [CONTEXTS-1:0]      burst;
   logic [CONTEXTS-1:0][1:0] burst_limit;
+  logic [CONTEXTS-1:0][3:0] in_flight;
 
   // Data packet awaiting its CRC verdict
   logic [2:0]  pending_context;
@@ -137,6 +136,8 @@ module endpoint_engine #(
   logic [CONTEXTS-1:0][1:0] sent_next;
   logic [CONTEXTS-1:0]      burst_next;
   logic [CONTEXTS-1:0][1:0] burst_limit_next;
+  logic [CONTEXTS-1:0]      in_flight_add;
+  logic [CONTEXTS-1:0]      in_flight_sub;
   logic [2:0]               pending_context_next;
   logic [1:0]               pending_action_next;
   logic [10:0]              pending_length_next;
@@ -145,7 +146,9 @@ module endpoint_engine #(
   logic                     entry_slot;
   logic [1:0]               entry_queue;
 
-  // Candidates for ERDY and burst packets
+  // Candidates for ERDY, burst packets and the NRDY that closes a burst
+  logic [CONTEXTS-1:0]      unsent_held;
+  logic [CONTEXTS-1:0]      idle;
   logic [CONTEXTS-1:0]      candidate;
   logic [2:0]               chosen;
   logic                     chosen_valid;
@@ -173,6 +176,10 @@ module endpoint_engine #(
   logic                      dp_blocked;
   logic                      payload_streaming;
   logic                      payload_last_loaded;
+  logic [2:0]                payload_context;
+  logic                      payload_end;
+  logic                      empty_taken;
+  logic [2:0]                finished_context;
 
   // Decision register
   logic                      staged;
@@ -203,12 +210,16 @@ module endpoint_engine #(
   endfunction
 
   // Find ready contexts
+  // An open burst whose next packet is not held offers its NRDY once the
+  // context has no data packet left to send on txd.
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
+      unsent_held[c] = sent[c] < buffer_packets[c];
+      idle[c] = in_flight[c] == 4'd0;
       if (c % 2 == 0) begin
         candidate[c] = erdy_owed[c] & (({1'b0, buffer_packets[c]} + {2'b0, buffer_filling[c]}) < 3'd2);
       end else begin
-        candidate[c] = (erdy_owed[c] | burst[c]) & (sent[c] < buffer_packets[c]);
+        candidate[c] = (erdy_owed[c] & unsent_held[c]) | (burst[c] & (unsent_held[c] | idle[c]));
       end
     end
   end
@@ -279,11 +290,10 @@ module endpoint_engine #(
           answer[k].length = buffer_slot_length[k][head ^ target[0]];
           if (target < held && target - offset < req_nump) begin
             answer[k].data = 1'b1;
-            answer[k].eob = target + 2'd1 >= held;
             answer[k].sent = target + 2'd1;
-            answer[k].erdy_owed = target + 2'd1 >= held;
+            answer[k].erdy_owed = 1'b0;
             answer[k].burst_limit = req_nump - 2'd1 - (target - offset);
-            answer[k].burst = target + 2'd1 < held && answer[k].burst_limit != 2'd0;
+            answer[k].burst = answer[k].burst_limit != 2'd0;
           end else begin
             answer[k].erdy_owed = 1'b1;
             answer[k].burst = 1'b0;
@@ -318,6 +328,7 @@ module endpoint_engine #(
     sent_next = sent;
     burst_next = burst;
     burst_limit_next = burst_limit;
+    in_flight_add = '0;
     pending_context_next = pending_context;
     pending_action_next = pending_action;
     pending_length_next = pending_length;
@@ -361,7 +372,6 @@ module endpoint_engine #(
             if (answer[c].data) begin
               entry.seq = answer[c].seq;
               entry.length = answer[c].length;
-              entry.eob = answer[c].eob;
               entry_slot = answer[c].slot;
             end
           end
@@ -375,6 +385,7 @@ module endpoint_engine #(
               erdy_owed_next[k] = answer[k].erdy_owed;
               burst_next[k] = answer[k].burst;
               burst_limit_next[k] = answer[k].burst_limit;
+              in_flight_add[k] = answer[k].data;
             end
           end
         end
@@ -440,7 +451,7 @@ module endpoint_engine #(
       end
 
     end else if (chosen_valid) begin
-      // Send an owed ERDY or the next packet of a burst
+      // Send an owed ERDY, the next packet of a burst or the NRDY that closes it
       c = INDEX_BITS'(chosen);
       push = 1'b1;
       entry.context_index = chosen;
@@ -453,16 +464,20 @@ module endpoint_engine #(
         entry.seq = sequence_number[c] + {3'd0, sent[c]};
         if (erdy_owed[c]) begin
           erdy_owed_next[c] = 1'b0;
-        end else begin
+        end else if (unsent_held[c]) begin
           slot = buffer_head[c] ^ sent[c][0];
           entry.kind = TYPE_DP;
           entry_slot = slot;
           entry.length = buffer_slot_length[c][slot];
-          entry.eob = sent[c] + 2'd1 >= buffer_packets[c];
           sent_next[c] = sent[c] + 2'd1;
           burst_limit_next[c] = burst_limit[c] - 2'd1;
-          erdy_owed_next[c] = entry.eob;
-          burst_next[c] = !entry.eob && burst_limit[c] != 2'd1;
+          burst_next[c] = burst_limit[c] != 2'd1;
+          in_flight_add[c] = 1'b1;
+        end else begin
+          entry.kind = TYPE_NRDY;
+          entry.seq = 5'd0;
+          erdy_owed_next[c] = 1'b1;
+          burst_next[c] = 1'b0;
         end
       end
     end
@@ -512,13 +527,24 @@ module endpoint_engine #(
       always_ff @(posedge link_clk) begin
         burst_limit[c] <= burst_limit_next[c];
       end
+
+      // Count the data packets decided and not yet sent on txd
+      always_ff @(posedge link_clk) begin
+        if (link_reset) begin
+          in_flight[c] <= 4'd0;
+        end else begin
+          in_flight[c] <= in_flight[c] + 4'(in_flight_add[c]) - 4'(in_flight_sub[c]);
+        end
+      end
     end else begin : g_out
       assign sent[c] = 2'd0;
       assign burst[c] = 1'b0;
       assign burst_limit[c] = 2'd0;
+      assign in_flight[c] = 4'd0;
 
       logic unused_burst;
-      assign unused_burst = ^{sent_next[c], burst_next[c], burst_limit_next[c]};
+      assign unused_burst = ^{sent_next[c], burst_next[c], burst_limit_next[c], in_flight_add[c],
+                              in_flight_sub[c]};
     end
   end
 
@@ -779,11 +805,13 @@ module endpoint_engine #(
       rsp_seq <= response_head.seq;
       rsp_nump <= response_head.nump;
       rsp_retry <= response_head.retry;
-      rsp_eob <= response_head.eob;
       rsp_length <= response_head.length;
       rsp_done <= response_head.done;
     end
   end
+
+  // Send eob 0, because the burst is decided after each payload
+  assign rsp_eob = 1'b0;
 
   // IN payload port
   logic              txd_load;
@@ -821,6 +849,26 @@ module endpoint_engine #(
     end
   end
 
+  // Keep the context of the streaming packet
+  // rsp_context moves on to the next response while the payload streams.
+  always_ff @(posedge link_clk) begin
+    if (rsp_valid && rsp_ready && rsp_type == TYPE_DP && rsp_length != 11'd0) begin
+      payload_context <= rsp_context;
+    end
+  end
+
+  // Retire a data packet at its last word, or at its response when it is empty
+  // The two never meet, because dp_blocked keeps a data packet out of rsp_* while a payload streams.
+  assign payload_end = txd_valid && txd_ready && txd_last;
+  assign empty_taken = rsp_valid && rsp_ready && rsp_type == TYPE_DP && rsp_length == 11'd0;
+  assign finished_context = payload_end ? payload_context : rsp_context;
+
+  always_comb begin
+    for (int k = 0; k < CONTEXTS; k++) begin
+      in_flight_sub[k] = (payload_end || empty_taken) && 32'(finished_context) == k;
+    end
+  end
+
   // Zero the upper byte of an odd-length packet
   always_ff @(posedge link_clk) begin
     if (txd_load) begin
@@ -840,6 +888,12 @@ module endpoint_engine #(
       end
       assert (!(staged && staged_queue == 2'b00));
       assert (!(payload_push && payload_count == PAYLOAD_BITS'(PAYLOAD_DEPTH)));
+      for (int k = 1; k < CONTEXTS; k += 2) begin
+        assert (!(in_flight_add[k] && !in_flight_sub[k] && in_flight[k] == 4'd15));
+        assert (!(in_flight_sub[k] && in_flight[k] == 4'd0));
+      end
+      assert (!(push && entry.kind == TYPE_NRDY && entry.context_index[0] && !entry.done
+                && in_flight[to_index(entry.context_index)] != 4'd0));
     end
   end
 
