@@ -3,9 +3,11 @@ Design review
 
 The plan of Cornice-SA was reviewed against the requirements before design
 work began, and again after the specification added credits, clears and the
-request bound. Each row below is a fault that was shown with a concrete
-case. The specification carries every fix, and the last column names the
-model, test or run that covers it.
+request bound. The IN end-of-burst rule was reviewed on its own when the
+burst decision moved from the header to the end of the payload. Each row
+below is a fault that was shown with a concrete case, and the last column
+names the model, test or run that covers it. The specification carries
+every fix of the first two reviews.
 
 First review
 ------------
@@ -196,3 +198,112 @@ Second review
        NRDY and owed an ERDY.
      - message model, finding 6 (ACK with no credit deadlocks); single-endpoint
        OUT run of the testbench
+
+Review of the IN end-of-burst rule
+----------------------------------
+
+The rule under review sends every IN data packet with ``eob`` 0 and decides
+after each payload whether the burst goes on, ends with its grant or ends
+with an NRDY (Cornice-SA interface, *IN endpoints* and *ERDY*). None of the
+fixes below is in the interface or the specification yet, and the testbench
+runs named in the last column are still to be written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A host grants 4 packets on one IN endpoint and acknowledges each good
+       packet 100 cycles after its last word, as the testbench's host does.
+       The partition sees ``req_nump`` 3, because the port carries 3 for 3
+       and more. Packet ``k + 2`` is refilled into the slot of ``k`` before
+       ``k + 1`` ends, so three packets go in one burst. The partition's
+       grant is then used up, and the burst ends with no NRDY. The host has
+       three packets with ``eob`` 0, its grant still covers ``k + 3``, and
+       it waits for ever. The Throughput section names a larger grant as
+       the way to save the request at the end of each grant. The earlier
+       rule did not show this, because the third packet carried ``eob`` 1.
+     - high
+     - Carry the header's 5-bit ``nump`` on ``req_nump`` and count the grant
+       window in 5 bits, or limit the host's IN grant to 3 packets in the
+       interface.
+     - ``+test=long_grant`` run, which reads one IN endpoint with grants of
+       4 and 31 packets and the 100-cycle acknowledgment, so that bursts run
+       past three packets. It checks that every grant ends with its last granted
+       packet or with an NRDY, and that the run drains.
+   * - T2
+     - A host acknowledges packet ``k`` as soon as its CRC words arrive,
+       with a request of ``nump`` 2 for ``k + 1``, which the interface
+       allows during a burst. Packet ``k + 1`` is not held when the last
+       payload word of ``k`` is taken, so the NRDY that ends the burst
+       (``rsp_done`` 0) is decided before the request reaches the decision
+       stage. If ``k + 1`` is still not held, the request gets a second
+       NRDY and one ERDY follows both. If it is held by then, the request
+       gets ``k + 1`` and the first NRDY gets no ERDY. An NRDY carries no
+       sequence number, so the host cannot tell which NRDY answers its
+       request, nor whether an ERDY will follow. The earlier rule ended a
+       burst with a data packet, which carries its ``seq``.
+     - medium
+     - Mark the NRDY that ends an open burst, for example with ``eob`` 1,
+       and state that a request answered with NRDY while an ERDY is owed
+       shares that ERDY. The other way is a host rule that allows only
+       ``nump`` 0 until the burst has ended.
+     - ``+test=burst_request`` run, in which the host answers each good IN
+       packet at once with a request of ``nump`` 2, and the bridge delivers
+       the next packet just before the payload ends, just after the request,
+       and much later. It checks that each request gets one answer, that the
+       host tells the closing NRDY from an answer, and that each stop gets
+       one ERDY. The message model needs the same host.
+   * - T3
+     - A host grants 3 packets while both slots hold ``k`` and ``k + 1``,
+       and acknowledges packets only with its next request, which the
+       interface allows. Packets ``k`` and ``k + 1`` are sent, ``k + 2``
+       cannot be held while both slots hold unacknowledged packets, and the
+       burst ends with an NRDY. The ERDY waits for ``k + 2``, which waits
+       for a free slot, which waits for the host's next request, which
+       waits for the ERDY. The earlier rule deadlocked in the same way,
+       with ``eob`` on ``k + 1``.
+     - medium
+     - The interface must require the host to acknowledge every good IN
+       packet without waiting for an ERDY. An ACK with ``nump`` 0 is
+       enough, and the testbench's host sends one 100 cycles after each
+       packet.
+     - ``+test=late_ack`` run, in which the host grants 3 packets and
+       acknowledges each good packet with ``nump`` 0 only after the NRDY
+       that ends the burst. It checks that the ERDY and the next request follow, and that the
+       run drains.
+   * - T4
+     - The Throughput section keeps the workload within 530 cycles while
+       fewer than one IN packet in three is followed by an NRDY. With 6.4
+       words of OUT ACKs per IN packet, as in bench-3, one NRDY in 3.2
+       packets gives 520 + 6.4 + 12 / 3.2 = 530.15 cycles, which the
+       workload run prints as 531 because it rounds up. The bound is
+       (530 - 520 - 6.4) / 12 = 0.30 NRDYs per IN packet.
+     - low
+     - State the bound as fewer than three IN packets in ten.
+     - ``+test=workload`` run, which must also print the IN NRDYs per IN packet
+       beside ``in_packet_cycles``, so that a figure over 530 can be traced
+       to its stops.
+
+These cases were also worked through the rule and did not fail:
+
+- the next granted packet held before, in the cycle of and after the moment
+  that the current packet's last payload word is taken on ``txd``, and the
+  same for zero-length packets
+- grants of 1 and 2 packets, which end with the grant and owe no ERDY
+- a bad CRC on either packet of a grant of 2, with the retry sent after the
+  closing NRDY, and with an ERDY decided before the retry
+- a clear while a burst is open, and a clear after its closing NRDY is
+  queued
+- an east reset and a link reset while a burst is open, and the IN credits
+  that follow each of them
+- the four-answer bound, because the closing NRDY has ``rsp_done`` 0 and
+  takes queue room like an ERDY
+- the single IN figure, (1,040 + 13) / 2 = 526.5, which the ``single`` run
+  prints as 527, and the request response and ERDY loop of 8 and 7 cycles,
+  which the rule leaves as they are
