@@ -12,9 +12,11 @@ FLAT_TIMER ?= sta
 
 # Limits
 FLAT_MIN_SLACK_PS ?= 0
+BUDGET_MIN_SLACK_PS ?= 0
 LINK_LATENCY_PS ?= 595
 EAST_LATENCY_PS ?= 714
 SKEW_PS ?= 100
+CLOCK_PIN_MISMATCH_PS ?= 15
 HOLD_BUFFER_PCT ?= 10
 SLVT_PCT ?= 25
 PARTITION_ASPECT ?= 2.5
@@ -22,7 +24,7 @@ PARTITION_UTILIZATION_PCT ?= 54
 MAX_CHANNEL_UM ?= 12
 
 OWN_LEVELS = endpoint_partition $(filter cornice,$(OWN_LEVEL))
-OWN_CHECKS = flat-timing clock-report $(foreach level,$(OWN_LEVELS),hold-buffers-$(level) slvt-$(level)) \
+OWN_CHECKS = flat-timing budgets clock-report $(foreach level,$(OWN_LEVELS),hold-buffers-$(level) slvt-$(level)) \
   partition-outline $(if $(filter cornice,$(OWN_LEVEL)),partition-channels)
 PARTITION_DEF = $(SIGNOFF_RUNS)/endpoint_partition/layout/final.def
 TOP_DEF = $(SIGNOFF_RUNS)/cornice/layout/final.def
@@ -57,15 +59,17 @@ SESSION_INPUTS = scripts/flat_timing.tcl scripts/clock_report.tcl $(SEQ_LIBS) \
   $(SIGNOFF_RUNS)/endpoint_partition/report.json $(SIGNOFF_RUNS)/$(OWN_LEVEL)/report.json \
   constraints/$(OWN_LEVEL)_func.sdc constraints/$(OWN_LEVEL)_shift.sdc
 
+SESSION_TABLES = slack.tsv budgets.tsv latency.tsv pin_latency.tsv
+
 $(SESSION_DIR)/%/slack.tsv: $(SESSION_INPUTS)
 	@mkdir -p $(@D)
-	@rm -f $@
+	@rm -f $(addprefix $(@D)/,$(SESSION_TABLES))
 	@echo "Timing $(OWN_LEVEL) flat in $*"
 	@LEVEL=$(OWN_LEVEL) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 	  SIGNOFF_RUNS=$(SIGNOFF_RUNS) OUT_DIR=$(@D) SEQ_LIB_DIR=$(SEQ_LIB_DIR) FLOW_HOME=$(FLOW_HOME) \
 	  $(FLAT_TIMER) -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(@D)/timing.log 2>&1; \
-	  grep -E "^(setup|hold) |^Clock report|unannotated|Error" $(@D)/timing.log | sed "s/^/  $* /"
-	@test -s $@ && test -s $(@D)/latency.tsv || { rm -f $@; echo "FAIL flat session $*: see $(@D)/timing.log"; exit 1; }
+	  grep -E "^(setup|hold) |^Port budgets|^Clock report|unannotated|Error" $(@D)/timing.log | sed "s/^/  $* /"
+	@for table in $(SESSION_TABLES); do test -s $(@D)/$$table || { rm -f $@; echo "FAIL flat session $*: no $$table, see $(@D)/timing.log"; exit 1; }; done
 
 own-sessions:
 	@$(MAKE) --no-print-directory -s -j $(FLAT_JOBS) $(SESSIONS)
@@ -74,12 +78,21 @@ own-flat-timing: own-sessions
 	python3 scripts/flat_report.py --check slack --level $(OWN_LEVEL) --sessions $(SESSION_DIR) \
 	  --min-slack $(FLAT_MIN_SLACK_PS)
 
+# Tabulate slack through the partition pins
+BUDGET_TABLE ?= $(OWN_DIR)/budget_table.rst
+
+own-budgets: own-sessions
+	python3 scripts/budget_table.py --level $(OWN_LEVEL) --sessions $(SESSION_DIR) --output $(BUDGET_TABLE) \
+	  --min-slack $(BUDGET_MIN_SLACK_PS)
+
+# Report insertion delay, skew and the partition clock pins
 CLOCK_REPORT ?= $(OWN_DIR)/clock_report.txt
 
 own-clock-report: own-sessions
 	python3 scripts/flat_report.py --check clocks --level $(OWN_LEVEL) --sessions $(SESSION_DIR) \
 	  --report $(CLOCK_REPORT) \
-	  --link-limit $(LINK_LATENCY_PS) --east-limit $(EAST_LATENCY_PS) --skew-limit $(SKEW_PS)
+	  --link-limit $(LINK_LATENCY_PS) --east-limit $(EAST_LATENCY_PS) --skew-limit $(SKEW_PS) \
+	  --mismatch-limit $(CLOCK_PIN_MISMATCH_PS)
 
 # Count cells of each level
 $(addprefix own-hold-buffers-,$(OWN_LEVELS)): own-hold-buffers-%:
@@ -101,19 +114,22 @@ own-partition-channels:
 # A square copy of the partition's DEF stands in for a wrong outline.
 own-negative: own-sessions
 	@mkdir -p $(OWN_DIR)/negative
-	@sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 80000 80000 ) ;/' $(PARTITION_DEF) > $(OWN_DIR)/negative/square.def
+	@sed -f tests/fixtures/square_outline.sed $(PARTITION_DEF) > $(OWN_DIR)/negative/square.def
 	@missed=0; \
-	for case in "flat-timing FLAT_MIN_SLACK_PS=200" "clock-report SKEW_PS=5" \
+	for case in "flat-timing FLAT_MIN_SLACK_PS=200" "budgets BUDGET_MIN_SLACK_PS=20000" \
+	  "clock-report SKEW_PS=5" "clock-report CLOCK_PIN_MISMATCH_PS=0.5" \
 	  "hold-buffers-endpoint_partition HOLD_BUFFER_PCT=4" "slvt-endpoint_partition SLVT_PCT=4" \
 	  "partition-outline PARTITION_DEF=$(OWN_DIR)/negative/square.def" \
 	  $(if $(filter cornice,$(OWN_LEVEL)),"hold-buffers-cornice HOLD_BUFFER_PCT=4" "slvt-cornice SLVT_PCT=4" \
 	    "partition-channels MAX_CHANNEL_UM=8"); do \
 	  set -- $$case; \
 	  echo "== $$1 with $$2, expected to fail"; \
-	  if $(MAKE) --no-print-directory own-$$1 $$2 CLOCK_REPORT=$(OWN_DIR)/negative/clock_report.txt > $(OWN_DIR)/negative/$$1.log 2>&1; then \
+	  log=$(OWN_DIR)/negative/$$1_$${2%%=*}.log; \
+	  if $(MAKE) --no-print-directory own-$$1 $$2 CLOCK_REPORT=$(OWN_DIR)/negative/clock_report.txt \
+	      BUDGET_TABLE=$(OWN_DIR)/negative/budget_table.rst > $$log 2>&1; then \
 	    echo "MISSED $$1 passed with $$2"; missed=$$((missed + 1)); \
 	  else \
-	    grep -m2 "^FAIL" $(OWN_DIR)/negative/$$1.log; \
+	    grep -m2 "^FAIL" $$log; \
 	  fi; \
 	done; \
 	echo "$$missed checks passed a bad input"; \

@@ -33,5 +33,37 @@ foreach clock [all_clocks] {
         incr written
     }
 }
+
+# Add the east branch in shift
+# Shift mode has no east_clk at the top, so a copy of link_clk is defined at the east gate's output to
+# report that branch by itself. It comes after every slack has been written and changes none of them.
+set east_gate [get_pins -quiet u_clock_reset.u_east_gate.u_icg/GCLK]
+if {$level eq "cornice" && $mode eq "shift" && $east_gate ne ""} {
+    create_generated_clock -name east_clk -source [get_ports link_clk] -divide_by 1 $east_gate
+    set_propagated_clock [get_clocks east_clk]
+    dict for {name pin} $sinks {
+        if {"east_clk" ni [lmap clock [get_property $pin clocks] { get_name $clock }]} continue
+        set group $level
+        regexp {^(u_partition_\d+)/} $name -> group
+        puts $latencies "east_clk\t$group\t$name\t[get_property $pin arrival_max_rise]\t[get_property $pin arrival_min_rise]"
+        incr written
+    }
+}
 close $latencies
 puts "Clock report: $written sink latencies written"
+
+# Write the latency at each partition clock pin
+# A hierarchical pin has no arrival, so the first leaf pins behind it stand in.
+set pin_latencies [open $out/pin_latency.tsv w]
+puts $pin_latencies "instance\tpin\tleaf\tclocks\tlate_ps\tearly_ps"
+foreach instance [lsort [lmap cell [get_cells -quiet u_partition_*] { get_full_name $cell }]] {
+    foreach port {link_clk east_clk} {
+        foreach leaf [get_pins -of_objects [get_nets $instance/$port]] {
+            if {[get_property $leaf is_hierarchical] || [get_property $leaf direction] ne "input"} continue
+            set clocks [join [lmap clock [get_property $leaf clocks] { get_name $clock }] ,]
+            puts $pin_latencies [join [list $instance $port [get_full_name $leaf] $clocks \
+                [get_property $leaf arrival_max_rise] [get_property $leaf arrival_min_rise]] "\t"]
+        }
+    }
+}
+close $pin_latencies

@@ -45,61 +45,116 @@ def clock_limit(arguments, clock):
     return arguments.link_limit
 
 
+def expected_clocks(level, mode):
+    if level == "cornice" and mode == "func":
+        return ["link_clk", "east_clk", "east_clk_out"]
+    return ["link_clk", "east_clk"]
+
+
 def summarize(rows):
     late = [float(row["late_ps"]) for row in rows]
     early = [float(row["early_ps"]) for row in rows]
-    return len(rows), min(early), min(late), max(late), max(late) - min(late)
+    return len(rows), min(early), max(late), max(late) - min(late)
+
+
+def sink_table(arguments, mode, corner, rows, lines):
+    failures = 0
+    lines.append(f"  {'clock':13} {'group':20} {'sinks':>6} {'earliest ps':>12} {'latest ps':>10} {'skew ps':>8}  limit")
+    for clock in expected_clocks(arguments.level, mode):
+        sinks = [row for row in rows if row["clock"] == clock and row["group"] != "port"]
+        ports = [row for row in rows if row["clock"] == clock and row["group"] == "port"]
+        if not sinks and not ports:
+            lines.append(f"FAIL clock report {mode} {corner}: no latency of {clock}")
+            failures += 1
+            continue
+        groups = sorted({row["group"] for row in sinks})
+        for group in groups:
+            count, early, late, skew = summarize([row for row in sinks if row["group"] == group])
+            lines.append(f"  {clock:13} {group:20} {count:6} {early:12.1f} {late:10.1f} {skew:8.1f}")
+        for row in ports:
+            lines.append(f"  {clock:13} {'port ' + row['pin']:20} {1:6} {float(row['early_ps']):12.1f} "
+                         f"{float(row['late_ps']):10.1f} {'':>8}  reported only")
+        if not sinks:
+            continue
+        limit = clock_limit(arguments, clock)
+        count, early, late, skew = summarize(sinks)
+        lines.append(f"  {clock:13} {'all':20} {count:6} {early:12.1f} {late:10.1f} {skew:8.1f}  "
+                     f"{limit:g} ps, skew {arguments.skew_limit:g} ps")
+        if late > limit:
+            lines.append(f"FAIL clock report {mode} {corner}: {clock} insertion delay {late:.1f} ps over {limit:g} ps")
+            failures += 1
+        if skew > arguments.skew_limit:
+            lines.append(f"FAIL clock report {mode} {corner}: {clock} skew {skew:.1f} ps over "
+                         f"{arguments.skew_limit:g} ps")
+            failures += 1
+    if mode == "shift" and arguments.level == "cornice":
+        lines.append(f"  {'east_clk_out':13} {'port east_clk_out':20} held low in shift, no clock")
+    return failures
+
+
+def pin_table(arguments, mode, corner, rows, lines):
+    instances = sorted({row["instance"] for row in rows})
+    if arguments.level == "cornice" and len(instances) != 4:
+        lines.append(f"FAIL clock report {mode} {corner}: clock pins of {len(instances)} partition instances, "
+                     f"expected 4")
+        return 1
+    if not instances:
+        return 0
+    misses = []
+    lines.append("")
+    lines.append(f"  {'instance':14} {'link_clk pin ps':>16} {'east_clk pin ps':>16} {'mismatch ps':>16}  limit")
+    lines.append(f"  {'':14} {'early':>8}{'late':>8} {'early':>8}{'late':>8} {'early':>8}{'late':>8}")
+    for instance in instances:
+        arrival = {}
+        for pin in ("link_clk", "east_clk"):
+            leaves = [row for row in rows if row["instance"] == instance and row["pin"] == pin]
+            if leaves:
+                arrival[pin] = (min(float(row["early_ps"]) for row in leaves),
+                                max(float(row["late_ps"]) for row in leaves))
+            else:
+                misses.append(f"FAIL clock report {mode} {corner}: no arrival at {instance}/{pin}")
+        if len(arrival) < 2:
+            continue
+        early = arrival["east_clk"][0] - arrival["link_clk"][0]
+        late = arrival["east_clk"][1] - arrival["link_clk"][1]
+        lines.append(f"  {instance:14} {arrival['link_clk'][0]:8.1f}{arrival['link_clk'][1]:8.1f} "
+                     f"{arrival['east_clk'][0]:8.1f}{arrival['east_clk'][1]:8.1f} {early:+8.1f}{late:+8.1f}  "
+                     f"{arguments.mismatch_limit:g} ps")
+        worst = max(abs(early), abs(late))
+        if worst > arguments.mismatch_limit:
+            misses.append(f"FAIL clock report {mode} {corner}: {instance} clock pins {worst:.1f} ps apart, "
+                          f"over {arguments.mismatch_limit:g} ps")
+    lines.extend(misses)
+    return len(misses)
 
 
 def judge_clocks(arguments):
     failures = 0
     lines = []
     lines.append(f"Clock insertion delay and skew of {arguments.level}, flat from the link_clk port")
-    lines.append("Latencies are late arrivals at the rising edge with the 5% derate, and skew is the spread of")
-    lines.append("those late arrivals. The early column is the least early arrival. In shift mode link_clk also")
-    lines.append("reaches the east branch through the open gate, so its rows cover every sink.")
+    lines.append("")
+    lines.append("Latencies are arrivals of the rising edge with the 5% derate. Earliest is the least early")
+    lines.append("arrival of a group's sinks, latest the greatest late arrival, and skew the spread of the late")
+    lines.append("arrivals. The limits apply to all sinks of a clock.")
     if arguments.level == "endpoint_partition":
         lines.append("The partition alone carries its SDC's 200 ps source latency for the top's part of the tree.")
+    else:
+        lines.append("In shift mode link_clk reaches every sink through the open east gate, and east_clk names")
+        lines.append("the branch behind the gate. The clock pins of each partition instance are read at the")
+        lines.append("first leaf pin behind them, and the mismatch is the east_clk arrival less the link_clk")
+        lines.append("arrival.")
     for mode, corner in SESSIONS:
-        path = Path(arguments.sessions) / f"{mode}_{corner}" / "latency.tsv"
-        if not path.exists():
-            lines.append("")
-            lines.append(f"FAIL clock report {mode} {corner}: no latency table at {path}")
+        lines.append("")
+        lines.append(f"Mode {mode}, corner {corner}")
+        folder = Path(arguments.sessions) / f"{mode}_{corner}"
+        try:
+            sinks = read_table(folder / "latency.tsv")
+            pins = read_table(folder / "pin_latency.tsv")
+            failures += sink_table(arguments, mode, corner, sinks, lines)
+            failures += pin_table(arguments, mode, corner, pins, lines)
+        except (OSError, KeyError, ValueError) as error:
+            lines.append(f"FAIL clock report {mode} {corner}: unreadable latency table in {folder}: {error}")
             failures += 1
-            continue
-        rows = read_table(path)
-        clocks = sorted({row["clock"] for row in rows})
-        for clock in clocks:
-            sinks = [row for row in rows if row["clock"] == clock and row["group"] != "port"]
-            ports = [row for row in rows if row["clock"] == clock and row["group"] == "port"]
-            limit = clock_limit(arguments, clock)
-            lines.append("")
-            if sinks:
-                lines.append(f"{clock}, mode {mode}, corner {corner}: insertion at most {limit:g} ps, "
-                             f"skew at most {arguments.skew_limit:g} ps")
-            else:
-                lines.append(f"{clock}, mode {mode}, corner {corner}: forwarded clock, reported only")
-            lines.append(f"  {'group':20} {'sinks':>6} {'early ps':>9} {'min ps':>8} {'max ps':>8} {'skew ps':>8}")
-            groups = sorted({row["group"] for row in sinks})
-            for group in groups:
-                count, early, low, high, skew = summarize([row for row in sinks if row["group"] == group])
-                lines.append(f"  {group:20} {count:6} {early:9.1f} {low:8.1f} {high:8.1f} {skew:8.1f}")
-            if len(groups) > 1:
-                count, early, low, high, skew = summarize(sinks)
-                lines.append(f"  {'all':20} {count:6} {early:9.1f} {low:8.1f} {high:8.1f} {skew:8.1f}")
-            for row in ports:
-                lines.append(f"  {'port ' + row['pin']:20} {1:6} {float(row['early_ps']):9.1f} "
-                             f"{float(row['late_ps']):8.1f} {float(row['late_ps']):8.1f} {0.0:8.1f}")
-            if not sinks:
-                continue
-            count, early, low, high, skew = summarize(sinks)
-            if high > limit:
-                lines.append(f"FAIL clock report {mode} {corner}: {clock} insertion delay {high:.1f} ps over {limit:g} ps")
-                failures += 1
-            if skew > arguments.skew_limit:
-                lines.append(f"FAIL clock report {mode} {corner}: {clock} skew {skew:.1f} ps over "
-                             f"{arguments.skew_limit:g} ps")
-                failures += 1
     lines.append("")
     lines.append(f"{'FAIL' if failures else 'PASS'} clock report of {arguments.level}: {failures} misses")
     report = "\n".join(lines) + "\n"
@@ -119,6 +174,7 @@ def main():
     parser.add_argument("--link-limit", type=float, default=595.0)
     parser.add_argument("--east-limit", type=float, default=714.0)
     parser.add_argument("--skew-limit", type=float, default=100.0)
+    parser.add_argument("--mismatch-limit", type=float, default=10.0)
     arguments = parser.parse_args()
 
     if arguments.check == "slack":

@@ -82,4 +82,84 @@ foreach {check delay} {setup max hold min} {
 }
 close $slacks
 
+# Time each port group of the partitions
+# A hierarchical pin is no path point, so the outside time runs from the launching clock pin to the
+# first pin inside the instance, or from the last pin inside to the capturing data pin.
+set port_groups {
+    req   {req_*}
+    rxd   {rxd_*}
+    rsp   {rsp_*}
+    txd   {txd_*}
+    out   {out_*}
+    in    {in_*}
+    reset {link_rst_n east_rst_n}
+    scan  {scan_en scan_in[*] scan_out[*]}
+}
+if {$level eq "cornice"} {
+    set instances [lsort [lmap cell [get_cells u_partition_*] { get_full_name $cell }]]
+} else {
+    set instances [list $level]
+}
+
+proc port_pins {instance patterns} {
+    global level
+    if {$instance eq $level} { return [get_ports $patterns] }
+    get_pins [lmap pattern $patterns { string cat $instance/ $pattern }]
+}
+
+proc outside_time {end instance} {
+    global level
+    if {$instance eq $level} { return "" }
+    set names {}
+    set arrivals {}
+    foreach point [get_property $end points] {
+        lappend names [get_full_name [get_property $point pin]]
+        lappend arrivals [get_property $point arrival]
+    }
+    set inside [lsearch -all $names $instance/*]
+    if {![llength $inside]} { return "" }
+    set first [lindex $inside 0]
+    set last [lindex $inside end]
+    if {$first > 0} {
+        set launch [lindex $arrivals 0]
+        set start [get_pins -quiet [lindex $names 0]]
+        if {$start ne ""} {
+            foreach pin [get_pins -of_objects [get_cells -of_objects $start]] {
+                if {[get_property $pin is_register_clock]} { set launch [get_property $pin arrival_max_rise] }
+            }
+        }
+        return [expr {[lindex $arrivals $first] - $launch}]
+    }
+    if {$last < [llength $names] - 1} {
+        return [expr {[lindex $arrivals end] - [lindex $arrivals $last]}]
+    }
+    return ""
+}
+
+set budgets [open $out/budgets.tsv w]
+puts $budgets "instance\tgroup\tcheck\tslack_ps\toutside_ps\tstartpoint\tendpoint"
+foreach instance $instances {
+    foreach {group patterns} $port_groups {
+        set pins [port_pins $instance $patterns]
+        foreach {check delay} {setup max hold min} {
+            set worst ""
+            foreach end [find_timing_paths -path_delay $delay -through $pins -group_path_count 1] {
+                if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} { set worst $end }
+            }
+            if {$worst eq ""} {
+                puts $budgets "$instance\t$group\t$check\tnone\t\t\t"
+                continue
+            }
+            # Read the path before the outside time, because an arrival query frees the path ends.
+            set row [list $instance $group $check [format %.2f [get_property $worst slack]]]
+            set ends [list [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+            set outside [expr {$check eq "setup" ? [outside_time $worst $instance] : ""}]
+            lappend row [expr {$outside eq "" ? "" : [format %.2f $outside]}]
+            puts $budgets [join [concat $row $ends] "\t"]
+        }
+    }
+}
+close $budgets
+puts "Port budgets: [llength $instances] instances timed by group"
+
 source $root/scripts/clock_report.tcl
