@@ -85,7 +85,18 @@ partition-views: place-partition
 	    RESULTS=$(PARTITION_RESULTS) VIEWS=$(PARTITION_DIR) VIEW_CORNER=$$corner SDC=$(SDC_DIR)/endpoint_partition_func.sdc \
 	      $(LAYOUT_EXE) -no_init -exit $(CURDIR)/flow/scripts/partition_views.tcl > $(PARTITION_DIR)/views_$$corner.log 2>&1 || exit 1; \
 	  done; \
+	  python3 scripts/split_supply_pins.py --lef $(PARTITION_DIR)/endpoint_partition.lef \
+	    --def $(PARTITION_DIR)/placed.def --out $(PARTITION_DIR)/endpoint_partition.lef; \
 	fi
+
+# Split the abstract's supply pins at the partition's own M5 straps
+# Current enters each M6 strap of the partition where its M5 straps meet it. The top's static drop
+# analysis enters a block's current at the middle of each of its supply pin shapes, so the abstract lists
+# each strap as the pieces around those points instead of one shape.
+define split_supply_pins
+	python3 scripts/split_supply_pins.py --lef $(PARTITION_DIR)/endpoint_partition.lef --def $(1) \
+	  --out $(PARTITION_DIR)/endpoint_partition.lef
+endef
 
 # Use the routed partition's views once they exist
 # Placement views are written only before the partition is routed, because they carry the same file names.

@@ -20,6 +20,7 @@ route-partition: place-partition
 	  RESULTS=$(PARTITION_RESULTS) VIEWS=$(PARTITION_DIR) VIEW_CORNER=$$corner SDC=$(SDC_DIR)/endpoint_partition_func.sdc \
 	    $(LAYOUT_EXE) -no_init -exit $(CURDIR)/flow/scripts/partition_final_views.tcl > $(PARTITION_DIR)/final_view_$$corner.log 2>&1 || exit 1; \
 	done
+	$(call split_supply_pins,$(PARTITION_DIR)/final.def)
 
 # Sign off the routed partition
 signoff-partition:
