@@ -14,6 +14,14 @@ set_clock_latency -source 200 [get_clocks east_clk]
 set_clock_uncertainty -setup 100 [get_clocks east_clk]
 set_clock_uncertainty -hold 10 [get_clocks east_clk]
 
+# Mismatch between the clock pins
+# The top may deliver east_clk up to 15 ps before or after link_clk at these pins, at either corner, which
+# the port budgets allow. Paths between the two clocks take that on top of each clock's own uncertainty.
+set_clock_uncertainty -setup 115 -from [get_clocks link_clk] -to [get_clocks east_clk]
+set_clock_uncertainty -setup 40 -from [get_clocks east_clk] -to [get_clocks link_clk]
+set_clock_uncertainty -hold 25 -from [get_clocks link_clk] -to [get_clocks east_clk]
+set_clock_uncertainty -hold 25 -from [get_clocks east_clk] -to [get_clocks link_clk]
+
 # Functional mode runs with scan_en low.
 set_case_analysis 0 [get_ports scan_en]
 
@@ -41,7 +49,7 @@ source /opt/signoff/sdc.tcl
 
 # Link side, west edge
 set link_inputs [get_ports {req_* rxd_* rsp_ready txd_ready link_rst_n scan_in[*]}]
-set link_outputs [get_ports {rsp_valid rsp_type[*] rsp_context[*] rsp_seq[*] rsp_nump[*] rsp_retry rsp_eob
+set link_outputs [get_ports {rsp_valid rsp_type[*] rsp_context[*] rsp_seq[*] rsp_nump[*] rsp_retry
   rsp_length[*] rsp_done txd_valid txd_data[*] txd_last scan_out[*]}]
 set link_side [at_mean_arrival link_clk]
 set_input_delay {*}$link_side -max 100 $link_inputs

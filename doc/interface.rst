@@ -406,7 +406,6 @@ Port                  Dir   Width Use
 ``rsp_seq``           out   5     ``seq``
 ``rsp_nump``          out   2     ``nump``
 ``rsp_retry``         out   1     ``retry``
-``rsp_eob``           out   1     ``eob``, 0 in every response
 ``rsp_length``        out   11    ``length`` (DP)
 ``rsp_done``          out   1     the response answers a request or a clear
 ``txd_valid``         out   1     IN payload word valid

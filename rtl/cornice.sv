@@ -61,7 +61,6 @@ module cornice #(
   logic [3:0][4:0]  part_rsp_seq;
   logic [3:0][1:0]  part_rsp_nump;
   logic [3:0]       part_rsp_retry;
-  logic [3:0]       part_rsp_eob;
   logic [3:0][10:0] part_rsp_length;
   logic [3:0]       part_rsp_done;
   logic [3:0]       part_txd_valid;
@@ -186,7 +185,6 @@ module cornice #(
     .part_rsp_seq     (part_rsp_seq),
     .part_rsp_nump    (part_rsp_nump),
     .part_rsp_retry   (part_rsp_retry),
-    .part_rsp_eob     (part_rsp_eob),
     .part_rsp_length  (part_rsp_length),
     .part_rsp_done    (part_rsp_done),
     .part_txd_valid   (part_txd_valid),
@@ -304,7 +302,6 @@ module cornice #(
     .rsp_seq     (part_rsp_seq[0]),
     .rsp_nump    (part_rsp_nump[0]),
     .rsp_retry   (part_rsp_retry[0]),
-    .rsp_eob     (part_rsp_eob[0]),
     .rsp_length  (part_rsp_length[0]),
     .rsp_done    (part_rsp_done[0]),
     .txd_valid   (part_txd_valid[0]),
@@ -348,7 +345,6 @@ module cornice #(
     .rsp_seq     (part_rsp_seq[1]),
     .rsp_nump    (part_rsp_nump[1]),
     .rsp_retry   (part_rsp_retry[1]),
-    .rsp_eob     (part_rsp_eob[1]),
     .rsp_length  (part_rsp_length[1]),
     .rsp_done    (part_rsp_done[1]),
     .txd_valid   (part_txd_valid[1]),
@@ -392,7 +388,6 @@ module cornice #(
     .rsp_seq     (part_rsp_seq[2]),
     .rsp_nump    (part_rsp_nump[2]),
     .rsp_retry   (part_rsp_retry[2]),
-    .rsp_eob     (part_rsp_eob[2]),
     .rsp_length  (part_rsp_length[2]),
     .rsp_done    (part_rsp_done[2]),
     .txd_valid   (part_txd_valid[2]),
@@ -436,7 +431,6 @@ module cornice #(
     .rsp_seq     (part_rsp_seq[3]),
     .rsp_nump    (part_rsp_nump[3]),
     .rsp_retry   (part_rsp_retry[3]),
-    .rsp_eob     (part_rsp_eob[3]),
     .rsp_length  (part_rsp_length[3]),
     .rsp_done    (part_rsp_done[3]),
     .txd_valid   (part_txd_valid[3]),

@@ -29,7 +29,6 @@ module endpoint_engine #(
   output logic [4:0]                   rsp_seq,
   output logic [1:0]                   rsp_nump,
   output logic                         rsp_retry,
-  output logic                         rsp_eob,
   output logic [10:0]                  rsp_length,
   output logic                         rsp_done,
   output logic                         txd_valid,
@@ -809,9 +808,6 @@ module endpoint_engine #(
       rsp_done <= response_head.done;
     end
   end
-
-  // Send eob 0, because the burst is decided after each payload
-  assign rsp_eob = 1'b0;
 
   // IN payload port
   logic              txd_load;

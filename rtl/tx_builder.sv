@@ -21,7 +21,6 @@ module tx_builder #(
   input  logic [3:0][4:0]   part_rsp_seq,
   input  logic [3:0][1:0]   part_rsp_nump,
   input  logic [3:0]        part_rsp_retry,
-  input  logic [3:0]        part_rsp_eob,
   input  logic [3:0][10:0]  part_rsp_length,
   input  logic [3:0]        part_rsp_done,
   input  logic [3:0]        part_txd_valid,
@@ -75,7 +74,6 @@ module tx_builder #(
   logic [3:0][4:0]   rsp_seq_q;
   logic [3:0][1:0]   rsp_nump_q;
   logic [3:0]        rsp_retry_q;
-  logic [3:0]        rsp_eob_q;
   logic [3:0][10:0]  rsp_length_q;
   logic [3:0]        rsp_done_q;
   logic [3:0]        rsp_ready_q;
@@ -88,7 +86,6 @@ module tx_builder #(
     rsp_seq_q <= part_rsp_seq;
     rsp_nump_q <= part_rsp_nump;
     rsp_retry_q <= part_rsp_retry;
-    rsp_eob_q <= part_rsp_eob;
     rsp_length_q <= part_rsp_length;
     rsp_done_q <= part_rsp_done;
   end
@@ -139,7 +136,6 @@ module tx_builder #(
   logic [3:0]         park_valid;
   logic [3:0][2:0]    park_context;
   logic [3:0][4:0]    park_seq;
-  logic [3:0]         park_eob;
   logic [3:0][10:0]   park_length;
   logic [3:0]         park_select;
   logic [3:0]         park_load;
@@ -150,7 +146,6 @@ module tx_builder #(
       if (park_load[p]) begin
         park_context[p] <= rsp_context_q[p];
         park_seq[p] <= rsp_seq_q[p];
-        park_eob[p] <= rsp_eob_q[p];
         park_length[p] <= rsp_length_q[p];
       end
     end
@@ -279,7 +274,6 @@ module tx_builder #(
   // Select the data packet of each partition
   logic [3:0][2:0]    long_context;
   logic [3:0][4:0]    long_seq;
-  logic [3:0]         long_eob;
   logic [3:0][10:0]   long_length;
   logic [SOURCES-1:0] long_payload;
 
@@ -287,7 +281,6 @@ module tx_builder #(
     for (int p = 0; p < 4; p++) begin
       long_context[p] = park_select[p] ? park_context[p] : rsp_context_q[p];
       long_seq[p] = park_select[p] ? park_seq[p] : rsp_seq_q[p];
-      long_eob[p] = park_select[p] ? park_eob[p] : rsp_eob_q[p];
       long_length[p] = park_select[p] ? park_length[p] : rsp_length_q[p];
       long_payload[p] = long_length[p] != 11'd0;
     end
@@ -296,6 +289,7 @@ module tx_builder #(
   end
 
   // Build the header words of both classes
+  // Device packets carry eob 0, because an IN burst ends after its payload.
   function automatic logic [3:0] endpoint_of(input int partition, input logic [2:0] context_index);
     if (context_index[0]) begin
       return 4'(partition * IN_CONTEXTS + 1) + {2'b0, context_index[2:1]};
@@ -318,12 +312,12 @@ module tx_builder #(
     for (int p = 0; p < 4; p++) begin
       if (short_grant[p]) begin
         short_word0 = {1'b0, rsp_type_q[p], endpoint_of(p, rsp_context_q[p]), rsp_context_q[p][0],
-                       rsp_retry_q[p], rsp_eob_q[p], rsp_seq_q[p]};
+                       rsp_retry_q[p], 1'b0, rsp_seq_q[p]};
         short_word1 = {3'b0, rsp_nump_q[p], rsp_length_q[p]};
       end
       if (long_grant[p]) begin
         long_word0 = {1'b0, TYPE_DP, endpoint_of(p, long_context[p]), long_context[p][0],
-                      1'b0, long_eob[p], long_seq[p]};
+                      1'b0, 1'b0, long_seq[p]};
         long_word1 = {5'b0, long_length[p]};
       end
     end
