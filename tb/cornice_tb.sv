@@ -127,6 +127,7 @@ module cornice_tb;
   int in_bad_index[IN_ENDPOINTS + 1];
   int in_data_packets[IN_ENDPOINTS + 1];
   bit in_pause_on_bad[IN_ENDPOINTS + 1];
+  int in_grant[IN_ENDPOINTS + 1];
   int in_bad_percent = 0;
   int loop_to_in[OUT_ENDPOINTS + 1];
   int tx_stall_percent = 0;
@@ -172,6 +173,7 @@ module cornice_tb;
   word_list tx_words;
   bit tx_presented = 1'b0;
   longint tx_first_cycle = 0;
+  longint tx_payload_cycle = 0;
   bit tx_hold_valid = 1'b0;
   logic [15:0] tx_hold_data = '0;
   logic tx_hold_last = 1'b0;
@@ -179,6 +181,10 @@ module cornice_tb;
   longint rx_idle_cycles = 0;
   longint rx_stall_cycles = 0;
   longint tx_idle_cycles = 0;
+
+  // Partitions of the header packets seen while the arbitration is watched
+  bit order_watch = 1'b0;
+  int order_partition[$];
 
   // Control endpoint replies
   int control_expected = 0;
@@ -356,6 +362,7 @@ module cornice_tb;
       in_bad_index[e] = -1;
       in_data_packets[e] = 0;
       in_pause_on_bad[e] = 0;
+      in_grant[e] = 2;
       host_next[e] = 0;
       host_state[e] = HOST_IDLE;
       need_retry[e] = 0;
@@ -552,11 +559,11 @@ module cornice_tb;
     int queued;
     seq = in_model[e].seq_of(host_next[e]);
     queued = in_model[e].request_stall.size();
-    in_model[e].request(seq, 2, need_retry[e], cycle);
+    in_model[e].request(seq, in_grant[e], need_retry[e], cycle);
     if (in_model[e].request_stall.size() != queued) begin
       in_queue[e].add_time(0);
     end
-    start_packet(header_words(make_header(TYPE_ACK, e, 1, seq, 2, need_retry[e])), TAG_REQUEST, e);
+    start_packet(header_words(make_header(TYPE_ACK, e, 1, seq, in_grant[e], need_retry[e])), TAG_REQUEST, e);
     if (need_retry[e]) begin
       in_retries++;
     end
@@ -606,6 +613,12 @@ module cornice_tb;
   // Host receive
   function automatic void host_word_received(logic [15:0] data, logic last);
     tx_words.push_back(data);
+
+    // Note when the last payload word of a data packet arrives, or its header for length 0
+    if (tx_words.size() >= 6 && tx_words[0][15:12] == 4'(TYPE_DP) &&
+        tx_words.size() == 6 + (int'(tx_words[1][10:0]) + 1) / 2) begin
+      tx_payload_cycle = cycle;
+    end
     if (!last) begin
       return;
     end
@@ -653,13 +666,19 @@ module cornice_tb;
       if (words.size() != 6) fail($sformatf("type %0d packet of %0d words", header.kind, words.size()));
       if (header.request != 0 || header.length != 0) fail($sformatf("type %0d packet with unused fields set", header.kind));
     end
-    if (header.kind == TYPE_STALL && (header.seq != 0 || header.nump != 0 || header.retry != 0 || header.eob != 0)) begin
+    if (header.eob != 0) begin
+      fail($sformatf("type %0d on endpoint %0d dir %0d with eob 1", header.kind, header.endpoint, header.dir));
+    end
+    if (header.kind == TYPE_STALL && (header.seq != 0 || header.nump != 0 || header.retry != 0)) begin
       fail($sformatf("STALL on endpoint %0d with unused fields set", header.endpoint));
     end
     if (header.kind == TYPE_STALL && stray_stalls != 0 &&
         header.endpoint > (header.dir ? IN_ENDPOINTS : OUT_ENDPOINTS)) begin
       stray_stalls--;
       return;
+    end
+    if (order_watch && header.kind != TYPE_DP && header.endpoint != 0) begin
+      order_partition.push_back(header.dir ? in_partition(header.endpoint) : out_partition(header.endpoint));
     end
     if (header.endpoint == 0) begin
       control_reply(header, words, first_cycle);
@@ -714,7 +733,7 @@ module cornice_tb;
   function automatic void in_reply(link_header header, word_list words, longint first_cycle);
     int e;
     int index;
-    bit first;
+    bit answered;
     e = header.endpoint;
     if (e > IN_ENDPOINTS) begin
       fail($sformatf("reply type %0d on IN endpoint %0d, which does not exist", header.kind, e));
@@ -729,11 +748,10 @@ module cornice_tb;
       end
       return;
     end
-    first = !in_model[e].burst;
-    if (first && in_queue[e].times.size() != 0) begin
+    check(in_model[e].answer(header.kind, header.seq, first_cycle, tx_payload_cycle, index, answered));
+    if (answered && in_queue[e].times.size() != 0) begin
       in_latency[e] = first_cycle - in_queue[e].take_time();
     end
-    check(in_model[e].answer(header.kind, header.seq, header.eob, first_cycle, index));
     if (header.kind == TYPE_DP && index >= 0) begin
       in_data_packets[e]++;
       if (header.nump != 0 || header.retry != 0) begin
@@ -756,10 +774,10 @@ module cornice_tb;
         end
       end
     end
-    if (header.kind == TYPE_NRDY) begin
-      host_state[e] = HOST_WAIT;
-    end else if (!in_model[e].burst) begin
-      host_state[e] = (header.kind == TYPE_DP && header.eob && !need_retry[e]) ? HOST_WAIT : HOST_IDLE;
+
+    // Wait for the ERDY after any NRDY, but retry a bad packet at once. A used-up grant asks again.
+    if (!in_model[e].waiting()) begin
+      host_state[e] = (header.kind == TYPE_NRDY && !need_retry[e]) ? HOST_WAIT : HOST_IDLE;
     end
     if (host_state[e] == HOST_WAIT && !in_model[e].erdy_owed) begin
       host_state[e] = HOST_IDLE;
@@ -1491,6 +1509,7 @@ module cornice_tb;
     settle_and_check();
     $display("FIGURE out_packet_cycles %0d", steady_rate(out_accept_cycles, out_accept_cycles.size() / 4, out_accept_cycles.size() / 8));
     $display("FIGURE in_packet_cycles %0d", steady_rate(in_good_cycles, in_good_cycles.size() / 4, in_good_cycles.size() / 8));
+    report_closes();
   endtask
 
   // One endpoint at a time, so that neither direction waits behind the other's packets
@@ -1506,6 +1525,7 @@ module cornice_tb;
     settle_and_check();
     $display("FIGURE single_out_packet_cycles %0d", steady_rate(out_accept_cycles, 2, 1));
     $display("FIGURE single_in_packet_cycles %0d", steady_rate(in_good_cycles, 2, 1));
+    check_single_window();
   endtask
 
   task automatic test_latency();
@@ -1613,8 +1633,8 @@ module cornice_tb;
     $display("[%0d] %0d OUT packets resent after ACK retry, %0d IN retries", cycle, out_retries, in_retries);
     if (out_retries == 0 || in_retries == 0) fail("no retry was exercised");
 
-    // Two packets on IN 7, the second (eob) received with a bad CRC
-    $display("[%0d] IN 7: eob packet received with a bad CRC", cycle);
+    // Two packets on IN 7, the last of the grant received with a bad CRC
+    $display("[%0d] IN 7: last packet of the grant received with a bad CRC", cycle);
     out_corrupt_percent = 0;
     in_bad_percent = 0;
     retries = in_retries;
@@ -1627,14 +1647,15 @@ module cornice_tb;
     wait_drained(8000);
     settle_and_check();
     $display("[%0d] IN 7: %0d data packets, %0d retries", cycle, in_data_packets[7], in_retries - retries);
-    if (in_data_packets[7] != 3 || in_retries != retries + 1) fail("IN 7: the eob packet was not sent again once");
+    if (in_data_packets[7] != 3 || in_retries != retries + 1) fail("IN 7: the bad packet was not sent again once");
+    retry_cases();
   endtask
 
   task automatic test_erdy();
     power_up();
     wait_cycles(100);
 
-    // Full OUT endpoint, empty IN endpoint and an eob data packet
+    // Full OUT endpoint, empty IN endpoint and a burst that ends with an NRDY
     $display("[%0d] stops with the bridge stalled", cycle);
     bridge_hold = 1;
     out_target[1] = 3;
@@ -1649,10 +1670,16 @@ module cornice_tb;
       @(posedge link_clk);
     end
 
-    // Keep ERDYs owed in partitions 1 and 3 while their other contexts take requests
+    // Keep ERDYs owed on the first and last OUT contexts of partitions 1 and 3
+    // while their middle contexts take requests
     out_target[4] = 3;
+    out_target[6] = 3;
     out_target[10] = 3;
-    while ((out_model[4].stops == 0 || out_model[10].stops == 0) && !finished) @(posedge link_clk);
+    out_target[12] = 3;
+    while ((out_model[4].stops == 0 || out_model[6].stops == 0 || out_model[10].stops == 0 ||
+            out_model[12].stops == 0) && !finished) begin
+      @(posedge link_clk);
+    end
     out_length_mode[5] = LENGTH_SHORT;
     out_target[5] = 2;
     out_length_mode[11] = LENGTH_SHORT;
@@ -1662,7 +1689,7 @@ module cornice_tb;
     in_read[8] = 1;
     wait_cycles(300);
     if (out_model[1].erdys != 0 || in_model[2].erdys != 0 || in_model[3].erdys != 0 || out_model[4].erdys != 0 ||
-        out_model[10].erdys != 0) begin
+        out_model[6].erdys != 0 || out_model[10].erdys != 0 || out_model[12].erdys != 0) begin
       fail("ERDY before the endpoint could serve");
     end
     bridge_hold = 0;
@@ -1704,17 +1731,22 @@ module cornice_tb;
              out_model[1].stops, out_model[1].erdys, in_model[2].stops, in_model[2].erdys,
              in_model[3].stops, in_model[3].erdys, out_model[3].stops, out_model[3].erdys,
              in_model[7].stops, in_model[7].erdys);
+    $display("[%0d] stops and ERDYs: OUT 4 %0d/%0d, OUT 6 %0d/%0d, OUT 10 %0d/%0d, OUT 12 %0d/%0d", cycle,
+             out_model[4].stops, out_model[4].erdys, out_model[6].stops, out_model[6].erdys,
+             out_model[10].stops, out_model[10].erdys, out_model[12].stops, out_model[12].erdys);
     if (out_model[1].stops == 0 || in_model[2].stops == 0 || in_model[3].stops == 0 || out_model[3].stops == 0 ||
         in_model[7].erdys == 0) begin
       fail("a stop condition was not reached");
     end
     if (out_model[1].erdys != out_model[1].stops || out_model[3].erdys != out_model[3].stops ||
-        out_model[4].erdys != out_model[4].stops || out_model[10].erdys != out_model[10].stops ||
+        out_model[4].erdys != out_model[4].stops || out_model[6].erdys != out_model[6].stops ||
+        out_model[10].erdys != out_model[10].stops || out_model[12].erdys != out_model[12].stops ||
         in_model[2].erdys + in_model[2].erdy_owed != in_model[2].stops ||
         in_model[3].erdys + in_model[3].erdy_owed != in_model[3].stops) begin
       fail("ERDY count differs from the stops");
     end
-    if (in_model[3].erdys < 1) fail("IN 3: no ERDY after its eob data packet");
+    if (in_model[3].erdys < 1) fail("IN 3: no ERDY after the NRDY that ended its burst");
+    stop_cases();
   endtask
 
   task automatic test_unread();
@@ -2021,6 +2053,72 @@ module cornice_tb;
     for (int e = 1; e <= IN_ENDPOINTS; e++) in_target[e] += 1;
     wait_drained(20000);
     settle_and_check();
+    clear_cases();
+  endtask
+
+  // Queue four ACKs in each of two partitions behind a stalled link_tx, those
+  // of the first partition ahead, then release link_tx. The device may have
+  // taken ACKs of the first partition before the second had any, but once the
+  // second has been served the two must alternate while both have ACKs left.
+  task automatic alternate_headers(int first, int second);
+    int partitions[2];
+    int left[2];
+    int served;
+    int previous;
+    int stall_percent;
+    string order;
+    partitions = '{first, second};
+    $display("[%0d] ACKs of partition %0d, then of partition %0d, behind a stalled link_tx", cycle, first, second);
+    stall_percent = tx_stall_percent;
+    tx_stall_percent = 0;
+    tx_release_at = cycle + 100000;
+
+    // Send two packets to each of two OUT endpoints, the first partition's before the second's
+    foreach (partitions[k]) begin
+      bit queued;
+      for (int e = partitions[k] * OUT_PER_PARTITION + 1; e <= partitions[k] * OUT_PER_PARTITION + 2; e++) begin
+        out_length_mode[e] = LENGTH_SHORT;
+        out_target[e] = out_next_index[e] + 2;
+      end
+      queued = 0;
+      while (!queued && !finished) begin
+        @(posedge link_clk);
+        queued = !rx_busy;
+        for (int e = partitions[k] * OUT_PER_PARTITION + 1; e <= partitions[k] * OUT_PER_PARTITION + 2; e++) begin
+          if (out_next_index[e] + out_outstanding[e] < out_target[e]) queued = 0;
+        end
+      end
+    end
+    wait_cycles(100);
+
+    // Release link_tx and note the partition of every ACK
+    order_partition.delete();
+    order_watch = 1;
+    tx_release_at = cycle;
+    wait_drained(4000);
+    order_watch = 0;
+    left = '{4, 4};
+    served = 0;
+    previous = -1;
+    order = "";
+    foreach (order_partition[i]) begin
+      int k;
+      k = (order_partition[i] == second) ? 1 : 0;
+      if (order_partition[i] != first && order_partition[i] != second) begin
+        fail($sformatf("header packet of partition %0d among the ACKs", order_partition[i]));
+      end else if (served != 0 && order_partition[i] == previous && left[1 - k] != 0) begin
+        fail($sformatf("partition %0d sent two ACKs in a row while partition %0d had %0d waiting",
+                       order_partition[i], partitions[1 - k], left[1 - k]));
+      end
+      left[k]--;
+      if (k == 1) served = 1;
+      previous = order_partition[i];
+      order = {order, $sformatf(" %0d", order_partition[i])};
+    end
+    $display("[%0d] partitions of the ACKs in order:%s", cycle, order);
+    if (left[0] != 0 || left[1] != 0) fail($sformatf("%0d ACKs of partition %0d and %0d of partition %0d missing",
+                                                     left[0], first, left[1], second));
+    tx_stall_percent = stall_percent;
   endtask
 
   task automatic test_short();
@@ -2036,7 +2134,10 @@ module cornice_tb;
     tx_stall_percent = 10;
     power_up();
     wait_drained(40000);
+    alternate_headers(3, 0);
+    alternate_headers(1, 2);
     settle_and_check();
+    short_cases();
   endtask
 
   task automatic test_loopback();
@@ -2168,10 +2269,16 @@ module cornice_tb;
     wait_drained(30000);
     if (east && !link) begin
       lose_in_flight_packet();
+      burst_east_reset(6);
+    end
+    if (link && !east) begin
+      burst_link_reset(6);
     end
     settle_and_check();
     $display("[%0d] %0d OUT packets lost at %0d east resets", cycle, out_lost, east_resets);
   endtask
+
+  `include "burst_cases.svh"
 
   // Watchdog
   initial begin
@@ -2207,6 +2314,10 @@ module cornice_tb;
       "reset_link": test_reset(1, 0);
       "reset_east": test_reset(0, 1);
       "reset_both": test_reset(1, 1);
+      "burst_next_held", "burst_next_race", "burst_paused", "burst_silent", "burst_grant_end",
+      "burst_retry_grant_end", "burst_retry_close", "burst_clear_queued", "burst_clear_closed",
+      "burst_east_reset", "burst_link_reset", "burst_zero_length", "burst_two_in_flight",
+      "burst_replaced": test_burst(test_name);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -510,22 +510,29 @@ package cornice_reference;
     bit burst;
     int burst_next;
     int burst_end;
-    longint chosen_after;
+    longint close_floor;
+    bit replacing;
+    bit may_replace;
+    string fault;
     int freed;
     int held_at_reset;
     int credits;
     int stops;
+    int closes;
     int erdys;
+    longint stop_cycles[$];
 
     // Requests that wait for their answer
     bit request_stall[$];
-    int request_start[$];
+    int request_index[$];
+    bit request_retry[$];
     int request_end[$];
     longint request_cycle[$];
 
     function new(int number);
       this.number = number;
       stops = 0;
+      closes = 0;
       erdys = 0;
       reset_link(0);
     endfunction
@@ -557,11 +564,16 @@ package cornice_reference;
       next_unsent = first_index;
       erdy_owed = 0;
       burst = 0;
+      close_floor = 0;
+      replacing = 0;
+      may_replace = 0;
+      fault = "";
       freed = 0;
       held_at_reset = 0;
       credits = 0;
       request_stall.delete();
-      request_start.delete();
+      request_index.delete();
+      request_retry.delete();
       request_end.delete();
       request_cycle.delete();
     endfunction
@@ -573,11 +585,13 @@ package cornice_reference;
       credits = 0;
     endfunction
 
+    // An open burst ends without its NRDY
     function void clear();
       seq_offset = base;
       next_unsent = base;
       erdy_owed = 0;
       burst = 0;
+      replacing = 0;
     endfunction
 
     function void bridge_done(int index, payload_id id, longint cycle);
@@ -605,7 +619,8 @@ package cornice_reference;
       end
       if (index < 0) begin
         request_stall.push_back(1);
-        request_start.push_back(0);
+        request_index.push_back(0);
+        request_retry.push_back(0);
         request_end.push_back(0);
         request_cycle.push_back(cycle);
         return;
@@ -615,8 +630,19 @@ package cornice_reference;
       if (nump == 0) begin
         return;
       end
+
+      // A request replaces a burst. Its place among the burst's own responses
+      // is known only when the testbench sends it well inside a data packet,
+      // which then ends the burst.
+      if (may_replace) begin
+        replacing = 1;
+      end else if (burst) begin
+        fault = $sformatf("IN %0d: request during a burst at a time the testbench cannot judge", number);
+      end
+      may_replace = 0;
       request_stall.push_back(0);
-      request_start.push_back((retry || next_unsent < index) ? index : next_unsent);
+      request_index.push_back(index);
+      request_retry.push_back(retry);
       request_end.push_back(index + nump);
       request_cycle.push_back(cycle);
     endfunction
@@ -625,77 +651,106 @@ package cornice_reference;
       return request_stall.size() != 0 || burst;
     endfunction
 
-    // A data packet is chosen after its request or the previous packet of the
-    // burst, and before it is presented
-    function string data_sent(int index, int eob, longint cycle);
-      longint floor;
-      floor = chosen_after;
-      chosen_after = cycle;
+    // After each data packet the burst goes on while packets are granted.
+    // The decision that may end it with an NRDY comes no earlier than the
+    // packet's last payload word, so that word's cycle is kept as its floor.
+    function void data_sent(int index, longint payload_cycle);
       next_unsent = index + 1;
-      if (eob) begin
-        if (surely_held(index + 1, floor)) begin
-          return $sformatf("IN %0d: eob on index %0d although the next packet was held", number, index);
-        end
-        erdy_owed = 1;
-        stops++;
-        burst = 0;
-      end else begin
-        if (!held(index + 1, cycle)) begin
-          return $sformatf("IN %0d: no eob on index %0d although the next packet was not held", number, index);
-        end
-        burst = (index + 1 < burst_end);
-        burst_next = index + 1;
-      end
-      return "";
+      burst_next = index + 1;
+      burst = (burst_next < burst_end) && !replacing;
+      replacing = 0;
+      close_floor = payload_cycle;
     endfunction
 
-    // DP, NRDY or STALL; index is the packet that a DP carries
-    function string answer(int kind, int seq, int eob, longint cycle, output int index);
+    function void stop(longint cycle);
+      erdy_owed = 1;
+      stops++;
+      stop_cycles.push_back(cycle);
+    endfunction
+
+    // DP, NRDY or STALL; index is the packet that a DP carries, and answered
+    // tells a request's answer from a response of the burst
+    function string answer(int kind, int seq, longint cycle, longint payload_cycle, output int index,
+                           output bit answered);
       bit stall;
+      bit retry;
       int start;
       longint asked;
+      string message;
       index = -1;
-      if (burst) begin
-        if (kind != TYPE_DP) begin
-          return $sformatf("IN %0d: type %0d inside a burst", number, kind);
-        end
-        index = burst_next;
-        if (seq != seq_of(index)) begin
-          return $sformatf("IN %0d: burst DP seq %0d, expected %0d", number, seq, seq_of(index));
-        end
-        if (!held(index, cycle)) begin
-          return $sformatf("IN %0d: DP for index %0d before the bridge delivered it", number, index);
-        end
-        return data_sent(index, eob, cycle);
+      answered = 0;
+      if (fault != "") begin
+        message = fault;
+        fault = "";
+        return message;
       end
+
+      // Further data packet of the burst, or the NRDY that ends it
+      if (burst) begin
+        case (kind)
+          TYPE_DP: begin
+            index = burst_next;
+            if (seq != seq_of(index)) begin
+              return $sformatf("IN %0d: burst DP seq %0d, expected %0d", number, seq, seq_of(index));
+            end
+            if (!held(index, cycle)) begin
+              return $sformatf("IN %0d: DP for index %0d before the bridge delivered it", number, index);
+            end
+            data_sent(index, payload_cycle);
+            return "";
+          end
+          TYPE_NRDY: begin
+            if (replacing) begin
+              return $sformatf("IN %0d: NRDY ahead of the data packet that was being sent", number);
+            end
+            burst = 0;
+            closes++;
+            stop(cycle);
+            if (surely_held(burst_next, close_floor)) begin
+              return $sformatf("IN %0d: NRDY ends the burst although index %0d was held", number, burst_next);
+            end
+            return "";
+          end
+          default: begin
+            return $sformatf("IN %0d: type %0d inside a burst", number, kind);
+          end
+        endcase
+      end
+
+      // Answer to the oldest request
       if (request_stall.size() == 0) begin
         return $sformatf("IN %0d: reply type %0d without a request", number, kind);
       end
+      answered = 1;
       stall = request_stall.pop_front();
-      start = request_start.pop_front();
+      start = request_index.pop_front();
+      retry = request_retry.pop_front();
       burst_end = request_end.pop_front();
       asked = request_cycle.pop_front();
       if (stall) begin
         return (kind == TYPE_STALL) ? "" : $sformatf("IN %0d: type %0d where STALL was due", number, kind);
       end
+      if (!retry && next_unsent > start) begin
+        start = next_unsent;
+      end
       case (kind)
         TYPE_DP: begin
           index = start;
-          chosen_after = asked;
+          erdy_owed = 0;
           if (seq != seq_of(index)) begin
             return $sformatf("IN %0d: DP seq %0d, expected %0d", number, seq, seq_of(index));
           end
           if (!held(index, cycle)) begin
             return $sformatf("IN %0d: DP for index %0d before the bridge delivered it", number, index);
           end
-          return data_sent(index, eob, cycle);
+          data_sent(index, payload_cycle);
+          return "";
         end
         TYPE_NRDY: begin
+          stop(cycle);
           if (surely_held(start, asked)) begin
             return $sformatf("IN %0d: NRDY although index %0d was held", number, start);
           end
-          erdy_owed = 1;
-          stops++;
           return "";
         end
         default: begin
