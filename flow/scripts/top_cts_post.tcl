@@ -51,32 +51,208 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Delay the partition clock pins to their budget
+# Read a clock's early and late arrival at a pin
+proc clock_arrival {pin clock scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text match early late]} {
+    utl::error FLW 912 "Clock: no $clock arrival at [get_full_name $pin]"
+  }
+  return [list $early $late]
+}
+
+# Feed the forwarding flop from the link_clk port
+# The bridge launches east inputs and takes east outputs on east_clk_out with no hold time of its own. From a
+# leaf of the tree, east_clk_out came about 80 ps after east_clk at FF, and each east output took about seven
+# hold buffers while the inputs had slack to spare. The flop is taken off the tree and fed from the port by a
+# chain of its own, one buffer every 60 um, and buffers in front of the flop are then added and sized. Each
+# step is kept only if it lowers the hold deficit summed over the east inputs and outputs at both corners
+# before repair, which stands for the hold buffers that repair would add.
+proc east_hold_deficit {{report 0}} {
+  set inputs [get_ports {east_rx_valid east_rx_last east_rx_data[*] east_tx_ready}]
+  set outputs [get_ports {east_rx_ready east_tx_valid east_tx_last east_tx_data[*]}]
+  set deficit 0.0
+  foreach scene {slow fast} {
+    foreach side {inputs outputs} paths [list [find_timing_paths -path_delay min -from $inputs -scene $scene] \
+                                            [find_timing_paths -path_delay min -to $outputs -scene $scene]] {
+      set slack [get_property [lindex $paths 0] slack]
+      if {$report} {
+        puts [format "Clock: east %s hold slack %.1f ps at the %s corner" $side $slack $scene]
+      }
+      set deficit [expr {$deficit + max(0.0, $::env(HOLD_SLACK_MARGIN) - $slack)}]
+    }
+  }
+  return $deficit
+}
+set forward_pin [get_pins -of_objects [get_cells u_clock_reset.forward_clk*] -filter "lib_pin_name==CLK"]
+set forward_iterm [sta::sta_to_db_pin $forward_pin]
+set leaf_net [$forward_iterm getNet]
+lassign [[$forward_iterm getInst] getLocation] forward_x forward_y
+set clock_port [$block findBTerm link_clk]
+set port_box [$clock_port getBBox]
+set core [$block getCoreArea]
+set port_x [expr {max(([$port_box xMin] + [$port_box xMax]) / 2, [$core xMin] + 2 * $dbu)}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set best_deficit [east_hold_deficit 1]
+puts [format "Clock: forwarding flop on its leaf, east hold deficit %.1f ps" $best_deficit]
+
+# Build the chain from the port, trying a few spacings
+# A chain of wide buffers far apart is faster than the tree, up to the point where its wires slow it. Each
+# trial chain is removed again, which leaves the flop on the port's net, and the best one is built anew.
+proc forward_chain {forward_pin forward_x forward_y port_x port_y spacing} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set span [expr {abs($forward_x - $port_x) + abs($forward_y - $port_y)}]
+  set stages [expr {max(1, int(ceil(double($span) / $dbu / $spacing)))}]
+  set load $forward_pin
+  set chain {}
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set share [expr {double($stage) / $stages}]
+    set location [list [expr {($forward_x + ($port_x - $forward_x) * $share) / $dbu - 1.0}] \
+      [expr {($forward_y + ($port_y - $forward_y) * $share) / $dbu}]]
+    set buffer [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_R -load_pins [list $load] -location $location \
+      -buffer_name forward_clock -net_name forward_clock]
+    lappend chain $buffer
+    set load [get_pins [get_full_name $buffer]/A]
+  }
+  estimate_parasitics -placement
+  return $chain
+}
+$forward_iterm disconnect
+$forward_iterm connect [$clock_port getNet]
+set best_spacing ""
+foreach spacing {60.0 90.0 120.0} {
+  set chain [forward_chain $forward_pin $forward_x $forward_y $port_x $port_y $spacing]
+  set deficit [east_hold_deficit]
+  puts [format "Clock: forwarding flop fed from the port through %d buffers %.0f um apart, east hold deficit %.1f ps" \
+    [llength $chain] $spacing $deficit]
+  remove_buffers $chain
+  if {$deficit < $best_deficit} {
+    set best_deficit $deficit
+    set best_spacing $spacing
+  }
+}
+
+# Return to the leaf or build the best chain
+set chain {}
+if {$best_spacing eq ""} {
+  $forward_iterm disconnect
+  $forward_iterm connect $leaf_net
+  estimate_parasitics -placement
+  puts "Clock: forwarding flop left on its leaf"
+} else {
+  set chain [forward_chain $forward_pin $forward_x $forward_y $port_x $port_y $best_spacing]
+}
+east_hold_deficit 1
+
+# Add delay in front of the flop while it lowers the deficit
+set delay_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+  BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+for {set extra 1} {[llength $chain] > 0 && $extra <= 8} {incr extra} {
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list $forward_pin] \
+    -location [list [expr {double($forward_x) / $dbu - 1.0 - 1.5 * $extra}] [expr {double($forward_y) / $dbu}]] \
+    -buffer_name forward_clock -net_name forward_clock]
+  set step_deficit ""
+  foreach cell $delay_cells {
+    replace_cell $buffer $cell
+    estimate_parasitics -placement
+    set deficit [east_hold_deficit]
+    if {$step_deficit eq "" || $deficit < $step_deficit} {
+      set step_deficit $deficit
+      set step_cell $cell
+    }
+  }
+  if {$step_deficit >= $best_deficit} {
+    remove_buffers [list $buffer]
+    estimate_parasitics -placement
+    break
+  }
+  replace_cell $buffer $step_cell
+  lappend chain $buffer
+  estimate_parasitics -placement
+  set best_deficit $step_deficit
+  puts [format "Clock: forwarding flop behind %d more buffers, the last %s, east hold deficit %.1f ps" \
+    $extra $step_cell $step_deficit]
+}
+foreach buffer $chain {
+  set_dont_touch $buffer
+}
+puts [format "Clock: east hold deficit %.1f ps before repair" [east_hold_deficit 1]]
+
+# Balance the partition clock pins
 # The partitions' constraints take both clocks at their pins 200 ps after link_clk at the slow corner, and
-# their own trees then meet the top's registers. The tree builder brings the pins in earlier, east_clk most,
-# so buffers are put in front of each pin until the mean of its early and late arrival comes within 10 ps of
-# the budget.
-set pin_budget 200.0
+# allow the two clocks to differ there by 15 ps. The tree builder brings the pins in at different times,
+# east_clk earliest, and its gate slows less than buffers do from SS to FF. Each pin gets a buffer, and more
+# in front of it while it is over 20 ps earlier than the latest pin at the slow corner. Then the last
+# buffers of each partition's two pins are sized together for the least mismatch at both corners.
+set delay_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+  BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+proc mean_arrival {pin scene} {
+  lassign [clock_arrival $pin [lindex [split [get_full_name $pin] /] end] $scene] early late
+  return [expr {($early + $late) / 2}]
+}
+proc pin_mismatch {instance scene} {
+  return [expr {[mean_arrival [get_pins $instance/east_clk] $scene] - [mean_arrival [get_pins $instance/link_clk] $scene]}]
+}
+set last_buffer {}
 foreach pin [get_pins {u_partition_*/link_clk u_partition_*/east_clk}] {
   set name [get_full_name $pin]
-  set clock [lindex [split $name /] end]
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-  for {set count 0} {$count < 4} {incr count} {
-    with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
-    if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text match early late]} {
-      utl::error FLW 911 "Clock: no arrival at $name"
-    }
-    set arrival [expr {($early + $late) / 2}]
-    if {$arrival + 10.0 >= $pin_budget} {
-      break
-    }
+  set count 0
+  while {$count == 0 || ($count < 6 && $latest - [mean_arrival $pin slow] > 20.0)} {
     set location [list [expr {double($x) / $dbu - 2.0 - 1.5 * $count}] [expr {double($y) / $dbu}]]
     set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list $pin] -location $location \
       -buffer_name partition_clock_delay -net_name partition_clock_delay]
-    set_dont_touch $buffer
+    dict set last_buffer $name $buffer
     estimate_parasitics -placement
+    set latest 200.0
+    foreach other [get_pins {u_partition_*/link_clk u_partition_*/east_clk}] {
+      set latest [expr {max($latest, [mean_arrival $other slow])}]
+    }
+    incr count
   }
-  puts [format "Clock: %s at %.1f ps after %d delay buffers" $name $arrival $count]
+  puts [format "Clock: %s at %.1f ps after %d delay buffers, latest pin %.1f ps" $name [mean_arrival $pin slow] $count $latest]
+}
+foreach cell [get_cells u_partition_*] {
+  set instance [get_full_name $cell]
+  set link_buffer [dict get $last_buffer $instance/link_clk]
+  set east_buffer [dict get $last_buffer $instance/east_clk]
+  set best_cost ""
+  foreach link_cell $delay_cells {
+    replace_cell $link_buffer $link_cell
+    foreach east_cell $delay_cells {
+      replace_cell $east_buffer $east_cell
+      estimate_parasitics -placement
+      set cost [expr {max(abs([pin_mismatch $instance slow]), abs([pin_mismatch $instance fast]))}]
+      if {$best_cost eq "" || $cost < $best_cost} {
+        set best_cost $cost
+        set best_cells [list $link_cell $east_cell]
+      }
+    }
+  }
+  replace_cell $link_buffer [lindex $best_cells 0]
+  replace_cell $east_buffer [lindex $best_cells 1]
+  puts [format "Clock: %s link_clk through %s, east_clk through %s, mismatch up to %.1f ps" $instance \
+    {*}$best_cells $best_cost]
+}
+foreach buffer [dict values $last_buffer] {
+  set_dont_touch $buffer
+}
+foreach inst [$block getInsts] {
+  if {[string match partition_clock_delay* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+estimate_parasitics -placement
+
+# Report the mismatch between the clocks at each partition
+foreach cell [get_cells u_partition_*] {
+  set instance [get_full_name $cell]
+  foreach scene {slow fast} {
+    lassign [clock_arrival [get_pins $instance/link_clk] link_clk $scene] link_early link_late
+    lassign [clock_arrival [get_pins $instance/east_clk] east_clk $scene] east_early east_late
+    puts [format "Clock: %s %s link_clk %.1f to %.1f ps, east_clk %.1f to %.1f ps, east minus link %.1f ps" \
+      $instance $scene $link_early $link_late $east_early $east_late \
+      [expr {($east_early + $east_late - $link_early - $link_late) / 2}]]
+  }
 }
 
 # Report the tree before repair
