@@ -200,6 +200,20 @@ is still being sent or is open. An acknowledgment with ``nump`` 0 leaves
 the burst as it is. An east reset leaves an open burst open, but frees a
 slot that the bridge was writing, so the burst usually ends with the NRDY.
 
+The host must keep two rules on an IN endpoint, and the device relies on
+both:
+
+- It acknowledges every good data packet without waiting for an ERDY, with
+  ``nump`` 0 if it asks for nothing more. At a grant of three, an ERDY can
+  need the slot that only the acknowledgment frees, so a host that held the
+  acknowledgment back until the ERDY would wait for ever.
+- While a burst of the endpoint is being sent or is open, it sends the
+  endpoint acknowledgments with ``nump`` 0 only, and requests again after
+  the burst has ended, with its last granted packet or its NRDY. A request
+  during a burst can meet the NRDY that closes it in the decision stage,
+  and because an NRDY carries no sequence number, the host could not tell
+  which request it answers.
+
 ERDY
 ~~~~
 
@@ -390,7 +404,7 @@ Port                  Dir   Width Use
                                   2 clear one context, 3 clear every context
 ``req_context``       in    3     context
 ``req_seq``           in    5     ``seq`` of the header
-``req_nump``          in    2     ``nump`` of the header, 3 for 3 and more
+``req_nump``          in    5     ``nump`` of the header
 ``req_retry``         in    1     ``retry`` of the header
 ``req_length``        in    11    ``length`` of the header
 ``rxd_valid``         in    1     one OUT payload word, for one cycle

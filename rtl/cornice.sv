@@ -46,7 +46,7 @@ module cornice #(
   logic [3:0][1:0]  part_req_kind;
   logic [3:0][2:0]  part_req_context;
   logic [3:0][4:0]  part_req_seq;
-  logic [3:0][1:0]  part_req_nump;
+  logic [3:0][4:0]  part_req_nump;
   logic [3:0]       part_req_retry;
   logic [3:0][10:0] part_req_length;
   logic [3:0]       part_rxd_valid;

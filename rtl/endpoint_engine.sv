@@ -12,7 +12,7 @@ module endpoint_engine #(
   input  logic [1:0]                   req_kind,
   input  logic [2:0]                   req_context,
   input  logic [4:0]                   req_seq,
-  input  logic [1:0]                   req_nump,
+  input  logic [4:0]                   req_nump,
   input  logic                         req_retry,
   input  logic [10:0]                  req_length,
   input  logic                         rxd_valid,
@@ -113,7 +113,7 @@ module endpoint_engine #(
     logic [10:0] length;
     logic        erdy_owed;
     logic        burst;
-    logic [1:0]  burst_limit;
+    logic [4:0]  burst_limit;
   } answer_t;
 
   // Context state
@@ -121,7 +121,7 @@ module endpoint_engine #(
   logic [CONTEXTS-1:0]      erdy_owed;
   logic [CONTEXTS-1:0][1:0] sent;
   logic [CONTEXTS-1:0]      burst;
-  logic [CONTEXTS-1:0][1:0] burst_limit;
+  logic [CONTEXTS-1:0][4:0] burst_limit;
   logic [CONTEXTS-1:0][3:0] in_flight;
 
   // Data packet awaiting its CRC verdict
@@ -134,7 +134,7 @@ module endpoint_engine #(
   logic [CONTEXTS-1:0]      erdy_owed_next;
   logic [CONTEXTS-1:0][1:0] sent_next;
   logic [CONTEXTS-1:0]      burst_next;
-  logic [CONTEXTS-1:0][1:0] burst_limit_next;
+  logic [CONTEXTS-1:0][4:0] burst_limit_next;
   logic [CONTEXTS-1:0]      in_flight_add;
   logic [CONTEXTS-1:0]      in_flight_sub;
   logic [2:0]               pending_context_next;
@@ -251,6 +251,7 @@ module endpoint_engine #(
     logic [1:0] offset;
     logic [1:0] sent_left;
     logic [1:0] target;
+    logic [1:0] skipped;
     logic       head;
 
     for (int k = 0; k < CONTEXTS; k++) begin
@@ -260,6 +261,7 @@ module endpoint_engine #(
       offset = 2'd0;
       sent_left = 2'd0;
       target = 2'd0;
+      skipped = 2'd0;
       head = 1'b0;
       answer[k] = '0;
       if (k % 2 == 1) begin
@@ -273,6 +275,7 @@ module endpoint_engine #(
         offset = distance[1:0] - freed;
         sent_left = sent[k] > freed ? sent[k] - freed : 2'd0;
         target = req_retry || offset > sent_left ? offset : sent_left;
+        skipped = target - offset;
 
         answer[k].stall = distance > 5'd2;
         answer[k].freed = freed;
@@ -283,16 +286,16 @@ module endpoint_engine #(
         answer[k].burst_limit = burst_limit[k];
 
         // Answer with the target packet, else with NRDY
-        if (req_nump != 2'd0) begin
+        if (req_nump != 5'd0) begin
           answer[k].slot = head ^ target[0];
-          answer[k].seq = req_seq + {3'd0, target - offset};
+          answer[k].seq = req_seq + {3'd0, skipped};
           answer[k].length = buffer_slot_length[k][head ^ target[0]];
-          if (target < held && target - offset < req_nump) begin
+          if (target < held && {3'd0, skipped} < req_nump) begin
             answer[k].data = 1'b1;
             answer[k].sent = target + 2'd1;
             answer[k].erdy_owed = 1'b0;
-            answer[k].burst_limit = req_nump - 2'd1 - (target - offset);
-            answer[k].burst = answer[k].burst_limit != 2'd0;
+            answer[k].burst_limit = req_nump - 5'd1 - {3'd0, skipped};
+            answer[k].burst = answer[k].burst_limit != 5'd0;
           end else begin
             answer[k].erdy_owed = 1'b1;
             answer[k].burst = 1'b0;
@@ -363,7 +366,7 @@ module endpoint_engine #(
         end
 
         KIND_REQUEST: begin
-          push = req_nump != 2'd0;
+          push = req_nump != 5'd0;
           if (!in_range(req_context) || !req_context[0] || answer[c].stall) begin
             entry.kind = TYPE_STALL;
           end else begin
@@ -469,8 +472,8 @@ module endpoint_engine #(
           entry_slot = slot;
           entry.length = buffer_slot_length[c][slot];
           sent_next[c] = sent[c] + 2'd1;
-          burst_limit_next[c] = burst_limit[c] - 2'd1;
-          burst_next[c] = burst_limit[c] != 2'd1;
+          burst_limit_next[c] = burst_limit[c] - 5'd1;
+          burst_next[c] = burst_limit[c] != 5'd1;
           in_flight_add[c] = 1'b1;
         end else begin
           entry.kind = TYPE_NRDY;
@@ -538,7 +541,7 @@ module endpoint_engine #(
     end else begin : g_out
       assign sent[c] = 2'd0;
       assign burst[c] = 1'b0;
-      assign burst_limit[c] = 2'd0;
+      assign burst_limit[c] = 5'd0;
       assign in_flight[c] = 4'd0;
 
       logic unused_burst;

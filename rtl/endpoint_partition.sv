@@ -15,7 +15,7 @@ module endpoint_partition #(
   input  logic [1:0]   req_kind,
   input  logic [2:0]   req_context,
   input  logic [4:0]   req_seq,
-  input  logic [1:0]   req_nump,
+  input  logic [4:0]   req_nump,
   input  logic         req_retry,
   input  logic [10:0]  req_length,
   input  logic         rxd_valid,
@@ -78,7 +78,7 @@ module endpoint_partition #(
   logic [1:0]   req_kind_q;
   logic [2:0]   req_context_q;
   logic [4:0]   req_seq_q;
-  logic [1:0]   req_nump_q;
+  logic [4:0]   req_nump_q;
   logic         req_retry_q;
   logic [10:0]  req_length_q;
   logic         rxd_valid_q;

@@ -18,7 +18,7 @@ module rx_parser #(
   output logic [3:0][1:0]   part_req_kind,
   output logic [3:0][2:0]   part_req_context,
   output logic [3:0][4:0]   part_req_seq,
-  output logic [3:0][1:0]   part_req_nump,
+  output logic [3:0][4:0]   part_req_nump,
   output logic [3:0]        part_req_retry,
   output logic [3:0][10:0]  part_req_length,
   output logic [3:0]        part_rxd_valid,
@@ -286,7 +286,7 @@ module rx_parser #(
         part_req_context[p] <= clear_context;
       end
       part_req_seq[p] <= seq_q;
-      part_req_nump[p] <= nump_q > 5'd3 ? 2'd3 : nump_q[1:0];
+      part_req_nump[p] <= nump_q;
       part_req_retry[p] <= retry_q;
       part_req_length[p] <= length_q;
       part_rxd_data[p] <= word_q;
