@@ -519,7 +519,66 @@
     finish_case();
   endtask
 
+  // Grant 4 and then 6 packets, each delivered while the one before is sent
+  task automatic long_grant(int e);
+    int grants[2] = '{4, 6};
+    int packets;
+    int stops;
+    int erdys;
+    int received;
+    longint give_up;
+    $display("[%0d] IN %0d: grants of 4 and 6 packets", cycle, e);
+    quiet_traffic();
+    hold_packets(e, LENGTH_FULL, 2);
+    in_target[e] = host_next[e] + 12;
+    in_hold[e] = 0;
+    stops = in_model[e].stops;
+    erdys = in_model[e].erdys;
+    foreach (grants[k]) begin
+      packets = in_data_packets[e];
+      received = in_good_cycles.size();
+      in_grant[e] = grants[k];
+      in_pause[e] = 0;
+
+      // Keep the next request back from the last granted packet on
+      give_up = cycle + 600 * grants[k] + 1000;
+      while (in_data_packets[e] < packets + grants[k] - 1 && !overdue(give_up, "the granted packets")) begin
+        @(posedge link_clk);
+      end
+      in_pause[e] = 1;
+
+      // Watch the end of the grant for a packet or stop too many
+      wait_cycles(1200);
+      $display("[%0d] IN %0d: grant of %0d gave %0d data packets, %0d NRDYs, %0d ERDYs, %0d cycles per packet", cycle,
+               e, grants[k], in_data_packets[e] - packets, in_model[e].stops - stops, in_model[e].erdys - erdys,
+               steady_rate(in_good_cycles[received:$], 0, 0));
+      if (in_data_packets[e] != packets + grants[k]) begin
+        fail($sformatf("IN %0d: %0d of %0d granted packets sent, and the burst did not end", e,
+                       in_data_packets[e] - packets, grants[k]));
+        return;
+      end
+      if (in_model[e].stops != stops) fail($sformatf("IN %0d: NRDY in a grant whose packets came in time", e));
+      if (in_model[e].erdy_owed || in_model[e].erdys != erdys) begin
+        fail($sformatf("IN %0d: ERDY owed at the end of a grant of %0d", e, grants[k]));
+      end
+    end
+
+    // Ask for the last two
+    packets = in_data_packets[e];
+    in_grant[e] = 2;
+    in_pause[e] = 0;
+    finish_case();
+    if (in_data_packets[e] != packets + 2 || in_model[e].stops != stops) begin
+      fail($sformatf("IN %0d: the request after a grant of 6 was not answered with data", e));
+    end
+  endtask
+
   // Groups for the existing runs
+  task automatic single_cases();
+    long_grant(1);
+    settle_and_check();
+  endtask
+
   task automatic stop_cases();
     burst_next_held(1);
     burst_next_race(4);
@@ -567,6 +626,7 @@
       "burst_zero_length": burst_zero_length(1);
       "burst_two_in_flight": burst_two_in_flight(1);
       "burst_replaced": burst_replaced(1);
+      "long_grant": long_grant(1);
       default: fail($sformatf("unknown test %s", name));
     endcase
     settle_and_check();
@@ -605,4 +665,29 @@
     end
     $display("[%0d] %0d IN NRDYs, %0d of them closing, after %0d IN data packets: %0.2f per packet", cycle, stops,
              closes, packets, (packets == 0) ? 0.0 : real'(stops) / packets);
+  endfunction
+
+  // Check the workload's IN NRDYs against the throughput bound of three in ten packets
+  function automatic void check_window_nrdys();
+    longint times[$];
+    int first;
+    int last;
+    int count;
+    times = in_good_cycles;
+    times.sort();
+    first = times.size() / 4;
+    last = times.size() - 1 - times.size() / 8;
+    if (last - first < 3) begin
+      fail("too few IN packets for the measured window");
+      return;
+    end
+    count = 0;
+    for (int e = 1; e <= IN_ENDPOINTS; e++) begin
+      for (int i = 0; i < in_model[e].stop_cycles.size(); i++) begin
+        if (in_model[e].stop_cycles[i] > times[first] && in_model[e].stop_cycles[i] < times[last]) count++;
+      end
+    end
+    $display("[%0d] %0d IN NRDYs inside the measured window of %0d IN packets", cycle, count, last - first);
+    $display("FIGURE in_nrdys_per_packet %0.2f", real'(count) / (last - first));
+    if (10 * count >= 3 * (last - first)) fail("IN NRDYs inside the measured window reach three in ten packets");
   endfunction

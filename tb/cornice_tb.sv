@@ -158,6 +158,7 @@ module cornice_tb;
   longint in_erdy_loop[IN_ENDPOINTS + 1];
   int in_retries = 0;
   longint in_good_cycles[$];
+  longint good_at[IN_ENDPOINTS + 1][SLOTS];
 
   // Host link transmit
   link_header script_queue[$];
@@ -495,6 +496,7 @@ module cornice_tb;
   function automatic void host_drive();
     if (!rx_busy) begin
       host_select();
+      check_acks_sent();
     end
     if (rx_busy) begin
       link_rx_valid <= 1'b1;
@@ -557,6 +559,9 @@ module cornice_tb;
   function automatic void send_request(int e);
     int seq;
     int queued;
+
+    // Ask again only once the burst has ended
+    assert (!in_model[e].waiting()) else fail($sformatf("IN %0d: host requests during a burst", e));
     seq = in_model[e].seq_of(host_next[e]);
     queued = in_model[e].request_stall.size();
     in_model[e].request(seq, in_grant[e], need_retry[e], cycle);
@@ -579,6 +584,29 @@ module cornice_tb;
     seq = in_model[e].seq_of(index);
     in_model[e].request(seq, 0, 0, cycle);
     start_packet(header_words(make_header(TYPE_ACK, e, 1, seq, 0, 0)), TAG_NONE, e);
+  endfunction
+
+  // Good packets still unacknowledged after the host's delay. Each holds a
+  // slot until it is acknowledged, so the index modulo SLOTS keeps them apart.
+  function automatic bit ack_overdue(int e);
+    for (int index = in_model[e].base; index < host_next[e]; index++) begin
+      if (good_at[e][index % SLOTS] + ACK_DELAY <= cycle) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Check that no acknowledgment waits for an ERDY. The host sends IN headers
+  // ahead of OUT data, so an OUT packet or an idle link with one overdue means it was held back.
+  function automatic void check_acks_sent();
+    if (rx_busy && rx_tag != TAG_OUT) begin
+      return;
+    end
+    for (int e = 1; e <= IN_ENDPOINTS; e++) begin
+      assert (!(host_state[e] == HOST_WAIT && ack_overdue(e)))
+        else fail($sformatf("IN %0d: acknowledgment held back while the host waits for an ERDY", e));
+    end
   endfunction
 
   function automatic bit out_can_send(int e);
@@ -769,6 +797,7 @@ module cornice_tb;
           in_pause[e] = in_pause[e] || in_pause_on_bad[e];
         end else begin
           host_next[e]++;
+          good_at[e][index % SLOTS] = cycle;
           in_queue[e].add_due(cycle + ACK_DELAY, index + 1);
           in_good_cycles.push_back(cycle);
         end
@@ -1510,6 +1539,7 @@ module cornice_tb;
     $display("FIGURE out_packet_cycles %0d", steady_rate(out_accept_cycles, out_accept_cycles.size() / 4, out_accept_cycles.size() / 8));
     $display("FIGURE in_packet_cycles %0d", steady_rate(in_good_cycles, in_good_cycles.size() / 4, in_good_cycles.size() / 8));
     report_closes();
+    check_window_nrdys();
   endtask
 
   // One endpoint at a time, so that neither direction waits behind the other's packets
@@ -1526,6 +1556,7 @@ module cornice_tb;
     $display("FIGURE single_out_packet_cycles %0d", steady_rate(out_accept_cycles, 2, 1));
     $display("FIGURE single_in_packet_cycles %0d", steady_rate(in_good_cycles, 2, 1));
     check_single_window();
+    single_cases();
   endtask
 
   task automatic test_latency();
@@ -2317,7 +2348,7 @@ module cornice_tb;
       "burst_next_held", "burst_next_race", "burst_paused", "burst_silent", "burst_grant_end",
       "burst_retry_grant_end", "burst_retry_close", "burst_clear_queued", "burst_clear_closed",
       "burst_east_reset", "burst_link_reset", "burst_zero_length", "burst_two_in_flight",
-      "burst_replaced": test_burst(test_name);
+      "burst_replaced", "long_grant": test_burst(test_name);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
