@@ -76,6 +76,8 @@ include $(PROJECT_DIR)/tools/layout.mk
 # Hold is repaired to 15 ps at both corners, in ps like every time here, because routing takes up to 5 ps of it.
 export HOLD_SLACK_MARGIN = 15
 export SKIP_REPORT_METRICS = 1
+# Markers that detailed routing leaves are mended by routing their nets again in a scripted stage.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route_pre.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_rc.tcl
 # The partitions come in as their routed GDS. The memories have none, so the merge keeps their LEF outline only.

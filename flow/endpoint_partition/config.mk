@@ -72,9 +72,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/partition_cts_post.tcl
 export PARTITION_SDC = $(PROJECT_DIR)/constraints/endpoint_partition_func.sdc
 include $(PROJECT_DIR)/tools/layout.mk
-# Hold is repaired to 15 ps at both corners, in ps like every time here. Routing takes up to 5 ps of it,
-# and flat timing at the top reads hold inside a block a few ps worse.
-export HOLD_SLACK_MARGIN = 15
+# Hold is repaired to 20 ps at both corners, in ps like every time here. Routing took up to 13 ps of 15 in
+# one run, and flat timing at the top reads hold inside a block a few ps worse.
+export HOLD_SLACK_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
+# Markers that detailed routing leaves are mended by routing their nets again in a scripted stage.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
 # The register file has no GDS of its own, so the merge keeps its LEF outline only.
 export GDS_ALLOW_EMPTY = fake.*
