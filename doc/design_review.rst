@@ -204,9 +204,10 @@ Review of the IN end-of-burst rule
 
 The rule under review sends every IN data packet with ``eob`` 0 and decides
 after each payload whether the burst goes on, ends with its grant or ends
-with an NRDY (Cornice-SA interface, *IN endpoints* and *ERDY*). None of the
-fixes below is in the interface or the specification yet, and the testbench
-runs named in the last column are still to be written.
+with an NRDY (Cornice-SA interface, *IN endpoints* and *ERDY*). Each fix
+below is now in the interface, the specification or the RTL, and each
+check runs inside an existing testbench run, because the bench holds
+twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -229,13 +230,12 @@ runs named in the last column are still to be written.
        the way to save the request at the end of each grant. The earlier
        rule did not show this, because the third packet carried ``eob`` 1.
      - high
-     - Carry the header's 5-bit ``nump`` on ``req_nump`` and count the grant
-       window in 5 bits, or limit the host's IN grant to 3 packets in the
-       interface.
-     - ``+test=long_grant`` run, which reads one IN endpoint with grants of
-       4 and 31 packets and the 100-cycle acknowledgment, so that bursts run
-       past three packets. It checks that every grant ends with its last granted
-       packet or with an NRDY, and that the run drains.
+     - Fixed in the RTL: ``req_nump`` carries the header's 5-bit ``nump``,
+       and the partition counts the grant in 5 bits.
+     - The ``long_grant`` case inside the ``single`` run grants 4 and then
+       6 packets on one IN endpoint and checks that every granted packet is
+       sent and the burst ends with the grant. It fails on the RTL before
+       the fix with "3 of 4 granted packets sent".
    * - T2
      - A host acknowledges packet ``k`` as soon as its CRC words arrive,
        with a request of ``nump`` 2 for ``k + 1``, which the interface
@@ -249,16 +249,14 @@ runs named in the last column are still to be written.
        request, nor whether an ERDY will follow. The earlier rule ended a
        burst with a data packet, which carries its ``seq``.
      - medium
-     - Mark the NRDY that ends an open burst, for example with ``eob`` 1,
-       and state that a request answered with NRDY while an ERDY is owed
-       shares that ERDY. The other way is a host rule that allows only
-       ``nump`` 0 until the burst has ended.
-     - ``+test=burst_request`` run, in which the host answers each good IN
-       packet at once with a request of ``nump`` 2, and the bridge delivers
-       the next packet just before the payload ends, just after the request,
-       and much later. It checks that each request gets one answer, that the
-       host tells the closing NRDY from an answer, and that each stop gets
-       one ERDY. The message model needs the same host.
+     - Host rule in the interface (*IN endpoints*): while a burst is being
+       sent or is open, the host sends the endpoint acknowledgments with
+       ``nump`` 0 only. The device's answer to a request during a burst
+       stays defined (it replaces the burst).
+     - An assertion in the testbench's host fails if the host requests
+       during a burst. It was seen to fail on a copy of the host that
+       requests after every packet. The ``burst_replaced`` case still sends
+       such a request on purpose, to check the device's answer.
    * - T3
      - A host grants 3 packets while both slots hold ``k`` and ``k + 1``,
        and acknowledges packets only with its next request, which the
@@ -269,14 +267,12 @@ runs named in the last column are still to be written.
        waits for the ERDY. The earlier rule deadlocked in the same way,
        with ``eob`` on ``k + 1``.
      - medium
-     - The interface must require the host to acknowledge every good IN
-       packet without waiting for an ERDY. An ACK with ``nump`` 0 is
-       enough, and the testbench's host sends one 100 cycles after each
-       packet.
-     - ``+test=late_ack`` run, in which the host grants 3 packets and
-       acknowledges each good packet with ``nump`` 0 only after the NRDY
-       that ends the burst. It checks that the ERDY and the next request follow, and that the
-       run drains.
+     - Host rule in the interface (*IN endpoints*): the host acknowledges
+       every good IN packet without waiting for an ERDY, with ``nump`` 0 if
+       it asks for nothing more.
+     - An assertion in the testbench's host fails if an acknowledgment is
+       held back while the host waits for an ERDY. It was seen to fail on a
+       copy of the host that skips acknowledgments while it waits.
    * - T4
      - The Throughput section keeps the workload within 530 cycles while
        fewer than one IN packet in three is followed by an NRDY. With 6.4
@@ -285,10 +281,11 @@ runs named in the last column are still to be written.
        workload run prints as 531 because it rounds up. The bound is
        (530 - 520 - 6.4) / 12 = 0.30 NRDYs per IN packet.
      - low
-     - State the bound as fewer than three IN packets in ten.
-     - ``+test=workload`` run, which must also print the IN NRDYs per IN packet
-       beside ``in_packet_cycles``, so that a figure over 530 can be traced
-       to its stops.
+     - The specification's Throughput section now states the bound as
+       fewer than three IN packets in ten.
+     - The ``workload`` run prints ``in_nrdys_per_packet`` in its window
+       beside ``in_packet_cycles`` and fails at 0.3 or more. It was seen to
+       fail with a slow bridge (0.79 and 537 cycles).
 
 These cases were also worked through the rule and did not fail:
 
