@@ -10,6 +10,9 @@ FLAT_JOBS ?= 2
 # OpenSTA is the timer of the sign-off command, so flat slack compares directly with its figures.
 FLAT_TIMER ?= sta
 
+# Ports that carry a forwarded clock in the functional mode
+FORWARDED_CLOCK_PORTS ?= east_clk_out
+
 # Limits
 FLAT_MIN_SLACK_PS ?= 0
 BUDGET_MIN_SLACK_PS ?= 0
@@ -66,6 +69,7 @@ $(SESSION_DIR)/%/slack.tsv: $(SESSION_INPUTS)
 	@rm -f $(addprefix $(@D)/,$(SESSION_TABLES))
 	@echo "Timing $(OWN_LEVEL) flat in $*"
 	@LEVEL=$(OWN_LEVEL) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	  FORWARDED_CLOCK_PORTS="$(FORWARDED_CLOCK_PORTS)" \
 	  SIGNOFF_RUNS=$(SIGNOFF_RUNS) OUT_DIR=$(@D) SEQ_LIB_DIR=$(SEQ_LIB_DIR) FLOW_HOME=$(FLOW_HOME) \
 	  $(FLAT_TIMER) -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(@D)/timing.log 2>&1; \
 	  grep -E "^(setup|hold) |^Port budgets|^Clock report|unannotated|Error" $(@D)/timing.log | sed "s/^/  $* /"

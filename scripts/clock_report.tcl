@@ -12,6 +12,34 @@ foreach macro [concat [get_cells -hierarchical -filter "ref_name==fakeregfile_12
     }
 }
 
+# Find the registers that drive a forwarded clock
+# Such a register makes a clock rather than taking one, so it is reported by itself and not counted in the
+# skew of the clock that feeds it. In shift mode the forwarded clock is held, so its ports are also given
+# by name.
+set forwarded_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        if {[get_property $source is_port] && [get_property $source direction] eq "output"} {
+            lappend forwarded_ports $source
+        }
+    }
+}
+if {[info exists ::env(FORWARDED_CLOCK_PORTS)]} {
+    foreach name $::env(FORWARDED_CLOCK_PORTS) {
+        lappend forwarded_ports {*}[get_ports -quiet $name]
+    }
+}
+set forwarding {}
+foreach source $forwarded_ports {
+    foreach cell [get_fanin -to $source -flat -only_cells -trace_arcs all] {
+        foreach pin [get_pins -of_objects $cell] {
+            if {[dict exists $sinks [get_full_name $pin]]} {
+                dict set forwarding [get_full_name $pin] 1
+            }
+        }
+    }
+}
+
 # Write the latency of each sink
 set latencies [open $out/latency.tsv w]
 puts $latencies "clock\tgroup\tpin\tlate_ps\tearly_ps"
@@ -19,6 +47,9 @@ set written 0
 dict for {name pin} $sinks {
     set group $level
     regexp {^(u_partition_\d+)/} $name -> group
+    if {[dict exists $forwarding $name]} {
+        set group forwarding
+    }
     foreach clock [get_property $pin clocks] {
         puts $latencies "[get_name $clock]\t$group\t$name\t[get_property $pin arrival_max_rise]\t[get_property $pin arrival_min_rise]"
         incr written

@@ -61,7 +61,13 @@ def sink_table(arguments, mode, corner, rows, lines):
     failures = 0
     lines.append(f"  {'clock':13} {'group':20} {'sinks':>6} {'earliest ps':>12} {'latest ps':>10} {'skew ps':>8}  limit")
     for clock in expected_clocks(arguments.level, mode):
-        sinks = [row for row in rows if row["clock"] == clock and row["group"] != "port"]
+        sinks = [row for row in rows if row["clock"] == clock and row["group"] not in ("port", "forwarding")]
+        if mode == "shift" and clock == "link_clk":
+            # In shift mode the east branch is timed as link_clk too; it is reported as east_clk, and
+            # no chain crosses between the branches, so link_clk counts the free branch alone.
+            east_pins = {row["pin"] for row in rows if row["clock"] == "east_clk"}
+            sinks = [row for row in sinks if row["pin"] not in east_pins]
+        makers = [row for row in rows if row["clock"] == clock and row["group"] == "forwarding"]
         ports = [row for row in rows if row["clock"] == clock and row["group"] == "port"]
         if not sinks and not ports:
             lines.append(f"FAIL clock report {mode} {corner}: no latency of {clock}")
@@ -71,6 +77,9 @@ def sink_table(arguments, mode, corner, rows, lines):
         for group in groups:
             count, early, late, skew = summarize([row for row in sinks if row["group"] == group])
             lines.append(f"  {clock:13} {group:20} {count:6} {early:12.1f} {late:10.1f} {skew:8.1f}")
+        for row in makers:
+            lines.append(f"  {clock:13} {'forwarding register':20} {1:6} {float(row['early_ps']):12.1f} "
+                         f"{float(row['late_ps']):10.1f} {'':>8}  not a skew sink")
         for row in ports:
             lines.append(f"  {clock:13} {'port ' + row['pin']:20} {1:6} {float(row['early_ps']):12.1f} "
                          f"{float(row['late_ps']):10.1f} {'':>8}  reported only")
@@ -135,7 +144,8 @@ def judge_clocks(arguments):
     lines.append("")
     lines.append("Latencies are arrivals of the rising edge with the 5% derate. Earliest is the least early")
     lines.append("arrival of a group's sinks, latest the greatest late arrival, and skew the spread of the late")
-    lines.append("arrivals. The limits apply to all sinks of a clock.")
+    lines.append("arrivals. The limits apply to all sinks of a clock. A register that drives a forwarded clock")
+    lines.append("is listed by itself and left out of the skew of the clock that feeds it.")
     if arguments.level == "endpoint_partition":
         lines.append("The partition alone carries its SDC's 200 ps source latency for the top's part of the tree.")
     else:
