@@ -13,13 +13,14 @@ type
   Seq: 0..SEQ_COUNT-1;
   Id: 0..2;
   Offset: 0..2;
+  Grant: 0..3;
   Endpoint: enum { EP_OUT, EP_IN };
 
   RxKind: enum { RX_DATA, RX_REQUEST, RX_CLEAR };
   RxMessage: record
     kind: RxKind;
     seq: Seq;
-    nump: Offset;
+    nump: Grant;
     retry: boolean;
     good: boolean;
     id: Id;
@@ -94,9 +95,10 @@ var
   in_count: 0..2;
   in_slot: array [0..1] of InSlot;
   in_next: Offset;
-  in_limit: Offset;
+  in_limit: Grant;
   in_burst: boolean;
   in_owed: boolean;
+  in_cut: boolean;
   in_credits_to_return: 0..2;
 
   -- clears waiting for their SETUP ACK
@@ -129,10 +131,11 @@ var
   host_in_id: 0..IN_PACKETS;
   host_in_acked: Seq;
   host_in_phase: HostPhase;
-  host_in_remaining: Offset;
-  host_in_granted: Offset;
+  host_in_remaining: Grant;
+  host_in_granted: Grant;
   host_in_bad: boolean;
   host_in_retry: boolean;
+  host_in_stale: boolean;
   host_in_clearing: boolean;
   clears_left: 0..1;
 
@@ -261,6 +264,21 @@ begin
   return false;
 end;
 
+procedure in_send_next();
+var answer: TxMessage;
+begin
+  assert in_held(in_next) "IN: burst reached a packet not held";
+  undefine answer;
+  answer.kind := TX_DP;
+  answer.seq := (in_base + in_next) % SEQ_COUNT;
+  answer.id := in_slot[in_next].id;
+  answer.eob := false;
+  in_slot[in_next].state := IN_SENT;
+  in_next := in_next + 1;
+  in_burst := in_next < in_limit;
+  push_reply(reply_in, answer);
+end;
+
 procedure in_free_oldest();
 begin
   assert in_slot[0].state = IN_SENT "IN: acknowledged packet was never sent";
@@ -354,7 +372,7 @@ end;
 
 -- Host, IN endpoint
 
-ruleset nump: 1..2 do
+ruleset nump: 1..3 do
   rule "host sends IN request"
     host_in_phase = HOST_IDLE & !host_in_clearing & link_rx.count < LINK_DEPTH
   ==>
@@ -390,8 +408,8 @@ begin
 end;
 
 rule "host clears IN endpoint"
-  clears_left > 0 & host_in_phase != HOST_WAIT & host_in_acked = host_in_want
-  & !host_in_clearing & link_rx.count < LINK_DEPTH
+  clears_left > 0 & host_in_acked = host_in_want & !host_in_clearing
+  & link_rx.count < LINK_DEPTH
 ==>
 var m: RxMessage;
 begin
@@ -409,13 +427,20 @@ ruleset good: boolean do
   ==>
   var m: TxMessage;
   var step: 0..SEQ_COUNT-1;
+  var stop: boolean;
   begin
     m := reply_in.entry[0];
     pop_reply(reply_in);
+    stop := false;
     switch m.kind
     case TX_DP:
       assert host_in_phase = HOST_WAIT & host_in_remaining > 0 "IN: data packet not asked for";
-      if !host_in_bad then
+      if host_in_remaining = host_in_granted then
+        host_in_stale := false;
+      end;
+
+      -- Drop data that arrives during a clear, which sends it again from sequence 0
+      if !host_in_bad & !host_in_clearing then
         assert m.seq = host_in_want "IN: data packet out of order";
         if good then
           assert m.id = host_in_id "IN: wrong data";
@@ -426,30 +451,48 @@ ruleset good: boolean do
         end;
       end;
       host_in_remaining := host_in_remaining - 1;
-      if host_in_bad & (m.eob | host_in_remaining = 0) then
-        host_in_retry := true;
-      end;
-      if m.eob then
-        host_in_phase := HOST_STOPPED;
-        undefine host_in_remaining;
-        undefine host_in_granted;
-      elsif host_in_remaining = 0 then
+
+      -- The device sends eob 0, but the host still obeys the field
+      stop := m.eob;
+      if !stop & host_in_remaining = 0 then
+        if host_in_bad then
+          host_in_retry := true;
+        end;
         host_in_phase := HOST_IDLE;
         undefine host_in_remaining;
         undefine host_in_granted;
       end;
     case TX_NRDY:
-      assert host_in_phase = HOST_WAIT & host_in_remaining = host_in_granted "IN: NRDY not as an answer";
-      host_in_phase := HOST_STOPPED;
-      undefine host_in_remaining;
-      undefine host_in_granted;
+      assert host_in_phase = HOST_WAIT & host_in_remaining > 0 "IN: NRDY outside a request or burst";
+      if host_in_remaining = host_in_granted then
+        host_in_stale := false;
+      end;
+      stop := true;
     case TX_ERDY:
-      assert host_in_phase = HOST_STOPPED "IN: ERDY without a stop";
-      step := (m.seq + SEQ_COUNT - host_in_want) % SEQ_COUNT;
-      assert step <= 2 "IN: ERDY names a packet the host cannot ask for";
-      host_in_phase := HOST_IDLE;
+      if host_in_phase = HOST_STOPPED then
+        step := (m.seq + SEQ_COUNT - host_in_want) % SEQ_COUNT;
+        assert step <= 2 "IN: ERDY names a packet the host cannot ask for";
+        host_in_phase := HOST_IDLE;
+      else
+        assert host_in_stale "IN: ERDY without a stop";
+        host_in_stale := false;
+      end;
     else
       error "IN: unexpected reply";
+    end;
+
+    -- Retry a bad packet as soon as the burst has stopped. An ERDY decided
+    -- before the retry may still arrive, and the host ignores it.
+    if stop then
+      if host_in_bad then
+        host_in_retry := true;
+        host_in_stale := true;
+        host_in_phase := HOST_IDLE;
+      else
+        host_in_phase := HOST_STOPPED;
+      end;
+      undefine host_in_remaining;
+      undefine host_in_granted;
     end;
   end;
 end;
@@ -477,8 +520,13 @@ begin
     assert host_in_clearing "SETUP ACK not asked for";
     host_in_clearing := false;
     host_in_phase := HOST_IDLE;
+    undefine host_in_remaining;
+    undefine host_in_granted;
     host_in_want := 0;
     host_in_acked := 0;
+    host_in_bad := false;
+    host_in_retry := false;
+    host_in_stale := false;
   end;
 end;
 
@@ -579,11 +627,13 @@ begin
     if m.nump > 0 then
       assert !in_burst "IN: request during a burst";
       in_limit := m.nump;
+      in_cut := false;
       if m.retry then
         in_next := 0;
       end;
       if in_held(in_next) & in_next < in_limit then
-        in_burst := true;
+        in_owed := false;
+        in_send_next();
       else
         answer.kind := TX_NRDY;
         push_reply(reply_in, answer);
@@ -594,29 +644,30 @@ begin
 end;
 
 rule "device sends IN data packet"
-  in_burst & reply_in.count < REPLY_DEPTH
+  in_burst & in_held(in_next) & reply_in.count < REPLY_DEPTH
+==>
+begin
+  in_send_next();
+end;
+
+-- An open burst waits until its data packets have left, so that a packet
+-- arriving meanwhile is sent without a stop.
+rule "device ends open IN burst"
+  in_burst & !in_held(in_next) & !reply_holds(reply_in, TX_DP)
+  & reply_in.count < REPLY_DEPTH
 ==>
 var answer: TxMessage;
 begin
-  assert in_held(in_next) "IN: burst reached a packet not held";
   undefine answer;
-  answer.kind := TX_DP;
-  answer.seq := (in_base + in_next) % SEQ_COUNT;
-  answer.id := in_slot[in_next].id;
-  answer.eob := !in_held(in_next + 1);
-  in_slot[in_next].state := IN_SENT;
-  in_next := in_next + 1;
-  if answer.eob then
-    in_owed := true;
-    in_burst := false;
-  elsif in_next = in_limit then
-    in_burst := false;
-  end;
+  answer.kind := TX_NRDY;
   push_reply(reply_in, answer);
+  in_owed := true;
+  in_burst := false;
+  in_cut := true;
 end;
 
 rule "device sends IN ERDY"
-  in_owed & (in_held(0) | in_held(in_next)) & reply_in.count < REPLY_DEPTH
+  in_owed & in_held(in_next) & reply_in.count < REPLY_DEPTH
 ==>
 var answer: TxMessage;
 begin
@@ -643,7 +694,8 @@ begin
     in_base := 0;
     in_next := 0;
     in_owed := false;
-    assert !in_burst "IN: clear during a burst";
+    in_burst := false;
+    in_cut := false;
     for i: 0..1 do
       if i < in_count then
         if in_slot[i].state = IN_SENT then
@@ -724,6 +776,9 @@ rule "east side commits IN slot"
   !east_in_reset & in_count > 0 & in_slot[in_count-1].state = IN_FILLING
 ==>
 begin
+  if in_cut & in_count - 1 = in_next & reply_holds(reply_in, TX_DP) then
+    error "IN: burst stopped although its next packet arrived during the previous one";
+  end;
   in_slot[in_count-1].state := IN_COMMITTED;
 end;
 
@@ -854,6 +909,7 @@ begin
   in_limit := 0;
   in_burst := false;
   in_owed := false;
+  in_cut := false;
   in_credits_to_return := 2;
 
   clear_done[EP_OUT] := false;
@@ -886,6 +942,7 @@ begin
   undefine host_in_granted;
   host_in_bad := false;
   host_in_retry := false;
+  host_in_stale := false;
   host_in_clearing := false;
   clears_left := 1;
 end;

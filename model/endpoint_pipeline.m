@@ -33,7 +33,6 @@ type
     seq: Seq;
     nump: Offset;
     retry: boolean;
-    eob: boolean;
     done: boolean;
   end;
 
@@ -74,6 +73,9 @@ var
   in_packets: 0..2;
   in_filling: boolean;
   in_arrived: 0..IN_PACKETS;
+  in_flight: 0..3;
+  in_cut: boolean;
+  txd_busy: boolean;
 
   -- top
   outstanding: 0..OUTSTANDING;
@@ -99,14 +101,17 @@ var
   host_in_granted: Offset;
   host_in_bad: boolean;
   host_in_retry: boolean;
+  host_in_stale: boolean;
   host_in_clearing: boolean;
   clears_left: 0..1;
+  resets_left: 0..1;
   finished: boolean;
 
 -- Host takes a response
 
 procedure host_takes(r: Response; good: boolean);
 var step: 0..SEQ_COUNT-1;
+var stop: boolean;
 begin
   if r.context = 0 then
     switch r.kind
@@ -144,11 +149,17 @@ begin
       host_out_rewind := false;
     end;
   else
+    stop := false;
     switch r.kind
     case RSP_DP:
       assert host_in_phase = HOST_WAIT & host_in_remaining > 0 "IN: data packet not asked for";
       assert r.done = (host_in_remaining = host_in_granted) "IN: rsp_done on the wrong data packet";
-      if !host_in_bad then
+      if r.done then
+        host_in_stale := false;
+      end;
+
+      -- Drop data that arrives during a clear, which sends it again from sequence 0
+      if !host_in_bad & !host_in_clearing then
         assert r.seq = host_in_want "IN: data packet out of order";
         if good then
           host_in_want := (host_in_want + 1) % SEQ_COUNT;
@@ -158,28 +169,45 @@ begin
         end;
       end;
       host_in_remaining := host_in_remaining - 1;
-      if host_in_bad & (r.eob | host_in_remaining = 0) then
-        host_in_retry := true;
-      end;
-      if r.eob then
-        host_in_phase := HOST_STOPPED;
-      elsif host_in_remaining = 0 then
+      if host_in_remaining = 0 then
+        if host_in_bad then
+          host_in_retry := true;
+        end;
         host_in_phase := HOST_IDLE;
-      end;
-      if host_in_phase != HOST_WAIT then
         undefine host_in_remaining;
         undefine host_in_granted;
       end;
     case RSP_NRDY:
-      assert host_in_phase = HOST_WAIT & host_in_remaining = host_in_granted "IN: NRDY not as an answer";
-      host_in_phase := HOST_STOPPED;
-      undefine host_in_remaining;
-      undefine host_in_granted;
+      assert host_in_phase = HOST_WAIT & host_in_remaining > 0 "IN: NRDY outside a request or burst";
+      assert r.done = (host_in_remaining = host_in_granted) "IN: rsp_done on the wrong NRDY";
+      if r.done then
+        host_in_stale := false;
+      end;
+      stop := true;
     case RSP_ERDY:
-      assert host_in_phase = HOST_STOPPED "IN: ERDY without a stop";
-      host_in_phase := HOST_IDLE;
+      assert !r.done "IN: ERDY with rsp_done";
+      if host_in_phase = HOST_STOPPED then
+        host_in_phase := HOST_IDLE;
+      else
+        assert host_in_stale "IN: ERDY without a stop";
+        host_in_stale := false;
+      end;
     else
       error "IN: unexpected response";
+    end;
+
+    -- Retry a bad packet as soon as the burst has stopped. An ERDY decided
+    -- before the retry may still arrive, and the host ignores it.
+    if stop then
+      if host_in_bad then
+        host_in_retry := true;
+        host_in_stale := true;
+        host_in_phase := HOST_IDLE;
+      else
+        host_in_phase := HOST_STOPPED;
+      end;
+      undefine host_in_remaining;
+      undefine host_in_granted;
     end;
   end;
 end;
@@ -208,7 +236,25 @@ begin
     packets := out_packets - (release ? 1 : 0);
     return out_owed & packets + (out_filling ? 1 : 0) < 2;
   end;
-  return in_owed & in_packets > 0 | in_burst & in_sent < in_packets;
+
+  -- An open burst offers its NRDY only after its payload has left, so that a
+  -- packet committed meanwhile still continues the burst.
+  return in_owed & in_sent < in_packets | in_burst & (in_sent < in_packets | in_flight = 0);
+end;
+
+function in_flight_entries(): 0..QUEUE_DEPTH+3;
+var n: 0..QUEUE_DEPTH+3;
+begin
+  n := (txd_busy ? 1 : 0) + (rsp_valid & rsp.kind = RSP_DP ? 1 : 0)
+       + (staged & staged_entry.kind = RSP_DP ? 1 : 0);
+  for i: 0..QUEUE_DEPTH-1 do
+    if i < queue_count then
+      if queue[i].kind = RSP_DP then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
 end;
 
 function response_for(c: Context): boolean;
@@ -225,7 +271,7 @@ end;
 
 -- One link cycle
 
-ruleset action: Action; event: EastEvent; ready: boolean; good: boolean do
+ruleset action: Action; event: EastEvent; ready: boolean; good: boolean; last: boolean do
   rule "link cycle"
     -- host may send this
     (action = SEND_NONE
@@ -239,16 +285,22 @@ ruleset action: Action; event: EastEvent; ready: boolean; good: boolean do
        & !host_in_clearing
      | action = SEND_CLEAR_OUT & !host_out_in_packet & clears_left > 0
        & host_out_pending = 0 & !host_out_clearing
+     -- a data packet taken in this cycle is not acknowledged yet
      | action = SEND_CLEAR_IN & !host_out_in_packet & clears_left > 0
-       & host_in_phase != HOST_WAIT & host_in_acked = host_in_want & !host_in_clearing)
+       & host_in_acked = host_in_want & !host_in_clearing
+       & !(rsp_valid & ready & rsp.kind = RSP_DP))
     -- east side may do this
     & (event = EAST_NONE
        | event = EAST_DRAIN & out_packets > 0 & !out_draining
        | event = EAST_RELEASE & out_draining
        | event = EAST_FILL & !in_filling & in_packets < 2 & in_arrived < IN_PACKETS
        | event = EAST_ARRIVAL & in_filling)
+    -- ready only matters with a response offered
+    & (!ready | rsp_valid)
     -- only SEND_END and data responses use good
     & (good | action = SEND_END | rsp_valid & ready & rsp.kind = RSP_DP)
+    -- last is the final txd word, or a zero-length data packet taken
+    & (!last | txd_busy | rsp_valid & ready & rsp.kind = RSP_DP)
   ==>
   var r: Request;
   var taken: Response;
@@ -266,8 +318,14 @@ ruleset action: Action; event: EastEvent; ready: boolean; good: boolean do
   var offset: 0..2;
   var sent_left: 0..2;
   var target: 0..2;
+  var flight: 0..QUEUE_DEPTH+3;
+  var streaming: boolean;
+  var blocked: boolean;
   begin
     release := event = EAST_RELEASE;
+    flight := in_flight_entries();
+    streaming := txd_busy;
+    blocked := txd_busy | rsp_valid & rsp.kind = RSP_DP;
     commit := false;
     freed := 0;
     room := queue_count + (staged ? 1 : 0) <= QUEUE_DEPTH - 5;
@@ -310,14 +368,15 @@ ruleset action: Action; event: EastEvent; ready: boolean; good: boolean do
             assert !in_burst "IN: request during a burst";
             push := true;
             target := (req.retry | offset > sent_left) ? offset : sent_left;
+            in_cut := false;
             if target < held & target - offset < req.nump then
               entry.kind := RSP_DP;
               entry.seq := (in_base + target) % SEQ_COUNT;
-              entry.eob := target + 1 >= held;
               in_sent := target + 1;
               in_limit := req.nump - 1 - (target - offset);
-              in_owed := entry.eob;
-              in_burst := !entry.eob & in_limit != 0;
+              in_owed := false;
+              in_burst := in_limit != 0;
+              in_flight := in_flight + 1;
             else
               entry.kind := RSP_NRDY;
               in_owed := true;
@@ -337,6 +396,7 @@ ruleset action: Action; event: EastEvent; ready: boolean; good: boolean do
           in_sent := 0;
           in_burst := false;
           in_owed := false;
+          in_cut := false;
         end;
         clear_done[c] := true;
         undefine entry;
@@ -396,19 +456,23 @@ ruleset action: Action; event: EastEvent; ready: boolean; good: boolean do
         elsif in_owed then
           entry.seq := (in_base + in_sent) % SEQ_COUNT;
           in_owed := false;
-        else
+        elsif in_sent < in_packets then
           entry.kind := RSP_DP;
           entry.seq := (in_base + in_sent) % SEQ_COUNT;
-          entry.eob := in_sent + 1 >= in_packets;
           in_sent := in_sent + 1;
           in_limit := in_limit - 1;
-          in_owed := entry.eob;
-          in_burst := !entry.eob & in_limit != 0;
+          in_burst := in_limit != 0;
+          in_flight := in_flight + 1;
+        else
+          entry.kind := RSP_NRDY;
+          in_owed := true;
+          in_burst := false;
+          in_cut := true;
         end;
       end;
     end;
 
-    -- Take the response and load the next one
+    -- Take the response, and start its payload on txd
     direct := false;
     if rsp_valid & ready then
       taken := rsp;
@@ -420,23 +484,42 @@ ruleset action: Action; event: EastEvent; ready: boolean; good: boolean do
       if taken.kind = RSP_STALL then
         error "STALL to a legal request";
       end;
+      if taken.kind = RSP_DP then
+        if last then
+          in_flight := in_flight - 1;
+        else
+          txd_busy := true;
+        end;
+      end;
       host_takes(taken, good);
     else
       undefine taken;
     end;
+
+    -- Take the last payload word
+    if last & streaming then
+      txd_busy := false;
+      in_flight := in_flight - 1;
+    end;
+
+    -- Load the next response, holding a data packet until the payload before it has left
     if !rsp_valid then
       if queue_count > 0 then
-        rsp := queue[0];
-        rsp_valid := true;
-        for i: 0..QUEUE_DEPTH-2 do
-          queue[i] := queue[i+1];
+        if !(blocked & queue[0].kind = RSP_DP) then
+          rsp := queue[0];
+          rsp_valid := true;
+          for i: 0..QUEUE_DEPTH-2 do
+            queue[i] := queue[i+1];
+          end;
+          undefine queue[QUEUE_DEPTH-1];
+          queue_count := queue_count - 1;
         end;
-        undefine queue[QUEUE_DEPTH-1];
-        queue_count := queue_count - 1;
       elsif staged then
-        rsp := staged_entry;
-        rsp_valid := true;
-        direct := true;
+        if !(blocked & staged_entry.kind = RSP_DP) then
+          rsp := staged_entry;
+          rsp_valid := true;
+          direct := true;
+        end;
       end;
     end;
 
@@ -465,6 +548,9 @@ ruleset action: Action; event: EastEvent; ready: boolean; good: boolean do
       in_filling := true;
       in_arrived := in_arrived + 1;
     case EAST_ARRIVAL:
+      if in_cut & flight > 0 & in_sent = in_packets then
+        error "IN: burst stopped although its next packet arrived during the previous one";
+      end;
       in_filling := false;
       in_packets := in_packets + 1;
     else
@@ -484,8 +570,13 @@ ruleset action: Action; event: EastEvent; ready: boolean; good: boolean do
         else
           host_in_clearing := false;
           host_in_phase := HOST_IDLE;
+          undefine host_in_remaining;
+          undefine host_in_granted;
           host_in_want := 0;
           host_in_acked := 0;
+          host_in_bad := false;
+          host_in_retry := false;
+          host_in_stale := false;
         end;
       end;
     end;
@@ -559,7 +650,9 @@ begin
   finished := !finished;
 end;
 
-startstate "link reset"
+-- Link reset of the block and the host
+
+procedure link_reset();
 begin
   req_valid := false;
   undefine req;
@@ -589,6 +682,9 @@ begin
   in_packets := 0;
   in_filling := false;
   in_arrived := 0;
+  in_flight := 0;
+  in_cut := false;
+  txd_busy := false;
 
   outstanding := 0;
   clear_done[0] := false;
@@ -612,9 +708,24 @@ begin
   undefine host_in_granted;
   host_in_bad := false;
   host_in_retry := false;
+  host_in_stale := false;
   host_in_clearing := false;
   clears_left := 1;
   finished := false;
+end;
+
+startstate "power up"
+begin
+  link_reset();
+  resets_left := 1;
+end;
+
+rule "link reset"
+  resets_left > 0
+==>
+begin
+  link_reset();
+  resets_left := 0;
 end;
 
 invariant "OUT stop is followed by one ERDY"
@@ -640,3 +751,9 @@ invariant "OUT slots in range"
 
 invariant "IN slots in range"
   in_packets + (in_filling ? 1 : 0) <= 2 & in_sent <= in_packets;
+
+invariant "IN packets in flight counted"
+  in_flight = in_flight_entries();
+
+invariant "NRDY of an open burst waits for its payload"
+  rsp_valid & rsp.kind = RSP_NRDY & rsp.context = 1 & !rsp.done -> in_flight = 0;
