@@ -1,6 +1,8 @@
 # Partition clock tree, routing and views
 
 SIGNOFF ?= signoff
+# Extra sign-off options, such as --record after a change that moves the recorded figures
+SIGNOFF_FLAGS ?=
 
 .PHONY: route-partition signoff-partition
 
@@ -24,4 +26,4 @@ route-partition: place-partition
 
 # Sign off the routed partition
 signoff-partition:
-	$(SIGNOFF) run signoff/endpoint_partition.toml -j $(LAYOUT_CORES) --out $(BUILD)/signoff/endpoint_partition
+	$(SIGNOFF) run signoff/endpoint_partition.toml -j $(LAYOUT_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/endpoint_partition

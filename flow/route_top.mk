@@ -1,6 +1,8 @@
 # Top clock tree, routing and sign-off
 
 SIGNOFF ?= signoff
+# Extra sign-off options, such as --record after a change that moves the recorded figures
+SIGNOFF_FLAGS ?=
 
 .PHONY: route-top signoff-top
 
@@ -24,4 +26,4 @@ route-top: $(TOP_RESULTS)/3_place.odb
 
 # Sign off the routed top
 signoff-top:
-	$(SIGNOFF) run signoff/cornice.toml -j $(LAYOUT_CORES) --out $(BUILD)/signoff/cornice
+	$(SIGNOFF) run signoff/cornice.toml -j $(LAYOUT_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cornice

@@ -178,63 +178,68 @@ foreach buffer $chain {
 puts [format "Clock: east hold deficit %.1f ps before repair" [east_hold_deficit 1]]
 
 # Balance the partition clock pins
-# The partitions' constraints take both clocks at their pins 200 ps after link_clk at the slow corner, and
-# allow the two clocks to differ there by 15 ps. The tree builder brings the pins in at different times,
-# east_clk earliest, and its gate slows less than buffers do from SS to FF. Each pin gets a buffer, and more
-# in front of it while it is over 20 ps earlier than the latest pin at the slow corner. Then the last
-# buffers of each partition's two pins are sized together for the least mismatch at both corners.
+# The partitions' constraints allow link_clk and east_clk to differ at their pins by 15 ps. The tree builder
+# brings east_clk in earlier, and its gate slows less than buffers do from SS to FF, so a pair balanced at
+# one corner drifts apart at the other. Buffers are put in front of each east_clk pin, one at a time and
+# each sized, while they lower the larger mismatch of the two corners. The link_clk pins keep the tree's
+# own latency, so the partitions' sinks stay as close to the top's as the tree put them.
 set delay_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R
   BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 proc mean_arrival {pin scene} {
   lassign [clock_arrival $pin [lindex [split [get_full_name $pin] /] end] $scene] early late
   return [expr {($early + $late) / 2}]
 }
-proc pin_mismatch {instance scene} {
-  return [expr {[mean_arrival [get_pins $instance/east_clk] $scene] - [mean_arrival [get_pins $instance/link_clk] $scene]}]
+proc pin_mismatch {instance} {
+  set worst 0.0
+  foreach scene {slow fast} {
+    set mismatch [expr {[mean_arrival [get_pins $instance/east_clk] $scene] - [mean_arrival [get_pins $instance/link_clk] $scene]}]
+    set worst [expr {max($worst, abs($mismatch))}]
+  }
+  return $worst
 }
-set last_buffer {}
-foreach pin [get_pins {u_partition_*/link_clk u_partition_*/east_clk}] {
-  set name [get_full_name $pin]
-  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-  set count 0
-  while {$count == 0 || ($count < 6 && $latest - [mean_arrival $pin slow] > 20.0)} {
-    set location [list [expr {double($x) / $dbu - 2.0 - 1.5 * $count}] [expr {double($y) / $dbu}]]
-    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list $pin] -location $location \
-      -buffer_name partition_clock_delay -net_name partition_clock_delay]
-    dict set last_buffer $name $buffer
+# Size a buffer for the least mismatch and return that mismatch
+proc size_for_mismatch {buffer instance cells} {
+  set best ""
+  foreach delay_cell $cells {
+    replace_cell $buffer $delay_cell
     estimate_parasitics -placement
-    set latest 200.0
-    foreach other [get_pins {u_partition_*/link_clk u_partition_*/east_clk}] {
-      set latest [expr {max($latest, [mean_arrival $other slow])}]
+    set mismatch [pin_mismatch $instance]
+    if {$best eq "" || $mismatch < $best} {
+      set best $mismatch
+      set best_cell $delay_cell
     }
-    incr count
   }
-  puts [format "Clock: %s at %.1f ps after %d delay buffers, latest pin %.1f ps" $name [mean_arrival $pin slow] $count $latest]
+  replace_cell $buffer $best_cell
+  estimate_parasitics -placement
+  return [list $best $best_cell]
 }
-foreach cell [get_cells u_partition_*] {
-  set instance [get_full_name $cell]
-  set link_buffer [dict get $last_buffer $instance/link_clk]
-  set east_buffer [dict get $last_buffer $instance/east_clk]
-  set best_cost ""
-  foreach link_cell $delay_cells {
-    replace_cell $link_buffer $link_cell
-    foreach east_cell $delay_cells {
-      replace_cell $east_buffer $east_cell
-      estimate_parasitics -placement
-      set cost [expr {max(abs([pin_mismatch $instance slow]), abs([pin_mismatch $instance fast]))}]
-      if {$best_cost eq "" || $cost < $best_cost} {
-        set best_cost $cost
-        set best_cells [list $link_cell $east_cell]
+
+# Two passes, because the partitions share drivers and one pin's buffer moves its neighbour's arrival
+set last_buffer {}
+foreach pass {1 2} {
+  foreach cell [get_cells u_partition_*] {
+    set instance [get_full_name $cell]
+    set pin [get_pins $instance/east_clk]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set best [pin_mismatch $instance]
+    if {[dict exists $last_buffer $instance]} {
+      lassign [size_for_mismatch [dict get $last_buffer $instance] $instance $delay_cells] best cell_name
+    }
+    for {set count 0} {$count < 4} {incr count} {
+      set location [list [expr {double($x) / $dbu - 2.0 - 1.5 * ($count + 2 * $pass)}] [expr {double($y) / $dbu}]]
+      set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list $pin] -location $location \
+        -buffer_name partition_clock_delay -net_name partition_clock_delay]
+      lassign [size_for_mismatch $buffer $instance $delay_cells] step_best step_cell
+      if {$step_best >= $best} {
+        remove_buffers [list $buffer]
+        estimate_parasitics -placement
+        break
       }
+      dict set last_buffer $instance $buffer
+      set best $step_best
     }
+    puts [format "Clock: pass %d, %s mismatch up to %.1f ps" $pass $instance $best]
   }
-  replace_cell $link_buffer [lindex $best_cells 0]
-  replace_cell $east_buffer [lindex $best_cells 1]
-  puts [format "Clock: %s link_clk through %s, east_clk through %s, mismatch up to %.1f ps" $instance \
-    {*}$best_cells $best_cost]
-}
-foreach buffer [dict values $last_buffer] {
-  set_dont_touch $buffer
 }
 foreach inst [$block getInsts] {
   if {[string match partition_clock_delay* [$inst getName]]} {
