@@ -117,12 +117,15 @@ class Index:
 
 
 def wire_width(index, x0, y0, x1, y1):
-    """Width of the narrowest wire rectangle that holds the whole segment."""
+    """Width of the narrowest wire rectangle under the segment's middle.
+
+    A strap written as abutting pieces holds a long segment only piece by piece, so the middle decides.
+    """
     best = None
-    for rect, _ in index.near((x0 + x1) / 2, (y0 + y1) / 2):
-        tolerance = 0.002
-        if (rect[0] - tolerance <= min(x0, x1) and max(x0, x1) <= rect[2] + tolerance
-                and rect[1] - tolerance <= min(y0, y1) and max(y0, y1) <= rect[3] + tolerance):
+    x, y = (x0 + x1) / 2, (y0 + y1) / 2
+    tolerance = 0.002
+    for rect, _ in index.near(x, y):
+        if rect[0] - tolerance <= x <= rect[2] + tolerance and rect[1] - tolerance <= y <= rect[3] + tolerance:
             width = (rect[3] - rect[1]) if y0 == y1 else (rect[2] - rect[0])
             if best is None or width < best:
                 best = width
