@@ -1,5 +1,5 @@
-Workload throughput, bench-1 and bench-2
-========================================
+Workload throughput, bench-1 to bench-4
+=======================================
 
 bench-1 (RTL 83c7e33) measured 666 link cycles per 1,024-byte OUT packet
 and 527 per IN packet in the workload run, against 530 for each. The
@@ -20,6 +20,7 @@ Run     RTL       OUT cycles IN cycles  Single OUT  Single IN
 bench-1 83c7e33   666        527        520         539
 bench-2 5939167   544        531        520         539
 bench-3 76cde82   526        531        520         539
+bench-4 428dc5a   525        528        520         527
 ======= ========= ========== ========== =========== ===========
 
 bench-2 ran the testbench adapted to 5 contexts, whose mix covers more
@@ -44,3 +45,12 @@ next packet is rarely held when a packet is chosen. A trial on a copy of
 the RTL that decides ``eob`` when the packet enters the partition's
 ``rsp`` register saved 4 of those 28 ERDYs and measured exactly 530; it
 changes the hardened partition and was not applied.
+
+bench-4 ran after the IN burst rule changed (the burst ends after the
+payload, with a closing NRDY when the next packet is late). The single IN
+endpoint no longer ends every second burst: its packets run back to back,
+and the 7 cycles over 520 are the host's request at the end of each grant
+of two. In the workload run 1 of 19 IN packets in the measured window is
+followed by an NRDY (``in_nrdys_per_packet`` 0.05), against the
+specification's bound of three in ten. Request response stays 8 cycles and
+the ERDY loop -6 (the ERDY leaves before the bridge takes the last beat).

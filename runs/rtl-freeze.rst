@@ -23,8 +23,32 @@ the testbench covers 99.3% of lines and 99.2% of branches, and the
 mutant bars are met at both levels.
 
 Any later RTL change needs a reason from a report, a review or a failing
-test. One candidate is known: the IN throughput of 531 link cycles per
-packet (bench-3) against 530. Deciding ``eob`` when the data packet enters
-the partition's ``rsp`` register measured exactly 530 on a copy of the
-RTL; it changes the hardened partition and the interface's wording of the
-``eob`` rule, so it waits for its own review and re-hardening.
+test.
+
+Changes after the freeze
+------------------------
+
+The sign-off goals added two single-endpoint throughput figures, and the IN
+figures missed: 531 link cycles per packet for the mixed workload and 539
+for a single IN endpoint (bench-3), against 530. Those misses are the
+reason for the changes below. The rule went into the interface and the
+specification first, then into the protocol models (model-1) and the
+testbench, and it had a review of its own (design review, *Review of the IN
+end-of-burst rule*).
+
+=============================== ========================================== =============
+Change                          Reason                                     Commit
+=============================== ========================================== =============
+IN burst ends after the         bench-3: 531 mixed, 539 single IN,         4789fb7
+payload, with a closing NRDY    limit 530
+``rsp_eob`` port dropped        partition sign-off signoff-p3: a constant  a76fc87
+                                output flagged by the structure,
+                                electrical and equivalence checks
+whole 5-bit ``nump`` to the     review finding T1: a grant of four or      428dc5a
+partitions                      more IN packets ended after three
+=============================== ========================================== =============
+
+After these changes the testbench reads 528 cycles per mixed IN packet, 525
+per mixed OUT packet, 527 for a single IN endpoint and 520 for a single
+OUT endpoint (bench-4), and both levels were laid out again from the
+changed RTL.
