@@ -69,6 +69,12 @@ set_output_delay {*}$link_side -min 0 [get_ports {scan_out[*]}]
 # Hold from scan_in is still checked.
 set_false_path -setup -from [get_ports {scan_in[*]}]
 
+# Scan outputs carry no data in this mode either: they show the last flop of each chain, which only a tester
+# reads, and only in shift mode, where they are timed at the shift clock. A partition's chain end crosses the
+# die to the north edge and misses the 330 ps budget that these ports keep from the link side, so setup to
+# scan_out is cut here. Hold to scan_out is still checked.
+set_false_path -setup -to [get_ports {scan_out[*]}]
+
 # Asynchronous resets
 # The raw resets are bounded to one link period into the first stage of their synchronizers, and not held there.
 set reset_ports [get_ports {link_rst_n east_rst_n}]
