@@ -63,9 +63,10 @@ First review
      - high
      - ERDY owed is a level per context, set by every stop and cleared by
        the one ERDY, and tested in every free decision cycle.
-     - message model, finding 6 (ERDY raised by a release, ``eob`` without
-       ERDY owed); testbench run with a stalled bridge and slots freed during
-       a refused packet
+     - message model, finding 6 (ERDY raised by a release) and, under the
+       later IN burst rule, finding 10 (a closing NRDY without ERDY owed);
+       testbench run with a stalled bridge and slots freed during a refused
+       packet
    * - R5
      - One ``east_rx`` stream had no per-endpoint flow control. A third
        packet for a full IN endpoint held ``east_rx_ready`` low for every
