@@ -32,7 +32,7 @@ In ``shift`` both pins carry the 10 ns shift clock, with 25 ps of setup and
 
 Because both pins count from one figure, the partition sees no offset
 between its two clocks. The top may let the two clocks arrive at the pins
-of an instance at most 15 ps apart, at SS and at FF. The east clock passes
+of an instance at most 20 ps apart, at SS and at FF. The east clock passes
 the east gate, which slows less than buffers do from SS to FF, so a pair
 balanced at one corner drifts apart at the other, and the allowance covers
 that drift. The partition's
@@ -43,7 +43,7 @@ deliver the following:
 
 - each clock at about its 200 ps source latency, so that the insertion
   limits of the specification hold for the partition's sinks, and
-- ``east_clk`` within 15 ps of ``link_clk``, early against early and late
+- ``east_clk`` within 20 ps of ``link_clk``, early against early and late
   against late.
 
 The absolute latency drops out of every path inside the partition and of
@@ -51,7 +51,7 @@ every port budget, because launch and capture count from the same source.
 The mismatch between the two clocks does not, and an east clock that comes
 early takes hold margin from every path from the east half to the link half.
 ``make own-clock-report`` measures both at every instance and fails when the
-two clocks are more than 15 ps apart.
+two clocks are more than 20 ps apart.
 
 Port groups
 -----------

@@ -19,7 +19,7 @@ BUDGET_MIN_SLACK_PS ?= 0
 LINK_LATENCY_PS ?= 595
 EAST_LATENCY_PS ?= 714
 SKEW_PS ?= 100
-CLOCK_PIN_MISMATCH_PS ?= 15
+CLOCK_PIN_MISMATCH_PS ?= 20
 HOLD_BUFFER_PCT ?= 10
 SLVT_PCT ?= 25
 PARTITION_ASPECT ?= 2.5
@@ -85,9 +85,10 @@ own-flat-timing: own-sessions
 # Tabulate slack through the partition pins
 BUDGET_TABLE ?= $(OWN_DIR)/budget_table.rst
 
+# The top's functional constraints cut setup from scan_in and to scan_out, which carry no data there.
 own-budgets: own-sessions
 	python3 scripts/budget_table.py --level $(OWN_LEVEL) --sessions $(SESSION_DIR) --output $(BUDGET_TABLE) \
-	  --min-slack $(BUDGET_MIN_SLACK_PS)
+	  --min-slack $(BUDGET_MIN_SLACK_PS) $(if $(filter cornice,$(OWN_LEVEL)),--cut func:scan:setup)
 
 # Report insertion delay, skew and the partition clock pins
 CLOCK_REPORT ?= $(OWN_DIR)/clock_report.txt

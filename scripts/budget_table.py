@@ -49,7 +49,9 @@ def read_session(path, instances):
     return slacks
 
 
-def cell(entry, index=0, signed=True):
+def cell(entry, index=0, signed=True, cut=False):
+    if cut:
+        return "cut"
     if entry is None:
         return "no path"
     value = entry[index]
@@ -74,6 +76,8 @@ def main():
     parser.add_argument("--sessions", required=True)
     parser.add_argument("--output")
     parser.add_argument("--min-slack", type=float, default=0.0)
+    parser.add_argument("--cut", action="append", default=[],
+                        help="MODE:GROUP:CHECK that the constraints leave untimed, shown as cut")
     arguments = parser.parse_args()
 
     instances = instances_of(arguments.level)
@@ -92,6 +96,11 @@ def main():
     for (mode, corner), slacks in tables.items():
         for instance, (group, label), check in product(instances, GROUPS, ("setup", "hold")):
             entry = slacks[(instance, group, check)]
+            if f"{mode}:{group}:{check}" in arguments.cut:
+                if entry is not None:
+                    failures.append(f"FAIL port budgets {mode} {corner}: {check} through {instance} {group} is "
+                                    f"timed, but the constraints are said to cut it")
+                continue
             if entry is None:
                 failures.append(f"FAIL port budgets {mode} {corner}: no timed {check} path through "
                                 f"{instance} {group}")
@@ -113,9 +122,10 @@ def main():
         for group, label in GROUPS:
             for instance in instances:
                 setup_slow = slow[(instance, group, "setup")]
-                rows.append([label, f"``{instance}``", BUDGET, cell(setup_slow, 1, signed=False),
-                             cell(setup_slow), cell(slow[(instance, group, "hold")]),
-                             cell(fast[(instance, group, "setup")]), cell(fast[(instance, group, "hold")])])
+                cut = f"{mode}:{group}:setup" in arguments.cut
+                rows.append([label, f"``{instance}``", BUDGET, cell(setup_slow, 1, signed=False, cut=cut),
+                             cell(setup_slow, cut=cut), cell(slow[(instance, group, "hold")]),
+                             cell(fast[(instance, group, "setup")], cut=cut), cell(fast[(instance, group, "hold")])])
         title = f"Slack through the partition pins in {mode} mode (ps)"
         text += [title, "", *rst_table(header, rows), ""]
     text += misses if misses else ["No port group has negative slack in any session."]

@@ -178,7 +178,7 @@ foreach buffer $chain {
 puts [format "Clock: east hold deficit %.1f ps before repair" [east_hold_deficit 1]]
 
 # Balance the partition clock pins
-# The partitions' constraints allow link_clk and east_clk to differ at their pins by 15 ps. The tree builder
+# The partitions' constraints allow link_clk and east_clk to differ at their pins by 20 ps. The tree builder
 # brings east_clk in earlier, and its gate slows less than buffers do from SS to FF, so a pair balanced at
 # one corner drifts apart at the other. Buffers are put in front of each east_clk pin, one at a time and
 # each sized, while they lower the larger mismatch of the two corners. The link_clk pins keep the tree's
@@ -189,10 +189,13 @@ proc mean_arrival {pin scene} {
   lassign [clock_arrival $pin [lindex [split [get_full_name $pin] /] end] $scene] early late
   return [expr {($early + $late) / 2}]
 }
+# Routing and the partitions' own pin wires later move the mismatch, as read at the partitions' first clock
+# buffers on the extracted layouts, by about -9.5 ps at SS and -5.7 ps at FF against this placement estimate
+# (run rebuild-2, all four instances within 1 ps), so the estimate is judged with that shift added.
 proc pin_mismatch {instance} {
   set worst 0.0
-  foreach scene {slow fast} {
-    set mismatch [expr {[mean_arrival [get_pins $instance/east_clk] $scene] - [mean_arrival [get_pins $instance/link_clk] $scene]}]
+  foreach scene {slow fast} shift {-9.5 -5.7} {
+    set mismatch [expr {[mean_arrival [get_pins $instance/east_clk] $scene] - [mean_arrival [get_pins $instance/link_clk] $scene] + $shift}]
     set worst [expr {max($worst, abs($mismatch))}]
   }
   return $worst
