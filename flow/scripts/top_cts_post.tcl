@@ -191,7 +191,7 @@ proc mean_arrival {pin scene} {
 }
 # Routing and the partitions' own pin wires later move the mismatch, as read at the partitions' first clock
 # buffers on the extracted layouts, by about -9.5 ps at SS and -5.7 ps at FF against this placement estimate
-# (run rebuild-2, all four instances within 1 ps), so the estimate is judged with that shift added.
+# (run rebuild-3, all four instances within 1 ps), so the estimate is judged with that shift added.
 proc pin_mismatch {instance} {
   set worst 0.0
   foreach scene {slow fast} shift {-9.5 -5.7} {
