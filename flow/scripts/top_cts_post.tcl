@@ -179,27 +179,28 @@ puts [format "Clock: east hold deficit %.1f ps before repair" [east_hold_deficit
 
 # Balance the partition clock pins
 # The partitions' constraints allow link_clk and east_clk to differ at their pins by 20 ps. The tree builder
-# brings east_clk in earlier, and its gate slows less than buffers do from SS to FF, so a pair balanced at
-# one corner drifts apart at the other. Buffers are put in front of each east_clk pin, one at a time and
-# each sized, while they lower the larger mismatch of the two corners. The link_clk pins keep the tree's
-# own latency, so the partitions' sinks stay as close to the top's as the tree put them.
+# brings the two in at different times, and the east gate slows less than buffers do from SS to FF, so a
+# pair balanced at one corner drifts apart at the other. At each partition buffers are put in front of the
+# pin that comes earlier, one at a time and each sized, while they lower the larger mismatch of the two
+# corners. Two passes are made, because the partitions share drivers.
 set delay_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R
   BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 proc mean_arrival {pin scene} {
   lassign [clock_arrival $pin [lindex [split [get_full_name $pin] /] end] $scene] early late
   return [expr {($early + $late) / 2}]
 }
-# Routing and the partitions' own pin wires later move the mismatch, as read at the partitions' first clock
-# buffers on the extracted layouts, by about -9.5 ps at SS and -5.7 ps at FF against this placement estimate
-# (run rebuild-3, all four instances within 1 ps), so the estimate is judged with that shift added.
-proc pin_mismatch {instance} {
-  set worst 0.0
-  foreach scene {slow fast} shift {-9.5 -5.7} {
-    set mismatch [expr {[mean_arrival [get_pins $instance/east_clk] $scene] - [mean_arrival [get_pins $instance/link_clk] $scene] + $shift}]
-    set worst [expr {max($worst, abs($mismatch))}]
+proc pin_mismatches {instance} {
+  set mismatches {}
+  foreach scene {slow fast} {
+    lappend mismatches [expr {[mean_arrival [get_pins $instance/east_clk] $scene] - [mean_arrival [get_pins $instance/link_clk] $scene]}]
   }
-  return $worst
+  return $mismatches
 }
+proc pin_mismatch {instance} {
+  lassign [pin_mismatches $instance] slow fast
+  return [expr {max(abs($slow), abs($fast))}]
+}
+
 # Size a buffer for the least mismatch and return that mismatch
 proc size_for_mismatch {buffer instance cells} {
   set best ""
@@ -217,16 +218,17 @@ proc size_for_mismatch {buffer instance cells} {
   return [list $best $best_cell]
 }
 
-# Two passes, because the partitions share drivers and one pin's buffer moves its neighbour's arrival
 set last_buffer {}
 foreach pass {1 2} {
   foreach cell [get_cells u_partition_*] {
     set instance [get_full_name $cell]
-    set pin [get_pins $instance/east_clk]
+    lassign [pin_mismatches $instance] slow fast
+    set clock [expr {$slow + $fast < 0 ? "east_clk" : "link_clk"}]
+    set pin [get_pins $instance/$clock]
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     set best [pin_mismatch $instance]
-    if {[dict exists $last_buffer $instance]} {
-      lassign [size_for_mismatch [dict get $last_buffer $instance] $instance $delay_cells] best cell_name
+    if {[dict exists $last_buffer $instance/$clock]} {
+      lassign [size_for_mismatch [dict get $last_buffer $instance/$clock] $instance $delay_cells] best cell_name
     }
     for {set count 0} {$count < 4} {incr count} {
       set location [list [expr {double($x) / $dbu - 2.0 - 1.5 * ($count + 2 * $pass)}] [expr {double($y) / $dbu}]]
@@ -238,10 +240,10 @@ foreach pass {1 2} {
         estimate_parasitics -placement
         break
       }
-      dict set last_buffer $instance $buffer
+      dict set last_buffer $instance/$clock $buffer
       set best $step_best
     }
-    puts [format "Clock: pass %d, %s mismatch up to %.1f ps" $pass $instance $best]
+    puts [format "Clock: pass %d, %s %s padded, mismatch up to %.1f ps" $pass $instance $clock $best]
   }
 }
 foreach inst [$block getInsts] {
