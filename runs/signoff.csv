@@ -1,40 +1,42 @@
 name,figure,value
 cornice,bench_erdy_loop_cycles,-6
 cornice,bench_in_erdy_loop_cycles,19
-cornice,bench_in_packet_cycles,531
-cornice,bench_out_packet_cycles,526
+cornice,bench_in_nrdys_per_packet,0.05
+cornice,bench_in_packet_cycles,528
+cornice,bench_out_packet_cycles,525
 cornice,bench_request_response_cycles,8
-cornice,bench_single_in_packet_cycles,539
+cornice,bench_single_in_packet_cycles,527
 cornice,bench_single_out_packet_cycles,520
-cornice,cell_area_um2,2593.85
-cornice,core_area_um2,47382
-cornice,die_area_um2,48337.5
-cornice,excepted_endpoints,48
-cornice,exceptions,9
-cornice,hold_slack_ns,0.009128
+cornice,cell_area_um2,2657.61
+cornice,core_area_um2,47676.8
+cornice,die_area_um2,48636.1
+cornice,excepted_endpoints,88
+cornice,exceptions,10
+cornice,hold_slack_ns,0.012966
 cornice,max_delays_ns,0.825
 cornice,period_ns,0.825
-cornice,power_mw,276.023
-cornice,setup_slack_ns,0.043839
-cornice,synth_cells,9978
-cornice,timed_endpoints,16029
-cornice,wire_length_um,208394
+cornice,power_mw,276.234
+cornice,setup_slack_ns,0.054585
+cornice,synth_cells,9767
+cornice,timed_endpoints,16027
+cornice,wire_length_um,218626
 endpoint_partition,bench_erdy_loop_cycles,-6
 endpoint_partition,bench_in_erdy_loop_cycles,19
-endpoint_partition,bench_in_packet_cycles,531
-endpoint_partition,bench_out_packet_cycles,526
+endpoint_partition,bench_in_nrdys_per_packet,0.05
+endpoint_partition,bench_in_packet_cycles,528
+endpoint_partition,bench_out_packet_cycles,525
 endpoint_partition,bench_request_response_cycles,8
-endpoint_partition,bench_single_in_packet_cycles,539
+endpoint_partition,bench_single_in_packet_cycles,527
 endpoint_partition,bench_single_out_packet_cycles,520
-endpoint_partition,cell_area_um2,1271.86
-endpoint_partition,core_area_um2,7205.55
-endpoint_partition,die_area_um2,7616.83
+endpoint_partition,cell_area_um2,1307.99
+endpoint_partition,core_area_um2,7231.68
+endpoint_partition,die_area_um2,7642.25
 endpoint_partition,excepted_endpoints,0
 endpoint_partition,exceptions,2
-endpoint_partition,hold_slack_ns,0.009641
+endpoint_partition,hold_slack_ns,0.00925
 endpoint_partition,period_ns,0.825
-endpoint_partition,power_mw,65.1348
-endpoint_partition,setup_slack_ns,0.101484
-endpoint_partition,synth_cells,6649
-endpoint_partition,timed_endpoints,8672
-endpoint_partition,wire_length_um,127478
+endpoint_partition,power_mw,65.1715
+endpoint_partition,setup_slack_ns,0.033313
+endpoint_partition,synth_cells,6796
+endpoint_partition,timed_endpoints,8678
+endpoint_partition,wire_length_um,127837
