@@ -30,6 +30,20 @@ Pin          Clock         Period    Source latency    Uncertainty,
 In ``shift`` both pins carry the 10 ns shift clock, with 25 ps of setup and
 10 ps of hold uncertainty.
 
+Paths between the two clocks take the allowed mismatch below on top of
+each clock's own uncertainty, and for setup also 20 ps for the top's trees,
+which share no buffer between the two clocks, so that flat the 5% derate on
+about 200 ps on each side adds up between them.
+
+============================ ============= =============
+Path                         Setup         Hold
+============================ ============= =============
+``link_clk`` to ``east_clk`` 140 ps (func) 30 ps
+``east_clk`` to ``link_clk`` 65 ps         30 ps
+============================ ============= =============
+
+In ``shift`` both directions take 65 ps of setup and 30 ps of hold.
+
 Because both pins count from one figure, the partition sees no offset
 between its two clocks. The top may let the two clocks arrive at the pins
 of an instance at most 20 ps apart, at SS and at FF. The east clock passes
@@ -147,46 +161,46 @@ capturing register's data pin. It leaves out the capturing register's setup.
 To regenerate the tables, run ``make own-budgets``. It fails when any group
 has negative slack or a session's table is missing.
 
-The figures below are from the layouts of run route-t3 (top) and run
-signoff-p2 (partition).
+The figures below are from the layouts of run rebuild-5, both levels built
+and signed off from one clean clone.
 
 Slack through the partition pins in func mode (ps)
 
 ========= ================= ======= ========== ======== ======= ======== =======
 Group     Instance          Budget  Outside SS Setup SS Hold SS Setup FF Hold FF
 ========= ================= ======= ========== ======== ======= ======== =======
-``req_*`` ``u_partition_0`` 100 / 0 333.3      +337.5   +134.7  +588.3   +50.0
-``req_*`` ``u_partition_1`` 100 / 0 203.8      +463.3   +122.0  +651.3   +42.0
-``req_*`` ``u_partition_2`` 100 / 0 180.5      +458.4   +112.5  +646.5   +38.6
-``req_*`` ``u_partition_3`` 100 / 0 201.9      +429.2   +132.0  +625.5   +49.4
-``rxd_*`` ``u_partition_0`` 100 / 0 251.4      +377.4   +142.1  +606.3   +51.0
-``rxd_*`` ``u_partition_1`` 100 / 0 201.1      +449.1   +125.3  +642.7   +42.8
-``rxd_*`` ``u_partition_2`` 100 / 0 164.3      +460.8   +113.2  +649.6   +39.2
-``rxd_*`` ``u_partition_3`` 100 / 0 297.8      +347.4   +123.2  +595.2   +45.7
-``rsp_*`` ``u_partition_0`` 100 / 0 261.5      +103.2   +138.2  +424.8   +73.1
-``rsp_*`` ``u_partition_1`` 100 / 0 222.0      +141.4   +95.3   +451.1   +49.9
-``rsp_*`` ``u_partition_2`` 100 / 0 237.4      +123.3   +94.9   +436.4   +45.9
-``rsp_*`` ``u_partition_3`` 100 / 0 210.3      +144.9   +107.5  +469.5   +54.6
-``txd_*`` ``u_partition_0`` 100 / 0 226.7      +60.4    +187.3  +435.9   +97.7
-``txd_*`` ``u_partition_1`` 100 / 0 195.3      +85.0    +130.7  +465.9   +65.3
-``txd_*`` ``u_partition_2`` 100 / 0 178.8      +97.9    +127.7  +473.6   +61.7
-``txd_*`` ``u_partition_3`` 100 / 0 181.0      +102.8   +148.2  +458.0   +71.1
-``out_*`` ``u_partition_0`` 100 / 0 301.5      +1673.1  +139.1  +2481.6  +71.8
-``out_*`` ``u_partition_1`` 100 / 0 184.7      +1777.4  +109.8  +2539.1  +58.8
-``out_*`` ``u_partition_2`` 100 / 0 207.9      +1766.2  +101.6  +2527.9  +52.7
-``out_*`` ``u_partition_3`` 100 / 0 217.3      +1750.9  +121.1  +2522.2  +63.4
-``in_*``  ``u_partition_0`` 100 / 0 569.9      +2216.6  +165.9  +2701.7  +61.4
-``in_*``  ``u_partition_1`` 100 / 0 472.1      +2319.8  +115.8  +2759.2  +35.2
-``in_*``  ``u_partition_2`` 100 / 0 494.9      +2303.2  +106.0  +2751.5  +32.7
-``in_*``  ``u_partition_3`` 100 / 0 568.8      +2224.1  +130.6  +2706.8  +43.5
-resets    ``u_partition_0`` 100 / 0 167.3      +451.5   +136.1  +649.3   +52.5
-resets    ``u_partition_1`` 100 / 0 143.5      +498.7   +112.3  +671.7   +37.5
-resets    ``u_partition_2`` 100 / 0 143.1      +495.5   +132.2  +667.9   +47.6
-resets    ``u_partition_3`` 100 / 0 181.1      +453.8   +161.1  +647.0   +61.8
-scan      ``u_partition_0`` 100 / 0 149.8      +136.0   +73.7   +282.7   +22.5
-scan      ``u_partition_1`` 100 / 0 130.9      +156.2   +73.0   +278.6   +28.3
-scan      ``u_partition_2`` 100 / 0 198.8      +89.9    +155.5  +239.0   +73.2
-scan      ``u_partition_3`` 100 / 0 235.4      +53.3    +156.0  +215.6   +87.5
+``req_*`` ``u_partition_0`` 100 / 0 346.5      +258.8   +165.5  +537.5   +71.5
+``req_*`` ``u_partition_1`` 100 / 0 185.5      +402.2   +154.6  +603.2   +73.2
+``req_*`` ``u_partition_2`` 100 / 0 143.6      +434.5   +162.7  +631.5   +60.9
+``req_*`` ``u_partition_3`` 100 / 0 290.3      +291.3   +178.7  +565.8   +71.5
+``rxd_*`` ``u_partition_0`` 100 / 0 280.4      +309.9   +171.6  +568.0   +69.9
+``rxd_*`` ``u_partition_1`` 100 / 0 168.2      +432.4   +168.0  +616.3   +76.3
+``rxd_*`` ``u_partition_2`` 100 / 0 153.1      +438.8   +174.0  +634.4   +65.2
+``rxd_*`` ``u_partition_3`` 100 / 0 177.0      +421.4   +182.0  +619.0   +70.6
+``rsp_*`` ``u_partition_0`` 100 / 0 167.4      +61.5    +176.9  +422.8   +79.9
+``rsp_*`` ``u_partition_1`` 100 / 0 175.1      +65.8    +128.4  +420.1   +59.2
+``rsp_*`` ``u_partition_2`` 100 / 0 150.2      +84.3    +99.4   +442.6   +45.9
+``rsp_*`` ``u_partition_3`` 100 / 0 127.7      +108.8   +118.3  +452.8   +60.7
+``txd_*`` ``u_partition_0`` 100 / 0 163.6      +74.2    +191.5  +419.9   +90.0
+``txd_*`` ``u_partition_1`` 100 / 0 165.0      +83.7    +160.7  +419.8   +71.3
+``txd_*`` ``u_partition_2`` 100 / 0 149.4      +90.1    +108.1  +443.3   +52.2
+``txd_*`` ``u_partition_3`` 100 / 0 151.9      +101.5   +163.1  +436.3   +82.1
+``out_*`` ``u_partition_0`` 100 / 0 391.5      +1669.1  +131.0  +2479.8  +65.5
+``out_*`` ``u_partition_1`` 100 / 0 174.3      +1882.0  +89.0   +2576.0  +43.9
+``out_*`` ``u_partition_2`` 100 / 0 170.9      +1916.3  +113.8  +2592.8  +49.0
+``out_*`` ``u_partition_3`` 100 / 0 324.6      +1741.5  +122.9  +2513.5  +60.3
+``in_*``  ``u_partition_0`` 100 / 0 938.5      +1996.7  +231.0  +2601.8  +89.1
+``in_*``  ``u_partition_1`` 100 / 0 488.4      +2445.9  +159.2  +2825.3  +52.1
+``in_*``  ``u_partition_2`` 100 / 0 561.0      +2343.1  +137.7  +2779.2  +43.9
+``in_*``  ``u_partition_3`` 100 / 0 675.3      +2257.7  +183.0  +2730.4  +65.0
+resets    ``u_partition_0`` 100 / 0 116.0      +458.4   +172.2  +636.4   +67.9
+resets    ``u_partition_1`` 100 / 0 142.2      +440.5   +166.7  +625.8   +64.6
+resets    ``u_partition_2`` 100 / 0 125.1      +451.5   +143.2  +643.9   +54.4
+resets    ``u_partition_3`` 100 / 0 135.7      +438.8   +206.5  +631.2   +82.6
+scan      ``u_partition_0`` 100 / 0 cut        cut      +100.6  cut      +37.7
+scan      ``u_partition_1`` 100 / 0 cut        cut      +203.4  cut      +101.1
+scan      ``u_partition_2`` 100 / 0 cut        cut      +309.6  cut      +148.2
+scan      ``u_partition_3`` 100 / 0 cut        cut      +349.2  cut      +168.2
 ========= ================= ======= ========== ======== ======= ======== =======
 
 Slack through the partition pins in shift mode (ps)
@@ -194,81 +208,73 @@ Slack through the partition pins in shift mode (ps)
 ========= ================= ======= ========== ======== ======= ======== =======
 Group     Instance          Budget  Outside SS Setup SS Hold SS Setup FF Hold FF
 ========= ================= ======= ========== ======== ======= ======== =======
-``req_*`` ``u_partition_0`` 100 / 0 333.3      +9512.5  +134.7  +9763.3  +50.0
-``req_*`` ``u_partition_1`` 100 / 0 203.8      +9638.3  +122.0  +9826.3  +42.0
-``req_*`` ``u_partition_2`` 100 / 0 180.5      +9633.4  +112.5  +9821.5  +38.6
-``req_*`` ``u_partition_3`` 100 / 0 201.9      +9604.2  +132.0  +9800.5  +49.4
-``rxd_*`` ``u_partition_0`` 100 / 0 251.4      +9552.4  +142.1  +9781.3  +51.0
-``rxd_*`` ``u_partition_1`` 100 / 0 201.1      +9624.1  +125.3  +9817.7  +42.8
-``rxd_*`` ``u_partition_2`` 100 / 0 164.3      +9635.8  +113.2  +9824.6  +39.2
-``rxd_*`` ``u_partition_3`` 100 / 0 297.8      +9522.4  +123.2  +9770.2  +45.7
-``rsp_*`` ``u_partition_0`` 100 / 0 261.5      +9278.2  +138.2  +9599.8  +73.1
-``rsp_*`` ``u_partition_1`` 100 / 0 222.0      +9316.4  +95.3   +9626.1  +49.9
-``rsp_*`` ``u_partition_2`` 100 / 0 237.4      +9298.3  +94.9   +9611.5  +45.9
-``rsp_*`` ``u_partition_3`` 100 / 0 210.3      +9319.9  +107.5  +9644.5  +54.6
-``txd_*`` ``u_partition_0`` 100 / 0 226.7      +9235.4  +187.3  +9610.9  +97.7
-``txd_*`` ``u_partition_1`` 100 / 0 195.3      +9260.0  +130.7  +9640.9  +65.3
-``txd_*`` ``u_partition_2`` 100 / 0 178.8      +9272.9  +127.7  +9648.6  +61.7
-``txd_*`` ``u_partition_3`` 100 / 0 181.0      +9277.8  +148.2  +9633.0  +71.1
-``out_*`` ``u_partition_0`` 100 / 0 301.5      +8448.1  +139.1  +9256.6  +71.8
-``out_*`` ``u_partition_1`` 100 / 0 184.7      +8552.4  +109.8  +9314.1  +58.8
-``out_*`` ``u_partition_2`` 100 / 0 207.9      +8541.2  +101.6  +9302.9  +52.7
-``out_*`` ``u_partition_3`` 100 / 0 217.3      +8525.9  +121.1  +9297.2  +63.4
-``in_*``  ``u_partition_0`` 100 / 0 569.9      +8991.5  +165.9  +9476.7  +61.4
-``in_*``  ``u_partition_1`` 100 / 0 472.1      +9094.8  +115.8  +9534.2  +35.2
-``in_*``  ``u_partition_2`` 100 / 0 494.9      +9078.2  +106.0  +9526.5  +32.7
-``in_*``  ``u_partition_3`` 100 / 0 568.8      +8999.1  +130.6  +9481.8  +43.5
-resets    ``u_partition_0`` 100 / 0 167.3      +9626.5  +136.1  +9821.3  +52.5
-resets    ``u_partition_1`` 100 / 0 143.5      +9673.7  +112.3  +9839.2  +37.5
-resets    ``u_partition_2`` 100 / 0 210.8      +9660.2  +132.2  +9827.9  +47.6
-resets    ``u_partition_3`` 100 / 0 181.1      +9628.8  +161.1  +9812.2  +61.8
-scan      ``u_partition_0`` 100 / 0 24.3       +9294.9  +72.5   +9463.8  +26.0
-scan      ``u_partition_1`` 100 / 0 46.5       +9268.5  +71.7   +9459.7  +31.8
-scan      ``u_partition_2`` 100 / 0 94.1       +9219.4  +154.3  +9420.0  +76.8
-scan      ``u_partition_3`` 100 / 0 118.3      +9195.1  +154.8  +9396.7  +91.0
+``req_*`` ``u_partition_0`` 100 / 0 346.5      +9433.8  +165.5  +9712.5  +71.5
+``req_*`` ``u_partition_1`` 100 / 0 185.5      +9577.2  +154.6  +9778.2  +73.2
+``req_*`` ``u_partition_2`` 100 / 0 143.6      +9609.5  +162.7  +9806.5  +60.9
+``req_*`` ``u_partition_3`` 100 / 0 290.3      +9466.3  +178.7  +9740.8  +71.5
+``rxd_*`` ``u_partition_0`` 100 / 0 280.4      +9484.9  +171.6  +9743.0  +69.9
+``rxd_*`` ``u_partition_1`` 100 / 0 168.2      +9607.4  +168.0  +9791.3  +76.3
+``rxd_*`` ``u_partition_2`` 100 / 0 153.1      +9613.8  +174.0  +9809.4  +65.2
+``rxd_*`` ``u_partition_3`` 100 / 0 177.0      +9596.4  +182.0  +9794.0  +70.6
+``rsp_*`` ``u_partition_0`` 100 / 0 167.4      +9236.5  +176.9  +9597.8  +79.9
+``rsp_*`` ``u_partition_1`` 100 / 0 175.1      +9240.9  +128.4  +9595.1  +59.2
+``rsp_*`` ``u_partition_2`` 100 / 0 150.2      +9259.3  +99.4   +9617.6  +45.9
+``rsp_*`` ``u_partition_3`` 100 / 0 127.7      +9283.8  +118.3  +9627.8  +60.7
+``txd_*`` ``u_partition_0`` 100 / 0 163.6      +9249.2  +191.5  +9595.0  +90.0
+``txd_*`` ``u_partition_1`` 100 / 0 165.0      +9258.7  +160.7  +9594.8  +71.3
+``txd_*`` ``u_partition_2`` 100 / 0 149.4      +9265.1  +108.1  +9618.3  +52.2
+``txd_*`` ``u_partition_3`` 100 / 0 151.9      +9276.5  +163.1  +9611.3  +82.1
+``out_*`` ``u_partition_0`` 100 / 0 391.5      +8444.1  +131.0  +9254.8  +65.5
+``out_*`` ``u_partition_1`` 100 / 0 174.3      +8657.0  +89.0   +9351.0  +43.9
+``out_*`` ``u_partition_2`` 100 / 0 170.9      +8691.3  +113.8  +9367.8  +49.0
+``out_*`` ``u_partition_3`` 100 / 0 324.6      +8516.5  +122.9  +9288.5  +60.3
+``in_*``  ``u_partition_0`` 100 / 0 938.5      +8771.6  +231.0  +9376.8  +89.1
+``in_*``  ``u_partition_1`` 100 / 0 488.4      +9220.9  +159.2  +9600.3  +52.1
+``in_*``  ``u_partition_2`` 100 / 0 561.0      +9118.1  +137.7  +9554.2  +43.9
+``in_*``  ``u_partition_3`` 100 / 0 675.3      +9032.7  +183.0  +9505.4  +65.0
+resets    ``u_partition_0`` 100 / 0 116.0      +9633.4  +172.2  +9810.9  +67.9
+resets    ``u_partition_1`` 100 / 0 142.2      +9615.5  +166.7  +9800.8  +64.6
+resets    ``u_partition_2`` 100 / 0 125.1      +9626.5  +143.2  +9818.9  +54.4
+resets    ``u_partition_3`` 100 / 0 235.7      +9576.5  +206.5  +9786.1  +82.6
+scan      ``u_partition_0`` 100 / 0 128.0      +9181.7  +98.8   +9440.6  +43.2
+scan      ``u_partition_1`` 100 / 0 214.6      +9092.8  +201.6  +9373.3  +96.3
+scan      ``u_partition_2`` 100 / 0 530.5      +8913.5  +307.8  +9273.8  +152.3
+scan      ``u_partition_3`` 100 / 0 484.3      +8878.5  +347.4  +9251.9  +173.8
 ========= ================= ======= ========== ======== ======= ======== =======
 
 No port group has negative slack in any session.
 
-No budget is missed. The tightest groups are ``txd_*`` (+60.4 ps at SS in
-``u_partition_0``) and scan (+53.3 ps at SS in ``u_partition_3``, on a path
-to the top's ``scan_out`` port).
-
-In ``func`` every group takes more than its 100 ps outside the pins, 131 to
-570 ps at SS on the worst path. The top's boundary registers sit in the west
-and east strips, not next to the partition pins, and their nets cross the
-channels through several buffers. The ``in_*`` figures of 472 to 570 ps come from
-``in_ready``, which the top uses through logic by design. The partition's
-own side of each path is short enough to absorb the excess. Timed alone
-against its budgets, the partition of run signoff-p2 has +159.4 ps on
-``txd_*`` at SS, against +60.4 ps flat.
-
+In ``func`` setup through the scan group is cut, because the top's
+functional constraints cut setup from ``scan_in`` and to ``scan_out``,
+which carry no data in that mode. Every group takes more than its 100 ps
+outside the pins on the worst path, because the top's boundary registers
+sit in the west and east strips, not next to the partition pins. The
+partition's own side of each path is short enough to absorb the excess.
 Clock pins, flat
 ~~~~~~~~~~~~~~~~
 
 The clock report reads the arrival at the first leaf pin behind each of an
 instance's clock pins (the clock buffer that the pin feeds), in ps, with the
 mismatch as the ``east_clk`` arrival less the ``link_clk`` arrival. The
-figures are from run route-t3 in ``func``. They are the same in ``shift``.
+figures are from run rebuild-5 in ``func``. They are the same in ``shift``.
 
 ================= ============= ============= ============= ============= ============= =============
 Instance          ``link_clk``  ``east_clk``  Mismatch      ``link_clk``  ``east_clk``  Mismatch
                   SS, early /   SS, early /   SS, early /   FF, early /   FF, early /   FF, early /
                   late          late          late          late          late          late
 ================= ============= ============= ============= ============= ============= =============
-``u_partition_0`` 206.3 / 236.2 175.9 / 203.9 -30.4 / -32.3 103.8 / 118.4 95.4 / 109.9  -8.4 / -8.4
-``u_partition_1`` 206.7 / 236.6 174.9 / 202.8 -31.8 / -33.8 104.1 / 118.7 94.5 / 108.9  -9.7 / -9.9
-``u_partition_2`` 203.0 / 232.3 173.5 / 201.2 -29.5 / -31.1 100.1 / 114.1 93.1 / 107.3  -7.0 / -6.8
-``u_partition_3`` 202.7 / 232.0 173.7 / 201.4 -29.0 / -30.6 99.9 / 113.8  93.4 / 107.6  -6.5 / -6.2
+``u_partition_0`` 178.5 / 206.8 179.8 / 213.5 +1.3 / +6.7   90.4 / 104.3  110.0 / 130.3 +19.5 / +26.0
+``u_partition_1`` 188.7 / 218.7 177.9 / 211.4 -10.8 / -7.4  90.2 / 104.0  108.2 / 128.2 +18.0 / +24.2
+``u_partition_2`` 185.8 / 215.0 202.1 / 238.8 +16.4 / +23.8 93.7 / 108.0  117.3 / 138.6 +23.6 / +30.6
+``u_partition_3`` 185.8 / 215.0 178.2 / 211.6 -7.5 / -3.4   93.7 / 108.0  108.2 / 128.3 +14.5 / +20.3
 ================= ============= ============= ============= ============= ============= =============
 
-At SS the top delivers ``east_clk`` 29.0 to 33.8 ps before ``link_clk`` at
-every instance, which misses the 10 ps allowance, so the clock report fails
-for this layout. At FF the two clocks are 6.2 to 9.9 ps apart, inside the
-allowance. Timed alone, the partition's east sinks are 10 to 28 ps later
-than its link sinks at SS, and the top's tree makes up for that at the
-sinks by delivering ``east_clk`` early at the pins. The early east clock
-shows in the flat hold slack at SS. The worst hold path of ``link_clk``, from
-``east_toggle`` to ``east_seen`` in ``g_context[0]`` of ``u_partition_1``,
-has +5.7 ps flat, while the partition timed alone has no ``link_clk`` hold
-slack below +29.0 ps at SS.
+At FF the top delivers ``east_clk`` 14.5 to 30.6 ps after ``link_clk``, and
+at SS ``u_partition_2`` has 23.8 ps, against the 20 ps allowance, so the
+clock report fails for this layout; this is listed in signoff/pending. The
+east clock gate slows less than buffers do from SS to FF, so a pair that is
+balanced at SS drifts at FF, and routing moved the pairs by -10 to +20 ps
+against the placement estimate on which the balance is set. Flat timing
+still passes across the boundary, with +6.1 ps of hold at SS and +13.0 ps at
+FF as the worst of the whole design.
+

@@ -8,24 +8,25 @@ edge, and the emulator bridge sits across a channel on its east edge. The
 ports and packet formats are given in the Cornice-SA interface, and the
 behaviour in the Cornice-SA specification.
 
-**The block is not signed off.** The partition passes its whole sign-off.
-The top fails on static IR drop (6.59% against 2%, run rebuild-1), on flat
-hold at FF (-1.5 ps inside ``u_partition_2``, run rebuild-1) and on IN
-throughput (531 link cycles per 1,024-byte packet against 530, run bench-3).
-The power grid of the top is being redesigned, so its supply pins and drop
-figures will change.
+Both levels pass their whole sign-off, and flat timing across both levels
+passes at SS and FF in both modes (run rebuild-5, release 1.0). One own
+check is open: the clock report reads a ``link_clk`` skew of 111.2 ps
+against 100 ps, from one descriptor memory's clock buffer, and the two
+clocks at a partition's pins up to 30.6 ps apart at FF against the 20 ps
+that the partition's constraints allow. Neither changes the block's pins or
+the figures you integrate against.
 
 Outline and pins
 ----------------
 
 The figures in this section are read from the routed layouts of run
-rebuild-1.
+rebuild-5.
 
 ====================== ======================== ================= =====================
 Level                  Outline                  Routing layers    Supply pins
 ====================== ======================== ================= =====================
 ``cornice``            189.648 x 254.880 um     M2 to M7          M9
-``endpoint_partition`` 136.944 x 55.620 um      M2 to M6          M6
+``endpoint_partition`` 136.080 x 56.160 um      M2 to M6          M6
 ====================== ======================== ================= =====================
 
 The abstract of ``cornice`` obstructs M1 to M9 over the whole outline, so
@@ -62,29 +63,29 @@ Power
 -----
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. At the top each
-is nine vertical M9 straps, 1.6 um wide, 21.6 um apart and 252.7 um long
-(``VDD`` from x = 7.88 um, ``VSS`` from x = 5.28 um). Each partition takes
-its supply on ten horizontal M6 straps per net, 0.288 um wide and 134.8 um
-long, which the top's grid joins from above. You feed the block on its M9
-straps.
+is a set of vertical M9 straps, 1.6 um wide, 10.8 um apart per net and
+254.9 um long (17 for ``VDD``, 18 for ``VSS``), over an M8 mesh at the same
+pitch and M7 straps every 5.4 um per net. Each partition takes its supply on
+ten horizontal M6 straps per net, 0.288 um wide, which the top's M7 straps
+cross every 5.4 um. The partition's LEF abstract lists each M6 strap as 50
+pieces centred on its own M5 straps, where its cells' current enters; the
+metal is one strap. You feed the block along its M9 straps.
 
 The sign-off command analyses the static drop at the workload's power on
-the typical corner (276 mW for the whole block in run rebuild-1), with ideal
-supplies on every pin strap. Percentages are of the 0.7 V typical supply.
-The drops of the two levels add, and the specification gives the top 2% and
-each partition 1% of a 3% total.
+the typical corner (276.2 mW for the whole block in run rebuild-5), with
+ideal supplies on every M9 strap. Percentages are of the 0.7 V typical
+supply. The drops of the two levels add, and the specification gives the
+top 2% and each partition 1% of a 3% total.
 
-=================== ============ ================ ================ ==========
-Level               Limit        ``VDD``          ``VSS``          Run
-=================== ============ ================ ================ ==========
-partition           1%           0.33% (2.28 mV)  0.33% (2.32 mV)  rebuild-1
-top                 2%           6.59% (46.1 mV)  6.10% (42.7 mV)  rebuild-1
-sum                 3%           6.91% (48.4 mV)  6.43% (45.0 mV)  rebuild-1
-=================== ============ ================ ================ ==========
+=================== ============ ================ ==========
+Level               Limit        Worst rail       Run
+=================== ============ ================ ==========
+partition           1%           0.33% (2.31 mV)  rebuild-5
+top                 2%           0.54% (3.81 mV)  rebuild-5
+sum                 3%           0.87% (6.12 mV)  rebuild-5
+=================== ============ ================ ==========
 
-The top misses its share by more than three times, and the sum misses the
-3% total on both nets. The M8 and M9 mesh and its feed points must be
-redesigned before the block can be signed off.
+The derivation of the grid is in the specification's power section.
 
 Clocks
 ------
@@ -107,19 +108,28 @@ with every fourth link edge, on the same edge as the internal ``east_clk``,
 and falls two link periods later, so its duty cycle is 50%. The bridge must
 launch and capture every east port on ``east_clk_out``. Its latency at the
 port is part of the east port timing, because the east delays are counted
-from ``east_clk_out`` at its port with its propagated latency. The forwarded
-edge reached the port 531.1 ps after the ``link_clk`` port at SS in run
-own-2. In scan mode ``east_clk_out`` is held low.
+from ``east_clk_out`` at its port with its propagated latency. The flop
+that drives it stands beside the port and is clocked from its own chain of
+buffers off the ``link_clk`` port, so the forwarded edge reaches the port
+319 to 375 ps after the ``link_clk`` port at SS and 171 to 200 ps at FF
+(run rebuild-5), between the east inputs' hold and the east outputs'
+clock-to-output. In scan mode ``east_clk_out`` is held low.
 
-The flat clock figures of run rebuild-1 at SS, from the ``link_clk`` port,
+The flat clock figures of run rebuild-5 at SS, from the ``link_clk`` port,
 are:
 
-============ ================ ======== ========== ======
-Clock        Insertion, worst Limit    Skew       Limit
-============ ================ ======== ========== ======
-``link_clk`` 421 ps           595 ps   60.4 ps    100 ps
-``east_clk`` 453 ps           714 ps   98.0 ps    100 ps
-============ ================ ======== ========== ======
+============ ================ ======== =============== ======
+Clock        Insertion, worst Limit    Skew            Limit
+============ ================ ======== =============== ======
+``link_clk`` 473 ps           595 ps   111.2 ps (miss) 100 ps
+``east_clk`` 416 ps           714 ps   53.7 ps         100 ps
+============ ================ ======== =============== ======
+
+The ``link_clk`` skew comes from one sink, the clock pin of the descriptor
+memory ``u_ram_0`` (472.9 ps); without it the spread is 49 ps. The top
+delivers both clocks to each partition's pins about 180 to 220 ps after the
+port at SS, within 24 ps of each other at SS and 31 ps at FF (the
+partition's constraints allow 20 ps; see the port budgets).
 
 The clock report of the hand-off gives the insertion delay and skew of each
 clock at SS and FF for the top and for every partition instance, and the
@@ -191,23 +201,21 @@ internal resets are held inactive and ``east_clk_out`` is held low. The
 phase counter and the first stage of each reset synchronizer are not on a
 chain.
 
-The chains of run rebuild-1 are:
+The chains of run rebuild-5 are:
 
-========================= ================= ============ ==========
-Scan bits                 Level             Clock domain Flops
-========================= ================= ============ ==========
-8p + 0, 1, 3, 4, 5 and 7  ``u_partition_p`` ``link_clk`` 209
-8p + 2 and 6              ``u_partition_p`` ``east_clk`` 210
-32, 34 and 38             top               ``link_clk`` 402 to 404
-33, 35, 36, 37 and 39     top               ``east_clk`` 449 to 451
-========================= ================= ============ ==========
+========================= ================= ==========
+Scan bits                 Level             Flops
+========================= ================= ==========
+8p to 8p + 7              ``u_partition_p`` 206 to 210
+32 to 39                  top               404 to 451
+========================= ================= ==========
 
 Here p is the partition's number, 0 to 3.
 
 Each chain stays within one clock domain and one level. A scan flop has
 only an inverting output, so a chain of odd length returns its pattern
 inverted. You must shift at least 451 cycles to flush the longest chain.
-The scan shift simulation flushes all 40 chains in run rebuild-1. No test
+The scan shift simulation flushes all 40 chains in run rebuild-5. No test
 patterns are delivered.
 
 Bridge obligations
@@ -292,7 +300,7 @@ You must allow for three limits of the hand-off:
   The sign-off command's DRC takes the memories as black boxes with their
   LEF pins.
 - On a die of this size the sign-off command's DRC deck samples windows of
-  the die. The last top sign-off (run rebuild-1) checked 99 of 494 windows,
+  the die. The last top sign-off (run rebuild-5) checked 99 of 494 windows,
   and the partition's 36 of 84. The rest of each die is not checked by the
   deck, and 74,306 markers at the top lie in 15 rules that the kit's stock
   blocks break too and are not judged.

@@ -121,3 +121,7 @@ pictures:
 	  $(PICTURE) flow/scripts/picture.tcl
 	EXTRA_LEFS=$(PARTITION_DIR)/endpoint_partition.lef DEF=$(TOP_DIR)/placed.def IMAGE=build/cornice_placed.png RESOLUTION=0.2 \
 	  $(PICTURE) flow/scripts/picture.tcl
+	@if [ -f $(TOP_DIR)/final.def ]; then \
+	  EXTRA_LEFS=$(PARTITION_DIR)/endpoint_partition.lef DEF=$(TOP_DIR)/final.def IMAGE=build/cornice_routed.png RESOLUTION=0.2 \
+	    $(PICTURE) flow/scripts/picture.tcl; \
+	fi

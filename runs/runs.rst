@@ -9,34 +9,42 @@ counts global-route gcell edges over the adjusted capacity (none over the
 real capacity unless noted). Routed runs count router violations in the
 overflow column after detailed routing.
 
-========== ============ ====================== ========= ============== ============ ========= ============= ================ ============================
-Run        Level        Stage reached          RTL       Setup (ps)     TNS (ps)     Hold (ps) Overflow      Cells, area      Record
-========== ============ ====================== ========= ============== ============ ========= ============= ================ ============================
-synth-1    partition    synthesis (trial)      3df6a41   +4             0            n/a       n/a           4,907, 2,872 um2 `synthesis-contexts`_
-synth-1    partition    synthesis, 5 contexts  3df6a41   +2             0            n/a       n/a           5,587            `synthesis-contexts`_
+========== ============ ====================== ========= ============== ============ ========= ============= ================= ===========================
+Run        Level        Stage reached          RTL       Setup (ps)     TNS (ps)     Hold (ps) Overflow      Cells, area       Record
+========== ============ ====================== ========= ============== ============ ========= ============= ================= ===========================
+synth-1    partition    synthesis (trial)      3df6a41   +4             0            n/a       n/a           4,907, 2,872 um2  `synthesis-contexts`_
+synth-1    partition    synthesis, 5 contexts  3df6a41   +2             0            n/a       n/a           5,587             `synthesis-contexts`_
 synth-2    partition    synthesis              5939167   -36 (ideal)    -314         n/a       n/a           6,659, 3,714 um2
 synth-2    cornice      synthesis              5939167   -13 (ideal)    -133         n/a       n/a           9,411
-r2         partition    placement              ffdac43   n/a            n/a          n/a       n/a           3.00:1 outline   `place-partition`_
-r7         partition    placement              b3db9bd   +64.7 link     0            n/a       1,039         n/a              `place-partition`_
-r8         partition    placement              b3db9bd   +50.7 link     0            -8.3      269           8,228, 1,188 um2 `place-partition`_
+r2         partition    placement              ffdac43   n/a            n/a          n/a       n/a           3.00:1 outline    `place-partition`_
+r7         partition    placement              b3db9bd   +64.7 link     0            n/a       1,039         n/a               `place-partition`_
+r8         partition    placement              b3db9bd   +50.7 link     0            -8.3      269           8,228, 1,188 um2  `place-partition`_
 r8         cornice      placement              b3db9bd   +115.5 link    0            +0.9      1             13,850, 2,190 um2 `place-top`_
-r9         partition    placement              f531d04   +69.3 link     0            -8.3      263           8,157, 1,186 um2 `place-partition`_
+r9         partition    placement              f531d04   +69.3 link     0            -8.3      263           8,157, 1,186 um2  `place-partition`_
 r9         cornice      placement              f531d04   +69.5 link     0            +1.2      1             13,678, 2,153 um2 `place-top`_
-ci-1       partition    global placement (CI)  5939167   +69.3 link     0            -8.3      n/a           8,157, 1,186 um2 `ci-1`_
-route-1    partition    routed, GDS            f531d04   +91.6 link     0            +10.2     0             8,424, 1,244 um2 `route-partition`_
-signoff-p1 partition    whole sign-off         f531d04   +101 link      0            +9.6      n/a           8,424, 1,272 um2 `route-partition`_
-signoff-p2 partition    whole sign-off: PASS   f531d04   +101 link      0            +9.6      0             8,424, 1,272 um2 `signoff-partition`_
-route-t1   cornice      detailed route         76cde82   n/a            n/a          n/a       12            n/a              `route-top`_
+ci-1       partition    global placement (CI)  5939167   +69.3 link     0            -8.3      n/a           8,157, 1,186 um2  `ci-1`_
+route-1    partition    routed, GDS            f531d04   +91.6 link     0            +10.2     0             8,424, 1,244 um2  `route-partition`_
+signoff-p1 partition    whole sign-off         f531d04   +101 link      0            +9.6      n/a           8,424, 1,272 um2  `route-partition`_
+signoff-p2 partition    whole sign-off: PASS   f531d04   +101 link      0            +9.6      0             8,424, 1,272 um2  `signoff-partition`_
+route-t1   cornice      detailed route         76cde82   n/a            n/a          n/a       12            n/a               `route-top`_
 route-t2   cornice      routed, GDS            76cde82   -42.6 link     -70.9        +11.8     0             18,131, 2,534 um2 `route-top`_
 signoff-t1 cornice      whole sign-off: FAIL   76cde82   -60.7 link     -103         -53 shift 0             18,131, 2,534 um2 `route-top`_
 route-t3   cornice      routed, GDS            76cde82   -46.2 link     -115.5       +4.4      0             18,346, 2,548 um2 `route-top`_
 signoff-t2 cornice      whole sign-off: FAIL   76cde82   >= 0           0            >= 0      0             18,346, 2,548 um2 `signoff-top`_
-own-2      both, flat   own sign-off checks    76cde82   +48.1 link     0            +5.7      n/a           n/a              `signoff-top`_
-rebuild-1  both, clean  GDS, both sign-offs    38b28f4   +43.3 link     0            -1.5 FF   0             18,750, 2,594 um2 `make-signoff-1`_
-bench-1    cornice      RTL testbench          83c7e33   n/a            n/a          n/a       n/a           n/a              `bench-throughput`_
-bench-2    cornice      RTL testbench          5939167   n/a            n/a          n/a       n/a           n/a              `bench-throughput`_
-bench-3    cornice      RTL testbench          76cde82   n/a            n/a          n/a       n/a           n/a              `bench-throughput`_
-========== ============ ====================== ========= ============== ============ ========= ============= ================ ============================
+own-2      both, flat   own sign-off checks    76cde82   +48.1 link     0            +5.7      n/a           n/a               `signoff-top`_
+rebuild-1  both, clean  GDS, both sign-offs    38b28f4   +43.3 link     0            -1.5 FF   0             18,750, 2,594     `make-signoff-1`_
+ir-1..3    cornice      ir check only          38b28f4   n/a            n/a          n/a       n/a           n/a               `power-grid`_
+model-1    both         protocol models        d3ef73f   n/a            n/a          n/a       n/a           n/a               specification
+signoff-t4 cornice      whole sign-off         e959109   +36.4 link     0            +11.9     0             18,594            `power-grid`_
+rebuild-2  both, clean  GDS, both sign-offs    27e4b76   -16.3 top      -16          n/a       0             n/a               `make-signoff-2`_
+rebuild-3  both, clean  GDS, both sign-offs    8855c63   >= 0           0            >= 0      0             n/a               `make-signoff-2`_
+rebuild-4  both, clean  GDS, both sign-offs    36ddac2   >= 0           0            >= 0      0             n/a               `make-signoff-2`_
+rebuild-5  both, clean  GDS, both: PASS        8a87cb8   +33.3 link     0            +6.1      0             19,406, 2,658     `make-signoff-2`_
+bench-1    cornice      RTL testbench          83c7e33   n/a            n/a          n/a       n/a           n/a               `bench-throughput`_
+bench-2    cornice      RTL testbench          5939167   n/a            n/a          n/a       n/a           n/a               `bench-throughput`_
+bench-3    cornice      RTL testbench          76cde82   n/a            n/a          n/a       n/a           n/a               `bench-throughput`_
+bench-4    cornice      RTL testbench          428dc5a   n/a            n/a          n/a       n/a           n/a               `bench-throughput`_
+========== ============ ====================== ========= ============== ============ ========= ============= ================= ===========================
 
 The east clock had at least +102 ps of setup slack in every placement run
 (+333 ps in the partition and +145 ps at the top in r9).
@@ -51,3 +59,5 @@ The east clock had at least +102 ps of setup slack in every placement run
 .. _signoff-top: signoff-top.rst
 .. _make-signoff-1: make-signoff-1.rst
 .. _bench-throughput: bench-throughput.rst
+.. _power-grid: power-grid.rst
+.. _make-signoff-2: make-signoff-2.rst
