@@ -95,8 +95,21 @@ Release
 
 The release commit adds runs/signoff.csv from rebuild-5, this record and the
 documents, and changes no input of the build. ``signoff run --release`` was
-run on rebuild-5's build with the release commit checked out; its verdicts
-are below.
+run on rebuild-5's build with the release commit checked out, one level
+after the other on 8 threads, in 19 min 11 s together:
+
+::
+
+   SIGNOFF PASS endpoint_partition: 28 passed; not applicable: lock, frozen, antenna,
+     rebuilt, levels, faults
+   SIGNOFF PASS cornice: 29 passed; not applicable: lock, frozen, antenna, rebuilt,
+     faults
+
+The record check passed in both, against the figures that rebuild-5 wrote.
+``make handoff`` on the same build wrote the 24 views of both levels with
+their MANIFEST, after checking each layout, GDS and constraint file against
+the hash that the sign-off runs read. ``make ci`` passed (12 of 12 steps) on
+a clean clone of the release commit with an empty HOME in 5 min 38 s.
 
 Mutants that survive, with reasons (run rebuild-5):
 
