@@ -303,5 +303,5 @@ These cases were also worked through the rule and did not fail:
 - the four-answer bound, because the closing NRDY has ``rsp_done`` 0 and
   takes queue room like an ERDY
 - the single IN figure, (1,040 + 13) / 2 = 526.5, which the ``single`` run
-  prints as 527, and the request response and ERDY loop of 8 and 7 cycles,
-  which the rule leaves as they are
+  prints as 527, and the request response of 8 cycles and the ERDY loop of
+  -6 cycles, which the rule leaves as they are

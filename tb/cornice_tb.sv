@@ -14,6 +14,12 @@ module cornice_tb;
   localparam int LOOP_ROOM = 2;
   localparam int ACCESS_LIMIT = 120;
 
+  // Give OUT 9 its credit this many cycles into each ERDY tie trial. Its slot
+  // is then freed 5 cycles after the first trial's CRC verdict, and the
+  // verdicts of the later trials move past it one cycle at a time.
+  localparam int TIE_CREDIT_AT = 497;
+  localparam int TIE_TRIALS = 12;
+
   localparam int HOST_IDLE = 0;
   localparam int HOST_BUSY = 1;
   localparam int HOST_WAIT = 2;
@@ -1777,7 +1783,177 @@ module cornice_tb;
       fail("ERDY count differs from the stops");
     end
     if (in_model[3].erdys < 1) fail("IN 3: no ERDY after the NRDY that ended its burst");
+    paired_erdys();
+    erdy_ties();
     stop_cases();
+  endtask
+
+  // Serve the ERDY of one IN endpoint while the other IN endpoint of its partition still owes one
+  task automatic erdy_beside_owed(int served, int owing);
+    int endpoints[2];
+    int erdys;
+    longint give_up;
+    $display("[%0d] IN %0d: ERDY while IN %0d of the same partition owes one", cycle, served, owing);
+    endpoints = '{served, owing};
+    foreach (endpoints[k]) begin
+      in_length_mode[endpoints[k]] = LENGTH_SHORT;
+      in_hold[endpoints[k]] = 1;
+      in_target[endpoints[k]] = in_created[endpoints[k]] + 1;
+      in_read[endpoints[k]] = 1;
+    end
+    give_up = cycle + 2000;
+    while (!(in_model[served].erdy_owed && in_model[owing].erdy_owed) && !overdue(give_up, "both NRDYs")) begin
+      @(posedge link_clk);
+    end
+    erdys = in_model[owing].erdys;
+
+    // Deliver the served endpoint's packet alone, then the other one
+    in_hold[served] = 0;
+    wait_erdys(served, in_model[served].erdys + 1);
+    wait_cycles(HELD_MARGIN);
+    in_hold[owing] = 0;
+    give_up = cycle + 1000;
+    while (in_model[owing].erdys == erdys && !finished) begin
+      if (cycle > give_up) begin
+        fail($sformatf("IN %0d: no ERDY for its packet after the ERDY of IN %0d", owing, served));
+        break;
+      end
+      @(posedge link_clk);
+    end
+    finish_case();
+  endtask
+
+  // Give the device one of the OUT credits held back
+  function automatic void give_out_credit(int e);
+    if (out_credit_owed[e] == 0) begin
+      fail($sformatf("OUT %0d: no credit held back to give", e));
+      return;
+    end
+    out_credit_owed[e]--;
+    credit_endpoint_queue.push_back(e);
+    credit_count_queue.push_back(1);
+  endfunction
+
+  // Wait until both slots of an OUT endpoint hold acknowledged packets, and
+  // the host has sent all but the given number of its packets
+  task automatic wait_out_full(int e, int unsent);
+    longint give_up;
+    give_up = cycle + 8000;
+    while (!(out_model[e].delivery.size() == SLOTS && out_outstanding[e] == 0 &&
+             out_next_index[e] == out_target[e] - unsent && out_model[e].erdy_owed == (unsent != 0)) &&
+           !overdue(give_up, $sformatf("both slots of OUT %0d", e))) begin
+      @(posedge link_clk);
+    end
+  endtask
+
+  // One trial of the ERDY tie in partition 2. OUT 9 owes an ERDY and OUT 8
+  // gets a full packet while both its slots are full, so its answer is an NRDY
+  // decided at the CRC verdict, after a slot has been freed. OUT 9's slot is
+  // freed at a fixed time, and the packet starts offset cycles into the trial.
+  task automatic erdy_tie(int offset, output bit out8_first);
+    longint start;
+    longint give_up;
+    int stops;
+    int erdys[2];
+
+    // Serve IN 6 last, so that context 3 holds the round-robin pointer. Its
+    // grant of two ends with a closing NRDY, which leaves it owing an ERDY.
+    in_length_mode[6] = LENGTH_SHORT;
+    in_read[6] = 1;
+    in_hold[6] = 1;
+    in_target[6] = in_created[6] + 1;
+    give_up = cycle + 2000;
+    while (!in_model[6].erdy_owed && !overdue(give_up, "an NRDY on IN 6")) @(posedge link_clk);
+    in_hold[6] = 0;
+    wait_erdys(6, in_model[6].erdys + 1);
+    give_up = cycle + 2000;
+    while (!(host_next[6] == in_target[6] && in_model[6].erdy_owed && !in_model[6].waiting()) &&
+           !overdue(give_up, "the closing NRDY of IN 6")) begin
+      @(posedge link_clk);
+    end
+    wait_cycles(ACK_DELAY + 50);
+
+    // Start the packet on OUT 8, free its oldest slot, then OUT 9's
+    @(posedge east_clk_out);
+    start = cycle;
+    $display("[%0d] OUT 8: packet starts %0d cycles into the trial", cycle, offset);
+    stops = out_model[8].stops;
+    erdys = '{out_model[8].erdys, out_model[9].erdys};
+    out_pause[8] = 1;
+    out_target[8]++;
+    wait (cycle >= start + offset);
+    out_pause[8] = 0;
+    wait (cycle >= start + 64);
+    give_out_credit(8);
+    wait (cycle >= start + TIE_CREDIT_AT);
+    give_out_credit(9);
+    give_up = cycle + 2000;
+    while (!(out_model[8].erdys > erdys[0] && out_model[9].erdys > erdys[1]) && !overdue(give_up, "the ERDYs of OUT 8 and 9")) begin
+      @(posedge link_clk);
+    end
+    out8_first = erdy_cycle[8] < erdy_cycle[9];
+    if (out_model[8].stops != stops + 1) fail("OUT 8: the packet was not answered NRDY");
+
+    // Let both resend, and stop OUT 9 again
+    out_target[9]++;
+    wait_out_full(8, 0);
+    wait_out_full(9, 1);
+  endtask
+
+  // Sweep the CRC verdict across the cycle in which OUT 9's ERDY becomes due.
+  // Each trial starts the packet one cycle later, so once OUT 9's ERDY has led
+  // it must lead in every later trial. A verdict in the cycle that OUT 9 became
+  // due in must not hand OUT 9's turn to OUT 8.
+  task automatic erdy_ties();
+    int tie[2] = '{8, 9};
+    bit out8_first;
+    bit out9_led;
+    string order;
+    $display("[%0d] OUT 8 and OUT 9: ERDYs due around a CRC verdict of partition 2", cycle);
+
+    // Drain OUT 9 in one beat, so that its slot is freed a fixed time after its credit
+    out_length_mode[8] = LENGTH_SHORT;
+    out_length_mode[9] = LENGTH_ZERO;
+
+    // Fill both slots of each with the credits held back, and stop OUT 9
+    foreach (tie[k]) begin
+      out_credit_wait[tie[k]] = 1;
+      out_target[tie[k]] = out_next_index[tie[k]] + out_credit_held[tie[k]] + SLOTS + k;
+    end
+    wait_out_full(8, 0);
+    wait_out_full(9, 1);
+    out_length_mode[8] = LENGTH_FULL;
+    out9_led = 0;
+    order = "";
+    for (int offset = 0; offset < TIE_TRIALS && !finished; offset++) begin
+      erdy_tie(offset, out8_first);
+      order = {order, out8_first ? " 8" : " 9"};
+      if (out8_first && out9_led) fail($sformatf("OUT 8's ERDY led at offset %0d, after OUT 9's had led", offset));
+      out9_led = !out8_first;
+    end
+    $display("[%0d] OUT 8 and OUT 9: first ERDY by offset:%s", cycle, order);
+
+    // Check that the sweep reached both sides of the tie
+    if (order.len() != 2 * TIE_TRIALS || order[1] != "8" || order[2 * TIE_TRIALS - 1] != "9") begin
+      fail("the sweep did not cross the cycle in which both ERDYs became due");
+    end
+
+    // Return the held credits
+    foreach (tie[k]) begin
+      out_length_mode[tie[k]] = LENGTH_SHORT;
+      release_out_credits(tie[k]);
+    end
+    wait_drained(10000);
+    wait_cycles(ACK_DELAY + 100);
+  endtask
+
+  // Both orders in every partition
+  task automatic paired_erdys();
+    for (int p = 0; p < PARTITIONS && IN_PER_PARTITION > 1; p++) begin
+      erdy_beside_owed(p * IN_PER_PARTITION + 2, p * IN_PER_PARTITION + 1);
+      erdy_beside_owed(p * IN_PER_PARTITION + 1, p * IN_PER_PARTITION + 2);
+    end
+    settle_and_check();
   endtask
 
   task automatic test_unread();
