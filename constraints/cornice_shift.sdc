@@ -48,6 +48,21 @@ set_input_delay {*}$shift_side -min 0 $east_inputs
 set_output_delay {*}$shift_side -max 1500 $east_outputs
 set_output_delay {*}$shift_side -min 0 $east_outputs
 
+# Functional inputs into scan flops and clock gates
+# In shift every scan flop takes SI and every clock gate is held open by its SE, so nothing that a functional
+# input drives into a scan flop's D pin or a gate's enable is captured. The timer still checks the D pin's
+# unconditional hold arc under the case analysis, and hold repair of these paths alone put about 900 buffers
+# on the east inputs. The cut is limited to these two pin kinds, so the inputs' paths to the memories and the
+# reset synchronizers stay timed. The scan shift simulation toggles every functional input before each shift
+# edge and checks that every chain still flushes. A netlist from before scan insertion has no scan flop and
+# nothing to cut.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name=~SDF*"]
+if {[llength $scan_flops]} {
+    set scan_data_pins [get_pins -of_objects $scan_flops -filter "lib_pin_name==D"]
+    set gate_enable_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name=~ICG*"] -filter "lib_pin_name==ENA"]
+    set_false_path -from [concat $link_inputs $east_inputs] -to [concat $scan_data_pins $gate_enable_pins]
+}
+
 # Asynchronous resets
 # The raw resets are bounded to one link period into the first stage of their synchronizers, and not held there.
 set reset_ports [get_ports {link_rst_n east_rst_n}]

@@ -17,21 +17,26 @@ module scan_shift_tb;
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
 
+  // Functional inputs
+  // The tester makes no promise about the functional inputs while it shifts, so they take new random values
+  // before every shift edge. While scan_en is high only scan_in may reach a flop, which is what the shift
+  // constraints' cut paths from these inputs to the scan flops' D pins and the clock gates' enables rely on.
+  logic [255:0] noise = '0;
+
   // Device in shift mode
-  // Every functional input is tied low. Only scan_in reaches a flop while scan_en is high.
 `ifdef SCAN_TOP
   cornice dut (
     .link_clk      (clock),
     .link_rst_n    (1'b1),
     .east_rst_n    (1'b1),
-    .link_rx_valid (1'b0),
-    .link_rx_last  (1'b0),
-    .link_rx_data  ('0),
-    .link_tx_ready (1'b0),
-    .east_rx_valid (1'b0),
-    .east_rx_last  (1'b0),
-    .east_rx_data  ('0),
-    .east_tx_ready (1'b0),
+    .link_rx_valid (noise[0]),
+    .link_rx_last  (noise[1]),
+    .link_rx_data  (noise[17:2]),
+    .link_tx_ready (noise[18]),
+    .east_rx_valid (noise[19]),
+    .east_rx_last  (noise[20]),
+    .east_rx_data  (noise[148:21]),
+    .east_tx_ready (noise[149]),
     .scan_mode     (1'b1),
     .scan_en       (1'b1),
     .scan_in       (scan_in),
@@ -43,24 +48,24 @@ module scan_shift_tb;
     .east_clk    (clock),
     .link_rst_n  (1'b1),
     .east_rst_n  (1'b1),
-    .req_valid   (1'b0),
-    .req_kind    ('0),
-    .req_context ('0),
-    .req_seq     ('0),
-    .req_nump    ('0),
-    .req_length  ('0),
-    .req_retry   (1'b0),
-    .rxd_valid   (1'b0),
-    .rxd_data    ('0),
-    .rxd_last    (1'b0),
-    .rxd_end     (1'b0),
-    .rxd_good    (1'b0),
-    .rsp_ready   (1'b0),
-    .txd_ready   (1'b0),
-    .in_valid    (1'b0),
-    .in_last     (1'b0),
-    .in_data     ('0),
-    .out_ready   (1'b0),
+    .req_valid   (noise[0]),
+    .req_kind    (noise[2:1]),
+    .req_context (noise[5:3]),
+    .req_seq     (noise[10:6]),
+    .req_nump    (noise[15:11]),
+    .req_length  (noise[26:16]),
+    .req_retry   (noise[27]),
+    .rxd_valid   (noise[28]),
+    .rxd_data    (noise[44:29]),
+    .rxd_last    (noise[45]),
+    .rxd_end     (noise[46]),
+    .rxd_good    (noise[47]),
+    .rsp_ready   (noise[48]),
+    .txd_ready   (noise[49]),
+    .in_valid    (noise[50]),
+    .in_last     (noise[51]),
+    .in_data     (noise[179:52]),
+    .out_ready   (noise[180]),
     .scan_en     (1'b1),
     .scan_in     (scan_in),
     .scan_out    (scan_out)
@@ -174,6 +179,9 @@ module scan_shift_tb;
       end
       for (int c = 0; c < CHAINS; c++) begin
         scan_in[c] = cycle < stream_length ? stream[c][cycle] : 1'b0;
+      end
+      for (int word = 0; word < 8; word++) begin
+        noise[32 * word +: 32] = $urandom;
       end
       #(PERIOD / 2) clock = 1'b1;
       #(PERIOD / 2) clock = 1'b0;
