@@ -62,7 +62,7 @@ SESSION_INPUTS = scripts/flat_timing.tcl scripts/clock_report.tcl $(SEQ_LIBS) \
   $(SIGNOFF_RUNS)/endpoint_partition/report.json $(SIGNOFF_RUNS)/$(OWN_LEVEL)/report.json \
   constraints/$(OWN_LEVEL)_func.sdc constraints/$(OWN_LEVEL)_shift.sdc
 
-SESSION_TABLES = slack.tsv budgets.tsv latency.tsv pin_latency.tsv
+SESSION_TABLES = slack.tsv annotation.tsv budgets.tsv latency.tsv pin_latency.tsv
 
 $(SESSION_DIR)/%/slack.tsv: $(SESSION_INPUTS)
 	@mkdir -p $(@D)

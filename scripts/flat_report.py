@@ -14,6 +14,24 @@ def read_table(path):
         return list(csv.DictReader(handle, delimiter="\t"))
 
 
+def judge_annotation(path, mode, corner):
+    if not path.exists():
+        print(f"FAIL flat timing {mode} {corner}: no annotation table at {path}")
+        return 1
+    drivers = read_table(path)
+    loaded = [row for row in drivers if row["loads"] != "0"]
+    idle = [row for row in drivers if row["loads"] == "0" and row["cell"].startswith(("BUF", "INV", "HB"))]
+    open_cells = sorted({row["cell"] for row in drivers if row["loads"] == "0"})
+    print(f"{mode:6} {corner:6} {len(drivers)} unannotated drivers, {len(loaded)} with loads; "
+          f"open outputs of {', '.join(open_cells) if open_cells else 'no cell'}")
+    for row in loaded[:5]:
+        print(f"FAIL flat timing {mode} {corner}: {row['driver']} ({row['cell']}) drives {row['loads']} loads "
+              f"without parasitics")
+    for row in idle[:5]:
+        print(f"FAIL flat timing {mode} {corner}: buffer {row['driver']} ({row['cell']}) drives nothing")
+    return 1 if loaded or idle else 0
+
+
 def judge_slack(arguments):
     failures = 0
     print(f"{'mode':6} {'corner':6} {'check':6} {'group':14} {'slack ps':>9}  endpoint")
@@ -27,6 +45,7 @@ def judge_slack(arguments):
         if not rows:
             print(f"FAIL flat timing {mode} {corner}: no constrained path")
             failures += 1
+        failures += judge_annotation(Path(arguments.sessions) / f"{mode}_{corner}" / "annotation.tsv", mode, corner)
         for row in rows:
             slack = float(row["slack_ps"])
             print(f"{mode:6} {corner:6} {row['check']:6} {row['group']:14} {slack:9.1f}  {row['endpoint']}")

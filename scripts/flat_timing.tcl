@@ -63,6 +63,33 @@ read_parasitics
 report_parasitic_annotation
 report_parasitic_annotation -report_unannotated > $out/annotation.txt
 
+# List each unannotated driver with its loads
+# A driver whose output is left open has no net to extract, such as the inverted carry of an adder cell, so
+# only a driver with loads marks parasitics that are missing.
+set annotation [open $out/annotation.txt]
+set drivers [open $out/annotation.tsv w]
+puts $drivers "driver\tcell\tloads"
+foreach line [split [read $annotation] "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        puts $drivers "$name\tunknown\tunknown"
+        continue
+    }
+    set loads 0
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+        foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+            if {![get_property $load is_hierarchical]} { incr loads }
+        }
+        incr loads [llength [get_ports -quiet -of_objects $net -filter "direction==output"]]
+    }
+    puts $drivers "$name\t[get_property [get_cells -of_objects $pin] ref_name]\t$loads"
+}
+close $annotation
+close $drivers
+
 # Report the worst paths
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $out/setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $out/hold.rpt
