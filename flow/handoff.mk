@@ -10,7 +10,7 @@ TOP_VIEWS_DIR ?= $(TOP_DIR)
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MANIFEST = $(HANDOFF_DIR)/MANIFEST
 
-.PHONY: handoff top-views
+.PHONY: handoff top-views pin-table
 
 # Top views
 # Each corner gets a session of its own, because with several corners loaded every view gets the slow clock-to-output.
@@ -105,3 +105,12 @@ handoff: $(TOP_VIEWS)
 	$(call deliver,$(HANDOFF_CLOCK_REPORT),clock_report.txt,make own-clock-report on the sign-off layouts timed flat)
 	@mv $(HANDOFF_MANIFEST).partial $(HANDOFF_MANIFEST)
 	@echo "handoff: $$(find $(HANDOFF_DIR) -type f ! -name MANIFEST | wc -l) files in $(HANDOFF_DIR), listed in MANIFEST"
+
+# Outline and pin tables of the integration notes
+# The run is named by hand, because the hand-off records a commit but no run name.
+RUN ?=
+PIN_TABLE ?= doc/pins.rst
+
+pin-table:
+	@test -n "$(RUN)" || { echo "FAIL pin-table: give the name of the run that built $(HANDOFF_DIR) as RUN"; exit 1; }
+	python3 scripts/pin_table.py --handoff $(HANDOFF_DIR) --run $(RUN) --output $(PIN_TABLE)

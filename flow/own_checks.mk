@@ -116,7 +116,9 @@ own-partition-channels:
 	  --max-channel $(MAX_CHANNEL_UM)
 
 # Expect every check to fail on a tighter limit or a doctored DEF
-# A square copy of the partition's DEF stands in for a wrong outline.
+# A square copy of the partition's DEF stands in for a wrong outline, and a copy of the top's DEF with
+# link_clk moved along its edge for a pin off the plan. The floorplan check must name link_clk, because
+# a failure for any other reason would not show that it holds the pins to the plan.
 own-negative: own-sessions
 	@mkdir -p $(OWN_DIR)/negative
 	@sed -f tests/fixtures/square_outline.sed $(PARTITION_DEF) > $(OWN_DIR)/negative/square.def
@@ -137,5 +139,19 @@ own-negative: own-sessions
 	    grep -m2 "^FAIL" $$log; \
 	  fi; \
 	done; \
+	if [ "$(OWN_LEVEL)" = cornice ]; then \
+	  echo "== floorplan-cornice with link_clk moved, expected to fail"; \
+	  moved=$(OWN_DIR)/negative/moved_link_clk.def; \
+	  log=$(OWN_DIR)/negative/floorplan_moved_link_clk.log; \
+	  awk -f tests/fixtures/moved_link_clk.awk $(TOP_DEF) > $$moved || exit 1; \
+	  if cmp -s $(TOP_DEF) $$moved; then \
+	    echo "MISSED floorplan-cornice: moved_link_clk.awk left $(TOP_DEF) unchanged"; missed=$$((missed + 1)); \
+	  elif python3 scripts/check_floorplan.py --level cornice --def $$moved --config flow/cornice/config.mk \
+	      --lef $(PARTITION_DIR)/endpoint_partition.lef > $$log 2>&1; then \
+	    echo "MISSED floorplan-cornice passed with link_clk moved"; missed=$$((missed + 1)); \
+	  elif ! grep "^FAIL pin positions.*link_clk" $$log; then \
+	    echo "MISSED floorplan-cornice failed without naming link_clk, see $$log"; missed=$$((missed + 1)); \
+	  fi; \
+	fi; \
 	echo "$$missed checks passed a bad input"; \
 	[ $$missed -eq 0 ]

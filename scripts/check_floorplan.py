@@ -6,6 +6,8 @@ import re
 import sys
 from pathlib import Path
 
+import top_pin_plan
+
 PLATFORM = Path("/opt/orfs/flow/platforms/asap7/lef")
 LEF_FILES = [
     "asap7sc7p5t_28_L_1x_220121a.lef",
@@ -21,6 +23,7 @@ PIN_CHANNEL_TOLERANCE_UM = 0.5
 MAX_PARTITION_CHANNEL_UM = 12.0
 MAX_CHAIN_FLOPS = 500
 MACRO_SNAP_UM = 0.1
+PIN_POSITION_TOLERANCE_UM = 0.001
 LEVEL_TOP_LAYER = {"endpoint_partition": "M6", "cornice": "M7"}
 
 
@@ -81,14 +84,16 @@ def read_def(path):
     section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
     for entry in section.split(";"):
         name = re.search(r"-\s+(\S+)\s+\+\s+NET", entry)
-        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
-        layer = re.search(r"\+\s+LAYER\s+(\S+)", entry)
+        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", entry)
+        layer = re.search(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
         special = re.search(r"\+\s+SPECIAL", entry)
         if name and not special:
             design["pins"][name.group(1)] = {
                 "x": int(place.group(1)) / design["dbu"] if place else None,
                 "y": int(place.group(2)) / design["dbu"] if place else None,
+                "orient": place.group(3) if place else None,
                 "layer": layer.group(1) if layer else None,
+                "shape": tuple(int(v) / design["dbu"] for v in layer.groups()[1:]) if layer else None,
             }
 
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S).group(1)
@@ -193,6 +198,62 @@ def check_pins(check, design, settings, sides):
     check.result(not unplaced, "pins placed", f"{len(design['pins']) - len(unplaced)} of {len(design['pins'])}")
     check.result(not wrong, "pin sides", f"{len(wrong)} pins off their edge" + (f", such as {wrong[0]}" if wrong else ""))
     check.result(not high, "pin layers", f"{len(high)} pins above {top_layer}")
+
+
+def pin_box(pin):
+    left, bottom, right, top = pin["shape"]
+    turns = {
+        "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "E": lambda x, y: (y, -x), "W": lambda x, y: (-y, x),
+        "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FE": lambda x, y: (y, x), "FW": lambda x, y: (-y, -x),
+    }
+    corners = [turns[pin["orient"]](x, y) for x, y in ((left, bottom), (right, top))]
+    return (pin["x"] + min(c[0] for c in corners), pin["y"] + min(c[1] for c in corners),
+            pin["x"] + max(c[0] for c in corners), pin["y"] + max(c[1] for c in corners))
+
+
+def check_pin_plan(check, design, settings):
+    left, bottom, right, top = design["die"]
+    tolerance = PIN_POSITION_TOLERANCE_UM + 1e-9
+
+    # Lay out the plan on this die
+    # The partitions' chains take the scan ports below the offset and the top's own chains the rest.
+    ports = int(settings["SCAN_PORT_OFFSET"]) + int(settings["SCAN_CHAINS"])
+    planned = {}
+    for name, edge, layer, x, y in top_pin_plan.plan(right - left, top - bottom, ports):
+        planned[name] = (edge, layer, left + x, bottom + y)
+
+    # Compare each placed pin with its entry
+    offenders = []
+    matched = 0
+    for def_name, pin in design["pins"].items():
+        name = def_name.replace("\\", "")
+        if name not in planned:
+            offenders.append(f"{name} is not in the plan")
+            continue
+        edge, layer, x, y = planned[name]
+        if pin["x"] is None or pin["shape"] is None:
+            offenders.append(f"{name} is not placed")
+            continue
+        box = pin_box(pin)
+        outer = {"west": box[0] - left, "east": right - box[2], "south": box[1] - bottom, "north": top - box[3]}
+        along, target = (pin["y"], y) if edge in ("west", "east") else (pin["x"], x)
+        if pin_side(design, pin) != edge:
+            offenders.append(f"{name} on the {pin_side(design, pin)} edge, planned {edge}")
+        elif abs(outer[edge]) > tolerance:
+            offenders.append(f"{name} is {outer[edge]:.3f} um from the {edge} edge")
+        elif pin["layer"] != layer:
+            offenders.append(f"{name} on {pin['layer']}, planned {layer}")
+        elif abs(along - target) > tolerance:
+            offenders.append(f"{name} at {along:.3f} um along the {edge} edge, planned {target:.3f}")
+        else:
+            matched += 1
+
+    # Account for planned pins that the design lacks
+    placed = {name.replace("\\", "") for name in design["pins"]}
+    offenders += [f"{name} is missing" for name in planned if name not in placed]
+    check.result(not offenders, "pin positions",
+                 f"{matched} of {len(planned)} at their planned edge, layer and position" +
+                 (f", {len(offenders)} off the plan: " + "; ".join(offenders[:3]) if offenders else ""))
 
 
 def check_layers(check, settings, level):
@@ -396,6 +457,7 @@ def main():
     else:
         check_top_macros(check, design, sizes)
         check_pins(check, design, settings, TOP_SIDES)
+        check_pin_plan(check, design, settings)
         check_chains(check, design, settings, int(settings.get("SCAN_PORT_OFFSET", "0")))
 
     print(f"Floorplan check: {'FAIL' if check.failures else 'PASS'} ({check.failures} failures)")

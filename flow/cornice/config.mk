@@ -30,6 +30,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PARTITION_VIEWS)/en
 # Floorplan
 export CORE_UTILIZATION_TARGET = 0.54
 export CORE_MARGIN_UM = 1.08
+export TOP_DIE_UM = 189.216 257.04
 export WEST_STRIP_UM = 30.24
 export EAST_STRIP_UM = 20.304
 export PARTITION_CHANNEL_UM = 10.08
@@ -52,7 +53,6 @@ export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 
 # Placement
-export PLACE_PINS_ARGS = -min_distance 0.192 -corner_avoidance 1.0
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -22,6 +22,15 @@ set core_height [expr {0.54 * ceil($core_height / 0.54)}]
 set margin $::env(CORE_MARGIN_UM)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+
+# Hold the die to its designed size
+# The pins stand at fixed positions for the neighbours that abut this block, so a partition that no longer
+# fits the designed die stops the flow rather than moving them.
+lassign $::env(TOP_DIE_UM) designed_width designed_height
+if {abs($die_width - $designed_width) > 0.001 || abs($die_height - $designed_height) > 0.001} {
+  utl::error FLW 921 [format "Outline: the partitions need a %.3f x %.3f um die, not the designed %.3f x %.3f um" \
+    $die_width $die_height $designed_width $designed_height]
+}
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 puts [format "Outline: %d partitions of %.3f x %.3f um, die %.3f x %.3f um" \

@@ -1,23 +1,30 @@
-# Top-level pin sides
+# Top-level pins
 
-proc port_names {patterns} {
-  set names {}
-  foreach port [get_ports $patterns] {
-    lappend names [get_full_name $port]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+# Read the pin plan for this die
+# Every pin is placed at a fixed position, so the pin placer finds nothing left to place.
+set die_size [list [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
+set plan [exec python3 $::env(PROJECT_DIR)/scripts/top_pin_plan.py --die {*}$die_size]
+
+# Place each pin on its edge
+set placed 0
+foreach line [split $plan "\n"] {
+  lassign $line name edge layer x y
+  if {[$block findBTerm $name] eq "NULL"} {
+    utl::error FLW 930 "Pins: the plan names $name, which the netlist lacks"
   }
-  return $names
+  set size [expr {$edge eq "north" ? "0.024 0.084" : "0.084 0.024"}]
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size -force_to_die_boundary
+  incr placed
 }
 
-# Link layer on the west edge
-set_io_pin_constraint -region left:* -pin_names [port_names {link_clk link_rst_n east_rst_n}]
-set_io_pin_constraint -region left:* -group -order -pin_names [port_names {link_rx_valid link_rx_last link_rx_ready link_rx_data*}]
-set_io_pin_constraint -region left:* -group -order -pin_names [port_names {link_tx_valid link_tx_last link_tx_ready link_tx_data*}]
-
-# Bridge on the east edge
-set_io_pin_constraint -region right:* -pin_names [port_names {east_clk_out east_rx_valid east_rx_last east_rx_ready east_tx_valid east_tx_last east_tx_ready}]
-set_io_pin_constraint -region right:* -group -order -pin_names [port_names {east_rx_data*}]
-set_io_pin_constraint -region right:* -group -order -pin_names [port_names {east_tx_data*}]
-
-# Test ports over the west strip
-set test_end [expr {2 * $::env(WEST_STRIP_UM)}]
-set_io_pin_constraint -region top:0-$test_end -pin_names [port_names {scan_mode scan_en scan_in* scan_out*}]
+# Fail on a pin that the plan leaves out
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    utl::error FLW 931 "Pins: [$bterm getName] has no place in the plan"
+  }
+}
+puts "Pins: $placed placed from the plan on a [join $die_size { x }] um die"
