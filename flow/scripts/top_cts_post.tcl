@@ -3,48 +3,6 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Hang each memory on the tree beside the nearest link register
-# The memory gets a buffer of its own, fed from the same net as that register's leaf buffer, so that it is
-# clocked at the leaf level without loading the leaf.
-foreach name $::memory_clock_pins {
-  set iterm [[$block findInst $name] findITerm clk]
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  foreach pin [all_registers -clock link_clk -edge_triggered -clock_pins] {
-    set register [sta::sta_to_db_pin $pin]
-    if {$register eq "NULL" || [[[$register getInst] getMaster] isBlock]} {
-      continue
-    }
-    lassign [$register getAvgXY] found register_x register_y
-    set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $register
-      set best_distance $distance
-    }
-  }
-  foreach term [[$best getNet] getITerms] {
-    if {[$term isOutputSignal]} {
-      set leaf_buffer [$term getInst]
-    }
-  }
-  foreach term [$leaf_buffer getITerms] {
-    if {[$term isInputSignal]} {
-      set parent [$term getNet]
-    }
-  }
-  set cell [[$leaf_buffer getMaster] getName]
-  if {![string match BUF* $cell]} {
-    set cell BUFx4_ASAP7_75t_R
-  }
-  $iterm connect $parent
-  set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $name/clk] \
-    -location [list [expr {double($x) / $dbu + 1.0}] [expr {double($y) / $dbu}]] \
-    -buffer_name memory_clock -net_name memory_clock]
-  set_dont_touch $buffer
-  puts [format "Clock: %s/clk on %s through %s, beside %s (%.1f um)" $name [$parent getName] $cell \
-    [[$best getInst] getName] [expr {double($best_distance) / $dbu}]]
-}
-
 # Read the port budgets against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
@@ -58,6 +16,107 @@ proc clock_arrival {pin clock scene} {
     utl::error FLW 912 "Clock: no $clock arrival at [get_full_name $pin]"
   }
   return [list $early $late]
+}
+
+# Hang the memories on the register tree
+# The descriptor memories were kept out of the tree, because the tree builder would have put them on the
+# partitions' macro tree. Each clock pin is now hung on a net of the link_clk tree through a buffer of its
+# own, or on a leaf net directly. The net and the buffer are chosen for the arrival at the memory pin that
+# comes nearest the registers' median arrival, summed over both corners, since a memory clocked early or late
+# against its registers costs hold or setup on every path to it.
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+proc mean_clock_arrival {pin clock scene} {
+  lassign [clock_arrival $pin $clock $scene] early late
+  return [expr {($early + $late) / 2}]
+}
+set register_pins {}
+set count 0
+foreach pin [all_registers -clock link_clk -edge_triggered -clock_pins] {
+  set register [sta::sta_to_db_pin $pin]
+  set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+  if {$clocks eq "link_clk" && $register ne "NULL" && ![[[$register getInst] getMaster] isBlock] && [incr count] % 4 == 0} {
+    lappend register_pins $pin
+  }
+}
+set ::median_arrival {}
+foreach scene {slow fast} {
+  set arrivals {}
+  foreach pin $register_pins {
+    if {![catch {mean_clock_arrival $pin link_clk $scene} arrival]} {
+      lappend arrivals $arrival
+    }
+  }
+  dict set ::median_arrival $scene [median $arrivals]
+  puts [format "Clock: median link_clk arrival %.1f ps at the %s corner, from %d registers" \
+    [dict get $::median_arrival $scene] $scene [llength $arrivals]]
+}
+
+# Score a memory's clock pin against the median
+proc memory_cost {name} {
+  estimate_parasitics -placement
+  set cost 0.0
+  set arrivals {}
+  foreach scene {slow fast} {
+    set arrival [mean_clock_arrival [get_pins $name/clk] link_clk $scene]
+    lappend arrivals $arrival
+    set cost [expr {$cost + abs($arrival - [dict get $::median_arrival $scene])}]
+  }
+  return [list $cost {*}$arrivals]
+}
+
+# Try the nearest tree nets, each with every buffer size
+set memory_cells {none BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+foreach name $::memory_clock_pins {
+  set iterm [[$block findInst $name] findITerm clk]
+  lassign [$iterm getAvgXY] found x y
+  set location [list [expr {double($x) / $dbu + 1.0}] [expr {double($y) / $dbu}]]
+  set candidates {}
+  foreach net [$block getNets] {
+    if {![string match clknet_*link_clk [$net getName]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    lappend candidates [list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $net]
+  }
+  set best ""
+  foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 15] {
+    set net [lindex $candidate 1]
+    foreach cell $memory_cells {
+      if {$cell eq "none" && ![string match clknet_leaf_* [$net getName]]} {
+        continue
+      }
+      $iterm connect $net
+      set buffer ""
+      if {$cell ne "none"} {
+        set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $name/clk] -location $location \
+          -buffer_name memory_clock -net_name memory_clock]
+      }
+      set score [memory_cost $name]
+      if {$best eq "" || [lindex $score 0] < [lindex $best 0]} {
+        set best [list {*}$score $net $cell]
+      }
+      if {$buffer ne ""} {
+        remove_buffers [list $buffer]
+      }
+      $iterm disconnect
+    }
+  }
+  lassign $best cost slow fast net cell
+  $iterm connect $net
+  if {$cell ne "none"} {
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $name/clk] -location $location \
+      -buffer_name memory_clock -net_name memory_clock]
+    set_dont_touch $buffer
+  }
+  estimate_parasitics -placement
+  puts [format "Clock: %s/clk on %s through %s, %.1f ps at SS and %.1f ps at FF" $name [$net getName] $cell $slow $fast]
 }
 
 # Feed the forwarding flop from the link_clk port
@@ -85,15 +144,12 @@ proc east_hold_deficit {{report 0}} {
 }
 set forward_pin [get_pins -of_objects [get_cells u_clock_reset.forward_clk*] -filter "lib_pin_name==CLK"]
 set forward_iterm [sta::sta_to_db_pin $forward_pin]
-set leaf_net [$forward_iterm getNet]
 lassign [[$forward_iterm getInst] getLocation] forward_x forward_y
 set clock_port [$block findBTerm link_clk]
 set port_box [$clock_port getBBox]
 set core [$block getCoreArea]
 set port_x [expr {max(([$port_box xMin] + [$port_box xMax]) / 2, [$core xMin] + 2 * $dbu)}]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-set best_deficit [east_hold_deficit 1]
-puts [format "Clock: forwarding flop on its leaf, east hold deficit %.1f ps" $best_deficit]
 
 # Build the chain from the port, trying a few spacings
 # A chain of wide buffers far apart is faster than the tree, up to the point where its wires slow it. Each
@@ -116,31 +172,23 @@ proc forward_chain {forward_pin forward_x forward_y port_x port_y spacing} {
   estimate_parasitics -placement
   return $chain
 }
-$forward_iterm disconnect
 $forward_iterm connect [$clock_port getNet]
 set best_spacing ""
+set best_deficit ""
 foreach spacing {60.0 90.0 120.0} {
   set chain [forward_chain $forward_pin $forward_x $forward_y $port_x $port_y $spacing]
   set deficit [east_hold_deficit]
   puts [format "Clock: forwarding flop fed from the port through %d buffers %.0f um apart, east hold deficit %.1f ps" \
     [llength $chain] $spacing $deficit]
   remove_buffers $chain
-  if {$deficit < $best_deficit} {
+  if {$best_deficit eq "" || $deficit < $best_deficit} {
     set best_deficit $deficit
     set best_spacing $spacing
   }
 }
 
-# Return to the leaf or build the best chain
-set chain {}
-if {$best_spacing eq ""} {
-  $forward_iterm disconnect
-  $forward_iterm connect $leaf_net
-  estimate_parasitics -placement
-  puts "Clock: forwarding flop left on its leaf"
-} else {
-  set chain [forward_chain $forward_pin $forward_x $forward_y $port_x $port_y $best_spacing]
-}
+# Build the best chain
+set chain [forward_chain $forward_pin $forward_x $forward_y $port_x $port_y $best_spacing]
 east_hold_deficit 1
 
 # Add delay in front of the flop while it lowers the deficit
@@ -252,6 +300,18 @@ foreach inst [$block getInsts] {
   }
 }
 estimate_parasitics -placement
+
+# Fail on a clock buffer that drives nothing
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && ([$term getNet] eq "NULL" || [llength [[$term getNet] getITerms]] < 2)} {
+      utl::error FLW 914 "Clock: [$inst getName] drives nothing"
+    }
+  }
+}
 
 # Report the mismatch between the clocks at each partition
 foreach cell [get_cells u_partition_*] {

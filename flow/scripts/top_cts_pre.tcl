@@ -18,3 +18,14 @@ foreach inst [$block getInsts] {
 
 # Estimate clock wires on M5
 set_wire_rc -clock -layer M5
+
+# Take the forwarding flop off the clock
+# It is fed from the link_clk port by a chain of its own once the tree is built. Left on the tree it would
+# get a leaf buffer of its own, which would then drive nothing.
+set forward_pins [get_pins -of_objects [get_cells u_clock_reset.forward_clk*] -filter "lib_pin_name==CLK"]
+if {[llength $forward_pins] != 1} {
+  utl::error FLW 913 "Clock: expected one forwarding flop, found [llength $forward_pins]"
+}
+set forward_iterm [sta::sta_to_db_pin $forward_pins]
+puts "Clock: [[$forward_iterm getInst] getName]/CLK taken off [[$forward_iterm getNet] getName]"
+$forward_iterm disconnect
