@@ -15,14 +15,15 @@ set_clock_uncertainty -setup 100 [get_clocks east_clk]
 set_clock_uncertainty -hold 10 [get_clocks east_clk]
 
 # Mismatch between the clock pins
-# The top may deliver east_clk up to 20 ps before or after link_clk at these pins, at either corner, which
-# the port budgets allow. Paths between the two clocks take that on top of each clock's own uncertainty.
-# For setup they also take 20 ps for the top's trees, which share no buffer between the two clocks, so
-# flat the 5% derate of about 200 ps on each side adds up between them.
-set_clock_uncertainty -setup 140 -from [get_clocks link_clk] -to [get_clocks east_clk]
-set_clock_uncertainty -setup 65 -from [get_clocks east_clk] -to [get_clocks link_clk]
-set_clock_uncertainty -hold 30 -from [get_clocks link_clk] -to [get_clocks east_clk]
-set_clock_uncertainty -hold 30 -from [get_clocks east_clk] -to [get_clocks link_clk]
+# The top may deliver east_clk up to 40 ps before or after link_clk at these pins, at either corner. The
+# allowance is the largest mismatch measured on routed tops, 30.6 ps, with 10 ps of margin for routing. Paths
+# between the two clocks take it on top of each clock's own uncertainty. For setup they also take 20 ps for
+# the top's trees, which share no buffer between the two clocks, so flat the 5% derate of about 200 ps on
+# each side adds up between them.
+set_clock_uncertainty -setup 160 -from [get_clocks link_clk] -to [get_clocks east_clk]
+set_clock_uncertainty -setup 85 -from [get_clocks east_clk] -to [get_clocks link_clk]
+set_clock_uncertainty -hold 50 -from [get_clocks link_clk] -to [get_clocks east_clk]
+set_clock_uncertainty -hold 50 -from [get_clocks east_clk] -to [get_clocks link_clk]
 
 # Functional mode runs with scan_en low.
 set_case_analysis 0 [get_ports scan_en]

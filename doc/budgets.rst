@@ -38,18 +38,15 @@ about 200 ps on each side adds up between them.
 ============================ ============= =============
 Path                         Setup         Hold
 ============================ ============= =============
-``link_clk`` to ``east_clk`` 140 ps (func) 30 ps
-``east_clk`` to ``link_clk`` 65 ps         30 ps
+``link_clk`` to ``east_clk`` 160 ps (func) 50 ps
+``east_clk`` to ``link_clk`` 85 ps         50 ps
 ============================ ============= =============
 
-In ``shift`` both directions take 65 ps of setup and 30 ps of hold.
+In ``shift`` both directions take 85 ps of setup and 50 ps of hold.
 
 Because both pins count from one figure, the partition sees no offset
 between its two clocks. The top may let the two clocks arrive at the pins
-of an instance at most 20 ps apart, at SS and at FF. The east clock passes
-the east gate, which slows less than buffers do from SS to FF, so a pair
-balanced at one corner drifts apart at the other, and the allowance covers
-that drift. The partition's
+of an instance at most 40 ps apart, at SS and at FF. The partition's
 constraints carry that allowance as clock uncertainty on every path from
 ``link_clk`` to ``east_clk`` and back, for setup and hold, in addition to
 each clock's own uncertainty. At every instance the top must therefore
@@ -57,15 +54,29 @@ deliver the following:
 
 - each clock at about its 200 ps source latency, so that the insertion
   limits of the specification hold for the partition's sinks, and
-- ``east_clk`` within 20 ps of ``link_clk``, early against early and late
+- ``east_clk`` within 40 ps of ``link_clk``, early against early and late
   against late.
 
 The absolute latency drops out of every path inside the partition and of
 every port budget, because launch and capture count from the same source.
 The mismatch between the two clocks does not, and an east clock that comes
 early takes hold margin from every path from the east half to the link half.
-``make own-clock-report`` measures both at every instance and fails when the
-two clocks are more than 20 ps apart.
+``make own-clock-report`` measures both at every instance, in both modes at
+SS and FF, and fails when the two clocks are more than 40 ps apart.
+
+The allowance is set from the spread that the top's trees were measured to
+have, with a margin, rather than by matching the two branches. The east
+branch starts at the east gate, which slows less than the link branch's
+buffers do from SS to FF, so a pair balanced at one corner drifts by about
+20 ps at the other. Routing then moved the pairs by -10 to +20 ps against
+the placement estimate on which the top balances them. On routed tops the
+mismatch reached 30.6 ps (FF, rebuild-5), and the allowance adds 10 ps for
+routing. The specification (*Clock insertion delay*) sets the same 40 ps
+between the two clocks at every crossing. A matched gate in the link branch with a balance on the
+routed database would track better, but it would add a gate to every
+partition's link clock and a scripted stage after routing. The wider
+allowance costs the partition hold buffers on the paths between its clocks,
+and its setup slack between the clocks stays over 100 ps.
 
 Port groups
 -----------
