@@ -51,8 +51,8 @@ set_output_delay {*}$shift_side -min 0 $east_outputs
 # Functional inputs into scan flops and clock gates
 # In shift every scan flop takes SI and every clock gate is held open by its SE, so nothing that a functional
 # input drives into a scan flop's D pin or a gate's enable is captured. The timer still checks the D pin's
-# unconditional hold arc under the case analysis, and hold repair of these paths alone put about 900 buffers
-# on the east inputs. The cut is limited to these two pin kinds, so the inputs' paths to the memories and the
+# unconditional hold arc under the case analysis, so hold repair in shift put buffers on these paths that
+# guard nothing. The cut is limited to these two pin kinds, so the inputs' paths to the memories and the
 # reset synchronizers stay timed. The scan shift simulation toggles every functional input before each shift
 # edge and checks that every chain still flushes. A netlist from before scan insertion has no scan flop and
 # nothing to cut.
