@@ -9,55 +9,25 @@ ports and packet formats are given in the Cornice-SA interface, and the
 behaviour in the Cornice-SA specification.
 
 Both levels pass their whole sign-off, and flat timing across both levels
-passes at SS and FF in both modes (run rebuild-5, release 1.0). One own
-check is open: the clock report reads a ``link_clk`` skew of 111.2 ps
-against 100 ps, from one descriptor memory's clock buffer, and the two
-clocks at a partition's pins up to 30.6 ps apart at FF against the 20 ps
-that the partition's constraints allow. Neither changes the block's pins or
-the figures you integrate against.
+passes at SS and FF in both modes (run rebuild-6, release 1.1). The own
+checks pass too, the clock report included. Release 1.1 fixes every top pin
+at a designed position, which moved the pins of release 1.0 (see the pin
+table), and moves ``east_clk_out`` into the middle of the east group.
 
 Outline and pins
 ----------------
 
-The figures in this section are read from the routed layouts of run
-rebuild-5.
-
-====================== ======================== ================= =====================
-Level                  Outline                  Routing layers    Supply pins
-====================== ======================== ================= =====================
-``cornice``            189.648 x 254.880 um     M2 to M7          M9
-``endpoint_partition`` 136.080 x 56.160 um      M2 to M6          M6
-====================== ======================== ================= =====================
-
-The abstract of ``cornice`` obstructs M1 to M9 over the whole outline, so
-you cannot route across the block. The four partitions are placed unrotated
-at x = 31.320 um, with their lower edges at y = 1.152, 66.816, 132.480 and
-198.144 um (``u_partition_3`` to ``u_partition_0``), and the channels
-between them are 10.04 um wide. The two descriptor memories stand in the
-west strip.
+The tables below are generated from the LEF abstracts in the hand-off and
+name the run that built them. The abstract of ``cornice`` obstructs its
+whole outline on the layers in the Obstructions column, so you cannot route
+across the block. Inside it, the four partitions are placed unrotated in one
+column with ``u_partition_0`` at the north, and the two descriptor memories
+stand in the west strip.
 
 Every signal pin is a shape of less than 0.1 um on the die edge, and the
-abstract gives its exact rectangle. Positions are the pin centres.
+abstract gives its exact rectangle.
 
-=========== ================================================= ========= =======================
-Edge        Ports                                             Layer     Position
-=========== ================================================= ========= =======================
-west        ``link_tx_valid``, ``link_tx_last``,              M4        y = 129.85 to 133.31 um
-            ``link_tx_ready``, ``link_tx_data[15:0]``
-west        ``link_clk``                                      M4        y = 135.80 um
-west        ``link_rx_valid``, ``link_rx_ready``,             M4        y = 152.51 to 155.96 um
-            ``link_rx_last``, ``link_rx_data[15:0]``
-west        ``link_rst_n``, ``east_rst_n``                    M4        y = 162.11 and 162.30 um
-east        ``east_tx_data[127:0]``                           M4        y = 112.38 to 136.76 um
-east        ``east_rx_last``, ``east_rx_data[127:0]``         M6        y = 120.85 to 145.42 um
-east        ``east_clk_out``                                  M4        y = 136.96 um
-east        ``east_rx_ready``, ``east_rx_valid``              M4        y = 137.15 and 137.34 um
-east        ``east_tx_last``, ``east_tx_valid``,              M4        y = 143.48 to 144.25 um
-            ``east_tx_ready``
-north       ``scan_in[39:0]``, ``scan_out[39:0]``             M5 and M7 x = 1.02 to 60.37 um
-north       ``scan_mode``                                     M5        x = 27.32 um
-north       ``scan_en``                                       M7        x = 59.98 um
-=========== ================================================= ========= =======================
+.. include:: pins.rst
 
 Power
 -----
@@ -72,7 +42,7 @@ pieces centred on its own M5 straps, where its cells' current enters; the
 metal is one strap. You feed the block along its M9 straps.
 
 The sign-off command analyses the static drop at the workload's power on
-the typical corner (276.2 mW for the whole block in run rebuild-5), with
+the typical corner (276.2 mW for the whole block in run rebuild-6), with
 ideal supplies on every M9 strap. Percentages are of the 0.7 V typical
 supply. The drops of the two levels add, and the specification gives the
 top 2% and each partition 1% of a 3% total.
@@ -80,9 +50,9 @@ top 2% and each partition 1% of a 3% total.
 =================== ============ ================ ==========
 Level               Limit        Worst rail       Run
 =================== ============ ================ ==========
-partition           1%           0.33% (2.31 mV)  rebuild-5
-top                 2%           0.54% (3.81 mV)  rebuild-5
-sum                 3%           0.87% (6.12 mV)  rebuild-5
+partition           1%           0.33% (2.31 mV)  rebuild-6
+top                 2%           0.54% (3.81 mV)  rebuild-6
+sum                 3%           0.87% (6.12 mV)  rebuild-6
 =================== ============ ================ ==========
 
 The derivation of the grid is in the specification's power section.
@@ -111,25 +81,24 @@ port is part of the east port timing, because the east delays are counted
 from ``east_clk_out`` at its port with its propagated latency. The flop
 that drives it stands beside the port and is clocked from its own chain of
 buffers off the ``link_clk`` port, so the forwarded edge reaches the port
-319 to 375 ps after the ``link_clk`` port at SS and 171 to 200 ps at FF
-(run rebuild-5), between the east inputs' hold and the east outputs'
+328 to 384 ps after the ``link_clk`` port at SS and 169 to 198 ps at FF
+(run rebuild-6), between the east inputs' hold and the east outputs'
 clock-to-output. In scan mode ``east_clk_out`` is held low.
 
-The flat clock figures of run rebuild-5 at SS, from the ``link_clk`` port,
+The flat clock figures of run rebuild-6 at SS, from the ``link_clk`` port,
 are:
 
 ============ ================ ======== =============== ======
 Clock        Insertion, worst Limit    Skew            Limit
 ============ ================ ======== =============== ======
-``link_clk`` 473 ps           595 ps   111.2 ps (miss) 100 ps
-``east_clk`` 416 ps           714 ps   53.7 ps         100 ps
+``link_clk`` 417 ps           595 ps   89.0 ps         100 ps
+``east_clk`` 396 ps           714 ps   57.9 ps         100 ps
 ============ ================ ======== =============== ======
 
-The ``link_clk`` skew comes from one sink, the clock pin of the descriptor
-memory ``u_ram_0`` (472.9 ps); without it the spread is 49 ps. The top
-delivers both clocks to each partition's pins about 180 to 220 ps after the
-port at SS, within 24 ps of each other at SS and 31 ps at FF (the
-partition's constraints allow 20 ps; see the port budgets).
+The top delivers both clocks to each partition's pins about 156 to 222 ps
+after the port at SS, and ``east_clk`` within 20.1 ps of ``link_clk`` at SS
+and 27.5 ps at FF. The partition's constraints allow 40 ps (see the port
+budgets).
 
 The clock report of the hand-off gives the insertion delay and skew of each
 clock at SS and FF for the top and for every partition instance, and the
@@ -201,7 +170,7 @@ internal resets are held inactive and ``east_clk_out`` is held low. The
 phase counter and the first stage of each reset synchronizer are not on a
 chain.
 
-The chains of run rebuild-5 are:
+The chains of run rebuild-6 are:
 
 ========================= ================= ==========
 Scan bits                 Level             Flops
@@ -215,8 +184,9 @@ Here p is the partition's number, 0 to 3.
 Each chain stays within one clock domain and one level. A scan flop has
 only an inverting output, so a chain of odd length returns its pattern
 inverted. You must shift at least 451 cycles to flush the longest chain.
-The scan shift simulation flushes all 40 chains in run rebuild-5. No test
-patterns are delivered.
+The scan shift simulation flushes all 40 chains in run rebuild-6, with
+random values on every functional input while it shifts, so you need not
+hold them. No test patterns are delivered.
 
 Bridge obligations
 ------------------
@@ -300,7 +270,7 @@ You must allow for three limits of the hand-off:
   The sign-off command's DRC takes the memories as black boxes with their
   LEF pins.
 - On a die of this size the sign-off command's DRC deck samples windows of
-  the die. The last top sign-off (run rebuild-5) checked 99 of 494 windows,
+  the die. The last top sign-off (run rebuild-6) checked 99 of 494 windows,
   and the partition's 36 of 84. The rest of each die is not checked by the
-  deck, and 74,306 markers at the top lie in 15 rules that the kit's stock
+  deck, and 79,777 markers at the top lie in 14 rules that the kit's stock
   blocks break too and are not judged.

@@ -44,6 +44,9 @@ bench-1    cornice      RTL testbench          83c7e33   n/a            n/a     
 bench-2    cornice      RTL testbench          5939167   n/a            n/a          n/a       n/a           n/a               `bench-throughput`_
 bench-3    cornice      RTL testbench          76cde82   n/a            n/a          n/a       n/a           n/a               `bench-throughput`_
 bench-4    cornice      RTL testbench          428dc5a   n/a            n/a          n/a       n/a           n/a               `bench-throughput`_
+trial-1    both         GDS, both sign-offs    3e231ab+  +19.7 east     0            +6.2 FF   0             17,525, 2,522     `make-signoff-3`_
+trial-2    cornice      GDS, top sign-off      fcb43be   +22.9 link     0            +6.8 FF   0             17,666, 2,520     `make-signoff-3`_
+rebuild-6  both, clean  GDS, both: PASS        eaf5cac   +22.9 link     0            +6.8 FF   0             17,666, 2,520     `make-signoff-3`_
 ========== ============ ====================== ========= ============== ============ ========= ============= ================= ===========================
 
 The east clock had at least +102 ps of setup slack in every placement run
@@ -61,3 +64,4 @@ The east clock had at least +102 ps of setup slack in every placement run
 .. _bench-throughput: bench-throughput.rst
 .. _power-grid: power-grid.rst
 .. _make-signoff-2: make-signoff-2.rst
+.. _make-signoff-3: make-signoff-3.rst
