@@ -125,9 +125,9 @@ own-negative: own-sessions
 	@missed=0; \
 	for case in "flat-timing FLAT_MIN_SLACK_PS=200" "budgets BUDGET_MIN_SLACK_PS=20000" \
 	  "clock-report SKEW_PS=5" "clock-report CLOCK_PIN_MISMATCH_PS=0.5" \
-	  "hold-buffers-endpoint_partition HOLD_BUFFER_PCT=4" "slvt-endpoint_partition SLVT_PCT=4" \
+	  "hold-buffers-endpoint_partition HOLD_BUFFER_PCT=1" "slvt-endpoint_partition SLVT_PCT=1" \
 	  "partition-outline PARTITION_DEF=$(OWN_DIR)/negative/square.def" \
-	  $(if $(filter cornice,$(OWN_LEVEL)),"hold-buffers-cornice HOLD_BUFFER_PCT=4" "slvt-cornice SLVT_PCT=4" \
+	  $(if $(filter cornice,$(OWN_LEVEL)),"hold-buffers-cornice HOLD_BUFFER_PCT=1" "slvt-cornice SLVT_PCT=1" \
 	    "partition-channels MAX_CHANNEL_UM=8"); do \
 	  set -- $$case; \
 	  echo "== $$1 with $$2, expected to fail"; \
