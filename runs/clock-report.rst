@@ -4,8 +4,9 @@ Clock report of rebuild-6
 This is build/own/clock_report.txt of run rebuild-6 (design commit eaf5cac),
 written by scripts/flat_report.py through ``make own-clock-report`` from the
 flat timing sessions of the signed-off layouts, and copied here unchanged.
-The release run checked the same layouts. Insertion is in ps from the
-``link_clk`` port at each corner, with the 5% derate.
+The release run checked rebuild-7, whose layouts and clock report equal
+these. Insertion is in ps from the ``link_clk`` port at each corner, with
+the 5% derate.
 
 ::
 

@@ -195,6 +195,43 @@ the expected figure is -6 cycles, which the testbench measures.
 Release
 -------
 
-The release commit adds runs/signoff.csv from rebuild-6, this record and
-the documents, and rewords one comment in the shift constraints. It
-changes no other input of the build.
+The release commit (b533dc2) adds runs/signoff.csv from rebuild-6, this
+record and the documents, and rewords one comment in the shift
+constraints. It changes no other input of the build.
+
+rebuild-7 ran ``make signoff`` without ``--record`` on a fresh clone of the
+release commit beside the locked limits, with an empty build folder and an
+empty HOME, on 6 threads, in 27 min 45 s. The record check therefore
+compared every figure with rebuild-6's, and the routed top's DEF and the
+clock report equal rebuild-6's:
+
+::
+
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS endpoint_partition: 29 passed; not applicable: frozen, antenna,
+     rebuilt, levels, faults
+   PASS  record       23 of 23 items passed
+   SIGNOFF PASS cornice: 30 passed; not applicable: frozen, antenna, rebuilt,
+     faults
+   9 passed, 0 failed (own checks); scan shift 8 of 8 and 40 of 40; four-state
+     1 of 1
+   signoff: every step passed
+
+``signoff run --release`` then ran on rebuild-7's build in the same clone,
+the partition first and then the top, on 8 threads, in 16 min 15 s
+together. The lock check applied in both:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS endpoint_partition: 29 passed; not applicable: frozen, antenna,
+     rebuilt, levels, faults
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS cornice: 30 passed; not applicable: frozen, antenna, rebuilt,
+     faults
+
+``make handoff`` on rebuild-7 wrote the 24 views, and scripts/pin_table.py
+on its LEF abstracts gives doc/pins.rst unchanged.

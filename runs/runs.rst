@@ -47,6 +47,8 @@ bench-4    cornice      RTL testbench          428dc5a   n/a            n/a     
 trial-1    both         GDS, both sign-offs    3e231ab+  +19.7 east     0            +6.2 FF   0             17,525, 2,522     `make-signoff-3`_
 trial-2    cornice      GDS, top sign-off      fcb43be   +22.9 link     0            +6.8 FF   0             17,666, 2,520     `make-signoff-3`_
 rebuild-6  both, clean  GDS, both: PASS        eaf5cac   +22.9 link     0            +6.8 FF   0             17,666, 2,520     `make-signoff-3`_
+rebuild-7  both, clean  GDS, both: PASS        b533dc2   +22.9 link     0            +6.8 FF   0             17,666, 2,520     `make-signoff-3`_
+rel-1.1    both         release run: PASS      b533dc2   n/a            n/a          n/a       n/a           n/a               `make-signoff-3`_
 ========== ============ ====================== ========= ============== ============ ========= ============= ================= ===========================
 
 The east clock had at least +102 ps of setup slack in every placement run
