@@ -250,18 +250,83 @@ one data packet of ``min(wLength, descriptor length, 1024)`` bytes. Any
 later request on endpoint 0 IN before the next SETUP gets a zero-length
 data packet.
 
-================================= =============================================
-Request                           Action
-================================= =============================================
-GET_DESCRIPTOR (6)                data from the descriptor memory
-GET_STATUS (0)                    two bytes of 0
-GET_CONFIGURATION (8)             one byte, the configuration value
-SET_ADDRESS (5)                   stores the address; no data
-SET_CONFIGURATION (9)             stores the value and clears every data
-                                  endpoint; no data
-CLEAR_FEATURE (1), ENDPOINT_HALT  clears the endpoint that ``wIndex`` names
-                                  (bits 3:0, ``dir`` in bit 7); no data
-================================= =============================================
+The device is in the configured state while its configuration value is
+not 0. It does not tell the default state from the address state, because
+no request that it accepts is answered differently in the two.
+
+==================================== ============= ==========================================
+Request                              Accepted in   Action
+==================================== ============= ==========================================
+GET_DESCRIPTOR (6)                   every state   data from the descriptor memory
+GET_STATUS (0) to the device         every state   two bytes, the device status below
+(``bmRequestType`` 0x80)
+GET_STATUS (0), any other form       every state   two bytes of 0
+GET_CONFIGURATION (8)                every state   one byte, the configuration value
+SET_ADDRESS (5)                      every state   stores the address; no data
+SET_CONFIGURATION (9)                every state   stores the value, clears U1 enable and
+                                                   U2 enable, and clears every data
+                                                   endpoint; no data
+CLEAR_FEATURE (1), ENDPOINT_HALT     every state   clears the endpoint that ``wIndex`` names
+(``bmRequestType`` 0x02, ``wValue``                (bits 3:0, ``dir`` in bit 7); no data
+0)
+SET_FEATURE (3) or CLEAR_FEATURE     configured    sets or clears U1 enable (48) or U2
+(1), U1_ENABLE (48) or U2_ENABLE                   enable (49); no data
+(49), to the device
+SET_FEATURE (3) or CLEAR_FEATURE     configured    acknowledged, nothing stored; no data
+(1), FUNCTION_SUSPEND (0), to
+interface 0 to 3
+SET_ISOCH_DELAY (49)                 every state   acknowledged, ``wValue`` not used; no data
+==================================== ============= ==========================================
+
+A feature request is accepted only in exactly the form below. Any other
+form, and any request not in the table, is answered with STALL and changes
+nothing.
+
+========================= ================= ========== ======================= =========
+Request                   ``bmRequestType`` ``wValue`` ``wIndex``              ``wLength``
+========================= ================= ========== ======================= =========
+U1_ENABLE, U2_ENABLE      0x00              48, 49     0                       0
+FUNCTION_SUSPEND          0x01              0          interface in bits 7:0   0
+                                                       (0 to 3), suspend
+                                                       options in bits 15:8
+                                                       (not used)
+SET_ISOCH_DELAY           0x00              any        0                       0
+========================= ================= ========== ======================= =========
+
+These requests are answered with STALL in every state:
+
+- SET_FEATURE (3) or CLEAR_FEATURE (1) of LTM_ENABLE (50), because the
+  device sends no latency tolerance messages.
+- SET_FEATURE (3) of ENDPOINT_HALT, because halting an endpoint needs state
+  in every partition.
+- SET_SEL (48), because endpoint 0 takes no OUT data stage.
+- SET_FEATURE (3) or CLEAR_FEATURE (1) of U1_ENABLE, U2_ENABLE or
+  FUNCTION_SUSPEND outside the configured state.
+
+Interfaces 0 to 3 are taken, one for each partition, so the configuration
+descriptor that the bridge loads must number its interfaces within 0 to 3.
+No function remote wake is offered, so an interface's GET_STATUS stays 0
+and the suspend options of FUNCTION_SUSPEND are ignored.
+
+The first byte of the device's GET_STATUS is laid out as below, and the
+second byte is 0. The device reports itself bus-powered.
+
+===== ==================== ==========================================
+Bit   Field                Value
+===== ==================== ==========================================
+0     self-powered         0
+1     reserved             0
+2     U1 enable            set by SET_FEATURE (U1_ENABLE)
+3     U2 enable            set by SET_FEATURE (U2_ENABLE)
+4     LTM enable           0
+7:5   reserved             0
+===== ==================== ==========================================
+
+A feature bit changes in the cycle in which the control engine takes the
+SETUP, before the ACK is sent, so every later GET_STATUS reads the new
+value. Both bits are 0 after a link reset, and after every SET_CONFIGURATION,
+also one that keeps the same value or selects configuration 0. SET_ADDRESS
+leaves them as they are. An east reset does not touch them.
 
 A clear sets the endpoint's sequence number to 0, drops an owed ERDY and
 the retry state, ends a burst (an open one without an NRDY), and leaves the
@@ -351,6 +416,30 @@ A clear against an open burst                         The clear ends the burst, 
                                                       follows. Data packets issued before the
                                                       clear are still sent, ahead of the clear
                                                       done.
+A SETUP of a feature request or SET_ISOCH_DELAY       The new SETUP ends the owed data stage.
+while a GET_DESCRIPTOR, GET_STATUS or                 It is answered by itself, and a later
+GET_CONFIGURATION data stage is still owed            request on endpoint 0 IN gets a
+                                                      zero-length data packet.
+A GET_STATUS whose SETUP follows a feature request    The status reads the bits as the feature
+                                                      request left them, because both are
+                                                      handled one at a time in arrival order.
+A feature request or SET_ISOCH_DELAY in the first     Handled like any other request. After a
+cycle after a link reset ends                         link reset the device is not configured,
+                                                      so a feature request is answered with
+                                                      STALL and SET_ISOCH_DELAY with ACK.
+A feature request in the first cycle after an east    Handled as in any other cycle. An east
+reset ends, or while the east domain is in reset      reset changes neither the configuration
+                                                      nor the feature bits.
+A link reset while a feature request is in flight     The request is lost with the rest of the
+                                                      link domain. Both bits are 0 afterwards
+                                                      and no response is sent.
+A feature request while data endpoints are busy       The control endpoint's response takes its
+                                                      turn in the round-robin with the
+                                                      partitions' header packets. The feature
+                                                      bits touch no data endpoint.
+SET_CONFIGURATION after SET_FEATURE (U1_ENABLE or     Both bits are cleared when the
+U2_ENABLE)                                            SET_CONFIGURATION is taken. A host that
+                                                      wants them must set them again.
 ===================================================== ==========================================
 
 Registers seen at the ports
@@ -367,6 +456,10 @@ slot state         free        per slot: free, filling, committed, sent
                                (IN), draining (OUT)
 device address     0           set by SET_ADDRESS
 configuration      0           set by SET_CONFIGURATION
+U1 enable          0           set by SET_FEATURE (U1_ENABLE), cleared by
+                               CLEAR_FEATURE (U1_ENABLE) and SET_CONFIGURATION
+U2 enable          0           set by SET_FEATURE (U2_ENABLE), cleared by
+                               CLEAR_FEATURE (U2_ENABLE) and SET_CONFIGURATION
 descriptor memory  not reset   512 words, loaded by CONFIG packets
 ================== =========== ================================================
 
