@@ -47,3 +47,4 @@ clean:
 -include flow/route_top.mk
 -include flow/own_checks.mk
 -include flow/handoff.mk
+-include flow/eco.mk

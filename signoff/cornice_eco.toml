@@ -1,0 +1,61 @@
+# Cornice-SA top-level sign-off after the release 1.2 ECO
+
+include = "signoff/cornice_eco.limits.toml"
+design = "designs/cornice_eco.json"
+patience = 3
+
+[files]
+synth = "build/eco/synth/cornice.v"
+def = "build/eco/final.def"
+gds = "build/eco/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cornice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cornice_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "endpoint_partition"
+lef = "build/endpoint_partition/endpoint_partition.lef"
+gds = "build/endpoint_partition/final.gds"
+lib = { slow = "build/endpoint_partition/endpoint_partition_slow.lib", typical = "build/endpoint_partition/endpoint_partition_typical.lib", fast = "build/endpoint_partition/endpoint_partition_fast.lib" }
+
+# Scan ports, and the drivers and loads of every port
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Scan, added after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Asynchronous resets, each through two stages in clock_reset
+[[crossing]]
+scheme = "reset"
+from = ["link_rst_n", "east_rst_n"]
+modes = ["func"]
+reason = "the top's resets are asynchronous; each is synchronized on link_clk by sync_cell before it is distributed"
+
+# Scan inputs in functional mode
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan inputs carry no data in functional mode: scan_en is held at 0, so no scan flop takes its scan input"
