@@ -35,7 +35,16 @@ $(SYNTH_NETLIST_cornice): $(TOOLS_DIR)/synth.tcl constraints/cornice_func.sdc $(
 	mkdir -p $(@D)
 	set -o pipefail; $(GATESYN) $(TOOLS_DIR)/synth.tcl cornice $(@D) constraints/cornice_func.sdc $(RTL_cornice) 2>&1 | tee $(@D)/synth.log
 
-.PHONY: synth-endpoint_partition synth-cornice
+# Synthesize the ECO's patched copy of the top with the same script and views
+SYNTH_NETLIST_cornice_eco := $(PROJECT_ROOT)/build/eco/synth/cornice.v
+RTL_cornice_eco = $(call rtl_files,designs/cornice_eco.json)
+
+$(SYNTH_NETLIST_cornice_eco): $(TOOLS_DIR)/synth.tcl constraints/cornice_func.sdc $(PROJECT_ROOT)/build/eco/sources.stamp
+	mkdir -p $(@D)
+	set -o pipefail; $(GATESYN) $(TOOLS_DIR)/synth.tcl cornice $(@D) constraints/cornice_func.sdc $(RTL_cornice_eco) 2>&1 | tee $(@D)/synth.log
+
+.PHONY: synth-endpoint_partition synth-cornice synth-cornice_eco
+synth-cornice_eco: $(SYNTH_NETLIST_cornice_eco)
 synth-endpoint_partition: $(SYNTH_NETLIST_endpoint_partition)
 synth-cornice: $(SYNTH_NETLIST_cornice)
 
