@@ -1,0 +1,644 @@
+#!/usr/bin/env python3
+"""Functional ECO patch from two synthesized netlists and a routed one"""
+
+import argparse
+import glob
+import gzip
+import json
+import random
+import re
+import subprocess
+import sys
+from collections import defaultdict
+
+sys.setrecursionlimit(100000)
+
+WIDTH = 4096
+MASK = (1 << WIDTH) - 1
+
+OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L"}
+SEQUENTIAL = ("DFF", "SDF", "ICG", "DHL", "DLL")
+TRANSPARENT = ("BUF", "HB1", "HB2", "HB3", "HB4")
+
+
+def base_name(cell):
+    return re.sub(r"x[0-9p]+f?_ASAP7_75t_(R|L|SL)$", "", cell)
+
+
+def lef_directions(paths):
+    directions = {}
+    for path in paths:
+        macro = None
+        pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                    directions.setdefault(macro, {})
+                elif words[0] == "PIN" and macro:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and macro and pin:
+                    directions[macro][pin] = words[1].rstrip(";")
+    return directions
+
+
+class Netlist:
+    """One flat module: instances, their pin nets, and the ports"""
+
+    def __init__(self, path, directions):
+        self.insts = {}
+        self.inputs = set()
+        self.outputs = set()
+        self.directions = directions
+        self.read(path)
+        self.index()
+
+    def read(self, path):
+        text = open(path).read()
+        text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+        text = re.sub(r"//[^\n]*", "", text)
+        body = text[text.index(";") + 1:text.rindex("endmodule")]
+        for statement in split_statements(body):
+            words = statement.split(None, 1)
+            if not words:
+                continue
+            keyword = words[0]
+            if keyword in ("input", "output"):
+                for name in declared_names(words[1]):
+                    (self.inputs if keyword == "input" else self.outputs).add(name)
+            elif keyword in ("wire", "inout"):
+                continue
+            elif keyword == "assign":
+                raise SystemExit(f"eco_patch: assign statements are not handled: {statement[:80]}")
+            else:
+                cell, rest = words
+                name, pins = parse_instance(rest)
+                self.insts[name] = (cell, pins)
+
+    def index(self):
+        self.driver = {}
+        self.loads = defaultdict(list)
+        for port in self.inputs:
+            self.driver[port] = ("PORT", port)
+        for port in self.outputs:
+            self.loads[port].append(("PORT", port))
+        for name, (cell, pins) in self.insts.items():
+            for pin, net in pins.items():
+                if net is None:
+                    continue
+                if self.is_output(cell, pin):
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads[net].append((name, pin))
+
+    def is_output(self, cell, pin):
+        direction = self.directions.get(cell, {}).get(pin)
+        if direction is not None:
+            return direction == "OUTPUT"
+        return pin in OUTPUT_PINS
+
+    def kind(self, cell):
+        base = base_name(cell)
+        if base.startswith(TRANSPARENT):
+            return "buffer"
+        if base.startswith(SEQUENTIAL) or base == cell:
+            return "boundary"
+        if base in ("TIELO", "TIEHI"):
+            return "tie"
+        return "gate"
+
+
+def split_statements(body):
+    statement = []
+    for char in body:
+        if char == ";":
+            yield "".join(statement).strip()
+            statement = []
+        else:
+            statement.append(char)
+
+
+def declared_names(text):
+    text = re.sub(r"\[[^\]]*\]", lambda m: " " + m.group(0).replace(" ", "") + " ", text)
+    bus = re.match(r"\s*\[(\d+):(\d+)\]\s*(.*)", text)
+    names = []
+    if bus:
+        high, low = int(bus.group(1)), int(bus.group(2))
+        for word in bus.group(3).split(","):
+            word = word.strip()
+            for bit in range(min(high, low), max(high, low) + 1):
+                names.append(f"{word}[{bit}]")
+    else:
+        names = [word.strip() for word in text.split(",") if word.strip()]
+    return names
+
+
+def net_name(text):
+    text = text.strip()
+    if text == "":
+        return None
+    if text.startswith("\\"):
+        return text[1:].split()[0]
+    return text.replace(" ", "")
+
+
+def parse_instance(rest):
+    rest = rest.strip()
+    if rest.startswith("\\"):
+        end = re.search(r"\s", rest).start()
+        name, rest = rest[1:end], rest[end:]
+    else:
+        match = re.match(r"([^\s(]+)\s*(.*)", rest, flags=re.S)
+        name, rest = match.group(1), match.group(2)
+    pins = {}
+    for match in re.finditer(r"\.(\w+)\s*\(((?:\\\S+\s|[^()])*)\)", rest):
+        pin, text = match.group(1), match.group(2).strip()
+        if text.startswith("{"):
+            items = [net_name(item) for item in split_items(text.strip("{}"))]
+            for position, item in enumerate(items):
+                pins[f"{pin}[{len(items) - 1 - position}]"] = item
+        else:
+            pins[pin] = net_name(text)
+    return name, pins
+
+
+def split_items(text):
+    items = []
+    for item in re.findall(r"\\\S+\s|[^,\s]+", text):
+        constant = re.fullmatch(r"(\d+)'b([01]+)", item.strip())
+        if constant:
+            items += [f"1'b{bit}" for bit in constant.group(2).zfill(int(constant.group(1)))]
+        else:
+            items.append(item)
+    return items
+
+
+def liberty_functions(paths):
+    functions = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = pin = None
+        with opener(path, "rt") as handle:
+            for line in handle:
+                match = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+                if match:
+                    cell = match.group(1)
+                    continue
+                match = re.match(r"\s*pin\s*\(\s*\"?([\w\[\]]+)\"?\s*\)", line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+                if match and cell and pin:
+                    functions.setdefault(cell, {})[pin] = parse_function(match.group(1))
+    return functions
+
+
+def parse_function(text):
+    """Liberty expression as a tree of ('not', x), ('and', a, b), ('or', ..), ('xor', ..), pin names"""
+    tokens = re.findall(r"[A-Za-z_][\w\[\]]*|[!()*+^&|']|[01]", text)
+    position = [0]
+
+    def peek():
+        return tokens[position[0]] if position[0] < len(tokens) else None
+
+    def take():
+        position[0] += 1
+        return tokens[position[0] - 1]
+
+    def parse_or():
+        node = parse_xor()
+        while peek() in ("+", "|"):
+            take()
+            node = ("or", node, parse_xor())
+        return node
+
+    def parse_xor():
+        node = parse_and()
+        while peek() == "^":
+            take()
+            node = ("xor", node, parse_and())
+        return node
+
+    def parse_and():
+        node = parse_unary()
+        while peek() in ("*", "&") or (peek() is not None and peek() not in ("+", "|", "^", ")")):
+            if peek() in ("*", "&"):
+                take()
+            node = ("and", node, parse_unary())
+        return node
+
+    def parse_unary():
+        token = take()
+        if token == "!":
+            return ("not", parse_unary())
+        if token == "(":
+            node = parse_or()
+            take()
+        else:
+            node = token
+        while peek() == "'":
+            take()
+            node = ("not", node)
+        return node
+
+    return parse_or()
+
+
+class Model:
+    """Random-vector signature and formula of each net, in terms of registers, ports and macro pins"""
+
+    def __init__(self, netlist, functions, leaves, tag):
+        self.netlist = netlist
+        self.functions = functions
+        self.leaves = leaves
+        self.tag = tag
+        self.memo = {}
+        self.formula = {}
+        self.definitions = []
+
+    def leaf(self, key):
+        if key not in self.leaves.values:
+            self.leaves.values[key] = random.getrandbits(WIDTH)
+            self.leaves.names[key] = f"leaf{len(self.leaves.names)}"
+        return self.leaves.values[key]
+
+    def source(self, net):
+        """The leaf key or the gate that gives a net its value"""
+        if net is None or re.fullmatch(r"1'b[01]", net or ""):
+            return ("CONST", net[-1] if net else "0"), None
+        driver = self.netlist.driver.get(net)
+        if driver is None:
+            return ("CONST", "0"), None
+        inst, pin = driver
+        if inst == "PORT":
+            return ("PORT", pin), None
+        cell, pins = self.netlist.insts[inst]
+        kind = self.netlist.kind(cell)
+        if kind == "tie":
+            return ("CONST", "1" if base_name(cell) == "TIEHI" else "0"), None
+        if kind == "boundary":
+            return ("REG", inst, pin), None
+        return None, (inst, pin)
+
+    def value(self, net):
+        if net in self.memo:
+            return self.memo[net]
+        key, gate = self.source(net)
+        if key is not None:
+            result = (MASK if key[1] == "1" else 0) if key[0] == "CONST" else self.leaf(key)
+        else:
+            inst, pin = gate
+            cell, pins = self.netlist.insts[inst]
+            tree = self.functions[cell][pin]
+            result = self.evaluate(tree, pins)
+        self.memo[net] = result
+        return result
+
+    def evaluate(self, tree, pins):
+        if isinstance(tree, str):
+            if tree in ("0", "1"):
+                return MASK if tree == "1" else 0
+            return self.value(pins.get(tree))
+        if tree[0] == "not":
+            return MASK ^ self.evaluate(tree[1], pins)
+        left = self.evaluate(tree[1], pins)
+        right = self.evaluate(tree[2], pins)
+        if tree[0] == "and":
+            return left & right
+        if tree[0] == "or":
+            return left | right
+        return left ^ right
+
+    def smt(self, net):
+        """Name of the net's SMT definition, written on first use"""
+        if net in self.formula:
+            return self.formula[net]
+        key, gate = self.source(net)
+        if key is not None:
+            if key[0] == "CONST":
+                name = "true" if key[1] == "1" else "false"
+            else:
+                self.leaf(key)
+                name = self.leaves.names[key]
+        else:
+            inst, pin = gate
+            cell, pins = self.netlist.insts[inst]
+            expression = self.expression(self.functions[cell][pin], pins)
+            name = f"{self.tag}{len(self.formula)}"
+            self.definitions.append(f"(define-fun {name} () Bool {expression})")
+        self.formula[net] = name
+        return name
+
+    def expression(self, tree, pins):
+        if isinstance(tree, str):
+            if tree in ("0", "1"):
+                return "true" if tree == "1" else "false"
+            return self.smt(pins.get(tree))
+        if tree[0] == "not":
+            return f"(not {self.expression(tree[1], pins)})"
+        operator = {"and": "and", "or": "or", "xor": "xor"}[tree[0]]
+        return f"({operator} {self.expression(tree[1], pins)} {self.expression(tree[2], pins)})"
+
+
+class Leaves:
+    def __init__(self):
+        self.values = {}
+        self.names = {}
+
+
+def prove_equal(pairs, models, leaves, timeout_ms=20000):
+    """For each (model, net, model, net, invert) pair, True where a solver proves the nets equal"""
+    if not pairs:
+        return []
+    queries = []
+    for first, first_net, second, second_net, invert in pairs:
+        left = first.smt(first_net)
+        right = second.smt(second_net)
+        right = f"(not {right})" if invert else right
+        queries.append(f"(push)(assert (distinct {left} {right}))(check-sat)(pop)")
+    lines = ["(set-option :timeout %d)" % timeout_ms]
+    lines += [f"(declare-const {name} Bool)" for name in leaves.names.values()]
+    for model in models:
+        lines += model.definitions
+    lines += queries
+    result = subprocess.run(["z3", "-in", "-smt2"], input="\n".join(lines), capture_output=True,
+                            text=True, timeout=3600)
+    answers = result.stdout.split()
+    if len(answers) != len(queries):
+        raise SystemExit(f"eco_patch: the solver gave {len(answers)} answers to {len(queries)} queries: "
+                         f"{result.stderr[:400]} {result.stdout[:400]}")
+    return [answer == "unsat" for answer in answers]
+
+
+def sinks(netlist):
+    """Input pins of registers, macros and partitions, and the output ports"""
+    result = {}
+    for name, (cell, pins) in netlist.insts.items():
+        if netlist.kind(cell) != "boundary":
+            continue
+        for pin, net in pins.items():
+            if not netlist.is_output(cell, pin):
+                result[(name, pin)] = net
+    for port in netlist.outputs:
+        result[("PORT", port)] = port
+    return result
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--old", required=True, help="synthesized netlist of the routed design")
+    parser.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
+    parser.add_argument("--routed", required=True, help="netlist written from the routed database")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--lib", nargs="+", required=True)
+    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--summary", required=True)
+    arguments = parser.parse_args()
+    random.seed(20261225)
+
+    # Read the netlists and the cell functions
+    expand = lambda patterns: [path for pattern in patterns for path in sorted(glob.glob(pattern))]
+    directions = lef_directions(expand(arguments.lef))
+    functions = liberty_functions(expand(arguments.lib))
+    old = Netlist(arguments.old, directions)
+    new = Netlist(arguments.new, directions)
+    routed = Netlist(arguments.routed, directions)
+    print(f"eco_patch: {len(old.insts)} old, {len(new.insts)} new, {len(routed.insts)} routed instances")
+    leaves = Leaves()
+    old_model = Model(old, functions, leaves, "a")
+    new_model = Model(new, functions, leaves, "b")
+    routed_model = Model(routed, functions, leaves, "r")
+
+    # Compare every sink of the two synthesized netlists
+    old_sinks = sinks(old)
+    new_sinks = sinks(new)
+    new_registers = sorted({inst for inst, _ in new_sinks if inst != "PORT" and inst not in old.insts})
+    removed_registers = sorted(name for name, (cell, _) in old.insts.items()
+                               if old.kind(cell) == "boundary" and name not in new.insts)
+    if removed_registers:
+        raise SystemExit(f"eco_patch: registers removed, not handled: {removed_registers[:5]}")
+    changed = []
+    undecided = []
+    for sink, net in sorted(new_sinks.items()):
+        if sink[0] in new_registers:
+            changed.append(sink)
+        elif sink not in old_sinks:
+            raise SystemExit(f"eco_patch: sink {sink} is new on an old instance")
+        elif new_model.value(net) != old_model.value(old_sinks[sink]):
+            changed.append(sink)
+        else:
+            undecided.append(sink)
+    differing = [sink for sink in undecided
+                 if structure(old, old_sinks[sink]) != structure(new, new_sinks[sink])]
+    print(f"eco_patch: {len(changed)} sinks differ on random vectors, "
+          f"{len(differing)} of {len(undecided)} others differ in structure and go to the solver")
+    proved = prove_equal([(old_model, old_sinks[sink], new_model, new_sinks[sink], False)
+                          for sink in differing], [old_model, new_model], leaves)
+    unproved = [sink for sink, equal in zip(differing, proved) if not equal]
+    changed += unproved
+    print(f"eco_patch: {len(unproved)} more sinks differ; {len(changed)} sinks change, "
+          f"{len(new_registers)} new registers")
+    for sink in changed:
+        print(f"eco_patch:   {sink[0]}/{sink[1]}")
+
+    # Index the routed nets by signature, preferring gate and register outputs
+    def rank(net):
+        driver = routed.driver.get(net)
+        if driver is None or driver[0] == "PORT":
+            return 2
+        return 1 if routed.kind(routed.insts[driver[0]][0]) == "buffer" else 0
+
+    by_value = defaultdict(list)
+    for net in set(routed.driver) | set(routed.loads):
+        if re.fullmatch(r"1'b[01]", net) or "_clk" in net or net.startswith("clknet"):
+            continue
+        by_value[routed_model.value(net)].append(net)
+    for nets in by_value.values():
+        nets.sort(key=lambda net: (rank(net), net))
+
+    # Collect the new cones and prove which of their nets the routed design already carries
+    cone = []
+    seen = set()
+    stack = [new_sinks[sink] for sink in changed if not (sink[1] == "CLK" and sink[0] in new_registers)]
+    while stack:
+        net = stack.pop()
+        if net in seen or net is None:
+            continue
+        seen.add(net)
+        cone.append(net)
+        key, gate = new_model.source(net)
+        if gate is not None:
+            cell, pins = new.insts[gate[0]]
+            stack += [n for p, n in pins.items() if not new.is_output(cell, p)]
+    candidates = []
+    for net in cone:
+        key, _ = new_model.source(net)
+        if key is not None and key[0] == "REG" and key[1] in new_registers:
+            continue
+        value = new_model.value(net)
+        for invert, lookup in ((False, value), (True, value ^ MASK)):
+            for routed_net in by_value.get(lookup, [])[:3]:
+                candidates.append((net, routed_net, invert))
+    answers = prove_equal([(new_model, net, routed_model, routed_net, invert)
+                           for net, routed_net, invert in candidates],
+                          [new_model, routed_model], leaves)
+    carried = {}
+    for (net, routed_net, invert), equal in zip(candidates, answers):
+        if equal and (net not in carried or (carried[net][1] and not invert)):
+            carried[net] = (routed_net, invert)
+    print(f"eco_patch: {len(cone)} nets in the new cones, {len(carried)} carried by the routed design")
+
+    # Build what the routed design lacks
+    commands = []
+    created = {}
+    built = {}
+    new_cells = []
+    counter = [0]
+
+    def add_cell(cell, output_pin, inputs):
+        counter[0] += 1
+        name = f"eco_{counter[0]}"
+        net = f"eco_net_{counter[0]}"
+        commands.append(f"eco_cell {name} {cell}")
+        commands.append(f"eco_net {net}")
+        commands.append(f"eco_connect {name} {output_pin} {{{net}}}")
+        for pin, pin_net in sorted(inputs.items()):
+            commands.append(f"eco_connect {name} {pin} {{{pin_net}}}")
+            routed.loads[pin_net].append((name, pin))
+        new_cells.append((name, cell))
+        return net
+
+    for inst in new_registers:
+        cell, pins = new.insts[inst]
+        commands.append(f"eco_cell {{{inst}}} {cell}")
+        new_cells.append((inst, cell))
+        for pin, net in sorted(pins.items()):
+            if new.is_output(cell, pin):
+                counter[0] += 1
+                routed_name = f"eco_net_{counter[0]}"
+                commands.append(f"eco_net {routed_name}")
+                commands.append(f"eco_connect {{{inst}}} {pin} {routed_name}")
+                created[net] = routed_name
+
+    def realize(net):
+        if net in created:
+            return created[net]
+        if net in carried:
+            routed_net, invert = carried[net]
+            if invert:
+                created[net] = add_cell("INVx1_ASAP7_75t_R", "Y", {"A": routed_net})
+                return created[net]
+            return routed_net
+        key, gate = new_model.source(net)
+        if key is not None:
+            raise SystemExit(f"eco_patch: no routed net carries {key}")
+        inst, out_pin = gate
+        cell, pins = new.insts[inst]
+        if new.kind(cell) == "buffer":
+            created[net] = realize(pins["A"])
+            return created[net]
+        for other_pin, other_net in pins.items():
+            if other_pin != out_pin and new.is_output(cell, other_pin) and new.loads.get(other_net):
+                raise SystemExit(f"eco_patch: {inst} drives two outputs; not handled")
+        inputs = {pin: realize(pin_net) for pin, pin_net in pins.items() if not new.is_output(cell, pin)}
+        created[net] = add_cell(cell, out_pin, inputs)
+        built[created[net]] = net
+        return created[net]
+
+    rewired = []
+    for sink in changed:
+        inst, pin = sink
+        if inst == "PORT":
+            raise SystemExit(f"eco_patch: output port {pin} changed, not handled")
+        if inst in new_registers and pin == "CLK":
+            commands.append(f"eco_clock {{{inst}}} {pin}")
+            continue
+        target = realize(new_sinks[sink])
+        if inst in new_registers:
+            commands.append(f"eco_connect {{{inst}}} {pin} {{{target}}}")
+            routed.loads[target].append((inst, pin))
+            continue
+        old_net = routed.insts[inst][1][pin]
+        if old_net == target:
+            continue
+        commands.append(f"eco_connect {{{inst}}} {pin} {{{target}}}")
+        routed.loads[old_net].remove((inst, pin))
+        routed.loads[target].append((inst, pin))
+        rewired.append((inst, pin, old_net, target))
+
+    # Sweep the routed gates that drive nothing now
+    removed = []
+    dead = [net for _, _, net, _ in rewired]
+    while dead:
+        net = dead.pop()
+        if routed.loads.get(net):
+            continue
+        driver = routed.driver.get(net)
+        if driver is None or driver[0] == "PORT" or driver[0] in removed:
+            continue
+        inst = driver[0]
+        cell, pins = routed.insts[inst]
+        if routed.kind(cell) not in ("gate", "buffer", "tie"):
+            continue
+        if any(routed.loads.get(n) for p, n in pins.items() if routed.is_output(cell, p) and n):
+            continue
+        removed.append(inst)
+        for pin, pin_net in pins.items():
+            if not routed.is_output(cell, pin) and pin_net:
+                routed.loads[pin_net].remove((inst, pin))
+                dead.append(pin_net)
+    for inst in removed:
+        commands.append(f"eco_remove {{{inst}}}")
+
+    with open(arguments.tcl, "w") as handle:
+        handle.write("# Generated by scripts/eco_patch.py from the two synthesized netlists and the routed one\n")
+        for command in commands:
+            handle.write(command + "\n")
+    summary = {
+        "changed_sinks": [f"{i}/{p}" for i, p in changed],
+        "new_registers": new_registers,
+        "cells_added": [{"name": n, "cell": c} for n, c in new_cells],
+        "cells_removed": [{"name": n, "cell": routed.insts[n][0]} for n in removed],
+        "rewired": [{"pin": f"{i}/{p}", "from": o, "to": t} for i, p, o, t in rewired],
+        "built": built,
+        "carried": {net: list(value) for net, value in carried.items()},
+    }
+    with open(arguments.summary, "w") as handle:
+        json.dump(summary, handle, indent=1)
+    print(f"eco_patch: {len(new_cells)} cells added ({len(new_registers)} registers), "
+          f"{len(removed)} removed, {len(rewired)} pins rewired")
+
+
+def structure(netlist, net, memo=None):
+    """Structural key of a net, through buffers"""
+    memo = {} if memo is None else memo
+    if net in memo:
+        return memo[net]
+    driver = netlist.driver.get(net) if net else None
+    if net is None or re.fullmatch(r"1'b[01]", net):
+        result = ("CONST", net)
+    elif driver is None:
+        result = ("OPEN",)
+    elif driver[0] == "PORT":
+        result = ("PORT", driver[1])
+    else:
+        cell, pins = netlist.insts[driver[0]]
+        kind = netlist.kind(cell)
+        if kind == "boundary":
+            result = ("REG", driver[0], driver[1])
+        elif kind == "buffer":
+            result = structure(netlist, pins["A"], memo)
+        else:
+            result = (base_name(cell), driver[1],
+                      tuple(sorted((p, structure(netlist, n, memo)) for p, n in pins.items()
+                                   if not netlist.is_output(cell, p))))
+    memo[net] = result
+    return result
+
+
+if __name__ == "__main__":
+    main()
