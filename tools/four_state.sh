@@ -23,17 +23,40 @@ if [ "$mode" = "--bad" ]; then
   fi
   echo "four-state: running on a copy whose link_rx_ready register has no reset"
 fi
-python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' \
-  | sed "s#^#$rtl_root/#" > "$out/files.f"
+if [ "$mode" = "--netlist" ]; then
+  # Simulate the routed netlists of the partition and the top on delay-free cell models
+  partition_netlist=$(realpath "$2")
+  top_netlist=$(realpath "$3")
+  tb_dir=$(realpath "${4:-tb}")
+  library=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
+  lib_args=()
+  for vt in LVT RVT SLVT; do
+    for group in AO OA SIMPLE INVBUF SEQ; do
+      lib_args+=(--lib "$(ls "$library"/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib* | head -n 1)")
+    done
+  done
+  gatesyn models "${lib_args[@]}" -o "$out/cells.v" > "$out/models.log" 2>&1 || { cat "$out/models.log"; exit 1; }
+  echo "four-state: netlists $partition_netlist and $top_netlist"
+  printf '%s\n' "$out/cells.v" "$PWD/tb/icg_model.sv" "$partition_netlist" "$top_netlist" > "$out/files.f"
+  mode=netlist
+  sim_options=(-nospecify -D NETLIST)
+else
+  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' \
+    | sed "s#^#$rtl_root/#" > "$out/files.f"
+  echo "$PWD/tb/icg_model.sv" >> "$out/files.f"
+  mode=${mode#--}
+  sim_options=()
+  tb_dir=$PWD/tb
+fi
 printf '%s\n' "$PWD/macros/fakeregfile_128x64.sv" "$PWD/macros/fakeram_256x64.sv" \
-  "$PWD/tb/icg_model.sv" "$PWD/tb/four_state_tb.sv" >> "$out/files.f"
+  "$tb_dir/four_state_tb.sv" >> "$out/files.f"
 
 # Simulate in four states
 status=0
-(cd "$out" && poppy sim -f files.f --top four_state_tb --seed 1 --threads 2 --timescale 1ns/1ps) \
+(cd "$out" && poppy sim -f files.f --top four_state_tb --seed 1 --threads 2 --timescale 1ns/1ps "${sim_options[@]}") \
   > "$out/$mode.log" 2>&1 || status=$?
 cat "$out/$mode.log"
-if [ "$mode" = "--bad" ]; then
+if [ "$mode" = "bad" ]; then
   if [ $status -eq 0 ]; then
     echo "four-state: the check passed a design with an unreset control register"
     exit 1

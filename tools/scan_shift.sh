@@ -4,12 +4,13 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 usage() {
-  echo "usage: tools/scan_shift.sh [endpoint_partition|cornice] [--dir DIR] [--partition-dir DIR] [--bad]"
+  echo "usage: tools/scan_shift.sh [endpoint_partition|cornice] [--dir DIR] [--partition-dir DIR] [--netlist FILE] [--bad]"
   exit 2
 }
 
 level=endpoint_partition
 level_dir=
+level_netlist=
 partition_dir=build/endpoint_partition
 bad=0
 while [ $# -gt 0 ]; do
@@ -17,6 +18,7 @@ while [ $# -gt 0 ]; do
     endpoint_partition|cornice) level=$1 ;;
     --dir) level_dir=$2; shift ;;
     --partition-dir) partition_dir=$2; shift ;;
+    --netlist) level_netlist=$2; shift ;;
     --bad) bad=1 ;;
     *) usage ;;
   esac
@@ -27,6 +29,7 @@ if [ -z "$level_dir" ]; then
   [ "$level" = endpoint_partition ] || level_dir=build/cornice
 fi
 level_dir=$(realpath "$level_dir")
+[ -z "$level_netlist" ] || level_netlist=$(realpath "$level_netlist")
 partition_dir=$(realpath "$partition_dir")
 
 out=$(realpath -m "${SCAN_DIR:-build/scan}")/$level
@@ -39,7 +42,7 @@ start=$SECONDS
 chain_report() {
   echo "$1/flow/results/asap7/$2/base/scan_chains.txt"
 }
-netlists=("$level_dir/placed.v")
+netlists=("${level_netlist:-$level_dir/placed.v}")
 reports=("$(chain_report "$level_dir" "$level")")
 if [ "$level" = cornice ]; then
   netlists=("$partition_dir/placed.v" "${netlists[@]}")

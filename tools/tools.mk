@@ -68,20 +68,29 @@ equiv-placed-cornice: $(SYNTH_NETLIST_cornice)
 	$(TOOLS_DIR)/equiv.sh cornice $(PLACED_NETLIST_cornice) $(<D)/stages $(RTL_cornice)
 
 # Four-state simulation: no control output unknown after reset
-.PHONY: four-state four-state-negative
+.PHONY: four-state four-state-negative four-state-eco
 four-state:
 	bash $(TOOLS_DIR)/four_state.sh
 
 four-state-negative:
 	bash $(TOOLS_DIR)/four_state.sh --bad
 
+# Four-state simulation of the routed netlists of the partition and the ECO top
+four-state-eco: $(PROJECT_ROOT)/build/eco/sources.stamp
+	FOUR_STATE_DIR=$(PROJECT_ROOT)/build/four_state_eco bash $(TOOLS_DIR)/four_state.sh --netlist \
+	  $(PARTITION_DIR)/final.v $(PROJECT_ROOT)/build/eco/final.v $(PROJECT_ROOT)/build/eco/tb
+
 # Scan shift simulation of the placed levels, and the check failing on a cut chain
-.PHONY: scan-shift-partition scan-shift-top scan-shift-negative
+.PHONY: scan-shift-partition scan-shift-top scan-shift-eco scan-shift-negative
 scan-shift-partition:
 	bash $(TOOLS_DIR)/scan_shift.sh endpoint_partition --dir $(PARTITION_DIR)
 
 scan-shift-top:
 	bash $(TOOLS_DIR)/scan_shift.sh cornice --dir $(TOP_DIR) --partition-dir $(PARTITION_DIR)
+
+scan-shift-eco:
+	SCAN_DIR=$(PROJECT_ROOT)/build/scan-eco bash $(TOOLS_DIR)/scan_shift.sh cornice --dir $(TOP_DIR) \
+	  --partition-dir $(PARTITION_DIR) --netlist $(PROJECT_ROOT)/build/eco/final.v
 
 scan-shift-negative:
 	bash $(TOOLS_DIR)/scan_shift.sh endpoint_partition --dir $(PARTITION_DIR) --bad
