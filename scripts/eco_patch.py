@@ -397,6 +397,7 @@ def main():
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--gate-vt", default="L", help="threshold of the new gates: R, L or SL")
     arguments = parser.parse_args()
     random.seed(20261225)
 
@@ -499,7 +500,9 @@ def main():
     new_cells = []
     counter = [0]
 
+    # Build new gates in LVT, because their sizes come from synthesis, which no repair follows here
     def add_cell(cell, output_pin, inputs):
+        cell = re.sub(r"_ASAP7_75t_(R|L|SL)$", f"_ASAP7_75t_{arguments.gate_vt}", cell)
         counter[0] += 1
         name = f"eco_{counter[0]}"
         net = f"eco_net_{counter[0]}"

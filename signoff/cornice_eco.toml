@@ -59,3 +59,38 @@ scheme = "static"
 from = ["scan_in"]
 modes = ["func"]
 reason = "scan inputs carry no data in functional mode: scan_en is held at 0, so no scan flop takes its scan input"
+
+# Release 1.1's routed top, which the ECO changes
+[frozen]
+start = "build/cornice/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = [
+  # Sinks added to the link_clk leaves: the three new registers of the control engine, which join the
+  # nearest ungated leaves (the check names a leaf's change by the register that it gains)
+  "u_control_engine.status_device$_DFFE_PP_",
+  "u_control_engine.u1_enable$_DFFE_PP_",
+  "u_control_engine.u2_enable$_DFFE_PP_",
+  # gates of the 1.1 action decode that the new decode replaces, left driving nothing
+  "_15470_", "_15471_", "_15472_", "_15473_", "_16085_", "_16089_",
+  "_16090_", "_16091_", "_16092_", "_16093_", "_16095_", "_16097_",
+  "_16098_", "_16100_", "_16101_", "_16102_", "_16103_", "_16104_",
+  "_16111_", "_16112_", "_16113_", "_16114_", "remap6761",
+]
+reason = "release 1.2 is a functional ECO on the signed-off 1.1 top: only the control engine's new logic is placed and routed"
+
+# ECO targets, set from the patched RTL's synthesized size
+[[goal]]
+figure = "cells_added"
+max = 120
+
+[[goal]]
+figure = "cells_removed"
+max = 40
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 400

@@ -7,6 +7,10 @@ set dbu [$block getDbUnitsPerMicron]
 set new_insts {}
 set touched_nets [dict create]
 set clock_pins {}
+set old_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set old_insts [$inst getName] 1
+}
 
 # Read both corners for the repair of the new nets
 define_corners slow fast
@@ -122,41 +126,50 @@ if {[llength $pending] > 0} {
   error "ECO: [llength $pending] new cells have no placed neighbour"
 }
 
-# Clear the fillers around the new cells
-set margin [expr {round(3.0 * $dbu)}]
-set removed_fillers 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach new $new_insts {
-    lassign [$new getLocation] x y
-    if {[$box xMax] > $x - $margin && [$box xMin] < $x + $margin &&
-        [$box yMax] > $y - $margin && [$box yMin] < $y + $margin} {
-      odb::dbInst_destroy $inst
-      incr removed_fillers
-      break
+# Legalize the cells that the ECO adds, with every 1.1 cell locked
+# Only the fillers within 3 um of a new cell are removed, and the gaps are filled again at the end.
+proc legalize_new {} {
+  global block dbu old_insts
+  set margin [expr {round(3.0 * $dbu)}]
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $old_insts [$inst getName]]} {
+      lappend added $inst
     }
   }
-}
-puts "ECO: $removed_fillers fillers cleared"
-
-# Legalize the new cells with every other cell locked
-set locked {}
-foreach inst [$block getInsts] {
-  if {$inst ni $new_insts && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach new $added {
+      lassign [$new getLocation] x y
+      if {[$box xMax] > $x - $margin && [$box xMin] < $x + $margin &&
+          [$box yMax] > $y - $margin && [$box yMin] < $y + $margin} {
+        odb::dbInst_destroy $inst
+        incr removed
+        break
+      }
+    }
   }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $old_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "ECO: [llength $added] new cells legalized, $removed fillers cleared"
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-# Hang each new register on the nearest link_clk leaf
+legalize_new
+
+# Hang each new register on the nearest ungated link_clk leaf
 foreach entry $clock_pins {
   lassign $entry inst_name pin
   set inst [$block findInst $inst_name]
@@ -180,6 +193,28 @@ foreach entry $clock_pins {
   }
   eco_connect $inst_name $pin $best
   puts "ECO: $inst_name on $best, [format %.1f [expr {$best_distance / double($dbu)}]] um from its buffer"
+}
+
+# Report the new logic's timing before routing
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+check_placement -verbose
+report_checks -path_delay max -through [get_pins eco_*/Y] -format end -group_path_count 5
+report_checks -path_delay min -to [get_pins -of_objects [get_cells *u_control_engine*] -filter "direction == input"] -format end -group_path_count 5
+
+# Collect the nets of the new cells
+foreach inst [$block getInsts] {
+  if {![dict exists $old_insts [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched_nets [$net getName] 1
+      }
+    }
+  }
 }
 
 # Fill the gaps again
