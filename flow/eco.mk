@@ -33,7 +33,8 @@ eco-patch: $(SYNTH_NETLIST_cornice_eco)
 	mkdir -p $(ECO_DIR)
 	python3 scripts/eco_patch.py --old $(SYNTH_NETLIST_cornice) --new $(SYNTH_NETLIST_cornice_eco) \
 	  --routed $(TOP_RESULTS)/6_final.v --lef $(ECO_LEFS) --lib "$(ECO_LIBS)" \
-	  --tcl $(ECO_DIR)/patch.tcl --summary $(ECO_DIR)/patch.json | tee $(ECO_DIR)/patch.log
+	  --tcl $(ECO_DIR)/patch.tcl --summary $(ECO_DIR)/patch.json > $(ECO_DIR)/patch.log
+	grep -v "^eco_patch:   " $(ECO_DIR)/patch.log
 
 # Apply the patch to the routed top, then fill, report and merge as the flow does
 eco-top: eco-patch
@@ -42,11 +43,33 @@ eco-top: eco-patch
 	START_ODB=$(TOP_RESULTS)/6_final.odb OUT_ODB=$(ECO_RESULTS)/5_route.odb PATCH_TCL=$(ECO_DIR)/patch.tcl \
 	  ECO_DIR=$(ECO_DIR) REPORTS_DIR=$(TOP_DIR)/flow/reports/asap7/cornice/eco FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
 	  SLOW_LIBS="$(call flow_variable,SLOW_LIB_FILES)" FAST_LIBS="$(call flow_variable,FAST_LIB_FILES)" \
-	  FILL_CELLS="$(call flow_variable,FILL_CELLS)" MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
-	  $(LAYOUT_EXE) -no_init -exit $(CURDIR)/flow/scripts/top_eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log; \
-	  test $${PIPESTATUS[0]} -eq 0
+	  FILL_CELLS="$(call flow_variable,FILL_CELLS)" TOP_SDC=$(SDC_DIR)/cornice_func.sdc \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+	  $(LAYOUT_EXE) -no_init -exit $(CURDIR)/flow/scripts/top_eco.tcl > $(ECO_DIR)/eco.log 2>&1 || \
+	  { tail -20 $(ECO_DIR)/eco.log; exit 1; }
+	grep "^ECO:\|DRT-0199\|^Route repair" $(ECO_DIR)/eco.log
 	rm -f $(ECO_RESULTS)/6_*
 	$(ECO_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cp -p $(ECO_RESULTS)/6_final.def $(ECO_DIR)/final.def
 	cp -p $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/final.gds
 	cp -p $(ECO_RESULTS)/6_final.v $(ECO_DIR)/final.v
+
+.PHONY: signoff-eco signoff-own-eco
+
+# Sign off the ECO top
+signoff-eco:
+	$(SIGNOFF) run signoff/cornice_eco.toml -j $(LAYOUT_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cornice_eco
+
+# Run the own checks on the ECO top
+# The checks read a level's sign-off run by the level's name, so a folder of links puts the ECO's run
+# in the top's place beside the partition's.
+ECO_OWN_RUNS = $(BUILD)/own-eco/runs
+
+signoff-own-eco:
+	mkdir -p $(ECO_OWN_RUNS)
+	ln -sfn $(abspath $(BUILD)/signoff/endpoint_partition) $(ECO_OWN_RUNS)/endpoint_partition
+	ln -sfn $(abspath $(BUILD)/signoff/cornice_eco) $(ECO_OWN_RUNS)/cornice
+	$(MAKE) --no-print-directory signoff-own SIGNOFF_RUNS=$(ECO_OWN_RUNS) OWN_DIR=$(BUILD)/own-eco
+	python3 scripts/latency_change.py --before $(BUILD)/own/flat/cornice --after $(BUILD)/own-eco/flat/cornice \
+	  > $(BUILD)/own-eco/latency_change.txt
+	cat $(BUILD)/own-eco/latency_change.txt

@@ -4,8 +4,13 @@ BUILD ?= build
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 HANDOFF_BUDGETS ?= doc/budgets.rst
-HANDOFF_CLOCK_REPORT ?= $(BUILD)/own/clock_report.txt
-TOP_VIEWS_DIR ?= $(TOP_DIR)
+# Release 1.2 hands off the ECO top
+ECO_DIR ?= $(CURDIR)/build/eco
+HANDOFF_CLOCK_REPORT ?= $(BUILD)/own-eco/clock_report.txt
+HANDOFF_TOP_RESULTS ?= $(TOP_DIR)/flow/results/asap7/cornice/eco
+HANDOFF_TOP_RUN ?= cornice_eco
+HANDOFF_TOP_BUILD ?= build/eco
+TOP_VIEWS_DIR ?= $(ECO_DIR)
 
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MANIFEST = $(HANDOFF_DIR)/MANIFEST
@@ -16,12 +21,12 @@ HANDOFF_MANIFEST = $(HANDOFF_DIR)/MANIFEST
 # Each corner gets a session of its own, because with several corners loaded every view gets the slow clock-to-output.
 TOP_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS_DIR)/cornice_$(corner).lib) $(TOP_VIEWS_DIR)/cornice.lef
 
-$(TOP_VIEWS) &: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef flow/scripts/top_views.tcl \
+$(TOP_VIEWS) &: $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_RESULTS)/6_final.spef flow/scripts/top_views.tcl \
     $(SDC_DIR)/cornice_func.sdc $(foreach corner,$(HANDOFF_CORNERS),$(PARTITION_DIR)/endpoint_partition_$(corner).lib)
 	@mkdir -p $(TOP_VIEWS_DIR)
 	@for corner in $(HANDOFF_CORNERS); do \
 	  echo "Writing the top's $$corner view"; \
-	  RESULTS=$(TOP_RESULTS) VIEWS=$(TOP_VIEWS_DIR) VIEW_CORNER=$$corner VIEW_SDC=$(TOP_VIEWS_DIR)/final_view_$$corner.sdc \
+	  RESULTS=$(HANDOFF_TOP_RESULTS) VIEWS=$(TOP_VIEWS_DIR) VIEW_CORNER=$$corner VIEW_SDC=$(TOP_VIEWS_DIR)/final_view_$$corner.sdc \
 	    SDC=$(SDC_DIR)/cornice_func.sdc PARTITION_VIEWS=$(PARTITION_DIR) \
 	    $(LAYOUT_EXE) -no_init -threads $(THREADS) -exit $(CURDIR)/flow/scripts/top_views.tcl \
 	    > $(TOP_VIEWS_DIR)/final_view_$$corner.log 2>&1 || \
@@ -46,7 +51,8 @@ define deliver
 endef
 
 # Deliver one level
-# $(1) is the level, $(2) its flow results, $(3) the folder of its views, $(4) the script that wrote them.
+# $(1) is the level, $(2) its flow results, $(3) the folder of its views, $(4) the script that wrote them,
+# $(5) its sign-off run.
 # The kit's extraction rules have a single RC corner, so sign-off writes the same parasitics for every corner.
 define deliver_level
 	@mkdir -p $(HANDOFF_DIR)/$(1)
@@ -56,25 +62,25 @@ define deliver_level
 	$(call deliver,$(3)/$(1)_$(corner).lib,$(1)/$(1)_$(corner).lib,write_timing_model on 6_final.odb and 6_final.spef in a session of its own ($(4))))
 	$(call deliver,$(2)/6_final.v,$(1)/$(1).v,6_final.v of the flow from 6_final.odb)
 	$(foreach corner,$(HANDOFF_CORNERS),
-	$(call deliver,$(HANDOFF_SIGNOFF)/$(1)/parasitics/$(SPEF_$(corner)).spef,$(1)/$(1)_$(corner).spef,sign-off extraction $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(SPEF_$(corner)).spef (the kit has one RC corner)))
+	$(call deliver,$(HANDOFF_SIGNOFF)/$(5)/parasitics/$(SPEF_$(corner)).spef,$(1)/$(1)_$(corner).spef,sign-off extraction $(HANDOFF_SIGNOFF)/$(5)/parasitics/$(SPEF_$(corner)).spef (the kit has one RC corner)))
 	$(foreach mode,func shift,
 	$(call deliver,$(SDC_DIR)/$(1)_$(mode).sdc,$(1)/$(1)_$(mode).sdc,constraints/$(1)_$(mode).sdc as committed (it sources /opt/signoff/sdc.tcl for at_mean_arrival)))
 endef
 
 # Check the layout and constraints of one level
-# $(1) is the level, $(2) its flow results.
+# $(1) is the level, $(2) its flow results, $(3) its sign-off run, $(4) its build folder as sign-off names it.
 define check_level
-	$(call check_signed,$(HANDOFF_SIGNOFF)/$(1)/report.json,build/$(1)/final.def,$(2)/6_final.def)
-	$(call check_signed,$(HANDOFF_SIGNOFF)/$(1)/report.json,build/$(1)/final.gds,$(2)/6_final.gds)
+	$(call check_signed,$(HANDOFF_SIGNOFF)/$(3)/report.json,$(4)/final.def,$(2)/6_final.def)
+	$(call check_signed,$(HANDOFF_SIGNOFF)/$(3)/report.json,$(4)/final.gds,$(2)/6_final.gds)
 	$(foreach mode,func shift,
-	$(call check_signed,$(HANDOFF_SIGNOFF)/$(1)/report.json,constraints/$(1)_$(mode).sdc,$(SDC_DIR)/$(1)_$(mode).sdc))
+	$(call check_signed,$(HANDOFF_SIGNOFF)/$(3)/report.json,constraints/$(1)_$(mode).sdc,$(SDC_DIR)/$(1)_$(mode).sdc))
 endef
 
 # Check the partition views that the top was signed off with
 define check_partition_views
-	$(call check_signed,$(HANDOFF_SIGNOFF)/cornice/report.json,build/endpoint_partition/endpoint_partition.lef,$(PARTITION_DIR)/endpoint_partition.lef)
+	$(call check_signed,$(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_RUN)/report.json,build/endpoint_partition/endpoint_partition.lef,$(PARTITION_DIR)/endpoint_partition.lef)
 	$(foreach corner,$(HANDOFF_CORNERS),
-	$(call check_signed,$(HANDOFF_SIGNOFF)/cornice/report.json,build/endpoint_partition/endpoint_partition_$(corner).lib,$(PARTITION_DIR)/endpoint_partition_$(corner).lib))
+	$(call check_signed,$(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_RUN)/report.json,build/endpoint_partition/endpoint_partition_$(corner).lib,$(PARTITION_DIR)/endpoint_partition_$(corner).lib))
 endef
 
 SPEF_slow = SS
@@ -83,24 +89,24 @@ SPEF_fast = FF
 
 handoff: $(TOP_VIEWS)
 	@echo "Checking that both sign-off runs read the final layouts and constraints"
-	$(call check_level,endpoint_partition,$(PARTITION_RESULTS))
-	$(call check_level,cornice,$(TOP_RESULTS))
+	$(call check_level,endpoint_partition,$(PARTITION_RESULTS),endpoint_partition,build/endpoint_partition)
+	$(call check_level,cornice,$(HANDOFF_TOP_RESULTS),$(HANDOFF_TOP_RUN),$(HANDOFF_TOP_BUILD))
 	$(check_partition_views)
-	@test $(HANDOFF_CLOCK_REPORT) -nt $(HANDOFF_SIGNOFF)/cornice/report.json || \
+	@test $(HANDOFF_CLOCK_REPORT) -nt $(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_RUN)/report.json || \
 	  { echo "FAIL handoff: $(HANDOFF_CLOCK_REPORT) is missing or older than the top's sign-off; run make own-clock-report"; exit 1; }
 
 	@echo "Writing the hand-off to $(HANDOFF_DIR)"
 	@test -n "$(HANDOFF_DIR)" && rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	@{ echo "Cornice-SA hand-off"; \
 	  echo "Commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD 2>/dev/null || echo ' with uncommitted changes')"; \
-	  for level in endpoint_partition cornice; do \
+	  for level in endpoint_partition $(HANDOFF_TOP_RUN); do \
 	    echo "Sign-off of $$level: $$(sed -n 's/^ *"verdict": "\([A-Z]*\)".*/\1/p' $(HANDOFF_SIGNOFF)/$$level/report.json)"; \
 	  done; \
 	  echo; \
 	  printf '%-50s %10s  %s\n' File Bytes "How it was made"; \
 	} > $(HANDOFF_MANIFEST).partial
-	$(call deliver_level,endpoint_partition,$(PARTITION_RESULTS),$(PARTITION_DIR),flow/scripts/partition_final_views.tcl)
-	$(call deliver_level,cornice,$(TOP_RESULTS),$(TOP_VIEWS_DIR),flow/scripts/top_views.tcl)
+	$(call deliver_level,endpoint_partition,$(PARTITION_RESULTS),$(PARTITION_DIR),flow/scripts/partition_final_views.tcl,endpoint_partition)
+	$(call deliver_level,cornice,$(HANDOFF_TOP_RESULTS),$(TOP_VIEWS_DIR),flow/scripts/top_views.tcl,$(HANDOFF_TOP_RUN))
 	$(call deliver,$(HANDOFF_BUDGETS),budgets.rst,$(HANDOFF_BUDGETS) as committed)
 	$(call deliver,$(HANDOFF_CLOCK_REPORT),clock_report.txt,make own-clock-report on the sign-off layouts timed flat)
 	@mv $(HANDOFF_MANIFEST).partial $(HANDOFF_MANIFEST)
