@@ -28,6 +28,13 @@ The change is confined to ``control_engine`` and kept small in the netlist:
 - The configured state is ``configuration != 0``. The device address is not
   used, because no new request tells the default state from the address
   state.
+- The feature bits take the control engine's synchronous link reset, like
+  every other register, so they are plain flops with the reset in their D
+  logic. ``status_device`` has no reset, because every request writes it
+  before any data stage can read it.
+- The decode starts from the SETUP bytes that ``rx_parser`` holds in
+  registers, the same start as the 1.1 decode, and ends at ``action`` and
+  the two feature bits.
 
 The change is a patch to the 1.1 RTL (``eco/``). make applies it to a copy
 of ``rtl/`` and ``tb/`` under ``build/eco/``, and the release 1.2 design
@@ -53,8 +60,12 @@ netlists and the routed 1.1 netlist by ``scripts/eco_patch.py``:
 3. The routed gates that no longer drive anything are removed.
 
 Five register inputs change (``action[2:0]`` and ``data_byte[3:2]``), and
-three registers are new. The first patch adds 81 cells (78 gates and the 3
-registers), removes 30 and reconnects 5 register inputs.
+three registers are new. The first patch added 81 cells (78 gates and the 3
+registers), removed 30 and reconnected 5 register inputs. Seven of the 30
+still fed the new gates, which sign-off's equivalence caught, and the
+mended patch removes 23. The new gates are built in LVT, because their
+sizes come from synthesis and no repair follows. In RVT the action decode
+missed setup by 16.8 ps at SS.
 
 ECO targets
 -----------
@@ -87,8 +98,9 @@ The ECO is a scripted stage (``make eco-top``) that starts from the routed
   removed first and the gaps are filled again afterwards.
 - Each new register is hung on the ``link_clk`` leaf whose buffer is
   nearest. No other clock net changes.
-- Timing is repaired on the new nets only. Every 1.1 cell is marked
-  don't-touch, so that no 1.1 cell is resized or moved.
+- Timing is judged on the patched layout by flat timing. A new hold or
+  setup miss is repaired by cells on the new nets only, with no 1.1 cell
+  resized or moved.
 - Only the nets whose pins changed lose their wires. Global routing is
   incremental and detailed routing finishes the rest.
 - Fill, extraction, the GDS merge and the hand-off views follow as for
@@ -99,24 +111,30 @@ frozen, and the ECO's sign-off checks them against the 1.1 database
 (``[frozen]``). The exceptions are the leaf nets that take the new
 registers and the cells that the patch removes.
 
-The rows around the control engine are full. Release 1.1 left about 17 um2
-of filler within 10 um of the median of the control engine's registers and
-about 31 um2 within 15 um, against about 10 um2 for the new gates, so some
-new cells will sit up to about 15 um from the logic that they join. The
-three ``link_clk`` leaves that clock the changed registers drive 40 to 45
-sinks each, and one more register on a leaf moves its arrival by about a
-picosecond.
+Release 1.1 left filler and decap cells of about 140 um2 within 10 um of
+the median of the control engine's registers and about 300 um2 within
+15 um, against about 12 um2 for the new cells. Within 10 um, 173 DECAPx10
+cells (22 sites each) and 136 DECAPx6 cells (14 sites) hold about 60% of
+that area, so runs wide enough for a flop of 20 sites are there. The placer is given only the
+new cells, and the run record gives how far each one landed from its seed.
+Only the ungated ``link_clk`` leaves (``clknet_leaf_*_link_clk``) are
+candidates for the new registers, so no new register sits behind a clock
+gate. Those leaves drive 40 to 45 sinks each, and one more register adds
+about 0.5 fF to a leaf. A leaf that takes a register loses its wires and is
+routed again with its own routing rule, so the clock report compares every
+sink's arrival on those leaves before and after.
 
 Scan
 ----
 
 The new registers do not join a scan chain. They are plain flops
 (DFFHQNx1) on ``link_clk``, so the chains, their lengths and the scan ports
-stay as in release 1.1, and the scan shift simulation of 1.1 still holds.
-The cost is test coverage: the three registers can be neither loaded nor
-observed by scan, so the stuck-at faults in their input logic and on their
-outputs are not tested by the scan patterns. The figure is given in the run
-record of the ECO.
+stay as in release 1.1. The cost is test coverage. The three registers can
+be neither loaded nor observed by scan, so the stuck-at faults on their
+pins and on the 14 new gates that feed only them are not tested by scan
+patterns. Counted by structure on the ECO netlist, that is 130 of the
+top's 115,068 stuck-at fault sites (0.11%). No ATPG was run to confirm the
+figure.
 
 Verification
 ------------
@@ -127,7 +145,12 @@ Verification
   cycle after each reset ends and in mid-traffic, each rejected form, and
   SET_SEL. Gate simulation, coverage and mutants run on the patched copy.
 - Sign-off's equivalence proves the ECO netlist equal to the patched RTL's
-  synthesis.
+  synthesis, and its register-level check compares the ECO netlist with the
+  patched RTL itself, so a fault of synthesis is not carried into the
+  proof.
+- The patch removes only cells whose outputs drive nothing once the changed
+  pins are moved, so no cell on a scan path is removed. The scan shift
+  simulation on the ECO netlist confirms that every chain still flushes.
 - The own checks run on the ECO top as on release 1.1: flat timing across
   both levels at SS and FF in both modes, the port budgets, the clock
   report, the hold-buffer and SLVT shares, the outline and the channels.

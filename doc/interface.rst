@@ -250,9 +250,17 @@ one data packet of ``min(wLength, descriptor length, 1024)`` bytes. Any
 later request on endpoint 0 IN before the next SETUP gets a zero-length
 data packet.
 
-The device is in the configured state while its configuration value is
-not 0. It does not tell the default state from the address state, because
-no request that it accepts is answered differently in the two.
+The device is in the configured state while its configuration value
+(``wValue`` bits 7:0 of the last SET_CONFIGURATION) is not 0, so
+SET_CONFIGURATION with ``wValue`` 0x0100 leaves it unconfigured. It does
+not tell the default state from the address state, because no request that
+it accepts is answered differently in the two.
+
+Endpoint 0 takes one request at a time. While a request is being answered,
+the next SETUP or endpoint 0 IN request waits at ``link_rx`` (``link_rx_ready``
+is held low) until the answer has been granted ``link_tx``, so answers
+leave in request order and each request sees every register as the requests before it left
+it.
 
 ==================================== ============= ==========================================
 Request                              Accepted in   Action
@@ -278,9 +286,10 @@ interface 0 to 3
 SET_ISOCH_DELAY (49)                 every state   acknowledged, ``wValue`` not used; no data
 ==================================== ============= ==========================================
 
-A feature request is accepted only in exactly the form below. Any other
-form, and any request not in the table, is answered with STALL and changes
-nothing.
+A feature request and SET_ISOCH_DELAY are accepted only in exactly the
+form below. Any other form of them, and any request code that the table
+above does not list, is answered with STALL. A refused request changes no
+register of *Registers seen at the ports*.
 
 ========================= ================= ========== ======================= =========
 Request                   ``bmRequestType`` ``wValue`` ``wIndex``              ``wLength``
@@ -299,14 +308,19 @@ These requests are answered with STALL in every state:
   device sends no latency tolerance messages.
 - SET_FEATURE (3) of ENDPOINT_HALT, because halting an endpoint needs state
   in every partition.
-- SET_SEL (48), because endpoint 0 takes no OUT data stage.
+- SET_SEL (48), because endpoint 0 takes no OUT data stage. A data packet
+  on endpoint 0 OUT (a SET_SEL data stage sent anyway) is answered with
+  STALL after its CRC words, as a data packet to any endpoint that does not
+  exist, and changes nothing.
 - SET_FEATURE (3) or CLEAR_FEATURE (1) of U1_ENABLE, U2_ENABLE or
   FUNCTION_SUSPEND outside the configured state.
 
 Interfaces 0 to 3 are taken, one for each partition, so the configuration
 descriptor that the bridge loads must number its interfaces within 0 to 3.
 No function remote wake is offered, so an interface's GET_STATUS stays 0
-and the suspend options of FUNCTION_SUSPEND are ignored.
+and the suspend options of FUNCTION_SUSPEND are ignored. A GET_STATUS is
+addressed to the device when ``bmRequestType`` is 0x80, whatever its
+``wValue``, ``wIndex`` and ``wLength``.
 
 The first byte of the device's GET_STATUS is laid out as below, and the
 second byte is 0. The device reports itself bus-powered.
@@ -416,10 +430,20 @@ A clear against an open burst                         The clear ends the burst, 
                                                       follows. Data packets issued before the
                                                       clear are still sent, ahead of the clear
                                                       done.
-A SETUP of a feature request or SET_ISOCH_DELAY       The new SETUP ends the owed data stage.
-while a GET_DESCRIPTOR, GET_STATUS or                 It is answered by itself, and a later
-GET_CONFIGURATION data stage is still owed            request on endpoint 0 IN gets a
+Any SETUP, also one answered with STALL, while a      The new SETUP ends the owed data stage.
+GET_DESCRIPTOR, GET_STATUS or GET_CONFIGURATION       It is answered by itself, and a later
+data stage is still owed                              request on endpoint 0 IN gets a
                                                       zero-length data packet.
+A SETUP that follows a SETUP whose answer has not     The second SETUP waits at ``link_rx``
+been sent (an ACK queued behind partition headers)    until the first answer has been granted
+                                                      ``link_tx``. It
+                                                      is then decoded against the registers as
+                                                      the first left them, for example the
+                                                      configuration that a SET_CONFIGURATION
+                                                      stored.
+A GET_STATUS data stage whose data packet is still    The status byte was taken when the SETUP
+waiting at ``link_tx``                                was decoded. The next SETUP waits until
+                                                      the data packet has been sent.
 A GET_STATUS whose SETUP follows a feature request    The status reads the bits as the feature
                                                       request left them, because both are
                                                       handled one at a time in arrival order.
