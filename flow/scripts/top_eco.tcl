@@ -160,11 +160,24 @@ proc legalize_new {} {
       lappend locked $inst
     }
   }
+  set seeds {}
+  foreach inst $added {
+    lappend seeds [$inst getLocation]
+  }
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  puts "ECO: [llength $added] new cells legalized, $removed fillers cleared"
+
+  # Report how far the legalizer moved the new cells from their seeds
+  set moves {}
+  foreach inst $added seed $seeds {
+    lassign [$inst getLocation] x y
+    lappend moves [expr {(abs($x - [lindex $seed 0]) + abs($y - [lindex $seed 1])) / double($dbu)}]
+  }
+  set moves [lsort -real $moves]
+  puts "ECO: [llength $added] new cells legalized, $removed fillers cleared, moved from their seeds by\
+    [format %.2f [lindex $moves [expr {[llength $moves] / 2}]]] um (median) and [format %.2f [lindex $moves end]] um (most)"
 }
 
 legalize_new
