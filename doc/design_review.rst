@@ -305,3 +305,154 @@ These cases were also worked through the rule and did not fail:
 - the single IN figure, (1,040 + 13) / 2 = 526.5, which the ``single`` run
   prints as 527, and the request response of 8 cycles and the ERDY loop of
   -6 cycles, which the rule leaves as they are
+
+Release 1.2 ECO review
+----------------------
+
+The link power requests of release 1.2 were reviewed before the RTL change,
+from the requirements, the Cornice-SA interface and the ECO plan only, by
+trying to break them with concrete request sequences and on the layout
+side. Each row is a finding with the case that shows it. Findings E10, E16,
+E18 and E19 were raised as questions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The plan named DFFHQNx1, which has no reset pin, for the feature
+       bits, which must be 0 after a link reset. With an asynchronous reset
+       in the RTL, synthesis would need DFFASRHQNx1 and the ECO netlist
+       would differ from it.
+     - high
+     - The plan states that the bits take the control engine's synchronous
+       link reset in their D logic, as every register does, and that
+       ``status_device`` needs none because every request writes it.
+     - link power (``+link_power``) cases after each reset (GET_STATUS reads 0); four-state
+       simulation of the ECO netlist; sign-off's equivalence
+   * - E2
+     - SET_FEATURE (U1_ENABLE) right behind a SET_CONFIGURATION whose ACK
+       waits behind an IN burst: the interface did not say when the
+       configuration is written or whether the answers keep their order.
+     - medium
+     - The control endpoint section says that endpoint 0 takes one request
+       at a time, holding the next at ``link_rx`` until the answer is
+       granted ``link_tx``, and a row of *Where requests meet* covers it.
+     - link power (``+link_power``) cases in mid-traffic
+   * - E3
+     - A SETUP answered with STALL (SET_SEL) after a GET_DESCRIPTOR or
+       GET_STATUS SETUP: the owed data stage could be read as kept or ended.
+     - medium
+     - Every SETUP, also one answered with STALL, ends an owed data stage
+       (release 1.1 behaves so), and ``status_device`` is written with
+       every request.
+     - link power (``+link_power``) data-stage cases
+   * - E4
+     - A SETUP that arrives after the GET_STATUS IN request while the data
+       packet waits at ``link_tx``.
+     - medium
+     - The new SETUP waits at ``link_rx`` until the data packet has been
+       granted ``link_tx``, and the status byte is taken when the GET_STATUS
+       SETUP is decoded. A row of *Where requests meet* says so.
+     - link power (``+link_power``) data-stage cases
+   * - E5
+     - A data packet on endpoint 0 OUT (a SET_SEL data stage sent anyway)
+       had no stated answer.
+     - medium
+     - It is answered with STALL after its CRC words, as a data packet to an
+       endpoint that does not exist, and changes nothing.
+     - link power (``+link_power``) SET_SEL case
+   * - E6
+     - Request codes 48 and 49 equal the U1 and U2 selectors. SET_SEL and
+       SET_ISOCH_DELAY with ``wValue`` 48 or 49 must leave the bits alone.
+     - medium
+     - The bits change only for ``bRequest`` 1 or 3 with ``bmRequestType``
+       0x00 in the configured state, as the interface's form table gives.
+     - link power (``+link_power``) rejected-form cases with read-back
+   * - E7
+     - A refused feature request (outside the configured state, or with
+       ``wIndex`` 1) must not write the bits.
+     - medium
+     - The bits' write enable is the same term that selects the ACK.
+     - link power (``+link_power``) rejected-form cases with read-back
+   * - E8
+     - GET_STATUS ``80 00 00 00 01 00 02 00`` (``wIndex`` 1) with U1 set:
+       device status or "any other form".
+     - low
+     - A GET_STATUS is to the device whenever ``bmRequestType`` is 0x80.
+     - link power (``+link_power``) GET_STATUS forms
+   * - E9
+     - "Any request not in the table" could be read as the form table, and
+       SET_ISOCH_DELAY was not named by the exact-form rule.
+     - low
+     - The sentence now names feature requests and SET_ISOCH_DELAY and
+       refers to request codes.
+     - link power (``+link_power``) SET_ISOCH_DELAY forms
+   * - E10
+     - SET_CONFIGURATION with ``wValue`` 0x0100: configured or not.
+     - low
+     - The configuration value is ``wValue`` bits 7:0, so 0x0100 leaves the
+       device unconfigured.
+     - specification only
+   * - E11
+     - The plan gave free area but not free runs, and a 20-site flop needs
+       a contiguous run.
+     - medium
+     - The plan gives the filler by cell kind: 173 DECAPx10 (22 sites) and
+       136 DECAPx6 (14 sites) within 10 um.
+     - eco-1: legalization moved new cells 0.49 um (median) and 1.43 um at
+       most from their seeds
+   * - E12
+     - The nearest leaf could be behind a clock gate.
+     - medium
+     - Only ungated ``clknet_leaf_*_link_clk`` leaves are candidates.
+     - eco-1: new registers on ``clknet_leaf_8`` and ``clknet_leaf_10``;
+       clock report
+   * - E13
+     - A leaf that takes a register is routed again and every sink's
+       arrival can move.
+     - medium
+     - The leaf keeps its routing rule, and the own checks compare every
+       sink's arrival before and after.
+     - eco-1: largest change of a 1.1 sink 2.1 ps at SS, 1.5 ps at FF
+   * - E14
+     - 1.1 paths through reused nets can get slower, with no repair
+       allowed on 1.1 cells.
+     - medium
+     - Flat timing of the ECO top judges every path at SS and FF in both
+       modes.
+     - eco-1: flat link setup +23.4 ps against +22.9 ps in 1.1
+   * - E15
+     - Fillers could count as cells in the ECO figures and in ``[frozen]``.
+     - medium
+     - Fillers are removed only within 3 um of a new cell. Sign-off counts
+       no filler as a cell.
+     - eco-1: goals 81 added, 23 removed, 0 moved
+   * - E16
+     - The sweep could remove a cell on a scan path.
+     - medium
+     - The patch removes only cells whose outputs drive nothing.
+     - scan shift simulation of the ECO netlist (40 of 40 chains)
+   * - E17
+     - Cases of the specification that the plan's test list did not name.
+     - low
+     - Added to the bench's cases.
+     - link power (``+link_power``) cases
+   * - E18
+     - Equivalence against the patched RTL's synthesis would pass a fault
+       of synthesis.
+     - low
+     - Sign-off's register-level check also compares the ECO netlist with
+       the patched RTL.
+     - sign-off ``rtl`` and ``equiv`` of cornice_eco
+   * - E19
+     - Setup through the wider decode.
+     - low
+     - The decode starts at the SETUP registers of ``rx_parser``. New gates
+       are LVT.
+     - sign-off slack of cornice_eco (+9.5 ps, the 1.1 worst path)

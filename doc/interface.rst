@@ -314,6 +314,8 @@ These requests are answered with STALL in every state:
   exist, and changes nothing.
 - SET_FEATURE (3) or CLEAR_FEATURE (1) of U1_ENABLE, U2_ENABLE or
   FUNCTION_SUSPEND outside the configured state.
+- SET_FEATURE (3) or CLEAR_FEATURE (1) to the device or an interface with
+  any other feature selector.
 
 Interfaces 0 to 3 are taken, one for each partition, so the configuration
 descriptor that the bridge loads must number its interfaces within 0 to 3.
