@@ -28,14 +28,7 @@ if [ "$mode" = "--netlist" ]; then
   partition_netlist=$(realpath "$2")
   top_netlist=$(realpath "$3")
   tb_dir=$(realpath "${4:-tb}")
-  library=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
-  lib_args=()
-  for vt in LVT RVT SLVT; do
-    for group in AO OA SIMPLE INVBUF SEQ; do
-      lib_args+=(--lib "$(ls "$library"/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib* | head -n 1)")
-    done
-  done
-  gatesyn models "${lib_args[@]}" -o "$out/cells.v" > "$out/models.log" 2>&1 || { cat "$out/models.log"; exit 1; }
+  bash tools/cell_models.sh "$out/cells.v"
   echo "four-state: netlists $partition_netlist and $top_netlist"
   printf '%s\n' "$out/cells.v" "$PWD/tb/icg_model.sv" "$partition_netlist" "$top_netlist" > "$out/files.f"
   mode=netlist

@@ -57,15 +57,7 @@ done
 echo "scan-shift: $level from ${netlists[*]}"
 
 # Write delay-free models of the kit cells
-library=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
-lib_args=()
-for vt in LVT RVT SLVT; do
-  for group in AO OA SIMPLE INVBUF SEQ; do
-    lib_args+=(--lib "$(ls "$library"/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib* | head -n 1)")
-  done
-done
-if ! gatesyn models "${lib_args[@]}" -o "$out/cells.v" > "$out/models.log" 2>&1; then
-  cat "$out/models.log"
+if ! bash tools/cell_models.sh "$out/cells.v"; then
   echo "scan-shift: the cell models could not be written"
   exit 1
 fi
