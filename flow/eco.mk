@@ -73,3 +73,9 @@ signoff-own-eco:
 	python3 scripts/latency_change.py --before $(BUILD)/own/flat/cornice --after $(BUILD)/own-eco/flat/cornice \
 	  > $(BUILD)/own-eco/latency_change.txt
 	cat $(BUILD)/own-eco/latency_change.txt
+
+# Picture the routed ECO top
+.PHONY: eco-pictures
+eco-pictures:
+	EXTRA_LEFS=$(PARTITION_DIR)/endpoint_partition.lef DEF=$(ECO_DIR)/final.def IMAGE=build/cornice_eco_routed.png \
+	  RESOLUTION=0.2 $(PICTURE) flow/scripts/picture.tcl

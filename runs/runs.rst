@@ -49,6 +49,8 @@ trial-2    cornice      GDS, top sign-off      fcb43be   +22.9 link     0       
 rebuild-6  both, clean  GDS, both: PASS        eaf5cac   +22.9 link     0            +6.8 FF   0             17,666, 2,520     `make-signoff-3`_
 rebuild-7  both, clean  GDS, both: PASS        b533dc2   +22.9 link     0            +6.8 FF   0             17,666, 2,520     `make-signoff-3`_
 rel-1.1    both         release run: PASS      b533dc2   n/a            n/a          n/a       n/a           n/a               `make-signoff-3`_
+eco-1      ECO top      ECO to GDS, sign-off   c69b9f5   +23.4 link     0            +6.8 FF   0             17,719, 2,526     `eco-1`_
+rebuild-8  all, clean   GDS, three sign-offs   1fb7d19   +23.4 link     0            +6.8 FF   0             17,719, 2,526     `eco-1`_
 ========== ============ ====================== ========= ============== ============ ========= ============= ================= ===========================
 
 The east clock had at least +102 ps of setup slack in every placement run
@@ -67,3 +69,4 @@ The east clock had at least +102 ps of setup slack in every placement run
 .. _power-grid: power-grid.rst
 .. _make-signoff-2: make-signoff-2.rst
 .. _make-signoff-3: make-signoff-3.rst
+.. _eco-1: eco-1.rst

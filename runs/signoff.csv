@@ -20,6 +20,27 @@ cornice,setup_slack_ns,0.00956
 cornice,synth_cells,9784
 cornice,timed_endpoints,15882
 cornice,wire_length_um,211065
+cornice_eco,bench_erdy_loop_cycles,-6
+cornice_eco,bench_in_erdy_loop_cycles,19
+cornice_eco,bench_in_nrdys_per_packet,0.05
+cornice_eco,bench_in_packet_cycles,528
+cornice_eco,bench_out_packet_cycles,525
+cornice_eco,bench_request_response_cycles,8
+cornice_eco,bench_single_in_packet_cycles,527
+cornice_eco,bench_single_out_packet_cycles,520
+cornice_eco,cell_area_um2,2526.55
+cornice_eco,core_area_um2,47676.8
+cornice_eco,die_area_um2,48636.1
+cornice_eco,excepted_endpoints,433
+cornice_eco,exceptions,11
+cornice_eco,hold_slack_ns,0.006805
+cornice_eco,max_delays_ns,0.825
+cornice_eco,period_ns,0.825
+cornice_eco,power_mw,276.177
+cornice_eco,setup_slack_ns,0.009542
+cornice_eco,synth_cells,9847
+cornice_eco,timed_endpoints,15888
+cornice_eco,wire_length_um,211759
 endpoint_partition,bench_erdy_loop_cycles,-6
 endpoint_partition,bench_in_erdy_loop_cycles,19
 endpoint_partition,bench_in_nrdys_per_packet,0.05
