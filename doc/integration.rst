@@ -8,11 +8,16 @@ edge, and the emulator bridge sits across a channel on its east edge. The
 ports and packet formats are given in the Cornice-SA interface, and the
 behaviour in the Cornice-SA specification.
 
-Both levels pass their whole sign-off, and flat timing across both levels
-passes at SS and FF in both modes (run rebuild-6, release 1.1). The own
-checks pass too, the clock report included. Release 1.1 fixes every top pin
-at a designed position, which moved the pins of release 1.0 (see the pin
-table), and moves ``east_clk_out`` into the middle of the east group.
+Release 1.2 is a functional ECO on the routed top of release 1.1. It adds
+the link power management requests to endpoint 0 and changes no pin, the
+outline, the power grid or the clock tree, so the block drops into a 1.1
+floorplan unchanged. Take the timing views and the abstract of 1.2, which
+are written from the ECO top. Every configuration passes its whole
+sign-off, and flat timing across both levels passes at SS and FF in both
+modes (run rebuild-8). The own checks pass too, the clock report included.
+Release 1.1 fixed every top pin at a designed position, which moved the
+pins of release 1.0 (see the pin table), and moved ``east_clk_out`` into
+the middle of the east group.
 
 Outline and pins
 ----------------

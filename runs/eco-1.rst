@@ -133,3 +133,68 @@ What failed or went unchecked
   with ``bmRequestType`` 0x00 or 0x83 returns two bytes of 0, and
   CLEAR_FEATURE (ENDPOINT_HALT) ignores ``wLength`` and ``wIndex`` bits 15:8
   and 6:4.
+
+rebuild-8
+---------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of 1fb7d19 beside
+the locked limits, with an empty build folder and an empty HOME, on 6
+threads, in 44 min 36 s:
+
+::
+
+   SIGNOFF PASS endpoint_partition: 28 passed; not applicable: frozen, antenna,
+     rebuilt, levels, faults, record
+   SIGNOFF PASS cornice: 29 passed; not applicable: frozen, antenna, rebuilt,
+     faults, record
+   SIGNOFF PASS cornice_eco: 30 passed; not applicable: antenna, rebuilt,
+     faults, record
+   signoff-own (1.1 top): 9 passed, 0 failed
+   signoff-own-eco: 9 passed, 0 failed
+   func_SS: 10258 sinks in both, largest arrival change 2.1 ps at
+     u_tx_builder.fifo_data[18]$_DFF_P_/CLK
+   scan shift: partition 8 of 8, 1.1 top 40 of 40, ECO top 40 of 40
+   four-state: RTL 1 of 1, ECO netlists 1 of 1
+
+The partition's and the 1.1 top's rows of runs/signoff.csv did not change,
+and the ECO top's rows were added. The 1.1 top's routed DEF and the ECO
+top's DEF are byte-equal to those of eco-1.
+
+rebuild-9
+---------
+
+``make signoff`` on a fresh clone of the release commit d4e0d29, without
+``--record``, so the record check compared every figure with rebuild-8's.
+6 threads, 40 min 43 s:
+
+::
+
+   SIGNOFF PASS endpoint_partition: 29 passed; not applicable: frozen, antenna,
+     rebuilt, levels, faults
+   SIGNOFF PASS cornice: 30 passed; not applicable: frozen, antenna, rebuilt,
+     faults
+   SIGNOFF PASS cornice_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   PASS  record       22 of 22, 23 of 23 and 23 of 23 items passed
+   signoff-own: 9 passed; signoff-own-eco: 9 passed
+   scan shift 8 of 8, 40 of 40, 40 of 40; four-state 1 of 1, 1 of 1
+
+The ECO top's DEF is byte-equal to rebuild-8's. ``make handoff`` on this
+build wrote 24 files from the partition and the ECO top, with both
+sign-offs PASS in its manifest, and doc/pins.rst was generated again from
+its abstracts (no pin moved).
+
+rel-1.2
+-------
+
+``signoff run signoff/NAME.toml --release -j 8`` on rebuild-9's build, the
+partition first, then the 1.1 top, then the ECO top, 24 min 47 s in all:
+
+::
+
+   SIGNOFF PASS endpoint_partition: 29 passed; not applicable: frozen, antenna,
+     rebuilt, levels, faults
+   SIGNOFF PASS cornice: 30 passed; not applicable: frozen, antenna, rebuilt,
+     faults
+   SIGNOFF PASS cornice_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   PASS  lock   3 of 3 items passed (each configuration)
+   PASS  record 22 of 22, 23 of 23 and 23 of 23 items passed

@@ -50,7 +50,9 @@ rebuild-6  both, clean  GDS, both: PASS        eaf5cac   +22.9 link     0       
 rebuild-7  both, clean  GDS, both: PASS        b533dc2   +22.9 link     0            +6.8 FF   0             17,666, 2,520     `make-signoff-3`_
 rel-1.1    both         release run: PASS      b533dc2   n/a            n/a          n/a       n/a           n/a               `make-signoff-3`_
 eco-1      ECO top      ECO to GDS, sign-off   c69b9f5   +23.4 link     0            +6.8 FF   0             17,719, 2,526     `eco-1`_
-rebuild-8  all, clean   GDS, three sign-offs   1fb7d19   +23.4 link     0            +6.8 FF   0             17,719, 2,526     `eco-1`_
+rebuild-8  all, clean   GDS, three: PASS       1fb7d19   +23.4 link     0            +6.8 FF   0             17,719, 2,526     `eco-1`_
+rebuild-9  all, clean   GDS, three: PASS       d4e0d29   +23.4 link     0            +6.8 FF   0             17,719, 2,526     `eco-1`_
+rel-1.2    all          release run: PASS      d4e0d29   n/a            n/a          n/a       n/a           n/a               `eco-1`_
 ========== ============ ====================== ========= ============== ============ ========= ============= ================= ===========================
 
 The east clock had at least +102 ps of setup slack in every placement run
