@@ -18,8 +18,8 @@ help:
 	@echo "make bench          testbench runs on the RTL, through the sign-off command"
 	@echo "make model          protocol models"
 	@echo "make place-partition, make place-top   layout through placement"
-	@echo "make signoff        every level from RTL to GDS, the ECO top, the sign-off command and the own checks"
-	@echo "make eco-top, make signoff-eco   release 1.2 ECO on the routed top, and its sign-off"
+	@echo "make signoff        every level from RTL to GDS, the sign-off command and the own checks"
+	@echo "make eco-top ECO_PATCHES=...   functional ECO on the routed top (flow/eco.mk)"
 	@echo "make route-partition, make signoff-partition   partition to GDS, and its sign-off"
 	@echo "make four-state, make scan-shift-partition, make scan-shift-top   own simulations"
 
@@ -34,8 +34,8 @@ ci:
 # Each step is its own make call, because the top reads the routed partition's views only once they exist.
 signoff:
 	@failed=""; \
-	for target in route-partition signoff-partition place-top route-top signoff-top eco-top signoff-eco \
-	    signoff-own signoff-own-eco scan-shift-partition scan-shift-top scan-shift-eco four-state four-state-eco; do \
+	for target in route-partition signoff-partition place-top route-top signoff-top \
+	    signoff-own scan-shift-partition scan-shift-top four-state; do \
 	  echo "signoff: make $$target"; \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \

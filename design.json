@@ -42,6 +42,7 @@
     "top": "cornice_tb",
     "files": [
       "tb/reference_model.sv",
+      "tb/power_plan.sv",
       "tb/cornice_tb.sv"
     ],
     "inc": [],
@@ -55,12 +56,12 @@
       "+test=crc",
       "+test=erdy",
       "+test=unread",
-      "+test=control",
+      "+test=control +link_power",
       "+test=short",
       "+test=loopback",
-      "+test=reset_link +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=reset_east +verilator+rand+reset+2 +verilator+seed+12",
-      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+13"
+      "+test=reset_link +link_power +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_east +link_power +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=reset_both +link_power +verilator+rand+reset+2 +verilator+seed+13"
     ]
   },
   "spec": "doc/specification.rst",

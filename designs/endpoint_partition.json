@@ -47,6 +47,7 @@
       "rtl/east_mux.sv",
       "rtl/cornice.sv",
       "tb/reference_model.sv",
+      "tb/power_plan.sv",
       "tb/cornice_tb.sv"
     ],
     "instance": "dut.u_partition_0",
@@ -58,12 +59,12 @@
       "+test=crc",
       "+test=erdy",
       "+test=unread",
-      "+test=control",
+      "+test=control +link_power",
       "+test=short",
       "+test=loopback",
-      "+test=reset_link +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=reset_east +verilator+rand+reset+2 +verilator+seed+12",
-      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+13"
+      "+test=reset_link +link_power +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_east +link_power +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=reset_both +link_power +verilator+rand+reset+2 +verilator+seed+13"
     ]
   },
   "spec": "doc/specification.rst",

@@ -36,9 +36,17 @@ The change is confined to ``control_engine`` and kept small in the netlist:
   registers, the same start as the 1.1 decode, and ends at ``action`` and
   the two feature bits.
 
-The change is a patch to the 1.1 RTL (``eco/``). make applies it to a copy
-of ``rtl/`` and ``tb/`` under ``build/eco/``, and the release 1.2 design
-description (``designs/cornice_eco.json``) names the patched files.
+In release 1.2 the change was a patch to the 1.1 RTL (``eco/``), which make
+applied to a copy of ``rtl/`` and ``tb/`` under ``build/eco/``, and a design
+description of its own (``designs/cornice_eco.json``) named the patched
+files. Release 1.3 takes the patch into ``rtl/`` and the patched testbench
+into ``tb/``, and retires the patches, that design description and the
+``cornice_eco`` sign-off configuration. To rebuild release 1.2 as it was
+signed off, check out its release commit (d4e0d29) and run
+``make signoff`` there. The ECO stage itself (``flow/eco.mk``,
+``scripts/eco_patch.py``, ``flow/scripts/top_eco.tcl``) stays for the next
+change to a routed top: it now takes the patches as ``ECO_PATCHES`` and the
+sign-off configuration as ``ECO_CONFIG``.
 
 Synthesized size
 ----------------

@@ -1,14 +1,20 @@
-# Release 1.2 functional ECO on the routed top
+# Functional ECO on the routed top
+# Release 1.2's change was made with this stage; its patches are now part of the RTL. A later change names
+# its patches (for patch -p1 from the project's root) and its sign-off configuration:
+#   make eco-top ECO_PATCHES="path/a.patch path/b.patch"
+#   make signoff-eco ECO_CONFIG=signoff/NAME.toml
+# With no patches the stage makes a null ECO of the routed top, which checks the stage itself.
 
 ECO_DIR ?= $(CURDIR)/build/eco
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES ?=
+ECO_CONFIG ?=
 
 .PHONY: eco-sources
 
-# Apply the ECO's patches to a copy of the frozen RTL and testbench
+# Apply the patches to a copy of the RTL and testbench, and list the copy's RTL for synthesis
 eco-sources: $(ECO_DIR)/sources.stamp
 
-$(ECO_DIR)/sources.stamp: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*.svh)
+$(ECO_DIR)/sources.stamp: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*.svh) design.json
 	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb
 	mkdir -p $(ECO_DIR)
 	cp -r rtl tb $(ECO_DIR)/
@@ -16,6 +22,10 @@ $(ECO_DIR)/sources.stamp: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*.svh)
 	  echo "Applying $$patch"; \
 	  patch -p1 --no-backup-if-mismatch -d $(ECO_DIR) < $$patch || exit 1; \
 	done
+	python3 -c 'import json, sys; d = json.load(open("design.json")); \
+	  d["files"] = [sys.argv[1] + "/" + f for f in d["files"]]; \
+	  d["bench"]["files"] = [sys.argv[1] + "/" + f for f in d["bench"]["files"]]; \
+	  json.dump(d, open(sys.argv[1] + "/design.json", "w"), indent=2)' $(patsubst $(CURDIR)/%,%,$(ECO_DIR))
 	touch $@
 
 ECO_RESULTS = $(TOP_DIR)/flow/results/asap7/cornice/eco
@@ -58,7 +68,8 @@ eco-top: eco-patch
 
 # Sign off the ECO top
 signoff-eco:
-	$(SIGNOFF) run signoff/cornice_eco.toml -j $(LAYOUT_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cornice_eco
+	@test -n "$(ECO_CONFIG)" || { echo "signoff-eco: name the ECO's sign-off configuration as ECO_CONFIG"; exit 1; }
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(LAYOUT_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cornice_eco
 
 # Run the own checks on the ECO top
 # The checks read a level's sign-off run by the level's name, so a folder of links puts the ECO's run

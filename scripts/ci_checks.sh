@@ -40,9 +40,6 @@ signoff_step() {
 # Testbench, coverage and mutants through the sign-off command
 step function_cornice signoff_step "$out/function_cornice" signoff/cornice.toml \
   --only lock,design,bench,coverage,mutants --out "$out/signoff_cornice_function"
-step eco_sources make eco-sources
-step function_cornice_eco signoff_step "$out/function_cornice_eco" signoff/cornice_eco.toml \
-  --only lock,design,bench --out "$out/signoff_cornice_eco_function"
 step function_partition signoff_step "$out/function_partition" signoff/endpoint_partition.toml \
   --only lock,design,bench,mutants --out "$out/signoff_partition_function"
 

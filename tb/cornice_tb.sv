@@ -5,6 +5,7 @@
 module cornice_tb;
 
   import cornice_reference::*;
+  import cornice_power_plan::*;
 
   localparam int ACK_DELAY = 100;
   localparam int LINK_RESET_CYCLES = 16;
@@ -110,6 +111,7 @@ module cornice_tb;
   bit checks_on = 1'b0;
   bit finished = 1'b0;
   bit verbose = 1'b0;
+  bit link_power = 1'b0;
 
   // Reference models
   out_endpoint_model out_model[OUT_ENDPOINTS + 1];
@@ -173,6 +175,7 @@ module cornice_tb;
   bit rx_busy = 1'b0;
   int rx_tag = TAG_NONE;
   int rx_endpoint = 0;
+  longint script_first_cycle = 0;
   int out_turn = 0;
   int in_turn = 0;
 
@@ -199,6 +202,12 @@ module cornice_tb;
   int stray_stalls = 0;
   link_header control_header;
   word_list control_words;
+
+  // Every endpoint 0 reply with its first and last word cycles, and the last word cycle of every scripted packet
+  link_header control_log[$];
+  longint control_first_cycles[$];
+  longint control_last_cycles[$];
+  longint script_done_cycles[$];
 
   // Bridge transmit
   logic [127:0] east_beats[$];
@@ -483,8 +492,14 @@ module cornice_tb;
   function automatic void host_word_accepted();
     link_access_open = 0;
     rx_position++;
+    if (rx_position == 1 && rx_tag == TAG_SCRIPT) begin
+      script_first_cycle = cycle;
+    end
     if (rx_position < rx_words.size()) begin
       return;
+    end
+    if (rx_tag == TAG_SCRIPT) begin
+      script_done_cycles.push_back(cycle);
     end
     rx_busy = 1'b0;
     case (rx_tag)
@@ -520,8 +535,9 @@ module cornice_tb;
     if (script_queue.size() != 0) begin
       header = script_queue.pop_front();
       if (header.kind == TYPE_DP) begin
-        byte_list empty;
-        start_packet(data_packet(header, empty, 0), TAG_SCRIPT, header.endpoint);
+        payload_id id;
+        id = '{300, 0, header.length};
+        start_packet(data_packet(header, make_payload(id), 0), TAG_SCRIPT, header.endpoint);
       end else begin
         start_packet(header_words(header), TAG_SCRIPT, header.endpoint);
       end
@@ -831,6 +847,9 @@ module cornice_tb;
     control_header = header;
     control_words = words;
     control_replies++;
+    control_log.push_back(header);
+    control_first_cycles.push_back(first_cycle);
+    control_last_cycles.push_back(cycle);
   endfunction
 
   // Bridge, on the forwarded east clock with values from before the edge
@@ -1233,6 +1252,20 @@ module cornice_tb;
     in_queue[e].clear_due();
   endfunction
 
+  // Apply the clears of an acknowledged SETUP
+  function automatic void clear_after_setup(logic [63:0] request);
+    logic [15:0] index;
+    index = request[47:32];
+    if (request[15:8] == 8'd9) begin
+      for (int e = 1; e <= OUT_ENDPOINTS; e++) clear_out(e);
+      for (int e = 1; e <= IN_ENDPOINTS; e++) clear_in(e);
+    end
+    if (request[15:8] == 8'd1 && request[7:0] == 8'h02 && request[31:16] == 16'd0) begin
+      if (index[7] && index[3:0] >= 1 && index[3:0] <= IN_ENDPOINTS) clear_in(int'(index[3:0]));
+      if (!index[7] && index[3:0] >= 1 && index[3:0] <= OUT_ENDPOINTS) clear_out(int'(index[3:0]));
+    end
+  endfunction
+
   task automatic wait_cycles(int count);
     longint target;
     target = cycle + count;
@@ -1263,6 +1296,7 @@ module cornice_tb;
       east_quiet = 1;
       bridge_reset(1);
       host_reset();
+      control.reset_link();
     end
 
     // Hold the east ports
@@ -1304,18 +1338,29 @@ module cornice_tb;
     end
   endfunction
 
-  // Assert resets in a given link cycle of the east clock
-  task automatic pulse_reset(bit link, bit east, int phase);
-    longint start;
-    start = cycle + 2 * HELD_MARGIN + 8;
-    while (((start - east_edge_cycle) % 4 + 4) % 4 != phase) begin
-      start++;
-    end
+  // Plan resets for a given link cycle
+  function automatic void plan_reset_at(bit link, bit east, longint start);
     reset_plan_link = link;
     reset_plan_east = east;
     east_reset_at = (east && !link) ? start : -1;
     reset_busy = 1;
     reset_plan = start;
+  endfunction
+
+  // Plan resets in a given link cycle of the east clock, and return that cycle
+  function automatic longint plan_reset(bit link, bit east, int phase);
+    longint start;
+    start = cycle + 2 * HELD_MARGIN + 8;
+    while (((start - east_edge_cycle) % 4 + 4) % 4 != phase) begin
+      start++;
+    end
+    plan_reset_at(link, east, start);
+    return start;
+  endfunction
+
+  // Assert resets in a given link cycle of the east clock
+  task automatic pulse_reset(bit link, bit east, int phase);
+    void'(plan_reset(link, east, phase));
     wait (!reset_busy);
   endtask
 
@@ -1482,19 +1527,13 @@ module cornice_tb;
     end
 
     // Apply clears once the ACK is seen
-    if (request_code == 8'd9) begin
-      for (int e = 1; e <= OUT_ENDPOINTS; e++) clear_out(e);
-      for (int e = 1; e <= IN_ENDPOINTS; e++) clear_in(e);
-    end
-    if (request_code == 8'd1 && request_type == 8'h02) begin
-      if (index[7] && index[3:0] >= 1 && index[3:0] <= IN_ENDPOINTS) clear_in(int'(index[3:0]));
-      if (!index[7] && index[3:0] >= 1 && index[3:0] <= OUT_ENDPOINTS) clear_out(int'(index[3:0]));
-    end
+    clear_after_setup(header.request);
     if (!has_data && !missing) begin
       return;
     end
 
     // Data stage
+    control.take_data_stage(data);
     control_expected = 1;
     start = control_replies;
     script_queue.push_back(make_header(TYPE_ACK, 0, 1, 0, 1, 0));
@@ -2261,6 +2300,7 @@ module cornice_tb;
     wait_drained(20000);
     settle_and_check();
     clear_cases();
+    if (link_power) power_cases();
   endtask
 
   // Queue four ACKs in each of two partitions behind a stalled link_tx, those
@@ -2483,9 +2523,11 @@ module cornice_tb;
     end
     settle_and_check();
     $display("[%0d] %0d OUT packets lost at %0d east resets", cycle, out_lost, east_resets);
+    if (link_power) power_reset_cases(link, east);
   endtask
 
   `include "burst_cases.svh"
+  `include "power_cases.svh"
 
   // Watchdog
   initial begin
@@ -2504,6 +2546,7 @@ module cornice_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
+    link_power = $test$plusargs("link_power");
     random_state = random_state ^ (32'(seed) * 32'h9E37_79B9);
     if (random_state == 0) random_state = 1;
     reset_settings();
@@ -2525,6 +2568,7 @@ module cornice_tb;
       "burst_retry_grant_end", "burst_retry_close", "burst_clear_queued", "burst_clear_closed",
       "burst_east_reset", "burst_link_reset", "burst_zero_length", "burst_two_in_flight",
       "burst_replaced", "long_grant": test_burst(test_name);
+      "link_power": test_link_power();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

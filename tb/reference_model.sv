@@ -779,12 +779,37 @@ package cornice_reference;
   class control_model;
     logic [63:0] memory[512];
     int configuration;
+    int address;
+    bit u1_enable;
+    bit u2_enable;
+
+    // Data stage that the last SETUP owes to the next IN request
+    bit stage_owed;
+    byte_list stage_data;
 
     function new();
-      configuration = 0;
       foreach (memory[i]) begin
         memory[i] = '0;
       end
+      reset_link();
+    endfunction
+
+    // The descriptor memory keeps its contents
+    function void reset_link();
+      configuration = 0;
+      address = 0;
+      u1_enable = 0;
+      u2_enable = 0;
+      stage_owed = 0;
+      stage_data.delete();
+    endfunction
+
+    function bit configured();
+      return configuration != 0;
+    endfunction
+
+    function logic [7:0] device_status();
+      return {4'd0, u2_enable, u1_enable, 2'd0};
     endfunction
 
     function byte_list read_bytes(int first_word, int length);
@@ -805,22 +830,51 @@ package cornice_reference;
       end
     endfunction
 
+    // Accepted forms of the feature requests
+    function bit power_form(logic [63:0] request);
+      return request[7:0] == 8'h00 && (request[31:16] == 16'd48 || request[31:16] == 16'd49) &&
+             request[47:32] == 16'd0 && request[63:48] == 16'd0;
+    endfunction
+
+    function bit suspend_form(logic [63:0] request);
+      return request[7:0] == 8'h01 && request[31:16] == 16'd0 && request[39:32] < 8'd4 && request[63:48] == 16'd0;
+    endfunction
+
+    // CLEAR_FEATURE(ENDPOINT_HALT) of endpoint 0 or of an endpoint that exists
+    function bit halt_form(logic [63:0] request);
+      int endpoint;
+      endpoint = int'(request[35:32]);
+      if (request[7:0] != 8'h02 || request[31:16] != 16'd0) begin
+        return 0;
+      end
+      return endpoint == 0 || endpoint <= (request[39] ? IN_ENDPOINTS : OUT_ENDPOINTS);
+    endfunction
+
     // Expected outcome of a SETUP: supported, stall and the data stage
     function void expect_setup(logic [63:0] request, output bit supported, output bit missing,
                                output bit has_data, output byte_list data);
+      logic [7:0] request_type;
       logic [7:0] request_code;
       logic [15:0] value;
+      logic [15:0] index;
       logic [15:0] length;
+      logic [15:0] status;
       int type_code;
       int entry_length;
       int entry_first;
+      request_type = request[7:0];
       request_code = request[15:8];
       value = request[31:16];
+      index = request[47:32];
       length = request[63:48];
       supported = 1;
       missing = 0;
       has_data = 0;
       data.delete();
+
+      // Every SETUP ends the data stage owed before it
+      stage_owed = 0;
+      stage_data.delete();
       case (request_code)
         8'd6: begin
           case (value[15:8])
@@ -845,8 +899,9 @@ package cornice_reference;
         end
         8'd0: begin
           has_data = 1;
+          status = (request_type == 8'h80) ? {8'd0, device_status()} : 16'd0;
           for (int i = 0; i < min3(int'(length), 2, 1024); i++) begin
-            data.push_back(8'd0);
+            data.push_back(status[8 * i +: 8]);
           end
         end
         8'd8: begin
@@ -855,15 +910,44 @@ package cornice_reference;
             data.push_back(8'(configuration));
           end
         end
-        8'd5, 8'd1: begin
+        8'd5: begin
+          address = int'(value[6:0]);
         end
         8'd9: begin
           configuration = int'(value[7:0]);
+          u1_enable = 0;
+          u2_enable = 0;
+        end
+        8'd1, 8'd3: begin
+          if (power_form(request) && configured()) begin
+            if (value[0]) begin
+              u2_enable = request_code == 8'd3;
+            end else begin
+              u1_enable = request_code == 8'd3;
+            end
+          end else if (!(suspend_form(request) && configured()) && !(request_code == 8'd1 && halt_form(request))) begin
+            supported = 0;
+          end
+        end
+        8'd49: begin
+          supported = request_type == 8'h00 && index == 16'd0 && length == 16'd0;
         end
         default: begin
           supported = 0;
         end
       endcase
+      stage_owed = supported && has_data;
+      stage_data = data;
+    endfunction
+
+    // Give the data of an IN request on endpoint 0, the owed stage once and zero length after it
+    function void take_data_stage(output byte_list data);
+      data.delete();
+      if (stage_owed) begin
+        data = stage_data;
+      end
+      stage_owed = 0;
+      stage_data.delete();
     endfunction
 
     function int min3(int a, int b, int c);

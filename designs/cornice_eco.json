@@ -1,89 +1,0 @@
-{
-  "top": "cornice",
-  "files": [
-    "build/eco/rtl/clock_gate.sv",
-    "build/eco/rtl/sync_cell.sv",
-    "build/eco/rtl/reset_sync.sv",
-    "build/eco/rtl/clock_reset.sv",
-    "build/eco/rtl/crc32.sv",
-    "build/eco/rtl/rx_parser.sv",
-    "build/eco/rtl/tx_builder.sv",
-    "build/eco/rtl/descriptor_ram.sv",
-    "build/eco/rtl/control_engine.sv",
-    "build/eco/rtl/skid_buffer.sv",
-    "build/eco/rtl/east_mux.sv",
-    "build/eco/rtl/buffer_ram.sv",
-    "build/eco/rtl/context_buffer.sv",
-    "build/eco/rtl/endpoint_engine.sv",
-    "build/eco/rtl/endpoint_partition.sv",
-    "build/eco/rtl/cornice.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "link_clk",
-      "period_ns": 0.825,
-      "target_ns": 0.825
-    }
-  ],
-  "reset": {
-    "port": "link_rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "east_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "cornice_tb",
-    "files": [
-      "build/eco/tb/reference_model.sv",
-      "build/eco/tb/power_plan.sv",
-      "build/eco/tb/cornice_tb.sv"
-    ],
-    "inc": [],
-    "data": [],
-    "seconds": 40,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=single",
-      "+test=crc",
-      "+test=erdy",
-      "+test=unread",
-      "+test=control +link_power",
-      "+test=short",
-      "+test=loopback",
-      "+test=reset_link +link_power +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=reset_east +link_power +verilator+rand+reset+2 +verilator+seed+12",
-      "+test=reset_both +link_power +verilator+rand+reset+2 +verilator+seed+13"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "tb/reference_model.sv",
-  "macros": [
-    "fakeregfile_128x64",
-    "fakeram_256x64",
-    "endpoint_partition"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/cornice/config.mk",
-    "sdc": [
-      "constraints/cornice_func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": null,
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
