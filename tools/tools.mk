@@ -37,7 +37,7 @@ $(SYNTH_NETLIST_cornice): $(TOOLS_DIR)/synth.tcl constraints/cornice_func.sdc $(
 
 # Synthesize the ECO's patched copy of the top with the same script and views
 SYNTH_NETLIST_cornice_eco := $(PROJECT_ROOT)/build/eco/synth/cornice.v
-RTL_cornice_eco = $(call rtl_files,designs/cornice_eco.json)
+RTL_cornice_eco = $(call rtl_files,build/eco/design.json)
 
 $(SYNTH_NETLIST_cornice_eco): $(TOOLS_DIR)/synth.tcl constraints/cornice_func.sdc $(PROJECT_ROOT)/build/eco/sources.stamp
 	mkdir -p $(@D)
