@@ -8,6 +8,7 @@ module context_buffer #(
   input  logic              east_clk,
   input  logic              link_reset,
   input  logic              east_reset,
+  input  logic              test_enable,
 
   // link half, OUT fill
   input  logic              link_allocate,
@@ -62,8 +63,8 @@ module context_buffer #(
   logic [10:0]       east_count;
 
   // Macro pins
-  logic              ram_write_clk;
-  logic              ram_read_clk;
+  logic [1:0]        ram_write_clk;
+  logic [1:0]        ram_read_clk;
   logic [1:0]        ram_write_enable;
   logic [6:0]        ram_write_addr;
   logic [1:0][63:0]  ram_write_data;
@@ -89,11 +90,11 @@ module context_buffer #(
   // Striped macro pair
   for (genvar m = 0; m < 2; m++) begin : g_ram
     buffer_ram u_ram (
-      .write_clk    (ram_write_clk),
+      .write_clk    (ram_write_clk[m]),
       .write_enable (ram_write_enable[m]),
       .write_addr   (ram_write_addr),
       .write_data   (ram_write_data[m]),
-      .read_clk     (ram_read_clk),
+      .read_clk     (ram_read_clk[m]),
       .read_enable  (ram_read_enable[m]),
       .read_addr    (ram_read_addr),
       .read_data    (ram_read_data[m])
@@ -114,9 +115,7 @@ module context_buffer #(
     logic        read_next;
     logic [10:0] credits;
     logic [10:0] credit_count;
-
-    assign ram_write_clk = link_clk;
-    assign ram_read_clk = east_clk;
+    logic        read_clk;
 
     // Release the drained slot before this cycle's request sees it
     assign release_slot = east_event;
@@ -166,6 +165,16 @@ module context_buffer #(
     assign ram_write_enable[0] = link_write & ~write_word[0];
     assign ram_write_enable[1] = link_write & write_word[0];
     assign ram_write_addr = {fill_slot, write_word[6:1]};
+
+    // Clock each macro only in the cycles that write it
+    for (genvar m = 0; m < 2; m++) begin : g_write_gate
+      clock_gate u_gate (
+        .clk         (link_clk),
+        .enable      (ram_write_enable[m]),
+        .test_enable (test_enable),
+        .gated_clk   (ram_write_clk[m])
+      );
+    end
     assign ram_write_data[0] = link_write_data;
     assign ram_write_data[1] = link_write_data;
 
@@ -185,6 +194,16 @@ module context_buffer #(
     assign descriptor_last = drain_length == 11'd0;
     assign read_next = east_taken & (data_phase ? beat != last_beat : !descriptor_last);
     assign ram_read_enable = {2{read_next}};
+
+    // Clock both macros only in the cycles that read a beat
+    clock_gate u_read_gate (
+      .clk         (east_clk),
+      .enable      (read_next),
+      .test_enable (test_enable),
+      .gated_clk   (read_clk)
+    );
+
+    assign ram_read_clk = {2{read_clk}};
 
     // Credits from the bridge
     assign credit_count = east_descriptor ? east_in_data[26:16] : 11'd0;
@@ -246,9 +265,7 @@ module context_buffer #(
     logic [1:0]  free_slots;
     logic [1:0]  credit_grant;
     logic        commit_fill;
-
-    assign ram_write_clk = east_clk;
-    assign ram_read_clk = link_clk;
+    logic        write_clk;
 
     assign arrival = east_event;
     assign tail = head ^ packets[0];
@@ -276,6 +293,16 @@ module context_buffer #(
     assign ram_read_enable[0] = link_read & ~link_read_word[0];
     assign ram_read_enable[1] = link_read & link_read_word[0];
     assign ram_read_addr = {link_read_slot, link_read_word[6:1]};
+
+    // Clock each macro only in the cycles that read it
+    for (genvar m = 0; m < 2; m++) begin : g_read_gate
+      clock_gate u_gate (
+        .clk         (link_clk),
+        .enable      (ram_read_enable[m]),
+        .test_enable (test_enable),
+        .gated_clk   (ram_read_clk[m])
+      );
+    end
 
     always_ff @(posedge link_clk) begin
       if (link_read) begin
@@ -318,6 +345,16 @@ module context_buffer #(
     end
 
     assign ram_write_enable = {2{east_beat & filling}};
+
+    // Clock both macros only in the cycles that write a beat
+    clock_gate u_write_gate (
+      .clk         (east_clk),
+      .enable      (east_beat & filling),
+      .test_enable (test_enable),
+      .gated_clk   (write_clk)
+    );
+
+    assign ram_write_clk = {2{write_clk}};
     assign ram_write_addr = {tail, beat};
     assign ram_write_data[0] = east_in_data[63:0];
     assign ram_write_data[1] = east_in_data[127:64];

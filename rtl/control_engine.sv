@@ -280,12 +280,13 @@ module control_engine #(
   logic [1:0][63:0] read_buffer;
 
   descriptor_ram u_descriptor_ram (
-    .clk        (link_clk),
-    .enable     (ram_enable),
-    .write      (ram_write),
-    .addr       (ram_addr),
-    .write_data (ram_write_data),
-    .read_data  (ram_read_data)
+    .clk         (link_clk),
+    .test_enable (scan_en),
+    .enable      (ram_enable),
+    .write       (ram_write),
+    .addr        (ram_addr),
+    .write_data  (ram_write_data),
+    .read_data   (ram_read_data)
   );
 
   always_ff @(posedge link_clk) begin

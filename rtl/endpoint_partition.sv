@@ -213,6 +213,7 @@ module endpoint_partition #(
       .east_clk           (east_clk),
       .link_reset         (link_reset),
       .east_reset         (east_reset),
+      .test_enable        (scan_en),
       .link_allocate      (buffer_allocate[c]),
       .link_write         (buffer_write[c]),
       .link_write_data    (buffer_write_data),
