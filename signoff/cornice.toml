@@ -59,3 +59,9 @@ scheme = "static"
 from = ["scan_in"]
 modes = ["func"]
 reason = "scan inputs carry no data in functional mode: scan_en is held at 0, so no scan flop takes its scan input"
+
+# Power at the sustained workload, four partitions included, with the memory clocks gated by access
+# (specification, Power)
+[[goal]]
+figure = "power_mw"
+max = 175

@@ -42,3 +42,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Power at the sustained workload, with the memory clocks gated by access (specification, Power)
+[[goal]]
+figure = "power_mw"
+max = 40

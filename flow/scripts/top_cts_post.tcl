@@ -19,11 +19,11 @@ proc clock_arrival {pin clock scene} {
 }
 
 # Hang the memories on the register tree
-# The descriptor memories were kept out of the tree, because the tree builder would have put them on the
-# partitions' macro tree. Each clock pin is now hung on a net of the link_clk tree through a buffer of its
-# own, or on a leaf net directly. The net and the buffer are chosen for the arrival at the memory pin that
-# comes nearest the registers' median arrival, summed over both corners, since a memory clocked early or late
-# against its registers costs hold or setup on every path to it.
+# The descriptor memories' gates were kept out of the tree, because the tree builder would have put them on the
+# partitions' macro tree. Each gate's clock pin is now hung on a net of the link_clk tree through a buffer of
+# its own, or on a leaf net directly. The net and the buffer are chosen for the arrival at the memory pin behind
+# the gate that comes nearest the registers' median arrival, summed over both corners, since a memory clocked
+# early or late against its registers costs hold or setup on every path to it.
 proc median {values} {
   set sorted [lsort -real $values]
   return [lindex $sorted [expr {[llength $sorted] / 2}]]
@@ -69,8 +69,9 @@ proc memory_cost {name} {
 
 # Try the nearest tree nets, each with every buffer size
 set memory_cells {none BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-foreach name $::memory_clock_pins {
-  set iterm [[$block findInst $name] findITerm clk]
+foreach pair $::memory_clock_pins {
+  lassign $pair name gate
+  set iterm [[$block findInst $gate] findITerm CLK]
   lassign [$iterm getAvgXY] found x y
   set location [list [expr {double($x) / $dbu + 1.0}] [expr {double($y) / $dbu}]]
   set candidates {}
@@ -95,7 +96,7 @@ foreach name $::memory_clock_pins {
       $iterm connect $net
       set buffer ""
       if {$cell ne "none"} {
-        set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $name/clk] -location $location \
+        set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $gate/CLK] -location $location \
           -buffer_name memory_clock -net_name memory_clock]
       }
       set score [memory_cost $name]
@@ -111,7 +112,7 @@ foreach name $::memory_clock_pins {
   lassign $best cost slow fast net cell
   $iterm connect $net
   if {$cell ne "none"} {
-    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $name/clk] -location $location \
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $gate/CLK] -location $location \
       -buffer_name memory_clock -net_name memory_clock]
     set_dont_touch $buffer
   }

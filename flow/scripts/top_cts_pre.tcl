@@ -2,17 +2,22 @@
 
 set block [ord::get_db_block]
 
-# Take the memories off the clock
+# Take the memories' clock gates off the clock
 # The tree builder would put the descriptor memories on the partitions' macro tree and clock them well ahead of
-# the registers. Their clock pins are hung on the register tree once it is built.
+# the registers. Each memory is clocked through a gate of its own, whose clock pin is hung on the register
+# tree once it is built.
 set ::memory_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
     continue
   }
-  set iterm [$inst findITerm clk]
-  lappend ::memory_clock_pins [$inst getName]
-  puts "Clock: [$inst getName]/clk taken off [[$iterm getNet] getName]"
+  set gate [[[$inst findITerm clk] getNet] getFirstOutput]
+  if {$gate eq "NULL" || ![string match ICG* [[[$gate getInst] getMaster] getName]]} {
+    utl::error FLW 914 "Clock: [$inst getName]/clk is not driven by a clock gate"
+  }
+  set iterm [[$gate getInst] findITerm CLK]
+  lappend ::memory_clock_pins [list [$inst getName] [[$gate getInst] getName]]
+  puts "Clock: [[$gate getInst] getName]/CLK, the gate of [$inst getName], taken off [[$iterm getNet] getName]"
   $iterm disconnect
 }
 
