@@ -65,3 +65,11 @@ reason = "scan inputs carry no data in functional mode: scan_en is held at 0, so
 [[goal]]
 figure = "power_mw"
 max = 175
+
+# Traffic that stresses the gated memory clocks: stalls on either side, odd lengths, resets in mid-traffic
+[[extra_bench]]
+top = "gating_tb"
+files = ["tb/reference_model.sv", "tests/bench/gating_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=east_stall +seed=1", "+test=link_stall +seed=2", "+test=odd_lengths +seed=3",
+            "+test=reset_mid +seed=4", "+test=both_ways +seed=5"]

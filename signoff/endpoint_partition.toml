@@ -47,3 +47,23 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [[goal]]
 figure = "power_mw"
 max = 40
+
+# Traffic that stresses the gated memory clocks, through the top as the testbench above does
+[[extra_bench]]
+top = "gating_tb"
+files = ["rtl/sync_cell.sv",
+         "rtl/reset_sync.sv",
+         "rtl/clock_reset.sv",
+         "rtl/crc32.sv",
+         "rtl/rx_parser.sv",
+         "rtl/tx_builder.sv",
+         "rtl/descriptor_ram.sv",
+         "rtl/control_engine.sv",
+         "rtl/skid_buffer.sv",
+         "rtl/east_mux.sv",
+         "rtl/cornice.sv",
+         "tb/reference_model.sv",
+         "tests/bench/gating_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=east_stall +seed=1", "+test=link_stall +seed=2", "+test=odd_lengths +seed=3",
+            "+test=reset_mid +seed=4", "+test=both_ways +seed=5"]
