@@ -355,6 +355,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -min
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Repair slew on the scan enable nets
+# The functional constraints hold scan_en at 0, so the flow's later repairs never see these nets, and
+# sign-off's extraction read up to 0.35 ns on a branch with 40 loads (run pwr-1, limit 0.32 ns).
+repair_design -slew_margin 20
 set added 0
 foreach inst [$block getInsts] {
   if {![dict exists $existing [$inst getName]]} {
@@ -362,7 +367,7 @@ foreach inst [$block getInsts] {
     incr added
   }
 }
-puts "Hold: $added buffers for shift mode"
+puts "Hold: $added buffers for shift mode and the scan enable nets"
 
 # Return to the functional constraints
 delete_generated_clock -all

@@ -15,6 +15,8 @@ foreach inst [$block getInsts] {
   if {$gate eq "NULL" || ![string match ICG* [[[$gate getInst] getMaster] getName]]} {
     utl::error FLW 914 "Clock: [$inst getName]/clk is not driven by a clock gate"
   }
+  # Size the gate for the memory's clock pin, which no tree buffer will drive
+  [$gate getInst] swapMaster [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
   set iterm [[$gate getInst] findITerm CLK]
   lappend ::memory_clock_pins [list [$inst getName] [[$gate getInst] getName]]
   puts "Clock: [[$gate getInst] getName]/CLK, the gate of [$inst getName], taken off [[$iterm getNet] getName]"
