@@ -456,3 +456,100 @@ E18 and E19 were raised as questions.
      - The decode starts at the SETUP registers of ``rx_parser``. New gates
        are LVT.
      - sign-off slack of cornice_eco (+9.5 ps, the 1.1 worst path)
+
+Release 1.3 memory clock gating review
+--------------------------------------
+
+The plan to gate every memory clock pin by access (specification, *Power*)
+was reviewed before the RTL change, from the requirements, the interface and
+the plan alone. Six cases were worked through and held: read data taken in
+the cycle after a stopped clock, a regfile written on one clock and read on
+the other, the first access after each reset, the enable's setup budget,
+scan shift and the four-state simulation, and the clock insertion limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The hold-buffer table was sized for 8 macros and 640 inputs, and 6
+       buffers of 13 ps fall short of its 80 ps deficit. At 10 macros, 800
+       inputs with 7 buffers each come to 10.7% of the planned cell area.
+       A gate that slows less than buffers from SS to FF puts the macro pin
+       later at FF if the branch is balanced at SS.
+     - high
+     - The table is measured rather than estimated: the hold-buffer share
+       is read from each routed run, and the gated branches are judged at
+       FF after the tree.
+     - pwr-1: the partition's hold buffers take 113.6 um² (8.6%), as in
+       1.2 (113.5 um², 8.6%); flat hold at FF in the release run
+   * - G2
+     - The descriptor memories' gates are hung by hand, so the rule that
+       the tree starts a gated branch earlier does not reach them, and a
+       bare ``ram_enable`` register clocked before the gate has little hold
+       at its enable.
+     - medium
+     - The hanging script scores the memory pin behind the gate, not the
+       gate, and the enable's hold is repaired and checked at FF like any
+       other path.
+     - pwr-2: the memory pins behind the gates at 331.3 and 337.1 ps at SS
+       and 173.1 and 171.7 ps at FF, against the registers' median of
+       340.1 and 172.8 ps; sign-off ``slack`` (gating checks) at SS and FF
+   * - G3
+     - An enable written from ``rxd_valid_q``, the counter and the context
+       alone misses a short last word (a 1,022-byte packet ends at
+       ``rxd_last`` with the counter at 2), and the write is lost.
+     - medium
+     - Every gate's enable is the same net as its macro's enable pin, and
+       the plan says so.
+     - bench runs ``short`` and ``crc``; extra bench run ``odd_lengths``
+   * - G4
+     - Goals of 40 mW and 175 mW pass even with four link-side pins left
+       ungated (38.2 mW), or with the descriptor gates not working.
+     - medium
+     - The power record derives the clock pulses of every macro from its
+       Liberty power and compares them with the accesses of the workload.
+     - runs/power-1.rst: 256 write and 256 read pulses on every regfile,
+       20,480 in the block, the workload's access count, and none on the
+       descriptor memories, which it does not access
+   * - G5
+     - The workload keeps the link receive side 96.5% busy but the transmit
+       side only 65%, and it has no retry or control transfer.
+     - low
+     - The power record states what the workload exercises. The figure is
+       the sign-off's own workload, unchanged from 1.2.
+     - runs/power-1.rst
+   * - G6
+     - The early arrival of the macro pins is not given as a number, and a
+       clock report that stops at the gates would not show the macro pins.
+     - medium
+     - The clock report traces through the gates to every macro pin, and
+       the arrival of the macro pins against the registers is recorded.
+     - OFFSET_RESULT
+   * - G7
+     - One east gate clocks two macros but can stand next to only one.
+     - low
+     - The two macros of a context face each other across their pin
+       channel, and the gate is placed there.
+     - pwr-1: each of the partition's 15 gates lies in its pair's pin
+       channel
+   * - G8
+     - ``out_ready`` in the OUT beat read's enable comes from a port, so the
+       gate's hold depends on a register outside the partition.
+     - low
+     - ``out_ready`` comes from a top register next to the partition's pin,
+       within the partition's input budget, and flat timing judges the
+       path at both corners.
+     - flat timing at SS and FF
+   * - G9
+     - An asynchronous reset clearing a gate's enable while the latch is
+       open can cut a clock pulse short.
+     - medium
+     - Every register in the enables is cleared by a synchronous reset, and
+       the plan says so.
+     - sign-off ``crossings`` (reset scheme)

@@ -489,6 +489,31 @@ U2 enable          0           set by SET_FEATURE (U2_ENABLE), cleared by
 descriptor memory  not reset   512 words, loaded by CONFIG packets
 ================== =========== ================================================
 
+Known limitations
+-----------------
+
+The block departs from chapter 9 of the USB 3.2 specification in these
+points. Each is the behaviour that the sections above give and that the
+testbench checks.
+
+- GET_STATUS with ``bmRequestType`` 0x00 or 0x83 answers two bytes of 0,
+  where chapter 9 calls for a STALL. Only 0x80 (the device) returns the
+  status of *Control endpoint*.
+- CLEAR_FEATURE (ENDPOINT_HALT) ignores ``wLength`` and bits 15:8 and 6:4
+  of ``wIndex``, so a malformed form of it is acknowledged and clears the
+  endpoint that bits 7 and 3:0 name.
+- SET_SEL is answered with STALL, because endpoint 0 takes no OUT data
+  stage.
+- SET_FEATURE (ENDPOINT_HALT) is answered with STALL, because halting an
+  endpoint needs state in every partition.
+- LTM_ENABLE is refused, because the device sends no latency tolerance
+  messages.
+- No function remote wake is offered, and the suspend options of
+  FUNCTION_SUSPEND are not used.
+
+A fix of the first two changes what the ports show, so it is left for a
+functional release.
+
 Partition ports
 ---------------
 
