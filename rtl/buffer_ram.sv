@@ -24,4 +24,14 @@ module buffer_ram (
     .rdata_out (read_data)
   );
 
+  // Check that each clock pulses only in cycles that access the macro
+  // The clocks come through gates, so a pulse without an access is power spent for nothing.
+  always @(posedge write_clk) begin
+    assert (write_enable !== 1'b0);
+  end
+
+  always @(posedge read_clk) begin
+    assert (read_enable !== 1'b0);
+  end
+
 endmodule

@@ -20,6 +20,11 @@ module descriptor_ram (
       .test_enable (test_enable),
       .gated_clk   (gated_clk[r])
     );
+
+    // Check that the clock pulses only in cycles that access the memory
+    always @(posedge gated_clk[r]) begin
+      assert (test_enable || enable[r] !== 1'b0);
+    end
   end
 
   fakeram_256x64 u_ram_0 (
