@@ -487,7 +487,7 @@ scan shift and the four-state simulation, and the clock insertion limits.
        is read from each routed run, and the gated branches are judged at
        FF after the tree.
      - pwr-1: the partition's hold buffers take 113.6 um² (8.6%), as in
-       1.2 (113.5 um², 8.6%); flat hold at FF in the release run
+       1.2 (113.5 um², 8.6%); flat hold +10.2 ps at FF in rebuild-10
    * - G2
      - The descriptor memories' gates are hung by hand, so the rule that
        the tree starts a gated branch earlier does not reach them, and a
@@ -530,7 +530,10 @@ scan shift and the four-state simulation, and the clock insertion limits.
      - medium
      - The clock report traces through the gates to every macro pin, and
        the arrival of the macro pins against the registers is recorded.
-     - OFFSET_RESULT
+     - rebuild-10: behind their gates the regfile pins arrive 22.2 ps (SS)
+       and 7.7 ps (FF) after the median partition register on ``link_clk``,
+       and 14.6 and 6.1 ps on ``east_clk`` (1.2: within 4 ps); the clock
+       report passes and the hold-buffer share stays at 8.6%
    * - G7
      - One east gate clocks two macros but can stand next to only one.
      - low

@@ -8,16 +8,16 @@ edge, and the emulator bridge sits across a channel on its east edge. The
 ports and packet formats are given in the Cornice-SA interface, and the
 behaviour in the Cornice-SA specification.
 
-Release 1.2 is a functional ECO on the routed top of release 1.1. It adds
-the link power management requests to endpoint 0 and changes no pin, the
-outline, the power grid or the clock tree, so the block drops into a 1.1
-floorplan unchanged. Take the timing views and the abstract of 1.2, which
-are written from the ECO top. Every configuration passes its whole
-sign-off, and flat timing across both levels passes at SS and FF in both
-modes (run rebuild-8). The own checks pass too, the clock report included.
-Release 1.1 fixed every top pin at a designed position, which moved the
-pins of release 1.0 (see the pin table), and moved ``east_clk_out`` into
-the middle of the east group.
+Release 1.3 gates every memory clock by access, which cuts the block's
+power at the sustained workload from 276.2 mW to 108.5 mW, and takes release
+1.2's control endpoint change into the RTL. Both levels are laid out again,
+so take every view of 1.3. Pins, outline, die, channels and the power grid
+are those of 1.2, so the block drops into the same chip floorplan. Both
+configurations pass their whole sign-off, and flat timing across both
+levels passes at SS and FF in both modes (run rebuild-10). The own
+checks pass too, the clock report included. Release 1.1 fixed every top pin
+at a designed position, which moved the pins of release 1.0 (see the pin
+table), and moved ``east_clk_out`` into the middle of the east group.
 
 Outline and pins
 ----------------
@@ -46,19 +46,47 @@ cross every 5.4 um. The partition's LEF abstract lists each M6 strap as 50
 pieces centred on its own M5 straps, where its cells' current enters; the
 metal is one strap. You feed the block along its M9 straps.
 
-The sign-off command analyses the static drop at the workload's power on
-the typical corner (276.2 mW for the whole block in run rebuild-6), with
-ideal supplies on every M9 strap. Percentages are of the 0.7 V typical
-supply. The drops of the two levels add, and the specification gives the
-top 2% and each partition 1% of a 3% total.
+The sign-off command computes power on the sustained workload (every OUT
+endpoint takes four 1,024-byte packets and every IN endpoint sends four,
+both directions at once, 21.5 us) at the typical corner in functional
+mode, from a zero-delay simulation of the final netlist. Each memory
+counts with its Liberty power and the specification's fixed figure (2.0 mW
+a regfile, 2.5 mW a descriptor memory), so the figures are estimates.
 
-=================== ============ ================ ==========
+================ =========== =========== =========================
+Component (mW)   Partition   Block       Run
+================ =========== =========== =========================
+internal         2.713       2.437       rebuild-10
+switching        0.907       1.187
+leakage          1.292       0.267
+clock            0.719       0.867
+sequential       1.807       1.916
+combinational    0.441       0.850
+macro            21.945      104.904
+total            24.912      108.538
+================ =========== =========== =========================
+
+The block's lines other than macro and total are the top's own cells. Its
+macro line counts the four partitions at their own figure, so the block's
+total is the whole block. A partition's total is 20.0 mW of fixed regfile
+power, 1.9 mW of regfile Liberty power (mostly leakage and the clock pulses
+of real accesses), and 3.0 mW of logic and clock tree. runs/power-1.rst
+breaks it down by unit and compares it with release 1.2 (65.2 mW and
+276.2 mW).
+
+The static drop is analysed at that power with ideal supplies on every M9
+strap. Percentages are of the 0.7 V typical supply. The drops of the two
+levels add, and the specification gives the top 2% and each partition 1%
+of a 3% total. The grid is sized for release 1.2's current, so it has
+room to spare at 1.3's.
+
+=================== ============ ================ ==============
 Level               Limit        Worst rail       Run
-=================== ============ ================ ==========
-partition           1%           0.33% (2.31 mV)  rebuild-6
-top                 2%           0.54% (3.81 mV)  rebuild-6
-sum                 3%           0.87% (6.12 mV)  rebuild-6
-=================== ============ ================ ==========
+=================== ============ ================ ==============
+partition           1%           0.20% (1.37 mV)  rebuild-10
+top                 2%           0.34% (2.36 mV)  rebuild-10
+sum                 3%           0.53% (3.73 mV)  rebuild-10
+=================== ============ ================ ==============
 
 The derivation of the grid is in the specification's power section.
 
@@ -86,23 +114,24 @@ port is part of the east port timing, because the east delays are counted
 from ``east_clk_out`` at its port with its propagated latency. The flop
 that drives it stands beside the port and is clocked from its own chain of
 buffers off the ``link_clk`` port, so the forwarded edge reaches the port
-328 to 384 ps after the ``link_clk`` port at SS and 169 to 198 ps at FF
-(run rebuild-6), between the east inputs' hold and the east outputs'
+353 to 405 ps after the ``link_clk`` port at SS and 178 to 204 ps at FF
+(run rebuild-10), between the east inputs' hold and the east outputs'
 clock-to-output. In scan mode ``east_clk_out`` is held low.
 
-The flat clock figures of run rebuild-6 at SS, from the ``link_clk`` port,
+The flat clock figures of run rebuild-10 at SS, from the ``link_clk`` port,
 are:
 
 ============ ================ ======== =============== ======
 Clock        Insertion, worst Limit    Skew            Limit
 ============ ================ ======== =============== ======
-``link_clk`` 417 ps           595 ps   89.0 ps         100 ps
-``east_clk`` 396 ps           714 ps   57.9 ps         100 ps
+``link_clk`` 399 ps           595 ps   77.4 ps         100 ps
+``east_clk`` 379 ps           714 ps   40.3 ps         100 ps
 ============ ================ ======== =============== ======
 
-The top delivers both clocks to each partition's pins about 156 to 222 ps
-after the port at SS, and ``east_clk`` within 20.1 ps of ``link_clk`` at SS
-and 27.5 ps at FF. The partition's constraints allow 40 ps (see the port
+The top delivers both clocks to each partition's pins about 165 to 201 ps
+after the port at SS, and ``east_clk`` within 8.8 ps of ``link_clk`` at SS
+and 21.4 ps at FF. Behind a partition's pins, its memory clock pins are
+reached through their gates. The partition's constraints allow 40 ps (see the port
 budgets).
 
 The clock report of the hand-off gives the insertion delay and skew of each
@@ -175,13 +204,13 @@ internal resets are held inactive and ``east_clk_out`` is held low. The
 phase counter and the first stage of each reset synchronizer are not on a
 chain.
 
-The chains of run rebuild-6 are:
+The chains of run rebuild-10 are:
 
 ========================= ================= ==========
 Scan bits                 Level             Flops
 ========================= ================= ==========
 8p to 8p + 7              ``u_partition_p`` 206 to 210
-32 to 39                  top               404 to 451
+32 to 39                  top               405 to 451
 ========================= ================= ==========
 
 Here p is the partition's number, 0 to 3.
@@ -189,7 +218,7 @@ Here p is the partition's number, 0 to 3.
 Each chain stays within one clock domain and one level. A scan flop has
 only an inverting output, so a chain of odd length returns its pattern
 inverted. You must shift at least 451 cycles to flush the longest chain.
-The scan shift simulation flushes all 40 chains in run rebuild-6, with
+The scan shift simulation flushes all 40 chains in run rebuild-10, with
 random values on every functional input while it shifts, so you need not
 hold them. No test patterns are delivered.
 
@@ -275,7 +304,7 @@ You must allow for three limits of the hand-off:
   The sign-off command's DRC takes the memories as black boxes with their
   LEF pins.
 - On a die of this size the sign-off command's DRC deck samples windows of
-  the die. The last top sign-off (run rebuild-6) checked 99 of 494 windows,
+  the die. The last top sign-off (run rebuild-10) checked 99 of 494 windows,
   and the partition's 36 of 84. The rest of each die is not checked by the
-  deck, and 79,777 markers at the top lie in 14 rules that the kit's stock
+  deck, and 79,928 markers at the top lie in 14 rules that the kit's stock
   blocks break too and are not judged.

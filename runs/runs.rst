@@ -53,6 +53,9 @@ eco-1      ECO top      ECO to GDS, sign-off   c69b9f5   +23.4 link     0       
 rebuild-8  all, clean   GDS, three: PASS       1fb7d19   +23.4 link     0            +6.8 FF   0             17,719, 2,526     `eco-1`_
 rebuild-9  all, clean   GDS, three: PASS       d4e0d29   +23.4 link     0            +6.8 FF   0             17,719, 2,526     `eco-1`_
 rel-1.2    all          release run: PASS      d4e0d29   n/a            n/a          n/a       n/a           n/a               `eco-1`_
+pwr-1      both         GDS, both sign-offs    692338a+  +25.4 link     0            +9.2 FF   0             17,541, 2,510     `power-1`_
+pwr-2      cornice      GDS, top sign-off      2bd60c1   +27.8 link     0            +9.7 FF   0             17,478, 2,546     `power-1`_
+rebuild-10 both, clean  GDS, both: PASS        29096c5   +27.8 link     0            +9.7 FF   0             17,478, 2,546     `power-1`_
 ========== ============ ====================== ========= ============== ============ ========= ============= ================= ===========================
 
 The east clock had at least +102 ps of setup slack in every placement run
@@ -72,3 +75,4 @@ The east clock had at least +102 ps of setup slack in every placement run
 .. _make-signoff-2: make-signoff-2.rst
 .. _make-signoff-3: make-signoff-3.rst
 .. _eco-1: eco-1.rst
+.. _power-1: power-1.rst
