@@ -46,7 +46,10 @@ signed off, check out its release commit (d4e0d29) and run
 ``make signoff`` there. The ECO stage itself (``flow/eco.mk``,
 ``scripts/eco_patch.py``, ``flow/scripts/top_eco.tcl``) stays for the next
 change to a routed top: it now takes the patches as ``ECO_PATCHES`` and the
-sign-off configuration as ``ECO_CONFIG``.
+sign-off configuration as ``ECO_CONFIG``. With no patches, ``make eco-top``
+is a null ECO. On the routed top of rebuild-10 it found no sink that
+differs, added and removed no cell and routed no net, and its final DEF
+has the same components and nets as the routed top (run eco-null-1).
 
 Synthesized size
 ----------------

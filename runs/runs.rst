@@ -56,6 +56,7 @@ rel-1.2    all          release run: PASS      d4e0d29   n/a            n/a     
 pwr-1      both         GDS, both sign-offs    692338a+  +25.4 link     0            +9.2 FF   0             17,541, 2,510     `power-1`_
 pwr-2      cornice      GDS, top sign-off      2bd60c1   +27.8 link     0            +9.7 FF   0             17,478, 2,546     `power-1`_
 rebuild-10 both, clean  GDS, both: PASS        29096c5   +27.8 link     0            +9.7 FF   0             17,478, 2,546     `power-1`_
+eco-null-1 cornice      null ECO to GDS        29096c5+  n/a            n/a          n/a       0             17,478, 2,546     `power-1`_
 ========== ============ ====================== ========= ============== ============ ========= ============= ================= ===========================
 
 The east clock had at least +102 ps of setup slack in every placement run

@@ -137,6 +137,10 @@ proc legalize_new {} {
       lappend added $inst
     }
   }
+  if {[llength $added] == 0} {
+    puts "ECO: no new cells to legalize"
+    return
+  }
   set removed 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
@@ -215,7 +219,10 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 check_placement -verbose
-report_checks -path_delay max -through [get_pins eco_*/Y] -format end -group_path_count 5
+set eco_outputs [get_pins -quiet eco_*/Y]
+if {[llength $eco_outputs] > 0} {
+  report_checks -path_delay max -through $eco_outputs -format end -group_path_count 5
+}
 report_checks -path_delay min -to [get_pins -of_objects [get_cells *u_control_engine*] -filter "direction == input"] -format end -group_path_count 5
 
 # Collect the nets of the new cells
