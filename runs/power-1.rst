@@ -109,6 +109,26 @@ access, get no pulse at all. A gate that stayed open would show as pulses
 beyond the access count, so this table, and not the goals alone, shows
 that every gate works.
 
+Layout
+------
+
+The gating was judged after the partition's clock tree in pwr-1, before
+routing. The tree builder reported ``link_clk`` at 181.8 to 204.2 ps and
+``east_clk`` at 183.9 to 212.7 ps, and put the gated regfile pins last, at
+up to 223.3 ps (1.2: 167.0 to 186.9 ps and 194.7 to 204.7 ps, with the
+regfile pins at up to 215.0 ps). Hold before repair was -80.9 ps (1.2:
+-101.4 ps), and repair added 1,197 hold buffers (1.2: 1,175). Every gate
+stands in its pair's pin channel. The routed partition's hold buffers take
+8.64% of its cell area, as in 1.2.
+
+Flat across both levels (rebuild-10), the regfile pins behind their gates
+arrive 22.2 ps after the median partition register at SS and 7.7 ps at FF
+on ``link_clk``, and 14.6 and 6.1 ps on ``east_clk``, where 1.2 had them
+within 4 ps. The clock report passes with 77.4 ps of ``link_clk`` skew
+(1.2: 89.0 ps), and flat hold is +12.5 ps at SS and +10.2 ps at FF (1.2:
++34.9 and +6.8 ps). The top's descriptor memory pins come at 331.3 and
+337.1 ps at SS against the registers' median of 340.1 ps.
+
 Further fixes
 -------------
 
@@ -142,6 +162,11 @@ pwr-2      top laid out again with the scan enable repair and the    ``electrica
            descriptor gates sized up                                 ``slack`` pass
 rebuild-10 clean ``make signoff`` with ``--record`` of 29096c5,      both PASS, every own
            6 threads, 26 min 35 s                                    check; 24.91 and 108.54 mW
+rebuild-11 clean ``make signoff`` of the release commit cb4a0e8,     both PASS with the record
+           6 threads, 26 min 26 s                                    check, every own check;
+                                                                     layouts as in rebuild-10
+rel-1.3    ``signoff run --release`` of both levels on rebuild-11's  both PASS, lock 3 of 3
+           build, 8 threads, 14 min 39 s
 ========== ========================================================= ==========================
 
 pwr-1's top failed the sign-off's slew check on 41 scan enable pins

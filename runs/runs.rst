@@ -57,6 +57,8 @@ pwr-1      both         GDS, both sign-offs    692338a+  +25.4 link     0       
 pwr-2      cornice      GDS, top sign-off      2bd60c1   +27.8 link     0            +9.7 FF   0             17,478, 2,546     `power-1`_
 rebuild-10 both, clean  GDS, both: PASS        29096c5   +27.8 link     0            +9.7 FF   0             17,478, 2,546     `power-1`_
 eco-null-1 cornice      null ECO to GDS        29096c5+  n/a            n/a          n/a       0             17,478, 2,546     `power-1`_
+rebuild-11 both, clean  GDS, both: PASS        cb4a0e8   +27.8 link     0            +9.7 FF   0             17,478, 2,546     `power-1`_
+rel-1.3    both         release run: PASS      cb4a0e8   n/a            n/a          n/a       n/a           n/a               `power-1`_
 ========== ============ ====================== ========= ============== ============ ========= ============= ================= ===========================
 
 The east clock had at least +102 ps of setup slack in every placement run
