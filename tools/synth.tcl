@@ -28,7 +28,18 @@ if {$level eq "cornice" && [info exists ::env(PARTITION_LIB)] && [file exists $:
 
 # Keep weak cells and flops without a scan twin out
 # DFFHQx4 and DFFLQx4 have no scan flop to be swapped for, and scan flops come in after the floorplan.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
+# An ECO onto spare cells names the spares' masters in SYNTH_GATES, and every other gate is barred too.
+set barred {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
+if {[info exists ::env(SYNTH_GATES)] && $::env(SYNTH_GATES) ne ""} {
+  foreach cell [get_lib_cells */*_ASAP7_75t_*] {
+    set name [get_name $cell]
+    if {![regexp {^(DFF|SDF|ICG|DHL|DLL|TIE)} $name] && $name ni $::env(SYNTH_GATES)} {
+      lappend barred $name
+    }
+  }
+  puts "synth: logic only in [llength $::env(SYNTH_GATES)] spare masters"
+}
+set_dont_use $barred
 
 # Keep registers as the RTL names them
 set_register_policy keep
