@@ -7,6 +7,7 @@ SDC_DIR ?= $(CURDIR)/constraints
 ifndef TOOLS_DIR
 include $(CURDIR)/tools/tools.mk
 endif
+include $(CURDIR)/flow/spares.mk
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
 # Stock flow

@@ -57,7 +57,9 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_forward_clock.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
+include $(PROJECT_DIR)/flow/spares.mk
+export SPARE_GROUPS = u_control_engine.:12 u_rx_parser.:8 u_tx_builder.:8 u_east_mux.:8
 export SCAN_CHAINS = 8
 export SCAN_PORT_OFFSET = 32
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L

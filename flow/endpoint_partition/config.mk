@@ -58,7 +58,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Let legalization move a cell across the macro row, as stock global placement can leave
 # cells that belong to no channel over the macros.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {150 60}
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
+include $(PROJECT_DIR)/flow/spares.mk
+export SPARE_GROUPS = u_engine.:6 g_context[0].:1 g_context[1].:1 g_context[2].:1 g_context[3].:1 g_context[4].:1
 export SCAN_CHAINS = 8
 export SCAN_EXCLUDE =
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
