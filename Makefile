@@ -19,7 +19,7 @@ help:
 	@echo "make model          protocol models"
 	@echo "make place-partition, make place-top   layout through placement"
 	@echo "make signoff        every level from RTL to GDS, the sign-off command and the own checks"
-	@echo "make eco-top ECO_PATCHES=...   functional ECO on the routed top (flow/eco.mk)"
+	@echo "make eco-top, make signoff-eco   metal-only ECO on the routed top, and its sign-off (flow/eco.mk)"
 	@echo "make route-partition, make signoff-partition   partition to GDS, and its sign-off"
 	@echo "make four-state, make scan-shift-partition, make scan-shift-top   own simulations"
 
@@ -30,12 +30,13 @@ bench:
 ci:
 	bash scripts/ci_checks.sh
 
-# Rebuild every level to GDS and sign it off
+# Rebuild every level to GDS, the ECO top included, and sign it off
 # Each step is its own make call, because the top reads the routed partition's views only once they exist.
 signoff:
 	@failed=""; \
 	for target in route-partition signoff-partition place-top route-top signoff-top \
-	    signoff-own scan-shift-partition scan-shift-top four-state; do \
+	    signoff-own scan-shift-partition scan-shift-top four-state \
+	    eco-top signoff-eco signoff-own-eco scan-shift-eco four-state-eco; do \
 	  echo "signoff: make $$target"; \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \

@@ -556,3 +556,101 @@ scan shift and the four-state simulation, and the clock insertion limits.
      - Every register in the enables is cleared by a synchronous reset, and
        the plan says so.
      - sign-off ``crossings`` (reset scheme)
+
+Release 1.4 ECO review
+----------------------
+
+The plan of the metal-only ECO (doc/eco.rst) was reviewed before the fix
+was routed, from the requirements, the interface and the plan with its
+inputs alone (the RTL patch, the fix's logic and map, the spares that each
+gate was given, the placements and the placement-based timing). The
+reviewer drove the top's ports in simulation with an own bench, against the
+1.3 RTL, the patched RTL and the 46 mapped gates written out as logic, and
+estimated setup and hold from the placements with the SS and FF libraries.
+These held: every GET_STATUS form (0x80, 0x81 and 0x82 answered, 0x00,
+0x83, 0x01, 0x02, 0x84, 0xA0, 0xC0, 0x20, 0xA3 and 0x03 stalled, wLength
+0, 1, 2 and 64), CLEAR_FEATURE (ENDPOINT_HALT) with wLength or reserved
+wIndex bits on endpoint 0, known and unknown endpoints, the U1_ENABLE,
+U2_ENABLE and FUNCTION_SUSPEND requests beside them in both states, a
+request in the first cycle after each reset, SETUPs that meet an owed data
+stage, the mapped gates against the fix's logic, setup at SS (285 ps
+estimated through the fix's 12 gate levels) and hold at FF (63.6 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - GET_STATUS 0x81 with ``wIndex`` 9, and 0x82 to IN 9 or OUT 13, are
+       answered with two bytes of 0, where chapter 9 asks for a STALL.
+       Before SET_CONFIGURATION, GET_STATUS 0x82 and CLEAR_FEATURE
+       (ENDPOINT_HALT) to IN 1 are also answered, and the clear is made.
+       The same holds in 1.3.
+     - medium
+     - None in 1.4. Which interfaces exist is in the descriptor memory,
+       which the bridge loads, and an endpoint check would take the
+       decode's endpoint match into the fix. Both are listed in the
+       interface's *Known limitations*.
+     - the testbench patch pins GET_STATUS 0x81 to interface 4 and 0x82 to
+       IN 9 as two bytes of 0
+   * - S2
+     - A class or vendor request is decoded as the standard request of its
+       ``bRequest``. In the configured state with U1 set, 0x21/0x09 with
+       ``wValue`` 0x0200 (a class SET_REPORT) drops the configuration to
+       0, clears U1 and clears every data endpoint. 0x40/0x09 sets
+       configuration 3 and 0xC0/0x08 returns the configuration. The same
+       holds in 1.3.
+     - medium
+     - Fixed in 1.4: only requests with ``bmRequestType`` bits 6:5 at 0
+       are decoded, and every other one is answered with STALL. The fix's
+       logic reads those two bits already.
+     - control test and reset tests of the testbench patch; sign-off
+       bench and equivalence of cornice_eco
+   * - S3
+     - The interface still gave two bytes of 0 for GET_STATUS 0x00 and no
+       form check for ENDPOINT_HALT, and listed both as limitations, so
+       the patched bench no longer followed the interface, and no document
+       told the base top's answers from the ECO top's.
+     - medium
+     - The interface gives the new answers and says which build gives
+       which.
+     - the testbench patch's reference model, read against the interface
+   * - S4
+     - The ``nets_rerouted`` bound of 150 was below the sum of its own
+       reason (46 + 47 + 8 + 50 = 151).
+     - low
+     - The bound is set again from the revised fix's size, with the sum
+       written out.
+     - ``goals`` of cornice_eco
+   * - S5
+     - The plan said that the fix adds the zero checks and one gate, with
+       spares a few microns away. The longest path through the fix has 12
+       gate levels, the 1.3 decode path gains two gates, a spare stands up
+       to 16 um from its logic and the longest new net is about 28 um. The
+       placement-based report named neither corner nor startpoint.
+     - low
+     - The plan's timing text is corrected, and the ECO stage reports the
+       worst path through the fix in full at SS and at FF.
+     - ECO stage log; sign-off slack and flat timing of the ECO top
+   * - S6
+     - A group held 3 NAND2 among 18 gates (17%), and the fix takes 21
+       NAND2 among 46 (46%). After it, the five nearest groups had no NAND2
+       left, and a second fix of the same mix would find its spares 15.9 um
+       away on average and 30.7 um at most.
+     - low
+     - A group holds 4 NAND2 and 3 NOR2 among 19 gates. The record maps a
+       second fix of the same size onto the spares left after 1.4 and
+       gives their distances.
+     - runs/eco-2.rst, second-fix mapping
+   * - S7
+     - The new forms were tested in the control test only, not in the
+       first cycle after each reset.
+     - low
+     - The testbench patch adds a malformed form of each fix to the link,
+       east and both-reset tests.
+     - runs ``reset_link``, ``reset_east`` and ``reset_both``

@@ -1,168 +1,200 @@
-Release 1.2 functional ECO
+Release 1.4 metal-only ECO
 ==========================
 
-Release 1.2 adds the link power management requests to endpoint 0 as a
-functional ECO on the routed top of release 1.1. The control endpoint now
-accepts SET_FEATURE and CLEAR_FEATURE of U1_ENABLE and U2_ENABLE, the same
-two requests of FUNCTION_SUSPEND to an interface, and SET_ISOCH_DELAY, and
-its device GET_STATUS returns the two feature bits. The Cornice-SA interface
-gives the requests, their forms and the outcomes (*Control endpoint*,
-*Where requests meet*, *Registers seen at the ports*). The partition is not
-touched and keeps its 1.1 sign-off.
+Release 1.4 mends three departures of endpoint 0 from chapter 9 of the
+USB 3.2 specification, and it does so the way a fix is made after the masks
+exist.
+The 1.4 base is release 1.3's RTL laid out again at both levels with spare
+cells in its base layers (see *Spare cells* in the specification). The fix is
+then wired onto the base top's own spares. No cell is added, removed, moved
+or resized, and only metal and via layers change. The partition is not
+touched by the ECO.
 
-RTL change
+The change
 ----------
 
-The change is confined to ``control_engine`` and kept small in the netlist:
+=========================================== ================== ==================
+Request                                     1.3 and base       1.4 ECO top
+=========================================== ================== ==================
+A class, vendor or reserved request         decoded as the     STALL, nothing
+(``bmRequestType`` bits 6:5 not 0)          standard request   changed
+                                            of its
+                                            ``bRequest``
+GET_STATUS, ``bmRequestType`` 0x80, 0x81 or two bytes          two bytes
+0x82
+GET_STATUS, any other ``bmRequestType``     two bytes of 0     STALL
+(0x00, 0x83, 0xA0 and so on)
+CLEAR_FEATURE (ENDPOINT_HALT) with          ACK, and the clear STALL, nothing
+``wLength`` != 0, or a bit of ``wIndex``    of the endpoint    cleared
+15:8 or 6:4 set                             in bits 7 and 3:0
+=========================================== ================== ==================
 
-- Every new acknowledgement uses the existing ``ACTION_ACK``, the action
-  that already answers CLEAR_FEATURE (ENDPOINT_HALT) of endpoint 0 with an
-  ACK and no state. The three-bit action register and the state machine keep
-  their encoding, so only the decode in front of ``action`` changes.
-- The two feature bits (``u1_enable``, ``u2_enable``) are written in the
-  cycle in which the request is taken, from the same decode, so that no
-  register has to carry the feature selector to the decode state.
-- One more register (``status_device``) records with the request whether a
-  GET_STATUS is addressed to the device, and only bits 2 and 3 of
-  ``data_byte`` take the feature bits.
-- The configured state is ``configuration != 0``. The device address is not
-  used, because no new request tells the default state from the address
-  state.
-- The feature bits take the control engine's synchronous link reset, like
-  every other register, so they are plain flops with the reset in their D
-  logic. ``status_device`` has no reset, because every request writes it
-  before any data stage can read it.
-- The decode starts from the SETUP bytes that ``rx_parser`` holds in
-  registers, the same start as the 1.1 decode, and ends at ``action`` and
-  the two feature bits.
+Every other request keeps its 1.3 answer. The first row was found by the
+review of this plan (doc/design_review.rst, S2): a class SET_REPORT
+(0x21/0x09) dropped the configuration. The RTL change is
+``eco/control_engine.patch``. It adds three terms to the decode in front of
+the ``action`` register:
 
-In release 1.2 the change was a patch to the 1.1 RTL (``eco/``), which make
-applied to a copy of ``rtl/`` and ``tb/`` under ``build/eco/``, and a design
-description of its own (``designs/cornice_eco.json``) named the patched
-files. Release 1.3 takes the patch into ``rtl/`` and the patched testbench
-into ``tb/``, and retires the patches, that design description and the
-``cornice_eco`` sign-off configuration. To rebuild release 1.2 as it was
-signed off, check out its release commit (d4e0d29) and run
-``make signoff`` there. The ECO stage itself (``flow/eco.mk``,
-``scripts/eco_patch.py``, ``flow/scripts/top_eco.tcl``) stays for the next
-change to a routed top: it now takes the patches as ``ECO_PATCHES`` and the
-sign-off configuration as ``ECO_CONFIG``. With no patches, ``make eco-top``
-is a null ECO. On the routed top of rebuild-10 it found no sink that
-differs, added and removed no cell and routed no net, and its final DEF
-has the same components and nets as the routed top (run eco-null-1).
+- ``standard_type`` is true when bits 6:5 of ``bmRequestType`` are 0, and
+  every request without it decodes to ``ACTION_STALL``.
+- ``status_form`` is true for ``bmRequestType`` 0x80, 0x81 and 0x82, and a
+  GET_STATUS without it decodes to ``ACTION_STALL``.
+- ``halt_form`` is true when ``wLength`` is 0 and ``wIndex`` has no bit set
+  outside bit 7 and bits 3:0. A CLEAR_FEATURE of ENDPOINT_HALT without it
+  decodes to ``ACTION_STALL``.
 
-Synthesized size
-----------------
+``ACTION_STALL`` is encoded as 0, so in the netlist the fix only has to
+clear the three bits that the 1.3 decode gives. The U1 and U2 enable bits
+are cleared by the SET_CONFIGURATION code itself, not by the action, so
+that clear also takes ``standard_type``. The testbench patch found this
+(runs/eco-2.rst). No register, state or encoding changes. make applies the patches in ``eco/`` to a copy of
+``rtl/`` and ``tb/`` under ``build/eco/``, and the copy's design
+description is written there too.
 
-The patched copy synthesizes, with the 1.1 script and the routed
-partition's view, to 6,349 logic cells and 3,474 registers, against 6,289
-and 3,471 for release 1.1: 60 logic cells and 3 registers more. The netlist
-difference at register boundaries is computed from the two synthesized
-netlists and the routed 1.1 netlist by ``scripts/eco_patch.py``:
+The fix's logic
+---------------
 
-1. Every register, macro, partition and clock gate input and every output
-   port of the new netlist is compared with the same pin of the 1.1
-   netlist. Pins whose logic differs on random vectors are changed. The rest
-   are equal in structure or proved equal by a SAT solver, and pins that it
-   can't decide count as changed.
-2. The new logic of each changed pin is copied from the new netlist, except
-   for every net that the routed design already carries, which the solver
-   proves net by net (a net carried in inverted form gets an inverter).
-3. The routed gates that no longer drive anything are removed.
+The ECO does not copy the changed decode out of a fresh synthesis of the
+whole top, because that rebuilds the decode in other gates (78 spare gates
+in a first trial of the first two fixes). The change has its own small
+module instead, ``eco/action_fix.sv``, which reads pins that the routed top
+already has:
 
-Five register inputs change (``action[2:0]`` and ``data_byte[3:2]``), and
-three registers are new. The first patch added 81 cells (78 gates and the 3
-registers), removed 30 and reconnected 5 register inputs. Seven of the 30
-still fed the new gates, which sign-off's equivalence caught, and the
-mended patch removes 23. The new gates are built in LVT, because their
-sizes come from synthesis and no repair follows. In RVT the action decode
-missed setup by 16.8 ps at SS.
+=================== ============================================ ============================
+Port                Routed pin                                   Use
+=================== ============================================ ============================
+``setup_n[63:0]``   ``QN`` of ``u_rx_parser.setup_q[*]``         the SETUP bytes, inverted
+``valid_n``         ``QN`` of ``u_rx_parser.ctrl_req_valid``     the request strobe, inverted
+``link_reset``      ``QN`` of ``u_clock_reset.link_reset_n``     the link reset, asserted
+                                                                 high
+``action_in[2:0]``  the net on ``D`` of ``u_control_engine.      the 1.3 decode, with the
+                    action[*]``                                  register's enable
+``feature_n[1:0]``  ``QN`` of ``u_control_engine.u1_enable``     U1 and U2 enable, inverted
+                    and ``u2_enable``
+``feature_in[1:0]`` the net on ``D`` of ``u1_enable`` and        their 1.3 next state
+                    ``u2_enable``
+``action_out[2:0]`` drives ``D`` of ``u_control_engine.          the fixed decode
+                    action[*]``
+``feature_out       drives ``D`` of ``u1_enable`` and            their fixed next state
+[1:0]``             ``u2_enable``
+=================== ============================================ ============================
 
-ECO targets
------------
+``eco/action_fix.json`` gives that map. Synthesis maps the module onto the
+spares' masters alone, with AND2 and OR2 left out, because it otherwise
+builds the wide zero checks as trees of AND2, of which each group has one.
+The module takes 57 gates: 19 NAND2, 13 NOR2, 11 INV, 6 NAND3, 2 NOR3, 2
+AOI21, 2 OAI21 and 2 AO22.
+``scripts/eco_patch.py`` then proves, with random vectors and a SAT solver,
+that each output bit on the routed nets equals the ``D`` input of the
+same register in the synthesized patched RTL. Only then does it write
+the patch. It stops on a pin that changes but that the fix does not drive.
 
-These targets are set from that size before the first ECO run and are the
-goals of the ECO's sign-off.
+Mapping onto spares
+-------------------
 
-================ ====== =========================================================
-Figure           Bound  Reason
-================ ====== =========================================================
-cells_added      120    the patch's 81, and up to 39 cells of timing repair on
-                        the new nets (hold buffers into the new registers above
-                        all)
-cells_removed    40     the patch's 30, with room for a different decode
-cells_moved      0      no 1.1 cell moves
-nets_rerouted    400    about 80 new nets, about 100 routed nets that gain or
-                        lose a pin, the three clock leaves, and as many again
-                        for neighbours that the router moves
-================ ====== =========================================================
+The script gives each gate of the fix a free spare of its own master,
+working back from the five registers that it drives. A gate's place is the mean of
+the placed cells that it connects (the registers it reads, and the spare
+already chosen for the gate that it drives), and it takes the nearest free
+spare by Manhattan distance. The patch then, for each spare used:
 
-Layout
+1. cuts each input from its group's tie net and connects it to its net;
+2. connects the open output to a new net;
+3. moves ``D`` of each of the five registers to the fix's output.
+
+The 1.3 decode stays in use, because it drives ``action_in`` and
+``feature_in``.
+
+Layers
 ------
 
-The ECO is a scripted stage (``make eco-top``) that starts from the routed
-1.1 top database and changes it as follows:
+The fix's nets are short and lie in the west strip between the parser's
+SETUP registers and the ``action`` registers, so they are routed on M2 to
+M5 (global routing up to M5, ``ECO_TOP_LAYER``). Their pins are reached
+from M1 through V1. The ECO may therefore change M1 to M5 and V1 to V4, and
+the sign-off holds M6, M7, M8 and M9 with V5 to V8 in ``[frozen] layers``.
+M8 and M9 carry the power grid, and M6 and M7 the long routes across the
+die.
 
-- The patch is applied in the database. Each new cell is put at the centre
-  of the pins that it connects, and the placer legalizes only the new
-  cells, with every 1.1 cell locked. The filler cells in the way are
-  removed first and the gaps are filled again afterwards.
-- Each new register is hung on the ``link_clk`` leaf whose buffer is
-  nearest. No other clock net changes.
-- Timing is judged on the patched layout by flat timing. A new hold or
-  setup miss is repaired by cells on the new nets only, with no 1.1 cell
-  resized or moved.
-- Only the nets whose pins changed lose their wires. Global routing is
-  incremental and detailed routing finishes the rest.
-- Fill, extraction, the GDS merge and the hand-off views follow as for
-  release 1.1.
+The stage starts from the base top's ``6_final.odb``, with its fill, and
+writes its result as ``6_1_fill.odb`` of the ``eco`` flow variant, so that
+no fill is placed again. Only the nets whose pins changed lose their wires.
+Global routing is incremental, detailed routing finishes the rest, and the
+flow's final report and GDS merge follow.
 
-The partitions, macros, pins, outline, power grid and clock tree are
-frozen, and the ECO's sign-off checks them against the 1.1 database
-(``[frozen]``). The exceptions are the leaf nets that take the new
-registers and the cells that the patch removes.
+Targets
+-------
 
-Release 1.1 left filler and decap cells of about 140 um2 within 10 um of
-the median of the control engine's registers and about 300 um2 within
-15 um, against about 12 um2 for the new cells. Within 10 um, 173 DECAPx10
-cells (22 sites each) and 136 DECAPx6 cells (14 sites) hold about 60% of
-that area, so runs wide enough for a flop of 20 sites are there. The placer is given only the
-new cells, and the run record gives how far each one landed from its seed.
-Only the ungated ``link_clk`` leaves (``clknet_leaf_*_link_clk``) are
-candidates for the new registers, so no new register sits behind a clock
-gate. Those leaves drive 40 to 45 sinks each, and one more register adds
-about 0.5 fF to a leaf. A leaf that takes a register loses its wires and is
-routed again with its own routing rule, so the clock report compares every
-sink's arrival on those leaves before and after.
+The ECO's sign-off (``signoff/cornice_eco.toml``) includes the top's locked
+limits. These targets were set from the fix's size before the first ECO
+run:
+
+================ ===== =========================================================
+Figure           Bound Reason
+================ ===== =========================================================
+cells_added      0     a metal-only change
+cells_removed    0     the 1.3 decode stays, and every unused spare stays tied
+cells_moved      0     no cell moves
+cells_resized    0     no cell changes master
+nets_rerouted    169   57 new nets, 52 routed nets that gain a load (43 SETUP
+                       bits, the strobe, the link reset, the two feature
+                       bits' outputs and the five ``D`` nets), 10 tie nets of
+                       the groups used (119 in all), and 50 for neighbours
+                       that the router moves
+================ ===== =========================================================
+
+The first ECO runs, of the first two fixes alone (46 and 47 gates), had a
+bound of 150 whose reason added up to 151 (S4). The bound above is set from
+the three fixes' size before their first run.
+
+``[frozen]`` starts at the routed base top and keeps ``base_layers``
+(every cell, fill included, in its place and master), ``ports``, ``pins``,
+``pin_order``, ``outline`` and ``clock_tree``, with no exception.
+
+Timing
+------
+
+Only the link clock is involved. The longest path through the fix's own
+gates runs from a SETUP register through the zero check of ``wIndex`` and
+``wLength`` (7 levels) and 5 more gates to ``action``, 12 levels in all.
+The 1.3 decode path, which was the latest into ``action`` before the ECO,
+gains two gates (an inverter and a NOR2, where the fix clears the bit). The
+spares that the fix takes stand 3.6 um (median) and 9.6 um at most from the
+mean of the cells that each connects. The ECO stage reports the worst path
+through the fix in full at SS and at FF from the placement, before routing. Setup at SS and hold at
+FF are judged by the ECO's own sign-off and by flat timing across both
+levels (``make signoff-own-eco``). A path that spares and metal can't
+close stays in ``signoff/pending``, with what a base-layer fix would cost.
 
 Scan
 ----
 
-The new registers do not join a scan chain. They are plain flops
-(DFFHQNx1) on ``link_clk``, so the chains, their lengths and the scan ports
-stay as in release 1.1. The cost is test coverage. The three registers can
-be neither loaded nor observed by scan, so the stuck-at faults on their
-pins and on the 14 new gates that feed only them are not tested by scan
-patterns. Counted by structure on the ECO netlist, that is 130 of the
-top's 115,068 stuck-at fault sites (0.11%). No ATPG was run to confirm the
-figure.
+The ``action`` registers stay on their chains, and the chains are not
+touched. The spare gates that the fix uses are tested through the chains
+like the decode beside them. The spares that stay unused, and every spare
+flip-flop, are on no chain and can be neither controlled nor observed, so
+the stuck-at faults on their pins are untestable. *Spare cells* in the
+specification gives their number.
 
 Verification
 ------------
 
-- The bench runs on the patched copy with new cases for each new request
-  in the default, address and configured states, set, clear and read-back
-  of each bit, GET_STATUS after a link reset, each new request in the first
-  cycle after each reset ends and in mid-traffic, each rejected form, and
-  SET_SEL. Gate simulation, coverage and mutants run on the patched copy.
+- The testbench patch (``eco/testbench.patch``) adds a case for each form
+  above to the control test, driven and checked at the ports, and its
+  reference model expects the STALL. It fails on the 1.4 base and passes on
+  the ECO top.
 - Sign-off's equivalence proves the ECO netlist equal to the patched RTL's
-  synthesis, and its register-level check compares the ECO netlist with the
-  patched RTL itself, so a fault of synthesis is not carried into the
-  proof.
-- The patch removes only cells whose outputs drive nothing once the changed
-  pins are moved, so no cell on a scan path is removed. The scan shift
-  simulation on the ECO netlist confirms that every chain still flushes.
-- The own checks run on the ECO top as on release 1.1: flat timing across
-  both levels at SS and FF in both modes, the port budgets, the clock
-  report, the hold-buffer and SLVT shares, the outline and the channels.
-- The scan shift and four-state simulations run on the ECO netlist.
+  synthesis, and its register-level check compares it with the patched RTL.
+- The ECO's sign-off runs every check of the top. Flat timing, the port
+  budgets, the clock report, the shares, the scan shift and the four-state
+  simulation run on the ECO top too (``make signoff-own-eco``,
+  ``make scan-shift-eco``, ``make four-state-eco``).
+
+Release 1.2
+-----------
+
+Release 1.2's ECO added placed cells to the routed 1.1 top. Release 1.3
+took that change into ``rtl/`` and ``tb/``. ``ECO_METAL_ONLY = 0`` still
+runs the stage in that form, and with no patches it is a null ECO. To
+rebuild release 1.2 as it was signed off, check out its release commit
+(d4e0d29) and run ``make signoff`` there.

@@ -268,7 +268,9 @@ Request                              Accepted in   Action
 GET_DESCRIPTOR (6)                   every state   data from the descriptor memory
 GET_STATUS (0) to the device         every state   two bytes, the device status below
 (``bmRequestType`` 0x80)
-GET_STATUS (0), any other form       every state   two bytes of 0
+GET_STATUS (0) to an interface or an every state   two bytes of 0
+endpoint (``bmRequestType`` 0x81 or
+0x82)
 GET_CONFIGURATION (8)                every state   one byte, the configuration value
 SET_ADDRESS (5)                      every state   stores the address; no data
 SET_CONFIGURATION (9)                every state   stores the value, clears U1 enable and
@@ -276,7 +278,8 @@ SET_CONFIGURATION (9)                every state   stores the value, clears U1 e
                                                    endpoint; no data
 CLEAR_FEATURE (1), ENDPOINT_HALT     every state   clears the endpoint that ``wIndex`` names
 (``bmRequestType`` 0x02, ``wValue``                (bits 3:0, ``dir`` in bit 7); no data
-0)
+0, ``wLength`` 0, bits 15:8 and 6:4
+of ``wIndex`` 0)
 SET_FEATURE (3) or CLEAR_FEATURE     configured    sets or clears U1 enable (48) or U2
 (1), U1_ENABLE (48) or U2_ENABLE                   enable (49); no data
 (49), to the device
@@ -304,6 +307,14 @@ SET_ISOCH_DELAY           0x00              any        0                       0
 
 These requests are answered with STALL in every state:
 
+- Every request whose ``bmRequestType`` is of the class, vendor or
+  reserved type (bits 6:5 other than 0), whatever its ``bRequest``. Such a
+  request changes nothing.
+- GET_STATUS (0) with any ``bmRequestType`` but 0x80, 0x81 and 0x82 (for
+  example 0x00 or 0x83).
+- CLEAR_FEATURE (1) of ENDPOINT_HALT with ``wLength`` other than 0, or with
+  a bit of ``wIndex`` set outside bit 7 and bits 3:0. Such a request clears
+  nothing, also on endpoint 0.
 - SET_FEATURE (3) or CLEAR_FEATURE (1) of LTM_ENABLE (50), because the
   device sends no latency tolerance messages.
 - SET_FEATURE (3) of ENDPOINT_HALT, because halting an endpoint needs state
@@ -493,15 +504,16 @@ Known limitations
 -----------------
 
 The block departs from chapter 9 of the USB 3.2 specification in these
-points. Each is the behaviour that the sections above give and that the
-testbench checks.
+points. Each is the behaviour that the sections above give.
 
-- GET_STATUS with ``bmRequestType`` 0x00 or 0x83 answers two bytes of 0,
-  where chapter 9 calls for a STALL. Only 0x80 (the device) returns the
-  status of *Control endpoint*.
-- CLEAR_FEATURE (ENDPOINT_HALT) ignores ``wLength`` and bits 15:8 and 6:4
-  of ``wIndex``, so a malformed form of it is acknowledged and clears the
-  endpoint that bits 7 and 3:0 name.
+- GET_STATUS to an interface above 3 or to an endpoint that does not exist
+  answers two bytes of 0, where chapter 9 calls for a STALL. The
+  descriptor memory, which the bridge loads, alone knows which interfaces
+  exist.
+- The requests to a data endpoint are not refused outside the configured
+  state. Before SET_CONFIGURATION, GET_STATUS to an endpoint is answered,
+  and CLEAR_FEATURE (ENDPOINT_HALT) to a known endpoint is acknowledged and
+  clears it.
 - SET_SEL is answered with STALL, because endpoint 0 takes no OUT data
   stage.
 - SET_FEATURE (ENDPOINT_HALT) is answered with STALL, because halting an
@@ -511,8 +523,14 @@ testbench checks.
 - No function remote wake is offered, and the suspend options of
   FUNCTION_SUSPEND are not used.
 
-A fix of the first two changes what the ports show, so it is left for a
-functional release.
+Release 1.4 answers class, vendor and reserved-type requests and the
+malformed GET_STATUS and CLEAR_FEATURE (ENDPOINT_HALT) forms above with
+STALL, by a metal-only ECO on the routed top (``eco/``). The RTL in
+``rtl/`` and the 1.4 base top, like release 1.3, decode such a request as
+the standard request of its ``bRequest``, answer GET_STATUS of any
+``bmRequestType`` but 0x80 with two bytes of 0, and acknowledge
+CLEAR_FEATURE (ENDPOINT_HALT) whatever its ``wLength`` and reserved
+``wIndex`` bits, clearing the endpoint that bits 7 and 3:0 name.
 
 Partition ports
 ---------------

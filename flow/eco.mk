@@ -1,13 +1,33 @@
-# Functional ECO on the routed top
-# Release 1.2's change was made with this stage; its patches are now part of the RTL. A later change names
-# its patches (for patch -p1 from the project's root) and its sign-off configuration:
-#   make eco-top ECO_PATCHES="path/a.patch path/b.patch"
-#   make signoff-eco ECO_CONFIG=signoff/NAME.toml
-# With no patches the stage makes a null ECO of the routed top, which checks the stage itself.
+# Metal-only ECO on the routed top
+# Release 1.4 wires its change onto the base's spare cells. The patches in eco/ change a copy of the RTL and
+# testbench, eco/NAME.sv is the change's own logic, and signoff/cornice_eco.toml signs the result off.
+# ECO_METAL_ONLY = 0 gives the placed ECO of release 1.2, which with ECO_PATCHES empty is a null ECO.
 
 ECO_DIR ?= $(CURDIR)/build/eco
-ECO_PATCHES ?=
-ECO_CONFIG ?=
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO_CONFIG ?= signoff/cornice_eco.toml
+
+# A metal-only ECO changes wires on M1 to ECO_TOP_LAYER alone
+ECO_METAL_ONLY ?= 1
+ECO_TOP_LAYER ?= M5
+# The change's own logic (eco/NAME.sv, with its SDC and its map to the routed pins) is synthesized onto the
+# spares. AND2 and OR2 are left out, because synthesis otherwise builds wide zero checks as trees of them,
+# which take more spares of one master than the groups near one unit hold.
+ECO_FIX_MODULE ?= action_fix
+ECO_FIX_GATES = $(filter-out AND2% OR2%,$(SPARE_GATES))
+ifeq ($(ECO_METAL_ONLY),1)
+ECO_PATCH_FLAGS = --spares-def $(TOP_DIR)/final.def --fix-netlist $(ECO_FIX_NETLIST) --fix-map eco/$(ECO_FIX_MODULE).json
+ECO_PATCH_NEEDS = $(ECO_FIX_NETLIST)
+ECO_LAYOUT_ENV = METAL_ONLY=1 ECO_TOP_LAYER=$(ECO_TOP_LAYER)
+ECO_OUT_ODB = $(ECO_RESULTS)/6_1_fill.odb
+ECO_FINISH = do-6_final.sdc do-6_report do-gds
+else
+ECO_PATCH_FLAGS =
+ECO_PATCH_NEEDS =
+ECO_LAYOUT_ENV = METAL_ONLY=0
+ECO_OUT_ODB = $(ECO_RESULTS)/5_route.odb
+ECO_FINISH = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+endif
 
 .PHONY: eco-sources
 
@@ -39,18 +59,29 @@ flow_variable = $(shell $(ECO_FLOW) print-$(1) 2>/dev/null | sed -n 's/^$(1): //
 .PHONY: eco-patch eco-top
 
 # Compute the netlist difference against the routed top
-eco-patch: $(SYNTH_NETLIST_cornice_eco)
+eco-patch: $(SYNTH_NETLIST_cornice_eco) $(ECO_PATCH_NEEDS)
 	mkdir -p $(ECO_DIR)
 	python3 scripts/eco_patch.py --old $(SYNTH_NETLIST_cornice) --new $(SYNTH_NETLIST_cornice_eco) \
 	  --routed $(TOP_RESULTS)/6_final.v --lef $(ECO_LEFS) --lib "$(ECO_LIBS)" \
-	  --tcl $(ECO_DIR)/patch.tcl --summary $(ECO_DIR)/patch.json > $(ECO_DIR)/patch.log
+	  --tcl $(ECO_DIR)/patch.tcl --summary $(ECO_DIR)/patch.json $(ECO_PATCH_FLAGS) > $(ECO_DIR)/patch.log
 	grep -v "^eco_patch:   " $(ECO_DIR)/patch.log
+
+# Map the fix again onto the spares that it leaves, to see what a later fix of its size would find
+.PHONY: eco-second-fix
+eco-second-fix: eco-patch
+	python3 scripts/eco_patch.py --old $(SYNTH_NETLIST_cornice) --new $(SYNTH_NETLIST_cornice_eco) \
+	  --routed $(TOP_RESULTS)/6_final.v --lef $(ECO_LEFS) --lib "$(ECO_LIBS)" \
+	  --tcl $(ECO_DIR)/second_fix.tcl --summary $(ECO_DIR)/second_fix.json $(ECO_PATCH_FLAGS) \
+	  --taken $(ECO_DIR)/patch.json > $(ECO_DIR)/second_fix.log
+	grep "spares used" $(ECO_DIR)/second_fix.log
 
 # Apply the patch to the routed top, then fill, report and merge as the flow does
 eco-top: eco-patch
 	mkdir -p $(ECO_RESULTS) $(TOP_DIR)/flow/reports/asap7/cornice/eco $(TOP_DIR)/flow/logs/asap7/cornice/eco
+	rm -f $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_*
 	cp $(TOP_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	START_ODB=$(TOP_RESULTS)/6_final.odb OUT_ODB=$(ECO_RESULTS)/5_route.odb PATCH_TCL=$(ECO_DIR)/patch.tcl \
+	cp $(TOP_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ECO_LAYOUT_ENV) START_ODB=$(TOP_RESULTS)/6_final.odb OUT_ODB=$(ECO_OUT_ODB) PATCH_TCL=$(ECO_DIR)/patch.tcl \
 	  ECO_DIR=$(ECO_DIR) REPORTS_DIR=$(TOP_DIR)/flow/reports/asap7/cornice/eco FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
 	  SLOW_LIBS="$(call flow_variable,SLOW_LIB_FILES)" FAST_LIBS="$(call flow_variable,FAST_LIB_FILES)" \
 	  FILL_CELLS="$(call flow_variable,FILL_CELLS)" TOP_SDC=$(SDC_DIR)/cornice_func.sdc \
@@ -58,8 +89,7 @@ eco-top: eco-patch
 	  $(LAYOUT_EXE) -no_init -exit $(CURDIR)/flow/scripts/top_eco.tcl > $(ECO_DIR)/eco.log 2>&1 || \
 	  { tail -20 $(ECO_DIR)/eco.log; exit 1; }
 	grep "^ECO:\|DRT-0199\|^Route repair" $(ECO_DIR)/eco.log
-	rm -f $(ECO_RESULTS)/6_*
-	$(ECO_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(ECO_FLOW) $(ECO_FINISH)
 	cp -p $(ECO_RESULTS)/6_final.def $(ECO_DIR)/final.def
 	cp -p $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/final.gds
 	cp -p $(ECO_RESULTS)/6_final.v $(ECO_DIR)/final.v

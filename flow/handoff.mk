@@ -4,11 +4,13 @@ BUILD ?= build
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 HANDOFF_BUDGETS ?= doc/budgets.rst
-HANDOFF_CLOCK_REPORT ?= $(BUILD)/own/clock_report.txt
-HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
-HANDOFF_TOP_RUN ?= cornice
-HANDOFF_TOP_BUILD ?= build/cornice
-TOP_VIEWS_DIR ?= $(TOP_DIR)
+# Release 1.4 hands off the ECO top
+ECO_DIR ?= $(CURDIR)/build/eco
+HANDOFF_CLOCK_REPORT ?= $(BUILD)/own-eco/clock_report.txt
+HANDOFF_TOP_RESULTS ?= $(TOP_DIR)/flow/results/asap7/cornice/eco
+HANDOFF_TOP_RUN ?= cornice_eco
+HANDOFF_TOP_BUILD ?= build/eco
+TOP_VIEWS_DIR ?= $(ECO_DIR)
 
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MANIFEST = $(HANDOFF_DIR)/MANIFEST

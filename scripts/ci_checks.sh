@@ -43,6 +43,11 @@ step function_cornice signoff_step "$out/function_cornice" signoff/cornice.toml 
 step function_partition signoff_step "$out/function_partition" signoff/endpoint_partition.toml \
   --only lock,design,bench,mutants --out "$out/signoff_partition_function"
 
+# The ECO's patched copy: its testbench through the sign-off command, and its logic proved against it
+step eco_sources make eco-sources
+step eco_bench signoff_step "$out/eco_bench" signoff/cornice_eco.toml \
+  --only lock,design,bench --out "$out/signoff_eco_function"
+
 # No control output unknown after reset, and the check failing on a bad copy
 step four_state make four-state
 step four_state_rejects make four-state-negative

@@ -398,6 +398,11 @@ def main():
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--summary", required=True)
     parser.add_argument("--gate-vt", default="L", help="threshold of the new gates: R, L or SL")
+    parser.add_argument("--spares-def", help="routed DEF whose spare cells take the new gates (metal-only ECO)")
+    parser.add_argument("--spare-prefix", default="spare_")
+    parser.add_argument("--taken", help="summary of an earlier fix, whose spares are no longer free")
+    parser.add_argument("--fix-netlist", help="synthesized netlist of the change's own logic, for spares")
+    parser.add_argument("--fix-map", help="JSON that ties the fix's ports to pins of the routed design")
     arguments = parser.parse_args()
     random.seed(20261225)
 
@@ -445,6 +450,11 @@ def main():
           f"{len(new_registers)} new registers")
     for sink in changed:
         print(f"eco_patch:   {sink[0]}/{sink[1]}")
+
+    # Build the change from its own logic, onto spares
+    if arguments.fix_netlist:
+        fix_patch(arguments, directions, functions, leaves, routed, routed_model, new_model, new_sinks, changed)
+        return
 
     # Index the routed nets by signature, preferring gate and register outputs
     def rank(net):
@@ -498,13 +508,14 @@ def main():
     created = {}
     built = {}
     new_cells = []
+    gate_nets = {}
     counter = [0]
 
     # Build new gates in LVT, because their sizes come from synthesis, which no repair follows here
     def add_cell(cell, output_pin, inputs):
         cell = re.sub(r"_ASAP7_75t_(R|L|SL)$", f"_ASAP7_75t_{arguments.gate_vt}", cell)
         counter[0] += 1
-        name = f"eco_{counter[0]}"
+        name = f"@gate{counter[0]}@" if arguments.spares_def else f"eco_{counter[0]}"
         net = f"eco_net_{counter[0]}"
         commands.append(f"eco_cell {name} {cell}")
         commands.append(f"eco_net {net}")
@@ -513,8 +524,11 @@ def main():
             commands.append(f"eco_connect {name} {pin} {{{pin_net}}}")
             routed.loads[pin_net].append((name, pin))
         new_cells.append((name, cell))
+        gate_nets[name] = (net, dict(inputs))
         return net
 
+    if arguments.spares_def and new_registers:
+        raise SystemExit(f"eco_patch: new registers need spare flip-flops and the clock tree: {new_registers[:5]}")
     for inst in new_registers:
         cell, pins = new.insts[inst]
         commands.append(f"eco_cell {{{inst}}} {cell}")
@@ -594,6 +608,12 @@ def main():
             if not routed.is_output(cell, pin) and pin_net:
                 routed.loads[pin_net].remove((inst, pin))
                 dead.append(pin_net)
+    spares_used = []
+    if arguments.spares_def:
+        commands, spares_used = assign_spares(arguments, commands, new_cells, gate_nets, rewired, routed)
+        idle = removed
+        removed = []
+        print(f"eco_patch: {len(idle)} routed gates drive nothing now and stay in place")
     for inst in removed:
         commands.append(f"eco_remove {{{inst}}}")
 
@@ -604,16 +624,238 @@ def main():
     summary = {
         "changed_sinks": [f"{i}/{p}" for i, p in changed],
         "new_registers": new_registers,
-        "cells_added": [{"name": n, "cell": c} for n, c in new_cells],
+        "cells_added": [] if arguments.spares_def else [{"name": n, "cell": c} for n, c in new_cells],
         "cells_removed": [{"name": n, "cell": routed.insts[n][0]} for n in removed],
         "rewired": [{"pin": f"{i}/{p}", "from": o, "to": t} for i, p, o, t in rewired],
         "built": built,
         "carried": {net: list(value) for net, value in carried.items()},
+        "spares": spares_used,
+        "idle": idle if arguments.spares_def else [],
     }
     with open(arguments.summary, "w") as handle:
         json.dump(summary, handle, indent=1)
-    print(f"eco_patch: {len(new_cells)} cells added ({len(new_registers)} registers), "
-          f"{len(removed)} removed, {len(rewired)} pins rewired")
+    if arguments.spares_def:
+        print(f"eco_patch: {len(spares_used)} spares connected, no cell added or removed, "
+              f"{len(rewired)} pins rewired")
+    else:
+        print(f"eco_patch: {len(new_cells)} cells added ({len(new_registers)} registers), "
+              f"{len(removed)} removed, {len(rewired)} pins rewired")
+
+
+class FixModel(Model):
+    """The fix's logic, with its input ports read from nets of the routed design"""
+
+    def __init__(self, netlist, functions, leaves, tag, routed_model, port_nets):
+        super().__init__(netlist, functions, leaves, tag)
+        self.routed_model = routed_model
+        self.port_nets = port_nets
+
+    def value(self, net):
+        if net in self.port_nets:
+            return self.routed_model.value(self.port_nets[net])
+        return super().value(net)
+
+    def smt(self, net):
+        if net in self.port_nets:
+            return self.routed_model.smt(self.port_nets[net])
+        return super().smt(net)
+
+
+def map_pins(entries):
+    """Port bits of the fix and the routed pins they stand for, from the map's templates"""
+    result = {}
+    for port, entry in entries.items():
+        if "bits" in entry:
+            low, high = entry["bits"]
+            for bit in range(low, high + 1):
+                result[f"{port}[{bit}]"] = tuple(entry["pin"].replace("{bit}", str(bit)).rsplit("/", 1))
+        else:
+            result[port] = tuple(entry["pin"].rsplit("/", 1))
+    return result
+
+
+def fix_patch(arguments, directions, functions, leaves, routed, routed_model, new_model, new_sinks, changed):
+    """Wire the fix's gates onto spares, between the routed pins that its map names"""
+    fix = Netlist(arguments.fix_netlist, directions)
+    mapping = json.load(open(arguments.fix_map))
+    inputs = map_pins(mapping["inputs"])
+    outputs = map_pins(mapping["outputs"])
+    port_nets = {}
+    for port, (inst, pin) in inputs.items():
+        if inst not in routed.insts or pin not in routed.insts[inst][1]:
+            raise SystemExit(f"eco_patch: the fix reads {inst}/{pin}, which the routed design lacks")
+        if port in fix.inputs:
+            port_nets[port] = routed.insts[inst][1][pin]
+    unused = sorted(set(fix.inputs) - set(port_nets))
+    if unused:
+        raise SystemExit(f"eco_patch: fix inputs without a routed pin: {unused[:5]}")
+    fix_model = FixModel(fix, functions, leaves, "f", routed_model, port_nets)
+
+    # Check the fix's outputs against the changed RTL's synthesis at the same pins
+    sinks_fixed = set(outputs.values())
+    missing = [sink for sink in changed if sink not in sinks_fixed]
+    if missing:
+        raise SystemExit(f"eco_patch: pins that change but that the fix does not drive: {missing[:5]}")
+    pairs = []
+    for port, sink in sorted(outputs.items()):
+        if sink not in new_sinks:
+            raise SystemExit(f"eco_patch: the fix drives {sink}, which the changed RTL's netlist lacks")
+        if fix_model.value(port) != new_model.value(new_sinks[sink]):
+            raise SystemExit(f"eco_patch: the fix's {port} differs from the changed RTL at {sink[0]}/{sink[1]} "
+                             "on random vectors")
+        pairs.append((fix_model, port, new_model, new_sinks[sink], False))
+    proved = prove_equal(pairs, [routed_model, fix_model, new_model], leaves)
+    if not all(proved):
+        failed = [port for (_, port, _, _, _), equal in zip(pairs, proved) if not equal]
+        raise SystemExit(f"eco_patch: the solver could not prove the fix equal to the changed RTL at {failed}")
+    print(f"eco_patch: the fix's {len(pairs)} outputs proved equal to the changed RTL's netlist")
+
+    # Build the fix's gates, sinks first
+    commands = []
+    new_cells = []
+    gate_nets = {}
+    built = {}
+    counter = [0]
+
+    def realize(net):
+        if net in port_nets:
+            return port_nets[net]
+        if net in built:
+            return built[net]
+        key, gate = fix_model.source(net)
+        if key is not None:
+            raise SystemExit(f"eco_patch: the fix's net {net} is {key}, which no spare gives")
+        inst, out_pin = gate
+        cell, pins = fix.insts[inst]
+        gate_inputs = {pin: realize(pin_net) for pin, pin_net in pins.items() if not fix.is_output(cell, pin)}
+        counter[0] += 1
+        name = f"@gate{counter[0]}@"
+        new_net = f"eco_net_{counter[0]}"
+        commands.append(f"eco_net {new_net}")
+        commands.append(f"eco_connect {name} {out_pin} {{{new_net}}}")
+        for pin, pin_net in sorted(gate_inputs.items()):
+            commands.append(f"eco_connect {name} {pin} {{{pin_net}}}")
+            routed.loads[pin_net].append((name, pin))
+        new_cells.append((name, cell))
+        gate_nets[name] = (new_net, gate_inputs)
+        built[net] = new_net
+        return new_net
+
+    rewired = []
+    for port, (inst, pin) in sorted(outputs.items()):
+        target = realize(port)
+        old_net = routed.insts[inst][1][pin]
+        commands.append(f"eco_connect {{{inst}}} {pin} {{{target}}}")
+        routed.loads[old_net].remove((inst, pin))
+        routed.loads[target].append((inst, pin))
+        rewired.append((inst, pin, old_net, target))
+    commands, spares_used = assign_spares(arguments, commands, new_cells, gate_nets, rewired, routed)
+
+    with open(arguments.tcl, "w") as handle:
+        handle.write("# Generated by scripts/eco_patch.py from the fix's netlist, its map and the routed design\n")
+        for command in commands:
+            handle.write(command + "\n")
+    summary = {
+        "changed_sinks": [f"{i}/{p}" for i, p in changed],
+        "new_registers": [],
+        "cells_added": [],
+        "cells_removed": [],
+        "rewired": [{"pin": f"{i}/{p}", "from": o, "to": t} for i, p, o, t in rewired],
+        "spares": spares_used,
+    }
+    with open(arguments.summary, "w") as handle:
+        json.dump(summary, handle, indent=1)
+    print(f"eco_patch: {len(spares_used)} spares connected, no cell added or removed, {len(rewired)} pins rewired")
+
+
+def def_components(path):
+    """Master and location of every placed component of a DEF, in microns"""
+    components = {}
+    units = 1000
+    inside = False
+    text = open(path).read()
+    match = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if match:
+        units = int(match.group(1))
+    for line in text.split("\n"):
+        if line.startswith("COMPONENTS"):
+            inside = True
+            continue
+        if line.startswith("END COMPONENTS"):
+            break
+        if inside:
+            found = re.match(r"\s*-\s+(\S+)\s+(\S+).*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+            if found:
+                name = found.group(1).replace("\\", "")
+                components[name] = (found.group(2), int(found.group(3)) / units, int(found.group(4)) / units)
+    return components
+
+
+def assign_spares(arguments, commands, new_cells, gate_nets, rewired, routed):
+    """Give each new gate the nearest free spare of its master, from the sink back"""
+    components = def_components(arguments.spares_def)
+    taken = set()
+    if arguments.taken:
+        taken = {item["spare"] for item in json.load(open(arguments.taken))["spares"]}
+    free = defaultdict(list)
+    for name, (master, x, y) in components.items():
+        if name.startswith(arguments.spare_prefix) and not name.endswith("_tie") and name not in taken:
+            free[master].append((name, x, y))
+    position = {}
+    for name, (master, x, y) in components.items():
+        position[name] = (x, y)
+    load_of = defaultdict(list)
+    for gate, (net, inputs) in gate_nets.items():
+        for pin_net in inputs.values():
+            load_of[pin_net].append(gate)
+    for inst, pin, old_net, target in rewired:
+        load_of[target].append(inst)
+    needed = defaultdict(int)
+    for gate, cell in new_cells:
+        needed[cell] += 1
+    print("eco_patch: gates by master: " + ", ".join(f"{count} {cell}" for cell, count in sorted(needed.items())))
+    short = [cell for cell, count in needed.items() if count > len(free.get(cell, []))]
+    if short:
+        raise SystemExit(f"eco_patch: too few spares of {short}: the base has "
+                         + ", ".join(f"{len(free.get(cell, []))} {cell}" for cell in short))
+    assigned = {}
+    used = []
+    for gate, cell in reversed(new_cells):
+        net, inputs = gate_nets[gate]
+        points = []
+        for load in load_of.get(net, []):
+            load = assigned.get(load, load)
+            if load in position:
+                points.append(position[load])
+        for pin_net in inputs.values():
+            driver = routed.driver.get(pin_net)
+            if driver and driver[0] != "PORT" and driver[0] in position:
+                points.append(position[driver[0]])
+        if not points:
+            raise SystemExit(f"eco_patch: {gate} ({cell}) has no placed neighbour")
+        target_x = sum(p[0] for p in points) / len(points)
+        target_y = sum(p[1] for p in points) / len(points)
+        if not free.get(cell):
+            raise SystemExit(f"eco_patch: no free spare {cell} for {gate}")
+        free[cell].sort(key=lambda spare: abs(spare[1] - target_x) + abs(spare[2] - target_y))
+        spare, x, y = free[cell].pop(0)
+        assigned[gate] = spare
+        distance = abs(x - target_x) + abs(y - target_y)
+        used.append({"spare": spare, "cell": cell, "distance_um": round(distance, 2),
+                     "logic_at": [round(target_x, 2), round(target_y, 2)]})
+    renamed = []
+    for command in commands:
+        for gate, spare in assigned.items():
+            command = command.replace(gate, spare)
+        if "@gate" in command:
+            raise SystemExit(f"eco_patch: unassigned gate in {command}")
+        if not command.startswith("eco_cell "):
+            renamed.append(command)
+    distances = sorted(item["distance_um"] for item in used)
+    if distances:
+        print(f"eco_patch: {len(used)} spares used, {distances[len(distances) // 2]:.2f} um (median) and "
+              f"{distances[-1]:.2f} um (most) from the logic that each serves")
+    return renamed, used
 
 
 def structure(netlist, net, memo=None):

@@ -22,8 +22,13 @@ foreach lib $::env(FAST_LIBS) {
 }
 
 # Edit the netlist as the patch lists it
+set metal_only [expr {[info exists ::env(METAL_ONLY)] && $::env(METAL_ONLY)}]
+
 proc eco_cell {name master} {
-  global db block new_insts
+  global db block new_insts metal_only
+  if {$metal_only} {
+    error "ECO: a metal-only ECO adds no cell ($name)"
+  }
   set cell [$db findMaster $master]
   if {$cell eq "NULL"} {
     error "ECO: no master $master"
@@ -39,19 +44,27 @@ proc eco_net {name} {
   dict set touched_nets $name 1
 }
 
+# Spares and their tie nets are dont_touch, so each keeps the flag through its edit.
 proc eco_connect {inst_name pin net_name} {
   global block touched_nets
-  set iterm [[$block findInst $inst_name] findITerm $pin]
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin]
+  set inst_kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     dict set touched_nets [$old getName] 1
+    set old_kept [$old isDoNotTouch]
+    $old setDoNotTouch 0
     $iterm disconnect
+    $old setDoNotTouch $old_kept
   }
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
     error "ECO: no net $net_name"
   }
   $iterm connect $net
+  $inst setDoNotTouch $inst_kept
   dict set touched_nets $net_name 1
 }
 
@@ -73,8 +86,13 @@ proc eco_remove {inst_name} {
 }
 
 # Track the edits in the global router
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+# A metal-only ECO routes its nets on the layers that it may change, up to ECO_TOP_LAYER.
+set eco_top_layer $::env(MAX_ROUTING_LAYER)
+if {[info exists ::env(ECO_TOP_LAYER)]} {
+  set eco_top_layer $::env(ECO_TOP_LAYER)
+}
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$eco_top_layer 0.25
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$eco_top_layer \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
@@ -219,9 +237,14 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 check_placement -verbose
-set eco_outputs [get_pins -quiet eco_*/Y]
+set eco_outputs [get_pins -quiet {eco_*/Y spare_*/Y}]
 if {[llength $eco_outputs] > 0} {
   report_checks -path_delay max -through $eco_outputs -format end -group_path_count 5
+  foreach corner {slow fast} {
+    puts "ECO: worst paths through the new logic at the $corner corner"
+    report_checks -path_delay max -corner $corner -through $eco_outputs -fields {slew cap fanout}
+    report_checks -path_delay min -corner $corner -through $eco_outputs -fields {slew cap fanout}
+  }
 }
 report_checks -path_delay min -to [get_pins -of_objects [get_cells *u_control_engine*] -filter "direction == input"] -format end -group_path_count 5
 
@@ -238,8 +261,10 @@ foreach inst [$block getInsts] {
 }
 
 # Fill the gaps again
-filler_placement $::env(FILL_CELLS)
-global_connect
+if {!$metal_only} {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+}
 
 # Route the touched nets again
 foreach name [dict keys $touched_nets] {
