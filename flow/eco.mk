@@ -16,7 +16,8 @@ ECO_TOP_LAYER ?= M5
 ECO_FIX_MODULE ?= action_fix
 ECO_FIX_GATES = $(filter-out AND2% OR2%,$(SPARE_GATES))
 ifeq ($(ECO_METAL_ONLY),1)
-ECO_PATCH_FLAGS = --spares-def $(TOP_DIR)/final.def --fix-netlist $(ECO_FIX_NETLIST) --fix-map eco/$(ECO_FIX_MODULE).json
+ECO_PATCH_FLAGS = --spares-def $(TOP_DIR)/final.def --fix-netlist $(ECO_FIX_NETLIST) --fix-map eco/$(ECO_FIX_MODULE).json \
+  --top-layer $(ECO_TOP_LAYER)
 ECO_PATCH_NEEDS = $(ECO_FIX_NETLIST)
 ECO_LAYOUT_ENV = METAL_ONLY=1 ECO_TOP_LAYER=$(ECO_TOP_LAYER)
 ECO_OUT_ODB = $(ECO_RESULTS)/6_1_fill.odb

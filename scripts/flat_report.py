@@ -6,6 +6,7 @@ import csv
 import sys
 from pathlib import Path
 
+SPARE_PREFIX = "spare_"
 SESSIONS = [("func", "SS"), ("func", "FF"), ("shift", "SS"), ("shift", "FF")]
 
 
@@ -20,7 +21,9 @@ def judge_annotation(path, mode, corner):
         return 1
     drivers = read_table(path)
     loaded = [row for row in drivers if row["loads"] != "0"]
-    idle = [row for row in drivers if row["loads"] == "0" and row["cell"].startswith(("BUF", "INV", "HB"))]
+    # Spare cells drive nothing until an ECO takes them
+    idle = [row for row in drivers if row["loads"] == "0" and row["cell"].startswith(("BUF", "INV", "HB"))
+            and not row["driver"].split("/")[-2].startswith(SPARE_PREFIX)]
     open_cells = sorted({row["cell"] for row in drivers if row["loads"] == "0"})
     print(f"{mode:6} {corner:6} {len(drivers)} unannotated drivers, {len(loaded)} with loads; "
           f"open outputs of {', '.join(open_cells) if open_cells else 'no cell'}")

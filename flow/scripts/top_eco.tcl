@@ -6,6 +6,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set new_insts {}
 set touched_nets [dict create]
+set lost_nets [dict create]
 set clock_pins {}
 set old_insts [dict create]
 foreach inst [$block getInsts] {
@@ -46,7 +47,7 @@ proc eco_net {name} {
 
 # Spares and their tie nets are dont_touch, so each keeps the flag through its edit.
 proc eco_connect {inst_name pin net_name} {
-  global block touched_nets
+  global block touched_nets lost_nets
   set inst [$block findInst $inst_name]
   set iterm [$inst findITerm $pin]
   set inst_kept [$inst isDoNotTouch]
@@ -54,6 +55,7 @@ proc eco_connect {inst_name pin net_name} {
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     dict set touched_nets [$old getName] 1
+    dict set lost_nets [$old getName] 1
     set old_kept [$old isDoNotTouch]
     $old setDoNotTouch 0
     $iterm disconnect
@@ -267,8 +269,13 @@ if {!$metal_only} {
 }
 
 # Route the touched nets again
+# A metal-only ECO keeps the wires of the nets that only gained a pin, so that a long net keeps its upper
+# layers, and the router adds the branch to the new pin. A net that lost a pin is routed afresh.
 foreach name [dict keys $touched_nets] {
   set net [$block findNet $name]
+  if {$metal_only && ![dict exists $lost_nets $name]} {
+    continue
+  }
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
