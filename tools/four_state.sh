@@ -30,7 +30,16 @@ if [ "$mode" = "--netlist" ]; then
   tb_dir=$(realpath "${4:-tb}")
   bash tools/cell_models.sh "$out/cells.v"
   echo "four-state: netlists $partition_netlist and $top_netlist"
-  printf '%s\n' "$out/cells.v" "$PWD/tb/icg_model.sv" "$partition_netlist" "$top_netlist" > "$out/files.f"
+
+  # Model the other clock gate sizes on the ICGx1 model, which has the same function
+  : > "$out/icg_sizes.v"
+  for cell in $(grep -oh 'ICGx[0-9A-Za-z]*_ASAP7_75t_[A-Z]*' "$partition_netlist" "$top_netlist" | sort -u); do
+    [ "$cell" = ICGx1_ASAP7_75t_L ] && continue
+    echo "four-state: $cell modelled as ICGx1_ASAP7_75t_L"
+    printf 'module %s (input logic CLK, input logic ENA, input logic SE, output logic GCLK);\n  ICGx1_ASAP7_75t_L u_icg (.CLK, .ENA, .SE, .GCLK);\nendmodule\n' \
+      "$cell" >> "$out/icg_sizes.v"
+  done
+  printf '%s\n' "$out/cells.v" "$PWD/tb/icg_model.sv" "$out/icg_sizes.v" "$partition_netlist" "$top_netlist" > "$out/files.f"
   mode=netlist
   sim_options=(-nospecify -D NETLIST)
 else
