@@ -94,6 +94,22 @@ close $drivers
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $out/setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $out/hold.rpt
 
+# Report the worst paths through the spare cells that an ECO uses
+set spare_outputs [get_pins -quiet spare_*/Y]
+set used_spares {}
+foreach pin $spare_outputs {
+  if {[llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]] > 0} {
+    lappend used_spares $pin
+  }
+}
+set spare_report [open $out/spares.rpt w]
+puts $spare_report "[llength $used_spares] spare outputs drive a load"
+close $spare_report
+if {[llength $used_spares] > 0} {
+  report_checks -path_delay max -through $used_spares -format full_clock_expanded -digits 1 >> $out/spares.rpt
+  report_checks -path_delay min -through $used_spares -format full_clock_expanded -digits 1 >> $out/spares.rpt
+}
+
 # Write the worst slack of each path group
 set slacks [open $out/slack.tsv w]
 puts $slacks "check\tgroup\tslack_ps\tendpoint"
