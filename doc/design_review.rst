@@ -560,11 +560,12 @@ scan shift and the four-state simulation, and the clock insertion limits.
 Release 1.4 ECO review
 ----------------------
 
-The plan of the metal-only ECO (doc/eco.rst) was reviewed before the fix
-was routed, from the requirements, the interface and the plan with its
+The plan of the metal-only ECO (doc/eco.rst) was reviewed after a first
+trial of the first two fixes (eco-2c) and before the final fix was made,
+from the requirements, the interface and the plan with its
 inputs alone (the RTL patch, the fix's logic and map, the spares that each
-gate was given, the placements and the placement-based timing). The
-reviewer drove the top's ports in simulation with an own bench, against the
+gate was given, the placements and the placement-based timing). The review
+drove the top's ports in simulation with a bench of its own, against the
 1.3 RTL, the patched RTL and the 46 mapped gates written out as logic, and
 estimated setup and hold from the placements with the SS and FF libraries.
 These held: every GET_STATUS form (0x80, 0x81 and 0x82 answered, 0x00,

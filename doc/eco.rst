@@ -75,8 +75,8 @@ Port                Routed pin                                   Use
                     ``u2_enable``
 ``action_out[2:0]`` drives ``D`` of ``u_control_engine.          the fixed decode
                     action[*]``
-``feature_out       drives ``D`` of ``u1_enable`` and            their fixed next state
-[1:0]``             ``u2_enable``
+``feature_out``     drives ``D`` of ``u1_enable`` and            their fixed next state
+                    ``u2_enable``                                (two bits)
 =================== ============================================ ============================
 
 ``eco/action_fix.json`` gives that map. Synthesis maps the module onto the
@@ -156,15 +156,22 @@ Timing
 
 Only the link clock is involved. The longest path through the fix's own
 gates runs from a SETUP register through the zero check of ``wIndex`` and
-``wLength`` (7 levels) and 5 more gates to ``action``, 12 levels in all.
+``wLength`` and the gates that clear the action to ``action`` (12 levels
+in the review's count of the first two fixes).
 The 1.3 decode path, which was the latest into ``action`` before the ECO,
 gains two gates (an inverter and a NOR2, where the fix clears the bit). The
-spares that the fix takes stand 3.6 um (median) and 9.6 um at most from the
-mean of the cells that each connects. The ECO stage reports the worst path
-through the fix in full at SS and at FF from the placement, before routing. Setup at SS and hold at
-FF are judged by the ECO's own sign-off and by flat timing across both
-levels (``make signoff-own-eco``). A path that spares and metal can't
-close stays in ``signoff/pending``, with what a base-layer fix would cost.
+ECO stage reports the worst path through the fix in full at SS and at FF
+from the placement, before routing, and flat timing reports it from the
+sign-off's extraction (``spares.rpt`` of each flat session).
+
+In rebuild-12 the fix's 57 spares stand 4.6 um (median) from the mean of
+the cells that each connects, and 36.7 um at most: the mapping takes the
+nearest free spare gate by gate, and a NOR2 late in the order found the
+near ones taken. The worst setup into the five registers at SS fell from
++104.1 to +40.2 ps (``action[0]``, from ``setup_q[50]``), and the worst hold
+at FF rose from +43.1 to +47.2 ps (``u2_enable``). A path that spares and
+metal can't close would stay in ``signoff/pending``, with what a
+base-layer fix would cost. None did.
 
 Scan
 ----

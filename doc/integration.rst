@@ -8,16 +8,17 @@ edge, and the emulator bridge sits across a channel on its east edge. The
 ports and packet formats are given in the Cornice-SA interface, and the
 behaviour in the Cornice-SA specification.
 
-Release 1.3 gates every memory clock by access, which cuts the block's
-power at the sustained workload from 276.2 mW to 108.5 mW, and takes release
-1.2's control endpoint change into the RTL. Both levels are laid out again,
-so take every view of 1.3. Pins, outline, die, channels and the power grid
-are those of 1.2, so the block drops into the same chip floorplan. Both
-configurations pass their whole sign-off, and flat timing across both
-levels passes at SS and FF in both modes (run rebuild-10). The own
-checks pass too, the clock report included. Release 1.1 fixed every top pin
-at a designed position, which moved the pins of release 1.0 (see the pin
-table), and moved ``east_clk_out`` into the middle of the east group.
+Release 1.4 is the block of release 1.3 laid out again with spare cells in
+both levels, and three chapter 9 fixes of endpoint 0 made on the routed top
+as a metal-only ECO (doc/eco.rst). You take the ECO top. Pins, outline,
+die, channels and the power grid are those of 1.3, so the block drops into
+the same chip floorplan, but every view is new (see *Spare cells and the
+1.4 ECO*). All three configurations pass their whole sign-off, and flat
+timing across both levels passes at SS and FF in both modes (run
+rebuild-12). The own checks pass too, the clock report included. Release
+1.1 fixed every top pin at a designed position, which moved the pins of
+release 1.0 (see the pin table), and moved ``east_clk_out`` into the middle
+of the east group.
 
 Outline and pins
 ----------------
@@ -56,14 +57,14 @@ a regfile, 2.5 mW a descriptor memory), so the figures are estimates.
 ================ =========== =========== =========================
 Component (mW)   Partition   Block       Run
 ================ =========== =========== =========================
-internal         2.713       2.437       rebuild-10
-switching        0.907       1.187
-leakage          1.292       0.267
-clock            0.719       0.867
-sequential       1.807       1.916
-combinational    0.441       0.850
-macro            21.945      104.904
-total            24.912      108.538
+internal         2.735       2.462       rebuild-12, ECO top
+switching        0.927       1.218
+leakage          1.293       0.266
+clock            0.781       0.894
+sequential       1.804       1.924
+combinational    0.423       0.869
+macro            21.945      105.075
+total            24.954      108.762
 ================ =========== =========== =========================
 
 The block's lines other than macro and total are the top's own cells. Its
@@ -71,21 +72,22 @@ macro line counts the four partitions at their own figure, so the block's
 total is the whole block. A partition's total is 20.0 mW of fixed regfile
 power, 1.9 mW of regfile Liberty power (mostly leakage and the clock pulses
 of real accesses), and 3.0 mW of logic and clock tree. runs/power-1.rst
-breaks it down by unit and compares it with release 1.2 (65.2 mW and
-276.2 mW).
+breaks release 1.3's figures down by unit and compares them with release
+1.2 (65.2 mW and 276.2 mW). The spares add 0.04 mW to a partition and
+0.22 mW to the block, most of it the clock of their flip-flops.
 
 The static drop is analysed at that power with ideal supplies on every M9
 strap. Percentages are of the 0.7 V typical supply. The drops of the two
 levels add, and the specification gives the top 2% and each partition 1%
 of a 3% total. The grid is sized for release 1.2's current, so it has
-room to spare at 1.3's.
+room to spare at 1.4's.
 
 =================== ============ ================ ==============
 Level               Limit        Worst rail       Run
 =================== ============ ================ ==============
-partition           1%           0.20% (1.37 mV)  rebuild-10
-top                 2%           0.34% (2.36 mV)  rebuild-10
-sum                 3%           0.53% (3.73 mV)  rebuild-10
+partition           1%           0.23% (1.58 mV)  rebuild-12
+top                 2%           0.24% (1.71 mV)  rebuild-12
+sum                 3%           0.47% (3.29 mV)  rebuild-12
 =================== ============ ================ ==============
 
 The derivation of the grid is in the specification's power section.
@@ -114,23 +116,26 @@ port is part of the east port timing, because the east delays are counted
 from ``east_clk_out`` at its port with its propagated latency. The flop
 that drives it stands beside the port and is clocked from its own chain of
 buffers off the ``link_clk`` port, so the forwarded edge reaches the port
-353 to 405 ps after the ``link_clk`` port at SS and 178 to 204 ps at FF
-(run rebuild-10), between the east inputs' hold and the east outputs'
+340 to 398 ps after the ``link_clk`` port at SS and 175 to 204 ps at FF
+(run rebuild-12), between the east inputs' hold and the east outputs'
 clock-to-output. In scan mode ``east_clk_out`` is held low.
 
-The flat clock figures of run rebuild-10 at SS, from the ``link_clk`` port,
+The flat clock figures of run rebuild-12 at SS, from the ``link_clk`` port,
 are:
 
 ============ ================ ======== =============== ======
 Clock        Insertion, worst Limit    Skew            Limit
 ============ ================ ======== =============== ======
-``link_clk`` 399 ps           595 ps   77.4 ps         100 ps
-``east_clk`` 379 ps           714 ps   40.3 ps         100 ps
+``link_clk`` 439 ps           595 ps   98.5 ps         100 ps
+``east_clk`` 417 ps           714 ps   47.9 ps         100 ps
 ============ ================ ======== =============== ======
 
-The top delivers both clocks to each partition's pins about 165 to 201 ps
-after the port at SS, and ``east_clk`` within 8.8 ps of ``link_clk`` at SS
-and 21.4 ps at FF. Behind a partition's pins, its memory clock pins are
+The top delivers both clocks to each partition's pins about 170 to 220 ps
+after the port at SS, and ``east_clk`` within 17.6 ps of ``link_clk`` at SS
+and 22.7 ps at FF. The ``link_clk`` skew comes within 1.5 ps of its limit,
+because the partition's own tree reaches its registers 26 ps later than in
+release 1.3 while the top's earliest sink, a descriptor memory's clock pin,
+did not move. Behind a partition's pins, its memory clock pins are
 reached through their gates. The partition's constraints allow 40 ps (see the port
 budgets).
 
@@ -204,7 +209,7 @@ internal resets are held inactive and ``east_clk_out`` is held low. The
 phase counter and the first stage of each reset synchronizer are not on a
 chain.
 
-The chains of run rebuild-10 are:
+The chains of run rebuild-12 are:
 
 ========================= ================= ==========
 Scan bits                 Level             Flops
@@ -218,7 +223,8 @@ Here p is the partition's number, 0 to 3.
 Each chain stays within one clock domain and one level. A scan flop has
 only an inverting output, so a chain of odd length returns its pattern
 inverted. You must shift at least 451 cycles to flush the longest chain.
-The scan shift simulation flushes all 40 chains in run rebuild-10, with
+The scan shift simulation flushes all 40 chains in run rebuild-12, on the
+base and the ECO top, with
 random values on every functional input while it shifts, so you need not
 hold them. No test patterns are delivered.
 
@@ -240,6 +246,42 @@ The block relies on the bridge to do the following:
   returns the old or the new word.
 - Start an IN packet within about 20 east cycles of a credit, to keep a
   single IN endpoint at full rate.
+
+Spare cells and the 1.4 ECO
+---------------------------
+
+Both levels carry spare cells for fixes in metal alone. Each group holds
+two INVx1, a BUFx2, four NAND2x1, three NOR2x1, one each of AND2x2, OR2x2,
+NAND3x1, NOR3x1, AOI21x1, OAI21x1, AOI22x1, AO22x1 and XOR2x2, all LVT, a
+DFFHQNx1 and a TIELO that ties every input low. Outputs are open and every
+gate is dont_touch. Each spare flip-flop is clocked from the tree like the
+register nearest it, and none is on a scan chain.
+
+=============== ====== ===== ============================================ ==========
+Level           Groups Cells Where                                        Run
+=============== ====== ===== ============================================ ==========
+``cornice``     36     756   12 over ``u_control_engine``, 8 each over    rebuild-12
+                             ``u_rx_parser``, ``u_tx_builder`` and
+                             ``u_east_mux``
+each partition  11     231   6 over ``u_engine``, one over each context's rebuild-12
+                             buffer
+=============== ====== ===== ============================================ ==========
+
+Spare cell instances are named ``spare_UNIT_N_CELL_M``, and each group's
+tie is ``spare_UNIT_N_tie`` on the net ``spare_UNIT_N_tie_lo``. The
+specification's *Spare cells* section gives the mix's reason and the fault
+sites that scan can't reach.
+
+Release 1.4's three fixes (doc/eco.rst) use 57 of the top's spares and
+change only M1 to M5 and the vias V1 to V4, on 123 nets. M6 to M9 and V5 to
+V8, the base layers and the fill are those of the 1.4 base top. No cell is
+added, removed, moved or resized, and the partition is not touched.
+
+Compared with release 1.3, every view of both levels differs, because both
+levels were laid out again with their spares. The pins, pin order,
+outline, die, channels and power grid are those of 1.3, so the block drops
+into the same chip floorplan. Against the 1.4 base top, the ECO top's GDS,
+netlist, SPEF and Liberty differ, and its LEF abstract does not.
 
 Hand-off views
 --------------
@@ -304,7 +346,7 @@ You must allow for three limits of the hand-off:
   The sign-off command's DRC takes the memories as black boxes with their
   LEF pins.
 - On a die of this size the sign-off command's DRC deck samples windows of
-  the die. The last top sign-off (run rebuild-10) checked 99 of 494 windows,
+  the die. The last top sign-off (run rebuild-12) checked 99 of 494 windows,
   and the partition's 36 of 84. The rest of each die is not checked by the
   deck, and 79,928 markers at the top lie in 14 rules that the kit's stock
   blocks break too and are not judged.

@@ -7,7 +7,9 @@ and hold are worst slacks at SS and FF respectively, from the flow's own
 report at the stage reached (ideal clocks before the clock tree). Overflow
 counts global-route gcell edges over the adjusted capacity (none over the
 real capacity unless noted). Routed runs count router violations in the
-overflow column after detailed routing.
+overflow column after detailed routing. ECO runs give the worst setup and
+hold through the fix's spares from the placement, before routing, and the
+spare runs the top's figures.
 
 ========== ============ ====================== ========= ============== ============ ========= ============= ================= ===========================
 Run        Level        Stage reached          RTL       Setup (ps)     TNS (ps)     Hold (ps) Overflow      Cells, area       Record
@@ -59,6 +61,18 @@ rebuild-10 both, clean  GDS, both: PASS        29096c5   +27.8 link     0       
 eco-null-1 cornice      null ECO to GDS        29096c5+  n/a            n/a          n/a       0             17,478, 2,546     `power-1`_
 rebuild-11 both, clean  GDS, both: PASS        cb4a0e8   +27.8 link     0            +9.7 FF   0             17,478, 2,546     `power-1`_
 rel-1.3    both         release run: PASS      cb4a0e8   n/a            n/a          n/a       n/a           n/a               `power-1`_
+spare-1    both         GDS (route reports)    2792f36+  +20.3 link     0            +4.2 FF   0             18,068, 2,550     `eco-2`_
+spare-2    both         GDS (route reports)    2792f36+  +26.2 link     0            +11.3 FF  0             17,602, 2,528     `eco-2`_
+spare-3    both         GDS, both sign-offs    2792f36+  +69.3 link     0            +8.7 FF   0             18,183, 2,602     `eco-2`_
+spare-4    both         GDS, both sign-offs    2792f36+  +33.4 link     0            +11.7 FF  0             18,177, 2,586     `eco-2`_
+spare-5    both         GDS, both sign-offs    abd6dd4+  +32.8 link     0            +9.8 FF   0             18,203, 2,600     `eco-2`_
+eco-2a     cornice      ECO patch: no mapping  2792f36+  n/a            n/a          n/a       n/a           78 gates          `eco-2`_
+eco-2b     cornice      ECO patch              2792f36+  n/a            n/a          n/a       n/a           46 spares         `eco-2`_
+eco-2c     cornice      ECO to GDS, frozen     2792f36+  n/a            n/a          n/a       0             46 spares         `eco-2`_
+eco-2d     cornice      ECO to GDS             abd6dd4+  +83.1 link     n/a          +49.0 FF  0             47 spares         `eco-2`_
+eco-2e     cornice      ECO to GDS             b70d166   +61.5 link     n/a          +46.9 FF  0             57 spares         `eco-2`_
+eco-2f     cornice      ECO to GDS, sign-off   ea405dd   +61.5 link     n/a          +46.9 FF  0             57 spares         `eco-2`_
+rebuild-12 all, clean   GDS, all three: PASS   bacd114   +22.7 link     0            +2.0 FF   0             18,446, 2,611     `eco-2`_
 ========== ============ ====================== ========= ============== ============ ========= ============= ================= ===========================
 
 The east clock had at least +102 ps of setup slack in every placement run
@@ -79,3 +93,4 @@ The east clock had at least +102 ps of setup slack in every placement run
 .. _make-signoff-3: make-signoff-3.rst
 .. _eco-1: eco-1.rst
 .. _power-1: power-1.rst
+.. _eco-2: eco-2.rst

@@ -7,19 +7,40 @@ cornice,bench_out_packet_cycles,525
 cornice,bench_request_response_cycles,8
 cornice,bench_single_in_packet_cycles,527
 cornice,bench_single_out_packet_cycles,520
-cornice,cell_area_um2,2546.51
+cornice,cell_area_um2,2610.94
 cornice,core_area_um2,47676.8
 cornice,die_area_um2,48636.1
 cornice,excepted_endpoints,433
 cornice,exceptions,11
-cornice,hold_slack_ns,0.009682
+cornice,hold_slack_ns,0.002049
 cornice,max_delays_ns,0.825
 cornice,period_ns,0.825
-cornice,power_mw,108.538
-cornice,setup_slack_ns,0.027841
+cornice,power_mw,108.761
+cornice,setup_slack_ns,0.036394
 cornice,synth_cells,9838
 cornice,timed_endpoints,15898
-cornice,wire_length_um,210922
+cornice,wire_length_um,213204
+cornice_eco,bench_erdy_loop_cycles,-6
+cornice_eco,bench_in_erdy_loop_cycles,19
+cornice_eco,bench_in_nrdys_per_packet,0.05
+cornice_eco,bench_in_packet_cycles,528
+cornice_eco,bench_out_packet_cycles,525
+cornice_eco,bench_request_response_cycles,8
+cornice_eco,bench_single_in_packet_cycles,527
+cornice_eco,bench_single_out_packet_cycles,520
+cornice_eco,cell_area_um2,2610.94
+cornice_eco,core_area_um2,47676.8
+cornice_eco,die_area_um2,48636.1
+cornice_eco,excepted_endpoints,433
+cornice_eco,exceptions,11
+cornice_eco,hold_slack_ns,0.002046
+cornice_eco,max_delays_ns,0.825
+cornice_eco,period_ns,0.825
+cornice_eco,power_mw,108.762
+cornice_eco,setup_slack_ns,0.03639
+cornice_eco,synth_cells,9855
+cornice_eco,timed_endpoints,15898
+cornice_eco,wire_length_um,214291
 endpoint_partition,bench_erdy_loop_cycles,-6
 endpoint_partition,bench_in_erdy_loop_cycles,19
 endpoint_partition,bench_in_nrdys_per_packet,0.05
@@ -28,15 +49,15 @@ endpoint_partition,bench_out_packet_cycles,525
 endpoint_partition,bench_request_response_cycles,8
 endpoint_partition,bench_single_in_packet_cycles,527
 endpoint_partition,bench_single_out_packet_cycles,520
-endpoint_partition,cell_area_um2,1342.38
+endpoint_partition,cell_area_um2,1350.82
 endpoint_partition,core_area_um2,7231.68
 endpoint_partition,die_area_um2,7642.25
 endpoint_partition,excepted_endpoints,0
 endpoint_partition,exceptions,2
-endpoint_partition,hold_slack_ns,0.013586
+endpoint_partition,hold_slack_ns,0.016141
 endpoint_partition,period_ns,0.825
-endpoint_partition,power_mw,24.9116
-endpoint_partition,setup_slack_ns,0.059453
+endpoint_partition,power_mw,24.9543
+endpoint_partition,setup_slack_ns,0.022682
 endpoint_partition,synth_cells,6805
 endpoint_partition,timed_endpoints,8708
-endpoint_partition,wire_length_um,129760
+endpoint_partition,wire_length_um,132056
