@@ -510,6 +510,10 @@ points. Each is the behaviour that the sections above give.
   answers two bytes of 0, where chapter 9 calls for a STALL. The
   descriptor memory, which the bridge loads, alone knows which interfaces
   exist.
+- A standard request is decoded by ``bRequest`` alone where the tables
+  above give no form, so SET_ADDRESS, SET_CONFIGURATION, GET_CONFIGURATION
+  and GET_DESCRIPTOR are taken with any direction and recipient (for
+  example SET_CONFIGURATION with ``bmRequestType`` 0x80).
 - The requests to a data endpoint are not refused outside the configured
   state. Before SET_CONFIGURATION, GET_STATUS to an endpoint is answered,
   and CLEAR_FEATURE (ENDPOINT_HALT) to a known endpoint is acknowledged and

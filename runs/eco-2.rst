@@ -180,6 +180,33 @@ The scan shift of the ECO netlist flushed all 40 chains, and its four-state
 simulation passed. Every sink's clock arrival moved by 1.2 ps at most at
 SS and 0.5 ps at FF against the base top (``latency_change.txt``).
 
+Release
+-------
+
+The release commit is bbf9bda. rebuild-13, a clean ``make signoff`` of it
+in a clone beside the locked limits on 6 threads (44 min 55 s), passed
+every step, with the record check applied at each level::
+
+  SIGNOFF PASS endpoint_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS cornice: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS cornice_eco: 31 passed; not applicable: antenna, rebuilt, faults
+  signoff: every step passed
+
+Its final DEFs of the partition, the base top and the ECO top are byte for
+byte those of rebuild-12, and its flat sessions report the fix's paths at
++40.2 ps (setup, SS) and +47.2 ps (hold, FF). rel-1.4 is
+``signoff run --release`` of the three configurations on that build, on 8
+threads (25 min 0 s)::
+
+  SIGNOFF PASS endpoint_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS cornice: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS cornice_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The lock check passed 3 of 3 and the record check passed at each level.
+
+``make ci`` on a clean clone of bbf9bda with an empty environment passed
+14 of 14 steps in 5 min 46 s, the ECO's patched bench among them.
+
 What failed or was not checked
 ------------------------------
 

@@ -73,6 +73,8 @@ eco-2d     cornice      ECO to GDS             abd6dd4+  +83.1 link     n/a     
 eco-2e     cornice      ECO to GDS             b70d166   +61.5 link     n/a          +46.9 FF  0             57 spares         `eco-2`_
 eco-2f     cornice      ECO to GDS, sign-off   ea405dd   +61.5 link     n/a          +46.9 FF  0             57 spares         `eco-2`_
 rebuild-12 all, clean   GDS, all three: PASS   bacd114   +22.7 link     0            +2.0 FF   0             18,446, 2,611     `eco-2`_
+rebuild-13 all, clean   GDS, all three: PASS   bbf9bda   +22.7 link     0            +2.0 FF   0             18,446, 2,611     `eco-2`_
+rel-1.4    all          release run: PASS      bbf9bda   n/a            n/a          n/a       n/a           n/a               `eco-2`_
 ========== ============ ====================== ========= ============== ============ ========= ============= ================= ===========================
 
 The east clock had at least +102 ps of setup slack in every placement run
