@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # One testbench run of a patched copy
 # Usage: tools/bench_case.sh COPY_DIR PLUSARGS...
-# The copy holds rtl/, tb/ and design.json, as make eco-sources and eco2-sources write them. The run passes
+# The copy holds rtl/, tb/ and design.json, as the project's root or make eco-sources does. The run passes
 # when the simulator exits 0 and its last line is BENCH PASS, as in sign-off's bench.
 set -euo pipefail
 cd "$(dirname "$0")/.."

@@ -44,15 +44,6 @@ $(SYNTH_NETLIST_cornice_eco): $(TOOLS_DIR)/synth.tcl constraints/cornice_func.sd
 	mkdir -p $(@D)
 	set -o pipefail; $(GATESYN) $(TOOLS_DIR)/synth.tcl cornice $(@D) constraints/cornice_func.sdc $(RTL_cornice_eco) 2>&1 | tee $(@D)/synth.log
 
-# Synthesize the second spin's patched copy of the top
-SYNTH_NETLIST_cornice_eco2 := $(PROJECT_ROOT)/build/eco2/synth/cornice.v
-RTL_cornice_eco2 = $(call rtl_files,build/eco2/design.json)
-
-$(SYNTH_NETLIST_cornice_eco2): $(TOOLS_DIR)/synth.tcl constraints/cornice_func.sdc $(PROJECT_ROOT)/build/eco2/sources.stamp \
-    $(PARTITION_LIB_STAMP)
-	mkdir -p $(@D)
-	set -o pipefail; $(GATESYN) $(TOOLS_DIR)/synth.tcl cornice $(@D) constraints/cornice_func.sdc $(RTL_cornice_eco2) 2>&1 | tee $(@D)/synth.log
-
 # Synthesize an ECO's own logic onto the spares' masters
 ECO_FIX_NETLIST = $(PROJECT_ROOT)/build/eco/fix/$(ECO_FIX_MODULE).v
 
@@ -61,14 +52,8 @@ $(PROJECT_ROOT)/build/eco/fix/%.v: $(TOOLS_DIR)/synth.tcl eco/%.sv eco/%.sdc $(P
 	set -o pipefail; SYNTH_GATES="$(ECO_FIX_GATES)" $(GATESYN) $(TOOLS_DIR)/synth.tcl $* $(@D) \
 	  eco/$*.sdc eco/$*.sv 2>&1 | tee $(@D)/synth.log
 
-$(PROJECT_ROOT)/build/eco2/fix/%.v: $(TOOLS_DIR)/synth.tcl eco/spin2/%.sv eco/spin2/%.sdc $(PROJECT_ROOT)/flow/spares.mk
-	mkdir -p $(@D)
-	set -o pipefail; SYNTH_GATES="$(ECO_FIX_GATES)" $(GATESYN) $(TOOLS_DIR)/synth.tcl $* $(@D) \
-	  eco/spin2/$*.sdc eco/spin2/$*.sv 2>&1 | tee $(@D)/synth.log
-
-.PHONY: synth-endpoint_partition synth-cornice synth-cornice_eco synth-cornice_eco2
+.PHONY: synth-endpoint_partition synth-cornice synth-cornice_eco
 synth-cornice_eco: $(SYNTH_NETLIST_cornice_eco)
-synth-cornice_eco2: $(SYNTH_NETLIST_cornice_eco2)
 synth-endpoint_partition: $(SYNTH_NETLIST_endpoint_partition)
 synth-cornice: $(SYNTH_NETLIST_cornice)
 
@@ -104,14 +89,8 @@ four-state-eco: $(PROJECT_ROOT)/build/eco/sources.stamp
 	FOUR_STATE_DIR=$(PROJECT_ROOT)/build/four_state_eco bash $(TOOLS_DIR)/four_state.sh --netlist \
 	  $(PARTITION_DIR)/final.v $(PROJECT_ROOT)/build/eco/final.v $(PROJECT_ROOT)/build/eco/tb
 
-# Four-state simulation of the routed netlists of the partition and the second spin's top
-.PHONY: four-state-eco2
-four-state-eco2: $(PROJECT_ROOT)/build/eco2/sources.stamp
-	FOUR_STATE_DIR=$(PROJECT_ROOT)/build/four_state_eco2 bash $(TOOLS_DIR)/four_state.sh --netlist \
-	  $(PARTITION_DIR)/final.v $(PROJECT_ROOT)/build/eco2/final.v $(PROJECT_ROOT)/build/eco2/tb
-
 # Scan shift simulation of the placed levels, and the check failing on a cut chain
-.PHONY: scan-shift-partition scan-shift-top scan-shift-eco scan-shift-eco2 scan-shift-negative
+.PHONY: scan-shift-partition scan-shift-top scan-shift-eco scan-shift-negative
 scan-shift-partition:
 	bash $(TOOLS_DIR)/scan_shift.sh endpoint_partition --dir $(PARTITION_DIR)
 
@@ -121,10 +100,6 @@ scan-shift-top:
 scan-shift-eco:
 	SCAN_DIR=$(PROJECT_ROOT)/build/scan-eco bash $(TOOLS_DIR)/scan_shift.sh cornice --dir $(TOP_DIR) \
 	  --partition-dir $(PARTITION_DIR) --netlist $(PROJECT_ROOT)/build/eco/final.v
-
-scan-shift-eco2:
-	SCAN_DIR=$(PROJECT_ROOT)/build/scan-eco2 bash $(TOOLS_DIR)/scan_shift.sh cornice --dir $(TOP_DIR) \
-	  --partition-dir $(PARTITION_DIR) --netlist $(PROJECT_ROOT)/build/eco2/final.v
 
 scan-shift-negative:
 	bash $(TOOLS_DIR)/scan_shift.sh endpoint_partition --dir $(PARTITION_DIR) --bad
