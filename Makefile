@@ -20,8 +20,8 @@ help:
 	@echo "make model          protocol models"
 	@echo "make place-partition, make place-top   layout through placement"
 	@echo "make signoff        every level from RTL to GDS, the sign-off command and the own checks"
-	@echo "make eco-top, make signoff-eco   metal-only ECO on the routed top, and its sign-off (flow/eco.mk)"
-	@echo "make eco2-top, make signoff-eco2   second metal spin on the routed ECO top (flow/eco2.mk)"
+	@echo "make eco-top, make signoff-eco   ECO on the routed top, and its sign-off (flow/eco.mk)"
+	@echo "make burst-case  the IN burst case in the simulator (flow/burst.mk)"
 	@echo "make route-partition, make signoff-partition   partition to GDS, and its sign-off"
 	@echo "make four-state, make scan-shift-partition, make scan-shift-top   own simulations"
 
@@ -32,14 +32,12 @@ bench:
 ci:
 	bash scripts/ci_checks.sh
 
-# Rebuild every level to GDS, both metal spins of the top included, and sign them off
+# Rebuild both levels to GDS and sign them off
 # Each step is its own make call, because the top reads the routed partition's views only once they exist.
 signoff:
 	@failed=""; \
 	for target in route-partition signoff-partition place-top route-top signoff-top \
-	    signoff-own scan-shift-partition scan-shift-top four-state \
-	    eco-top signoff-eco signoff-own-eco scan-shift-eco four-state-eco \
-	    eco2-top signoff-eco2 signoff-own-eco2 scan-shift-eco2 four-state-eco2; do \
+	    signoff-own scan-shift-partition scan-shift-top four-state; do \
 	  echo "signoff: make $$target"; \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
@@ -53,4 +51,4 @@ clean:
 -include flow/own_checks.mk
 -include flow/handoff.mk
 -include flow/eco.mk
--include flow/eco2.mk
+-include flow/burst.mk

@@ -1,11 +1,12 @@
 # Metal-only ECO on the routed top
-# Release 1.4 wires its change onto the base's spare cells. The patches in eco/ change a copy of the RTL and
-# testbench, eco/NAME.sv is the change's own logic, and signoff/cornice_eco.toml signs the result off.
-# ECO_METAL_ONLY = 0 gives the placed ECO of release 1.2, which with ECO_PATCHES empty is a null ECO.
+# A change puts its patches (for patch -p1 from the project's root) in eco/, its own logic in eco/NAME.sv with
+# its SDC and its map to the routed pins, and names its sign-off configuration as ECO_CONFIG. Releases 1.4 and
+# 1.5 were made this way, and 2.0 took their patches into the RTL. With no patches and no fix module the stage
+# makes a null ECO of the routed top (ECO_METAL_ONLY = 0, the placed ECO of release 1.2), which checks the stage.
 
 ECO_DIR ?= $(CURDIR)/build/eco
 ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
-ECO_CONFIG ?= signoff/cornice_eco.toml
+ECO_CONFIG ?=
 
 # A metal-only ECO changes wires on M1 to ECO_TOP_LAYER alone
 ECO_METAL_ONLY ?= 1
@@ -13,8 +14,11 @@ ECO_TOP_LAYER ?= M5
 # The change's own logic (eco/NAME.sv, with its SDC and its map to the routed pins) is synthesized onto the
 # spares. AND2 and OR2 are left out, because synthesis otherwise builds wide zero checks as trees of them,
 # which take more spares of one master than the groups near one unit hold.
-ECO_FIX_MODULE ?= action_fix
+ECO_FIX_MODULE ?= $(basename $(notdir $(firstword $(wildcard eco/*.sv))))
 ECO_FIX_GATES = $(filter-out AND2% OR2%,$(SPARE_GATES))
+ifeq ($(ECO_FIX_MODULE),)
+ECO_METAL_ONLY = 0
+endif
 ifeq ($(ECO_METAL_ONLY),1)
 ECO_PATCH_FLAGS = --spares-def $(TOP_DIR)/final.def --fix-netlist $(ECO_FIX_NETLIST) --fix-map eco/$(ECO_FIX_MODULE).json \
   --top-layer $(ECO_TOP_LAYER)

@@ -4,14 +4,11 @@ BUILD ?= build
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 HANDOFF_BUDGETS ?= doc/budgets.rst
-# Release 1.5 hands off the top of the second metal spin
-ECO_DIR ?= $(CURDIR)/build/eco
-ECO2_DIR ?= $(CURDIR)/build/eco2
-HANDOFF_CLOCK_REPORT ?= $(BUILD)/own-eco2/clock_report.txt
-HANDOFF_TOP_RESULTS ?= $(TOP_DIR)/flow/results/asap7/cornice/eco2
-HANDOFF_TOP_RUN ?= cornice_eco2
-HANDOFF_TOP_BUILD ?= build/eco2
-TOP_VIEWS_DIR ?= $(ECO2_DIR)
+HANDOFF_CLOCK_REPORT ?= $(BUILD)/own/clock_report.txt
+HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
+HANDOFF_TOP_RUN ?= cornice
+HANDOFF_TOP_BUILD ?= build/cornice
+TOP_VIEWS_DIR ?= $(TOP_DIR)
 
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MANIFEST = $(HANDOFF_DIR)/MANIFEST

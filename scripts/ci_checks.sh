@@ -43,18 +43,9 @@ step function_cornice signoff_step "$out/function_cornice" signoff/cornice.toml 
 step function_partition signoff_step "$out/function_partition" signoff/endpoint_partition.toml \
   --only lock,design,bench,mutants --out "$out/signoff_partition_function"
 
-# The ECO's patched copy: its testbench through the sign-off command, and its logic proved against it
-step eco_sources make eco-sources
-step eco_bench signoff_step "$out/eco_bench" signoff/cornice_eco.toml \
-  --only lock,design,bench --out "$out/signoff_eco_function"
-
-# The second spin's patched copy and its testbench
-step eco2_sources make eco2-sources
-step eco2_bench signoff_step "$out/eco2_bench" signoff/cornice_eco2.toml \
-  --only lock,design,bench --out "$out/signoff_eco2_function"
-step eco2_burst_case make eco2-burst-case
-step eco2_burst_case_rejects make eco2-burst-case-negative
-step eco2_burst_check_rejects make eco2-burst-check-negative
+# The IN burst case, and its check failing on an engine that misses a held packet
+step burst_case make burst-case
+step burst_check_rejects make burst-check-negative
 
 # No control output unknown after reset, and the check failing on a bad copy
 step four_state make four-state

@@ -6,6 +6,14 @@
   // Link cycles from releasing the bridge to the last beat of a full IN packet
   localparam int DELIVERY_CYCLES = 260;
 
+  // link_tx hold in the burst cases, and the point in it at which the next packet is released
+  localparam int HOLD_CYCLES = 200;
+  localparam int HOLD_DELIVERY = 24;
+
+  // Release of the next packet relative to the open packet's last payload word, in the closing tie sweep
+  localparam int TIE_FIRST = -28;
+  localparam int TIE_LAST = -4;
+
   // Fail once a wait passes its limit
   function automatic bit overdue(longint give_up, string what);
     if (finished) begin
@@ -573,9 +581,197 @@
     end
   endtask
 
+  // Open a burst on a zero-length packet while data packets of the other three partitions wait at
+  // tx_builder. Its second packet is committed once the empty response has left the partition's port,
+  // long before the empty header reaches link_tx, and after the partition has closed the burst.
+  task automatic burst_zero_behind_data(int e);
+    int others[$];
+    int closes;
+    int packets;
+    int index;
+    longint give_up;
+    $display("[%0d] IN %0d: burst opened by a zero-length packet behind data packets of three partitions", cycle,
+             e);
+    quiet_traffic();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (p != in_partition(e)) others.push_back(p * IN_PER_PARTITION + 1);
+    end
+    foreach (others[k]) hold_packets(others[k], LENGTH_FULL, 1);
+    hold_packets(e, LENGTH_ZERO, 1);
+    index = in_target[e] - 1;
+    in_length_mode[e] = LENGTH_SHORT;
+    closes = in_model[e].closes;
+    packets = in_data_packets[e];
+
+    // Start the long packets, then ask for the empty one
+    foreach (others[k]) in_pause[others[k]] = 0;
+    give_up = cycle + 2000;
+    while (!(tx_words.size() >= 8 && tx_words[0][15:12] == 4'(TYPE_DP) && tx_words[0][7]) &&
+           !overdue(give_up, "a long data packet")) begin
+      @(posedge link_clk);
+    end
+    in_pause[e] = 0;
+    give_up = cycle + 400;
+    while (!(host_state[e] == HOST_BUSY && !rx_busy) && !overdue(give_up, "the request")) @(posedge link_clk);
+    wait_cycles(30);
+    in_hold[e] = 0;
+    foreach (others[k]) in_hold[others[k]] = 0;
+    finish_case();
+    $display("[%0d] IN %0d: index %0d delivered at %0d, %0d data packets, %0d closing NRDYs", cycle, e, index,
+             in_model[e].done_at[index], in_data_packets[e] - packets, in_model[e].closes - closes);
+    // tx_builder takes the empty packet's response while the long packets wait, and the partition then
+    // closes the burst, so the later packet must come after a closing NRDY, with the ERDY and a new request
+    if (in_model[e].closes == closes || in_data_packets[e] - packets != 2) begin
+      fail($sformatf("IN %0d: %0d closing NRDYs and %0d data packets after the zero-length packet, expected at least 1 and 2",
+                     e, in_model[e].closes - closes, in_data_packets[e] - packets));
+    end
+  endtask
+
+  // Hold link_tx from each payload word of the open packet of a burst in turn, and release the next packet
+  // while link_tx is held. A trial whose last payload word reached tx_builder before the release ends with
+  // the NRDY, the others with the next packet.
+  task automatic burst_tx_held(int e);
+    int words;
+    int followed;
+    int stopped;
+    string outcome;
+    words = (packet_length(LENGTH_SMALL, 0, 0) + 1) / 2;
+    followed = 0;
+    stopped = 0;
+    $display("[%0d] IN %0d: link_tx held from each payload word of the open packet", cycle, e);
+    quiet_traffic();
+    for (int k = 0; k < words; k++) begin
+      longint first;
+      longint held;
+      longint give_up;
+      int stops;
+      int erdys;
+      int index;
+      hold_packets(e, LENGTH_SMALL, 1);
+      index = in_target[e] - 1;
+      stops = in_model[e].stops;
+      erdys = in_model[e].erdys;
+      in_pause[e] = 0;
+      wait_data_start(e, first);
+
+      // link_tx_ready follows a new release cycle two words later
+      give_up = cycle + 200;
+      while (tx_words.size() < 5 + k && !overdue(give_up, "the payload word")) @(posedge link_clk);
+      held = cycle;
+      tx_release_at = cycle + HOLD_CYCLES;
+      wait_cycles(HOLD_DELIVERY);
+      in_hold[e] = 0;
+      finish_case();
+      if (in_model[e].stops == stops) begin
+        followed++;
+        outcome = "followed";
+      end else begin
+        stopped++;
+        outcome = "NRDY and ERDY";
+      end
+      $display("[%0d] IN %0d: link_tx held from payload word %0d at %0d, index %0d delivered %0d cycles later, %s",
+               cycle, e, k, held, index, in_model[e].done_at[index] - held, outcome);
+      if (in_model[e].stops != stops && in_model[e].erdys != erdys + 1) begin
+        fail($sformatf("IN %0d: %0d ERDYs after the NRDY", e, in_model[e].erdys - erdys));
+      end
+    end
+    $display("[%0d] IN %0d: %0d trials followed, %0d ended with the NRDY", cycle, e, followed, stopped);
+  endtask
+
+  // Release the next packet one cycle later in each trial, across the closing decision of the open burst.
+  // The next packet is empty, so it is one east beat. The request is also moved by up to three cycles
+  // against the east clock, so that the delivery moves by single link cycles. A trial whose packet was
+  // delivered earlier than one that got the NRDY must not get the NRDY itself.
+  task automatic burst_close_tie(int e);
+    longint followed_at[$];
+    longint stopped_at[$];
+    longint latest_followed;
+    longint earliest_stopped;
+    longint delivered;
+    string outcome;
+    $display("[%0d] IN %0d: next packet released across the closing decision", cycle, e);
+    quiet_traffic();
+    latest_followed = -1000;
+    earliest_stopped = 1000;
+    for (int offset = TIE_FIRST; offset <= TIE_LAST; offset++) begin
+      longint first;
+      longint last_word;
+      int stops;
+      int index;
+      hold_packets(e, LENGTH_FULL, 1);
+      index = in_target[e] - 1;
+      in_length_mode[e] = LENGTH_ZERO;
+      stops = in_model[e].stops;
+      wait_cycles((offset - TIE_FIRST) % 4);
+      in_pause[e] = 0;
+      wait_data_start(e, first);
+      last_word = first + PAYLOAD_END;
+      wait (cycle >= last_word + offset);
+      in_hold[e] = 0;
+      finish_case();
+      delivered = in_model[e].done_at[index] - last_word;
+      if (in_model[e].stops == stops) begin
+        followed_at.push_back(delivered);
+        if (delivered > latest_followed) latest_followed = delivered;
+        outcome = "followed";
+      end else begin
+        stopped_at.push_back(delivered);
+        if (delivered < earliest_stopped) earliest_stopped = delivered;
+        outcome = "NRDY and ERDY";
+      end
+      $display("[%0d] IN %0d: index %0d delivered %0d cycles from the last payload word, %s", cycle, e, index,
+               delivered, outcome);
+    end
+    $display("[%0d] IN %0d: %0d followed, the latest delivered %0d cycles from the last payload word; %0d stopped, the earliest at %0d",
+             cycle, e, followed_at.size(), latest_followed, stopped_at.size(), earliest_stopped);
+    if (followed_at.size() == 0 || stopped_at.size() == 0) fail($sformatf("IN %0d: the sweep missed the decision", e));
+    if (latest_followed >= earliest_stopped) begin
+      fail($sformatf("IN %0d: a packet delivered %0d cycles from the last payload word followed, one at %0d got the NRDY",
+                     e, latest_followed, earliest_stopped));
+    end
+  endtask
+
+  // Keep all five contexts of a partition busy at once, the IN ones in grants of four whose packets
+  // arrive while the packet before is sent
+  task automatic burst_partition_busy(int p);
+    int first_out;
+    int first_in;
+    int packets[IN_PER_PARTITION];
+    int stops[IN_PER_PARTITION];
+    int erdys[IN_PER_PARTITION];
+    $display("[%0d] partition %0d: every context busy", cycle, p);
+    quiet_traffic();
+    first_out = p * OUT_PER_PARTITION + 1;
+    first_in = p * IN_PER_PARTITION + 1;
+    for (int k = 0; k < IN_PER_PARTITION; k++) begin
+      in_grant[first_in + k] = 4;
+      hold_packets(first_in + k, LENGTH_HALF, 2);
+      packets[k] = in_data_packets[first_in + k];
+      stops[k] = in_model[first_in + k].stops;
+      erdys[k] = in_model[first_in + k].erdys;
+      in_target[first_in + k] = host_next[first_in + k] + 10;
+    end
+    for (int e = first_out; e < first_out + OUT_PER_PARTITION; e++) begin
+      out_length_mode[e] = LENGTH_HALF;
+      out_target[e] = out_next_index[e] + 8;
+    end
+    for (int k = 0; k < IN_PER_PARTITION; k++) begin
+      in_hold[first_in + k] = 0;
+      in_pause[first_in + k] = 0;
+    end
+    finish_case();
+    for (int k = 0; k < IN_PER_PARTITION; k++) begin
+      $display("[%0d] IN %0d: %0d data packets, %0d NRDYs, %0d ERDYs", cycle, first_in + k,
+               in_data_packets[first_in + k] - packets[k], in_model[first_in + k].stops - stops[k],
+               in_model[first_in + k].erdys - erdys[k]);
+      in_grant[first_in + k] = 2;
+    end
+  endtask
+
   // Groups for the existing runs
   task automatic single_cases();
     long_grant(1);
+    burst_close_tie(2);
     settle_and_check();
   endtask
 
@@ -604,6 +800,9 @@
     burst_zero_length(2);
     burst_two_in_flight(5);
     burst_replaced(6);
+    burst_zero_behind_data(4);
+    burst_tx_held(3);
+    burst_partition_busy(2);
     settle_and_check();
   endtask
 
@@ -626,6 +825,10 @@
       "burst_zero_length": burst_zero_length(1);
       "burst_two_in_flight": burst_two_in_flight(1);
       "burst_replaced": burst_replaced(1);
+      "burst_zero_behind_data": burst_zero_behind_data(4);
+      "burst_tx_held": burst_tx_held(1);
+      "burst_close_tie": burst_close_tie(1);
+      "burst_partition_busy": burst_partition_busy(0);
       "long_grant": long_grant(1);
       default: fail($sformatf("unknown test %s", name));
     endcase

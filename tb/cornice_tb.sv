@@ -38,6 +38,7 @@ module cornice_tb;
   localparam int LENGTH_ZERO = 2;
   localparam int LENGTH_SHORT = 3;
   localparam int LENGTH_HALF = 4;
+  localparam int LENGTH_SMALL = 5;
 
   // Clock and ports
   real period_ns = 0.825;
@@ -112,6 +113,7 @@ module cornice_tb;
   bit finished = 1'b0;
   bit verbose = 1'b0;
   bit link_power = 1'b0;
+  int error_limit = 8;
 
   // Reference models
   out_endpoint_model out_model[OUT_ENDPOINTS + 1];
@@ -184,6 +186,13 @@ module cornice_tb;
   bit tx_presented = 1'b0;
   longint tx_first_cycle = 0;
   longint tx_payload_cycle = 0;
+  longint tx_decision_floor = 0;
+
+  // Cycles of the latest link_tx words, with the payload words and the first word of each packet marked
+  localparam int TX_HISTORY = 256;
+  longint tx_word_cycles[$];
+  bit tx_word_payload[$];
+  bit tx_word_first[$];
   bit tx_hold_valid = 1'b0;
   logic [15:0] tx_hold_data = '0;
   logic tx_hold_last = 1'b0;
@@ -338,6 +347,7 @@ module cornice_tb;
       LENGTH_ZERO: return 0;
       LENGTH_SHORT: return hash(stream, index, 2) % 33;
       LENGTH_HALF: return hash(stream, index, 3) % 513;
+      LENGTH_SMALL: return 24;
       default: return 1024;
     endcase
   endfunction
@@ -413,7 +423,7 @@ module cornice_tb;
         report_state();
         fail("traffic did not drain");
       end
-      if (errors >= 8 || timeout_request) begin
+      if (errors >= error_limit || timeout_request) begin
         finish_run();
       end
     end
@@ -660,14 +670,55 @@ module cornice_tb;
     start_packet(data_packet(header, make_payload(id), corrupt), TAG_OUT, e);
   endfunction
 
+  // Earliest cycle in which the device can have decided the NRDY that closes a burst after the packet
+  // that is arriving. The partition decides once tx_builder has taken the packet's last payload word from
+  // its port, and with link_tx held that can come well before the word leaves on link_tx (interface, IN
+  // endpoints and Partition ports). tx_builder takes a payload word only while at most three older payload
+  // words wait in its 4-word FIFO, and moves a word out of the FIFO only while its skid register is empty,
+  // so the link_tx word two ahead of the fourth older payload word has left by then. It grants a packet only
+  // after word 1 of the packet before has left the sequencer, so the last word of the packet two ahead has
+  // left as well. A zero-length packet gets no floor here (-1), because its response can be taken long
+  // before the packet is granted, and the reference model takes the floor of its decision instead.
+  function automatic longint decision_floor();
+    int last;
+    int payload;
+    int starts;
+    longint floor;
+    last = tx_word_cycles.size() - 1;
+    floor = 0;
+    payload = 0;
+    if (tx_word_payload[last]) begin
+      for (int i = last - 1; i >= 2 && payload < 4; i--) begin
+        if (tx_word_payload[i]) payload++;
+        if (payload == 4) floor = tx_word_cycles[i - 2];
+      end
+    end
+    starts = 0;
+    for (int i = last; i >= 1 && starts < 2; i--) begin
+      if (tx_word_first[i]) starts++;
+      if (starts == 2 && tx_word_cycles[i - 1] > floor) floor = tx_word_cycles[i - 1];
+    end
+    return floor;
+  endfunction
+
   // Host receive
   function automatic void host_word_received(logic [15:0] data, logic last);
     tx_words.push_back(data);
+    tx_word_cycles.push_back(cycle);
+    tx_word_first.push_back(tx_words.size() == 1);
+    tx_word_payload.push_back(tx_words.size() > 6 && tx_words[0][15:12] == 4'(TYPE_DP) &&
+                              tx_words.size() <= 6 + (int'(tx_words[1][10:0]) + 1) / 2);
+    if (tx_word_cycles.size() > TX_HISTORY) begin
+      void'(tx_word_cycles.pop_front());
+      void'(tx_word_first.pop_front());
+      void'(tx_word_payload.pop_front());
+    end
 
     // Note when the last payload word of a data packet arrives, or its header for length 0
     if (tx_words.size() >= 6 && tx_words[0][15:12] == 4'(TYPE_DP) &&
         tx_words.size() == 6 + (int'(tx_words[1][10:0]) + 1) / 2) begin
       tx_payload_cycle = cycle;
+      tx_decision_floor = tx_words[1][10:0] == 11'd0 ? -1 : decision_floor();
     end
     if (!last) begin
       return;
@@ -798,7 +849,7 @@ module cornice_tb;
       end
       return;
     end
-    check(in_model[e].answer(header.kind, header.seq, first_cycle, tx_payload_cycle, index, answered));
+    check(in_model[e].answer(header.kind, header.seq, first_cycle, tx_decision_floor, index, answered));
     if (answered && in_queue[e].times.size() != 0) begin
       in_latency[e] = first_cycle - in_queue[e].take_time();
     end
@@ -2547,6 +2598,7 @@ module cornice_tb;
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
     link_power = $test$plusargs("link_power");
+    void'($value$plusargs("error_limit=%d", error_limit));
     random_state = random_state ^ (32'(seed) * 32'h9E37_79B9);
     if (random_state == 0) random_state = 1;
     reset_settings();
@@ -2567,7 +2619,8 @@ module cornice_tb;
       "burst_next_held", "burst_next_race", "burst_paused", "burst_silent", "burst_grant_end",
       "burst_retry_grant_end", "burst_retry_close", "burst_clear_queued", "burst_clear_closed",
       "burst_east_reset", "burst_link_reset", "burst_zero_length", "burst_two_in_flight",
-      "burst_replaced", "long_grant": test_burst(test_name);
+      "burst_replaced", "burst_zero_behind_data", "burst_tx_held", "burst_close_tie", "burst_partition_busy",
+      "long_grant": test_burst(test_name);
       "link_power": test_link_power();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

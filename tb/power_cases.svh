@@ -81,6 +81,9 @@
     case (step.kind)
       STEP_DATA: begin
         name = $sformatf("the IN request after %s", plan.request_name(last_setup));
+
+        // A data step with accept set carries the refused form that its read follows
+        if (step.accept) name = {name, ", read after ", plan.request_name(step.request)};
         for (int i = 0; i < step.length; i++) begin
           expected.push_back(step.data[8 * i +: 8]);
         end
@@ -232,6 +235,78 @@
     end
   endfunction
 
+  // Start short packets on one endpoint, bit 7 of the selector for IN
+  function automatic void start_endpoint_traffic(int selector, int count);
+    int e;
+    e = selector & 15;
+    quiet_traffic();
+    if ((selector & 128) != 0) begin
+      in_pause[e] = 0;
+      in_hold[e] = 0;
+      in_length_mode[e] = LENGTH_SHORT;
+      in_target[e] = in_created[e] + count;
+      in_read[e] = 1;
+    end else begin
+      out_pause[e] = 0;
+      out_length_mode[e] = LENGTH_SHORT;
+      out_target[e] = out_next_index[e] + count;
+    end
+  endfunction
+
+  // Sequence numbers of every data endpoint before a refused clear
+  int marked_out_seq[OUT_ENDPOINTS + 1];
+  int marked_out_index[OUT_ENDPOINTS + 1];
+  int marked_in_seq[IN_ENDPOINTS + 1];
+  int marked_in_index[IN_ENDPOINTS + 1];
+
+  function automatic void mark_sequences();
+    for (int e = 1; e <= OUT_ENDPOINTS; e++) begin
+      marked_out_seq[e] = out_model[e].expected;
+      marked_out_index[e] = out_next_index[e];
+    end
+    for (int e = 1; e <= IN_ENDPOINTS; e++) begin
+      marked_in_seq[e] = in_model[e].seq_of(host_next[e]);
+      marked_in_index[e] = host_next[e];
+    end
+  endfunction
+
+  // The endpoint models follow the sequence numbers of the device's ACKs and data packets, so each
+  // endpoint must stand as far past its mark as the packets taken since. A device that acknowledged
+  // the request had its clear copied into the models, and then shows here as a restart from 0.
+  function automatic void check_sequences_kept(int selector, logic [63:0] request);
+    string what;
+    int named;
+    int moved;
+    what = plan.request_name(request);
+    named = selector & 15;
+    if ((selector & 128) != 0) begin
+      moved = host_next[named] - marked_in_index[named];
+      expect_true(moved > 0 && marked_in_seq[named] != 0,
+                  $sformatf("IN %0d took %0d packets from sequence %0d after %s, where a clear would not show", named,
+                            moved, marked_in_seq[named], what));
+    end else begin
+      moved = out_next_index[named] - marked_out_index[named];
+      expect_true(moved > 0 && marked_out_seq[named] != 0,
+                  $sformatf("OUT %0d took %0d packets from sequence %0d after %s, where a clear would not show", named,
+                            moved, marked_out_seq[named], what));
+    end
+    for (int e = 1; e <= OUT_ENDPOINTS; e++) begin
+      int expected;
+      expected = (marked_out_seq[e] + out_next_index[e] - marked_out_index[e]) & 31;
+      expect_true(out_model[e].expected == expected,
+                  $sformatf("OUT %0d at sequence %0d after %s, expected %0d, so the request cleared it", e,
+                            out_model[e].expected, what, expected));
+    end
+    for (int e = 1; e <= IN_ENDPOINTS; e++) begin
+      int expected;
+      expected = (marked_in_seq[e] + host_next[e] - marked_in_index[e]) & 31;
+      expect_true(in_model[e].seq_of(host_next[e]) == expected,
+                  $sformatf("IN %0d at sequence %0d after %s, expected %0d, so the request cleared it", e,
+                            in_model[e].seq_of(host_next[e]), what, expected));
+    end
+    $display("[%0d] sequences kept across %s", cycle, what);
+  endfunction
+
   function automatic bit held_acks_sent();
     for (int p = 0; p < PARTITIONS; p++) begin
       int e;
@@ -318,6 +393,9 @@
           if (!held_acks_sent()) fail("the OUT packets were not sent while link_tx was held");
           $display("[%0d] OUT packets sent with link_tx held until %0d", cycle, tx_release_at);
         end
+        STEP_ENDPOINT_TRAFFIC: start_endpoint_traffic(step.value, step.length);
+        STEP_MARK_SEQUENCES: mark_sequences();
+        STEP_SEQUENCE_KEPT: check_sequences_kept(step.value, step.request);
         STEP_TRAFFIC_CASE: traffic_case = step.value != 0;
         STEP_WAIT: begin
           start = cycle;
@@ -369,6 +447,16 @@
     plan.add_owed_stage();
     plan.add_mid_traffic();
     run_steps("control endpoint");
+    plan.add_status_cases();
+    plan.add_halt_two_packets();
+    plan.add_halt_forms();
+    plan.add_forms_mid_traffic();
+    plan.add_forms_after_link_reset();
+    run_steps("GET_STATUS and ENDPOINT_HALT forms");
+    plan.add_type_cases();
+    run_steps("class, vendor and reserved requests");
+    plan.add_chapter9_cases();
+    run_steps("chapter 9 request forms");
   endtask
 
   // The device's state is known only from the first SET_CONFIGURATION on
@@ -382,6 +470,11 @@
     if (link && east) run_steps("link and east resets");
     else if (link) run_steps("link resets");
     else run_steps("east resets");
+
+    plan.add_forms_after_resets(link, east, 0);
+    if (link && east) plan.add_forms_after_resets(link, east, 1);
+    plan.add_step(STEP_DRAIN, '0, 0, 0, 0, '0);
+    run_steps("malformed forms after the resets");
   endtask
 
   task automatic test_link_power();

@@ -33,6 +33,9 @@ package cornice_power_plan;
   localparam int STEP_DRAIN = 12;
   localparam int STEP_CONTROL_DATA = 13;
   localparam int STEP_HELD_ACKS = 14;
+  localparam int STEP_ENDPOINT_TRAFFIC = 15;
+  localparam int STEP_MARK_SEQUENCES = 16;
+  localparam int STEP_SEQUENCE_KEPT = 17;
 
   // Reset flags of STEP_AFTER_RESET
   localparam int AFTER_LINK = 1;
@@ -117,10 +120,13 @@ package cornice_power_plan;
       add_step(STEP_DATA, '0, 0, 0, (length > 2) ? 2 : length, {8'd0, first}, queue_only);
     endfunction
 
+    // An interface's or data endpoint's status is refused outside the configured state, with no data stage
     function void add_read_status(logic [7:0] request_type, logic [15:0] value, logic [15:0] index,
                                   logic [15:0] length, logic [7:0] first);
-      add_setup(setup_word(request_type, REQUEST_GET_STATUS, value, index, length), 1);
-      add_data(int'(length), first);
+      bit accept;
+      accept = !((request_type == 8'h81 || (request_type == 8'h82 && index[3:0] != 4'd0)) && expect_configuration == 0);
+      add_setup(setup_word(request_type, REQUEST_GET_STATUS, value, index, length), accept);
+      add_data(accept ? int'(length) : 0, first);
     endfunction
 
     function logic [7:0] status_byte();
@@ -473,13 +479,20 @@ package cornice_power_plan;
       add_status();
     endfunction
 
+    function string reset_name(bit link, bit east, bit at_east_release);
+      string name;
+      name = link ? "link" : "east";
+      if (link && east) name = "link and east";
+      if (at_east_release) return {name, " reset, at the east release"};
+      return {name, " reset"};
+    endfunction
+
     // Each new request presented in the first cycle after a reset ends
     function void add_after_resets(bit link, bit east, bit at_east_release);
       logic [63:0] requests[7];
       bit [1:0] bits_before[7] = '{2'b10, 2'b11, 2'b01, 2'b11, 2'b01, 2'b10, 2'b11};
       bit [1:0] bits_after[7] = '{2'b11, 2'b10, 2'b11, 2'b01, 2'b01, 2'b10, 2'b11};
       int flags;
-      string reset_name;
       requests[0] = setup_word(8'h00, REQUEST_SET_FEATURE, FEATURE_U1, 16'd0, 16'd0);
       requests[1] = setup_word(8'h00, REQUEST_CLEAR_FEATURE, FEATURE_U1, 16'd0, 16'd0);
       requests[2] = setup_word(8'h00, REQUEST_SET_FEATURE, FEATURE_U2, 16'd0, 16'd0);
@@ -488,14 +501,11 @@ package cornice_power_plan;
       requests[5] = setup_word(8'h01, REQUEST_CLEAR_FEATURE, FEATURE_SUSPEND, 16'd1, 16'd0);
       requests[6] = setup_word(8'h00, REQUEST_SET_ISOCH_DELAY, 16'h1234, 16'd0, 16'd0);
       flags = (link ? AFTER_LINK : 0) | (east ? AFTER_EAST : 0) | (at_east_release ? AFTER_EAST_RELEASE : 0);
-      reset_name = link ? "link" : "east";
-      if (link && east) reset_name = "link and east";
-      if (at_east_release) reset_name = {reset_name, " reset, at the east release"};
-      else reset_name = {reset_name, " reset"};
 
       // Bits are {U2, U1}. A link reset leaves the device unconfigured, so only SET_ISOCH_DELAY is accepted.
       foreach (requests[k]) begin
-        add_note($sformatf("%s in the first cycle after the %s", request_name(requests[k]), reset_name));
+        add_note($sformatf("%s in the first cycle after the %s", request_name(requests[k]),
+                           reset_name(link, east, at_east_release)));
         add_configured();
         add_bits(bits_before[k][0], bits_before[k][1]);
         if (link) forget_state();
@@ -542,6 +552,502 @@ package cornice_power_plan;
         add_status();
         add_configuration_read();
       end
+    endfunction
+
+    // GET_STATUS is read from the device, an interface or an endpoint only
+    function void add_status_forms(bit configured, string state, int count);
+      logic [7:0] types[10] = '{8'h00, 8'h83, 8'h01, 8'hA0, 8'h02, 8'h84, 8'hC0, 8'h03, 8'h20, 8'hFF};
+      logic [15:0] indexes[10] = '{16'h0000, 16'h0000, 16'h0001, 16'h0000, 16'h0081, 16'h0000, 16'h0000, 16'h0002,
+                                   16'h0000, 16'hFFFF};
+      logic [15:0] lengths[10] = '{16'd2, 16'd2, 16'd2, 16'd4, 16'd2, 16'd2, 16'd2, 16'd2, 16'd0, 16'hFFFF};
+      add_note($sformatf("GET_STATUS forms in the %s state", state));
+
+      // Set U1, set U2, clear U1, clear U2 and so on, each beside a refused form
+      for (int k = 0; k < count; k++) begin
+        add_feature(k % 4 < 2, k % 2 == 1, configured);
+        add_refused(setup_word(types[k], REQUEST_GET_STATUS, 16'(k), indexes[k], lengths[k]));
+      end
+
+      // The forms that keep their data stage
+      add_setup(setup_word(8'h01, REQUEST_SET_FEATURE, FEATURE_SUSPEND, 16'd2, 16'd0), configured);
+      add_read_status(8'h81, 16'd0, 16'd2, 16'd2, 8'd0);
+      add_setup(setup_word(8'h01, REQUEST_CLEAR_FEATURE, FEATURE_SUSPEND, 16'd2, 16'd0), configured);
+      add_read_status(8'h82, 16'd0, 16'h0081, 16'd2, 8'd0);
+      add_feature(1, 1, configured);
+      add_read_status(8'h80, 16'd0, 16'd0, 16'd2, status_byte());
+
+      // Interfaces above 3 and missing endpoints still read 0, because only the descriptors know them
+      add_read_status(8'h81, 16'd0, 16'd4, 16'd2, 8'd0);
+      add_read_status(8'h82, 16'd0, 16'h0089, 16'd2, 8'd0);
+
+      // A refused GET_STATUS owes no data stage and ends the one owed before it
+      add_setup(setup_word(8'h83, REQUEST_GET_STATUS, 16'd0, 16'd0, 16'd2), 0);
+      add_data(0, 8'd0);
+      add_setup(setup_word(8'h80, REQUEST_GET_STATUS, 16'd0, 16'd0, 16'd2), 1);
+      add_setup(setup_word(8'h00, REQUEST_GET_STATUS, 16'd0, 16'd0, 16'd2), 0);
+      add_data(0, 8'd0);
+      add_status();
+    endfunction
+
+    function void add_status_cases();
+      add_link_reset();
+      add_status_forms(0, "default", 4);
+      add_setup(setup_word(8'h00, REQUEST_SET_ADDRESS, 16'd43, 16'd0, 16'd0), 1);
+      add_status_forms(0, "address", 4);
+      add_configure(1);
+      add_status_forms(1, "configured", 10);
+    endfunction
+
+    function logic [63:0] halt_word(logic [15:0] index, logic [15:0] length);
+      return setup_word(8'h02, REQUEST_CLEAR_FEATURE, FEATURE_HALT, index, length);
+    endfunction
+
+    // Start short packets on the endpoint that wIndex bits 7 and 3:0 name
+    function void add_endpoint_traffic(logic [15:0] index, int count = 2);
+      add_step(STEP_ENDPOINT_TRAFFIC, '0, 0, int'({index[7], 3'd0, index[3:0]}), count, '0);
+    endfunction
+
+    function void add_sequence_kept(logic [63:0] request);
+      add_step(STEP_SEQUENCE_KEPT, request, 0, int'({request[39], 3'd0, request[35:32]}), 0, '0);
+    endfunction
+
+    // Malformed CLEAR_FEATURE(ENDPOINT_HALT) has wLength, or wIndex bits 15:8 or 6:4, not 0
+    function void add_halt_forms();
+      logic [15:0] control_indexes[8] = '{16'h0010, 16'h0040, 16'h00F0, 16'h0100, 16'h8080, 16'h0000, 16'h0080,
+                                          16'h0000};
+      logic [15:0] control_lengths[8] = '{16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd1, 16'd2, 16'hFFFF};
+      logic [15:0] unknown_indexes[5] = '{16'h001D, 16'h0089, 16'h010F, 16'h00FF, 16'h002E};
+      logic [15:0] unknown_lengths[5] = '{16'd0, 16'd1, 16'd0, 16'd0, 16'd0};
+      add_note("malformed CLEAR_FEATURE(ENDPOINT_HALT) on endpoint 0");
+      add_configured();
+      add_bits(1, 0);
+      foreach (control_indexes[k]) begin
+        add_refused(halt_word(control_indexes[k], control_lengths[k]));
+        if (k % 2 == 0) add_feature(k % 4 == 0, 1, 1);
+        else add_setup(setup_word(8'h01, REQUEST_SET_FEATURE, FEATURE_SUSPEND, 16'(k % 4), 16'd0), 1);
+      end
+      add_setup(halt_word(16'h0000, 16'd0), 1);
+      add_setup(halt_word(16'h0080, 16'd0), 1);
+      add_status();
+
+      add_note("CLEAR_FEATURE(ENDPOINT_HALT) on endpoints that do not exist");
+      add_refused(halt_word(16'h000D, 16'd0));
+      add_refused(halt_word(16'h0089, 16'd0));
+      foreach (unknown_indexes[k]) begin
+        add_feature(k % 2 == 0, 0, 1);
+        add_refused(halt_word(unknown_indexes[k], unknown_lengths[k]));
+      end
+
+      // Move every endpoint past sequence 0, so that a clear would show in its next packets. Each gets
+      // one packet here, and add_halt_two_packets runs the same forms behind two.
+      add_note("malformed CLEAR_FEATURE(ENDPOINT_HALT) on data endpoints");
+      for (int e = 1; e <= 12; e++) add_endpoint_traffic(16'(e), 1);
+      for (int e = 1; e <= 8; e++) add_endpoint_traffic(16'h0080 | 16'(e), 1);
+      add_step(STEP_DRAIN, '0, 0, 0, 0, '0);
+      add_known_halt_forms();
+
+      // The well-formed clear still restarts the sequence, which the endpoint models check
+      add_setup(halt_word(16'h0001, 16'd0), 1);
+      add_setup(halt_word(16'h0082, 16'd0), 1);
+      add_status();
+      add_endpoint_traffic(16'h0001);
+      add_endpoint_traffic(16'h0082);
+      add_step(STEP_DRAIN, '0, 0, 0, 0, '0);
+    endfunction
+
+    // Malformed clears of endpoints that exist, each followed by traffic on the endpoint that it names
+    function void add_known_halt_forms();
+      logic [15:0] known_indexes[11] = '{16'h0011, 16'h00A2, 16'h0045, 16'h00F4, 16'h0109, 16'h8088, 16'hFF0C,
+                                         16'h0081, 16'h0003, 16'h0087, 16'h0006};
+      logic [15:0] known_lengths[11] = '{16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd1, 16'd2, 16'hFFFF,
+                                         16'h0100};
+      foreach (known_indexes[k]) begin
+        logic [63:0] request;
+        request = halt_word(known_indexes[k], known_lengths[k]);
+        add_step(STEP_MARK_SEQUENCES, '0, 0, 0, 0, '0);
+        add_refused(request);
+        add_feature(k % 2 == 0, 0, 1);
+        add_setup(setup_word(8'h01, REQUEST_CLEAR_FEATURE, FEATURE_SUSPEND, 16'(k % 4), 16'd0), 1);
+        add_endpoint_traffic(known_indexes[k]);
+        add_step(STEP_DRAIN, '0, 0, 0, 0, '0);
+        add_sequence_kept(request);
+      end
+    endfunction
+
+    // Malformed clears behind two packets on every data endpoint. The traffic is OUT 1 to 12 and IN 1 to 8,
+    // two packets each of LENGTH_SHORT (0 to 32 bytes, from a hash of the stream and the packet index), all
+    // started in one step with link_tx never held and no random stall, CRC error or bridge pause. Run before
+    // add_halt_forms under +test=link_power +seed=1, the first packet of IN 4 (index 10) is empty, so its
+    // burst opens on a zero-length packet while the data packets of the other partitions wait for link_tx,
+    // and its second packet (index 11) is committed just after.
+    function void add_halt_two_packets();
+      add_note("malformed CLEAR_FEATURE(ENDPOINT_HALT) behind two packets on every data endpoint");
+      add_configured();
+      add_bits(1, 0);
+      for (int e = 1; e <= 12; e++) add_endpoint_traffic(16'(e), 2);
+      for (int e = 1; e <= 8; e++) add_endpoint_traffic(16'h0080 | 16'(e), 2);
+      add_step(STEP_DRAIN, '0, 0, 0, 0, '0);
+      add_known_halt_forms();
+      add_status();
+    endfunction
+
+    // Refused forms among the feature requests while data endpoints are busy. The malformed clear of a
+    // data endpoint names an idle one, whose sequence is read back once the traffic has drained.
+    function void add_forms_mid_traffic();
+      logic [63:0] out_clear;
+      out_clear = halt_word(16'h0013, 16'd0);
+      add_note("GET_STATUS and CLEAR_FEATURE(ENDPOINT_HALT) forms with data endpoints busy");
+      add_configured();
+      add_bits(0, 0);
+      add_endpoint_traffic(16'h0003);
+      add_step(STEP_DRAIN, '0, 0, 0, 0, '0);
+      add_step(STEP_MARK_SEQUENCES, '0, 0, 0, 0, '0);
+      add_step(STEP_BUSY_TRAFFIC, '0, 0, 0, 0, '0);
+      add_step(STEP_WAIT, '0, 0, 400, 0, '0);
+      add_step(STEP_TRAFFIC_CASE, '0, 0, 1, 0, '0);
+      add_feature(1, 0, 1);
+      add_refused(setup_word(8'h00, REQUEST_GET_STATUS, 16'd0, 16'd0, 16'd2));
+      add_setup(out_clear, 0);
+      add_feature(1, 1, 1);
+      add_refused(setup_word(8'h83, REQUEST_GET_STATUS, 16'd0, 16'd0, 16'd2));
+      add_setup(setup_word(8'h01, REQUEST_SET_FEATURE, FEATURE_SUSPEND, 16'd1, 16'd0), 1);
+      add_setup(halt_word(16'h0089, 16'd1), 0);
+      add_read_status(8'h82, 16'd0, 16'h0003, 16'd2, 8'd0);
+      add_setup(halt_word(16'h0100, 16'd0), 0);
+      add_feature(0, 0, 1);
+      add_status();
+      add_step(STEP_TRAFFIC_CASE, '0, 0, 0, 0, '0);
+      add_step(STEP_DRAIN, '0, 0, 0, 0, '0);
+      add_endpoint_traffic(16'h0003);
+      add_step(STEP_DRAIN, '0, 0, 0, 0, '0);
+      add_sequence_kept(out_clear);
+    endfunction
+
+    // GET_STATUS and CLEAR_FEATURE(ENDPOINT_HALT) in the first cycle after a link reset ends
+    function void add_forms_after_link_reset();
+      logic [63:0] requests[8];
+      bit accepted[8] = '{1, 0, 0, 0, 0, 0, 0, 0};
+      requests[0] = setup_word(8'h80, REQUEST_GET_STATUS, 16'd0, 16'd0, 16'd2);
+      requests[1] = setup_word(8'h00, REQUEST_GET_STATUS, 16'd0, 16'd0, 16'd2);
+      requests[2] = setup_word(8'h83, REQUEST_GET_STATUS, 16'd0, 16'd0, 16'd2);
+      requests[3] = setup_word(8'h82, REQUEST_GET_STATUS, 16'd0, 16'h0081, 16'd2);
+      requests[4] = halt_word(16'h0011, 16'd0);
+      requests[5] = halt_word(16'h0000, 16'd1);
+      requests[6] = halt_word(16'h0182, 16'd0);
+      requests[7] = halt_word(16'h0001, 16'd0);
+
+      // The link reset clears both bits, so the device's status reads 0. The device is not configured then,
+      // so the data endpoint forms are refused.
+      foreach (requests[k]) begin
+        add_note($sformatf("%s in the first cycle after the link reset", request_name(requests[k])));
+        add_configured();
+        add_bits(1, 1);
+        forget_state();
+        add_step(STEP_AFTER_RESET, requests[k], accepted[k], AFTER_LINK, 0, '0);
+        if (requests[k][15:8] == REQUEST_GET_STATUS) add_data(accepted[k] ? 2 : 0, status_byte());
+        add_status();
+        add_configuration_read();
+      end
+      add_step(STEP_DRAIN, '0, 0, 0, 0, '0);
+    endfunction
+
+    // Read the status and the configuration back, and name the refused form in their checks
+    function void add_state_read(logic [63:0] form);
+      add_setup(setup_word(8'h80, REQUEST_GET_STATUS, 16'd0, 16'd0, 16'd2), 1);
+      add_step(STEP_DATA, form, 1, 0, 2, {8'd0, status_byte()});
+      add_setup(setup_word(8'h80, REQUEST_GET_CONFIGURATION, 16'd0, 16'd0, 16'd1), 1);
+      add_step(STEP_DATA, form, 1, 0, 1, {8'd0, 8'(expect_configuration)});
+    endfunction
+
+    // Class, vendor and reserved forms of each accepted request code, three to a code
+    function void add_type_forms(bit configured, string state);
+      logic [7:0] types[24] = '{8'hA0, 8'hC1, 8'hE2, 8'h20, 8'h41, 8'h62, 8'h20, 8'h40, 8'h61, 8'h20, 8'h40, 8'h60,
+                                8'hA0, 8'hC0, 8'hE0, 8'hA0, 8'hC0, 8'hE0, 8'h21, 8'h40, 8'h60, 8'h20, 8'h40, 8'h60};
+      logic [7:0] codes[8] = '{REQUEST_GET_STATUS, REQUEST_CLEAR_FEATURE, REQUEST_SET_FEATURE, REQUEST_SET_ADDRESS,
+                               REQUEST_GET_DESCRIPTOR, REQUEST_GET_CONFIGURATION, REQUEST_SET_CONFIGURATION,
+                               REQUEST_SET_ISOCH_DELAY};
+      logic [15:0] values[24] = '{16'd0, 16'd0, 16'd0, FEATURE_U1, FEATURE_SUSPEND, FEATURE_HALT, FEATURE_U2,
+                                  FEATURE_U1, FEATURE_SUSPEND, 16'h0007, 16'h0015, 16'h007F, 16'h0100, 16'h0200,
+                                  16'h0301, 16'd0, 16'd0, 16'd0, 16'h0202, 16'h0005, 16'h00FF, 16'h0100, 16'h0000,
+                                  16'hFFFF};
+      logic [15:0] indexes[24] = '{16'h0000, 16'h0001, 16'h0081, 16'h0000, 16'h0002, 16'h0081, 16'h0000, 16'h0000,
+                                   16'h0003, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0409, 16'h0000,
+                                   16'h0000, 16'h0000, 16'h0001, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000};
+      logic [15:0] lengths[24] = '{16'd2, 16'd2, 16'd2, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0,
+                                   16'd0, 16'd18, 16'd64, 16'd255, 16'd1, 16'd1, 16'd1, 16'd0, 16'd0, 16'd0, 16'd0,
+                                   16'd0, 16'd0};
+      add_note($sformatf("class, vendor and reserved requests in the %s state", state));
+      foreach (types[k]) begin
+        logic [63:0] request;
+        logic [7:0] code;
+        code = codes[k / 3];
+        request = setup_word(types[k], code, values[k], indexes[k], lengths[k]);
+
+        // Start each form from SET_CONFIGURATION, so that a device that took the form before is back in
+        // the planned state. The bits are set ahead of a form that could clear them.
+        add_configure(configured ? 1 : 0);
+        if (configured) add_bits(code != REQUEST_SET_FEATURE, code != REQUEST_SET_FEATURE);
+        add_setup(request, 0);
+        if (code == REQUEST_GET_STATUS || code == REQUEST_GET_DESCRIPTOR || code == REQUEST_GET_CONFIGURATION) begin
+          add_data(0, 8'd0);
+        end
+        add_state_read(request);
+      end
+    endfunction
+
+    // A refused request ends the data stage owed before it, so the IN request after it gets no data
+    function void add_type_owed_stage();
+      add_note("class and vendor requests behind an owed data stage");
+      add_configure(4);
+      add_bits(1, 0);
+      add_setup(setup_word(8'h80, REQUEST_GET_DESCRIPTOR, 16'h0100, 16'd0, 16'd18), 1);
+      add_setup(setup_word(8'hC0, REQUEST_GET_DESCRIPTOR, 16'h0100, 16'd0, 16'd18), 0);
+      add_data(0, 8'd0);
+      add_setup(setup_word(8'h80, REQUEST_GET_CONFIGURATION, 16'd0, 16'd0, 16'd1), 1);
+      add_setup(setup_word(8'hA0, REQUEST_GET_CONFIGURATION, 16'd0, 16'd0, 16'd1), 0);
+      add_data(0, 8'd0);
+      add_setup(setup_word(8'h80, REQUEST_GET_STATUS, 16'd0, 16'd0, 16'd2), 1);
+      add_setup(setup_word(8'hE0, REQUEST_GET_STATUS, 16'd0, 16'd0, 16'd2), 0);
+      add_data(0, 8'd0);
+      add_status();
+      add_configuration_read();
+    endfunction
+
+    // Forms that a device decoding them as standard would take as a clear. One OUT and one IN endpoint of
+    // each partition are moved past sequence 0 first, so that a clear shows in their next packets.
+    function void add_type_sequences();
+      logic [15:0] moved[8] = '{16'h0001, 16'h0005, 16'h0009, 16'h000C, 16'h0082, 16'h0083, 16'h0086, 16'h0088};
+      logic [63:0] requests[5];
+      bit configured[5] = '{1, 1, 1, 1, 0};
+      requests[0] = setup_word(8'h21, REQUEST_SET_CONFIGURATION, 16'h0200, 16'h0001, 16'd0);
+      requests[1] = setup_word(8'h22, REQUEST_CLEAR_FEATURE, FEATURE_HALT, 16'h0005, 16'd0);
+      requests[2] = setup_word(8'h42, REQUEST_CLEAR_FEATURE, FEATURE_HALT, 16'h0083, 16'd0);
+      requests[3] = setup_word(8'h62, REQUEST_CLEAR_FEATURE, FEATURE_HALT, 16'h000C, 16'd0);
+      requests[4] = setup_word(8'h40, REQUEST_SET_CONFIGURATION, 16'h0000, 16'h0088, 16'd0);
+      foreach (requests[k]) begin
+        add_note($sformatf("sequences across %s in the %s state", request_name(requests[k]),
+                           configured[k] ? "configured" : "default"));
+        add_configure(configured[k] ? 1 : 0);
+        if (configured[k]) add_bits(1, 1);
+        foreach (moved[e]) add_endpoint_traffic(moved[e], 1);
+        add_step(STEP_DRAIN, '0, 0, 0, 0, '0);
+        add_step(STEP_MARK_SEQUENCES, '0, 0, 0, 0, '0);
+        add_setup(requests[k], 0);
+        add_state_read(requests[k]);
+        add_endpoint_traffic(requests[k][47:32]);
+        add_step(STEP_DRAIN, '0, 0, 0, 0, '0);
+        add_sequence_kept(requests[k]);
+      end
+    endfunction
+
+    // Class and vendor forms while data endpoints are busy
+    function void add_type_mid_traffic();
+      logic [63:0] requests[3];
+      requests[0] = setup_word(8'hC0, REQUEST_GET_DESCRIPTOR, 16'h0200, 16'd0, 16'd64);
+      requests[1] = setup_word(8'h20, REQUEST_SET_FEATURE, FEATURE_U1, 16'd0, 16'd0);
+      requests[2] = setup_word(8'hA1, REQUEST_GET_CONFIGURATION, 16'd0, 16'd1, 16'd1);
+      add_note("class and vendor requests with data endpoints busy");
+      add_configured();
+      add_bits(0, 1);
+      add_step(STEP_BUSY_TRAFFIC, '0, 0, 0, 0, '0);
+      add_step(STEP_WAIT, '0, 0, 400, 0, '0);
+      add_step(STEP_TRAFFIC_CASE, '0, 0, 1, 0, '0);
+      foreach (requests[k]) begin
+        add_setup(requests[k], 0);
+        if (requests[k][15:8] != REQUEST_SET_FEATURE) add_data(0, 8'd0);
+        add_state_read(requests[k]);
+      end
+      add_step(STEP_TRAFFIC_CASE, '0, 0, 0, 0, '0);
+      add_step(STEP_DRAIN, '0, 0, 0, 0, '0);
+    endfunction
+
+    function void add_type_cases();
+      add_link_reset();
+      add_type_forms(0, "default");
+      add_configure(1);
+      add_type_forms(1, "configured");
+      add_type_owed_stage();
+      add_type_sequences();
+      add_type_mid_traffic();
+    endfunction
+
+    // Malformed GET_STATUS, ENDPOINT_HALT and class requests in the first cycle after a reset ends. The
+    // class SET_CONFIGURATION names configuration 2, which no reset case leaves, so taking it would show.
+    function void add_forms_after_resets(bit link, bit east, bit at_east_release);
+      logic [63:0] requests[3];
+      int flags;
+      requests[0] = setup_word(8'h00, REQUEST_GET_STATUS, 16'd0, 16'd0, 16'd2);
+      requests[1] = halt_word(16'h0001, 16'd1);
+      requests[2] = setup_word(8'h21, REQUEST_SET_CONFIGURATION, 16'h0202, 16'h0001, 16'd0);
+      flags = (link ? AFTER_LINK : 0) | (east ? AFTER_EAST : 0) | (at_east_release ? AFTER_EAST_RELEASE : 0);
+      foreach (requests[k]) begin
+        add_note($sformatf("%s in the first cycle after the %s", request_name(requests[k]),
+                           reset_name(link, east, at_east_release)));
+        add_configured();
+        add_bits(1, 1);
+        if (link) forget_state();
+        add_step(STEP_AFTER_RESET, requests[k], 0, flags, 0, '0);
+        if (requests[k][15:8] == REQUEST_GET_STATUS) add_data(0, 8'd0);
+        add_state_read(requests[k]);
+      end
+    endfunction
+
+    // SET_ADDRESS and SET_CONFIGURATION are taken as 0x00 alone, GET_CONFIGURATION and GET_DESCRIPTOR as 0x80
+    function bit type_taken(logic [7:0] code, logic [7:0] request_type);
+      if (code == REQUEST_GET_CONFIGURATION || code == REQUEST_GET_DESCRIPTOR) return request_type == 8'h80;
+      return request_type == 8'h00;
+    endfunction
+
+    // Accepted feature requests and refused 1.4 forms between two groups of a sweep
+    function void add_sweep_neighbours(int group);
+      bit configured;
+      configured = expect_configuration != 0;
+      add_feature(group % 2 == 0, group % 4 >= 2, configured);
+      add_setup(setup_word(8'h01, group % 2 == 0 ? REQUEST_SET_FEATURE : REQUEST_CLEAR_FEATURE, FEATURE_SUSPEND,
+                           16'(group % 4), 16'd0), configured);
+      add_setup(setup_word(8'h83, REQUEST_GET_STATUS, 16'd0, 16'd0, 16'd2), 0);
+      add_data(0, 8'd0);
+      add_setup(halt_word(16'h0000, 16'd1), 0);
+      add_setup(setup_word(8'h00, REQUEST_SET_ISOCH_DELAY, 16'(group), 16'd0, 16'd0), 1);
+      add_status();
+    endfunction
+
+    // Send one code with every bmRequestType, sixteen to a group, and read the device's state after each
+    // group. A refused SET names an address or a configuration that no accepted request of the sweep
+    // leaves, so one taken in error shows in the read that follows. The requests of a group are queued
+    // back to back, and the last one waits for every answer.
+    function void add_type_sweep(logic [7:0] code);
+      string state;
+      bit configured;
+      int kept;
+      configured = expect_configuration != 0;
+      kept = expect_configuration;
+      state = configured ? "configured" : "default";
+      add_note($sformatf("%s with every bmRequestType in the %s state", request_name({48'd0, code, 8'd0}),
+                         state));
+      for (int group = 0; group < 16; group++) begin
+        if (configured) add_bits(1, 1);
+        for (int k = 0; k < 16; k++) begin
+          logic [7:0] request_type;
+          bit taken;
+          bit queue_only;
+          request_type = 8'(16 * group + k);
+          taken = type_taken(code, request_type);
+          queue_only = k != 15;
+          case (code)
+            REQUEST_SET_ADDRESS: begin
+              add_setup(setup_word(request_type, code, taken ? 16'd42 : 16'd127, 16'd0, 16'd0), taken, queue_only);
+            end
+            REQUEST_SET_CONFIGURATION: begin
+              if (taken) add_configure(kept, queue_only);
+              else add_setup(setup_word(request_type, code, 16'(kept + 1), 16'd0, 16'd0), 0, queue_only);
+            end
+            REQUEST_GET_CONFIGURATION: begin
+              add_setup(setup_word(request_type, code, 16'd0, 16'd0, 16'd1), taken, 1);
+              add_data(taken ? 1 : 0, 8'(expect_configuration), queue_only);
+            end
+            default: begin
+              add_setup(setup_word(request_type, code, 16'h0100, 16'd0, 16'd0), taken, 1);
+              add_data(0, 8'd0, queue_only);
+            end
+          endcase
+        end
+        add_state_read(setup_word(8'(16 * group), code, 16'd0, 16'd0, 16'd0));
+        add_sweep_neighbours(group);
+      end
+    endfunction
+
+    // GET_STATUS and CLEAR_FEATURE(ENDPOINT_HALT) of data endpoints and of endpoint 0. Outside the configured
+    // state a data endpoint is refused, and its sequence must then run on across the refused clear.
+    function void add_endpoint_forms(string state);
+      logic [15:0] status_indexes[8] = '{16'h0000, 16'h0080, 16'h0001, 16'h0081, 16'h000C, 16'h0088, 16'h0089,
+                                         16'h0007};
+      logic [15:0] halt_indexes[4] = '{16'h0001, 16'h0082, 16'h000C, 16'h0088};
+      logic [15:0] moved[8] = '{16'h0001, 16'h0005, 16'h0009, 16'h000C, 16'h0082, 16'h0083, 16'h0086, 16'h0088};
+      bit configured;
+      configured = expect_configuration != 0;
+      add_note($sformatf("endpoint GET_STATUS and CLEAR_FEATURE(ENDPOINT_HALT) in the %s state", state));
+      foreach (status_indexes[k]) begin
+        add_read_status(8'h82, 16'd0, status_indexes[k], 16'd2, 8'd0);
+        if (configured) add_feature(k % 2 == 0, k % 4 >= 2, 1);
+        else add_setup(setup_word(8'h01, REQUEST_SET_FEATURE, FEATURE_SUSPEND, 16'(k % 4), 16'd0), 0);
+      end
+      add_status();
+      add_configuration_read();
+
+      foreach (moved[k]) add_endpoint_traffic(moved[k], 1);
+      add_step(STEP_DRAIN, '0, 0, 0, 0, '0);
+      foreach (halt_indexes[k]) begin
+        logic [63:0] request;
+        request = halt_word(halt_indexes[k], 16'd0);
+        add_step(STEP_MARK_SEQUENCES, '0, 0, 0, 0, '0);
+        add_setup(request, configured);
+        add_setup(halt_word(16'h0000, 16'd0), 1);
+        add_setup(halt_word(16'h0080, 16'd0), 1);
+        add_endpoint_traffic(halt_indexes[k]);
+        add_step(STEP_DRAIN, '0, 0, 0, 0, '0);
+        if (!configured) add_sequence_kept(request);
+      end
+      add_status();
+      add_configuration_read();
+    endfunction
+
+    function void add_endpoint_states();
+      add_link_reset();
+      add_endpoint_forms("default");
+      add_setup(setup_word(8'h00, REQUEST_SET_ADDRESS, 16'd44, 16'd0, 16'd0), 1);
+      add_endpoint_forms("address");
+      add_configure(1);
+      add_endpoint_forms("configured");
+      add_configure(0);
+      add_endpoint_forms("unconfigured, after SET_CONFIGURATION 0,");
+    endfunction
+
+    // Forms that changed in 1.5, each in the first cycle after a link reset. The SET_CONFIGURATION forms name
+    // configuration 6, which nothing before them leaves.
+    function void add_types_after_link_reset();
+      logic [63:0] requests[10];
+      bit accepted[10] = '{0, 1, 0, 1, 0, 0, 0, 1, 0, 1};
+      requests[0] = setup_word(8'h80, REQUEST_SET_ADDRESS, 16'd127, 16'd0, 16'd0);
+      requests[1] = setup_word(8'h00, REQUEST_SET_ADDRESS, 16'd45, 16'd0, 16'd0);
+      requests[2] = setup_word(8'h01, REQUEST_SET_CONFIGURATION, 16'd6, 16'd0, 16'd0);
+      requests[3] = setup_word(8'h80, REQUEST_GET_CONFIGURATION, 16'd0, 16'd0, 16'd1);
+      requests[4] = setup_word(8'h81, REQUEST_GET_CONFIGURATION, 16'd0, 16'd0, 16'd1);
+      requests[5] = setup_word(8'h00, REQUEST_GET_DESCRIPTOR, 16'h0100, 16'd0, 16'd0);
+      requests[6] = setup_word(8'h82, REQUEST_GET_STATUS, 16'd0, 16'h0088, 16'd2);
+      requests[7] = setup_word(8'h82, REQUEST_GET_STATUS, 16'd0, 16'h0080, 16'd2);
+      requests[8] = halt_word(16'h0083, 16'd0);
+      requests[9] = setup_word(8'h00, REQUEST_SET_CONFIGURATION, 16'd6, 16'd0, 16'd0);
+      foreach (requests[k]) begin
+        logic [7:0] code;
+        code = requests[k][15:8];
+        add_note($sformatf("%s in the first cycle after the link reset", request_name(requests[k])));
+        add_configured();
+        add_bits(1, 1);
+        forget_state();
+        add_step(STEP_AFTER_RESET, requests[k], accepted[k], AFTER_LINK, 0, '0);
+        if (code == REQUEST_GET_STATUS) add_data(accepted[k] ? 2 : 0, 8'd0);
+        if (code == REQUEST_GET_CONFIGURATION) add_data(accepted[k] ? 1 : 0, 8'd0);
+        if (code == REQUEST_GET_DESCRIPTOR) add_data(0, 8'd0);
+        if (code == REQUEST_SET_CONFIGURATION && accepted[k]) expect_configuration = 6;
+        add_status();
+        add_configuration_read();
+      end
+      add_step(STEP_DRAIN, '0, 0, 0, 0, '0);
+    endfunction
+
+    function void add_chapter9_cases();
+      add_link_reset();
+      add_setup(setup_word(8'h00, REQUEST_SET_ADDRESS, 16'd42, 16'd0, 16'd0), 1);
+      add_type_sweep(REQUEST_SET_CONFIGURATION);
+      add_type_sweep(REQUEST_SET_ADDRESS);
+      add_configure(1);
+      add_type_sweep(REQUEST_SET_CONFIGURATION);
+      add_type_sweep(REQUEST_SET_ADDRESS);
+      add_type_sweep(REQUEST_GET_CONFIGURATION);
+      add_type_sweep(REQUEST_GET_DESCRIPTOR);
+      add_endpoint_states();
+      add_types_after_link_reset();
     endfunction
   endclass
 

@@ -653,7 +653,13 @@ package cornice_reference;
 
     // After each data packet the burst goes on while packets are granted.
     // The decision that may end it with an NRDY comes no earlier than the
-    // packet's last payload word, so that word's cycle is kept as its floor.
+    // floor that the testbench gives with the packet, the link_tx cycle by
+    // which the device can have taken its last payload word. A zero-length
+    // packet comes with a floor of -1, because tx_builder can take its
+    // response as soon as the partition offers it, long before its header
+    // leaves. Its floor is then that of the decision which sent it, the
+    // request for the first packet of a burst and the packet before for
+    // the rest (interface, IN endpoints).
     function void data_sent(int index, longint payload_cycle);
       next_unsent = index + 1;
       burst_next = index + 1;
@@ -696,7 +702,7 @@ package cornice_reference;
             if (!held(index, cycle)) begin
               return $sformatf("IN %0d: DP for index %0d before the bridge delivered it", number, index);
             end
-            data_sent(index, payload_cycle);
+            data_sent(index, payload_cycle >= 0 ? payload_cycle : close_floor);
             return "";
           end
           TYPE_NRDY: begin
@@ -743,7 +749,7 @@ package cornice_reference;
           if (!held(index, cycle)) begin
             return $sformatf("IN %0d: DP for index %0d before the bridge delivered it", number, index);
           end
-          data_sent(index, payload_cycle);
+          data_sent(index, payload_cycle >= 0 ? payload_cycle : asked);
           return "";
         end
         TYPE_NRDY: begin
@@ -840,11 +846,17 @@ package cornice_reference;
       return request[7:0] == 8'h01 && request[31:16] == 16'd0 && request[39:32] < 8'd4 && request[63:48] == 16'd0;
     endfunction
 
-    // CLEAR_FEATURE(ENDPOINT_HALT) of endpoint 0 or of an endpoint that exists
+    // CLEAR_FEATURE(ENDPOINT_HALT) of endpoint 0 or of an endpoint that exists. A data endpoint is
+    // cleared only in the configured state, which expect_setup checks.
     function bit halt_form(logic [63:0] request);
       int endpoint;
       endpoint = int'(request[35:32]);
       if (request[7:0] != 8'h02 || request[31:16] != 16'd0) begin
+        return 0;
+      end
+
+      // wIndex holds only the direction and the endpoint, and wLength is 0
+      if (request[47:40] != 8'd0 || request[38:36] != 3'd0 || request[63:48] != 16'd0) begin
         return 0;
       end
       return endpoint == 0 || endpoint <= (request[39] ? IN_ENDPOINTS : OUT_ENDPOINTS);
@@ -875,8 +887,19 @@ package cornice_reference;
       // Every SETUP ends the data stage owed before it
       stage_owed = 0;
       stage_data.delete();
+
+      // Only standard requests are decoded
+      if (request_type[6:5] != 2'b00) begin
+        supported = 0;
+        return;
+      end
+
       case (request_code)
         8'd6: begin
+          if (request_type != 8'h80) begin
+            supported = 0;
+            return;
+          end
           case (value[15:8])
             8'd15: type_code = 0;
             8'd1: type_code = 1;
@@ -898,6 +921,16 @@ package cornice_reference;
           data = read_bytes(entry_first, min3(int'(length), entry_length, 1024));
         end
         8'd0: begin
+          // Only the device, an interface or an endpoint, read towards the host. An interface's and a data
+          // endpoint's status are refused outside the configured state, and endpoint 0 is answered in every state.
+          if (request_type != 8'h80 && request_type != 8'h81 && request_type != 8'h82) begin
+            supported = 0;
+            return;
+          end
+          if ((request_type == 8'h81 || (request_type == 8'h82 && index[3:0] != 4'd0)) && !configured()) begin
+            supported = 0;
+            return;
+          end
           has_data = 1;
           status = (request_type == 8'h80) ? {8'd0, device_status()} : 16'd0;
           for (int i = 0; i < min3(int'(length), 2, 1024); i++) begin
@@ -905,15 +938,27 @@ package cornice_reference;
           end
         end
         8'd8: begin
+          if (request_type != 8'h80) begin
+            supported = 0;
+            return;
+          end
           has_data = 1;
           if (length != 0) begin
             data.push_back(8'(configuration));
           end
         end
         8'd5: begin
+          if (request_type != 8'h00) begin
+            supported = 0;
+            return;
+          end
           address = int'(value[6:0]);
         end
         8'd9: begin
+          if (request_type != 8'h00) begin
+            supported = 0;
+            return;
+          end
           configuration = int'(value[7:0]);
           u1_enable = 0;
           u2_enable = 0;
@@ -925,7 +970,8 @@ package cornice_reference;
             end else begin
               u1_enable = request_code == 8'd3;
             end
-          end else if (!(suspend_form(request) && configured()) && !(request_code == 8'd1 && halt_form(request))) begin
+          end else if (!(suspend_form(request) && configured()) &&
+                       !(request_code == 8'd1 && halt_form(request) && (configured() || index[3:0] == 4'd0))) begin
             supported = 0;
           end
         end
