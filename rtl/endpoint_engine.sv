@@ -159,14 +159,22 @@ module endpoint_engine #(
   logic [1:0][QUEUE_POINTER_BITS-1:0] queue_write;
   logic [1:0][QUEUE_POINTER_BITS-1:0] queue_read;
   logic [1:0][QUEUE_BITS-1:0] queue_count;
+  logic [1:0]                queue_filled;
+  logic [1:0]                queue_front_marker;
+  logic                      queue_front_data;
+  logic [1:0]                room_unstaged;
+  logic [1:0]                room_staged;
   response_t [1:0]           queue_head;
   logic [1:0]                queue_head_valid;
   logic [1:0]                queue_marker;
+  logic                      queue_head_data;
   logic [1:0]                queue_offer;
   logic [1:0]                queue_take;
   logic [1:0]                queue_loaded;
   logic [1:0]                queue_pop;
   logic [1:0]                queue_push;
+  logic [1:0]                queue_rise;
+  logic [1:0]                queue_fall;
   logic                      marker_take;
 
   logic                      port_free;
@@ -237,8 +245,9 @@ module endpoint_engine #(
     end
   end
 
+  // Leave room for four answers beyond the queue and the decision register
   for (genvar q = 0; q < 2; q++) begin : g_room
-    assign room[q] = queue_count[q] + QUEUE_BITS'(staged_queue[q]) <= QUEUE_BITS'(QUEUE_DEPTH - 5);
+    assign room[q] = staged_queue[q] ? room_staged[q] : room_unstaged[q];
   end
 
   // Decide an IN request for every context at once, ahead of the select
@@ -569,17 +578,41 @@ module endpoint_engine #(
   end
 
   // Queue responses in decision order, past the queue when it is empty
+  // Keep whether each queue is filled, its room and the kind of its oldest entry in registers beside the
+  // count, so that the take waits on neither the count nor the read multiplexer. A clear done is the only
+  // entry that is staged for both queues at once.
   for (genvar q = 0; q < 2; q++) begin : g_queue
-    assign queue_head[q] = queue_count[q] != '0 ? queue[q][queue_read[q]] : staged_entry;
-    assign queue_head_valid[q] = queue_count[q] != '0 || staged_queue[q];
-    assign queue_marker[q] = queue_head_valid[q] && queue_head[q].kind == TYPE_CLEAR_DONE;
+    response_t front_next;
+
+    assign queue_head[q] = queue_filled[q] ? queue[q][queue_read[q]] : staged_entry;
+    assign queue_head_valid[q] = queue_filled[q] || staged_queue[q];
+    assign queue_marker[q] = queue_filled[q] ? queue_front_marker[q] : &staged_queue;
     assign queue_loaded[q] = queue_take[q] || marker_take;
-    assign queue_pop[q] = queue_loaded[q] && queue_count[q] != '0;
-    assign queue_push[q] = staged_queue[q] && !(queue_loaded[q] && queue_count[q] == '0);
+    assign queue_pop[q] = queue_loaded[q] && queue_filled[q];
+    assign queue_push[q] = staged_queue[q] && !(queue_loaded[q] && !queue_filled[q]);
+
+    assign queue_rise[q] = queue_push[q] && !queue_pop[q];
+    assign queue_fall[q] = queue_pop[q] && !queue_push[q];
+
+    // Find the entry that heads the queue next
+    // With one entry left, the entry after it is the one being pushed in the same cycle.
+    assign front_next = queue_pop[q] && queue_count[q] != QUEUE_BITS'(1)
+                        ? queue[q][QUEUE_POINTER_BITS'(queue_read[q] + 1'b1)] : staged_entry;
 
     always_ff @(posedge link_clk) begin
       if (queue_push[q]) begin
         queue[q][queue_write[q]] <= staged_entry;
+      end
+      if (queue_pop[q] || !queue_filled[q]) begin
+        queue_front_marker[q] <= front_next.kind == TYPE_CLEAR_DONE;
+      end
+    end
+
+    if (q == QUEUE_IN) begin : g_front_data
+      always_ff @(posedge link_clk) begin
+        if (queue_pop[q] || !queue_filled[q]) begin
+          queue_front_data <= front_next.kind == TYPE_DP;
+        end
       end
     end
 
@@ -588,10 +621,25 @@ module endpoint_engine #(
         queue_write[q] <= '0;
         queue_read[q] <= '0;
         queue_count[q] <= '0;
+        queue_filled[q] <= 1'b0;
+        room_unstaged[q] <= 1'b1;
+        room_staged[q] <= 1'b1;
       end else begin
         queue_write[q] <= queue_write[q] + QUEUE_POINTER_BITS'(queue_push[q]);
         queue_read[q] <= queue_read[q] + QUEUE_POINTER_BITS'(queue_pop[q]);
-        queue_count[q] <= queue_count[q] + QUEUE_BITS'(queue_push[q]) - QUEUE_BITS'(queue_pop[q]);
+
+        // Step the count and its flags by one, from values ready before the take
+        if (queue_rise[q]) begin
+          queue_count[q] <= queue_count[q] + QUEUE_BITS'(1);
+          queue_filled[q] <= 1'b1;
+          room_unstaged[q] <= room_staged[q];
+          room_staged[q] <= queue_count[q] <= QUEUE_BITS'(QUEUE_DEPTH - 7);
+        end else if (queue_fall[q]) begin
+          queue_count[q] <= queue_count[q] - QUEUE_BITS'(1);
+          queue_filled[q] <= queue_count[q] != QUEUE_BITS'(1);
+          room_unstaged[q] <= queue_count[q] <= QUEUE_BITS'(QUEUE_DEPTH - 4);
+          room_staged[q] <= room_unstaged[q];
+        end
       end
     end
   end
@@ -600,7 +648,8 @@ module endpoint_engine #(
   // A clear done leaves only when it heads both queues, and both copies go together.
   assign queue_offer[QUEUE_OUT] = queue_head_valid[QUEUE_OUT] && !queue_marker[QUEUE_OUT];
   assign queue_offer[QUEUE_IN] = queue_head_valid[QUEUE_IN] && !queue_marker[QUEUE_IN]
-                                 && !(queue_head[QUEUE_IN].kind == TYPE_DP && dp_blocked);
+                                 && !(queue_head_data && dp_blocked);
+  assign queue_head_data = queue_filled[QUEUE_IN] ? queue_front_data : staged_entry.kind == TYPE_DP;
   assign port_free = !rsp_valid || rsp_ready;
   assign queue_take[QUEUE_OUT] = port_free && queue_offer[QUEUE_OUT];
   assign queue_take[QUEUE_IN] = port_free && !queue_offer[QUEUE_OUT] && queue_offer[QUEUE_IN];
@@ -879,13 +928,35 @@ module endpoint_engine #(
   end
 
   // Protocol checks
+  // The queue's flags are compared with its count only once a reset has set both, because a bench that
+  // starts from random register values can clock the engine before its reset arrives.
+  bit queue_checked = 1'b0;
+
+  always_ff @(posedge link_clk) begin
+    if (link_reset) begin
+      queue_checked <= 1'b1;
+    end
+  end
+
   always_ff @(posedge link_clk) begin
     if (!link_reset) begin
       assert (!(req_valid && rxd_end));
       for (int q = 0; q < 2; q++) begin
         assert (!(queue_push[q] && queue_count[q] == QUEUE_BITS'(QUEUE_DEPTH) && !queue_pop[q]));
       end
+    end
+    if (!link_reset && queue_checked) begin
+      for (int q = 0; q < 2; q++) begin
+        assert (queue_filled[q] == (queue_count[q] != '0));
+        assert (room_unstaged[q] == (queue_count[q] <= QUEUE_BITS'(QUEUE_DEPTH - 5)));
+        assert (room_staged[q] == (queue_count[q] <= QUEUE_BITS'(QUEUE_DEPTH - 6)));
+        assert (!queue_filled[q]
+                || queue_front_marker[q] == (queue[q][queue_read[q]].kind == TYPE_CLEAR_DONE));
+      end
+      assert (!queue_filled[QUEUE_IN]
+              || queue_front_data == (queue[QUEUE_IN][queue_read[QUEUE_IN]].kind == TYPE_DP));
       assert (!(staged && staged_queue == 2'b00));
+      assert (!staged || (staged_queue == 2'b11) == (staged_entry.kind == TYPE_CLEAR_DONE));
       assert (!(payload_push && payload_count == PAYLOAD_BITS'(PAYLOAD_DEPTH)));
       for (int k = 1; k < CONTEXTS; k += 2) begin
         assert (!(in_flight_add[k] && !in_flight_sub[k] && in_flight[k] == 4'd15));
