@@ -118,8 +118,18 @@ contexts in a partition (integer division), context ``c`` of partition
 - IN endpoint ``p*Q + (c-1)/2 + 1`` when ``c`` is odd.
 
 At ``CONTEXTS`` = 5, as built, the device has OUT endpoints 1 to 12 and IN
-endpoints 1 to 8. A request
-to any other data endpoint is answered with STALL.
+endpoints 1 to 8. The endpoints of partition ``p`` form interface ``p``.
+
+A data endpoint exists only while the device is in the configured state and
+its interface is in the configuration (*Control endpoint*). A data packet or
+a host ACK, of any ``nump``, to a data endpoint that does not exist in the
+current state, or to a number that the device lacks, is answered with STALL
+(USB 3.2, 9.1.1.4 Address, and 9.1.1.5 Configured). A data packet gets its
+STALL after its CRC words, and its body is dropped. Nothing reaches the
+partition, and no sequence number, slot or owed ERDY changes. A data packet
+to a halted endpoint is answered in the same way, and so is a host ACK to a
+halted IN endpoint, whose acknowledgment still reaches the partition
+(*Halted endpoints*).
 
 OUT endpoints
 ~~~~~~~~~~~~~
@@ -265,118 +275,166 @@ A SETUP carries the eight bytes of a standard request in header words 2
 to 5 (``bmRequestType`` and ``bRequest`` in word 2, then ``wValue``,
 ``wIndex`` and ``wLength``). The device answers each SETUP with ACK on
 endpoint 0 OUT, or with STALL for a request that it does not support.
-Requests with a data stage then get their data on endpoint 0 IN: the host
-sends ACK ``seq`` = 0, ``nump`` = 1 on endpoint 0 IN, and the device sends
-one data packet of ``min(wLength, descriptor length, 1024)`` bytes. Any
-later request on endpoint 0 IN before the next SETUP gets a zero-length
-data packet.
+Requests with an IN data stage then get their data on endpoint 0 IN: the
+host sends ACK ``seq`` = 0, ``nump`` = 1 on endpoint 0 IN, and the device
+sends one data packet of ``min(wLength, descriptor length, 1024)`` bytes.
+Any later request on endpoint 0 IN before the next SETUP gets a
+zero-length data packet. SET_SEL is the only request with an OUT data
+stage (*SET_SEL*).
 
-The device is in the configured state while its configuration value
-(``wValue`` bits 7:0 of the last SET_CONFIGURATION) is not 0, so
-SET_CONFIGURATION with ``wValue`` 0x0100 leaves it unconfigured. It does
-not tell the default state from the address state, because no request that
-it accepts is answered differently in the two.
+The device has one configuration, configuration descriptor index 0 in the
+descriptor memory. It is in the configured state while its configuration
+value (``wValue`` bits 7:0 of the last SET_CONFIGURATION that was taken) is
+not 0, so SET_CONFIGURATION with ``wValue`` 0x0100 leaves it unconfigured.
+It does not tell the default state from the address state, because no
+request that it accepts is answered differently in the two.
+
+SET_CONFIGURATION with a value ``v`` other than 0 reads directory entry 8
+and then the first word of the configuration descriptor (USB 3.2, 9.4.7 Set
+Configuration, and 9.6.3 Configuration). The request is taken only when all
+of these hold:
+
+- the directory entry gives a length of 9 or more,
+- byte 1 (``bDescriptorType``) is 2,
+- byte 4 (``bNumInterfaces``) is 1 to 4,
+- byte 5 (``bConfigurationValue``) equals ``v``.
+
+The device then stores ``v`` and the interface count ``n`` =
+``bNumInterfaces``, clears U1 enable and U2 enable, and clears every data
+endpoint. Every halt bit is cleared when the clear done returns, and the ACK
+is sent after that. Otherwise the answer is STALL, no clear is sent and no
+register changes. SET_CONFIGURATION 0 is always taken. It sets ``n`` to 0,
+clears U1 enable, U2 enable, every data endpoint and every halt bit in the
+same way, and leaves the device unconfigured.
+
+Interface ``i`` (0 to 3) is partition ``i``. It exists while the device is
+configured and ``i`` < ``n``. A data endpoint exists while its interface
+exists. Endpoint 0 and the device exist in every state.
 
 Endpoint 0 takes one request at a time. While a request is being answered,
-the next SETUP or endpoint 0 IN request waits at ``link_rx`` (``link_rx_ready``
-is held low) until the answer has been granted ``link_tx``, so answers
-leave in request order and each request sees every register as the requests before it left
-it.
+the next SETUP, endpoint 0 IN request or SET_SEL data packet waits at
+``link_rx`` (``link_rx_ready`` is held low) until the answer has been
+granted ``link_tx``, so answers leave in request order and each request
+sees every register as the requests before it left it.
 
-==================================== ============= ==========================================
-Request                              Accepted in   Action
-==================================== ============= ==========================================
-GET_DESCRIPTOR (6)                   every state   data from the descriptor memory
-(``bmRequestType`` 0x80)
-GET_STATUS (0) to the device         every state   two bytes, the device status below
-(``bmRequestType`` 0x80)
-GET_STATUS (0) to endpoint 0         every state   two bytes of 0
-(``bmRequestType`` 0x82, ``wIndex``
-bits 3:0 zero)
-GET_STATUS (0) to an interface       configured    two bytes of 0
-(0x81) or a data endpoint (0x82,
-``wIndex`` bits 3:0 not zero)
-GET_CONFIGURATION (8)                every state   one byte, the configuration value
-(``bmRequestType`` 0x80)
-SET_ADDRESS (5)                      every state   stores the address; no data
-(``bmRequestType`` 0x00)
-SET_CONFIGURATION (9)                every state   stores the value, clears U1 enable and
-(``bmRequestType`` 0x00)                           U2 enable, and clears every data
-                                                   endpoint; no data
-CLEAR_FEATURE (1), ENDPOINT_HALT, of every state   acknowledged, nothing cleared; no data
-endpoint 0 (``bmRequestType`` 0x02,
-``wValue`` 0, ``wLength`` 0,
-``wIndex`` 0x0000 or 0x0080)
-CLEAR_FEATURE (1), ENDPOINT_HALT, of configured    clears the endpoint that ``wIndex`` names
-a data endpoint (the same form,                    (bits 3:0, ``dir`` in bit 7); no data
-``wIndex`` bits 3:0 not zero, bits
-15:8 and 6:4 zero)
-SET_FEATURE (3) or CLEAR_FEATURE     configured    sets or clears U1 enable (48) or U2
-(1), U1_ENABLE (48) or U2_ENABLE                   enable (49); no data
+After every SETUP, every packet waits in the same way, whatever its
+endpoint, until the SETUP's ACK or STALL has been granted ``link_tx``. A
+packet that follows a SETUP on the link is therefore decoded against the
+halt bits, configuration and interface count that the request left, and
+after any clear that the request sent has been answered by its partition.
+The hold is made after every SETUP, not only after those that clear, halt,
+configure or start a SET_SEL data stage, so that ``rx_parser`` need not
+decode the request. It costs a host that interleaves data traffic with
+control requests the time from each SETUP to its answer.
+
+================================== ================ ============================================
+Request                            Accepted when    Action
+================================== ================ ============================================
+GET_DESCRIPTOR (6)                 always           data from the descriptor memory
+GET_STATUS (0) to the device       always           two bytes, the device status below
+GET_STATUS (0) to endpoint 0       always           two bytes of 0
+GET_STATUS (0) to an interface     it exists        two bytes of 0
+GET_STATUS (0) to a data endpoint  it exists        two bytes, the endpoint status below
+GET_CONFIGURATION (8)              always           one byte, the configuration value
+GET_INTERFACE (10)                 it exists        one byte, the alternate setting (0)
+SET_ADDRESS (5)                    always           stores the address
+SET_CONFIGURATION (9)              ``v`` is 0, or   stores ``v`` and ``n``, clears U1 and U2
+                                   the descriptor   enable, every data endpoint and every halt
+                                   checks pass      bit, as above
+SET_INTERFACE (11), setting 0      it exists        clears the halt bits of the interface's
+                                                    endpoints and every context of its
+                                                    partition
+CLEAR_FEATURE (1), ENDPOINT_HALT,  always           acknowledged, nothing cleared
+of endpoint 0
+CLEAR_FEATURE (1), ENDPOINT_HALT,  it exists        clears its halt bit and clears the endpoint,
+of a data endpoint                                  also when it is not halted
+SET_FEATURE (3), ENDPOINT_HALT,    it exists        waits until its partition has answered
+of a data endpoint                                  every earlier request, then sets its halt
+                                                    bit. Nothing is cleared.
+SET_FEATURE (3) or CLEAR_FEATURE   configured       sets or clears U1 enable (48) or U2
+(1), U1_ENABLE (48) or U2_ENABLE                    enable (49)
 (49), to the device
-SET_FEATURE (3) or CLEAR_FEATURE     configured    acknowledged, nothing stored; no data
-(1), FUNCTION_SUSPEND (0), to
-interface 0 to 3
-SET_ISOCH_DELAY (49)                 every state   acknowledged, ``wValue`` not used; no data
-==================================== ============= ==========================================
+SET_FEATURE (3) or CLEAR_FEATURE   it exists        acknowledged, nothing stored
+(1), FUNCTION_SUSPEND (0), to an
+interface
+SET_ISOCH_DELAY (49)               always           acknowledged, ``wValue`` not used
+SET_SEL (48)                       always           acknowledged, then the OUT data stage
+================================== ================ ============================================
 
-A feature request and SET_ISOCH_DELAY are accepted only in exactly the
-form below. Any other form of them, and any request code that the table
-above does not list, is answered with STALL. A refused request changes no
-register of *Registers seen at the ports*.
+Only GET_DESCRIPTOR, GET_STATUS, GET_CONFIGURATION and GET_INTERFACE have an
+IN data stage. Each request is accepted only in exactly the form below, and
+each clear of an endpoint or a partition is the partition's clear
+(*Partition ports*).
 
-========================= ================= ========== ======================= =========
-Request                   ``bmRequestType`` ``wValue`` ``wIndex``              ``wLength``
-========================= ================= ========== ======================= =========
-U1_ENABLE, U2_ENABLE      0x00              48, 49     0                       0
-FUNCTION_SUSPEND          0x01              0          interface in bits 7:0   0
-                                                       (0 to 3), suspend
-                                                       options in bits 15:8
-                                                       (not used)
-SET_ISOCH_DELAY           0x00              any        0                       0
-========================= ================= ========== ======================= =========
+=================== ================= ========== ======================= =========
+Request             ``bmRequestType`` ``wValue`` ``wIndex``              ``wLength``
+=================== ================= ========== ======================= =========
+GET_DESCRIPTOR      0x80              type and   any                     any
+                                      index
+GET_STATUS, device  0x80              any        0                       any
+GET_STATUS,         0x81              any        interface, bits 15:8 0  any
+interface
+GET_STATUS,         0x82              any        endpoint in bits 3:0,   any
+endpoint                                         ``dir`` in bit 7, other
+                                                 bits 0
+GET_CONFIGURATION   0x80              any        any                     any
+GET_INTERFACE       0x81              0          interface               1
+SET_ADDRESS         0x00              address    any                     any
+SET_CONFIGURATION   0x00              value in   any                     any
+                                      bits 7:0
+SET_INTERFACE       0x01              0          interface               0
+ENDPOINT_HALT       0x02              0          endpoint in bits 3:0,   0
+                                                 ``dir`` in bit 7, other
+                                                 bits 0
+U1_ENABLE,          0x00              48, 49     0                       0
+U2_ENABLE
+FUNCTION_SUSPEND    0x01              0          interface in bits 7:0,  0
+                                                 suspend options in
+                                                 bits 15:8 (not used)
+SET_ISOCH_DELAY     0x00              any        0                       0
+SET_SEL             0x00              0          0                       6
+=================== ================= ========== ======================= =========
 
-These requests are answered with STALL in every state:
+These requests are answered with STALL, and change no register of
+*Registers seen at the ports*:
 
 - Every request whose ``bmRequestType`` is of the class, vendor or
-  reserved type (bits 6:5 other than 0), whatever its ``bRequest``. Such a
-  request changes nothing.
-- GET_STATUS (0) with any ``bmRequestType`` but 0x80, 0x81 and 0x82 (for
-  example 0x00 or 0x83).
-- GET_DESCRIPTOR (6) and GET_CONFIGURATION (8) with any ``bmRequestType``
-  but 0x80, and SET_ADDRESS (5) and SET_CONFIGURATION (9) with any but 0x00
-  (for example SET_CONFIGURATION with 0x80 or 0x02). Such a request stores
-  no address or configuration and leaves U1 enable and U2 enable as they
-  were.
-- GET_STATUS (0) to an interface, and GET_STATUS (0) and CLEAR_FEATURE (1)
-  of ENDPOINT_HALT to a data endpoint, outside the configured state, that
-  is before the first SET_CONFIGURATION with a value other than 0, after
-  SET_CONFIGURATION 0 and after a link reset. A data endpoint is one whose
-  number in ``wIndex`` bits 3:0 is not 0, whatever the other bits hold.
-  Such a clear clears nothing.
-- CLEAR_FEATURE (1) of ENDPOINT_HALT with ``wLength`` other than 0, or with
-  a bit of ``wIndex`` set outside bit 7 and bits 3:0. Such a request clears
-  nothing, also on endpoint 0.
+  reserved type (bits 6:5 other than 0), whatever its ``bRequest``.
+- Every request code that the table does not list, and every listed
+  request in another form than the one above. This covers GET_STATUS with
+  a ``bmRequestType`` other than 0x80, 0x81 and 0x82, GET_STATUS to an
+  interface with a ``wIndex`` bit set in bits 15:8, and GET_STATUS and
+  ENDPOINT_HALT to an endpoint with a ``wIndex`` bit set outside bit 7 and
+  bits 3:0, also on endpoint 0. ENDPOINT_HALT also needs ``wLength`` 0.
+- GET_STATUS to the device with ``wIndex`` other than 0. ``wIndex`` 1 asks
+  for the PTM status, and the device has no PTM (USB 3.2, 9.4.5 Get
+  Status).
+- GET_STATUS, GET_INTERFACE, SET_INTERFACE, SET_FEATURE (FUNCTION_SUSPEND)
+  and CLEAR_FEATURE (FUNCTION_SUSPEND) to an interface that does not exist,
+  and GET_STATUS, SET_FEATURE (ENDPOINT_HALT) and CLEAR_FEATURE
+  (ENDPOINT_HALT) to a data endpoint that does not exist, OUT 13 to 15 and
+  IN 9 to 15 included. Outside the configured state, that is before the
+  first SET_CONFIGURATION that is taken with a value other than 0, after
+  SET_CONFIGURATION 0 and after a link reset, no interface or data endpoint
+  exists (USB 3.2, 9.4.1 Clear Feature, 9.4.4 Get Interface, 9.4.9 Set
+  Feature and 9.4.10 Set Interface).
+- SET_INTERFACE with an alternate setting other than 0, because every
+  interface has setting 0 alone.
+- SET_CONFIGURATION with a value other than 0 when a check of
+  configuration descriptor index 0 fails (*Control endpoint*). Only index
+  0 is read.
+- SET_FEATURE (ENDPOINT_HALT) of endpoint 0. Chapter 9 neither requires
+  nor recommends a halt of the default control pipe (USB 3.2, 9.4.5 Get
+  Status).
+- SET_FEATURE (3) or CLEAR_FEATURE (1) of U1_ENABLE or U2_ENABLE outside
+  the configured state.
 - SET_FEATURE (3) or CLEAR_FEATURE (1) of LTM_ENABLE (50), because the
   device sends no latency tolerance messages.
-- SET_FEATURE (3) of ENDPOINT_HALT, because halting an endpoint needs state
-  in every partition.
-- SET_SEL (48), because endpoint 0 takes no OUT data stage. A data packet
-  on endpoint 0 OUT (a SET_SEL data stage sent anyway) is answered with
-  STALL after its CRC words, as a data packet to any endpoint that does not
-  exist, and changes nothing.
-- SET_FEATURE (3) or CLEAR_FEATURE (1) of U1_ENABLE, U2_ENABLE or
-  FUNCTION_SUSPEND outside the configured state.
-- SET_FEATURE (3) or CLEAR_FEATURE (1) to the device or an interface with
-  any other feature selector, and with a ``bmRequestType`` other than 0x00,
-  0x01 and 0x02.
 
-Interfaces 0 to 3 are taken, one for each partition, so the configuration
-descriptor that the bridge loads must number its interfaces within 0 to 3.
-No function remote wake is offered, so an interface's GET_STATUS stays 0
-and the suspend options of FUNCTION_SUSPEND are ignored. A GET_STATUS is
-addressed to the device when ``bmRequestType`` is 0x80, whatever its
-``wValue``, ``wIndex`` and ``wLength``.
+A GET_STATUS is addressed by ``bmRequestType``, 0x80 to the device, 0x81
+to an interface and 0x82 to an endpoint. ``wIndex`` 0x0000 and 0x0080 both
+name endpoint 0. No function remote wake is offered, so an interface's
+status stays 0 and the suspend options of FUNCTION_SUSPEND are ignored.
 
 The first byte of the device's GET_STATUS is laid out as below, and the
 second byte is 0. The device reports itself bus-powered.
@@ -392,26 +450,156 @@ Bit   Field                Value
 7:5   reserved             0
 ===== ==================== ==========================================
 
-A feature bit changes in the cycle in which the control engine takes the
-SETUP, before the ACK is sent, so every later GET_STATUS reads the new
-value. Both bits are 0 after a link reset, and after every SET_CONFIGURATION,
-also one that keeps the same value or selects configuration 0. SET_ADDRESS
-leaves them as they are. An east reset does not touch them.
+The first byte of a data endpoint's GET_STATUS holds its halt bit in bit 0,
+and every other bit of both bytes is 0 (USB 3.2, 9.4.5 Get Status).
 
-A clear sets the endpoint's sequence number to 0, drops an owed ERDY and
-the retry state, ends a burst (an open one without an NRDY), and leaves the
-slots' data in place: an IN endpoint sends the packets that it holds again
-from sequence 0, and an OUT endpoint still delivers what it has
+A feature bit changes in the cycle in which the control engine takes the
+SETUP. A halt bit is set in the cycle in which the ACK of SET_FEATURE is
+offered, and cleared in the cycle in which the clear done of the request
+that clears it has returned, also before the ACK. Every later GET_STATUS
+therefore reads the new value. U1 enable and U2 enable are 0 after a link
+reset and after every SET_CONFIGURATION that is taken, also one that keeps
+the same value or selects configuration 0, and a refused one leaves them
+as they were. SET_ADDRESS leaves them as they are. An east reset touches
+none of the registers of this section.
+
+CLEAR_FEATURE (ENDPOINT_HALT), SET_INTERFACE and SET_CONFIGURATION send a
+clear. A clear sets the endpoint's sequence number to 0, drops an owed ERDY
+and the retry state, ends a burst (an open one without an NRDY), and leaves
+the slots' data in place. An IN endpoint then sends the packets that it
+holds again from sequence 0, and an OUT endpoint still delivers what it has
 acknowledged. The ACK of the SETUP is sent only after every response that
-the cleared endpoints issued before the clear has been sent, so that no
-ERDY of a cleared endpoint can follow the ACK.
+the cleared endpoints issued before the clear has been sent or dropped, so
+that no ERDY of a cleared endpoint can follow the ACK.
+
+Halted endpoints
+~~~~~~~~~~~~~~~~
+
+Each data endpoint has a halt bit in the top, one for each of the 12 OUT
+and 8 IN endpoints. Chapter 9 requires the Halt feature of bulk and
+interrupt endpoints, and resets it and the endpoint's sequence number at
+every ClearFeature (ENDPOINT_HALT), SetConfiguration and SetInterface (USB
+3.2, 9.4.5 Get Status, on the Halt feature). The requests themselves are
+those of 9.4.1 Clear Feature and 9.4.9 Set Feature.
+
+SET_FEATURE (ENDPOINT_HALT) sends no clear. Once the control engine has
+taken the SETUP, ``link_rx`` is held (*Control endpoint*), and the request
+waits until the endpoint's partition has answered every request that was
+passed to it before the take. That is the case when ``rx_parser`` counts no
+outstanding request at the partition and no data packet parked in
+``tx_builder`` answers one. With ``link_rx`` held the count only falls, so
+the wait is bounded by four answers. The halt bit is then set and the ACK
+is offered. Every answer of the endpoint to an earlier request leaves ahead
+of the ACK, and every STALL of the endpoint leaves behind it.
+
+While the bit is set:
+
+- A data packet to the endpoint gets STALL after its CRC words. Its body is
+  dropped and nothing reaches the partition.
+- A host ACK to a halted IN endpoint gets STALL from the top. It is also
+  passed to the partition with ``nump`` forced to 0, as an acknowledgment
+  alone, so the slots of packets that the host holds are freed and credited
+  to the bridge.
+- Every response of the endpoint with ``rsp_done`` 0 is taken from the
+  partition and not sent. These are a further data packet of a burst, with
+  its ``txd`` words, the NRDY that ends an open burst, and an ERDY.
+
+CLEAR_FEATURE (ENDPOINT_HALT) of the endpoint, SET_INTERFACE of its
+interface and every SET_CONFIGURATION that is taken clear the endpoint in
+its partition, and clear the bit when the clear done has returned, before
+their ACK. The clear turns every packet that was dropped while the endpoint
+was halted back into an unsent one, numbered from sequence 0.
+CLEAR_FEATURE (ENDPOINT_HALT) also clears an endpoint that is not halted. A
+link reset clears every halt bit, and an east reset clears none.
+
+From the halt to the clear, each direction behaves as below.
+
+==================== ========================================== ==========================================
+State                IN endpoint                                OUT endpoint
+==================== ========================================== ==========================================
+open burst           ends silently. A data packet or NRDY not   no burst on OUT
+                     granted ``link_tx`` before the halt is
+                     dropped
+owed ERDY            not sent. An ERDY decided while halted is  not sent, as on IN
+                     dropped, and the clear drops the owed bit
+pending retry        served only after the clear, from          none on OUT
+                     sequence 0
+sequence number      ``base`` follows the host's                ``expected`` is kept until the clear
+                     acknowledgments until the clear sets it    sets it to 0
+                     to 0
+held packets         stay in their slots. Those that the host   packets acknowledged before the halt are
+                     acknowledges are freed, and the rest are   still delivered to the bridge, and
+                     sent from sequence 0 after the clear       draining goes on
+bridge's credits     a credit returns for each packet that the  unchanged, and used by the draining
+                     host acknowledges, also while halted
+data packet on the   none                                       never cut. The SETUP is a whole packet
+link                                                            of the same link stream, so it comes
+                                                                before or after the data packet
+==================== ========================================== ==========================================
+
+SET_SEL
+~~~~~~~
+
+SET_SEL is accepted in every state (USB 3.2, 9.4.12 Set SEL). The SETUP is
+acknowledged, and the device then owes a data stage: one data packet on
+endpoint 0 OUT with ``seq`` 0 and ``length`` 6. The device answers the
+data packet after its CRC words:
+
+===================================== ===========================================================
+Data packet                           Answer
+===================================== ===========================================================
+``length`` other than 6               STALL. Nothing is stored or sent, and the data stage is no
+                                      longer owed.
+``seq`` other than 0                  ACK ``seq`` 0, ``nump`` 1, ``retry`` 1. The stage is still
+                                      owed.
+``seq`` 0, CRC bad                    ACK ``seq`` 0, ``nump`` 1, ``retry`` 1, and the host sends the
+                                      packet again.
+``seq`` 0, CRC good                   ACK ``seq`` 1, ``nump`` 0. The six bytes are stored and sent
+                                      to the bridge as a SEL packet (*East packets*), and the data
+                                      stage ends.
+===================================== ===========================================================
+
+The checks are made in the order of the table, so a short packet gets
+STALL whatever its ``seq`` and CRC. The data packet, like every packet
+behind a SETUP, is decoded only after the SETUP's ACK has been granted
+``link_tx``. The six bytes are U1SEL, U1PEL, U2SEL (two bytes) and U2PEL
+(two bytes), in the order of the payload. The device uses none of them
+itself. Every SETUP ends an owed data stage. A request on endpoint 0 IN
+while the stage is owed gets a zero-length data packet, and the stage stays
+owed. A data packet on endpoint 0 OUT while no data stage is owed is
+answered with STALL after its CRC words, as a data packet to an endpoint
+that does not exist, and changes nothing.
+
+Descriptors
+~~~~~~~~~~~
 
 The descriptor memory is 512 words of 64 bits. Word ``k`` holds bytes
 ``8k`` to ``8k+7``, little-endian. Words 0 to 15 form a directory: entry
 ``4*t + i`` is the descriptor of type code ``t`` (0 BOS, 1 device,
 2 configuration, 3 string) and index ``i`` (0 to 3), with its byte length
 in bits 15:0 and its first word in bits 24:16. A length of 0 means that the
-descriptor is missing, and the request is answered with STALL.
+descriptor is missing, and GET_DESCRIPTOR for it is answered with STALL.
+
+The device answers from what the bridge loads, so the bridge must load
+these descriptors:
+
+- a device descriptor with ``bNumConfigurations`` 1, because only
+  configuration descriptor index 0 is read,
+- configuration descriptor index 0, whose interface ``i`` is partition
+  ``i`` and holds exactly its endpoints (*Endpoints*), with interface
+  numbers 0 to ``n-1``, alternate setting 0 alone, and no remote wakeup in
+  ``bmAttributes`` or in any interface,
+- a BOS descriptor whose SuperSpeed USB device capability has the LTM
+  capable bit 0.
+
+Load the descriptors before the host enumerates. SET_CONFIGURATION reads
+directory entry 8 and the descriptor's first word in two reads a few
+cycles apart, so a CONFIG write to either between them gives a check made
+on a torn descriptor. The bridge must therefore not write them while the
+host may send SET_CONFIGURATION. Loading the descriptors again while the
+device is configured changes nothing that is stored. The configuration
+value and the interface count stay until the next SET_CONFIGURATION or link
+reset, and GET_DESCRIPTOR returns the new bytes.
 
 East packets
 ------------
@@ -434,6 +622,8 @@ Bits         Field
 1         DATA        a packet of an endpoint, ``ceil(count/16)`` data beats
 2         CONFIG      descriptor memory words, ``count`` a multiple of 16
 3         CREDIT      ``count`` more packets may be sent on the endpoint
+4         SEL         the exit latencies of the last SET_SEL, device to
+                      bridge, in the descriptor beat alone
 ========= =========== ======================================================
 
 Byte ``b`` of the payload lies in bits ``8*(b mod 16) + 7`` to
@@ -452,14 +642,34 @@ in reset or for a few cycles while a beat is passed on. CONFIG packets need
 no credit. Each CONFIG beat writes two words, from ``address`` upwards,
 even-numbered bits 63:0 first.
 
+A SEL packet is one beat with ``last``, ``kind`` 4, ``count`` 6,
+``endpoint`` 0 and ``dir`` 0, and needs no credit. It carries the six bytes
+of the SET_SEL data stage in bits 111:64, byte ``b`` of the payload in bits
+``64 + 8*b + 7`` to ``64 + 8*b`` (U1SEL in 71:64, U1PEL in 79:72, U2SEL in
+95:80 and U2PEL in 111:96). Every other bit is 0. The bridge must accept
+this ``kind``. A bridge built for an earlier release, which knows kinds 1
+and 3 alone on ``east_tx``, must be updated.
+
+The link side keeps the value of the last good data stage and a 4-bit count
+of the values stored. The east side holds the SEL beat in a register of its
+own and loads it, with the count, when the register is empty and the count
+differs from the one that it loaded last. The beat is placed on
+``east_tx`` only between packets, ahead of the partitions' next packet, and
+the beat on ``east_tx`` holds still while ``east_tx_valid`` is 1. A value
+stored in the cycle of a load moves the count again and is loaded next, so
+the bridge ends with the latest value. It may receive an older value first.
+An east reset empties the beat register, and a value whose beat the bridge
+had not taken is sent again after the reset. A link reset clears the value
+and the count, and nothing is sent until the next SET_SEL.
+
 Where requests meet
 -------------------
 
 ===================================================== ==========================================
 Case                                                  Outcome
 ===================================================== ==========================================
-A request and a slot release on one context in one    The release is applied first; the
-cycle                                                 request sees the freed slot.
+A request and a slot release on one context in one    The release is applied first; the request
+cycle                                                 sees the freed slot.
 A CONFIG write and a descriptor read of one word      Free: the read returns the old or the new
                                                       word. Load the descriptors before the host
                                                       enumerates.
@@ -478,60 +688,98 @@ A credit in flight against an east reset              The credit is dropped. At 
                                                       again.
 A clear against a request on the same endpoint        Handled in arrival order in the decision
                                                       stage.
-A packet arriving against an open burst's NRDY        Handled in order in the decision stage.
-                                                      A packet held before the decision is sent
-                                                      in place of the NRDY. One held after it,
-                                                      and one committed in the cycle of the
+A packet arriving against an open burst's NRDY        Handled in order in the decision stage. A
+                                                      packet held before the decision is sent in
+                                                      place of the NRDY. One held after it, and
+                                                      one committed in the cycle of the
                                                       decision, is named by the ERDY that
                                                       follows. *IN endpoints* gives when the
                                                       decision is made.
-A request with ``nump`` of 1 or more against the      Free. The host rule of *IN endpoints*
-NRDY that closes an open burst of its endpoint        forbids such a request, because the host
+A request with ``nump`` of 1 or more against the NRDY Free. The host rule of *IN endpoints*
+that closes an open burst of its endpoint             forbids such a request, because the host
                                                       could not tell which of the two it is
                                                       answered by.
-A request in the first cycle after a link reset       Answered as in the default state: the
-                                                      device is not configured, so GET_STATUS
-                                                      to an interface or a data endpoint and
-                                                      CLEAR_FEATURE (ENDPOINT_HALT) of a data
-                                                      endpoint get STALL.
 A clear against an open burst                         The clear ends the burst, and no NRDY
                                                       follows. Data packets issued before the
                                                       clear are still sent, ahead of the clear
-                                                      done.
-Any SETUP, also one answered with STALL, while a      The new SETUP ends the owed data stage.
-GET_DESCRIPTOR, GET_STATUS or GET_CONFIGURATION       It is answered by itself, and a later
-data stage is still owed                              request on endpoint 0 IN gets a
-                                                      zero-length data packet.
+                                                      done, unless the endpoint is halted.
+SET_FEATURE (ENDPOINT_HALT) against an open burst of  The ACK waits until the partition has
+its IN endpoint                                       answered every earlier request. A data
+                                                      packet that answers one is sent ahead of
+                                                      the ACK. A further data packet of the
+                                                      burst, or its closing NRDY, is sent ahead
+                                                      of the ACK if it was granted ``link_tx``
+                                                      before the halt bit was set, and dropped
+                                                      otherwise. The host sees the burst end
+                                                      silently.
+A data packet or host ACK that follows a SET_FEATURE  It waits at ``link_rx`` until the SETUP's
+(ENDPOINT_HALT) SETUP of its endpoint on the link     ACK has been granted ``link_tx``, and is
+                                                      then answered with STALL, behind the ACK.
+A data packet or host ACK that follows a              It waits at ``link_rx`` until the SETUP's
+SET_CONFIGURATION, SET_INTERFACE or CLEAR_FEATURE     answer has been granted ``link_tx``. The
+(ENDPOINT_HALT) SETUP on the link                     clear has then been answered, and the
+                                                      packet is decoded against the new
+                                                      configuration, interface count and halt
+                                                      bits.
+CLEAR_FEATURE (ENDPOINT_HALT) of an IN endpoint in    Free. The clear keeps slot data, so the
+the same cycle as a bridge packet to it               held set is the same in either order, and
+                                                      no credit changes.
+Any SETUP, also one answered with STALL, while a data The new SETUP ends the owed data stage. It
+stage of GET_DESCRIPTOR, GET_STATUS,                  is answered by itself, and a later request
+GET_CONFIGURATION, GET_INTERFACE or SET_SEL is still  on endpoint 0 IN gets a zero-length data
+owed                                                  packet, a later data packet on endpoint 0
+                                                      OUT a STALL.
+A SET_SEL data packet that follows its SETUP before   The data packet waits at ``link_rx`` until
+the SETUP's ACK has been sent                         the ACK has been granted ``link_tx``, as
+                                                      every packet behind a SETUP does.
+A second good SET_SEL data stage before the SEL       The bridge ends with the second value. It
+packet of the first has been taken                    receives the first before it if the east
+                                                      side had loaded its beat already.
+A CONFIG packet while the device is configured        Nothing stored changes. The bridge must
+                                                      not write directory entry 8 or the
+                                                      configuration descriptor while the host
+                                                      may send SET_CONFIGURATION
+                                                      (*Descriptors*).
 A SETUP that follows a SETUP whose answer has not     The second SETUP waits at ``link_rx``
 been sent (an ACK queued behind partition headers)    until the first answer has been granted
-                                                      ``link_tx``. It
-                                                      is then decoded against the registers as
-                                                      the first left them, for example the
-                                                      configuration that a SET_CONFIGURATION
-                                                      stored.
+                                                      ``link_tx``. It is then decoded against
+                                                      the registers as the first left them, for
+                                                      example the configuration that a
+                                                      SET_CONFIGURATION stored.
 A GET_STATUS data stage whose data packet is still    The status byte was taken when the SETUP
 waiting at ``link_tx``                                was decoded. The next SETUP waits until
                                                       the data packet has been sent.
 A GET_STATUS whose SETUP follows a feature request    The status reads the bits as the feature
                                                       request left them, because both are
                                                       handled one at a time in arrival order.
-A feature request or SET_ISOCH_DELAY in the first     Handled like any other request. After a
-cycle after a link reset ends                         link reset the device is not configured,
-                                                      so a feature request is answered with
-                                                      STALL and SET_ISOCH_DELAY with ACK.
-A feature request in the first cycle after an east    Handled as in any other cycle. An east
-reset ends, or while the east domain is in reset      reset changes neither the configuration
-                                                      nor the feature bits.
-A link reset while a feature request is in flight     The request is lost with the rest of the
-                                                      link domain. Both bits are 0 afterwards
-                                                      and no response is sent.
+A request in the first cycle after a link reset ends  Answered as in the default state. The
+                                                      device is not configured, so no interface
+                                                      or data endpoint exists. Every request to
+                                                      one, data packets and host ACKs included,
+                                                      gets STALL, SET_SEL and SET_ISOCH_DELAY
+                                                      get ACK, and no halt bit, SEL value or SEL
+                                                      count survives.
+A request in the first cycle after an east reset      Handled as in any other cycle. An east
+ends, or while the east domain is in reset            reset changes neither the configuration,
+                                                      the interface count, the feature bits, the
+                                                      halt bits nor the SEL value, and a clear
+                                                      still reaches the partition's link side. A
+                                                      SEL beat that the bridge had not taken is
+                                                      sent again once the reset has ended.
+A link reset while a request is in flight             The request is lost with the rest of the
+                                                      link domain. Every feature and halt bit is
+                                                      0 afterwards and no response is sent.
 A feature request while data endpoints are busy       The control endpoint's response takes its
                                                       turn in the round-robin with the
-                                                      partitions' header packets. The feature
-                                                      bits touch no data endpoint.
-SET_CONFIGURATION after SET_FEATURE (U1_ENABLE or     Both bits are cleared when the
-U2_ENABLE)                                            SET_CONFIGURATION is taken. A host that
-                                                      wants them must set them again.
+                                                      partitions' header packets. U1_ENABLE,
+                                                      U2_ENABLE and FUNCTION_SUSPEND touch no
+                                                      data endpoint.
+SET_CONFIGURATION after SET_FEATURE (U1_ENABLE,       U1 and U2 enable are cleared when the
+U2_ENABLE or ENDPOINT_HALT)                           SET_CONFIGURATION is taken, and the halt
+                                                      bits when its clear done returns, before
+                                                      the ACK. A refused SET_CONFIGURATION keeps
+                                                      them. A host that wants them must set them
+                                                      again.
 ===================================================== ==========================================
 
 Registers seen at the ports
@@ -547,13 +795,29 @@ ERDY owed          0           one bit per endpoint
 slot state         free        per slot: free, filling, committed, sent
                                (IN), draining (OUT)
 device address     0           set by SET_ADDRESS
-configuration      0           set by SET_CONFIGURATION
+configuration      0           set by SET_CONFIGURATION when it is taken
+interface count    0           ``n``, 0 to 4, set by SET_CONFIGURATION when
+                               it is taken
 U1 enable          0           set by SET_FEATURE (U1_ENABLE), cleared by
                                CLEAR_FEATURE (U1_ENABLE) and SET_CONFIGURATION
 U2 enable          0           set by SET_FEATURE (U2_ENABLE), cleared by
                                CLEAR_FEATURE (U2_ENABLE) and SET_CONFIGURATION
+halt               0           one bit per data endpoint, 12 OUT and 8 IN, set
+                               by SET_FEATURE (ENDPOINT_HALT), cleared by
+                               CLEAR_FEATURE (ENDPOINT_HALT), SET_INTERFACE
+                               and SET_CONFIGURATION (*Halted endpoints*)
+SEL data stage     0           set by SET_SEL, cleared by any SETUP and by a
+owed                           data packet that ends the stage
+SEL value          0           six bytes of the last good SET_SEL data stage
+SEL count          0           4 bits, one up at each good SET_SEL data stage
+SEL beat           empty       east side, the value loaded for the bridge and
+                               its count; emptied by an east reset
 descriptor memory  not reset   512 words, loaded by CONFIG packets
 ================== =========== ================================================
+
+A link reset sets every register of the table to its reset value. An east
+reset empties the SEL beat and frees a slot that the bridge was writing,
+and leaves the rest of the table as it is.
 
 Known limitations
 -----------------
@@ -561,42 +825,35 @@ Known limitations
 The block departs from chapter 9 of the USB 3.2 specification in these
 points. Each is the behaviour that the sections above give.
 
-- In the configured state, GET_STATUS to an interface above 3 or to an
-  endpoint that does not exist answers two bytes of 0, where chapter 9
-  calls for a STALL. The descriptor memory, which the bridge loads, alone
-  knows which interfaces exist.
-- SET_CONFIGURATION stores any value, also one that no configuration
-  descriptor has, where chapter 9 calls for a STALL. Again only the
-  descriptor memory knows the values.
-- GET_INTERFACE and SET_INTERFACE are answered with STALL. Chapter 9 asks
-  a configured device to return the alternate setting (0) to
-  GET_INTERFACE.
-- The data endpoints take and send packets outside the configured state,
-  while GET_STATUS and CLEAR_FEATURE (ENDPOINT_HALT) to them are refused
-  there.
-- GET_STATUS to the device answers the device status whatever ``wIndex``
-  holds. Whether chapter 9 asks for a STALL on the PTM status type
-  (``wIndex`` 1) of a device without PTM was not checked.
-- SET_SEL is answered with STALL, because endpoint 0 takes no OUT data
-  stage.
-- SET_FEATURE (ENDPOINT_HALT) is answered with STALL, because halting an
-  endpoint needs state in every partition.
-- LTM_ENABLE is refused, because the device sends no latency tolerance
-  messages.
-- No function remote wake is offered, and the suspend options of
-  FUNCTION_SUSPEND are not used.
+- SET_FEATURE (3) and CLEAR_FEATURE (1) of LTM_ENABLE are answered with
+  STALL, because the device sends no latency tolerance messages. The
+  bridge must load a BOS descriptor whose SuperSpeed USB device capability
+  has the LTM capable bit 0, so that a host does not ask for LTM.
+- No function remote wake is offered and the suspend options of
+  FUNCTION_SUSPEND are not used, because the device has no wake event to
+  signal. The bridge must load interface descriptors and a configuration
+  ``bmAttributes`` without remote wakeup, so that the two bytes of 0 that
+  GET_STATUS to an interface answers are right.
 
-The tables above give the answers of release 1.5, whose top is the base
-top changed twice in metal alone (``eco/`` and ``eco/spin2/``). Release 1.4
-answers a standard request of the wrong direction or recipient as the
-request of its ``bRequest``, answers GET_STATUS to an interface or a data
-endpoint in every state, and acknowledges CLEAR_FEATURE (ENDPOINT_HALT) of
-a data endpoint in every state, clearing it. The RTL in ``rtl/`` and
-the base top, like release 1.3, also decode class, vendor and
-reserved-type requests as the standard request of their ``bRequest``,
-answer GET_STATUS of any ``bmRequestType`` but 0x80 with two bytes of 0,
-and acknowledge CLEAR_FEATURE (ENDPOINT_HALT) whatever its ``wLength`` and
-reserved ``wIndex`` bits, clearing the endpoint that bits 7 and 3:0 name.
+The sections above give the answers of the RTL in ``rtl/`` (release 2.0).
+Release 1.5, whose top is the base top changed twice in metal alone
+(``eco/`` and ``eco/spin2/``), has no halt bits and answers SET_FEATURE
+(ENDPOINT_HALT), GET_INTERFACE, SET_INTERFACE and SET_SEL with STALL. It
+stores any SET_CONFIGURATION value, answers GET_STATUS in the configured
+state with two bytes of 0 to any interface and endpoint, and to the device
+whatever ``wIndex`` holds, and lets the data endpoints take and send packets
+in every state. A testbench or bridge test that sends data before
+SET_CONFIGURATION therefore gets STALL from release 2.0 on, and a bridge
+must accept the SEL packet on ``east_tx``. Release 1.4 also answers a standard request of the wrong
+direction or recipient as the request of its ``bRequest``, answers
+GET_STATUS to an interface or a data endpoint in every state, and
+acknowledges CLEAR_FEATURE (ENDPOINT_HALT) of a data endpoint in every
+state, clearing it. The base top, like release 1.3, also decodes class,
+vendor and reserved-type requests as the standard request of their
+``bRequest``, answers GET_STATUS of any ``bmRequestType`` but 0x80 with two
+bytes of 0, and acknowledges CLEAR_FEATURE (ENDPOINT_HALT) whatever its
+``wLength`` and reserved ``wIndex`` bits, clearing the endpoint that bits 7
+and 3:0 name.
 
 Partition ports
 ---------------
@@ -684,7 +941,10 @@ header, each IN request with ``nump`` 1 or more and each clear
 and the NRDY that ends an open burst have ``rsp_done`` 0. The answer to a
 clear is a clear done (``rsp_type`` 0), which the partition offers behind
 every response that it issued before the clear. The top takes it without
-sending anything on the link.
+sending anything on the link. A host ACK to a halted IN endpoint is passed
+on with ``nump`` 0, and the top takes every response of a halted context
+with ``rsp_done`` 0 without sending it, draining the ``txd`` words of a data
+packet (*Halted endpoints*).
 
 After a DP response is taken, ``txd`` carries exactly ``ceil(length/2)``
 words of that packet, the last with ``txd_last``, before the next DP

@@ -12,14 +12,27 @@ module control_engine #(
   // Receive parser
   input  logic              ctrl_req_valid,
   input  logic              ctrl_req_setup,
+  input  logic              ctrl_req_data,
   input  logic [4:0]        ctrl_req_seq,
+  input  logic [10:0]       ctrl_req_length,
+  input  logic              ctrl_req_good,
   input  logic [63:0]       ctrl_req_setup_data,
+  input  logic              ctrl_rxd_valid,
+  input  logic [15:0]       ctrl_rxd_data,
+  output logic              sel_owed,
   output logic              clear_valid,
   input  logic              clear_ready,
   output logic              clear_all,
+  output logic              clear_whole,
   output logic [1:0]        clear_partition,
   output logic [2:0]        clear_context,
   input  logic [3:0]        clear_done,
+  input  logic [3:0]        partition_answered,
+
+  // Interfaces of the configuration and halted endpoints
+  output logic [3:0]        partition_open,
+  output logic [3:0][CONTEXTS-1:0] endpoint_halt,
+  output logic [3:0][CONTEXTS-1:0] halt_next,
 
   // Transmit builder
   output logic              ctrl_rsp_valid,
@@ -28,6 +41,7 @@ module control_engine #(
   output logic              ctrl_rsp_dir,
   output logic [4:0]        ctrl_rsp_seq,
   output logic [1:0]        ctrl_rsp_nump,
+  output logic              ctrl_rsp_retry,
   output logic [10:0]       ctrl_rsp_length,
   output logic              ctrl_txd_valid,
   input  logic              ctrl_txd_ready,
@@ -38,7 +52,11 @@ module control_engine #(
   input  logic              cfg_valid,
   output logic              cfg_ready,
   input  logic [127:0]      cfg_data,
-  input  logic              cfg_last
+  input  logic              cfg_last,
+
+  // Exit latencies for the bridge
+  output logic [47:0]       sel_value,
+  output logic [3:0]        sel_count
 );
 
   localparam int OUT_CONTEXTS = (CONTEXTS + 1) / 2;
@@ -55,12 +73,15 @@ module control_engine #(
   localparam logic [7:0] GET_DESCRIPTOR    = 8'd6;
   localparam logic [7:0] GET_CONFIGURATION = 8'd8;
   localparam logic [7:0] SET_CONFIGURATION = 8'd9;
+  localparam logic [7:0] GET_INTERFACE     = 8'd10;
+  localparam logic [7:0] SET_INTERFACE     = 8'd11;
+  localparam logic [7:0] SET_SEL           = 8'd48;
   localparam logic [7:0] SET_ISOCH_DELAY   = 8'd49;
 
   localparam logic [15:0] FUNCTION_SUSPEND = 16'd0;
   localparam logic [15:0] U1_ENABLE        = 16'd48;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     ACTION_STALL,
     ACTION_DESCRIPTOR,
     ACTION_STATUS,
@@ -68,7 +89,11 @@ module control_engine #(
     ACTION_ADDRESS,
     ACTION_SET_CONFIGURATION,
     ACTION_CLEAR_ENDPOINT,
-    ACTION_ACK
+    ACTION_ACK,
+    ACTION_HALT_ENDPOINT,
+    ACTION_INTERFACE,
+    ACTION_SET_INTERFACE,
+    ACTION_SEL
   } action_t;
 
   typedef enum logic [3:0] {
@@ -77,8 +102,12 @@ module control_engine #(
     LOOKUP_WAIT,
     LOOKUP_CHECK,
     LOOKUP_LIMIT,
+    CONFIG_WAIT,
+    CONFIG_FETCH,
+    CONFIG_CHECK,
     CLEAR,
     CLEAR_WAIT,
+    HALT_WAIT,
     RESPOND,
     STREAM
   } control_state_t;
@@ -104,7 +133,10 @@ module control_engine #(
   logic        standard_type;
   logic        status_form;
   logic        halt_form;
-  logic        closed_endpoint;
+  logic        endpoint_form;
+  logic        endpoint_open;
+  logic        interface_open;
+  logic        device_status_type;
 
   assign request_type = ctrl_req_setup_data[7:0];
   assign request_code = ctrl_req_setup_data[15:8];
@@ -134,12 +166,14 @@ module control_engine #(
   end
 
   // Qualify the feature requests
-  // U1_ENABLE and U2_ENABLE differ only in bit 0 of wValue, and interfaces 0 to 3 are taken.
+  // U1_ENABLE and U2_ENABLE differ only in bit 0 of wValue. FUNCTION_SUSPEND keeps its options in wIndex
+  // bits 15:8, which are not checked.
   assign no_index_length = request_index == 16'd0 && request_length == 16'd0;
   assign power_feature = request_type == 8'h00 && request_value[15:1] == U1_ENABLE[15:1]
                          && no_index_length && configured;
   assign suspend_feature = request_type == 8'h01 && request_value == FUNCTION_SUSPEND
-                           && request_index[7:2] == 6'd0 && request_length == 16'd0 && configured;
+                           && request_index[7:2] == 6'd0 && request_length == 16'd0
+                           && partition_open[request_index[1:0]];
 
   // Qualify the request as chapter 9 defines it
   // Only standard requests (bmRequestType bits 6:5 zero) are decoded. GET_STATUS is addressed to the
@@ -147,10 +181,13 @@ module control_engine #(
   // only the direction (bit 7) and the endpoint (bits 3:0).
   assign standard_type = request_type[6:5] == 2'b00;
   assign status_form = request_type[7:2] == 6'b100000 && request_type[1:0] != 2'b11;
-  assign halt_form = request_length == 16'd0 && request_index[15:8] == 8'd0 && request_index[6:4] == 3'd0;
+  assign endpoint_form = request_index[15:8] == 8'd0 && request_index[6:4] == 3'd0;
+  assign halt_form = request_length == 16'd0 && endpoint_form;
 
-  // Refuse an endpoint other than 0 until the device is configured
-  assign closed_endpoint = clear_endpoint != 4'd0 && !configured;
+  // Find the interfaces and data endpoints of the configuration
+  assign endpoint_open = |(endpoint_found & partition_open);
+  assign interface_open = request_index[15:2] == 14'd0 && partition_open[request_index[1:0]];
+  assign device_status_type = request_index == 16'd0;
 
   // Map descriptor type to directory code
   always_comb begin
@@ -174,8 +211,10 @@ module control_engine #(
         action_decoded = descriptor_known && request_type == 8'h80 ? ACTION_DESCRIPTOR : ACTION_STALL;
       end
       GET_STATUS: begin
-        if (!status_form || (request_type == 8'h81 && !configured)
-            || (request_type == 8'h82 && closed_endpoint)) begin
+        if (!status_form || (request_type == 8'h80 && !device_status_type)
+            || (request_type == 8'h81 && !interface_open)
+            || (request_type == 8'h82 && !endpoint_form)
+            || (request_type == 8'h82 && clear_endpoint != 4'd0 && !endpoint_open)) begin
           action_decoded = ACTION_STALL;
         end else begin
           action_decoded = ACTION_STATUS;
@@ -197,17 +236,44 @@ module control_engine #(
           action_decoded = ACTION_STALL;
         end else if (clear_endpoint == 4'd0) begin
           action_decoded = ACTION_ACK;
-        end else if (|endpoint_found && configured) begin
+        end else if (endpoint_open) begin
           action_decoded = ACTION_CLEAR_ENDPOINT;
         end else begin
           action_decoded = ACTION_STALL;
         end
       end
       SET_FEATURE: begin
-        action_decoded = power_feature || suspend_feature ? ACTION_ACK : ACTION_STALL;
+        if (power_feature || suspend_feature) begin
+          action_decoded = ACTION_ACK;
+        end else if (request_type == 8'h02 && request_value == 16'd0 && halt_form && endpoint_open) begin
+          action_decoded = ACTION_HALT_ENDPOINT;
+        end else begin
+          action_decoded = ACTION_STALL;
+        end
+      end
+      GET_INTERFACE: begin
+        if (request_type == 8'h81 && request_value == 16'd0 && request_length == 16'd1 && interface_open) begin
+          action_decoded = ACTION_INTERFACE;
+        end else begin
+          action_decoded = ACTION_STALL;
+        end
+      end
+      SET_INTERFACE: begin
+        if (request_type == 8'h01 && request_value == 16'd0 && request_length == 16'd0 && interface_open) begin
+          action_decoded = ACTION_SET_INTERFACE;
+        end else begin
+          action_decoded = ACTION_STALL;
+        end
       end
       SET_ISOCH_DELAY: begin
         action_decoded = request_type == 8'h00 && no_index_length ? ACTION_ACK : ACTION_STALL;
+      end
+      SET_SEL: begin
+        if (request_type == 8'h00 && request_value == 16'd0 && request_index == 16'd0 && request_length == 16'd6) begin
+          action_decoded = ACTION_SEL;
+        end else begin
+          action_decoded = ACTION_STALL;
+        end
       end
       default: begin
         action_decoded = ACTION_STALL;
@@ -221,18 +287,23 @@ module control_engine #(
   // Capture the request
   action_t     action;
   logic        setup_q;
+  logic        data_q;
+  logic        sel_length_q;
+  logic        good_q;
   logic [4:0]  seq_q;
   logic        directory_bank;
   logic [10:0] length_limit;
   logic [7:0]  value_q;
   logic        status_device;
+  logic        status_endpoint;
+  logic [3:0]  lookup_word;
 
   always_ff @(posedge link_clk) begin
     if (ctrl_req_valid) begin
       action <= action_decoded;
       setup_q <= ctrl_req_setup;
       seq_q <= ctrl_req_seq;
-      directory_bank <= request_value[0];
+      directory_bank <= lookup_word[0];
       length_limit <= request_length > 16'd1024 ? 11'd1024 : request_length[10:0];
       value_q <= request_value[7:0];
       status_device <= request_type == 8'h80;
@@ -242,7 +313,24 @@ module control_engine #(
           clear_partition <= 2'(p);
         end
       end
+      if (request_code == SET_INTERFACE) begin
+        clear_partition <= request_index[1:0];
+      end
       clear_context <= context_found;
+    end
+  end
+
+  always_ff @(posedge link_clk) begin
+    if (!link_reset_n) begin
+      data_q <= 1'b0;
+      sel_length_q <= 1'b0;
+      good_q <= 1'b0;
+      status_endpoint <= 1'b0;
+    end else if (ctrl_req_valid) begin
+      data_q <= ctrl_req_data;
+      sel_length_q <= ctrl_req_length == 11'd6;
+      good_q <= ctrl_req_good;
+      status_endpoint <= request_type == 8'h82 && clear_endpoint != 4'd0;
     end
   end
 
@@ -255,18 +343,31 @@ module control_engine #(
   logic        u1_enable;
   logic        u2_enable;
 
+  logic        configuration_taken;
+  logic        configuration_match;
+  logic [15:0] configuration_word;
+  logic [7:0]  interface_count;
+  logic        descriptor_short;
+  logic [3:0]  open_next;
+
   assign configured = configuration != 8'd0;
+
+  // Take a configuration of value 0 at once, and another after its descriptor check
+  assign configuration_taken = (state == DECODE && setup_q && action == ACTION_SET_CONFIGURATION && value_q == 8'd0)
+                               || (state == CONFIG_CHECK && configuration_match);
 
   always_ff @(posedge link_clk) begin
     if (!link_reset_n) begin
       device_address <= 7'd0;
       configuration <= 8'd0;
-    end else if (state == DECODE && setup_q) begin
-      if (action == ACTION_ADDRESS) begin
+      partition_open <= 4'b0;
+    end else begin
+      if (state == DECODE && setup_q && action == ACTION_ADDRESS) begin
         device_address <= value_q[6:0];
       end
-      if (action == ACTION_SET_CONFIGURATION) begin
+      if (configuration_taken) begin
         configuration <= value_q;
+        partition_open <= open_next;
       end
     end
   end
@@ -277,17 +378,92 @@ module control_engine #(
     if (!link_reset_n) begin
       u1_enable <= 1'b0;
       u2_enable <= 1'b0;
-    end else if (ctrl_req_valid && ctrl_req_setup) begin
-      if (request_code == SET_CONFIGURATION && request_type == 8'h00) begin
-        u1_enable <= 1'b0;
-        u2_enable <= 1'b0;
-      end else if (power_feature && (request_code == SET_FEATURE || request_code == CLEAR_FEATURE)) begin
-        if (request_value[0]) begin
-          u2_enable <= request_code == SET_FEATURE;
-        end else begin
-          u1_enable <= request_code == SET_FEATURE;
+    end else if (configuration_taken) begin
+      u1_enable <= 1'b0;
+      u2_enable <= 1'b0;
+    end else if (ctrl_req_valid && ctrl_req_setup && power_feature
+                 && (request_code == SET_FEATURE || request_code == CLEAR_FEATURE)) begin
+      if (request_value[0]) begin
+        u2_enable <= request_code == SET_FEATURE;
+      end else begin
+        u1_enable <= request_code == SET_FEATURE;
+      end
+    end
+  end
+
+  // Set and clear the halt bits
+  // A halt is set once its partition has answered every request passed on before it, and a clear takes the
+  // bits away only at its clear done, so every response that the partition queued before the clear is
+  // still dropped.
+  logic       halt_set;
+  logic       clear_finished;
+  logic [3:0] clear_waiting;
+
+  assign halt_set = state == HALT_WAIT && partition_answered[clear_partition];
+  assign clear_finished = state == CLEAR_WAIT && clear_waiting == 4'b0;
+
+  // The transmit builder registers its halt lookups from the next value, so they match the bits in every cycle
+  always_comb begin
+    halt_next = endpoint_halt;
+    for (int p = 0; p < 4; p++) begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (clear_partition == 2'(p) && clear_context == 3'(c) && halt_set) begin
+          halt_next[p][c] = 1'b1;
+        end
+        if (clear_partition == 2'(p) && clear_context == 3'(c) && clear_finished
+            && action == ACTION_CLEAR_ENDPOINT) begin
+          halt_next[p][c] = 1'b0;
         end
       end
+      if (clear_finished && ((clear_partition == 2'(p) && action == ACTION_SET_INTERFACE)
+                             || action == ACTION_SET_CONFIGURATION)) begin
+        halt_next[p] = '0;
+      end
+    end
+    if (!link_reset_n) begin
+      halt_next = '0;
+    end
+  end
+
+  always_ff @(posedge link_clk) begin
+    endpoint_halt <= halt_next;
+  end
+
+  // Owe the SET_SEL data stage until a good packet or one of the wrong length ends it
+  logic sel_ends;
+  logic sel_stored;
+  logic [47:0] sel_shift;
+
+  assign sel_stored = state == DECODE && data_q && sel_length_q && seq_q == 5'd0 && good_q;
+  assign sel_ends = state == DECODE && data_q && (sel_stored || !sel_length_q);
+
+  always_ff @(posedge link_clk) begin
+    if (!link_reset_n) begin
+      sel_owed <= 1'b0;
+    end else if (ctrl_req_valid && ctrl_req_setup) begin
+      sel_owed <= action_decoded == ACTION_SEL;
+    end else if (sel_ends) begin
+      sel_owed <= 1'b0;
+    end
+  end
+
+  // Collect the data stage and store it for the bridge
+  // The east side sends the latest value once it sees the count move.
+  always_ff @(posedge link_clk) begin
+    if (!link_reset_n) begin
+      sel_shift <= 48'd0;
+    end else if (ctrl_rxd_valid) begin
+      sel_shift <= {ctrl_rxd_data, sel_shift[47:16]};
+    end
+  end
+
+  always_ff @(posedge link_clk) begin
+    if (!link_reset_n) begin
+      sel_value <= 48'd0;
+      sel_count <= 4'd0;
+    end else if (sel_stored) begin
+      sel_value <= sel_shift;
+      sel_count <= sel_count + 4'd1;
     end
   end
 
@@ -359,12 +535,42 @@ module control_engine #(
       data_pending <= 1'b0;
     end else if (state == DECODE) begin
       if (setup_q) begin
-        data_pending <= action == ACTION_STATUS || action == ACTION_CONFIGURATION;
+        data_pending <= action == ACTION_STATUS || action == ACTION_CONFIGURATION || action == ACTION_INTERFACE;
       end else begin
         data_pending <= 1'b0;
       end
-    end else if (state == LOOKUP_LIMIT) begin
+    end else if (state == LOOKUP_LIMIT && action == ACTION_DESCRIPTOR) begin
       data_pending <= descriptor_length != 16'd0;
+    end
+  end
+
+  // Check the value against configuration descriptor index 0
+  // Byte 1 of its first word is bDescriptorType, byte 4 bNumInterfaces and byte 5 bConfigurationValue.
+  logic [7:0] configuration_type;
+
+  assign configuration_type = read_buffer[data_first[0]][15:8];
+  assign configuration_word = read_buffer[data_first[0]][47:32];
+  assign interface_count = configuration_word[7:0];
+  assign configuration_match = configuration_type == 8'd2 && configuration_word[15:8] == value_q
+                               && interface_count != 8'd0 && interface_count <= 8'd4;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      open_next[i] = value_q != 8'd0 && interface_count > 8'(i);
+    end
+  end
+
+  // Select the halt bit of the endpoint that a GET_STATUS names
+  logic halt_selected;
+
+  always_comb begin
+    halt_selected = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (clear_partition == 2'(p) && clear_context == 3'(c)) begin
+          halt_selected = endpoint_halt[p][c];
+        end
+      end
     end
   end
 
@@ -372,7 +578,8 @@ module control_engine #(
     if (state == DECODE && setup_q) begin
       data_immediate <= 1'b1;
       data_byte <= action == ACTION_CONFIGURATION ? configuration
-                   : {4'd0, u2_enable && status_device, u1_enable && status_device, 2'd0};
+                   : {4'd0, u2_enable && status_device, u1_enable && status_device, 1'b0,
+                      halt_selected && status_endpoint && action == ACTION_STATUS};
       if (action == ACTION_STATUS) begin
         data_length <= length_limit > 11'd2 ? 11'd2 : length_limit;
       end else begin
@@ -390,11 +597,14 @@ module control_engine #(
   end
 
   // Send the clear command
+  logic clear_decoded;
+
+  assign clear_decoded = action == ACTION_CLEAR_ENDPOINT || action == ACTION_SET_INTERFACE;
+
   always_ff @(posedge link_clk) begin
     if (!link_reset_n) begin
       clear_valid <= 1'b0;
-    end else if (state == DECODE && setup_q
-                 && (action == ACTION_SET_CONFIGURATION || action == ACTION_CLEAR_ENDPOINT)) begin
+    end else if ((state == DECODE && setup_q && clear_decoded) || configuration_taken) begin
       clear_valid <= 1'b1;
     end else if (clear_ready) begin
       clear_valid <= 1'b0;
@@ -402,16 +612,18 @@ module control_engine #(
   end
 
   always_ff @(posedge link_clk) begin
-    if (state == DECODE) begin
+    if (!link_reset_n) begin
+      clear_all <= 1'b0;
+      clear_whole <= 1'b0;
+    end else if (state == DECODE) begin
       clear_all <= action == ACTION_SET_CONFIGURATION;
+      clear_whole <= action == ACTION_SET_INTERFACE;
     end
   end
 
   // Wait for the clear done of every partition that the clear went to
   // The clear done leaves each partition behind every response issued before
   // the clear, so the SETUP ACK cannot overtake an ERDY of a cleared endpoint.
-  logic [3:0] clear_waiting;
-
   always_ff @(posedge link_clk) begin
     if (!link_reset_n) begin
       clear_waiting <= 4'b0;
@@ -423,6 +635,8 @@ module control_engine #(
   end
 
   // Stream the payload words
+  // ctrl_txd_valid comes from a flag of its own, because a decode of the state is too slow for the transmit FIFO.
+  logic        streaming;
   logic [8:0]  stream_word;
   logic [1:0]  lane;
   logic [9:0]  words_left;
@@ -433,7 +647,7 @@ module control_engine #(
 
   assign stream_take = ctrl_txd_valid && ctrl_txd_ready;
   assign stream_buffer = read_buffer[stream_word[0]];
-  assign ctrl_txd_valid = state == STREAM;
+  assign ctrl_txd_valid = streaming;
   assign ctrl_txd_last = words_left == 10'd1;
   assign ctrl_txd_data = data_immediate ? {8'h0, data_byte} : stream_buffer[16 * lane +: 16];
 
@@ -462,13 +676,16 @@ module control_engine #(
   logic        beat_pending;
   logic        beat_write;
   logic [8:0]  beat_address;
-  logic [7:0]  beat_row_next;
+  logic [7:0]  beat_row_first;
   logic [127:0] beat_data;
-  logic [3:0]  lookup_word;
   logic [8:0]  prime_next;
+  logic        config_read;
 
-  assign lookup_word = {descriptor_type, request_value[1:0]};
+  // SET_CONFIGURATION looks up configuration descriptor index 0, directory entry 8
+  assign lookup_word = request_code == SET_CONFIGURATION ? 4'd8 : {descriptor_type, request_value[1:0]};
   assign prime_next = data_first + 9'd1;
+  assign config_read = state == LOOKUP_LIMIT && action == ACTION_SET_CONFIGURATION;
+  assign descriptor_short = descriptor_length < 16'd9;
 
   always_comb begin
     read_request = 2'b0;
@@ -487,11 +704,14 @@ module control_engine #(
       read_request[refill_word[0]] = 1'b1;
       read_word[refill_word[0]] = refill_word;
     end
+    if (config_read) begin
+      read_request[data_first[0]] = 1'b1;
+      read_word[data_first[0]] = data_first;
+    end
   end
 
   // Hold a write back in any cycle that can read, so the write enable does not wait for the read decode
-  assign beat_write = beat_pending && !ctrl_req_valid && !refill;
-  assign beat_row_next = beat_address[8:1] + 8'd1;
+  assign beat_write = beat_pending && !ctrl_req_valid && !refill && !config_read;
 
   // Drive the macro pins from registers
   // The write data is taken from the beat register itself, which the east
@@ -508,7 +728,7 @@ module control_engine #(
 
   always_ff @(posedge link_clk) begin
     if (beat_write) begin
-      ram_addr[0] <= beat_address[0] ? beat_row_next : beat_address[8:1];
+      ram_addr[0] <= beat_row_first;
       ram_addr[1] <= beat_address[8:1];
     end else begin
       ram_addr[0] <= read_word[0][8:1];
@@ -523,6 +743,7 @@ module control_engine #(
     if (!link_reset_n) begin
       state <= IDLE;
       ctrl_rsp_valid <= 1'b0;
+      streaming <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -534,10 +755,12 @@ module control_engine #(
           if (!setup_q) begin
             state <= RESPOND;
             ctrl_rsp_valid <= 1'b1;
-          end else if (action == ACTION_DESCRIPTOR) begin
+          end else if (action == ACTION_DESCRIPTOR || (action == ACTION_SET_CONFIGURATION && value_q != 8'd0)) begin
             state <= LOOKUP_WAIT;
-          end else if (action == ACTION_SET_CONFIGURATION || action == ACTION_CLEAR_ENDPOINT) begin
+          end else if (action == ACTION_SET_CONFIGURATION || clear_decoded) begin
             state <= CLEAR;
+          end else if (action == ACTION_HALT_ENDPOINT) begin
+            state <= HALT_WAIT;
           end else begin
             state <= RESPOND;
             ctrl_rsp_valid <= 1'b1;
@@ -550,8 +773,26 @@ module control_engine #(
           state <= LOOKUP_LIMIT;
         end
         LOOKUP_LIMIT: begin
-          state <= RESPOND;
-          ctrl_rsp_valid <= 1'b1;
+          if (config_read && !descriptor_short) begin
+            state <= CONFIG_WAIT;
+          end else begin
+            state <= RESPOND;
+            ctrl_rsp_valid <= 1'b1;
+          end
+        end
+        CONFIG_WAIT: begin
+          state <= CONFIG_FETCH;
+        end
+        CONFIG_FETCH: begin
+          state <= CONFIG_CHECK;
+        end
+        CONFIG_CHECK: begin
+          if (configuration_match) begin
+            state <= CLEAR;
+          end else begin
+            state <= RESPOND;
+            ctrl_rsp_valid <= 1'b1;
+          end
         end
         CLEAR: begin
           if (clear_ready) begin
@@ -559,7 +800,13 @@ module control_engine #(
           end
         end
         CLEAR_WAIT: begin
-          if (clear_waiting == 4'b0) begin
+          if (clear_finished) begin
+            state <= RESPOND;
+            ctrl_rsp_valid <= 1'b1;
+          end
+        end
+        HALT_WAIT: begin
+          if (halt_set) begin
             state <= RESPOND;
             ctrl_rsp_valid <= 1'b1;
           end
@@ -568,11 +815,13 @@ module control_engine #(
           if (ctrl_rsp_ready) begin
             ctrl_rsp_valid <= 1'b0;
             state <= ctrl_rsp_type == TYPE_DP && ctrl_rsp_length != 11'd0 ? STREAM : IDLE;
+            streaming <= ctrl_rsp_type == TYPE_DP && ctrl_rsp_length != 11'd0;
           end
         end
         default: begin
           if (stream_take && ctrl_txd_last) begin
             state <= IDLE;
+            streaming <= 1'b0;
           end
         end
       endcase
@@ -583,8 +832,13 @@ module control_engine #(
   always_ff @(posedge link_clk) begin
     if (state == DECODE) begin
       ctrl_rsp_seq <= setup_q ? seq_q + 5'd1 : seq_q;
-      ctrl_rsp_dir <= !setup_q;
-      if (!setup_q) begin
+      ctrl_rsp_dir <= !setup_q && !data_q;
+      if (data_q) begin
+        ctrl_rsp_type <= sel_length_q ? TYPE_ACK : TYPE_STALL;
+        ctrl_rsp_nump <= {1'b0, !sel_stored && sel_length_q};
+        ctrl_rsp_seq <= {4'd0, sel_stored};
+        ctrl_rsp_length <= 11'd0;
+      end else if (!setup_q) begin
         ctrl_rsp_type <= TYPE_DP;
         ctrl_rsp_nump <= 2'd0;
         ctrl_rsp_length <= data_pending ? data_length : 11'd0;
@@ -599,10 +853,20 @@ module control_engine #(
         ctrl_rsp_length <= 11'd0;
       end
     end
-    if (state == LOOKUP_LIMIT && descriptor_length == 16'd0) begin
+    if ((state == LOOKUP_LIMIT && (descriptor_length == 16'd0 || (config_read && descriptor_short)))
+        || (state == CONFIG_CHECK && !configuration_match)) begin
       ctrl_rsp_type <= TYPE_STALL;
       ctrl_rsp_nump <= 2'd0;
       ctrl_rsp_seq <= 5'd0;
+    end
+  end
+
+  // Ask for the SET_SEL data packet again after a bad CRC or sequence number
+  always_ff @(posedge link_clk) begin
+    if (!link_reset_n) begin
+      ctrl_rsp_retry <= 1'b0;
+    end else if (state == DECODE) begin
+      ctrl_rsp_retry <= data_q && sel_length_q && !sel_stored;
     end
   end
 
@@ -640,6 +904,7 @@ module control_engine #(
     end
     if (cfg_take && packet_open) begin
       beat_address <= next_address;
+      beat_row_first <= next_address[8:1] + 8'(next_address[0]);
     end
   end
 
@@ -672,6 +937,10 @@ module control_engine #(
     if (link_reset_n) begin
       assert (!(ctrl_req_valid && state != IDLE));
       assert (!(|(clear_done & ~clear_waiting)));
+      assert (!(clear_all && clear_whole));
+      assert (streaming == (state == STREAM));
+      assert (!(ctrl_req_valid && ctrl_req_data && !sel_owed));
+      assert (!(state == HALT_WAIT && clear_valid));
     end
   end
 

@@ -81,19 +81,33 @@ module cornice #(
   // Control endpoint
   logic        ctrl_req_valid;
   logic        ctrl_req_setup;
+  logic        ctrl_req_data;
   logic [4:0]  ctrl_req_seq;
+  logic [10:0] ctrl_req_length;
+  logic        ctrl_req_good;
   logic [63:0] ctrl_req_setup_data;
+  logic        ctrl_rxd_valid;
+  logic [15:0] ctrl_rxd_data;
+  logic        sel_owed;
   logic        clear_valid;
   logic        clear_ready;
   logic        clear_all;
+  logic        clear_whole;
   logic [1:0]  clear_partition;
   logic [2:0]  clear_context;
+  logic [3:0]  partition_open;
+  logic [3:0][CONTEXTS-1:0] endpoint_halt;
+  logic [3:0][CONTEXTS-1:0] halt_next;
+  logic [3:0]  partition_idle;
+  logic [3:0]  park_answer;
+  logic [3:0]  partition_answered;
   logic        ctrl_rsp_valid;
   logic        ctrl_rsp_ready;
   logic [2:0]  ctrl_rsp_type;
   logic        ctrl_rsp_dir;
   logic [4:0]  ctrl_rsp_seq;
   logic [1:0]  ctrl_rsp_nump;
+  logic        ctrl_rsp_retry;
   logic [10:0] ctrl_rsp_length;
   logic        ctrl_txd_valid;
   logic        ctrl_txd_ready;
@@ -114,6 +128,10 @@ module cornice #(
   logic         cfg_ready;
   logic [127:0] cfg_data;
   logic         cfg_last;
+
+  // Exit latencies
+  logic [47:0]  sel_value;
+  logic [3:0]   sel_count;
 
   clock_reset u_clock_reset (
     .link_clk             (link_clk),
@@ -153,13 +171,23 @@ module cornice #(
     .part_rxd_good       (part_rxd_good),
     .ctrl_req_valid      (ctrl_req_valid),
     .ctrl_req_setup      (ctrl_req_setup),
+    .ctrl_req_data       (ctrl_req_data),
     .ctrl_req_seq        (ctrl_req_seq),
+    .ctrl_req_length     (ctrl_req_length),
+    .ctrl_req_good       (ctrl_req_good),
     .ctrl_req_setup_data (ctrl_req_setup_data),
+    .ctrl_rxd_valid      (ctrl_rxd_valid),
+    .ctrl_rxd_data       (ctrl_rxd_data),
+    .sel_owed            (sel_owed),
     .clear_valid         (clear_valid),
     .clear_ready         (clear_ready),
     .clear_all           (clear_all),
+    .clear_whole         (clear_whole),
     .clear_partition     (clear_partition),
     .clear_context       (clear_context),
+    .partition_open      (partition_open),
+    .endpoint_halt       (endpoint_halt),
+    .partition_idle      (partition_idle),
     .stall_valid         (stall_valid),
     .stall_ready         (stall_ready),
     .stall_endpoint      (stall_endpoint),
@@ -197,6 +225,7 @@ module cornice #(
     .ctrl_rsp_dir     (ctrl_rsp_dir),
     .ctrl_rsp_seq     (ctrl_rsp_seq),
     .ctrl_rsp_nump    (ctrl_rsp_nump),
+    .ctrl_rsp_retry   (ctrl_rsp_retry),
     .ctrl_rsp_length  (ctrl_rsp_length),
     .ctrl_txd_valid   (ctrl_txd_valid),
     .ctrl_txd_ready   (ctrl_txd_ready),
@@ -208,8 +237,14 @@ module cornice #(
     .stall_dir        (stall_dir),
     .answer_done      (answer_done),
     .ctrl_answer_done (ctrl_answer_done),
-    .clear_done       (clear_done)
+    .clear_done       (clear_done),
+    .endpoint_halt    (endpoint_halt),
+    .halt_next        (halt_next),
+    .park_answer      (park_answer)
   );
+
+  // A partition has answered every request once none is outstanding and no parked data packet answers one
+  assign partition_answered = partition_idle & ~park_answer;
 
   control_engine #(
     .CONTEXTS (CONTEXTS)
@@ -221,20 +256,32 @@ module cornice #(
     .scan_en             (scan_en),
     .ctrl_req_valid      (ctrl_req_valid),
     .ctrl_req_setup      (ctrl_req_setup),
+    .ctrl_req_data       (ctrl_req_data),
     .ctrl_req_seq        (ctrl_req_seq),
+    .ctrl_req_length     (ctrl_req_length),
+    .ctrl_req_good       (ctrl_req_good),
     .ctrl_req_setup_data (ctrl_req_setup_data),
+    .ctrl_rxd_valid      (ctrl_rxd_valid),
+    .ctrl_rxd_data       (ctrl_rxd_data),
+    .sel_owed            (sel_owed),
     .clear_valid         (clear_valid),
     .clear_ready         (clear_ready),
     .clear_all           (clear_all),
+    .clear_whole         (clear_whole),
     .clear_partition     (clear_partition),
     .clear_context       (clear_context),
+    .partition_open      (partition_open),
+    .endpoint_halt       (endpoint_halt),
+    .halt_next           (halt_next),
     .clear_done          (clear_done),
+    .partition_answered  (partition_answered),
     .ctrl_rsp_valid      (ctrl_rsp_valid),
     .ctrl_rsp_ready      (ctrl_rsp_ready),
     .ctrl_rsp_type       (ctrl_rsp_type),
     .ctrl_rsp_dir        (ctrl_rsp_dir),
     .ctrl_rsp_seq        (ctrl_rsp_seq),
     .ctrl_rsp_nump       (ctrl_rsp_nump),
+    .ctrl_rsp_retry      (ctrl_rsp_retry),
     .ctrl_rsp_length     (ctrl_rsp_length),
     .ctrl_txd_valid      (ctrl_txd_valid),
     .ctrl_txd_ready      (ctrl_txd_ready),
@@ -243,7 +290,9 @@ module cornice #(
     .cfg_valid           (cfg_valid),
     .cfg_ready           (cfg_ready),
     .cfg_data            (cfg_data),
-    .cfg_last            (cfg_last)
+    .cfg_last            (cfg_last),
+    .sel_value           (sel_value),
+    .sel_count           (sel_count)
   );
 
   east_mux #(
@@ -271,7 +320,10 @@ module cornice #(
     .cfg_valid      (cfg_valid),
     .cfg_ready      (cfg_ready),
     .cfg_data       (cfg_data),
-    .cfg_last       (cfg_last)
+    .cfg_last       (cfg_last),
+    .link_reset_n   (link_reset_n),
+    .sel_value      (sel_value),
+    .sel_count      (sel_count)
   );
 
   // Partitions, north to south

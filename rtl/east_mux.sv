@@ -28,7 +28,12 @@ module east_mux #(
   output logic             cfg_valid,
   input  logic             cfg_ready,
   output logic [127:0]     cfg_data,
-  output logic             cfg_last
+  output logic             cfg_last,
+
+  // Exit latencies from the link domain, read directly because east_clk is generated from link_clk
+  input  logic             link_reset_n,
+  input  logic [47:0]      sel_value,
+  input  logic [3:0]       sel_count
 );
 
   localparam int OUT_CONTEXTS = (CONTEXTS + 1) / 2;
@@ -37,6 +42,8 @@ module east_mux #(
   localparam logic [3:0] KIND_DATA = 4'd1;
   localparam logic [3:0] KIND_CONFIG = 4'd2;
   localparam logic [3:0] KIND_CREDIT = 4'd3;
+  localparam logic [3:0] KIND_SEL = 4'd4;
+  localparam logic [10:0] SEL_COUNT = 11'd6;
 
   // Route bits: partitions 0 to 3, then the configuration port, then drop
   localparam int ROUTE_CONFIG = 4;
@@ -83,6 +90,14 @@ module east_mux #(
   logic              tx_load;
   logic [127:0]      tx_next;
   logic              tx_clk;
+  logic              sel_valid;
+  logic [47:0]       sel_beat;
+  logic [3:0]        sel_loaded;
+  logic [3:0]        sel_taken;
+  logic              sel_load;
+  logic              sel_send;
+  logic              tx_sel;
+  logic [3:0]        tx_sel_count;
 
   // Receive buffer at the east_rx pins
   skid_buffer u_rx_buffer (
@@ -249,10 +264,61 @@ module east_mux #(
     end
   end
 
+  // Load a new SEL value into the beat register and send it at the next packet boundary
+  // The beat register is loaded only while empty, and a value stored in the cycle of a load moves the count
+  // again, so it is loaded next and the bridge ends with the latest value.
+  assign sel_load = !sel_valid && sel_count != sel_loaded;
+  assign sel_send = sel_valid & ~tx_busy & tx_space;
+
+  always_ff @(posedge east_clk) begin
+    if (!link_reset_n) begin
+      sel_valid <= 1'b0;
+      sel_loaded <= 4'd0;
+    end else if (!east_reset_n) begin
+      sel_valid <= 1'b0;
+      sel_loaded <= sel_taken;
+    end else if (sel_load) begin
+      sel_valid <= 1'b1;
+      sel_loaded <= sel_count;
+    end else if (sel_send) begin
+      sel_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge east_clk) begin
+    if (sel_load) begin
+      sel_beat <= sel_value;
+    end
+  end
+
+  // Note the count of the last SEL beat that the bridge took
+  // Only a link reset clears it, so a value that an east reset caught unsent is loaded again.
+  always_ff @(posedge east_clk) begin
+    if (!link_reset_n) begin
+      sel_taken <= 4'd0;
+    end else if (east_tx_valid && east_tx_ready && tx_sel) begin
+      sel_taken <= tx_sel_count;
+    end
+  end
+
+  always_ff @(posedge east_clk) begin
+    if (!east_reset_n) begin
+      tx_sel <= 1'b0;
+    end else if (tx_space) begin
+      tx_sel <= sel_send;
+    end
+  end
+
+  always_ff @(posedge east_clk) begin
+    if (sel_send) begin
+      tx_sel_count <= sel_loaded;
+    end
+  end
+
   // Hold the owner until its last beat
   assign select = tx_busy ? tx_owner : pick;
   assign tx_space = ~east_tx_valid | east_tx_ready;
-  assign tx_load = out_head_valid[select] & tx_space;
+  assign tx_load = out_head_valid[select] & tx_space & ~sel_send;
 
   for (genvar partition = 0; partition < 4; partition++) begin : g_pop
     assign out_pop[partition] = tx_load & (select == 2'(partition));
@@ -278,20 +344,39 @@ module east_mux #(
     if (!east_reset_n) begin
       east_tx_valid <= 1'b0;
     end else if (tx_space) begin
-      east_tx_valid <= tx_load;
+      east_tx_valid <= tx_load | sel_send;
     end
   end
 
   clock_gate u_tx_gate (
     .clk         (east_clk),
-    .enable      (tx_load),
+    .enable      (tx_load | sel_send),
     .test_enable (scan_en),
     .gated_clk   (tx_clk)
   );
 
   always_ff @(posedge tx_clk) begin
-    east_tx_data <= tx_next;
-    east_tx_last <= out_head_last[select];
+    east_tx_data <= sel_send ? {16'd0, sel_beat, 37'd0, SEL_COUNT, 12'd0, KIND_SEL} : tx_next;
+    east_tx_last <= sel_send | out_head_last[select];
+  end
+
+  // Check that a SEL beat never splits a partition's packet and holds while the bridge is not ready
+  logic         tx_waiting;
+  logic [127:0] tx_data_last;
+  logic         tx_last_last;
+
+  always_ff @(posedge east_clk) begin
+    tx_waiting <= east_reset_n && east_tx_valid && !east_tx_ready;
+    tx_data_last <= east_tx_data;
+    tx_last_last <= east_tx_last;
+  end
+
+  always_ff @(posedge east_clk) begin
+    if (east_reset_n) begin
+      assert (!(sel_send && tx_load));
+      assert (!(sel_send && tx_busy));
+      assert (!(tx_waiting && tx_sel && (east_tx_data != tx_data_last || east_tx_last != tx_last_last)));
+    end
   end
 
 endmodule

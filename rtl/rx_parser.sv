@@ -30,13 +30,23 @@ module rx_parser #(
   // Control endpoint requests and clears
   output logic              ctrl_req_valid,
   output logic              ctrl_req_setup,
+  output logic              ctrl_req_data,
   output logic [4:0]        ctrl_req_seq,
+  output logic [10:0]       ctrl_req_length,
+  output logic              ctrl_req_good,
   output logic [63:0]       ctrl_req_setup_data,
+  output logic              ctrl_rxd_valid,
+  output logic [15:0]       ctrl_rxd_data,
+  input  logic              sel_owed,
   input  logic              clear_valid,
   output logic              clear_ready,
   input  logic              clear_all,
+  input  logic              clear_whole,
   input  logic [1:0]        clear_partition,
   input  logic [2:0]        clear_context,
+  input  logic [3:0]        partition_open,
+  input  logic [3:0][CONTEXTS-1:0] endpoint_halt,
+  output logic [3:0]        partition_idle,
 
   // Transmit builder
   output logic              stall_valid,
@@ -121,6 +131,7 @@ module rx_parser #(
   logic        setup_clk;
   logic        header_word;
   logic        header_end;
+  logic        body_active;
 
   assign header_word = word_valid_q && word_index_q < 3'd6;
   assign header_end = word_valid_q && word_index_q == 3'd5;
@@ -154,31 +165,63 @@ module rx_parser #(
   assign ctrl_req_setup_data = setup_q;
 
   // Map endpoint to partition
+  logic [3:0]  endpoint_match;
+  logic [2:0]  context_match;
   logic [3:0]  endpoint_found;
   logic [2:0]  context_found;
+  logic        endpoint_closed;
+  logic        endpoint_halted;
+  logic        closed_q;
+  logic        halted_q;
   logic        endpoint_exists;
+  logic        endpoint_known;
 
   always_comb begin
-    endpoint_found = 4'b0;
-    context_found = 3'd0;
+    endpoint_match = 4'b0;
+    context_match = 3'd0;
+    endpoint_closed = 1'b0;
+    endpoint_halted = 1'b0;
     for (int p = 0; p < 4; p++) begin
       for (int c = 0; c < CONTEXTS; c++) begin
         if (c % 2 == 1) begin
           if (dir_q && endpoint_q == 4'(p * IN_CONTEXTS + (c - 1) / 2 + 1)) begin
-            endpoint_found[p] = 1'b1;
-            context_found = 3'(c);
+            endpoint_match[p] = 1'b1;
+            context_match = 3'(c);
+            endpoint_closed = !partition_open[p];
+            endpoint_halted = endpoint_halt[p][c];
           end
         end else begin
           if (!dir_q && endpoint_q == 4'(p * OUT_CONTEXTS + c / 2 + 1)) begin
-            endpoint_found[p] = 1'b1;
-            context_found = 3'(c);
+            endpoint_match[p] = 1'b1;
+            context_match = 3'(c);
+            endpoint_closed = !partition_open[p];
+            endpoint_halted = endpoint_halt[p][c];
           end
         end
       end
     end
   end
 
-  assign endpoint_exists = |endpoint_found;
+  // Refuse an endpoint outside the configuration as if it were missing
+  // The lookup follows the state until the header ends and is held through the body, so a configuration or
+  // halt stored while a data packet arrives cannot split its header from its payload. The endpoint field is
+  // captured several cycles before the header ends, so registering the match costs no cycle.
+  always_ff @(posedge link_clk) begin
+    if (!link_reset_n) begin
+      endpoint_found <= 4'b0;
+      context_found <= 3'd0;
+      closed_q <= 1'b0;
+      halted_q <= 1'b0;
+    end else if (!body_active && !header_end) begin
+      endpoint_found <= endpoint_match;
+      context_found <= context_match;
+      closed_q <= endpoint_closed;
+      halted_q <= endpoint_halted;
+    end
+  end
+
+  assign endpoint_known = |endpoint_found && !closed_q;
+  assign endpoint_exists = endpoint_known && !halted_q;
 
   // Classify the header
   logic is_data;
@@ -187,16 +230,24 @@ module rx_parser #(
   logic to_ctrl;
   logic to_stall;
   logic counted;
+  logic sel_data;
+  logic halted_ack;
 
+  // An endpoint 0 OUT data packet goes to the control engine only while a SET_SEL data stage is owed
   assign is_data = type_q == TYPE_DP;
   assign is_ack = type_q == TYPE_ACK;
-  assign to_partition = endpoint_exists && ((is_data && !dir_q) || (is_ack && dir_q));
-  assign to_ctrl = type_q == TYPE_SETUP || (is_ack && endpoint_q == 4'd0 && dir_q && nump_q != 5'd0);
-  assign to_stall = (is_data && !(endpoint_exists && !dir_q)) || (is_ack && endpoint_q != 4'd0 && !endpoint_exists);
-  assign counted = is_data || nump_q != 5'd0;
+  assign sel_data = is_data && endpoint_q == 4'd0 && !dir_q && sel_owed;
+
+  // A host ACK to a halted IN endpoint still frees the slots it acknowledges, so it goes on with nump 0 and
+  // the top answers it with STALL.
+  assign halted_ack = is_ack && dir_q && endpoint_known && halted_q;
+  assign to_partition = (endpoint_exists && ((is_data && !dir_q) || (is_ack && dir_q))) || halted_ack;
+  assign to_ctrl = type_q == TYPE_SETUP || (is_ack && endpoint_q == 4'd0 && dir_q && nump_q != 5'd0) || sel_data;
+  assign to_stall = (is_data && !(endpoint_exists && !dir_q) && !sel_data)
+                    || (is_ack && endpoint_q != 4'd0 && !endpoint_exists);
+  assign counted = is_data || (nump_q != 5'd0 && !halted_q);
 
   // Count the data packet body
-  logic        body_active;
   logic [10:0] payload_left;
   logic        crc_low_seen;
   logic [15:0] crc_low_q;
@@ -282,11 +333,11 @@ module rx_parser #(
         part_req_kind[p] <= is_data ? KIND_DATA : KIND_IN;
         part_req_context[p] <= context_found;
       end else begin
-        part_req_kind[p] <= {1'b1, clear_all};
+        part_req_kind[p] <= {1'b1, clear_all || clear_whole};
         part_req_context[p] <= clear_context;
       end
       part_req_seq[p] <= seq_q;
-      part_req_nump[p] <= nump_q;
+      part_req_nump[p] <= halted_q ? 5'd0 : nump_q;
       part_req_retry[p] <= retry_q;
       part_req_length[p] <= length_q;
       part_rxd_data[p] <= word_q;
@@ -323,18 +374,22 @@ module rx_parser #(
     for (int p = 0; p < 4; p++) begin
       partition_full[p] = outstanding[p] == 3'(MAX_OUTSTANDING);
       clear_room[p] = outstanding[p] < 3'(MAX_OUTSTANDING - 1);
+      partition_idle[p] = outstanding[p] == 3'd0;
     end
   end
 
   // Pass requests to endpoint 0
+  // A SET_SEL data packet is passed on after its CRC words, with the verdict, and its payload words go ahead.
   logic ctrl_pending;
 
   always_ff @(posedge link_clk) begin
     if (!link_reset_n) begin
       ctrl_req_valid <= 1'b0;
+      ctrl_rxd_valid <= 1'b0;
       ctrl_pending <= 1'b0;
     end else begin
-      ctrl_req_valid <= header_end && to_ctrl;
+      ctrl_req_valid <= (header_end && to_ctrl && !is_data) || (crc_high_word && sel_data);
+      ctrl_rxd_valid <= payload_word && sel_data;
       if (header_end && to_ctrl) begin
         ctrl_pending <= 1'b1;
       end else if (ctrl_answer_done) begin
@@ -347,6 +402,23 @@ module rx_parser #(
     if (header_end) begin
       ctrl_req_setup <= type_q == TYPE_SETUP;
       ctrl_req_seq <= seq_q;
+    end
+  end
+
+  // Follow the header and the verdict in every cycle, to keep loads off the word decode that feeds the CRC
+  always_ff @(posedge link_clk) begin
+    if (!link_reset_n) begin
+      ctrl_req_data <= 1'b0;
+      ctrl_req_length <= 11'd0;
+      ctrl_req_good <= 1'b0;
+      ctrl_rxd_data <= 16'd0;
+    end else begin
+      ctrl_req_data <= is_data;
+      ctrl_req_length <= length_q;
+      ctrl_req_good <= crc_good;
+      if (sel_data) begin
+        ctrl_rxd_data <= word_q;
+      end
     end
   end
 
@@ -373,7 +445,13 @@ module rx_parser #(
     end
   end
 
-  assign target_full = (to_partition && |(endpoint_found & partition_full)) || (to_ctrl && ctrl_pending) || (to_stall && stall_valid);
+  // Hold every packet behind a SETUP until that SETUP's answer is granted link_tx
+  // A request that clears, halts or configures then changes the state before the next packet is decoded.
+  // A SETUP also waits for a STALL still owed to link_tx, so that the STALL cannot follow the ACK of a
+  // CLEAR_FEATURE of its endpoint.
+  assign target_full = (to_partition && |(endpoint_found & partition_full)) || (to_ctrl && ctrl_pending)
+                       || (to_stall && stall_valid) || (ctrl_pending && ctrl_req_setup)
+                       || (type_q == TYPE_SETUP && stall_valid);
 
   // Check protocol invariants
   always_ff @(posedge link_clk) begin
@@ -381,9 +459,16 @@ module rx_parser #(
       for (int p = 0; p < 4; p++) begin
         assert (outstanding[p] <= 3'(MAX_OUTSTANDING));
         assert (!(answer_done[p] && outstanding[p] == 3'd0));
+        for (int c = 0; c < CONTEXTS; c++) begin
+          assert (!(part_req_valid[p] && part_req_kind[p] == KIND_DATA && part_req_context[p] == 3'(c)
+                    && endpoint_halt[p][c]));
+          assert (!(part_req_valid[p] && part_req_kind[p] == KIND_IN && part_req_nump[p] != 5'd0
+                    && part_req_context[p] == 3'(c) && endpoint_halt[p][c]));
+        end
       end
       assert (!(stall_set && stall_valid));
       assert (!(header_end && to_ctrl && ctrl_pending));
+      assert (!(header_end && ctrl_pending && ctrl_req_setup));
     end
   end
 

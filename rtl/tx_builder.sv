@@ -35,6 +35,7 @@ module tx_builder #(
   input  logic              ctrl_rsp_dir,
   input  logic [4:0]        ctrl_rsp_seq,
   input  logic [1:0]        ctrl_rsp_nump,
+  input  logic              ctrl_rsp_retry,
   input  logic [10:0]       ctrl_rsp_length,
   input  logic              ctrl_txd_valid,
   output logic              ctrl_txd_ready,
@@ -49,8 +50,11 @@ module tx_builder #(
   output logic [3:0]        answer_done,
   output logic              ctrl_answer_done,
 
-  // Control endpoint clears
-  output logic [3:0]        clear_done
+  // Control endpoint clears and halts
+  output logic [3:0]        clear_done,
+  input  logic [3:0][CONTEXTS-1:0] endpoint_halt,
+  input  logic [3:0][CONTEXTS-1:0] halt_next,
+  output logic [3:0]        park_answer
 );
 
   localparam int OUT_CONTEXTS = (CONTEXTS + 1) / 2;
@@ -137,9 +141,11 @@ module tx_builder #(
   logic [3:0][2:0]    park_context;
   logic [3:0][4:0]    park_seq;
   logic [3:0][10:0]   park_length;
+  logic [3:0]         park_done;
   logic [3:0]         park_select;
   logic [3:0]         park_load;
   logic [3:0]         park_grant;
+  logic [3:0]         park_drop;
 
   always_ff @(posedge link_clk) begin
     for (int p = 0; p < 4; p++) begin
@@ -147,9 +153,12 @@ module tx_builder #(
         park_context[p] <= rsp_context_q[p];
         park_seq[p] <= rsp_seq_q[p];
         park_length[p] <= rsp_length_q[p];
+        park_done[p] <= rsp_done_q[p];
       end
     end
   end
+
+  assign park_answer = park_valid & park_done;
 
   // Keep a copy of park_valid for the field select, to take that load off the request path
   always_ff @(posedge link_clk) begin
@@ -157,8 +166,8 @@ module tx_builder #(
       park_valid <= 4'b0;
       park_select <= 4'b0;
     end else begin
-      park_valid <= (park_valid & ~park_grant) | (park_load & ~grant[3:0]);
-      park_select <= (park_valid & ~park_grant) | (park_load & ~grant[3:0]);
+      park_valid <= (park_valid & ~park_grant & ~park_drop) | (park_load & ~grant[3:0]);
+      park_select <= (park_valid & ~park_grant & ~park_drop) | (park_load & ~grant[3:0]);
     end
   end
 
@@ -169,20 +178,47 @@ module tx_builder #(
   logic [3:0]         fresh_dp;
   logic [3:0]         held_back;
   logic [3:0]         drop;
+  logic [3:0]         fresh_halted;
+  logic [3:0]         rsp_halted_q;
+  logic [3:0]         park_halted;
+  logic [3:0][7:0]    halted_next;
+  logic [3:0]         quiet;
+  logic [3:0]         discard;
+  logic [3:0]         discard_start;
+  logic [3:0]         discard_end;
+  logic [3:0][7:0]    halted;
+  logic [SOURCES-1:0] owner;
   logic [SOURCES-1:0] short_request;
   logic [SOURCES-1:0] long_request;
+
+  // Look the halt bit up from its next value, to keep it off the grant path
+  always_ff @(posedge link_clk) begin
+    for (int p = 0; p < 4; p++) begin
+      rsp_halted_q[p] <= halted_next[p][part_rsp_context[p]];
+      park_halted[p] <= halted_next[p][park_load[p] ? rsp_context_q[p] : park_context[p]];
+    end
+  end
 
   // Hold back the IN responses and the clear done of a partition while its
   // parked data packet waits, because they could otherwise pass the packet on
   // the link. The OUT answers of the partition still go ahead.
+  // A halted context's responses that answer no request (burst packets, the NRDY that ends a burst, ERDY)
+  // are taken without a grant and never sent. A data packet waits for its port's payload to be free.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
+      halted[p] = 8'(endpoint_halt[p]);
+      halted_next[p] = 8'(halt_next[p]);
       fresh[p] = rsp_valid_q[p] && !rsp_ready_q[p] && !rsp_taken_d1[p] && !rsp_taken_d2[p];
-      fresh_dp[p] = fresh[p] && rsp_type_q[p] == TYPE_DP;
+      fresh_halted[p] = rsp_halted_q[p] && !rsp_done_q[p] && rsp_type_q[p] != TYPE_CLEAR_DONE;
+      fresh_dp[p] = fresh[p] && rsp_type_q[p] == TYPE_DP && !fresh_halted[p];
+      quiet[p] = fresh[p] && fresh_halted[p]
+                 && !(rsp_type_q[p] == TYPE_DP && (discard[p] || owner[p] || (park_valid[p] && park_length[p] != 11'd0)));
+      park_drop[p] = park_valid[p] && !park_done[p] && park_halted[p];
       held_back[p] = park_valid[p] && rsp_context_q[p][0];
       drop[p] = fresh[p] && rsp_type_q[p] == TYPE_CLEAR_DONE && !park_valid[p];
-      short_request[p] = fresh[p] && rsp_type_q[p] != TYPE_CLEAR_DONE && rsp_type_q[p] != TYPE_DP && !held_back[p];
-      long_request[p] = park_valid[p] || fresh_dp[p];
+      short_request[p] = fresh[p] && rsp_type_q[p] != TYPE_CLEAR_DONE && rsp_type_q[p] != TYPE_DP && !held_back[p]
+                         && !fresh_halted[p];
+      long_request[p] = (park_valid[p] || fresh_dp[p]) && !park_drop[p];
     end
     short_request[SOURCE_CTRL] = ctrl_rsp_valid && ctrl_rsp_type != TYPE_DP;
     short_request[SOURCE_STALL] = stall_valid;
@@ -257,7 +293,7 @@ module tx_builder #(
   // and the park stays empty. A clear done is taken without sending it.
   logic [3:0] port_take;
 
-  assign port_take = (grant[3:0] & ~park_grant) | drop | park_load;
+  assign port_take = (grant[3:0] & ~park_grant) | drop | park_load | quiet;
 
   always_ff @(posedge link_clk) begin
     if (!link_reset_n) begin
@@ -322,7 +358,7 @@ module tx_builder #(
       end
     end
     if (short_grant[SOURCE_CTRL]) begin
-      short_word0 = {1'b0, ctrl_rsp_type, 4'd0, ctrl_rsp_dir, 2'b0, ctrl_rsp_seq};
+      short_word0 = {1'b0, ctrl_rsp_type, 4'd0, ctrl_rsp_dir, ctrl_rsp_retry, 1'b0, ctrl_rsp_seq};
       short_word1 = {3'b0, ctrl_rsp_nump, ctrl_rsp_length};
     end
     if (short_grant[SOURCE_STALL]) begin
@@ -359,7 +395,6 @@ module tx_builder #(
   // Only one data packet is granted at a time, so one entry is enough.
   logic [SOURCES-1:0]       stream_source;
   logic                     stream_pop;
-  logic [SOURCES-1:0]       owner;
 
   always_ff @(posedge link_clk) begin
     if (!link_reset_n) begin
@@ -467,6 +502,23 @@ module tx_builder #(
     head_last <= fifo_pop ? pop_last : hold_last;
   end
 
+  // Drain the payload of a dropped data packet
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      discard_start[p] = (quiet[p] && rsp_type_q[p] == TYPE_DP && rsp_length_q[p] != 11'd0)
+                         || (park_drop[p] && park_length[p] != 11'd0);
+      discard_end[p] = discard[p] && txd_valid_q[p] && txd_ready_d1[p] && txd_last_q[p];
+    end
+  end
+
+  always_ff @(posedge link_clk) begin
+    if (!link_reset_n) begin
+      discard <= 4'b0;
+    end else begin
+      discard <= (discard & ~discard_end) | discard_start;
+    end
+  end
+
   // Ask the streaming partition for words
   // A word let through by ready lands in the FIFO two cycles later, so room is
   // kept for the word in the boundary register and the one that ready already allows.
@@ -475,8 +527,9 @@ module tx_builder #(
       if (!link_reset_n) begin
         txd_ready_q[p] <= 1'b0;
       end else begin
-        txd_ready_q[p] <= owner[p] && !stream_pop
-                          && fifo_count + 3'(fifo_push) + 3'(txd_ready_q[p]) < 3'(FIFO_DEPTH);
+        txd_ready_q[p] <= (owner[p] && !stream_pop
+                           && fifo_count + 3'(fifo_push) + 3'(txd_ready_q[p]) < 3'(FIFO_DEPTH))
+                          || (discard[p] && !discard_end[p]);
       end
     end
   end
@@ -659,6 +712,16 @@ module tx_builder #(
       end
       assert (pass_count <= PASS_LIMIT);
       assert (park_select == park_valid);
+      for (int p = 0; p < 4; p++) begin
+        assert (!(grant[p] && short_first && halted[p][rsp_context_q[p]] && !rsp_done_q[p]));
+        assert (!(grant[p] && !short_first && park_select[p] && halted[p][park_context[p]] && !park_done[p]));
+        assert (!(grant[p] && !short_first && !park_select[p] && halted[p][rsp_context_q[p]]
+                  && !rsp_done_q[p]));
+        assert (!(discard[p] && owner[p]));
+        assert (!(discard_start[p] && discard[p]));
+        assert (!(rsp_valid_q[p] && rsp_halted_q[p] != halted[p][rsp_context_q[p]]));
+        assert (!(park_valid[p] && park_halted[p] != halted[p][park_context[p]]));
+      end
     end
   end
 
