@@ -126,3 +126,24 @@ pictures:
 	  EXTRA_LEFS=$(PARTITION_DIR)/endpoint_partition.lef DEF=$(TOP_DIR)/final.def IMAGE=build/cornice_routed.png RESOLUTION=0.2 \
 	    $(PICTURE) flow/scripts/picture.tcl; \
 	fi
+
+# Write the spare group sites of a level from its global placement
+# The table is committed, and each level's floorplan fixes its spares at these sites before global placement.
+SPARE_SITES_RUN ?= unnamed
+config_value = $(shell sed -n 's/^export $(2) = //p' flow/$(1)/config.mk)
+SPARE_SITE_ARGS = SPARE_CRITICAL_ENDPOINTS=30 SPARE_KEEPOUT_UM=4 SPARE_SITES_RUN=$(SPARE_SITES_RUN) FLOW_HOME=$(FLOW_HOME)
+
+.PHONY: spare-sites-partition spare-sites-top
+spare-sites-partition:
+	$(SPARE_SITE_ARGS) SPARE_SITES_TARGET=$@ PLACEMENT=$(PARTITION_RESULTS)/3_3_place_gp.odb \
+	  SDC=$(SDC_DIR)/endpoint_partition_func.sdc MACRO_LIBS="$(PARTITION_MACRO_LIBS)" DESIGN_NAME=endpoint_partition \
+	  SPARE_GROUPS="$(call config_value,endpoint_partition,SPARE_GROUPS)" \
+	  SPARE_SITES=flow/endpoint_partition/spare_sites.tsv \
+	  $(LAYOUT_EXE) -no_init -exit $(CURDIR)/flow/scripts/spare_sites.tcl
+
+spare-sites-top:
+	$(SPARE_SITE_ARGS) SPARE_SITES_TARGET=$@ PLACEMENT=$(TOP_RESULTS)/3_3_place_gp.odb \
+	  SDC=$(SDC_DIR)/cornice_func.sdc MACRO_LIBS="$(TOP_MACRO_LIBS)" DESIGN_NAME=cornice \
+	  SPARE_GROUPS="$(call config_value,cornice,SPARE_GROUPS)" \
+	  SPARE_SITES=flow/cornice/spare_sites.tsv \
+	  $(LAYOUT_EXE) -no_init -exit $(CURDIR)/flow/scripts/spare_sites.tcl

@@ -44,6 +44,9 @@ export MACRO_ROWS_HALO_Y = 1.08
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export TAP_DISTANCE_UM = 25
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+# The spare cells are fixed at the sites of their table once the grid stands, before global placement.
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/spares.tcl
+export SPARE_SITES = $(PROJECT_DIR)/flow/cornice/spare_sites.tsv
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
@@ -65,7 +68,10 @@ export SCAN_PORT_OFFSET = 32
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
 export SCAN_EXCLUDE = *u_sync.stage1* u_clock_reset.phase*
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/repair_place.tcl
-export SETUP_SLACK_MARGIN = 0
+# Setup is repaired to 15 ps, in ps like every time here. With no margin the routed top kept only +6.7 ps on
+# the link reset's path into the partitions, and sign-off reads the top's worst path up to 8 ps below the
+# flow's routed report.
+export SETUP_SLACK_MARGIN = 15
 export TNS_END_PERCENT = 100
 
 # Clock tree and routing
@@ -75,8 +81,10 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_post.tcl
 export TOP_SDC = $(PROJECT_DIR)/constraints/cornice_func.sdc
 export TOP_SHIFT_SDC = $(PROJECT_DIR)/constraints/cornice_shift.sdc
 include $(PROJECT_DIR)/tools/layout.mk
-# Hold is repaired to 15 ps at both corners, in ps like every time here, because routing takes up to 5 ps of it.
-export HOLD_SLACK_MARGIN = 15
+# Hold is repaired to 20 ps at both corners, in ps like every time here. Routing takes up to 5 ps of it, and
+# with both corners loaded the port budgets count from a register chosen for both, which put the link
+# inputs up to 4 ps better at FF than sign-off reads them with one corner a session.
+export HOLD_SLACK_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 # Markers that detailed routing leaves are mended by routing their nets again in a scripted stage.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl

@@ -28,10 +28,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 # Floorplan
 export CORE_UTILIZATION_TARGET = 0.54
 export CORE_ASPECT_TARGET = 0.4
+# The core is held at the size that the chip floorplan takes, set from the utilization above in run r9.
+export PARTITION_CORE_UM = 133.920 54.000
 export CORE_MARGIN_UM = 1.08
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/partition_outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/partition_pins.tcl
+# The pins stand where release 1.5 had them (scripts/partition_pin_plan.py wrote the plan from its DEF).
+export PARTITION_PIN_PLAN = $(PROJECT_DIR)/flow/endpoint_partition/pin_plan.tsv
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/partition_macros.tcl
 export MACRO_PLACE_HALO = 0 0
 export MACRO_ROWS_HALO_X = 1.08
@@ -42,6 +46,9 @@ export PAIR_GAP_UM = 1.08
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export TAP_DISTANCE_UM = 25
 export PDN_TCL = $(FLOW_SCRIPTS)/partition_pdn.tcl
+# The spare cells are fixed at the sites of their table once the grid stands, before global placement.
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/spares.tcl
+export SPARE_SITES = $(PROJECT_DIR)/flow/endpoint_partition/spare_sites.tsv
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
@@ -65,7 +72,9 @@ export SCAN_CHAINS = 8
 export SCAN_EXCLUDE =
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/repair_place.tcl
-export SETUP_SLACK_MARGIN = 0
+# Setup is repaired to 30 ps, in ps like every time here. The placement estimates read the worst paths
+# 6 to 17 ps below the routed ones, and those read 5 to 7 ps below sign-off.
+export SETUP_SLACK_MARGIN = 30
 export TNS_END_PERCENT = 100
 
 # Clock tree and routing

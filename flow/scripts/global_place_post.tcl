@@ -1,4 +1,4 @@
-# After global placement: stitch the scan chains, then add the spare cells, which join no chain
+# After global placement: stitch the scan chains, then clock the spare flip-flops, which join no chain
 
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
-source $::env(FLOW_SCRIPTS)/spares.tcl
+source $::env(FLOW_SCRIPTS)/spare_clocks.tcl

@@ -18,6 +18,29 @@ report_tns
 # Repair setup and hold
 repair_timing_helper
 
+# Repair slew on the scan enable nets
+# The functional constraints hold scan_en at 0, so no repair after placement sees these nets. With the
+# partition's setup repaired to its margin, sign-off read 0.357 ns at SS on a branch of nine loads behind
+# an INVx1 (run route-5, limit 0.32 ns). The case is lifted for one repair of slew, and the cells that it
+# adds are kept.
+set block [ord::get_db_block]
+set existing {}
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+}
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports scan_en]
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $existing [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr added
+  }
+}
+puts "Repair: $added cells for the scan enable nets"
+
 # Legalize and connect the new cells
 detailed_placement
 check_placement -verbose

@@ -54,6 +54,16 @@ if {$channel < $::env(PIN_CHANNEL_MIN_UM)} {
 }
 set row_span [expr {$fixed_span + $pair_count * $channel}]
 
+# Hold the core that the chip floorplan was made for
+# A new netlist changes the utilization then, and leaves the die, pins and macro row as they stand.
+if {[info exists ::env(PARTITION_CORE_UM)]} {
+  lassign $::env(PARTITION_CORE_UM) core_width core_height
+  set channel [expr {min($::env(PIN_CHANNEL_UM), ($core_width - $fixed_span) / $pair_count)}]
+  set row_span [expr {$fixed_span + $pair_count * $channel}]
+  puts [format "Outline: core held at %.3f x %.3f um, %.1f%% utilization after the scan swap" \
+    $core_width $core_height [expr {100 * ($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]]
+}
+
 # Set the die and core for initialize_floorplan
 set margin $::env(CORE_MARGIN_UM)
 set die_width [expr {$core_width + 2 * $margin}]

@@ -1,9 +1,7 @@
 # Spare cells
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 proc spare_master {name} {
   set master [[ord::get_db] findMaster $name]
@@ -11,70 +9,6 @@ proc spare_master {name} {
     utl::error FLW 931 "Spare cells: no master $name"
   }
   return $master
-}
-
-# Split points {x y} into k clusters by k-means, from seeds at quantiles of the wider axis
-proc spare_clusters {points k} {
-  set xs [lmap p $points {lindex $p 0}]
-  set ys [lmap p $points {lindex $p 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set sorted [lsort -integer -index $axis $points]
-  set n [llength $sorted]
-  set centres {}
-  for {set i 0} {$i < $k} {incr i} {
-    lappend centres [lindex $sorted [expr {int(($i + 0.5) * $n / $k)}]]
-  }
-  for {set pass 0} {$pass < 30} {incr pass} {
-    set sums [lrepeat $k {0 0 0}]
-    foreach p $points {
-      lassign $p x y
-      set best 0
-      set best_distance -1
-      for {set i 0} {$i < $k} {incr i} {
-        lassign [lindex $centres $i] cx cy
-        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-        if {$best_distance < 0 || $distance < $best_distance} {
-          set best $i
-          set best_distance $distance
-        }
-      }
-      lassign [lindex $sums $best] sx sy sn
-      lset sums $best [list [expr {$sx + $x}] [expr {$sy + $y}] [expr {$sn + 1}]]
-    }
-    set moved 0
-    for {set i 0} {$i < $k} {incr i} {
-      lassign [lindex $sums $i] sx sy sn
-      if {$sn == 0} {
-        continue
-      }
-      set centre [list [expr {round(double($sx) / $sn)}] [expr {round(double($sy) / $sn)}]]
-      if {$centre ne [lindex $centres $i]} {
-        set moved 1
-      }
-      lset centres $i $centre
-    }
-    if {!$moved} {
-      break
-    }
-  }
-  return $centres
-}
-
-# The clock net of a register, and whether a clock gate drives it
-proc spare_clock_net {inst} {
-  set iterm [$inst findITerm CLK]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    return ""
-  }
-  set net [$iterm getNet]
-  set gated 0
-  foreach driver [$net getITerms] {
-    if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-      set gated 1
-    }
-  }
-  return [list $net $gated]
 }
 
 # Read one group's cells from SPARE_CELLS (MASTER:COUNT words) and its tie cell from SPARE_TIE
@@ -93,12 +27,102 @@ foreach mterm [$tie_master getMTerms] {
   }
 }
 
-set core [$block getCoreArea]
+# Read the group centres from the site table
+set centres [dict create]
+set table [open $::env(SPARE_SITES)]
+while {[gets $table line] >= 0} {
+  if {[regexp {^\s*(#|$)} $line] || [lindex $line 0] eq "group"} {
+    continue
+  }
+  lassign $line group x y
+  dict set centres $group [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+}
+close $table
+
+# Mark the sites that taps, macros and earlier spares take
+set ::rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend ::rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth] [$box dy]]
+}
+set ::taken [dict create]
+proc take_sites {y x0 x1} {
+  dict lappend ::taken $y [list $x0 $x1]
+}
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach row $::rows {
+    lassign $row y x_min x_max orient site height
+    if {$y < [$box yMax] && $y + $height > [$box yMin]} {
+      take_sites $y [$box xMin] [$box xMax]
+    }
+  }
+}
+
+# Find the free place for a cell nearest to a point
+# The search covers the twelve rows nearest the point and keeps to the site grid, and a row's cost grows
+# with its distance, so a group fills two or three rows around its centre.
+proc free_place {width x y} {
+  set best ""
+  set nearest [lsort -real -index 0 [lmap row $::rows {list [expr {abs([lindex $row 0] - $y)}] {*}$row}]]
+  foreach row [lrange $nearest 0 11] {
+    lassign $row distance row_y x_min x_max orient site height
+    set start [expr {$x_min + $site * round(double($x - $x_min) / $site)}]
+    set spans {}
+    if {[dict exists $::taken $row_y]} {
+      set spans [dict get $::taken $row_y]
+    }
+    for {set step 0} {$step < 400} {incr step} {
+      set found ""
+      foreach candidate [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+        if {$candidate < $x_min || $candidate + $width > $x_max} {
+          continue
+        }
+        set clear 1
+        foreach span $spans {
+          if {$candidate < [lindex $span 1] && $candidate + $width > [lindex $span 0]} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear} {
+          set found $candidate
+          break
+        }
+      }
+      if {$found ne ""} {
+        set cost [expr {abs($found - $x) + 4 * $distance}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $found $row_y $orient]
+        }
+        break
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 934 "Spare cells: no free site near ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) um"
+  }
+  return [lrange $best 1 end]
+}
+
+proc place_fixed {inst x y} {
+  lassign [free_place [[$inst getMaster] getWidth] $x $y] x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  take_sites $y $x [expr {$x + [[$inst getMaster] getWidth]}]
+  return [expr {$x + [[$inst getMaster] getWidth]}]
+}
+
+# Put each group of SPARE_GROUPS (PREFIX:COUNT words) at its centre from the table, fixed before global placement
+# Every input is tied low and every output left open. The flip-flops stay unclocked until after global
+# placement, join no scan chain and are left free of dont_touch, because the tree builder stops on a
+# dont_touch flop.
 set report {}
 set total 0
-# Seed SPARE_GROUPS (PREFIX:COUNT words) groups over each unit, for detailed placement to legalize
-# Every input is tied low and every output left open. The flip-flops join no scan chain and are left free of
-# dont_touch, because the tree builder stops on a dont_touch flop.
 foreach word $::env(SPARE_GROUPS) {
   set split_at [string last : $word]
   set prefix [string range $word 0 [expr {$split_at - 1}]]
@@ -106,62 +130,25 @@ foreach word $::env(SPARE_GROUPS) {
   set tag [string map {. _ [ "" ] "" u_ ""} $prefix]
   set tag [string trim [regsub {^g_} $tag ""] _]
 
-  # Find the unit's placed instances by name, and its registers on ungated clocks
-  set points {}
-  set clocked {}
-  set length [string length $prefix]
-  foreach inst [$block getInsts] {
-    if {[string equal -length $length $prefix [string map {\\ ""} [$inst getName]]] && [$inst isPlaced]} {
-      lassign [$inst getLocation] x y
-      lappend points [list $x $y]
-      set clock [spare_clock_net $inst]
-      if {$clock ne ""} {
-        lappend clocked [list $x $y {*}$clock]
-      }
-    }
-  }
-  if {[llength $points] < $count} {
-    utl::error FLW 932 "Spare cells: $prefix has [llength $points] placed instances for $count groups"
-  }
-
-  set centres [spare_clusters $points $count]
-  set g 0
-  foreach centre $centres {
-    lassign $centre cx cy
+  for {set g 0} {$g < $count} {incr g} {
     set group "spare_${tag}_$g"
-
-    # Clock the group's flip-flop like the nearest register of the unit, so that it is a sink of the tree
-    # and a fix can use it without a change to the tree
-    # An ungated clock is taken where the unit has one, because a gate may hold the clock still. The east
-    # clock is itself a gate's output, so the east multiplexer's spares take it.
-    set clock_net ""
-    set best -1
-    foreach register $clocked {
-      lassign $register x y candidate gated
-      set distance [expr {abs($x - $cx) + abs($y - $cy) + ($gated ? 1000000000 : 0)}]
-      if {$best < 0 || $distance < $best} {
-        set best $distance
-        set clock_net $candidate
-      }
+    if {![dict exists $centres $group]} {
+      utl::error FLW 932 "Spare cells: $group has no line in $::env(SPARE_SITES)"
     }
-    if {$clock_net eq ""} {
-      utl::error FLW 933 "Spare cells: $prefix has no clocked register"
-    }
+    lassign [dict get $centres $group] cx cy
 
-    # The group's tie cell and tie net
+    # Make the tie cell and its net
     set tie [odb::dbInst_create $block $tie_master ${group}_tie]
     set net [odb::dbNet_create $block ${group}_tie_lo]
     [$tie findITerm $tie_pin] connect $net
     $tie setDoNotTouch 1
 
-    # Lay the cells out in two rows around the centre, for the legalizer to settle
-    set width 0
+    # Lay the group out from the west end of its span, tie first
+    set width [$tie_master getWidth]
     foreach master $group_cells {
       incr width [$master getWidth]
     }
-    set x0 [expr {$cx - $width / 4}]
-    set x $x0
-    set y $cy
+    set x [place_fixed $tie [expr {$cx - $width / 4}] $cy]
     set placed [list $tie]
     set n 0
     foreach master $group_cells {
@@ -169,33 +156,37 @@ foreach word $::env(SPARE_GROUPS) {
       incr n
       set inst [odb::dbInst_create $block $master $name]
       foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] eq "CLK"} {
-          $iterm connect $clock_net
-        } elseif {[$iterm getSigType] eq "SIGNAL" && [$iterm isInputSignal]} {
+        if {[$iterm getSigType] eq "SIGNAL" && [$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
           $iterm connect $net
         }
       }
       if {![string match DFF* [$master getName]]} {
         $inst setDoNotTouch 1
       }
-      lappend placed $inst
-      if {$x - $x0 > $width / 2} {
-        set x $x0
-        set y [expr {$cy + $row_height}]
+      set x [place_fixed $inst $x $cy]
+      if {$x - $cx > $width / 4} {
+        set x [expr {$cx - $width / 4}]
       }
-      $inst setLocation [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}] \
-        [expr {max([$core yMin], min($y, [$core yMax] - $row_height))}]
-      $inst setPlacementStatus PLACED
-      incr x [$master getWidth]
+      lappend placed $inst
     }
     $net setDoNotTouch 1
-    $tie setLocation [expr {max([$core xMin], $x0 - [$tie_master getWidth])}] $cy
-    $tie setPlacementStatus PLACED
+
+    # Put the group into the region that holds its centre
+    # A fixed cell of no group inside an exclusive region reads as a region fault to the legalizer.
+    foreach region [$block getRegions] {
+      foreach box [$region getBoundaries] {
+        if {$cx >= [$box xMin] && $cx < [$box xMax] && $cy >= [$box yMin] && $cy < [$box yMax]} {
+          foreach member_group [$region getGroups] {
+            foreach inst $placed {
+              $member_group addInst $inst
+            }
+          }
+        }
+      }
+    }
     incr total [llength $placed]
-    lappend report [format "%-28s %3d cells at (%.2f, %.2f) um, over %d instances of %s, flop on %s" $group \
-      [llength $placed] [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}] [llength $points] $prefix \
-      [$clock_net getName]]
-    incr g
+    lappend report [format "%-28s %3d cells fixed around (%.2f, %.2f) um" $group [llength $placed] \
+      [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
   }
 }
 global_connect

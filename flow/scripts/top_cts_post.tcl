@@ -28,7 +28,7 @@ proc median {values} {
   set sorted [lsort -real $values]
   return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
-proc mean_clock_arrival {pin clock scene} {
+proc pin_mean_arrival {pin clock scene} {
   lassign [clock_arrival $pin $clock $scene] early late
   return [expr {($early + $late) / 2}]
 }
@@ -41,18 +41,21 @@ foreach pin [all_registers -clock link_clk -edge_triggered -clock_pins] {
     lappend register_pins $pin
   }
 }
-set ::median_arrival {}
-foreach scene {slow fast} {
-  set arrivals {}
-  foreach pin $register_pins {
-    if {![catch {mean_clock_arrival $pin link_clk $scene} arrival]} {
-      lappend arrivals $arrival
+proc measure_median {register_pins} {
+  set ::median_arrival {}
+  foreach scene {slow fast} {
+    set arrivals {}
+    foreach pin $register_pins {
+      if {![catch {pin_mean_arrival $pin link_clk $scene} arrival]} {
+        lappend arrivals $arrival
+      }
     }
+    dict set ::median_arrival $scene [median $arrivals]
+    puts [format "Clock: median link_clk arrival %.1f ps at the %s corner, from %d registers" \
+      [dict get $::median_arrival $scene] $scene [llength $arrivals]]
   }
-  dict set ::median_arrival $scene [median $arrivals]
-  puts [format "Clock: median link_clk arrival %.1f ps at the %s corner, from %d registers" \
-    [dict get $::median_arrival $scene] $scene [llength $arrivals]]
 }
+measure_median $register_pins
 
 # Score a memory's clock pin against the median
 proc memory_cost {name} {
@@ -60,7 +63,7 @@ proc memory_cost {name} {
   set cost 0.0
   set arrivals {}
   foreach scene {slow fast} {
-    set arrival [mean_clock_arrival [get_pins $name/clk] link_clk $scene]
+    set arrival [pin_mean_arrival [get_pins $name/clk] link_clk $scene]
     lappend arrivals $arrival
     set cost [expr {$cost + abs($arrival - [dict get $::median_arrival $scene])}]
   }
@@ -111,14 +114,103 @@ foreach pair $::memory_clock_pins {
   }
   lassign $best cost slow fast net cell
   $iterm connect $net
+  set added {}
   if {$cell ne "none"} {
-    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $gate/CLK] -location $location \
+    lappend added [insert_buffer -buffer_cell $cell -load_pins [get_pins $gate/CLK] -location $location \
       -buffer_name memory_clock -net_name memory_clock]
-    set_dont_touch $buffer
   }
   estimate_parasitics -placement
   puts [format "Clock: %s/clk on %s through %s, %.1f ps at SS and %.1f ps at FF" $name [$net getName] $cell $slow $fast]
+
+  # Delay the gate further while that brings the memory nearer the registers
+  # Near a corner of the die the nets at hand are all early ones: u_ram_0 came 56 ps before the median
+  # at SS on the best of them, which made it the earliest sink of link_clk.
+  for {set extra 1} {$extra <= 4} {incr extra} {
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $gate/CLK] \
+      -location [list [expr {[lindex $location 0] + 0.5 * $extra}] [lindex $location 1]] \
+      -buffer_name memory_clock -net_name memory_clock]
+    set step ""
+    foreach delay_cell [lrange $memory_cells 1 end] {
+      replace_cell $buffer $delay_cell
+      set score [memory_cost $name]
+      if {$step eq "" || [lindex $score 0] < [lindex $step 0]} {
+        set step [list {*}$score $delay_cell]
+      }
+    }
+    if {[lindex $step 0] >= $cost} {
+      remove_buffers [list $buffer]
+      estimate_parasitics -placement
+      break
+    }
+    lassign $step cost slow fast delay_cell
+    replace_cell $buffer $delay_cell
+    estimate_parasitics -placement
+    lappend added $buffer
+    puts [format "Clock: %s/clk behind %d more buffers, the last %s, %.1f ps at SS and %.1f ps at FF" $name $extra $delay_cell $slow $fast]
+  }
+  foreach buffer $added {
+    set_dont_touch $buffer
+  }
 }
+
+# Settle the forwarded clock's own path
+# The forwarding flop's output also feeds a long branch to the west. Repair at global routing buffered that
+# branch beside the flop, which moved east_clk_out 13 ps earlier at FF after the east inputs' hold had been
+# repaired against it (in_ready +17.9 ps after the tree, +4.5 ps after global routing). The branch is
+# buffered beside the flop here, and the cells and nets after the flop up to the port are held, so the chain
+# below and every repair see the forwarded clock as it stays.
+proc path_to_port {net port_net depth} {
+  if {$net eq $port_net} {
+    return [list $net]
+  }
+  if {$depth == 0} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set rest [path_to_port [$output getNet] $port_net [expr {$depth - 1}]]
+        if {$rest ne ""} {
+          return [concat [list $net [$iterm getInst]] $rest]
+        }
+      }
+    }
+  }
+  return ""
+}
+set forward_inst [[sta::sta_to_db_pin [get_pins -of_objects [get_cells u_clock_reset.forward_clk*] -filter "lib_pin_name==CLK"]] getInst]
+set port_net [[$block findBTerm east_clk_out] getNet]
+set forward_path ""
+foreach output [$forward_inst getITerms] {
+  if {[$output isOutputSignal] && [$output getNet] ne "NULL" && $forward_path eq ""} {
+    set forward_path [path_to_port [$output getNet] $port_net 4]
+    set forward_output [get_pins -of_objects [get_cells u_clock_reset.forward_clk*] -filter "lib_pin_name==[[$output getMTerm] getName]"]
+  }
+}
+if {$forward_path eq ""} {
+  utl::error FLW 916 "Clock: east_clk_out is not driven from the forwarding flop"
+}
+set branch {}
+foreach pin [get_pins -of_objects [get_nets -of_objects $forward_output] -filter "direction==input"] {
+  if {[[sta::sta_to_db_pin $pin] getInst] ne [lindex $forward_path 1]} {
+    lappend branch $pin
+  }
+}
+if {[llength $branch] > 0} {
+  lassign [$forward_inst getLocation] x y
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $branch \
+    -location [list [expr {double($x) / $dbu - 1.0}] [expr {double($y) / $dbu + 0.27}]] \
+    -buffer_name forward_branch -net_name forward_branch]
+  set_dont_touch $buffer
+}
+foreach item $forward_path {
+  $item setDoNotTouch 1
+}
+estimate_parasitics -placement
+puts "Clock: [llength $branch] other loads of the forwarding flop buffered, [expr {[llength $forward_path] / 2}] cells held to east_clk_out"
 
 # Feed the forwarding flop from the link_clk port
 # The bridge launches east inputs and takes east outputs on east_clk_out with no hold time of its own. From a
@@ -369,6 +461,33 @@ foreach inst [$block getInsts] {
 }
 puts "Hold: $added buffers for shift mode and the scan enable nets"
 
+# Hold the scan enable tree
+# The functional constraints hold scan_en at 0, so the repairs that follow take its buffers for idle
+# logic and size them down. At global routing one went from BUFx5 to BUFx2 with 41 loads, which sign-off
+# read at 0.353 ns at SS (run signoff-top-2, limit 0.32 ns).
+set pending [list [[$block findBTerm scan_en] getNet]]
+set held 0
+set held_cells {}
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [dict exists $held_cells [$inst getName]]} {
+      continue
+    }
+    dict set held_cells [$inst getName] 1
+    $inst setDoNotTouch 1
+    incr held
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
+puts "Hold: $held buffers of the scan enable tree held"
+
 # Return to the functional constraints
 delete_generated_clock -all
 delete_clock -all
@@ -379,6 +498,79 @@ estimate_parasitics -placement
 # Legalize and connect the new cells
 detailed_placement
 check_placement -verbose
+global_connect
+
+# Check the memories against the registers once more
+# Repair changes the tree a little. In one run it left u_ram_0 45 ps before the registers at SS once
+# routed, where it had been hung at their median. The delay buffers in front of each gate are sized
+# again, and one is added or taken off, while that brings the memory nearer the median.
+estimate_parasitics -placement
+measure_median $register_pins
+foreach pair $::memory_clock_pins {
+  lassign $pair name gate
+  set buffers {}
+  set driver [[[$block findInst $gate] findITerm CLK] getNet]
+  while {[set output [$driver getFirstOutput]] ne "NULL" && [string match memory_clock* [[$output getInst] getName]]} {
+    set buffers [linsert $buffers 0 [[$output getInst] getName]]
+    set driver [[[$output getInst] findITerm A] getNet]
+  }
+  set cost [lindex [memory_cost $name] 0]
+  foreach buffer_name $buffers {
+    set buffer [get_cells $buffer_name]
+    unset_dont_touch $buffer
+    set kept [get_property $buffer ref_name]
+    foreach delay_cell [lrange $memory_cells 1 end] {
+      replace_cell $buffer $delay_cell
+      set score [lindex [memory_cost $name] 0]
+      if {$score < $cost} {
+        set cost $score
+        set kept $delay_cell
+      }
+    }
+    replace_cell $buffer $kept
+  }
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $gate/CLK] \
+    -location [list [expr {double([lindex [[[$block findInst $gate] findITerm CLK] getAvgXY] 1]) / $dbu + 1.0}] \
+      [expr {double([lindex [[[$block findInst $gate] findITerm CLK] getAvgXY] 2]) / $dbu}]] \
+    -buffer_name memory_clock -net_name memory_clock]
+  set kept ""
+  foreach delay_cell [lrange $memory_cells 1 end] {
+    replace_cell $buffer $delay_cell
+    set score [lindex [memory_cost $name] 0]
+    if {$score < $cost} {
+      set cost $score
+      set kept $delay_cell
+    }
+  }
+  if {$kept eq ""} {
+    remove_buffers [list $buffer]
+  } else {
+    replace_cell $buffer $kept
+    lappend buffers [get_full_name $buffer]
+  }
+  if {[llength $buffers] > 0 && $kept eq ""} {
+    set last [get_cells [lindex $buffers end]]
+    set last_cell [get_property $last ref_name]
+    unset_dont_touch $last
+    remove_buffers [list $last]
+    if {[lindex [memory_cost $name] 0] < $cost} {
+      set buffers [lrange $buffers 0 end-1]
+    } else {
+      set buffer [insert_buffer -buffer_cell $last_cell -load_pins [get_pins $gate/CLK] \
+        -location [list [expr {double([lindex [[[$block findInst $gate] findITerm CLK] getAvgXY] 1]) / $dbu + 1.0}] \
+          [expr {double([lindex [[[$block findInst $gate] findITerm CLK] getAvgXY] 2]) / $dbu}]] \
+        -buffer_name memory_clock -net_name memory_clock]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match memory_clock* [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  lassign [memory_cost $name] cost slow fast
+  puts [format "Clock: %s/clk rechecked, %.1f ps at SS and %.1f ps at FF" $name $slow $fast]
+}
+detailed_placement
 global_connect
 
 # Report timing after repair
