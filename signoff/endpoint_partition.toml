@@ -67,3 +67,11 @@ files = ["rtl/sync_cell.sv",
 timescale = "1ns/1ps"
 plusargs = ["+test=east_stall +seed=1", "+test=link_stall +seed=2", "+test=odd_lengths +seed=3",
             "+test=reset_mid +seed=4", "+test=both_ways +seed=5"]
+
+# Packets at the partition's own east input that the top never sends it: other kinds, and data or credits
+# of the wrong direction, each followed by IN traffic that shows whether the context took it
+[[extra_bench]]
+top = "partition_tb"
+files = ["tests/bench/partition_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=strays"]

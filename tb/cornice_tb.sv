@@ -138,6 +138,7 @@ module cornice_tb;
   int in_data_packets[IN_ENDPOINTS + 1];
   bit in_pause_on_bad[IN_ENDPOINTS + 1];
   int in_grant[IN_ENDPOINTS + 1];
+  longint in_release_at[IN_ENDPOINTS + 1];
   int in_bad_percent = 0;
   int loop_to_in[OUT_ENDPOINTS + 1];
   int tx_stall_percent = 0;
@@ -204,6 +205,20 @@ module cornice_tb;
   // Partitions of the header packets seen while the arbitration is watched
   bit order_watch = 1'b0;
   int order_partition[$];
+
+  // Enumeration, packets that the top must refuse, and SEL values owed to the bridge
+  localparam int CONFIGURATION_VALUE = 1;
+  localparam int CONFIGURATION_WORD = 20;
+
+  // Read the descriptors this many cycles after the last CONFIG beat, because a read of a word that is
+  // being written may return either value
+  localparam int CONFIG_SETTLE = 100;
+  bit host_configured = 1'b0;
+  bit auto_configure = 1'b1;
+  int configs_queued = 0;
+  int expected_stalls[$];
+  logic [47:0] sel_expected[$];
+  int sel_packets = 0;
 
   // Control endpoint replies
   int control_expected = 0;
@@ -389,6 +404,7 @@ module cornice_tb;
       in_data_packets[e] = 0;
       in_pause_on_bad[e] = 0;
       in_grant[e] = 2;
+      in_release_at[e] = -1;
       host_next[e] = 0;
       host_state[e] = HOST_IDLE;
       need_retry[e] = 0;
@@ -546,14 +562,14 @@ module cornice_tb;
       header = script_queue.pop_front();
       if (header.kind == TYPE_DP) begin
         payload_id id;
-        id = '{300, 0, header.length};
-        start_packet(data_packet(header, make_payload(id), 0), TAG_SCRIPT, header.endpoint);
+        id = '{300, int'(header.request[31:0]), header.length};
+        start_packet(data_packet(header, make_payload(id), header.corrupt), TAG_SCRIPT, header.endpoint);
       end else begin
         start_packet(header_words(header), TAG_SCRIPT, header.endpoint);
       end
       return;
     end
-    if (host_pause_all) begin
+    if (host_pause_all || !host_configured) begin
       return;
     end
 
@@ -566,7 +582,7 @@ module cornice_tb;
         in_turn = e % IN_ENDPOINTS;
         return;
       end
-      if (in_queue[e].due_by(cycle)) begin
+      if (in_queue[e].due_by(cycle) && !control.refused_endpoint(1, e)) begin
         send_ack(e);
         return;
       end
@@ -585,7 +601,7 @@ module cornice_tb;
   endfunction
 
   function automatic bit in_request_due(int e);
-    return in_read[e] && !in_pause[e] && host_state[e] == HOST_IDLE && (host_next[e] < in_target[e] || need_retry[e]);
+    return !control.refused_endpoint(1, e) && in_read[e] && !in_pause[e] && host_state[e] == HOST_IDLE && (host_next[e] < in_target[e] || need_retry[e]);
   endfunction
 
   function automatic void send_request(int e);
@@ -642,7 +658,8 @@ module cornice_tb;
   endfunction
 
   function automatic bit out_can_send(int e);
-    if (out_pause[e] || out_waiting[e] || out_rewind[e] || out_outstanding[e] >= SLOTS) begin
+    if (out_pause[e] || out_waiting[e] || out_rewind[e] || out_outstanding[e] >= SLOTS ||
+        control.refused_endpoint(0, e)) begin
       return 0;
     end
     if (out_next_index[e] + out_outstanding[e] >= out_target[e]) begin
@@ -773,6 +790,9 @@ module cornice_tb;
     if (header.kind == TYPE_STALL && (header.seq != 0 || header.nump != 0 || header.retry != 0)) begin
       fail($sformatf("STALL on endpoint %0d with unused fields set", header.endpoint));
     end
+    if (header.kind == TYPE_STALL && header.endpoint != 0 && take_expected_stall(header.dir, header.endpoint)) begin
+      return;
+    end
     if (header.kind == TYPE_STALL && stray_stalls != 0 &&
         header.endpoint > (header.dir ? IN_ENDPOINTS : OUT_ENDPOINTS)) begin
       stray_stalls--;
@@ -787,6 +807,31 @@ module cornice_tb;
       in_reply(header, words, first_cycle);
     end else begin
       out_reply(header, first_cycle);
+    end
+  endfunction
+
+  function automatic bit take_expected_stall(int dir, int endpoint);
+    foreach (expected_stalls[i]) begin
+      if (expected_stalls[i] == 16 * dir + endpoint) begin
+        expected_stalls.delete(i);
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Send a data packet or host ACK to an endpoint that the top must refuse
+  function automatic void script_refused(int dir, int endpoint, int seq, int nump, int length, bit retry = 0);
+    link_header header;
+    header = make_header(dir ? TYPE_ACK : TYPE_DP, endpoint, dir, seq, nump, retry);
+    header.length = dir ? 0 : length;
+    header.request = 64'(endpoint + 40);
+    expected_stalls.push_back(16 * dir + endpoint);
+    script_queue.push_back(header);
+
+    // The top passes a host ACK to a halted IN endpoint on as a pure acknowledgment
+    if (dir && control.endpoint_exists(1, endpoint) && control.halted(1, endpoint)) begin
+      in_model[endpoint].request(seq, 0, 0, cycle);
     end
   endfunction
 
@@ -1008,7 +1053,7 @@ module cornice_tb;
     for (int k = 0; k < IN_ENDPOINTS; k++) begin
       int e;
       e = (east_turn + k) % IN_ENDPOINTS + 1;
-      if (in_credit[e] > 0 && !in_hold[e]) begin
+      if (in_credit[e] > 0 && (!in_hold[e] || (in_release_at[e] >= 0 && cycle >= in_release_at[e]))) begin
         if (in_queue[e].pending_index.size() == 0 && in_created[e] < in_target[e] && !is_loop_target(e)) begin
           in_queue[e].add_pending(in_next_index[e], 100 + e, packet_length(in_length_mode[e], 100 + e, in_next_index[e]), 0);
           in_next_index[e]++;
@@ -1119,6 +1164,10 @@ module cornice_tb;
       end
       return;
     end
+    if (data[3:0] == 4'(KIND_SEL)) begin
+      sel_received(data, last);
+      return;
+    end
     if ((data & ~128'h07FF_01FF) != 0) begin
       fail($sformatf("east_tx descriptor with bits set outside its fields: %h", data));
     end
@@ -1163,6 +1212,28 @@ module cornice_tb;
     end else begin
       fail($sformatf("east_tx packet kind %0d dir %0d", kind, dir));
     end
+  endfunction
+
+  // A SEL value replaces one not yet sent, so the bridge may skip older values but never goes back
+  function automatic void sel_received(logic [127:0] data, logic last);
+    int position;
+    logic [47:0] value;
+    value = data[111:64];
+    sel_packets++;
+    $display("[%0d] east_tx SEL %h", cycle, value);
+    if (!last) fail("east_tx SEL without last");
+    if (data[26:16] != 11'd6 || (data & ~{16'd0, 48'hFFFF_FFFF_FFFF, 64'h0000_0000_07FF_000F}) != 0) begin
+      fail($sformatf("east_tx SEL beat with fields other than count 6 and its six bytes: %h", data));
+    end
+    position = -1;
+    foreach (sel_expected[i]) begin
+      if (sel_expected[i] == value) position = i;
+    end
+    if (position < 0) begin
+      fail($sformatf("east_tx SEL %h that no SET_SEL data stage stored", value));
+      return;
+    end
+    for (int i = 0; i <= position; i++) void'(sel_expected.pop_front());
   endfunction
 
   function automatic void finish_out();
@@ -1291,12 +1362,14 @@ module cornice_tb;
   // Clear endpoints after SET_CONFIGURATION or CLEAR_FEATURE
   function automatic void clear_out(int e);
     out_model[e].clear();
+    out_model[e].halted = 0;
     out_next_seq[e] = 0;
     out_waiting[e] = 0;
   endfunction
 
   function automatic void clear_in(int e);
     in_model[e].clear();
+    in_model[e].halted = 0;
     host_next[e] = in_model[e].base;
     host_state[e] = HOST_IDLE;
     need_retry[e] = 0;
@@ -1308,8 +1381,19 @@ module cornice_tb;
     logic [15:0] index;
     index = request[47:32];
     if (request[15:8] == 8'd9) begin
+      host_configured = request[23:16] != 8'd0;
       for (int e = 1; e <= OUT_ENDPOINTS; e++) clear_out(e);
       for (int e = 1; e <= IN_ENDPOINTS; e++) clear_in(e);
+    end
+    if (request[15:8] == 8'd11) begin
+      for (int e = 1; e <= OUT_ENDPOINTS; e++) if (out_partition(e) == int'(index)) clear_out(e);
+      for (int e = 1; e <= IN_ENDPOINTS; e++) if (in_partition(e) == int'(index)) clear_in(e);
+    end
+
+    // A halt sends no clear: the endpoint keeps its sequence until a clear
+    if (request[15:8] == 8'd3 && request[7:0] == 8'h02 && request[31:16] == 16'd0) begin
+      if (index[7] && index[3:0] >= 1 && index[3:0] <= IN_ENDPOINTS) in_model[int'(index[3:0])].halted = 1;
+      if (!index[7] && index[3:0] >= 1 && index[3:0] <= OUT_ENDPOINTS) out_model[int'(index[3:0])].halted = 1;
     end
     if (request[15:8] == 8'd1 && request[7:0] == 8'h02 && request[31:16] == 16'd0) begin
       if (index[7] && index[3:0] >= 1 && index[3:0] <= IN_ENDPOINTS) clear_in(int'(index[3:0]));
@@ -1345,9 +1429,10 @@ module cornice_tb;
       host_enable = 1;
       checks_on = 1;
       east_quiet = 1;
+      host_configured = 0;
+      control.reset_link();
       bridge_reset(1);
       host_reset();
-      control.reset_link();
     end
 
     // Hold the east ports
@@ -1413,6 +1498,9 @@ module cornice_tb;
   task automatic pulse_reset(bit link, bit east, int phase);
     void'(plan_reset(link, east, phase));
     wait (!reset_busy);
+    if (link && auto_configure) begin
+      configure_device();
+    end
   endtask
 
   // First reset from power-up, with checks from its ninth cycle
@@ -1428,6 +1516,26 @@ module cornice_tb;
     $display("[%0d] assertions on", cycle);
     wait (!reset_busy);
     $display("[%0d] %s: out of reset", cycle, test_name);
+    if (auto_configure) begin
+      enumerate();
+    end
+  endtask
+
+  // Load the descriptors and select the configuration, before any data traffic
+  task automatic enumerate();
+    if (configs_queued == 0) begin
+      build_descriptors();
+      queue_config();
+    end
+    wait (configs_done >= configs_queued || finished);
+    wait_cycles(CONFIG_SETTLE);
+    configure_device();
+  endtask
+
+  task automatic configure_device();
+    standard_request(8'h00, 8'd9, 16'(CONFIGURATION_VALUE), 16'h0000, 16'd0);
+    if (!host_configured) fail("the device was not configured");
+    $display("[%0d] configuration %0d selected", cycle, CONFIGURATION_VALUE);
   endtask
 
   // Completion
@@ -1442,7 +1550,7 @@ module cornice_tb;
         return 0;
       end
     end
-    return script_queue.size() == 0 && !rx_busy && control_expected == 0;
+    return script_queue.size() == 0 && !rx_busy && control_expected == 0 && expected_stalls.size() == 0;
   endfunction
 
   task automatic wait_drained(longint limit);
@@ -1461,6 +1569,10 @@ module cornice_tb;
   endtask
 
   function automatic void report_state();
+    foreach (expected_stalls[i]) begin
+      $display("  %s %0d: no STALL for a packet that the top had to refuse", expected_stalls[i] >= 16 ? "IN" : "OUT",
+               expected_stalls[i] % 16);
+    end
     for (int e = 1; e <= OUT_ENDPOINTS; e++) begin
       if (out_target[e] != 0) begin
         $display("  OUT %0d: accepted %0d of %0d, outstanding %0d, waiting %0d, at bridge %0d, credits %0d",
@@ -1485,6 +1597,10 @@ module cornice_tb;
   endtask
 
   function automatic void closing_checks();
+    if (sel_expected.size() != 0) begin
+      fail($sformatf("SEL %h was stored but the bridge did not receive it", sel_expected[sel_expected.size() - 1]));
+      sel_expected.delete();
+    end
     for (int e = 1; e <= OUT_ENDPOINTS; e++) begin
       if (out_model[e].erdy_owed) fail($sformatf("OUT %0d: ERDY still owed with free slots", e));
     end
@@ -1520,7 +1636,7 @@ module cornice_tb;
     control.put_descriptor(1, 0, 16, make_payload(id));
     id.index = 2;
     id.length = 1100;
-    control.put_descriptor(2, 0, 20, make_payload(id));
+    control.put_descriptor(2, 0, CONFIGURATION_WORD, configuration_bytes(make_payload(id), 4, CONFIGURATION_VALUE));
     id.index = 3;
     id.length = 4;
     control.put_descriptor(3, 0, 160, make_payload(id));
@@ -1535,7 +1651,38 @@ module cornice_tb;
     control.put_descriptor(3, 2, 201, make_payload(id));
   endfunction
 
+  // Configuration descriptor header: bLength, bDescriptorType, wTotalLength, bNumInterfaces,
+  // bConfigurationValue, iConfiguration, bmAttributes (bus-powered, no remote wake) and bMaxPower
+  function automatic byte_list configuration_bytes(byte_list data, int interfaces, int value);
+    byte_list header;
+    header = '{8'd9, 8'd2, 8'(data.size()), 8'(data.size() >> 8), 8'(interfaces), 8'(value), 8'd0, 8'h80, 8'd50};
+    foreach (header[i]) data[i] = header[i];
+    return data;
+  endfunction
+
+  // Rewrite the first two words of the configuration descriptor, or its directory entry with length 0
+  task automatic reload_configuration(int interfaces, int value, bit missing);
+    payload_id id;
+    byte_list data;
+    id = '{200, 2, 1100};
+    data = configuration_bytes(make_payload(id), interfaces, value);
+    control.put_descriptor(2, 0, CONFIGURATION_WORD, data);
+    if (missing) begin
+      control.memory[8][15:0] = 16'd0;
+    end
+    config_queue.push_back(8);
+    config_words.push_back(2);
+    config_queue.push_back(CONFIGURATION_WORD);
+    config_words.push_back(2);
+    configs_queued += 2;
+    $display("[%0d] configuration descriptor loaded again: %0d interfaces, value %0d, directory length %0d", cycle,
+             interfaces, value, control.memory[8][15:0]);
+    wait (configs_done >= configs_queued || finished);
+    wait_cycles(CONFIG_SETTLE);
+  endtask
+
   function automatic void queue_config();
+    configs_queued += 7;
     for (int address = 0; address < 192; address += 32) begin
       config_queue.push_back(address);
       config_words.push_back(32);
@@ -1622,6 +1769,25 @@ module cornice_tb;
     check(check_data(control_words, 0, empty));
   endtask
 
+  // Read the configuration descriptor's header once every 5.0 us while the workload's data runs, so that
+  // the descriptor memories are accessed in the power measurement. Longer or more frequent reads take
+  // link_tx words that the run's IN throughput figure has no room for.
+  localparam int POLL_CYCLES = 6061;
+  localparam int POLL_LENGTH = 9;
+  int polls = 0;
+  bit polling = 1'b0;
+
+  initial begin
+    wait (polling);
+    while (polling && !finished) begin
+      longint next;
+      next = cycle + POLL_CYCLES;
+      standard_request(8'h80, 8'd6, 16'h0200, 16'h0000, 16'(POLL_LENGTH));
+      polls++;
+      wait (cycle >= next || !polling || finished);
+    end
+  end
+
   // Tests
   task automatic test_workload();
     for (int e = 1; e <= OUT_ENDPOINTS; e++) out_target[e] = 4;
@@ -1630,7 +1796,13 @@ module cornice_tb;
       in_read[e] = 1;
     end
     power_up();
+    polling = 1;
     wait_drained(60000);
+    polling = 0;
+    wait (control_expected == 0 || finished);
+    $display("[%0d] %0d reads of %0d bytes of the configuration descriptor, one every %0d cycles", cycle, polls,
+             POLL_LENGTH, POLL_CYCLES);
+    if (polls == 0) fail("the configuration descriptor was not read during the workload");
     settle_and_check();
     $display("FIGURE out_packet_cycles %0d", steady_rate(out_accept_cycles, out_accept_cycles.size() / 4, out_accept_cycles.size() / 8));
     $display("FIGURE in_packet_cycles %0d", steady_rate(in_good_cycles, in_good_cycles.size() / 4, in_good_cycles.size() / 8));
@@ -2268,7 +2440,7 @@ module cornice_tb;
            !finished) begin
       @(posedge link_clk);
     end
-    standard_request(8'h00, 8'd9, 16'h0035, 16'h0000, 16'd0);
+    standard_request(8'h00, 8'd9, 16'h0001, 16'h0000, 16'd0);
     standard_request(8'h80, 8'd8, 16'h0000, 16'h0000, 16'd1);
     bridge_hold = 0;
     in_hold[3] = 0;
@@ -2351,7 +2523,12 @@ module cornice_tb;
     wait_drained(20000);
     settle_and_check();
     clear_cases();
+    halt_cases();
     if (link_power) power_cases();
+
+    // Halt during an open burst last, because a device that loses the held packet stops the endpoint
+    halt_open_burst(3);
+    settle_and_check();
   endtask
 
   // Queue four ACKs in each of two partitions behind a stalled link_tx, those
@@ -2578,6 +2755,7 @@ module cornice_tb;
   endtask
 
   `include "burst_cases.svh"
+  `include "halt_cases.svh"
   `include "power_cases.svh"
 
   // Watchdog

@@ -66,6 +66,22 @@
 
   // Run the steps
 
+  function automatic byte_list step_bytes(power_step step);
+    byte_list bytes;
+    for (int i = 0; i < step.length; i++) begin
+      bytes.push_back((step.value == 1) ? step.request[8 * i +: 8] : step.data[8 * i +: 8]);
+    end
+    return bytes;
+  endfunction
+
+  function automatic string control_answer_text(int answer);
+    case (answer)
+      DATA_ACK: return "ACK seq 1";
+      DATA_RETRY: return "ACK seq 0 retry 1";
+      default: return "STALL";
+    endcase
+  endfunction
+
   // Queue a SETUP, an IN request or a data packet on endpoint 0. The model
   // takes each in request order and must agree with the stated outcome.
   function automatic void queue_request(power_step step);
@@ -84,9 +100,7 @@
 
         // A data step with accept set carries the refused form that its read follows
         if (step.accept) name = {name, ", read after ", plan.request_name(step.request)};
-        for (int i = 0; i < step.length; i++) begin
-          expected.push_back(step.data[8 * i +: 8]);
-        end
+        expected = step_bytes(step);
         control.take_data_stage(data);
         if (!same_bytes(data, expected)) begin
           fail($sformatf("reference model owes%s for %s, expected%s", bytes_text(data), name, bytes_text(expected)));
@@ -94,15 +108,27 @@
         header = make_header(TYPE_ACK, 0, 1, 0, 1, 0);
       end
       STEP_CONTROL_DATA: begin
-        name = $sformatf("a data packet of %0d bytes on endpoint 0 OUT", step.value);
-        header = make_header(TYPE_DP, 0, 0, 0, 0, 0);
+        int answer;
+        payload_id id;
+        name = $sformatf("a data packet of %0d bytes, seq %0d, on endpoint 0 OUT", step.value, step.length);
+        if (step.data[0]) name = {name, " with a damaged CRC"};
+        header = make_header(TYPE_DP, 0, 0, step.length, 0, 0);
         header.length = step.value;
+        header.corrupt = step.data[0];
+        header.request = 64'(step.data[15:8]);
+        id = '{300, int'(step.data[15:8]), step.value};
+        answer = control.control_data(step.length, step.value, step.data[0], make_payload(id));
+        if (answer != step.answer) begin
+          fail($sformatf("reference model expects %s for %s, the case %s", control_answer_text(answer), name,
+                         control_answer_text(step.answer)));
+        end
+        if (answer == DATA_ACK) sel_expected.push_back(control.sel_value);
       end
       default: begin
         name = plan.request_name(step.request);
         control.expect_setup(step.request, supported, missing, has_data, data);
-        if (supported != step.accept || missing) begin
-          fail($sformatf("reference model expects %s for %s", supported ? "ACK" : "STALL",
+        if ((supported && !missing) != step.accept) begin
+          fail($sformatf("reference model expects %s for %s", (supported && !missing) ? "ACK" : "STALL",
                          plan.request_name(step.request)));
         end
         if (traffic_case) begin
@@ -163,10 +189,23 @@
                             control_first_cycles[number - 2] - script_done_cycles[script]));
     end
 
+    if (step.kind == STEP_CONTROL_DATA) begin
+      $display("[%0d] %s: %s", cycle, what, answer_text(header));
+      case (step.answer)
+        DATA_ACK: expect_true(header.kind == TYPE_ACK && header.dir == 0 && header.seq == 1 && header.nump == 0 &&
+                              header.retry == 0, $sformatf("%s answered %s seq %0d nump %0d retry %0d, expected ACK seq 1 nump 0",
+                                                           what, answer_text(header), header.seq, header.nump,
+                                                           header.retry));
+        DATA_RETRY: expect_true(header.kind == TYPE_ACK && header.dir == 0 && header.seq == 0 && header.retry == 1,
+                                $sformatf("%s answered %s seq %0d retry %0d, expected ACK seq 0 retry 1", what,
+                                          answer_text(header), header.seq, header.retry));
+        default: expect_true(header.kind == TYPE_STALL, $sformatf("%s answered %s, expected STALL", what,
+                                                                   answer_text(header)));
+      endcase
+      return;
+    end
     if (step.kind == STEP_DATA) begin
-      for (int i = 0; i < step.length; i++) begin
-        expected.push_back(step.data[8 * i +: 8]);
-      end
+      expected = step_bytes(step);
       message = "";
       if (header.kind != TYPE_DP || header.dir != 1) begin
         message = $sformatf("%s, expected a data packet", answer_text(header));
@@ -316,6 +355,23 @@
     return !rx_busy;
   endfunction
 
+  // Send a data packet or host ACK that the top must refuse, and wait for its STALL
+  task automatic refused_packet(power_step step);
+    bit dir;
+    int e;
+    bit stalled;
+    string what;
+    dir = step.value[7];
+    e = step.value & 15;
+    if (dir) what = $sformatf("a host ACK with nump %0d to IN %0d", step.length, e);
+    else what = $sformatf("a data packet of %0d bytes to OUT %0d", step.length, e);
+    expect_true(!step.accept, $sformatf("the case sends %s, which the top would take", what));
+    expect_true(control.refused_endpoint(dir, e), $sformatf("reference model would pass on %s", what));
+    power_checks++;
+    refuse_packet(dir, e, dir ? step.length : 0, dir ? 0 : step.length, 0, stalled);
+    if (!stalled) power_failures++;
+  endtask
+
   task automatic run_power_steps();
     power_step step;
     longint start;
@@ -390,10 +446,15 @@
           start_held_acks();
           give_up = cycle + TX_HOLD;
           while (!held_acks_sent() && cycle <= give_up && !finished) @(posedge link_clk);
-          if (!held_acks_sent()) fail("the OUT packets were not sent while link_tx was held");
+          if (!held_acks_sent()) begin
+            report_state();
+            fail($sformatf("the OUT packets were not sent while link_tx was held (configured %0d)", host_configured));
+          end
           $display("[%0d] OUT packets sent with link_tx held until %0d", cycle, tx_release_at);
         end
         STEP_ENDPOINT_TRAFFIC: start_endpoint_traffic(step.value, step.length);
+        STEP_REFUSED_PACKET: refused_packet(step);
+        STEP_LOAD_CONFIGURATION: reload_configuration(step.length, step.value, step.accept);
         STEP_MARK_SEQUENCES: mark_sequences();
         STEP_SEQUENCE_KEPT: check_sequences_kept(step.value, step.request);
         STEP_TRAFFIC_CASE: traffic_case = step.value != 0;
@@ -457,6 +518,8 @@
     run_steps("class, vendor and reserved requests");
     plan.add_chapter9_cases();
     run_steps("chapter 9 request forms");
+    plan.add_release_cases();
+    run_steps("configuration, interfaces, halts and SET_SEL");
   endtask
 
   // The device's state is known only from the first SET_CONFIGURATION on
@@ -475,6 +538,9 @@
     if (link && east) plan.add_forms_after_resets(link, east, 1);
     plan.add_step(STEP_DRAIN, '0, 0, 0, 0, '0);
     run_steps("malformed forms after the resets");
+
+    plan.add_release_after_resets(link, east);
+    run_steps("halts, interfaces and SET_SEL after the resets");
   endtask
 
   task automatic test_link_power();

@@ -9,6 +9,8 @@ package cornice_power_plan;
   localparam logic [7:0] REQUEST_GET_DESCRIPTOR = 8'd6;
   localparam logic [7:0] REQUEST_GET_CONFIGURATION = 8'd8;
   localparam logic [7:0] REQUEST_SET_CONFIGURATION = 8'd9;
+  localparam logic [7:0] REQUEST_GET_INTERFACE = 8'd10;
+  localparam logic [7:0] REQUEST_SET_INTERFACE = 8'd11;
   localparam logic [7:0] REQUEST_SET_SEL = 8'd48;
   localparam logic [7:0] REQUEST_SET_ISOCH_DELAY = 8'd49;
 
@@ -36,6 +38,14 @@ package cornice_power_plan;
   localparam int STEP_ENDPOINT_TRAFFIC = 15;
   localparam int STEP_MARK_SEQUENCES = 16;
   localparam int STEP_SEQUENCE_KEPT = 17;
+  localparam int STEP_REFUSED_PACKET = 18;
+  localparam int STEP_LOAD_CONFIGURATION = 19;
+  localparam int STEP_HALT_CASE = 20;
+
+  // Answers to a data packet on endpoint 0 OUT, as the reference model numbers them
+  localparam int DATA_STALL = 0;
+  localparam int DATA_ACK = 1;
+  localparam int DATA_RETRY = 2;
 
   // Reset flags of STEP_AFTER_RESET
   localparam int AFTER_LINK = 1;
@@ -50,6 +60,7 @@ package cornice_power_plan;
     int length;
     logic [15:0] data;
     bit queue_only;
+    int answer;
   } power_step;
 
   // Steps of the cases and the cases' own account of the device, kept apart
@@ -58,10 +69,22 @@ package cornice_power_plan;
     power_step steps[$];
     string notes[$];
     int expect_configuration;
+    int expect_interfaces;
     bit expect_u1;
     bit expect_u2;
+    bit expect_out_halt[13];
+    bit expect_in_halt[9];
+    bit expect_sel_owed;
+
+    // The configuration descriptor that the bridge loaded last
+    int descriptor_value;
+    int descriptor_interfaces;
+    bit descriptor_loaded;
 
     function new();
+      descriptor_value = 1;
+      descriptor_interfaces = 4;
+      descriptor_loaded = 1;
       forget_state();
     endfunction
 
@@ -84,6 +107,8 @@ package cornice_power_plan;
         REQUEST_GET_DESCRIPTOR: name = "GET_DESCRIPTOR";
         REQUEST_GET_CONFIGURATION: name = "GET_CONFIGURATION";
         REQUEST_SET_CONFIGURATION: name = "SET_CONFIGURATION";
+        REQUEST_GET_INTERFACE: name = "GET_INTERFACE";
+        REQUEST_SET_INTERFACE: name = "SET_INTERFACE";
         REQUEST_SET_SEL: name = "SET_SEL";
         REQUEST_SET_ISOCH_DELAY: name = "SET_ISOCH_DELAY";
         default: name = $sformatf("request %0d", request[15:8]);
@@ -94,7 +119,7 @@ package cornice_power_plan;
 
     // A step that only queues its request leaves its answer to be checked with the next step's
     function void add_step(int kind, logic [63:0] request, bit accept, int value, int length, logic [15:0] data,
-                           bit queue_only = 0);
+                           bit queue_only = 0, int answer = 0);
       power_step step;
       step.kind = kind;
       step.request = request;
@@ -103,6 +128,7 @@ package cornice_power_plan;
       step.length = length;
       step.data = data;
       step.queue_only = queue_only;
+      step.answer = answer;
       steps.push_back(step);
     endfunction
 
@@ -113,6 +139,7 @@ package cornice_power_plan;
 
     function void add_setup(logic [63:0] request, bit accept, bit queue_only = 0);
       add_step(STEP_SETUP, request, accept, 0, 0, '0, queue_only);
+      expect_sel_owed = accept && request[15:8] == REQUEST_SET_SEL;
     endfunction
 
     // Data stage of up to two bytes, the second of which is 0
@@ -120,11 +147,48 @@ package cornice_power_plan;
       add_step(STEP_DATA, '0, 0, 0, (length > 2) ? 2 : length, {8'd0, first}, queue_only);
     endfunction
 
-    // An interface's or data endpoint's status is refused outside the configured state, with no data stage
+    // Data stage of up to eight bytes, given in the step's request word
+    function void add_data_bytes(int length, logic [63:0] bytes);
+      add_step(STEP_DATA, bytes, 0, 1, length, '0);
+    endfunction
+
+    // First eight bytes of the configuration descriptor that the testbench loads
+    function void add_descriptor_read();
+      add_setup(setup_word(8'h80, REQUEST_GET_DESCRIPTOR, 16'h0200, 16'd0, 16'd8), descriptor_loaded);
+      add_data_bytes(descriptor_loaded ? 8 : 0, {8'h80, 8'd0, 8'(descriptor_value), 8'(descriptor_interfaces), 8'h04,
+                                                 8'h4C, 8'h02, 8'h09});
+    endfunction
+
+    function bit interface_expected(int number);
+      return expect_configuration != 0 && number < expect_interfaces;
+    endfunction
+
+    function int endpoint_partition(bit dir, int endpoint);
+      return dir ? (endpoint - 1) / 2 : (endpoint - 1) / 3;
+    endfunction
+
+    function bit endpoint_expected(bit dir, int endpoint);
+      return endpoint >= 1 && endpoint <= (dir ? 8 : 12) && interface_expected(endpoint_partition(dir, endpoint));
+    endfunction
+
+    function bit halt_expected(bit dir, int endpoint);
+      return dir ? expect_in_halt[endpoint] : expect_out_halt[endpoint];
+    endfunction
+
+    // The device's status takes the standard status type alone (wIndex 0). An interface or a data endpoint
+    // must belong to the configuration, and a data endpoint's status carries its halt in bit 0. A refused
+    // read has no data stage.
     function void add_read_status(logic [7:0] request_type, logic [15:0] value, logic [15:0] index,
                                   logic [15:0] length, logic [7:0] first);
       bit accept;
-      accept = !((request_type == 8'h81 || (request_type == 8'h82 && index[3:0] != 4'd0)) && expect_configuration == 0);
+      case (request_type)
+        8'h80: accept = index == 16'd0;
+        8'h81: accept = index[15:8] == 8'd0 && interface_expected(int'(index[7:0]));
+        8'h82: accept = index[15:8] == 8'd0 && index[6:4] == 3'd0 &&
+                        (index[3:0] == 4'd0 || endpoint_expected(index[7], int'(index[3:0])));
+        default: accept = 0;
+      endcase
+      if (request_type == 8'h82 && index[3:0] != 4'd0) first = 8'(halt_expected(index[7], int'(index[3:0])));
       add_setup(setup_word(request_type, REQUEST_GET_STATUS, value, index, length), accept);
       add_data(accept ? int'(length) : 0, first);
     endfunction
@@ -142,16 +206,35 @@ package cornice_power_plan;
       add_data(1, 8'(expect_configuration));
     endfunction
 
-    // The configuration value is wValue bits 7:0
-    function void add_configure(int value, bit queue_only = 0);
-      add_setup(setup_word(8'h00, REQUEST_SET_CONFIGURATION, 16'(value), 16'd0, 16'd0), 1, queue_only);
+    // The configuration value is wValue bits 7:0. A value other than 0 must be the bConfigurationValue of
+    // the loaded configuration descriptor, and is refused with nothing changed otherwise.
+    function bit configure_taken(int value);
+      return (value & 255) == 0 || (descriptor_loaded && (value & 255) == descriptor_value && descriptor_value != 0 &&
+                                    descriptor_interfaces >= 1 && descriptor_interfaces <= 4);
+    endfunction
+
+    function void configure_effect(int value);
       expect_configuration = value & 255;
+      expect_interfaces = (expect_configuration == 0) ? 0 : descriptor_interfaces;
       expect_u1 = 0;
       expect_u2 = 0;
+      forget_halts();
+    endfunction
+
+    function void add_configure(int value, bit queue_only = 0);
+      bit accept;
+      accept = configure_taken(value);
+      add_setup(setup_word(8'h00, REQUEST_SET_CONFIGURATION, 16'(value), 16'd0, 16'd0), accept, queue_only);
+      if (accept) configure_effect(value);
     endfunction
 
     function void add_configured();
-      if (expect_configuration == 0) add_configure(1);
+      if (expect_configuration == 0) add_configure(descriptor_value);
+    endfunction
+
+    function void forget_halts();
+      foreach (expect_out_halt[e]) expect_out_halt[e] = 0;
+      foreach (expect_in_halt[e]) expect_in_halt[e] = 0;
     endfunction
 
     // U1_ENABLE or U2_ENABLE in its accepted form
@@ -169,8 +252,11 @@ package cornice_power_plan;
 
     function void forget_state();
       expect_configuration = 0;
+      expect_interfaces = 0;
       expect_u1 = 0;
       expect_u2 = 0;
+      expect_sel_owed = 0;
+      forget_halts();
     endfunction
 
     function void add_link_reset();
@@ -206,9 +292,9 @@ package cornice_power_plan;
       add_setup(setup_word(8'h00, REQUEST_SET_ISOCH_DELAY, 16'hFFFF, 16'd0, 16'd0), 1);
       add_status();
 
-      // Refused in every state
+      // LTM_ENABLE is refused and SET_SEL taken in every state
       add_setup(setup_word(8'h00, REQUEST_SET_FEATURE, FEATURE_LTM, 16'd0, 16'd0), 0);
-      add_setup(setup_word(8'h00, REQUEST_SET_SEL, 16'd0, 16'd0, 16'd6), 0);
+      add_setup(setup_word(8'h00, REQUEST_SET_SEL, 16'd0, 16'd0, 16'd6), 1);
       add_status();
       add_configuration_read();
     endfunction
@@ -276,7 +362,7 @@ package cornice_power_plan;
       add_status();
       add_configuration_read();
 
-      add_note("SET_CONFIGURATION of another value");
+      add_note("SET_CONFIGURATION of a value that the descriptor does not hold");
       add_bits(1, 0);
       add_configure(expect_configuration + 1);
       add_status();
@@ -291,7 +377,7 @@ package cornice_power_plan;
       add_status();
 
       add_note("SET_CONFIGURATION of 0x0100");
-      add_configure(2);
+      add_configure(descriptor_value);
       add_bits(1, 1);
       add_configure(16'h0100);
       add_status();
@@ -301,7 +387,7 @@ package cornice_power_plan;
       add_status();
 
       add_note("GET_STATUS after a link reset");
-      add_configure(3);
+      add_configure(descriptor_value);
       add_bits(1, 1);
       add_status();
       add_link_reset();
@@ -354,29 +440,38 @@ package cornice_power_plan;
       add_refused(setup_word(8'h00, REQUEST_SET_ISOCH_DELAY, 16'd0, 16'h0100, 16'd0));
       add_refused(setup_word(8'h00, REQUEST_SET_ISOCH_DELAY, 16'd0, 16'd0, 16'd1));
       add_refused(setup_word(8'h00, REQUEST_SET_ISOCH_DELAY, 16'd0, 16'd0, 16'd2));
-      add_refused(setup_word(8'h00, REQUEST_SET_SEL, 16'd0, 16'd0, 16'd6));
       add_refused(setup_word(8'h00, REQUEST_SET_SEL, FEATURE_U1, 16'd0, 16'd6));
       add_refused(setup_word(8'h00, REQUEST_SET_SEL, 16'd0, 16'd0, 16'd0));
+      add_refused(setup_word(8'h00, REQUEST_SET_SEL, 16'd0, 16'h0001, 16'd6));
       add_configuration_read();
 
-      // The SET_SEL data stage sent anyway
       add_note("SET_SEL with its data stage on endpoint 0 OUT");
-      add_setup(setup_word(8'h00, REQUEST_SET_SEL, 16'd0, 16'd0, 16'd6), 0);
-      add_step(STEP_CONTROL_DATA, '0, 0, 6, 0, '0);
+      add_setup(setup_word(8'h00, REQUEST_SET_SEL, 16'd0, 16'd0, 16'd6), 1);
+      add_sel_data(6, 0, 0, 1);
       add_status();
-      add_step(STEP_CONTROL_DATA, '0, 0, 0, 0, '0);
+      add_sel_data(0, 0, 0, 2);
       add_status();
       add_configuration_read();
     endfunction
 
-    // Refuse SET_FEATURE(ENDPOINT_HALT) between packets of OUT 1 and IN 1, whose models catch a lost sequence number
+    // Halt OUT 1 and IN 1 between packets and clear them again. Their models restart from sequence 0 at each
+    // acknowledged halt or clear, and catch a device that did not.
     function void add_halt_refused();
-      add_note("SET_FEATURE(ENDPOINT_HALT) refused");
+      add_note("SET_FEATURE(ENDPOINT_HALT) between packets");
+      add_configured();
       add_step(STEP_HALT_TRAFFIC, '0, 0, 0, 0, '0);
       add_step(STEP_DRAIN, '0, 0, 0, 0, '0);
-      add_refused(setup_word(8'h02, REQUEST_SET_FEATURE, FEATURE_HALT, 16'h0001, 16'd0));
-      add_refused(setup_word(8'h02, REQUEST_SET_FEATURE, FEATURE_HALT, 16'h0081, 16'd0));
+      add_halt(1, 16'h0001, 16'd0);
+      add_halt(1, 16'h0081, 16'd0);
+      add_read_status(8'h82, 16'd0, 16'h0001, 16'd2, 8'd0);
+      add_read_status(8'h82, 16'd0, 16'h0081, 16'd2, 8'd0);
       add_refused(setup_word(8'h02, REQUEST_SET_FEATURE, FEATURE_HALT, 16'h0000, 16'd0));
+      add_refused(setup_word(8'h02, REQUEST_SET_FEATURE, FEATURE_HALT, 16'h0080, 16'd0));
+      add_refused_packet(0, 1, 0, 16);
+      add_refused_packet(1, 1, 1, 0);
+      add_halt(0, 16'h0001, 16'd0);
+      add_halt(0, 16'h0081, 16'd0);
+      add_read_status(8'h82, 16'd0, 16'h0001, 16'd2, 8'd0);
 
       // The CLEAR_FEATURE form of FUNCTION_SUSPEND sent to an endpoint is the ENDPOINT_HALT clear of endpoint 0
       add_setup(setup_word(8'h02, REQUEST_CLEAR_FEATURE, FEATURE_HALT, 16'h0000, 16'd0), 1);
@@ -388,9 +483,9 @@ package cornice_power_plan;
     // Queue each pair with link_tx held behind OUT ACKs of every partition
     function void add_queued_requests();
       add_note("SET_FEATURE(U1_ENABLE) behind a SET_CONFIGURATION whose ACK is queued");
-      add_configure(0);
+      add_configure(descriptor_value);
       add_step(STEP_HELD_ACKS, '0, 0, 0, 0, '0);
-      add_configure(2, 1);
+      add_configure(descriptor_value, 1);
       add_feature(1, 0, 1);
       add_status();
       add_configuration_read();
@@ -402,7 +497,7 @@ package cornice_power_plan;
       add_status();
 
       add_note("SET_FEATURE(U2_ENABLE) behind a GET_STATUS data packet that is queued");
-      add_configure(3);
+      add_configure(descriptor_value);
       add_bits(1, 0);
       add_setup(setup_word(8'h80, REQUEST_GET_STATUS, 16'd0, 16'd0, 16'd2), 1);
       add_step(STEP_HELD_ACKS, '0, 0, 0, 0, '0);
@@ -576,7 +671,7 @@ package cornice_power_plan;
       add_feature(1, 1, configured);
       add_read_status(8'h80, 16'd0, 16'd0, 16'd2, status_byte());
 
-      // Interfaces above 3 and missing endpoints still read 0, because only the descriptors know them
+      // Interfaces above 3 and missing endpoints are refused
       add_read_status(8'h81, 16'd0, 16'd4, 16'd2, 8'd0);
       add_read_status(8'h82, 16'd0, 16'h0089, 16'd2, 8'd0);
 
@@ -798,7 +893,7 @@ package cornice_power_plan;
     // A refused request ends the data stage owed before it, so the IN request after it gets no data
     function void add_type_owed_stage();
       add_note("class and vendor requests behind an owed data stage");
-      add_configure(4);
+      add_configure(descriptor_value);
       add_bits(1, 0);
       add_setup(setup_word(8'h80, REQUEST_GET_DESCRIPTOR, 16'h0100, 16'd0, 16'd18), 1);
       add_setup(setup_word(8'hC0, REQUEST_GET_DESCRIPTOR, 16'h0100, 16'd0, 16'd18), 0);
@@ -818,7 +913,7 @@ package cornice_power_plan;
     function void add_type_sequences();
       logic [15:0] moved[8] = '{16'h0001, 16'h0005, 16'h0009, 16'h000C, 16'h0082, 16'h0083, 16'h0086, 16'h0088};
       logic [63:0] requests[5];
-      bit configured[5] = '{1, 1, 1, 1, 0};
+      bit configured[5] = '{1, 1, 1, 1, 1};
       requests[0] = setup_word(8'h21, REQUEST_SET_CONFIGURATION, 16'h0200, 16'h0001, 16'd0);
       requests[1] = setup_word(8'h22, REQUEST_CLEAR_FEATURE, FEATURE_HALT, 16'h0005, 16'd0);
       requests[2] = setup_word(8'h42, REQUEST_CLEAR_FEATURE, FEATURE_HALT, 16'h0083, 16'd0);
@@ -975,21 +1070,384 @@ package cornice_power_plan;
       add_status();
       add_configuration_read();
 
+      // Outside the configured state no data endpoint exists, so the top refuses their packets and clears
+      if (!configured) begin
+        foreach (moved[k]) add_refused_packet(moved[k][7], int'(moved[k][3:0]), 1, 8);
+        foreach (halt_indexes[k]) begin
+          add_refused(halt_word(halt_indexes[k], 16'd0));
+          add_setup(halt_word(16'h0000, 16'd0), 1);
+          add_setup(halt_word(16'h0080, 16'd0), 1);
+        end
+        add_status();
+        add_configuration_read();
+        return;
+      end
       foreach (moved[k]) add_endpoint_traffic(moved[k], 1);
       add_step(STEP_DRAIN, '0, 0, 0, 0, '0);
       foreach (halt_indexes[k]) begin
-        logic [63:0] request;
-        request = halt_word(halt_indexes[k], 16'd0);
-        add_step(STEP_MARK_SEQUENCES, '0, 0, 0, 0, '0);
-        add_setup(request, configured);
+        add_setup(halt_word(halt_indexes[k], 16'd0), 1);
         add_setup(halt_word(16'h0000, 16'd0), 1);
         add_setup(halt_word(16'h0080, 16'd0), 1);
         add_endpoint_traffic(halt_indexes[k]);
         add_step(STEP_DRAIN, '0, 0, 0, 0, '0);
-        if (!configured) add_sequence_kept(request);
       end
       add_status();
       add_configuration_read();
+    endfunction
+
+
+    // SET_FEATURE or CLEAR_FEATURE of ENDPOINT_HALT. A data endpoint of the configuration takes both, and
+    // endpoint 0 takes only the clear. Both clear the endpoint's context.
+    function void add_halt(bit set, logic [15:0] index, logic [15:0] length, bit queue_only = 0);
+      bit form;
+      bit accept;
+      int endpoint;
+      endpoint = int'(index[3:0]);
+      form = length == 16'd0 && index[15:8] == 8'd0 && index[6:4] == 3'd0;
+      if (endpoint == 0) accept = form && !set;
+      else accept = form && endpoint_expected(index[7], endpoint);
+      add_setup(setup_word(8'h02, set ? REQUEST_SET_FEATURE : REQUEST_CLEAR_FEATURE, FEATURE_HALT, index, length),
+                accept, queue_only);
+      if (accept && endpoint != 0) begin
+        if (index[7]) expect_in_halt[endpoint] = set;
+        else expect_out_halt[endpoint] = set;
+      end
+    endfunction
+
+    // A data packet (OUT) or host ACK (IN) that the top must answer with STALL
+    function void add_refused_packet(bit dir, int endpoint, int nump, int length);
+      bit refused;
+      refused = !endpoint_expected(dir, endpoint) || halt_expected(dir, endpoint);
+      add_step(STEP_REFUSED_PACKET, '0, !refused, int'({dir, 3'd0, 4'(endpoint)}), dir ? nump : length, '0);
+    endfunction
+
+    // Data packet on endpoint 0 OUT: length, seq, a damaged CRC and the payload's index. Only the owed
+    // SET_SEL data stage is taken, and only with length 6. Another length ends the stage.
+    function void add_sel_data(int length, int seq, bit corrupt, int payload);
+      int answer;
+      if (!expect_sel_owed) begin
+        answer = DATA_STALL;
+      end else if (length != 6) begin
+        answer = DATA_STALL;
+        expect_sel_owed = 0;
+      end else if (seq != 0 || corrupt) begin
+        answer = DATA_RETRY;
+      end else begin
+        answer = DATA_ACK;
+        expect_sel_owed = 0;
+      end
+      add_step(STEP_CONTROL_DATA, '0, answer == DATA_ACK, length, seq, {8'(payload), 7'd0, corrupt}, 0, answer);
+    endfunction
+
+    function void add_get_interface(logic [7:0] request_type, logic [15:0] value, logic [15:0] index,
+                                    logic [15:0] length);
+      bit accept;
+      accept = request_type == 8'h81 && value == 16'd0 && length == 16'd1 && index < 16'd4 &&
+               interface_expected(int'(index));
+      add_setup(setup_word(request_type, REQUEST_GET_INTERFACE, value, index, length), accept);
+      add_data(accept ? 1 : 0, 8'd0);
+    endfunction
+
+    // SET_INTERFACE to setting 0 clears the halts and the contexts of that interface's partition
+    function void add_set_interface(logic [7:0] request_type, logic [15:0] value, logic [15:0] index,
+                                    logic [15:0] length);
+      bit accept;
+      accept = request_type == 8'h01 && value == 16'd0 && length == 16'd0 && index < 16'd4 &&
+               interface_expected(int'(index));
+      add_setup(setup_word(request_type, REQUEST_SET_INTERFACE, value, index, length), accept);
+      if (accept) begin
+        for (int e = 1; e <= 12; e++) if (endpoint_partition(0, e) == int'(index)) expect_out_halt[e] = 0;
+        for (int e = 1; e <= 8; e++) if (endpoint_partition(1, e) == int'(index)) expect_in_halt[e] = 0;
+      end
+    endfunction
+
+    // Load the configuration descriptor again, with its directory entry
+    function void add_load_configuration(int interfaces, int value, bit missing);
+      add_step(STEP_LOAD_CONFIGURATION, '0, missing, value, interfaces, '0);
+      descriptor_value = value;
+      descriptor_interfaces = interfaces;
+      descriptor_loaded = !missing;
+    endfunction
+
+    // Every recipient of GET_STATUS, with the device's status types and data endpoints in and out of the
+    // configuration
+    function void add_status_recipients(string state);
+      logic [15:0] device_indexes[4] = '{16'h0000, 16'h0001, 16'h0002, 16'h0100};
+      logic [15:0] endpoint_indexes[10] = '{16'h0000, 16'h0080, 16'h0001, 16'h0081, 16'h0006, 16'h0084, 16'h000C,
+                                            16'h0088, 16'h000D, 16'h008F};
+      add_note($sformatf("GET_STATUS of every recipient %s", state));
+      foreach (device_indexes[k]) add_read_status(8'h80, 16'd0, device_indexes[k], 16'd2, status_byte());
+      for (int number = 0; number <= 4; number++) add_read_status(8'h81, 16'd0, 16'(number), 16'd2, 8'd0);
+      foreach (endpoint_indexes[k]) add_read_status(8'h82, 16'd0, endpoint_indexes[k], 16'd2, 8'd0);
+      for (int number = 0; number <= 4; number++) add_get_interface(8'h81, 16'd0, 16'(number), 16'd1);
+      add_configuration_read();
+    endfunction
+
+    function void add_interface_forms();
+      add_note("GET_INTERFACE and SET_INTERFACE forms");
+      add_get_interface(8'h81, 16'd1, 16'd0, 16'd1);
+      add_get_interface(8'h81, 16'd0, 16'd0, 16'd2);
+      add_get_interface(8'h81, 16'd0, 16'd0, 16'd0);
+      add_get_interface(8'h80, 16'd0, 16'd0, 16'd1);
+      add_get_interface(8'hA1, 16'd0, 16'd0, 16'd1);
+      add_get_interface(8'h81, 16'd0, 16'h0100, 16'd1);
+      add_set_interface(8'h01, 16'd1, 16'd0, 16'd0);
+      add_set_interface(8'h01, 16'd0, 16'd4, 16'd0);
+      add_set_interface(8'h01, 16'd0, 16'd1, 16'd1);
+      add_set_interface(8'h00, 16'd0, 16'd1, 16'd0);
+      add_set_interface(8'h21, 16'd0, 16'd1, 16'd0);
+      add_set_interface(8'h01, 16'd0, 16'h0101, 16'd0);
+      add_status();
+    endfunction
+
+    // Halts of two partitions, one interface set back to setting 0. Only its partition's halts go, and
+    // only its contexts restart from sequence 0, which the endpoint models check in the traffic after.
+    function void add_interface_halts();
+      logic [15:0] moved[6] = '{16'h0001, 16'h0004, 16'h0005, 16'h0081, 16'h0083, 16'h0084};
+      add_note("SET_INTERFACE with halted endpoints in two partitions");
+      add_configured();
+      foreach (moved[k]) add_endpoint_traffic(moved[k], 1);
+      add_step(STEP_DRAIN, '0, 0, 0, 0, '0);
+      add_halt(1, 16'h0001, 16'd0);
+      add_halt(1, 16'h0081, 16'd0);
+      add_halt(1, 16'h0004, 16'd0);
+      add_halt(1, 16'h0083, 16'd0);
+      add_refused_packet(0, 1, 0, 4);
+      add_refused_packet(1, 3, 0, 0);
+      add_set_interface(8'h01, 16'd0, 16'd0, 16'd0);
+
+      // A packet right behind the SET_FEATURE SETUP on the link sees the halt
+      add_halt(1, 16'h0002, 16'd0, 1);
+      add_refused_packet(0, 2, 0, 6);
+      add_halt(1, 16'h0082, 16'd0, 1);
+      add_refused_packet(1, 2, 1, 0);
+      add_halt(0, 16'h0002, 16'd0);
+      add_halt(0, 16'h0082, 16'd0);
+      add_read_status(8'h82, 16'd0, 16'h0001, 16'd2, 8'd0);
+      add_read_status(8'h82, 16'd0, 16'h0081, 16'd2, 8'd0);
+      add_read_status(8'h82, 16'd0, 16'h0004, 16'd2, 8'd0);
+      add_read_status(8'h82, 16'd0, 16'h0083, 16'd2, 8'd0);
+      add_refused_packet(1, 3, 1, 0);
+      add_endpoint_traffic(16'h0001);
+      add_endpoint_traffic(16'h0081);
+      add_endpoint_traffic(16'h0005);
+      add_endpoint_traffic(16'h0084);
+      add_step(STEP_DRAIN, '0, 0, 0, 0, '0);
+      add_set_interface(8'h01, 16'd0, 16'd1, 16'd0);
+      add_read_status(8'h82, 16'd0, 16'h0004, 16'd2, 8'd0);
+      add_read_status(8'h82, 16'd0, 16'h0083, 16'd2, 8'd0);
+      add_endpoint_traffic(16'h0004);
+      add_endpoint_traffic(16'h0083);
+      add_step(STEP_DRAIN, '0, 0, 0, 0, '0);
+    endfunction
+
+    // SET_SEL and its data stage: good, damaged CRC, wrong sequence, wrong length, and ended by a SETUP
+    function void add_sel_cases(string state);
+      add_note($sformatf("SET_SEL in the %s state", state));
+      add_setup(setup_word(8'h00, REQUEST_SET_SEL, 16'd0, 16'd0, 16'd6), 1);
+      add_sel_data(6, 0, 1, 1);
+      add_sel_data(6, 0, 0, 2);
+      add_sel_data(6, 0, 0, 3);
+      add_status();
+
+      add_setup(setup_word(8'h00, REQUEST_SET_SEL, 16'd0, 16'd0, 16'd6), 1);
+      add_sel_data(6, 3, 0, 4);
+      add_sel_data(6, 0, 1, 5);
+      add_sel_data(6, 0, 0, 6);
+
+      add_setup(setup_word(8'h00, REQUEST_SET_SEL, 16'd0, 16'd0, 16'd6), 1);
+      add_sel_data(4, 0, 0, 7);
+      add_sel_data(6, 0, 0, 8);
+      add_setup(setup_word(8'h00, REQUEST_SET_SEL, 16'd0, 16'd0, 16'd6), 1);
+      add_sel_data(8, 0, 0, 9);
+      add_sel_data(6, 0, 0, 10);
+
+      add_setup(setup_word(8'h00, REQUEST_SET_SEL, 16'd0, 16'd0, 16'd6), 1);
+      add_status();
+      add_sel_data(6, 0, 0, 11);
+
+      // A request on endpoint 0 IN gets a zero-length packet and leaves the stage owed
+      add_setup(setup_word(8'h00, REQUEST_SET_SEL, 16'd0, 16'd0, 16'd6), 1);
+      add_data(0, 8'd0);
+      add_sel_data(6, 0, 0, 16);
+
+      add_refused(setup_word(8'h00, REQUEST_SET_SEL, 16'd0, 16'd0, 16'd5));
+      add_sel_data(6, 0, 0, 12);
+      add_refused(setup_word(8'h00, REQUEST_SET_SEL, 16'd0, 16'd0, 16'd7));
+      add_refused(setup_word(8'h00, REQUEST_SET_SEL, 16'd0, 16'd0, 16'd0));
+      add_refused(setup_word(8'h00, REQUEST_SET_SEL, 16'd1, 16'd0, 16'd6));
+      add_refused(setup_word(8'h00, REQUEST_SET_SEL, 16'd0, 16'h0001, 16'd6));
+      add_refused(setup_word(8'h80, REQUEST_SET_SEL, 16'd0, 16'd0, 16'd6));
+      add_refused(setup_word(8'h40, REQUEST_SET_SEL, 16'd0, 16'd0, 16'd6));
+      add_sel_data(6, 0, 0, 13);
+
+      // Two values in a row, of which the bridge may see only the second
+      add_setup(setup_word(8'h00, REQUEST_SET_SEL, 16'd0, 16'd0, 16'd6), 1);
+      add_sel_data(6, 0, 0, 14);
+      add_setup(setup_word(8'h00, REQUEST_SET_SEL, 16'd0, 16'd0, 16'd6), 1);
+      add_sel_data(6, 0, 0, 15);
+      add_configuration_read();
+    endfunction
+
+    // Halts across SET_CONFIGURATION 0, a link reset and an east reset. Only the east reset keeps them.
+    function void add_halt_resets();
+      add_note("halt across SET_CONFIGURATION 0");
+      add_configured();
+      add_halt(1, 16'h0002, 16'd0);
+      add_halt(1, 16'h0085, 16'd0);
+      add_configure(0);
+      add_read_status(8'h82, 16'd0, 16'h0002, 16'd2, 8'd0);
+      add_refused_packet(0, 2, 0, 10);
+      add_configured();
+      add_read_status(8'h82, 16'd0, 16'h0002, 16'd2, 8'd0);
+      add_read_status(8'h82, 16'd0, 16'h0085, 16'd2, 8'd0);
+      add_endpoint_traffic(16'h0002);
+      add_endpoint_traffic(16'h0085);
+      add_step(STEP_DRAIN, '0, 0, 0, 0, '0);
+
+      add_note("halt across an east reset");
+      add_halt(1, 16'h0002, 16'd0);
+      add_step(STEP_EAST_RESET, '0, 0, 0, 0, '0);
+      add_read_status(8'h82, 16'd0, 16'h0002, 16'd2, 8'd0);
+      add_step(STEP_WAIT_RESET, '0, 0, 0, 0, '0);
+      add_refused_packet(0, 2, 0, 10);
+      add_read_status(8'h82, 16'd0, 16'h0002, 16'd2, 8'd0);
+
+      add_note("halt across a link reset");
+      add_link_reset();
+      add_refused_packet(0, 2, 0, 10);
+      add_configured();
+      add_read_status(8'h82, 16'd0, 16'h0002, 16'd2, 8'd0);
+      add_endpoint_traffic(16'h0002);
+      add_step(STEP_DRAIN, '0, 0, 0, 0, '0);
+    endfunction
+
+    // SET_CONFIGURATION against the loaded descriptor, which the bridge loads again while configured
+    function void add_configuration_cases();
+      add_note("SET_CONFIGURATION against the loaded configuration descriptor");
+      add_configured();
+      add_configure(descriptor_value + 1);
+      add_configure(16'h0100 | descriptor_value);
+      add_configuration_read();
+
+      add_note("configuration descriptor loaded again while configured");
+      add_bits(1, 0);
+      add_load_configuration(2, 5, 0);
+      add_descriptor_read();
+      add_configuration_read();
+      add_status();
+      add_read_status(8'h81, 16'd0, 16'd3, 16'd2, 8'd0);
+      add_get_interface(8'h81, 16'd0, 16'd3, 16'd1);
+      add_endpoint_traffic(16'h000B);
+      add_step(STEP_DRAIN, '0, 0, 0, 0, '0);
+      add_configure(1);
+      add_configure(5);
+      add_status_recipients("with two interfaces");
+      add_refused_packet(0, 7, 0, 20);
+      add_refused_packet(1, 5, 1, 0);
+      add_refused_packet(1, 8, 0, 0);
+      add_halt(1, 16'h0007, 16'd0);
+      add_halt(0, 16'h0085, 16'd0);
+      add_set_interface(8'h01, 16'd0, 16'd2, 16'd0);
+      add_set_interface(8'h01, 16'd0, 16'd1, 16'd0);
+      add_endpoint_traffic(16'h0004);
+      add_endpoint_traffic(16'h0084);
+      add_step(STEP_DRAIN, '0, 0, 0, 0, '0);
+
+      add_note("configuration descriptors with six and with no interfaces, then missing");
+      add_load_configuration(6, 3, 0);
+      add_descriptor_read();
+      add_configure(3);
+      add_configuration_read();
+      add_load_configuration(0, 3, 0);
+      add_configure(3);
+      add_configuration_read();
+      add_load_configuration(3, 0, 0);
+      add_configure(3);
+      add_configuration_read();
+      add_load_configuration(3, 3, 0);
+      add_configure(3);
+      add_status_recipients("with three interfaces");
+      add_load_configuration(4, 49, 0);
+      add_configure(33);
+      add_configure(49);
+      add_configuration_read();
+      add_load_configuration(4, 1, 1);
+      add_descriptor_read();
+      add_configure(1);
+      add_configuration_read();
+      add_configure(0);
+      add_configure(1);
+      add_configuration_read();
+      add_load_configuration(4, 1, 0);
+      add_descriptor_read();
+      add_configure(1);
+      add_configuration_read();
+      add_step(STEP_DRAIN, '0, 0, 0, 0, '0);
+    endfunction
+
+    function void add_release_cases();
+      add_link_reset();
+      add_status_recipients("before configuration");
+      add_interface_forms();
+      add_sel_cases("default");
+      add_configure(descriptor_value);
+      add_status_recipients("in the configured state");
+      add_interface_forms();
+      add_sel_cases("configured");
+      add_interface_halts();
+      add_halt_resets();
+      add_configuration_cases();
+      add_configure(0);
+      add_status_recipients("after SET_CONFIGURATION 0");
+      add_interface_forms();
+      add_configured();
+    endfunction
+
+    // New requests in the first cycle after a reset ends. OUT 3 is halted before each reset, which an east
+    // reset keeps and a link reset clears.
+    function void add_release_after_resets(bit link, bit east);
+      logic [63:0] requests[6];
+      int flags;
+      requests[0] = setup_word(8'h00, REQUEST_SET_SEL, 16'd0, 16'd0, 16'd6);
+      requests[1] = setup_word(8'h81, REQUEST_GET_INTERFACE, 16'd0, 16'd1, 16'd1);
+      requests[2] = setup_word(8'h01, REQUEST_SET_INTERFACE, 16'd0, 16'd1, 16'd0);
+      requests[3] = setup_word(8'h02, REQUEST_SET_FEATURE, FEATURE_HALT, 16'h0081, 16'd0);
+      requests[4] = setup_word(8'h82, REQUEST_GET_STATUS, 16'd0, 16'h0003, 16'd2);
+      requests[5] = setup_word(8'h80, REQUEST_GET_STATUS, 16'd0, 16'h0001, 16'd2);
+      flags = (link ? AFTER_LINK : 0) | (east ? AFTER_EAST : 0);
+      foreach (requests[k]) begin
+        logic [7:0] code;
+        bit accept;
+        code = requests[k][15:8];
+        add_note($sformatf("%s in the first cycle after the %s", request_name(requests[k]),
+                           reset_name(link, east, 0)));
+        add_configured();
+        add_halt(1, 16'h0003, 16'd0);
+        if (link) forget_state();
+        case (k)
+          0: accept = 1;
+          1, 2: accept = interface_expected(1);
+          3: accept = endpoint_expected(1, 1);
+          4: accept = endpoint_expected(0, 3);
+          default: accept = 0;
+        endcase
+        add_step(STEP_AFTER_RESET, requests[k], accept, flags, 0, '0);
+        if (k == 0) begin
+          expect_sel_owed = 1;
+          add_sel_data(6, 0, 0, 20 + k);
+        end
+        if (k == 1) add_data(accept ? 1 : 0, 8'd0);
+        if (k == 3) expect_in_halt[1] = accept;
+        if (k == 4) add_data(accept ? 2 : 0, 8'(halt_expected(0, 3)));
+        if (k == 5) add_data(0, 8'd0);
+        add_read_status(8'h82, 16'd0, 16'h0003, 16'd2, 8'd0);
+        add_read_status(8'h82, 16'd0, 16'h0081, 16'd2, 8'd0);
+        add_configured();
+        add_halt(0, 16'h0003, 16'd0);
+        add_halt(0, 16'h0081, 16'd0);
+      end
+      add_step(STEP_DRAIN, '0, 0, 0, 0, '0);
     endfunction
 
     function void add_endpoint_states();
@@ -1003,11 +1461,11 @@ package cornice_power_plan;
       add_endpoint_forms("unconfigured, after SET_CONFIGURATION 0,");
     endfunction
 
-    // Forms that changed in 1.5, each in the first cycle after a link reset. The SET_CONFIGURATION forms name
-    // configuration 6, which nothing before them leaves.
+    // Forms that changed in 1.5, each in the first cycle after a link reset. The refused SET_CONFIGURATION forms
+    // name configuration 6, which no descriptor holds.
     function void add_types_after_link_reset();
-      logic [63:0] requests[10];
-      bit accepted[10] = '{0, 1, 0, 1, 0, 0, 0, 1, 0, 1};
+      logic [63:0] requests[11];
+      bit accepted[11] = '{0, 1, 0, 1, 0, 0, 0, 1, 0, 1, 0};
       requests[0] = setup_word(8'h80, REQUEST_SET_ADDRESS, 16'd127, 16'd0, 16'd0);
       requests[1] = setup_word(8'h00, REQUEST_SET_ADDRESS, 16'd45, 16'd0, 16'd0);
       requests[2] = setup_word(8'h01, REQUEST_SET_CONFIGURATION, 16'd6, 16'd0, 16'd0);
@@ -1017,7 +1475,8 @@ package cornice_power_plan;
       requests[6] = setup_word(8'h82, REQUEST_GET_STATUS, 16'd0, 16'h0088, 16'd2);
       requests[7] = setup_word(8'h82, REQUEST_GET_STATUS, 16'd0, 16'h0080, 16'd2);
       requests[8] = halt_word(16'h0083, 16'd0);
-      requests[9] = setup_word(8'h00, REQUEST_SET_CONFIGURATION, 16'd6, 16'd0, 16'd0);
+      requests[9] = setup_word(8'h00, REQUEST_SET_CONFIGURATION, 16'(descriptor_value), 16'd0, 16'd0);
+      requests[10] = setup_word(8'h00, REQUEST_SET_CONFIGURATION, 16'd6, 16'd0, 16'd0);
       foreach (requests[k]) begin
         logic [7:0] code;
         code = requests[k][15:8];
@@ -1029,7 +1488,7 @@ package cornice_power_plan;
         if (code == REQUEST_GET_STATUS) add_data(accepted[k] ? 2 : 0, 8'd0);
         if (code == REQUEST_GET_CONFIGURATION) add_data(accepted[k] ? 1 : 0, 8'd0);
         if (code == REQUEST_GET_DESCRIPTOR) add_data(0, 8'd0);
-        if (code == REQUEST_SET_CONFIGURATION && accepted[k]) expect_configuration = 6;
+        if (code == REQUEST_SET_CONFIGURATION && accepted[k]) configure_effect(int'(requests[k][23:16]));
         add_status();
         add_configuration_read();
       end

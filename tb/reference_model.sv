@@ -22,6 +22,12 @@ package cornice_reference;
   localparam int KIND_DATA = 1;
   localparam int KIND_CONFIG = 2;
   localparam int KIND_CREDIT = 3;
+  localparam int KIND_SEL = 4;
+
+  // Answers to a data packet on endpoint 0 OUT
+  localparam int CONTROL_STALL = 0;
+  localparam int CONTROL_ACK = 1;
+  localparam int CONTROL_RETRY = 2;
 
   // A packet that reached the device this many link cycles before a decision
   // must be seen by it. Shorter gaps allow either outcome, because the
@@ -45,6 +51,7 @@ package cornice_reference;
     int nump;
     int length;
     logic [63:0] request;
+    bit corrupt;
   } link_header;
 
   // Identifies a payload: the bytes follow from stream, index and length
@@ -137,6 +144,7 @@ package cornice_reference;
     header.nump = nump;
     header.length = 0;
     header.request = '0;
+    header.corrupt = 0;
     return header;
   endfunction
 
@@ -238,6 +246,7 @@ package cornice_reference;
     int number;
     int expected;
     bit erdy_owed;
+    bit halted;
     int window_seq;
     int window_count;
     int stops;
@@ -271,6 +280,7 @@ package cornice_reference;
 
     function void reset_link();
       clear();
+      halted = 0;
       delivery.delete();
       head_beats = 0;
       early = 0;
@@ -404,6 +414,9 @@ package cornice_reference;
     endfunction
 
     function string erdy(int seq, int nump);
+      if (halted) begin
+        return $sformatf("OUT %0d: ERDY while halted", number);
+      end
       if (!erdy_owed) begin
         return $sformatf("OUT %0d: ERDY that is not owed", number);
       end
@@ -507,6 +520,7 @@ package cornice_reference;
     int seq_offset;
     int next_unsent;
     bit erdy_owed;
+    bit halted;
     bit burst;
     int burst_next;
     int burst_end;
@@ -563,6 +577,7 @@ package cornice_reference;
       seq_offset = first_index;
       next_unsent = first_index;
       erdy_owed = 0;
+      halted = 0;
       burst = 0;
       close_floor = 0;
       replacing = 0;
@@ -663,7 +678,7 @@ package cornice_reference;
     function void data_sent(int index, longint payload_cycle);
       next_unsent = index + 1;
       burst_next = index + 1;
-      burst = (burst_next < burst_end) && !replacing;
+      burst = (burst_next < burst_end) && !replacing && !halted;
       replacing = 0;
       close_floor = payload_cycle;
     endfunction
@@ -689,6 +704,11 @@ package cornice_reference;
         message = fault;
         fault = "";
         return message;
+      end
+
+      // A halted endpoint's burst ends silently, and the top sends none of its further packets
+      if (halted && (kind == TYPE_NRDY || (kind == TYPE_DP && request_stall.size() == 0))) begin
+        return $sformatf("IN %0d: type %0d of a burst while halted", number, kind);
       end
 
       // Further data packet of the burst, or the NRDY that ends it
@@ -766,6 +786,9 @@ package cornice_reference;
     endfunction
 
     function string erdy(int seq, longint cycle);
+      if (halted) begin
+        return $sformatf("IN %0d: ERDY while halted", number);
+      end
       if (!erdy_owed) begin
         return $sformatf("IN %0d: ERDY that is not owed", number);
       end
@@ -785,33 +808,77 @@ package cornice_reference;
   class control_model;
     logic [63:0] memory[512];
     int configuration;
+    int interface_count;
     int address;
     bit u1_enable;
     bit u2_enable;
+    bit out_halt[OUT_ENDPOINTS + 1];
+    bit in_halt[IN_ENDPOINTS + 1];
 
     // Data stage that the last SETUP owes to the next IN request
     bit stage_owed;
     byte_list stage_data;
 
+    // SET_SEL data stage owed on endpoint 0 OUT, and the value stored last
+    bit sel_owed;
+    logic [47:0] sel_value;
+
     function new();
       foreach (memory[i]) begin
         memory[i] = '0;
       end
+      sel_value = '0;
       reset_link();
     endfunction
 
-    // The descriptor memory keeps its contents
+    // The descriptor memory and the stored SEL value are kept
     function void reset_link();
       configuration = 0;
+      interface_count = 0;
       address = 0;
       u1_enable = 0;
       u2_enable = 0;
       stage_owed = 0;
       stage_data.delete();
+      sel_owed = 0;
+      clear_halts();
+    endfunction
+
+    function void clear_halts();
+      foreach (out_halt[e]) out_halt[e] = 0;
+      foreach (in_halt[e]) in_halt[e] = 0;
     endfunction
 
     function bit configured();
       return configuration != 0;
+    endfunction
+
+    function bit interface_exists(int number);
+      return configured() && number >= 0 && number < interface_count;
+    endfunction
+
+    function bit endpoint_exists(bit dir, int endpoint);
+      if (endpoint < 1 || endpoint > (dir ? IN_ENDPOINTS : OUT_ENDPOINTS)) begin
+        return 0;
+      end
+      return interface_exists(dir ? in_partition(endpoint) : out_partition(endpoint));
+    endfunction
+
+    function bit halted(bit dir, int endpoint);
+      if (endpoint < 1 || endpoint > (dir ? IN_ENDPOINTS : OUT_ENDPOINTS)) begin
+        return 0;
+      end
+      return dir ? in_halt[endpoint] : out_halt[endpoint];
+    endfunction
+
+    // A data packet or host ACK that the top answers with STALL
+    function bit refused_endpoint(bit dir, int endpoint);
+      return !endpoint_exists(dir, endpoint) || halted(dir, endpoint);
+    endfunction
+
+    function void set_halt(bit dir, int endpoint, bit value);
+      if (dir) in_halt[endpoint] = value;
+      else out_halt[endpoint] = value;
     endfunction
 
     function logic [7:0] device_status();
@@ -836,6 +903,25 @@ package cornice_reference;
       end
     endfunction
 
+    // Configuration descriptor index 0: directory entry 8 and its first word
+    function bit configuration_loaded();
+      return memory[8][15:0] != 16'd0;
+    endfunction
+
+    function int configuration_value();
+      return int'(memory[memory[8][24:16]][47:40]);
+    endfunction
+
+    function int configuration_interfaces();
+      return int'(memory[memory[8][24:16]][39:32]);
+    endfunction
+
+    // The descriptor that SET_CONFIGURATION v checks: at least 9 bytes, the value v (not 0) and 1 to 4 interfaces
+    function bit configuration_matches(int value);
+      return memory[8][15:0] >= 16'd9 && configuration_value() != 0 && configuration_value() == value &&
+             configuration_interfaces() >= 1 && configuration_interfaces() <= PARTITIONS;
+    endfunction
+
     // Accepted forms of the feature requests
     function bit power_form(logic [63:0] request);
       return request[7:0] == 8'h00 && (request[31:16] == 16'd48 || request[31:16] == 16'd49) &&
@@ -846,20 +932,10 @@ package cornice_reference;
       return request[7:0] == 8'h01 && request[31:16] == 16'd0 && request[39:32] < 8'd4 && request[63:48] == 16'd0;
     endfunction
 
-    // CLEAR_FEATURE(ENDPOINT_HALT) of endpoint 0 or of an endpoint that exists. A data endpoint is
-    // cleared only in the configured state, which expect_setup checks.
+    // ENDPOINT_HALT: wIndex holds only the direction and the endpoint, and wLength is 0
     function bit halt_form(logic [63:0] request);
-      int endpoint;
-      endpoint = int'(request[35:32]);
-      if (request[7:0] != 8'h02 || request[31:16] != 16'd0) begin
-        return 0;
-      end
-
-      // wIndex holds only the direction and the endpoint, and wLength is 0
-      if (request[47:40] != 8'd0 || request[38:36] != 3'd0 || request[63:48] != 16'd0) begin
-        return 0;
-      end
-      return endpoint == 0 || endpoint <= (request[39] ? IN_ENDPOINTS : OUT_ENDPOINTS);
+      return request[7:0] == 8'h02 && request[31:16] == 16'd0 && request[47:40] == 8'd0 &&
+             request[38:36] == 3'd0 && request[63:48] == 16'd0;
     endfunction
 
     // Expected outcome of a SETUP: supported, stall and the data stage
@@ -874,11 +950,15 @@ package cornice_reference;
       int type_code;
       int entry_length;
       int entry_first;
+      int endpoint;
+      bit dir;
       request_type = request[7:0];
       request_code = request[15:8];
       value = request[31:16];
       index = request[47:32];
       length = request[63:48];
+      endpoint = int'(index[3:0]);
+      dir = index[7];
       supported = 1;
       missing = 0;
       has_data = 0;
@@ -887,6 +967,7 @@ package cornice_reference;
       // Every SETUP ends the data stage owed before it
       stage_owed = 0;
       stage_data.delete();
+      sel_owed = 0;
 
       // Only standard requests are decoded
       if (request_type[6:5] != 2'b00) begin
@@ -921,18 +1002,21 @@ package cornice_reference;
           data = read_bytes(entry_first, min3(int'(length), entry_length, 1024));
         end
         8'd0: begin
-          // Only the device, an interface or an endpoint, read towards the host. An interface's and a data
-          // endpoint's status are refused outside the configured state, and endpoint 0 is answered in every state.
-          if (request_type != 8'h80 && request_type != 8'h81 && request_type != 8'h82) begin
-            supported = 0;
-            return;
-          end
-          if ((request_type == 8'h81 || (request_type == 8'h82 && index[3:0] != 4'd0)) && !configured()) begin
-            supported = 0;
+          // The device with the standard status type, an interface of the configuration, endpoint 0, or a
+          // data endpoint of the configuration with its halt in bit 0
+          case (request_type)
+            8'h80: supported = index == 16'd0;
+            8'h81: supported = index[15:8] == 8'd0 && interface_exists(int'(index[7:0]));
+            8'h82: supported = index[15:8] == 8'd0 && index[6:4] == 3'd0 && (endpoint == 0 || endpoint_exists(dir, endpoint));
+            default: supported = 0;
+          endcase
+          if (!supported) begin
             return;
           end
           has_data = 1;
-          status = (request_type == 8'h80) ? {8'd0, device_status()} : 16'd0;
+          status = 16'd0;
+          if (request_type == 8'h80) status = {8'd0, device_status()};
+          if (request_type == 8'h82 && endpoint != 0) status = {15'd0, halted(dir, endpoint)};
           for (int i = 0; i < min3(int'(length), 2, 1024); i++) begin
             data.push_back(status[8 * i +: 8]);
           end
@@ -955,13 +1039,16 @@ package cornice_reference;
           address = int'(value[6:0]);
         end
         8'd9: begin
-          if (request_type != 8'h00) begin
+          // A value other than 0 must be the loaded configuration's bConfigurationValue
+          if (request_type != 8'h00 || (value[7:0] != 8'd0 && !configuration_matches(int'(value[7:0])))) begin
             supported = 0;
             return;
           end
           configuration = int'(value[7:0]);
+          interface_count = (configuration != 0) ? configuration_interfaces() : 0;
           u1_enable = 0;
           u2_enable = 0;
+          clear_halts();
         end
         8'd1, 8'd3: begin
           if (power_form(request) && configured()) begin
@@ -970,10 +1057,37 @@ package cornice_reference;
             end else begin
               u1_enable = request_code == 8'd3;
             end
-          end else if (!(suspend_form(request) && configured()) &&
-                       !(request_code == 8'd1 && halt_form(request) && (configured() || index[3:0] == 4'd0))) begin
+          end else if (suspend_form(request) && interface_exists(int'(index[7:0]))) begin
+            supported = 1;
+          end else if (halt_form(request) && endpoint == 0) begin
+            supported = request_code == 8'd1;
+          end else if (halt_form(request) && endpoint_exists(dir, endpoint)) begin
+            set_halt(dir, endpoint, request_code == 8'd3);
+          end else begin
             supported = 0;
           end
+        end
+        8'd10: begin
+          supported = request_type == 8'h81 && value == 16'd0 && length == 16'd1 && interface_exists(int'(index));
+          if (supported) begin
+            has_data = 1;
+            data.push_back(8'd0);
+          end
+        end
+        8'd11: begin
+          supported = request_type == 8'h01 && value == 16'd0 && length == 16'd0 && interface_exists(int'(index));
+          if (supported) begin
+            for (int e = 1; e <= OUT_ENDPOINTS; e++) begin
+              if (out_partition(e) == int'(index)) out_halt[e] = 0;
+            end
+            for (int e = 1; e <= IN_ENDPOINTS; e++) begin
+              if (in_partition(e) == int'(index)) in_halt[e] = 0;
+            end
+          end
+        end
+        8'd48: begin
+          supported = request_type == 8'h00 && value == 16'd0 && index == 16'd0 && length == 16'd6;
+          sel_owed = supported;
         end
         8'd49: begin
           supported = request_type == 8'h00 && index == 16'd0 && length == 16'd0;
@@ -984,6 +1098,26 @@ package cornice_reference;
       endcase
       stage_owed = supported && has_data;
       stage_data = data;
+    endfunction
+
+    // Answer to a data packet on endpoint 0 OUT, taken in link order. A good SET_SEL data stage stores the
+    // six bytes, which the bridge then receives in a SEL packet.
+    function int control_data(int seq, int length, bit corrupt, byte_list payload);
+      if (!sel_owed) begin
+        return CONTROL_STALL;
+      end
+      if (length != 6) begin
+        sel_owed = 0;
+        return CONTROL_STALL;
+      end
+      if (seq != 0 || corrupt) begin
+        return CONTROL_RETRY;
+      end
+      sel_owed = 0;
+      foreach (payload[i]) begin
+        sel_value[8 * i +: 8] = payload[i];
+      end
+      return CONTROL_ACK;
     endfunction
 
     // Give the data of an IN request on endpoint 0, the owed stage once and zero length after it

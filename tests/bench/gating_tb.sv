@@ -33,6 +33,16 @@ module gating_tb;
 
   localparam int SEND_CREDIT = 1;
   localparam int SEND_DATA = 2;
+  localparam int SEND_CONFIG = 3;
+
+  // Configuration descriptor of one interface per partition, at word 20 behind directory entry 8
+  localparam int CONFIGURATION_VALUE = 1;
+  localparam int DESCRIPTOR_FIRST = 8;
+  localparam int DESCRIPTOR_WORDS = 14;
+
+  // Enumerate this many cycles after the last CONFIG beat, because a read of a word that is being
+  // written may return either value
+  localparam longint CONFIG_SETTLE = 100;
 
   // Clock and ports
   real period_ns = 0.825;
@@ -141,6 +151,13 @@ module gating_tb;
 
   // Host link ports
   bit host_alive = 1'b0;
+
+  // Enumeration: descriptors loaded by the bridge, then SET_CONFIGURATION before any data
+  bit descriptors_loaded = 1'b0;
+  longint descriptors_at = 0;
+  bit descriptors_owed = 1'b0;
+  bit configured = 1'b0;
+  bit setup_sent = 1'b0;
   word_list rx_words;
   int rx_position = 0;
   bit rx_busy = 1'b0;
@@ -443,8 +460,18 @@ module gating_tb;
     return 1'b1;
   endfunction
 
-  // IN requests and acknowledgments go ahead of OUT data
+  // IN requests and acknowledgments go ahead of OUT data, once the device is configured
   function automatic void host_select();
+    if (!configured) begin
+      if (descriptors_loaded && cycle >= descriptors_at + CONFIG_SETTLE && !setup_sent) begin
+        link_header header;
+        header = make_header(TYPE_SETUP, 0, 0, 0, 0, 0);
+        header.request = {16'd0, 16'd0, 16'(CONFIGURATION_VALUE), 8'd9, 8'h00};
+        start_packet(header_words(header));
+        setup_sent = 1'b1;
+      end
+      return;
+    end
     for (int k = 0; k < IN_ENDPOINTS; k++) begin
       int e;
       e = (in_turn + k) % IN_ENDPOINTS + 1;
@@ -543,7 +570,11 @@ module gating_tb;
                      header.endpoint, header.dir, words.size()));
       return;
     end
-    if (header.dir == 0 && header.endpoint >= 1 && header.endpoint <= OUT_ENDPOINTS) begin
+    if (header.endpoint == 0 && header.dir == 0 && setup_sent && !configured) begin
+      if (header.kind != TYPE_ACK) fail($sformatf("SET_CONFIGURATION answered type %0d", header.kind));
+      configured = header.kind == TYPE_ACK;
+      $display("[%0d] %s: configuration %0d selected", cycle, test_name, CONFIGURATION_VALUE);
+    end else if (header.dir == 0 && header.endpoint >= 1 && header.endpoint <= OUT_ENDPOINTS) begin
       out_reply(header);
     end else if (header.dir == 1 && header.endpoint >= 1 && header.endpoint <= IN_ENDPOINTS) begin
       in_reply(header);
@@ -708,15 +739,42 @@ module gating_tb;
       return;
     end
     east_busy = 1'b0;
-    if (east_kind == SEND_CREDIT) begin
+    if (east_kind == SEND_CONFIG) begin
+      descriptors_loaded = 1'b1;
+      descriptors_at = cycle;
+    end else if (east_kind == SEND_CREDIT) begin
       credit_given[east_endpoint] += east_count;
     end else begin
       in_done[east_endpoint] = east_index + 1;
     end
   endfunction
 
-  // OUT credits go first, then IN data against the device's credits
+  // Directory entry 8 and the first words of the configuration descriptor: bLength 9, type 2,
+  // wTotalLength 9, four interfaces, the configuration value and bmAttributes 0x80
+  function automatic void descriptor_beats();
+    logic [63:0] words[DESCRIPTOR_WORDS];
+    logic [127:0] beat;
+    foreach (words[k]) words[k] = '0;
+    words[0] = {39'd0, 9'd20, 16'd9};
+    words[12] = {8'h80, 8'd0, 8'(CONFIGURATION_VALUE), 8'd4, 8'd0, 8'd9, 8'd2, 8'd9};
+    words[13] = 64'd50;
+    beat = '0;
+    beat[3:0] = 4'(KIND_CONFIG);
+    beat[26:16] = 11'(8 * DESCRIPTOR_WORDS);
+    beat[40:32] = 9'(DESCRIPTOR_FIRST);
+    east_beats.delete();
+    east_beats.push_back(beat);
+    for (int k = 0; k < DESCRIPTOR_WORDS; k += 2) east_beats.push_back({words[k + 1], words[k]});
+  endfunction
+
+  // Descriptors go first, then OUT credits, then IN data against the device's credits
   function automatic bit bridge_select();
+    if (descriptors_owed) begin
+      descriptor_beats();
+      east_kind = SEND_CONFIG;
+      descriptors_owed = 1'b0;
+      return 1'b1;
+    end
     for (int k = 0; k < OUT_ENDPOINTS; k++) begin
       int e;
       e = (credit_turn + k) % OUT_ENDPOINTS + 1;
@@ -907,6 +965,9 @@ module gating_tb;
     if (east_busy && east_kind == SEND_DATA) begin
       in_sent[east_endpoint] = east_index;
     end
+    if (east_busy && east_kind == SEND_CONFIG) begin
+      descriptors_owed = 1'b1;
+    end
     east_busy = 1'b0;
     east_hold_valid = 1'b0;
     out_receiving = 1'b0;
@@ -931,6 +992,8 @@ module gating_tb;
   // A link reset starts every endpoint afresh with new payloads
   function automatic void host_reset();
     host_alive = 1'b0;
+    configured = 1'b0;
+    setup_sent = 1'b0;
     rx_busy = 1'b0;
     tx_words.delete();
     tx_hold_valid = 1'b0;
@@ -1025,6 +1088,7 @@ module gating_tb;
     reset_east = 1'b1;
     reset_busy = 1'b1;
     reset_at = cycle + 4;
+    descriptors_owed = 1'b1;
     wait (!reset_busy);
     $display("[%0d] %s: out of reset", cycle, test_name);
   endtask
