@@ -66,7 +66,9 @@ export SPARE_GROUPS = u_control_engine.:12 u_rx_parser.:8 u_tx_builder.:8 u_east
 export SCAN_CHAINS = 8
 export SCAN_PORT_OFFSET = 32
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
-export SCAN_EXCLUDE = *u_sync.stage1* u_clock_reset.phase*
+# The forwarding flop stays off the chains like the phase flops, because its output is the forwarded clock's
+# source, whose net hold repair does not buffer, and a chain stitched behind it missed hold by 48 ps at FF.
+export SCAN_EXCLUDE = *u_sync.stage1* u_clock_reset.phase* u_clock_reset.forward_clk*
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/repair_place.tcl
 # Setup is repaired to 15 ps, in ps like every time here. With no margin the routed top kept only +6.7 ps on
 # the link reset's path into the partitions, and sign-off reads the top's worst path up to 8 ps below the
