@@ -231,8 +231,8 @@ is still being sent or is open. An acknowledgment with ``nump`` 0 leaves
 the burst as it is. An east reset leaves an open burst open, but frees a
 slot that the bridge was writing, so the burst usually ends with the NRDY.
 
-The host must keep two rules on an IN endpoint, and the device relies on
-both:
+The host must keep three rules on an IN endpoint, and the device relies on
+them:
 
 - It acknowledges every good data packet without waiting for an ERDY, with
   ``nump`` 0 if it asks for nothing more. At a grant of three, an ERDY can
@@ -244,6 +244,12 @@ both:
   during a burst can meet the NRDY that closes it in the decision stage,
   and because an NRDY carries no sequence number, the host could not tell
   which request it answers.
+- It sends the acknowledgments that it owes before the SETUP of a request
+  that clears the endpoint (CLEAR_FEATURE (ENDPOINT_HALT), SET_INTERFACE,
+  SET_CONFIGURATION), and none between that SETUP and its ACK. A packet
+  behind the SETUP is decoded after the clear, so an acknowledgment that
+  still counts in the old numbering frees a packet that the host has not
+  received.
 
 ERDY
 ~~~~
@@ -317,15 +323,25 @@ the next SETUP, endpoint 0 IN request or SET_SEL data packet waits at
 granted ``link_tx``, so answers leave in request order and each request
 sees every register as the requests before it left it.
 
-After every SETUP, every packet waits in the same way, whatever its
-endpoint, until the SETUP's ACK or STALL has been granted ``link_tx``. A
-packet that follows a SETUP on the link is therefore decoded against the
-halt bits, configuration and interface count that the request left, and
+Some requests change how later packets are decoded. After a SETUP of one
+of these, every packet waits in the same way, whatever its endpoint, until
+the SETUP's ACK or STALL has been granted ``link_tx``:
+
+- SET_CONFIGURATION (9),
+- SET_INTERFACE (11),
+- SET_SEL (48),
+- SET_FEATURE (3) and CLEAR_FEATURE (1) with ``bmRequestType`` 0x02,
+  which covers ENDPOINT_HALT.
+
+A packet that follows such a SETUP on the link is therefore decoded against
+the halt bits, configuration and interface count that the request left,
 after any clear that the request sent has been answered by its partition.
-The hold is made after every SETUP, not only after those that clear, halt,
-configure or start a SET_SEL data stage, so that ``rx_parser`` need not
-decode the request. It costs a host that interleaves data traffic with
-control requests the time from each SETUP to its answer.
+A SET_SEL data packet follows the ACK that opened its data stage. The hold
+is chosen by ``bRequest`` and ``bmRequestType`` alone, so a request of
+these codes that is answered with STALL holds the link too. After every
+other SETUP only the next SETUP and endpoint 0 IN request wait, and data
+packets and host ACKs of the data endpoints are decoded at once. These
+requests change nothing that such a packet is decoded against.
 
 ================================== ================ ============================================
 Request                            Accepted when    Action
@@ -561,9 +577,9 @@ Data packet                           Answer
 
 The checks are made in the order of the table, so a short packet gets
 STALL whatever its ``seq`` and CRC. The data packet, like every packet
-behind a SETUP, is decoded only after the SETUP's ACK has been granted
-``link_tx``. The six bytes are U1SEL, U1PEL, U2SEL (two bytes) and U2PEL
-(two bytes), in the order of the payload. The device uses none of them
+behind a SET_SEL SETUP, is decoded only after the SETUP's ACK has been
+granted ``link_tx`` (*Control endpoint*). The six bytes are U1SEL, U1PEL,
+U2SEL (two bytes) and U2PEL (two bytes), in the order of the payload. The device uses none of them
 itself. Every SETUP ends an owed data stage. A request on endpoint 0 IN
 while the stage is owed gets a zero-length data packet, and the stage stays
 owed. A data packet on endpoint 0 OUT while no data stage is owed is
@@ -721,6 +737,11 @@ SET_CONFIGURATION, SET_INTERFACE or CLEAR_FEATURE     answer has been granted ``
                                                       packet is decoded against the new
                                                       configuration, interface count and halt
                                                       bits.
+A data packet or host ACK of a data endpoint that     It is decoded at once and can be answered
+follows any other SETUP on the link, such as          ahead of the SETUP. Only the next SETUP
+GET_DESCRIPTOR                                        and endpoint 0 IN request wait until the
+                                                      SETUP's answer has been granted
+                                                      ``link_tx``.
 CLEAR_FEATURE (ENDPOINT_HALT) of an IN endpoint in    Free. The clear keeps slot data, so the
 the same cycle as a bridge packet to it               held set is the same in either order, and
                                                       no credit changes.
@@ -731,7 +752,7 @@ owed                                                  packet, a later data packe
                                                       OUT a STALL.
 A SET_SEL data packet that follows its SETUP before   The data packet waits at ``link_rx`` until
 the SETUP's ACK has been sent                         the ACK has been granted ``link_tx``, as
-                                                      every packet behind a SETUP does.
+                                                      every packet behind a SET_SEL SETUP does.
 A second good SET_SEL data stage before the SEL       The bridge ends with the second value. It
 packet of the first has been taken                    receives the first before it if the east
                                                       side had loaded its beat already.

@@ -65,6 +65,12 @@ module rx_parser #(
   localparam logic [3:0] TYPE_ACK   = 4'd2;
   localparam logic [3:0] TYPE_SETUP = 4'd5;
 
+  localparam logic [7:0] CLEAR_FEATURE     = 8'd1;
+  localparam logic [7:0] SET_FEATURE       = 8'd3;
+  localparam logic [7:0] SET_CONFIGURATION = 8'd9;
+  localparam logic [7:0] SET_INTERFACE     = 8'd11;
+  localparam logic [7:0] SET_SEL           = 8'd48;
+
   localparam logic [1:0] KIND_DATA = 2'd0;
   localparam logic [1:0] KIND_IN   = 2'd1;
 
@@ -381,19 +387,38 @@ module rx_parser #(
   // Pass requests to endpoint 0
   // A SET_SEL data packet is passed on after its CRC words, with the verdict, and its payload words go ahead.
   logic ctrl_pending;
+  logic setup_holds;
+  logic [7:0] setup_type;
+  logic [7:0] setup_code;
+  logic       holding_request;
+
+  // Find the requests that change how later packets are decoded
+  // Word 2 of the SETUP has moved to bits 31:16 of the shift register by the cycle in which the header ends.
+  // The form is not checked, so a refused request of these codes holds too.
+  function automatic logic holds_link(input logic [7:0] request_type, input logic [7:0] request_code);
+    return request_code == SET_CONFIGURATION || request_code == SET_INTERFACE || request_code == SET_SEL
+           || ((request_code == SET_FEATURE || request_code == CLEAR_FEATURE) && request_type == 8'h02);
+  endfunction
+
+  assign setup_type = setup_q[23:16];
+  assign setup_code = setup_q[31:24];
+  assign holding_request = holds_link(setup_type, setup_code);
 
   always_ff @(posedge link_clk) begin
     if (!link_reset_n) begin
       ctrl_req_valid <= 1'b0;
       ctrl_rxd_valid <= 1'b0;
       ctrl_pending <= 1'b0;
+      setup_holds <= 1'b0;
     end else begin
       ctrl_req_valid <= (header_end && to_ctrl && !is_data) || (crc_high_word && sel_data);
       ctrl_rxd_valid <= payload_word && sel_data;
       if (header_end && to_ctrl) begin
         ctrl_pending <= 1'b1;
+        setup_holds <= type_q == TYPE_SETUP && holding_request;
       end else if (ctrl_answer_done) begin
         ctrl_pending <= 1'b0;
+        setup_holds <= 1'b0;
       end
     end
   end
@@ -445,12 +470,13 @@ module rx_parser #(
     end
   end
 
-  // Hold every packet behind a SETUP until that SETUP's answer is granted link_tx
-  // A request that clears, halts or configures then changes the state before the next packet is decoded.
-  // A SETUP also waits for a STALL still owed to link_tx, so that the STALL cannot follow the ACK of a
-  // CLEAR_FEATURE of its endpoint.
+  // Hold the link behind a request that clears, halts, configures or opens a SET_SEL data stage
+  // The packets behind such a SETUP wait until its answer is granted link_tx, so they are decoded against the
+  // state that it leaves. After any other SETUP only the next endpoint 0 request waits. A SETUP also waits
+  // for a STALL still owed to link_tx, so that the STALL cannot follow the ACK of a CLEAR_FEATURE of its
+  // endpoint.
   assign target_full = (to_partition && |(endpoint_found & partition_full)) || (to_ctrl && ctrl_pending)
-                       || (to_stall && stall_valid) || (ctrl_pending && ctrl_req_setup)
+                       || (to_stall && stall_valid) || (ctrl_pending && setup_holds)
                        || (type_q == TYPE_SETUP && stall_valid);
 
   // Check protocol invariants
@@ -468,7 +494,9 @@ module rx_parser #(
       end
       assert (!(stall_set && stall_valid));
       assert (!(header_end && to_ctrl && ctrl_pending));
-      assert (!(header_end && ctrl_pending && ctrl_req_setup));
+      assert (!(header_end && ctrl_pending && setup_holds));
+      assert (!(setup_holds && !(ctrl_pending && ctrl_req_setup)));
+      assert (!(ctrl_req_valid && ctrl_req_setup && setup_holds != holds_link(setup_q[7:0], setup_q[15:8])));
     end
   end
 

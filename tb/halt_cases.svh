@@ -30,6 +30,12 @@
   task automatic endpoint_halt(bit set, bit dir, int e);
     logic [15:0] index;
     index = (dir ? 16'h0080 : 16'h0000) | 16'(e);
+
+    // Drop the acknowledgments still owed, because the device decodes a packet behind the clear's SETUP
+    // against the new numbering (interface, Where requests meet)
+    if (!set && dir) begin
+      in_queue[e].clear_due();
+    end
     standard_request(8'h02, set ? 8'd3 : 8'd1, 16'h0000, index, 16'd0);
     standard_request(8'h82, 8'd0, 16'h0000, index, 16'd2);
   endtask
