@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # One testbench run of a patched copy
 # Usage: tools/bench_case.sh COPY_DIR PLUSARGS...
-# The copy holds rtl/, tb/ and design.json, as the project's root or make eco-sources does. The run passes
-# when the simulator exits 0 and its last line is BENCH PASS, as in sign-off's bench.
+# The copy holds rtl/, tb/ and design.json, as the project's root or make eco-sources does. A relative path in
+# its design.json is read from the project's root, so a copy names its own files by their path from there.
+# The run passes when the simulator exits 0 and its last line is BENCH PASS, as in sign-off's bench.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
