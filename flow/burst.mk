@@ -11,12 +11,23 @@ burst-case:
 	BENCH_CASE_DIR=$(BUILD)/bench_case/burst bash tools/bench_case.sh . $(BURST_CASE)
 
 # See the testbench's check of the closing NRDY fail on an engine that misses a held packet
+# The copy's design.json must name the copy's files by their path from the root, because a plain copy of it
+# names the root's own RTL and testbench, which then pass.
+HELD_DIR = $(BUILD)/bench_case/held
+
 burst-check-negative:
-	rm -rf $(BUILD)/bench_case/held && mkdir -p $(BUILD)/bench_case/held
-	cp -r rtl tb design.json $(BUILD)/bench_case/held/
-	patch --silent -p1 -d $(BUILD)/bench_case/held < tests/fixtures/held_off_by_one.patch
-	@if BENCH_CASE_DIR=$(BUILD)/bench_case/held/run bash tools/bench_case.sh $(BUILD)/bench_case/held \
-	    +test=single > $(BUILD)/bench_case/held.log 2>&1; then \
+	rm -rf $(HELD_DIR) && mkdir -p $(HELD_DIR)
+	cp -r rtl tb $(HELD_DIR)/
+	patch --silent -p1 -d $(HELD_DIR) < tests/fixtures/held_off_by_one.patch
+	python3 -c 'import json, sys; d = json.load(open("design.json")); \
+	  d["files"] = [sys.argv[1] + "/" + f for f in d["files"]]; \
+	  d["bench"]["files"] = [sys.argv[1] + "/" + f for f in d["bench"]["files"]]; \
+	  json.dump(d, open(sys.argv[1] + "/design.json", "w"), indent=2)' $(patsubst $(CURDIR)/%,%,$(HELD_DIR))
+	@status=0; BENCH_CASE_DIR=$(HELD_DIR)/run bash tools/bench_case.sh $(HELD_DIR) \
+	    +test=single > $(BUILD)/bench_case/held.log 2>&1 || status=$$?; \
+	grep -q "/bench_case/held/rtl/endpoint_engine.sv$$" $(HELD_DIR)/run/files.f || \
+	  { echo "burst-check-negative: the run did not simulate the copy's endpoint engine"; exit 1; }; \
+	if [ $$status -eq 0 ]; then \
 	  echo "burst-check-negative: the engine that misses a held packet passed"; exit 1; \
 	fi
 	@grep -q "NRDY ends the burst although" $(BUILD)/bench_case/held.log || \
