@@ -87,6 +87,8 @@ include $(PROJECT_DIR)/tools/layout.mk
 # with both corners loaded the port budgets count from a register chosen for both, which put the link
 # inputs up to 4 ps better at FF than sign-off reads them with one corner a session.
 export HOLD_SLACK_MARGIN = 20
+# The link inputs are repaired against an input 30 ps earlier than their budget (flow/scripts/top_cts_post.tcl).
+export LINK_INPUT_HOLD_PS = 30
 export SKIP_REPORT_METRICS = 1
 # Markers that detailed routing leaves are mended by routing their nets again in a scripted stage.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl

@@ -9,6 +9,17 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Repair the link inputs' hold against an input that arrives LINK_INPUT_HOLD_PS earlier than its budget
+# The budgets count from the register at the mean clock arrival, which this session picks once for both
+# corners and at the tree. Sign-off picks it at each corner on the routed layout, and read the hold of
+# link_tx_ready and link_rx_data up to 21 ps worse than the flow after routing (run base-4). The earlier
+# input stands in the flow's copy of the constraints alone, and the repair covers the difference on these
+# few paths instead of a larger margin on every path.
+set link_side [at_mean_arrival link_clk]
+set_input_delay {*}$link_side -min -$::env(LINK_INPUT_HOLD_PS) \
+  [get_ports {link_rx_valid link_rx_last link_rx_data[*] link_tx_ready}]
+puts "Clock: link inputs repaired for hold against $::env(LINK_INPUT_HOLD_PS) ps before their budget"
+
 # Read a clock's early and late arrival at a pin
 proc clock_arrival {pin clock scene} {
   with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
