@@ -218,6 +218,7 @@ module cornice_tb;
   int configs_queued = 0;
   int expected_stalls[$];
   logic [47:0] sel_expected[$];
+  logic [47:0] sel_last = '0;
   int sel_packets = 0;
 
   // Control endpoint replies
@@ -985,6 +986,29 @@ module cornice_tb;
     end
   endtask
 
+  // Check at every falling link edge that a beat offered on east_tx and not yet taken has not moved. The
+  // design's east flops and east_tx_ready change only at rising edges, so the falling edge sees settled values,
+  // and a beat refused at an east edge stays in place until the next one.
+  bit east_offer_open = 1'b0;
+  logic [127:0] east_offer_data = '0;
+  logic east_offer_last = 1'b0;
+
+  always @(negedge link_clk) begin
+    bit in_reset;
+    in_reset = link_rst_n !== 1'b1 || east_rst_n !== 1'b1;
+    if (east_offer_open && !in_reset && !finished) begin
+      if (east_tx_valid !== 1'b1) begin
+        fail("east_tx_valid fell while east_tx_ready was low");
+      end else if (east_tx_data !== east_offer_data || east_tx_last !== east_offer_last) begin
+        fail($sformatf("east_tx beat changed while east_tx_ready was low: %h last %b, then %h last %b",
+                       east_offer_data, east_offer_last, east_tx_data, east_tx_last));
+      end
+    end
+    east_offer_open = checks_on && !in_reset && east_tx_valid === 1'b1 && east_tx_ready === 1'b0;
+    east_offer_data = east_tx_data;
+    east_offer_last = east_tx_last;
+  end
+
   function automatic logic [127:0] east_descriptor(int kind, int endpoint, int dir, int count, int address);
     logic [127:0] beat;
     beat = '0;
@@ -1220,6 +1244,7 @@ module cornice_tb;
     logic [47:0] value;
     value = data[111:64];
     sel_packets++;
+    sel_last = value;
     $display("[%0d] east_tx SEL %h", cycle, value);
     if (!last) fail("east_tx SEL without last");
     if (data[26:16] != 11'd6 || (data & ~{16'd0, 48'hFFFF_FFFF_FFFF, 64'h0000_0000_07FF_000F}) != 0) begin
@@ -1660,13 +1685,17 @@ module cornice_tb;
     return data;
   endfunction
 
-  // Rewrite the first two words of the configuration descriptor, or its directory entry with length 0
-  task automatic reload_configuration(int interfaces, int value, bit missing);
+  // Rewrite the first two words of the configuration descriptor and its directory entry, with the given
+  // length and type byte, or with length 0
+  task automatic reload_configuration(int interfaces, int value, bit missing, int directory_length = 1100,
+                                      int descriptor_type = 2);
     payload_id id;
     byte_list data;
     id = '{200, 2, 1100};
     data = configuration_bytes(make_payload(id), interfaces, value);
+    data[1] = 8'(descriptor_type);
     control.put_descriptor(2, 0, CONFIGURATION_WORD, data);
+    control.memory[8][15:0] = 16'(directory_length);
     if (missing) begin
       control.memory[8][15:0] = 16'd0;
     end
@@ -1675,8 +1704,8 @@ module cornice_tb;
     config_queue.push_back(CONFIGURATION_WORD);
     config_words.push_back(2);
     configs_queued += 2;
-    $display("[%0d] configuration descriptor loaded again: %0d interfaces, value %0d, directory length %0d", cycle,
-             interfaces, value, control.memory[8][15:0]);
+    $display("[%0d] configuration descriptor loaded again: %0d interfaces, value %0d, type %0d, directory length %0d",
+             cycle, interfaces, value, descriptor_type, control.memory[8][15:0]);
     wait (configs_done >= configs_queued || finished);
     wait_cycles(CONFIG_SETTLE);
   endtask
@@ -2318,6 +2347,81 @@ module cornice_tb;
     wait_cycles(ACK_DELAY + 100);
   endtask
 
+  // Pile up the answers and ERDYs of partition 2 behind a held link_tx, then let them drain. OUT 7 and OUT 8
+  // owe ERDYs, IN 5 owes one, IN 6 is asked for its two held packets, OUT 9 gets two packets and then a
+  // CLEAR_FEATURE(ENDPOINT_HALT), whose clear done enters both response queues behind the rest.
+  task automatic queue_pile_up();
+    int out_erdys[3];
+    int in_erdys;
+    int packets;
+    int headers;
+    longint give_up;
+    $display("[%0d] answers and ERDYs of partition 2 piled up behind a held link_tx", cycle);
+    quiet_traffic();
+    settle_and_check();
+
+    // Send OUT 7 and OUT 8 packets until the held bridge stops each with an NRDY. The top's east side takes a
+    // packet or more before the slots stay full.
+    bridge_hold = 1;
+    for (int e = 7; e <= 8; e++) begin
+      out_length_mode[e] = LENGTH_SHORT;
+      out_target[e] = out_next_index[e] + 12;
+      out_erdys[e - 7] = out_model[e].erdys;
+    end
+    give_up = cycle + 4000;
+    while (!(out_waiting[7] && out_waiting[8]) && !overdue(give_up, "the NRDYs of OUT 7 and OUT 8")) begin
+      @(posedge link_clk);
+    end
+
+    // Stop IN 5 with an NRDY, and hold two packets in IN 6
+    in_length_mode[5] = LENGTH_SHORT;
+    in_hold[5] = 1;
+    in_target[5] = in_created[5] + 1;
+    in_read[5] = 1;
+    give_up = cycle + 4000;
+    while (!in_model[5].erdy_owed && !overdue(give_up, "the NRDY of IN 5")) @(posedge link_clk);
+    in_erdys = in_model[5].erdys;
+    hold_packets(6, LENGTH_SHORT, 2);
+    packets = in_data_packets[6];
+
+    // Hold link_tx, then let the bridge drain OUT 7 and OUT 8 and write IN 5's packet
+    tx_release_at = cycle + 900;
+    order_partition.delete();
+    order_watch = 1;
+    wait_cycles(4);
+    bridge_hold = 0;
+    in_hold[5] = 0;
+    wait_cycles(150);
+
+    // Add answers: IN 6's request, two OUT 9 packets and the clear of OUT 9
+    in_pause[6] = 0;
+    out_length_mode[9] = LENGTH_SHORT;
+    out_target[9] = out_next_index[9] + 2;
+    give_up = cycle + 600;
+    while ((out_next_index[9] + out_outstanding[9] < out_target[9] || rx_busy) &&
+           !overdue(give_up, "the OUT 9 packets")) begin
+      @(posedge link_clk);
+    end
+    if (cycle >= tx_release_at) fail("link_tx was released before the answers of partition 2 were queued");
+    standard_request(8'h02, 8'd1, 16'h0000, 16'h0009, 16'd0);
+
+    // The SETUP holds link_rx until its ACK, so every header of partition 2 seen by then was held
+    order_watch = 0;
+    headers = 0;
+    foreach (order_partition[k]) if (order_partition[k] == 2) headers++;
+    $display("[%0d] %0d header packets of partition 2 ahead of the ACK", cycle, headers);
+    in_hold[6] = 0;
+    finish_case();
+
+    // Every ERDY owed and every answer arrived, in order on each endpoint, which the endpoint models check
+    for (int e = 7; e <= 8; e++) begin
+      if (out_model[e].erdys != out_erdys[e - 7] + 1) fail($sformatf("OUT %0d: no ERDY after the held link_tx", e));
+    end
+    if (in_model[5].erdys != in_erdys + 1) fail("IN 5: no ERDY after the held link_tx");
+    if (in_data_packets[6] < packets + 2) fail("IN 6: the two held packets were not sent");
+    if (headers != 5) fail($sformatf("%0d header packets of partition 2 ahead of the ACK, expected 5", headers));
+  endtask
+
   task automatic test_control();
     int erdys;
     int seq;
@@ -2525,6 +2629,7 @@ module cornice_tb;
     clear_cases();
     halt_cases();
     if (link_power) power_cases();
+    queue_pile_up();
 
     // Halt during an open burst last, because a device that loses the held packet stops the endpoint
     halt_open_burst(3);

@@ -24,6 +24,7 @@
   string pending_names[$];
   int control_sent = 0;
   logic [63:0] last_setup;
+  logic [47:0] sel_waiting = '0;
 
   function automatic void expect_true(bit ok, string message);
     power_checks++;
@@ -454,7 +455,39 @@
         end
         STEP_ENDPOINT_TRAFFIC: start_endpoint_traffic(step.value, step.length);
         STEP_REFUSED_PACKET: refused_packet(step);
-        STEP_LOAD_CONFIGURATION: reload_configuration(step.length, step.value, step.accept);
+        STEP_LOAD_CONFIGURATION: begin
+          reload_configuration(step.length, step.value, step.accept, int'(step.request[15:0]),
+                               int'(step.request[23:16]));
+        end
+        STEP_BRIDGE_HOLD: begin
+          bridge_hold = step.value != 0;
+          if (bridge_hold) $display("[%0d] the bridge holds east_tx_ready low", cycle);
+          else $display("[%0d] the bridge releases east_tx_ready", cycle);
+        end
+
+        // The first look notes the waiting beat's value, the second finds the same beat still there
+        STEP_SEL_WAITING: begin
+          bit waiting;
+          waiting = east_tx_valid === 1'b1 && east_tx_data[3:0] == 4'(KIND_SEL);
+          expect_true(waiting, "no SEL beat waits on east_tx while the bridge holds east_tx_ready low");
+          if (waiting) $display("[%0d] SEL %h waits on east_tx", cycle, east_tx_data[111:64]);
+          if (step.value == 0) begin
+            sel_waiting = east_tx_data[111:64];
+            expect_true(sel_waiting == control.sel_value,
+                        $sformatf("the waiting SEL beat holds %h, expected the stored %h", sel_waiting,
+                                  control.sel_value));
+          end else begin
+            expect_true(east_tx_data[111:64] == sel_waiting,
+                        $sformatf("the waiting SEL beat changed from %h to %h after a second SET_SEL", sel_waiting,
+                                  east_tx_data[111:64]));
+          end
+        end
+        STEP_SEL_LATEST: begin
+          $display("[%0d] bridge's last SEL %h, stored %h", cycle, sel_last, control.sel_value);
+          expect_true(sel_expected.size() == 0 && sel_last == control.sel_value,
+                      $sformatf("the bridge ends with SEL %h, expected the latest stored %h", sel_last,
+                                control.sel_value));
+        end
         STEP_MARK_SEQUENCES: mark_sequences();
         STEP_SEQUENCE_KEPT: check_sequences_kept(step.value, step.request);
         STEP_TRAFFIC_CASE: traffic_case = step.value != 0;
@@ -520,6 +553,8 @@
     run_steps("chapter 9 request forms");
     plan.add_release_cases();
     run_steps("configuration, interfaces, halts and SET_SEL");
+    plan.add_target_cases();
+    run_steps("absent targets, reserved bits, descriptor checks and held SEL");
   endtask
 
   // The device's state is known only from the first SET_CONFIGURATION on

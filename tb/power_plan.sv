@@ -41,6 +41,9 @@ package cornice_power_plan;
   localparam int STEP_REFUSED_PACKET = 18;
   localparam int STEP_LOAD_CONFIGURATION = 19;
   localparam int STEP_HALT_CASE = 20;
+  localparam int STEP_BRIDGE_HOLD = 21;
+  localparam int STEP_SEL_WAITING = 22;
+  localparam int STEP_SEL_LATEST = 23;
 
   // Answers to a data packet on endpoint 0 OUT, as the reference model numbers them
   localparam int DATA_STALL = 0;
@@ -80,11 +83,15 @@ package cornice_power_plan;
     int descriptor_value;
     int descriptor_interfaces;
     bit descriptor_loaded;
+    int descriptor_length;
+    int descriptor_type;
 
     function new();
       descriptor_value = 1;
       descriptor_interfaces = 4;
       descriptor_loaded = 1;
+      descriptor_length = 1100;
+      descriptor_type = 2;
       forget_state();
     endfunction
 
@@ -152,11 +159,14 @@ package cornice_power_plan;
       add_step(STEP_DATA, bytes, 0, 1, length, '0);
     endfunction
 
-    // First eight bytes of the configuration descriptor that the testbench loads
+    // First eight bytes of the configuration descriptor that the testbench loads, fewer where its directory
+    // entry gives a shorter length
     function void add_descriptor_read();
+      int length;
+      length = descriptor_length < 8 ? descriptor_length : 8;
       add_setup(setup_word(8'h80, REQUEST_GET_DESCRIPTOR, 16'h0200, 16'd0, 16'd8), descriptor_loaded);
-      add_data_bytes(descriptor_loaded ? 8 : 0, {8'h80, 8'd0, 8'(descriptor_value), 8'(descriptor_interfaces), 8'h04,
-                                                 8'h4C, 8'h02, 8'h09});
+      add_data_bytes(descriptor_loaded ? length : 0, {8'h80, 8'd0, 8'(descriptor_value), 8'(descriptor_interfaces),
+                                                      8'h04, 8'h4C, 8'(descriptor_type), 8'h09});
     endfunction
 
     function bit interface_expected(int number);
@@ -209,7 +219,8 @@ package cornice_power_plan;
     // The configuration value is wValue bits 7:0. A value other than 0 must be the bConfigurationValue of
     // the loaded configuration descriptor, and is refused with nothing changed otherwise.
     function bit configure_taken(int value);
-      return (value & 255) == 0 || (descriptor_loaded && (value & 255) == descriptor_value && descriptor_value != 0 &&
+      return (value & 255) == 0 || (descriptor_loaded && descriptor_length >= 9 && descriptor_type == 2 &&
+                                    (value & 255) == descriptor_value && descriptor_value != 0 &&
                                     descriptor_interfaces >= 1 && descriptor_interfaces <= 4);
     endfunction
 
@@ -1161,12 +1172,16 @@ package cornice_power_plan;
       end
     endfunction
 
-    // Load the configuration descriptor again, with its directory entry
-    function void add_load_configuration(int interfaces, int value, bit missing);
-      add_step(STEP_LOAD_CONFIGURATION, '0, missing, value, interfaces, '0);
+    // Load the configuration descriptor again, with its directory entry. The step's request word carries the
+    // directory length in bits 15:0 and the descriptor type byte in bits 23:16.
+    function void add_load_configuration(int interfaces, int value, bit missing, int length = 1100,
+                                         int descriptor_kind = 2);
+      add_step(STEP_LOAD_CONFIGURATION, {40'd0, 8'(descriptor_kind), 16'(length)}, missing, value, interfaces, '0);
       descriptor_value = value;
       descriptor_interfaces = interfaces;
       descriptor_loaded = !missing;
+      descriptor_length = missing ? 0 : length;
+      descriptor_type = descriptor_kind;
     endfunction
 
     // Every recipient of GET_STATUS, with the device's status types and data endpoints in and out of the
@@ -1507,6 +1522,206 @@ package cornice_power_plan;
       add_type_sweep(REQUEST_GET_DESCRIPTOR);
       add_endpoint_states();
       add_types_after_link_reset();
+    endfunction
+    // SET_FEATURE and CLEAR_FEATURE of FUNCTION_SUSPEND to interfaces 0 to 4, each followed by the status
+    function void add_suspend_sweep();
+      for (int number = 0; number <= 4; number++) begin
+        add_setup(setup_word(8'h01, REQUEST_SET_FEATURE, FEATURE_SUSPEND, 16'h0100 | 16'(number), 16'd0),
+                  interface_expected(number));
+        add_status();
+        add_setup(setup_word(8'h01, REQUEST_CLEAR_FEATURE, FEATURE_SUSPEND, 16'(number), 16'd0),
+                  interface_expected(number));
+        add_status();
+      end
+    endfunction
+
+    // Refuse each clear, then run traffic on every endpoint of the configuration. A clear that reached one of
+    // them shows as a restart from sequence 0.
+    function void add_refused_clears(logic [15:0] indexes[$], logic [15:0] named);
+      add_step(STEP_MARK_SEQUENCES, '0, 0, 0, 0, '0);
+      foreach (indexes[k]) begin
+        add_halt(0, indexes[k], 16'd0);
+        if (k % 3 == 0) add_status();
+      end
+      for (int e = 1; e <= 12; e++) if (endpoint_expected(0, e)) add_endpoint_traffic(16'(e), 1);
+      for (int e = 1; e <= 8; e++) if (endpoint_expected(1, e)) add_endpoint_traffic(16'h0080 | 16'(e), 1);
+      add_step(STEP_DRAIN, '0, 0, 0, 0, '0);
+      add_step(STEP_SEQUENCE_KEPT, halt_word(indexes[0], 16'd0), 0, int'({named[7], 3'd0, named[3:0]}), 0, '0);
+    endfunction
+
+    // Interfaces and endpoints outside the configuration, unconfigured and with two interfaces
+    function void add_absent_targets();
+      logic [15:0] numbers_missing[$] = '{16'h000D, 16'h000E, 16'h000F, 16'h0089, 16'h008A, 16'h008B, 16'h008C,
+                                          16'h008D, 16'h008E, 16'h008F};
+      logic [15:0] partitions_closed[$] = '{16'h0007, 16'h0008, 16'h0009, 16'h000A, 16'h000B, 16'h000C, 16'h0085,
+                                            16'h0086, 16'h0087, 16'h0088};
+      add_note("FUNCTION_SUSPEND and ENDPOINT_HALT clears while unconfigured");
+      add_configure(0);
+      add_suspend_sweep();
+      foreach (numbers_missing[k]) add_halt(0, numbers_missing[k], 16'd0);
+      add_status();
+
+      add_note("FUNCTION_SUSPEND with two interfaces configured");
+      add_load_configuration(2, 5, 0);
+      add_configure(5);
+      add_bits(1, 0);
+      add_suspend_sweep();
+      for (int e = 1; e <= 12; e++) if (endpoint_expected(0, e)) add_endpoint_traffic(16'(e), 1);
+      for (int e = 1; e <= 8; e++) if (endpoint_expected(1, e)) add_endpoint_traffic(16'h0080 | 16'(e), 1);
+      add_step(STEP_DRAIN, '0, 0, 0, 0, '0);
+
+      add_note("CLEAR_FEATURE(ENDPOINT_HALT) of OUT 13 to 15 and IN 9 to 15 with two interfaces configured");
+      add_refused_clears(numbers_missing, 16'h0001);
+
+      add_note("CLEAR_FEATURE(ENDPOINT_HALT) of endpoints of partitions 2 and 3 with two interfaces configured");
+      add_refused_clears(partitions_closed, 16'h0004);
+
+      // OUT 13 and IN 9 would land on OUT 1 and IN 1 if the partition number wrapped
+      add_note("halts of OUT 1, IN 1 and OUT 4 kept across refused clears");
+      add_halt(1, 16'h0001, 16'd0);
+      add_halt(1, 16'h0081, 16'd0);
+      add_halt(1, 16'h0004, 16'd0);
+      add_halt(0, 16'h000D, 16'd0);
+      add_halt(0, 16'h0089, 16'd0);
+      add_halt(0, 16'h000A, 16'd0);
+      add_halt(0, 16'h0085, 16'd0);
+      add_halt(1, 16'h000A, 16'd0);
+      add_read_status(8'h82, 16'd0, 16'h0001, 16'd2, 8'd0);
+      add_read_status(8'h82, 16'd0, 16'h0081, 16'd2, 8'd0);
+      add_read_status(8'h82, 16'd0, 16'h0004, 16'd2, 8'd0);
+      add_refused_packet(0, 1, 0, 8);
+      add_refused_packet(1, 1, 1, 0);
+      add_halt(0, 16'h0001, 16'd0);
+      add_halt(0, 16'h0081, 16'd0);
+      add_halt(0, 16'h0004, 16'd0);
+      add_status();
+
+      add_load_configuration(4, 1, 0);
+      add_configure(1);
+      add_step(STEP_DRAIN, '0, 0, 0, 0, '0);
+    endfunction
+
+    // U1 enable across SET_CONFIGURATION 0 and across refused values
+    function void add_configuration_bits();
+      add_note("SET_CONFIGURATION 1, SET_FEATURE(U1_ENABLE), SET_CONFIGURATION 0");
+      add_configure(descriptor_value);
+      add_feature(1, 0, 1);
+      add_status();
+      add_configure(0);
+      add_status();
+      add_configuration_read();
+      add_feature(0, 0, 0);
+      add_status();
+
+      add_note("SET_CONFIGURATION of values that the descriptor does not hold, with U1 enable set");
+      add_configure(descriptor_value);
+      add_feature(1, 0, 1);
+      add_configure(7);
+      add_status();
+      add_configuration_read();
+      add_configure(16'h0102);
+      add_status();
+      add_configure(255);
+      add_status();
+      add_configuration_read();
+      add_feature(0, 0, 1);
+      add_status();
+    endfunction
+
+    // GET_STATUS with reserved wIndex bits set, beside halted endpoints whose status would read 1
+    function void add_reserved_index_bits();
+      logic [15:0] interface_indexes[6] = '{16'h0100, 16'h0200, 16'h8000, 16'h0101, 16'h1003, 16'hFF00};
+      logic [15:0] endpoint_indexes[12] = '{16'h0011, 16'h0021, 16'h0041, 16'h0101, 16'h8001, 16'h0091, 16'h00C1,
+                                            16'h0181, 16'h001C, 16'h00F8, 16'h0206, 16'h4084};
+      logic [15:0] control_indexes[8] = '{16'h0010, 16'h0020, 16'h0040, 16'h0090, 16'h00F0, 16'h0100, 16'h0180,
+                                           16'h8000};
+      add_note("GET_STATUS with reserved wIndex bits in the configured state");
+      add_configure(descriptor_value);
+      add_bits(1, 1);
+      add_halt(1, 16'h0001, 16'd0);
+      add_halt(1, 16'h0081, 16'd0);
+      foreach (interface_indexes[k]) begin
+        add_read_status(8'h81, 16'd0, interface_indexes[k], 16'd2, 8'd0);
+        add_read_status(8'h81, 16'd0, 16'(interface_indexes[k][1:0]), 16'd2, 8'd0);
+      end
+      foreach (endpoint_indexes[k]) begin
+        add_read_status(8'h82, 16'd0, endpoint_indexes[k], 16'd2, 8'd0);
+        add_read_status(8'h82, 16'd0, endpoint_indexes[k] & 16'h008F, 16'd2, 8'd0);
+      end
+      foreach (control_indexes[k]) begin
+        add_read_status(8'h82, 16'd0, control_indexes[k], 16'd2, 8'd0);
+        add_read_status(8'h82, 16'd0, control_indexes[k] & 16'h0080, 16'd2, 8'd0);
+      end
+      add_halt(0, 16'h0001, 16'd0);
+      add_halt(0, 16'h0081, 16'd0);
+      add_status();
+    endfunction
+
+    // Refuse SET_CONFIGURATION with the loaded descriptor, then read the state that must be unchanged
+    function void add_refused_descriptor();
+      add_descriptor_read();
+      add_configure(descriptor_value);
+      add_configuration_read();
+      add_status();
+      add_read_status(8'h81, 16'd0, 16'd3, 16'd2, 8'd0);
+      add_configure(0);
+      add_configure(descriptor_value);
+      add_configuration_read();
+      add_status();
+    endfunction
+
+    // Configuration descriptors that fail the length or the type check
+    function void add_descriptor_checks();
+      int lengths[2] = '{6, 8};
+      int kinds[2] = '{4, 1};
+      foreach (lengths[k]) begin
+        add_note($sformatf("configuration descriptor whose directory entry gives %0d bytes", lengths[k]));
+        add_load_configuration(4, 1, 0);
+        add_configure(1);
+        add_bits(1, k == 1);
+        add_load_configuration(4, 1, 0, lengths[k], 2);
+        add_refused_descriptor();
+      end
+      foreach (kinds[k]) begin
+        add_note($sformatf("configuration descriptor of type %0d", kinds[k]));
+        add_load_configuration(4, 1, 0);
+        add_configure(1);
+        add_bits(k == 0, 1);
+        add_load_configuration(4, 1, 0, 1100, kinds[k]);
+        add_refused_descriptor();
+      end
+      add_load_configuration(4, 1, 0);
+      add_configure(1);
+      add_configuration_read();
+    endfunction
+
+    // Two SET_SEL values while the bridge holds east_tx_ready low. The first beat must wait unchanged, and the
+    // bridge must end with the second value.
+    function void add_sel_held();
+      add_note("two SET_SEL values while the bridge holds east_tx_ready low");
+      add_configured();
+      add_step(STEP_DRAIN, '0, 0, 0, 0, '0);
+      add_step(STEP_BRIDGE_HOLD, '0, 0, 1, 0, '0);
+      add_setup(setup_word(8'h00, REQUEST_SET_SEL, 16'd0, 16'd0, 16'd6), 1);
+      add_sel_data(6, 0, 0, 40);
+      add_step(STEP_WAIT, '0, 0, 200, 0, '0);
+      add_step(STEP_SEL_WAITING, '0, 0, 0, 0, '0);
+      add_setup(setup_word(8'h00, REQUEST_SET_SEL, 16'd0, 16'd0, 16'd6), 1);
+      add_sel_data(6, 0, 0, 41);
+      add_step(STEP_WAIT, '0, 0, 200, 0, '0);
+      add_step(STEP_SEL_WAITING, '0, 0, 1, 0, '0);
+      add_step(STEP_BRIDGE_HOLD, '0, 0, 0, 0, '0);
+      add_step(STEP_WAIT, '0, 0, 200, 0, '0);
+      add_step(STEP_SEL_LATEST, '0, 0, 0, 0, '0);
+      add_status();
+    endfunction
+
+    function void add_target_cases();
+      add_absent_targets();
+      add_configuration_bits();
+      add_reserved_index_bits();
+      add_descriptor_checks();
+      add_sel_held();
     endfunction
   endclass
 

@@ -916,9 +916,15 @@ package cornice_reference;
       return int'(memory[memory[8][24:16]][39:32]);
     endfunction
 
-    // The descriptor that SET_CONFIGURATION v checks: at least 9 bytes, the value v (not 0) and 1 to 4 interfaces
+    function int configuration_type();
+      return int'(memory[memory[8][24:16]][15:8]);
+    endfunction
+
+    // The descriptor that SET_CONFIGURATION v checks: at least 9 bytes, of type 2, the value v (not 0) and 1 to 4
+    // interfaces
     function bit configuration_matches(int value);
-      return memory[8][15:0] >= 16'd9 && configuration_value() != 0 && configuration_value() == value &&
+      return memory[8][15:0] >= 16'd9 && configuration_type() == 2 && configuration_value() != 0 &&
+             configuration_value() == value &&
              configuration_interfaces() >= 1 && configuration_interfaces() <= PARTITIONS;
     endfunction
 
