@@ -10,6 +10,29 @@ BURST_CASE = +test=link_power +seed=1
 burst-case:
 	BENCH_CASE_DIR=$(BUILD)/bench_case/burst bash tools/bench_case.sh . $(BURST_CASE)
 
+# See the case fail on release 1.5's top, which gives none of the 2.0 answers that the run checks
+OLD_DIR = $(BUILD)/bench_case/old
+
+burst-case-negative:
+	rm -rf $(OLD_DIR) && mkdir -p $(OLD_DIR)
+	cp -r rtl tb $(OLD_DIR)/
+	patch --silent -p1 -d $(OLD_DIR) < tests/fixtures/release_1_5_top.patch
+	@! cmp -s rtl/control_engine.sv $(OLD_DIR)/rtl/control_engine.sv || \
+	  { echo "burst-case-negative: the fixture changed nothing"; exit 1; }
+	python3 -c 'import json, sys; d = json.load(open("design.json")); \
+	  d["files"] = [sys.argv[1] + "/" + f for f in d["files"]]; \
+	  d["bench"]["files"] = [sys.argv[1] + "/" + f for f in d["bench"]["files"]]; \
+	  json.dump(d, open(sys.argv[1] + "/design.json", "w"), indent=2)' $(patsubst $(CURDIR)/%,%,$(OLD_DIR))
+	@status=0; BENCH_CASE_DIR=$(OLD_DIR)/run bash tools/bench_case.sh $(OLD_DIR) \
+	    $(BURST_CASE) > $(BUILD)/bench_case/old.log 2>&1 || status=$$?; \
+	grep -q "/bench_case/old/rtl/control_engine.sv$$" $(OLD_DIR)/run/files.f || \
+	  { echo "burst-case-negative: the run did not simulate the copy's control engine"; exit 1; }; \
+	if [ $$status -eq 0 ]; then \
+	  echo "burst-case-negative: release 1.5's top passed the 2.0 testbench"; exit 1; \
+	fi
+	@grep -m 3 "ERROR" $(BUILD)/bench_case/old.log
+	@echo "burst-case-negative: release 1.5's top fails the 2.0 testbench, as it must"
+
 # See the testbench's check of the closing NRDY fail on an engine that misses a held packet
 # The copy's design.json must name the copy's files by their path from the root, because a plain copy of it
 # names the root's own RTL and testbench, which then pass.

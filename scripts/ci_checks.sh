@@ -43,8 +43,9 @@ step function_cornice signoff_step "$out/function_cornice" signoff/cornice.toml 
 step function_partition signoff_step "$out/function_partition" signoff/endpoint_partition.toml \
   --only lock,design,bench,mutants --out "$out/signoff_partition_function"
 
-# The IN burst case, and its check failing on an engine that misses a held packet
+# The IN burst case, failing on release 1.5's top, and its check failing on an engine that misses a held packet
 step burst_case make burst-case
+step burst_case_rejects make burst-case-negative
 step burst_check_rejects make burst-check-negative
 
 # No control output unknown after reset, and the check failing on a bad copy
