@@ -6,6 +6,7 @@ SHELL := /bin/bash
 BUILD ?= build
 SIGNOFF ?= signoff
 THREADS ?= 4
+ECO_SOURCE ?= eco
 
 -include flow/views.mk
 -include tools/tools.mk
@@ -21,6 +22,7 @@ help:
 	@echo "make place-partition, make place-top   layout through placement"
 	@echo "make signoff        every level from RTL to GDS, the sign-off command and the own checks"
 	@echo "make eco-top, make signoff-eco   ECO on the routed top, and its sign-off (flow/eco.mk)"
+	@echo "make eco-trial      a fix of release 1.2's size mapped twice onto the top's spares (flow/eco.mk)"
 	@echo "make burst-case  the IN burst case in the simulator (flow/burst.mk)"
 	@echo "make route-partition, make signoff-partition   partition to GDS, and its sign-off"
 	@echo "make four-state, make scan-shift-partition, make scan-shift-top   own simulations"

@@ -3,25 +3,26 @@
 # its SDC and its map to the routed pins, and names its sign-off configuration as ECO_CONFIG. Releases 1.4 and
 # 1.5 were made this way, and 2.0 took their patches into the RTL. With no patches and no fix module the stage
 # makes a null ECO of the routed top (ECO_METAL_ONLY = 0, the placed ECO of release 1.2), which checks the stage.
+# ECO_SOURCE (set in the Makefile, eco by default) names another folder of the same form, such as a trial's.
 
 ECO_DIR ?= $(CURDIR)/build/eco
-ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO_PATCHES ?= $(sort $(wildcard $(ECO_SOURCE)/*.patch))
 ECO_CONFIG ?=
 
 # A metal-only ECO changes wires on M1 to ECO_TOP_LAYER alone
 ECO_METAL_ONLY ?= 1
 ECO_TOP_LAYER ?= M5
-# The change's own logic (eco/NAME.sv, with its SDC and its map to the routed pins) is synthesized onto the
+# The change's own logic (NAME.sv, with its SDC and its map to the routed pins) is synthesized onto the
 # spares. AND2 and OR2 are left out, because synthesis otherwise builds wide zero checks as trees of them,
 # which take more spares of one master than the groups near one unit hold.
-ECO_FIX_MODULE ?= $(basename $(notdir $(firstword $(wildcard eco/*.sv))))
+ECO_FIX_MODULE ?= $(basename $(notdir $(firstword $(wildcard $(ECO_SOURCE)/*.sv))))
 ECO_FIX_GATES = $(filter-out AND2% OR2%,$(SPARE_GATES))
 ifeq ($(ECO_FIX_MODULE),)
 ECO_METAL_ONLY = 0
 endif
 ifeq ($(ECO_METAL_ONLY),1)
-ECO_PATCH_FLAGS = --spares-def $(TOP_DIR)/final.def --fix-netlist $(ECO_FIX_NETLIST) --fix-map eco/$(ECO_FIX_MODULE).json \
-  --top-layer $(ECO_TOP_LAYER)
+ECO_PATCH_FLAGS = --spares-def $(TOP_DIR)/final.def --fix-netlist $(ECO_FIX_NETLIST) \
+  --fix-map $(ECO_SOURCE)/$(ECO_FIX_MODULE).json --top-layer $(ECO_TOP_LAYER)
 ECO_PATCH_NEEDS = $(ECO_FIX_NETLIST)
 ECO_LAYOUT_ENV = METAL_ONLY=1 ECO_TOP_LAYER=$(ECO_TOP_LAYER)
 ECO_OUT_ODB = $(ECO_RESULTS)/6_1_fill.odb
@@ -34,12 +35,25 @@ ECO_OUT_ODB = $(ECO_RESULTS)/5_route.odb
 ECO_FINISH = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 endif
 
-.PHONY: eco-sources
+# Synthesize the fix again when another folder is named, since its netlist is named by the module alone
+ifneq ($(ECO_FIX_MODULE),)
+$(ECO_FIX_NETLIST): $(ECO_DIR)/source.txt
+endif
+
+.PHONY: eco-sources eco-source-always
 
 # Apply the patches to a copy of the RTL and testbench, and list the copy's RTL for synthesis
 eco-sources: $(ECO_DIR)/sources.stamp
 
-$(ECO_DIR)/sources.stamp: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*.svh) design.json
+# Record the folder and its patches, so that the copy is patched again when another folder is named
+eco-source-always:
+
+$(ECO_DIR)/source.txt: eco-source-always
+	@mkdir -p $(@D)
+	@echo "$(ECO_SOURCE): $(ECO_PATCHES)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: sources from $(ECO_SOURCE)"; fi
+
+$(ECO_DIR)/sources.stamp: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*.svh) design.json $(ECO_DIR)/source.txt
 	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb
 	mkdir -p $(ECO_DIR)
 	cp -r rtl tb $(ECO_DIR)/
@@ -78,7 +92,12 @@ eco-second-fix: eco-patch
 	  --routed $(TOP_RESULTS)/6_final.v --lef $(ECO_LEFS) --lib "$(ECO_LIBS)" \
 	  --tcl $(ECO_DIR)/second_fix.tcl --summary $(ECO_DIR)/second_fix.json $(ECO_PATCH_FLAGS) \
 	  --taken $(ECO_DIR)/patch.json > $(ECO_DIR)/second_fix.log
-	grep "spares used" $(ECO_DIR)/second_fix.log
+	grep "spares used\|spares by group\|gates by master\|spare flip-flop" $(ECO_DIR)/second_fix.log
+
+# Map the trial change of release 1.2's size (tests/eco_trial) twice onto the 2.0 base's spares
+.PHONY: eco-trial
+eco-trial:
+	$(MAKE) --no-print-directory eco-second-fix ECO_SOURCE=tests/eco_trial
 
 # Apply the patch to the routed top, then fill, report and merge as the flow does
 eco-top: eco-patch

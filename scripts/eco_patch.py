@@ -650,10 +650,17 @@ def main():
 class FixModel(Model):
     """The fix's logic, with its input ports read from nets of the routed design"""
 
-    def __init__(self, netlist, functions, leaves, tag, routed_model, port_nets):
+    def __init__(self, netlist, functions, leaves, tag, routed_model, port_nets, registers=None):
         super().__init__(netlist, functions, leaves, tag)
         self.routed_model = routed_model
         self.port_nets = port_nets
+        self.registers = registers or {}
+
+    def source(self, net):
+        driver = self.netlist.driver.get(net)
+        if driver is not None and driver[0] in self.registers:
+            return ("REG", self.registers[driver[0]], driver[1]), None
+        return super().source(net)
 
     def value(self, net):
         if net in self.port_nets:
@@ -761,16 +768,40 @@ def fix_patch(arguments, directions, functions, leaves, routed, routed_model, ne
     mapping = json.load(open(arguments.fix_map))
     inputs = map_pins(mapping["inputs"])
     outputs = map_pins(mapping["outputs"])
+    clock = mapping.get("clock", {})
+
+    # Pair each register of the fix with the new register of the changed RTL that the map names
+    # Both then read as one leaf, and the spare flip-flop that takes the register keeps its own clock leaf.
+    new = new_model.netlist
+    stems = defaultdict(list)
+    for name in new.insts:
+        stems[name.split("$")[0]].append(name)
+    paired = {}
+    for name, (cell, pins) in sorted(fix.insts.items()):
+        if fix.kind(cell) != "boundary":
+            continue
+        target = mapping.get("registers", {}).get(name.split("$")[0])
+        if target is None or len(stems.get(target, [])) != 1 or stems[target][0] in routed.insts:
+            raise SystemExit(f"eco_patch: the fix's register {name} stands for no new register of the changed RTL")
+        new_cell, new_pins = new.insts[stems[target][0]]
+        if sorted(pins) != sorted(new_pins) or pins.get("CLK") != clock.get("port"):
+            raise SystemExit(f"eco_patch: the fix's register {name} ({cell}) differs in its pins or clock from "
+                             f"{stems[target][0]} ({new_cell})")
+        paired[name] = stems[target][0]
+    unpaired = sorted({inst for inst, _ in changed if inst != "PORT" and inst not in routed.insts}
+                      - set(paired.values()))
+    if unpaired:
+        raise SystemExit(f"eco_patch: new registers of the changed RTL that the fix lacks: {unpaired[:5]}")
     port_nets = {}
     for port, (inst, pin) in inputs.items():
         if inst not in routed.insts or pin not in routed.insts[inst][1]:
             raise SystemExit(f"eco_patch: the fix reads {inst}/{pin}, which the routed design lacks")
         if port in fix.inputs:
             port_nets[port] = routed.insts[inst][1][pin]
-    unused = sorted(set(fix.inputs) - set(port_nets))
+    unused = sorted(set(fix.inputs) - set(port_nets) - {clock.get("port")})
     if unused:
         raise SystemExit(f"eco_patch: fix inputs without a routed pin: {unused[:5]}")
-    fix_model = FixModel(fix, functions, leaves, "f", routed_model, port_nets)
+    fix_model = FixModel(fix, functions, leaves, "f", routed_model, port_nets, paired)
 
     # Split the outputs into register inputs and pins inside the routed logic
     # A pin inside the logic (the input of a gate of an earlier ECO, say) takes the fix's net in place of its
@@ -786,7 +817,8 @@ def fix_patch(arguments, directions, functions, leaves, routed, routed_model, ne
     patched = PatchedModel(routed, functions, leaves, "p", routed_model, fix_model,
                            {sink: port for port, sink in inside.items()})
     behind = patched.sinks_behind()
-    missing = [sink for sink in changed if sink not in direct.values() and sink not in behind]
+    held = {(register, pin) for register in paired.values() for pin in new.insts[register][1]}
+    missing = [sink for sink in changed if sink not in direct.values() and sink not in behind and sink not in held]
     if missing:
         raise SystemExit(f"eco_patch: pins that change but that the fix does not drive: {missing[:5]}")
 
@@ -797,6 +829,14 @@ def fix_patch(arguments, directions, functions, leaves, routed, routed_model, ne
             raise SystemExit(f"eco_patch: the fix's {port} differs from the changed RTL at {sink[0]}/{sink[1]} "
                              "on random vectors")
         pairs.append((fix_model, port, new_model, new_sinks[sink], False))
+    for name, register in sorted(paired.items()):
+        for pin, net in sorted(fix.insts[name][1].items()):
+            if fix.is_output(fix.insts[name][0], pin) or pin == "CLK":
+                continue
+            if fix_model.value(net) != new_model.value(new_sinks[(register, pin)]):
+                raise SystemExit(f"eco_patch: the fix's register {name} differs from the changed RTL at "
+                                 f"{register}/{pin} on random vectors")
+            pairs.append((fix_model, net, new_model, new_sinks[(register, pin)], False))
     for sink in sorted(behind):
         if sink not in new_sinks:
             raise SystemExit(f"eco_patch: the fix reaches {sink[0]}/{sink[1]}, which the changed RTL's netlist lacks")
@@ -809,8 +849,8 @@ def fix_patch(arguments, directions, functions, leaves, routed, routed_model, ne
     if not all(proved):
         failed = [str(net) for (_, net, _, _, _), equal in zip(pairs, proved) if not equal]
         raise SystemExit(f"eco_patch: the solver could not prove the fix equal to the changed RTL at {failed}")
-    print(f"eco_patch: the fix's {len(direct)} register inputs and the {len(behind)} sinks behind its "
-          f"{len(inside)} inner pins proved equal to the changed RTL's netlist")
+    print(f"eco_patch: the fix's {len(direct)} register inputs, its {len(paired)} registers' inputs and the "
+          f"{len(behind)} sinks behind its {len(inside)} inner pins proved equal to the changed RTL's netlist")
 
     # Build the fix's gates, sinks first
     commands = []
@@ -819,11 +859,35 @@ def fix_patch(arguments, directions, functions, leaves, routed, routed_model, ne
     built = {}
     counter = [0]
 
+    def realize_register(inst, net):
+        cell, pins = fix.insts[inst]
+        counter[0] += 1
+        name = f"@gate{counter[0]}@"
+        new_net = f"{arguments.net_prefix}{counter[0]}"
+        if new_net in routed.driver or new_net in routed.loads:
+            raise SystemExit(f"eco_patch: the routed design already has a net {new_net}; give a new --net-prefix")
+        commands.append(f"eco_net {new_net}")
+        commands.append(f"eco_connect {name} {fix.driver[net][1]} {{{new_net}}}")
+
+        # Name the output before the inputs are built, because a register may read itself
+        built[net] = new_net
+        gate_inputs = {pin: realize(pin_net) for pin, pin_net in pins.items()
+                       if not fix.is_output(cell, pin) and pin != "CLK"}
+        for pin, pin_net in sorted(gate_inputs.items()):
+            commands.append(f"eco_connect {name} {pin} {{{pin_net}}}")
+            routed.loads[pin_net].append((name, pin))
+        new_cells.append((name, cell))
+        gate_nets[name] = (new_net, gate_inputs)
+        return new_net
+
     def realize(net):
         if net in port_nets:
             return port_nets[net]
         if net in built:
             return built[net]
+        driver = fix.driver.get(net)
+        if driver is not None and driver[0] in paired:
+            return realize_register(driver[0], net)
         key, gate = fix_model.source(net)
         if key is not None:
             raise SystemExit(f"eco_patch: the fix's net {net} is {key}, which no spare gives")
@@ -853,7 +917,8 @@ def fix_patch(arguments, directions, functions, leaves, routed, routed_model, ne
         routed.loads[old_net].remove((inst, pin))
         routed.loads[target].append((inst, pin))
         rewired.append((inst, pin, old_net, target))
-    commands, spares_used = assign_spares(arguments, commands, new_cells, gate_nets, rewired, routed)
+    commands, spares_used = assign_spares(arguments, commands, new_cells, gate_nets, rewired, routed,
+                                          clock.get("net"))
     pinned = {port for port, entry in map_pins(mapping["inputs"], "copies").items() if entry is False}
     commands = nearest_copies(arguments, commands, {net for port, net in port_nets.items() if port not in pinned},
                               routed)
@@ -864,7 +929,7 @@ def fix_patch(arguments, directions, functions, leaves, routed, routed_model, ne
             handle.write(command + "\n")
     summary = {
         "changed_sinks": [f"{i}/{p}" for i, p in changed],
-        "new_registers": [],
+        "new_registers": sorted(paired.values()),
         "cells_added": [],
         "cells_removed": [],
         "rewired": [{"pin": f"{i}/{p}", "from": o, "to": t} for i, p, o, t in rewired],
@@ -972,8 +1037,11 @@ def def_components(path):
     return components
 
 
-def assign_spares(arguments, commands, new_cells, gate_nets, rewired, routed):
-    """Give each new gate the nearest free spare of its master, from the sink back"""
+def assign_spares(arguments, commands, new_cells, gate_nets, rewired, routed, clock=None):
+    """Give each new gate the nearest free spare of its master, from the sink back
+
+    A register takes a free spare flip-flop of its function whose clock pin is on a leaf of the fix's clock.
+    """
     components = def_components(arguments.spares_def)
     taken = set()
     if arguments.taken:
@@ -981,7 +1049,14 @@ def assign_spares(arguments, commands, new_cells, gate_nets, rewired, routed):
     free = defaultdict(list)
     for name, (master, x, y) in components.items():
         if name.startswith(arguments.spare_prefix) and not name.endswith("_tie") and name not in taken:
+            if base_name(master).startswith(SEQUENTIAL):
+                leaf = routed.insts.get(name, (None, {}))[1].get("CLK") or ""
+                if clock is None or not (leaf == clock or leaf.endswith("_" + clock)):
+                    continue
             free[master].append((name, x, y))
+    flops = {cell: master for cell in {cell for _, cell in new_cells} if base_name(cell).startswith(SEQUENTIAL)
+             for master in sorted(free) if base_name(master) == base_name(cell)}
+    new_cells = [(gate, flops.get(cell, cell)) for gate, cell in new_cells]
     position = {}
     for name, (master, x, y) in components.items():
         position[name] = (x, y)
@@ -1036,6 +1111,14 @@ def assign_spares(arguments, commands, new_cells, gate_nets, rewired, routed):
     if distances:
         print(f"eco_patch: {len(used)} spares used, {distances[len(distances) // 2]:.2f} um (median) and "
               f"{distances[-1]:.2f} um (most) from the logic that each serves")
+    groups = defaultdict(int)
+    for item in used:
+        groups[re.sub(r"_[a-z0-9]+_\d+$", "", item["spare"])] += 1
+    print("eco_patch: spares by group: " + ", ".join(f"{count} {group}" for group, count in sorted(groups.items())))
+    for item in used:
+        if base_name(item["cell"]).startswith(SEQUENTIAL):
+            print(f"eco_patch: spare flip-flop {item['spare']} on {routed.insts[item['spare']][1].get('CLK')}, "
+                  f"{item['distance_um']:.2f} um from its logic")
     return renamed, used
 
 
