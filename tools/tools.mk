@@ -47,10 +47,11 @@ $(SYNTH_NETLIST_cornice_eco): $(TOOLS_DIR)/synth.tcl constraints/cornice_func.sd
 # Synthesize an ECO's own logic onto the spares' masters
 ECO_FIX_NETLIST = $(PROJECT_ROOT)/build/eco/fix/$(ECO_FIX_MODULE).v
 
-$(PROJECT_ROOT)/build/eco/fix/%.v: $(TOOLS_DIR)/synth.tcl eco/%.sv eco/%.sdc $(PROJECT_ROOT)/flow/spares.mk
+$(PROJECT_ROOT)/build/eco/fix/%.v: $(TOOLS_DIR)/synth.tcl $(ECO_SOURCE)/%.sv $(ECO_SOURCE)/%.sdc \
+    $(PROJECT_ROOT)/flow/spares.mk
 	mkdir -p $(@D)
 	set -o pipefail; SYNTH_GATES="$(ECO_FIX_GATES)" $(GATESYN) $(TOOLS_DIR)/synth.tcl $* $(@D) \
-	  eco/$*.sdc eco/$*.sv 2>&1 | tee $(@D)/synth.log
+	  $(ECO_SOURCE)/$*.sdc $(ECO_SOURCE)/$*.sv 2>&1 | tee $(@D)/synth.log
 
 .PHONY: synth-endpoint_partition synth-cornice synth-cornice_eco
 synth-cornice_eco: $(SYNTH_NETLIST_cornice_eco)
