@@ -89,6 +89,9 @@ include $(PROJECT_DIR)/tools/layout.mk
 export HOLD_SLACK_MARGIN = 20
 # The link inputs are repaired against an input 30 ps earlier than their budget (flow/scripts/top_cts_post.tcl).
 export LINK_INPUT_HOLD_PS = 30
+# Trunk buffers of the tree are sized up to this output slew, in ps. At 70 ps a BUFx2 stage at 47 ps still left
+# the registers behind it 89.1 ps after the earliest in flat timing (run base-11), at 45 ps 82.4 ps (base-12).
+export TREE_TRUNK_SLEW_PS = 45
 export SKIP_REPORT_METRICS = 1
 # Markers that detailed routing leaves are mended by routing their nets again in a scripted stage.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl

@@ -429,6 +429,38 @@ foreach cell [get_cells u_partition_*] {
   }
 }
 
+# Size up the tree's slow trunk buffers
+# After the memories, the forwarded clock and the partition pins have taken their loads, two buffers on the
+# third level of the link_clk tree (a BUFx2 and a BUFx3) drove long branches at 124 and 141 ps of slew. The
+# routed extraction and the late derate then made the registers behind them the block's latest sinks, about
+# 55 ps after the partitions' latest, and the flat link_clk skew 111.4 ps (run rebuild-16). A trunk buffer
+# whose output slew passes TREE_TRUNK_SLEW_PS is given the next size up, with its threshold voltage kept,
+# until it does not.
+set trunk_sizes {BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10}
+foreach pin [get_pins -quiet clkbuf_*/Y] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match clkbuf_leaf_* [get_full_name $cell]]} {
+    continue
+  }
+  set before [get_property $pin slew_max_rise]
+  while {[get_property $pin slew_max_rise] > $::env(TREE_TRUNK_SLEW_PS)} {
+    set master [get_property $cell ref_name]
+    if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_\S+)$} $master match size vt]} {
+      break
+    }
+    set next [lindex $trunk_sizes [expr {[lsearch $trunk_sizes $size] + 1}]]
+    if {$next eq ""} {
+      break
+    }
+    replace_cell $cell $next$vt
+    estimate_parasitics -placement
+  }
+  if {$before > $::env(TREE_TRUNK_SLEW_PS)} {
+    puts [format "Clock: %s sized to %s, output slew %.1f to %.1f ps" [get_full_name $cell] \
+      [get_property $cell ref_name] $before [get_property $pin slew_max_rise]]
+  }
+}
+
 # Report the tree before repair
 # The internal latency adds the partitions' own trees from their views.
 foreach corner {slow fast} {
