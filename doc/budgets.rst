@@ -172,7 +172,7 @@ capturing register's data pin. It leaves out the capturing register's setup.
 To regenerate the tables, run ``make own-budgets``. It fails when any group
 has negative slack or a session's table is missing.
 
-The figures below are from the layouts of run rebuild-6, both levels built
+The figures below are from the layouts of run rebuild-17, both levels built
 and signed off from one clean clone.
 
 Slack through the partition pins in func mode (ps)
@@ -180,38 +180,38 @@ Slack through the partition pins in func mode (ps)
 ========= ================= ======= ========== ======== ======= ======== =======
 Group     Instance          Budget  Outside SS Setup SS Hold SS Setup FF Hold FF
 ========= ================= ======= ========== ======== ======= ======== =======
-``req_*`` ``u_partition_0`` 100 / 0 272.4      +338.6   +152.3  +592.9   +53.7
-``req_*`` ``u_partition_1`` 100 / 0 165.5      +445.2   +148.9  +642.5   +50.4
-``req_*`` ``u_partition_2`` 100 / 0 165.5      +420.8   +167.3  +634.3   +64.0
-``req_*`` ``u_partition_3`` 100 / 0 273.9      +354.5   +164.3  +596.3   +61.0
-``rxd_*`` ``u_partition_0`` 100 / 0 263.1      +349.5   +162.0  +595.0   +55.0
-``rxd_*`` ``u_partition_1`` 100 / 0 158.8      +440.0   +159.5  +640.9   +54.9
-``rxd_*`` ``u_partition_2`` 100 / 0 152.9      +434.1   +172.5  +635.8   +65.6
-``rxd_*`` ``u_partition_3`` 100 / 0 165.4      +440.4   +168.6  +637.3   +61.3
-``rsp_*`` ``u_partition_0`` 100 / 0 243.0      +75.8    +157.6  +445.7   +84.8
-``rsp_*`` ``u_partition_1`` 100 / 0 215.8      +103.5   +79.3   +460.7   +44.7
-``rsp_*`` ``u_partition_2`` 100 / 0 199.8      +94.1    +91.6   +450.4   +44.8
-``rsp_*`` ``u_partition_3`` 100 / 0 228.3      +86.4    +174.3  +450.8   +85.1
-``txd_*`` ``u_partition_0`` 100 / 0 213.9      +59.9    +169.0  +435.1   +85.1
-``txd_*`` ``u_partition_1`` 100 / 0 187.7      +85.3    +78.0   +444.2   +47.8
-``txd_*`` ``u_partition_2`` 100 / 0 178.8      +67.2    +82.2   +434.1   +38.8
-``txd_*`` ``u_partition_3`` 100 / 0 192.9      +84.5    +156.7  +434.6   +76.8
-``out_*`` ``u_partition_0`` 100 / 0 309.3      +1902.3  +157.8  +2581.2  +79.4
-``out_*`` ``u_partition_1`` 100 / 0 239.9      +1965.4  +116.2  +2609.8  +54.2
-``out_*`` ``u_partition_2`` 100 / 0 163.5      +2007.5  +88.5   +2623.8  +38.9
-``out_*`` ``u_partition_3`` 100 / 0 244.4      +1934.2  +131.5  +2593.5  +65.0
-``in_*``  ``u_partition_0`` 100 / 0 484.0      +2292.4  +201.3  +2750.6  +81.0
-``in_*``  ``u_partition_1`` 100 / 0 331.2      +2453.5  +135.3  +2834.7  +52.0
-``in_*``  ``u_partition_2`` 100 / 0 317.8      +2489.7  +159.0  +2853.5  +64.9
-``in_*``  ``u_partition_3`` 100 / 0 382.3      +2429.6  +228.7  +2814.4  +92.3
-resets    ``u_partition_0`` 100 / 0 141.3      +466.1   +151.0  +656.9   +61.9
-resets    ``u_partition_1`` 100 / 0 128.4      +478.1   +149.1  +663.2   +57.9
-resets    ``u_partition_2`` 100 / 0 164.4      +429.0   +151.6  +641.1   +69.2
-resets    ``u_partition_3`` 100 / 0 153.9      +445.2   +198.7  +649.6   +73.1
-scan      ``u_partition_0`` 100 / 0 cut        cut      +103.7  cut      +39.1
-scan      ``u_partition_1`` 100 / 0 cut        cut      +196.2  cut      +83.7
-scan      ``u_partition_2`` 100 / 0 cut        cut      +295.6  cut      +150.0
-scan      ``u_partition_3`` 100 / 0 cut        cut      +337.0  cut      +164.7
+``req_*`` ``u_partition_0`` 100 / 0 287.9      +300.6   +171.0  +574.8   +62.6
+``req_*`` ``u_partition_1`` 100 / 0 171.6      +404.4   +167.5  +629.8   +64.2
+``req_*`` ``u_partition_2`` 100 / 0 166.1      +467.8   +109.0  +658.1   +38.4
+``req_*`` ``u_partition_3`` 100 / 0 294.1      +361.7   +157.2  +602.5   +50.8
+``rxd_*`` ``u_partition_0`` 100 / 0 304.6      +299.1   +180.5  +575.4   +62.3
+``rxd_*`` ``u_partition_1`` 100 / 0 233.1      +368.7   +170.2  +610.9   +60.4
+``rxd_*`` ``u_partition_2`` 100 / 0 193.4      +399.6   +130.2  +618.1   +41.3
+``rxd_*`` ``u_partition_3`` 100 / 0 318.8      +274.0   +150.0  +559.6   +47.5
+``rsp_*`` ``u_partition_0`` 100 / 0 140.6      +43.5    +138.9  +417.1   +57.7
+``rsp_*`` ``u_partition_1`` 100 / 0 137.7      +46.1    +93.6   +421.3   +48.8
+``rsp_*`` ``u_partition_2`` 100 / 0 116.2      +60.4    +88.0   +426.9   +42.1
+``rsp_*`` ``u_partition_3`` 100 / 0 125.0      +46.9    +129.6  +419.7   +50.2
+``txd_*`` ``u_partition_0`` 100 / 0 199.9      +107.2   +201.3  +425.4   +90.2
+``txd_*`` ``u_partition_1`` 100 / 0 205.5      +97.4    +123.4  +441.8   +65.1
+``txd_*`` ``u_partition_2`` 100 / 0 169.8      +125.8   +116.0  +441.7   +53.5
+``txd_*`` ``u_partition_3`` 100 / 0 179.6      +117.5   +171.2  +431.0   +79.7
+``out_*`` ``u_partition_0`` 100 / 0 314.1      +1790.2  +124.7  +2530.0  +60.5
+``out_*`` ``u_partition_1`` 100 / 0 214.5      +1890.6  +93.8   +2580.2  +50.7
+``out_*`` ``u_partition_2`` 100 / 0 162.0      +1938.2  +93.2   +2594.9  +44.1
+``out_*`` ``u_partition_3`` 100 / 0 305.4      +1790.4  +110.3  +2524.7  +53.4
+``in_*``  ``u_partition_0`` 100 / 0 416.4      +2429.7  +245.8  +2802.1  +96.5
+``in_*``  ``u_partition_1`` 100 / 0 298.5      +2511.7  +163.9  +2843.2  +53.7
+``in_*``  ``u_partition_2`` 100 / 0 385.0      +2479.6  +171.2  +2832.0  +60.0
+``in_*``  ``u_partition_3`` 100 / 0 519.8      +2349.1  +236.2  +2768.4  +87.5
+resets    ``u_partition_0`` 100 / 0 132.8      +407.4   +196.3  +629.4   +76.3
+resets    ``u_partition_1`` 100 / 0 130.7      +412.3   +163.2  +632.4   +60.2
+resets    ``u_partition_2`` 100 / 0 127.6      +475.8   +166.7  +658.9   +55.7
+resets    ``u_partition_3`` 100 / 0 181.0      +405.5   +206.2  +628.3   +82.6
+scan      ``u_partition_0`` 100 / 0 cut        cut      +108.6  cut      +40.0
+scan      ``u_partition_1`` 100 / 0 cut        cut      +161.9  cut      +71.8
+scan      ``u_partition_2`` 100 / 0 cut        cut      +292.5  cut      +138.1
+scan      ``u_partition_3`` 100 / 0 cut        cut      +386.2  cut      +181.9
 ========= ================= ======= ========== ======== ======= ======== =======
 
 Slack through the partition pins in shift mode (ps)
@@ -219,39 +219,41 @@ Slack through the partition pins in shift mode (ps)
 ========= ================= ======= ========== ======== ======= ======== =======
 Group     Instance          Budget  Outside SS Setup SS Hold SS Setup FF Hold FF
 ========= ================= ======= ========== ======== ======= ======== =======
-``req_*`` ``u_partition_0`` 100 / 0 272.4      +9513.5  +152.3  +9767.9  +53.7
-``req_*`` ``u_partition_1`` 100 / 0 165.5      +9620.2  +148.9  +9817.5  +50.4
-``req_*`` ``u_partition_2`` 100 / 0 165.5      +9595.8  +167.3  +9809.3  +64.0
-``req_*`` ``u_partition_3`` 100 / 0 273.9      +9529.5  +164.3  +9771.3  +61.0
-``rxd_*`` ``u_partition_0`` 100 / 0 263.1      +9524.5  +162.0  +9770.0  +55.0
-``rxd_*`` ``u_partition_1`` 100 / 0 158.8      +9615.0  +159.5  +9815.9  +54.9
-``rxd_*`` ``u_partition_2`` 100 / 0 152.9      +9609.1  +172.5  +9810.8  +65.6
-``rxd_*`` ``u_partition_3`` 100 / 0 165.4      +9615.4  +168.6  +9812.3  +61.3
-``rsp_*`` ``u_partition_0`` 100 / 0 243.0      +9250.8  +157.6  +9620.7  +84.8
-``rsp_*`` ``u_partition_1`` 100 / 0 215.8      +9278.5  +79.3   +9635.7  +44.7
-``rsp_*`` ``u_partition_2`` 100 / 0 199.3      +9269.1  +91.6   +9625.4  +44.8
-``rsp_*`` ``u_partition_3`` 100 / 0 228.3      +9261.4  +174.3  +9625.8  +85.1
-``txd_*`` ``u_partition_0`` 100 / 0 213.9      +9234.9  +169.0  +9610.1  +85.1
-``txd_*`` ``u_partition_1`` 100 / 0 187.7      +9260.3  +78.0   +9619.2  +47.8
-``txd_*`` ``u_partition_2`` 100 / 0 178.8      +9242.2  +82.2   +9609.1  +38.8
-``txd_*`` ``u_partition_3`` 100 / 0 192.9      +9259.5  +156.7  +9609.6  +76.8
-``out_*`` ``u_partition_0`` 100 / 0 309.3      +8677.3  +157.8  +9356.2  +79.4
-``out_*`` ``u_partition_1`` 100 / 0 239.9      +8740.4  +116.2  +9384.8  +54.2
-``out_*`` ``u_partition_2`` 100 / 0 163.5      +8782.5  +88.5   +9398.8  +38.9
-``out_*`` ``u_partition_3`` 100 / 0 244.4      +8709.1  +131.5  +9368.5  +65.0
-``in_*``  ``u_partition_0`` 100 / 0 484.0      +9067.4  +201.3  +9525.6  +81.0
-``in_*``  ``u_partition_1`` 100 / 0 331.2      +9228.5  +135.3  +9609.7  +52.0
-``in_*``  ``u_partition_2`` 100 / 0 317.8      +9264.7  +159.0  +9628.5  +64.9
-``in_*``  ``u_partition_3`` 100 / 0 382.3      +9204.6  +228.7  +9589.4  +92.3
-resets    ``u_partition_0`` 100 / 0 141.3      +9641.1  +151.0  +9812.7  +61.9
-resets    ``u_partition_1`` 100 / 0 128.4      +9653.1  +149.1  +9813.5  +57.9
-resets    ``u_partition_2`` 100 / 0 164.4      +9604.0  +151.6  +9816.0  +69.2
-resets    ``u_partition_3`` 100 / 0 252.1      +9577.1  +198.7  +9778.4  +73.1
-scan      ``u_partition_0`` 100 / 0 109.1      +9166.6  +103.5  +9429.1  +44.3
-scan      ``u_partition_1`` 100 / 0 207.8      +9060.7  +195.9  +9369.8  +88.9
-scan      ``u_partition_2`` 100 / 0 317.1      +8928.9  +295.4  +9303.9  +155.3
-scan      ``u_partition_3`` 100 / 0 354.9      +8886.1  +336.7  +9288.3  +170.0
+``req_*`` ``u_partition_0`` 100 / 0 287.9      +9475.6  +171.0  +9749.8  +62.6
+``req_*`` ``u_partition_1`` 100 / 0 171.6      +9579.4  +167.5  +9804.8  +64.2
+``req_*`` ``u_partition_2`` 100 / 0 166.1      +9642.8  +109.0  +9833.1  +38.4
+``req_*`` ``u_partition_3`` 100 / 0 294.1      +9536.7  +157.2  +9777.5  +50.8
+``rxd_*`` ``u_partition_0`` 100 / 0 304.6      +9474.1  +180.5  +9750.4  +62.3
+``rxd_*`` ``u_partition_1`` 100 / 0 233.1      +9543.7  +170.2  +9785.9  +60.4
+``rxd_*`` ``u_partition_2`` 100 / 0 193.4      +9574.6  +130.2  +9793.1  +41.3
+``rxd_*`` ``u_partition_3`` 100 / 0 318.8      +9449.0  +150.0  +9734.6  +47.5
+``rsp_*`` ``u_partition_0`` 100 / 0 140.6      +9218.5  +138.9  +9592.1  +57.7
+``rsp_*`` ``u_partition_1`` 100 / 0 137.7      +9221.1  +93.6   +9596.3  +48.8
+``rsp_*`` ``u_partition_2`` 100 / 0 116.2      +9235.4  +88.0   +9601.9  +42.1
+``rsp_*`` ``u_partition_3`` 100 / 0 125.0      +9221.9  +129.6  +9594.7  +50.2
+``txd_*`` ``u_partition_0`` 100 / 0 199.9      +9282.2  +201.3  +9600.4  +90.2
+``txd_*`` ``u_partition_1`` 100 / 0 205.5      +9272.4  +123.4  +9616.8  +65.1
+``txd_*`` ``u_partition_2`` 100 / 0 169.8      +9300.8  +116.0  +9616.7  +53.5
+``txd_*`` ``u_partition_3`` 100 / 0 179.6      +9292.5  +171.2  +9606.0  +79.7
+``out_*`` ``u_partition_0`` 100 / 0 314.1      +8565.2  +124.7  +9305.0  +60.5
+``out_*`` ``u_partition_1`` 100 / 0 214.5      +8665.6  +93.8   +9355.2  +50.7
+``out_*`` ``u_partition_2`` 100 / 0 162.0      +8713.1  +93.2   +9369.9  +44.1
+``out_*`` ``u_partition_3`` 100 / 0 305.4      +8565.4  +110.3  +9299.7  +53.4
+``in_*``  ``u_partition_0`` 100 / 0 416.4      +9204.7  +245.8  +9577.0  +96.5
+``in_*``  ``u_partition_1`` 100 / 0 298.5      +9286.7  +163.9  +9618.2  +53.7
+``in_*``  ``u_partition_2`` 100 / 0 385.0      +9254.6  +171.2  +9607.0  +60.0
+``in_*``  ``u_partition_3`` 100 / 0 519.8      +9124.1  +236.2  +9543.4  +87.5
+resets    ``u_partition_0`` 100 / 0 132.8      +9582.4  +196.3  +9804.4  +76.3
+resets    ``u_partition_1`` 100 / 0 130.7      +9587.3  +163.2  +9807.4  +60.2
+resets    ``u_partition_2`` 100 / 0 189.4      +9639.4  +166.7  +9810.8  +55.7
+resets    ``u_partition_3`` 100 / 0 181.0      +9580.5  +206.2  +9803.3  +82.6
+scan      ``u_partition_0`` 100 / 0 114.9      +9161.3  +109.4  +9431.3  +44.3
+scan      ``u_partition_1`` 100 / 0 173.0      +9101.6  +162.6  +9370.8  +76.2
+scan      ``u_partition_2`` 100 / 0 307.0      +8961.5  +293.2  +9319.5  +142.4
+scan      ``u_partition_3`` 100 / 0 411.0      +8853.1  +386.9  +9253.4  +186.3
 ========= ================= ======= ========== ======== ======= ======== =======
+
+No port group has negative slack in any session.
 
 No port group has negative slack in any session.
 
@@ -267,20 +269,20 @@ Clock pins, flat
 The clock report reads the arrival at the first leaf pin behind each of an
 instance's clock pins (the clock buffer that the pin feeds), in ps, with the
 mismatch as the ``east_clk`` arrival less the ``link_clk`` arrival. The
-figures are from run rebuild-6 in ``func``. They are the same in ``shift``.
+figures are from run rebuild-17 in ``func``. They are the same in ``shift``.
 
 ================= ============= ============= ============= ============= ============= =============
 Instance          ``link_clk``  ``east_clk``  Mismatch      ``link_clk``  ``east_clk``  Mismatch
                   SS, early /   SS, early /   SS, early /   FF, early /   FF, early /   FF, early /
                   late          late          late          late          late          late
 ================= ============= ============= ============= ============= ============= =============
-``u_partition_0`` 173.1 / 201.5 186.7 / 221.6 +13.6 / +20.1 88.1 / 102.2  109.6 / 129.6 +21.4 / +27.5
-``u_partition_1`` 172.7 / 201.1 179.7 / 213.8 +7.0 / +12.7  87.8 / 101.8  102.5 / 121.4 +14.7 / +19.6
-``u_partition_2`` 159.1 / 185.2 156.1 / 186.8 -3.0 / +1.6   75.7 / 87.6   89.0 / 106.0  +13.3 / +18.4
-``u_partition_3`` 175.2 / 203.7 156.0 / 186.8 -19.1 / -17.0 85.1 / 98.2   93.0 / 110.6  +7.8 / +12.4
+``u_partition_0`` 169.7 / 196.9 170.2 / 201.6 +0.5 / +4.7   89.7 / 103.6  105.6 / 123.7 +15.9 / +20.2
+``u_partition_1`` 169.3 / 196.5 169.9 / 201.3 +0.6 / +4.8   89.3 / 103.1  105.4 / 123.5 +16.0 / +20.3
+``u_partition_2`` 163.4 / 189.7 161.5 / 191.3 -1.9 / +1.6   81.8 / 94.4   95.6 / 112.1  +13.8 / +17.7
+``u_partition_3`` 161.8 / 188.0 156.1 / 185.3 -5.7 / -2.7   84.1 / 97.2   93.0 / 109.2  +8.9 / +12.0
 ================= ============= ============= ============= ============= ============= =============
 
 Every instance is within the 40 ps allowance at both corners, the largest
-mismatch being +27.5 ps at FF (``u_partition_0``). The east clock gate slows
-less than buffers do from SS to FF, so each pair moves by 7 to 29 ps between
+mismatch being +20.3 ps at FF (``u_partition_1``). The east clock gate slows
+less than buffers do from SS to FF, so each pair moves by 14 to 17 ps between
 the corners.

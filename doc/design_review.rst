@@ -772,3 +772,159 @@ rule.
        ``link_tx`` and finds the case. The specification's *Pipeline model*
        says so.
      - ``make model-variants``
+
+Release 2.0 review
+------------------
+
+The plan of release 2.0's control endpoint answers was reviewed before its
+RTL was written, from the requirements, the interface, the specification's
+sections on the endpoint rules, the decision pipeline, the control
+endpoint, spare cells and clocking, and the plan alone. The review worked
+each case through these documents without a simulator. A first RTL of the
+plan had been written alongside; it was brought to the fixes below before
+the testbench and the message model judged it.
+
+These held: GET_STATUS to every recipient in each state as far as the plan
+gave it, a halt of an OUT endpoint between packets, SET_CONFIGURATION 0
+and a link reset while a halt is set, an east reset while a halt is set
+(the bits are kept), SET_SEL with a bad CRC, the four-answer bound under a
+halt, and the 1.2, 1.4 and 1.5 answers that the plan kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A halt of an IN endpoint cleared its context at the SETUP. A host
+       acknowledgment that reached the device after the SETUP was then
+       refused, and after CLEAR_FEATURE the device sent the packets that
+       the host already held again, as new packets 0 and 1.
+     - high
+     - SET_FEATURE (ENDPOINT_HALT) sends no clear. While halted, a host ACK
+       is passed to the partition with ``nump`` 0 and answered with STALL,
+       and the top drops the context's responses with ``rsp_done`` 0. The
+       clear comes with CLEAR_FEATURE, SET_INTERFACE or SET_CONFIGURATION.
+     - message model, IN halt run and the ``halt_ack`` variant; halt
+       cases of the control run (open burst, owed ERDY, pending retry)
+   * - H2
+     - The top's STALL of a halted endpoint could leave ahead of an older
+       data packet, ACK or ERDY of the same endpoint.
+     - medium
+     - SET_FEATURE waits until the partition has answered every request
+       passed to it before the SETUP, with ``link_rx`` held, and only then
+       sets the halt bit and sends its ACK.
+     - message model, both halt runs; a data packet right behind the
+       SET_FEATURE SETUP (control run)
+   * - H3
+     - Halt, configuration and interface bits changed at the SETUP while
+       the clear reached the partition later, so a packet right behind the
+       SETUP could be decided on the new bits against the old context.
+     - medium
+     - ``link_rx`` is held after such a SETUP until its answer is granted
+       ``link_tx``, and the halt bits that a clear removes change at its
+       clear done. A SETUP also waits while a STALL is owed, which the
+       message model found ordered behind the ACK of a CLEAR_FEATURE.
+     - message model (``halt_stall`` variant); SET_INTERFACE and
+       SET_CONFIGURATION cases of the control run
+   * - H4
+     - CLEAR_FEATURE (ENDPOINT_HALT) and FUNCTION_SUSPEND were not tested
+       for existence, so OUT 13 to 15, IN 9 to 15 and interfaces outside
+       the configuration were acknowledged.
+     - medium
+     - One existence test serves every request that names an interface or
+       an endpoint, and anything outside the configuration gets STALL.
+     - FUNCTION_SUSPEND and CLEAR_FEATURE (ENDPOINT_HALT) to
+       interfaces and endpoints outside the configuration, and halts that
+       survive refused clears (control run)
+   * - H5
+     - The plan did not say that SET_CONFIGURATION 0 clears U1 and U2
+       enable, nor that a refused SET_CONFIGURATION keeps them.
+     - medium
+     - Both are stated, as since 1.2.
+     - U1 enable across SET_CONFIGURATION 0 and across refused
+       values (control run)
+   * - H6
+     - GET_STATUS to the device with ``wIndex`` 1 contradicted 1.5's
+       "whatever ``wIndex`` holds", and reserved ``wIndex`` bits of the
+       interface and endpoint forms were left open.
+     - medium
+     - The device answers only ``wIndex`` 0 (the PTM status type and any
+       other get STALL, a change from 1.5). The interface form needs bits
+       15:8 at 0, and the endpoint form bits 15:8 and 6:4 at 0, endpoint 0
+       included.
+     - GET_STATUS of every recipient in each state, the PTM
+       status type, and reserved ``wIndex`` bits beside each good form
+       (control run)
+   * - H7
+     - The SET_SEL data packet was not ordered behind the SETUP's ACK, and
+       its length, ``seq`` and CRC checks had no order.
+     - medium
+     - The data packet waits at ``link_rx`` until the SETUP's ACK is
+       granted. Length is checked first (STALL), then ``seq`` and the CRC
+       (ACK ``seq`` 0, ``retry`` 1).
+     - SET_SEL cases of the control run (good, bad CRC, ``seq`` 1, 4 and
+       8 bytes, ``wLength`` 0, 5 and 7, a SETUP ending the stage)
+   * - H8
+     - The SEL beat could change while ``east_tx_valid`` was 1, a value
+       stored as the bridge took the previous one could be lost, and the
+       packet kind was not defined.
+     - medium
+     - The beat is a register of the east side, loaded only when empty
+       and when the link side's store count differs from the one loaded
+       last. It is ``kind`` 4, and an east reset sends an untaken value
+       again.
+     - two SET_SEL values while the bridge holds
+       ``east_tx_ready`` (control run); a check in every run that
+       ``east_tx_data`` and ``east_tx_last`` hold while ``valid`` waits
+   * - H9
+     - The configuration descriptor was checked too little: more than four
+       interfaces were cut to four, none was accepted, and a short
+       directory entry or a value of 0 went through.
+     - medium
+     - SET_CONFIGURATION is taken only with an entry of at least 9 bytes,
+       descriptor type 2, one to four interfaces and a matching non-zero
+       value.
+     - descriptors with 6, 0 and 3 interfaces, value 0, a
+       short directory entry and a wrong type byte (control run)
+   * - H10
+     - A CONFIG write between SET_CONFIGURATION's two descriptor reads
+       gives a torn check.
+     - low
+     - The interface asks the bridge not to load descriptors while the
+       host configures the device. A reload while configured changes
+       nothing stored.
+     - descriptors loaded again while configured (control run)
+   * - H11
+     - The plan named no invariant for the restructured queue count.
+     - medium
+     - The count's flags are asserted against the count and the queue's
+       head in the endpoint engine, and the partition's ports behave the
+       same cycle for cycle in both testbenches. A proof against the old
+       RTL did not close.
+     - answers and ERDYs of one partition piled up behind a
+       held ``link_tx`` (control run). No response queue reached five
+       entries through the top, so partition mutant 26 survives.
+   * - H12
+     - The halt rules cited the wrong chapter 9 sections.
+     - low
+     - The interface cites 9.4.1, 9.4.5 and 9.4.9.
+     - doc/interface.rst
+   * - H13
+     - The interface's register table, request tables and *Where requests
+       meet* needed the new state and cases.
+     - low
+     - All were updated, and *Known limitations* keeps only LTM and remote
+       wake.
+     - doc/interface.rst
+   * - H14
+     - The plan was silent on scan and spares for the new top state.
+     - low
+     - The new registers are on the top's chains like every other, and
+       the spare groups are placed again from a 2.0 placement.
+     - scan shift of the top (40 chains); doc/specification.rst,
+       *Spare cells*

@@ -1,11 +1,53 @@
 Metal-only ECOs
 ===============
 
-The top of release 1.5 is the base top of release 1.4 changed twice in
-metal alone. The first spin (release 1.4, ``eco/``) mends three chapter 9
-departures of endpoint 0, and the second (release 1.5, ``eco/spin2/``) two
-more. Both are wired onto the base top's own spare cells, and the partition
-is the 1.4 base partition in both. The second spin is described first.
+Release 2.0 took the two metal spins of releases 1.4 and 1.5 into the RTL
+and laid both levels out again, so its top carries no spin. Its spare cells
+are placed in the floorplan of each level, before global placement
+(doc/specification.rst, *Spare cells*), and a change to the routed 2.0 top
+is made the way the two spins below were made.
+
+Making an ECO on release 2.0
+----------------------------
+
+You make a metal-only ECO of the routed top in five steps:
+
+1. Write the change as patches of ``rtl/`` and ``tb/`` (for ``patch -p1``
+   from the project's root) in ``eco/``. ``make eco-sources`` applies them
+   to a copy in ``build/eco`` and lists the copy's RTL, and the copy's
+   testbench must pass through the sign-off command.
+2. Write the change's own logic as ``eco/NAME.sv``, with its SDC
+   (``eco/NAME.sdc``) and a map of its ports to pins of the routed netlist
+   (``eco/NAME.json``). The logic reads the routed registers and nets that
+   the change needs and drives the pins whose function changes. Keep it
+   small: synthesis maps it onto the spares' masters only, without AND2 and
+   OR2.
+3. ``make eco-patch`` synthesizes the patched copy and the change's logic,
+   proves that the routed netlist with the logic wired in is equal to the
+   patched RTL's synthesis, and maps each gate onto the nearest free spare
+   of its master (``scripts/eco_patch.py``). Read its log: the spares used,
+   their distance from the logic, and any input taken from a buffered copy
+   of a net.
+4. ``make eco-top`` rewires the routed top on M1 to ``ECO_TOP_LAYER`` (M5
+   unless you set it), routes the changed nets and writes the GDS. It adds,
+   removes, moves and resizes no cell.
+5. Copy ``signoff/cornice.toml`` to a configuration of the ECO (for example
+   ``signoff/cornice_eco.toml``) that reads ``build/eco``'s files, holds M6
+   to M9, V5 to V8, the base layers, ports, pins, outline and clock tree in
+   ``[frozen]`` against the routed 2.0 top, and bounds ``nets_rerouted``
+   from the fix's size (new nets, nets that gain or lose a pin, the groups'
+   tie nets, and about 50 for neighbours that the router moves). Then run
+   ``make signoff-eco ECO_CONFIG=signoff/cornice_eco.toml`` and
+   ``make signoff-own-eco``.
+
+``make eco-second-fix`` maps the same change again onto the spares that the
+first mapping leaves, to show what a second change of its size would find.
+With no patch and no logic in ``eco/``, as in 2.0 itself, ``make eco-top``
+makes a null ECO of the routed top, which checks the stage.
+
+The two spins below are the history of 2.0's RTL. Their patches, logic and
+configurations are in the release commits of 1.4 and 1.5, from which each
+release can be rebuilt (README, *Release notes*).
 
 Release 1.5 second spin
 -----------------------
@@ -339,6 +381,127 @@ Verification
   budgets, the clock report, the shares, the scan shift and the four-state
   simulation run on the ECO top too (``make signoff-own-eco``,
   ``make scan-shift-eco``, ``make four-state-eco``).
+
+Trial of a fix of release 1.2's size
+------------------------------------
+
+Release 2.0 fixes the spare groups in the floorplan, before global
+placement (see *Spare cells* in the specification). A trial change of
+release 1.2's size, kept in ``tests/eco_trial/``, shows that such a fix
+still finds spares near its logic on the routed 2.0 base top, and that a
+second fix of the same size still fits on what the first leaves. You run
+it with ``make eco-trial``, which is
+``make eco-second-fix ECO_SOURCE=tests/eco_trial``. ``ECO_SOURCE`` names
+the folder from which the ECO targets take their patches, fix module, SDC
+and map. It is ``eco`` by default, and ``eco/`` stays empty in 2.0, so the
+ECO stage makes a null ECO. The patched copy under ``build/eco/`` is made
+again whenever another folder is named. The trial is never laid out or
+signed off, and no port changes.
+
+The change
+~~~~~~~~~~
+
+=========================================== ================= ==================
+Request                                     2.0               Trial
+=========================================== ================= ==================
+SET_FEATURE or CLEAR_FEATURE (LTM_ENABLE,   STALL             ACK, LTM enable
+50), ``bmRequestType`` 0x00, ``wIndex`` and                   set or cleared
+``wLength`` 0, configured
+GET_STATUS to the device (0x80)             U1 and U2 enable  also LTM enable in
+                                            in bits 2 and 3   bit 4
+SET_FEATURE (FUNCTION_SUSPEND) to open      ACK               ACK, function
+interface 0                                                   remote wake enable
+                                                              from ``wIndex``
+                                                              bit 9
+GET_STATUS to interface 0 (0x81,            two bytes of 0    function remote
+``wIndex`` 0)                                                 wake enable in
+                                                              bit 1
+=========================================== ================= ==================
+
+Interface 0 is taken as the first interface of the device's one function,
+so the trial holds one remote wake bit, not one per interface. LTM enable
+is cleared by the link reset and whenever the device is not configured,
+and the remote wake enable by the link reset and whenever interface 0 is
+not open. The change adds three registers, as 1.2's did: ``ltm_enable``,
+``function_wake`` and ``status_interface``, which is captured with the
+request like ``status_device``. The RTL change is
+``tests/eco_trial/control_engine.patch``. The testbench needs no patch,
+because no port changes.
+
+The fix's logic
+~~~~~~~~~~~~~~~
+
+``tests/eco_trial/ltm_wake_fix.sv`` is built like 1.4's ``action_fix``. It
+reads the parser's SETUP registers, the request strobe and SETUP flag, the
+link reset and the engine's ``action``, ``status_device`` and
+``partition_open[0]`` registers, and it drives ``D`` of ``action[2:0]``,
+``data_byte[1]`` and ``data_byte[4]``. Four more inputs are terms that the
+routed decode already has (``wIndex`` zero, ``wLength`` zero, configured,
+and the DECODE state with the SETUP flag set). Built from the register
+outputs alone, the module took 102 gates. The map names these terms by the
+output pin of the routed gate that drives them, so you must write those
+four entries again after any new layout of the top.
+
+The module holds the three registers too. The map pairs each with the new
+register of the patched RTL's synthesis (``registers``) and names the
+module's clock port (``clock``). ``scripts/eco_patch.py`` proves each
+register's ``D`` equal to the patched RTL's, like the other outputs, and
+maps the register onto a free spare flip-flop whose clock pin is on a leaf
+of ``link_clk``. The flip-flop keeps the leaf that the floorplan gave it.
+
+Results
+~~~~~~~
+
+In run ecotrial-1, synthesis mapped the module onto 68 gates and 3
+registers: 20 NAND2, 13 NOR2, 12 INV, 9 NAND3, 7 NOR3, 4 AOI21, 2 OAI21,
+1 AOI22 and 3 DFFHQN. Eleven sink pins of the patched RTL change: ``D``
+of ``action[2:0]``, ``data_byte[1]`` and ``data_byte[4]``, and ``D`` and
+``CLK`` of the three new registers. The solver proved the fix's five
+outputs and its registers' inputs equal to the patched RTL's synthesis.
+
+============================ ============================ ============================
+Figure                       First mapping                Second mapping, on what the
+                                                          first leaves
+============================ ============================ ============================
+Spares                       71 (68 gates, 3 flip-flops)  71 (the same masters)
+Groups                       10: 6 over the control       16: 6 over the control
+                             engine (48 spares), 1 over   engine (25), 4 over the
+                             the receive parser (11), 3   receive parser (9), 6 over
+                             over the transmit builder    the transmit builder (37)
+                             (12)
+Distance from the logic,     5.2 um                       11.1 um
+median
+Distance, most               16.5 um (a NAND3)            39.9 um (a NAND3)
+Flip-flops                   0.7 to 6.7 um, groups 2 and  0.5 to 11.4 um, group 1 of
+                             3 of the control engine and  the control engine and
+                             group 2 of the receive       groups 1 and 2 of the
+                             parser                       transmit builder
+============================ ============================ ============================
+
+Both mappings found a free spare of every master, so a second fix of this
+size fits. Its spares stand about twice as far from the logic as the
+first's, and 37 of them come from the groups over the transmit builder.
+After both, 548 of the top's 684 spare gates and 30 of its 36 spare
+flip-flops are free. On
+the 1.4 base, whose groups were seeded after global placement, 1.4's fix
+of 57 gates and no registers stood 4.6 um (median) and 36.7 um at most
+from its logic, and its second mapping 6.3 and 20.8 um.
+
+``scripts/spare_report.py`` counts the spares but not their positions. On
+the routed 2.0 base it reports 756 spare cells in 36 groups (81.9 um²,
+2.80% of the standard-cell area), and with the first mapping in use
+4,302 stuck-at fault sites on the other spares (3.15% of 136,698). Every
+spare is FIXED in the routed DEF.
+
+What the trial does not check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The patch was not applied to the layout, so the routing, the layers it
+  changes, the timing of the fix's paths and the hold of the spare
+  flip-flops are unchecked. No layout has yet wired a spare flip-flop.
+- The testbench was not run on the patched copy, and has no case for the
+  new requests.
+- The mapping is greedy, as in 1.4, and no better assignment was tried.
 
 Release 1.2
 -----------

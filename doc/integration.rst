@@ -8,17 +8,16 @@ edge, and the emulator bridge sits across a channel on its east edge. The
 ports and packet formats are given in the Cornice-SA interface, and the
 behaviour in the Cornice-SA specification.
 
-Release 1.5 is the block of release 1.4 with a second metal-only spin of
-its top: two more chapter 9 fixes of endpoint 0 wired onto the top's free
-spare cells (doc/eco.rst). You take the spun top, which ``make handoff``
-delivers beside the partition. The partition is that of 1.4, and so are the
-pins, outline, die, channels and power grid, so the block drops into the
-chip floorplan of 1.4 and 1.3 (see *Spare cells and the metal spins* for
-the views that changed). All four configurations pass their whole sign-off
-(``endpoint_partition``, the base top ``cornice``, the 1.4 ECO top
-``cornice_eco`` and the spun top ``cornice_eco2``), and flat timing across
-both levels passes at SS and FF in both modes (run rebuild-14). The own
-checks pass too, the clock report included. Release 1.1 fixed every top
+Release 2.0 lays both levels out again from RTL. Its RTL carries the two
+metal spins of 1.4 and 1.5 and the chapter 9 answers that 1.5 listed as
+departures, and its spare cells are placed in the floorplan. Every view of
+both levels is new. The pins, pin order, outline, die, channels and power
+grid of both levels are those of 1.5, so the block drops into the same chip
+floorplan. The bridge sees one change: a SEL packet (``kind`` 4) on
+``east_tx``, and new rules for the descriptors that it loads (see *Bridge
+obligations*). Both levels pass their whole sign-off and flat timing
+across both levels passes at SS and FF in both modes (run rebuild-16). The
+own checks pass too, the clock report included. Release 1.1 fixed every top
 pin at a designed position, which moved the pins of release 1.0 (see the
 pin table), and moved ``east_clk_out`` into the middle of the east group.
 
@@ -59,14 +58,14 @@ a regfile, 2.5 mW a descriptor memory), so the figures are estimates.
 ================ =========== =========== =========================
 Component (mW)   Partition   Block       Run
 ================ =========== =========== =========================
-internal         2.735       2.462       rebuild-14, spun top
-switching        0.927       1.219
-leakage          1.293       0.266
-clock            0.781       0.895
-sequential       1.804       1.924
-combinational    0.423       0.869
-macro            21.945      105.075
-total            24.954      108.764
+internal         2.680       2.902       rebuild-17
+switching        0.887       1.369
+leakage          1.294       0.275
+clock            0.703       1.055
+sequential       1.812       2.229
+combinational    0.427       0.977
+macro            21.919      104.728
+total            24.861      108.989
 ================ =========== =========== =========================
 
 The block's lines other than macro and total are the top's own cells. Its
@@ -76,21 +75,22 @@ power, 1.9 mW of regfile Liberty power (mostly leakage and the clock pulses
 of real accesses), and 3.0 mW of logic and clock tree. runs/power-1.rst
 breaks release 1.3's figures down by unit and compares them with release
 1.2 (65.2 mW and 276.2 mW). The spares add 0.04 mW to a partition and
-0.22 mW to the block, most of it the clock of their flip-flops, and the
-second spin 0.002 mW.
+0.22 mW to the block, most of it the clock of their flip-flops. In 2.0
+the workload also reads the configuration descriptor every 5.0 us, so the
+descriptor memories are part of the figure (specification, *Power*).
 
 The static drop is analysed at that power with ideal supplies on every M9
 strap. Percentages are of the 0.7 V typical supply. The drops of the two
 levels add, and the specification gives the top 2% and each partition 1%
 of a 3% total. The grid is sized for release 1.2's current, so it has
-room to spare at 1.5's.
+room to spare at 2.0's.
 
 =================== ============ ================ ==============
 Level               Limit        Worst rail       Run
 =================== ============ ================ ==============
-partition           1%           0.23% (1.58 mV)  rebuild-14
-top                 2%           0.24% (1.71 mV)  rebuild-14
-sum                 3%           0.47% (3.29 mV)  rebuild-14
+partition           1%           0.22% (1.54 mV)  rebuild-17
+top                 2%           0.25% (1.72 mV)  rebuild-17
+sum                 3%           0.47% (3.26 mV)  rebuild-17
 =================== ============ ================ ==============
 
 The derivation of the grid is in the specification's power section.
@@ -119,26 +119,26 @@ port is part of the east port timing, because the east delays are counted
 from ``east_clk_out`` at its port with its propagated latency. The flop
 that drives it stands beside the port and is clocked from its own chain of
 buffers off the ``link_clk`` port, so the forwarded edge reaches the port
-340 to 398 ps after the ``link_clk`` port at SS and 175 to 204 ps at FF
-(run rebuild-14), between the east inputs' hold and the east outputs'
+358 to 416 ps after the ``link_clk`` port at SS and 186 to 216 ps at FF
+(run rebuild-17), between the east inputs' hold and the east outputs'
 clock-to-output. In scan mode ``east_clk_out`` is held low.
 
-The flat clock figures of run rebuild-14 at SS, from the ``link_clk`` port,
+The flat clock figures of run rebuild-17 at SS, from the ``link_clk`` port,
 are:
 
 ============ ================ ======== =============== ======
 Clock        Insertion, worst Limit    Skew            Limit
 ============ ================ ======== =============== ======
-``link_clk`` 439 ps           595 ps   98.5 ps         100 ps
-``east_clk`` 417 ps           714 ps   48.1 ps         100 ps
+``link_clk`` 396 ps           595 ps   82.4 ps         100 ps
+``east_clk`` 381 ps           714 ps   54.3 ps         100 ps
 ============ ================ ======== =============== ======
 
-The top delivers both clocks to each partition's pins about 170 to 220 ps
-after the port at SS, and ``east_clk`` within 17.6 ps of ``link_clk`` at SS
-and 22.7 ps at FF. The ``link_clk`` skew comes within 1.5 ps of its limit,
-because the partition's own tree reaches its registers 26 ps later than in
-release 1.3 while the top's earliest sink, a descriptor memory's clock pin,
-did not move. Behind a partition's pins, its memory clock pins are
+The top delivers both clocks to each partition's pins about 155 to 205 ps
+after the port at SS, and ``east_clk`` within 5.7 ps of ``link_clk`` at SS
+and 20.3 ps at FF. The top's tree is balanced against the partitions' own
+trees, and its slow trunk buffers are sized up, so the ``link_clk`` skew
+stays 17.6 ps inside its limit (runs/release-2.rst). Behind a partition's
+pins, its memory clock pins are
 reached through their gates. The partition's constraints allow 40 ps (see the port
 budgets).
 
@@ -209,25 +209,24 @@ Scan uses ``scan_mode``, ``scan_en``, ``scan_in[39:0]`` and
 ``link_clk`` at 10 ns. ``scan_mode`` holds the east gate open, so every
 flop of both domains shifts on ``link_clk`` through the same tree, the
 internal resets are held inactive and ``east_clk_out`` is held low. The
-phase counter and the first stage of each reset synchronizer are not on a
-chain.
+phase counter, the forwarding flop and the first stage of each reset
+synchronizer are not on a chain.
 
-The chains of run rebuild-14 are:
+The chains of run rebuild-17 are:
 
 ========================= ================= ==========
 Scan bits                 Level             Flops
 ========================= ================= ==========
-8p to 8p + 7              ``u_partition_p`` 206 to 210
-32 to 39                  top               405 to 451
+8p to 8p + 7              ``u_partition_p`` 210 to 211
+32 to 39                  top               463 to 469
 ========================= ================= ==========
 
 Here p is the partition's number, 0 to 3.
 
 Each chain stays within one clock domain and one level. A scan flop has
 only an inverting output, so a chain of odd length returns its pattern
-inverted. You must shift at least 451 cycles to flush the longest chain.
-The scan shift simulation flushes all 40 chains in run rebuild-14, on the
-base top and on both spun tops, with
+inverted. You must shift at least 469 cycles to flush the longest chain.
+The scan shift simulation flushes all 40 chains in run rebuild-17, with
 random values on every functional input while it shifts, so you need not
 hold them. No test patterns are delivered.
 
@@ -245,62 +244,53 @@ The block relies on the bridge to do the following:
   never hold ``east_tx_ready`` low while it waits for an IN credit, because
   the credit may be queued behind that beat.
 - Load the descriptors with CONFIG packets before the host enumerates the
-  device. A descriptor read that meets a CONFIG write of the same word
-  returns the old or the new word.
+  device, and not again while the host may send SET_CONFIGURATION. A
+  descriptor read that meets a CONFIG write of the same word returns the
+  old or the new word.
+- Load a device descriptor with ``bNumConfigurations`` 1, and
+  configuration descriptor index 0 with interface ``i`` holding exactly the
+  endpoints of partition ``i``, alternate setting 0 alone and no remote
+  wakeup, because the block answers SET_CONFIGURATION, GET_STATUS,
+  GET_INTERFACE and SET_INTERFACE from that descriptor (interface,
+  *Descriptors*). The BOS descriptor must not offer LTM.
+- Accept the SEL packet (``kind`` 4) on ``east_tx``, new in 2.0, which
+  carries the exit latencies of the host's last SET_SEL (interface, *East
+  packets*). A bridge of 1.5 must at least take and drop it.
 - Start an IN packet within about 20 east cycles of a credit, to keep a
   single IN endpoint at full rate.
 
-Spare cells and the metal spins
--------------------------------
+Spare cells
+-----------
 
 Both levels carry spare cells for fixes in metal alone. Each group holds
 two INVx1, a BUFx2, four NAND2x1, three NOR2x1, one each of AND2x2, OR2x2,
 NAND3x1, NOR3x1, AOI21x1, OAI21x1, AOI22x1, AO22x1 and XOR2x2, all LVT, a
 DFFHQNx1 and a TIELO that ties every input low. Outputs are open and every
 gate is dont_touch. Each spare flip-flop is clocked from the tree like the
-register nearest it, and none is on a scan chain.
+register nearest it, and none is on a scan chain. In 2.0 the groups are
+fixed in the floorplan of each level, at the sites of a table written from
+a global placement, before the cells are placed (doc/specification.rst,
+*Spare cells*).
 
 =============== ====== ===== ============================================ ==========
 Level           Groups Cells Where                                        Run
 =============== ====== ===== ============================================ ==========
-``cornice``     36     756   12 over ``u_control_engine``, 8 each over    rebuild-14
+``cornice``     36     756   12 over ``u_control_engine``, 8 each over    rebuild-16
                              ``u_rx_parser``, ``u_tx_builder`` and
                              ``u_east_mux``
-each partition  11     231   6 over ``u_engine``, one over each context's rebuild-14
+each partition  11     231   6 over ``u_engine``, one over each context's rebuild-16
                              buffer
 =============== ====== ===== ============================================ ==========
 
 Spare cell instances are named ``spare_UNIT_N_CELL_M``, and each group's
 tie is ``spare_UNIT_N_tie`` on the net ``spare_UNIT_N_tie_lo``. The
 specification's *Spare cells* section gives the mix's reason and the fault
-sites that scan can't reach.
+sites that scan can't reach. Every spare of 2.0 is free. doc/eco.rst says
+how a fix is made on them, and what a fix of release 1.2's size finds.
 
-Release 1.4's three fixes (doc/eco.rst) use 57 of the top's spares and
-change only M1 to M5 and the vias V1 to V4, on 123 nets. Release 1.5's
-second spin uses 47 more, routes its new wires on M2 to M4 and changes M1
-to M5 and V1 to V4 again, on 69 nets of the 1.4 ECO top (run rebuild-14).
-In both spins M6 to M9, V5 to V8, the base layers and the fill are those of
-the 1.4 base top, no cell is added, removed, moved or resized, and the
-partition is not touched. After both spins these spares are free:
-
-==================== ======================================== ==========
-Level                Free spares                              Run
-==================== ======================================== ==========
-``cornice``          580 of 684 gates (168 over the control   rebuild-14
-                     engine, 137 over the receive parser, 123
-                     over the transmit builder, 152 over the
-                     east multiplexer) and all 36 flip-flops
-each partition       all 231 cells                            rebuild-14
-==================== ======================================== ==========
-
-Compared with release 1.4, the partition's views are those of 1.4: its
-LEF, netlist, Liberty at each corner and SDC are byte-equal to those of
-1.4's hand-off, and its GDS and SPEF differ only in the dates that the two
-formats carry (run rebuild-15 against rebuild-13). The top's LEF abstract
-and SDC are byte-equal too.
-The top's GDS, netlist, SPEF and Liberty differ, because of the spin's
-metal and its spares. Against 1.3, every view of both levels differs,
-because 1.4 laid both levels out again with their spares.
+The two metal spins of 1.4 and 1.5 are part of the 2.0 RTL, and their
+changes to the answers of endpoint 0 are in the interface. Against 1.5,
+every view of both levels differs, because both were laid out again.
 
 Hand-off views
 --------------
@@ -365,7 +355,7 @@ You must allow for three limits of the hand-off:
   The sign-off command's DRC takes the memories as black boxes with their
   LEF pins.
 - On a die of this size the sign-off command's DRC deck samples windows of
-  the die. The spun top's sign-off (run rebuild-14) checked 99 of 494
+  the die. The top's sign-off (run rebuild-17) checked 99 of 494
   windows, and the partition's 36 of 84. The rest of each die is not
-  checked by the deck, and 81,417 markers at the spun top lie in rules that
+  checked by the deck, and 81,766 markers at the top lie in rules that
   the kit's stock blocks break too and are not judged.

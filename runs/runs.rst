@@ -90,6 +90,31 @@ ci-19      all          make ci: 19 of 19      88931f7   n/a            n/a     
 rebuild-14 all, clean   GDS, all four: PASS    d5c4088   +22.7 link     0            +2.1 FF   0             18,446, 2,611     `eco-3`_
 rebuild-15 all, clean   GDS, all four: PASS    f76bb1c   +22.7 link     0            +2.1 FF   0             18,446, 2,611     `eco-3`_
 rel-1.5    all          release run: PASS      f76bb1c   n/a            n/a          n/a       n/a           n/a               `eco-3`_
+model-5    both         halt model, first rule 21b06d4+  n/a            n/a          n/a       n/a           113.3 M, 591 s    specification
+model-6    both         halt model, 3 runs     156f28e   n/a            n/a          n/a       n/a           34.6/26.4/25.6 M  specification
+part2-0    partition    routed, 1.5 flow       0364683   +15.3 link     0            +14.3     0             9,310, 1,322 um2  `release-2`_
+part2-3    partition    routed, spares placed  0364683   +48.6 link     0            +9.2      0             9,197, 1,320 um2  `release-2`_
+part2-5    partition    routed, new engine     9011b2c   +77.3 link     0            +16.0     0             9,450, 1,353 um2  `release-2`_
+part2-9    partition    routed, pins planned   9011b2c   +48.2 link     0            +12.2     0             9,387, 1,345 um2  `release-2`_
+so2-part-4 partition    sign-off: record only  9011b2c   +53.8 link     0            +15.8     0             9,387, 1,345 um2  `release-2`_
+top2-0     cornice      routed, 1.5 flow       0364683   +47.9 link     0            +7.7      0             18,530, 2,601 um2 `release-2`_
+top2-2     cornice      routed, max_skew 30    0364683   +35.1 link     0            +5.8      0             n/a               `release-2`_
+top2-10    cornice      routed, held chains    0364683   +34.6 link     0            +13.2     0             19,147, 2,653 um2 `release-2`_
+so2-top-3  cornice      sign-off: levels only  0364683   +27.1 link     0            +14.2     0             19,147, 2,655 um2 `release-2`_
+own2-1     all          own checks: 9 of 9     0364683   +30.4 flat     0            +14.9     n/a           skew 60.8 ps      `release-2`_
+base-1     cornice      routed, 2.0 RTL        aa9d6af   +36.9 link     0            -47.8 FF  0             20,609, 2,850 um2 `release-2`_
+base-3     cornice      routed, spare table    aa9d6af   +38.0 link     0            +14.0     0             20,178, 2,847 um2 `release-2`_
+base-4     cornice      sign-off slack: hold   5af434f   +12.4 link     0            -6.1 SS   0             21,300, 2,916 um2 `release-2`_
+base-7     cornice      routed, hold margin 30 5af434f   +14.8 link     0            +18.0     0             24,134, 3,136 um2 `release-2`_
+base-8     cornice      sign-off slack, clocks 878f456   +6.7 link      0            +16.6     0             21,306, 2,919 um2 `release-2`_
+base-11    cornice      own clock report       878f456+  +29.7 link     0            +16.1     0             skew 89.1 ps      `release-2`_
+base-12    cornice      own clock report       59ad774   +40.4 link     0            +14.3     0             skew 82.4 ps      `release-2`_
+bench-m2   cornice      bench: 12 runs, extra  9f8e742   n/a            n/a          n/a       n/a           out 526, in 530   `release-2`_
+ecotrial-1 cornice      trial fix mapped twice cfcfbd9   n/a            n/a          n/a       n/a           71 + 71 spares    doc/eco.rst
+null-eco-2 cornice      null ECO to GDS        e6ff79c   n/a            n/a          n/a       0             0 cells, 0 nets   doc/eco.rst
+ci-21      all          make ci: 15 of 15      59ad774   n/a            n/a          n/a       n/a           7 min 37 s        `release-2`_
+rebuild-16 all, clean   GDS, both: PASS; own:  9f8e742   +6.7 link      0            +16.6 FF  0             21,306, 2,921     `release-2`_
+                        skew 111.4 ps
 ========== ============ ====================== ========= ============== ============ ========= ============= ================= ===========================
 
 The east clock had at least +102 ps of setup slack in every placement run
@@ -112,3 +137,4 @@ The east clock had at least +102 ps of setup slack in every placement run
 .. _power-1: power-1.rst
 .. _eco-2: eco-2.rst
 .. _eco-3: eco-3.rst
+.. _release-2: release-2.rst

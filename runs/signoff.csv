@@ -1,25 +1,25 @@
 name,figure,value
 cornice,bench_erdy_loop_cycles,-6
 cornice,bench_in_erdy_loop_cycles,19
-cornice,bench_in_nrdys_per_packet,0.05
-cornice,bench_in_packet_cycles,528
-cornice,bench_out_packet_cycles,525
+cornice,bench_in_nrdys_per_packet,0.16
+cornice,bench_in_packet_cycles,530
+cornice,bench_out_packet_cycles,526
 cornice,bench_request_response_cycles,8
 cornice,bench_single_in_packet_cycles,527
 cornice,bench_single_out_packet_cycles,520
-cornice,cell_area_um2,2610.94
+cornice,cell_area_um2,2943.05
 cornice,core_area_um2,47676.8
 cornice,die_area_um2,48636.1
-cornice,excepted_endpoints,433
+cornice,excepted_endpoints,572
 cornice,exceptions,11
-cornice,hold_slack_ns,0.002049
+cornice,hold_slack_ns,0.014322
 cornice,max_delays_ns,0.825
 cornice,period_ns,0.825
-cornice,power_mw,108.761
-cornice,setup_slack_ns,0.036394
-cornice,synth_cells,9838
-cornice,timed_endpoints,15898
-cornice,wire_length_um,213204
+cornice,power_mw,108.989
+cornice,setup_slack_ns,0.040381
+cornice,synth_cells,11004
+cornice,timed_endpoints,16932
+cornice,wire_length_um,225816
 cornice_eco,bench_erdy_loop_cycles,-6
 cornice_eco,bench_in_erdy_loop_cycles,19
 cornice_eco,bench_in_nrdys_per_packet,0.05
@@ -64,21 +64,21 @@ cornice_eco2,timed_endpoints,15898
 cornice_eco2,wire_length_um,215472
 endpoint_partition,bench_erdy_loop_cycles,-6
 endpoint_partition,bench_in_erdy_loop_cycles,19
-endpoint_partition,bench_in_nrdys_per_packet,0.05
-endpoint_partition,bench_in_packet_cycles,528
-endpoint_partition,bench_out_packet_cycles,525
+endpoint_partition,bench_in_nrdys_per_packet,0.16
+endpoint_partition,bench_in_packet_cycles,530
+endpoint_partition,bench_out_packet_cycles,526
 endpoint_partition,bench_request_response_cycles,8
 endpoint_partition,bench_single_in_packet_cycles,527
 endpoint_partition,bench_single_out_packet_cycles,520
-endpoint_partition,cell_area_um2,1350.82
+endpoint_partition,cell_area_um2,1373.64
 endpoint_partition,core_area_um2,7231.68
 endpoint_partition,die_area_um2,7642.25
 endpoint_partition,excepted_endpoints,0
 endpoint_partition,exceptions,2
-endpoint_partition,hold_slack_ns,0.016141
+endpoint_partition,hold_slack_ns,0.015795
 endpoint_partition,period_ns,0.825
-endpoint_partition,power_mw,24.9543
-endpoint_partition,setup_slack_ns,0.022682
-endpoint_partition,synth_cells,6805
-endpoint_partition,timed_endpoints,8708
-endpoint_partition,wire_length_um,132056
+endpoint_partition,power_mw,24.8609
+endpoint_partition,setup_slack_ns,0.053815
+endpoint_partition,synth_cells,6796
+endpoint_partition,timed_endpoints,8744
+endpoint_partition,wire_length_um,130468
