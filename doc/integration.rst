@@ -290,7 +290,9 @@ how a fix is made on them, and what a fix of release 1.2's size finds.
 
 The two metal spins of 1.4 and 1.5 are part of the 2.0 RTL, and their
 changes to the answers of endpoint 0 are in the interface. Against 1.5,
-every view of both levels differs, because both were laid out again.
+every view of both levels differs, because both were laid out again, apart
+from the LEF abstracts of both levels, which are byte-equal to 1.5's (the
+hand-off of rebuild-18 against rebuild-15's).
 
 Hand-off views
 --------------

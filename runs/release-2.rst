@@ -170,6 +170,23 @@ hold buffers of its longer clock latency at the link inputs, and the
 IN throughput now stands at its limit of 530 cycles with the control
 reads in the workload.
 
+Release
+-------
+
+The release commit is 6dfd00f. rebuild-18, a clean ``make signoff`` of it
+in a clone beside the locked limits on 6 threads (35 min 36 s), passed
+every step, with the record check applied at each level::
+
+  SIGNOFF PASS endpoint_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS cornice: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  signoff: every step passed
+
+Its final DEFs of both levels are byte for byte those of rebuild-17, and
+its clock report is the same file. rel-2.0 is ``signoff run --release`` of
+both configurations on that build, on 8 threads (22 min 15 s), and passed at
+both levels with the lock check applied. ``make handoff`` on that build
+delivered the views of both levels.
+
 What failed or was not checked
 ------------------------------
 

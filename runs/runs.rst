@@ -115,6 +115,10 @@ null-eco-2 cornice      null ECO to GDS        e6ff79c   n/a            n/a     
 ci-21      all          make ci: 15 of 15      59ad774   n/a            n/a          n/a       n/a           7 min 37 s        `release-2`_
 rebuild-16 all, clean   GDS, both: PASS; own:  9f8e742   +6.7 link      0            +16.6 FF  0             21,306, 2,921     `release-2`_
                         skew 111.4 ps
+rebuild-17 both, clean  GDS, both: PASS        59ad774   +40.4 link     0            +14.3 FF  0             21,499, 2,943     `release-2`_
+rebuild-18 both, clean  GDS, both: PASS        6dfd00f   +40.4 link     0            +14.3 FF  0             21,499, 2,943     `release-2`_
+rel-2.0    both         release run: PASS      6dfd00f   n/a            n/a          n/a       n/a           n/a               `release-2`_
+ci-22      all          make ci: 15 of 15      6dfd00f   n/a            n/a          n/a       n/a           7 min 51 s        `release-2`_
 ========== ============ ====================== ========= ============== ============ ========= ============= ================= ===========================
 
 The east clock had at least +102 ps of setup slack in every placement run
