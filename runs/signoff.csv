@@ -20,48 +20,6 @@ cornice,setup_slack_ns,0.040381
 cornice,synth_cells,11004
 cornice,timed_endpoints,16932
 cornice,wire_length_um,225816
-cornice_eco,bench_erdy_loop_cycles,-6
-cornice_eco,bench_in_erdy_loop_cycles,19
-cornice_eco,bench_in_nrdys_per_packet,0.05
-cornice_eco,bench_in_packet_cycles,528
-cornice_eco,bench_out_packet_cycles,525
-cornice_eco,bench_request_response_cycles,8
-cornice_eco,bench_single_in_packet_cycles,527
-cornice_eco,bench_single_out_packet_cycles,520
-cornice_eco,cell_area_um2,2610.94
-cornice_eco,core_area_um2,47676.8
-cornice_eco,die_area_um2,48636.1
-cornice_eco,excepted_endpoints,433
-cornice_eco,exceptions,11
-cornice_eco,hold_slack_ns,0.002046
-cornice_eco,max_delays_ns,0.825
-cornice_eco,period_ns,0.825
-cornice_eco,power_mw,108.762
-cornice_eco,setup_slack_ns,0.03639
-cornice_eco,synth_cells,9855
-cornice_eco,timed_endpoints,15898
-cornice_eco,wire_length_um,214291
-cornice_eco2,bench_erdy_loop_cycles,-6
-cornice_eco2,bench_in_erdy_loop_cycles,19
-cornice_eco2,bench_in_nrdys_per_packet,0.05
-cornice_eco2,bench_in_packet_cycles,528
-cornice_eco2,bench_out_packet_cycles,525
-cornice_eco2,bench_request_response_cycles,8
-cornice_eco2,bench_single_in_packet_cycles,527
-cornice_eco2,bench_single_out_packet_cycles,520
-cornice_eco2,cell_area_um2,2610.94
-cornice_eco2,core_area_um2,47676.8
-cornice_eco2,die_area_um2,48636.1
-cornice_eco2,excepted_endpoints,433
-cornice_eco2,exceptions,11
-cornice_eco2,hold_slack_ns,0.002059
-cornice_eco2,max_delays_ns,0.825
-cornice_eco2,period_ns,0.825
-cornice_eco2,power_mw,108.764
-cornice_eco2,setup_slack_ns,0.036148
-cornice_eco2,synth_cells,9882
-cornice_eco2,timed_endpoints,15898
-cornice_eco2,wire_length_um,215472
 endpoint_partition,bench_erdy_loop_cycles,-6
 endpoint_partition,bench_in_erdy_loop_cycles,19
 endpoint_partition,bench_in_nrdys_per_packet,0.16
