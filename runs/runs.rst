@@ -124,6 +124,22 @@ ci-22      all          make ci: 15 of 15      6dfd00f   n/a            n/a     
 The east clock had at least +102 ps of setup slack in every placement run
 (+333 ps in the partition and +145 ps at the top in r9).
 
+The worst paths of rebuild-17 at each level and flat, and what limits each,
+are recorded in `signoff-partition`_ and `signoff-top`_, and its clock
+report in `clock-report`_, each beside the earlier run that the record
+first held.
+
+The recorded figures in runs/signoff.csv are those of ``endpoint_partition``
+and ``cornice``. The rows of ``cornice_eco`` and ``cornice_eco2`` were
+removed once those configurations had left main. The sign-off command's
+help says only that a run's main figures must lie within 2% of the file,
+but its runs show that the record check of a configuration reads the rows
+of its own name alone. In rebuild-18 it compared exactly 21 figures for
+``cornice`` and 20 for ``endpoint_partition`` and found no recorded figure
+unmeasured, while the ECO tops' rows, with a cell area 11% below the base
+top's, were still in the file. rebuild-17's ``--record`` had likewise
+renewed the base rows and left the ECO rows as they were.
+
 .. _synthesis-contexts: synthesis-contexts.rst
 .. _place-partition: place-partition.rst
 .. _place-top: place-top.rst
@@ -132,6 +148,7 @@ The east clock had at least +102 ps of setup slack in every placement run
 .. _signoff-partition: signoff-partition.rst
 .. _route-top: route-top.rst
 .. _signoff-top: signoff-top.rst
+.. _clock-report: clock-report.rst
 .. _make-signoff-1: make-signoff-1.rst
 .. _bench-throughput: bench-throughput.rst
 .. _power-grid: power-grid.rst
@@ -142,3 +159,5 @@ The east clock had at least +102 ps of setup slack in every placement run
 .. _eco-2: eco-2.rst
 .. _eco-3: eco-3.rst
 .. _release-2: release-2.rst
+.. _in-throughput: in-throughput.rst
+.. _top-growth: top-growth.rst
