@@ -4,7 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 usage() {
-  echo "usage: tools/scan_shift.sh [endpoint_partition|cornice] [--dir DIR] [--partition-dir DIR] [--netlist FILE] [--bad]"
+  echo "usage: tools/scan_shift.sh [endpoint_partition|cornice|endpoint_partition_c4|cornice_c4] [--dir DIR] [--partition-dir DIR] [--netlist FILE] [--bad]"
   exit 2
 }
 
@@ -15,7 +15,7 @@ partition_dir=build/endpoint_partition
 bad=0
 while [ $# -gt 0 ]; do
   case $1 in
-    endpoint_partition|cornice) level=$1 ;;
+    endpoint_partition|cornice|endpoint_partition_c4|cornice_c4) level=$1 ;;
     --dir) level_dir=$2; shift ;;
     --partition-dir) partition_dir=$2; shift ;;
     --netlist) level_netlist=$2; shift ;;
@@ -24,10 +24,8 @@ while [ $# -gt 0 ]; do
   esac
   shift
 done
-if [ -z "$level_dir" ]; then
-  level_dir=build/$level
-  [ "$level" = endpoint_partition ] || level_dir=build/cornice
-fi
+partition=${level/cornice/endpoint_partition}
+[ -n "$level_dir" ] || level_dir=build/$level
 level_dir=$(realpath "$level_dir")
 [ -z "$level_netlist" ] || level_netlist=$(realpath "$level_netlist")
 partition_dir=$(realpath "$partition_dir")
@@ -44,9 +42,9 @@ chain_report() {
 }
 netlists=("${level_netlist:-$level_dir/placed.v}")
 reports=("$(chain_report "$level_dir" "$level")")
-if [ "$level" = cornice ]; then
+if [ "$level" != "$partition" ]; then
   netlists=("$partition_dir/placed.v" "${netlists[@]}")
-  reports=("$(chain_report "$partition_dir" endpoint_partition)" "${reports[@]}")
+  reports=("$(chain_report "$partition_dir" "$partition")" "${reports[@]}")
 fi
 for file in "${netlists[@]}" "${reports[@]}"; do
   if [ ! -f "$file" ]; then
@@ -98,12 +96,12 @@ def read_report(path):
     return chains
 
 chains = {}
-if level == "cornice":
+if level.startswith("cornice"):
     for partition in range(4):
         for bit, entry in read_report(reports[0]).items():
             chains[8 * partition + bit] = entry
 chains.update(read_report(reports[-1]))
-count = 40 if level == "cornice" else 8
+count = 40 if level.startswith("cornice") else 8
 missing = [bit for bit in range(count) if bit not in chains]
 if missing:
     sys.exit(f"scan-shift: no chain on scan bits {missing}")
@@ -150,7 +148,8 @@ EOF
   echo "$PWD/tb/scan_shift_tb.sv"
 } > "$out/files.f"
 defines=()
-[ "$level" = endpoint_partition ] || defines=(-D SCAN_TOP)
+[ "$level" = "$partition" ] || defines=(-D SCAN_TOP)
+[[ "$level" != *_c4 ]] || defines+=(-D SCAN_C4)
 
 # Simulate
 echo "scan-shift: simulating"

@@ -21,7 +21,7 @@ foreach vt {RVT LVT SLVT} {
 read_liberty $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeram_256x64.lib
 
 # Read the hardened partition's own view where one has been written
-if {$level eq "cornice" && [info exists ::env(PARTITION_LIB)] && [file exists $::env(PARTITION_LIB)]} {
+if {[string match cornice* $level] && [info exists ::env(PARTITION_LIB)] && [file exists $::env(PARTITION_LIB)]} {
   puts "synth: partition timing from $::env(PARTITION_LIB)"
   read_liberty $::env(PARTITION_LIB)
 }
@@ -47,8 +47,8 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Read the RTL
-if {$level eq "cornice"} {
-  read_rtl -top $level -blackbox endpoint_partition $sources
+if {[string match cornice* $level]} {
+  read_rtl -top $level -blackbox [string map {cornice endpoint_partition} $level] $sources
 } else {
   read_rtl -top $level $sources
 }

@@ -13,9 +13,12 @@ LAYOUT_EXE ?= /usr/local/bin/laypnr
 SYNTH_DIR := $(PROJECT_ROOT)/build/synth
 SYNTH_NETLIST_endpoint_partition := $(SYNTH_DIR)/endpoint_partition/endpoint_partition.v
 SYNTH_NETLIST_cornice := $(SYNTH_DIR)/cornice/cornice.v
+SYNTH_NETLIST_endpoint_partition_c4 := $(SYNTH_DIR)/endpoint_partition_c4/endpoint_partition_c4.v
+SYNTH_NETLIST_cornice_c4 := $(SYNTH_DIR)/cornice_c4/cornice_c4.v
 
 # Time the top against the partition's own view once the layout has written one
 export PARTITION_LIB ?= $(PROJECT_ROOT)/build/endpoint_partition/endpoint_partition_slow.lib
+PARTITION_LIB_c4 ?= $(PROJECT_ROOT)/build/endpoint_partition_c4/endpoint_partition_c4_slow.lib
 
 # Rules for the project's make
 # The flow reads this file for its variables alone, and then names its own DESIGN_CONFIG.
@@ -25,6 +28,8 @@ ifndef DESIGN_CONFIG
 rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/$(1))
 RTL_cornice := $(call rtl_files,design.json)
 RTL_endpoint_partition := $(call rtl_files,designs/endpoint_partition.json)
+RTL_cornice_c4 := $(call rtl_files,designs/cornice_c4.json)
+RTL_endpoint_partition_c4 := $(call rtl_files,designs/endpoint_partition_c4.json)
 
 # Synthesize
 $(SYNTH_NETLIST_endpoint_partition): $(TOOLS_DIR)/synth.tcl constraints/endpoint_partition_func.sdc $(RTL_endpoint_partition)
@@ -34,6 +39,15 @@ $(SYNTH_NETLIST_endpoint_partition): $(TOOLS_DIR)/synth.tcl constraints/endpoint
 $(SYNTH_NETLIST_cornice): $(TOOLS_DIR)/synth.tcl constraints/cornice_func.sdc $(RTL_cornice) $(PARTITION_LIB_STAMP)
 	mkdir -p $(@D)
 	set -o pipefail; $(GATESYN) $(TOOLS_DIR)/synth.tcl cornice $(@D) constraints/cornice_func.sdc $(RTL_cornice) 2>&1 | tee $(@D)/synth.log
+
+# Synthesize the four-context derivative
+$(SYNTH_NETLIST_endpoint_partition_c4): $(TOOLS_DIR)/synth.tcl constraints/endpoint_partition_func.sdc $(RTL_endpoint_partition_c4)
+	mkdir -p $(@D)
+	set -o pipefail; $(GATESYN) $(TOOLS_DIR)/synth.tcl endpoint_partition_c4 $(@D) constraints/endpoint_partition_func.sdc $(RTL_endpoint_partition_c4) 2>&1 | tee $(@D)/synth.log
+
+$(SYNTH_NETLIST_cornice_c4): $(TOOLS_DIR)/synth.tcl constraints/cornice_func.sdc $(RTL_cornice_c4) $(PARTITION_LIB_STAMP_c4)
+	mkdir -p $(@D)
+	set -o pipefail; PARTITION_LIB=$(PARTITION_LIB_c4) $(GATESYN) $(TOOLS_DIR)/synth.tcl cornice_c4 $(@D) constraints/cornice_func.sdc $(RTL_cornice_c4) 2>&1 | tee $(@D)/synth.log
 
 # Synthesize the ECO's patched copy of the top with the same script and views
 SYNTH_NETLIST_cornice_eco := $(PROJECT_ROOT)/build/eco/synth/cornice.v
@@ -53,7 +67,9 @@ $(PROJECT_ROOT)/build/eco/fix/%.v: $(TOOLS_DIR)/synth.tcl $(ECO_SOURCE)/%.sv $(E
 	set -o pipefail; SYNTH_GATES="$(ECO_FIX_GATES)" $(GATESYN) $(TOOLS_DIR)/synth.tcl $* $(@D) \
 	  $(ECO_SOURCE)/$*.sdc $(ECO_SOURCE)/$*.sv 2>&1 | tee $(@D)/synth.log
 
-.PHONY: synth-endpoint_partition synth-cornice synth-cornice_eco
+.PHONY: synth-endpoint_partition synth-cornice synth-cornice_eco synth-endpoint_partition_c4 synth-cornice_c4
+synth-endpoint_partition_c4: $(SYNTH_NETLIST_endpoint_partition_c4)
+synth-cornice_c4: $(SYNTH_NETLIST_cornice_c4)
 synth-cornice_eco: $(SYNTH_NETLIST_cornice_eco)
 synth-endpoint_partition: $(SYNTH_NETLIST_endpoint_partition)
 synth-cornice: $(SYNTH_NETLIST_cornice)
@@ -93,10 +109,10 @@ four-state-eco: $(PROJECT_ROOT)/build/eco/sources.stamp
 # Scan shift simulation of the placed levels, and the check failing on a cut chain
 .PHONY: scan-shift-partition scan-shift-top scan-shift-eco scan-shift-negative
 scan-shift-partition:
-	bash $(TOOLS_DIR)/scan_shift.sh endpoint_partition --dir $(PARTITION_DIR)
+	bash $(TOOLS_DIR)/scan_shift.sh $(PARTITION_NAME) --dir $(PARTITION_DIR)
 
 scan-shift-top:
-	bash $(TOOLS_DIR)/scan_shift.sh cornice --dir $(TOP_DIR) --partition-dir $(PARTITION_DIR)
+	bash $(TOOLS_DIR)/scan_shift.sh $(TOP_NAME) --dir $(TOP_DIR) --partition-dir $(PARTITION_DIR)
 
 scan-shift-eco:
 	SCAN_DIR=$(PROJECT_ROOT)/build/scan-eco bash $(TOOLS_DIR)/scan_shift.sh cornice --dir $(TOP_DIR) \
