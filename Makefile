@@ -7,13 +7,15 @@ BUILD ?= build
 SIGNOFF ?= signoff
 THREADS ?= 4
 ECO_SOURCE ?= eco
+# Design size: empty for the 2.0 base, _c4 for the four-context derivative
+VARIANT ?=
 
 -include flow/views.mk
 -include tools/tools.mk
 -include flow/flow.mk
 -include model/model.mk
 
-.PHONY: help ci bench signoff clean
+.PHONY: help ci bench signoff signoff-size clean
 
 help:
 	@echo "make ci             checks of every landing (README, Testing)"
@@ -34,12 +36,26 @@ bench:
 ci:
 	bash scripts/ci_checks.sh
 
-# Rebuild both levels to GDS and sign them off
-# Each step is its own make call, because the top reads the routed partition's views only once they exist.
+# Rebuild both design sizes to GDS and sign them off
+# The two sizes are laid out side by side, and their sign-off runs take turns. Each step is its own make
+# call, because a top reads the routed partition's views only once they exist.
+SIGNOFF_STEPS = route-partition signoff-partition place-top route-top signoff-top signoff-own \
+  scan-shift-partition scan-shift-top $(if $(VARIANT),,four-state)
+
 signoff:
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory signoff-size VARIANT= > $(BUILD)/signoff-base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory signoff-size VARIANT=_c4 > $(BUILD)/signoff-c4.log 2>&1 & derivative=$$!; \
+	status=0; \
+	wait $$base || status=1; \
+	wait $$derivative || status=1; \
+	grep -h "^signoff" $(BUILD)/signoff-base.log | sed 's/^/base: /'; \
+	grep -h "^signoff" $(BUILD)/signoff-c4.log | sed 's/^/c4: /'; \
+	exit $$status
+
+signoff-size:
 	@failed=""; \
-	for target in route-partition signoff-partition place-top route-top signoff-top \
-	    signoff-own scan-shift-partition scan-shift-top four-state; do \
+	for target in $(SIGNOFF_STEPS); do \
 	  echo "signoff: make $$target"; \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \

@@ -14,18 +14,25 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(LAYOUT_CORES) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
 
-PARTITION_DIR ?= $(CURDIR)/build/endpoint_partition
-PARTITION_RESULTS = $(PARTITION_DIR)/flow/results/asap7/endpoint_partition/base
-PARTITION_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/endpoint_partition/config.mk WORK_HOME=$(PARTITION_DIR)/flow
+# Levels of the design size that VARIANT picks
+PARTITION_NAME = endpoint_partition$(VARIANT)
+TOP_NAME = cornice$(VARIANT)
 
-TOP_DIR ?= $(CURDIR)/build/cornice
-TOP_RESULTS = $(TOP_DIR)/flow/results/asap7/cornice/base
-TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/cornice/config.mk WORK_HOME=$(TOP_DIR)/flow PARTITION_VIEWS=$(PARTITION_DIR)
+PARTITION_DIR ?= $(CURDIR)/build/$(PARTITION_NAME)
+PARTITION_RESULTS = $(PARTITION_DIR)/flow/results/asap7/$(PARTITION_NAME)/base
+PARTITION_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(PARTITION_NAME)/config.mk WORK_HOME=$(PARTITION_DIR)/flow
+
+TOP_DIR ?= $(CURDIR)/build/$(TOP_NAME)
+TOP_RESULTS = $(TOP_DIR)/flow/results/asap7/$(TOP_NAME)/base
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(TOP_NAME)/config.mk WORK_HOME=$(TOP_DIR)/flow PARTITION_VIEWS=$(PARTITION_DIR)
+PARTITION_SYNTH = $(SYNTH_NETLIST_$(PARTITION_NAME))
+TOP_SYNTH = $(SYNTH_NETLIST_$(TOP_NAME))
+TOP_VIEWS_STAMP = $(PARTITION_VIEWS_STAMP$(VARIANT))
 
 PLACE_STAGES = 2_floorplan 3_3_place_gp 3_place
 MACRO_VIEWS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 PARTITION_MACRO_LIBS = $(MACRO_VIEWS)/fakeregfile_128x64.lib
-TOP_MACRO_LIBS = $(PARTITION_MACRO_LIBS) $(MACRO_VIEWS)/fakeram_256x64.lib $(PARTITION_DIR)/endpoint_partition_CORNER.lib
+TOP_MACRO_LIBS = $(PARTITION_MACRO_LIBS) $(MACRO_VIEWS)/fakeram_256x64.lib $(PARTITION_DIR)/$(PARTITION_NAME)_CORNER.lib
 
 .PHONY: place-partition partition-views place-top ci-flow check-floorplan pictures
 
@@ -64,8 +71,8 @@ define place_report
 	@grep "^Summary\|^tns\|GRT-9010" $(5)/place_report.txt
 endef
 
-place-partition: $(SYNTH_NETLIST_endpoint_partition)
-	$(call start_level,$(SYNTH_NETLIST_endpoint_partition),$(PARTITION_RESULTS),$(SDC_DIR)/endpoint_partition_func.sdc)
+place-partition: $(PARTITION_SYNTH)
+	$(call start_level,$(PARTITION_SYNTH),$(PARTITION_RESULTS),$(SDC_DIR)/endpoint_partition_func.sdc)
 	$(PARTITION_FLOW) -o $(PARTITION_RESULTS)/1_2_yosys.v -o $(PARTITION_RESULTS)/1_2_yosys.sdc place
 	$(call save_stages,$(PARTITION_RESULTS),$(PARTITION_DIR))
 	$(call place_report,$(PARTITION_RESULTS),$(SDC_DIR)/endpoint_partition_func.sdc,$(PARTITION_MACRO_LIBS),M6,$(PARTITION_DIR))
@@ -74,20 +81,20 @@ ci-flow: place-partition
 	RESULTS=$(PARTITION_RESULTS) SDC=$(SDC_DIR)/endpoint_partition_func.sdc \
 	  MACRO_LIBS="$(PARTITION_MACRO_LIBS)" \
 	  $(LAYOUT_EXE) -no_init -exit $(CURDIR)/flow/scripts/ci_checks.tcl
-	python3 scripts/check_floorplan.py --level endpoint_partition \
-	  --def $(PARTITION_DIR)/placed.def --config flow/endpoint_partition/config.mk
+	python3 scripts/check_floorplan.py --level $(PARTITION_NAME) \
+	  --def $(PARTITION_DIR)/placed.def --config flow/$(PARTITION_NAME)/config.mk
 
 # Partition views
 # Each corner gets a session of its own, because with several corners loaded every view gets the slow clock-to-output.
 partition-views: place-partition
-	@if [ $(PARTITION_RESULTS)/3_place.odb -nt $(PARTITION_DIR)/endpoint_partition.lef ]; then \
+	@if [ $(PARTITION_RESULTS)/3_place.odb -nt $(PARTITION_DIR)/$(PARTITION_NAME).lef ]; then \
 	  for corner in slow typical fast; do \
 	    echo "Writing the $$corner view"; \
 	    RESULTS=$(PARTITION_RESULTS) VIEWS=$(PARTITION_DIR) VIEW_CORNER=$$corner SDC=$(SDC_DIR)/endpoint_partition_func.sdc \
-	      $(LAYOUT_EXE) -no_init -exit $(CURDIR)/flow/scripts/partition_views.tcl > $(PARTITION_DIR)/views_$$corner.log 2>&1 || exit 1; \
+	      PARTITION_NAME=$(PARTITION_NAME) $(LAYOUT_EXE) -no_init -exit $(CURDIR)/flow/scripts/partition_views.tcl > $(PARTITION_DIR)/views_$$corner.log 2>&1 || exit 1; \
 	  done; \
-	  python3 scripts/split_supply_pins.py --lef $(PARTITION_DIR)/endpoint_partition.lef \
-	    --def $(PARTITION_DIR)/placed.def --out $(PARTITION_DIR)/endpoint_partition.lef; \
+	  python3 scripts/split_supply_pins.py --lef $(PARTITION_DIR)/$(PARTITION_NAME).lef \
+	    --def $(PARTITION_DIR)/placed.def --out $(PARTITION_DIR)/$(PARTITION_NAME).lef; \
 	fi
 
 # Split the abstract's supply pins at the partition's own M5 straps
@@ -95,8 +102,8 @@ partition-views: place-partition
 # analysis enters a block's current at the middle of each of its supply pin shapes, so the abstract lists
 # each strap as the pieces around those points instead of one shape.
 define split_supply_pins
-	python3 scripts/split_supply_pins.py --lef $(PARTITION_DIR)/endpoint_partition.lef --def $(1) \
-	  --out $(PARTITION_DIR)/endpoint_partition.lef
+	python3 scripts/split_supply_pins.py --lef $(PARTITION_DIR)/$(PARTITION_NAME).lef --def $(1) \
+	  --out $(PARTITION_DIR)/$(PARTITION_NAME).lef
 endef
 
 # Use the routed partition's views once they exist
@@ -105,45 +112,50 @@ ifeq ($(wildcard $(PARTITION_DIR)/final.def),)
 TOP_PARTITION_VIEWS = partition-views
 endif
 
-place-top: $(TOP_PARTITION_VIEWS) $(PARTITION_VIEWS_STAMP) $(SYNTH_NETLIST_cornice)
-	$(call start_level,$(SYNTH_NETLIST_cornice),$(TOP_RESULTS),$(SDC_DIR)/cornice_func.sdc)
+place-top: $(TOP_PARTITION_VIEWS) $(TOP_VIEWS_STAMP) $(TOP_SYNTH)
+	$(call start_level,$(TOP_SYNTH),$(TOP_RESULTS),$(SDC_DIR)/cornice_func.sdc)
 	$(TOP_FLOW) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc place
 	$(call save_stages,$(TOP_RESULTS),$(TOP_DIR))
 	$(call place_report,$(TOP_RESULTS),$(SDC_DIR)/cornice_func.sdc,$(TOP_MACRO_LIBS),M7,$(TOP_DIR))
 
 check-floorplan:
-	python3 scripts/check_floorplan.py --level endpoint_partition \
-	  --def $(PARTITION_DIR)/placed.def --config flow/endpoint_partition/config.mk
-	python3 scripts/check_floorplan.py --level cornice --lef $(PARTITION_DIR)/endpoint_partition.lef \
-	  --def $(TOP_DIR)/placed.def --config flow/cornice/config.mk
+	python3 scripts/check_floorplan.py --level $(PARTITION_NAME) \
+	  --def $(PARTITION_DIR)/placed.def --config flow/$(PARTITION_NAME)/config.mk
+	python3 scripts/check_floorplan.py --level $(TOP_NAME) --lef $(PARTITION_DIR)/$(PARTITION_NAME).lef \
+	  --def $(TOP_DIR)/placed.def --config flow/$(TOP_NAME)/config.mk
 
 pictures:
-	EXTRA_LEFS= DEF=$(PARTITION_DIR)/placed.def IMAGE=build/endpoint_partition_placed.png RESOLUTION=0.12 \
+	EXTRA_LEFS= DEF=$(PARTITION_DIR)/placed.def IMAGE=build/$(PARTITION_NAME)_placed.png RESOLUTION=0.12 \
 	  $(PICTURE) flow/scripts/picture.tcl
-	EXTRA_LEFS=$(PARTITION_DIR)/endpoint_partition.lef DEF=$(TOP_DIR)/placed.def IMAGE=build/cornice_placed.png RESOLUTION=0.2 \
+	EXTRA_LEFS=$(PARTITION_DIR)/$(PARTITION_NAME).lef DEF=$(TOP_DIR)/placed.def IMAGE=build/$(TOP_NAME)_placed.png RESOLUTION=0.2 \
 	  $(PICTURE) flow/scripts/picture.tcl
+	@if [ -f $(PARTITION_DIR)/final.def ]; then \
+	  EXTRA_LEFS= DEF=$(PARTITION_DIR)/final.def IMAGE=build/$(PARTITION_NAME)_routed.png RESOLUTION=0.12 \
+	    $(PICTURE) flow/scripts/picture.tcl; \
+	fi
 	@if [ -f $(TOP_DIR)/final.def ]; then \
-	  EXTRA_LEFS=$(PARTITION_DIR)/endpoint_partition.lef DEF=$(TOP_DIR)/final.def IMAGE=build/cornice_routed.png RESOLUTION=0.2 \
+	  EXTRA_LEFS=$(PARTITION_DIR)/$(PARTITION_NAME).lef DEF=$(TOP_DIR)/final.def IMAGE=build/$(TOP_NAME)_routed.png RESOLUTION=0.2 \
 	    $(PICTURE) flow/scripts/picture.tcl; \
 	fi
 
 # Write the spare group sites of a level from its global placement
 # The table is committed, and each level's floorplan fixes its spares at these sites before global placement.
 SPARE_SITES_RUN ?= unnamed
-config_value = $(shell sed -n 's/^export $(2) = //p' flow/$(1)/config.mk)
+# A derivative's setting stands after the base level's that its config.mk includes.
+config_value = $(shell sed -n 's/^export $(2) = //p' $(sort flow/$(subst _c4,,$(1))/config.mk flow/$(1)/config.mk) | tail -n 1)
 SPARE_SITE_ARGS = SPARE_CRITICAL_ENDPOINTS=30 SPARE_KEEPOUT_UM=4 SPARE_SITES_RUN=$(SPARE_SITES_RUN) FLOW_HOME=$(FLOW_HOME)
 
 .PHONY: spare-sites-partition spare-sites-top
 spare-sites-partition:
 	$(SPARE_SITE_ARGS) SPARE_SITES_TARGET=$@ PLACEMENT=$(PARTITION_RESULTS)/3_3_place_gp.odb \
-	  SDC=$(SDC_DIR)/endpoint_partition_func.sdc MACRO_LIBS="$(PARTITION_MACRO_LIBS)" DESIGN_NAME=endpoint_partition \
-	  SPARE_GROUPS="$(call config_value,endpoint_partition,SPARE_GROUPS)" \
-	  SPARE_SITES=flow/endpoint_partition/spare_sites.tsv \
+	  SDC=$(SDC_DIR)/endpoint_partition_func.sdc MACRO_LIBS="$(PARTITION_MACRO_LIBS)" DESIGN_NAME=$(PARTITION_NAME) \
+	  SPARE_GROUPS="$(call config_value,$(PARTITION_NAME),SPARE_GROUPS)" \
+	  SPARE_SITES=flow/$(PARTITION_NAME)/spare_sites.tsv \
 	  $(LAYOUT_EXE) -no_init -exit $(CURDIR)/flow/scripts/spare_sites.tcl
 
 spare-sites-top:
 	$(SPARE_SITE_ARGS) SPARE_SITES_TARGET=$@ PLACEMENT=$(TOP_RESULTS)/3_3_place_gp.odb \
-	  SDC=$(SDC_DIR)/cornice_func.sdc MACRO_LIBS="$(TOP_MACRO_LIBS)" DESIGN_NAME=cornice \
-	  SPARE_GROUPS="$(call config_value,cornice,SPARE_GROUPS)" \
-	  SPARE_SITES=flow/cornice/spare_sites.tsv \
+	  SDC=$(SDC_DIR)/cornice_func.sdc MACRO_LIBS="$(TOP_MACRO_LIBS)" DESIGN_NAME=$(TOP_NAME) \
+	  SPARE_GROUPS="$(call config_value,$(TOP_NAME),SPARE_GROUPS)" \
+	  SPARE_SITES=flow/$(TOP_NAME)/spare_sites.tsv \
 	  $(LAYOUT_EXE) -no_init -exit $(CURDIR)/flow/scripts/spare_sites.tcl

@@ -1,31 +1,31 @@
-# Hand-off views of both levels
+# Hand-off views of both levels, for each design size
 
 BUILD ?= build
-HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_DIR ?= $(BUILD)/handoff/$(TOP_NAME)
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 HANDOFF_BUDGETS ?= doc/budgets.rst
-HANDOFF_CLOCK_REPORT ?= $(BUILD)/own/clock_report.txt
+HANDOFF_CLOCK_REPORT ?= $(BUILD)/own$(VARIANT)/clock_report.txt
 HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
-HANDOFF_TOP_RUN ?= cornice
-HANDOFF_TOP_BUILD ?= build/cornice
+HANDOFF_TOP_RUN ?= $(TOP_NAME)
+HANDOFF_TOP_BUILD ?= build/$(TOP_NAME)
 TOP_VIEWS_DIR ?= $(TOP_DIR)
 
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MANIFEST = $(HANDOFF_DIR)/MANIFEST
 
-.PHONY: handoff top-views pin-table
+.PHONY: handoff handoff-size top-views pin-table
 
 # Top views
 # Each corner gets a session of its own, because with several corners loaded every view gets the slow clock-to-output.
-TOP_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS_DIR)/cornice_$(corner).lib) $(TOP_VIEWS_DIR)/cornice.lef
+TOP_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS_DIR)/$(TOP_NAME)_$(corner).lib) $(TOP_VIEWS_DIR)/$(TOP_NAME).lef
 
 $(TOP_VIEWS) &: $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_RESULTS)/6_final.spef flow/scripts/top_views.tcl \
-    $(SDC_DIR)/cornice_func.sdc $(foreach corner,$(HANDOFF_CORNERS),$(PARTITION_DIR)/endpoint_partition_$(corner).lib)
+    $(SDC_DIR)/cornice_func.sdc $(foreach corner,$(HANDOFF_CORNERS),$(PARTITION_DIR)/$(PARTITION_NAME)_$(corner).lib)
 	@mkdir -p $(TOP_VIEWS_DIR)
 	@for corner in $(HANDOFF_CORNERS); do \
 	  echo "Writing the top's $$corner view"; \
 	  RESULTS=$(HANDOFF_TOP_RESULTS) VIEWS=$(TOP_VIEWS_DIR) VIEW_CORNER=$$corner VIEW_SDC=$(TOP_VIEWS_DIR)/final_view_$$corner.sdc \
-	    SDC=$(SDC_DIR)/cornice_func.sdc PARTITION_VIEWS=$(PARTITION_DIR) \
+	    SDC=$(SDC_DIR)/cornice_func.sdc PARTITION_VIEWS=$(PARTITION_DIR) PARTITION_NAME=$(PARTITION_NAME) TOP_NAME=$(TOP_NAME) \
 	    $(LAYOUT_EXE) -no_init -threads $(THREADS) -exit $(CURDIR)/flow/scripts/top_views.tcl \
 	    > $(TOP_VIEWS_DIR)/final_view_$$corner.log 2>&1 || \
 	    { echo "FAIL handoff: the top's $$corner view, see $(TOP_VIEWS_DIR)/final_view_$$corner.log"; exit 1; }; \
@@ -62,7 +62,7 @@ define deliver_level
 	$(foreach corner,$(HANDOFF_CORNERS),
 	$(call deliver,$(HANDOFF_SIGNOFF)/$(5)/parasitics/$(SPEF_$(corner)).spef,$(1)/$(1)_$(corner).spef,sign-off extraction $(HANDOFF_SIGNOFF)/$(5)/parasitics/$(SPEF_$(corner)).spef (the kit has one RC corner)))
 	$(foreach mode,func shift,
-	$(call deliver,$(SDC_DIR)/$(1)_$(mode).sdc,$(1)/$(1)_$(mode).sdc,constraints/$(1)_$(mode).sdc as committed (it sources /opt/signoff/sdc.tcl for at_mean_arrival)))
+	$(call deliver,$(SDC_DIR)/$(subst _c4,,$(1))_$(mode).sdc,$(1)/$(1)_$(mode).sdc,constraints/$(subst _c4,,$(1))_$(mode).sdc as committed (it sources /opt/signoff/sdc.tcl for at_mean_arrival)))
 endef
 
 # Check the layout and constraints of one level
@@ -71,40 +71,45 @@ define check_level
 	$(call check_signed,$(HANDOFF_SIGNOFF)/$(3)/report.json,$(4)/final.def,$(2)/6_final.def)
 	$(call check_signed,$(HANDOFF_SIGNOFF)/$(3)/report.json,$(4)/final.gds,$(2)/6_final.gds)
 	$(foreach mode,func shift,
-	$(call check_signed,$(HANDOFF_SIGNOFF)/$(3)/report.json,constraints/$(1)_$(mode).sdc,$(SDC_DIR)/$(1)_$(mode).sdc))
+	$(call check_signed,$(HANDOFF_SIGNOFF)/$(3)/report.json,constraints/$(subst _c4,,$(1))_$(mode).sdc,$(SDC_DIR)/$(subst _c4,,$(1))_$(mode).sdc))
 endef
 
 # Check the partition views that the top was signed off with
 define check_partition_views
-	$(call check_signed,$(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_RUN)/report.json,build/endpoint_partition/endpoint_partition.lef,$(PARTITION_DIR)/endpoint_partition.lef)
+	$(call check_signed,$(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_RUN)/report.json,build/$(PARTITION_NAME)/$(PARTITION_NAME).lef,$(PARTITION_DIR)/$(PARTITION_NAME).lef)
 	$(foreach corner,$(HANDOFF_CORNERS),
-	$(call check_signed,$(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_RUN)/report.json,build/endpoint_partition/endpoint_partition_$(corner).lib,$(PARTITION_DIR)/endpoint_partition_$(corner).lib))
+	$(call check_signed,$(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_RUN)/report.json,build/$(PARTITION_NAME)/$(PARTITION_NAME)_$(corner).lib,$(PARTITION_DIR)/$(PARTITION_NAME)_$(corner).lib))
 endef
 
 SPEF_slow = SS
 SPEF_typical = TT
 SPEF_fast = FF
 
-handoff: $(TOP_VIEWS)
+# Deliver each design size in its own folder
+handoff:
+	$(MAKE) --no-print-directory handoff-size VARIANT=
+	$(MAKE) --no-print-directory handoff-size VARIANT=_c4
+
+handoff-size: $(TOP_VIEWS)
 	@echo "Checking that both sign-off runs read the final layouts and constraints"
-	$(call check_level,endpoint_partition,$(PARTITION_RESULTS),endpoint_partition,build/endpoint_partition)
-	$(call check_level,cornice,$(HANDOFF_TOP_RESULTS),$(HANDOFF_TOP_RUN),$(HANDOFF_TOP_BUILD))
+	$(call check_level,$(PARTITION_NAME),$(PARTITION_RESULTS),$(PARTITION_NAME),build/$(PARTITION_NAME))
+	$(call check_level,$(TOP_NAME),$(HANDOFF_TOP_RESULTS),$(HANDOFF_TOP_RUN),$(HANDOFF_TOP_BUILD))
 	$(check_partition_views)
 	@test $(HANDOFF_CLOCK_REPORT) -nt $(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_RUN)/report.json || \
 	  { echo "FAIL handoff: $(HANDOFF_CLOCK_REPORT) is missing or older than the top's sign-off; run make own-clock-report"; exit 1; }
 
 	@echo "Writing the hand-off to $(HANDOFF_DIR)"
 	@test -n "$(HANDOFF_DIR)" && rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	@{ echo "Cornice-SA hand-off"; \
+	@{ echo "Cornice-SA hand-off, $(TOP_NAME)"; \
 	  echo "Commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD 2>/dev/null || echo ' with uncommitted changes')"; \
-	  for level in endpoint_partition $(HANDOFF_TOP_RUN); do \
+	  for level in $(PARTITION_NAME) $(HANDOFF_TOP_RUN); do \
 	    echo "Sign-off of $$level: $$(sed -n 's/^ *"verdict": "\([A-Z]*\)".*/\1/p' $(HANDOFF_SIGNOFF)/$$level/report.json)"; \
 	  done; \
 	  echo; \
 	  printf '%-50s %10s  %s\n' File Bytes "How it was made"; \
 	} > $(HANDOFF_MANIFEST).partial
-	$(call deliver_level,endpoint_partition,$(PARTITION_RESULTS),$(PARTITION_DIR),flow/scripts/partition_final_views.tcl,endpoint_partition)
-	$(call deliver_level,cornice,$(HANDOFF_TOP_RESULTS),$(TOP_VIEWS_DIR),flow/scripts/top_views.tcl,$(HANDOFF_TOP_RUN))
+	$(call deliver_level,$(PARTITION_NAME),$(PARTITION_RESULTS),$(PARTITION_DIR),flow/scripts/partition_final_views.tcl,$(PARTITION_NAME))
+	$(call deliver_level,$(TOP_NAME),$(HANDOFF_TOP_RESULTS),$(TOP_VIEWS_DIR),flow/scripts/top_views.tcl,$(HANDOFF_TOP_RUN))
 	$(call deliver,$(HANDOFF_BUDGETS),budgets.rst,$(HANDOFF_BUDGETS) as committed)
 	$(call deliver,$(HANDOFF_CLOCK_REPORT),clock_report.txt,make own-clock-report on the sign-off layouts timed flat)
 	@mv $(HANDOFF_MANIFEST).partial $(HANDOFF_MANIFEST)
@@ -113,8 +118,8 @@ handoff: $(TOP_VIEWS)
 # Outline and pin tables of the integration notes
 # The run is named by hand, because the hand-off records a commit but no run name.
 RUN ?=
-PIN_TABLE ?= doc/pins.rst
+PIN_TABLE ?= doc/pins$(VARIANT).rst
 
 pin-table:
 	@test -n "$(RUN)" || { echo "FAIL pin-table: give the name of the run that built $(HANDOFF_DIR) as RUN"; exit 1; }
-	python3 scripts/pin_table.py --handoff $(HANDOFF_DIR) --run $(RUN) --output $(PIN_TABLE)
+	python3 scripts/pin_table.py --handoff $(HANDOFF_DIR) --run $(RUN) --suffix "$(VARIANT)" --output $(PIN_TABLE)

@@ -2,9 +2,9 @@
 
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
-OWN_DIR ?= $(BUILD)/own
+OWN_DIR ?= $(BUILD)/own$(VARIANT)
 SIGNOFF_RUNS ?= $(BUILD)/signoff
-OWN_LEVEL ?= cornice
+OWN_LEVEL ?= $(TOP_NAME)
 FLAT_JOBS ?= 2
 
 # OpenSTA is the timer of the sign-off command, so flat slack compares directly with its figures.
@@ -26,11 +26,13 @@ PARTITION_ASPECT ?= 2.5
 PARTITION_UTILIZATION_PCT ?= 54
 MAX_CHANNEL_UM ?= 12
 
-OWN_LEVELS = endpoint_partition $(filter cornice,$(OWN_LEVEL))
+OWN_TOP = $(filter cornice%,$(OWN_LEVEL))
+OWN_LEVELS = $(PARTITION_NAME) $(OWN_TOP)
 OWN_CHECKS = flat-timing budgets clock-report $(foreach level,$(OWN_LEVELS),hold-buffers-$(level) slvt-$(level)) \
-  partition-outline $(if $(filter cornice,$(OWN_LEVEL)),partition-channels)
-PARTITION_DEF = $(SIGNOFF_RUNS)/endpoint_partition/layout/final.def
-TOP_DEF = $(SIGNOFF_RUNS)/cornice/layout/final.def
+  partition-outline $(if $(OWN_TOP),partition-channels)
+PARTITION_DEF = $(SIGNOFF_RUNS)/$(PARTITION_NAME)/layout/final.def
+TOP_DEF = $(SIGNOFF_RUNS)/$(TOP_NAME)/layout/final.def
+OWN_SDC = constraints/$(subst _c4,,$(OWN_LEVEL))
 
 .PHONY: signoff-own own-sessions own-negative $(addprefix own-,$(OWN_CHECKS))
 
@@ -59,8 +61,8 @@ $(SEQ_LIB_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 SESSION_DIR = $(OWN_DIR)/flat/$(OWN_LEVEL)
 SESSIONS = $(foreach mode,func shift,$(foreach corner,SS FF,$(SESSION_DIR)/$(mode)_$(corner)/slack.tsv))
 SESSION_INPUTS = scripts/flat_timing.tcl scripts/clock_report.tcl $(SEQ_LIBS) \
-  $(SIGNOFF_RUNS)/endpoint_partition/report.json $(SIGNOFF_RUNS)/$(OWN_LEVEL)/report.json \
-  constraints/$(OWN_LEVEL)_func.sdc constraints/$(OWN_LEVEL)_shift.sdc
+  $(SIGNOFF_RUNS)/$(PARTITION_NAME)/report.json $(SIGNOFF_RUNS)/$(OWN_LEVEL)/report.json \
+  $(OWN_SDC)_func.sdc $(OWN_SDC)_shift.sdc
 
 SESSION_TABLES = slack.tsv annotation.tsv budgets.tsv latency.tsv pin_latency.tsv
 
@@ -88,7 +90,7 @@ BUDGET_TABLE ?= $(OWN_DIR)/budget_table.rst
 # The top's functional constraints cut setup from scan_in and to scan_out, which carry no data there.
 own-budgets: own-sessions
 	python3 scripts/budget_table.py --level $(OWN_LEVEL) --sessions $(SESSION_DIR) --output $(BUDGET_TABLE) \
-	  --min-slack $(BUDGET_MIN_SLACK_PS) $(if $(filter cornice,$(OWN_LEVEL)),--cut func:scan:setup)
+	  --min-slack $(BUDGET_MIN_SLACK_PS) $(if $(OWN_TOP),--cut func:scan:setup)
 
 # Report insertion delay, skew and the partition clock pins
 CLOCK_REPORT ?= $(OWN_DIR)/clock_report.txt
@@ -125,9 +127,9 @@ own-negative: own-sessions
 	@missed=0; \
 	for case in "flat-timing FLAT_MIN_SLACK_PS=200" "budgets BUDGET_MIN_SLACK_PS=20000" \
 	  "clock-report SKEW_PS=5" "clock-report CLOCK_PIN_MISMATCH_PS=0.5" \
-	  "hold-buffers-endpoint_partition HOLD_BUFFER_PCT=1" "slvt-endpoint_partition SLVT_PCT=1" \
+	  "hold-buffers-$(PARTITION_NAME) HOLD_BUFFER_PCT=1" "slvt-$(PARTITION_NAME) SLVT_PCT=1" \
 	  "partition-outline PARTITION_DEF=$(OWN_DIR)/negative/square.def" \
-	  $(if $(filter cornice,$(OWN_LEVEL)),"hold-buffers-cornice HOLD_BUFFER_PCT=1" "slvt-cornice SLVT_PCT=1" \
+	  $(if $(OWN_TOP),"hold-buffers-$(OWN_TOP) HOLD_BUFFER_PCT=1" "slvt-$(OWN_TOP) SLVT_PCT=1" \
 	    "partition-channels MAX_CHANNEL_UM=8"); do \
 	  set -- $$case; \
 	  echo "== $$1 with $$2, expected to fail"; \
@@ -139,15 +141,15 @@ own-negative: own-sessions
 	    grep -m2 "^FAIL" $$log; \
 	  fi; \
 	done; \
-	if [ "$(OWN_LEVEL)" = cornice ]; then \
+	if [ -n "$(OWN_TOP)" ]; then \
 	  echo "== floorplan-cornice with link_clk moved, expected to fail"; \
 	  moved=$(OWN_DIR)/negative/moved_link_clk.def; \
 	  log=$(OWN_DIR)/negative/floorplan_moved_link_clk.log; \
 	  awk -f tests/fixtures/moved_link_clk.awk $(TOP_DEF) > $$moved || exit 1; \
 	  if cmp -s $(TOP_DEF) $$moved; then \
 	    echo "MISSED floorplan-cornice: moved_link_clk.awk left $(TOP_DEF) unchanged"; missed=$$((missed + 1)); \
-	  elif python3 scripts/check_floorplan.py --level cornice --def $$moved --config flow/cornice/config.mk \
-	      --lef $(PARTITION_DIR)/endpoint_partition.lef > $$log 2>&1; then \
+	  elif python3 scripts/check_floorplan.py --level $(OWN_TOP) --def $$moved --config flow/$(OWN_TOP)/config.mk \
+	      --lef $(PARTITION_DIR)/$(PARTITION_NAME).lef > $$log 2>&1; then \
 	    echo "MISSED floorplan-cornice passed with link_clk moved"; missed=$$((missed + 1)); \
 	  elif ! grep "^FAIL pin positions.*link_clk" $$log; then \
 	    echo "MISSED floorplan-cornice failed without naming link_clk, see $$log"; missed=$$((missed + 1)); \

@@ -20,10 +20,12 @@ route-partition: place-partition
 	@for corner in slow typical fast; do \
 	  echo "Writing the routed $$corner view"; \
 	  RESULTS=$(PARTITION_RESULTS) VIEWS=$(PARTITION_DIR) VIEW_CORNER=$$corner SDC=$(SDC_DIR)/endpoint_partition_func.sdc \
-	    $(LAYOUT_EXE) -no_init -exit $(CURDIR)/flow/scripts/partition_final_views.tcl > $(PARTITION_DIR)/final_view_$$corner.log 2>&1 || exit 1; \
+	    PARTITION_NAME=$(PARTITION_NAME) $(LAYOUT_EXE) -no_init -exit $(CURDIR)/flow/scripts/partition_final_views.tcl > $(PARTITION_DIR)/final_view_$$corner.log 2>&1 || exit 1; \
 	done
 	$(call split_supply_pins,$(PARTITION_DIR)/final.def)
 
 # Sign off the routed partition
+# Sign-off runs one at a time, also when the two design sizes are laid out side by side.
 signoff-partition:
-	$(SIGNOFF) run signoff/endpoint_partition.toml -j $(LAYOUT_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/endpoint_partition
+	flock $(BUILD)/.signoff.lock $(SIGNOFF) run signoff/$(PARTITION_NAME).toml -j $(LAYOUT_CORES) $(SIGNOFF_FLAGS) \
+	  --out $(BUILD)/signoff/$(PARTITION_NAME)

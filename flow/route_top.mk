@@ -7,7 +7,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: route-top signoff-top
 
 # Place again when a partition view that placement read has changed
-$(TOP_RESULTS)/3_place.odb: $(PARTITION_VIEWS_STAMP)
+$(TOP_RESULTS)/3_place.odb: $(TOP_VIEWS_STAMP)
 	$(MAKE) --no-print-directory place-top
 
 # Route the placed top
@@ -21,10 +21,12 @@ route-top: $(TOP_RESULTS)/3_place.odb
 	@for corner in slow fast; do \
 	  echo "Reporting the routed top at the $$corner corner"; \
 	  RESULTS=$(TOP_RESULTS) SDC=$(SDC_DIR)/cornice_func.sdc REPORT_CORNER=$$corner PARTITION_VIEWS=$(PARTITION_DIR) \
+	    PARTITION_NAME=$(PARTITION_NAME) \
 	    $(LAYOUT_EXE) -no_init -exit $(CURDIR)/flow/scripts/top_route_report.tcl > $(TOP_DIR)/route_report_$$corner.txt 2>&1 || exit 1; \
 	  grep -h "^Route:\|^worst slack\|^tns" $(TOP_DIR)/route_report_$$corner.txt; \
 	done
 
 # Sign off the routed top
 signoff-top:
-	$(SIGNOFF) run signoff/cornice.toml -j $(LAYOUT_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cornice
+	flock $(BUILD)/.signoff.lock $(SIGNOFF) run signoff/$(TOP_NAME).toml -j $(LAYOUT_CORES) $(SIGNOFF_FLAGS) \
+	  --out $(BUILD)/signoff/$(TOP_NAME)

@@ -26,7 +26,7 @@ BUDGET = "100 / 0"
 
 
 def instances_of(level):
-    if level == "cornice":
+    if level.startswith("cornice"):
         return [f"u_partition_{index}" for index in range(4)]
     return [level]
 

@@ -24,7 +24,7 @@ MAX_PARTITION_CHANNEL_UM = 12.0
 MAX_CHAIN_FLOPS = 500
 MACRO_SNAP_UM = 0.1
 PIN_POSITION_TOLERANCE_UM = 0.001
-LEVEL_TOP_LAYER = {"endpoint_partition": "M6", "cornice": "M7"}
+LEVEL_TOP_LAYER = {"endpoint_partition": "M6", "cornice": "M7", "endpoint_partition_c4": "M6", "cornice_c4": "M7"}
 
 
 class Check:
@@ -40,6 +40,11 @@ class Check:
 def read_config(path):
     settings = {}
     for line in Path(path).read_text().splitlines():
+        # Take an included level's settings first, as make does
+        included = re.match(r"\s*include\s+.*\.\./(\w+)/config\.mk\s*$", line)
+        if included:
+            settings.update(read_config(Path(path).parent.parent / included.group(1) / "config.mk"))
+            continue
         match = re.match(r"\s*export\s+(\w+)\s*[:?]?=\s*(.*)$", line)
         if match:
             settings[match.group(1)] = match.group(2).strip()
@@ -131,7 +136,7 @@ def check_utilization(check, design, sizes, settings, level):
             blocks += width * height
         else:
             cells += width * height
-    if level == "endpoint_partition":
+    if level.startswith("endpoint_partition"):
         target = float(settings["CORE_UTILIZATION_TARGET"])
         utilization = (cells + blocks) / core_area
         check.result(abs(utilization - target) <= UTILIZATION_TOLERANCE, "utilization",
@@ -304,7 +309,7 @@ def check_partition_macros(check, design, sizes, settings):
 
 
 def check_top_macros(check, design, sizes):
-    partitions = sorted(((n, c) for n, c in design["components"].items() if c["master"] == "endpoint_partition"),
+    partitions = sorted(((n, c) for n, c in design["components"].items() if c["master"].startswith("endpoint_partition")),
                         key=lambda item: -item[1]["y"])
     names = [n for n, _ in partitions]
     check.result(names == [f"u_partition_{i}" for i in range(4)], "partition order",
@@ -419,7 +424,7 @@ def check_chains(check, design, settings, port_offset):
                  f"{chain_count} chains of {min(lengths)} to {max(lengths)} flops, each in one clock domain")
 
 
-BLOCK_MASTERS = {"fakeregfile_128x64", "fakeram_256x64", "endpoint_partition"}
+BLOCK_MASTERS = {"fakeregfile_128x64", "fakeram_256x64", "endpoint_partition", "endpoint_partition_c4"}
 
 PARTITION_SIDES = [
     (r"link_clk|east_clk|link_rst_n|east_rst_n|scan_en|scan_in|scan_out|(req|rxd|rsp|txd)_\w+", "west"),
@@ -449,7 +454,7 @@ def main():
     check_layers(check, settings, arguments.level)
     check_utilization(check, design, sizes, settings, arguments.level)
     check_keepouts(check, design, sizes, settings)
-    if arguments.level == "endpoint_partition":
+    if arguments.level.startswith("endpoint_partition"):
         check_aspect(check, design, settings)
         check_partition_macros(check, design, sizes, settings)
         check_pins(check, design, settings, PARTITION_SIDES)

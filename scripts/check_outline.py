@@ -66,7 +66,7 @@ def check_channels(check, arguments):
     design = read_def(arguments.top_def)
 
     # Take the partitions north to south
-    placed = sorted(((name, c) for name, c in design["components"].items() if c["master"] == "endpoint_partition"),
+    placed = sorted(((name, c) for name, c in design["components"].items() if c["master"].startswith("endpoint_partition")),
                     key=lambda item: -item[1]["y"])
     names = [name for name, _ in placed]
     check.result(len(placed) == 4, "partition instances", ", ".join(names) or "none found")

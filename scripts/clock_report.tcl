@@ -69,7 +69,7 @@ foreach clock [all_clocks] {
 # Shift mode has no east_clk at the top, so a copy of link_clk is defined at the east gate's output to
 # report that branch by itself. It comes after every slack has been written and changes none of them.
 set east_gate [get_pins -quiet u_clock_reset.u_east_gate.u_icg/GCLK]
-if {$level eq "cornice" && $mode eq "shift" && $east_gate ne ""} {
+if {[string match cornice* $level] && $mode eq "shift" && $east_gate ne ""} {
     create_generated_clock -name east_clk -source [get_ports link_clk] -divide_by 1 $east_gate
     set_propagated_clock [get_clocks east_clk]
     dict for {name pin} $sinks {

@@ -68,7 +68,7 @@ def clock_limit(arguments, clock):
 
 
 def expected_clocks(level, mode):
-    if level == "cornice" and mode == "func":
+    if level.startswith("cornice") and mode == "func":
         return ["link_clk", "east_clk", "east_clk_out"]
     return ["link_clk", "east_clk"]
 
@@ -118,14 +118,14 @@ def sink_table(arguments, mode, corner, rows, lines):
             lines.append(f"FAIL clock report {mode} {corner}: {clock} skew {skew:.1f} ps over "
                          f"{arguments.skew_limit:g} ps")
             failures += 1
-    if mode == "shift" and arguments.level == "cornice":
+    if mode == "shift" and arguments.level.startswith("cornice"):
         lines.append(f"  {'east_clk_out':13} {'port east_clk_out':20} held low in shift, no clock")
     return failures
 
 
 def pin_table(arguments, mode, corner, rows, lines):
     instances = sorted({row["instance"] for row in rows})
-    if arguments.level == "cornice" and len(instances) != 4:
+    if arguments.level.startswith("cornice") and len(instances) != 4:
         lines.append(f"FAIL clock report {mode} {corner}: clock pins of {len(instances)} partition instances, "
                      f"expected 4")
         return 1
@@ -168,7 +168,7 @@ def judge_clocks(arguments):
     lines.append("arrival of a group's sinks, latest the greatest late arrival, and skew the spread of the late")
     lines.append("arrivals. The limits apply to all sinks of a clock. A register that drives a forwarded clock")
     lines.append("is listed by itself and left out of the skew of the clock that feeds it.")
-    if arguments.level == "endpoint_partition":
+    if arguments.level.startswith("endpoint_partition"):
         lines.append("The partition alone carries its SDC's 200 ps source latency for the top's part of the tree.")
     else:
         lines.append("In shift mode link_clk reaches every sink through the open east gate, and east_clk names")

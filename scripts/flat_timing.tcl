@@ -1,6 +1,8 @@
 # Flat timing across both levels
 
 set level $env(LEVEL)
+set top [string match cornice* $level]
+set partition [string map {cornice endpoint_partition} $level]
 set mode $env(MODE)
 set corner $env(CORNER)
 set runs $env(SIGNOFF_RUNS)
@@ -26,19 +28,19 @@ read_liberty $views/fakeram_256x64.lib
 
 # Link the final netlists
 # The partition goes in as its netlist, not its Liberty view, so that its paths are timed flat.
-read_verilog $runs/endpoint_partition/layout/final.v
-if {$level eq "cornice"} {
-    read_verilog $runs/cornice/layout/final.v
+read_verilog $runs/$partition/layout/final.v
+if {$top} {
+    read_verilog $runs/$level/layout/final.v
 }
 link_design $level
 
 # Annotate the extracted parasitics
 proc read_parasitics {} {
-    global level runs corner
+    global level runs corner top partition
     read_spef $runs/$level/parasitics/$corner.spef
-    if {$level eq "cornice"} {
+    if {$top} {
         foreach instance [lsort [lmap cell [get_cells u_partition_*] { get_full_name $cell }]] {
-            read_spef -path $instance $runs/endpoint_partition/parasitics/$corner.spef
+            read_spef -path $instance $runs/$partition/parasitics/$corner.spef
         }
     }
 }
@@ -50,7 +52,8 @@ foreach {name value} [list SIGNOFF_MODE $mode SIGNOFF_CORNER $corner SIGNOFF_ROL
     set ::$name $value
     set ::env($name) $value
 }
-source $root/constraints/${level}_${mode}.sdc
+# Both design sizes share their constraints
+source $root/constraints/[regsub {_c4$} $level ""]_${mode}.sdc
 foreach clock [all_clocks] {
     if {![get_property $clock is_virtual]} { set_propagated_clock $clock }
 }
@@ -138,7 +141,7 @@ set port_groups {
     reset {link_rst_n east_rst_n}
     scan  {scan_en scan_in[*] scan_out[*]}
 }
-if {$level eq "cornice"} {
+if {$top} {
     set instances [lsort [lmap cell [get_cells u_partition_*] { get_full_name $cell }]]
 } else {
     set instances [list $level]

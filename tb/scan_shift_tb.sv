@@ -24,8 +24,15 @@ module scan_shift_tb;
   logic [255:0] noise = '0;
 
   // Device in shift mode
+`ifdef SCAN_C4
+  `define SCAN_TOP_MODULE cornice_c4
+  `define SCAN_PARTITION_MODULE endpoint_partition_c4
+`else
+  `define SCAN_TOP_MODULE cornice
+  `define SCAN_PARTITION_MODULE endpoint_partition
+`endif
 `ifdef SCAN_TOP
-  cornice dut (
+  `SCAN_TOP_MODULE dut (
     .link_clk      (clock),
     .link_rst_n    (1'b1),
     .east_rst_n    (1'b1),
@@ -43,7 +50,7 @@ module scan_shift_tb;
     .scan_out      (scan_out)
   );
 `else
-  endpoint_partition dut (
+  `SCAN_PARTITION_MODULE dut (
     .link_clk    (clock),
     .east_clk    (clock),
     .link_rst_n  (1'b1),

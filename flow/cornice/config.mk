@@ -16,16 +16,17 @@ export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST_cornice)
 export SDC_FILE = $(RESULTS_DIR)/1_2_yosys.sdc
 
 # Libraries and corners
-PARTITION_VIEWS ?= $(PROJECT_DIR)/build/endpoint_partition
+export PARTITION_NAME ?= endpoint_partition
+PARTITION_VIEWS ?= $(PROJECT_DIR)/build/$(PARTITION_NAME)
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
-  $(PARTITION_VIEWS)/endpoint_partition.lef
+  $(PARTITION_VIEWS)/$(PARTITION_NAME).lef
 export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
-export ADDITIONAL_LIBS = $(MACRO_LIBS) $(PARTITION_VIEWS)/endpoint_partition_slow.lib
+export ADDITIONAL_LIBS = $(MACRO_LIBS) $(PARTITION_VIEWS)/$(PARTITION_NAME)_slow.lib
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PARTITION_VIEWS)/endpoint_partition_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PARTITION_VIEWS)/endpoint_partition_fast.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PARTITION_VIEWS)/$(PARTITION_NAME)_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PARTITION_VIEWS)/$(PARTITION_NAME)_fast.lib
 
 # Floorplan
 export CORE_UTILIZATION_TARGET = 0.54

@@ -1,5 +1,8 @@
 # Routed partition views
 
+# Name the levels of this design size
+set partition_name [expr {[info exists ::env(PARTITION_NAME)] ? $::env(PARTITION_NAME) : "endpoint_partition"}]
+
 # Read one corner and the routed partition
 set corner $::env(VIEW_CORNER)
 set corner_tag [dict get {slow SS typical TT fast FF} $corner]
@@ -30,11 +33,11 @@ read_spef $::env(RESULTS)/6_final.spef
 
 # Leave out the source latency at the pins, which the top's tree supplies
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name endpoint_partition_$corner $::env(VIEWS)/endpoint_partition_$corner.lib
-puts "Views: endpoint_partition_$corner.lib"
+write_timing_model -library_name ${partition_name}_$corner $::env(VIEWS)/${partition_name}_$corner.lib
+puts "Views: ${partition_name}_$corner.lib"
 
 # Write the abstract with the last corner
 if {$corner eq "fast"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/endpoint_partition.lef
-  puts "Views: endpoint_partition.lef"
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/${partition_name}.lef
+  puts "Views: ${partition_name}.lef"
 }

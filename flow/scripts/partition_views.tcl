@@ -1,5 +1,8 @@
 # Partition abstract and timing view
 
+# Name the levels of this design size
+set partition_name [expr {[info exists ::env(PARTITION_NAME)] ? $::env(PARTITION_NAME) : "endpoint_partition"}]
+
 # Read one corner and the placed partition
 set corner $::env(VIEW_CORNER)
 set corner_tag [dict get {slow SS typical TT fast FF} $corner]
@@ -25,11 +28,11 @@ read_sdc $::env(RESULTS)/view_$corner.sdc
 # Leave out the latency that the partition assumes at its pins, as the top's tree supplies it
 set_clock_latency -source 0 [all_clocks]
 estimate_parasitics -placement
-write_timing_model -library_name endpoint_partition_$corner $::env(VIEWS)/endpoint_partition_$corner.lib
-puts "Views: endpoint_partition_$corner.lib"
+write_timing_model -library_name ${partition_name}_$corner $::env(VIEWS)/${partition_name}_$corner.lib
+puts "Views: ${partition_name}_$corner.lib"
 
 # Write the abstract once, after the last view
 if {$corner eq "fast"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/endpoint_partition.lef
-  puts "Views: endpoint_partition.lef"
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/${partition_name}.lef
+  puts "Views: ${partition_name}.lef"
 }

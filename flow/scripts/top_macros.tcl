@@ -1,5 +1,8 @@
 # Top-level macro placement
 
+# Name the levels of this design size
+set partition_name [expr {[info exists ::env(PARTITION_NAME)] ? $::env(PARTITION_NAME) : "endpoint_partition"}]
+
 source $::env(FLOW_SCRIPTS)/macro_snap.tcl
 
 set block [ord::get_db_block]
@@ -10,7 +13,7 @@ set core_bottom [expr {double([$core yMin]) / $dbu}]
 set core_top [expr {double([$core yMax]) / $dbu}]
 
 # Stack the partitions, u_partition_0 northmost
-set partitions [lsort -dictionary [lmap cell [get_cells -filter "ref_name == endpoint_partition" *] {get_full_name $cell}]]
+set partitions [lsort -dictionary [lmap cell [get_cells -filter "ref_name == ${partition_name}" *] {get_full_name $cell}]]
 set x [expr {$core_left + $::env(WEST_STRIP_UM)}]
 set y $core_top
 foreach name $partitions {

@@ -1,16 +1,19 @@
 # Top-level outline
 
+# Name the levels of this design size
+set partition_name [expr {[info exists ::env(PARTITION_NAME)] ? $::env(PARTITION_NAME) : "endpoint_partition"}]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Take the partition's size from its abstract
-set partition [[ord::get_db] findMaster endpoint_partition]
+set partition [[ord::get_db] findMaster ${partition_name}]
 if {$partition eq "NULL"} {
-  utl::error FLW 920 "No abstract of endpoint_partition is loaded"
+  utl::error FLW 920 "No abstract of ${partition_name} is loaded"
 }
 set partition_width [expr {double([$partition getWidth]) / $dbu}]
 set partition_height [expr {double([$partition getHeight]) / $dbu}]
-set partition_count [llength [get_cells -filter "ref_name == endpoint_partition" *]]
+set partition_count [llength [get_cells -filter "ref_name == ${partition_name}" *]]
 
 # Stack the partitions between the west and east strips
 set core_width [expr {$::env(WEST_STRIP_UM) + $partition_width + $::env(EAST_STRIP_UM)}]

@@ -1,5 +1,8 @@
 # Top-level power grid
 
+# Name the levels of this design size
+set partition_name [expr {[info exists ::env(PARTITION_NAME)] ? $::env(PARTITION_NAME) : "endpoint_partition"}]
+
 # Connect every supply pin to VDD and VSS
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
@@ -27,7 +30,7 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Connect the partitions to M7
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells endpoint_partition
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells ${partition_name}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # Connect the memories to M5

@@ -1,5 +1,8 @@
 # Top routing preparation
 
+# Name the levels of this design size
+set partition_name [expr {[info exists ::env(PARTITION_NAME)] ? $::env(PARTITION_NAME) : "endpoint_partition"}]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -7,7 +10,7 @@ set dbu [$block getDbUnitsPerMicron]
 set pin_spans {}
 set edges {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "endpoint_partition"} {
+  if {[[$inst getMaster] getName] ne "${partition_name}"} {
     continue
   }
   lassign [$inst getOrigin] origin_x origin_y

@@ -1,5 +1,8 @@
 # Routed top report
 
+# Name the levels of this design size
+set partition_name [expr {[info exists ::env(PARTITION_NAME)] ? $::env(PARTITION_NAME) : "endpoint_partition"}]
+
 # Read one corner and the routed top
 set corner $::env(REPORT_CORNER)
 set corner_tag [dict get {slow SS typical TT fast FF} $corner]
@@ -9,7 +12,7 @@ foreach lib [glob "$platform/lib/NLDM/asap7sc7p5t_*VT_${corner_tag}_nldm_2\[12\]
 }
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-read_liberty $::env(PARTITION_VIEWS)/endpoint_partition_$corner.lib
+read_liberty $::env(PARTITION_VIEWS)/${partition_name}_$corner.lib
 read_db $::env(RESULTS)/6_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

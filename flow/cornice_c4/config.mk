@@ -1,0 +1,14 @@
+# Four-context top-level flow settings
+
+# Take the base top's settings, with the derivative's partition
+PARTITION_NAME = endpoint_partition_c4
+include $(dir $(lastword $(MAKEFILE_LIST)))../cornice/config.mk
+
+export DESIGN_NAME = cornice_c4
+export DESIGN_NICKNAME = cornice_c4
+export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST_cornice_c4)
+
+# Floorplan
+# Four partitions of 125.280 x 51.300 um between the base's strips, with its channels and margin (run c4-part-1)
+export TOP_DIE_UM = 177.984 237.6
+export SPARE_SITES = $(PROJECT_DIR)/flow/cornice_c4/spare_sites.tsv

@@ -1,0 +1,19 @@
+# Four-context endpoint partition flow settings
+
+# Take the base partition's settings
+include $(dir $(lastword $(MAKEFILE_LIST)))../endpoint_partition/config.mk
+
+export DESIGN_NAME = endpoint_partition_c4
+export DESIGN_NICKNAME = endpoint_partition_c4
+export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST_endpoint_partition_c4)
+
+# Floorplan
+# The core is held at the size that the base's utilization and aspect gave in run c4-part-0, which the chip
+# floorplan takes.
+export PARTITION_CORE_UM = 123.120 49.140
+# Link-side ports go on the west edge and the east streams on the east edge, where the top's strips are.
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/partition_pin_sides.tcl
+unexport PARTITION_PIN_PLAN
+export SPARE_SITES = $(PROJECT_DIR)/flow/endpoint_partition_c4/spare_sites.tsv
+# The engine keeps the base's six spare groups, and each of the four contexts keeps its one.
+export SPARE_GROUPS = u_engine.:6 g_context[0].:1 g_context[1].:1 g_context[2].:1 g_context[3].:1
