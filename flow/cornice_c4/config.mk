@@ -10,5 +10,10 @@ export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST_cornice_c4)
 
 # Floorplan
 # Four partitions of 125.280 x 51.300 um between the base's strips, with its channels and margin (run c4-part-1)
-export TOP_DIE_UM = 177.984 237.6
+export TOP_DIE_UM = 178.416 237.6
 export SPARE_SITES = $(PROJECT_DIR)/flow/cornice_c4/spare_sites.tsv
+
+# Clock tree and routing
+# The hold buffers that the tree stage puts on the link inputs are held through the later repairs
+# (flow/scripts/top_cts_post.tcl).
+export LINK_INPUT_HOLD_KEEP = 1

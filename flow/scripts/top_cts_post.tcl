@@ -531,6 +531,45 @@ while {[llength $pending] > 0} {
 }
 puts "Hold: $held buffers of the scan enable tree held"
 
+# Hold the link inputs' hold buffers, where the level asks for it
+# In the four-context top the repairs at global route took off the five hold buffers that this stage had put
+# on link_rx_valid's path, and sign-off read its hold 19.8 ps short at SS (run c4-top-1). The buffers that
+# repair put in the link inputs' fan-out, up to the first registers, are held from here on.
+if {[info exists ::env(LINK_INPUT_HOLD_KEEP)] && $::env(LINK_INPUT_HOLD_KEEP)} {
+  set pending {}
+  foreach port {link_rx_valid link_rx_last link_tx_ready} {
+    lappend pending [[$block findBTerm $port] getNet]
+  }
+  for {set bit 0} {$bit < 16} {incr bit} {
+    lappend pending [[$block findBTerm "link_rx_data\[$bit\]"] getNet]
+  }
+  set seen {}
+  set kept 0
+  for {set depth 0} {$depth < 12 && [llength $pending] > 0} {incr depth} {
+    set next {}
+    foreach net $pending {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [dict exists $seen [$inst getName]] || [[$inst getMaster] isSequential]} {
+          continue
+        }
+        dict set seen [$inst getName] 1
+        if {[string match hold* [$inst getName]]} {
+          $inst setDoNotTouch 1
+          incr kept
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set pending $next
+  }
+  puts "Hold: $kept hold buffers of the link inputs held"
+}
+
 # Return to the functional constraints
 delete_generated_clock -all
 delete_clock -all
