@@ -31,11 +31,11 @@ lib_args=$(for lib in $libs; do printf ' --lib %s' "$lib"; done)
 box_args=""
 clocks="[link_clk, east_clk]"
 reset_cycles=4
-if [ "$level" = cornice ]; then
-  box_args="--blackbox endpoint_partition"
+case $level in cornice*)
+  box_args="--blackbox $(echo "$level" | sed 's/^cornice/endpoint_partition/')"
   clocks="[link_clk]"
   reset_cycles=48
-fi
+esac
 
 # Take scan off a placed netlist
 # Its chains end on scan_out, which the RTL ties low, so the port leaves both sides and scan_en is held low.

@@ -4,6 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 out=$(realpath -m "${FOUR_STATE_DIR:-build/four_state}")
+design=${FOUR_STATE_DESIGN:-design.json}
 mode=${1:-design}
 fixture=tests/fixtures/unreset_ready.patch
 mkdir -p "$out"
@@ -43,11 +44,15 @@ if [ "$mode" = "--netlist" ]; then
   mode=netlist
   sim_options=(-nospecify -D NETLIST)
 else
-  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' \
+  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design" \
     | sed "s#^#$rtl_root/#" > "$out/files.f"
   echo "$PWD/tb/icg_model.sv" >> "$out/files.f"
   mode=${mode#--}
   sim_options=()
+  if [ "$design" = designs/cornice_c4.json ]; then
+    sim_options=(-D FOUR_STATE_C4)
+    echo "four-state: the four-context derivative, from $design"
+  fi
   tb_dir=$PWD/tb
 fi
 printf '%s\n' "$PWD/macros/fakeregfile_128x64.sv" "$PWD/macros/fakeram_256x64.sv" \

@@ -82,6 +82,13 @@ equiv-endpoint_partition: $(SYNTH_NETLIST_endpoint_partition)
 equiv-cornice: $(SYNTH_NETLIST_cornice)
 	$(TOOLS_DIR)/equiv.sh cornice $< $(<D)/stages $(RTL_cornice)
 
+.PHONY: equiv-endpoint_partition_c4 equiv-cornice_c4
+equiv-endpoint_partition_c4: $(SYNTH_NETLIST_endpoint_partition_c4)
+	$(TOOLS_DIR)/equiv.sh endpoint_partition_c4 $< $(<D)/stages $(RTL_endpoint_partition_c4)
+
+equiv-cornice_c4: $(SYNTH_NETLIST_cornice_c4)
+	$(TOOLS_DIR)/equiv.sh cornice_c4 $< $(<D)/stages $(RTL_cornice_c4)
+
 # Prove the placed netlist of the CI flow against the RTL
 PLACED_NETLIST_endpoint_partition ?= $(PROJECT_ROOT)/build/endpoint_partition/flow/results/asap7/endpoint_partition/base/3_place.v
 PLACED_NETLIST_cornice ?= $(PROJECT_ROOT)/build/cornice/flow/results/asap7/cornice/base/3_place.v
@@ -94,12 +101,16 @@ equiv-placed-cornice: $(SYNTH_NETLIST_cornice)
 	$(TOOLS_DIR)/equiv.sh cornice $(PLACED_NETLIST_cornice) $(<D)/stages $(RTL_cornice)
 
 # Four-state simulation: no control output unknown after reset
-.PHONY: four-state four-state-negative four-state-eco
+.PHONY: four-state four-state-negative four-state-eco four-state-c4
 four-state:
 	bash $(TOOLS_DIR)/four_state.sh
 
 four-state-negative:
 	bash $(TOOLS_DIR)/four_state.sh --bad
+
+four-state-c4:
+	FOUR_STATE_DIR=$(PROJECT_ROOT)/build/four_state_c4 FOUR_STATE_DESIGN=designs/cornice_c4.json \
+	  bash $(TOOLS_DIR)/four_state.sh
 
 # Four-state simulation of the routed netlists of the partition and the ECO top
 four-state-eco: $(PROJECT_ROOT)/build/eco/sources.stamp
