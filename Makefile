@@ -40,7 +40,7 @@ ci:
 # The two sizes are laid out side by side, and their sign-off runs take turns. Each step is its own make
 # call, because a top reads the routed partition's views only once they exist.
 SIGNOFF_STEPS = route-partition signoff-partition place-top route-top signoff-top signoff-own \
-  scan-shift-partition scan-shift-top $(if $(VARIANT),,four-state)
+  scan-shift-partition scan-shift-top $(if $(VARIANT),four-state-c4,four-state)
 
 signoff:
 	@mkdir -p $(BUILD)

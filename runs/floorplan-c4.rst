@@ -28,7 +28,7 @@ The eight ``fakeregfile_128x64`` macros (8.36 x 33.6 um) stand in one row
 on the south edge as four mirrored pairs, one per context, each pair facing
 its own pin channel. With four pairs the channels keep their full 10 um,
 where the base's five pairs needed the width of the core and narrowed to
-8.77 um. Each channel is an exclusive region for its context's buffer
+8.748 um. Each channel is an exclusive region for its context's buffer
 logic, as in the base (182 to 197 cells).
 
 ============== ============================ ============================
@@ -40,8 +40,8 @@ Core           133.920 x 54.000 um          123.120 x 49.140 um
 Die            136.080 x 56.160 um, 7,642   125.280 x 51.300 um, 6,427
                um²                          um²
 Aspect         2.42:1                       2.44:1
-Pin channels   8.77 um                      10.00 um
-Macro row      x 1.08 to 135.0 um           x 8.86 to 118.98 um
+Pin channels   8.748 um                     10.000 um
+Macro row      x 2.38 to 134.04 um          x 8.86 to 118.98 um
 ============== ============================ ============================
 
 The row leaves three fifths of the spare width at the west end for the
@@ -49,11 +49,14 @@ endpoint engine (7.8 um) and the rest at the east end (5.2 um), where the
 east stream registers sit beside their pins.
 
 The base's pins stand at the positions that release 1.5 had, from a plan.
-The derivative's pins are placed by side, by the pin placer, as 1.5 placed
-the base's: the clocks, resets, scan and the link-side request, data,
+The derivative's pins were first placed by side, by the pin placer, as 1.5
+placed the base's: the clocks, resets, scan and the link-side request, data,
 response and transmit ports on the west edge, and the east streams on the
 east edge, each stream as one ordered group. The placer put 116 pins on the
 west edge and 262 on the east edge, on M4 and M6 at 0.192 um pitch.
+A plan written from c4-part-1's DEF (``flow/endpoint_partition_c4/
+pin_plan.tsv``) now holds them there, as the base's plan holds its pins, so
+that a later run moves none of them under the top.
 
 Spares: the engine keeps the base's six groups and each context its one,
 so the derivative has 10 groups of 21 cells (210), against the base's 11
@@ -69,8 +72,10 @@ between the base's west strip (30.24 um, the descriptor memories and the
 link side) and east strip (20.304 um, the bridge side), with 10.08 um
 channels and a 1.08 um margin:
 
-- core width 30.24 + 125.28 + 20.304 = 175.824 um, which the outline script
-  takes up to the column grid as 176.256 um,
+- core width 30.24 + 125.28 + 20.304 = 175.824 um. That is exactly 407
+  columns of 0.432 um, but the outline script's ceiling of the
+  floating-point quotient gives 408 columns (176.256 um), as it gives the
+  base one column more than its sum,
 - core height 4 x 51.30 + 3 x 10.08 = 235.44 um,
 - die 178.416 x 237.600 um, 42,392 um², inside the goal of 43,500 um².
 
@@ -79,7 +84,8 @@ same plan script as the base's, on the derivative's die: the link side
 centred on the west edge, the bridge side on the east edge and scan on the
 north edge. The top keeps the base's 36 spare groups (756 cells), because
 its own logic is the same at both sizes (10,853 synthesized cells against
-the base's 11,004). Their sites were written from c4-top-0's global
+the base's 11,010, each with its own partition view, see *Synthesis of the
+four-context derivative*). Their sites were written from c4-top-0's global
 placement.
 
 Placement

@@ -261,6 +261,36 @@ def check_pin_plan(check, design, settings):
                  (f", {len(offenders)} off the plan: " + "; ".join(offenders[:3]) if offenders else ""))
 
 
+def check_partition_pin_plan(check, design, settings):
+    path = Path(settings["PARTITION_PIN_PLAN"].replace("$(PROJECT_DIR)", str(Path(__file__).resolve().parent.parent)))
+    dbu = design["dbu"]
+
+    # Compare each placed pin with its line of the plan, in DEF units
+    offenders = []
+    planned = 0
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if not fields or fields[0].startswith("#") or fields[0] == "pin":
+            continue
+        planned += 1
+        name, layer, x, y, orient = fields[:5]
+        pin = design["pins"].get(name) or design["pins"].get(name.replace("[", "\\[").replace("]", "\\]"))
+        if pin is None or pin["x"] is None:
+            offenders.append(f"{name} is not placed")
+            continue
+        placed = (pin["layer"], round(pin["x"] * dbu), round(pin["y"] * dbu), pin["orient"],
+                  tuple(round(v * dbu) for v in pin["shape"]))
+        expected = (layer, int(x), int(y), orient, tuple(int(v) for v in fields[5:9]))
+        if placed != expected:
+            offenders.append(f"{name} at {placed[1]} {placed[2]} on {placed[0]}, planned {expected[1]} {expected[2]} "
+                             f"on {expected[0]}")
+    extra = len(design["pins"]) - planned
+    check.result(not offenders and extra == 0, "pin plan",
+                 f"{planned - len(offenders)} of {planned} pins where {path.name} puts them" +
+                 (f", {extra} pins not in it" if extra else "") +
+                 (f", {len(offenders)} off it: " + "; ".join(offenders[:3]) if offenders else ""))
+
+
 def check_layers(check, settings, level):
     expected = LEVEL_TOP_LAYER[level]
     check.result(settings.get("MAX_ROUTING_LAYER") == expected, "routing layers",
@@ -458,6 +488,8 @@ def main():
         check_aspect(check, design, settings)
         check_partition_macros(check, design, sizes, settings)
         check_pins(check, design, settings, PARTITION_SIDES)
+        if "PARTITION_PIN_PLAN" in settings:
+            check_partition_pin_plan(check, design, settings)
         check_chains(check, design, settings, 0)
     else:
         check_top_macros(check, design, sizes)

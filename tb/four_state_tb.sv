@@ -31,7 +31,11 @@ module four_state_tb;
   logic [39:0]  scan_in = '0;
   logic [39:0]  scan_out;
 
+`ifdef FOUR_STATE_C4
+  cornice_c4 dut (.*);
+`else
   cornice dut (.*);
+`endif
 
   always #(LINK_PERIOD_NS / 2.0) link_clk = ~link_clk;
 
