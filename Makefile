@@ -14,6 +14,7 @@ VARIANT ?=
 -include tools/tools.mk
 -include flow/flow.mk
 -include model/model.mk
+-include formal/formal.mk
 
 .PHONY: help ci bench signoff signoff-size clean
 
@@ -28,6 +29,7 @@ help:
 	@echo "make burst-case  the IN burst case in the simulator (flow/burst.mk)"
 	@echo "make route-partition, make signoff-partition   partition to GDS, and its sign-off"
 	@echo "make four-state, make scan-shift-partition, make scan-shift-top   own simulations"
+	@echo "make queue-proof, make queue-proof-negative   queue flag and 1.5 equivalence proofs (formal/)"
 
 # Run the testbench through the sign-off command
 bench:
