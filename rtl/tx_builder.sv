@@ -64,6 +64,11 @@ module tx_builder #(
   localparam int SOURCE_STALL = 5;
   localparam int FIFO_DEPTH = 4;
 
+  // Hold back only the parked packet's own endpoint in the smaller builds.
+  // The five-context base keeps 2.0's hold of every IN answer of the
+  // partition, because its netlists are released.
+  localparam bit HOLD_OWN_ENDPOINT = CONTEXTS != 5;
+
   // Header packets that may pass one waiting data packet
   localparam logic [2:0] PASS_LIMIT = 3'd4;
 
@@ -201,7 +206,9 @@ module tx_builder #(
 
   // Hold back the IN responses and the clear done of a partition while its
   // parked data packet waits, because they could otherwise pass the packet on
-  // the link. The OUT answers of the partition still go ahead.
+  // the link. The OUT answers of the partition still go ahead. With
+  // HOLD_OWN_ENDPOINT the other IN endpoints' answers go ahead too, since
+  // order between endpoints is free on the link.
   // A halted context's responses that answer no request (burst packets, the NRDY that ends a burst, ERDY)
   // are taken without a grant and never sent. A data packet waits for its port's payload to be free.
   always_comb begin
@@ -214,7 +221,11 @@ module tx_builder #(
       quiet[p] = fresh[p] && fresh_halted[p]
                  && !(rsp_type_q[p] == TYPE_DP && (discard[p] || owner[p] || (park_valid[p] && park_length[p] != 11'd0)));
       park_drop[p] = park_valid[p] && !park_done[p] && park_halted[p];
-      held_back[p] = park_valid[p] && rsp_context_q[p][0];
+      if (HOLD_OWN_ENDPOINT) begin
+        held_back[p] = park_valid[p] && rsp_context_q[p] == park_context[p];
+      end else begin
+        held_back[p] = park_valid[p] && rsp_context_q[p][0];
+      end
       drop[p] = fresh[p] && rsp_type_q[p] == TYPE_CLEAR_DONE && !park_valid[p];
       short_request[p] = fresh[p] && rsp_type_q[p] != TYPE_CLEAR_DONE && rsp_type_q[p] != TYPE_DP && !held_back[p]
                          && !fresh_halted[p];
