@@ -5,10 +5,19 @@
 
 BURST_CASE = +test=link_power +seed=1
 
-.PHONY: burst-case burst-case-negative burst-check-negative
+.PHONY: burst-case burst-case-c4 burst-case-negative burst-check-negative
 
 burst-case:
 	BENCH_CASE_DIR=$(BUILD)/bench_case/burst bash tools/bench_case.sh . $(BURST_CASE)
+
+# The same run on the four-context derivative, from its design description, whose bench files start with its
+# size file. +close_notes prints each NRDY that closes a burst after the next packet had arrived, which shows
+# where the case falls at this size (tests/README.rst, Two sizes).
+BURST_CASE_C4 = +test=link_power +seed=1 +close_notes
+
+burst-case-c4:
+	BENCH_CASE_DIR=$(BUILD)/bench_case/burst_c4 BENCH_CASE_DESIGN=designs/cornice_c4.json \
+	  bash tools/bench_case.sh . $(BURST_CASE_C4)
 
 # See the case fail on release 1.5's top, which gives none of the 2.0 answers that the run checks
 OLD_DIR = $(BUILD)/bench_case/old

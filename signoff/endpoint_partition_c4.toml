@@ -70,9 +70,10 @@ plusargs = ["+test=east_stall +seed=1", "+test=link_stall +seed=2", "+test=odd_l
             "+test=reset_mid +seed=4", "+test=both_ways +seed=5"]
 
 # Packets at the partition's own east input that the top never sends it: other kinds, and data or credits
-# of the wrong direction, each followed by IN traffic that shows whether the context took it
+# of the wrong direction, each followed by IN traffic that shows whether the context took it; and an OUT
+# response queue of five entries behind a held rsp_ready, which the top never builds (tests/README.rst)
 [[extra_bench]]
 top = "partition_tb"
 files = ["tb/bench_size_c4.sv", "tests/bench/partition_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=strays"]
+plusargs = ["+test=strays", "+test=room"]

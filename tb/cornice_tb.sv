@@ -2,6 +2,8 @@
 
 `timescale 1ns / 1ps
 
+`include "bench_size.svh"
+
 module cornice_tb;
 
   import cornice_reference::*;
@@ -15,9 +17,10 @@ module cornice_tb;
   localparam int LOOP_ROOM = 2;
   localparam int ACCESS_LIMIT = 120;
 
-  // Give OUT 9 its credit this many cycles into each ERDY tie trial. Its slot
-  // is then freed 5 cycles after the first trial's CRC verdict, and the
-  // verdicts of the later trials move past it one cycle at a time.
+  // Give the second OUT endpoint of the ERDY tie its credit this many cycles
+  // into each tie trial. Its slot is then freed 5 cycles after the first
+  // trial's CRC verdict, and the verdicts of the later trials move past it
+  // one cycle at a time.
   localparam int TIE_CREDIT_AT = 497;
   localparam int TIE_TRIALS = 12;
 
@@ -64,7 +67,7 @@ module cornice_tb;
   wire [127:0] east_tx_data;
   wire [39:0] scan_out;
 
-  cornice dut (
+  `CORNICE_BENCH_TOP dut (
     .link_clk      (link_clk),
     .link_rst_n    (link_rst_n),
     .east_rst_n    (east_rst_n),
@@ -245,6 +248,8 @@ module cornice_tb;
   payload_id east_id;
   int credit_endpoint_queue[$];
   int credit_count_queue[$];
+  logic [127:0] stray_beats[$];
+  bit stray_last[$];
   int config_queue[$];
   int config_words[$];
   int configs_done = 0;
@@ -1046,7 +1051,19 @@ module cornice_tb;
   endfunction
 
   function automatic bit bridge_select();
-    // Send OUT credits first
+    // Send packets for missing numbers first
+    if (stray_beats.size() != 0) begin
+      bit last;
+      east_beats.delete();
+      do begin
+        east_beats.push_back(stray_beats.pop_front());
+        last = stray_last.pop_front();
+      end while (!last && stray_beats.size() != 0);
+      east_tag = TAG_NONE;
+      return 1;
+    end
+
+    // Then OUT credits
     if (credit_endpoint_queue.size() != 0) begin
       east_endpoint = credit_endpoint_queue.pop_front();
       east_count = credit_count_queue.pop_front();
@@ -1934,12 +1951,17 @@ module cornice_tb;
     $display("FIGURE request_response_cycles %0d", response);
     $display("FIGURE erdy_loop_cycles %0d", loop);
     $display("FIGURE in_erdy_loop_cycles %0d", in_loop);
+
+    // The run walks every partition, so the cases of the partition boundaries follow its figures
+    boundary_cases();
   endtask
 
   task automatic test_crc();
     int retries;
+
+    // OUT 2, 3, 6 and 11 at 5 contexts
     foreach (out_target[e]) begin
-      if (e == 2 || e == 3 || e == 6 || e == 11) begin
+      if (e == out_endpoint(0, 1) || e == out_endpoint(0, 2) || e == out_endpoint(1, 2) || e == out_endpoint(3, 1)) begin
         out_target[e] = 8;
         out_length_mode[e] = LENGTH_RANDOM;
       end
@@ -1951,7 +1973,7 @@ module cornice_tb;
         in_length_mode[e] = LENGTH_HALF;
       end
     end
-    out_corrupt_next[2] = 1;
+    out_corrupt_next[out_endpoint(0, 1)] = 1;
     in_bad_next[5] = 1;
     out_corrupt_percent = 25;
     in_bad_percent = 25;
@@ -1980,6 +2002,10 @@ module cornice_tb;
   endtask
 
   task automatic test_erdy();
+    int owing[4] = '{4, 6, 10, 12};
+    int slot_out;
+    foreach (owing[k]) owing[k] = out_sized(owing[k]);
+    slot_out = out_endpoint(0, 2);
     power_up();
     wait_cycles(100);
 
@@ -1999,25 +2025,26 @@ module cornice_tb;
     end
 
     // Keep ERDYs owed on the first and last OUT contexts of partitions 1 and 3
-    // while their middle contexts take requests
-    out_target[4] = 3;
-    out_target[6] = 3;
-    out_target[10] = 3;
-    out_target[12] = 3;
-    while ((out_model[4].stops == 0 || out_model[6].stops == 0 || out_model[10].stops == 0 ||
-            out_model[12].stops == 0) && !finished) begin
+    // while their middle contexts take requests (OUT 4, 6, 10 and 12 owe, OUT 5
+    // and 11 take requests at 5 contexts; with two OUT contexts there is no
+    // middle one, and IN 8 alone takes requests)
+    foreach (owing[k]) out_target[owing[k]] = 3;
+    while ((out_model[owing[0]].stops == 0 || out_model[owing[1]].stops == 0 || out_model[owing[2]].stops == 0 ||
+            out_model[owing[3]].stops == 0) && !finished) begin
       @(posedge link_clk);
     end
-    out_length_mode[5] = LENGTH_SHORT;
-    out_target[5] = 2;
-    out_length_mode[11] = LENGTH_SHORT;
-    out_target[11] = 2;
+    if (OUT_PER_PARTITION > 2) begin
+      out_length_mode[out_endpoint(1, 1)] = LENGTH_SHORT;
+      out_target[out_endpoint(1, 1)] = 2;
+      out_length_mode[out_endpoint(3, 1)] = LENGTH_SHORT;
+      out_target[out_endpoint(3, 1)] = 2;
+    end
     in_length_mode[8] = LENGTH_SHORT;
     in_target[8] = 2;
     in_read[8] = 1;
     wait_cycles(300);
-    if (out_model[1].erdys != 0 || in_model[2].erdys != 0 || in_model[3].erdys != 0 || out_model[4].erdys != 0 ||
-        out_model[6].erdys != 0 || out_model[10].erdys != 0 || out_model[12].erdys != 0) begin
+    if (out_model[1].erdys != 0 || in_model[2].erdys != 0 || in_model[3].erdys != 0 || out_model[owing[0]].erdys != 0 ||
+        out_model[owing[1]].erdys != 0 || out_model[owing[2]].erdys != 0 || out_model[owing[3]].erdys != 0) begin
       fail("ERDY before the endpoint could serve");
     end
     bridge_hold = 0;
@@ -2029,12 +2056,12 @@ module cornice_tb;
     // Slot freed while an NRDY'd packet arrives
     $display("[%0d] slot freed during an NRDY'd packet", cycle);
     bridge_hold = 1;
-    out_target[3] = 2;
-    while (out_next_index[3] < 2 && !finished) @(posedge link_clk);
-    out_target[3] = 3;
-    while (!(rx_busy && rx_tag == TAG_OUT && rx_endpoint == 3 && rx_position > 6) && !finished) @(posedge link_clk);
+    out_target[slot_out] = out_next_index[slot_out] + 2;
+    while (out_next_index[slot_out] < out_target[slot_out] && !finished) @(posedge link_clk);
+    out_target[slot_out]++;
+    while (!(rx_busy && rx_tag == TAG_OUT && rx_endpoint == slot_out && rx_position > 6) && !finished) @(posedge link_clk);
     bridge_hold = 0;
-    while (out_model[3].stops == 0 && !finished) @(posedge link_clk);
+    while (out_model[slot_out].stops == 0 && !finished) @(posedge link_clk);
     wait_drained(8000);
     wait_cycles(ACK_DELAY + 100);
 
@@ -2055,20 +2082,22 @@ module cornice_tb;
     wait_drained(8000);
     settle_and_check();
 
-    $display("[%0d] stops and ERDYs: OUT 1 %0d/%0d, IN 2 %0d/%0d, IN 3 %0d/%0d, OUT 3 %0d/%0d, IN 7 %0d/%0d", cycle,
+    $display("[%0d] stops and ERDYs: OUT 1 %0d/%0d, IN 2 %0d/%0d, IN 3 %0d/%0d, OUT %0d %0d/%0d, IN 7 %0d/%0d", cycle,
              out_model[1].stops, out_model[1].erdys, in_model[2].stops, in_model[2].erdys,
-             in_model[3].stops, in_model[3].erdys, out_model[3].stops, out_model[3].erdys,
+             in_model[3].stops, in_model[3].erdys, slot_out, out_model[slot_out].stops, out_model[slot_out].erdys,
              in_model[7].stops, in_model[7].erdys);
-    $display("[%0d] stops and ERDYs: OUT 4 %0d/%0d, OUT 6 %0d/%0d, OUT 10 %0d/%0d, OUT 12 %0d/%0d", cycle,
-             out_model[4].stops, out_model[4].erdys, out_model[6].stops, out_model[6].erdys,
-             out_model[10].stops, out_model[10].erdys, out_model[12].stops, out_model[12].erdys);
-    if (out_model[1].stops == 0 || in_model[2].stops == 0 || in_model[3].stops == 0 || out_model[3].stops == 0 ||
+    $display("[%0d] stops and ERDYs: OUT %0d %0d/%0d, OUT %0d %0d/%0d, OUT %0d %0d/%0d, OUT %0d %0d/%0d", cycle,
+             owing[0], out_model[owing[0]].stops, out_model[owing[0]].erdys,
+             owing[1], out_model[owing[1]].stops, out_model[owing[1]].erdys,
+             owing[2], out_model[owing[2]].stops, out_model[owing[2]].erdys,
+             owing[3], out_model[owing[3]].stops, out_model[owing[3]].erdys);
+    if (out_model[1].stops == 0 || in_model[2].stops == 0 || in_model[3].stops == 0 || out_model[slot_out].stops == 0 ||
         in_model[7].erdys == 0) begin
       fail("a stop condition was not reached");
     end
-    if (out_model[1].erdys != out_model[1].stops || out_model[3].erdys != out_model[3].stops ||
-        out_model[4].erdys != out_model[4].stops || out_model[6].erdys != out_model[6].stops ||
-        out_model[10].erdys != out_model[10].stops || out_model[12].erdys != out_model[12].stops ||
+    if (out_model[1].erdys != out_model[1].stops || out_model[slot_out].erdys != out_model[slot_out].stops ||
+        out_model[owing[0]].erdys != out_model[owing[0]].stops || out_model[owing[1]].erdys != out_model[owing[1]].stops ||
+        out_model[owing[2]].erdys != out_model[owing[2]].stops || out_model[owing[3]].erdys != out_model[owing[3]].stops ||
         in_model[2].erdys + in_model[2].erdy_owed != in_model[2].stops ||
         in_model[3].erdys + in_model[3].erdy_owed != in_model[3].stops) begin
       fail("ERDY count differs from the stops");
@@ -2137,15 +2166,25 @@ module cornice_tb;
     end
   endtask
 
-  // One trial of the ERDY tie in partition 2. OUT 9 owes an ERDY and OUT 8
-  // gets a full packet while both its slots are full, so its answer is an NRDY
-  // decided at the CRC verdict, after a slot has been freed. OUT 9's slot is
-  // freed at a fixed time, and the packet starts offset cycles into the trial.
+  // The two OUT endpoints of the ERDY tie in partition 2 (OUT 8 and OUT 9 at 5 contexts): the first gets the
+  // packet whose NRDY is decided at its CRC verdict, and the second owes an ERDY and is the OUT context that
+  // the round-robin serves right after IN 6's context 3 (context 4 at 5 contexts, context 0 at 4)
+  int tie_out[2];
+
+  // One trial of the ERDY tie in partition 2. The second endpoint owes an
+  // ERDY and the first gets a full packet while both its slots are full, so
+  // its answer is an NRDY decided at the CRC verdict, after a slot has been
+  // freed. The second endpoint's slot is freed at a fixed time, and the packet
+  // starts offset cycles into the trial.
   task automatic erdy_tie(int offset, output bit out8_first);
     longint start;
     longint give_up;
     int stops;
     int erdys[2];
+    int first;
+    int second;
+    first = tie_out[0];
+    second = tie_out[1];
 
     // Serve IN 6 last, so that context 3 holds the round-robin pointer. Its
     // grant of two ends with a closing NRDY, which leaves it owing an ERDY.
@@ -2164,75 +2203,84 @@ module cornice_tb;
     end
     wait_cycles(ACK_DELAY + 50);
 
-    // Start the packet on OUT 8, free its oldest slot, then OUT 9's
+    // Start the packet on the first endpoint, free its oldest slot, then the second's
     @(posedge east_clk_out);
     start = cycle;
-    $display("[%0d] OUT 8: packet starts %0d cycles into the trial", cycle, offset);
-    stops = out_model[8].stops;
-    erdys = '{out_model[8].erdys, out_model[9].erdys};
-    out_pause[8] = 1;
-    out_target[8]++;
+    $display("[%0d] OUT %0d: packet starts %0d cycles into the trial", cycle, first, offset);
+    stops = out_model[first].stops;
+    erdys = '{out_model[first].erdys, out_model[second].erdys};
+    out_pause[first] = 1;
+    out_target[first]++;
     wait (cycle >= start + offset);
-    out_pause[8] = 0;
+    out_pause[first] = 0;
     wait (cycle >= start + 64);
-    give_out_credit(8);
+    give_out_credit(first);
     wait (cycle >= start + TIE_CREDIT_AT);
-    give_out_credit(9);
+    give_out_credit(second);
     give_up = cycle + 2000;
-    while (!(out_model[8].erdys > erdys[0] && out_model[9].erdys > erdys[1]) && !overdue(give_up, "the ERDYs of OUT 8 and 9")) begin
+    while (!(out_model[first].erdys > erdys[0] && out_model[second].erdys > erdys[1]) &&
+           !overdue(give_up, $sformatf("the ERDYs of OUT %0d and %0d", first, second))) begin
       @(posedge link_clk);
     end
-    out8_first = erdy_cycle[8] < erdy_cycle[9];
-    if (out_model[8].stops != stops + 1) fail("OUT 8: the packet was not answered NRDY");
+    out8_first = erdy_cycle[first] < erdy_cycle[second];
+    if (out_model[first].stops != stops + 1) fail($sformatf("OUT %0d: the packet was not answered NRDY", first));
 
-    // Let both resend, and stop OUT 9 again
-    out_target[9]++;
-    wait_out_full(8, 0);
-    wait_out_full(9, 1);
+    // Let both resend, and stop the second again
+    out_target[second]++;
+    wait_out_full(first, 0);
+    wait_out_full(second, 1);
   endtask
 
-  // Sweep the CRC verdict across the cycle in which OUT 9's ERDY becomes due.
-  // Each trial starts the packet one cycle later, so once OUT 9's ERDY has led
-  // it must lead in every later trial. A verdict in the cycle that OUT 9 became
-  // due in must not hand OUT 9's turn to OUT 8.
+  // Sweep the CRC verdict across the cycle in which the second endpoint's ERDY
+  // becomes due. Each trial starts the packet one cycle later, so once the
+  // second's ERDY has led it must lead in every later trial. A verdict in the
+  // cycle that the second became due in must not hand its turn to the first.
   task automatic erdy_ties();
-    int tie[2] = '{8, 9};
     bit out8_first;
     bit out9_led;
     string order;
-    $display("[%0d] OUT 8 and OUT 9: ERDYs due around a CRC verdict of partition 2", cycle);
+    string first_mark;
+    string second_mark;
+    tie_out[0] = out_endpoint(2, 1);
+    tie_out[1] = out_endpoint(2, context_after(2 * 1 + 1) / 2);
+    first_mark = $sformatf(" %0d", tie_out[0]);
+    second_mark = $sformatf(" %0d", tie_out[1]);
+    $display("[%0d] OUT %0d and OUT %0d: ERDYs due around a CRC verdict of partition 2", cycle, tie_out[0], tie_out[1]);
 
-    // Drain OUT 9 in one beat, so that its slot is freed a fixed time after its credit
-    out_length_mode[8] = LENGTH_SHORT;
-    out_length_mode[9] = LENGTH_ZERO;
+    // Drain the second in one beat, so that its slot is freed a fixed time after its credit
+    out_length_mode[tie_out[0]] = LENGTH_SHORT;
+    out_length_mode[tie_out[1]] = LENGTH_ZERO;
 
-    // Fill both slots of each with the credits held back, and stop OUT 9
-    foreach (tie[k]) begin
-      out_credit_wait[tie[k]] = 1;
-      out_target[tie[k]] = out_next_index[tie[k]] + out_credit_held[tie[k]] + SLOTS + k;
+    // Fill both slots of each with the credits held back, and stop the second
+    foreach (tie_out[k]) begin
+      out_credit_wait[tie_out[k]] = 1;
+      out_target[tie_out[k]] = out_next_index[tie_out[k]] + out_credit_held[tie_out[k]] + SLOTS + k;
     end
-    wait_out_full(8, 0);
-    wait_out_full(9, 1);
-    out_length_mode[8] = LENGTH_FULL;
+    wait_out_full(tie_out[0], 0);
+    wait_out_full(tie_out[1], 1);
+    out_length_mode[tie_out[0]] = LENGTH_FULL;
     out9_led = 0;
     order = "";
     for (int offset = 0; offset < TIE_TRIALS && !finished; offset++) begin
       erdy_tie(offset, out8_first);
-      order = {order, out8_first ? " 8" : " 9"};
-      if (out8_first && out9_led) fail($sformatf("OUT 8's ERDY led at offset %0d, after OUT 9's had led", offset));
+      order = {order, out8_first ? first_mark : second_mark};
+      if (out8_first && out9_led) begin
+        fail($sformatf("OUT %0d's ERDY led at offset %0d, after OUT %0d's had led", tie_out[0], offset, tie_out[1]));
+      end
       out9_led = !out8_first;
     end
-    $display("[%0d] OUT 8 and OUT 9: first ERDY by offset:%s", cycle, order);
+    $display("[%0d] OUT %0d and OUT %0d: first ERDY by offset:%s", cycle, tie_out[0], tie_out[1], order);
 
     // Check that the sweep reached both sides of the tie
-    if (order.len() != 2 * TIE_TRIALS || order[1] != "8" || order[2 * TIE_TRIALS - 1] != "9") begin
+    if (order.len() != TIE_TRIALS * first_mark.len() || order.substr(0, first_mark.len() - 1) != first_mark ||
+        order.substr(order.len() - second_mark.len(), order.len() - 1) != second_mark) begin
       fail("the sweep did not cross the cycle in which both ERDYs became due");
     end
 
     // Return the held credits
-    foreach (tie[k]) begin
-      out_length_mode[tie[k]] = LENGTH_SHORT;
-      release_out_credits(tie[k]);
+    foreach (tie_out[k]) begin
+      out_length_mode[tie_out[k]] = LENGTH_SHORT;
+      release_out_credits(tie_out[k]);
     end
     wait_drained(10000);
     wait_cycles(ACK_DELAY + 100);
@@ -2250,8 +2298,10 @@ module cornice_tb;
   task automatic test_unread();
     build_descriptors();
     queue_config();
+    // OUT 1, 2, 5, 8 and 12 at 5 contexts
     foreach (out_target[e]) begin
-      if (e == 1 || e == 2 || e == 5 || e == 8 || e == 12) begin
+      if (e == out_endpoint(0, 0) || e == out_endpoint(0, 1) || e == out_endpoint(1, 1) || e == out_endpoint(2, 1) ||
+          e == out_endpoint(3, 2)) begin
         out_target[e] = 4;
         out_length_mode[e] = LENGTH_RANDOM;
       end
@@ -2347,11 +2397,21 @@ module cornice_tb;
     wait_cycles(ACK_DELAY + 100);
   endtask
 
-  // Pile up the answers and ERDYs of partition 2 behind a held link_tx, then let them drain. OUT 7 and OUT 8
-  // owe ERDYs, IN 5 owes one, IN 6 is asked for its two held packets, OUT 9 gets two packets and then a
-  // CLEAR_FEATURE(ENDPOINT_HALT), whose clear done enters both response queues behind the rest.
+  // Whether the host waits for an ERDY on each of the OUT endpoints
+  function automatic bit all_waiting(int endpoints[$]);
+    foreach (endpoints[k]) if (!out_waiting[endpoints[k]]) return 0;
+    return 1;
+  endfunction
+
+  // Pile up the answers and ERDYs of partition 2 behind a held link_tx, then let them drain. Every OUT context
+  // of the partition but its last owes an ERDY (OUT 7 and OUT 8 at 5 contexts, OUT 5 at 4), IN 5 owes one,
+  // IN 6 is asked for its two held packets, and the last OUT context (OUT 9 at 5 contexts, OUT 6 at 4) gets
+  // two packets and then a CLEAR_FEATURE(ENDPOINT_HALT), whose clear done enters both response queues behind
+  // the rest. That is OUT_PER_PARTITION + 2 header packets ahead of the ACK: 5 at 5 contexts, 4 at 4.
   task automatic queue_pile_up();
-    int out_erdys[3];
+    int owing[$];
+    int out_erdys[$];
+    int cleared;
     int in_erdys;
     int packets;
     int headers;
@@ -2359,17 +2419,20 @@ module cornice_tb;
     $display("[%0d] answers and ERDYs of partition 2 piled up behind a held link_tx", cycle);
     quiet_traffic();
     settle_and_check();
+    for (int k = 0; k < OUT_PER_PARTITION - 1; k++) owing.push_back(out_endpoint(2, k));
+    cleared = out_endpoint(2, OUT_PER_PARTITION - 1);
 
-    // Send OUT 7 and OUT 8 packets until the held bridge stops each with an NRDY. The top's east side takes a
-    // packet or more before the slots stay full.
+    // Send packets to the owing OUT endpoints until the held bridge stops each with an NRDY. The top's east side
+    // takes a packet or more before the slots stay full.
     bridge_hold = 1;
-    for (int e = 7; e <= 8; e++) begin
-      out_length_mode[e] = LENGTH_SHORT;
-      out_target[e] = out_next_index[e] + 12;
-      out_erdys[e - 7] = out_model[e].erdys;
+    foreach (owing[k]) begin
+      out_length_mode[owing[k]] = LENGTH_SHORT;
+      out_target[owing[k]] = out_next_index[owing[k]] + 12;
+      out_erdys.push_back(out_model[owing[k]].erdys);
     end
     give_up = cycle + 4000;
-    while (!(out_waiting[7] && out_waiting[8]) && !overdue(give_up, "the NRDYs of OUT 7 and OUT 8")) begin
+    while (!all_waiting(owing) && !overdue(give_up, $sformatf("the NRDYs of OUT %0d to OUT %0d", owing[0],
+                                                                owing[owing.size() - 1]))) begin
       @(posedge link_clk);
     end
 
@@ -2384,7 +2447,7 @@ module cornice_tb;
     hold_packets(6, LENGTH_SHORT, 2);
     packets = in_data_packets[6];
 
-    // Hold link_tx, then let the bridge drain OUT 7 and OUT 8 and write IN 5's packet
+    // Hold link_tx, then let the bridge drain the owing OUT endpoints and write IN 5's packet
     tx_release_at = cycle + 900;
     order_partition.delete();
     order_watch = 1;
@@ -2393,17 +2456,17 @@ module cornice_tb;
     in_hold[5] = 0;
     wait_cycles(150);
 
-    // Add answers: IN 6's request, two OUT 9 packets and the clear of OUT 9
+    // Add answers: IN 6's request, two packets of the last OUT context and its clear
     in_pause[6] = 0;
-    out_length_mode[9] = LENGTH_SHORT;
-    out_target[9] = out_next_index[9] + 2;
+    out_length_mode[cleared] = LENGTH_SHORT;
+    out_target[cleared] = out_next_index[cleared] + 2;
     give_up = cycle + 600;
-    while ((out_next_index[9] + out_outstanding[9] < out_target[9] || rx_busy) &&
-           !overdue(give_up, "the OUT 9 packets")) begin
+    while ((out_next_index[cleared] + out_outstanding[cleared] < out_target[cleared] || rx_busy) &&
+           !overdue(give_up, $sformatf("the OUT %0d packets", cleared))) begin
       @(posedge link_clk);
     end
     if (cycle >= tx_release_at) fail("link_tx was released before the answers of partition 2 were queued");
-    standard_request(8'h02, 8'd1, 16'h0000, 16'h0009, 16'd0);
+    standard_request(8'h02, 8'd1, 16'h0000, 16'(cleared), 16'd0);
 
     // The SETUP holds link_rx until its ACK, so every header of partition 2 seen by then was held
     order_watch = 0;
@@ -2414,12 +2477,14 @@ module cornice_tb;
     finish_case();
 
     // Every ERDY owed and every answer arrived, in order on each endpoint, which the endpoint models check
-    for (int e = 7; e <= 8; e++) begin
-      if (out_model[e].erdys != out_erdys[e - 7] + 1) fail($sformatf("OUT %0d: no ERDY after the held link_tx", e));
+    foreach (owing[k]) begin
+      if (out_model[owing[k]].erdys != out_erdys[k] + 1) fail($sformatf("OUT %0d: no ERDY after the held link_tx", owing[k]));
     end
     if (in_model[5].erdys != in_erdys + 1) fail("IN 5: no ERDY after the held link_tx");
     if (in_data_packets[6] < packets + 2) fail("IN 6: the two held packets were not sent");
-    if (headers != 5) fail($sformatf("%0d header packets of partition 2 ahead of the ACK, expected 5", headers));
+    if (headers != OUT_PER_PARTITION + 2) begin
+      fail($sformatf("%0d header packets of partition 2 ahead of the ACK, expected %0d", headers, OUT_PER_PARTITION + 2));
+    end
   endtask
 
   task automatic test_control();
@@ -2427,7 +2492,10 @@ module cornice_tb;
     int seq;
     int stops;
     longint give_up;
-    int neighbour[2] = '{1, 3};
+    int neighbour[$];
+    int owing;
+    int beside;
+    int far_out;
     build_descriptors();
     queue_config();
     power_up();
@@ -2507,9 +2575,9 @@ module cornice_tb;
     // Requests outside the endpoints and outside the window
     $display("[%0d] requests to missing endpoints and outside the window", cycle);
     stray_stalls = 3;
-    script_queue.push_back(make_header(TYPE_ACK, 9, 1, 0, 1, 0));
+    script_queue.push_back(make_header(TYPE_ACK, IN_ENDPOINTS + 1, 1, 0, 1, 0));
     script_queue.push_back(make_header(TYPE_ACK, 15, 1, 0, 2, 0));
-    script_queue.push_back(make_header(TYPE_DP, 13, 0, 0, 0, 0));
+    script_queue.push_back(make_header(TYPE_DP, OUT_ENDPOINTS + 1, 0, 0, 0, 0));
     seq = in_model[1].seq_of(in_model[1].base + 5);
     in_model[1].request(seq, 1, 0, cycle);
     in_queue[1].add_time(0);
@@ -2518,20 +2586,24 @@ module cornice_tb;
     wait_cycles(100);
     if (stray_stalls != 0) fail($sformatf("%0d requests to missing endpoints were not stalled", stray_stalls));
 
-    // Clear one endpoint while a neighbour owes an ERDY, then clear all while it owes one
-    $display("[%0d] OUT 4 and IN 3 owe ERDYs across clears", cycle);
+    // Clear one endpoint while a neighbour owes an ERDY, then clear all while it owes one (OUT 4 owes, OUT 5 is
+    // cleared and OUT 11 owes as well at 5 contexts)
+    owing = out_endpoint(1, 0);
+    beside = out_endpoint(1, 1);
+    far_out = out_endpoint(3, 1);
+    $display("[%0d] OUT %0d and IN 3 owe ERDYs across clears", cycle, owing);
     bridge_hold = 1;
-    out_length_mode[4] = LENGTH_FULL;
-    out_target[4] = out_next_index[4] + 3;
-    while (out_model[4].stops == 0 && !finished) @(posedge link_clk);
-    standard_request(8'h02, 8'd1, 16'h0000, 16'h0005, 16'd0);
+    out_length_mode[owing] = LENGTH_FULL;
+    out_target[owing] = out_next_index[owing] + 3;
+    while (out_model[owing].stops == 0 && !finished) @(posedge link_clk);
+    standard_request(8'h02, 8'd1, 16'h0000, 16'(beside), 16'd0);
     bridge_hold = 0;
     wait_drained(10000);
-    if (out_model[4].erdys != 1) fail("OUT 4: no ERDY after a clear of OUT 5");
+    if (out_model[owing].erdys != 1) fail($sformatf("OUT %0d: no ERDY after a clear of OUT %0d", owing, beside));
     bridge_hold = 1;
-    out_target[4] = out_next_index[4] + 3;
-    out_length_mode[11] = LENGTH_FULL;
-    out_target[11] = out_next_index[11] + 3;
+    out_target[owing] = out_next_index[owing] + 3;
+    out_length_mode[far_out] = LENGTH_FULL;
+    out_target[far_out] = out_next_index[far_out] + 3;
     in_length_mode[3] = LENGTH_SHORT;
     in_hold[3] = 1;
     in_target[3] = 1;
@@ -2540,8 +2612,8 @@ module cornice_tb;
     in_hold[7] = 1;
     in_target[7] = 1;
     in_read[7] = 1;
-    while ((out_model[4].stops < 2 || out_model[11].stops == 0 || !in_model[3].erdy_owed || !in_model[7].erdy_owed) &&
-           !finished) begin
+    while ((out_model[owing].stops < 2 || out_model[far_out].stops == 0 || !in_model[3].erdy_owed ||
+            !in_model[7].erdy_owed) && !finished) begin
       @(posedge link_clk);
     end
     standard_request(8'h00, 8'd9, 16'h0001, 16'h0000, 16'd0);
@@ -2554,6 +2626,8 @@ module cornice_tb;
 
     // Clear OUT 2 while it owes an ERDY and its neighbours stand past sequence
     // 16. The ERDY must be dropped, and the neighbours keep their upper bit.
+    // The OUT neighbours are the other OUT contexts of partition 0 (OUT 1 and 3 at 5 contexts, OUT 1 at 4).
+    for (int k = 0; k < OUT_PER_PARTITION; k++) if (out_endpoint(0, k) != 2) neighbour.push_back(out_endpoint(0, k));
     $display("[%0d] clear of OUT 2 with its ERDY owed, its neighbours past sequence 16", cycle);
     in_length_mode[1] = LENGTH_SHORT;
     in_target[1] = in_created[1] + 1;
@@ -2651,6 +2725,21 @@ module cornice_tb;
     $display("[%0d] ACKs of partition %0d, then of partition %0d, behind a stalled link_tx", cycle, first, second);
     stall_percent = tx_stall_percent;
     tx_stall_percent = 0;
+
+    // An endpoint whose latest ACK granted a single packet can't send its second before an ACK, which the
+    // stalled link_tx holds back. It takes one more packet first, with link_tx running, whose ACK grants two
+    // once the bridge has drained its slots. (At 4 contexts the short run's packets leave OUT 7 so.)
+    foreach (partitions[k]) begin
+      for (int e = partitions[k] * OUT_PER_PARTITION + 1; e <= partitions[k] * OUT_PER_PARTITION + 2; e++) begin
+        for (int tries = 0; tries < 3 && !out_model[e].in_window(out_next_seq[e] + 1) && !finished; tries++) begin
+          $display("[%0d] OUT %0d: the latest ACK granted one packet, one more packet to widen it", cycle, e);
+          out_length_mode[e] = LENGTH_SHORT;
+          out_target[e] = out_next_index[e] + 1;
+          wait_drained(4000);
+          wait_cycles(100);
+        end
+      end
+    end
     tx_release_at = cycle + 100000;
 
     // Send two packets to each of two OUT endpoints, the first partition's before the second's
@@ -2701,13 +2790,14 @@ module cornice_tb;
     tx_stall_percent = stall_percent;
   endtask
 
+  // Zero-length packets on OUT 3 and short ones on OUT 10 at 5 contexts
   task automatic test_short();
     in_target[1] = 3;
     in_read[1] = 1;
-    out_target[3] = 40;
-    out_length_mode[3] = LENGTH_ZERO;
-    out_target[10] = 20;
-    out_length_mode[10] = LENGTH_SHORT;
+    out_target[out_endpoint(0, 2)] = 40;
+    out_length_mode[out_endpoint(0, 2)] = LENGTH_ZERO;
+    out_target[out_endpoint(3, 0)] = 20;
+    out_length_mode[out_endpoint(3, 0)] = LENGTH_SHORT;
     in_target[3] = 40;
     in_length_mode[3] = LENGTH_SHORT;
     in_read[3] = 1;
@@ -2721,13 +2811,18 @@ module cornice_tb;
   endtask
 
   task automatic test_loopback();
+    int loop_out[4] = '{1, 3, 6, 10};
+    int loop_in[4] = '{1, 3, 6, 7};
+    foreach (loop_out[k]) loop_out[k] = out_sized(loop_out[k]);
     foreach (loop_to_in[e]) begin
-      if (e == 1 || e == 3 || e == 6 || e == 10) begin
-        loop_to_in[e] = (e == 10) ? 7 : e;
-        out_target[e] = 10;
-        out_length_mode[e] = LENGTH_RANDOM;
-        in_target[loop_to_in[e]] = 10;
-        in_read[loop_to_in[e]] = 1;
+      foreach (loop_out[k]) begin
+        if (e == loop_out[k]) begin
+          loop_to_in[e] = loop_in[k];
+          out_target[e] = 10;
+          out_length_mode[e] = LENGTH_RANDOM;
+          in_target[loop_to_in[e]] = 10;
+          in_read[loop_to_in[e]] = 1;
+        end
       end
     end
     tx_stall_percent = 20;
@@ -2760,28 +2855,33 @@ module cornice_tb;
     end
   endfunction
 
-  // East reset with the last beat of an OUT 11 packet past its slot and the next packet committed
+  // East reset with the last beat of an OUT packet (OUT 11 at 5 contexts) past its slot and the next packet
+  // committed
   task automatic lose_in_flight_packet();
     int delivered;
     int lost;
-    $display("[%0d] OUT 11: east reset with a last beat in flight", cycle);
+    int e;
+    e = out_endpoint(3, 1);
+    $display("[%0d] OUT %0d: east reset with a last beat in flight", cycle, e);
     bridge_hold = 1;
-    out_length_mode[11] = LENGTH_FULL;
-    out_target[11] = out_next_index[11] + 2;
-    while (out_next_index[11] < out_target[11] && !finished) @(posedge link_clk);
-    delivered = out_delivered[11];
+    out_length_mode[e] = LENGTH_FULL;
+    out_target[e] = out_next_index[e] + 2;
+    while (out_next_index[e] < out_target[e] && !finished) @(posedge link_clk);
+    delivered = out_delivered[e];
     lost = out_lost;
     hold_last_beat = 1;
     bridge_hold = 0;
-    while (!(out_receiving && out_rx_endpoint == 11 && out_rx_beats_left == 1) && !finished) @(posedge link_clk);
+    while (!(out_receiving && out_rx_endpoint == e && out_rx_beats_left == 1) && !finished) @(posedge link_clk);
     wait_cycles(40);
     reset_stop_beats = 1;
     pulse_reset(0, 1, 2);
     hold_last_beat = 0;
     wait_drained(8000);
-    $display("[%0d] OUT 11: %0d delivered after the reset, %0d lost", cycle, out_delivered[11] - delivered,
+    $display("[%0d] OUT %0d: %0d delivered after the reset, %0d lost", cycle, e, out_delivered[e] - delivered,
              out_lost - lost);
-    if (out_delivered[11] - delivered + out_lost - lost != 2) fail("OUT 11: packets not accounted for after the reset");
+    if (out_delivered[e] - delivered + out_lost - lost != 2) begin
+      fail($sformatf("OUT %0d: packets not accounted for after the reset", e));
+    end
   endtask
 
   task automatic test_reset(bit link, bit east);
@@ -2789,6 +2889,10 @@ module cornice_tb;
     int in_list[3] = '{2, 3, 7};
     int drain_target[4] = '{6, 6, 4, 10};
     int stop_beats[4] = '{13, 1, 12, 2};
+    int limited;
+    foreach (out_list[k]) out_list[k] = out_sized(out_list[k]);
+    foreach (drain_target[k]) drain_target[k] = out_sized(drain_target[k]);
+    limited = out_sized(2);
     foreach (out_list[k]) begin
       out_target[out_list[k]] = 1000;
       out_length_mode[out_list[k]] = LENGTH_HALF;
@@ -2796,7 +2900,7 @@ module cornice_tb;
 
     // Give OUT 2 one credit at a time, so that the device may never hold a
     // second packet's credit across a reset
-    out_credit_room[2] = 1;
+    out_credit_room[limited] = 1;
     foreach (in_list[k]) begin
       in_target[in_list[k]] = 1000;
       in_length_mode[in_list[k]] = LENGTH_HALF;
@@ -2813,9 +2917,9 @@ module cornice_tb;
 
     // Keep OUT 2's returned credits back for a while. Its slots fill behind
     // the one packet that its credit allowed, and none of them may be sent.
-    out_credit_wait[2] = 1;
+    out_credit_wait[limited] = 1;
     wait_cycles(1500);
-    release_out_credits(2);
+    release_out_credits(limited);
     for (int phase = 0; phase < 4; phase++) begin
       longint give_up;
       wait_cycles(700 + 150 * phase);
@@ -2862,6 +2966,7 @@ module cornice_tb;
   `include "burst_cases.svh"
   `include "halt_cases.svh"
   `include "power_cases.svh"
+  `include "boundary_cases.svh"
 
   // Watchdog
   initial begin
@@ -2881,6 +2986,7 @@ module cornice_tb;
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
     link_power = $test$plusargs("link_power");
+    close_notes = $test$plusargs("close_notes");
     void'($value$plusargs("error_limit=%d", error_limit));
     random_state = random_state ^ (32'(seed) * 32'h9E37_79B9);
     if (random_state == 0) random_state = 1;
@@ -2905,6 +3011,10 @@ module cornice_tb;
       "burst_replaced", "burst_zero_behind_data", "burst_tx_held", "burst_close_tie", "burst_partition_busy",
       "long_grant": test_burst(test_name);
       "link_power": test_link_power();
+      "boundaries": begin
+        power_up();
+        boundary_cases();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

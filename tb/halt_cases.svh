@@ -212,11 +212,70 @@
     finish_case();
   endtask
 
+  // Halt an IN endpoint whose answer is parked in tx_builder behind a full data packet of another partition on a
+  // held link_tx. The answer must leave ahead of the SETUP's ACK, although header packets go first at
+  // tx_builder, because the halt waits for every answer of its partition (interface, Halted endpoints).
+  task automatic halt_parked_answer(int parked, int busy);
+    int packets;
+    longint give_up;
+    $display("[%0d] IN %0d: halt with its answer parked behind a data packet of IN %0d", cycle, parked, busy);
+    quiet_traffic();
+    in_grant[parked] = 1;
+    in_pause[parked] = 1;
+    in_read[parked] = 1;
+    in_hold[parked] = 0;
+    in_length_mode[parked] = LENGTH_SHORT;
+    in_target[parked] = in_created[parked] + 1;
+    give_up = cycle + 4000;
+    while (!in_model[parked].done_at.exists(in_target[parked] - 1) && !overdue(give_up, "the packet to park")) begin
+      @(posedge link_clk);
+    end
+
+    // Start a full packet of the busy endpoint and stall link_tx inside it
+    in_pause[busy] = 1;
+    in_length_mode[busy] = LENGTH_FULL;
+    in_target[busy] = in_created[busy] + 1;
+    in_read[busy] = 1;
+    give_up = cycle + 4000;
+    while (!in_model[busy].done_at.exists(in_target[busy] - 1) && !overdue(give_up, "the full packet")) begin
+      @(posedge link_clk);
+    end
+    in_pause[busy] = 0;
+    give_up = cycle + 4000;
+    while (!(tx_words.size() >= 8 && tx_words[0][15:12] == 4'(TYPE_DP) && tx_words[0][7] &&
+             tx_words[0][11:8] == 4'(busy)) && !overdue(give_up, "the full packet on link_tx")) begin
+      @(posedge link_clk);
+    end
+    tx_release_at = cycle + 400;
+
+    // Request the packet, whose answer is parked, then halt the endpoint
+    packets = in_data_packets[parked];
+    in_pause[parked] = 0;
+    give_up = cycle + 200;
+    while (!(host_state[parked] == HOST_BUSY && !rx_busy) && !overdue(give_up, "the request")) @(posedge link_clk);
+    in_pause[parked] = 1;
+    wait_cycles(40);
+    if (in_data_packets[parked] != packets) fail($sformatf("IN %0d: the answer left on a held link_tx", parked));
+    standard_request(8'h02, 8'd3, 16'h0000, 16'h0080 | 16'(parked), 16'd0);
+    if (cycle < tx_release_at) fail($sformatf("IN %0d: the halt was acknowledged on a held link_tx", parked));
+    if (in_data_packets[parked] != packets + 1) begin
+      fail($sformatf("IN %0d: the ACK of the halt left ahead of the data packet parked before it", parked));
+    end
+
+    // Clear the halt, and let the packet, not yet acknowledged, go out again from sequence 0
+    endpoint_halt(0, 1, parked);
+    in_grant[parked] = 2;
+    in_pause[parked] = 0;
+    finish_case();
+  endtask
+
+  // OUT 8 and OUT 10 at 5 contexts
   task automatic halt_cases();
     halt_owed_erdy(4);
     halt_pending_retry(5);
-    halt_out_between(8);
+    halt_out_between(out_endpoint(2, 1));
     clear_beside_bridge(6);
-    clear_not_halted(10);
+    clear_not_halted(out_endpoint(3, 0));
+    for (int p = 0; p < PARTITIONS; p++) halt_parked_answer(in_endpoint(p, 0), in_endpoint((p + 1) % PARTITIONS, 1));
     settle_and_check();
   endtask

@@ -251,6 +251,7 @@
   function automatic void start_busy_traffic();
     int out_list[4] = '{2, 6, 7, 11};
     int in_list[4] = '{1, 4, 5, 8};
+    foreach (out_list[k]) out_list[k] = out_sized(out_list[k]);
     quiet_traffic();
     foreach (out_list[k]) begin
       out_length_mode[out_list[k]] = LENGTH_HALF;

@@ -1,6 +1,46 @@
 // Link power cases as a list of steps
 
+`include "bench_size.svh"
+
 package cornice_power_plan;
+
+  // Device size, kept apart from the reference model's
+  localparam int PLAN_CONTEXTS = `CORNICE_BENCH_CONTEXTS;
+  localparam int PLAN_PARTITIONS = 4;
+  localparam int PLAN_OUT_PER_PARTITION = (PLAN_CONTEXTS + 1) / 2;
+  localparam int PLAN_IN_PER_PARTITION = PLAN_CONTEXTS / 2;
+  localparam int PLAN_OUT_ENDPOINTS = PLAN_PARTITIONS * PLAN_OUT_PER_PARTITION;
+  localparam int PLAN_IN_ENDPOINTS = PLAN_PARTITIONS * PLAN_IN_PER_PARTITION;
+
+  // The cases name endpoints as at 5 contexts (OUT 1 to 12, IN 1 to 8). Number n there becomes the endpoint in
+  // the same partition and context at this size, or the partition's last one where it has fewer. A number past
+  // the last endpoint stays past it by as much, so OUT 13 becomes OUT 9 at 4 contexts.
+  function automatic int sized_number(bit dir, int number);
+    int base_per;
+    int per;
+    int p;
+    int k;
+    base_per = dir ? 2 : 3;
+    per = dir ? PLAN_IN_PER_PARTITION : PLAN_OUT_PER_PARTITION;
+    if (number < 1) return number;
+    if (number > PLAN_PARTITIONS * base_per) return number - PLAN_PARTITIONS * base_per + PLAN_PARTITIONS * per;
+    p = (number - 1) / base_per;
+    k = (number - 1) % base_per;
+    if (k >= per) k = per - 1;
+    return p * per + k + 1;
+  endfunction
+
+  // OUT number, and wIndex with the endpoint in bits 7 and 3:0
+  function automatic int out_number(int number);
+    return sized_number(0, number);
+  endfunction
+
+  function automatic logic [15:0] ep(logic [15:0] index);
+    logic [15:0] sized;
+    sized = index;
+    sized[3:0] = 4'(sized_number(index[7], int'(index[3:0])));
+    return sized;
+  endfunction
 
   localparam logic [7:0] REQUEST_GET_STATUS = 8'd0;
   localparam logic [7:0] REQUEST_CLEAR_FEATURE = 8'd1;
@@ -75,8 +115,8 @@ package cornice_power_plan;
     int expect_interfaces;
     bit expect_u1;
     bit expect_u2;
-    bit expect_out_halt[13];
-    bit expect_in_halt[9];
+    bit expect_out_halt[PLAN_OUT_ENDPOINTS + 1];
+    bit expect_in_halt[PLAN_IN_ENDPOINTS + 1];
     bit expect_sel_owed;
 
     // The configuration descriptor that the bridge loaded last
@@ -174,11 +214,12 @@ package cornice_power_plan;
     endfunction
 
     function int endpoint_partition(bit dir, int endpoint);
-      return dir ? (endpoint - 1) / 2 : (endpoint - 1) / 3;
+      return dir ? (endpoint - 1) / PLAN_IN_PER_PARTITION : (endpoint - 1) / PLAN_OUT_PER_PARTITION;
     endfunction
 
     function bit endpoint_expected(bit dir, int endpoint);
-      return endpoint >= 1 && endpoint <= (dir ? 8 : 12) && interface_expected(endpoint_partition(dir, endpoint));
+      return endpoint >= 1 && endpoint <= (dir ? PLAN_IN_ENDPOINTS : PLAN_OUT_ENDPOINTS) &&
+             interface_expected(endpoint_partition(dir, endpoint));
     endfunction
 
     function bit halt_expected(bit dir, int endpoint);
@@ -724,6 +765,8 @@ package cornice_power_plan;
       logic [15:0] control_lengths[8] = '{16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd1, 16'd2, 16'hFFFF};
       logic [15:0] unknown_indexes[5] = '{16'h001D, 16'h0089, 16'h010F, 16'h00FF, 16'h002E};
       logic [15:0] unknown_lengths[5] = '{16'd0, 16'd1, 16'd0, 16'd0, 16'd0};
+      // Endpoints named as at 5 contexts
+      foreach (unknown_indexes[k]) unknown_indexes[k] = ep(unknown_indexes[k]);
       add_note("malformed CLEAR_FEATURE(ENDPOINT_HALT) on endpoint 0");
       add_configured();
       add_bits(1, 0);
@@ -737,7 +780,7 @@ package cornice_power_plan;
       add_status();
 
       add_note("CLEAR_FEATURE(ENDPOINT_HALT) on endpoints that do not exist");
-      add_refused(halt_word(16'h000D, 16'd0));
+      add_refused(halt_word(ep(16'h000D), 16'd0));
       add_refused(halt_word(16'h0089, 16'd0));
       foreach (unknown_indexes[k]) begin
         add_feature(k % 2 == 0, 0, 1);
@@ -747,8 +790,8 @@ package cornice_power_plan;
       // Move every endpoint past sequence 0, so that a clear would show in its next packets. Each gets
       // one packet here, and add_halt_two_packets runs the same forms behind two.
       add_note("malformed CLEAR_FEATURE(ENDPOINT_HALT) on data endpoints");
-      for (int e = 1; e <= 12; e++) add_endpoint_traffic(16'(e), 1);
-      for (int e = 1; e <= 8; e++) add_endpoint_traffic(16'h0080 | 16'(e), 1);
+      for (int e = 1; e <= PLAN_OUT_ENDPOINTS; e++) add_endpoint_traffic(16'(e), 1);
+      for (int e = 1; e <= PLAN_IN_ENDPOINTS; e++) add_endpoint_traffic(16'h0080 | 16'(e), 1);
       add_step(STEP_DRAIN, '0, 0, 0, 0, '0);
       add_known_halt_forms();
 
@@ -767,6 +810,8 @@ package cornice_power_plan;
                                          16'h0081, 16'h0003, 16'h0087, 16'h0006};
       logic [15:0] known_lengths[11] = '{16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd1, 16'd2, 16'hFFFF,
                                          16'h0100};
+      // Endpoints named as at 5 contexts
+      foreach (known_indexes[k]) known_indexes[k] = ep(known_indexes[k]);
       foreach (known_indexes[k]) begin
         logic [63:0] request;
         request = halt_word(known_indexes[k], known_lengths[k]);
@@ -780,8 +825,8 @@ package cornice_power_plan;
       end
     endfunction
 
-    // Malformed clears behind two packets on every data endpoint. The traffic is OUT 1 to 12 and IN 1 to 8,
-    // two packets each of LENGTH_SHORT (0 to 32 bytes, from a hash of the stream and the packet index), all
+    // Malformed clears behind two packets on every data endpoint. The traffic is OUT 1 to 12 (1 to 8 at 4
+    // contexts) and IN 1 to 8, two packets each of LENGTH_SHORT (0 to 32 bytes, from a hash of the stream and the packet index), all
     // started in one step with link_tx never held and no random stall, CRC error or bridge pause. Run before
     // add_halt_forms under +test=link_power +seed=1, the first packet of IN 4 (index 10) is empty, so its
     // burst opens on a zero-length packet while the data packets of the other partitions wait for link_tx,
@@ -790,22 +835,25 @@ package cornice_power_plan;
       add_note("malformed CLEAR_FEATURE(ENDPOINT_HALT) behind two packets on every data endpoint");
       add_configured();
       add_bits(1, 0);
-      for (int e = 1; e <= 12; e++) add_endpoint_traffic(16'(e), 2);
-      for (int e = 1; e <= 8; e++) add_endpoint_traffic(16'h0080 | 16'(e), 2);
+      for (int e = 1; e <= PLAN_OUT_ENDPOINTS; e++) add_endpoint_traffic(16'(e), 2);
+      for (int e = 1; e <= PLAN_IN_ENDPOINTS; e++) add_endpoint_traffic(16'h0080 | 16'(e), 2);
       add_step(STEP_DRAIN, '0, 0, 0, 0, '0);
       add_known_halt_forms();
       add_status();
     endfunction
 
     // Refused forms among the feature requests while data endpoints are busy. The malformed clear of a
-    // data endpoint names an idle one, whose sequence is read back once the traffic has drained.
+    // data endpoint names an idle one, whose sequence is read back once the traffic has drained: OUT 3 at 5
+    // contexts, and OUT 1 where a partition has two OUT contexts, because OUT 2 is then among the busy ones.
     function void add_forms_mid_traffic();
       logic [63:0] out_clear;
-      out_clear = halt_word(16'h0013, 16'd0);
+      logic [15:0] idle;
+      idle = (PLAN_OUT_PER_PARTITION > 2) ? 16'h0003 : 16'h0001;
+      out_clear = halt_word(16'h0010 | idle, 16'd0);
       add_note("GET_STATUS and CLEAR_FEATURE(ENDPOINT_HALT) forms with data endpoints busy");
       add_configured();
       add_bits(0, 0);
-      add_endpoint_traffic(16'h0003);
+      add_endpoint_traffic(idle);
       add_step(STEP_DRAIN, '0, 0, 0, 0, '0);
       add_step(STEP_MARK_SEQUENCES, '0, 0, 0, 0, '0);
       add_step(STEP_BUSY_TRAFFIC, '0, 0, 0, 0, '0);
@@ -818,13 +866,13 @@ package cornice_power_plan;
       add_refused(setup_word(8'h83, REQUEST_GET_STATUS, 16'd0, 16'd0, 16'd2));
       add_setup(setup_word(8'h01, REQUEST_SET_FEATURE, FEATURE_SUSPEND, 16'd1, 16'd0), 1);
       add_setup(halt_word(16'h0089, 16'd1), 0);
-      add_read_status(8'h82, 16'd0, 16'h0003, 16'd2, 8'd0);
+      add_read_status(8'h82, 16'd0, idle, 16'd2, 8'd0);
       add_setup(halt_word(16'h0100, 16'd0), 0);
       add_feature(0, 0, 1);
       add_status();
       add_step(STEP_TRAFFIC_CASE, '0, 0, 0, 0, '0);
       add_step(STEP_DRAIN, '0, 0, 0, 0, '0);
-      add_endpoint_traffic(16'h0003);
+      add_endpoint_traffic(idle);
       add_step(STEP_DRAIN, '0, 0, 0, 0, '0);
       add_sequence_kept(out_clear);
     endfunction
@@ -925,10 +973,12 @@ package cornice_power_plan;
       logic [15:0] moved[8] = '{16'h0001, 16'h0005, 16'h0009, 16'h000C, 16'h0082, 16'h0083, 16'h0086, 16'h0088};
       logic [63:0] requests[5];
       bit configured[5] = '{1, 1, 1, 1, 1};
+      // Endpoints named as at 5 contexts
+      foreach (moved[k]) moved[k] = ep(moved[k]);
       requests[0] = setup_word(8'h21, REQUEST_SET_CONFIGURATION, 16'h0200, 16'h0001, 16'd0);
-      requests[1] = setup_word(8'h22, REQUEST_CLEAR_FEATURE, FEATURE_HALT, 16'h0005, 16'd0);
+      requests[1] = setup_word(8'h22, REQUEST_CLEAR_FEATURE, FEATURE_HALT, ep(16'h0005), 16'd0);
       requests[2] = setup_word(8'h42, REQUEST_CLEAR_FEATURE, FEATURE_HALT, 16'h0083, 16'd0);
-      requests[3] = setup_word(8'h62, REQUEST_CLEAR_FEATURE, FEATURE_HALT, 16'h000C, 16'd0);
+      requests[3] = setup_word(8'h62, REQUEST_CLEAR_FEATURE, FEATURE_HALT, ep(16'h000C), 16'd0);
       requests[4] = setup_word(8'h40, REQUEST_SET_CONFIGURATION, 16'h0000, 16'h0088, 16'd0);
       foreach (requests[k]) begin
         add_note($sformatf("sequences across %s in the %s state", request_name(requests[k]),
@@ -1071,6 +1121,10 @@ package cornice_power_plan;
       logic [15:0] halt_indexes[4] = '{16'h0001, 16'h0082, 16'h000C, 16'h0088};
       logic [15:0] moved[8] = '{16'h0001, 16'h0005, 16'h0009, 16'h000C, 16'h0082, 16'h0083, 16'h0086, 16'h0088};
       bit configured;
+      // Endpoints named as at 5 contexts
+      foreach (status_indexes[k]) status_indexes[k] = ep(status_indexes[k]);
+      foreach (halt_indexes[k]) halt_indexes[k] = ep(halt_indexes[k]);
+      foreach (moved[k]) moved[k] = ep(moved[k]);
       configured = expect_configuration != 0;
       add_note($sformatf("endpoint GET_STATUS and CLEAR_FEATURE(ENDPOINT_HALT) in the %s state", state));
       foreach (status_indexes[k]) begin
@@ -1167,8 +1221,8 @@ package cornice_power_plan;
                interface_expected(int'(index));
       add_setup(setup_word(request_type, REQUEST_SET_INTERFACE, value, index, length), accept);
       if (accept) begin
-        for (int e = 1; e <= 12; e++) if (endpoint_partition(0, e) == int'(index)) expect_out_halt[e] = 0;
-        for (int e = 1; e <= 8; e++) if (endpoint_partition(1, e) == int'(index)) expect_in_halt[e] = 0;
+        for (int e = 1; e <= PLAN_OUT_ENDPOINTS; e++) if (endpoint_partition(0, e) == int'(index)) expect_out_halt[e] = 0;
+        for (int e = 1; e <= PLAN_IN_ENDPOINTS; e++) if (endpoint_partition(1, e) == int'(index)) expect_in_halt[e] = 0;
       end
     endfunction
 
@@ -1190,6 +1244,8 @@ package cornice_power_plan;
       logic [15:0] device_indexes[4] = '{16'h0000, 16'h0001, 16'h0002, 16'h0100};
       logic [15:0] endpoint_indexes[10] = '{16'h0000, 16'h0080, 16'h0001, 16'h0081, 16'h0006, 16'h0084, 16'h000C,
                                             16'h0088, 16'h000D, 16'h008F};
+      // Endpoints named as at 5 contexts
+      foreach (endpoint_indexes[k]) endpoint_indexes[k] = ep(endpoint_indexes[k]);
       add_note($sformatf("GET_STATUS of every recipient %s", state));
       foreach (device_indexes[k]) add_read_status(8'h80, 16'd0, device_indexes[k], 16'd2, status_byte());
       for (int number = 0; number <= 4; number++) add_read_status(8'h81, 16'd0, 16'(number), 16'd2, 8'd0);
@@ -1219,13 +1275,15 @@ package cornice_power_plan;
     // only its contexts restart from sequence 0, which the endpoint models check in the traffic after.
     function void add_interface_halts();
       logic [15:0] moved[6] = '{16'h0001, 16'h0004, 16'h0005, 16'h0081, 16'h0083, 16'h0084};
+      // Endpoints named as at 5 contexts
+      foreach (moved[k]) moved[k] = ep(moved[k]);
       add_note("SET_INTERFACE with halted endpoints in two partitions");
       add_configured();
       foreach (moved[k]) add_endpoint_traffic(moved[k], 1);
       add_step(STEP_DRAIN, '0, 0, 0, 0, '0);
       add_halt(1, 16'h0001, 16'd0);
       add_halt(1, 16'h0081, 16'd0);
-      add_halt(1, 16'h0004, 16'd0);
+      add_halt(1, ep(16'h0004), 16'd0);
       add_halt(1, 16'h0083, 16'd0);
       add_refused_packet(0, 1, 0, 4);
       add_refused_packet(1, 3, 0, 0);
@@ -1240,18 +1298,18 @@ package cornice_power_plan;
       add_halt(0, 16'h0082, 16'd0);
       add_read_status(8'h82, 16'd0, 16'h0001, 16'd2, 8'd0);
       add_read_status(8'h82, 16'd0, 16'h0081, 16'd2, 8'd0);
-      add_read_status(8'h82, 16'd0, 16'h0004, 16'd2, 8'd0);
+      add_read_status(8'h82, 16'd0, ep(16'h0004), 16'd2, 8'd0);
       add_read_status(8'h82, 16'd0, 16'h0083, 16'd2, 8'd0);
       add_refused_packet(1, 3, 1, 0);
       add_endpoint_traffic(16'h0001);
       add_endpoint_traffic(16'h0081);
-      add_endpoint_traffic(16'h0005);
+      add_endpoint_traffic(ep(16'h0005));
       add_endpoint_traffic(16'h0084);
       add_step(STEP_DRAIN, '0, 0, 0, 0, '0);
       add_set_interface(8'h01, 16'd0, 16'd1, 16'd0);
-      add_read_status(8'h82, 16'd0, 16'h0004, 16'd2, 8'd0);
+      add_read_status(8'h82, 16'd0, ep(16'h0004), 16'd2, 8'd0);
       add_read_status(8'h82, 16'd0, 16'h0083, 16'd2, 8'd0);
-      add_endpoint_traffic(16'h0004);
+      add_endpoint_traffic(ep(16'h0004));
       add_endpoint_traffic(16'h0083);
       add_step(STEP_DRAIN, '0, 0, 0, 0, '0);
     endfunction
@@ -1353,19 +1411,19 @@ package cornice_power_plan;
       add_status();
       add_read_status(8'h81, 16'd0, 16'd3, 16'd2, 8'd0);
       add_get_interface(8'h81, 16'd0, 16'd3, 16'd1);
-      add_endpoint_traffic(16'h000B);
+      add_endpoint_traffic(ep(16'h000B));
       add_step(STEP_DRAIN, '0, 0, 0, 0, '0);
       add_configure(1);
       add_configure(5);
       add_status_recipients("with two interfaces");
-      add_refused_packet(0, 7, 0, 20);
+      add_refused_packet(0, out_number(7), 0, 20);
       add_refused_packet(1, 5, 1, 0);
       add_refused_packet(1, 8, 0, 0);
-      add_halt(1, 16'h0007, 16'd0);
+      add_halt(1, ep(16'h0007), 16'd0);
       add_halt(0, 16'h0085, 16'd0);
       add_set_interface(8'h01, 16'd0, 16'd2, 16'd0);
       add_set_interface(8'h01, 16'd0, 16'd1, 16'd0);
-      add_endpoint_traffic(16'h0004);
+      add_endpoint_traffic(ep(16'h0004));
       add_endpoint_traffic(16'h0084);
       add_step(STEP_DRAIN, '0, 0, 0, 0, '0);
 
@@ -1428,7 +1486,7 @@ package cornice_power_plan;
       requests[1] = setup_word(8'h81, REQUEST_GET_INTERFACE, 16'd0, 16'd1, 16'd1);
       requests[2] = setup_word(8'h01, REQUEST_SET_INTERFACE, 16'd0, 16'd1, 16'd0);
       requests[3] = setup_word(8'h02, REQUEST_SET_FEATURE, FEATURE_HALT, 16'h0081, 16'd0);
-      requests[4] = setup_word(8'h82, REQUEST_GET_STATUS, 16'd0, 16'h0003, 16'd2);
+      requests[4] = setup_word(8'h82, REQUEST_GET_STATUS, 16'd0, ep(16'h0003), 16'd2);
       requests[5] = setup_word(8'h80, REQUEST_GET_STATUS, 16'd0, 16'h0001, 16'd2);
       flags = (link ? AFTER_LINK : 0) | (east ? AFTER_EAST : 0);
       foreach (requests[k]) begin
@@ -1438,13 +1496,13 @@ package cornice_power_plan;
         add_note($sformatf("%s in the first cycle after the %s", request_name(requests[k]),
                            reset_name(link, east, 0)));
         add_configured();
-        add_halt(1, 16'h0003, 16'd0);
+        add_halt(1, ep(16'h0003), 16'd0);
         if (link) forget_state();
         case (k)
           0: accept = 1;
           1, 2: accept = interface_expected(1);
           3: accept = endpoint_expected(1, 1);
-          4: accept = endpoint_expected(0, 3);
+          4: accept = endpoint_expected(0, out_number(3));
           default: accept = 0;
         endcase
         add_step(STEP_AFTER_RESET, requests[k], accept, flags, 0, '0);
@@ -1454,12 +1512,12 @@ package cornice_power_plan;
         end
         if (k == 1) add_data(accept ? 1 : 0, 8'd0);
         if (k == 3) expect_in_halt[1] = accept;
-        if (k == 4) add_data(accept ? 2 : 0, 8'(halt_expected(0, 3)));
+        if (k == 4) add_data(accept ? 2 : 0, 8'(halt_expected(0, out_number(3))));
         if (k == 5) add_data(0, 8'd0);
-        add_read_status(8'h82, 16'd0, 16'h0003, 16'd2, 8'd0);
+        add_read_status(8'h82, 16'd0, ep(16'h0003), 16'd2, 8'd0);
         add_read_status(8'h82, 16'd0, 16'h0081, 16'd2, 8'd0);
         add_configured();
-        add_halt(0, 16'h0003, 16'd0);
+        add_halt(0, ep(16'h0003), 16'd0);
         add_halt(0, 16'h0081, 16'd0);
       end
       add_step(STEP_DRAIN, '0, 0, 0, 0, '0);
@@ -1543,18 +1601,25 @@ package cornice_power_plan;
         add_halt(0, indexes[k], 16'd0);
         if (k % 3 == 0) add_status();
       end
-      for (int e = 1; e <= 12; e++) if (endpoint_expected(0, e)) add_endpoint_traffic(16'(e), 1);
-      for (int e = 1; e <= 8; e++) if (endpoint_expected(1, e)) add_endpoint_traffic(16'h0080 | 16'(e), 1);
+      for (int e = 1; e <= PLAN_OUT_ENDPOINTS; e++) if (endpoint_expected(0, e)) add_endpoint_traffic(16'(e), 1);
+      for (int e = 1; e <= PLAN_IN_ENDPOINTS; e++) if (endpoint_expected(1, e)) add_endpoint_traffic(16'h0080 | 16'(e), 1);
       add_step(STEP_DRAIN, '0, 0, 0, 0, '0);
       add_step(STEP_SEQUENCE_KEPT, halt_word(indexes[0], 16'd0), 0, int'({named[7], 3'd0, named[3:0]}), 0, '0);
     endfunction
 
     // Interfaces and endpoints outside the configuration, unconfigured and with two interfaces
     function void add_absent_targets();
-      logic [15:0] numbers_missing[$] = '{16'h000D, 16'h000E, 16'h000F, 16'h0089, 16'h008A, 16'h008B, 16'h008C,
-                                          16'h008D, 16'h008E, 16'h008F};
-      logic [15:0] partitions_closed[$] = '{16'h0007, 16'h0008, 16'h0009, 16'h000A, 16'h000B, 16'h000C, 16'h0085,
-                                            16'h0086, 16'h0087, 16'h0088};
+      logic [15:0] numbers_missing[$];
+      logic [15:0] partitions_closed[$];
+
+      // Every number past the last OUT and IN endpoint (OUT 13 to 15 and IN 9 to 15 at 5 contexts, OUT 9 to 15 at
+      // 4), and every endpoint of partitions 2 and 3
+      for (int e = PLAN_OUT_ENDPOINTS + 1; e <= 15; e++) numbers_missing.push_back(16'(e));
+      for (int e = PLAN_IN_ENDPOINTS + 1; e <= 15; e++) numbers_missing.push_back(16'h0080 | 16'(e));
+      for (int e = 2 * PLAN_OUT_PER_PARTITION + 1; e <= PLAN_OUT_ENDPOINTS; e++) partitions_closed.push_back(16'(e));
+      for (int e = 2 * PLAN_IN_PER_PARTITION + 1; e <= PLAN_IN_ENDPOINTS; e++) begin
+        partitions_closed.push_back(16'h0080 | 16'(e));
+      end
       add_note("FUNCTION_SUSPEND and ENDPOINT_HALT clears while unconfigured");
       add_configure(0);
       add_suspend_sweep();
@@ -1566,34 +1631,35 @@ package cornice_power_plan;
       add_configure(5);
       add_bits(1, 0);
       add_suspend_sweep();
-      for (int e = 1; e <= 12; e++) if (endpoint_expected(0, e)) add_endpoint_traffic(16'(e), 1);
-      for (int e = 1; e <= 8; e++) if (endpoint_expected(1, e)) add_endpoint_traffic(16'h0080 | 16'(e), 1);
+      for (int e = 1; e <= PLAN_OUT_ENDPOINTS; e++) if (endpoint_expected(0, e)) add_endpoint_traffic(16'(e), 1);
+      for (int e = 1; e <= PLAN_IN_ENDPOINTS; e++) if (endpoint_expected(1, e)) add_endpoint_traffic(16'h0080 | 16'(e), 1);
       add_step(STEP_DRAIN, '0, 0, 0, 0, '0);
 
-      add_note("CLEAR_FEATURE(ENDPOINT_HALT) of OUT 13 to 15 and IN 9 to 15 with two interfaces configured");
+      add_note($sformatf("CLEAR_FEATURE(ENDPOINT_HALT) of OUT %0d to 15 and IN %0d to 15 with two interfaces configured",
+                         PLAN_OUT_ENDPOINTS + 1, PLAN_IN_ENDPOINTS + 1));
       add_refused_clears(numbers_missing, 16'h0001);
 
       add_note("CLEAR_FEATURE(ENDPOINT_HALT) of endpoints of partitions 2 and 3 with two interfaces configured");
-      add_refused_clears(partitions_closed, 16'h0004);
+      add_refused_clears(partitions_closed, ep(16'h0004));
 
-      // OUT 13 and IN 9 would land on OUT 1 and IN 1 if the partition number wrapped
+      // OUT 13 and IN 9 (OUT 9 and IN 9 at 4 contexts) would land on OUT 1 and IN 1 if the partition number wrapped
       add_note("halts of OUT 1, IN 1 and OUT 4 kept across refused clears");
       add_halt(1, 16'h0001, 16'd0);
       add_halt(1, 16'h0081, 16'd0);
-      add_halt(1, 16'h0004, 16'd0);
-      add_halt(0, 16'h000D, 16'd0);
+      add_halt(1, ep(16'h0004), 16'd0);
+      add_halt(0, ep(16'h000D), 16'd0);
       add_halt(0, 16'h0089, 16'd0);
-      add_halt(0, 16'h000A, 16'd0);
+      add_halt(0, ep(16'h000A), 16'd0);
       add_halt(0, 16'h0085, 16'd0);
-      add_halt(1, 16'h000A, 16'd0);
+      add_halt(1, ep(16'h000A), 16'd0);
       add_read_status(8'h82, 16'd0, 16'h0001, 16'd2, 8'd0);
       add_read_status(8'h82, 16'd0, 16'h0081, 16'd2, 8'd0);
-      add_read_status(8'h82, 16'd0, 16'h0004, 16'd2, 8'd0);
+      add_read_status(8'h82, 16'd0, ep(16'h0004), 16'd2, 8'd0);
       add_refused_packet(0, 1, 0, 8);
       add_refused_packet(1, 1, 1, 0);
       add_halt(0, 16'h0001, 16'd0);
       add_halt(0, 16'h0081, 16'd0);
-      add_halt(0, 16'h0004, 16'd0);
+      add_halt(0, ep(16'h0004), 16'd0);
       add_status();
 
       add_load_configuration(4, 1, 0);
@@ -1635,6 +1701,8 @@ package cornice_power_plan;
                                             16'h0181, 16'h001C, 16'h00F8, 16'h0206, 16'h4084};
       logic [15:0] control_indexes[8] = '{16'h0010, 16'h0020, 16'h0040, 16'h0090, 16'h00F0, 16'h0100, 16'h0180,
                                            16'h8000};
+      // Endpoints named as at 5 contexts
+      foreach (endpoint_indexes[k]) endpoint_indexes[k] = ep(endpoint_indexes[k]);
       add_note("GET_STATUS with reserved wIndex bits in the configured state");
       add_configure(descriptor_value);
       add_bits(1, 1);

@@ -1,8 +1,10 @@
 // Cornice-SA reference model
 
+`include "bench_size.svh"
+
 package cornice_reference;
 
-  localparam int CONTEXTS = 5;
+  localparam int CONTEXTS = `CORNICE_BENCH_CONTEXTS;
   localparam int PARTITIONS = 4;
   localparam int OUT_PER_PARTITION = (CONTEXTS + 1) / 2;
   localparam int IN_PER_PARTITION = CONTEXTS / 2;
@@ -28,6 +30,9 @@ package cornice_reference;
   localparam int CONTROL_STALL = 0;
   localparam int CONTROL_ACK = 1;
   localparam int CONTROL_RETRY = 2;
+
+  // Note every NRDY that closes a burst after its next packet had arrived (+close_notes)
+  bit close_notes = 0;
 
   // A packet that reached the device this many link cycles before a decision
   // must be seen by it. Shorter gaps allow either outcome, because the
@@ -68,6 +73,26 @@ package cornice_reference;
 
   function automatic int in_partition(int endpoint);
     return (endpoint - 1) / IN_PER_PARTITION;
+  endfunction
+
+  // Endpoint of OUT or IN context k of partition p, counting each direction from 0. The cases were written at 5
+  // contexts, so a k past a smaller partition's last context names that last one.
+  function automatic int out_endpoint(int p, int k);
+    return p * OUT_PER_PARTITION + ((k < OUT_PER_PARTITION) ? k : OUT_PER_PARTITION - 1) + 1;
+  endfunction
+
+  function automatic int in_endpoint(int p, int k);
+    return p * IN_PER_PARTITION + ((k < IN_PER_PARTITION) ? k : IN_PER_PARTITION - 1) + 1;
+  endfunction
+
+  // OUT endpoint in the place that OUT number n has at 5 contexts
+  function automatic int out_sized(int number);
+    return out_endpoint((number - 1) / 3, (number - 1) % 3);
+  endfunction
+
+  // Context that the round-robin serves after context c
+  function automatic int context_after(int c);
+    return (c + 1) % CONTEXTS;
   endfunction
 
   // CRC-32 of IEEE 802.3, reflected
@@ -732,6 +757,11 @@ package cornice_reference;
             burst = 0;
             closes++;
             stop(cycle);
+            if (close_notes && held(burst_next, cycle)) begin
+              $display("[%0d] note: IN %0d: NRDY closes the burst after index %0d of %0d bytes; index %0d was held %0d cycles before it",
+                       cycle, number, burst_next - 1, packet.exists(burst_next - 1) ? packet[burst_next - 1].length : -1,
+                       burst_next, cycle - done_at[burst_next]);
+            end
             if (surely_held(burst_next, close_floor)) begin
               return $sformatf("IN %0d: NRDY ends the burst although index %0d was held", number, burst_next);
             end

@@ -2,6 +2,11 @@
 
 `timescale 1ns / 1ps
 
+// Base size unless a size file came first
+`ifndef CORNICE_BENCH_TOP
+`define CORNICE_BENCH_TOP cornice
+`endif
+
 module gating_tb;
 
   import cornice_reference::*;
@@ -68,7 +73,7 @@ module gating_tb;
   wire [127:0] east_tx_data;
   wire [39:0] scan_out;
 
-  cornice dut (
+  `CORNICE_BENCH_TOP dut (
     .link_clk      (link_clk),
     .link_rst_n    (link_rst_n),
     .east_rst_n    (east_rst_n),
@@ -1152,6 +1157,7 @@ module gating_tb;
   // Tests
   task automatic test_east_stall();
     int endpoints[8] = '{1, 2, 3, 5, 7, 8, 10, 12};
+    foreach (endpoints[k]) endpoints[k] = out_sized(endpoints[k]);
     east_stall_percent = 8;
     power_up();
     foreach (endpoints[k]) set_out(endpoints[k], 14);
@@ -1172,6 +1178,7 @@ module gating_tb;
   task automatic test_odd_lengths();
     int out_endpoints[4] = '{1, 5, 9, 12};
     int in_endpoints[4] = '{1, 4, 6, 7};
+    foreach (out_endpoints[k]) out_endpoints[k] = out_sized(out_endpoints[k]);
     length_mode = LENGTHS_ODD;
     tx_stall_percent = 2;
     east_stall_percent = 2;
@@ -1186,6 +1193,7 @@ module gating_tb;
   task automatic reset_round(bit link, bit east, int delay);
     int out_endpoints[4] = '{1, 4, 7, 11};
     int in_endpoints[4] = '{2, 3, 6, 8};
+    foreach (out_endpoints[k]) out_endpoints[k] = out_sized(out_endpoints[k]);
     foreach (out_endpoints[k]) set_out(out_endpoints[k], 8);
     foreach (in_endpoints[k]) set_in(in_endpoints[k], 8);
     wait_cycles(longint'(delay));
@@ -1223,6 +1231,7 @@ module gating_tb;
   task automatic test_both_ways();
     int out_endpoints[4] = '{4, 5, 6, 10};
     int in_endpoints[3] = '{3, 4, 7};
+    foreach (out_endpoints[k]) out_endpoints[k] = out_sized(out_endpoints[k]);
     length_mode = LENGTHS_FULL;
     power_up();
     foreach (out_endpoints[k]) set_out(out_endpoints[k], 16);
