@@ -43,22 +43,39 @@ step function_cornice signoff_step "$out/function_cornice" signoff/cornice.toml 
 step function_partition signoff_step "$out/function_partition" signoff/endpoint_partition.toml \
   --only lock,design,bench,mutants --out "$out/signoff_partition_function"
 
+# The same benches at 4 contexts, on the four-context derivative (tb/bench_size_c4.sv)
+step function_cornice_c4 signoff_step "$out/function_cornice_c4" signoff/cornice_c4.toml \
+  --only lock,design,bench,coverage,mutants --out "$out/signoff_cornice_c4_function"
+step function_partition_c4 signoff_step "$out/function_partition_c4" signoff/endpoint_partition_c4.toml \
+  --only lock,design,bench,mutants --out "$out/signoff_partition_c4_function"
+
 # The IN burst case, failing on release 1.5's top, and its check failing on an engine that misses a held packet
 step burst_case make burst-case
+step burst_case_c4 make burst-case-c4
 step burst_case_rejects make burst-case-negative
 step burst_check_rejects make burst-check-negative
 
-# No control output unknown after reset, and the check failing on a bad copy
+# No control output unknown after reset at both sizes, and the check failing on a bad copy
 step four_state make four-state
+step four_state_c4 make four-state-c4
 step four_state_rejects make four-state-negative
 
-# Synthesis of both levels
-step synthesis make synth-endpoint_partition synth-cornice
+# The derivative's two level modules as the base's RTL gives them
+step derivation python3 scripts/derive_c4.py --check
 
-# Partition through global placement, with its own checks and the floorplan check
+# Queue flags and release 1.5's engine, proved at both sizes, and the proofs failing on broken copies
+step queue_proof make queue-proof
+step queue_proof_rejects make queue-proof-negative
+
+# Synthesis of both levels at both sizes, and the derivative's netlists against its RTL
+step synthesis make synth-endpoint_partition synth-cornice synth-endpoint_partition_c4 synth-cornice_c4
+step equivalence_c4 make equiv-endpoint_partition_c4 equiv-cornice_c4
+
+# Partition through global placement at both sizes, with its own checks and the floorplan check
 step partition_placement make ci-flow
+step partition_placement_c4 make ci-flow VARIANT=_c4
 
-# Floorplan check on a bad input must fail
+# Floorplan check on a rotated macro and a moved pin must fail
 step floorplan_check_rejects bash scripts/check_floorplan_negative.sh
 
 # Every scan chain of the placed partition, and the check failing on a cut chain
