@@ -928,3 +928,111 @@ halt, and the 1.2, 1.4 and 1.5 answers that the plan kept.
        the spare groups are placed again from a 2.0 placement.
      - scan shift of the top (40 chains); doc/specification.rst,
        *Spare cells*
+
+Four-context derivative review
+------------------------------
+
+The plan of the four-context derivative was reviewed before its release
+layout. The review read the floorplan note of runs c4-part-0 and c4-top-0,
+both levels' flow settings and sign-off limits, the partition pin script,
+the top pin plan, the interface (*Endpoints*, *Control endpoint*, *Halted
+endpoints*, *Descriptors*, *Partition ports*), the specification's sections
+on the derivative, the RTL that depends on ``CONTEXTS``, the derivation
+script, the bench size files, the reference model and the CI script. Both
+tops were linted at their own size, and ``derive_c4.py --check`` was run.
+
+These held. Every place that maps an endpoint to a partition and context
+(``rx_parser``, ``control_engine``, ``east_mux`` in both directions,
+``tx_builder``, the reference model and the boundary cases) uses the same
+division, and gives OUT and IN 1 to 8 at 4 contexts. The halt vectors are
+16 bits and the clear, halt and status lookups loop over ``CONTEXTS``. The
+existence checks rest on ``partition_open`` alone, as the interface states,
+so a base descriptor in the derivative is the bridge's error, which
+*Descriptors* covers. With a 2-bit index the engine drops the upper bit,
+and every state write still compares the full 3-bit number, so a context
+of 4 to 7 is refused without changing state. Both round-robins wrap
+correctly at 4, and the tie case of the bench runs the wrap. The lint
+warnings are the same two at both sizes, and the generated files match
+their base files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The partition's pins are placed by the pin placer in every run
+       (``partition_pin_sides.tcl``), where the base's stand at a fixed plan.
+       The release run, and any later ECO run of the partition, can move
+       them away from the abstract that c4-top-0 was placed against and its
+       spare sites were written from. The floorplan check tests the edge of
+       each pin and not its position.
+     - medium
+     - A plan was written from c4-part-1's DEF. Placing the pins from it
+       moved global placement and raised the hold buffers to 10.7%
+       (c4-part-2), so the pins stay placed by side and the floorplan check
+       now holds every partition pin to its level's plan, at both sizes.
+     - floorplan check (``pin plan``), and its negative case with one
+       pin moved by 0.192 um
+   * - D2
+     - CI runs nothing at 4 contexts. ``ci_checks.sh`` has no
+       ``derive_c4.py --check``, no bench or mutants of either derivative
+       level and no synthesis of them. A fix of the base RTL that is not
+       derived again leaves stale generated files, which then lay out
+       without a complaint.
+     - medium
+     - CI runs the derivation check, both derivative levels' benches,
+       coverage and mutants, the burst case at 4 contexts, the synthesis
+       and equivalence of both levels, the partition's placement with its
+       floorplan check, and the four-state check.
+     - ``make ci`` (steps ``derivation``, ``function_*_c4``,
+       ``burst_case_c4``, ``equivalence_c4``, ``partition_placement_c4``,
+       ``four_state_c4``)
+   * - D3
+     - The derivative's netlists were never checked against the RTL, and
+       the make include has equivalence targets for the base's levels
+       alone (*Synthesis of the four-context derivative*, open items).
+     - medium
+     - ``make equiv-endpoint_partition_c4`` and ``make
+       equiv-cornice_c4`` prove both synthesized netlists equal to the RTL,
+       and sign-off's equivalence check covers the routed netlists.
+     - ``make ci`` (``equivalence_c4``), sign-off (``equiv``)
+   * - D4
+     - The four-state simulation is left out of the derivative's sign-off
+       steps, although only the derivative maps contexts with the upper
+       index bit dropped and has no padded beat sources.
+     - low
+     - ``make four-state-c4`` runs the four-state simulation on
+       ``cornice_c4``, in CI and in the derivative's sign-off steps.
+     - ``make ci`` (``four_state_c4``), ``make signoff``
+   * - D5
+     - The top's core width of 175.824 um is exactly 407 columns, but the
+       outline script's ``ceil`` gives 408 through rounding, so the die is
+       178.416 um wide (the base's is one column wider in the same way).
+       The floorplan note presents this as a step up to the grid, and the
+       commit of the flow gives 177.984 um. The settings match the script,
+       so the run does not stop, but a corrected rounding would stop both
+       sizes at the die check.
+     - low
+     - The floorplan note states the extra column. The rounding stays,
+       because the base's die rests on it too.
+     - *Floorplan of the four-context derivative*
+   * - D6
+     - Figures disagree. The floorplan note gives 10,853 top cells against
+       the base's 11,004, while the synthesis run and the specification give
+       10,871 and 11,011. The note's base macro row (x 1.08 to 135.0 um, 8.77
+       um channels) is the core and the unsnapped channel, where the macro
+       script places the row at x 2.376 to 134.036 um with 8.748 um channels.
+       The specification still says that the derivative has not been laid
+       out.
+     - low
+     - The note takes the top's 10,853 and 11,010 cells from the same
+       synthesis, each with its own partition view, and gives the base's
+       row as the macro script places it. The specification's *Size as
+       built* describes the laid-out derivative.
+     - *Floorplan of the four-context derivative*, *Synthesis of the
+       four-context derivative*
