@@ -60,6 +60,9 @@ A transfer takes place on a rising clock edge where both ``valid`` and
 ``last`` until the transfer. ``ready`` may change at any time. Every stream
 is in whole packets: ``last`` marks the final word or beat.
 
+The top of the four-context derivative, ``cornice_c4``, has the same ports,
+widths and timing (*Endpoints*).
+
 Link packets
 ------------
 
@@ -119,6 +122,33 @@ contexts in a partition (integer division), context ``c`` of partition
 
 At ``CONTEXTS`` = 5, as built, the device has OUT endpoints 1 to 12 and IN
 endpoints 1 to 8. The endpoints of partition ``p`` form interface ``p``.
+
+The four-context derivative (``cornice_c4`` with ``endpoint_partition_c4``)
+is built at ``CONTEXTS`` = 4, so each partition has two OUT and two IN
+contexts, and the device has OUT endpoints 1 to 8 and IN endpoints 1 to 8.
+Its ports, packet formats and rules are those of the base, except where
+this page names the derivative.
+
+========= ============= ============= ============= =============
+Partition Context 0     Context 1     Context 2     Context 3
+========= ============= ============= ============= =============
+0         OUT 1         IN 1          OUT 2         IN 2
+1         OUT 3         IN 3          OUT 4         IN 4
+2         OUT 5         IN 5          OUT 6         IN 6
+3         OUT 7         IN 7          OUT 8         IN 8
+========= ============= ============= ============= =============
+
+In the base, context 4 of partition ``p`` adds OUT ``3p + 3``, and OUT
+``3p + 1`` and ``3p + 2`` stand in contexts 0 and 2. The IN endpoints are
+the same in both.
+
+The derivative lacks OUT 9 to 15 and IN 9 to 15, and the base lacks OUT 13
+to 15 and IN 9 to 15. A number that the device lacks is answered as a data
+endpoint that does not exist in the current state (below and *Control
+endpoint*). On ``east_rx``, a DATA packet with ``dir`` 1 or a CREDIT
+packet with ``dir`` 0 that names such a number is taken and dropped with
+its data beats, and nothing else changes. The device sends no CREDIT
+and no OUT DATA packet for a number that it lacks.
 
 A data endpoint exists only while the device is in the configured state and
 its interface is in the configuration (*Control endpoint*). A data packet or
@@ -220,7 +250,11 @@ left the device:
   before the packet's header leaves, at the earliest in the cycle after
   the decision that chose the packet. Taking the response at once keeps
   the partition's other answers, such as OUT ACKs, from waiting behind
-  those data packets.
+  those data packets. The partition's IN answers still wait while one of
+  its data packets waits in the top for ``link_tx``. In the derivative only
+  the answers of that packet's own endpoint wait, because order between
+  endpoints is free on the link. The base keeps the partition-wide wait to
+  leave its released netlists unchanged.
 
 A packet that becomes held between the take and the departure of that last
 word or header may be answered either way, as the next data packet of the
@@ -429,8 +463,9 @@ These requests are answered with STALL, and change no register of
   and CLEAR_FEATURE (FUNCTION_SUSPEND) to an interface that does not exist,
   and GET_STATUS, SET_FEATURE (ENDPOINT_HALT) and CLEAR_FEATURE
   (ENDPOINT_HALT) to a data endpoint that does not exist, OUT 13 to 15 and
-  IN 9 to 15 included. Outside the configured state, that is before the
-  first SET_CONFIGURATION that is taken with a value other than 0, after
+  IN 9 to 15 included (OUT 9 to 15 and IN 9 to 15 in the derivative).
+  Outside the configured state, that is before the first
+  SET_CONFIGURATION that is taken with a value other than 0, after
   SET_CONFIGURATION 0 and after a link reset, no interface or data endpoint
   exists (USB 3.2, 9.4.1 Clear Feature, 9.4.4 Get Interface, 9.4.9 Set
   Feature and 9.4.10 Set Interface).
@@ -492,11 +527,12 @@ Halted endpoints
 ~~~~~~~~~~~~~~~~
 
 Each data endpoint has a halt bit in the top, one for each of the 12 OUT
-and 8 IN endpoints. Chapter 9 requires the Halt feature of bulk and
-interrupt endpoints, and resets it and the endpoint's sequence number at
-every ClearFeature (ENDPOINT_HALT), SetConfiguration and SetInterface (USB
-3.2, 9.4.5 Get Status, on the Halt feature). The requests themselves are
-those of 9.4.1 Clear Feature and 9.4.9 Set Feature.
+and 8 IN endpoints (8 OUT and 8 IN in the derivative). Chapter 9 requires
+the Halt feature of bulk and interrupt endpoints, and resets it and the
+endpoint's sequence number at every ClearFeature (ENDPOINT_HALT),
+SetConfiguration and SetInterface (USB 3.2, 9.4.5 Get Status, on the Halt
+feature). The requests themselves are those of 9.4.1 Clear Feature and
+9.4.9 Set Feature.
 
 SET_FEATURE (ENDPOINT_HALT) sends no clear. Once the control engine has
 taken the SETUP, ``link_rx`` is held (*Control endpoint*), and the request
@@ -607,6 +643,25 @@ these descriptors:
   ``bmAttributes`` or in any interface,
 - a BOS descriptor whose SuperSpeed USB device capability has the LTM
   capable bit 0.
+
+``bNumInterfaces`` is 1 to 4 in both builds, and each interface holds the
+endpoints of its partition:
+
+============ ================= =========================================
+Build        ``bNumEndpoints`` Endpoints of interface ``i``
+============ ================= =========================================
+base         5                 OUT ``3i+1`` to ``3i+3``, IN ``2i+1`` and
+                               ``2i+2``
+derivative   4                 OUT ``2i+1`` and ``2i+2``, IN ``2i+1``
+                               and ``2i+2``
+============ ================= =========================================
+
+The device reads only the first word of the configuration descriptor, so
+it does not check the endpoint descriptors. A descriptor written for the
+base and loaded into the derivative passes the SET_CONFIGURATION checks,
+and the host then gets STALL from OUT 9 to 12 and finds OUT 3 to 8 in the
+wrong interfaces. You must therefore load the descriptors that match the
+build.
 
 Load the descriptors before the host enumerates. SET_CONFIGURATION reads
 directory entry 8 and the descriptor's first word in two reads a few
@@ -823,8 +878,9 @@ U1 enable          0           set by SET_FEATURE (U1_ENABLE), cleared by
                                CLEAR_FEATURE (U1_ENABLE) and SET_CONFIGURATION
 U2 enable          0           set by SET_FEATURE (U2_ENABLE), cleared by
                                CLEAR_FEATURE (U2_ENABLE) and SET_CONFIGURATION
-halt               0           one bit per data endpoint, 12 OUT and 8 IN, set
-                               by SET_FEATURE (ENDPOINT_HALT), cleared by
+halt               0           one bit per data endpoint, 12 OUT and 8 IN
+                               (8 and 8 in the derivative), set by
+                               SET_FEATURE (ENDPOINT_HALT), cleared by
                                CLEAR_FEATURE (ENDPOINT_HALT), SET_INTERFACE
                                and SET_CONFIGURATION (*Halted endpoints*)
 SEL data stage     0           set by SET_SEL, cleared by any SETUP and by a
@@ -884,6 +940,14 @@ parameter is ``CONTEXTS`` (3 to 5, 5 as built). Contexts are numbered
 0 to ``CONTEXTS-1`` inside the partition, and the top translates them to
 endpoint numbers. Every port is registered next to its pin, on both sides
 of the boundary, so each crossing of the boundary costs one cycle.
+
+The derivative's partition, ``endpoint_partition_c4``, is the same RTL
+with ``CONTEXTS`` 4 by default, and has the same ports and widths.
+``req_context`` and ``rsp_context`` stay 3 bits wide and carry contexts
+0 to 3. The top never sends a context number of ``CONTEXTS`` or more. If
+one arrives, a data header is answered with STALL at its ``rxd_end``, an
+IN request with ``nump`` 1 or more with STALL, and a clear of one context
+with a clear done alone, and no context changes.
 
 Clocks, resets and test, on the west edge:
 
