@@ -1018,8 +1018,10 @@ their base files.
        so the run does not stop, but a corrected rounding would stop both
        sizes at the die check.
      - low
-     - The floorplan note states the extra column. The rounding stays,
-       because the base's die rests on it too.
+     - The floorplan note states the rounding. The partition was widened
+       later (c4-part-5), and the top's new core width of 177.12 um came
+       out at exactly its 410 columns. The rounding stays, because the
+       base's die rests on it.
      - *Floorplan of the four-context derivative*
    * - D6
      - Figures disagree. The floorplan note gives 10,853 top cells against

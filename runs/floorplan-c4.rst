@@ -22,7 +22,17 @@ outline from the floorplan log:
 The core area is (903.9 + 116.0 + 2,247.2) / 0.54 = 6,050 um². At 2.5:1 its
 height is 49.19 um, which the row grid takes to 49.14 um (91 row pairs),
 and the width is 123.12 um. With the 1.08 um margin the die is 125.28 x
-51.30 um, 6,427 um², inside the goal of 6,500 um².
+51.30 um, 6,427 um².
+
+That outline was too tight once routed. The clock tree, hold buffers,
+repair and spares take the partition from 53.6% to about 59% of its core,
+and rebuild-19's routed partition filled 59.1%, over the outline check's
+59%. The core was therefore widened by three columns to 124.416 um (run
+c4-part-5), which routed at 58.5%. A row pair more in height instead (run
+c4-part-6) gave the same 58.5% and was not taken, because its setup came
+out lower (+59.1 against +69.8 ps at SS in the flow's report) and its hold
+buffers higher (8.98% against 8.87%). The die is
+126.576 x 51.30 um, 6,493 um², inside the goal of 6,500 um².
 
 The eight ``fakeregfile_128x64`` macros (8.36 x 33.6 um) stand in one row
 on the south edge as four mirrored pairs, one per context, each pair facing
@@ -36,16 +46,16 @@ Item           Base (CONTEXTS = 5)          Derivative (CONTEXTS = 4)
 ============== ============================ ============================
 Cells, logic   984.8 um² + 122.8 um² scan   903.9 um² + 116.0 um² scan
 Macros         10, 2,809.0 um²              8, 2,247.2 um²
-Core           133.920 x 54.000 um          123.120 x 49.140 um
-Die            136.080 x 56.160 um, 7,642   125.280 x 51.300 um, 6,427
+Core           133.920 x 54.000 um          124.416 x 49.140 um
+Die            136.080 x 56.160 um, 7,642   126.576 x 51.300 um, 6,493
                um²                          um²
-Aspect         2.42:1                       2.44:1
+Aspect         2.42:1                       2.47:1
 Pin channels   8.748 um                     10.000 um
-Macro row      x 2.38 to 134.04 um          x 8.86 to 118.98 um
+Macro row      x 2.38 to 134.04 um          x 9.50 to 119.62 um
 ============== ============================ ============================
 
 The row leaves three fifths of the spare width at the west end for the
-endpoint engine (7.8 um) and the rest at the east end (5.2 um), where the
+endpoint engine (8.4 um) and the rest at the east end (5.9 um), where the
 east stream registers sit beside their pins.
 
 The base's pins stand at the positions that release 1.5 had, from a plan.
@@ -54,9 +64,9 @@ placed the base's: the clocks, resets, scan and the link-side request, data,
 response and transmit ports on the west edge, and the east streams on the
 east edge, each stream as one ordered group. The placer put 116 pins on the
 west edge and 262 on the east edge, on M4 and M6 at 0.192 um pitch.
-A plan written from c4-part-1's DEF (``flow/endpoint_partition_c4/
-pin_plan.tsv``) now holds them there, as the base's plan holds its pins, so
-that a later run moves none of them under the top.
+A plan written from c4-part-5's DEF (``flow/endpoint_partition_c4/
+pin_plan.tsv``) now holds them there, and the floorplan check fails on any
+pin off it, so that a later run moves none of them under the top.
 
 Spares: the engine keeps the base's six groups and each context its one,
 so the derivative has 10 groups of 21 cells (210), against the base's 11
@@ -72,12 +82,12 @@ between the base's west strip (30.24 um, the descriptor memories and the
 link side) and east strip (20.304 um, the bridge side), with 10.08 um
 channels and a 1.08 um margin:
 
-- core width 30.24 + 125.28 + 20.304 = 175.824 um. That is exactly 407
-  columns of 0.432 um, but the outline script's ceiling of the
-  floating-point quotient gives 408 columns (176.256 um), as it gives the
-  base one column more than its sum,
+- core width 30.24 + 126.576 + 20.304 = 177.12 um, 410 columns of 0.432
+  um (the outline script takes the ceiling of the floating-point quotient,
+  which gave the base and the first derivative outline one column more
+  than their sums),
 - core height 4 x 51.30 + 3 x 10.08 = 235.44 um,
-- die 178.416 x 237.600 um, 42,392 um², inside the goal of 43,500 um².
+- die 179.280 x 237.600 um, 42,597 um², inside the goal of 43,500 um².
 
 The link clock enters from the west. The top's pins are placed from the
 same plan script as the base's, on the derivative's die: the link side

@@ -9,8 +9,8 @@ export DESIGN_NICKNAME = cornice_c4
 export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST_cornice_c4)
 
 # Floorplan
-# Four partitions of 125.280 x 51.300 um between the base's strips, with its channels and margin (run c4-part-1)
-export TOP_DIE_UM = 178.416 237.6
+# Four partitions of 126.576 x 51.300 um between the base's strips, with its channels and margin (run c4-part-5)
+export TOP_DIE_UM = 179.280 237.6
 export SPARE_SITES = $(PROJECT_DIR)/flow/cornice_c4/spare_sites.tsv
 
 # Clock tree and routing
