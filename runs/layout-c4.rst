@@ -1,4 +1,4 @@
-Layout of the four-context derivative, runs c4-part-1 to c4-top-5
+Layout of the four-context derivative, runs c4-part-1 to c4-top-7
 ==================================================================
 
 The derivative was laid out with the base's flow and settings, at 6
@@ -78,6 +78,42 @@ Skew, ``link_clk``         55.9 ps       34.6 ps       85 ps
 Skew, ``east_clk``         47.9 ps       30.4 ps       85 ps
 Clock pin mismatch         15.1 ps       4.9 ps        40 ps
 ========================== ============= ============= =============
+
+c4-top-6 laid the top out again after ``tx_builder``'s narrower hold
+(2a9f6ef), which synthesis read 20 ps worse on the grant path. Routed, the
+top read +40.5 ps setup and +15.2 ps hold (c4t-6), and its own checks
+passed again (own-c4-3).
+
+rebuild-19, the first clean run of all four configurations, signed off
+``endpoint_partition_c4`` (28 checks), ``endpoint_partition`` (28) and
+``cornice_c4`` (29). Its own outline check then failed the derivative's
+partition at 59.1% of its core against at most 59%, and the run was
+stopped before the base's top had finished its sign-off. The core was
+widened by three columns (*Floorplan of the four-context derivative*).
+c4-part-4 took two columns and routed at 59.0% with 9.8% hold buffers, both
+at their limits, c4-part-5 three columns (58.5%, 8.87%) and c4-part-6 a row
+pair more (58.5%, 8.98%). c4-part-5's outline was taken, and the top was
+laid out on it again (c4-top-7).
+
+============================= ================ ================= =========
+Figure, final layouts         Partition        Top               Limit
+                              (c4-part-5,      (c4-top-7, c4t-7)
+                              c4p-5)
+============================= ================ ================= =========
+Own setup, SS                 +80.0 ps         +35.7 ps          0, and
+                                                                 +50 ps
+                                                                 partition
+Own hold, FF                  +13.5 ps         +11.5 ps          +10 ps top
+Routed utilization            58.5%            72.4% of its core 49 to 59%
+                                                                 partition
+Hold buffers                  8.87%            6.63%             under 10%
+============================= ================ ================= =========
+
+The own checks of c4-top-7 with c4-part-5 (own-c4-4) passed all nine.
+Flat, ``link_clk`` has +41.0 ps of setup at SS, and the least hold at FF is
++11.5 ps (``east_tx_data[54]`` on ``east_clk_out``). The skew is 77.2 ps
+(SS) and 41.4 ps (FF) on ``link_clk`` and 33.9 and 27.3 ps on
+``east_clk``, and the clock pins of a partition are at most 11.7 ps apart.
 
 The base's layouts were run again after each change to a shared flow file,
 and both final DEFs and the partition's LEF stayed byte-equal to

@@ -21,17 +21,18 @@ derivative's top was therefore synthesized flat, with its four partitions
 inside (35,798 cells, 34 macros), and that netlist is not used below. The
 top's own logic was synthesized a second time with the partition's sources
 left out and a port-only module of ``endpoint_partition_c4``, marked as a
-blackbox, in their place:
+blackbox, in their place. SYNTH below stands for the synthesis command that
+tools/tools.mk names:
 
 .. code-block:: sh
 
    make synth-endpoint_partition synth-cornice
-   $(GATESYN) tools/synth.tcl endpoint_partition_c4 build/synth/endpoint_partition_c4 \
+   SYNTH tools/synth.tcl endpoint_partition_c4 build/synth/endpoint_partition_c4 \
      constraints/endpoint_partition_func.sdc <files of designs/endpoint_partition_c4.json>
-   $(GATESYN) tools/synth.tcl cornice_c4 build/synth/cornice_c4_blackbox \
+   SYNTH tools/synth.tcl cornice_c4 build/synth/cornice_c4_blackbox \
      constraints/cornice_func.sdc <top's files of designs/cornice_c4.json> \
      build/synth/endpoint_partition_c4_blackbox.sv
-   PARTITION_LIB=none $(GATESYN) tools/synth.tcl cornice build/synth/cornice_noview \
+   PARTITION_LIB=none SYNTH tools/synth.tcl cornice build/synth/cornice_noview \
      constraints/cornice_func.sdc <files of design.json>
 
 From 2f59d11 on, the script names the blackbox after the level and the make
