@@ -102,3 +102,102 @@ foreach trim $trims {
   incr trimmed
 }
 puts "Route: [llength $pin_spans] partition pins on M6, $trimmed straps cut back in front of them"
+
+# Cut back the M6 straps that start just past a partition's east edge, where the level asks for it
+# In the four-context top the east edge of the widened partition fell 0.186 um short of the east strip's
+# straps, and the router left 15 spacing markers and a short at the east pins (run rebuild-20). The straps
+# in front of an east pin are made to start at their first M5 via that lies more than 1 um from the
+# partition, and the vias before it are removed.
+if {[info exists ::env(TRIM_EAST_STRAPS)] && $::env(TRIM_EAST_STRAPS)} {
+  set east_spans {}
+  set east_edges {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "${partition_name}"} {
+      continue
+    }
+    lassign [$inst getOrigin] origin_x origin_y
+    set width [[$inst getMaster] getWidth]
+    lappend east_edges [[$inst getBBox] xMax]
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[[$box getTechLayer] getName] eq "M6" && [$box xMax] == $width} {
+            lappend east_spans [list [expr {$origin_y + [$box yMin]}] [expr {$origin_y + [$box yMax]}]]
+          }
+        }
+      }
+    }
+  }
+
+  # Find the straps in front of an east pin
+  set east_trims {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M6"} {
+          continue
+        }
+        set edge ""
+        foreach partition_edge $east_edges {
+          if {[$sbox xMin] > $partition_edge && [$sbox xMin] < $partition_edge + $dbu / 2} {
+            set edge $partition_edge
+          }
+        }
+        if {$edge eq ""} {
+          continue
+        }
+        foreach span $east_spans {
+          lassign $span low high
+          if {$low < [$sbox yMax] + $spacing && $high > [$sbox yMin] - $spacing} {
+            lappend east_trims [list $swire $sbox $edge]
+            break
+          }
+        }
+      }
+    }
+  }
+
+  # Start each strap at its first via clear of the partition
+  set east_trimmed 0
+  foreach trim $east_trims {
+    lassign $trim swire strap edge
+    set vias {}
+    set new_start ""
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] || [$sbox yMin] < [$strap yMin] || [$sbox yMax] > [$strap yMax] ||
+          [$sbox xMin] < [$strap xMin] || [$sbox xMax] > [$strap xMax]} {
+        continue
+      }
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$sbox getTechVia]
+      }
+      if {[[$via getTopLayer] getName] ne "M6" && [[$via getBottomLayer] getName] ne "M6"} {
+        continue
+      }
+      lappend vias $sbox
+      if {[$sbox xMin] >= $edge + $dbu && ($new_start eq "" || [$sbox xMin] < $new_start)} {
+        set new_start [$sbox xMin]
+      }
+    }
+    if {$new_start eq ""} {
+      continue
+    }
+    foreach via $vias {
+      if {[$via xMin] < $new_start} {
+        odb::dbSBox_destroy $via
+      }
+    }
+    odb::dbSBox_create $swire [$strap getTechLayer] $new_start [$strap yMin] [$strap xMax] [$strap yMax] \
+      [$strap getWireShapeType]
+    odb::dbSBox_destroy $strap
+    incr east_trimmed
+  }
+  puts "Route: [llength $east_spans] partition pins on M6 at east edges, $east_trimmed straps cut back behind them"
+}
