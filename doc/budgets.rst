@@ -286,3 +286,27 @@ Every instance is within the 40 ps allowance at both corners, the largest
 mismatch being +20.3 ps at FF (``u_partition_1``). The east clock gate slows
 less than buffers do from SS to FF, so each pair moves by 14 to 17 ps between
 the corners.
+
+Four-context derivative
+-----------------------
+
+``cornice_c4`` places four copies of ``endpoint_partition_c4`` under the
+same constraints, so every budget and allowance above holds for it
+unchanged. In rebuild-21 its flat timing passed all 256 group checks of
+the port budgets, and the clock pins of each instance were at most 14.4 ps
+apart:
+
+================= ============= ============= ============= =============
+Instance          Mismatch SS,  Mismatch FF,  Worst, SS     Worst, FF
+                  early / late  early / late
+================= ============= ============= ============= =============
+``u_partition_0`` -0.1 / +5.1   +5.9 / +9.6   +5.1          +9.6
+``u_partition_1`` +0.4 / +5.7   +6.5 / +10.2  +5.7          +10.2
+``u_partition_2`` +3.9 / +9.7   +10.2 / +14.4 +9.7          +14.4
+``u_partition_3`` +2.8 / +8.4   +9.0 / +13.0  +8.4          +13.0
+================= ============= ============= ============= =============
+
+The derivative balances the two clock pins of each instance after its
+tree's trunk buffers are sized, where the base balances them before, because
+the sizing moved them up to 45 ps apart in the derivative's first layouts
+(*Layout of the four-context derivative*).

@@ -16,10 +16,48 @@ grid of both levels are those of 1.5, so the block drops into the same chip
 floorplan. The bridge sees one change: a SEL packet (``kind`` 4) on
 ``east_tx``, and new rules for the descriptors that it loads (see *Bridge
 obligations*). Both levels pass their whole sign-off and flat timing
-across both levels passes at SS and FF in both modes (run rebuild-16). The
-own checks pass too, the clock report included. Release 1.1 fixed every top
+across both levels passes at SS and FF in both modes (run rebuild-17,
+repeated by rebuild-18). The own checks pass too, the clock report
+included. Release 1.1 fixed every top
 pin at a designed position, which moved the pins of release 1.0 (see the
 pin table), and moved ``east_clk_out`` into the middle of the east group.
+
+Release 2.1 adds a second block beside ``cornice``: the four-context
+derivative ``cornice_c4``, with four placements of ``endpoint_partition_c4``
+(see *Four-context derivative*). ``cornice`` is 2.0 as released, and every
+view of it is 2.0's.
+
+Four-context derivative
+-----------------------
+
+``cornice_c4`` has the same ports, clocks, modes, constraints, port
+budgets, packet formats and scan ports as ``cornice``, and the same
+arrangement: four partitions stacked north to south between a west strip
+of 30.24 um and an east strip of 20.304 um, with 10.08 um channels. Each
+partition holds two OUT and two IN contexts, so the device has OUT and IN
+endpoints 1 to 8. What differs for you:
+
+=============================== ============================ ============================
+Item                            ``cornice``                  ``cornice_c4``
+=============================== ============================ ============================
+die                             189.216 x 257.040 um         179.280 x 237.600 um
+partition die                   136.080 x 56.160 um          126.576 x 51.300 um
+memories in the block           42                           34
+endpoints                       OUT 1 to 12, IN 1 to 8       OUT 1 to 8, IN 1 to 8
+endpoints in interface ``p``    OUT ``3p+1`` to ``3p+3``,    OUT ``2p+1``, ``2p+2``,
+                                IN ``2p+1``, ``2p+2``        IN ``2p+1``, ``2p+2``
+power, sustained workload, TT   108.989 mW                   91.298 mW
+hand-off folder                 ``build/handoff/cornice``    ``build/handoff/cornice_c4``
+=============================== ============================ ============================
+
+The bridge must load the derivative's descriptors: four endpoint
+descriptors per interface (*Cornice-SA interface*, *Endpoints*). A number
+that the derivative lacks (OUT or IN 9 to 15) gets STALL on the link, and
+the bridge's packets to it are dropped. The pins stand on the same edges
+and in the same order as ``cornice``'s, from the same plan on the smaller
+die, so their positions differ. The pin tables of the derivative follow.
+
+.. include:: pins_c4.rst
 
 Outline and pins
 ----------------
@@ -79,6 +117,23 @@ breaks release 1.3's figures down by unit and compares them with release
 the workload also reads the configuration descriptor every 5.0 us, so the
 descriptor memories are part of the figure (specification, *Power*).
 
+The derivative runs the same workload at its size, four packets for each
+of its 16 endpoint directions (32 OUT and 32 IN, 15.7 us, three
+descriptor reads), so its figures are of a shorter run.
+
+================ =========== =========== =========================
+Derivative (mW)  Partition   Block       Run
+================ =========== =========== =========================
+internal         2.638       2.955       rebuild-21
+switching        0.744       1.404
+leakage          1.035       0.267
+clock            0.669       1.016
+sequential       1.710       2.195
+combinational    0.295       1.121
+macro            17.744      86.966
+total            20.418      91.298
+================ =========== =========== =========================
+
 The static drop is analysed at that power with ideal supplies on every M9
 strap. Percentages are of the 0.7 V typical supply. The drops of the two
 levels add, and the specification gives the top 2% and each partition 1%
@@ -91,6 +146,9 @@ Level               Limit        Worst rail       Run
 partition           1%           0.22% (1.54 mV)  rebuild-17
 top                 2%           0.25% (1.72 mV)  rebuild-17
 sum                 3%           0.47% (3.26 mV)  rebuild-17
+partition, c4       1%           0.19% (1.35 mV)  rebuild-21
+top, c4             2%           0.25% (1.77 mV)  rebuild-21
+sum, c4             3%           0.45% (3.12 mV)  rebuild-21
 =================== ============ ================ ==============
 
 The derivation of the grid is in the specification's power section.
@@ -280,6 +338,10 @@ Level           Groups Cells Where                                        Run
                              ``u_east_mux``
 each partition  11     231   6 over ``u_engine``, one over each context's rebuild-16
                              buffer
+``cornice_c4``  36     756   as ``cornice``                               rebuild-21
+each            10     210   6 over ``u_engine``, one over each of the    rebuild-21
+derivative                   four contexts' buffers
+partition
 =============== ====== ===== ============================================ ==========
 
 Spare cell instances are named ``spare_UNIT_N_CELL_M``, and each group's
@@ -297,8 +359,9 @@ hand-off of rebuild-18 against rebuild-15's).
 Hand-off views
 --------------
 
-``make handoff`` writes the hand-off from the final databases of both
-levels into ``build/handoff/`` (or the folder that ``HANDOFF_DIR`` names).
+``make handoff`` writes the hand-off of each design from the final
+databases of both its levels, ``cornice`` into ``build/handoff/cornice/``
+and the derivative into ``build/handoff/cornice_c4/``.
 It fails if any file is missing or empty, if either sign-off run read
 another layout or other constraints than the ones handed off, or if the
 clock report is older than the top's sign-off. Each level has its own
@@ -326,7 +389,10 @@ File                    How it was made                         What it rests on
 ======================= ======================================= =========================================
 
 CORNER is ``slow``, ``typical`` or ``fast`` (SS, TT and FF), and LEVEL is
-``cornice`` or ``endpoint_partition``.
+``cornice`` or ``endpoint_partition`` in the base's folder and
+``cornice_c4`` or ``endpoint_partition_c4`` in the derivative's. Both
+designs take the same constraint files, delivered under each level's
+name.
 
 Each Liberty view is written in a session with one corner loaded, because
 with several corners every view got the slow clock-to-output. The views

@@ -12,11 +12,12 @@ Rebuilding a release
 --------------------
 
 To rebuild a release as it was signed off, check out its release commit and
-run ``make signoff`` there.
+run ``make signoff`` there. From 2.1 on it builds both designs.
 
 ======= ============== ============= ============= ===========
 Release Release commit Record run    Clean rebuild Release run
 ======= ============== ============= ============= ===========
+2.1     see below      rebuild-21    not run       rel-2.1
 2.0     6dfd00f        rebuild-17    rebuild-18    rel-2.0
 1.5     f76bb1c        rebuild-14    rebuild-15    rel-1.5
 1.4     bbf9bda        rebuild-12    rebuild-13    rel-1.4
@@ -25,6 +26,75 @@ Release Release commit Record run    Clean rebuild Release run
 1.1     b533dc2        rebuild-6     rebuild-7     rel-1.1
 1.0     99851e1        rebuild-5     none          on rebuild-5
 ======= ============== ============= ============= ===========
+
+Release 2.1
+-----------
+
+Release 2.1 adds the four-context derivative beside the unchanged 2.0 base.
+The derivative, ``endpoint_partition_c4`` placed four times in
+``cornice_c4``, is the statement of work's planned point: two OUT and two IN
+contexts per partition, OUT and IN endpoints 1 to 8, eight register files
+per partition and 34 memories in the block, in a die of 178.416 x 237.600
+um (42,392 um², against the base's 48,636 um²). Both designs are built,
+tested and signed off from one checkout, and ``make signoff`` lays out both
+sizes side by side.
+
+rebuild-21 (commit 7ccd3e4, 6 threads, 62 min 27 s), a clean ``make signoff
+SIGNOFF_FLAGS=--record`` beside the locked limits, signed off all four
+levels: ``endpoint_partition`` (28 checks), ``cornice`` (29),
+``endpoint_partition_c4`` (28) and ``cornice_c4`` (29). Every own check,
+scan shift and four-state simulation passed at both sizes. Two clean runs
+before it failed the derivative and were mended: rebuild-19 at the outline
+check (59.1% against 59%), and rebuild-20 in the top's routing at the
+partitions' east pins (release record *Release 2.1: the four-context
+derivative beside the 2.0 base*).
+
+The base is 2.0 as released. Its synthesized netlists, both final DEFs and
+both LEF abstracts are byte-equal to rebuild-17's, and its record check
+passes on the 2.0 rows. The derivative's RTL is the base's, written by
+``scripts/derive_c4.py`` with new module names and ``CONTEXTS`` = 4, apart
+from one rule of ``tx_builder`` that follows the size: below five contexts
+a parked data packet holds back only its own endpoint's IN answers. With the
+base's rule the derivative's mixed IN figure read 531 link cycles against
+530, because OUT ACKs waited behind the held answers and fell in the
+measured window. The narrower rule gives 529.
+
+Changes for the chip team in 2.1:
+
+- A second hard block, ``cornice_c4``, with the same ports, pins per edge,
+  clocks, constraints, budgets and packet formats as ``cornice``, in its
+  own outline (*Cornice-SA integration notes*, *Four-context derivative*).
+- Its bridge must load descriptors for four endpoints per interface, OUT
+  and IN endpoints ``2p+1`` and ``2p+2`` in interface ``p`` (*Cornice-SA
+  interface*, *Endpoints*). Numbers 9 to 15 get STALL on the link and are
+  dropped from the bridge.
+- The hand-off has a folder for each design.
+
+Verification limits of 2.1, beside those of 2.0 that still hold:
+
+- The derivative's IN figure meets its limit only through ``tx_builder``'s
+  narrower hold, which the base does not have. The base stays at 530, its
+  limit, with 2 link cycles to spare (*IN throughput at its limit*).
+- The derivative's routed partition fills 58.5% of its core and its die is
+  6,493 um² against a goal of 6,500 um², so a netlist that grows by about
+  1% would take either past its limit.
+- The derivative's hold buffers stand at 8.87% in the partition, and one
+  other placement of the same outline gave 9.8% (c4-part-4), so the share
+  moves by about a point between layouts.
+- The derivative's settings ``LINK_INPUT_HOLD_KEEP``,
+  ``CLOCK_PINS_AFTER_TRUNK`` and ``TRIM_EAST_STRAPS`` are off for the base.
+  Each mends a cause found in the derivative's layout (*Layout of the
+  four-context derivative*). They were not tried on the base, because its
+  layouts must stay byte-equal to 2.0's.
+- The queue proofs assume that the response queues never overflow, as the
+  RTL asserts, and leave the word registers' clock gating and the engine's
+  other assertions out (*Queue proofs*).
+- The partition mutants leave survivors 3, 4 and 99 in the base and 4, 11
+  and 98 in the derivative (11 and 98 are the base's 3 and 99), and the
+  control survivor 98 at the base's top. None of them changes anything at
+  the ports (tests/README.rst, *Mutant survivors*).
+- The USB 3.2 text is still not on the build machine, so the chapter 9
+  citations were not checked against it.
 
 Release 2.0
 -----------

@@ -1,5 +1,5 @@
 Floorplan of the four-context derivative, runs c4-part-0 and c4-top-0
-====================================================================
+=====================================================================
 
 The derivative keeps the base's floorplan and its rules, and only the
 partition's size changes. The partition is sized from its own first

@@ -31,18 +31,18 @@ repeated c4-part-1's layout with the same figures.
 Top
 ---
 
-============ ================================ ========== ========== ============
+============ ================================ ========== =========== ============
 Run          Change                           Setup, SS  Hold, SS/FF Clock pins
-============ ================================ ========== ========== ============
-c4-top-1     base settings                    +25.8 ps   -19.8 /    not run
+============ ================================ ========== =========== ============
+c4-top-1     base settings                    +25.8 ps   -19.8 /     not run
              (sign-off pre-check c4t-1)                  -10.0 ps
-c4-top-2     link inputs repaired against an  +24.2 ps   -15.8 /    not run
+c4-top-2     link inputs repaired against an  +24.2 ps   -15.8 /     not run
              earlier input at global route    (flow)     -6.8 ps
-c4-top-3     the tree stage's link input      +28.3 ps   +11.9 ps   44.6 ps
-             hold buffers held (c4t-2)                   (worst)    at SS
-c4-top-5     clock pins balanced after the    +38.9 ps   +15.2 ps   15.1 ps
+c4-top-3     the tree stage's link input      +28.3 ps   +11.9 ps    44.6 ps
+             hold buffers held (c4t-2)                   (worst)     at SS
+c4-top-5     clock pins balanced after the    +38.9 ps   +15.2 ps    15.1 ps
              trunk sizing (c4t-5, own-c4-2)              (worst)
-============ ================================ ========== ========== ============
+============ ================================ ========== =========== ============
 
 c4-top-1 missed hold on one path, ``link_rx_valid`` to
 ``u_rx_parser.word_valid_q``, by 19.8 ps at SS and 10.0 ps at FF. The tree
@@ -104,7 +104,7 @@ Own setup, SS                 +80.0 ps         +35.7 ps          0, and
                                                                  +50 ps
                                                                  partition
 Own hold, FF                  +13.5 ps         +11.5 ps          +10 ps top
-Routed utilization            58.5%            72.4% of its core 49 to 59%
+Routed utilization            58.5%            72.9% of its core 49 to 59%
                                                                  partition
 Hold buffers                  8.87%            6.63%             under 10%
 ============================= ================ ================= =========
@@ -114,6 +114,15 @@ Flat, ``link_clk`` has +41.0 ps of setup at SS, and the least hold at FF is
 +11.5 ps (``east_tx_data[54]`` on ``east_clk_out``). The skew is 77.2 ps
 (SS) and 41.4 ps (FF) on ``link_clk`` and 33.9 and 27.3 ps on
 ``east_clk``, and the clock pins of a partition are at most 11.7 ps apart.
+
+rebuild-20 then failed the top in routing: with the partition three
+columns wider, its east edge fell 0.186 um short of the east strip's M6
+straps, and the router left 15 spacing markers and a short at the east
+pins (``VDD`` against signal wires at x 158.08 um). The straps in front of
+an east pin are now cut back to their first via clear of the partition, as
+the west edge's are (``TRIM_EAST_STRAPS``, 19 straps), and routing passed
+(c4t-8). In rebuild-21 the top read +35.3 ps setup and +13.4 ps hold in its
+own sign-off, and flat +41.0 ps setup at SS and +13.4 ps hold at FF.
 
 The base's layouts were run again after each change to a shared flow file,
 and both final DEFs and the partition's LEF stayed byte-equal to

@@ -119,7 +119,33 @@ rebuild-17 both, clean  GDS, both: PASS        59ad774   +40.4 link     0       
 rebuild-18 both, clean  GDS, both: PASS        6dfd00f   +40.4 link     0            +14.3 FF  0             21,499, 2,943     `release-2`_
 rel-2.0    both         release run: PASS      6dfd00f   n/a            n/a          n/a       n/a           n/a               `release-2`_
 ci-22      all          make ci: 15 of 15      6dfd00f   n/a            n/a          n/a       n/a           7 min 51 s        `release-2`_
+synth-c4-1 both, c4      synthesis              7abe89a   -25.5 (ideal)  n/a          n/a       n/a           6,304; 10,871     `synthesis-c4`_
+c4-part-0  partition_c4 placement, no spares   7abe89a   +21.2 link     0            -11.6     35            7,592, 1,106 um2  `floorplan-c4`_
+c4-top-0   cornice_c4   placement, no spares   7abe89a   +85.5 link     0            +4.1      n/a           15,477, 2,427 um2 `floorplan-c4`_
+c4-part-1  partition_c4 routed, GDS            7abe89a   +49.6 link     0            +17.2 FF  0             8,736, 1,235 um2  `layout-c4`_
+c4p-1      partition_c4 sign-off pre-check     7abe89a   +56.0 link     0            +17.7 FF  n/a           n/a               `layout-c4`_
+c4-top-1   cornice_c4   sign-off pre-check     7abe89a   +25.8 link     0            -19.8     n/a           19,635, 2,801 um2 `layout-c4`_
+c4-top-3   cornice_c4   sign-off pre-check     7abe89a   +28.3 link     0            +11.9     n/a           19,644, 2,802 um2 `layout-c4`_
+own-c4-1   both, c4     own checks: clock pins 7abe89a   n/a            n/a          n/a       n/a           44.6 ps at SS     `layout-c4`_
+c4-part-2  partition_c4 routed, pins from plan 7abe89a   +48.3 link     0            +18.4 FF  0             10.7% hold bufs   `layout-c4`_
+c4-top-5   cornice_c4   sign-off pre-check     7abe89a   +38.9 link     0            +15.2     n/a           19,791, 2,816 um2 `layout-c4`_
+own-c4-2   both, c4     own checks: 3 of 3     7abe89a   +41.4 link     0            +15.2 FF  n/a           skew 55.9 ps      `layout-c4`_
+so-c4p-1   partition_c4 whole sign-off: FAIL   7abe89a   +56.0 link     0            +17.7 FF  0             mutants, record   `layout-c4`_
+so-c4t-1   cornice_c4   whole sign-off: FAIL   7abe89a   +38.9 link     0            +15.2     0             IN 531, levels    `release-2-1`_
+c4-top-6   cornice_c4   sign-off pre-check     2a9f6ef   +40.5 link     0            +15.2     n/a           19,951, 2,818 um2 `layout-c4`_
+ci-24      all          make ci: 24 of 24      f6eec03   n/a            n/a          n/a       n/a           16 min 11 s       `release-2-1`_
+rebuild-19 all, clean   GDS, 3 of 4 signed     7f23c3c   n/a            n/a          n/a       0             outline 59.1%     `layout-c4`_
+                        off, stopped
+c4-part-5  partition_c4 routed, 3 columns more 7f23c3c   +69.8 link     0            +16.0 FF  0             8,648, 1,237 um2  `floorplan-c4`_
+c4-top-7   cornice_c4   sign-off pre-check     7f23c3c   +35.7 link     0            +11.5     n/a           n/a               `layout-c4`_
+rebuild-20 all, clean   GDS, 3 of 4 PASS;      17cc563   +40.4 link     0            +14.3 FF  15 at c4 top  base byte-equal   `release-2-1`_
+                        c4 top routing FAIL
+c4t-8      cornice_c4   routing pre-check      7ccd3e4   +35.3 link     0            +13.4     0             n/a               `release-2-1`_
 ========== ============ ====================== ========= ============== ============ ========= ============= ================= ===========================
+
+The queue proofs (queue-proof-5, commit 122832f) proved the queue flags and
+the engine's equivalence to 1.5 at 5 and 4 contexts by k-induction at
+k = 1, and are recorded in `queue-proof`_.
 
 The east clock had at least +102 ps of setup slack in every placement run
 (+333 ps in the partition and +145 ps at the top in r9).
@@ -141,6 +167,11 @@ top's, were still in the file. rebuild-17's ``--record`` had likewise
 renewed the base rows and left the ECO rows as they were.
 
 .. _synthesis-contexts: synthesis-contexts.rst
+.. _synthesis-c4: synthesis-c4.rst
+.. _floorplan-c4: floorplan-c4.rst
+.. _layout-c4: layout-c4.rst
+.. _release-2-1: release-2-1.rst
+.. _queue-proof: queue-proof.rst
 .. _place-partition: place-partition.rst
 .. _place-top: place-top.rst
 .. _ci-1: ci-1.rst

@@ -20,6 +20,27 @@ cornice,setup_slack_ns,0.040381
 cornice,synth_cells,11004
 cornice,timed_endpoints,16932
 cornice,wire_length_um,225816
+cornice_c4,bench_erdy_loop_cycles,-6
+cornice_c4,bench_in_erdy_loop_cycles,19
+cornice_c4,bench_in_nrdys_per_packet,0.05
+cornice_c4,bench_in_packet_cycles,529
+cornice_c4,bench_out_packet_cycles,528
+cornice_c4,bench_request_response_cycles,8
+cornice_c4,bench_single_in_packet_cycles,527
+cornice_c4,bench_single_out_packet_cycles,520
+cornice_c4,cell_area_um2,2917.05
+cornice_c4,core_area_um2,41701.1
+cornice_c4,die_area_um2,42596.9
+cornice_c4,excepted_endpoints,572
+cornice_c4,exceptions,11
+cornice_c4,hold_slack_ns,0.013446
+cornice_c4,max_delays_ns,0.825
+cornice_c4,period_ns,0.825
+cornice_c4,power_mw,91.2976
+cornice_c4,setup_slack_ns,0.035306
+cornice_c4,synth_cells,10888
+cornice_c4,timed_endpoints,16916
+cornice_c4,wire_length_um,208618
 endpoint_partition,bench_erdy_loop_cycles,-6
 endpoint_partition,bench_in_erdy_loop_cycles,19
 endpoint_partition,bench_in_nrdys_per_packet,0.16
@@ -40,3 +61,23 @@ endpoint_partition,setup_slack_ns,0.053815
 endpoint_partition,synth_cells,6796
 endpoint_partition,timed_endpoints,8744
 endpoint_partition,wire_length_um,130468
+endpoint_partition_c4,bench_erdy_loop_cycles,-6
+endpoint_partition_c4,bench_in_erdy_loop_cycles,19
+endpoint_partition_c4,bench_in_nrdys_per_packet,0.05
+endpoint_partition_c4,bench_in_packet_cycles,529
+endpoint_partition_c4,bench_out_packet_cycles,528
+endpoint_partition_c4,bench_request_response_cycles,8
+endpoint_partition_c4,bench_single_in_packet_cycles,527
+endpoint_partition_c4,bench_single_out_packet_cycles,520
+endpoint_partition_c4,cell_area_um2,1259.45
+endpoint_partition_c4,core_area_um2,6113.8
+endpoint_partition_c4,die_area_um2,6493.35
+endpoint_partition_c4,excepted_endpoints,0
+endpoint_partition_c4,exceptions,2
+endpoint_partition_c4,hold_slack_ns,0.013475
+endpoint_partition_c4,period_ns,0.825
+endpoint_partition_c4,power_mw,20.4179
+endpoint_partition_c4,setup_slack_ns,0.080032
+endpoint_partition_c4,synth_cells,6296
+endpoint_partition_c4,timed_endpoints,8042
+endpoint_partition_c4,wire_length_um,104767
