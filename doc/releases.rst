@@ -17,7 +17,7 @@ run ``make signoff`` there. From 2.1 on it builds both designs.
 ======= ============== ============= ============= ===========
 Release Release commit Record run    Clean rebuild Release run
 ======= ============== ============= ============= ===========
-2.1     see below      rebuild-21    not run       rel-2.1
+2.1     4e43537        rebuild-21    not run       rel-2.1
 2.0     6dfd00f        rebuild-17    rebuild-18    rel-2.0
 1.5     f76bb1c        rebuild-14    rebuild-15    rel-1.5
 1.4     bbf9bda        rebuild-12    rebuild-13    rel-1.4
@@ -47,7 +47,13 @@ scan shift and four-state simulation passed at both sizes. Two clean runs
 before it failed the derivative and were mended: rebuild-19 at the outline
 check (59.1% against 59%), and rebuild-20 in the top's routing at the
 partitions' east pins (release record *Release 2.1: the four-context
-derivative beside the 2.0 base*).
+derivative beside the 2.0 base*). The release commit is 4e43537. rel-2.1,
+the release run of all four configurations on rebuild-21's build, signed off
+all four (``endpoint_partition`` and ``endpoint_partition_c4`` with 29 checks,
+``cornice`` and ``cornice_c4`` with 30), with the record check passed at
+each, in 45 min 2 s.
+``make handoff`` delivered 24 files for each design. The clean rebuild of
+the release commit was not run (see the limits below).
 
 The base is 2.0 as released. Its synthesized netlists, both final DEFs and
 both LEF abstracts are byte-equal to rebuild-17's, and its record check
@@ -72,6 +78,9 @@ Changes for the chip team in 2.1:
 
 Verification limits of 2.1, beside those of 2.0 that still hold:
 
+- The clean rebuild of 2.1's release commit was not run, so the
+  derivative's final layouts have been built by one clean run
+  (rebuild-21) and not yet reproduced by a second.
 - The derivative's IN figure meets its limit only through ``tx_builder``'s
   narrower hold, which the base does not have. The base stays at 530, its
   limit, with 2 link cycles to spare (*IN throughput at its limit*).

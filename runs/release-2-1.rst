@@ -122,6 +122,18 @@ rebuild-21      7ccd3e4 clean ``make signoff SIGNOFF_FLAGS=--record`` beside the
                         (29); own checks 9 of 9, scan shift 8 of 8 and 40 of
                         40, four-state passed at both sizes; the base's
                         layouts byte-equal to rebuild-17's
+ci-25           4e43537 ``make ci`` on the release commit: 24 of 24 in 16 min 40 s,
+                        beside the release run
+rel-2.1         4e43537 ``signoff run --release`` of the four configurations on
+                        rebuild-21's build, 8 threads, lock check applied:
+                        SIGNOFF PASS for ``endpoint_partition`` (29
+                        checks), ``endpoint_partition_c4`` (29), ``cornice``
+                        (30) and ``cornice_c4`` (30), with the record check
+                        passed at each, 45 min 2 s
+handoff-2.1     4e43537 ``make handoff`` on rebuild-21's build: 24 files in
+                        ``build/handoff/cornice`` and 24 in
+                        ``build/handoff/cornice_c4``, all levels PASS in each
+                        MANIFEST
 =============== ======= ============================================================
 
 
@@ -151,8 +163,21 @@ Findings from the 2.0 records
     the release notes have a document of their own.
 === ======================================================================
 
+The base's hand-off is 2.0's: its LEF abstracts, Liberty views, netlists
+and constraint files are byte-equal to rebuild-18's hand-off, the clock
+report too, and its GDS and SPEF files differ only in their dates. The
+derivative's pin tables (``doc/pins_c4.rst``) are written from its
+hand-off of rebuild-21.
+
 What failed or went unchecked
 -----------------------------
+
+- The clean rebuild of the release commit (rebuild-22) was not run, so no
+  second clean run has reproduced the derivative's final DEFs byte for
+  byte. The release run on rebuild-21's build read the release commit's
+  files, whose only change against rebuild-21's commit is the recorded
+  figures and the documents. The base's layouts were reproduced by
+  rebuild-20 and rebuild-21.
 
 - rebuild-19 was stopped once its own outline check had failed, before the
   base's top had finished its sign-off, and rebuild-20 failed the

@@ -141,6 +141,9 @@ c4-top-7   cornice_c4   sign-off pre-check     7f23c3c   +35.7 link     0       
 rebuild-20 all, clean   GDS, 3 of 4 PASS;      17cc563   +40.4 link     0            +14.3 FF  15 at c4 top  base byte-equal   `release-2-1`_
                         c4 top routing FAIL
 c4t-8      cornice_c4   routing pre-check      7ccd3e4   +35.3 link     0            +13.4     0             n/a               `release-2-1`_
+rebuild-21 all, clean   GDS, all four: PASS    7ccd3e4   +35.3 link c4  0            +13.4 FF  0             21,547, 2,917     `release-2-1`_
+ci-25      all          make ci: 24 of 24      4e43537   n/a            n/a          n/a       n/a           16 min 40 s       `release-2-1`_
+rel-2.1    all          release run: PASS x4   4e43537   n/a            n/a          n/a       n/a           n/a               `release-2-1`_
 ========== ============ ====================== ========= ============== ============ ========= ============= ================= ===========================
 
 The queue proofs (queue-proof-5, commit 122832f) proved the queue flags and
