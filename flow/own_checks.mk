@@ -101,6 +101,22 @@ own-clock-report: own-sessions
 	  --link-limit $(LINK_LATENCY_PS) --east-limit $(EAST_LATENCY_PS) --skew-limit $(SKEW_PS) \
 	  --mismatch-limit $(CLOCK_PIN_MISMATCH_PS)
 
+# Split a signed-off level's hold cells by the path that needed them
+HOLD_DIR ?= $(OWN_DIR)/hold
+HOLD_RUN ?=
+.PHONY: hold-breakdown
+hold-breakdown: $(addprefix hold-breakdown-,$(OWN_LEVELS))
+hold-breakdown-%:
+	python3 scripts/hold_breakdown.py --run $(SIGNOFF_RUNS)/$* --level $* --def $(SIGNOFF_RUNS)/$*/layout/final.def \
+	  --chains $(BUILD)/$*/flow/results/asap7/$*/base/scan_chains.txt --out $(HOLD_DIR) -j 4 \
+	  $(if $(HOLD_RUN),--label $(HOLD_RUN))
+
+# Measure what the top delivers at the partition inputs
+.PHONY: port-arrival
+port-arrival:
+	python3 scripts/port_arrival.py --partition-run $(SIGNOFF_RUNS)/$(PARTITION_NAME) \
+	  --top-run $(SIGNOFF_RUNS)/$(TOP_NAME) --out $(OWN_DIR)/arrival
+
 # Count cells of each level
 $(addprefix own-hold-buffers-,$(OWN_LEVELS)): own-hold-buffers-%:
 	python3 scripts/cell_shares.py --level $* --def $(SIGNOFF_RUNS)/$*/layout/final.def --check hold --limit $(HOLD_BUFFER_PCT)
