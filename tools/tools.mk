@@ -132,4 +132,16 @@ scan-shift-eco:
 scan-shift-negative:
 	bash $(TOOLS_DIR)/scan_shift.sh endpoint_partition --dir $(PARTITION_DIR) --bad
 
+# Prove the sign-off survivors against the unmutated netlist
+MUTANT_RUNS ?= $(PROJECT_ROOT)/build/signoff
+MUTANT_OUT ?= $(PROJECT_ROOT)/build/mutant_equiv
+MUTANTS ?=
+
+.PHONY: mutant-equiv mutant-equiv-negative
+mutant-equiv:
+	bash $(TOOLS_DIR)/mutant_equiv.sh $(MUTANT_RUNS) $(MUTANT_OUT) $(MUTANTS)
+
+mutant-equiv-negative:
+	bash $(TOOLS_DIR)/mutant_equiv.sh $(MUTANT_RUNS) $(MUTANT_OUT) --negative
+
 endif
