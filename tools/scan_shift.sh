@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
-# Scan shift simulation of a placed level
+# Scan shift simulation of a routed level
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 usage() {
-  echo "usage: tools/scan_shift.sh [endpoint_partition|cornice|endpoint_partition_c4|cornice_c4] [--dir DIR] [--partition-dir DIR] [--netlist FILE] [--bad]"
+  echo "usage: tools/scan_shift.sh [endpoint_partition|cornice|endpoint_partition_c4|cornice_c4] [--dir DIR] [--partition-dir DIR] [--netlist FILE] [--placed] [--bad]"
   exit 2
 }
 
@@ -13,12 +13,14 @@ level_dir=
 level_netlist=
 partition_dir=build/endpoint_partition
 bad=0
+stage=routed
 while [ $# -gt 0 ]; do
   case $1 in
     endpoint_partition|cornice|endpoint_partition_c4|cornice_c4) level=$1 ;;
     --dir) level_dir=$2; shift ;;
     --partition-dir) partition_dir=$2; shift ;;
     --netlist) level_netlist=$2; shift ;;
+    --placed) stage=placed ;;
     --bad) bad=1 ;;
     *) usage ;;
   esac
@@ -36,19 +38,27 @@ rm -rf "$out"
 mkdir -p "$out"
 start=$SECONDS
 
-# Find the placed netlists and their chain reports
+# Find the netlists and their chain reports
+# The tree stage orders the chains again, so a placed netlist goes with the order that stitching wrote.
+if [ $stage = placed ]; then
+  netlist_name=placed.v
+  report_name=scan_chains_placed.txt
+else
+  netlist_name=final.v
+  report_name=scan_chains.txt
+fi
 chain_report() {
-  echo "$1/flow/results/asap7/$2/base/scan_chains.txt"
+  echo "$1/flow/results/asap7/$2/base/$report_name"
 }
-netlists=("${level_netlist:-$level_dir/placed.v}")
+netlists=("${level_netlist:-$level_dir/$netlist_name}")
 reports=("$(chain_report "$level_dir" "$level")")
 if [ "$level" != "$partition" ]; then
-  netlists=("$partition_dir/placed.v" "${netlists[@]}")
+  netlists=("$partition_dir/$netlist_name" "${netlists[@]}")
   reports=("$(chain_report "$partition_dir" "$partition")" "${reports[@]}")
 fi
 for file in "${netlists[@]}" "${reports[@]}"; do
   if [ ! -f "$file" ]; then
-    echo "scan-shift: $file is missing; run make place-partition or make place-top first"
+    echo "scan-shift: $file is missing; lay out the level first"
     exit 1
   fi
 done

@@ -117,20 +117,22 @@ four-state-eco: $(PROJECT_ROOT)/build/eco/sources.stamp
 	FOUR_STATE_DIR=$(PROJECT_ROOT)/build/four_state_eco bash $(TOOLS_DIR)/four_state.sh --netlist \
 	  $(PARTITION_DIR)/final.v $(PROJECT_ROOT)/build/eco/final.v $(PROJECT_ROOT)/build/eco/tb
 
-# Scan shift simulation of the placed levels, and the check failing on a cut chain
+# Scan shift simulation of the routed levels, or of the placed ones with SCAN_SHIFT_ARGS=--placed, and the
+# check failing on a cut chain
 .PHONY: scan-shift-partition scan-shift-top scan-shift-eco scan-shift-negative
+SCAN_SHIFT_ARGS ?=
 scan-shift-partition:
-	bash $(TOOLS_DIR)/scan_shift.sh $(PARTITION_NAME) --dir $(PARTITION_DIR)
+	bash $(TOOLS_DIR)/scan_shift.sh $(PARTITION_NAME) --dir $(PARTITION_DIR) $(SCAN_SHIFT_ARGS)
 
 scan-shift-top:
-	bash $(TOOLS_DIR)/scan_shift.sh $(TOP_NAME) --dir $(TOP_DIR) --partition-dir $(PARTITION_DIR)
+	bash $(TOOLS_DIR)/scan_shift.sh $(TOP_NAME) --dir $(TOP_DIR) --partition-dir $(PARTITION_DIR) $(SCAN_SHIFT_ARGS)
 
 scan-shift-eco:
 	SCAN_DIR=$(PROJECT_ROOT)/build/scan-eco bash $(TOOLS_DIR)/scan_shift.sh cornice --dir $(TOP_DIR) \
 	  --partition-dir $(PARTITION_DIR) --netlist $(PROJECT_ROOT)/build/eco/final.v
 
 scan-shift-negative:
-	bash $(TOOLS_DIR)/scan_shift.sh endpoint_partition --dir $(PARTITION_DIR) --bad
+	bash $(TOOLS_DIR)/scan_shift.sh endpoint_partition --dir $(PARTITION_DIR) --bad $(SCAN_SHIFT_ARGS)
 
 # Prove the sign-off survivors against the unmutated netlist
 MUTANT_RUNS ?= $(PROJECT_ROOT)/build/signoff
