@@ -79,8 +79,8 @@ step partition_placement_c4 make ci-flow VARIANT=_c4
 step floorplan_check_rejects bash scripts/check_floorplan_negative.sh
 
 # Every scan chain of the placed partition, and the check failing on a cut chain
-step scan_shift make scan-shift-partition
-step scan_shift_rejects make scan-shift-negative
+step scan_shift make scan-shift-partition SCAN_SHIFT_ARGS=--placed
+step scan_shift_rejects make scan-shift-negative SCAN_SHIFT_ARGS=--placed
 
 # Placed partition netlist against the RTL
 step equivalence make equiv-placed-endpoint_partition

@@ -135,6 +135,9 @@ foreach chain $chains pin $bits {
 }
 close $report
 
+# Keep the placed order, which the tree stage may change
+file copy -force $::env(RESULTS_DIR)/scan_chains.txt $::env(RESULTS_DIR)/scan_chains_placed.txt
+
 # Remove unused tie cells
 foreach inst [$block getInsts] {
   if {![string match TIE* [[$inst getMaster] getName]]} {
