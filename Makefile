@@ -66,6 +66,33 @@ signoff-size:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# README picture
+# Average each 3 x 3 block of pixels by hand, because the klayout Python module has no scaling.
+define README_PICTURE_SCRIPT
+import sys, klayout.lay as lay
+source_path, target_path, factor = sys.argv[1], sys.argv[2], int(sys.argv[3])
+large = lay.PixelBuffer.read_png(source_path)
+small = lay.PixelBuffer(large.width() // factor, large.height() // factor)
+for y in range(small.height()):
+    for x in range(small.width()):
+        total = [0, 0, 0]
+        for j in range(factor):
+            for i in range(factor):
+                pixel = large.pixel(x * factor + i, y * factor + j)
+                total = [total[0] + (pixel >> 16 & 255), total[1] + (pixel >> 8 & 255), total[2] + (pixel & 255)]
+        count = factor * factor
+        small.set_pixel(x, y, 0xff000000 | total[0] // count << 16 | total[1] // count << 8 | total[2] // count)
+small.write_png(target_path)
+endef
+export README_PICTURE_SCRIPT
+
+.PHONY: readme-picture
+readme-picture: runs/cornice_small.png
+
+runs/cornice_small.png: runs/cornice_routed.png
+	$${PYTHON_EXE:-/opt/eda/bin/python3} -c "$$README_PICTURE_SCRIPT" $< $@ 3
+
 -include flow/route.mk
 -include flow/route_top.mk
 -include flow/own_checks.mk

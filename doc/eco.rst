@@ -47,7 +47,7 @@ makes a null ECO of the routed top, which checks the stage.
 
 The two spins below are the history of 2.0's RTL. Their patches, logic and
 configurations are in the release commits of 1.4 and 1.5, from which each
-release can be rebuilt (README, *Release notes*).
+release can be rebuilt (*Cornice-SA release notes*, *Rebuilding a release*).
 
 Release 1.5 second spin
 -----------------------

@@ -34,8 +34,8 @@ Release 2.1 adds the four-context derivative beside the unchanged 2.0 base.
 The derivative, ``endpoint_partition_c4`` placed four times in
 ``cornice_c4``, is the statement of work's planned point: two OUT and two IN
 contexts per partition, OUT and IN endpoints 1 to 8, eight register files
-per partition and 34 memories in the block, in a die of 178.416 x 237.600
-um (42,392 um², against the base's 48,636 um²). Both designs are built,
+per partition and 34 memories in the block, in a die of 179.280 x 237.600
+um (42,597 um², against the base's 48,636 um²). Both designs are built,
 tested and signed off from one checkout, and ``make signoff`` lays out both
 sizes side by side.
 
