@@ -15,15 +15,16 @@ set_clock_uncertainty -setup 100 [get_clocks east_clk]
 set_clock_uncertainty -hold 10 [get_clocks east_clk]
 
 # Mismatch between the clock pins
-# The top may deliver east_clk up to 40 ps before or after link_clk at these pins, at either corner. The
-# allowance is the largest mismatch measured on routed tops, 30.6 ps, with 10 ps of margin for routing. Paths
-# between the two clocks take it on top of each clock's own uncertainty. For setup they also take 20 ps for
-# the top's trees, which share no buffer between the two clocks, so flat the 5% derate of about 200 ps on
-# each side adds up between them.
+# The top may deliver east_clk up to 30 ps before or after link_clk at these pins, at either corner. The
+# allowance is the largest mismatch measured on the routed tops of releases 2.0 and 2.1, 20.3 ps (rebuild-21
+# base, 14.4 ps in the derivative), with 10 ps of margin for routing. Paths between the two clocks take it on
+# top of each clock's own hold uncertainty. Setup keeps the allowance of 40 ps from before the balancing of
+# the clock pins, and 20 ps more for the top's trees, which share no buffer between the two clocks, so flat
+# the 5% derate of about 200 ps on each side adds up between them.
 set_clock_uncertainty -setup 160 -from [get_clocks link_clk] -to [get_clocks east_clk]
 set_clock_uncertainty -setup 85 -from [get_clocks east_clk] -to [get_clocks link_clk]
-set_clock_uncertainty -hold 50 -from [get_clocks link_clk] -to [get_clocks east_clk]
-set_clock_uncertainty -hold 50 -from [get_clocks east_clk] -to [get_clocks link_clk]
+set_clock_uncertainty -hold 40 -from [get_clocks link_clk] -to [get_clocks east_clk]
+set_clock_uncertainty -hold 40 -from [get_clocks east_clk] -to [get_clocks link_clk]
 
 # Functional mode runs with scan_en low.
 set_case_analysis 0 [get_ports scan_en]
@@ -48,15 +49,21 @@ source /opt/signoff/sdc.tcl
 # Both sides register every port next to its pin. Outside the pin a path then has the top register's
 # clock-to-output of 70 ps (DFFHQNx1 at SS with the 5% derate) and 30 ps of buffer and wire across
 # the boundary, or the same wire and the top register's 30 ps setup, so every port gets 100 ps.
-# The minimum of 0 leaves the skew between the two registers to hold repair.
+# The minimum on the inputs is what the top delivers, less 5 ps for new layouts. In rebuild-21 at FF the top
+# brought every link-side input at least 15.1 ps and every east input at least 29.9 ps after the clock of the
+# partition's reference register, at either design size (scripts/port_arrival.tcl). The scan inputs came
+# 5.2 ps after it at four contexts and keep 0, as every output does, which leaves the skew between the two
+# registers to hold repair.
 
 # Link side, west edge
-set link_inputs [get_ports {req_* rxd_* rsp_ready txd_ready link_rst_n scan_in[*]}]
+set link_inputs [get_ports {req_* rxd_* rsp_ready txd_ready link_rst_n}]
+set scan_inputs [get_ports {scan_in[*]}]
 set link_outputs [get_ports {rsp_valid rsp_type[*] rsp_context[*] rsp_seq[*] rsp_nump[*] rsp_retry
   rsp_length[*] rsp_done txd_valid txd_data[*] txd_last scan_out[*]}]
 set link_side [at_mean_arrival link_clk]
-set_input_delay {*}$link_side -max 100 $link_inputs
-set_input_delay {*}$link_side -min 0 $link_inputs
+set_input_delay {*}$link_side -max 100 [concat $link_inputs $scan_inputs]
+set_input_delay {*}$link_side -min 10 $link_inputs
+set_input_delay {*}$link_side -min 0 $scan_inputs
 set_output_delay {*}$link_side -max 100 $link_outputs
 set_output_delay {*}$link_side -min 0 $link_outputs
 
@@ -65,6 +72,6 @@ set east_inputs [get_ports {in_valid in_data[*] in_last out_ready east_rst_n}]
 set east_outputs [get_ports {in_ready out_valid out_data[*] out_last}]
 set east_side [at_mean_arrival east_clk]
 set_input_delay {*}$east_side -max 100 $east_inputs
-set_input_delay {*}$east_side -min 0 $east_inputs
+set_input_delay {*}$east_side -min 25 $east_inputs
 set_output_delay {*}$east_side -max 100 $east_outputs
 set_output_delay {*}$east_side -min 0 $east_outputs
