@@ -38,23 +38,24 @@ about 200 ps on each side adds up between them.
 ============================ ============= =============
 Path                         Setup         Hold
 ============================ ============= =============
-``link_clk`` to ``east_clk`` 160 ps (func) 50 ps
-``east_clk`` to ``link_clk`` 85 ps         50 ps
+``link_clk`` to ``east_clk`` 160 ps (func) 40 ps
+``east_clk`` to ``link_clk`` 85 ps         40 ps
 ============================ ============= =============
 
-In ``shift`` both directions take 85 ps of setup and 50 ps of hold.
+In ``shift`` both directions take 85 ps of setup and 40 ps of hold.
 
 Because both pins count from one figure, the partition sees no offset
 between its two clocks. The top may let the two clocks arrive at the pins
-of an instance at most 40 ps apart, at SS and at FF. The partition's
-constraints carry that allowance as clock uncertainty on every path from
-``link_clk`` to ``east_clk`` and back, for setup and hold, in addition to
-each clock's own uncertainty. At every instance the top must therefore
+of an instance at most 30 ps apart, at SS and at FF. The partition's
+constraints carry that allowance as hold uncertainty on every path from
+``link_clk`` to ``east_clk`` and back, in addition to each clock's own
+uncertainty. Setup keeps the 40 ps allowance of release 2.1, which costs
+nothing there. At every instance the top must therefore
 deliver the following:
 
 - each clock at about its 200 ps source latency, so that the insertion
   limits of the specification hold for the partition's sinks, and
-- ``east_clk`` within 40 ps of ``link_clk``, early against early and late
+- ``east_clk`` within 30 ps of ``link_clk``, early against early and late
   against late.
 
 The absolute latency drops out of every path inside the partition and of
@@ -62,7 +63,7 @@ every port budget, because launch and capture count from the same source.
 The mismatch between the two clocks does not, and an east clock that comes
 early takes hold margin from every path from the east half to the link half.
 ``make own-clock-report`` measures both at every instance, in both modes at
-SS and FF, and fails when the two clocks are more than 40 ps apart.
+SS and FF, and fails when the two clocks are more than 30 ps apart.
 
 The allowance is set from the spread that the top's trees were measured to
 have, with a margin, rather than by matching the two branches. The east
@@ -70,9 +71,13 @@ branch starts at the east gate, which slows less than the link branch's
 buffers do from SS to FF, so a pair balanced at one corner drifts by about
 20 ps at the other. Routing then moved the pairs by -10 to +20 ps against
 the placement estimate on which the top balances them. On routed tops the
-mismatch reached 30.6 ps (FF, rebuild-5), and the allowance adds 10 ps for
-routing. The specification (*Clock insertion delay*) sets the same 40 ps
-between the two clocks at every crossing. A matched gate in the link branch with a balance on the
+mismatch reached 30.6 ps (FF, rebuild-5), which set the first allowance of
+40 ps. Since release 2.0 the clock pins are balanced after the tree is
+built, and the mismatch stayed within 20.3 ps in the base and 14.4 ps in
+the derivative (rebuild-21, every mode and corner). Release 2.2 therefore
+allows 30 ps, with 10 ps for routing, and the hold buffers on the paths
+between the two clocks fall with it. The specification (*Clock insertion
+delay*) sets the same 30 ps between the two clocks at every crossing. A matched gate in the link branch with a balance on the
 routed database would track better, but it would add a gate to every
 partition's link clock and a scripted stage after routing. The wider
 allowance costs the partition hold buffers on the paths between its clocks,
@@ -82,11 +87,11 @@ Port groups
 -----------
 
 The budgets assume that every port is registered next to its pin on both
-sides. Every port is given 100 ps outside its pin for setup and 0 ps for
-hold, relative to the mean arrival of its clock at the partition's own
-registers. The
-inside time is what remains of the period after the outside time and the
-setup uncertainty.
+sides. Every port is given 100 ps outside its pin for setup, relative to
+the mean arrival of its clock at the partition's own registers. The inside
+time is what remains of the period after the outside time and the setup
+uncertainty. The minimum outside time, which hold is checked against, is
+given under *Minimum input delays* below.
 
 =========== ============ ======= ======== ========================== ===============================
 Group       Clock        Outside Inside   Driver or load             Registers, top and partition
@@ -118,16 +123,49 @@ scan        ``link_clk`` 100 ps  700 ps   ``scan_in`` driven by      top ports `
 =========== ============ ======= ======== ========================== ===============================
 
 ``link_rst_n`` is timed on ``link_clk`` and ``east_rst_n`` on ``east_clk``.
-The minimum of 0 ps applies to every group. In ``shift`` every group has
-9,875 ps inside. ``scan_en`` is held constant in both modes and is not
+In ``shift`` every group has 9,875 ps inside. ``scan_en`` is held constant in both modes and is not
 timed.
 
 The 100 ps comes from the boundary registers on the top's side. An input
 path starts at a top register, whose clock-to-output is 70 ps (DFFHQNx1 at
 SS with the 5% derate), and crosses the boundary in 30 ps of buffer and
 wire. An output path crosses the same 30 ps and ends at the top register's
-setup of 30 ps. Both fit in 100 ps, and the minimum of 0 leaves the skew
-between the two registers to hold repair.
+setup of 30 ps. Both fit in 100 ps.
+
+Minimum input delays
+~~~~~~~~~~~~~~~~~~~~
+
+The minimum on each input is what the top delivers, less 5 ps for new
+layouts. It counts from the clock of the partition's reference register
+(the register nearest the mean arrival), at FF, in both modes.
+
+======================================== ========== ===========================
+Inputs                                   Minimum    Delivered in rebuild-21,
+                                                    base / derivative
+======================================== ========== ===========================
+link side (``req_*``, ``rxd_*``,         10 ps      15.1 / 22.1 ps
+``rsp_ready``, ``txd_ready``,
+``link_rst_n``)
+east side (``in_*``, ``out_ready``,      25 ps      34.3 / 29.9 ps
+``east_rst_n``)
+``scan_in``                              0 ps       18.9 / 5.2 ps
+every output                             0 ps
+======================================== ========== ===========================
+
+The delivered time is the earliest arrival at the partition pin, less the
+clock arrival at the partition's clock pin and the reference register's
+own latency inside the partition (``scripts/port_arrival.tcl`` on the
+sign-off runs of both levels at FF). Release 2.1 had 0 ps on every input,
+which left the top register's clock-to-output and wire to the partition's
+hold repair.
+
+The top's obligation follows. At every instance and both corners, each
+input must arrive no earlier than its minimum after the clock of the
+partition's reference register. The partition's timing views carry the
+obligation as hold checks at its pins, so the top's own sign-off and hold
+repair see it, and the flat sessions below time the whole path. Outputs
+keep 0, which leaves the skew between the two registers to the hold repair
+of the side that captures.
 
 Registers at the boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -137,11 +137,20 @@ Scan inputs
 
 Partition inputs
   The partition was repaired against a minimum input delay of 0 ps at its
-  mean clock arrival. In flat timing of the same run at FF, every path
-  through the link-side inputs still had 38.4 ps of hold slack, through the
-  east inputs 53.7 ps and through the scan ports 29.1 ps (own budget table,
-  func and shift). The difference is the top register's clock-to-output and
-  wire, which the budget did not count.
+  mean clock arrival. In the same run at FF the top delivered every
+  link-side input at least 15.1 ps (base) and 22.1 ps (derivative) after
+  the clock of the partition's reference register, and every east input at
+  least 34.3 ps and 29.9 ps (``make port-arrival``). That is the top
+  register's clock-to-output and wire, which the budget did not count. The
+  scan inputs came 18.9 ps and 5.2 ps after it. Flat slack through the
+  pins does not give this figure, because it holds the partition's own
+  repaired margin too.
+
+Clock crossings
+  The partition's paths between its two clocks carry 50 ps of hold
+  uncertainty, 40 ps of it for the mismatch that the top may leave between
+  the clock pins. The mismatch measured in rebuild-21 stayed within 20.3 ps
+  (base) and 14.4 ps (derivative).
 
 Register-file writes
   The register file asks for 50 ps of hold at every write input, and its
@@ -164,13 +173,14 @@ Class                 Fix
 ===================== ======================================================
 Scan inputs           Chains ordered again after the tree, by place and
                       clock arrival (``flow/scripts/scan_reorder.tcl``).
-Partition inputs      Minimum input delays of 20 ps (link side), 35 ps (east)
-                      and 10 ps (scan) from the flat slack above.
-Register-file writes  Write gates' clocks taken from higher up the tree
-                      where the write setup allows
-                      (``flow/scripts/memory_write_clock.tcl``).
+Partition inputs      Minimum input delays of 10 ps (link side) and 25 ps
+                      (east) from what the top was measured to deliver.
+Register-file writes  Write gates' clocks taken from earlier nets of the
+                      tree where the write setup and the skew allow
+                      (``flow/scripts/memory_clocks.tcl``).
 Top ports             Kept. They follow the block's port budgets.
-Clock crossings       Kept. The mismatch allowance was not changed.
+Clock crossings       Hold uncertainty between the clocks from 50 to 40 ps,
+                      with the clock pin allowance from 40 to 30 ps.
 ===================== ======================================================
 
 The layout runs that judged each fix are in *Hold recovery*.

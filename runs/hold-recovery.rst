@@ -1,0 +1,111 @@
+Hold recovery
+=============
+
+The hold cells of release 2.1 were split by cause in *Hold-cell breakdown
+of rebuild-21*. Each fix was then judged on both design sizes with the
+flow's own route report, whose hold share is computed from the final DEF
+the same way as the own hold-buffer check, and the candidates that held
+were signed off in a partial run of both levels before the release runs.
+Figures below are the flow's, from layouts of one checkout each, six or
+seven threads.
+
+Runs that decided something
+---------------------------
+
+========== ==================================== ============================== =========================================
+Run        Change                               Hold cells, % of cell area     Outcome
+                                                (partition / top)
+========== ==================================== ============================== =========================================
+rebuild-21 release 2.1                          9.21 / 7.20 base,              the starting point
+                                                8.87 / 6.71 derivative
+p1, t1     chains ordered again after the       7.3 / 4.0 base                 scan-input cells at the top fell from
+           tree; partition input minimums                                      1,710 to about 300; kept
+           15 / 25 ps
+expA, expB each of the two alone, derivative     8.4 and 8.4                    neither alone explains the gain; p1's
+                                                                               derivative partition failed detailed
+                                                                               routing once (440 markers near a macro
+                                                                               edge), which neither change reproduced
+p2, p3     write gates hung higher up the        6.9 / 7.1, then 3.5 / 6.6      large gains, but the gate climbed to the
+           tree, unbounded                      (partition, base / deriv.)     port net and crossed an inverter pair
+                                                                               once in the derivative; the review
+                                                                               found the skew and budget risks (K1, K2)
+p4 to p7   write-gate moves bounded by the      7.5 to 5.8 / 7.2 to 6.5        the skew bound alone leaves most write
+           earliest register; minimums                                         gates in place
+           measured (10 / 25 / 0 ps)
+p8, t8     chains finish a clock net before     4.4 / 3.8 base,                all four levels under 5%
+           leaving it; crossing hold            4.3 / 4.2 derivative
+           uncertainty 40 ps
+pre-8      partial sign-off and own checks of   partitions and tops passed     flat link_clk skew 116.3 ps (base), a
+           p8 and t8                            their own slack and clocks     read clock the latest sink and moved
+                                                                               write clocks the earliest; flat setup
+                                                                               -24.1 ps on ``link_tx_ready`` (base),
+                                                                               through its held hold cells; dangling
+                                                                               inverters and tree buffers
+p9, t9     read gates hung earlier to the       4.7 / 3.2 base,                base fixed; the derivative's top rose
+           latest register, held link-input     4.3 / 5.8 derivative           to 5.8%, behind the partitions'
+           cells in the derivative only                                        ``out_data`` pins
+p10, t10   read gates moved only for lateness   4.7 / 3.2, 4.3 / 5.2           derivative top still over 5%
+t12        stock repair at global route         - / 3.2, - / 5.2               no better; a hold endpoint that repair
+           replaced by slew and hold repair                                    could not mend kept it inserting
+                                                                               (597 cells); dropped
+pre-10     partial sign-off and own checks of   every check passed             base flat skew 93.6 ps (link) and 87.5 ps
+           p10 and t10                                                         (east) against the 85 ps margin: five
+                                                                               write gates on the root of the base's
+                                                                               link_clk tree slowed every register
+                                                                               behind it by about 30 ps
+pt14, pt15 moves bounded by the registers' mean 5.9 / 2.7 base,                no gate moves at all, in either size:
+           arrival, then root and port left     5.7 / 5.8 derivative           every move that gained hold was to a
+           out                                                                 tree's root or clock port
+pt16,      root and port for the derivative     5.95 / 2.69 base,              every check passed; flat skew 57.0 /
+pre-16     only                                 4.29 / 5.21 derivative         40.5 ps (base), 67.9 / 81.6 ps
+                                                                               (derivative) at SS
+========== ==================================== ============================== =========================================
+
+Causes and fixes
+----------------
+
+Scan chains
+  Stitched before the tree, a chain changed clock leaf at more than half
+  of its hops. Ordered again after the tree, each chain keeps its flops,
+  ports and length, finishes a clock net before it leaves it, and leaves
+  for the nearest flop, a ps of later clock at FF counting as 2 um. The
+  top's scan-input cells fell from 1,710 to about 300, and the flow
+  traces every chain after stitching.
+
+Partition inputs
+  The minimum input delays (10 ps link side, 25 ps east, 0 scan) are what
+  the top was measured to deliver in rebuild-21, less 5 ps
+  (*Partition port budgets*). A first set taken from flat slack through
+  the pins was too high, because flat slack holds the partition's own
+  repaired margin too (review K2).
+
+Register-file clocks
+  The register file wants 50 ps of hold at every input. Its write gate is
+  hung on the tree net that gives the write inputs the most hold slack up
+  to the margin and 10 ps, bounded by the setup at those inputs and by how
+  early the macro clock pin may come against the clock's earliest
+  register (12 ps at FF in the base, 0 / 24 ps in the derivative). The
+  bounds come from the skew margin of 85 ps and rebuild-21's late
+  arrivals. The base also hangs a read gate earlier where the tree left
+  its read clock after the latest register (pre-8).
+
+Clock crossings
+  The partition's hold uncertainty between its two clocks falls from 50
+  to 40 ps, with the clock pin allowance from 40 to 30 ps, because the
+  tops of releases 2.0 and 2.1 kept the pins within 20.3 ps.
+
+Settings by size
+  The derivative's three settings were tried on the base. Balancing the
+  partition clock pins after the trunk sizing, and trimming the straps at
+  the partitions' east edges, now run for both sizes (the east trimming
+  finds nothing to cut in the base). Holding the link inputs' hold cells
+  stays with the derivative, because in the base the held cells cost
+  ``link_tx_ready`` 58 ps of setup and flat timing read it 24.1 ps short
+  (pre-8).
+
+Left as they were
+  The scan-input margin stays at 20 ps, because rebuild-21's sign-off read
+  scan-input paths up to 17.5 ps below the placement estimate. The link
+  inputs keep the flow's 30 ps earlier input. The top's own port budgets,
+  which set the ``east_rx_data`` and link input cells, are the
+  specification's.
