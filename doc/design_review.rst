@@ -1038,3 +1038,133 @@ their base files.
        built* describes the laid-out derivative.
      - *Floorplan of the four-context derivative*, *Synthesis of the
        four-context derivative*
+
+Hold recovery review
+--------------------
+
+The plan of the hold recovery was reviewed after the breakdown of
+rebuild-21 (*Hold-cell breakdown of rebuild-21* in runs/) and the first
+layouts of the fixes, before the release runs. The review read the
+breakdown and its scripts, the chain order and the write-clock scripts,
+the partition's constraints with their new minimum input delays, the two
+tops' tree stage and routing preparation, the scan shift check and CI
+script, and the budgets of the last release's flat timing. Every Tcl file
+was checked for syntax. Nothing was run.
+
+These held. Each chain keeps its flops, length and clock, so it crosses no
+domain, and its inversion count stays the same because every hop still
+goes from QN to SI. Excluded synchronizer, phase and forwarding flops stay
+off the chains. The scan shift check pairs the routed netlist with the
+final order and the placed netlist with the stitch order. The new
+minimums parse as intended, keep the 100 ps maximum and apply in both
+modes. The write gate keeps its clock's sense, because it steps over
+inverters only in pairs, and the gate enable's setup is part of the bound.
+Both sizes take the new settings through their included configurations.
+The folded strap trimming matches the old west-edge code test for test.
+No repair margin changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The write gates climb the tree while write hold improves, which it
+       always does, so a gate can end on the clock port net, and the macro
+       clock pin then comes most of the partition's tree early. Memory pins
+       are skew sinks, so the flat skew margin of 85 ps and the limit of
+       100 ps break.
+     - high
+     - A gate stops at the repair margin and 10 ps of hold, and a net is
+       taken only while the macro clock pin comes no more than
+       ``MEMORY_EARLY_PS`` before its clock's earliest register. The bounds
+       come from the late arrivals of rebuild-21. Run pre-8 then showed a
+       read clock as the latest sink (link skew 116.3 ps), so read gates are
+       hung earlier too, only to come no later than the latest register.
+       Run pre-10 showed gates on the root of the base's ``link_clk`` tree
+       slowing every register behind it (skew 93.6 ps), so only the
+       derivative may use a tree's root net or clock port.
+     - flat clock report in ``make signoff``
+   * - K2
+     - The minimum input delays were taken from flat slack through the
+       pins, which holds the partition's own repaired margin of at least
+       20 ps as well as what the top delivers. Where the old repair
+       overshot, flat hold could fall to about 5 ps.
+     - high
+     - ``make port-arrival`` measures what the top delivers, the earliest
+       arrival at each pin less the clock of the partition's reference
+       register, on both sizes. The minimums are that less 5 ps: 10 ps on
+       the link side, 25 ps on the east side and 0 on the scan inputs.
+     - flat timing and budgets in ``make signoff``, the top's sign-off
+       through the partition views
+   * - K3
+     - The group figures mixed inputs with outputs, so ``out_ready`` and
+       ``rsp_ready`` were bounded by output paths.
+     - medium
+     - The measurement is per input port (K2).
+     - *Partition port budgets*, *Minimum input delays*
+   * - K4
+     - The top's side of the budget is written nowhere, the budget tables
+       still print 0 ps for every group, and the top's hold share was
+       measured against an earlier partition.
+     - high
+     - *Partition port budgets* and the integration notes state the top's
+       obligation, the budget table prints each group's minimums, and both
+       tops were laid out again on the final partitions.
+     - ``make own-budgets``, the hold-buffer check of each top
+   * - K5
+     - The chain order script read and rewrote ``scan_chains.txt``, so a
+       second run of the tree stage from the same placement starts a chain
+       mid-way and closes it on itself, with no error.
+     - high
+     - The script reads the stitch order from ``scan_chains_placed.txt``,
+       traces every chain from its head after stitching, and stops the
+       flow on a chain that does not reach its scan-out buffer at its
+       length.
+     - the trace in every layout, scan shift simulation in
+       ``make signoff``
+   * - K6
+     - No check sees the new order before sign-off, since CI places the
+       partition only.
+     - medium
+     - The in-flow trace (K5). CI keeps the placed check and says so.
+     - ``make signoff``
+   * - K7
+     - The order used the late arrival at SS, and at the top it ran before
+       the trunk sizing and pin balancing moved the registers.
+     - medium
+     - The order uses the early arrival at FF, and at the top it runs after
+       the pin balancing. The weight of 2 um a ps is kept and stated as
+       chosen, not derived.
+     - the breakdown of the release layouts
+   * - K8
+     - Removing a buffer left without load could cut a port net.
+     - low
+     - A net with a port is never removed.
+     - code
+   * - K9
+     - The scan-out buffer moves to the chain's last flop, which may lie
+       far from the port.
+     - low
+     - Kept. The net is repaired for slew like any other, and shift runs
+       at 100 MHz.
+     - sign-off's electrical and shift timing
+   * - K10
+     - The base's trunk sizing now comes before its pin balancing, with no
+       slew check after, and comments and release notes still say the
+       settings are off for the base.
+     - medium
+     - The comments and release notes follow the flow. The base's clock
+       slew and skew are read at sign-off.
+     - sign-off's clocks, flat clock report
+   * - K11
+     - A log line said "in front of" for the east straps, a make label
+       stood over the wrong target, the mutant targets shared the flow
+       commit, and the breakdown record named the wrong timer.
+     - low
+     - Corrected. The mutant targets have a commit of their own.
+     - code
