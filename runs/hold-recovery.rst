@@ -12,54 +12,66 @@ seven threads.
 Runs that decided something
 ---------------------------
 
-========== ==================================== ============================== =========================================
-Run        Change                               Hold cells, % of cell area     Outcome
-                                                (partition / top)
-========== ==================================== ============================== =========================================
-rebuild-21 release 2.1                          9.21 / 7.20 base,              the starting point
-                                                8.87 / 6.71 derivative
-p1, t1     chains ordered again after the       7.3 / 4.0 base                 scan-input cells at the top fell from
-           tree; partition input minimums                                      1,710 to about 300; kept
-           15 / 25 ps
-expA, expB each of the two alone, derivative     8.4 and 8.4                    neither alone explains the gain; p1's
-                                                                               derivative partition failed detailed
-                                                                               routing once (440 markers near a macro
-                                                                               edge), which neither change reproduced
-p2, p3     write gates hung higher up the        6.9 / 7.1, then 3.5 / 6.6      large gains, but the gate climbed to the
-           tree, unbounded                      (partition, base / deriv.)     port net and crossed an inverter pair
-                                                                               once in the derivative; the review
-                                                                               found the skew and budget risks (K1, K2)
-p4 to p7   write-gate moves bounded by the      7.5 to 5.8 / 7.2 to 6.5        the skew bound alone leaves most write
-           earliest register; minimums                                         gates in place
-           measured (10 / 25 / 0 ps)
-p8, t8     chains finish a clock net before     4.4 / 3.8 base,                all four levels under 5%
-           leaving it; crossing hold            4.3 / 4.2 derivative
-           uncertainty 40 ps
-pre-8      partial sign-off and own checks of   partitions and tops passed     flat link_clk skew 116.3 ps (base), a
-           p8 and t8                            their own slack and clocks     read clock the latest sink and moved
-                                                                               write clocks the earliest; flat setup
-                                                                               -24.1 ps on ``link_tx_ready`` (base),
-                                                                               through its held hold cells; dangling
-                                                                               inverters and tree buffers
-p9, t9     read gates hung earlier to the       4.7 / 3.2 base,                base fixed; the derivative's top rose
-           latest register, held link-input     4.3 / 5.8 derivative           to 5.8%, behind the partitions'
-           cells in the derivative only                                        ``out_data`` pins
-p10, t10   read gates moved only for lateness   4.7 / 3.2, 4.3 / 5.2           derivative top still over 5%
-t12        stock repair at global route         - / 3.2, - / 5.2               no better; a hold endpoint that repair
-           replaced by slew and hold repair                                    could not mend kept it inserting
-                                                                               (597 cells); dropped
-pre-10     partial sign-off and own checks of   every check passed             base flat skew 93.6 ps (link) and 87.5 ps
-           p10 and t10                                                         (east) against the 85 ps margin: five
-                                                                               write gates on the root of the base's
-                                                                               link_clk tree slowed every register
-                                                                               behind it by about 30 ps
-pt14, pt15 moves bounded by the registers' mean 5.9 / 2.7 base,                no gate moves at all, in either size:
-           arrival, then root and port left     5.7 / 5.8 derivative           every move that gained hold was to a
-           out                                                                 tree's root or clock port
-pt16,      root and port for the derivative     5.95 / 2.69 base,              every check passed; flat skew 57.0 /
-pre-16     only                                 4.29 / 5.21 derivative         40.5 ps (base), 67.9 / 81.6 ps
-                                                                               (derivative) at SS
-========== ==================================== ============================== =========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 22 36
+
+   * - Run
+     - Change
+     - Hold cells, % of cell area (partition / top)
+     - Outcome
+   * - rebuild-21
+     - release 2.1
+     - 9.21 / 7.20 base, 8.87 / 6.71 derivative
+     - the starting point
+   * - p1, t1
+     - chains ordered again after the tree; partition input minimums 15 / 25 ps
+     - 7.3 / 4.0 base
+     - scan-input cells at the top fell from 1,710 to about 300; kept
+   * - expA, expB
+     - each of the two alone, derivative
+     - 8.4 and 8.4
+     - neither alone explains the gain. p1's derivative partition failed detailed routing once (440 markers at a macro edge), which neither change reproduced
+   * - p2, p3
+     - write gates hung higher up the tree, unbounded
+     - 6.9 / 7.1, then 3.5 / 6.6 (partitions, base / derivative)
+     - large gains, but a gate could climb to the clock port. The first form took CKINVDC clock inverters for buffers, and the hold check rejected every such move. The review found the skew and budget risks (K1, K2)
+   * - p4 to p7
+     - write-gate moves bounded by the earliest register; minimums measured (10 / 25 / 0 ps)
+     - 7.5 to 5.8 / 7.2 to 6.5 (partitions)
+     - the early bound alone leaves most write gates in place
+   * - p8, t8
+     - chains finish a clock net before leaving it; crossing hold uncertainty 40 ps
+     - 4.4 / 3.8 base, 4.3 / 4.2 derivative
+     - all four levels under 5% in the flow
+   * - pre-8
+     - partial sign-off and own checks of p8 and t8
+     - partitions and tops passed their own slack and clocks
+     - flat link_clk skew 116.3 ps (base), a read clock the latest sink and moved write clocks the earliest. Flat setup -24.1 ps on ``link_tx_ready`` (base), through its held hold cells. Dangling inverters and tree buffers
+   * - p9, t9
+     - read gates hung earlier to the latest register; link-input cells held in the derivative only
+     - 4.7 / 3.2 base, 4.3 / 5.8 derivative
+     - base fixed. The derivative's top rose to 5.8%, behind the partitions' ``out_data`` pins
+   * - p10, t10
+     - read gates moved only where late
+     - 4.7 / 3.2, 4.3 / 5.2
+     - the derivative's top still over 5%. Its repair at global route chased one scan input it could not mend (``sel_value[36]``, 7.9 ps for 14 passes) and added about 600 cells, 632 of the top's cells sitting on paths that the final layout reads 32 ps over the margin without them
+   * - t12
+     - stock repair at global route replaced by slew and hold repair
+     - - / 3.2, - / 5.2
+     - no better, since the same endpoint stuck; dropped
+   * - pre-10
+     - partial sign-off and own checks of p10 and t10
+     - every check passed
+     - base flat skew 93.6 ps (link) and 87.5 ps (east) against the 85 ps margin. Five write gates on the root of the base's ``link_clk`` tree slowed every register behind it by about 30 ps
+   * - pt14, pt15
+     - moves bounded by the registers' mean arrival, then the root and port left out
+     - 5.9 / 2.7 base, 5.7 / 5.8 derivative
+     - no gate moved in either size. Every move that gained hold was to a tree's root or clock port
+   * - pt16, pre-16
+     - root and port for the derivative only
+     - 5.95 / 2.69 base, 4.29 / 5.21 derivative
+     - every check passed. Flat skew 57.0 / 40.5 ps (base) and 67.9 / 81.6 ps (derivative) at SS
 
 Causes and fixes
 ----------------
