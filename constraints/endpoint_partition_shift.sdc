@@ -49,21 +49,18 @@ source /opt/signoff/sdc.tcl
 # Both sides register every port next to its pin. Outside the pin a path then has the top register's
 # clock-to-output of 70 ps (DFFHQNx1 at SS with the 5% derate) and 30 ps of buffer and wire across
 # the boundary, or the same wire and the top register's 30 ps setup, so every port gets 100 ps.
-# The minimum on the inputs is what the top delivers, less 5 ps for new layouts. In rebuild-21 at FF the top
-# brought every link-side input at least 15.1 ps and every east input at least 29.9 ps after the clock of the
-# partition's reference register, at either design size (scripts/port_arrival.tcl). The scan inputs came
-# 5.2 ps after it at four contexts and keep 0, as every output does, which leaves the skew between the two
-# registers to hold repair.
+# The minimum of 0 leaves the skew between the two registers to hold repair. Sign-off wants the minimum of
+# a block's inputs at 0 or below, so the time that the top delivers after the partition's reference
+# register (15.1 ps link side, 29.9 ps east side at FF in rebuild-21, scripts/port_arrival.tcl) is not
+# taken as a budget.
 
 # Link side, west edge
-set link_inputs [get_ports {req_* rxd_* rsp_ready txd_ready link_rst_n}]
-set scan_inputs [get_ports {scan_in[*]}]
+set link_inputs [get_ports {req_* rxd_* rsp_ready txd_ready link_rst_n scan_in[*]}]
 set link_outputs [get_ports {rsp_valid rsp_type[*] rsp_context[*] rsp_seq[*] rsp_nump[*] rsp_retry
   rsp_length[*] rsp_done txd_valid txd_data[*] txd_last scan_out[*]}]
 set link_side [at_mean_arrival link_clk]
-set_input_delay {*}$link_side -max 100 [concat $link_inputs $scan_inputs]
-set_input_delay {*}$link_side -min 10 $link_inputs
-set_input_delay {*}$link_side -min 0 $scan_inputs
+set_input_delay {*}$link_side -max 100 $link_inputs
+set_input_delay {*}$link_side -min 0 $link_inputs
 set_output_delay {*}$link_side -max 100 $link_outputs
 set_output_delay {*}$link_side -min 0 $link_outputs
 
@@ -72,6 +69,6 @@ set east_inputs [get_ports {in_valid in_data[*] in_last out_ready east_rst_n}]
 set east_outputs [get_ports {in_ready out_valid out_data[*] out_last}]
 set east_side [at_mean_arrival east_clk]
 set_input_delay {*}$east_side -max 100 $east_inputs
-set_input_delay {*}$east_side -min 25 $east_inputs
+set_input_delay {*}$east_side -min 0 $east_inputs
 set_output_delay {*}$east_side -max 100 $east_outputs
 set_output_delay {*}$east_side -min 0 $east_outputs

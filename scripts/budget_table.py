@@ -21,9 +21,8 @@ GROUPS = [
     ("scan", "scan"),
 ]
 
-# Outside budget of each group, maximum and minimum, as in the partition's SDC (outputs keep a minimum of 0)
-BUDGETS = {"req": "100 / 10", "rxd": "100 / 10", "rsp": "100 / 0, 10", "txd": "100 / 0, 10",
-           "out": "100 / 0, 25", "in": "100 / 25, 0", "reset": "100 / 10, 25", "scan": "100 / 0"}
+# Outside budget of every port, maximum and minimum, as in the partition's SDC
+BUDGET = "100 / 0"
 
 
 def instances_of(level):
@@ -124,7 +123,7 @@ def main():
             for instance in instances:
                 setup_slow = slow[(instance, group, "setup")]
                 cut = f"{mode}:{group}:setup" in arguments.cut
-                rows.append([label, f"``{instance}``", BUDGETS[group], cell(setup_slow, 1, signed=False, cut=cut),
+                rows.append([label, f"``{instance}``", BUDGET, cell(setup_slow, 1, signed=False, cut=cut),
                              cell(setup_slow, cut=cut), cell(slow[(instance, group, "hold")]),
                              cell(fast[(instance, group, "setup")], cut=cut), cell(fast[(instance, group, "hold")])])
         title = f"Slack through the partition pins in {mode} mode (ps)"
