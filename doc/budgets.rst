@@ -88,10 +88,9 @@ Port groups
 
 The budgets assume that every port is registered next to its pin on both
 sides. Every port is given 100 ps outside its pin for setup, relative to
-the mean arrival of its clock at the partition's own registers. The inside
-time is what remains of the period after the outside time and the setup
-uncertainty. The minimum outside time, which hold is checked against, is
-given under *Minimum input delays* below.
+the mean arrival of its clock at the partition's own registers, and 0 ps
+for hold. The inside time is what remains of the period after the outside
+time and the setup uncertainty.
 
 =========== ============ ======= ======== ========================== ===============================
 Group       Clock        Outside Inside   Driver or load             Registers, top and partition
@@ -132,40 +131,33 @@ SS with the 5% derate), and crosses the boundary in 30 ps of buffer and
 wire. An output path crosses the same 30 ps and ends at the top register's
 setup of 30 ps. Both fit in 100 ps.
 
-Minimum input delays
-~~~~~~~~~~~~~~~~~~~~
+Delivered input times
+~~~~~~~~~~~~~~~~~~~~~
 
-The minimum on each input is what the top delivers, less 5 ps for new
-layouts. It counts from the clock of the partition's reference register
-(the register nearest the mean arrival), at FF, in both modes.
+Every input keeps a minimum of 0 ps, which leaves the skew between the two
+registers to the partition's hold repair. Sign-off wants the minimum of a
+block's inputs at 0 or below, and a first try with the times below less
+5 ps (10 ps link side, 25 ps east side) failed its constraint check
+(rebuild-23). The times that the top delivers are kept here because they
+show how much of the partition's input hold repair the top already covers.
 
-======================================== ========== ===========================
-Inputs                                   Minimum    Delivered in rebuild-21,
-                                                    base / derivative
-======================================== ========== ===========================
-link side (``req_*``, ``rxd_*``,         10 ps      15.1 / 22.1 ps
+======================================== ===========================
+Inputs                                   Delivered in rebuild-21,
+                                         base / derivative
+======================================== ===========================
+link side (``req_*``, ``rxd_*``,         15.1 / 22.1 ps
 ``rsp_ready``, ``txd_ready``,
 ``link_rst_n``)
-east side (``in_*``, ``out_ready``,      25 ps      34.3 / 29.9 ps
+east side (``in_*``, ``out_ready``,      34.3 / 29.9 ps
 ``east_rst_n``)
-``scan_in``                              0 ps       18.9 / 5.2 ps
-every output                             0 ps
-======================================== ========== ===========================
+``scan_in``                              18.9 / 5.2 ps
+======================================== ===========================
 
-The delivered time is the earliest arrival at the partition pin, less the
-clock arrival at the partition's clock pin and the reference register's
-own latency inside the partition (``scripts/port_arrival.tcl`` on the
-sign-off runs of both levels at FF). Release 2.1 had 0 ps on every input,
-which left the top register's clock-to-output and wire to the partition's
-hold repair.
-
-The top's obligation follows. At every instance and both corners, each
-input must arrive no earlier than its minimum after the clock of the
-partition's reference register. The partition's timing views carry the
-obligation as hold checks at its pins, so the top's own sign-off and hold
-repair see it, and the flat sessions below time the whole path. Outputs
-keep 0, which leaves the skew between the two registers to the hold repair
-of the side that captures.
+The delivered time is the earliest arrival at the partition pin at FF, less
+the clock arrival at the partition's clock pin and the latency of the
+partition's reference register (the register nearest the mean clock
+arrival) inside the partition. ``make port-arrival`` measures it on the
+sign-off runs of both levels.
 
 Registers at the boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~

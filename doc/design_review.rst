@@ -1056,7 +1056,7 @@ domain, and its inversion count stays the same because every hop still
 goes from QN to SI. Excluded synchronizer, phase and forwarding flops stay
 off the chains. The scan shift check pairs the routed netlist with the
 final order and the placed netlist with the stitch order. The new
-minimums parse as intended, keep the 100 ps maximum and apply in both
+minimums parsed as intended, kept the 100 ps maximum and applied in both
 modes. The write gate keeps its clock's sense, because it steps over
 inverters only in pairs, and the gate enable's setup is part of the bound.
 Both sizes take the new settings through their included configurations.
@@ -1097,8 +1097,11 @@ No repair margin changed.
      - high
      - ``make port-arrival`` measures what the top delivers, the earliest
        arrival at each pin less the clock of the partition's reference
-       register, on both sizes. The minimums are that less 5 ps: 10 ps on
-       the link side, 25 ps on the east side and 0 on the scan inputs.
+       register, on both sizes. The minimums were set to that less 5 ps:
+       10 ps on the link side, 25 ps on the east side and 0 on the scan
+       inputs. The clean record run rebuild-23 then failed sign-off's
+       constraint check, which wants a block's input minimum at 0 or
+       below, so the minimums went back to 0.
      - flat timing and budgets in ``make signoff``, the top's sign-off
        through the partition views
    * - K3
@@ -1106,15 +1109,15 @@ No repair margin changed.
        ``rsp_ready`` were bounded by output paths.
      - medium
      - The measurement is per input port (K2).
-     - *Partition port budgets*, *Minimum input delays*
+     - *Partition port budgets*, *Delivered input times*
    * - K4
      - The top's side of the budget is written nowhere, the budget tables
        still print 0 ps for every group, and the top's hold share was
        measured against an earlier partition.
      - high
-     - *Partition port budgets* and the integration notes state the top's
-       obligation, the budget table prints each group's minimums, and both
-       tops were laid out again on the final partitions.
+     - The budgets went back to a minimum of 0 (K2), so the top carries no
+       new obligation. Both tops were laid out again on the final
+       partitions.
      - ``make own-budgets``, the hold-buffer check of each top
    * - K5
      - The chain order script read and rewrote ``scan_chains.txt``, so a

@@ -198,10 +198,7 @@ trees, and its slow trunk buffers are sized up, so the ``link_clk`` skew
 stays 17.6 ps inside its limit (runs/release-2.rst). Behind a partition's
 pins, its memory clock pins are
 reached through their gates. The partition's constraints allow 30 ps between
-the two clocks at its pins (*Partition port budgets*), and its inputs must
-arrive no earlier than their minimum input delays there: 10 ps on the link
-side and 25 ps on the east side after the clock of the partition's
-reference register.
+the two clocks at its pins (*Partition port budgets*).
 
 The clock report of the hand-off gives the insertion delay and skew of each
 clock at SS and FF for the top and for every partition instance, and the

@@ -173,8 +173,8 @@ Class                 Fix
 ===================== ======================================================
 Scan inputs           Chains ordered again after the tree, by place and
                       clock arrival (``flow/scripts/scan_reorder.tcl``).
-Partition inputs      Minimum input delays of 10 ps (link side) and 25 ps
-                      (east) from what the top was measured to deliver.
+Partition inputs      Kept at 0 ps. Minimums from what the top delivers
+                      failed sign-off's rule for block inputs.
 Register-file writes  Write gates' clocks taken from earlier nets of the
                       tree where the write setup and the skew allow
                       (``flow/scripts/memory_clocks.tcl``).

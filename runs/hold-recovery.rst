@@ -71,7 +71,11 @@ Runs that decided something
    * - pt16, pre-16
      - root and port for the derivative only
      - 5.95 / 2.69 base, 4.29 / 5.21 derivative
-     - every check passed. Flat skew 57.0 / 40.5 ps (base) and 67.9 / 81.6 ps (derivative) at SS
+     - every check of the partial runs passed. Flat skew 57.0 / 40.5 ps (base) and 67.9 / 81.6 ps (derivative) at SS
+   * - rebuild-23
+     - clean ``make signoff SIGNOFF_FLAGS=--record`` of e6391eb
+     - as pt16
+     - both partitions failed sign-off's constraint check: an input minimum above 0. Stopped, and the minimums went back to 0
 
 Causes and fixes
 ----------------
@@ -85,11 +89,14 @@ Scan chains
   traces every chain after stitching.
 
 Partition inputs
-  The minimum input delays (10 ps link side, 25 ps east, 0 scan) are what
-  the top was measured to deliver in rebuild-21, less 5 ps
-  (*Partition port budgets*). A first set taken from flat slack through
-  the pins was too high, because flat slack holds the partition's own
-  repaired margin too (review K2).
+  Minimum input delays of what the top was measured to deliver less 5 ps
+  (10 ps link side, 25 ps east, 0 scan) held in every layout and in the
+  partial sign-off runs, which leave out the constraint check. The clean
+  record run rebuild-23 then failed that check on both partitions: sign-off
+  wants a block's input minimum at 0 or below. The minimums went back to 0,
+  and the partition's input hold cells stay. A first set taken from flat
+  slack through the pins had been too high as well, because flat slack
+  holds the partition's own repaired margin too (review K2).
 
 Register-file clocks
   The register file wants 50 ps of hold at every input. Its write gate is
