@@ -138,13 +138,25 @@ dict for {bit flops} $chains {
     }
     puts $report "$bit $clock [$inst getName]"
   }
-  set tail_input [$tail_buffer findITerm A]
-  $tail_input disconnect
-  $tail_input connect $net
+
+  # Drive the scan output from the new last flop through a buffer of its own
+  # Repair after placement may have given the stitched scan-out buffer functional loads (in the top it drove
+  # a partition input pin of its flop's net), so it stays where it is and only loses the port.
+  set port [$block findBTerm "scan_out\[$bit\]"]
+  set old_net [$port getNet]
+  $port disconnect
+  set port_net [odb::dbNet_create $block "scan_out_tail_$bit"]
+  $port connect $port_net
+  set tail_buffer [odb::dbInst_create $block [$tail_buffer getMaster] "scan_out_tail_buffer_$bit"]
   lassign [[lindex $order end] getLocation] x y
   $tail_buffer setLocation $x $y
+  $tail_buffer setPlacementStatus PLACED
+  [$tail_buffer findITerm A] connect $net
+  [$tail_buffer findITerm Y] connect $port_net
+  drop_idle_buffers $old_net
 
   # Trace the chain from its head, and stop on a chain that does not reach its scan-out buffer in order
+  set tail_input [$tail_buffer findITerm A]
   set net $head
   set traced 0
   foreach inst $order {
