@@ -15,16 +15,15 @@ set_clock_uncertainty -setup 100 [get_clocks east_clk]
 set_clock_uncertainty -hold 10 [get_clocks east_clk]
 
 # Mismatch between the clock pins
-# The top may deliver east_clk up to 30 ps before or after link_clk at these pins, at either corner. The
-# allowance is the largest mismatch measured on the routed tops of releases 2.0 and 2.1, 20.3 ps (rebuild-21
-# base, 14.4 ps in the derivative), with 10 ps of margin for routing. Paths between the two clocks take it on
-# top of each clock's own hold uncertainty. Setup keeps the allowance of 40 ps from before the balancing of
-# the clock pins, and 20 ps more for the top's trees, which share no buffer between the two clocks, so flat
-# the 5% derate of about 200 ps on each side adds up between them.
+# The top may deliver east_clk up to 40 ps before or after link_clk at these pins, at either corner. The
+# allowance is the largest mismatch measured on routed tops, 30.6 ps, with 10 ps of margin for routing. Paths
+# between the two clocks take it on top of each clock's own uncertainty. For setup they also take 20 ps for
+# the top's trees, which share no buffer between the two clocks, so flat the 5% derate of about 200 ps on
+# each side adds up between them.
 set_clock_uncertainty -setup 160 -from [get_clocks link_clk] -to [get_clocks east_clk]
 set_clock_uncertainty -setup 85 -from [get_clocks east_clk] -to [get_clocks link_clk]
-set_clock_uncertainty -hold 40 -from [get_clocks link_clk] -to [get_clocks east_clk]
-set_clock_uncertainty -hold 40 -from [get_clocks east_clk] -to [get_clocks link_clk]
+set_clock_uncertainty -hold 50 -from [get_clocks link_clk] -to [get_clocks east_clk]
+set_clock_uncertainty -hold 50 -from [get_clocks east_clk] -to [get_clocks link_clk]
 
 # Functional mode runs with scan_en low.
 set_case_analysis 0 [get_ports scan_en]
@@ -49,10 +48,7 @@ source /opt/signoff/sdc.tcl
 # Both sides register every port next to its pin. Outside the pin a path then has the top register's
 # clock-to-output of 70 ps (DFFHQNx1 at SS with the 5% derate) and 30 ps of buffer and wire across
 # the boundary, or the same wire and the top register's 30 ps setup, so every port gets 100 ps.
-# The minimum of 0 leaves the skew between the two registers to hold repair. Sign-off wants the minimum of
-# a block's inputs at 0 or below, so the time that the top delivers after the partition's reference
-# register (15.1 ps link side, 29.9 ps east side at FF in rebuild-21, scripts/port_arrival.tcl) is not
-# taken as a budget.
+# The minimum of 0 leaves the skew between the two registers to hold repair.
 
 # Link side, west edge
 set link_inputs [get_ports {req_* rxd_* rsp_ready txd_ready link_rst_n scan_in[*]}]

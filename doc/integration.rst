@@ -197,8 +197,8 @@ and 20.3 ps at FF. The top's tree is balanced against the partitions' own
 trees, and its slow trunk buffers are sized up, so the ``link_clk`` skew
 stays 17.6 ps inside its limit (runs/release-2.rst). Behind a partition's
 pins, its memory clock pins are
-reached through their gates. The partition's constraints allow 30 ps between
-the two clocks at its pins (*Partition port budgets*).
+reached through their gates. The partition's constraints allow 40 ps (see the port
+budgets).
 
 The clock report of the hand-off gives the insertion delay and skew of each
 clock at SS and FF for the top and for every partition instance, and the

@@ -67,8 +67,6 @@ export SPARE_GROUPS = u_control_engine.:12 u_rx_parser.:8 u_tx_builder.:8 u_east
 export SCAN_CHAINS = 8
 export SCAN_PORT_OFFSET = 32
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
-# After the tree each chain is walked again by place and clock arrival, a ps of later clock weighing as 2 um.
-export SCAN_ORDER_UM_PER_PS = 2
 # The forwarding flop stays off the chains like the phase flops, because its output is the forwarded clock's
 # source, whose net hold repair does not buffer, and a chain stitched behind it missed hold by 48 ps at FF.
 export SCAN_EXCLUDE = *u_sync.stage1* u_clock_reset.phase* u_clock_reset.forward_clk*

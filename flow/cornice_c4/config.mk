@@ -17,3 +17,5 @@ export SPARE_SITES = $(PROJECT_DIR)/flow/cornice_c4/spare_sites.tsv
 # The hold buffers that the tree stage puts on the link inputs are held through the later repairs
 # (flow/scripts/top_cts_post.tcl).
 export LINK_INPUT_HOLD_KEEP = 1
+# The partition clock pins are balanced after the trunk sizing, which moved them apart in run c4-top-3.
+export CLOCK_PINS_AFTER_TRUNK = 1

@@ -71,8 +71,6 @@ export SPARE_GROUPS = u_engine.:6 g_context[0].:1 g_context[1].:1 g_context[2].:
 export SCAN_CHAINS = 8
 export SCAN_EXCLUDE =
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
-# After the tree each chain is walked again by place and clock arrival, a ps of later clock weighing as 2 um.
-export SCAN_ORDER_UM_PER_PS = 2
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/repair_place.tcl
 # Setup is repaired to 30 ps, in ps like every time here. The placement estimates read the worst paths
 # 6 to 17 ps below the routed ones, and those read 5 to 7 ps below sign-off.
@@ -84,18 +82,6 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/partition_cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/partition_cts_post.tcl
 export PARTITION_SDC = $(PROJECT_DIR)/constraints/endpoint_partition_func.sdc
-# A register file's gate is hung on another net of its tree only while the setup at the gated inputs and at
-# the gate's enable stays above this, in ps with the placement estimates (flow/scripts/memory_clocks.tcl).
-export MEMORY_SETUP_PS = 120
-# A register file's clock pin may come this much before its clock's earliest register at FF, in ps. In rebuild-21 at SS
-# the late arrivals of every link_clk sink lay within 75 ps of the latest of them down to 24 ps before the
-# partition's earliest, and those of every east_clk sink down to 21 ps before it, 75 ps being the 85 ps skew
-# margin less 10 ps for routing. FF delays are about 0.6 of SS ones.
-export MEMORY_EARLY_PS = link_clk 12 east_clk 12
-# Gates are not hung on a tree's root net or its clock port. Five gates on the root of link_clk slowed it, every
-# register behind it came about 30 ps later at SS, and the flat skew rose to 93.6 ps on link_clk and 87.5 ps on
-# east_clk against the 85 ps margin (run pre-10). Elsewhere in the tree no move gained hold (run pt15).
-export MEMORY_TREE_ROOT = 0
 include $(PROJECT_DIR)/tools/layout.mk
 # Hold is repaired to 20 ps at both corners, in ps like every time here. Routing took up to 13 ps of 15 in
 # one run, and flat timing at the top reads hold inside a block a few ps worse.

@@ -22,13 +22,3 @@ export PARTITION_PIN_PLAN = $(PROJECT_DIR)/flow/endpoint_partition_c4/pin_plan.t
 export SPARE_SITES = $(PROJECT_DIR)/flow/endpoint_partition_c4/spare_sites.tsv
 # The engine keeps the base's six spare groups, and each of the four contexts keeps its one.
 export SPARE_GROUPS = u_engine.:6 g_context[0].:1 g_context[1].:1 g_context[2].:1 g_context[3].:1
-
-# Clock tree
-# In rebuild-21 at SS the late arrivals of every link_clk sink lay within 75 ps of the latest of them down to
-# 4 ps after the partition's earliest, and those of every east_clk sink down to 40 ps before it
-# (flow/endpoint_partition/config.mk).
-export MEMORY_EARLY_PS = link_clk 0 east_clk 24
-# Gates may hang on a tree's root net or its clock port. The flat skew then stayed within the 85 ps margin
-# (67.9 ps link_clk, 81.6 ps east_clk at SS, run pre-10), and the partition's hold cells fell from 5.7% to
-# 4.3% of its cell area (runs pt15 and p10).
-export MEMORY_TREE_ROOT = 1

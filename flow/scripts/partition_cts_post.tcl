@@ -7,13 +7,6 @@ read_sdc $::env(PARTITION_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Order the scan chains along the tree
-source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
-estimate_parasitics -placement
-
-# Hang the register files' gates
-source $::env(FLOW_SCRIPTS)/memory_clocks.tcl
-
 # Report the tree before repair
 foreach corner {slow fast} {
   report_clock_latency -corner $corner

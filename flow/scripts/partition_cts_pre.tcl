@@ -3,23 +3,17 @@
 set block [ord::get_db_block]
 
 # Move the register file pins off the M5 tracks
-# Where an M5 track crosses the 24 nm pin column of a macro, the router drops its access vias against the
-# macro's M4 supply stripes (about 300 markers each). Such a macro is moved east until the column starts
-# 2 nm past a track, as on the macros that routed clean. A mirrored macro has its column on its east edge:
-# in the four-context partition one such column left 440 to 460 markers that the repair stage could not
-# clear (runs p1 and rebuild-24).
+# Where an M5 track crosses the 24 nm pin column of an unmirrored macro, the router drops its access vias
+# against the macro's M4 supply stripes (about 300 markers each). Such a macro is moved east until the
+# column starts 2 nm past a track, as on the macros that routed clean.
 set track_pitch 48
 set track_offset 12
 set pin_width 24
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] || [$inst getOrient] ni {R0 MY}} {
+  if {![[$inst getMaster] isBlock] || [$inst getOrient] ne "R0"} {
     continue
   }
-  if {[$inst getOrient] eq "R0"} {
-    set edge [[$inst getBBox] xMin]
-  } else {
-    set edge [expr {[[$inst getBBox] xMax] - $pin_width}]
-  }
+  set edge [[$inst getBBox] xMin]
   set phase [expr {($edge - $track_offset) % $track_pitch}]
   if {$phase == 0 || $phase > $pin_width} {
     set shift [expr {$track_pitch + 2 - $phase}]

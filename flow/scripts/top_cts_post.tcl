@@ -329,6 +329,12 @@ foreach buffer $chain {
 }
 puts [format "Clock: east hold deficit %.1f ps before repair" [east_hold_deficit 1]]
 
+# Balance the partition clock pins
+# A level may balance them after the trunk sizing below instead (CLOCK_PINS_AFTER_TRUNK).
+if {![info exists ::env(CLOCK_PINS_AFTER_TRUNK)] || !$::env(CLOCK_PINS_AFTER_TRUNK)} {
+  source $::env(FLOW_SCRIPTS)/top_clock_pins.tcl
+}
+
 # Fail on a clock buffer that drives nothing
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} {
@@ -373,15 +379,13 @@ foreach pin [get_pins -quiet clkbuf_*/Y] {
   }
 }
 
-# Balance the partition clock pins after the trunk sizing
-# Balanced before it, the sizing moved link_clk ahead of east_clk at the four-context top's partitions by up
-# to 45.1 ps at SS with the placement estimates (run c4-top-3), and the flat clock report read 44.6 ps
-# against the partitions' 40 ps.
-source $::env(FLOW_SCRIPTS)/top_clock_pins.tcl
-
-# Order the scan chains along the finished tree
-source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
-estimate_parasitics -placement
+# Balance the partition clock pins after the trunk sizing, where the level asks for it
+# In the four-context top the sizing moved link_clk ahead of east_clk at the partitions once they had been
+# balanced, by up to 45.1 ps at SS with the placement estimates (run c4-top-3), and the flat clock report
+# read 44.6 ps against the partitions' 40 ps.
+if {[info exists ::env(CLOCK_PINS_AFTER_TRUNK)] && $::env(CLOCK_PINS_AFTER_TRUNK)} {
+  source $::env(FLOW_SCRIPTS)/top_clock_pins.tcl
+}
 
 # Report the tree before repair
 # The internal latency adds the partitions' own trees from their views.
@@ -456,9 +460,7 @@ puts "Hold: $held buffers of the scan enable tree held"
 # Hold the link inputs' hold buffers, where the level asks for it
 # In the four-context top the repairs at global route took off the five hold buffers that this stage had put
 # on link_rx_valid's path, and sign-off read its hold 19.8 ps short at SS (run c4-top-1). The buffers that
-# repair put in the link inputs' fan-out, up to the first registers, are held from here on. The base leaves
-# them to the later repairs, because held they cost link_tx_ready 58 ps of setup, and flat timing read it
-# 24.1 ps short at SS (run pre-8).
+# repair put in the link inputs' fan-out, up to the first registers, are held from here on.
 if {[info exists ::env(LINK_INPUT_HOLD_KEEP)] && $::env(LINK_INPUT_HOLD_KEEP)} {
   set pending {}
   foreach port {link_rx_valid link_rx_last link_tx_ready} {
