@@ -93,6 +93,15 @@ readme-picture: runs/cornice_small.png
 runs/cornice_small.png: runs/cornice_routed.png
 	$${PYTHON_EXE:-/opt/eda/bin/python3} -c "$$README_PICTURE_SCRIPT" $< $@ 3
 
+# Routed pictures of the four levels at half size, from make pictures at each size
+LAYOUT_PICTURES = $(foreach level,endpoint_partition cornice endpoint_partition_c4 cornice_c4,runs/pictures/$(level).png)
+.PHONY: layout-pictures
+layout-pictures: $(LAYOUT_PICTURES)
+
+runs/pictures/%.png: $(BUILD)/%_routed.png
+	mkdir -p $(@D)
+	$${PYTHON_EXE:-/opt/eda/bin/python3} -c "$$README_PICTURE_SCRIPT" $< $@ 2
+
 -include flow/route.mk
 -include flow/route_top.mk
 -include flow/own_checks.mk
