@@ -38,24 +38,23 @@ about 200 ps on each side adds up between them.
 ============================ ============= =============
 Path                         Setup         Hold
 ============================ ============= =============
-``link_clk`` to ``east_clk`` 160 ps (func) 40 ps
-``east_clk`` to ``link_clk`` 85 ps         40 ps
+``link_clk`` to ``east_clk`` 160 ps (func) 50 ps
+``east_clk`` to ``link_clk`` 85 ps         50 ps
 ============================ ============= =============
 
-In ``shift`` both directions take 85 ps of setup and 40 ps of hold.
+In ``shift`` both directions take 85 ps of setup and 50 ps of hold.
 
 Because both pins count from one figure, the partition sees no offset
 between its two clocks. The top may let the two clocks arrive at the pins
-of an instance at most 30 ps apart, at SS and at FF. The partition's
-constraints carry that allowance as hold uncertainty on every path from
-``link_clk`` to ``east_clk`` and back, in addition to each clock's own
-uncertainty. Setup keeps the 40 ps allowance of release 2.1, which costs
-nothing there. At every instance the top must therefore
+of an instance at most 40 ps apart, at SS and at FF. The partition's
+constraints carry that allowance as clock uncertainty on every path from
+``link_clk`` to ``east_clk`` and back, for setup and hold, in addition to
+each clock's own uncertainty. At every instance the top must therefore
 deliver the following:
 
 - each clock at about its 200 ps source latency, so that the insertion
   limits of the specification hold for the partition's sinks, and
-- ``east_clk`` within 30 ps of ``link_clk``, early against early and late
+- ``east_clk`` within 40 ps of ``link_clk``, early against early and late
   against late.
 
 The absolute latency drops out of every path inside the partition and of
@@ -63,7 +62,7 @@ every port budget, because launch and capture count from the same source.
 The mismatch between the two clocks does not, and an east clock that comes
 early takes hold margin from every path from the east half to the link half.
 ``make own-clock-report`` measures both at every instance, in both modes at
-SS and FF, and fails when the two clocks are more than 30 ps apart.
+SS and FF, and fails when the two clocks are more than 40 ps apart.
 
 The allowance is set from the spread that the top's trees were measured to
 have, with a margin, rather than by matching the two branches. The east
@@ -71,13 +70,9 @@ branch starts at the east gate, which slows less than the link branch's
 buffers do from SS to FF, so a pair balanced at one corner drifts by about
 20 ps at the other. Routing then moved the pairs by -10 to +20 ps against
 the placement estimate on which the top balances them. On routed tops the
-mismatch reached 30.6 ps (FF, rebuild-5), which set the first allowance of
-40 ps. Since release 2.0 the clock pins are balanced after the tree is
-built, and the mismatch stayed within 20.3 ps in the base and 14.4 ps in
-the derivative (rebuild-21, every mode and corner). Release 2.2 therefore
-allows 30 ps, with 10 ps for routing, and the hold buffers on the paths
-between the two clocks fall with it. The specification (*Clock insertion
-delay*) sets the same 30 ps between the two clocks at every crossing. A matched gate in the link branch with a balance on the
+mismatch reached 30.6 ps (FF, rebuild-5), and the allowance adds 10 ps for
+routing. The specification (*Clock insertion delay*) sets the same 40 ps
+between the two clocks at every crossing. A matched gate in the link branch with a balance on the
 routed database would track better, but it would add a gate to every
 partition's link clock and a scripted stage after routing. The wider
 allowance costs the partition hold buffers on the paths between its clocks,
@@ -87,10 +82,11 @@ Port groups
 -----------
 
 The budgets assume that every port is registered next to its pin on both
-sides. Every port is given 100 ps outside its pin for setup, relative to
-the mean arrival of its clock at the partition's own registers, and 0 ps
-for hold. The inside time is what remains of the period after the outside
-time and the setup uncertainty.
+sides. Every port is given 100 ps outside its pin for setup and 0 ps for
+hold, relative to the mean arrival of its clock at the partition's own
+registers. The
+inside time is what remains of the period after the outside time and the
+setup uncertainty.
 
 =========== ============ ======= ======== ========================== ===============================
 Group       Clock        Outside Inside   Driver or load             Registers, top and partition
@@ -122,24 +118,26 @@ scan        ``link_clk`` 100 ps  700 ps   ``scan_in`` driven by      top ports `
 =========== ============ ======= ======== ========================== ===============================
 
 ``link_rst_n`` is timed on ``link_clk`` and ``east_rst_n`` on ``east_clk``.
-In ``shift`` every group has 9,875 ps inside. ``scan_en`` is held constant in both modes and is not
+The minimum of 0 ps applies to every group. In ``shift`` every group has
+9,875 ps inside. ``scan_en`` is held constant in both modes and is not
 timed.
 
 The 100 ps comes from the boundary registers on the top's side. An input
 path starts at a top register, whose clock-to-output is 70 ps (DFFHQNx1 at
 SS with the 5% derate), and crosses the boundary in 30 ps of buffer and
 wire. An output path crosses the same 30 ps and ends at the top register's
-setup of 30 ps. Both fit in 100 ps.
+setup of 30 ps. Both fit in 100 ps, and the minimum of 0 leaves the skew
+between the two registers to hold repair.
 
 Delivered input times
 ~~~~~~~~~~~~~~~~~~~~~
 
-Every input keeps a minimum of 0 ps, which leaves the skew between the two
-registers to the partition's hold repair. Sign-off wants the minimum of a
-block's inputs at 0 or below, and a first try with the times below less
-5 ps (10 ps link side, 25 ps east side) failed its constraint check
-(rebuild-23). The times that the top delivers are kept here because they
-show how much of the partition's input hold repair the top already covers.
+Every input keeps its minimum of 0 ps. Sign-off wants the minimum of a
+block's inputs at 0 or below, and a try with the times below less 5 ps
+(10 ps link side, 25 ps east side) failed its constraint check
+(rebuild-23, *Hold recovery*). The times that the top delivers are kept
+here because they show how much of the partition's input hold repair the
+top already covers.
 
 ======================================== ===========================
 Inputs                                   Delivered in rebuild-21,

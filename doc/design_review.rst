@@ -1171,3 +1171,8 @@ No repair margin changed.
      - low
      - Corrected. The mutant targets have a commit of their own.
      - code
+
+The recovery's flow changes were withdrawn after its clean record run
+(rebuild-27) failed setup at the tops (*Hold recovery* in runs/). The
+findings stand for a later attempt, and K5, K8 and K9 were fixed in the
+withdrawn scripts, which stay in the history (c65c5b5).

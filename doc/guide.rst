@@ -59,10 +59,9 @@ It contains these steps:
   runs on the levels of the base.
 - The four-state simulation after reset runs at both sizes, and the scan
   shift simulation runs on the placed partition. Each has a broken copy
-  that must fail. The placed partition's chains are in the order that
-  stitching gave them, because CI stops before the clock tree, where the
-  flow orders them again. The final order is simulated by ``make signoff``
-  on the routed netlists.
+  that must fail. CI simulates the placed netlist with the stitched order
+  (``SCAN_SHIFT_ARGS=--placed``), and ``make signoff`` the routed
+  netlists.
 
 The run ends with a line that counts passed and failed steps. Run ci-25, of
 the release commit of 2.1 beside the release run, passed 24 of 24 steps in

@@ -17,7 +17,7 @@ run ``make signoff`` there. From 2.1 on it builds both designs.
 ======= ============== ============= ============= ===========
 Release Release commit Record run    Clean rebuild Release run
 ======= ============== ============= ============= ===========
-2.1     4e43537        rebuild-21    not run       rel-2.1
+2.1     4e43537        rebuild-21    rebuild-22    rel-2.1
 2.0     6dfd00f        rebuild-17    rebuild-18    rel-2.0
 1.5     f76bb1c        rebuild-14    rebuild-15    rel-1.5
 1.4     bbf9bda        rebuild-12    rebuild-13    rel-1.4
@@ -26,6 +26,40 @@ Release Release commit Record run    Clean rebuild Release run
 1.1     b533dc2        rebuild-6     rebuild-7     rel-1.1
 1.0     99851e1        rebuild-5     none          on rebuild-5
 ======= ============== ============= ============= ===========
+
+After release 2.1
+-----------------
+
+A hold recovery was tried for a release 2.2 and withdrawn. Main's flow is
+2.1's, so ``make signoff`` rebuilds 2.1's layouts, and 2.1 stays the
+signed-off release. What stays from the work is the breakdown of 2.1's
+hold cells (``make hold-breakdown``), the measurement of what the top
+delivers at the partition's inputs (``make port-arrival``), the proofs of
+the surviving mutants (``make mutant-equiv``), the scan shift check on
+routed netlists, the folded strap trimming of the tops, and the clean
+layouts of 2.1's release commit (rebuild-22).
+
+The recovery's clean record run, rebuild-27 (c65c5b5), signed off both
+partitions and the base's top. It failed sign-off setup at the
+derivative's top, -17.2 ps at SS on 18 endpoints from ``link_tx_ready``
+to ``link_tx_data``, and the own checks at both tops: flat setup -15.2 ps
+(base) and -35.9 ps (derivative) on the same paths, and flat ``link_clk``
+skew 101.2 ps at the base's top. Its hold cells against 2.1:
+
+============================== =============== ============== =====================================
+Level                          2.1, rebuild-21 rebuild-27     Goal of 2.2
+============================== =============== ============== =====================================
+``endpoint_partition``         9.21%           7.7%           5%, missed
+``cornice``                    7.20%           2.8%           5%, met
+``endpoint_partition_c4``      8.87%           7.4%           5%, missed
+``cornice_c4``                 6.71%           4.5%           5%, met
+============================== =============== ============== =====================================
+
+The partitions missed because their input hold cells stay (sign-off wants
+a block's input minimum at 0 or below) and the register files' 50 ps
+write hold could be met by clocking them earlier only where the skew
+margin allowed. *Hold recovery* in runs/ gives every run and cause, and
+the review findings are K1 to K11 in the design review.
 
 Release 2.1
 -----------
@@ -53,7 +87,10 @@ all four (``endpoint_partition`` and ``endpoint_partition_c4`` with 29 checks,
 ``cornice`` and ``cornice_c4`` with 30), with the record check passed at
 each, in 45 min 2 s.
 ``make handoff`` delivered 24 files for each design. The clean rebuild of
-the release commit was not run (see the limits below).
+the release commit was not run before the release. It was run afterwards
+as rebuild-22, which laid out the release commit again and matched all
+four final DEFs and both partition LEFs byte for byte, without repeating
+the sign-off runs (*Clean layouts of release 2.1's commit*).
 
 The base is 2.0 as released. Its synthesized netlists, both final DEFs and
 both LEF abstracts are byte-equal to rebuild-17's, and its record check
@@ -78,9 +115,9 @@ Changes for the chip team in 2.1:
 
 Verification limits of 2.1, beside those of 2.0 that still hold:
 
-- The clean rebuild of 2.1's release commit was not run, so the
-  derivative's final layouts have been built by one clean run
-  (rebuild-21) and not yet reproduced by a second.
+- The clean rebuild of 2.1's release commit was run only after the
+  release, as layouts (rebuild-22). They matched rebuild-21 byte for
+  byte, and the sign-off runs were not repeated on them.
 - The derivative's IN figure meets its limit only through ``tx_builder``'s
   narrower hold, which the base does not have. The base stays at 530, its
   limit, with 2 link cycles to spare (*IN throughput at its limit*).

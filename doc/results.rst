@@ -81,9 +81,9 @@ descriptor memories.
 What was not run or not checked
 -------------------------------
 
-The clean rebuild of the release commit of 2.1 was not run. The final
-layouts of the derivative have therefore been built by one clean run
-(rebuild-21) and not yet reproduced by a second. The other verification
+The clean rebuild of the release commit of 2.1 was run only after the
+release, as layouts (rebuild-22). All four final DEFs matched rebuild-21
+byte for byte, and the sign-off runs were not repeated on them. The other verification
 limits of 2.1, and those of 2.0 that still hold, are listed in the
 *Cornice-SA release notes* (*Release 2.1*). The release record *Release
 2.1: the four-context derivative beside the 2.0 base* gives what failed or

@@ -183,4 +183,5 @@ Clock crossings       Hold uncertainty between the clocks from 50 to 40 ps,
                       with the clock pin allowance from 40 to 30 ps.
 ===================== ======================================================
 
-The layout runs that judged each fix are in *Hold recovery*.
+The layout runs that judged each fix, and the breakdown after it, are in
+*Hold recovery*. The fixes were withdrawn after the last clean run.

@@ -1,7 +1,8 @@
 Hold recovery
 =============
 
-The hold cells of release 2.1 were split by cause in *Hold-cell breakdown
+The recovery described here was withdrawn after its last clean run, and
+main's flow is release 2.1's (*Outcome*). The hold cells of release 2.1 were split by cause in *Hold-cell breakdown
 of rebuild-21*. Each fix was then judged on both design sizes with the
 flow's own route report, whose hold share is computed from the final DEF
 the same way as the own hold-buffer check, and the candidates that held
@@ -76,6 +77,30 @@ Runs that decided something
      - clean ``make signoff SIGNOFF_FLAGS=--record`` of e6391eb
      - as pt16
      - both partitions failed sign-off's constraint check: an input minimum above 0. Stopped, and the minimums went back to 0
+   * - rebuild-24
+     - the same with minimums of 0 (5517154)
+     - 7.1 base partition
+     - the derivative's partition failed detailed routing: 462 markers at the east pin column of a mirrored register file, which an M5 track crossed. Stopped
+   * - p17
+     - mirrored register files moved off the M5 tracks as unmirrored ones are
+     - 7.0 / 7.5 (partitions)
+     - both partitions routed clean
+   * - rebuild-25
+     - clean record run of 879b727
+     - 7.0 / 3.3 base, 7.5 / 6.0 derivative
+     - both partitions signed off, but both tops failed equivalence and gate-level simulation: the chain order had moved a stitched scan-out buffer to which repair had given a partition input pin. Stopped
+   * - rebuild-26
+     - each reordered chain gets a scan-out buffer of its own (656243c)
+     - 7.4 / 4.5 derivative
+     - the derivative's partition signed off, the base partition's repair stage left 26 routing markers. Stopped
+   * - rebuild-27
+     - the repair stage runs up to three rounds (c65c5b5)
+     - 7.7 / 2.8 base, 7.4 / 4.5 derivative
+     - both partitions and the base's top signed off. The derivative's top failed setup, and both tops failed own flat checks (see *Outcome*)
+   * - expK
+     - the derivative's top of rebuild-27 without held link-input hold cells
+     - - / 4.5
+     - setup still -14.7 ps at SS on the same paths, so the held cells are not the cause
 
 Causes and fixes
 ----------------
@@ -128,3 +153,54 @@ Left as they were
   inputs keep the flow's 30 ps earlier input. The top's own port budgets,
   which set the ``east_rx_data`` and link input cells, are the
   specification's.
+
+Outcome
+-------
+
+The clean record run rebuild-27 (c65c5b5, six threads, beside the locked
+limits) gave:
+
+======================== ============ ============ ============ ============
+Figure                   base         base top     derivative   derivative
+                         partition                 partition    top
+======================== ============ ============ ============ ============
+hold cells, 2.1          9.21%        7.20%        8.87%        6.71%
+hold cells, rebuild-27   7.70%        2.77%        7.36%        4.47%
+cell area, 2.1 (um2)     1,345.2      2,941.3      1,236.6      2,915.3
+cell area, rebuild-27    1,326.4      2,750.4      1,217.7      2,766.0
+power at TT, 2.1 (mW)    24.861       108.989      20.418       91.298
+power, rebuild-27        24.866       not read     20.449       91.293
+sign-off, rebuild-27     PASS         PASS         PASS         FAIL, setup
+                                                                -17.2 ps SS
+own checks, rebuild-27   PASS         flat setup   PASS         flat setup
+                                      -15.2 ps,                 -35.9 ps
+                                      skew 101.2
+======================== ============ ============ ============ ============
+
+The failing paths at both tops run from ``link_tx_ready`` to
+``link_tx_data`` in ``tx_builder``, whose input budget counts from the mean
+arrival of ``link_clk``. Flat timing counts it from a partition register,
+whose tree came later in these layouts. The base's flat skew rose to 101.2 ps
+after the partition was routed again with a second repair round. The
+power of both partitions rose by up to 0.15% despite the smaller cell
+area. None of these was judged before the session's time for the
+release runs ran out, so the flow changes were withdrawn and main is
+back on 2.1's flow. The withdrawn scripts stay in the history for a
+later attempt.
+
+The breakdown of rebuild-27 (``make hold-breakdown``) shows where the
+cells went. Scan-input cells fell from 393, 335 and 1,583 (base partition,
+derivative partition, derivative top) to 122, 112 and 474, and 3,530 of the
+derivative top's 3,716 scan hops now join flops on one clock net. Input-port
+cells rose with the minimums back at 0 (519 and 612 in the partitions),
+register-file input cells stayed at 476 in the base and fell to 229 in the
+derivative, and the partitions' internal cells fell from 174 and 143 to 110
+and 100 with the 40 ps crossing uncertainty.
+
+Pictures of the four routed levels of rebuild-27 are in ``runs/pictures/``
+at half size (``make layout-pictures``).
+
+Not done
+  The base top's power and its hold breakdown of rebuild-27 were not
+  read. No release run, hand-off or LEF comparison was made, since there
+  was no release. The targets stay open with the figures above.

@@ -144,6 +144,17 @@ c4t-8      cornice_c4   routing pre-check      7ccd3e4   +35.3 link     0       
 rebuild-21 all, clean   GDS, all four: PASS    7ccd3e4   +35.3 link c4  0            +13.4 FF  0             21,547, 2,917     `release-2-1`_
 ci-25      all          make ci: 24 of 24      4e43537   n/a            n/a          n/a       n/a           16 min 40 s       `release-2-1`_
 rel-2.1    all          release run: PASS x4   4e43537   n/a            n/a          n/a       n/a           n/a               `release-2-1`_
+rebuild-22 all, clean   layouts of 2.1         4e43537   n/a            n/a          n/a       0             DEFs byte-equal   `rebuild-22`_
+mutequiv-1 survivors    equivalence proofs     e423937   n/a            n/a          n/a       n/a           0 of 7 proved     `mutant-equivalence`_
+p1 to p17  partitions   routed (hold trials)   various   see record     0            see rec.  0 or repaired 4.3 to 9.2% hold  `hold-recovery`_
+t1 to t13  tops         routed (hold trials)   various   see record     0            see rec.  0             2.7 to 5.8% hold  `hold-recovery`_
+rebuild-23 all, clean   sign-off: sdc FAIL x2  e6391eb   n/a            n/a          n/a       n/a           stopped           `hold-recovery`_
+rebuild-24 all, clean   c4 partition routing   5517154   n/a            n/a          n/a       462           stopped           `hold-recovery`_
+rebuild-25 all, clean   tops: equiv FAIL       879b727   n/a            n/a          n/a       0             stopped           `hold-recovery`_
+rebuild-26 all, clean   base partition routing 656243c   n/a            n/a          n/a       26            stopped           `hold-recovery`_
+ci-26      all          make ci: 24 of 24      c65c5b5   n/a            n/a          n/a       n/a           20 min 38 s       `hold-recovery`_
+rebuild-27 all, clean   3 of 4 PASS, c4 top    c65c5b5   -17.2 link c4  -80.4        +17.0 FF  0             19,539, 2,766     `hold-recovery`_
+                        setup FAIL
 ========== ============ ====================== ========= ============== ============ ========= ============= ================= ===========================
 
 The queue proofs (queue-proof-5, commit 122832f) proved the queue flags and
@@ -174,6 +185,9 @@ renewed the base rows and left the ECO rows as they were.
 .. _floorplan-c4: floorplan-c4.rst
 .. _layout-c4: layout-c4.rst
 .. _release-2-1: release-2-1.rst
+.. _rebuild-22: rebuild-22.rst
+.. _mutant-equivalence: mutant-equivalence.rst
+.. _hold-recovery: hold-recovery.rst
 .. _queue-proof: queue-proof.rst
 .. _place-partition: place-partition.rst
 .. _place-top: place-top.rst
