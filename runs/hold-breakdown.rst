@@ -169,15 +169,15 @@ Fixes
 -----
 
 ===================== ======================================================
-Class                 Fix
+Class                 Fix tried (withdrawn after rebuild-27)
 ===================== ======================================================
 Scan inputs           Chains ordered again after the tree, by place and
-                      clock arrival (``flow/scripts/scan_reorder.tcl``).
+                      clock arrival (``scan_reorder.tcl``, c65c5b5).
 Partition inputs      Kept at 0 ps. Minimums from what the top delivers
                       failed sign-off's rule for block inputs.
 Register-file writes  Write gates' clocks taken from earlier nets of the
                       tree where the write setup and the skew allow
-                      (``flow/scripts/memory_clocks.tcl``).
+                      (``memory_clocks.tcl``, c65c5b5).
 Top ports             Kept. They follow the block's port budgets.
 Clock crossings       Hold uncertainty between the clocks from 50 to 40 ps,
                       with the clock pin allowance from 40 to 30 ps.
