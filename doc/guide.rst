@@ -63,9 +63,9 @@ It contains these steps:
   (``SCAN_SHIFT_ARGS=--placed``), and ``make signoff`` the routed
   netlists.
 
-The run ends with a line that counts passed and failed steps. Run ci-25, of
-the release commit of 2.1 beside the release run, passed 24 of 24 steps in
-16 min 40 s on the build machine.
+The run ends with a line that counts passed and failed steps. Run ci-27, of
+main after 2.1 (19e3387), passed 24 of 24 steps in 16 min 3 s on the build
+machine.
 
 The protocol models (``make model``) and their variants that must fail
 (``make model-variants``) run outside CI.

@@ -27,5 +27,5 @@ GDS; that attempt was discarded.
 
 The tops were routed once more on the same build with main's folded
 strap trimming, one proc for the partitions' west and east edges in place
-of the two copies of 2.1 (run rebuild-22f). It cut 10 and 19 straps as
+of the two copies of 2.1 (a second routing in rebuild-22). It cut 10 and 19 straps as
 before, and both top DEFs stayed byte-equal to rebuild-21's.
