@@ -155,7 +155,7 @@ rebuild-26 all, clean   base partition routing 656243c   n/a            n/a     
 ci-26      all          make ci: 24 of 24      c65c5b5   n/a            n/a          n/a       n/a           20 min 38 s       `hold-recovery`_
 rebuild-27 all, clean   3 of 4 PASS, c4 top    c65c5b5   -17.2 link c4  -80.4        +17.0 FF  0             19,539, 2,766     `hold-recovery`_
                         setup FAIL
-rebuild-22 tops, again  routed, folded trim   84a9a9c   n/a            n/a          n/a       0             DEFs byte-equal   `rebuild-22`_
+rebuild-22 tops, again  routed, folded trim    84a9a9c   n/a            n/a          n/a       0             DEFs byte-equal   `rebuild-22`_
 ci-27      all          make ci: 24 of 24      19e3387   n/a            n/a          n/a       n/a           16 min 3 s        `hold-recovery`_
 ========== ============ ====================== ========= ============== ============ ========= ============= ================= ===========================
 
