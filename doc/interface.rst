@@ -97,7 +97,7 @@ Word             Bits     Field
 
 The device ignores every other ``type``, and every field that the table
 does not give for a ``type``. Fields that the device does not use in a
-packet that it sends are 0.
+packet that it sends are 0. Data packets of the device carry ``retry`` 0.
 
 A data packet is the DP header, then ``ceil(length/2)`` payload words,
 then two CRC words, with ``last`` on the second CRC word. With an odd
@@ -185,10 +185,10 @@ CRC bad                              the slot is freed again
 ==================================== ========================================
 
 The ``nump`` of an OUT endpoint's ACK or ERDY counts the slots that are
-free or filling, plus the oldest committed slot, which the east side
-drains next. With two slots it is therefore 1 or 2. A packet that the host
-sends on the credit of a slot that has not been drained in time is
-answered NRDY, and an ERDY follows once a slot is free.
+free or filling, plus the oldest slot that is committed or draining. With
+two slots it is therefore 1 or 2. A packet that the host sends on the
+credit of a slot that has not been drained in time is answered NRDY, and
+an ERDY follows once a slot is free.
 
 IN endpoints
 ~~~~~~~~~~~~
@@ -204,10 +204,12 @@ and gets no answer. A host ACK with ``n`` of 1 or more is a request:
 
 - The slots of acknowledged packets are freed, and each freed slot
   returns one credit to the bridge.
-- If packet ``s`` is held, the answer is its data packet, and the device
-  goes on sending the granted packets in order, from ``s`` (or from the
-  next unsent one, without ``retry``). These data packets form the burst.
-- If packet ``s`` is not held, the answer is NRDY, and an ERDY is owed.
+- The packet to send is ``s`` when ``retry`` is 1, and otherwise the first
+  packet from ``s`` on that has not been sent. If that packet is held and
+  lies within the grant, the answer is its data packet, and the device goes
+  on sending the granted packets in order. These data packets form the
+  burst.
+- Otherwise the answer is NRDY, and an ERDY is owed.
 
 An ``s`` outside ``base`` to ``base + 2`` is answered with STALL.
 
@@ -314,10 +316,11 @@ Control endpoint
 A SETUP carries the eight bytes of a standard request in header words 2
 to 5 (``bmRequestType`` and ``bRequest`` in word 2, then ``wValue``,
 ``wIndex`` and ``wLength``). The device answers each SETUP with ACK on
-endpoint 0 OUT, or with STALL for a request that it does not support.
-Requests with an IN data stage then get their data on endpoint 0 IN: the
-host sends ACK ``seq`` = 0, ``nump`` = 1 on endpoint 0 IN, and the device
-sends one data packet of ``min(wLength, descriptor length, 1024)`` bytes.
+endpoint 0 OUT (``seq`` one above the SETUP's ``seq``, ``nump`` 1), or with
+STALL for a request that it does not support. Requests with an IN data
+stage then get their data on endpoint 0 IN: the host sends ACK ``seq`` = 0,
+``nump`` = 1 on endpoint 0 IN, and the device sends one data packet, with
+the request's ``seq``, of ``min(wLength, descriptor length, 1024)`` bytes.
 Any later request on endpoint 0 IN before the next SETUP gets a
 zero-length data packet. SET_SEL is the only request with an OUT data
 stage (*SET_SEL*).
@@ -355,7 +358,11 @@ Endpoint 0 takes one request at a time. While a request is being answered,
 the next SETUP, endpoint 0 IN request or SET_SEL data packet waits at
 ``link_rx`` (``link_rx_ready`` is held low) until the answer has been
 granted ``link_tx``, so answers leave in request order and each request
-sees every register as the requests before it left it.
+sees every register as the requests before it left it. An answer has been
+granted ``link_tx`` once it is chosen to follow the packet in the
+``link_tx`` port register, which can be as soon as that packet's first word
+is there. For a data packet with payload the wait lasts until its last
+payload word is in the top's 4-word buffer.
 
 Some requests change how later packets are decoded. After a SETUP of one
 of these, every packet waits in the same way, whatever its endpoint, until
@@ -428,11 +435,11 @@ GET_STATUS,         0x82              any        endpoint in bits 3:0,   any
 endpoint                                         ``dir`` in bit 7, other
                                                  bits 0
 GET_CONFIGURATION   0x80              any        any                     any
-GET_INTERFACE       0x81              0          interface               1
+GET_INTERFACE       0x81              0          interface, bits 15:8 0  1
 SET_ADDRESS         0x00              address    any                     any
 SET_CONFIGURATION   0x00              value in   any                     any
                                       bits 7:0
-SET_INTERFACE       0x01              0          interface               0
+SET_INTERFACE       0x01              0          interface, bits 15:8 0  0
 ENDPOINT_HALT       0x02              0          endpoint in bits 3:0,   0
                                                  ``dir`` in bit 7, other
                                                  bits 0
@@ -630,7 +637,9 @@ The descriptor memory is 512 words of 64 bits. Word ``k`` holds bytes
 ``4*t + i`` is the descriptor of type code ``t`` (0 BOS, 1 device,
 2 configuration, 3 string) and index ``i`` (0 to 3), with its byte length
 in bits 15:0 and its first word in bits 24:16. A length of 0 means that the
-descriptor is missing, and GET_DESCRIPTOR for it is answered with STALL.
+descriptor is missing, and GET_DESCRIPTOR for it is answered with STALL. So
+is GET_DESCRIPTOR of any other descriptor type or of an index above 3. Bits
+63:25 of a directory entry are not used.
 
 The device answers from what the bridge loads, so the bridge must load
 these descriptors:
@@ -747,10 +756,13 @@ A CONFIG write and a descriptor read of one word      Free: the read returns the
 Responses from two partitions in one cycle            Header packets go ahead of data packets at
                                                       each packet boundary, round-robin between
                                                       the partitions and the control endpoint
-                                                      within each kind. A data packet waits for
-                                                      at most four header packets. Order between
-                                                      endpoints is free; order on one endpoint
-                                                      is kept.
+                                                      within each kind. Once a data packet is
+                                                      ready, at most four header packets are
+                                                      chosen before the next data packet,
+                                                      besides one that may already have been
+                                                      chosen to follow the packet being sent.
+                                                      Order between endpoints is free; order on
+                                                      one endpoint is kept.
 A retry against a new request on one IN endpoint      Handled in arrival order in one decision
                                                       stage; the later request sees the earlier
                                                       one's effect.
@@ -947,7 +959,8 @@ with ``CONTEXTS`` 4 by default, and has the same ports and widths.
 0 to 3. The top never sends a context number of ``CONTEXTS`` or more. If
 one arrives, a data header is answered with STALL at its ``rxd_end``, an
 IN request with ``nump`` 1 or more with STALL, and a clear of one context
-with a clear done alone, and no context changes.
+with a clear done alone, and no context changes. These responses, like
+every clear done, carry the request's ``req_context``.
 
 Clocks, resets and test, on the west edge:
 
@@ -1016,7 +1029,7 @@ Port                  Dir   Width Use
 Requests and payload words arrive in the order of the link stream. A data
 header (kind 0) is followed by exactly ``ceil(length/2)`` ``rxd`` words for
 its context and then one ``rxd_end``, before the next data header for the
-partition; requests of other kinds may come in between. An IN request with
+partition. IN requests may come in between, but no clear. An IN request with
 ``nump`` 0 only acknowledges. The top keeps at most four requests that need
 an answer outstanding at each partition: it counts one up at each data
 header, each IN request with ``nump`` 1 or more and each clear
