@@ -56,6 +56,9 @@ module cornice_tb;
   logic east_rx_last = 1'b0;
   logic [127:0] east_rx_data = '0;
   logic east_tx_ready = 1'b1;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [39:0] scan_in = '0;
   wire link_rx_ready;
   wire link_tx_valid;
   wire link_tx_last;
@@ -88,9 +91,9 @@ module cornice_tb;
     .east_tx_last  (east_tx_last),
     .east_tx_data  (east_tx_data),
     .east_tx_ready (east_tx_ready),
-    .scan_mode     (1'b0),
-    .scan_en       (1'b0),
-    .scan_in       (40'd0),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
 
@@ -306,6 +309,9 @@ module cornice_tb;
   bit reset_plan_link = 1'b0;
   bit reset_plan_east = 1'b0;
   bit reset_busy = 1'b0;
+
+  // Length of a planned east reset, which a test can stretch
+  int east_reset_length = EAST_RESET_CYCLES;
   bit closing_request = 1'b0;
   bit timeout_request = 1'b0;
   bit traffic_drained = 1'b0;
@@ -1501,14 +1507,14 @@ module cornice_tb;
     if (reset_plan_link && cycle == reset_plan + LINK_RESET_CYCLES + 1) begin
       link_held = 0;
     end
-    if (reset_plan_east && cycle == reset_plan + EAST_RESET_CYCLES) begin
+    if (reset_plan_east && cycle == reset_plan + east_reset_length) begin
       east_rst_n <= 1'b1;
       east_release_cycle = cycle + (reset_plan_link ? 32 : 0);
     end
-    if (cycle == reset_plan + EAST_RESET_CYCLES) begin
+    if (cycle == reset_plan + east_reset_length) begin
       east_access_open = east_busy;
     end
-    if (cycle >= reset_plan + EAST_RESET_CYCLES + 1) begin
+    if (cycle >= reset_plan + east_reset_length + 1) begin
       east_held = 0;
       reset_plan = -1;
       east_reset_at = -1;
@@ -2967,6 +2973,7 @@ module cornice_tb;
   `include "halt_cases.svh"
   `include "power_cases.svh"
   `include "boundary_cases.svh"
+  `include "order_cases.svh"
 
   // Watchdog
   initial begin
@@ -3011,6 +3018,10 @@ module cornice_tb;
       "burst_replaced", "burst_zero_behind_data", "burst_tx_held", "burst_close_tie", "burst_partition_busy",
       "long_grant": test_burst(test_name);
       "link_power": test_link_power();
+      "sel_east_reset": test_sel_east_reset();
+      "sel_bridge_stall": test_sel_bridge_stall();
+      "ep0_stall_order": test_ep0_stall_order();
+      "scan_shift_idle": test_scan_shift_idle();
       "boundaries": begin
         power_up();
         boundary_cases();
