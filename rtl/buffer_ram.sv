@@ -1,6 +1,7 @@
 // Packet buffer macro wrapper
 
 module buffer_ram (
+  input  logic        test_enable,
   input  logic        write_clk,
   input  logic        write_enable,
   input  logic [6:0]  write_addr,
@@ -25,13 +26,14 @@ module buffer_ram (
   );
 
   // Check that each clock pulses only in cycles that access the macro
-  // The clocks come through gates, so a pulse without an access is power spent for nothing.
+  // The clocks come through gates, so a pulse without an access is power spent for nothing. In scan shift
+  // the test enable holds the gates open.
   always @(posedge write_clk) begin
-    assert (write_enable !== 1'b0);
+    assert (test_enable || write_enable !== 1'b0);
   end
 
   always @(posedge read_clk) begin
-    assert (read_enable !== 1'b0);
+    assert (test_enable || read_enable !== 1'b0);
   end
 
 endmodule

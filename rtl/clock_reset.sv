@@ -8,6 +8,7 @@ module clock_reset (
   input  logic       scan_en,
   output logic       east_clk,
   output logic       east_clk_out,
+  output logic       east_edge,
   output logic       link_reset_n,
   output logic       east_reset_n,
   output logic [3:0] partition_link_rst_n,
@@ -52,6 +53,9 @@ module clock_reset (
   // The gate stays open during link reset so that the synchronous resets of
   // the east domain see every link edge.
   assign gate_enable = scan_mode | ~link_sync_n | (phase == 2'd3);
+
+  // Mark the link edges that also clock the east domain
+  assign east_edge = gate_enable;
 
   clock_gate u_east_gate (
     .clk         (link_clk),

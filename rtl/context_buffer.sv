@@ -90,6 +90,7 @@ module context_buffer #(
   // Striped macro pair
   for (genvar m = 0; m < 2; m++) begin : g_ram
     buffer_ram u_ram (
+      .test_enable  (test_enable),
       .write_clk    (ram_write_clk[m]),
       .write_enable (ram_write_enable[m]),
       .write_addr   (ram_write_addr),

@@ -55,8 +55,10 @@ module control_engine #(
   input  logic              cfg_last,
 
   // Exit latencies for the bridge
+  input  logic              east_edge,
+  input  logic              sel_load,
   output logic [47:0]       sel_value,
-  output logic [3:0]        sel_count
+  output logic              sel_fresh
 );
 
   localparam int OUT_CONTEXTS = (CONTEXTS + 1) / 2;
@@ -448,7 +450,6 @@ module control_engine #(
   end
 
   // Collect the data stage and store it for the bridge
-  // The east side sends the latest value once it sees the count move.
   always_ff @(posedge link_clk) begin
     if (!link_reset_n) begin
       sel_shift <= 48'd0;
@@ -460,10 +461,21 @@ module control_engine #(
   always_ff @(posedge link_clk) begin
     if (!link_reset_n) begin
       sel_value <= 48'd0;
-      sel_count <= 4'd0;
     end else if (sel_stored) begin
       sel_value <= sel_shift;
-      sel_count <= sel_count + 4'd1;
+    end
+  end
+
+  // Flag a stored value until the east side loads it
+  // The load is an east-domain decision, so it clears the flag only at a link edge that is also an east edge.
+  // A store in the cycle of a load sets the flag again, so the newer value is loaded next.
+  always_ff @(posedge link_clk) begin
+    if (!link_reset_n) begin
+      sel_fresh <= 1'b0;
+    end else if (sel_stored) begin
+      sel_fresh <= 1'b1;
+    end else if (east_edge && sel_load) begin
+      sel_fresh <= 1'b0;
     end
   end
 

@@ -132,7 +132,9 @@ module cornice_c4 #(
 
   // Exit latencies
   logic [47:0]  sel_value;
-  logic [3:0]   sel_count;
+  logic         sel_fresh;
+  logic         sel_load;
+  logic         east_edge;
 
   clock_reset u_clock_reset (
     .link_clk             (link_clk),
@@ -142,6 +144,7 @@ module cornice_c4 #(
     .scan_en              (scan_en),
     .east_clk             (east_clk),
     .east_clk_out         (east_clk_out),
+    .east_edge            (east_edge),
     .link_reset_n         (link_reset_n),
     .east_reset_n         (east_reset_n),
     .partition_link_rst_n (partition_link_rst_n),
@@ -292,8 +295,10 @@ module cornice_c4 #(
     .cfg_ready           (cfg_ready),
     .cfg_data            (cfg_data),
     .cfg_last            (cfg_last),
+    .east_edge           (east_edge),
+    .sel_load            (sel_load),
     .sel_value           (sel_value),
-    .sel_count           (sel_count)
+    .sel_fresh           (sel_fresh)
   );
 
   east_mux #(
@@ -324,7 +329,8 @@ module cornice_c4 #(
     .cfg_last       (cfg_last),
     .link_reset_n   (link_reset_n),
     .sel_value      (sel_value),
-    .sel_count      (sel_count)
+    .sel_fresh      (sel_fresh),
+    .sel_load       (sel_load)
   );
 
   // Partitions, north to south

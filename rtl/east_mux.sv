@@ -33,7 +33,8 @@ module east_mux #(
   // Exit latencies from the link domain, read directly because east_clk is generated from link_clk
   input  logic             link_reset_n,
   input  logic [47:0]      sel_value,
-  input  logic [3:0]       sel_count
+  input  logic             sel_fresh,
+  output logic             sel_load
 );
 
   localparam int OUT_CONTEXTS = (CONTEXTS + 1) / 2;
@@ -92,12 +93,11 @@ module east_mux #(
   logic              tx_clk;
   logic              sel_valid;
   logic [47:0]       sel_beat;
-  logic [3:0]        sel_loaded;
-  logic [3:0]        sel_taken;
-  logic              sel_load;
+  logic              sel_unsent;
+  logic              sel_taken;
+  logic              sel_owed_east;
   logic              sel_send;
   logic              tx_sel;
-  logic [3:0]        tx_sel_count;
 
   // Receive buffer at the east_rx pins
   skid_buffer u_rx_buffer (
@@ -265,23 +265,30 @@ module east_mux #(
   end
 
   // Load a new SEL value into the beat register and send it at the next packet boundary
-  // The beat register is loaded only while empty, and a value stored in the cycle of a load moves the count
-  // again, so it is loaded next and the bridge ends with the latest value.
-  assign sel_load = !sel_valid && sel_count != sel_loaded;
+  // The beat register takes the value that the link side flags once the beat before it has been sent.
+  // sel_unsent stays set until the bridge takes the latest loaded beat, and only a link reset clears it
+  // otherwise. During an east reset the register follows the latest value while one is owed to the
+  // bridge, so that value is sent once the reset ends.
+  // A SEL beat that the bridge takes while none waits behind it is the latest one loaded
+  assign sel_taken = east_tx_valid && east_tx_ready && tx_sel && !sel_valid;
+  assign sel_owed_east = sel_unsent && !sel_taken;
+  assign sel_load = link_reset_n && (east_reset_n ? !sel_valid && sel_fresh : sel_owed_east || sel_fresh);
   assign sel_send = sel_valid & ~tx_busy & tx_space;
 
   always_ff @(posedge east_clk) begin
     if (!link_reset_n) begin
       sel_valid <= 1'b0;
-      sel_loaded <= 4'd0;
-    end else if (!east_reset_n) begin
-      sel_valid <= 1'b0;
-      sel_loaded <= sel_taken;
+      sel_unsent <= 1'b0;
     end else if (sel_load) begin
       sel_valid <= 1'b1;
-      sel_loaded <= sel_count;
-    end else if (sel_send) begin
-      sel_valid <= 1'b0;
+      sel_unsent <= 1'b1;
+    end else begin
+      if (sel_send || !east_reset_n) begin
+        sel_valid <= 1'b0;
+      end
+      if (sel_taken) begin
+        sel_unsent <= 1'b0;
+      end
     end
   end
 
@@ -291,27 +298,11 @@ module east_mux #(
     end
   end
 
-  // Note the count of the last SEL beat that the bridge took
-  // Only a link reset clears it, so a value that an east reset caught unsent is loaded again.
-  always_ff @(posedge east_clk) begin
-    if (!link_reset_n) begin
-      sel_taken <= 4'd0;
-    end else if (east_tx_valid && east_tx_ready && tx_sel) begin
-      sel_taken <= tx_sel_count;
-    end
-  end
-
   always_ff @(posedge east_clk) begin
     if (!east_reset_n) begin
       tx_sel <= 1'b0;
     end else if (tx_space) begin
       tx_sel <= sel_send;
-    end
-  end
-
-  always_ff @(posedge east_clk) begin
-    if (sel_send) begin
-      tx_sel_count <= sel_loaded;
     end
   end
 
@@ -375,6 +366,7 @@ module east_mux #(
     if (east_reset_n) begin
       assert (!(sel_send && tx_load));
       assert (!(sel_send && tx_busy));
+      assert (!(sel_valid && !sel_unsent));
       assert (!(tx_waiting && tx_sel && (east_tx_data != tx_data_last || east_tx_last != tx_last_last)));
     end
   end

@@ -450,6 +450,7 @@ module rx_parser #(
   // Refuse unknown endpoints with STALL
   // A refused data packet gets its STALL after its last word, so its body is dropped first.
   logic stall_set;
+  logic stall_ep0;
 
   assign stall_set = (header_end && to_stall && !is_data) || (crc_high_word && to_stall);
 
@@ -472,12 +473,17 @@ module rx_parser #(
 
   // Hold the link behind a request that clears, halts, configures or opens a SET_SEL data stage
   // The packets behind such a SETUP wait until its answer is granted link_tx, so they are decoded against the
-  // state that it leaves. After any other SETUP only the next endpoint 0 request waits. A SETUP also waits
+  // state that it leaves. After any other SETUP only the next endpoint 0 packet waits. A SETUP also waits
   // for a STALL still owed to link_tx, so that the STALL cannot follow the ACK of a CLEAR_FEATURE of its
   // endpoint.
+  // The STALL register is arbitrated apart from the control engine, so an endpoint 0 packet that it answers
+  // waits for the engine's answer, and an endpoint 0 request waits for an endpoint 0 STALL, to keep the
+  // answers on endpoint 0 in request order.
+  assign stall_ep0 = to_stall && endpoint_q == 4'd0;
   assign target_full = (to_partition && |(endpoint_found & partition_full)) || (to_ctrl && ctrl_pending)
                        || (to_stall && stall_valid) || (ctrl_pending && setup_holds)
-                       || (type_q == TYPE_SETUP && stall_valid);
+                       || (type_q == TYPE_SETUP && stall_valid) || (stall_ep0 && ctrl_pending)
+                       || (to_ctrl && stall_valid && stall_endpoint == 4'd0);
 
   // Check protocol invariants
   always_ff @(posedge link_clk) begin
@@ -494,6 +500,8 @@ module rx_parser #(
       end
       assert (!(stall_set && stall_valid));
       assert (!(header_end && to_ctrl && ctrl_pending));
+      assert (!(header_end && stall_ep0 && ctrl_pending));
+      assert (!(header_end && to_ctrl && stall_valid && stall_endpoint == 4'd0));
       assert (!(header_end && ctrl_pending && setup_holds));
       assert (!(setup_holds && !(ctrl_pending && ctrl_req_setup)));
       assert (!(ctrl_req_valid && ctrl_req_setup && setup_holds != holds_link(setup_q[7:0], setup_q[15:8])));
