@@ -355,10 +355,13 @@ configured and ``i`` < ``n``. A data endpoint exists while its interface
 exists. Endpoint 0 and the device exist in every state.
 
 Endpoint 0 takes one request at a time. While a request is being answered,
-the next SETUP, endpoint 0 IN request or SET_SEL data packet waits at
+the next SETUP, endpoint 0 IN request or endpoint 0 data packet waits at
 ``link_rx`` (``link_rx_ready`` is held low) until the answer has been
 granted ``link_tx``, so answers leave in request order and each request
-sees every register as the requests before it left it. An answer has been
+sees every register as the requests before it left it. An endpoint 0 data
+packet that no data stage is owed for, which gets STALL, waits in the same
+way, and an endpoint 0 request waits while such a STALL has not yet been
+granted ``link_tx``. An answer has been
 granted ``link_tx`` once it is chosen to follow the packet in the
 ``link_tx`` port register, which can be as soon as that packet's first word
 is there. For a data packet with payload the wait lasts until its last
@@ -730,17 +733,19 @@ of the SET_SEL data stage in bits 111:64, byte ``b`` of the payload in bits
 this ``kind``. A bridge built for an earlier release, which knows kinds 1
 and 3 alone on ``east_tx``, must be updated.
 
-The link side keeps the value of the last good data stage and a 4-bit count
-of the values stored. The east side holds the SEL beat in a register of its
-own and loads it, with the count, when the register is empty and the count
-differs from the one that it loaded last. The beat is placed on
-``east_tx`` only between packets, ahead of the partitions' next packet, and
-the beat on ``east_tx`` holds still while ``east_tx_valid`` is 1. A value
-stored in the cycle of a load moves the count again and is loaded next, so
-the bridge ends with the latest value. It may receive an older value first.
-An east reset empties the beat register, and a value whose beat the bridge
-had not taken is sent again after the reset. A link reset clears the value
-and the count, and nothing is sent until the next SET_SEL.
+The link side keeps the value of the last good data stage and marks it
+new until the east side has loaded it. The east side holds the SEL beat in
+a register of its own and loads a new value when the register is empty. The
+beat is placed on ``east_tx`` only between packets, ahead of the
+partitions' next packet, and the beat on ``east_tx`` holds still while
+``east_tx_valid`` is 1. A value stored in the cycle of a load is marked new
+again and loaded next, so the bridge ends with the latest value, however
+many values are stored between two loads. It may receive an older value
+first. The latest loaded value stays owed until the bridge takes its beat.
+While the east domain is in reset the beat register takes the latest value
+whenever one is owed or new, and sends it once the reset has ended. A link
+reset clears the value and what is owed, and nothing is sent until the next
+SET_SEL.
 
 Where requests meet
 -------------------
@@ -845,15 +850,16 @@ A request in the first cycle after a link reset ends  Answered as in the default
                                                       or data endpoint exists. Every request to
                                                       one, data packets and host ACKs included,
                                                       gets STALL, SET_SEL and SET_ISOCH_DELAY
-                                                      get ACK, and no halt bit, SEL value or SEL
-                                                      count survives.
+                                                      get ACK, and no halt bit or SEL value
+                                                      survives.
 A request in the first cycle after an east reset      Handled as in any other cycle. An east
 ends, or while the east domain is in reset            reset changes neither the configuration,
                                                       the interface count, the feature bits, the
                                                       halt bits nor the SEL value, and a clear
-                                                      still reaches the partition's link side. A
-                                                      SEL beat that the bridge had not taken is
-                                                      sent again once the reset has ended.
+                                                      still reaches the partition's link side.
+                                                      The latest SEL value is sent once the
+                                                      reset has ended, unless the bridge had
+                                                      taken it.
 A link reset while a request is in flight             The request is lost with the rest of the
                                                       link domain. Every feature and halt bit is
                                                       0 afterwards and no response is sent.
@@ -898,15 +904,16 @@ halt               0           one bit per data endpoint, 12 OUT and 8 IN
 SEL data stage     0           set by SET_SEL, cleared by any SETUP and by a
 owed                           data packet that ends the stage
 SEL value          0           six bytes of the last good SET_SEL data stage
-SEL count          0           4 bits, one up at each good SET_SEL data stage
-SEL beat           empty       east side, the value loaded for the bridge and
-                               its count; emptied by an east reset
+SEL new            0           set by a good SET_SEL data stage, cleared when
+                               the east side loads the value
+SEL beat           empty       east side, the value loaded for the bridge, and
+                               whether the bridge has yet to take it
 descriptor memory  not reset   512 words, loaded by CONFIG packets
 ================== =========== ================================================
 
 A link reset sets every register of the table to its reset value. An east
-reset empties the SEL beat and frees a slot that the bridge was writing,
-and leaves the rest of the table as it is.
+reset frees a slot that the bridge was writing, and leaves the rest of the
+table as it is.
 
 Known limitations
 -----------------
