@@ -93,13 +93,16 @@ own-budgets: own-sessions
 	  --min-slack $(BUDGET_MIN_SLACK_PS) $(if $(OWN_TOP),--cut func:scan:setup)
 
 # Report insertion delay, skew and the partition clock pins
+# A miss that signoff/pending lists under LEVEL.own:clock-report:ITEM is printed as pending and not counted.
 CLOCK_REPORT ?= $(OWN_DIR)/clock_report.txt
+PENDING_LIST ?= $(wildcard signoff/pending)
+CLOCK_PENDING = $(if $(PENDING_LIST),$(shell grep -s '^$(OWN_LEVEL)\.own:clock-report:' $(PENDING_LIST)))
 
 own-clock-report: own-sessions
 	python3 scripts/flat_report.py --check clocks --level $(OWN_LEVEL) --sessions $(SESSION_DIR) \
 	  --report $(CLOCK_REPORT) \
 	  --link-limit $(LINK_LATENCY_PS) --east-limit $(EAST_LATENCY_PS) --skew-limit $(SKEW_PS) \
-	  --mismatch-limit $(CLOCK_PIN_MISMATCH_PS)
+	  --mismatch-limit $(CLOCK_PIN_MISMATCH_PS) $(if $(PENDING_LIST),--pending $(PENDING_LIST))
 
 # Split a signed-off level's hold cells by the path that needed them
 HOLD_DIR ?= $(OWN_DIR)/hold
@@ -136,13 +139,14 @@ own-partition-channels:
 # Expect every check to fail on a tighter limit or a doctored DEF
 # A square copy of the partition's DEF stands in for a wrong outline, and a copy of the top's DEF with
 # link_clk moved along its edge for a pin off the plan. The floorplan check must name link_clk, because
-# a failure for any other reason would not show that it holds the pins to the plan.
+# a failure for any other reason would not show that it holds the pins to the plan. A skew limit that nothing
+# misses must fail on a pending clock report row, which would then stand for no miss.
 own-negative: own-sessions
 	@mkdir -p $(OWN_DIR)/negative
 	@sed -f tests/fixtures/square_outline.sed $(PARTITION_DEF) > $(OWN_DIR)/negative/square.def
 	@missed=0; \
 	for case in "flat-timing FLAT_MIN_SLACK_PS=200" "budgets BUDGET_MIN_SLACK_PS=20000" \
-	  "clock-report SKEW_PS=5" "clock-report CLOCK_PIN_MISMATCH_PS=0.5" \
+	  "clock-report SKEW_PS=5" "clock-report CLOCK_PIN_MISMATCH_PS=0.5" $(if $(CLOCK_PENDING),"clock-report SKEW_PS=500") \
 	  "hold-buffers-$(PARTITION_NAME) HOLD_BUFFER_PCT=1" "slvt-$(PARTITION_NAME) SLVT_PCT=1" \
 	  "partition-outline PARTITION_DEF=$(OWN_DIR)/negative/square.def" \
 	  $(if $(OWN_TOP),"hold-buffers-$(OWN_TOP) HOLD_BUFFER_PCT=1" "slvt-$(OWN_TOP) SLVT_PCT=1" \

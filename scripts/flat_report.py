@@ -79,17 +79,42 @@ def summarize(rows):
     return len(rows), min(early), max(late), max(late) - min(late)
 
 
+def read_pending(path, level):
+    """Rows of the pending list that name this level's own clock report, by item."""
+    rows = {}
+    if path is None:
+        return rows
+    for line in Path(path).read_text().splitlines():
+        fields = line.split(None, 1)
+        if not fields or fields[0].startswith("#"):
+            continue
+        parts = fields[0].split(":")
+        if len(parts) == 3 and parts[0] == f"{level}.own" and parts[1] == "clock-report":
+            rows[parts[2]] = fields[1].strip() if len(fields) > 1 else ""
+    return rows
+
+
+def miss(arguments, lines, item, text):
+    """Write a miss, as pending when the pending list names its item, and count it if it is not."""
+    if item in arguments.pending_rows:
+        arguments.pending_seen.add(item)
+        lines.append(f"PENDING {text} ({arguments.level}.own:clock-report:{item}: "
+                     f"{arguments.pending_rows[item]})")
+        return 0
+    lines.append(f"FAIL {text}")
+    return 1
+
+
 def sink_table(arguments, mode, corner, rows, lines):
     failures = 0
     lines.append(f"  {'clock':13} {'group':20} {'sinks':>6} {'earliest ps':>12} {'latest ps':>10} {'skew ps':>8}  limit")
     for clock in expected_clocks(arguments.level, mode):
-        sinks = [row for row in rows if row["clock"] == clock and row["group"] not in ("port", "forwarding")]
+        sinks = [row for row in rows if row["clock"] == clock and row["group"] != "port"]
         if mode == "shift" and clock == "link_clk":
             # In shift mode the east branch is timed as link_clk too; it is reported as east_clk, and
             # no chain crosses between the branches, so link_clk counts the free branch alone.
             east_pins = {row["pin"] for row in rows if row["clock"] == "east_clk"}
             sinks = [row for row in sinks if row["pin"] not in east_pins]
-        makers = [row for row in rows if row["clock"] == clock and row["group"] == "forwarding"]
         ports = [row for row in rows if row["clock"] == clock and row["group"] == "port"]
         if not sinks and not ports:
             lines.append(f"FAIL clock report {mode} {corner}: no latency of {clock}")
@@ -98,10 +123,8 @@ def sink_table(arguments, mode, corner, rows, lines):
         groups = sorted({row["group"] for row in sinks})
         for group in groups:
             count, early, late, skew = summarize([row for row in sinks if row["group"] == group])
-            lines.append(f"  {clock:13} {group:20} {count:6} {early:12.1f} {late:10.1f} {skew:8.1f}")
-        for row in makers:
-            lines.append(f"  {clock:13} {'forwarding register':20} {1:6} {float(row['early_ps']):12.1f} "
-                         f"{float(row['late_ps']):10.1f} {'':>8}  not a skew sink")
+            name = "forwarding register" if group == "forwarding" else group
+            lines.append(f"  {clock:13} {name:20} {count:6} {early:12.1f} {late:10.1f} {skew:8.1f}")
         for row in ports:
             lines.append(f"  {clock:13} {'port ' + row['pin']:20} {1:6} {float(row['early_ps']):12.1f} "
                          f"{float(row['late_ps']):10.1f} {'':>8}  reported only")
@@ -115,9 +138,9 @@ def sink_table(arguments, mode, corner, rows, lines):
             lines.append(f"FAIL clock report {mode} {corner}: {clock} insertion delay {late:.1f} ps over {limit:g} ps")
             failures += 1
         if skew > arguments.skew_limit:
-            lines.append(f"FAIL clock report {mode} {corner}: {clock} skew {skew:.1f} ps over "
-                         f"{arguments.skew_limit:g} ps")
-            failures += 1
+            failures += miss(arguments, lines, f"{clock}-skew",
+                             f"clock report {mode} {corner}: {clock} skew {skew:.1f} ps over "
+                             f"{arguments.skew_limit:g} ps")
     if mode == "shift" and arguments.level.startswith("cornice"):
         lines.append(f"  {'east_clk_out':13} {'port east_clk_out':20} held low in shift, no clock")
     return failures
@@ -167,7 +190,8 @@ def judge_clocks(arguments):
     lines.append("Latencies are arrivals of the rising edge with the 5% derate. Earliest is the least early")
     lines.append("arrival of a group's sinks, latest the greatest late arrival, and skew the spread of the late")
     lines.append("arrivals. The limits apply to all sinks of a clock. A register that drives a forwarded clock")
-    lines.append("is listed by itself and left out of the skew of the clock that feeds it.")
+    lines.append("is listed as a group of its own and counts as a sink of the clock that feeds it. A miss whose")
+    lines.append("item the pending list names is written as PENDING with the row's reason and is not counted.")
     if arguments.level.startswith("endpoint_partition"):
         lines.append("The partition alone carries its SDC's 200 ps source latency for the top's part of the tree.")
     else:
@@ -187,8 +211,14 @@ def judge_clocks(arguments):
         except (OSError, KeyError, ValueError) as error:
             lines.append(f"FAIL clock report {mode} {corner}: unreadable latency table in {folder}: {error}")
             failures += 1
+    for item in sorted(set(arguments.pending_rows) - arguments.pending_seen):
+        lines.append(f"FAIL clock report: pending row {arguments.level}.own:clock-report:{item} has no miss under it")
+        failures += 1
+    pending = len(arguments.pending_seen)
     lines.append("")
-    lines.append(f"{'FAIL' if failures else 'PASS'} clock report of {arguments.level}: {failures} misses")
+    verdict = "FAIL" if failures else "OPEN" if pending else "PASS"
+    lines.append(f"{verdict} clock report of {arguments.level}: {failures} misses"
+                 + (f", {pending} pending items" if pending else ""))
     report = "\n".join(lines) + "\n"
     Path(arguments.report).write_text(report)
     print(report, end="")
@@ -207,7 +237,10 @@ def main():
     parser.add_argument("--east-limit", type=float, default=714.0)
     parser.add_argument("--skew-limit", type=float, default=100.0)
     parser.add_argument("--mismatch-limit", type=float, default=10.0)
+    parser.add_argument("--pending", help="pending list whose LEVEL.own:clock-report:ITEM rows stand for misses")
     arguments = parser.parse_args()
+    arguments.pending_rows = read_pending(arguments.pending, arguments.level)
+    arguments.pending_seen = set()
 
     if arguments.check == "slack":
         failures = judge_slack(arguments)
