@@ -1,7 +1,7 @@
 # Partition clock pins
 
 # Balance the partition clock pins
-# The partitions' constraints allow link_clk and east_clk to differ at their pins by 20 ps. The tree builder
+# The partitions' constraints allow link_clk and east_clk to differ at their pins by 40 ps. The tree builder
 # brings the two in at different times, and the east gate slows less than buffers do from SS to FF, so a
 # pair balanced at one corner drifts apart at the other. At each partition buffers are put in front of the
 # pin that comes earlier, one at a time and each sized, while they lower the larger mismatch of the two

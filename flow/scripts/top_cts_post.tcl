@@ -387,6 +387,59 @@ if {[info exists ::env(CLOCK_PINS_AFTER_TRUNK)] && $::env(CLOCK_PINS_AFTER_TRUNK
   source $::env(FLOW_SCRIPTS)/top_clock_pins.tcl
 }
 
+# Bring the forwarding flop within the link_clk skew
+# The flop is fed ahead of the tree for the east ports' hold, but it is a link_clk sink like any other. With
+# the delay chosen for hold alone it came 122.2 ps before the latest sink in the flat clock report at SS
+# (rebuild-17), against a skew limit of 100 ps. Buffers are put in front of it, one at a time and each sized,
+# until its late arrival at the slow corner is within FORWARD_SKEW_PS of the latest link_clk latency that the
+# tree reports with the partitions' own trees. Delay here moves east_clk_out later, which the east inputs'
+# hold gains and the outputs' hold loses, so the hold repair below sees the final forwarded clock.
+proc latest_link_latency {corner} {
+  with_output_to_variable text {report_clock_latency -include_internal_latency -corner $corner -clock link_clk}
+  if {![regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+)\s+latency\s*\n} $text match early late]} {
+    utl::error FLW 917 "Clock: no link_clk latency in the report at the $corner corner"
+  }
+  return $late
+}
+proc forward_gap {forward_pin} {
+  lassign [clock_arrival $forward_pin link_clk slow] early late
+  return [expr {[latest_link_latency slow] - $late}]
+}
+set gap [forward_gap $forward_pin]
+puts [format "Clock: forwarding flop %.1f ps before the latest link_clk sink at SS" $gap]
+for {set stage 1} {$gap > $::env(FORWARD_SKEW_PS) && $stage <= 8} {incr stage} {
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $forward_pin] \
+    -location [list [expr {double($forward_x) / $dbu - 1.0 - 1.5 * ($extra + $stage)}] [expr {double($forward_y) / $dbu}]] \
+    -buffer_name forward_clock -net_name forward_clock]
+  estimate_parasitics -placement
+  set gap [forward_gap $forward_pin]
+
+  # Size the buffer up while the gap stays within the limit, to add no more delay than needed
+  set current BUFx2_ASAP7_75t_R
+  foreach cell [lrange $delay_cells 1 end] {
+    if {$gap > $::env(FORWARD_SKEW_PS)} {
+      break
+    }
+    replace_cell $buffer $cell
+    estimate_parasitics -placement
+    set gap [forward_gap $forward_pin]
+    if {$gap > $::env(FORWARD_SKEW_PS)} {
+      replace_cell $buffer $current
+      estimate_parasitics -placement
+      set gap [forward_gap $forward_pin]
+      break
+    }
+    set current $cell
+  }
+  set_dont_touch $buffer
+  puts [format "Clock: forwarding flop behind %d skew buffers, the last %s, %.1f ps before the latest sink" \
+    $stage $current $gap]
+}
+if {$gap > $::env(FORWARD_SKEW_PS)} {
+  utl::error FLW 918 [format "Clock: forwarding flop still %.1f ps before the latest link_clk sink" $gap]
+}
+east_hold_deficit 1
+
 # Report the tree before repair
 # The internal latency adds the partitions' own trees from their views.
 foreach corner {slow fast} {
