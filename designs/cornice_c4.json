@@ -62,11 +62,7 @@
       "+test=loopback",
       "+test=reset_link +link_power +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_east +link_power +verilator+rand+reset+2 +verilator+seed+12",
-      "+test=reset_both +link_power +verilator+rand+reset+2 +verilator+seed+13",
-      "+test=sel_east_reset",
-      "+test=sel_bridge_stall",
-      "+test=ep0_stall_order",
-      "+test=scan_shift_idle"
+      "+test=reset_both +link_power +verilator+rand+reset+2 +verilator+seed+13"
     ]
   },
   "spec": "doc/specification.rst",

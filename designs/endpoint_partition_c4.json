@@ -65,8 +65,7 @@
       "+test=loopback",
       "+test=reset_link +link_power +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_east +link_power +verilator+rand+reset+2 +verilator+seed+12",
-      "+test=reset_both +link_power +verilator+rand+reset+2 +verilator+seed+13",
-      "+test=scan_shift_idle"
+      "+test=reset_both +link_power +verilator+rand+reset+2 +verilator+seed+13"
     ]
   },
   "spec": "doc/specification.rst",

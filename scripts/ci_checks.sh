@@ -55,6 +55,11 @@ step burst_case_c4 make burst-case-c4
 step burst_case_rejects make burst-case-negative
 step burst_check_rejects make burst-check-negative
 
+# Cases beyond the sign-off bench's twelve runs, at both sizes, and each failing on the RTL before its mend
+step extra_cases make extra-cases
+step extra_cases_c4 make extra-cases-c4
+step extra_cases_reject make extra-cases-negative
+
 # No control output unknown after reset at both sizes, and the check failing on a bad copy
 step four_state make four-state
 step four_state_c4 make four-state-c4
