@@ -20,6 +20,14 @@ set_input_delay {*}$link_side -min -$::env(LINK_INPUT_HOLD_PS) \
   [get_ports {link_rx_valid link_rx_last link_rx_data[*] link_tx_ready}]
 puts "Clock: link inputs repaired for hold against $::env(LINK_INPUT_HOLD_PS) ps before their budget"
 
+# Repair the link inputs' setup against an input that arrives LINK_INPUT_SETUP_PS later than its budget
+# For the same reason, sign-off read link_tx_ready to tx_builder's skid register at -2.0 ps at SS in the first
+# record run of release 2.2 (rebuild-29), where the flow's route report gave no setup slack under +5.7 ps.
+# The later input also keeps the hold repair of the link inputs from spending that setup.
+set_input_delay {*}$link_side -max [expr {$::env(LINK_INPUT_MAX_PS) + $::env(LINK_INPUT_SETUP_PS)}] \
+  [get_ports {link_rx_valid link_rx_last link_rx_data[*] link_tx_ready}]
+puts "Clock: link inputs repaired for setup against $::env(LINK_INPUT_SETUP_PS) ps after their budget"
+
 # Read a clock's early and late arrival at a pin
 proc clock_arrival {pin clock scene} {
   with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
