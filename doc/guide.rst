@@ -48,6 +48,9 @@ It contains these steps:
   and of the partition's own ports are included.
 - The IN burst case runs in the simulator at both sizes, with two cases
   that must fail.
+- Four runs of the testbench that do not fit the sign-off bench's twelve
+  (SEL values, endpoint 0 order and scan shift) run in the simulator at
+  both sizes, and each must fail on a copy of the RTL before its mend.
 - The generated RTL of the derivative is checked against the base's.
 - The queue proofs run, with their broken copies.
 - All four levels are synthesized, and the netlists of the derivative are
@@ -63,9 +66,9 @@ It contains these steps:
   (``SCAN_SHIFT_ARGS=--placed``), and ``make signoff`` the routed
   netlists.
 
-The run ends with a line that counts passed and failed steps. Run ci-27, of
-main after 2.1 (19e3387), passed 24 of 24 steps in 16 min 3 s on the build
-machine.
+The run ends with a line that counts passed and failed steps. Run ci-28, of
+main at 5ee9e27, passed 27 of 27 steps in 46 min 48 s on the build machine,
+beside the layouts of rebuild-30.
 
 The protocol models (``make model``) and their variants that must fail
 (``make model-variants``) run outside CI.
@@ -108,6 +111,10 @@ Target                     What it does
                            scaled down from ``runs/cornice_routed.png``
 ``make burst-case``        the IN burst case in the simulator
                            (``make burst-case-c4`` at four contexts)
+``make extra-cases``       the SEL, endpoint 0 order and shift runs in the
+                           simulator (``make extra-cases-c4`` at four
+                           contexts, ``make extra-cases-negative`` on the
+                           unmended RTL)
 ``make queue-proof``       the queue flag and 1.5 equivalence proofs
                            (``formal/``)
 ``make eco-top``           a metal-only ECO on the routed top, to GDS, from

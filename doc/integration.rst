@@ -182,20 +182,24 @@ buffers off the ``link_clk`` port, so the forwarded edge reaches the port
 clock-to-output. In scan mode ``east_clk_out`` is held low.
 
 The flat clock figures of run rebuild-17 at SS, from the ``link_clk`` port,
-are:
+are below. The ``link_clk`` skew counts the flop that drives
+``east_clk_out``, as read again on the same layouts in rebuild-28.
 
 ============ ================ ======== =============== ======
 Clock        Insertion, worst Limit    Skew            Limit
 ============ ================ ======== =============== ======
-``link_clk`` 396 ps           595 ps   82.4 ps         100 ps
+``link_clk`` 396 ps           595 ps   122.3 ps        100 ps
 ``east_clk`` 381 ps           714 ps   54.3 ps         100 ps
 ============ ================ ======== =============== ======
 
 The top delivers both clocks to each partition's pins about 155 to 205 ps
 after the port at SS, and ``east_clk`` within 5.7 ps of ``link_clk`` at SS
 and 20.3 ps at FF. The top's tree is balanced against the partitions' own
-trees, and its slow trunk buffers are sized up, so the ``link_clk`` skew
-stays 17.6 ps inside its limit (runs/release-2.rst). Behind a partition's
+trees, and its slow trunk buffers are sized up, which keeps the spread of
+the registers' and memories' ``link_clk`` arrivals at 82.4 ps
+(runs/release-2.rst). The flop that drives ``east_clk_out`` is fed ahead of
+the tree, 122.3 ps before the latest sink at SS, so with it the skew misses
+its limit by 22.3 ps. Behind a partition's
 pins, its memory clock pins are
 reached through their gates. The partition's constraints allow 40 ps (see the port
 budgets).

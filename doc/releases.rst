@@ -61,6 +61,57 @@ write hold could be met by clocking them earlier only where the skew
 margin allowed. *Hold recovery* in runs/ gives every run and cause, and
 the review findings are K1 to K11 in the design review.
 
+Mends after release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Main then mended three faults of 2.1's RTL, at both sizes and in the tops
+alone (run record *Mends for release 2.2*):
+
+- The bridge could keep an old SEL value for good after 16 SET_SEL stores
+  between two loads, during an east reset or while it held a SEL beat,
+  because the east side compared a 4-bit count of stores. A stored value
+  is now flagged until the east side loads it, and the latest loaded value
+  stays owed until the bridge takes it.
+- The STALL of an endpoint 0 data packet with no data stage owed could
+  leave ahead of an earlier endpoint 0 answer while ``link_tx_ready`` was
+  low. It now waits for that answer, and an endpoint 0 request waits for
+  an owed endpoint 0 STALL.
+- The register files' clock-pulse assertion fired in scan shift, where the
+  test enable holds their gates open. It now allows the test enable.
+
+The clock report now counts the register that drives ``east_clk_out`` in
+the ``link_clk`` skew. With it, 2.1's layouts read 122.3 ps (base) and
+123.3 ps (derivative) at SS, against the 100 ps limit and the 82.4 ps and
+78.9 ps that 2.1 gave (rebuild-28). The top's tree stage now delays that
+register until it is within 88 ps of the latest ``link_clk`` sink, and the
+flow repairs the link inputs' setup against a budget 15 ps later.
+
+The clean record run rebuild-30 (617e88f) signed off all four levels with
+the sign-off command. The own checks missed three targets:
+
+=========== ===================================== ================ =======
+Top         Figure                                rebuild-30       Limit
+=========== ===================================== ================ =======
+base        flat ``link_clk`` setup, SS           -13.4 ps         0 ps
+base        flat ``link_clk`` skew, SS / FF       102.4 / 61.5 ps  100 ps
+derivative  flat ``east_clk`` skew, SS / FF       101.3 / 68.0 ps  100 ps
+=========== ===================================== ================ =======
+
+The setup path runs from ``link_tx_ready`` through three hold buffers on
+the port to ``tx_builder``'s skid register, whose clock comes early. Its
+budget counts from the mean ``link_clk`` arrival, which in the flat
+analysis includes the partitions' registers, and the partitions'
+``link_clk`` pins came 14 ps later at SS than in 2.1 (211.2 against
+196.9 ps at ``u_partition_0``). The same 14 ps set the skew, between the
+partitions' latest registers (410.6 ps) and the top's earliest (308.2 ps
+late). Why the new tree brings the pins later was not traced. In the
+derivative the top's own ``east_clk`` registers of the CONFIG beat and the
+partition resets came at 306.7 to 316 ps, against 408.0 ps for the
+partitions' latest. The derivative's flat setup was +42.3 ps and its
+``link_clk`` skew 94.3 ps, and the base's ``east_clk`` skew 48.3 ps. No
+release 2.2 was made, and 2.1 stays the signed-off release. The two skew
+misses stand in ``signoff/pending``.
+
 Release 2.1
 -----------
 

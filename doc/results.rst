@@ -31,6 +31,14 @@ PASS for ``endpoint_partition``, ``cornice``, ``endpoint_partition_c4`` and
 ``cornice_c4``). Every own check, scan shift and four-state simulation
 passed at both sizes.
 
+The clock report of both releases left the register that drives
+``east_clk_out`` out of the ``link_clk`` skew. Counted, the same layouts
+read 122.3 ps (base) and 123.3 ps (derivative) at SS, over the 100 ps
+limit (rebuild-28), and the README's skew row gives these figures. Main
+after 2.1 mends three RTL faults and was laid out again in rebuild-30,
+which missed three own targets, so 2.1 stays the release (*Cornice-SA
+release notes*, *After release 2.1*).
+
 Where the figures come from
 ---------------------------
 

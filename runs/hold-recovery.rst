@@ -197,8 +197,9 @@ register-file input cells stayed at 476 in the base and fell to 229 in the
 derivative, and the partitions' internal cells fell from 174 and 143 to 110
 and 100 with the 40 ps crossing uncertainty.
 
-Pictures of the four routed levels of rebuild-27 are in ``runs/pictures/``
-at half size (``make layout-pictures``).
+Pictures of the four routed levels of rebuild-27 were committed in
+``runs/pictures/`` at half size (``make layout-pictures``, commit 9f014b9).
+Those of rebuild-30 have replaced them.
 
 Not done
   The base top's power and its hold breakdown of rebuild-27 were not

@@ -157,6 +157,14 @@ rebuild-27 all, clean   3 of 4 PASS, c4 top    c65c5b5   -17.2 link c4  -80.4   
                         setup FAIL
 rebuild-22 tops, again  routed, folded trim    84a9a9c   n/a            n/a          n/a       0             DEFs byte-equal   `rebuild-22`_
 ci-27      all          make ci: 24 of 24      19e3387   n/a            n/a          n/a       n/a           16 min 3 s        `hold-recovery`_
+rebuild-28 all, clean   4 of 4 PASS, 2.1 flow  6b9deaa   +40.4 top      0            +14.3 top 0             21,499, 2,943     `release-2-2`_
+                        on a new machine
+rebuild-29 all, clean   design FAIL, base top  72ae8c6   -2.0 top       -4.1         n/a       0             stopped           `release-2-2`_
+                        setup FAIL
+rebuild-30 all, clean   4 of 4 PASS, base own  617e88f   +19.4 top,     0 top        +16.6 top 0             21,119, 2,878     `release-2-2`_
+                        flat setup and skew              -13.4 flat
+                        FAIL
+ci-28      all          make ci: 27 of 27      5ee9e27   n/a            n/a          n/a       n/a           46 min 48 s       `release-2-2`_
 ========== ============ ====================== ========= ============== ============ ========= ============= ================= ===========================
 
 The queue proofs (queue-proof-5, commit 122832f) proved the queue flags and
@@ -188,6 +196,7 @@ renewed the base rows and left the ECO rows as they were.
 .. _layout-c4: layout-c4.rst
 .. _release-2-1: release-2-1.rst
 .. _rebuild-22: rebuild-22.rst
+.. _release-2-2: release-2-2.rst
 .. _mutant-equivalence: mutant-equivalence.rst
 .. _hold-recovery: hold-recovery.rst
 .. _queue-proof: queue-proof.rst

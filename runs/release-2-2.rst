@@ -1,0 +1,218 @@
+Mends for release 2.2: SEL value, endpoint 0 order, shift assertion, forwarding register
+========================================================================================
+
+Main after 2.1 mends three faults of 2.1's RTL at both sizes, counts the
+register that drives ``east_clk_out`` in the ``link_clk`` skew, and delays
+that register into the skew at the tree. Both partitions' netlists and
+layouts are 2.1's, and both tops are laid out again. The clean record run
+rebuild-30 signed off all four levels with the sign-off command, but the
+base's top missed two own targets, so no release 2.2 was made (see
+*Result of rebuild-30*).
+
+SEL value after 16 stores
+-------------------------
+
+``east_mux`` loaded a SEL value when a 4-bit count of stores differed
+from the count it had loaded last, and an east reset set the loaded count
+back to that of the last beat the bridge took. Sixteen stores between two
+loads, during an east reset or while the bridge held a SEL beat on
+``east_tx``, brought the count back round, so the bridge kept the old
+value for good. A wider count only moves the case. ``control_engine`` now
+keeps a flag from each store until the east side loads the value, cleared
+only at a link edge that also clocks the east domain (``east_edge``, the
+east gate's enable). ``east_mux`` keeps the latest loaded value owed until
+the bridge takes its beat with no newer one waiting, and during an east
+reset its beat register follows the latest value while one is owed or new.
+No comparison of a wrapping count is left on the SEL path. The other
+change-detecting pairs between the domains were read and need no change:
+``context_buffer``'s east toggle changes at most once per east cycle and is
+followed at every link edge, and the CONFIG beat toggle is a full handshake
+with at most one beat outstanding.
+
+Endpoint 0 answer order
+-----------------------
+
+An endpoint 0 data packet with no data stage owed took the STALL register,
+which ``tx_builder`` arbitrates apart from ``control_engine``, so its STALL
+could leave ahead of an earlier endpoint 0 answer that still waited for
+``link_tx``. ``rx_parser`` now holds such a packet while a
+``control_engine`` request is pending, and holds an endpoint 0 request
+while an endpoint 0 STALL is owed. The STALL register is the only path to
+``link_tx`` for endpoint 0 answers besides ``control_engine``.
+
+Register-file assertion in scan shift
+-------------------------------------
+
+``buffer_ram``'s check that a memory clock pulses only with its enable had
+no exception for the test enable, which holds the gates open in shift. It
+now has one, as ``descriptor_ram``'s has. Synthesis does not see it, and
+both partitions' netlists are byte-equal to 2.1's.
+
+Tests
+-----
+
+Four runs of the project's testbench show the faults: ``sel_east_reset``,
+``sel_bridge_stall``, ``ep0_stall_order`` and ``scan_shift_idle``
+(tests/README.rst, *Extra cases*). On 2.1's RTL each fails at both sizes:
+
+::
+
+   [3238] ERROR the bridge holds SEL 6786870fc1c4 600 cycles after the east reset, expected the latest stored cb0be0cac801 (16 values not sent)
+   [3031] ERROR the bridge holds SEL 9456b246226c 600 cycles after the bridge released east_tx, expected the latest stored f8db0b0129a8 (16 values not sent)
+   [5267] ERROR SET_SEL: endpoint 0 answers out of request order in 4 of 20 trials, first in trial 12, stall seed 0ffbde79: ACK seq 1 nump 1, DP of 0 bytes, STALL, ACK seq 1 nump 0, expected ACK, DP of 0 bytes, ACK seq 1 nump 0, STALL
+   ERROR: .../rtl/buffer_ram.sv:34: [ProcAssertFail] immediate assertion failed
+
+On the mended RTL all four pass at both sizes. rebuild-29 first ran them
+in the sign-off bench, and every level failed its design check, because
+the sign-off command allows twelve bench runs and the twelve were taken.
+Both partitions also failed the gate-level runs of the shift case, where
+the RTL units around the netlist saw shifted values and
+``control_engine``'s protocol assertions fired. The four runs are now made
+by ``make ci`` in the project's simulator, and ``make
+extra-cases-negative`` sees each fail on a copy of the unmended RTL.
+
+The forwarding register in the skew
+-----------------------------------
+
+The clock report put the register that drives ``east_clk_out`` in a group
+of its own and left it out of the ``link_clk`` skew. Counted, it made
+2.1's skew 122.3 ps at SS and 62.2 ps at FF in the base (rebuild-28),
+where the README gave 82.4 ps, and 123.3 ps and 55.4 ps in the derivative,
+where it gave 78.9 ps. The
+register is fed from the ``link_clk`` port ahead of the tree, with its
+delay chosen for the east ports' hold. The tree stage now puts buffers in
+front of it until its late arrival at SS is within 88 ps of the latest
+``link_clk`` sink that the tree reports with the partitions' own trees.
+In rebuild-30 the base's register came 131.7 ps before that sink before
+the step and 72.1 ps after two buffers. ``east_clk_out`` then comes later,
+so the east outputs' hold repair grows and the inputs' shrinks. At the
+tree, before repair, the east hold slacks moved as follows (SS / FF):
+
+=============== ================ ================
+East ports      Before the step  After the step
+=============== ================ ================
+Inputs          -0.1 / -13.7 ps  +52.5 / +14.7 ps
+Outputs         +11.8 / +4.1 ps  -48.8 / -28.1 ps
+=============== ================ ================
+
+The flat clock report of rebuild-30 then read, at SS:
+
+=================================== ================ ================
+Figure                              Base             Derivative
+=================================== ================ ================
+Forwarding register, late           330.8 ps         312.2 ps
+Latest ``link_clk`` sink            410.6 ps         406.6 ps
+Earliest other sink, late           308.2 ps         350.1 ps
+``link_clk`` skew, SS / FF          102.4 / 61.5 ps  94.3 / 48.2 ps
+``east_clk`` skew, SS / FF          48.3 / 37.4 ps   101.3 / 68.0 ps
+``east_clk_out`` at SS              410.0 to         394.2 to
+                                    475.9 ps         455.8 ps
+=================================== ================ ================
+
+In the derivative the register is the earliest ``link_clk`` sink and
+meets the limit. In the base it is not, and the base misses the
+``link_clk`` limit by 2.4 ps between the top's earliest register and the
+partitions' latest, whose ``link_clk`` pins came at up to
+211.2 ps against 196.9 ps in 2.1. The derivative misses the ``east_clk``
+limit by 1.3 ps, between the top's CONFIG-beat and partition reset
+registers (306.7 to 316 ps late) and the partitions' latest (408.0 ps).
+Neither cause was traced further. Both misses stand in ``signoff/pending``
+under the clock report's key, so the report reads OPEN at both tops.
+
+Link inputs' setup
+------------------
+
+rebuild-29's base top failed sign-off setup at SS by 2.0 ps on three
+paths from ``link_tx_ready`` to ``tx_builder``'s skid register, behind
+three hold buffers on the port, where the flow's route report had no setup
+slack under +5.7 ps. The flow picks the port budgets' reference register
+once, at the tree and for both corners, and sign-off picks it at each
+corner on the routed layout, which had already led to the link inputs'
+hold margin. The flow now also repairs the link inputs' setup against a
+maximum input delay 15 ps after the budget (``LINK_INPUT_SETUP_PS``), and
+the hold repair keeps clear of that setup. In rebuild-30 the flow's route
+report gave +27.3 ps at SS and the top's sign-off +19.4 ps on the same
+path, but the flat analysis read -13.4 ps (*Result of rebuild-30*).
+
+Result of rebuild-30
+--------------------
+
+rebuild-30 was the clean ``make signoff SIGNOFF_FLAGS=--record`` of
+617e88f, six threads, 172 min 14 s beside rebuild-28's last steps and CI
+run ci-28. The sign-off command passed all four levels
+(``endpoint_partition`` and ``endpoint_partition_c4`` with 28 checks,
+``cornice`` and ``cornice_c4`` with 29). Both partitions' final DEFs and
+LEF abstracts are byte-equal to rebuild-28's, which laid out 2.1's flow and
+RTL on this machine and passed every record check. Scan shift (8 of 8 and
+40 of 40 chains) and four-state simulation passed at both sizes. The own
+checks failed three items, listed in *The forwarding register in the skew*
+and here:
+
+=================================== ================ ================ ================
+Figure                              2.1              Base, rebuild-30 Derivative,
+                                    (base / deriv.)                   rebuild-30
+=================================== ================ ================ ================
+Top's own setup / hold, sign-off    +40.4 / +14.3,   +19.4 / +16.6 ps +56.6 / +14.8 ps
+                                    +35.3 / +13.4 ps
+Flat ``link_clk`` setup, SS         +43.5 / +41.0 ps -13.4 ps, missed +42.3 ps
+Flat hold, FF                       +16.3 / +13.4 ps +16.6 ps         +13.5 ps
+Hold buffers, top                   7.20% / 6.71%    6.42%            5.68%
+SLVT, top                           4.03% / 1.71%    3.59%            1.20%
+Power, block, TT                    108.989 /        108.871 mW       91.251 mW
+                                    91.298 mW
+Static drop, top                    0.25% / 0.25%    0.25%            0.30%
+Synthesized cells, top              11,004 / 10,888  10,867           10,805
+Mutants, top (all, control)         30, 19 / 30, 20  30, 19           30, 20
+=================================== ================ ================ ================
+
+The flat setup miss is on the path that sign-off reads at +19.4 ps: from
+``link_tx_ready`` through the three hold buffers on the port to the skid
+register, clocked at 272 ps. In the flat analysis the budget counts from
+the mean arrival over the partitions' registers too, which came later
+with their pins, so the input arrives later there than at the top's own
+sign-off.
+
+Runs
+----
+
+=========== ======= ============================================================
+Run         Commit  Result
+=========== ======= ============================================================
+rebuild-28  6b9deaa clean ``make signoff`` of main at 2.1's flow and RTL on this
+                    machine, 6 threads: SIGNOFF PASS at all four levels with the
+                    record check, every own check passed; read again with the
+                    forwarding register counted, its skew was 122.3 ps (base)
+                    and 123.3 ps (derivative) at SS
+rebuild-29  72ae8c6 clean, with ``--record``: every level failed the design check
+                    (16 bench runs at the tops, 13 at the partitions, at most
+                    12), the partitions failed the shift case's gate-level
+                    runs, and the base top failed setup at SS by 2.0 ps;
+                    stopped
+rebuild-30  617e88f clean ``make signoff SIGNOFF_FLAGS=--record``: SIGNOFF PASS
+                    at all four levels, own checks failed at both tops (above)
+ci-28       5ee9e27 ``make ci``: 27 of 27 in 46 min 48 s, beside rebuild-30
+=========== ======= ============================================================
+
+Pictures of the four routed levels of rebuild-30 are in ``runs/pictures/``
+at half size (``make pictures`` at each size, then ``make
+layout-pictures``).
+
+What failed or went unchecked
+-----------------------------
+
+- No release 2.2 was made: no release run, clean rebuild of a release
+  commit or hand-off. 2.1 stays the signed-off release, and its layouts
+  carry the forwarding register's skew miss (122.3 and 123.3 ps at SS).
+- The three misses above stay open. The flat setup is the third miss on
+  ``link_tx_ready``'s paths after rebuild-27's and rebuild-29's, each with
+  the budget counted from a mean arrival that moved with the tree.
+- The four new runs are not in the sign-off bench, so they count neither
+  for its coverage and mutants nor for its gate-level runs, and the shift
+  case could not run at gate level (tests/README.rst, *Extra cases*).
+- The project's simulator fails the derivative's ``control`` run on 2.1's
+  RTL as on the mended one, and the sign-off's simulator passes it
+  (tests/README.rst, *Known misses*).
+- The top units' protocol assertions have no exception for scan mode.
+- Carried over: typical-only memory views, the sampled DRC deck, untestable
+  spare pins, the chapter 9 citations unchecked against the USB 3.2 text,
+  and the survivors listed in tests/README.rst.
