@@ -197,6 +197,19 @@ Pictures of the four routed levels of rebuild-30 are in ``runs/pictures/``
 at half size (``make pictures`` at each size, then ``make
 layout-pictures``).
 
+A trial for the flat setup
+--------------------------
+
+exp-45 routed rebuild-30's base top again from its placement, with the
+link inputs' setup margin at 45 ps in place of 15 ps, and timed it with
+the sign-off command's parasitics and slack checks and the own flat timing
+and clock report. The flow's route report read +54.6 ps at SS, the top's
+own setup +50.2 ps and hold +15.9 ps, the flat setup +13.3 ps on the same
+skid register path, and the hold buffers 6.5% of the top's cell area. The
+``link_clk`` skew stayed at 102.6 ps, so the margin mends the setup miss
+alone. Main keeps 15 ps, which its record run used, and the trial was not
+taken through a whole sign-off.
+
 What failed or went unchecked
 -----------------------------
 

@@ -165,6 +165,9 @@ rebuild-30 all, clean   4 of 4 PASS, base own  617e88f   +19.4 top,     0 top   
                         flat setup and skew              -13.4 flat
                         FAIL
 ci-28      all          make ci: 27 of 27      5ee9e27   n/a            n/a          n/a       n/a           46 min 48 s       `release-2-2`_
+exp-45     base top     routed again from the  617e88f   +50.2 top,     0            +15.9 top 0             21,163, 2,875     `release-2-2`_
+                        tree, link setup                 +13.3 flat
+                        margin 45 ps
 ========== ============ ====================== ========= ============== ============ ========= ============= ================= ===========================
 
 The queue proofs (queue-proof-5, commit 122832f) proved the queue flags and
