@@ -191,6 +191,8 @@ rebuild-29  72ae8c6 clean, with ``--record``: every level failed the design chec
 rebuild-30  617e88f clean ``make signoff SIGNOFF_FLAGS=--record``: SIGNOFF PASS
                     at all four levels, own checks failed at both tops (above)
 ci-28       5ee9e27 ``make ci``: 27 of 27 in 46 min 48 s, beside rebuild-30
+ci-29       836ae6e ``make ci`` after the records: 27 of 27 in 39 min 26 s,
+                    beside exp-45
 =========== ======= ============================================================
 
 Pictures of the four routed levels of rebuild-30 are in ``runs/pictures/``

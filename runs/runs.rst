@@ -168,6 +168,7 @@ ci-28      all          make ci: 27 of 27      5ee9e27   n/a            n/a     
 exp-45     base top     routed again from the  617e88f   +50.2 top,     0            +15.9 top 0             21,163, 2,875     `release-2-2`_
                         tree, link setup                 +13.3 flat
                         margin 45 ps
+ci-29      all          make ci: 27 of 27      836ae6e   n/a            n/a          n/a       n/a           39 min 26 s       `release-2-2`_
 ========== ============ ====================== ========= ============== ============ ========= ============= ================= ===========================
 
 The queue proofs (queue-proof-5, commit 122832f) proved the queue flags and
