@@ -3,13 +3,12 @@ Mends for release 2.2: SEL value, endpoint 0 order, shift assertion, forwarding 
 
 Main after 2.1 mends three faults of 2.1's RTL at both sizes, counts the
 register that drives ``east_clk_out`` in the ``link_clk`` skew, and delays
-that register into the skew at the tree. Both partitions' netlists,
-final DEFs and LEF abstracts are byte-equal to those of rebuild-28, a clean
-build of 2.1's flow and RTL, and both tops are laid out again. The clean
-record run
-rebuild-30 signed off all four levels with the sign-off command, but the
-base's top missed two own targets, so no release 2.2 was made (see
-*Result of rebuild-30*).
+that register into the skew at the tree. Both partitions' netlists, final
+DEFs and LEF abstracts are byte-equal to those of rebuild-28, a clean build
+of 2.1's flow and RTL, and both tops are laid out again. The clean record
+run rebuild-30 signed off all four levels with the sign-off command, but the
+tops missed three own targets, so no release 2.2 was made (see *Result of
+rebuild-30*).
 
 SEL value after 16 stores
 -------------------------
