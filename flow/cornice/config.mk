@@ -90,15 +90,18 @@ include $(PROJECT_DIR)/tools/layout.mk
 export HOLD_SLACK_MARGIN = 20
 # The link inputs are repaired against an input 30 ps earlier than their budget (flow/scripts/top_cts_post.tcl).
 export LINK_INPUT_HOLD_PS = 30
-# Their setup is repaired against an input 15 ps later than the budget of the functional constraints, 330 ps.
+# Their setup is repaired against an input 45 ps later than the budget of the functional constraints, 330 ps.
+# With 15 ps the base top's flat link setup read -13.4 ps at SS (rebuild-30), and with 45 ps +13.3 ps (exp-45).
 export LINK_INPUT_MAX_PS = 330
-export LINK_INPUT_SETUP_PS = 15
+export LINK_INPUT_SETUP_PS = 45
 # Trunk buffers of the tree are sized up to this output slew, in ps. At 70 ps a BUFx2 stage at 47 ps still left
 # the registers behind it 89.1 ps after the earliest in flat timing (run base-11), at 45 ps 82.4 ps (base-12).
 export TREE_TRUNK_SLEW_PS = 45
-# The forwarding flop is delayed until its late arrival at SS is at most this many ps before the latest link_clk
-# sink at the tree (flow/scripts/top_cts_post.tcl), which leaves 12 ps of the 100 ps skew limit for routing.
-export FORWARD_SKEW_PS = 88
+# The forwarding flop, the memories and any top flop are delayed until their late arrival at SS is at most this
+# many ps before the latest sink of their clock at the tree (flow/scripts/top_cts_post.tcl). Flat timing of the
+# routed tops read the forwarding flop 7.7 and 10.6 ps further from the latest sink than the tree stage did
+# (rebuild-30), so this leaves 16 ps of the 100 ps skew limit for routing.
+export SINK_SKEW_PS = 84
 export SKIP_REPORT_METRICS = 1
 # Markers that detailed routing leaves are mended by routing their nets again in a scripted stage.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl

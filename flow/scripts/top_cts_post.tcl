@@ -399,52 +399,120 @@ if {[info exists ::env(CLOCK_PINS_AFTER_TRUNK)] && $::env(CLOCK_PINS_AFTER_TRUNK
 # The flop is fed ahead of the tree for the east ports' hold, but it is a link_clk sink like any other. With
 # the delay chosen for hold alone it came 122.2 ps before the latest sink in the flat clock report at SS
 # (rebuild-17), against a skew limit of 100 ps. Buffers are put in front of it, one at a time and each sized,
-# until its late arrival at the slow corner is within FORWARD_SKEW_PS of the latest link_clk latency that the
+# until its late arrival at the slow corner is within SINK_SKEW_PS of the latest link_clk latency that the
 # tree reports with the partitions' own trees. Delay here moves east_clk_out later, which the east inputs'
 # hold gains and the outputs' hold loses, so the hold repair below sees the final forwarded clock.
-proc latest_link_latency {corner} {
-  with_output_to_variable text {report_clock_latency -include_internal_latency -corner $corner -clock link_clk}
+proc latest_latency {clock corner} {
+  with_output_to_variable text {report_clock_latency -include_internal_latency -corner $corner -clock $clock}
   if {![regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+)\s+latency\s*\n} $text match early late]} {
-    utl::error FLW 917 "Clock: no link_clk latency in the report at the $corner corner"
+    utl::error FLW 917 "Clock: no $clock latency in the report at the $corner corner"
   }
   return $late
 }
-proc forward_gap {forward_pin} {
-  lassign [clock_arrival $forward_pin link_clk slow] early late
-  return [expr {[latest_link_latency slow] - $late}]
-}
-set gap [forward_gap $forward_pin]
-puts [format "Clock: forwarding flop %.1f ps before the latest link_clk sink at SS" $gap]
-for {set stage 1} {$gap > $::env(FORWARD_SKEW_PS) && $stage <= 8} {incr stage} {
-  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $forward_pin] \
-    -location [list [expr {double($forward_x) / $dbu - 1.0 - 1.5 * ($extra + $stage)}] [expr {double($forward_y) / $dbu}]] \
-    -buffer_name forward_clock -net_name forward_clock]
-  estimate_parasitics -placement
-  set gap [forward_gap $forward_pin]
 
-  # Size the buffer up while the gap stays within the limit, to add no more delay than needed
-  set current BUFx2_ASAP7_75t_R
-  foreach cell [lrange $delay_cells 1 end] {
-    if {$gap > $::env(FORWARD_SKEW_PS)} {
-      break
+# The largest gap at the slow corner between a clock's latest latency and the late arrival at some pins
+proc sink_gap {pins clock} {
+  set latest [latest_latency $clock slow]
+  set gap ""
+  foreach pin $pins {
+    lassign [clock_arrival $pin $clock slow] early late
+    if {$gap eq "" || $latest - $late > $gap} {
+      set gap [expr {$latest - $late}]
     }
-    replace_cell $buffer $cell
-    estimate_parasitics -placement
-    set gap [forward_gap $forward_pin]
-    if {$gap > $::env(FORWARD_SKEW_PS)} {
-      replace_cell $buffer $current
-      estimate_parasitics -placement
-      set gap [forward_gap $forward_pin]
-      break
-    }
-    set current $cell
   }
-  set_dont_touch $buffer
-  puts [format "Clock: forwarding flop behind %d skew buffers, the last %s, %.1f ps before the latest sink" \
-    $stage $current $gap]
+  return $gap
 }
-if {$gap > $::env(FORWARD_SKEW_PS)} {
+
+# Delay the clock of some loads until the pins measured behind them are within SINK_SKEW_PS of the latest
+# sink. Each stage is a buffer in front of the loads, placed at x less 1.5 um a stage. Of the buffer sizes, the
+# stage takes the one that leaves the largest gap within the target, to add no more delay than needed, and
+# the slowest one while none reaches it. A larger buffer is not always the faster: sized up as long as the
+# gap stayed within the target, a BUFx12 in front of two east_clk flops of the four-context top moved them
+# 46 ps later, where 2 ps would have served (run exp-46).
+proc delay_to_skew {load_pins measure_pins clock x y name label} {
+  set delay_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+    BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+  set gap [sink_gap $measure_pins $clock]
+  puts [format "Clock: %s %.1f ps before the latest %s sink at SS" $label $gap $clock]
+  for {set stage 1} {$gap > $::env(SINK_SKEW_PS) && $stage <= 8} {incr stage} {
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $load_pins \
+      -location [list [expr {$x - 1.5 * $stage}] $y] -buffer_name $name -net_name $name]
+    set within ""
+    set slowest ""
+    foreach cell $delay_cells {
+      replace_cell $buffer $cell
+      estimate_parasitics -placement
+      set cell_gap [sink_gap $measure_pins $clock]
+      if {$cell_gap <= $::env(SINK_SKEW_PS) && ($within eq "" || $cell_gap > [lindex $within 1])} {
+        set within [list $cell $cell_gap]
+      }
+      if {$slowest eq "" || $cell_gap < [lindex $slowest 1]} {
+        set slowest [list $cell $cell_gap]
+      }
+    }
+    if {$within ne ""} {
+      set current [lindex $within 0]
+    } else {
+      set current [lindex $slowest 0]
+    }
+    replace_cell $buffer $current
+    estimate_parasitics -placement
+    set gap [sink_gap $measure_pins $clock]
+    set_dont_touch $buffer
+    puts [format "Clock: %s behind %d skew buffers, the last %s, %.1f ps before the latest sink" \
+      $label $stage $current $gap]
+  }
+  return $gap
+}
+set gap [delay_to_skew [list $forward_pin] [list $forward_pin] link_clk \
+  [expr {double($forward_x) / $dbu - 1.0 - 1.5 * $extra}] [expr {double($forward_y) / $dbu}] forward_clock \
+  "forwarding flop"]
+if {$gap > $::env(SINK_SKEW_PS)} {
   utl::error FLW 918 [format "Clock: forwarding flop still %.1f ps before the latest link_clk sink" $gap]
+}
+
+# Bring the top's early registers within the skew of their clock
+# With the flop counted, the base top's flat link_clk skew read 102.4 ps at SS in rebuild-30, and the
+# four-context top's east_clk skew 101.3 ps: in both a few top sinks came over 100 ps before the
+# partitions' latest registers, while the rest of the top stayed within 92.5 ps. Every top flop of link_clk
+# and east_clk whose late arrival at SS is more than SINK_SKEW_PS before its clock's latest latency is
+# delayed the same way, one buffer for the early flops of each clock net, ahead of the repairs below.
+foreach clock {link_clk east_clk} {
+  set early_pins {}
+  set latest [latest_latency $clock slow]
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $pin eq $forward_pin} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[lmap item [get_property $pin clocks] { get_name $item }] ne $clock} {
+      continue
+    }
+    lassign [clock_arrival $pin $clock slow] early late
+    if {$latest - $late > $::env(SINK_SKEW_PS)} {
+      dict lappend early_pins [[$iterm getNet] getName] $pin
+    }
+  }
+  puts "Clock: [llength [concat {*}[dict values $early_pins]]] top $clock flops on [dict size $early_pins] nets\
+    more than $::env(SINK_SKEW_PS) ps before the latest sink at SS"
+  dict for {net pins} $early_pins {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set sum_x [expr {$sum_x + double($x) / $dbu}]
+      set sum_y [expr {$sum_y + double($y) / $dbu}]
+    }
+    set gap [delay_to_skew $pins $pins $clock [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}] \
+      skew_delay "[llength $pins] $clock flops on $net"]
+    if {$gap > $::env(SINK_SKEW_PS)} {
+      utl::warn FLW 919 [format "Clock: flops on %s still %.1f ps before the latest %s sink" $net $gap $clock]
+    }
+  }
 }
 east_hold_deficit 1
 
@@ -638,6 +706,21 @@ foreach pair $::memory_clock_pins {
   }
   lassign [memory_cost $name] cost slow fast
   puts [format "Clock: %s/clk rechecked, %.1f ps at SS and %.1f ps at FF" $name $slow $fast]
+}
+
+# Bring the memories within the link_clk skew
+# Hung at the registers' median, the base top's u_ram_0 still came 102.4 ps before the latest partition
+# register in the flat clock report at SS (rebuild-30), the earliest link_clk sink by 10 ps. A memory whose
+# late arrival at SS is more than SINK_SKEW_PS before the latest sink is delayed in front of its gate like the
+# forwarding flop. The repairs at global routing see the memory's paths with the final clock.
+foreach pair $::memory_clock_pins {
+  lassign $pair name gate
+  lassign [[[$block findInst $gate] findITerm CLK] getAvgXY] found x y
+  set gap [delay_to_skew [get_pins $gate/CLK] [get_pins $name/clk] link_clk [expr {double($x) / $dbu + 1.0}] \
+    [expr {double($y) / $dbu}] memory_clock "$name/clk"]
+  if {$gap > $::env(SINK_SKEW_PS)} {
+    utl::warn FLW 920 [format "Clock: %s/clk still %.1f ps before the latest link_clk sink" $name $gap]
+  }
 }
 detailed_placement
 global_connect
