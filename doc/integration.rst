@@ -22,10 +22,16 @@ included. Release 1.1 fixed every top
 pin at a designed position, which moved the pins of release 1.0 (see the
 pin table), and moved ``east_clk_out`` into the middle of the east group.
 
-Release 2.1 adds a second block beside ``cornice``: the four-context
+Release 2.1 added a second block beside ``cornice``: the four-context
 derivative ``cornice_c4``, with four placements of ``endpoint_partition_c4``
-(see *Four-context derivative*). ``cornice`` is 2.0 as released, and every
-view of it is 2.0's.
+(see *Four-context derivative*).
+
+Release 2.2 mends three faults of the tops' RTL in both blocks: the SEL
+value that the bridge could miss after 16 stores, the order of an endpoint
+0 STALL behind earlier endpoint 0 answers, and an assertion (*Cornice-SA
+release notes*, *Release 2.2*). Both tops were laid out again (run
+rebuild-31), so the tops' views are new. The partitions' views are 2.1's. Ports, pins, outline, die,
+channels, power grid, clocks, modes and port budgets are unchanged.
 
 Four-context derivative
 -----------------------
@@ -46,7 +52,7 @@ memories in the block           42                           34
 endpoints                       OUT 1 to 12, IN 1 to 8       OUT 1 to 8, IN 1 to 8
 endpoints in interface ``p``    OUT ``3p+1`` to ``3p+3``,    OUT ``2p+1``, ``2p+2``,
                                 IN ``2p+1``, ``2p+2``        IN ``2p+1``, ``2p+2``
-power, sustained workload, TT   108.989 mW                   91.298 mW
+power, sustained workload, TT   108.853 mW                   91.262 mW
 hand-off folder                 ``build/handoff/cornice``    ``build/handoff/cornice_c4``
 =============================== ============================ ============================
 
@@ -96,14 +102,14 @@ a regfile, 2.5 mW a descriptor memory), so the figures are estimates.
 ================ =========== =========== =========================
 Component (mW)   Partition   Block       Run
 ================ =========== =========== =========================
-internal         2.680       2.902       rebuild-17
-switching        0.887       1.369
-leakage          1.294       0.275
-clock            0.703       1.055
-sequential       1.812       2.229
-combinational    0.427       0.977
+internal         2.680       2.821       rebuild-31
+switching        0.887       1.319
+leakage          1.294       0.270
+clock            0.703       1.031
+sequential       1.812       2.143
+combinational    0.427       0.952
 macro            21.919      104.728
-total            24.861      108.989
+total            24.861      108.853
 ================ =========== =========== =========================
 
 The block's lines other than macro and total are the top's own cells. Its
@@ -124,14 +130,14 @@ descriptor reads), so its figures are of a shorter run.
 ================ =========== =========== =========================
 Derivative (mW)  Partition   Block       Run
 ================ =========== =========== =========================
-internal         2.638       2.955       rebuild-21
-switching        0.744       1.404
+internal         2.638       2.938       rebuild-31
+switching        0.744       1.386
 leakage          1.035       0.267
-clock            0.669       1.016
-sequential       1.710       2.195
-combinational    0.295       1.121
+clock            0.669       1.002
+sequential       1.710       2.272
+combinational    0.295       1.022
 macro            17.744      86.966
-total            20.418      91.298
+total            20.418      91.262
 ================ =========== =========== =========================
 
 The static drop is analysed at that power with ideal supplies on every M9
@@ -143,12 +149,12 @@ room to spare at 2.0's.
 =================== ============ ================ ==============
 Level               Limit        Worst rail       Run
 =================== ============ ================ ==============
-partition           1%           0.22% (1.54 mV)  rebuild-17
-top                 2%           0.25% (1.72 mV)  rebuild-17
-sum                 3%           0.47% (3.26 mV)  rebuild-17
-partition, c4       1%           0.19% (1.35 mV)  rebuild-21
-top, c4             2%           0.25% (1.77 mV)  rebuild-21
-sum, c4             3%           0.45% (3.12 mV)  rebuild-21
+partition           1%           0.22% (1.54 mV)  rebuild-31
+top                 2%           0.25% (1.72 mV)  rebuild-31
+sum                 3%           0.47% (3.26 mV)  rebuild-31
+partition, c4       1%           0.19% (1.35 mV)  rebuild-31
+top, c4             2%           0.31% (2.15 mV)  rebuild-31
+sum, c4             3%           0.50% (3.50 mV)  rebuild-31
 =================== ============ ================ ==============
 
 The derivation of the grid is in the specification's power section.
@@ -177,32 +183,34 @@ port is part of the east port timing, because the east delays are counted
 from ``east_clk_out`` at its port with its propagated latency. The flop
 that drives it stands beside the port and is clocked from its own chain of
 buffers off the ``link_clk`` port, so the forwarded edge reaches the port
-358 to 416 ps after the ``link_clk`` port at SS and 186 to 216 ps at FF
-(run rebuild-17), between the east inputs' hold and the east outputs'
-clock-to-output. In scan mode ``east_clk_out`` is held low.
+408.6 to 473.6 ps after the ``link_clk`` port at SS and 211.0 to 244.2 ps
+at FF in ``cornice``, and 393.6 to 454.7 ps and 202.5 to 233.9 ps in
+``cornice_c4`` (run rebuild-31), between the east inputs' hold and the
+east outputs' clock-to-output. In scan mode ``east_clk_out`` is held low.
 
-The flat clock figures of run rebuild-17 at SS, from the ``link_clk`` port,
-are below. The ``link_clk`` skew counts the flop that drives
-``east_clk_out``, as read again on the same layouts in rebuild-28.
+The flat clock figures of run rebuild-31 at SS, from the ``link_clk``
+port, are below. The ``link_clk`` skew counts the flop that drives
+``east_clk_out``.
 
 ============ ================ ======== =============== ======
 Clock        Insertion, worst Limit    Skew            Limit
 ============ ================ ======== =============== ======
-``link_clk`` 396 ps           595 ps   122.3 ps        100 ps
-``east_clk`` 381 ps           714 ps   54.3 ps         100 ps
+``link_clk`` 411 ps           595 ps   93.9 ps         100 ps
+``east_clk`` 381 ps           714 ps   48.6 ps         100 ps
 ============ ================ ======== =============== ======
 
-The top delivers both clocks to each partition's pins about 155 to 205 ps
-after the port at SS, and ``east_clk`` within 5.7 ps of ``link_clk`` at SS
-and 20.3 ps at FF. The top's tree is balanced against the partitions' own
-trees, and its slow trunk buffers are sized up, which keeps the spread of
-the registers' and memories' ``link_clk`` arrivals at 82.4 ps
-(runs/release-2.rst). The flop that drives ``east_clk_out`` is fed ahead of
-the tree, 122.3 ps before the latest sink at SS, so with it the skew misses
-its limit by 22.3 ps. Behind a partition's
-pins, its memory clock pins are
-reached through their gates. The partition's constraints allow 40 ps (see the port
-budgets).
+In ``cornice_c4`` the same figures are 405 ps and 93.7 ps for
+``link_clk`` and 408 ps and 88.8 ps for ``east_clk``. In ``cornice`` the
+top delivers both clocks to each partition's pins about 160 to 211 ps
+after the port at SS, and ``east_clk`` within 12.6 ps of ``link_clk`` at
+SS and 12.7 ps at FF. The top's tree is balanced against the partitions'
+own trees, and its slow trunk buffers are sized up. The flop that drives
+``east_clk_out`` is fed ahead of the tree, and the tree stage delays it,
+the descriptor memories and any early top flop to within 84 ps of the
+latest sink of their clock at SS, which leaves the rest of the 100 ps
+limit for routing. Behind a partition's pins, its memory clock pins are
+reached through their gates. The partition's constraints allow 40 ps
+between its two clock pins (see the port budgets).
 
 The clock report of the hand-off gives the insertion delay and skew of each
 clock at SS and FF for the top and for every partition instance, and the
@@ -274,21 +282,22 @@ internal resets are held inactive and ``east_clk_out`` is held low. The
 phase counter, the forwarding flop and the first stage of each reset
 synchronizer are not on a chain.
 
-The chains of run rebuild-17 are:
+The chains of ``cornice`` in run rebuild-31 are:
 
 ========================= ================= ==========
 Scan bits                 Level             Flops
 ========================= ================= ==========
 8p to 8p + 7              ``u_partition_p`` 210 to 211
-32 to 39                  top               463 to 469
+32 to 39                  top               460 to 468
 ========================= ================= ==========
 
 Here p is the partition's number, 0 to 3.
 
 Each chain stays within one clock domain and one level. A scan flop has
 only an inverting output, so a chain of odd length returns its pattern
-inverted. You must shift at least 469 cycles to flush the longest chain.
-The scan shift simulation flushes all 40 chains in run rebuild-17, with
+inverted. You must shift at least 468 cycles to flush the longest chain
+of ``cornice`` (466 in ``cornice_c4``). The scan shift simulation
+flushes all 40 chains of each block in run rebuild-31, with
 random values on every functional input while it shifts, so you need not
 hold them. No test patterns are delivered.
 

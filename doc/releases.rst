@@ -27,12 +27,92 @@ Release Release commit Record run    Clean rebuild Release run
 1.0     99851e1        rebuild-5     none          on rebuild-5
 ======= ============== ============= ============= ===========
 
-After release 2.1
------------------
+Release 2.2
+-----------
 
-A hold recovery was tried for a release 2.2 and withdrawn. Main's flow is
-2.1's, so ``make signoff`` rebuilds 2.1's layouts, and 2.1 stays the
-signed-off release. What stays from the work is the breakdown of 2.1's
+Release 2.2 mends three faults of 2.1's RTL at both sizes, in the tops'
+units alone, and lays both tops out again (run record *Mends for release
+2.2*):
+
+- The bridge could keep an old SEL value for good after 16 SET_SEL stores
+  between two loads, during an east reset or while it held a SEL beat,
+  because the east side compared a 4-bit count of stores. A stored value
+  is now flagged until the east side loads it, and the latest loaded value
+  stays owed until the bridge takes it.
+- The STALL of an endpoint 0 data packet with no data stage owed could
+  leave ahead of an earlier endpoint 0 answer while ``link_tx_ready`` was
+  low. It now waits for that answer, and an endpoint 0 request waits for
+  an owed endpoint 0 STALL.
+- The register files' clock-pulse assertion fired in scan shift, where the
+  test enable holds their gates open. It now allows the test enable.
+  Synthesis does not see it, and both partitions' netlists, final DEFs and
+  LEF abstracts are byte-equal to 2.1's.
+
+The clock report now counts the register that drives ``east_clk_out`` as a
+``link_clk`` sink. Counted, 2.1's layouts read 122.3 ps (base) and
+123.3 ps (derivative) at SS against the 100 ps limit (rebuild-28). The
+tops' tree stage now delays every top sink that comes more than 84 ps
+before its clock's latest sink at SS: the forwarding register, the
+descriptor memories and any top flop of ``link_clk`` or ``east_clk``. The
+flow repairs the link inputs' setup against a budget 45 ps later than the
+constraints give, since the flat analysis counts their budget from a mean
+arrival that includes the partitions' registers.
+
+rebuild-31 (commit ce83699, 6 threads), a clean ``make signoff
+SIGNOFF_FLAGS=--record``, signed off all four levels: ``endpoint_partition``
+and ``endpoint_partition_c4`` with 28 checks, ``cornice`` and
+``cornice_c4`` with 29. Every own check, scan shift and four-state
+simulation passed at both sizes. Its tops are byte-equal to exp-47's, the
+trial that measured the new tree stage (run record, *Closing the three
+misses*).
+
+====================================== =================== ================ ================
+Figure                                 2.1 (base / deriv.) Base, 2.2        Derivative, 2.2
+====================================== =================== ================ ================
+Top's own setup / hold, sign-off       +40.4 / +14.3,      +56.1 / +16.9 ps +64.5 / +15.9 ps
+                                       +35.3 / +13.4 ps
+Flat ``link_clk`` setup, SS            +43.5 / +41.0 ps    +22.4 ps         +68.3 ps
+Flat hold, FF                          +16.3 / +13.4 ps    +16.9 ps         +13.5 ps
+Flat ``link_clk`` skew, SS             122.3 / 123.3 ps    93.9 ps          93.7 ps
+Flat ``east_clk`` skew, SS             54.3 / 35.0 ps      48.6 ps          88.8 ps
+Hold buffers, top                      7.20% / 6.71%       6.38%            5.61%
+Power, block, TT                       108.989 / 91.298 mW 108.853 mW       91.262 mW
+Static drop, top                       0.25% / 0.25%       0.25%            0.31%
+====================================== =================== ================ ================
+
+Changes for the chip team in 2.2:
+
+- The SEL value and endpoint 0 order follow the interface as written
+  (*Cornice-SA interface*, *East packets*, *Control endpoint*). No port,
+  pin, clock or budget changes.
+- The tops' LEF abstracts, Liberty views, netlists and GDS are new. The
+  partitions' are 2.1's.
+- ``east_clk_out`` reaches its port 408.6 to 473.6 ps after the
+  ``link_clk`` port at SS in the base and 393.6 to 454.7 ps in the
+  derivative (211.0 to 244.2 and 202.5 to 233.9 ps at FF).
+
+Verification limits of 2.2, beside those of 2.1 that still hold:
+
+- The four runs of the project's testbench that show the three faults
+  (``make extra-cases``) are not in the sign-off bench, which allows 12
+  runs and has 12. They count neither for its coverage and mutants nor for
+  its gate-level runs, and the shift case does not run at gate level,
+  because the top units' protocol assertions have no scan-mode exception
+  (tests/README.rst, *Extra cases*).
+- The project's simulator fails the derivative's ``control`` run, on 2.1's
+  RTL too, where the sign-off's simulator passes it (tests/README.rst,
+  *Known misses*).
+- The hold cells' goal of 5% is missed at every level (*The hold recovery
+  after 2.1*). The limit of 10% is met.
+- The flat ``link_clk`` skew is 93.9 and 93.7 ps against 100 ps, and the
+  derivative's ``east_clk`` skew 88.8 ps. Flat timing read the delayed
+  sinks up to 10 ps further from the latest sink than the tree stage did.
+
+The hold recovery after 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A hold recovery was tried for 2.2 before these mends and withdrawn, and
+its flow changes did not reach 2.2. What stayed from the work is the breakdown of 2.1's
 hold cells (``make hold-breakdown``), the measurement of what the top
 delivers at the partition's inputs (``make port-arrival``), the proofs of
 the surviving mutants (``make mutant-equiv``), the scan shift check on
@@ -61,56 +141,8 @@ write hold could be met by clocking them earlier only where the skew
 margin allowed. *Hold recovery* in runs/ gives every run and cause, and
 the review findings are K1 to K11 in the design review.
 
-Mends after release 2.1
-~~~~~~~~~~~~~~~~~~~~~~~
-
-Main then mended three faults of 2.1's RTL, at both sizes and in the tops
-alone (run record *Mends for release 2.2*):
-
-- The bridge could keep an old SEL value for good after 16 SET_SEL stores
-  between two loads, during an east reset or while it held a SEL beat,
-  because the east side compared a 4-bit count of stores. A stored value
-  is now flagged until the east side loads it, and the latest loaded value
-  stays owed until the bridge takes it.
-- The STALL of an endpoint 0 data packet with no data stage owed could
-  leave ahead of an earlier endpoint 0 answer while ``link_tx_ready`` was
-  low. It now waits for that answer, and an endpoint 0 request waits for
-  an owed endpoint 0 STALL.
-- The register files' clock-pulse assertion fired in scan shift, where the
-  test enable holds their gates open. It now allows the test enable.
-
-The clock report now counts the register that drives ``east_clk_out`` in
-the ``link_clk`` skew. With it, 2.1's layouts read 122.3 ps (base) and
-123.3 ps (derivative) at SS, against the 100 ps limit and the 82.4 ps and
-78.9 ps that 2.1 gave (rebuild-28). The top's tree stage now delays that
-register until it is within 88 ps of the latest ``link_clk`` sink, and the
-flow repairs the link inputs' setup against a budget 15 ps later.
-
-The clean record run rebuild-30 (617e88f) signed off all four levels with
-the sign-off command. The own checks missed three targets:
-
-=========== ===================================== ================ =======
-Top         Figure                                rebuild-30       Limit
-=========== ===================================== ================ =======
-base        flat ``link_clk`` setup, SS           -13.4 ps         0 ps
-base        flat ``link_clk`` skew, SS / FF       102.4 / 61.5 ps  100 ps
-derivative  flat ``east_clk`` skew, SS / FF       101.3 / 68.0 ps  100 ps
-=========== ===================================== ================ =======
-
-The setup path runs from ``link_tx_ready`` through three hold buffers on
-the port to ``tx_builder``'s skid register, whose clock comes early. Its
-budget counts from the mean ``link_clk`` arrival, which in the flat
-analysis includes the partitions' registers, and the partitions'
-``link_clk`` pins came 14 ps later at SS than in 2.1 (211.2 against
-196.9 ps at ``u_partition_0``). The same 14 ps set the skew, between the
-partitions' latest registers (410.6 ps) and the top's earliest (308.2 ps
-late). Why the new tree brings the pins later was not traced. In the
-derivative the top's own ``east_clk`` registers of the CONFIG beat and the
-partition resets came at 306.7 to 316 ps, against 408.0 ps for the
-partitions' latest. The derivative's flat setup was +42.3 ps and its
-``link_clk`` skew 94.3 ps, and the base's ``east_clk`` skew 48.3 ps. No
-release 2.2 was made, and 2.1 stays the signed-off release. The two skew
-misses stand in ``signoff/pending``.
+Release 2.2 keeps 2.1's partitions (9.21% and 8.87%), and its tops come
+to 6.38% and 5.61%, so the 5% goal stays missed at every level.
 
 Release 2.1
 -----------

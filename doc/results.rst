@@ -1,8 +1,8 @@
 Cornice-SA targets and results
 ==============================
 
-Cornice-SA has two designs, the 2.0 base and the four-context derivative of
-2.1. Both are measured on their routed layouts against the targets of the
+Cornice-SA has two designs, the base and the four-context derivative, both
+of release 2.2. Both are measured on their routed layouts against the targets of the
 statement of work, and the README's *Targets and results* table sets the
 figures of each beside the limits. The changes, known limitations and open
 items of each release are in the *Cornice-SA release notes*.
@@ -31,25 +31,21 @@ PASS for ``endpoint_partition``, ``cornice``, ``endpoint_partition_c4`` and
 ``cornice_c4``). Every own check, scan shift and four-state simulation
 passed at both sizes.
 
-The clock report of both releases left the register that drives
-``east_clk_out`` out of the ``link_clk`` skew. Counted, the same layouts
-read 122.3 ps (base) and 123.3 ps (derivative) at SS, over the 100 ps
-limit (rebuild-28), and the README's skew row gives these figures. Main
-after 2.1 mends three RTL faults and was laid out again in rebuild-30,
-which missed three own targets, so 2.1 stays the release (*Cornice-SA
-release notes*, *After release 2.1*).
+Release 2.2 mends three faults of the tops' RTL at both sizes and lays
+both tops out again. Its clean record run rebuild-31 signed off all four
+levels, and every own check, scan shift and four-state simulation passed
+at both sizes. The clock report now counts the register that drives
+``east_clk_out`` in the ``link_clk`` skew. Counted, 2.1's layouts read
+122.3 ps (base) and 123.3 ps (derivative) at SS, over the 100 ps limit
+(rebuild-28); 2.2's read 93.9 and 93.7 ps.
 
 Where the figures come from
 ---------------------------
 
-The figures of the base come from rebuild-17, the clean rebuild that
-recorded them. They were checked against rebuild-18 and against the release
-run rel-2.0 on the build of rebuild-18 (release record *Release 2.0: a new
-base for both levels*). rebuild-21 built both designs from one checkout of
-2.1 and reproduced the layouts of the base byte for byte. It gave the
-figures of the derivative and the new mutant and coverage figures of the
-base, which the new tests of 2.1 raised (*Release 2.1: the four-context
-derivative beside the 2.0 base*).
+The figures of 2.2 come from rebuild-31, the clean rebuild that recorded
+them (release record *Mends for release 2.2*). The partitions'
+layouts, and so their figures, are 2.1's: rebuild-17 recorded the base's
+and rebuild-21 the derivative's.
 
 The power of the derivative comes from its own run of the sustained
 workload. That run sends four packets for each of its 16 endpoint
@@ -89,13 +85,10 @@ descriptor memories.
 What was not run or not checked
 -------------------------------
 
-The clean rebuild of the release commit of 2.1 was run only after the
-release, as layouts (rebuild-22). All four final DEFs matched rebuild-21
-byte for byte, and the sign-off runs were not repeated on them. The other verification
-limits of 2.1, and those of 2.0 that still hold, are listed in the
-*Cornice-SA release notes* (*Release 2.1*). The release record *Release
-2.1: the four-context derivative beside the 2.0 base* gives what failed or
-went unchecked.
+The verification limits of 2.2, and those of earlier releases that still
+hold, are listed in the *Cornice-SA release notes* (*Release 2.2*). The
+release record *Mends for release 2.2* gives what failed or went
+unchecked.
 
 The protocol models (``make model``) and the model variants that must fail
 (``make model-variants``) run outside CI (*Using Cornice-SA*, *Make
@@ -111,14 +104,14 @@ that module has no scaling of its own. The picture in ``runs/`` was made
 with ``PYTHON_EXE=/opt/eda/bin/python3`` and klayout 0.30.12. The two large
 pictures below stay in ``runs/``.
 
-The routed top level of release 2.0, ``cornice``, has its partitions
-stacked north to south (``runs/cornice_routed.png``).
+The routed top level of release 2.2, ``cornice``, has its partitions
+stacked north to south (``runs/cornice_routed.png``, run rebuild-31).
 
 .. image:: ../runs/cornice_routed.png
-   :alt: Routed top level of release 2.0, partitions stacked north to south
+   :alt: Routed top level of release 2.2, partitions stacked north to south
 
-The routed top level of the four-context derivative in release 2.1 is
-``cornice_c4`` (``runs/cornice_c4_routed.png``).
+The routed top level of the four-context derivative in release 2.2 is
+``cornice_c4`` (``runs/cornice_c4_routed.png``, run rebuild-31).
 
 .. image:: ../runs/cornice_c4_routed.png
-   :alt: Routed top level of the four-context derivative in release 2.1
+   :alt: Routed top level of the four-context derivative in release 2.2

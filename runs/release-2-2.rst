@@ -195,9 +195,17 @@ rebuild-30  617e88f clean ``make signoff SIGNOFF_FLAGS=--record``: SIGNOFF PASS
 ci-28       5ee9e27 ``make ci``: 27 of 27 in 46 min 48 s, beside rebuild-30
 ci-29       836ae6e ``make ci`` after the records: 27 of 27 in 39 min 26 s,
                     beside exp-45
+exp-46      617e88f both tops routed again from rebuild-30's placement with
+                    the first rule for early sinks (*Closing the three
+                    misses*)
+exp-47      617e88f the same with the flow of ce83699: every own target met
+rebuild-31  ce83699 clean ``make signoff SIGNOFF_FLAGS=--record``: SIGNOFF PASS
+                    at all four levels, every own check passed, 151 min
+exp-48      ce83699 clean layouts of both designs beside rebuild-31: all four
+                    final DEFs and both partition LEFs byte-equal
 =========== ======= ============================================================
 
-Pictures of the four routed levels of rebuild-30 are in ``runs/pictures/``
+Pictures of the four routed levels of rebuild-31 are in ``runs/pictures/``
 at half size (``make pictures`` at each size, then ``make
 layout-pictures``).
 
@@ -214,15 +222,141 @@ skid register path, and the hold buffers 6.5% of the top's cell area. The
 alone. Main keeps 15 ps, which its record run used, and the trial was not
 taken through a whole sign-off.
 
+Closing the three misses
+------------------------
+
+The flat clock report of rebuild-30 lists each sink's late arrival. At the
+base top a single ``link_clk`` sink was more than 95 ps before the
+partitions' latest register: the descriptor memory ``u_ram_0`` at
+308.2 ps against 410.6 ps. The next top sink came at 318.7 ps. At the
+derivative's top a single ``east_clk`` sink was: the reset register
+``u_clock_reset.partition_east_rst_n[3]`` at 306.7 ps against 408.0 ps,
+with the next at 315.5 ps. The forwarding register, delayed to 88 ps by
+the tree stage's own estimate, read 79.8 ps (base) and 94.4 ps
+(derivative) flat, 7.7 and 10.6 ps further from the latest sink than the
+tree stage had put it.
+
+The tree stage now delays every early top sink the same way as the
+forwarding register, to within 84 ps of its clock's latest sink at SS
+(``SINK_SKEW_PS``): top flops of ``link_clk`` and ``east_clk``, one buffer
+for the early flops of each clock net, and the descriptor memories after
+their buffers are sized again. The link inputs' setup margin is 45 ps, as
+in exp-45. Both tops were routed again from rebuild-30's placement, which
+the flow reproduced byte for byte, and timed with the sign-off command's
+parasitics and slack checks and the own flat timing and clock report, at
+6 threads each:
+
+- exp-46 sized each delay buffer up as long as the gap stayed within
+  84 ps. The base top's ``u_ram_0`` got a BUFx12 (92.3 to 63.3 ps before
+  the latest sink at the tree), and in the derivative 37 ``east_clk``
+  flops on four nets were delayed, two of them from 85.6 to 39.6 ps before
+  the latest sink. Base: link skew 93.8 ps, flat link setup +14.8 ps, top
+  setup/hold +50.7/+15.8 ps. Derivative: east skew 89.1 ps, link skew
+  64.5 ps, top setup/hold +71.8/+17.4 ps.
+- exp-47, the flow of ce83699, takes for each buffer the size that leaves
+  the largest gap within 84 ps. The figures at SS:
+
+  ==================================== ================ ================
+  Figure                               Base, exp-47     Derivative, exp-47
+  ==================================== ================ ================
+  Flat ``link_clk`` skew, SS / FF      93.9 / 63.6 ps   93.7 / 48.3 ps
+  Flat ``east_clk`` skew, SS / FF      48.6 / 37.0 ps   88.8 / 61.6 ps
+  Flat ``link_clk`` setup, SS          +22.4 ps         +68.3 ps
+  Flat hold, FF                        +16.9 ps         +13.5 ps
+  Top's own setup / hold, sign-off     +56.1 / +16.9 ps +64.5 / +15.9 ps
+  Hold buffers, flow's route report    6.4%             5.6%
+  ==================================== ================ ================
+
+  The derivative's ``link_clk`` skew is the forwarding register again,
+  83.8 ps before the latest sink at the tree and 93.7 ps flat.
+
+Result of rebuild-31
+--------------------
+
+rebuild-31 was the clean ``make signoff SIGNOFF_FLAGS=--record`` of
+ce83699, six threads, from a clone on this machine. The sign-off command
+passed all four levels (``endpoint_partition`` and
+``endpoint_partition_c4`` with 28 checks, ``cornice`` and ``cornice_c4``
+with 29), and every own check passed at both sizes: flat timing, port
+budgets, clock report, hold buffers, SLVT, outline and channels. Scan shift
+flushed 8 of 8 and 40 of 40 chains at both sizes, and four-state
+simulation passed. The partitions' final DEFs and LEF abstracts are
+byte-equal to rebuild-30's and rebuild-28's, and the tops' final DEFs to
+exp-47's, so the flat figures of *Closing the three misses* are
+rebuild-31's.
+
+=================================== ================ ================
+Figure                              Base             Derivative
+=================================== ================ ================
+Top's own setup / hold, sign-off    +56.1 / +16.9 ps +64.5 / +15.9 ps
+Flat ``link_clk`` setup, SS         +22.4 ps         +68.3 ps
+Flat hold, SS / FF                  +39.9 / +16.9 ps +30.8 / +13.5 ps
+Flat skew, ``link_clk``, SS / FF    93.9 / 63.6 ps   93.7 / 48.3 ps
+Flat skew, ``east_clk``, SS / FF    48.6 / 37.0 ps   88.8 / 61.6 ps
+Hold buffers, top                   6.38%            5.61%
+SLVT, top                           2.63%            1.70%
+Power, block, TT                    108.853 mW       91.262 mW
+Static drop, top                    0.25%            0.31%
+Mutants, top (all, control)         30, 19 of 20     30, 20 of 20
+Coverage, top (lines, branches)     99.8%, 99.7%     99.8%, 99.7% top
+=================================== ================ ================
+
+exp-48 laid out both designs of ce83699 again from another clean clone at
+six threads, beside rebuild-31 (``make route-partition place-top
+route-top`` at each size, no sign-off): all four final DEFs and both
+partition LEFs matched rebuild-31's byte for byte.
+
+Excerpt of rebuild-31's make logs (``build/signoff-base.log`` and ``build/signoff-c4.log``): the verdicts and the own checks' result lines, cut at 150 characters.
+
+::
+
+   SIGNOFF PASS endpoint_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cornice: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS flat timing of cornice: 0 misses in 4 mode and corner sessions
+   PASS port budgets of cornice: 0 misses in 256 group checks
+   PASS clock report of cornice: 0 misses
+   PASS hold buffers of endpoint_partition: 1498 cells, 123.9 um2, 9.21% of standard-cell area, limit under 10% (BUFx2_ASAP7_75t_R, BUFx4_ASAP7_75t_R)
+   PASS SLVT of endpoint_partition: 230 of 9387 cells, 2.45%, limit 25%
+   PASS hold buffers of cornice: 2429 cells, 183.4 um2, 6.38% of standard-cell area, limit under 10% (BUFx2_ASAP7_75t_R, BUFx4_ASAP7_75t_R)
+   PASS SLVT of cornice: 556 of 21121 cells, 2.63%, limit 25%
+   PASS outline aspect: 136.08 x 56.16 um (east-west by north-south), 2.42:1, allowed 2.25 to 2.75 with the long side east-west
+   PASS partition utilization: 58.8% of a 7196 um2 core, target 54 +/- 5%
+   PASS partition channels: u_partition_1 to u_partition_0 9.89 um; u_partition_2 to u_partition_1 10.08 um; u_partition_3 to u_partition_2 10.08 um, at
+   scan-shift: 8 chains, longest 211 flops, 847 shift cycles of 10 ns
+   scan-shift: 40 chains, longest 468 flops, 1875 shift cycles of 10 ns
+   signoff: every step passed
+   SIGNOFF PASS endpoint_partition_c4: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cornice_c4: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS flat timing of cornice_c4: 0 misses in 4 mode and corner sessions
+   PASS port budgets of cornice_c4: 0 misses in 256 group checks
+   PASS clock report of cornice_c4: 0 misses
+   PASS hold buffers of endpoint_partition_c4: 1307 cells, 109.7 um2, 8.87% of standard-cell area, limit under 10% (BUFx2_ASAP7_75t_R, BUFx3_ASAP7_75t_R,
+   PASS SLVT of endpoint_partition_c4: 186 of 8648 cells, 2.15%, limit 25%
+   PASS hold buffers of cornice_c4: 1977 cells, 156.7 um2, 5.61% of standard-cell area, limit under 10% (BUFx2_ASAP7_75t_R, BUFx4_ASAP7_75t_R)
+   PASS SLVT of cornice_c4: 331 of 19492 cells, 1.70%, limit 25%
+   PASS outline aspect: 126.58 x 51.30 um (east-west by north-south), 2.47:1, allowed 2.25 to 2.75 with the long side east-west
+   PASS partition utilization: 58.5% of a 6080 um2 core, target 54 +/- 5%
+   PASS partition channels: u_partition_1 to u_partition_0 9.95 um; u_partition_2 to u_partition_1 9.95 um; u_partition_3 to u_partition_2 10.14 um, at m
+   scan-shift: 8 chains, longest 201 flops, 807 shift cycles of 10 ns
+   scan-shift: 40 chains, longest 466 flops, 1867 shift cycles of 10 ns
+   signoff: every step passed
+
 What failed or went unchecked
 -----------------------------
 
-- No release 2.2 was made: no release run, clean rebuild of a release
-  commit or hand-off. 2.1 stays the signed-off release, and its layouts
-  carry the forwarding register's skew miss (122.3 and 123.3 ps at SS).
-- The three misses above stay open. The flat setup is the third miss on
-  ``link_tx_ready``'s paths after rebuild-27's and rebuild-29's, each with
-  the budget counted from a mean arrival that moved with the tree.
+- 2.1's layouts carry the forwarding register's skew miss (122.3 and
+  123.3 ps at SS); 2.2 replaces them.
+- The flat ``link_clk`` skew of 2.2 is 93.9 and 93.7 ps against 100 ps,
+  and flat timing read the delayed sinks up to 10 ps further from the
+  latest sink than the tree stage. The 84 ps target leaves 6.1 and 6.3 ps.
+- The link inputs' setup margin of 45 ps stands in the flow alone. Flat
+  setup on ``link_tx_ready``'s paths missed in rebuild-27, rebuild-29 and
+  rebuild-30, each with the budget counted from a mean arrival that moved
+  with the tree; the margin covers the difference of these layouts, and a
+  new tree can move the mean again.
+- exp-46 and exp-47 were timed with the sign-off command's parasitics and
+  slack checks only, and their other figures come from rebuild-31, whose
+  tops are byte-equal to exp-47's.
 - The four new runs are not in the sign-off bench, so they count neither
   for its coverage and mutants nor for its gate-level runs, and the shift
   case could not run at gate level (tests/README.rst, *Extra cases*).

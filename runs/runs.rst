@@ -169,6 +169,18 @@ exp-45     base top     routed again from the  617e88f   +50.2 top,     0       
                         tree, link setup                 +13.3 flat
                         margin 45 ps
 ci-29      all          make ci: 27 of 27      836ae6e   n/a            n/a          n/a       n/a           39 min 26 s       `release-2-2`_
+exp-46     tops         routed again from the  617e88f   +50.7 top,     0            +15.8 top 0             21,322, 2,882     `release-2-2`_
+                        tree, early sinks                +14.8 flat
+                        delayed, sized up                (base)
+exp-47     tops         routed again from the  617e88f   +56.1 top,     0            +16.9 top 0             21,121, 2,874     `release-2-2`_
+                        tree, flow of ce83699            +22.4 flat
+                                                         (base)
+rebuild-31 all, clean   4 of 4 PASS, every own ce83699   +56.1 top,     0            +16.9 top 0             21,121, 2,874     `release-2-2`_
+                        check passed                     +22.4 flat
+                                                         (base)
+exp-48     all, clean   layouts only, DEFs     ce83699   n/a            n/a          n/a       0             byte-equal        `release-2-2`_
+                        byte-equal to
+                        rebuild-31's
 ========== ============ ====================== ========= ============== ============ ========= ============= ================= ===========================
 
 The queue proofs (queue-proof-5, commit 122832f) proved the queue flags and

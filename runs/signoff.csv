@@ -7,19 +7,19 @@ cornice,bench_out_packet_cycles,526
 cornice,bench_request_response_cycles,8
 cornice,bench_single_in_packet_cycles,527
 cornice,bench_single_out_packet_cycles,520
-cornice,cell_area_um2,2877.87
+cornice,cell_area_um2,2875.85
 cornice,core_area_um2,47676.8
 cornice,die_area_um2,48636.1
 cornice,excepted_endpoints,613
 cornice,exceptions,11
-cornice,hold_slack_ns,0.016551
+cornice,hold_slack_ns,0.016877
 cornice,max_delays_ns,0.825
 cornice,period_ns,0.825
-cornice,power_mw,108.871
-cornice,setup_slack_ns,0.019399
+cornice,power_mw,108.853
+cornice,setup_slack_ns,0.056052
 cornice,synth_cells,10867
 cornice,timed_endpoints,16876
-cornice,wire_length_um,223832
+cornice,wire_length_um,224039
 cornice_c4,bench_erdy_loop_cycles,-6
 cornice_c4,bench_in_erdy_loop_cycles,19
 cornice_c4,bench_in_nrdys_per_packet,0.05
@@ -28,19 +28,19 @@ cornice_c4,bench_out_packet_cycles,528
 cornice_c4,bench_request_response_cycles,8
 cornice_c4,bench_single_in_packet_cycles,527
 cornice_c4,bench_single_out_packet_cycles,520
-cornice_c4,cell_area_um2,2789.17
+cornice_c4,cell_area_um2,2797.83
 cornice_c4,core_area_um2,41701.1
 cornice_c4,die_area_um2,42596.9
 cornice_c4,excepted_endpoints,613
 cornice_c4,exceptions,11
-cornice_c4,hold_slack_ns,0.014815
+cornice_c4,hold_slack_ns,0.015869
 cornice_c4,max_delays_ns,0.825
 cornice_c4,period_ns,0.825
-cornice_c4,power_mw,91.2505
-cornice_c4,setup_slack_ns,0.056561
+cornice_c4,power_mw,91.2623
+cornice_c4,setup_slack_ns,0.064535
 cornice_c4,synth_cells,10805
 cornice_c4,timed_endpoints,16860
-cornice_c4,wire_length_um,206488
+cornice_c4,wire_length_um,206723
 endpoint_partition,bench_erdy_loop_cycles,-6
 endpoint_partition,bench_in_erdy_loop_cycles,19
 endpoint_partition,bench_in_nrdys_per_packet,0.16
