@@ -66,9 +66,9 @@ It contains these steps:
   (``SCAN_SHIFT_ARGS=--placed``), and ``make signoff`` the routed
   netlists.
 
-The run ends with a line that counts passed and failed steps. Run ci-28, of
-main at 5ee9e27, passed 27 of 27 steps in 46 min 48 s on the build machine,
-beside the layouts of rebuild-30.
+The run ends with a line that counts passed and failed steps. Run ci-30, of
+the release commit e4180d0 of 2.2, passed 27 of 27 steps in 25 min 46 s on
+the build machine, beside the release run rel-2.2.
 
 The protocol models (``make model``) and their variants that must fail
 (``make model-variants``) run outside CI.

@@ -30,7 +30,8 @@ Release 2.2 mends three faults of the tops' RTL in both blocks: the SEL
 value that the bridge could miss after 16 stores, the order of an endpoint
 0 STALL behind earlier endpoint 0 answers, and an assertion (*Cornice-SA
 release notes*, *Release 2.2*). Both tops were laid out again (run
-rebuild-31), so the tops' views are new. The partitions' views are 2.1's. Ports, pins, outline, die,
+rebuild-31, repeated byte for byte by rebuild-32), so the tops' views are
+new. The partitions' views are 2.1's. Ports, pins, outline, die,
 channels, power grid, clocks, modes and port budgets are unchanged.
 
 Four-context derivative

@@ -17,6 +17,7 @@ run ``make signoff`` there. From 2.1 on it builds both designs.
 ======= ============== ============= ============= ===========
 Release Release commit Record run    Clean rebuild Release run
 ======= ============== ============= ============= ===========
+2.2     e4180d0        rebuild-31    rebuild-32    rel-2.2
 2.1     4e43537        rebuild-21    rebuild-22    rel-2.1
 2.0     6dfd00f        rebuild-17    rebuild-18    rel-2.0
 1.5     f76bb1c        rebuild-14    rebuild-15    rel-1.5
@@ -64,7 +65,15 @@ and ``endpoint_partition_c4`` with 28 checks, ``cornice`` and
 ``cornice_c4`` with 29. Every own check, scan shift and four-state
 simulation passed at both sizes. Its tops are byte-equal to exp-47's, the
 trial that measured the new tree stage (run record, *Closing the three
-misses*).
+misses*). The release commit is e4180d0. rebuild-32 laid it out again from
+a clean clone at six threads, and all four final DEFs and both partition
+LEFs matched rebuild-31's byte for byte. rel-2.2, the release run of all
+four configurations on rebuild-31's build with the release commit's files,
+signed off all four (``endpoint_partition`` and ``endpoint_partition_c4``
+with 29 checks, ``cornice`` and ``cornice_c4`` with 30), with the record
+check passed at each, in 76 min 5 s. ``make handoff`` delivered 24 files
+for each design, and the pin tables read from its LEF abstracts are those
+of 2.1.
 
 ====================================== =================== ================ ================
 Figure                                 2.1 (base / deriv.) Base, 2.2        Derivative, 2.2

@@ -43,7 +43,8 @@ Where the figures come from
 ---------------------------
 
 The figures of 2.2 come from rebuild-31, the clean rebuild that recorded
-them (release record *Mends for release 2.2*). The partitions'
+them, with the layouts that rebuild-32 laid out again from the release
+commit byte for byte (release record *Mends for release 2.2*). The partitions'
 layouts, and so their figures, are 2.1's: rebuild-17 recorded the base's
 and rebuild-21 the derivative's.
 

@@ -203,6 +203,10 @@ rebuild-31  ce83699 clean ``make signoff SIGNOFF_FLAGS=--record``: SIGNOFF PASS
                     at all four levels, every own check passed, 151 min
 exp-48      ce83699 clean layouts of both designs beside rebuild-31: all four
                     final DEFs and both partition LEFs byte-equal
+rebuild-32  e4180d0 clean layouts of the release commit: byte-equal as exp-48
+ci-30       e4180d0 ``make ci`` on the release commit: 27 of 27 in 25 min 46 s,
+                    beside the release run
+rel-2.2     e4180d0 release run of the four configurations (*Release runs*)
 =========== ======= ============================================================
 
 Pictures of the four routed levels of rebuild-31 are in ``runs/pictures/``
@@ -305,6 +309,26 @@ exp-48 laid out both designs of ce83699 again from another clean clone at
 six threads, beside rebuild-31 (``make route-partition place-top
 route-top`` at each size, no sign-off): all four final DEFs and both
 partition LEFs matched rebuild-31's byte for byte.
+
+Release runs
+------------
+
+- rebuild-32 cloned the release commit e4180d0 and ran the same layout
+  steps at six threads, in 14 min: all four final DEFs and both partition
+  LEFs matched rebuild-31's byte for byte. The sign-off runs were not
+  repeated on them, since their inputs are the same files.
+- rel-2.2, ``signoff run signoff/LEVEL.toml --release -j 8`` for the four
+  configurations on rebuild-31's build with the release commit's files:
+  SIGNOFF PASS for ``endpoint_partition`` and ``endpoint_partition_c4``
+  with 29 checks and for ``cornice`` and ``cornice_c4`` with 30, the record
+  check passed at each, in 76 min 5 s beside rebuild-32 and ci-30.
+- ``make handoff`` on rebuild-31's build at the release commit: 24 files
+  in ``build/handoff/cornice`` and 24 in ``build/handoff/cornice_c4``,
+  each MANIFEST naming commit e4180d0 and both sign-offs PASS.
+  ``make pin-table RUN=rebuild-31`` at both sizes changed only the run's
+  name in ``doc/pins.rst`` and ``doc/pins_c4.rst``, so the tops' outline,
+  pins and obstructions are 2.1's. The hand-off views were not compared
+  with 2.1's file by file, because 2.1's hand-off is not on this machine.
 
 Excerpt of rebuild-31's make logs (``build/signoff-base.log`` and ``build/signoff-c4.log``): the verdicts and the own checks' result lines, cut at 150 characters.
 

@@ -181,6 +181,10 @@ rebuild-31 all, clean   4 of 4 PASS, every own ce83699   +56.1 top,     0       
 exp-48     all, clean   layouts only, DEFs     ce83699   n/a            n/a          n/a       0             byte-equal        `release-2-2`_
                         byte-equal to
                         rebuild-31's
+rebuild-32 all, clean   layouts of the release e4180d0   n/a            n/a          n/a       0             byte-equal        `release-2-2`_
+                        commit, DEFs equal
+ci-30      all          make ci: 27 of 27      e4180d0   n/a            n/a          n/a       n/a           25 min 46 s       `release-2-2`_
+rel-2.2    all          release run: PASS      e4180d0   n/a            n/a          n/a       n/a           n/a               `release-2-2`_
 ========== ============ ====================== ========= ============== ============ ========= ============= ================= ===========================
 
 The queue proofs (queue-proof-5, commit 122832f) proved the queue flags and
