@@ -27,7 +27,7 @@ help:
 	@echo "make eco-top, make signoff-eco   ECO on the routed top, and its sign-off (flow/eco.mk)"
 	@echo "make eco-trial      a fix of release 1.2's size mapped twice onto the top's spares (flow/eco.mk)"
 	@echo "make burst-case  the IN burst case in the simulator (flow/burst.mk)"
-	@echo "make extra-cases   SEL, endpoint 0 order and scan shift cases in the simulator (flow/cases.mk)"
+	@echo "make extra-cases   SEL, endpoint 0 order, scan shift and upper-half descriptor cases in the simulator (flow/cases.mk)"
 	@echo "make route-partition, make signoff-partition   partition to GDS, and its sign-off"
 	@echo "make four-state, make scan-shift-partition, make scan-shift-top   own simulations"
 	@echo "make queue-proof, make queue-proof-negative   queue flag and 1.5 equivalence proofs (formal/)"

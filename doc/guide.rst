@@ -48,9 +48,12 @@ It contains these steps:
   and of the partition's own ports are included.
 - The IN burst case runs in the simulator at both sizes, with two cases
   that must fail.
-- Four runs of the testbench that do not fit the sign-off bench's twelve
-  (SEL values, endpoint 0 order and scan shift) run in the simulator at
-  both sizes, and each must fail on a copy of the RTL before its mend.
+- Five runs of the testbench that do not fit the sign-off bench's twelve
+  (SEL values, endpoint 0 order, scan shift and descriptors in the upper
+  half of the descriptor memory) run in the simulator at both sizes. The
+  first four must each fail on a copy of the RTL before its mend, and the
+  descriptor run on a copy whose control engine reads a directory entry's
+  first word without its bit 8.
 - The generated RTL of the derivative is checked against the base's.
 - The queue proofs run, with their broken copies.
 - All four levels are synthesized, and the netlists of the derivative are
@@ -111,10 +114,12 @@ Target                     What it does
                            scaled down from ``runs/cornice_routed.png``
 ``make burst-case``        the IN burst case in the simulator
                            (``make burst-case-c4`` at four contexts)
-``make extra-cases``       the SEL, endpoint 0 order and shift runs in the
-                           simulator (``make extra-cases-c4`` at four
-                           contexts, ``make extra-cases-negative`` on the
-                           unmended RTL)
+``make extra-cases``       the SEL, endpoint 0 order, shift and upper-half
+                           descriptor runs in the simulator
+                           (``make extra-cases-c4`` at four contexts,
+                           ``make extra-cases-negative`` on the unmended
+                           RTL, ``make descriptor-case-negative`` on a
+                           shortened first-word field)
 ``make queue-proof``       the queue flag and 1.5 equivalence proofs
                            (``formal/``)
 ``make eco-top``           a metal-only ECO on the routed top, to GDS, from

@@ -55,10 +55,12 @@ step burst_case_c4 make burst-case-c4
 step burst_case_rejects make burst-case-negative
 step burst_check_rejects make burst-check-negative
 
-# Cases beyond the sign-off bench's twelve runs, at both sizes, and each failing on the RTL before its mend
+# Cases beyond the sign-off bench's twelve runs, at both sizes; the first four fail on the RTL before their mend,
+# and the upper-half descriptor case on an engine that drops bit 8 of a descriptor's first word
 step extra_cases make extra-cases
 step extra_cases_c4 make extra-cases-c4
 step extra_cases_reject make extra-cases-negative
+step descriptor_case_rejects make descriptor-case-negative
 
 # No control output unknown after reset at both sizes, and the check failing on a bad copy
 step four_state make four-state

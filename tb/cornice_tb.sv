@@ -2974,6 +2974,7 @@ module cornice_tb;
   `include "power_cases.svh"
   `include "boundary_cases.svh"
   `include "order_cases.svh"
+  `include "descriptor_cases.svh"
 
   // Watchdog
   initial begin
@@ -3022,6 +3023,7 @@ module cornice_tb;
       "sel_bridge_stall": test_sel_bridge_stall();
       "ep0_stall_order": test_ep0_stall_order();
       "scan_shift_idle": test_scan_shift_idle();
+      "descriptor_high": test_descriptor_high();
       "boundaries": begin
         power_up();
         boundary_cases();
