@@ -69,9 +69,9 @@ It contains these steps:
   (``SCAN_SHIFT_ARGS=--placed``), and ``make signoff`` the routed
   netlists.
 
-The run ends with a line that counts passed and failed steps. Run ci-30, of
-the release commit e4180d0 of 2.2, passed 27 of 27 steps in 25 min 46 s on
-the build machine, beside the release run rel-2.2.
+The run ends with a line that counts passed and failed steps. Run ci-32, of
+commit 5610e1f (the release 2.2 design with the upper-half descriptor
+case), passed 28 of 28 steps in 28 min 9 s on the build machine.
 
 The protocol models (``make model``) and their variants that must fail
 (``make model-variants``) run outside CI.

@@ -185,6 +185,8 @@ rebuild-32 all, clean   layouts of the release e4180d0   n/a            n/a     
                         commit, DEFs equal
 ci-30      all          make ci: 27 of 27      e4180d0   n/a            n/a          n/a       n/a           25 min 46 s       `release-2-2`_
 rel-2.2    all          release run: PASS      e4180d0   n/a            n/a          n/a       n/a           n/a               `release-2-2`_
+ci-32      all          make ci: 28 of 28,     5610e1f   n/a            n/a          n/a       n/a           28 min 9 s
+                        with descriptor_high
 ========== ============ ====================== ========= ============== ============ ========= ============= ================= ===========================
 
 The queue proofs (queue-proof-5, commit 122832f) proved the queue flags and
